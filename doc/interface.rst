@@ -1,0 +1,221 @@
+Interface
+=========
+
+The image connects to the switch chip through two descriptor links and two result links, one of each on
+either side of the device, to the management PHY through RGMII, and to the configuration flash through QSPI.
+Side A is the left side of the device and side B the right side. The two sides are identical and independent.
+
+Top-level ports
+---------------
+
+The pin and bank of every port are given in the pin plan (``doc/pins.rst``) and ``constraints/ermine.lpf``.
+Differential ports are declared single-ended at the top level and take the true pin of their pair.
+
+==========================  =========  =====  ==========  =============================================
+Port                        Direction  Width  Standard    Use
+==========================  =========  =====  ==========  =============================================
+``osc_left``                in         1      LVCMOS33    25 MHz oscillator, upper-left PLL input
+``osc_right``               in         1      LVCMOS33    25 MHz oscillator (same net), upper-right PLL input
+``descriptor_a_clock``      in         1      LVDS        side A forwarded clock, 300 MHz
+``descriptor_a_data``       in         13     LVDS        side A descriptor lanes, 600 Mb/s
+``result_a_clock``          out        1      LVDS        side A result clock, 300 MHz
+``result_a_data``           out        4      LVDS        side A result lanes, 600 Mb/s
+``descriptor_b_clock``      in         1      LVDS        side B forwarded clock
+``descriptor_b_data``       in         13     LVDS        side B descriptor lanes
+``result_b_clock``          out        1      LVDS        side B result clock
+``result_b_data``           out        4      LVDS        side B result lanes
+``rgmii_rx_clock``          in         1      LVCMOS33    PHY receive clock, 125 MHz
+``rgmii_rx_data``           in         4      LVCMOS33    receive data, both edges
+``rgmii_rx_control``        in         1      LVCMOS33    RX_CTL
+``rgmii_tx_clock``          out        1      LVCMOS33    transmit clock, 125 MHz
+``rgmii_tx_data``           out        4      LVCMOS33    transmit data, both edges
+``rgmii_tx_control``        out        1      LVCMOS33    TX_CTL
+``mdio_clock``              out        1      LVCMOS33    MDC
+``mdio_data``               inout      1      LVCMOS33    MDIO
+``phy_reset_n``             out        1      LVCMOS33    PHY reset, active low
+``flash_cs_n``              out        1      LVCMOS33    QSPI chip select
+``flash_data``              inout      4      LVCMOS33    QSPI data; the flash clock is the configuration
+                                                          clock pin, driven through ``USRMCLK``
+==========================  =========  =====  ==========  =============================================
+
+Link bit timing
+---------------
+
+Every lane of both link directions runs at 600 Mb/s beside a 300 MHz clock that toggles once per bit. The
+switch chip sends the descriptor clock centred in the data eye at its own pins. The image sends the result
+clock edge-aligned with the result data, so the switch chip's receiver must place its own sampling point.
+
+A lane carries a continuous stream of 9-bit lane words. A frame is 36 bits, four consecutive lane words,
+and the frame boundary is the same on every lane of a link. A slot is made of the lane words sent at the
+same time on all lanes of the link, so a descriptor slot is 13 x 9 = 117 bits and a result slot is
+4 x 9 = 36 bits. Each frame carries four slots. A superframe is 16 frames (64 slots). Slot 0 of every
+superframe is a sync slot, and no other slot is a sync slot.
+
+Lane ``l`` carries slot bits ``9l+8`` down to ``9l``, sent most significant bit first. Lane 0 therefore
+carries the slot's least significant bits and the last lane carries its type field.
+
+Descriptor slot
+---------------
+
+==========  ======  ==============================================================
+Bits        Width   Field
+==========  ======  ==============================================================
+116:115     2       type (00 idle, 01 descriptor, 10 sync, 11 reserved)
+114:109     6       ingress port (0 to 47)
+108:97      12      VLAN
+96:49       48      source MAC
+48:17       32      source IPv4
+16:8        9       sequence
+7:0         8       CRC-8
+==========  ======  ==============================================================
+
+An idle or sync slot carries the sequence of the next descriptor in bits 16:8, the switch chip's
+result-receiver state in bit 114 (1 when its result receiver is aligned, called ``peer_aligned``), and zero
+in bits 113:17. A reserved type is treated like a bad CRC.
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1 (0x07), starts from 0xFF, and is computed over bits 116
+down to 8 in that order, with no final inversion. The result is placed in bits 7:0 with the x^7 term in
+bit 7.
+
+Result slot
+-----------
+
+==========  ======  ==============================================================
+Bits        Width   Field
+==========  ======  ==============================================================
+35:34       2       type (00 idle, 01 result, 10 sync, 11 status)
+33:25       9       sequence
+24:9        16      tag
+8:6         3       source, or state flags for idle, sync and status slots
+5:0         6       CRC-6
+==========  ======  ==============================================================
+
+A result slot carries the sequence of the descriptor it answers, the group tag and the source that gave it.
+An idle or sync slot carries the sequence of the next result in bits 33:25 and zero in bits 24:9. A status
+slot carries a sequence ``s`` (below) and the default tag. In idle, sync and status slots, bit 8 is 1 when the
+image's descriptor receiver on that side is aligned (called ``aligned``), bit 7 is 1 when the lookup core is
+running, and bit 6 is zero.
+
+The CRC-6 uses the polynomial x^6 + x + 1 (0x03), starts from 0x3F, and is computed over bits 35 down to 6
+in that order, with no final inversion. The result is placed in bits 5:0 with the x^5 term in bit 5.
+
+======  =========  ===============================================================
+Code    Source     Meaning
+======  =========  ===============================================================
+0       default    no source hit, the default tag is returned
+1       port       port table
+2       VLAN       VLAN table
+3       MAC        MAC and VLAN binding
+4       IPv4       longest-prefix match
+5       reserved   kept for the quarantine flag
+6       echo       the shell image's loopback (tag derived from the descriptor)
+7       error      sequence lost on the descriptor link, or an uncorrectable table word
+                   with no other hit; the tag is the default tag
+======  =========  ===============================================================
+
+The shell image answers every descriptor with source 6 and the tag
+``{10'b0, port} ^ {4'b0, vlan} ^ mac[47:32] ^ mac[31:16] ^ mac[15:0] ^ ipv4[31:16] ^ ipv4[15:0]``.
+The default tag is 0x0000 after a core reset.
+
+Training pattern
+----------------
+
+A sender whose peer needs training sends the same 36-bit frame repeatedly on each data lane. The frame of
+lane ``l`` (first bit first) is made of four lane words:
+
+======  ================================  ==========================================
+Word    Bits                              Purpose
+======  ================================  ==========================================
+0       ``1 1111 1110``                   frame marker, the only run of eight ones
+1       ``0 l3 l2 l1 l0 ~l3 ~l2 ~l1 ~l0``  lane number
+2       ``0 a ~a 1 0 1 0 1 0``            ``a`` is the sender's receiver state
+3       ``0 1 0 1 0 1 0 1 0``             transitions for the delay sweep
+======  ================================  ==========================================
+
+In the descriptor pattern ``a`` is ``peer_aligned``, and in the result pattern it is ``aligned``. A frame in
+which every lane carries its own pattern is a training frame. It is not a slot and does not count as a bad
+slot. The clock lane always carries the clock.
+
+Training handshake
+------------------
+
+Each end sends its training pattern while its peer's receiver is not aligned, as reported by the peer in
+training frames, idle slots and sync slots. Each end keeps the last state it received while its own receiver
+is not aligned. After a power-up or a reset of its transmit logic an end assumes the peer is not aligned.
+When the pattern stops, the next slot is a sync slot, which starts a superframe.
+
+The image's descriptor receiver reports ``aligned`` when every lane has been centred, framed and deskewed on
+the pattern. Its expected sequence is then unknown. The first good sync slot after training sets the
+superframe phase and loads the expected sequence, with no error results for the sequences before it. The
+switch chip numbers its descriptors continuously and, after training, resumes with the first packet that it
+has not given the default tag.
+
+Sequence continuity
+-------------------
+
+A slot whose CRC fails produces nothing, because its type and sequence cannot be trusted. Every good
+descriptor, idle or sync slot carries a sequence ``q`` (the descriptor's own, or the next one). With ``e`` the
+expected sequence, the gap is ``n = (q - e) mod 512``.
+
+* ``n = 0``: a descriptor is accepted and ``e`` becomes ``q + 1``. An idle or sync slot changes nothing.
+* ``1 <= n <= 125``: the sequences ``e`` to ``q - 1`` are answered in order with error results (source 7,
+  default tag) before anything later, then the slot is handled as for ``n = 0``.
+* ``n > 125``: the link has lost alignment.
+
+The result link follows the same rule in the other direction. The switch chip gives the default tag to the
+packets whose results were lost, and after training or a status period it loads its expected result
+sequence from the first good slot that is not a status slot.
+
+Loss of alignment
+-----------------
+
+The descriptor receiver of a side has lost alignment when any of these occurs:
+
+* the forwarded clock stops (no receive clock edge seen for 16 core cycles);
+* no good sync slot arrives in slot 0 of two consecutive superframes;
+* four slots of one superframe fail their CRC;
+* a gap larger than 125 is seen.
+
+The receiver is then reset and trained again, and reports ``aligned = 0`` until training ends. No table is
+touched. The link must be accepting descriptors again within 100 us of the forwarded clock being present
+again (the derivation is in the specification).
+
+Results and status slots
+------------------------
+
+A descriptor is accepted when the receiver places it (or the error results of a gap) into its lane. Every
+accepted descriptor gets exactly one result slot, in sequence order, within 2 us of its arrival.
+
+When a side stops accepting (lost alignment, or a core reset), the result link first sends every result of
+the descriptors already accepted. It then sends status slots, with ``s`` equal to the sequence of the last
+result it sent, until the side accepts a descriptor again. A status slot therefore promises that no result
+after ``s`` will follow until the link leaves the status period. The last status slot leaves the image's pins
+no later than 300 ns after the end of the first descriptor slot accepted after the period (the bound is
+derived in the specification), and the idle and sync slots that follow carry that descriptor's sequence.
+After a power-up the result link starts in a status period with ``s = 511``. After a reset of the transmit
+domain alone, idle and sync slots carry sequence zero until the first result is sent.
+
+During a core reset the lookups in the lane are lost. Their descriptors get no result, and the status slots
+carry the last result actually sent, so the switch chip gives those packets the default tag as well.
+
+The switch chip must:
+
+* apply each result to the held packet of that sequence, and discard a result whose packet it no longer holds;
+* after result-link training or a status period, load its expected result sequence from the first good
+  result slot, and ignore the sequence of idle and sync slots until then;
+* on a status slot with ``s``, give the default tag carried in it to every held packet that follows ``s``
+  within 125 sequences and was sent at least 500 ns before the status slot arrived (this assumes at most
+  200 ns for the switch chip's own serializer, deserializer and board traces in both directions together);
+* give the default tag to every packet sent while the descriptor link is training, and to a held packet that
+  has no result 1.9 us after it was sent.
+
+The last rule is a safeguard. It only acts on packets whose descriptor or result slot was lost to an error
+in a way that no later slot reveals, or while the result link itself is training.
+
+Result-link training
+--------------------
+
+The image sends the result training pattern after a power-up, after a reset of that side's transmit domain,
+and whenever the switch chip reports ``peer_aligned = 0`` while the image's descriptor receiver is aligned.
+It stops when ``peer_aligned = 1`` is received. Results that become ready while the pattern is sent are
+discarded, and the switch chip's safeguard gives their packets the default tag.

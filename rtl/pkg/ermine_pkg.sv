@@ -1,0 +1,59 @@
+package ermine_pkg;
+
+  localparam int DESCRIPTOR_LANES = 13;
+  localparam int RESULT_LANES = 4;
+  localparam int WORD_BITS = 9;
+  localparam int DESCRIPTOR_SLOT_BITS = DESCRIPTOR_LANES * WORD_BITS;
+  localparam int RESULT_SLOT_BITS = RESULT_LANES * WORD_BITS;
+  localparam int SEQUENCE_WINDOW = 125;
+
+  // descriptor slot types
+  localparam logic [1:0] DESCRIPTOR_IDLE = 2'b00;
+  localparam logic [1:0] DESCRIPTOR_DATA = 2'b01;
+  localparam logic [1:0] DESCRIPTOR_SYNC = 2'b10;
+
+  // result slot types
+  localparam logic [1:0] RESULT_IDLE = 2'b00;
+  localparam logic [1:0] RESULT_DATA = 2'b01;
+  localparam logic [1:0] RESULT_SYNC = 2'b10;
+  localparam logic [1:0] RESULT_STATUS = 2'b11;
+
+  // result sources
+  localparam logic [2:0] SOURCE_DEFAULT = 3'd0;
+  localparam logic [2:0] SOURCE_PORT = 3'd1;
+  localparam logic [2:0] SOURCE_VLAN = 3'd2;
+  localparam logic [2:0] SOURCE_MAC = 3'd3;
+  localparam logic [2:0] SOURCE_IPV4 = 3'd4;
+  localparam logic [2:0] SOURCE_ECHO = 3'd6;
+  localparam logic [2:0] SOURCE_ERROR = 3'd7;
+
+  typedef struct packed {
+    logic [5:0]  port;
+    logic [11:0] vlan;
+    logic [47:0] mac;
+    logic [31:0] ipv4;
+  } descriptor_t;
+
+  // receive to core
+  typedef enum logic [1:0] {
+    ENTRY_DESCRIPTOR = 2'd0,
+    ENTRY_GAP        = 2'd1,
+    ENTRY_END        = 2'd2
+  } entry_kind_t;
+
+  typedef struct packed {
+    entry_kind_t kind;
+    logic [8:0]  sequence_number;
+    logic [6:0]  gap_count;
+    descriptor_t descriptor;
+  } lane_entry_t;
+
+  // core to transmit
+  typedef struct packed {
+    logic        end_marker;
+    logic [8:0]  sequence_number;
+    logic [15:0] tag;
+    logic [2:0]  source;
+  } result_entry_t;
+
+endpackage
