@@ -123,14 +123,14 @@ Training pattern
 A sender whose peer needs training sends the same 36-bit frame repeatedly on each data lane. The frame of
 lane ``l`` (first bit first) is made of four lane words:
 
-======  ================================  ==========================================
-Word    Bits                              Purpose
-======  ================================  ==========================================
-0       ``1 1111 1110``                   frame marker, the only run of eight ones
-1       ``0 l3 l2 l1 l0 ~l3 ~l2 ~l1 ~l0``  lane number
-2       ``0 a ~a 1 0 1 0 1 0``            ``a`` is the sender's receiver state
-3       ``0 1 0 1 0 1 0 1 0``             transitions for the delay sweep
-======  ================================  ==========================================
+======  ====================================  ==========================================
+Word    Bits                                  Purpose
+======  ====================================  ==========================================
+0       ``1 1111 1110``                       frame marker, the only run of eight ones
+1       ``0 l3 l2 l1 l0 ~l3 ~l2 ~l1 ~l0``     lane number
+2       ``0 a ~a 1 0 1 0 1 0``                ``a`` is the sender's receiver state
+3       ``0 1 0 1 0 1 0 1 0``                 transitions for the delay sweep
+======  ====================================  ==========================================
 
 In the descriptor pattern ``a`` is ``peer_aligned``, and in the result pattern it is ``aligned``. A frame in
 which every lane carries its own pattern is a training frame. It is not a slot and does not count as a bad
