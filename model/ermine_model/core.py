@@ -1,0 +1,474 @@
+import heapq
+from dataclasses import dataclass, field, replace
+from typing import NamedTuple
+
+from .hashing import H3, INDEX_BITS, SUB_TABLES, hash_matrices, hash_rows, reset_matrices
+from .secded import CORRECTED, UNCORRECTABLE
+from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN,
+                    Descriptor)
+from .words import (CODES, GROUP, GROUPS, KEY_MASK, LEAF, MAC, NODE, RECORD, VLAN, Node, entry_data,
+                    entry_fields, key_of, leaf_data, leaf_fields, mac_data, node_data, node_fields)
+
+PORTS = 48
+VLANS = 4096
+BUCKETS = 1024
+WAYS = 4
+TRIE_DEPTH = 32
+NODES = 1024
+PREFIXES = 1024
+PRECEDENCE_RESET = 0x2A3
+COUNTER_MASK = 0xFFFF
+
+DONE = "done"
+ABSENT = "absent"
+FULL = "full"
+ERROR = "error"
+REFUSED = "refused"
+
+
+# commands
+@dataclass(frozen=True)
+class PortWrite:
+    port: int
+    tag: int
+    valid: bool = True
+
+
+@dataclass(frozen=True)
+class VlanWrite:
+    vlan: int
+    tag: int
+    valid: bool = True
+
+
+@dataclass(frozen=True)
+class MacInsert:
+    vlan: int
+    mac: int
+    tag: int
+
+
+@dataclass(frozen=True)
+class MacDelete:
+    vlan: int
+    mac: int
+
+
+@dataclass(frozen=True)
+class PrefixInsert:
+    address: int
+    length: int
+    tag: int
+
+
+@dataclass(frozen=True)
+class PrefixDelete:
+    address: int
+    length: int
+
+
+@dataclass(frozen=True)
+class PrecedenceWrite:
+    value: int
+
+
+@dataclass(frozen=True)
+class DefaultTagWrite:
+    tag: int
+
+
+@dataclass(frozen=True)
+class HashWrite:
+    row: int
+    high: bool
+    value: int
+
+
+@dataclass(frozen=True)
+class ErrorInject:
+    table: str
+    bits: tuple
+
+
+@dataclass
+class Write:
+    table: str
+    index: int
+    address: int
+    data: int
+    word: int = 0
+
+
+@dataclass
+class Outcome:
+    command: object
+    status: str
+    holes: int
+    write_hole: bool = False
+    moved: bool = False
+    writes: list = field(default_factory=list)
+
+
+class Result(NamedTuple):
+    sequence: int
+    tag: int
+    source: int
+
+
+def node_rows(depth):
+    return min(1 << depth, NODES)
+
+
+def prefix_mask(length):
+    return (0xFFFFFFFF << (32 - length)) & 0xFFFFFFFF
+
+
+def precedence_order(value):
+    order = []
+    for position in range(4):
+        code = value >> (3 * position) & 0x7
+        if not SOURCE_PORT <= code <= SOURCE_IPV4:
+            break
+        order.append(code)
+    return order
+
+
+class Model:
+    def __init__(self, matrices=None):
+        self.port = [0] * PORTS
+        self.ram = {
+            VLAN: [[0] * VLANS],
+            MAC: [[0] * BUCKETS for _ in range(SUB_TABLES * WAYS)],
+            NODE: [[0] * node_rows(depth) for depth in range(TRIE_DEPTH)],
+            LEAF: [[0] * NODES],
+            RECORD: [[0] * PREFIXES],
+        }
+        self.hash = H3(matrices if matrices is not None else reset_matrices())
+        self.precedence = PRECEDENCE_RESET
+        self.default_tag = 0
+        self.corrected = dict.fromkeys(GROUPS, 0)
+        self.uncorrectable = dict.fromkeys(GROUPS, 0)
+        self.error_address = dict.fromkeys(GROUPS, (0, False))
+        self.inject = None
+
+        # update engine state; the root node is never freed
+        self.bindings = 0
+        self.free_nodes = [list(range(node_rows(depth) if depth else 0)) for depth in range(TRIE_DEPTH + 1)]
+        self.free_prefixes = list(range(PREFIXES))
+
+    # table access
+    def read(self, table, index, address):
+        return CODES[table].decode(self.ram[table][index][address])
+
+    def read_node(self, depth, index):
+        if depth == TRIE_DEPTH:
+            data, status = self.read(LEAF, 0, index)
+            return leaf_fields(data), status
+        data, status = self.read(NODE, depth, index & (node_rows(depth) - 1))
+        return node_fields(data), status
+
+    def corrupt(self, table, index, address, mask):
+        self.ram[table][index][address] ^= mask
+
+    def note(self, table, status, address):
+        group = GROUP[table]
+        if status == CORRECTED:
+            self.corrected[group] = (self.corrected[group] + 1) & COUNTER_MASK
+        elif status == UNCORRECTABLE:
+            self.uncorrectable[group] = (self.uncorrectable[group] + 1) & COUNTER_MASK
+        else:
+            return
+        self.error_address[group] = (address, status == UNCORRECTABLE)
+
+    # lookup
+    def lookup(self, descriptor):
+        hits = {}
+        errors = set()
+
+        # port
+        if descriptor.port < PORTS:
+            tag, valid = entry_fields(self.port[descriptor.port])
+            if valid:
+                hits[SOURCE_PORT] = tag
+
+        # vlan
+        data, status = self.read(VLAN, 0, descriptor.vlan)
+        self.note(VLAN, status, descriptor.vlan)
+        if status == UNCORRECTABLE:
+            errors.add(SOURCE_VLAN)
+        else:
+            tag, valid = entry_fields(data)
+            if valid:
+                hits[SOURCE_VLAN] = tag
+
+        # mac
+        key = descriptor.key
+        buckets = self.hash.buckets(key)
+        mac_error = False
+        for sub_table in range(SUB_TABLES):
+            for way in range(WAYS):
+                data, status = self.read(MAC, sub_table * WAYS + way, buckets[sub_table])
+                self.note(MAC, status, (sub_table * WAYS + way) * BUCKETS + buckets[sub_table])
+                if status == UNCORRECTABLE:
+                    mac_error = True
+                elif data >> 76 & 1 and data & KEY_MASK == key and SOURCE_MAC not in hits:
+                    hits[SOURCE_MAC] = data >> 60 & 0xFFFF
+        if mac_error and SOURCE_MAC not in hits:
+            errors.add(SOURCE_MAC)
+
+        # ipv4 walk
+        best = None
+        walk_error = False
+        index = 0
+        for depth in range(TRIE_DEPTH + 1):
+            node, status = self.read_node(depth, index)
+            self.note(LEAF if depth == TRIE_DEPTH else NODE, status, depth * NODES + (index & (node_rows(depth) - 1)))
+            if status == UNCORRECTABLE:
+                walk_error = True
+                break
+            if node.prefix_valid:
+                best = node.prefix
+            if depth == TRIE_DEPTH:
+                break
+            index, valid = node.child(descriptor.ipv4 >> (31 - depth) & 1)
+            if not valid:
+                break
+        if walk_error:
+            errors.add(SOURCE_IPV4)
+        elif best is not None:
+            data, status = self.read(RECORD, 0, best)
+            self.note(RECORD, status, best)
+            if status == UNCORRECTABLE:
+                errors.add(SOURCE_IPV4)
+            else:
+                tag, valid = entry_fields(data)
+                if valid:
+                    hits[SOURCE_IPV4] = tag
+
+        # precedence merge
+        order = precedence_order(self.precedence)
+        for source in order:
+            if source in hits:
+                return Result(descriptor.sequence, hits[source], source)
+        if errors.intersection(order):
+            return Result(descriptor.sequence, self.default_tag, SOURCE_ERROR)
+        return Result(descriptor.sequence, self.default_tag, SOURCE_DEFAULT)
+
+    def gap(self, sequence):
+        return Result(sequence, self.default_tag, SOURCE_ERROR)
+
+    # updates
+    def apply(self, command):
+        handler = {
+            PortWrite: self.port_write,
+            VlanWrite: self.vlan_write,
+            MacInsert: self.mac_insert,
+            MacDelete: self.mac_delete,
+            PrefixInsert: self.prefix_insert,
+            PrefixDelete: self.prefix_delete,
+            PrecedenceWrite: self.register_write,
+            DefaultTagWrite: self.register_write,
+            HashWrite: self.hash_write,
+            ErrorInject: self.error_inject,
+        }[type(command)]
+        return handler(command)
+
+    def commit(self, outcome):
+        for write in outcome.writes:
+            word = CODES[write.table].encode(write.data)
+            if self.inject and self.inject[0] == GROUP[write.table]:
+                word ^= self.inject[1] & ((1 << CODES[write.table].width) - 1)
+                self.inject = None
+            write.word = word
+            self.ram[write.table][write.index][write.address] = word
+        outcome.write_hole = True
+        return outcome
+
+    def port_write(self, command):
+        if not 0 <= command.port < PORTS:
+            raise ValueError("port out of range")
+        self.port[command.port] = entry_data(command.tag, command.valid)
+        return Outcome(command, DONE, 1, write_hole=True)
+
+    def vlan_write(self, command):
+        outcome = Outcome(command, DONE, 1, writes=[Write(VLAN, 0, command.vlan, entry_data(command.tag, command.valid))])
+        return self.commit(outcome)
+
+    def register_write(self, command):
+        if isinstance(command, PrecedenceWrite):
+            self.precedence = command.value & 0xFFF
+        else:
+            self.default_tag = command.tag & 0xFFFF
+        return Outcome(command, DONE, 1, write_hole=True)
+
+    def hash_write(self, command):
+        if not 0 <= command.row < SUB_TABLES * INDEX_BITS:
+            raise ValueError("hash row out of range")
+        if self.bindings:
+            return Outcome(command, REFUSED, 0)
+        rows = hash_rows(self.hash.matrices)
+        if command.high:
+            rows[command.row] = (rows[command.row] & 0xFFFFFFFF) | (command.value & 0xFFFFFFF) << 32
+        else:
+            rows[command.row] = (rows[command.row] & ~0xFFFFFFFF) | (command.value & 0xFFFFFFFF)
+        self.hash.load(hash_matrices(rows))
+        return Outcome(command, DONE, 0)
+
+    def error_inject(self, command):
+        if command.table not in GROUPS or not 1 <= len(command.bits) <= 2:
+            raise ValueError("injection takes a table and one or two bit positions")
+        if any(not 0 <= bit < 128 for bit in command.bits):
+            raise ValueError("bit positions are 7 bits")
+        self.inject = (command.table, sum(1 << bit for bit in set(command.bits)))
+        return Outcome(command, DONE, 0)
+
+    # mac table
+    def mac_bucket(self, sub_table, bucket):
+        slots = []
+        for way in range(WAYS):
+            data, status = self.read(MAC, sub_table * WAYS + way, bucket)
+            slots.append((data, status))
+        return slots
+
+    @staticmethod
+    def free_ways(slots):
+        return [way for way, (data, status) in enumerate(slots) if status != UNCORRECTABLE and not data >> 76 & 1]
+
+    def mac_find(self, key):
+        buckets = self.hash.buckets(key)
+        reads = [self.mac_bucket(sub_table, buckets[sub_table]) for sub_table in range(SUB_TABLES)]
+        for sub_table in range(SUB_TABLES):
+            for way, (data, status) in enumerate(reads[sub_table]):
+                if status != UNCORRECTABLE and data >> 76 & 1 and data & KEY_MASK == key:
+                    return buckets, reads, (sub_table, way)
+        return buckets, reads, None
+
+    def mac_insert(self, command):
+        key = key_of(command.vlan, command.mac)
+        buckets, reads, found = self.mac_find(key)
+        word = mac_data(key, command.tag)
+
+        # rewrite in place
+        if found:
+            sub_table, way = found
+            return self.commit(Outcome(command, DONE, 2, writes=[Write(MAC, sub_table * WAYS + way, buckets[sub_table], word)]))
+
+        # bucket with the most free ways
+        best = None
+        for sub_table in range(SUB_TABLES):
+            free = self.free_ways(reads[sub_table])
+            if free and (best is None or len(free) > best[0]):
+                best = (len(free), sub_table, free[0])
+        if best:
+            _, sub_table, way = best
+            self.bindings += 1
+            return self.commit(Outcome(command, DONE, 2, writes=[Write(MAC, sub_table * WAYS + way, buckets[sub_table], word)]))
+
+        # one move
+        best = None
+        for sub_table in range(SUB_TABLES):
+            for way, (data, status) in enumerate(reads[sub_table]):
+                if status == UNCORRECTABLE:
+                    continue
+                resident = data & KEY_MASK
+                targets = self.hash.buckets(resident)
+                for target in range(SUB_TABLES):
+                    if target == sub_table:
+                        continue
+                    free = self.free_ways(self.mac_bucket(target, targets[target]))
+                    if free and (best is None or len(free) > best[0]):
+                        best = (len(free), sub_table, way, target, targets[target], free[0], data)
+        if best is None:
+            return Outcome(command, FULL, 5)
+        _, sub_table, way, target, bucket, target_way, data = best
+        self.bindings += 1
+        writes = [Write(MAC, target * WAYS + target_way, bucket, data),
+                  Write(MAC, sub_table * WAYS + way, buckets[sub_table], word)]
+        return self.commit(Outcome(command, DONE, 6, moved=True, writes=writes))
+
+    def mac_delete(self, command):
+        buckets, _, found = self.mac_find(key_of(command.vlan, command.mac))
+        if not found:
+            return Outcome(command, ABSENT, 1)
+        sub_table, way = found
+        self.bindings -= 1
+        return self.commit(Outcome(command, DONE, 2, writes=[Write(MAC, sub_table * WAYS + way, buckets[sub_table], 0)]))
+
+    # trie
+    def trie_path(self, address, length):
+        path = []
+        index = 0
+        for depth in range(length + 1):
+            node, status = self.read_node(depth, index)
+            if status == UNCORRECTABLE:
+                return path, True
+            path.append((index, node))
+            if depth == length:
+                break
+            index, valid = node.child(address >> (31 - depth) & 1)
+            if not valid:
+                break
+        return path, False
+
+    @staticmethod
+    def node_write(depth, index, node):
+        if depth == TRIE_DEPTH:
+            return Write(LEAF, 0, index, leaf_data(node))
+        return Write(NODE, depth, index, node_data(node))
+
+    def prefix_insert(self, command):
+        if not 0 <= command.length <= 32:
+            raise ValueError("prefix length out of range")
+        length = command.length
+        address = command.address & prefix_mask(length)
+        path, error = self.trie_path(address, length)
+        if error:
+            return Outcome(command, ERROR, 1)
+
+        # existing prefix keeps its id
+        if len(path) == length + 1 and path[-1][1].prefix_valid:
+            prefix = path[-1][1].prefix
+            return self.commit(Outcome(command, DONE, 2, writes=[Write(RECORD, 0, prefix, entry_data(command.tag, True))]))
+
+        last = len(path) - 1
+        if not self.free_prefixes or any(not self.free_nodes[depth] for depth in range(last + 1, length + 1)):
+            return Outcome(command, FULL, 1)
+        prefix = heapq.heappop(self.free_prefixes)
+        indices = {depth: heapq.heappop(self.free_nodes[depth]) for depth in range(last + 1, length + 1)}
+        indices[last] = path[last][0]
+
+        writes = []
+        for depth in range(last, length + 1):
+            node = replace(path[last][1]) if depth == last else Node()
+            if depth < length:
+                node.set_child(address >> (31 - depth) & 1, indices[depth + 1], True)
+            else:
+                node.prefix, node.prefix_valid = prefix, True
+            writes.append(self.node_write(depth, indices[depth], node))
+        writes.append(Write(RECORD, 0, prefix, entry_data(command.tag, True)))
+        return self.commit(Outcome(command, DONE, 2, writes=writes))
+
+    def prefix_delete(self, command):
+        if not 0 <= command.length <= 32:
+            raise ValueError("prefix length out of range")
+        length = command.length
+        address = command.address & prefix_mask(length)
+        path, error = self.trie_path(address, length)
+        if error:
+            return Outcome(command, ERROR, 1)
+        if len(path) != length + 1 or not path[-1][1].prefix_valid:
+            return Outcome(command, ABSENT, 1)
+
+        prefix = path[-1][1].prefix
+        node = replace(path[-1][1], prefix=0, prefix_valid=False)
+        depth = length
+
+        # unlink empty nodes upward
+        while depth > 0 and node.empty():
+            heapq.heappush(self.free_nodes[depth], path[depth][0])
+            depth -= 1
+            node = replace(path[depth][1])
+            node.set_child(address >> (31 - depth) & 1, 0, False)
+        heapq.heappush(self.free_prefixes, prefix)
+        writes = [self.node_write(depth, path[depth][0], node), Write(RECORD, 0, prefix, 0)]
+        return self.commit(Outcome(command, DONE, 2, writes=writes))
