@@ -171,7 +171,7 @@ Loss of alignment
 
 The descriptor receiver of a side has lost alignment when any of these occurs:
 
-* the forwarded clock stops (no receive clock edge seen for 16 core cycles);
+* the forwarded clock stops (the receive clock divided by 16 shows no change for 16 core cycles, 213 ns);
 * no good sync slot arrives in slot 0 of two consecutive superframes;
 * four slots of one superframe fail their CRC;
 * a gap larger than 125 is seen.
