@@ -560,6 +560,8 @@ module descriptor_receiver #(
   logic [1:0] bad_slots;
   logic [6:0] unsynced_slots;
   logic       end_pending;
+  // no reset on entry_kind: the crossing FIFO can take an entry in the instant the receive reset asserts,
+  // so the entry must not change asynchronously
   ermine_pkg::entry_kind_t entry_kind;
   logic       output_free;
   logic       is_descriptor;
@@ -586,7 +588,6 @@ module descriptor_receiver #(
       peer_aligned <= 1'b0;
       end_pending <= 1'b0;
       entry_valid <= 1'b0;
-      entry_kind <= ermine_pkg::ENTRY_DESCRIPTOR;
     end else begin
       if (entry_valid && (entry_ready || !port_open)) entry_valid <= 1'b0;
       if (!port_open) begin

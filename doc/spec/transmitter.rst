@@ -1,0 +1,424 @@
+Result transmitter
+==================
+
+Each side returns its results through a chain of three units. The receive crossing FIFO carries lane entries
+from the receive domain (150 MHz) into the core (75 MHz). The lane turns each entry into results after a
+fixed delay, and the result crossing FIFO carries them into the transmit domain (150 MHz). There the result
+transmitter (``result_transmitter``) frames them into result slots, and the I/O part of the result link
+(``result_link``) serializes four data lanes and the clock lane. The shell image uses the loopback lane
+(``lane_loopback``) in place of the lookup lane. The two sides are identical, and ``link_side`` holds one
+side's chain.
+
+Result link
+-----------
+
+I/O cells
+~~~~~~~~~
+
+============  ==========================================================================================
+Cell          Use
+============  ==========================================================================================
+ECLKSYNCB     PLL CLKOP (300 MHz) to edge clock 0 of the result bank, for the ODDRX2F cells
+ECLKSYNCB     the same PLL output to edge clock 1 of the bank, fixed by a placement attribute
+              (``X0/Y47/ECLKSYNC1_BK6`` on side A, ``X126/Y47/ECLKSYNC1_BK3`` on side B), for the divider
+CLKDIVF       ``DIV "2.0"``, edge clock 1 to the 150 MHz transmit clock (SCLK), on ``CLKDIV1`` of the side
+ODDRX2F       one per data lane, D0 sent first
+ODDRX2F       clock lane, D0 to D3 tied to 1, 0, 1, 0, so its edges fall on the data edges
+============  ==========================================================================================
+
+Both ECLKSYNCB cells take ``STOP`` and the CLKDIVF and ODDRX2F cells take ``RST`` from the reset control.
+The divider has its own edge clock because nextpnr puts the receive and transmit dividers of a side on the
+same site when both hang on edge clock 0, and then packing fails. SCLK is divided from the same PLL output
+as the gearing's edge clock, as in the usual gearing structure, but through a second ECLKSYNCB. The skew
+between the two ECLKSYNCB outputs is not checked by place and route. The ODDRX2F needs SCLK stable at the
+falling ECLK edge, a quarter of an SCLK period (1.67 ns) after the common rising edge, so the difference of
+the two edge clock delays plus the CLKDIVF and SCLK tree delays must stay within that window. This is an
+unchecked timing assumption of the design.
+
+Start-up
+~~~~~~~~
+
+The reset control in the core domain starts the gearing of a side once the side's PLL has locked, and again
+after every transmit reset request. It holds both ECLKSYNCB cells stopped and the CLKDIVF and ODDRX2F cells
+in reset, releases the divider and the gearing cells after 8 core cycles, starts the edge clocks after 16
+and releases the transmit domain after 24, so SCLK and ECLK always start together.
+
+A transmit reset request puts the transmit domain in reset at once but stops the edge clocks only 8 core
+cycles (107 ns) later. The frame on the pins is then finished with zeros, which the switch chip sees as bad
+slots. Stopping the clock at once would leave a slot half sent, and the switch chip would complete it with
+the first bits after the restart, more than 2 us after its descriptor. The transmit reset tests of the
+top-level testbench cover this case.
+
+Framing
+~~~~~~~
+
+A frame takes 9 SCLK cycles and carries four slots on every lane. The transmitter builds the four slots of
+a frame in cycles 4 to 7 of the frame and adds the CRC-6 one cycle later. The first three slots wait in a
+frame buffer, and the last goes from the CRC stage straight into the lane shift registers, which are loaded
+at the end of cycle 8. During the next 9 cycles each lane sends 4 bits per cycle to its ODDRX2F, first bit
+in D0. Building late in the frame keeps the slot latency short.
+
+The read data of the result FIFO come straight from a block RAM output (4.26 ns from the clock), so the
+transmitter takes each entry into a holding register first and builds slots from that register. The
+holding register is refilled in the cycle it is emptied.
+
+Slot 0 of each superframe of 64 slots is a sync slot. For every other slot the transmitter takes, in this
+order:
+
+================================  ==========================================================================
+Condition                         Slot
+================================  ==========================================================================
+a result is held                  result slot
+status period                     status slot, a held end marker is dropped
+an end marker is held             status slot, a status period starts
+otherwise                         idle slot
+================================  ==========================================================================
+
+Idle and sync slots carry the next sequence. It is the sequence of the last result sent plus one, zero after
+a transmit reset, and the resume sequence after a status period (below). Status slots carry ``s``, the
+sequence of the last result sent (511 after a transmit reset), and the default tag. In idle, sync and status
+slots bit 8 is ``aligned`` and bit 7 is the core running flag, both taken through two-flop synchronizers.
+
+Training
+~~~~~~~~
+
+The transmitter keeps the last peer state it received while its own receiver is aligned. After a transmit
+reset the peer state is "not aligned", and it is taken from ``peer_aligned`` again only after 16 training
+frames have been sent, so that a stale value from before the reset cannot end training early. Whenever the
+peer state is "not aligned" at the end of a frame, the next frame is a training frame on every lane. Its
+``a`` bit is ``aligned``. Results and end markers that reach the holding register during training are
+dropped, and an end marker starts a status period as usual. The first slot after training is a sync slot.
+
+Status periods
+~~~~~~~~~~~~~~
+
+A status period starts when an end marker is taken from the holding register, or when the result FIFO
+reports ``writer_drained`` (a core reset) and the holding register is empty, so that the last result
+written before the reset is still sent. It ends when ``accepting`` has been seen low and then high for two
+consecutive cycles, both since the last status period ended. At that moment the next sequence is loaded
+from ``resume_sequence``. A result
+taken during a status period also ends it. That happens only when ``accepting`` has already risen again
+before the end marker reached the transmitter, and the result's own slot then tells the switch chip where
+the stream resumes.
+
+The low-then-high rule is what makes a core reset safe. Its ``writer_drained`` pulse can reach the
+transmitter before ``accepting`` has fallen, and a status period that ended on the stale high level would
+let idle slots promise results that never come.
+
+After a transmit reset the transmitter waits three cycles for its synchronizers. If ``accepting`` is high by
+then, no status period is started, and idle and sync slots carry sequence zero until the first result. If it
+is low, the link is in a status period with ``s = 511``, as after a power-up.
+
+Latency
+-------
+
+All figures below use T = 6.67 ns (the transmit SCLK period) and count from register to pin. The output
+buffer delay is taken as at most 5 ns (assumed, not from the device database).
+
+Slot latency
+~~~~~~~~~~~~
+
+Slot k of a frame (k = 0 to 3) is built in frame cycle 4 + k. Its last bit leaves the lane register in
+cycle 11 + 2k, counted from the same frame start, and the ODDRX2F sends it one cycle later. From the start
+of its build cycle to its last bit at the pin a slot takes 9 + k cycles, at most 12 T.
+
+A result that reaches the holding register just after the last build cycle of a frame waits for the next
+frame, and one slot more if that slot is a sync slot. From the cycle in which the transmitter reads it from
+the FIFO to its last bit at the pin it takes at most 16 T. A result written by the lane can be read at most
+3 T after its write pointer reaches the first synchronizer stage, and that path is bounded by one core
+period (Crossings). The transmit latency from the lane's write to the pin is therefore at most
+
+    13.3 ns + 3 T + 16 T + 5 ns = 145 ns
+
+when no result waits ahead of it, within the 150 ns that the latency budget gives result framing and
+serialization. Each result ahead of it adds at most one slot time (15.2 ns with the sync slots).
+
+Status period exit
+~~~~~~~~~~~~~~~~~~
+
+The interface requires the last status slot to leave the pins no later than 300 ns after the end of the
+first descriptor slot accepted after the period. The receiver raises ``accepting`` with the entry of the
+first good slot after its port opens, which is no later than that descriptor. Counting from the rising
+edge of ``accepting`` at its register in the receive domain:
+
+=======================================================  ===========
+Step                                                     Time
+=======================================================  ===========
+path to the first synchronizer stage (crossing bound)    6.7 ns
+first transmit edge after it                             6.7 ns
+second stage, second cycle high, status period ends      20.0 ns
+last status slot, built in the cycle before that edge,   73.3 ns
+to its last bit at the pin (12 T less the cycle
+already counted)
+output buffer (assumed)                                  5.0 ns
+transmit share                                           111.7 ns
+=======================================================  ===========
+
+The receive side therefore has 188 ns from the end of the descriptor slot at its pins to the rising edge of
+``accepting``. The receiver chapter gives about 110 ns from the last bit of a frame to the entry of its first
+slot. Slot 0 of a frame ends 45 ns before the frame does, so the largest receive share is about 155 ns, and
+the 300 ns bound holds with about 33 ns to spare. The result testbench measures the transmit share from the
+change of ``accepting`` at the transmitter's input to the last bit of the last status slot at the lane
+register, and fails above 15 cycles. It saw at most 12 cycles (80 ns).
+
+Crossing FIFOs
+--------------
+
+Both FIFOs of a side, and the echo FIFO of the RGMII shell, are one module, ``crossing_fifo``. Its pointers
+are Gray coded and cross through two-flop synchronizers. The read data come from a RAM read register, so
+an entry appears at the read port one read cycle after the reader sees it in the write pointer.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+A FIFO is never reset from one side (DR-4). Four levels carry a handshake between the two sides: the
+writer's pending flag and clear acknowledgement, and the reader's clear command and open flag.
+
+* A write reset sets the pending flag at once, and the write port closes in the same instant. The reader
+  closes its port, goes on reading, and after 8 read cycles judges the FIFO empty against the write
+  pointer it sees. It then pulses ``writer_drained`` for one cycle and raises the clear command.
+* A read reset raises the clear command at once. The writer sees it within three write cycles and closes its
+  port. Entries accepted in those cycles are discarded with the rest of the content.
+* The writer, once out of reset, answers the clear command by clearing its pointer and its pending flag and
+  raising the acknowledgement. The reader clears its own pointer, drops the command, waits for the
+  acknowledgement to fall, and opens. The write port opens when the writer sees the reader open.
+
+A write reset is asserted asynchronously, so an accept in the same instant can resolve either way in each
+register it reaches. The write pointer is therefore held only in Gray code, in which an accept flips one
+bit, and the slot under the pointer is written with the offered data in every cycle in which it is free.
+An entry is thus either counted with its data or not counted at all. The writer's data must come from
+registers that its reset does not clear. The lane's results and the echo bytes meet this. The pointer
+copies in the synchronizers are never reset, because a cleared copy would let the writer overwrite unread
+slots.
+
+The 8 read cycles must cover the last pointer step, which can come one write cycle after the reset, plus a
+synchronizer cycle: 8 T_read must be at least T_write + T_read. This holds for every FIFO in the image,
+where the write period is at most twice the read period.
+
+After the drain the handshake takes two round trips and a last synchronizer step, about ten cycles of
+each clock. In the FIFO testbench at depth 8 the write port opened again at most 293 ns after the later of
+the two resets ended at 150 MHz writing and 75 MHz reading (receive), 200 ns at 75 MHz writing and 150
+MHz reading (result), and 184 ns at 125 MHz (RGMII echo), the drain included.
+
+=====================  ============================================================================
+FIFO                   ``writer_drained`` pulse
+=====================  ============================================================================
+receive (entries)      receive reset, the lane ends the stream with an end marker
+result                 core reset, the result transmitter starts a status period
+RGMII echo             RGMII receive reset, a frame being sent is cut short
+=====================  ============================================================================
+
+Depths
+~~~~~~
+
+The receive FIFO is 128 entries of 116 bits (4 DP16KD). The lane issues one result per core cycle, 75 M/s,
+and the receiver writes at most one entry per slot, 4 entries per 60 ns frame. An entry with gap ``n``
+keeps the lane busy for ``n + 1`` cycles. Three bad slots in a superframe are allowed before alignment is
+lost, so at the rated load a gap is at most 6 (three slots at the end of one superframe, then a missing
+sync slot and two more). The work that can arrive in any window of length L is then at most
+4 ceil(L / 60 ns) + 6 units against L / 13.3 ns served, so the backlog never exceeds 10 entries. An entry
+therefore waits at most 10 core cycles in the queue and 3 in the crossing, 173 ns, plus at most 6.7 ns on
+the pointer path, within the 300 ns that the latency budget gives the receive FIFO. The depth of 128
+covers the largest gap that the sequence rule accepts without a loss of alignment (125). The lane then
+spends 126 cycles (1.68 us) on one entry, during which at most 4 x 28 = 112 entries arrive. A depth of 32
+would cost the same four blocks.
+
+The result FIFO is 256 entries of 29 bits (1 DP16KD). The link sends at most 63 results per 64 slots,
+65.6 M/s, against the lane's 75 M/s. At the rated load the result FIFO holds at most the 10 results of the
+receive backlog. After a gap of 125 with the link full behind it, the lane runs at full rate until its own
+backlog is gone, and the results pile up in the result FIFO at 75 - 65.6 M/s for about 13 us, about 126
+entries. Those results leave later than 2 us and the switch chip's safeguard has already given their packets
+the default tag, but none is lost or reordered.
+
+The RGMII echo FIFO is 64 entries of 9 bits (distributed RAM). The transmit side starts a frame 16 bytes
+after the first byte is available, unless the bytes queued up during the interframe gap, so the FIFO holds
+about 16 bytes. A 1,518-byte frame drifts by 0.3 bytes at 200 ppm.
+
+Loopback lane
+-------------
+
+``lane_loopback`` reads one entry per core cycle from the receive FIFO and writes the results into the
+result FIFO exactly 80 core cycles after the cycle in which it read the entry. An entry with gap ``n`` first
+gives ``n`` error results (source 7, default tag) for the sequences ``q - n`` to ``q - 1``, one per cycle,
+during which the lane reads nothing. A descriptor entry then gives its echo result (source 6, the echo tag of
+the interface), a gap entry nothing more, and an end entry an end marker. A ``writer_drained`` pulse of the
+receive FIFO makes the lane write an end marker of its own as soon as it is not expanding a gap.
+
+The delay line is a 128-word RAM written every cycle with the issue stage and read 79 words behind, plus its
+read register. After a core reset nothing leaves it until it has been filled once. A result that finds the
+result FIFO closed or full is dropped and counted (16-bit saturating ``dropped_count``), because a
+fixed-latency pipeline cannot wait. That happens during a transmit reset, as the interface allows.
+
+RGMII shell
+-----------
+
+The shell image answers the management port with an echo. Each RGMII receive pin has an IDDRX1F on the PHY's
+receive clock (rising edge bits 3:0 and RX_DV, falling edge bits 7:4 and RX_DV xor RX_ER). The received bytes
+of a frame, preamble and FCS included, go through a crossing FIFO into the RGMII transmit domain and leave
+through ODDRX1F cells, with the transmit clock sent edge-aligned because the PHY adds the clock delay. A byte
+carries a flag for the last byte of its frame. A frame with a receive error is cut after the byte before the
+error. Once a byte is refused by the FIFO (a transmit reset, or a full FIFO), the rest of that frame is
+dropped, so the transmit side never sends a fragment without its start.
+
+The transmit side starts a frame when 16 bytes have been available, or at once if the next frame queued up
+during the 12-byte gap after the previous one, which keeps the delay from growing over back-to-back frames.
+If the FIFO runs dry inside a frame, the transmit side sends one byte time with TX_ER and drops the rest of
+the frame. MDC is held low, MDIO and the flash data pins are released through bidirectional buffers, the
+flash chip select is held high, and ``phy_reset_n`` rises 10 ms after the core clock starts. The RGMII
+transmit clock comes from the lower-left PLL (``X2/Y94/EHXPLL_LL``), whose reference ``osc_left`` reaches it
+through general routing (Clocks).
+
+Crossings
+---------
+
+Each side has its own copy of the first group. The bound is the largest routed delay from the source
+register to the first register in the destination domain. In the full place and route reported under
+Timing results, no path between two domains was longer than 3.5 ns.
+
+=============================  =====================  =========================================  ===============
+Crossing                       Direction              Mechanism                                  Bound
+=============================  =====================  =========================================  ===============
+entry write pointer (8 bits)   receive to core        Gray code, two-flop synchronizer           6.67 ns
+entry read pointer (8 bits)    core to receive        Gray code, two-flop synchronizer           13.3 ns
+entry RAM                      receive to core        RAM written on the receive clock, read     13.3 ns
+                                                      two core cycles after the pointer arrives
+entry handshake levels         both ways              two-flop synchronizers                     one destination
+                                                                                                 period
+result write pointer (9 bits)  core to transmit       Gray code, two-flop synchronizer           13.3 ns
+result read pointer (9 bits)   transmit to core       Gray code, two-flop synchronizer           6.67 ns
+result RAM                     core to transmit       as the entry RAM                           6.67 ns
+result handshake levels        both ways              two-flop synchronizers                     one destination
+                                                                                                 period
+aligned, accepting,            receive to transmit    two-flop synchronizers                     6.67 ns
+peer_aligned
+resume sequence (9 bits)       receive to transmit    held while ``accepting`` is high, taken    13.3 ns
+                                                      only after two cycles of synchronized
+                                                      ``accepting``
+core running                   core to transmit       two-flop synchronizer                      6.67 ns
+default tag (16 bits)          core to transmit       held copy, toggle request and              6.67 ns
+                                                      acknowledge, resent on every round trip
+transmit reset                 core to transmit       reset synchronizer (3 stages)              6.67 ns
+gearing reset, clock stop      core to transmit I/O   levels 8 core cycles apart                 13.3 ns
+core, RGMII resets             core to each domain    reset synchronizer (3 stages)              destination
+                                                                                                 period
+PLL lock (right, RGMII)        PLL to core            two-flop synchronizer                      none
+left PLL lock                  PLL to core            reset synchronizer                         none
+echo write pointer (7 bits)    RGMII receive to       Gray code, two-flop synchronizer           8 ns
+                               RGMII transmit
+echo read pointer, RAM,        both ways              as above                                   8 ns
+handshake
+=============================  =====================  =========================================  ===============
+
+A Gray pointer bounded by the source period changes at most once while it is in flight, so the destination
+sees the old or the new value. The held buses are stable for at least two destination cycles before they
+are used. The default tag source has no reset, because a reset asserted while the destination samples it
+could tear it, and a reset of the destination heals on the next round trip (about 6 cycles).
+
+Verification
+------------
+
+The unit testbenches run under Verilator with ``make -f sim/unit/transmit/transmit.mk transmit-unit``, which
+fails unless every run prints its summary and PASS.
+
+=======================  ============================================================================
+Testbench                Checks
+=======================  ============================================================================
+crossing_fifo_tb         depths 8 and 32, clock ratios 150:75, 75:150, 125:124.75, 50:150 and 150:50
+                         MHz, two seeds each, 200,000 write cycles with random stalls on both
+                         sides, and write resets, read resets and both together at random moments,
+                         some with the write clock stopped during the reset. Every word read was
+                         written and accepted, words come in order without repeats, no word
+                         accepted after the last read reset opened is lost, no word from before a
+                         read reset is read, each write reset gives one ``writer_drained`` after its
+                         last word, the port is closed during its own reset and within three cycles
+                         of the other side's, and a word offered in the first open cycle after each
+                         reset is taken in that cycle.
+result_transmitter_tb    the lane stream is decoded from the training marker on. CRC-6 of every
+                         slot (by residue), training frames of every lane, sync exactly in slot 0,
+                         results in order with their fields, idle and sync sequences, status
+                         sequence and tag, flags, the status period around end markers,
+                         ``writer_drained`` and the race where ``accepting`` rises first, training
+                         after a peer loss with the results dropped, the held peer state, a
+                         transmit reset while accepting, the exit bound (15 cycles at the lane
+                         register), the slot latency (15 cycles from the FIFO read to the lane
+                         register) and a drain that arrives while the last result is
+                         still held.
+lane_loopback_tb         20,000 random entries with gaps up to 125, end entries, drained pulses and
+                         a result FIFO that refuses 1 % of the writes. Every result in order, with
+                         the latency of 80 cycles checked on each first result of an entry, and
+                         ``dropped_count``.
+reset_control_tb         power-up with the PLLs locking one after the other and their clocks
+                         starting only then, a request of one cycle and of 40 cycles for each
+                         domain alone, and a loss of the right PLL's lock. Every reset holds its
+                         domain for at least 16 core cycles and no other, each release comes right
+                         after an edge of the domain's own clock, the gearing is released before
+                         the edge clock starts and the domain after both, a transmit request
+                         restarts only its own side's gearing and stops the edge clock at least 8
+                         core cycles after the transmit reset, and the PHY reset stays low for its
+                         count.
+bus_crossing_tb          2,000 random changes of a 16-bit value at 75 MHz read at 150 MHz, with
+                         destination resets in between. The destination only ever shows values
+                         the source held, and follows each change within 200 ns (at most 108 ns
+                         was seen).
+rgmii_echo_tb            400 frames of 64 to 1,518 bytes, the transmit clock 200 ppm slow and then
+                         200 ppm fast, a receive error in one frame in 20, and six resets of either
+                         side in mid-frame. Every frame away from an error or a reset comes back
+                         whole and in order, and the others come back as a prefix or not at all.
+=======================  ============================================================================
+
+Each check was seen to fail on a changed copy of the RTL. The FIFO testbench failed with the pointer
+synchronizers reset by their own side, with the drain judged without the empty test, and with no wait
+before the judgement. The result testbench failed with the status period ended on ``accepting`` alone,
+with the CRC started from zero, with the resume sequence not loaded, with end markers ignored during
+training and with a drain applied ahead of the held result. The lane testbench failed with the delay one
+cycle long, with the error sequences off by one and with drain pulses ignored. The reset testbench failed
+with a stretch of 5 cycles, with the edge clock started before the gearing was released and with the edge
+clock stopped together with the transmit reset. The echo
+testbench failed without the dropping of refused frames and with the last-byte flag blind to receive
+errors, and the bus testbench with the request never toggled. A zero-delay simulation cannot show a torn
+capture, so the crossings' safety against metastability rests on the design rules and bounds above, not on
+these tests.
+
+Timing results
+--------------
+
+Out-of-context
+~~~~~~~~~~~~~~
+
+Each unit was placed and routed alone with ``nextpnr-ecp5 --out-of-context`` (static placer) at about a
+third above its clock, on three seeds. The figures are the routed maximum frequencies.
+
+======================  ====================  =======  =======  =======  ===============================
+Unit                    Clock (target)        Seed 1   Seed 2   Seed 3   Cells
+======================  ====================  =======  =======  =======  ===============================
+result_transmitter      150 MHz (200 MHz)     216.4    225.7    234.2    344 LUT4, 374 FF
+lane_loopback           75 MHz (100 MHz)      150.1    156.3    156.1    312 LUT4, 157 FF, 1 DP16KD
+crossing_fifo, entries  write 150 (200 MHz)   224.9    213.0    226.7    71 LUT4, 75 FF, 4 DP16KD
+                        read 75 (100 MHz)     237.2    266.7    246.8
+crossing_fifo, results  write 75 (100 MHz)    200.0    185.5    189.4    76 LUT4, 82 FF, 1 DP16KD
+                        read 150 (200 MHz)    239.4    225.2    259.9
+rgmii_echo              receive (165 MHz)     222.2    218.0    217.3    128 LUT4, 143 FF, 12 DPR16X4
+                        transmit (165 MHz)    257.3    269.4    249.3
+reset_control           core (100 MHz)        345.2    364.4    348.2    87 LUT4, 99 FF
+bus_crossing            source (100 MHz)      532.2    569.2    607.2    3 LUT4, 38 FF
+                        destination (200)     548.6    629.7    541.1
+======================  ====================  =======  =======  =======  ===============================
+
+Every unit meets its target on all three seeds. The result FIFO and the transmitter timed together
+reach 191.0, 189.0 and 192.0 MHz on the transmit clock, short of 200 MHz. That path is the DP16KD's
+unregistered read output (4.26 ns from the clock) plus about 1 ns of routing into the holding register,
+with no logic between. Yosys maps block RAM only without the output register, so the path cannot be
+shortened without instantiating the RAM by hand, and at the real 150 MHz it has 1.4 ns of slack. These
+runs time each unit alone with its ports unconstrained.
+
+Whole image
+~~~~~~~~~~~
+
+One full place and route of the shell image (seed 1, static placer, ``constraints/ermine.lpf`` and
+``constraints/timing.lpf``) met every clock: transmit A 188.9 MHz and transmit B 191.6 MHz against 150
+MHz, core 105.8 MHz against 75 MHz, receive A 194.3 and receive B 200.7 MHz against 150 MHz, RGMII transmit
+252.0 and RGMII receive 223.2 MHz against 125 MHz. The largest routed delay between domains was 3.5 ns (core
+to transmit B, bound 6.67 ns or more), so every crossing listed above stayed under its bound. nextpnr gives
+zero delay to every global and edge clock net, so the same run cannot show the skew between the two
+ECLKSYNCB outputs of a side. Hold was not checked in this run. The release figures on four seeds come from
+the flow.

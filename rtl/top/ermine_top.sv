@@ -1,0 +1,306 @@
+module ermine_top
+  import ermine_pkg::*;
+(
+  input  logic                        osc_left,
+  input  logic                        osc_right,
+
+  input  logic                        descriptor_a_clock,
+  input  logic [DESCRIPTOR_LANES-1:0] descriptor_a_data,
+  output logic                        result_a_clock,
+  output logic [RESULT_LANES-1:0]     result_a_data,
+  input  logic                        descriptor_b_clock,
+  input  logic [DESCRIPTOR_LANES-1:0] descriptor_b_data,
+  output logic                        result_b_clock,
+  output logic [RESULT_LANES-1:0]     result_b_data,
+
+  input  logic                        rgmii_rx_clock,
+  input  logic [3:0]                  rgmii_rx_data,
+  input  logic                        rgmii_rx_control,
+  output logic                        rgmii_tx_clock,
+  output logic [3:0]                  rgmii_tx_data,
+  output logic                        rgmii_tx_control,
+  output logic                        mdio_clock,
+  inout  wire                         mdio_data,
+  output logic                        phy_reset_n,
+
+  output logic                        flash_cs_n,
+  inout  wire  [3:0]                  flash_data
+);
+
+  // clocks
+  logic left_edge_source;
+  logic core_clock;
+  logic transmit_a_clock;
+  logic left_lock;
+  logic right_edge_source;
+  logic transmit_b_clock;
+  logic right_lock;
+  logic rgmii_tx_source;
+  logic rgmii_lock;
+  logic [4:0] left_spare;
+  logic [5:0] right_spare;
+  logic [5:0] rgmii_spare;
+
+  (* keep, BEL = "X1/Y4/EHXPLL_UL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(8),
+    .CLKOS_CPHASE(7)
+  ) left_pll (
+    .CLKI(osc_left),
+    .CLKFB(left_edge_source),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b1),
+    .ENCLKOS(1'b1),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(left_edge_source),
+    .CLKOS(core_clock),
+    .CLKOS2(left_spare[0]),
+    .CLKOS3(left_spare[1]),
+    .LOCK(left_lock),
+    .INTLOCK(left_spare[2]),
+    .REFCLK(left_spare[3]),
+    .CLKINTFB(left_spare[4])
+  );
+
+  (* keep, BEL = "X125/Y4/EHXPLL_UR" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1)
+  ) right_pll (
+    .CLKI(osc_right),
+    .CLKFB(right_edge_source),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b1),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(right_edge_source),
+    .CLKOS(right_spare[0]),
+    .CLKOS2(right_spare[1]),
+    .CLKOS3(right_spare[2]),
+    .LOCK(right_lock),
+    .INTLOCK(right_spare[3]),
+    .REFCLK(right_spare[4]),
+    .CLKINTFB(right_spare[5])
+  );
+
+  // The lower PLLs have their dedicated inputs in the 2.5 V banks, so this reference reaches the
+  // lower-left site through general routing. Every PLL site is fixed, since the placer otherwise hands
+  // out the upper sites in cell order.
+  (* keep, BEL = "X2/Y94/EHXPLL_LL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(5),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_DIV(4),
+    .CLKOP_CPHASE(3)
+  ) rgmii_pll (
+    .CLKI(osc_left),
+    .CLKFB(rgmii_tx_source),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b1),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(rgmii_tx_source),
+    .CLKOS(rgmii_spare[0]),
+    .CLKOS2(rgmii_spare[1]),
+    .CLKOS3(rgmii_spare[2]),
+    .LOCK(rgmii_lock),
+    .INTLOCK(rgmii_spare[3]),
+    .REFCLK(rgmii_spare[4]),
+    .CLKINTFB(rgmii_spare[5])
+  );
+
+  // resets
+  logic       core_power_reset;
+  logic       core_reset;
+  logic [1:0] receive_reset_request;
+  logic       transmit_a_reset;
+  logic       transmit_b_reset;
+  logic [1:0] transmit_clock_stop;
+  logic [1:0] transmit_gearing_reset;
+  logic       rgmii_rx_reset;
+  logic       rgmii_tx_reset;
+  logic [6:0] reset_request;
+
+  // driven by the register bus in the full image
+  assign reset_request = '0;
+
+  reset_control resets (
+    .core_clock,
+    .left_lock,
+    .right_lock,
+    .rgmii_lock,
+    .reset_request,
+    .transmit_a_clock,
+    .transmit_b_clock,
+    .rgmii_rx_clock,
+    .rgmii_tx_clock(rgmii_tx_source),
+    .core_power_reset,
+    .core_reset,
+    .receive_reset_request,
+    .transmit_a_reset,
+    .transmit_b_reset,
+    .transmit_clock_stop,
+    .transmit_gearing_reset,
+    .rgmii_rx_reset,
+    .rgmii_tx_reset,
+    .phy_reset_n
+  );
+
+  // core registers
+  logic [15:0] default_tag;
+
+  always_ff @(posedge core_clock or posedge core_reset) begin
+    if (core_reset)
+      default_tag <= 16'h0000;
+    else
+      default_tag <= default_tag;
+  end
+
+  // links
+  logic [1:0]        clock_present;
+  logic [1:0]        aligned;
+  logic [1:0][15:0]  crc_error_count;
+  logic [1:0][15:0]  gap_count;
+  logic [1:0][7:0]   retrain_count;
+  logic [1:0][15:0]  dropped_count;
+  logic [1:0]        training;
+  logic [1:0]        status_active;
+
+  link_side #(.SIDE(0)) side_a (
+    .core_clock,
+    .core_power_reset,
+    .core_reset,
+    .default_tag,
+    .receive_reset_request(receive_reset_request[0]),
+    .edge_clock_source(left_edge_source),
+    .transmit_clock(transmit_a_clock),
+    .transmit_reset(transmit_a_reset),
+    .transmit_clock_stop(transmit_clock_stop[0]),
+    .transmit_gearing_reset(transmit_gearing_reset[0]),
+    .descriptor_clock(descriptor_a_clock),
+    .descriptor_data(descriptor_a_data),
+    .result_clock(result_a_clock),
+    .result_data(result_a_data),
+    .clock_present(clock_present[0]),
+    .aligned(aligned[0]),
+    .crc_error_count(crc_error_count[0]),
+    .gap_count(gap_count[0]),
+    .retrain_count(retrain_count[0]),
+    .dropped_count(dropped_count[0]),
+    .training(training[0]),
+    .status_active(status_active[0])
+  );
+
+  link_side #(.SIDE(1)) side_b (
+    .core_clock,
+    .core_power_reset,
+    .core_reset,
+    .default_tag,
+    .receive_reset_request(receive_reset_request[1]),
+    .edge_clock_source(right_edge_source),
+    .transmit_clock(transmit_b_clock),
+    .transmit_reset(transmit_b_reset),
+    .transmit_clock_stop(transmit_clock_stop[1]),
+    .transmit_gearing_reset(transmit_gearing_reset[1]),
+    .descriptor_clock(descriptor_b_clock),
+    .descriptor_data(descriptor_b_data),
+    .result_clock(result_b_clock),
+    .result_data(result_b_data),
+    .clock_present(clock_present[1]),
+    .aligned(aligned[1]),
+    .crc_error_count(crc_error_count[1]),
+    .gap_count(gap_count[1]),
+    .retrain_count(retrain_count[1]),
+    .dropped_count(dropped_count[1]),
+    .training(training[1]),
+    .status_active(status_active[1])
+  );
+
+  // management port
+  logic [15:0] frame_count;
+  logic [15:0] underrun_count;
+
+  rgmii_shell management (
+    .receive_clock(rgmii_rx_clock),
+    .receive_reset(rgmii_rx_reset),
+    .pin_receive_data(rgmii_rx_data),
+    .pin_receive_control(rgmii_rx_control),
+    .transmit_clock(rgmii_tx_source),
+    .transmit_reset(rgmii_tx_reset),
+    .pin_transmit_clock(rgmii_tx_clock),
+    .pin_transmit_data(rgmii_tx_data),
+    .pin_transmit_control(rgmii_tx_control),
+    .frame_count,
+    .underrun_count
+  );
+
+  // mdio and flash data are released through explicit bidirectional buffers
+  logic       mdio_input;
+  logic [3:0] flash_input;
+
+  assign mdio_clock = 1'b0;
+
+  BB mdio_buffer (
+    .I(1'b0),
+    .T(1'b1),
+    .O(mdio_input),
+    .B(mdio_data)
+  );
+
+  // idle flash, its clock pin is driven through USRMCLK
+  assign flash_cs_n = 1'b1;
+
+  for (genvar i = 0; i < 4; i++) begin : flash_buffer
+    BB buffer (
+      .I(1'b0),
+      .T(1'b1),
+      .O(flash_input[i]),
+      .B(flash_data[i])
+    );
+  end
+
+  USRMCLK flash_clock (
+    .USRMCLKI(1'b0),
+    .USRMCLKTS(1'b1)
+  );
+
+  // status counters are read by the register bus in the full image
+  logic unused;
+  assign unused = &{1'b0, mdio_input, flash_input, left_spare, right_spare, rgmii_spare, clock_present, aligned, crc_error_count, gap_count, retrain_count, dropped_count,
+                    training, status_active, frame_count, underrun_count};
+
+endmodule

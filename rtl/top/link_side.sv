@@ -1,0 +1,179 @@
+module link_side
+  import ermine_pkg::*;
+#(
+  parameter int SIDE = 0
+) (
+  input  logic                        core_clock,
+  input  logic                        core_power_reset,
+  input  logic                        core_reset,
+  input  logic [15:0]                 default_tag,
+  input  logic                        receive_reset_request,
+
+  input  logic                        edge_clock_source,
+  output logic                        transmit_clock,
+  input  logic                        transmit_reset,
+  input  logic                        transmit_clock_stop,
+  input  logic                        transmit_gearing_reset,
+
+  input  logic                        descriptor_clock,
+  input  logic [DESCRIPTOR_LANES-1:0] descriptor_data,
+  output logic                        result_clock,
+  output logic [RESULT_LANES-1:0]     result_data,
+
+  output logic                        clock_present,
+  output logic                        aligned,
+  output logic [15:0]                 crc_error_count,
+  output logic [15:0]                 gap_count,
+  output logic [7:0]                  retrain_count,
+  output logic [15:0]                 dropped_count,
+  output logic                        training,
+  output logic                        status_active
+);
+
+  localparam int RECEIVE_DEPTH_LOG2 = 7;
+  localparam int RESULT_DEPTH_LOG2 = 8;
+
+  // receive domain
+  logic        receive_clock;
+  logic        receive_reset;
+  logic        entry_valid;
+  lane_entry_t entry;
+  logic        entry_ready;
+  logic        port_open;
+  logic        accepting;
+  logic [8:0]  resume_sequence;
+  logic        peer_aligned;
+
+  descriptor_link #(.LANES(DESCRIPTOR_LANES)) receiver (
+    .pin_clock(descriptor_clock),
+    .pin_data(descriptor_data),
+    .core_clock,
+    .core_power_reset,
+    .reset_request(receive_reset_request),
+    .clock_present,
+    .receive_clock,
+    .receive_reset,
+    .entry_valid,
+    .entry,
+    .entry_ready,
+    .port_open,
+    .aligned,
+    .accepting,
+    .resume_sequence,
+    .peer_aligned,
+    .crc_error_count,
+    .gap_count,
+    .retrain_count
+  );
+
+  // receive to core
+  logic        lane_entry_valid;
+  lane_entry_t lane_entry;
+  logic        lane_entry_ready;
+  logic        entry_stream_drained;
+  logic        lane_port_open;
+
+  crossing_fifo #(
+    .WIDTH($bits(lane_entry_t)),
+    .DEPTH_LOG2(RECEIVE_DEPTH_LOG2)
+  ) entry_crossing (
+    .write_clock(receive_clock),
+    .write_reset(receive_reset),
+    .write_data(entry),
+    .write_valid(entry_valid),
+    .write_ready(entry_ready),
+    .write_open(port_open),
+    .read_clock(core_clock),
+    .read_reset(core_reset),
+    .read_data(lane_entry),
+    .read_valid(lane_entry_valid),
+    .read_ready(lane_entry_ready),
+    .read_open(lane_port_open),
+    .writer_drained(entry_stream_drained)
+  );
+
+  // core
+  logic          lane_result_valid;
+  result_entry_t lane_result;
+  logic          lane_result_ready;
+
+  lane_loopback lane (
+    .clock(core_clock),
+    .reset(core_reset),
+    .default_tag,
+    .entry_valid(lane_entry_valid),
+    .entry(lane_entry),
+    .entry_ready(lane_entry_ready),
+    .entry_stream_drained,
+    .result_valid(lane_result_valid),
+    .result(lane_result),
+    .result_ready(lane_result_ready),
+    .dropped_count
+  );
+
+  // core to transmit
+  logic          result_valid;
+  result_entry_t result;
+  logic          result_ready;
+  logic          result_stream_drained;
+  logic          result_port_open;
+  logic          result_read_open;
+  logic [15:0]   transmit_default_tag;
+  logic          core_running;
+
+  crossing_fifo #(
+    .WIDTH($bits(result_entry_t)),
+    .DEPTH_LOG2(RESULT_DEPTH_LOG2)
+  ) result_crossing (
+    .write_clock(core_clock),
+    .write_reset(core_reset),
+    .write_data(lane_result),
+    .write_valid(lane_result_valid),
+    .write_ready(lane_result_ready),
+    .write_open(result_port_open),
+    .read_clock(transmit_clock),
+    .read_reset(transmit_reset),
+    .read_data(result),
+    .read_valid(result_valid),
+    .read_ready(result_ready),
+    .read_open(result_read_open),
+    .writer_drained(result_stream_drained)
+  );
+
+  bus_crossing #(.WIDTH(16)) default_tag_crossing (
+    .source_clock(core_clock),
+    .source_data(default_tag),
+    .destination_clock(transmit_clock),
+    .destination_reset(transmit_reset),
+    .destination_data(transmit_default_tag)
+  );
+
+  assign core_running = !core_reset;
+
+  result_link #(.SIDE(SIDE)) transmitter (
+    .edge_clock_source,
+    .transmit_clock,
+    .clock_stop(transmit_clock_stop),
+    .gearing_reset(transmit_gearing_reset),
+    .transmit_reset,
+    .result_valid,
+    .result,
+    .result_ready,
+    .result_stream_drained,
+    .aligned,
+    .accepting,
+    .peer_aligned,
+    .resume_sequence,
+    .core_running,
+    .default_tag(transmit_default_tag),
+    .training,
+    .status_active,
+    .pin_clock(result_clock),
+    .pin_data(result_data)
+  );
+
+  // open flags are for the register bus only
+  logic unused;
+  assign unused = &{1'b0, lane_port_open, result_port_open, result_read_open};
+
+endmodule
