@@ -209,8 +209,10 @@ The switch chip must:
 * give the default tag to every packet sent while the descriptor link is training, and to a held packet that
   has no result 1.9 us after it was sent.
 
-The last rule is a safeguard. It only acts on packets whose descriptor or result slot was lost to an error
-in a way that no later slot reveals, or while the result link itself is training.
+The last rule is a safeguard. It acts on packets whose descriptor or result slot was lost to an error in
+a way that no later slot reveals, on packets held while the result link itself is training, and on packets
+sent within about 800 ns before the end of a status period (the 300 ns exit bound and the 500 ns age rule),
+which no status slot covers and which the image does not accept.
 
 Result-link training
 --------------------

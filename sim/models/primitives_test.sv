@@ -1,0 +1,279 @@
+`timescale 1ns/1ps
+
+module primitives_test;
+
+  int failures = 0;
+  int checks = 0;
+  bit break_check = 1'b0;
+
+  task automatic check(input bit condition, input string what);
+    checks = checks + 1;
+    if (!condition) begin
+      failures = failures + 1;
+      $display("FAIL %s at %0.3f ns", what, $realtime);
+    end
+  endtask
+
+  // oscillator and PLL
+  logic oscillator = 1'b0;
+  always #20 oscillator = !oscillator;
+
+  logic fast_clock, slow_clock, locked;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(12), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_DIV(2), .CLKOP_CPHASE(1),
+    .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_ENABLE("ENABLED")
+  ) pll (
+    .CLKI(oscillator), .CLKFB(fast_clock), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(fast_clock), .CLKOS(slow_clock), .CLKOS2(), .CLKOS3(), .LOCK(locked), .INTLOCK(),
+    .REFCLK(), .CLKINTFB()
+  );
+
+  // transmit gearing
+  logic transmit_stop = 1'b1, transmit_divider_reset = 1'b1;
+  logic transmit_edge, transmit_clock;
+  logic [3:0] transmit_word = '0;
+  logic data_pin, clock_pin;
+
+  ECLKSYNCB #(.INSERTION_DELAY(0.3)) transmit_sync (
+    .ECLKI(fast_clock), .STOP(transmit_stop), .ECLKO(transmit_edge)
+  );
+  CLKDIVF #(.DIV("2.0")) transmit_divider (
+    .CLKI(transmit_edge), .RST(transmit_divider_reset), .ALIGNWD(1'b0), .CDIVX(transmit_clock)
+  );
+  ODDRX2F data_out (
+    .SCLK(transmit_clock), .ECLK(transmit_edge), .RST(1'b0),
+    .D0(transmit_word[0]), .D1(transmit_word[1]), .D2(transmit_word[2]), .D3(transmit_word[3]), .Q(data_pin)
+  );
+  ODDRX2F clock_out (
+    .SCLK(transmit_clock), .ECLK(transmit_edge), .RST(1'b0),
+    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(clock_pin)
+  );
+
+  // 15-bit pseudo-random stream, four bits per SCLK cycle
+  logic [14:0] generator = 15'h1;
+  function automatic logic [14:0] advance(input logic [14:0] state);
+    return {state[13:0], state[14] ^ state[13]};
+  endfunction
+
+  always @(posedge transmit_clock) begin
+    logic [14:0] next;
+    next = generator;
+    for (int i = 0; i < 4; i++) begin
+      transmit_word[i] <= next[14];
+      next = advance(next);
+    end
+    generator <= next;
+  end
+
+  // receive gearing
+  logic receive_stop = 1'b1, receive_divider_reset = 1'b1;
+  logic receive_edge, receive_clock;
+  logic load_n = 1'b0, move = 1'b0, direction = 1'b0;
+  logic delayed_data, limit;
+  logic [3:0] received;
+
+  ECLKSYNCB receive_sync (.ECLKI(clock_pin), .STOP(receive_stop), .ECLKO(receive_edge));
+  CLKDIVF receive_divider (
+    .CLKI(receive_edge), .RST(receive_divider_reset), .ALIGNWD(1'b0), .CDIVX(receive_clock)
+  );
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) data_delay (
+    .A(data_pin), .LOADN(load_n), .MOVE(move), .DIRECTION(direction), .Z(delayed_data), .CFLAG(limit)
+  );
+  IDDRX2F data_in (
+    .D(delayed_data), .SCLK(receive_clock), .ECLK(receive_edge), .RST(1'b0), .ALIGNWD(1'b0),
+    .Q0(received[0]), .Q1(received[1]), .Q2(received[2]), .Q3(received[3])
+  );
+
+  // checker: the received stream must follow the generator from some bit position on
+  logic [63:0] received_bits = '0;
+  int received_count = 0;
+  always @(posedge receive_clock) begin
+    received_bits <= {received_bits[59:0], received[0], received[1], received[2], received[3]};
+    received_count <= received_count + 1;
+  end
+
+  function automatic bit stream_valid(input logic [63:0] bits);
+    logic [14:0] state;
+    state = bits[63:49];
+    for (int i = 48; i >= 0; i--) begin
+      state = advance(state);
+      if (state[0] != bits[i])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic move_taps(input int count, input logic towards_less);
+    direction = towards_less;
+    repeat (count) begin
+      #2 move = 1'b1;
+      #2 move = 1'b0;
+    end
+  endtask
+
+  edge_monitor fast_monitor (.clock(fast_clock));
+  edge_monitor slow_monitor (.clock(slow_clock));
+  edge_monitor transmit_monitor (.clock(transmit_clock));
+  edge_monitor receive_monitor (.clock(receive_edge));
+
+  // double data rate single-clock pair
+  logic ddr_clock = 1'b0, ddr_delayed_clock;
+  logic ddr_pin;
+  logic [1:0] ddr_sent = '0, ddr_previous = '0;
+  logic [1:0] ddr_received;
+  int ddr_errors = 0, ddr_words = 0;
+
+  always #4 ddr_clock = !ddr_clock;
+  assign #2 ddr_delayed_clock = ddr_clock;
+
+  ODDRX1F ddr_out (.SCLK(ddr_clock), .RST(1'b0), .D0(ddr_sent[0]), .D1(ddr_sent[1]), .Q(ddr_pin));
+  IDDRX1F ddr_in (.D(ddr_pin), .SCLK(ddr_delayed_clock), .RST(1'b0), .Q0(ddr_received[0]), .Q1(ddr_received[1]));
+
+  logic [1:0] ddr_history [0:3];
+  always @(posedge ddr_clock) begin
+    ddr_sent <= $urandom;
+    ddr_history[0] <= ddr_sent;
+    for (int i = 1; i < 4; i++)
+      ddr_history[i] <= ddr_history[i - 1];
+  end
+
+  initial begin
+    real period, shortest;
+    int open_taps;
+    int first_good;
+    bit good [128];
+
+    if ($test$plusargs("break"))
+      break_check = 1'b1;
+
+    // lock
+    wait (locked);
+    check($realtime > 64 * 40.0 - 1.0 && $realtime < 66 * 40.0, "lock after 64 reference cycles");
+    fast_monitor.measure(600, period, shortest);
+    check(period > 3.332 && period < 3.335, $sformatf("CLKOP period %0.4f ns", period));
+    slow_monitor.measure(200, period, shortest);
+    check(period > (break_check ? 13.0 : 13.332) && period < (break_check ? 13.1 : 13.335),
+          $sformatf("CLKOS period %0.4f ns", period));
+
+    // divider held low in reset, then rises with the edge clock
+    #3.7 transmit_stop = 1'b0;
+    repeat (4) @(posedge transmit_edge);
+    check(transmit_clock == 1'b0, "CLKDIVF held low in reset");
+    @(negedge transmit_edge) transmit_divider_reset = 1'b0;
+    @(posedge transmit_edge);
+    #0.001 check(transmit_clock == 1'b1, "CLKDIVF rises with the first edge after reset");
+    transmit_monitor.measure(100, period, shortest);
+    check(period > 6.66 && period < 6.68, $sformatf("CLKDIVF period %0.4f ns", period));
+
+    // receive clock through ECLKSYNCB, stopped and restarted at odd times
+    #5.3 receive_stop = 1'b0;
+    #2.1 receive_divider_reset = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      fork
+        receive_monitor.measure(40, period, shortest);
+        begin
+          #($urandom_range(5, 60) + 0.001 * $urandom_range(0, 999)) receive_stop = 1'b1;
+          #($urandom_range(5, 30) + 0.001 * $urandom_range(0, 999)) receive_stop = 1'b0;
+        end
+      join
+      check(shortest > 1.6, $sformatf("ECLKSYNCB glitch of %0.3f ns", shortest));
+    end
+    check(receive_edge == 1'b0 || receive_edge == 1'b1, "ECLKSYNCB output known");
+
+    // insertion delay
+    @(posedge clock_pin);
+    period = $realtime;
+    @(posedge receive_edge);
+    check($realtime - period > 1.099 && $realtime - period < 1.101,
+          $sformatf("ECLKSYNCB insertion %0.3f ns", $realtime - period));
+
+    // delay sweep over the whole tap range
+    load_n = 1'b1;
+    for (int tap = 0; tap < 128; tap++) begin
+      repeat (20) @(posedge receive_clock);
+      good[tap] = stream_valid(received_bits);
+      check(limit == (tap == 127), $sformatf("CFLAG at tap %0d", tap));
+      if (tap < 127)
+        move_taps(1, 1'b0);
+    end
+    move_taps(3, 1'b0);
+    check(data_delay.taps == 127, "taps saturate at 127");
+    direction = 1'b1;
+    #1 check(limit == 1'b0, "CFLAG clear away from the limit");
+
+    // an eye between two closed taps must be about a bit time less the setup and hold window wide
+    first_good = -1;
+    open_taps = 0;
+    for (int tap = 1; tap < 128; tap++)
+      if (good[tap] && !good[tap - 1] && open_taps == 0)
+        first_good = tap;
+      else if (!good[tap] && good[tap - 1] && first_good > 0 && open_taps == 0)
+        open_taps = tap - first_good;
+    check(open_taps > (break_check ? 60 : 50) && open_taps < 62, $sformatf("eye of %0d taps from tap %0d", open_taps, first_good));
+    load_n = 1'b0;
+    #5 load_n = 1'b1;
+    check(data_delay.taps == 0, "LOADN loads DEL_VALUE");
+    move_taps(first_good + open_taps / 2, 1'b0);
+    repeat (8) @(posedge receive_clock);
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge receive_clock);
+      if (!stream_valid(received_bits)) begin
+        check(1'b0, "stream at the eye centre");
+        break;
+      end
+    end
+
+    // single-clock double data rate
+    check(ddr_words > 100 && ddr_errors == 0, $sformatf("IDDRX1F/ODDRX1F %0d errors in %0d words", ddr_errors, ddr_words));
+
+    $display("%0d checks, %0d failed", checks, failures);
+    if (failures == 0)
+      $display("PASS primitives");
+    else
+      $display("FAIL primitives");
+    $finish;
+  end
+
+  // each received pair equals a pair sent a fixed number of cycles earlier
+  int ddr_latency = -1;
+  always @(posedge ddr_clock) if ($realtime > 100.0) begin
+    if (ddr_latency < 0) begin
+      for (int i = 0; i < 4; i++)
+        if (ddr_history[i] == ddr_received && ddr_latency < 0)
+          ddr_latency = i;
+    end else begin
+      ddr_words <= ddr_words + 1;
+      if (ddr_history[ddr_latency] != ddr_received)
+        ddr_errors <= ddr_errors + 1;
+    end
+  end
+
+endmodule
+
+module edge_monitor (input logic clock);
+
+  int edges = 0;
+  real first = 0.0, last = 0.0, shortest = 1.0e9;
+
+  always @(clock) begin
+    if (edges > 0 && $realtime - last < shortest)
+      shortest = $realtime - last;
+    if (edges == 0)
+      first = $realtime;
+    last = $realtime;
+    edges = edges + 1;
+  end
+
+  task automatic measure(input int count, output real period, output real shortest_interval);
+    edges = 0;
+    shortest = 1.0e9;
+    wait (edges >= count + 1);
+    period = 2.0 * (last - first) / count;
+    shortest_interval = shortest;
+  endtask
+
+endmodule

@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+SIM_DIR := build/sim
+RTL_LIST := flow/rtl_files.f
+# ermine_pkg goes first because other packages import it and Icarus reads the files in order
+RTL_PACKAGE := rtl/pkg/ermine_pkg.sv
+RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(shell cat $(RTL_LIST)))
+
+SIM_MODELS := $(filter-out sim/models/primitives_test.sv,$(wildcard sim/models/*.sv))
+TB_PACKAGE := sim/tb/link_model_pkg.sv
+TB_MODELS := sim/tb/switch_model.sv sim/tb/rgmii_phy.sv
+TB_MONITORS := sim/tb/crossing_fifo_monitor.sv
+TB_TOP := sim/tb/ermine_tb.sv
+SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
+
+# every test runs in its own simulation after a power-up
+SIM_TESTS := power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc reset_rx_a reset_rx_b reset_tx_a reset_tx_b \
+  reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx
+SIM_JOBS := 3
+SIM_LIMIT_NS := 400000
+SIM_ARGS :=
+LONG_LIMIT_NS := 3000000
+
+VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
+ICARUS_IMAGE := $(SIM_DIR)/ermine_tb.vvp
+
+.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb
+
+$(VERILATOR_BINARY): $(SIM_SOURCES) sim/tb.mk
+	mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
+	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
+
+# a log without the final count line means the simulation crashed or hung, which is a failure.
+define run_tests
+	rm -rf $(SIM_DIR)/$(1)
+	mkdir -p $(SIM_DIR)/$(1)
+	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
+	  './$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true'
+	passed=0; failed=0; \
+	for test in $(SIM_TESTS); do \
+	  log=$(SIM_DIR)/$(1)/$$test.log; \
+	  grep -E '^(PASS|FAIL) ' $$log || true; \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log || true); \
+	  if [ -z "$$line" ]; then echo "FAIL $$test (no result line, see $$log)"; failed=$$((failed + 1)); continue; fi; \
+	  passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+sim: $(VERILATOR_BINARY)
+	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS))
+
+sim-long: $(VERILATOR_BINARY)
+	$(call run_tests,long,$(LONG_LIMIT_NS),+long $(SIM_ARGS))
+
+# four-state run of a shortened power-up. The reset tests need force, which Icarus lacks for this top. The
+# lookup files are left out while the shell top does not instantiate them, because Icarus elaborates every
+# module and sim/models has no DP16KD yet. Once the top uses them this build fails on the missing modules.
+ICARUS_RTL := $(filter-out rtl/lookup/%,$(RTL_FILES))
+
+$(ICARUS_IMAGE): $(SIM_SOURCES) sim/tb.mk
+	mkdir -p $(SIM_DIR)
+	iverilog -g2012 -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(ICARUS_RTL) $(TB_MODELS) $(TB_TOP) \
+	  > $(SIM_DIR)/icarus_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/icarus_build.log | tail -n 40; exit 1; }
+
+sim-icarus: $(ICARUS_IMAGE)
+	vvp -n $(ICARUS_IMAGE) +test=power_up +traffic_ns=2000 +limit_ns=80000 > $(SIM_DIR)/icarus.log 2>&1 || true
+	grep -E '^(PASS|FAIL) |ERROR' $(SIM_DIR)/icarus.log || true
+	grep -qx '1 passed, 0 failed' $(SIM_DIR)/icarus.log
+
+sim-models:
+	mkdir -p $(SIM_DIR)/models
+	iverilog -g2012 -o $(SIM_DIR)/models/primitives.vvp sim/models/*.sv
+	vvp -n $(SIM_DIR)/models/primitives.vvp > $(SIM_DIR)/models/icarus.log
+	grep -qx 'PASS primitives' $(SIM_DIR)/models/icarus.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module primitives_test \
+	  --Mdir $(SIM_DIR)/models/verilator -o primitives sim/models/*.sv > $(SIM_DIR)/models/build.log 2>&1
+	$(SIM_DIR)/models/verilator/primitives > $(SIM_DIR)/models/verilator.log
+	grep -qx 'PASS primitives' $(SIM_DIR)/models/verilator.log
+	echo "primitive models: PASS in Icarus and Verilator"
+
+# lint of the testbench and models only; the RTL is linted by the flow. The waived rules are the intended
+# style of behavioural models: blocking edge processes, declaration initial values, the clock gate latch,
+# unmodelled primitive inputs, and wide testbench arithmetic.
+LINT_WAIVERS := -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-LATCH -Wno-ZERODLY -Wno-WIDTH -Wno-UNUSEDPARAM \
+  -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-SYNCASYNCNET
+
+lint-tb:
+	mkdir -p $(SIM_DIR)
+	verilator --lint-only --timing -Wall -Wno-fatal --top-module ermine_tb $(LINT_WAIVERS) flow/lint.vlt \
+	  $(SIM_SOURCES) > $(SIM_DIR)/lint_tb.log 2>&1 || true
+	! grep -E '^%Error|^%Warning-[A-Z]+: sim/' $(SIM_DIR)/lint_tb.log
+	echo "testbench lint: clean"
+
+# smoke test of the synthesized netlist with the tool's own cell models, in Icarus because Verilator does not
+# take the bidirectional TRELLIS_IO model at the top level. Outside CI. The management port is left out
+# because the PHY reset counter is not kept in the netlist.
+NETLIST_FILE := build/synth/ermine_top_netlist.v
+YOSYS_CELL_DIR := $(shell yosys-config --datdir)/ecp5
+NETLIST_MODELS := $(filter-out sim/models/BB.sv,$(SIM_MODELS))
+NETLIST_IMAGE := $(SIM_DIR)/netlist/ermine_tb.vvp
+
+$(NETLIST_IMAGE): $(NETLIST_FILE) $(TB_PACKAGE) $(NETLIST_MODELS) $(TB_MODELS) $(TB_TOP) sim/tb.mk
+	mkdir -p $(SIM_DIR)/netlist
+	iverilog -g2012 -DNETLIST -DNO_INCLUDES -I$(YOSYS_CELL_DIR) -o $@ $(TB_PACKAGE) $(NETLIST_MODELS) \
+	  $(YOSYS_CELL_DIR)/cells_sim.v $(NETLIST_FILE) $(TB_MODELS) $(TB_TOP) \
+	  > $(SIM_DIR)/netlist_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/netlist_build.log | tail -n 40; exit 1; }
+
+sim-netlist: $(NETLIST_IMAGE)
+	vvp -n $(NETLIST_IMAGE) +test=power_up +traffic_ns=3000 +limit_ns=150000 > $(SIM_DIR)/netlist.log 2>&1 || true
+	grep -E '^(PASS|FAIL) |ERROR' $(SIM_DIR)/netlist.log | head -n 20 || true
+	grep -qx '1 passed, 0 failed' $(SIM_DIR)/netlist.log
+
+# line coverage of the RTL over the whole suite, outside CI
+COVERAGE_DIR := $(SIM_DIR)/coverage
+COVERAGE_BINARY := $(COVERAGE_DIR)/verilator/ermine_tb
+
+$(COVERAGE_BINARY): $(SIM_SOURCES) sim/tb.mk
+	mkdir -p $(COVERAGE_DIR)
+	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
+	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
+
+sim-coverage: $(COVERAGE_BINARY)
+	rm -rf $(COVERAGE_DIR)/runs $(COVERAGE_DIR)/annotated
+	mkdir -p $(COVERAGE_DIR)/runs
+	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
+	  './$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
+	  > $(COVERAGE_DIR)/runs/{}.log 2>&1 || true'
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
+	awk -F'[:,]' '/^SF:/ { file = $$2 } /^DA:/ && file ~ /rtl\// { total[file]++; if ($$3 > 0) hit[file]++ } \
+	  END { for (f in total) { printf "%-40s %5d/%5d %6.1f%%\n", f, hit[f], total[f], 100 * hit[f] / total[f]; \
+	  all += total[f]; covered += hit[f] } printf "RTL lines %d/%d %.1f%%\n", covered, all, 100 * covered / all }' \
+	  $(COVERAGE_DIR)/merged.info | sort | tee $(COVERAGE_DIR)/summary.txt

@@ -1,0 +1,678 @@
+`timescale 1ns/1ps
+
+module ermine_tb;
+
+  import link_model_pkg::*;
+
+  // board
+  logic oscillator = 1'b0;
+  always #20 oscillator = !oscillator;
+
+  logic        descriptor_a_clock, descriptor_b_clock;
+  logic [12:0] descriptor_a_data, descriptor_b_data;
+  wire         result_a_clock, result_b_clock;
+  wire  [3:0]  result_a_data, result_b_data;
+  wire         rgmii_rx_clock, rgmii_rx_control;
+  wire  [3:0]  rgmii_rx_data;
+  wire         rgmii_tx_clock, rgmii_tx_control;
+  wire  [3:0]  rgmii_tx_data;
+  wire         mdio_clock, phy_reset_n, flash_cs_n;
+  tri1         mdio_data;
+  tri1  [3:0]  flash_data;
+
+  ermine_top dut (
+    .osc_left(oscillator),
+    .osc_right(oscillator),
+    .descriptor_a_clock(descriptor_a_clock),
+    .descriptor_a_data(descriptor_a_data),
+    .result_a_clock(result_a_clock),
+    .result_a_data(result_a_data),
+    .descriptor_b_clock(descriptor_b_clock),
+    .descriptor_b_data(descriptor_b_data),
+    .result_b_clock(result_b_clock),
+    .result_b_data(result_b_data),
+    .rgmii_rx_clock(rgmii_rx_clock),
+    .rgmii_rx_data(rgmii_rx_data),
+    .rgmii_rx_control(rgmii_rx_control),
+    .rgmii_tx_clock(rgmii_tx_clock),
+    .rgmii_tx_data(rgmii_tx_data),
+    .rgmii_tx_control(rgmii_tx_control),
+    .mdio_clock(mdio_clock),
+    .mdio_data(mdio_data),
+    .phy_reset_n(phy_reset_n),
+    .flash_cs_n(flash_cs_n),
+    .flash_data(flash_data)
+  );
+
+  // the two sides run off their own clocks, one fast and one slow against the oscillator
+  switch_model #(.NAME("A"), .PPM(120.0), .DRIFT_PPM(60.0), .DRIFT_PERIOD(37000.0), .START_TIME(13.1)) side_a (
+    .descriptor_clock(descriptor_a_clock), .descriptor_data(descriptor_a_data),
+    .result_clock(result_a_clock), .result_data(result_a_data)
+  );
+
+  switch_model #(.NAME("B"), .PPM(-100.0), .DRIFT_PPM(80.0), .DRIFT_PERIOD(53000.0), .START_TIME(7.7)) side_b (
+    .descriptor_clock(descriptor_b_clock), .descriptor_data(descriptor_b_data),
+    .result_clock(result_b_clock), .result_data(result_b_data)
+  );
+
+  rgmii_phy #(.PPM(40.0)) phy (
+    .reset_n(phy_reset_n),
+    .rx_clock(rgmii_rx_clock), .rx_data(rgmii_rx_data), .rx_control(rgmii_rx_control),
+    .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control)
+  );
+
+`ifdef NETLIST
+`elsif VERILATOR
+  bind crossing_fifo crossing_fifo_monitor #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) monitor (.*);
+`endif
+
+  // reset request bits, as in the top level's reset_request
+  localparam int RX_A = 0;
+  localparam int RX_B = 1;
+  localparam int TX_A = 2;
+  localparam int TX_B = 3;
+  localparam int CORE = 4;
+  localparam int RGMII_RX = 5;
+  localparam int RGMII_TX = 6;
+
+  int side_a_answered_mark = 0;
+  int side_b_answered_mark = 0;
+  int side_a_corrupted_mark = 0;
+  int side_b_corrupted_mark = 0;
+  logic [6:0] forced_request = '0;
+  int passed = 0;
+  int failed = 0;
+  int tb_errors = 0;
+  int unknown_errors = 0;
+  string current_test = "";
+  real traffic_time = 20000.0;
+
+  task automatic tb_error(input string message);
+    tb_errors = tb_errors + 1;
+    $display("%0.3f ns test %s: ERROR %s", $realtime, current_test, message);
+  endtask
+
+  function automatic int all_errors();
+    return side_a.errors + side_b.errors + phy.errors + monitor_errors + tb_errors + unknown_errors;
+  endfunction
+
+  // each port is tested on its own because Icarus reports a concatenation with the pulled-up nets as unknown.
+  function automatic bit outputs_unknown();
+    return $isunknown(result_a_clock) || $isunknown(result_a_data) || $isunknown(result_b_clock)
+           || $isunknown(result_b_data) || $isunknown(rgmii_tx_clock) || $isunknown(rgmii_tx_data)
+           || $isunknown(rgmii_tx_control) || $isunknown(mdio_clock) || $isunknown(mdio_data)
+           || $isunknown(phy_reset_n) || $isunknown(flash_cs_n) || $isunknown(flash_data);
+  endfunction
+
+  // no unknown value on any output once the image is out of reset
+  bit check_unknown = 1'b0;
+  always @(result_a_clock or result_a_data or result_b_clock or result_b_data or rgmii_tx_clock
+           or rgmii_tx_data or rgmii_tx_control or mdio_clock or mdio_data or phy_reset_n or flash_cs_n
+           or flash_data or check_unknown)
+    if (check_unknown && outputs_unknown()) begin
+      unknown_errors = unknown_errors + 1;
+      if (unknown_errors <= 10)
+        $display("%0.3f ns ERROR unknown value on an output: result_a %b %b result_b %b %b rgmii_tx %b %b %b mdio %b %b phy_reset_n %b flash %b %b",
+                 $realtime, result_a_clock, result_a_data, result_b_clock, result_b_data, rgmii_tx_clock,
+                 rgmii_tx_data, rgmii_tx_control, mdio_clock, mdio_data, phy_reset_n, flash_cs_n, flash_data);
+    end
+
+  // every PLL has locked and every reset has been released well before this
+  initial begin
+    #8000;
+    check_unknown = 1'b1;
+  end
+
+  // static levels of the shell
+  always @(mdio_clock or flash_cs_n)
+    if (check_unknown && (mdio_clock !== 1'b0 || flash_cs_n !== 1'b1))
+      tb_error($sformatf("mdio_clock %b flash_cs_n %b", mdio_clock, flash_cs_n));
+
+  // the PHY reset is held for 10 ms, far longer than a test, so its counter is moved close to the end once
+  // it has been seen counting with phy_reset_n low.
+`ifndef NETLIST
+  initial begin
+    #5000;
+    if (phy_reset_n !== 1'b0 || dut.resets.phy_count == '0)
+      tb_error("phy_reset_n not held low and counting after power-up");
+    force dut.resets.phy_count = dut.resets.PHY_RESET_CYCLES - 100;
+    #1;
+    release dut.resets.phy_count;
+  end
+`endif
+
+  // Icarus does not force a variable that has a continuous assignment, so the reset tests run in Verilator only
+  task automatic request_reset(input logic [6:0] request);
+`ifdef NETLIST
+    tb_error("reset_request is not kept in the netlist");
+`elsif __ICARUS__
+    tb_error("reset_request cannot be forced in this simulator");
+`else
+    forced_request = request;
+    force dut.reset_request = forced_request;
+`endif
+  endtask
+
+  task automatic release_reset();
+`ifdef NETLIST
+`elsif __ICARUS__
+`else
+    release dut.reset_request;
+`endif
+  endtask
+
+  // helpers
+  task automatic wait_running(input int side, input real limit, output bit ok, output real took);
+    real start;
+    start = $realtime;
+    ok = 1'b0;
+    while ($realtime - start < limit) begin
+      #100;
+      if (side == 0 && side_a.link_running() && side_a.answered > side_a_answered_mark) begin
+        ok = 1'b1;
+        break;
+      end
+      if (side == 1 && side_b.link_running() && side_b.answered > side_b_answered_mark) begin
+        ok = 1'b1;
+        break;
+      end
+    end
+    took = $realtime - start;
+  endtask
+
+
+  task automatic mark_answers();
+    side_a_answered_mark = side_a.answered;
+    side_b_answered_mark = side_b.answered;
+  endtask
+
+  // stop traffic, let every packet reach an outcome, then start again
+  task automatic quiesce();
+    side_a.traffic_enabled = 1'b0;
+    side_b.traffic_enabled = 1'b0;
+    #2500;
+    if (side_a.unresolved() != 0)
+      tb_error($sformatf("side A has %0d packets without an outcome", side_a.unresolved()));
+    if (side_b.unresolved() != 0)
+      tb_error($sformatf("side B has %0d packets without an outcome", side_b.unresolved()));
+    side_a.traffic_enabled = 1'b1;
+    side_b.traffic_enabled = 1'b1;
+  endtask
+
+  task automatic send_frames(input int count);
+    for (int i = 0; i < count; i++)
+      phy.send_and_time($urandom_range(64, 160));
+  endtask
+
+  task automatic wait_echoes(input real limit);
+    real start;
+    start = $realtime;
+    while (phy.outstanding() != 0 && $realtime - start < limit)
+      #200;
+    if (phy.outstanding() != 0)
+      tb_error($sformatf("%0d frames not echoed", phy.outstanding()));
+  endtask
+
+  int errors_at_start;
+
+  task automatic start_test(input string name);
+    current_test = name;
+    errors_at_start = all_errors();
+    $display("%0.3f ns test %s: start", $realtime, name);
+  endtask
+
+  task automatic end_test();
+    int new_errors;
+    new_errors = all_errors() - errors_at_start;
+    side_a.summary();
+    side_b.summary();
+    if (new_errors == 0) begin
+      passed = passed + 1;
+      $display("PASS %s", current_test);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %s (%0d errors)", current_test, new_errors);
+    end
+  endtask
+
+  // power-up training of both sides, then full-rate traffic
+  task automatic power_up(input string name);
+    bit ok_a, ok_b;
+    real took_a, took_b;
+    start_test(name);
+    side_a.begin_outage();
+    side_b.begin_outage();
+    fork
+      wait_running(0, 150000.0, ok_a, took_a);
+      wait_running(1, 150000.0, ok_b, took_b);
+    join
+    if (!ok_a || !ok_b)
+      tb_error($sformatf("link not running after power-up (A %0d, B %0d)", ok_a, ok_b));
+    else
+      $display("%0.3f ns links running: side A after %0.1f us, side B after %0.1f us", $realtime,
+               took_a / 1000.0, took_b / 1000.0);
+    if (took_a > 110000.0 || took_b > 110000.0)
+      tb_error("power-up training longer than 110 us");
+    #2200;
+    side_a.end_outage();
+    side_b.end_outage();
+`ifdef NETLIST
+    // the PHY reset lasts 10 ms and its counter is not kept in the netlist, so the management port is left out
+    #(traffic_time);
+`else
+    wait (phy.running);
+    send_frames(2);
+    #(traffic_time);
+    wait_echoes(10000.0);
+`endif
+    quiesce();
+    if (name != "setup" || all_errors() != errors_at_start)
+      end_test();
+  endtask
+
+  // wait for a side that lost alignment to retrain within 100 us of the cause ending
+  task automatic expect_retrain(input int side, input real cause_end);
+    bit ok;
+    real took;
+    real training_end;
+    real start;
+    start = $realtime;
+    while ((side == 0 ? side_a.training : side_b.training) == 1'b0 && $realtime - start < 10000.0)
+      #20;
+    if ((side == 0 ? side_a.training : side_b.training) == 1'b0)
+      tb_error("the image did not report lost alignment within 10 us");
+    mark_answers();
+    wait_running(side, 150000.0, ok, took);
+    training_end = side == 0 ? side_a.last_training_end : side_b.last_training_end;
+    if (!ok)
+      tb_error("side not running again");
+    else if (training_end - cause_end > 100000.0)
+      tb_error($sformatf("descriptor link accepting %0.1f us after the cause ended", (training_end - cause_end) / 1000.0));
+    else
+      $display("%0.3f ns side %s accepting again %0.1f us after the cause ended", $realtime, side == 0 ? "A" : "B",
+               (training_end - cause_end) / 1000.0);
+  endtask
+
+  // what was received whole before the cause is answered, and the rest gets the default from status slots
+  task automatic check_drain(input int side, input real cause, input int status_mark, input int safeguard_mark,
+                             input bit by_status);
+    int not_answered;
+    not_answered = side == 0 ? side_a.not_answered_between(cause - 2000.0, cause - 300.0)
+                             : side_b.not_answered_between(cause - 2000.0, cause - 300.0);
+    if (not_answered != 0)
+      tb_error($sformatf("%0d descriptors received whole before the cause were not answered", not_answered));
+    if (!by_status)
+      return;
+    if ((side == 0 ? side_a.status_defaults : side_b.status_defaults) == status_mark)
+      tb_error("no packet was given the default tag by a status slot");
+    if ((side == 0 ? side_a.safeguard_defaults : side_b.safeguard_defaults) != safeguard_mark)
+      tb_error("packets released by the safeguard instead of status slots");
+  endtask
+
+  task automatic clock_drop(input string name, input logic level);
+    real dropped, restored;
+    int status_mark, safeguard_mark;
+    start_test(name);
+    side_a.stopped_level = level;
+    status_mark = side_a.status_defaults;
+    safeguard_mark = side_a.safeguard_defaults;
+    #3000;
+    side_a.begin_outage();
+    // stop between two bits in the middle of a frame
+    #(side_a.bit_time[(side_a.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+    dropped = $realtime;
+    side_a.clock_enabled = 1'b0;
+    #2000;
+    side_a.clock_enabled = 1'b1;
+    restored = $realtime;
+    expect_retrain(0, restored);
+    check_drain(0, dropped, status_mark, safeguard_mark, 1'b1);
+    #2500;
+    side_a.end_outage();
+    #(traffic_time);
+    quiesce();
+    end_test();
+  endtask
+
+  task automatic lost_alignment(input string name, input int side);
+    real cause;
+    int trainings;
+    int status_mark, safeguard_mark;
+    start_test(name);
+    #2000;
+    status_mark = side == 0 ? side_a.status_defaults : side_b.status_defaults;
+    safeguard_mark = side == 0 ? side_a.safeguard_defaults : side_b.safeguard_defaults;
+    trainings = side == 0 ? side_a.descriptor_trainings : side_b.descriptor_trainings;
+    if (side == 0)
+      side_a.begin_outage();
+    else
+      side_b.begin_outage();
+    if (name == "bit_slip")
+      side_a.lane_offset[5] = side_a.lane_offset[5] + 1;
+    else if (name == "crc_burst")
+      side_b.corrupt_slots = 5;
+    else if (name == "sync_loss")
+      side_a.corrupt_syncs = 2;
+    else
+      side_b.next_sequence = side_b.next_sequence + 9'd200;
+    cause = $realtime;
+    mark_answers();
+    expect_retrain(side, cause);
+    if ((side == 0 ? side_a.descriptor_trainings : side_b.descriptor_trainings) != trainings + 1)
+      tb_error("descriptor link did not retrain exactly once");
+    // packets numbered past the jump are more than 125 after s, so only the safeguard releases them
+    check_drain(side, cause, status_mark, safeguard_mark, name != "sequence_jump");
+    #2500;
+    if (side == 0)
+      side_a.end_outage();
+    else
+      side_b.end_outage();
+    #(traffic_time);
+    quiesce();
+    end_test();
+  endtask
+
+  // bad descriptor, idle and sync slots, never four in one superframe
+  task automatic bad_crc();
+    int errors_a, errors_b;
+    start_test("bad_crc");
+    errors_a = side_a.error_results;
+    errors_b = side_b.error_results;
+    side_a.rate_permille = 500;
+    side_b.rate_permille = 500;
+    #1000;
+    side_a.corrupt_descriptors = 1;
+    side_b.corrupt_idles = 1;
+    #3000;
+    side_a.corrupt_idles = 1;
+    side_b.corrupt_descriptors = 1;
+    #3000;
+    side_a.corrupt_syncs = 1;
+    side_b.corrupt_syncs = 1;
+    #3000;
+    side_a.rate_permille = 952;
+    side_b.rate_permille = 952;
+    side_a.corrupt_slots = 3;
+    #3000;
+    // a lone descriptor on a quiet side
+    side_b.rate_permille = 0;
+    #3000;
+    side_b.rate_permille = 1000;
+    side_b.corrupt_descriptors = 1;
+    #20;
+    side_b.rate_permille = 0;
+    #3000;
+    side_b.rate_permille = 952;
+    #5000;
+    quiesce();
+    if (side_a.error_results - errors_a != side_a.corrupted_total - side_a_corrupted_mark)
+      tb_error($sformatf("side A: %0d error results for %0d corrupted descriptors", side_a.error_results - errors_a,
+                         side_a.corrupted_total - side_a_corrupted_mark));
+    if (side_b.error_results - errors_b != side_b.corrupted_total - side_b_corrupted_mark)
+      tb_error($sformatf("side B: %0d error results for %0d corrupted descriptors", side_b.error_results - errors_b,
+                         side_b.corrupted_total - side_b_corrupted_mark));
+    if (side_a.corrupted_total == side_a_corrupted_mark || side_b.corrupted_total == side_b_corrupted_mark)
+      tb_error("no descriptor was corrupted");
+    end_test();
+  endtask
+
+
+  // a domain reset alone, in mid-traffic
+  task automatic domain_reset(input string name, input int which, input real length);
+    real released, requested;
+    bit ok;
+    real took;
+    int alignments;
+    int status_a, status_b, safeguard_a, safeguard_b, slots_a, slots_b;
+    start_test(name);
+    #2000;
+    status_a = side_a.status_defaults;
+    status_b = side_b.status_defaults;
+    safeguard_a = side_a.safeguard_defaults;
+    safeguard_b = side_b.safeguard_defaults;
+    slots_a = side_a.status_slots;
+    slots_b = side_b.status_slots;
+    alignments = which == TX_A ? side_a.result_alignments : side_b.result_alignments;
+    if (which == RX_A || which == TX_A || which == CORE)
+      side_a.begin_outage();
+    if (which == RX_B || which == TX_B || which == CORE)
+      side_b.begin_outage();
+    if (which == TX_A)
+      side_a.realign_on_training = 1'b1;
+    if (which == CORE) begin
+      side_a.rate_permille = 1000;
+      side_b.rate_permille = 1000;
+    end
+    if (which == RGMII_RX || which == RGMII_TX) begin
+      phy.loss_start = $realtime - 2000.0;
+      phy.loss_end = 1.0e18;
+      fork
+        if (which == RGMII_RX)
+          phy.send_and_time(64);
+        else
+          send_frames(6);
+      join_none
+      #300;
+    end
+    mark_answers();
+    requested = $realtime;
+    request_reset(7'(1 << which));
+    #(length);
+    release_reset();
+    released = $realtime;
+
+    // a frame whose first byte is on the pins in the first receive cycle after the reset
+    if (which == RGMII_RX) begin
+      wait (dut.rgmii_rx_reset == 1'b0);
+      phy.loss_end = $realtime;
+      if (phy.line_byte.size() != 0)
+        tb_error("receive line still busy when the RGMII receive reset ended");
+      send_frames(1);
+    end
+    if (which == RGMII_TX)
+      phy.loss_end = $realtime + 500.0;
+    if (which == CORE) begin
+      side_a.rate_permille = 952;
+      side_b.rate_permille = 952;
+    end
+
+    case (which)
+      RX_A: expect_retrain(0, released);
+      RX_B: expect_retrain(1, released);
+      TX_A, TX_B, CORE: begin
+        wait_running(which == TX_B ? 1 : 0, 150000.0, ok, took);
+        if (!ok)
+          tb_error("side A not running after the reset");
+        if (which == CORE) begin
+          wait_running(1, 150000.0, ok, took);
+          if (!ok)
+            tb_error("side B not running after the reset");
+        end
+      end
+      default: ;
+    endcase
+    if (which == TX_A && side_a.result_alignments != alignments + 1)
+      tb_error("switch result receiver did not re-align exactly once");
+    if (which == RX_A)
+      check_drain(0, requested, status_a, safeguard_a, 1'b1);
+    if (which == RX_B)
+      check_drain(1, requested, status_b, safeguard_b, 1'b1);
+    if ((which == TX_A && side_a.status_slots != slots_a) || (which == TX_B && side_b.status_slots != slots_b))
+      tb_error("status slots after a transmit reset, which leaves the descriptor link accepting");
+    if (which == CORE && (side_a.status_slots == slots_a || side_b.status_slots == slots_b))
+      tb_error("no status slots during the core reset");
+    if (which == RGMII_RX || which == RGMII_TX)
+      if (side_a.status_slots != slots_a || side_b.status_slots != slots_b)
+        tb_error("status slots during an RGMII reset");
+    #2500;
+    side_a.end_outage();
+    side_b.end_outage();
+    side_a.realign_on_training = 1'b0;
+    send_frames(2);
+    #(traffic_time);
+    wait_echoes(10000.0);
+    quiesce();
+    end_test();
+  endtask
+
+  // core reset with a full lane: status slots carry the last result sent and the core running flag is low
+  task automatic core_in_flight();
+    bit ok;
+    real took;
+    bit saw_core_stopped;
+    start_test("core_in_flight");
+    side_a.rate_permille = 1000;
+    side_b.rate_permille = 1000;
+    #3000;
+    side_a.begin_outage();
+    side_b.begin_outage();
+    mark_answers();
+    request_reset(7'(1 << CORE));
+    saw_core_stopped = 1'b0;
+    fork
+      begin
+        #1500;
+        release_reset();
+      end
+      begin
+        #600;
+        repeat (40) begin
+          #50;
+          if (side_a.in_status_period && !side_a.image_core_running)
+            saw_core_stopped = 1'b1;
+        end
+      end
+    join
+    wait_running(0, 150000.0, ok, took);
+    if (!ok)
+      tb_error("side A not running after the core reset");
+    wait_running(1, 150000.0, ok, took);
+    if (!ok)
+      tb_error("side B not running after the core reset");
+    if (!saw_core_stopped)
+      tb_error("no status slot with the core running flag at 0 during the core reset");
+    if (side_a.status_checked == 0 || side_b.status_checked == 0)
+      tb_error("no status slot was compared with the last result sent");
+    #2500;
+    side_a.end_outage();
+    side_b.end_outage();
+    side_a.rate_permille = 952;
+    side_b.rate_permille = 952;
+    #(traffic_time);
+    quiesce();
+    end_test();
+  endtask
+
+  // test selection
+  string test_list;
+  string tests [$];
+
+  function automatic void split_list(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first)
+          tests.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  real time_limit = 3000000.0;
+
+  initial begin
+    string first_test;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "power_up";
+    if ($test$plusargs("long")) begin
+      traffic_time = 200000.0;
+    end
+    void'($value$plusargs("traffic_ns=%f", traffic_time));
+    void'($value$plusargs("limit_ns=%f", time_limit));
+    split_list(test_list);
+
+    // per-lane board skew, and one lane close to ten bit times late
+    for (int l = 0; l < DESCRIPTOR_LANES; l++) begin
+      side_a.lane_skew[l] = 0.001 * $urandom_range(0, 400);
+      side_b.lane_skew[l] = 0.001 * $urandom_range(0, 400);
+    end
+    side_a.clock_skew = 0.001 * $urandom_range(0, 200);
+    side_b.clock_skew = 0.001 * $urandom_range(0, 200);
+    for (int i = 0; i < tests.size(); i++)
+      if (tests[i] == "skew") begin
+        side_b.lane_skew[7] = 9.6 * BIT_PERIOD;
+        side_a.lane_skew[2] = 9.3 * BIT_PERIOD;
+      end
+
+    first_test = "setup";
+    foreach (tests[i])
+      if (tests[i] == "power_up" || tests[i] == "skew")
+        first_test = tests[i];
+    power_up(first_test);
+
+    foreach (tests[i]) begin
+      side_a_corrupted_mark = side_a.corrupted_total;
+      side_b_corrupted_mark = side_b.corrupted_total;
+      run_test(tests[i]);
+    end
+    finish_run();
+  end
+
+  // an if chain, because Icarus does not compare strings in a case statement
+  task automatic run_test(input string name);
+    if (name == "power_up" || name == "skew")
+      ;
+    else if (name == "clock_drop")
+      clock_drop("clock_drop", 1'b0);
+    else if (name == "clock_stuck_high")
+      clock_drop("clock_stuck_high", 1'b1);
+    else if (name == "bit_slip")
+      lost_alignment("bit_slip", 0);
+    else if (name == "crc_burst")
+      lost_alignment("crc_burst", 1);
+    else if (name == "sync_loss")
+      lost_alignment("sync_loss", 0);
+    else if (name == "sequence_jump")
+      lost_alignment("sequence_jump", 1);
+    else if (name == "bad_crc")
+      bad_crc();
+    else if (name == "reset_rx_a")
+      domain_reset("reset_rx_a", RX_A, 200.0);
+    else if (name == "reset_rx_b")
+      domain_reset("reset_rx_b", RX_B, 13.0);
+    else if (name == "reset_tx_a")
+      domain_reset("reset_tx_a", TX_A, 200.0);
+    else if (name == "reset_tx_b")
+      domain_reset("reset_tx_b", TX_B, 13.0);
+    else if (name == "reset_core")
+      domain_reset("reset_core", CORE, 13.0);
+    else if (name == "reset_rgmii_rx")
+      domain_reset("reset_rgmii_rx", RGMII_RX, 600.0);
+    else if (name == "reset_rgmii_tx")
+      domain_reset("reset_rgmii_tx", RGMII_TX, 200.0);
+    else if (name == "core_in_flight")
+      core_in_flight();
+    else begin
+      start_test(name);
+      tb_error("unknown test");
+      end_test();
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    #(time_limit);
+    tb_error($sformatf("time limit of %0.0f ns reached", time_limit));
+    side_a.summary();
+    side_b.summary();
+    failed = failed + 1;
+    $display("FAIL %s (time limit)", current_test);
+    finish_run();
+  end
+
+endmodule
