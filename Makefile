@@ -1,0 +1,203 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+
+include flow/settings.mk
+
+# yosys-abc hangs with a long TMPDIR and no terminal
+export TMPDIR := /tmp
+
+BUILD := build
+SEED ?= $(firstword $(SEEDS))
+STAGE := python3 flow/stage.py
+NETLIST := $(BUILD)/synth/$(TOP).json
+NETLIST_VERILOG := $(BUILD)/synth/$(TOP)_netlist.v
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
+IMAGE_DIR := $(BUILD)/image
+
+CI_CHECKS := lint unit sim sim-icarus synth pack faults
+
+.PHONY: ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
+        unit-lookup unit-scripts sim sim-icarus sim-long synth pack pnr pnr-seeds \
+        bitstream flash flash-selftest model faults faults-selftest clean
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# lint
+lint: lint-files lint-rtl lint-lpf
+
+lint-files: | $(BUILD)
+	python3 scripts/check_file_list.py $(RTL_LIST) rtl
+	if grep -n -e '--timing-allow''-fail' -e '--lpf-allow''-unconstrained' Makefile flow/*.mk flow/*.tcl sim/tb.mk; then \
+	  echo "lint: the flow must not relax timing or pin checks"; exit 1; fi
+
+lint-rtl: | $(BUILD)
+	$(STAGE) --name lint --stamp $(BUILD)/lint/verilator.stamp \
+	  --inputs @$(RTL_LIST) flow/ecp5_cells.sv flow/lint.vlt --log $(BUILD)/lint/verilator.log -- \
+	  verilator --lint-only -Wall --top-module $(TOP) flow/lint.vlt flow/ecp5_cells.sv -f $(RTL_LIST)
+
+lint-lpf: | $(BUILD)
+	$(STAGE) --name pin-check --stamp $(BUILD)/lint/pins.stamp \
+	  --inputs scripts/check_lpf.py $(PIN_LPF) doc/interface.rst --log $(BUILD)/lint/pins.log -- \
+	  python3 scripts/check_lpf.py $(PIN_LPF)
+	$(STAGE) --name timing-check --stamp $(BUILD)/lint/timing.stamp \
+	  --inputs scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst --log $(BUILD)/lint/timing.log -- \
+	  python3 scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst
+
+# simulation, owned by sim/tb.mk
+sim sim-icarus sim-long: | $(BUILD)
+	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory -f sim/tb.mk $@
+
+# unit testbenches and script tests, owned by their areas
+UNIT_TESTS := tests/cases/lpf model/tests
+
+unit: unit-rtl unit-scripts
+
+unit-rtl: unit-models unit-descriptor unit-transmit unit-lookup
+
+unit-models: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/tb.mk sim-models
+
+unit-descriptor: | $(BUILD)
+	mkdir -p $(BUILD)/unit/descriptor
+	$(MAKE) --no-print-directory -f sim/unit/descriptor/descriptor.mk unit-descriptor \
+	  DESCRIPTOR_UNIT_BUILD=$(BUILD)/unit/descriptor
+
+unit-transmit: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/unit/transmit/transmit.mk transmit-unit TRANSMIT_BUILD=$(BUILD)/unit/transmit
+
+unit-lookup: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/unit/lookup/lookup.mk lookup-unit LOOKUP_BUILD=$(BUILD)/unit/lookup
+
+unit-scripts:
+	status=0; \
+	for folder in $(UNIT_TESTS); do python3 -m unittest discover -s $$folder || status=1; done; \
+	exit $$status
+
+# synthesis
+synth: | $(BUILD)
+	$(STAGE) --name synth --stamp $(BUILD)/synth/synth.stamp \
+	  --inputs @$(RTL_LIST) flow/synth.tcl flow/synth_cells.sv --outputs $(NETLIST) $(NETLIST_VERILOG) $(BUILD)/synth/statistics.txt \
+	  --log $(BUILD)/synth/yosys.log --timeout $(SYNTH_TIMEOUT) \
+	  --env TOP=$(TOP) RTL_LIST=$(RTL_LIST) NETLIST=$(NETLIST) NETLIST_VERILOG=$(NETLIST_VERILOG) \
+	        STATISTICS=$(BUILD)/synth/statistics.txt -- \
+	  yosys -c flow/synth.tcl
+
+# packing, also the constraint check of CI
+pack: synth
+	$(STAGE) --name pack --stamp $(BUILD)/pack/pack.stamp \
+	  --inputs $(NETLIST) $(PIN_LPF) $(TIMING_LPF) --outputs $(BUILD)/pack/report.json \
+	  --log $(BUILD)/pack/nextpnr.log --timeout $(PACK_TIMEOUT) -- \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) --lpf $(PIN_LPF) --lpf $(TIMING_LPF) \
+	  --pack-only --report $(BUILD)/pack/report.json
+	python3 scripts/pack_summary.py $(BUILD)/pack/report.json $(BUILD)/pack/nextpnr.log $(TIMING_LPF)
+
+# place and route on one seed; the record is written even when the run fails
+PNR_COMMAND = nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) --lpf $(PIN_LPF) --lpf $(TIMING_LPF) \
+  --placer $(PLACER) --seed $(SEED) --report $(PNR_DIR)/report.json --detailed-timing-report \
+  --placed-svg $(PNR_DIR)/placed.svg --textcfg $(PNR_DIR)/$(TOP).config --post-route flow/post_route.py
+
+pnr: synth
+	status=0; \
+	$(STAGE) --name pnr-seed$(SEED) --stamp $(PNR_DIR)/pnr.stamp \
+	  --inputs $(NETLIST) $(PIN_LPF) $(TIMING_LPF) flow/post_route.py \
+	  --outputs $(PNR_DIR)/report.json $(PNR_DIR)/post_route.json $(PNR_DIR)/$(TOP).config \
+	  --log $(PNR_DIR)/nextpnr.log --timeout $(PNR_TIMEOUT) \
+	  --env ERMINE_POST_ROUTE=$(PNR_DIR)/post_route.json ERMINE_CELL_TIMING=$(CELL_TIMING) \
+	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) -- \
+	  $(PNR_COMMAND) || status=$$?; \
+	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status \
+	  --command "$(PNR_COMMAND)" || status=1; \
+	exit $$status
+
+# the committed seed and three others, side by side
+pnr-seeds: synth
+	$(MAKE) --no-print-directory -k -j3 $(addprefix pnr-seed-,$(SEEDS)) || true
+	python3 scripts/run_record.py --compare $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) \
+	  --output $(BUILD)/pnr/seeds.rst
+
+pnr-seed-%:
+	$(MAKE) --no-print-directory pnr SEED=$*
+
+# images for the flash: the same design twice, told apart by the usercode
+bitstream: pnr
+	$(STAGE) --name primary-bitstream --stamp $(IMAGE_DIR)/primary.stamp \
+	  --inputs $(COMMITTED_DIR)/$(TOP).config --outputs $(IMAGE_DIR)/primary.bit \
+	  --log $(IMAGE_DIR)/primary.log -- \
+	  ecppack --spimode $(SPI_MODE) --usercode $(shell printf '%d' $(PRIMARY_USERCODE)) \
+	  --input $(COMMITTED_DIR)/$(TOP).config --bit $(IMAGE_DIR)/primary.bit
+	$(STAGE) --name fallback-bitstream --stamp $(IMAGE_DIR)/fallback.stamp \
+	  --inputs $(COMMITTED_DIR)/$(TOP).config --outputs $(IMAGE_DIR)/fallback.bit \
+	  --log $(IMAGE_DIR)/fallback.log -- \
+	  ecppack --spimode $(SPI_MODE) --usercode $(shell printf '%d' $(FALLBACK_USERCODE)) \
+	  --input $(COMMITTED_DIR)/$(TOP).config --bit $(IMAGE_DIR)/fallback.bit
+
+flash: bitstream flash-selftest
+	$(call assemble,primary,fallback,flash)
+	python3 scripts/check_flash.py $(IMAGE_DIR)/flash.bin --flash-mbit $(FLASH_MBIT) \
+	  --fallback-address $(FALLBACK_ADDRESS) \
+	  --primary-usercode $(PRIMARY_USERCODE) --fallback-usercode $(FALLBACK_USERCODE)
+
+# the checker must reject an image assembled the wrong way round
+flash-selftest: bitstream
+	$(call assemble,fallback,primary,swapped)
+	if python3 scripts/check_flash.py $(IMAGE_DIR)/swapped.bin --flash-mbit $(FLASH_MBIT) \
+	  --fallback-address $(FALLBACK_ADDRESS) \
+	  --primary-usercode $(PRIMARY_USERCODE) --fallback-usercode $(FALLBACK_USERCODE); then \
+	  echo "flash-selftest: FAILED, the swapped image was accepted"; exit 1; \
+	else echo "flash-selftest: swapped image rejected as it should be"; fi
+
+# $(1) at address 0, $(2) at the fallback address, jump block last
+define assemble
+	$(STAGE) --name $(3)-image --stamp $(IMAGE_DIR)/$(3).stamp \
+	  --inputs $(IMAGE_DIR)/$(1).bit $(IMAGE_DIR)/$(2).bit scripts/flash_jump.py $(shell command -v ecpmulti) \
+	  --outputs $(IMAGE_DIR)/$(3).bin \
+	  --log $(IMAGE_DIR)/$(3).log -- \
+	  bash -c 'ecpmulti --input $(IMAGE_DIR)/$(1).bit --address $(FALLBACK_ADDRESS) --input $(IMAGE_DIR)/$(2).bit \
+	    --flashsize $(FLASH_MBIT) --output $(IMAGE_DIR)/$(3).body && \
+	    python3 scripts/flash_jump.py $(IMAGE_DIR)/$(3).body $(IMAGE_DIR)/$(3).bin \
+	    --flash-mbit $(FLASH_MBIT) --jump-address $(FALLBACK_ADDRESS)'
+endef
+
+# protocol models, owned by formal/murphi
+model:
+	@fragment="$(wildcard formal/murphi/*.mk)"; \
+	test -n "$$fragment" || { echo "model: no make fragment in formal/murphi"; exit 1; }; \
+	$(MAKE) --no-print-directory -f $$fragment model
+
+# planted faults
+FAULT_OPTIONS :=
+
+faults: | $(BUILD)
+	python3 scripts/plant_faults.py run --table tests/faults/table.csv --work $(BUILD)/faults $(FAULT_OPTIONS)
+
+# the runner must fail on a fault that no check can see
+faults-selftest: | $(BUILD)
+	if python3 scripts/plant_faults.py run --table tests/faults/selftest.csv --work $(BUILD)/faults-selftest --minimum 1; then \
+	  echo "faults-selftest: FAILED, an invisible fault was reported as caught"; exit 1; \
+	else echo "faults-selftest: invisible fault reported as missed, as it should be"; fi
+
+ci: | $(BUILD)
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  options=""; \
+	  if [ "$$check" = faults ] && [ $$failed -eq 0 ]; then \
+	    echo "the unchanged tree has just passed every check, so the fault runner skips its baseline"; \
+	    options="FAULT_OPTIONS=--no-baseline"; \
+	  fi; \
+	  if $(MAKE) --no-print-directory -k $$check $$options; then passed=$$((passed + 1)); echo "=== $$check passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "=== $$check FAILED"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed checks:$$failures"; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci-summary; \
+	test $$failed -eq 0
+
+full: lint unit sim sim-icarus sim-long pnr-seeds flash model
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \
+	  $(BUILD)/faults-selftest

@@ -1,0 +1,28 @@
+rtl/pkg/ermine_pkg.sv
+rtl/lookup/lookup_pkg.sv
+rtl/cdc/bus_crossing.sv
+rtl/cdc/crossing_fifo.sv
+rtl/cdc/reset_synchronizer.sv
+rtl/cdc/synchronizer.sv
+rtl/core/lane_loopback.sv
+rtl/link/descriptor_clock_manager.sv
+rtl/link/descriptor_lane.sv
+rtl/link/descriptor_link.sv
+rtl/link/descriptor_receiver.sv
+rtl/link/result_link.sv
+rtl/link/result_transmitter.sv
+rtl/lookup/lookup_core.sv
+rtl/lookup/lookup_correct.sv
+rtl/lookup/lookup_entry_table.sv
+rtl/lookup/lookup_error_log.sv
+rtl/lookup/lookup_lutram.sv
+rtl/lookup/lookup_mac.sv
+rtl/lookup/lookup_ram.sv
+rtl/lookup/lookup_secded.sv
+rtl/lookup/lookup_syndrome.sv
+rtl/lookup/lookup_trie_level.sv
+rtl/rgmii/rgmii_echo.sv
+rtl/rgmii/rgmii_shell.sv
+rtl/top/ermine_top.sv
+rtl/top/link_side.sv
+rtl/top/reset_control.sv

@@ -1,0 +1,34 @@
+# device
+DEVICE_FLAGS := --85k --package CABGA381 --speed 8
+CELL_TIMING := /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
+
+# synthesis
+TOP := ermine_top
+RTL_LIST := flow/rtl_files.f
+
+# constraints
+PIN_LPF := constraints/ermine.lpf
+TIMING_LPF := constraints/timing.lpf
+
+# place and route; the first seed is the committed one
+SEEDS := $(shell cat flow/seeds)
+PLACER := static
+HOLD_ROUTE_FACTOR := 0.5
+HOLD_MARGIN := 0
+
+# bitstream and flash
+# ecpmulti rewrites each image and drops the SPI mode command, so the flash copies load in
+# plain SPI reads; SPI_MODE only holds for a bitstream loaded alone
+SPI_MODE := qspi
+PRIMARY_USERCODE := 0x45524d31
+FALLBACK_USERCODE := 0x45524d30
+
+# assumed: the board's QSPI part holds 128 Mbit, and its block protection covers the upper
+# half, where the fallback and the jump block sit
+FLASH_MBIT := 128
+FALLBACK_ADDRESS := 0x800000
+
+# time limits in seconds
+SYNTH_TIMEOUT := 1800
+PACK_TIMEOUT := 900
+PNR_TIMEOUT := 7200

@@ -1,0 +1,18 @@
+yosys -import
+
+set top $::env(TOP)
+set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# sources
+yosys read_slang -v $primitives -v flow/synth_cells.sv -f $::env(RTL_LIST) --top $top
+yosys hierarchy -check -top $top
+
+# mapping
+yosys synth_ecp5 -top $top -json $::env(NETLIST)
+
+# netlist for the gate-level smoke test
+yosys write_verilog -noattr $::env(NETLIST_VERILOG)
+
+# reports
+yosys tee -o $::env(STATISTICS) stat
+yosys check -assert

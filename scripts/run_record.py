@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import struct
+import subprocess
+import sys
+import zlib
+
+UTILIZATION = [
+    ('LUT4', 'TRELLIS_COMB'),
+    ('TRELLIS_FF', 'TRELLIS_FF'),
+    ('DP16KD', 'DP16KD'),
+    ('EHXPLLL', 'EHXPLLL'),
+    ('IO', 'TRELLIS_IO'),
+]
+
+PALETTE = [
+    (230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180), (70, 240, 240),
+    (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128), (170, 110, 40), (128, 0, 0),
+    (170, 255, 195), (128, 128, 0), (0, 0, 128), (128, 128, 128),
+]
+
+
+def clock_name(name):
+    return name.replace('$glbnet$', '')
+
+
+def tool_version(command):
+    try:
+        text = subprocess.run(command, capture_output=True, text=True, timeout=60,
+                              stdin=subprocess.DEVNULL)
+        lines = (text.stdout + text.stderr).strip().splitlines()
+        return lines[0] if lines else 'unknown'
+    except (OSError, subprocess.SubprocessError):
+        return 'not found'
+
+
+def commit():
+    try:
+        head = subprocess.run(['git', 'rev-parse', '--short', 'HEAD'], capture_output=True, text=True,
+                              timeout=30).stdout.strip()
+        dirty = subprocess.run(['git', 'status', '--porcelain'],
+                               capture_output=True, text=True, timeout=30).stdout.strip()
+    except (OSError, subprocess.SubprocessError):
+        return 'unknown'
+    if not head:
+        return 'no commit'
+    return head + (' with local changes' if dirty else '')
+
+
+def load_json(path):
+    if not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def parse_log(path):
+    result = {'fmax': {}, 'cross_domain': [], 'errors': [], 'present': os.path.isfile(path)}
+    if not result['present']:
+        return result
+    fmax_line = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+    cross_line = re.compile(r'Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns')
+    with open(path, errors='replace') as handle:
+        for line in handle:
+            match = fmax_line.search(line)
+            if match:
+                # the last report of a clock is the routed one
+                result['fmax'][match.group(1)] = {
+                    'achieved': float(match.group(2)), 'constraint': float(match.group(4)),
+                    'verdict': match.group(3)}
+                continue
+            match = cross_line.search(line)
+            if match:
+                result['cross_domain'].append((match.group(1).strip(), match.group(2).strip(),
+                                               float(match.group(3))))
+                continue
+            if line.startswith('ERROR') or 'FAIL' in line:
+                result['errors'].append(line.rstrip())
+    # the placer and the router each print the table, the router's comes last
+    seen = {}
+    for start, end, delay in result['cross_domain']:
+        seen[(start, end)] = delay
+    result['cross_domain'] = [(start, end, delay) for (start, end), delay in seen.items()]
+    return result
+
+
+def write_png(path, width, height, pixels):
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack('>I', len(data)) + body + struct.pack('>I', zlib.crc32(body) & 0xffffffff)
+
+    raw = b''.join(b'\x00' + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+    with open(path, 'wb') as handle:
+        handle.write(b'\x89PNG\r\n\x1a\n')
+        handle.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b'IDAT', zlib.compress(raw, 9)))
+        handle.write(chunk(b'IEND', b''))
+
+
+def unit_of(cell_name):
+    if cell_name.startswith('$'):
+        return '(tool)'
+    if '.' not in cell_name:
+        return '(top)'
+    return cell_name.split('.', 1)[0]
+
+
+def placement_picture(placement, path, scale=4):
+    width_tiles = max(item[2] for item in placement) + 1
+    height_tiles = max(item[3] for item in placement) + 1
+    counts = {}
+    totals = {}
+    for name, kind, x, y in placement:
+        unit = unit_of(name)
+        totals[unit] = totals.get(unit, 0) + 1
+        tile = counts.setdefault((x, y), {})
+        tile[unit] = tile.get(unit, 0) + 1
+    units = sorted(totals, key=lambda unit: -totals[unit])
+    colour = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
+
+    width = width_tiles * scale
+    height = height_tiles * scale
+    pixels = bytearray([255]) * (width * height * 3)
+    for row in range(height):
+        for column in range(width):
+            if row % scale != scale - 1 and column % scale != scale - 1:
+                offset = (row * width + column) * 3
+                pixels[offset:offset + 3] = b'\xe6\xe6\xe6'
+    for (x, y), tile in counts.items():
+        unit = max(tile, key=lambda name: tile[name])
+        red, green, blue = colour[unit]
+        for row in range(y * scale, y * scale + scale - 1):
+            for column in range(x * scale, x * scale + scale - 1):
+                offset = (row * width + column) * 3
+                pixels[offset:offset + 3] = bytes((red, green, blue))
+    write_png(path, width, height, pixels)
+    return [(unit, '#%02x%02x%02x' % colour[unit], totals[unit]) for unit in units]
+
+
+def table(header, rows):
+    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
+    rule = '  '.join('=' * width for width in widths)
+    lines = [rule, '  '.join(str(item).ljust(width) for item, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append('  '.join(str(item).ljust(width) for item, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return '\n'.join(lines)
+
+
+def summarize(run_dir, status):
+    report = load_json(os.path.join(run_dir, 'report.json'))
+    post = load_json(os.path.join(run_dir, 'post_route.json'))
+    log = parse_log(os.path.join(run_dir, 'nextpnr.log'))
+    problems = []
+    if status != 0:
+        problems.append(f'nextpnr exited with status {status}')
+    if not log['present']:
+        problems.append('no nextpnr log')
+    if report is None:
+        problems.append('no --report JSON')
+    if post is None:
+        problems.append('no post-route results (hold and crossings unchecked)')
+
+    fmax = {}
+    source = report['fmax'] if report else {}
+    for name, entry in source.items():
+        fmax[name] = {'achieved': entry['achieved'], 'constraint': entry['constraint']}
+    if not fmax:
+        for name, entry in log['fmax'].items():
+            fmax[name] = {'achieved': entry['achieved'], 'constraint': entry['constraint']}
+    if not fmax:
+        problems.append('no clock figures in the report or the log')
+
+    clocks = {}
+    for name, entry in sorted(fmax.items()):
+        achieved, constraint = entry['achieved'], entry['constraint']
+        setup = 1000.0 / constraint - 1000.0 / achieved if achieved > 0 else float('-inf')
+        hold = (post or {}).get('hold', {}).get(name)
+        insertion = (post or {}).get('clock_insertion_ps', {}).get(name)
+        clocks[name] = {'constraint_mhz': constraint, 'achieved_mhz': achieved, 'setup_slack_ns': setup,
+                        'hold': hold, 'insertion_ps': insertion}
+        if achieved < constraint:
+            problems.append(f'{clock_name(name)} reaches {achieved:.2f} MHz of {constraint:.2f} MHz')
+        if post is not None:
+            if hold is None:
+                problems.append(f'{clock_name(name)} has no hold path analysed')
+            elif hold['violations']:
+                problems.append(f'{clock_name(name)} has {hold["violations"]} hold violations, '
+                                f'worst {hold["worst_ps"]} ps')
+
+    if post is not None:
+        glitchy = [crossing for crossing in post['crossings'] if crossing['kind'] == 'logic']
+        for crossing in glitchy[:10]:
+            problems.append(f'{crossing["to"]} takes gates of several flops across from '
+                            f'{clock_name(crossing["launch_clock"])}')
+        if len(glitchy) > 10:
+            problems.append(f'{len(glitchy) - 10} more crossing connections through logic')
+
+    utilization = {}
+    if report:
+        for label, key in UTILIZATION:
+            entry = report['utilization'].get(key)
+            if entry is None:
+                problems.append(f'utilization has no {key}')
+            else:
+                utilization[label] = (entry['used'], entry['available'])
+
+    return {
+        'run_dir': run_dir, 'status': status, 'passed': not problems, 'problems': problems,
+        'clocks': clocks, 'utilization': utilization, 'log': log, 'post': post,
+    }
+
+
+def write_record(summary, seed, command):
+    run_dir = summary['run_dir']
+    post = summary['post']
+    lines = []
+    title = f'Place and route, seed {seed}'
+    lines += [title, '=' * len(title), '']
+    lines.append(f'The run {"passed" if summary["passed"] else "failed"}.')
+    for problem in summary['problems']:
+        lines.append(f'  {problem}.')
+    lines.append('')
+
+    lines += ['Run', '---', '']
+    lines.append(table(['Item', 'Value'], [
+        ['command', command or 'not given'],
+        ['seed', seed],
+        ['commit', commit()],
+        ['yosys', tool_version(['yosys', '-V'])],
+        ['nextpnr-ecp5', tool_version(['nextpnr-ecp5', '--version'])],
+        ['ecppack', tool_version(['ecppack', '--version'])],
+    ]))
+    lines.append('')
+
+    lines += ['Clocks', '------', '']
+    rows = []
+    for name, clock in summary['clocks'].items():
+        hold = clock['hold']
+        insertion = clock.get('insertion_ps')
+        rows.append([
+            clock_name(name), f'{clock["constraint_mhz"]:.2f}', f'{clock["achieved_mhz"]:.2f}',
+            f'{clock["setup_slack_ns"]:.3f}',
+            'not checked' if hold is None else f'{hold["worst_ps"] / 1000:.3f}',
+            'not checked' if hold is None else f'{hold["violations"]} of {hold["paths"]}',
+            '-' if insertion is None else f'{insertion[0] / 1000:.3f} to {insertion[1] / 1000:.3f}',
+        ])
+    lines.append(table(['Clock', 'Target (MHz)', 'Fmax (MHz)', 'Setup slack (ns)', 'Hold slack (ns)',
+                        'Hold violations', 'Clock arrival (ns)'], rows) if rows else 'No clock figures were found.')
+    lines.append('')
+    lines.append('Setup slack is the period of the target less the period at the achieved Fmax, as '
+                 'nextpnr-ecp5 reports setup only. Hold slack comes from the post-route check of '
+                 'flow/post_route.py on the routed delays. Clock arrival is the smallest and largest '
+                 'routed delay of the clock net to the pins the check uses, as nextpnr models it.')
+    if post:
+        parameters = post['parameters']
+        lines.append(f'That check takes clock-to-q {parameters["clock_to_q_fast_ps"]} ps (fast), routing '
+                     f'times {parameters["route_factor"]}, logic delay zero, the slow hold time and a margin of '
+                     f'{parameters.get("hold_margin_ps", 0):g} ps, so its data path is pessimistic, and the clock skew '
+                     f'is the modelled one. Paths from IOLOGIC and PLL cells are not part of it '
+                     f'({sum(post["not_analysed_drivers"].values())} driver connections).')
+    lines.append('')
+
+    lines += ['Utilization', '-----------', '']
+    rows = [[label, used, available, f'{100.0 * used / available:.1f}']
+            for label, (used, available) in summary['utilization'].items()]
+    lines.append(table(['Resource', 'Used', 'Available', 'Percent'], rows) if rows else 'No utilization report.')
+    lines.append('')
+
+    lines += ['Clock crossings', '---------------', '']
+    if post:
+        groups = {}
+        for crossing in post['crossings']:
+            key = (clock_name(crossing['launch_clock']), clock_name(crossing['capture_clock']))
+            group = groups.setdefault(key, {'direct': 0, 'buffered': 0, 'memory': 0, 'logic': 0, 'route': 0,
+                                            'bound': 0})
+            group[crossing['kind']] += 1
+            group['route'] = max(group['route'], crossing['route_ps'])
+            group['bound'] = max(group['bound'], crossing['bound_ps'])
+        rows = [[start, end, group['direct'], group['buffered'], group['memory'], group['logic'],
+                 f'{group["route"] / 1000:.3f}',
+                 f'{group["bound"] / 1000:.3f}'] for (start, end), group in sorted(groups.items())]
+        lines.append(table(['From', 'To', 'Direct', 'Buffered', 'Memory', 'Logic', 'Route max (ns)', 'Bound (ns)'],
+                           rows)
+                     if rows else 'No connection crosses between clocks.')
+        lines.append('')
+        lines.append('Every crossing connection is listed in crossings.csv beside this record. Direct is a flop '
+                     'feeding a flop of the other clock (synchronizer first stages and Gray pointers), buffered '
+                     'passes gates that only one flop feeds, memory is distributed RAM written on one clock and '
+                     'read on the other, and logic combines several flops before the capture flop, which can '
+                     'glitch, so the run fails on it. The bound adds the slow clock-to-q and a slow LUT '
+                     'delay per level to the routed delay.')
+        with open(os.path.join(run_dir, 'crossings.csv'), 'w') as handle:
+            handle.write('launch_clock,capture_clock,kind,levels,route_ps,bound_ps,from,to,net\n')
+            for crossing in post['crossings']:
+                handle.write(','.join(str(crossing[key]) for key in (
+                    'launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'bound_ps', 'from', 'to',
+                    'net')) + '\n')
+    else:
+        lines.append('Not checked, because the post-route results are missing.')
+    lines.append('')
+    if summary['log']['cross_domain']:
+        rows = [[start, end, f'{delay:.2f}'] for start, end, delay in summary['log']['cross_domain']]
+        lines.append('Longest cross-domain paths as nextpnr reports them:')
+        lines.append('')
+        lines.append(table(['From', 'To', 'Delay (ns)'], rows))
+        lines.append('')
+
+    lines += ['Placement', '---------', '']
+    if post and post['placement']:
+        legend = placement_picture(post['placement'], os.path.join(run_dir, 'placement.png'))
+        lines.append('placement.png shows every tile in the colour of the top-level unit with most cells in it.')
+        lines.append('')
+        lines.append(table(['Unit', 'Colour', 'Cells'], [list(item) for item in legend]))
+    else:
+        lines.append('No placement picture, because the post-route results are missing.')
+    lines.append('')
+
+    if summary['log']['errors']:
+        lines += ['Tool messages', '-------------', '', '::', '']
+        lines += ['  ' + line for line in summary['log']['errors'][:40]]
+        lines.append('')
+
+    with open(os.path.join(run_dir, 'record.rst'), 'w') as handle:
+        handle.write('\n'.join(lines))
+    slim = {key: summary[key] for key in ('status', 'passed', 'problems', 'clocks', 'utilization')}
+    with open(os.path.join(run_dir, 'summary.json'), 'w') as handle:
+        json.dump(slim, handle, indent=1)
+
+
+def compare(run_dirs, output):
+    summaries = []
+    for run_dir in run_dirs:
+        summary = load_json(os.path.join(run_dir, 'summary.json'))
+        if summary is None:
+            summary = {'passed': False, 'problems': ['no run record'], 'clocks': {}, 'utilization': {}}
+        summaries.append((os.path.basename(run_dir.rstrip('/')), summary))
+    clocks = sorted({name for _, summary in summaries for name in summary['clocks']})
+    header = ['Run', 'Result'] + [f'{clock_name(name)} (MHz)' for name in clocks] + ['Worst hold (ns)']
+    rows = []
+    for name, summary in summaries:
+        row = [name, 'pass' if summary['passed'] else 'FAIL']
+        worst = None
+        for clock in clocks:
+            entry = summary['clocks'].get(clock)
+            row.append('-' if entry is None else f'{entry["achieved_mhz"]:.1f} / {entry["constraint_mhz"]:.1f}')
+            if entry and entry['hold']:
+                worst = entry['hold']['worst_ps'] if worst is None else min(worst, entry['hold']['worst_ps'])
+        row.append('not checked' if worst is None else f'{worst / 1000:.3f}')
+        rows.append(row)
+
+    committed_passed = summaries[0][1]['passed']
+    others_passed = sum(1 for _, summary in summaries[1:] if summary['passed'])
+    verdict = committed_passed and others_passed >= 1
+    lines = ['Seeds', '=====', '',
+             f'The committed seed is {summaries[0][0]}. The set '
+             f'{"passes" if verdict else "fails"}: the committed seed '
+             f'{"passes" if committed_passed else "fails"} and {others_passed} of {len(summaries) - 1} others pass.',
+             '', table(header, rows), '']
+    for name, summary in summaries:
+        for problem in summary['problems']:
+            lines.append(f'* {name}: {problem}.')
+    with open(output, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+    return 0 if verdict else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('run_dir', nargs='?')
+    parser.add_argument('--seed')
+    parser.add_argument('--status', type=int, default=0)
+    parser.add_argument('--command')
+    parser.add_argument('--compare', nargs='+')
+    parser.add_argument('--output')
+    args = parser.parse_args()
+
+    if args.compare:
+        if not args.output:
+            sys.exit('run_record: --compare needs --output')
+        return compare(args.compare, args.output)
+
+    if not args.run_dir:
+        sys.exit('run_record: give a run folder')
+    os.makedirs(args.run_dir, exist_ok=True)
+    summary = summarize(args.run_dir, args.status)
+    write_record(summary, args.seed, args.command)
+    print(f'run record: {os.path.join(args.run_dir, "record.rst")}')
+    for name, clock in summary['clocks'].items():
+        hold = clock['hold']
+        print(f'  {clock_name(name)}: {clock["achieved_mhz"]:.2f} MHz of {clock["constraint_mhz"]:.2f} MHz, '
+              f'hold {"not checked" if hold is None else str(hold["worst_ps"]) + " ps"}')
+    if summary['passed']:
+        print('run record: PASS')
+        return 0
+    for problem in summary['problems']:
+        print(f'run record: FAIL: {problem}')
+    return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
