@@ -46,12 +46,12 @@ lint-lpf: | $(BUILD)
 	  --inputs scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst --log $(BUILD)/lint/timing.log -- \
 	  python3 scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst
 
-# simulation, owned by sim/tb.mk
+# simulation in sim/tb.mk
 sim sim-icarus sim-long: | $(BUILD)
 	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f sim/tb.mk $@
 
-# unit testbenches and script tests, owned by their areas
+# unit testbenches and script tests
 UNIT_TESTS := tests/cases/lpf model/tests
 
 unit: unit-rtl unit-scripts
@@ -162,7 +162,7 @@ define assemble
 	    --flash-mbit $(FLASH_MBIT) --jump-address $(FALLBACK_ADDRESS)'
 endef
 
-# protocol models, owned by formal/murphi
+# protocol models in formal/murphi
 model:
 	@fragment="$(wildcard formal/murphi/*.mk)"; \
 	test -n "$$fragment" || { echo "model: no make fragment in formal/murphi"; exit 1; }; \

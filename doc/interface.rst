@@ -164,7 +164,7 @@ expected sequence, the gap is ``n = (q - e) mod 512``.
 
 The result link follows the same rule in the other direction. The switch chip gives the default tag to the
 packets whose results were lost, and after training or a status period it loads its expected result
-sequence from the first good slot that is not a status slot.
+sequence from the first good result slot.
 
 Loss of alignment
 -----------------
@@ -184,7 +184,14 @@ Results and status slots
 ------------------------
 
 A descriptor is accepted when the receiver places it (or the error results of a gap) into its lane. Every
-accepted descriptor gets exactly one result slot, in sequence order, within 2 us of its arrival.
+accepted descriptor gets at most one result slot, in sequence order, within 2 us of its arrival. It gets
+exactly one unless its lookup is lost in a core reset, or its result is discarded by a transmit reset or
+while the result link trains (both below).
+
+The 2 us bound holds while the link carries at most the rated load of the specification. The error
+results of a gap leave together, and each delays the results behind it by one slot time (15 ns). The rules
+of Loss of alignment allow at most six consecutive bad slots before the link counts as lost, so the added delay
+stays under 100 ns. A larger gap follows only a full receive FIFO, which the rated load does not reach.
 
 When a side stops accepting (lost alignment, or a core reset), the result link first sends every result of
 the descriptors already accepted. It then sends status slots, with ``s`` equal to the sequence of the last
@@ -193,7 +200,8 @@ after ``s`` will follow until the link leaves the status period. The last status
 no later than 300 ns after the end of the first descriptor slot accepted after the period (the bound is
 derived in the specification), and the idle and sync slots that follow carry that descriptor's sequence.
 After a power-up the result link starts in a status period with ``s = 511``. After a reset of the transmit
-domain alone, idle and sync slots carry sequence zero until the first result is sent.
+domain alone, idle and sync slots carry sequence zero until the first result is sent if the side is
+accepting, and otherwise the result link starts in a status period with ``s = 511`` as after a power-up.
 
 During a core reset the lookups in the lane are lost. Their descriptors get no result, and the status slots
 carry the last result actually sent, so the switch chip gives those packets the default tag as well.

@@ -28,14 +28,14 @@ Bank Side   VCCIO Balls  Used Use
 ==== ====== ===== ====== ==== ==============================================================
 
 The package bonds 205 user I/O balls in these seven banks. Bank 4, on the bottom side of the die, is not
-bonded in this package. VCCIO is set
-by the board supplies. nextpnr takes no bank supply from the constraint file (a ``BANK 6 VCCIO 3.3 V``
-line is ignored without a message, and the bank is still written as 2.5 V), so the file has no VCCIO
-lines and the checker derives each bank's level from the I/O standards placed in it. LVDS counts as 2.5 V
-in either direction, so an LVDS port never shares a bank with a 3.3 V standard and all four side banks
-sit on one 2.5 V supply. The true LVDS outputs need 2.5 V in any case. nextpnr writes a VCCIO setting only for banks that contain an output (1, 3, 6 and 8), so
-banks 0, 2 and 7, which hold inputs only, get their level from the board alone. Bank 8 also powers the
-configuration pins, so its 3.3 V is the configuration I/O voltage and suits a 3.3 V flash.
+bonded in this package. VCCIO is set by the board supplies. nextpnr takes no bank supply from the constraint
+file (a ``BANK 6 VCCIO 3.3 V`` line is ignored without a message, and the bank is still written as 2.5 V),
+so the file has no VCCIO lines and the checker derives each bank's level from the I/O standards placed in
+it. LVDS counts as 2.5 V in either direction, so an LVDS port never shares a bank with a 3.3 V standard and
+all four side banks sit on one 2.5 V supply. The true LVDS outputs need 2.5 V in any case. nextpnr writes a
+VCCIO setting only for banks that contain an output (1, 3, 6 and 8), so banks 0, 2 and 7, which hold inputs
+only, get their level from the board alone. Bank 8 also powers the configuration pins, so its 3.3 V is the
+configuration I/O voltage and suits a 3.3 V flash.
 
 Pins
 ----
@@ -183,14 +183,15 @@ Input                   Ball  Route
 ======================  ====  ==================================================================
 
 The PLLs are fixed by placement attributes at ``X1/Y4/EHXPLL_UL`` (left, ``osc_left``) and
-``X125/Y4/EHXPLL_UR`` (right, ``osc_right``). The RGMII PLL goes to a lower corner, ``X2/Y94/EHXPLL_LL``
-with ``osc_left`` or ``X124/Y94/EHXPLL_LR`` with ``osc_right``, and the other lower PLL is spare. Without
-the attributes nextpnr gives the PLL nearest a reference pin to whichever PLL instance it meets first, so
-the RGMII PLL can take the upper-left site when both use ``osc_left``. The dedicated inputs of the lower
-PLLs are all in the 2.5 V banks (G2, H2 and P3 in bank 6 for the lower-left PLL, L20, L19 and U16 in bank
-3 for the lower-right one), so the RGMII PLL reference reaches its PLL through general routing, about 100
-tiles down the side. Its added jitter belongs in the RGMII transmit budget. These six balls are left spare,
-so a 2.5 V reference could still be given a dedicated input later without moving any pin.
+``X125/Y4/EHXPLL_UR`` (right, ``osc_right``). The RGMII PLL is placed at the lower-left corner,
+``X2/Y94/EHXPLL_LL``, with ``osc_left`` as its reference, and the lower-right PLL is spare. The probe below
+also routed it at ``X124/Y94/EHXPLL_LR`` with ``osc_right``. Without the attributes nextpnr gives the PLL
+nearest a reference pin to whichever PLL instance it meets first, so the RGMII PLL can take the upper-left
+site when both use ``osc_left``. The dedicated inputs of the lower PLLs are all in the 2.5 V banks (G2, H2
+and P3 in bank 6 for the lower-left PLL, L20, L19 and U16 in bank 3 for the lower-right one), so the RGMII
+PLL reference reaches its PLL through general routing, about 100 tiles down the side. Its added jitter
+belongs in the RGMII transmit budget. These six balls are left spare, so a 2.5 V reference could still be
+given a dedicated input later without moving any pin.
 
 The ECLKSYNCB inputs of banks 6 and 7 accept the upper-left and lower-left PLL outputs, the PCLKT6 and
 PCLKT7 pins and fabric. Those of banks 2 and 3 accept the upper-right and lower-right PLL outputs, the
@@ -258,14 +259,14 @@ each, one for every rule, and expects each bad file to fail with its own message
 an edit no longer matches the committed file, and when a ball, bank or standard in the pin table above
 differs from the constraint file.
 
-The pin plan was placed and routed with a scratch top-level that has exactly the ports of the interface
-and the real I/O cells: a DELAYF and an IDDRX2F on every descriptor lane, ECLKSYNCB and CLKDIVF from each
+The pin plan was placed and routed with a scratch top-level that has exactly the ports of the interface and
+the real I/O cells: a DELAYF and an IDDRX2F on every descriptor lane, ECLKSYNCB and CLKDIVF from each
 forwarded clock, ODDRX2F on every result lane and clock, the three EHXPLLL cells with the dividers of the
 clock plan, IDDRX1F and ODDRX1F on RGMII, a tristate MDIO and flash data, and USRMCLK. It was synthesized
 with ``read_slang`` and ``synth_ecp5`` and run through ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --lpf constraints/ermine.lpf``, with the FREQUENCY constraints in a second file. Every run below but the
-last placed, routed and packed with ``ecppack``, with no nextpnr warning. The probe's logic is trivial, so its timing
-says nothing about the design.
+last placed, routed and packed with ``ecppack``, with no nextpnr warning. The probe's logic is trivial, so
+its timing says nothing about the design.
 
 =============================================  ==========================  =================
 Transmit SCLK                                  RGMII PLL                   Result

@@ -1,6 +1,3 @@
-// ports and parameters of the ECP5 primitives the image instantiates, for lint only
-// (flow/lint.vlt waives every warning in this file, because the bodies are empty)
-
 module EHXPLLL #(
   parameter int CLKI_DIV = 1,
   parameter int CLKFB_DIV = 1,

@@ -1,9 +1,3 @@
-# runs inside nextpnr-ecp5 (--post-route); ctx is the routed design
-#
-# nextpnr-ecp5 reports setup only. Hold is checked here from the routed delays:
-# slack = clock-to-q (fast) + route x factor - hold (slow) - (capture clock - launch clock),
-# with logic delays taken as zero. The data side is pessimistic and the skew is as modelled.
-
 import json
 import os
 import sys
@@ -176,6 +170,8 @@ def clock_arrival(source):
     return clock.name, route_delay(clock, source, 'CLK'), clock_to_q_fast
 
 
+# nextpnr-ecp5 reports setup only, so hold is checked here from the routed delays as fast clock-to-q
+# plus scaled routing less the slow hold time, with logic delays taken as zero
 # capture pins: flop data inputs and block RAM inputs, each with its clock pin and hold time
 captures = []
 for name, (cell, clock) in flops.items():

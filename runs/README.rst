@@ -62,15 +62,18 @@ Hold
 ----
 
 nextpnr-ecp5 reports setup only. ``flow/post_route.py`` runs inside nextpnr after routing and
-checks hold on every path of one clock net between flops and block RAM ports, through any
-number of LUTs and distributed RAM read ports. Slack is the fast clock-to-q of the slice or
-block RAM, plus the routed delay scaled by ``HOLD_ROUTE_FACTOR``, less the slow hold time of the
-input pin and the clock skew between the two ends taken from the routed clock net. The factor
-is 0.5 in ``flow/settings.mk``, and in the Trellis interconnect data 305 of 318 wire classes
-have a fast delay above half their slow delay. Logic delays are taken as zero, so the data path
-is pessimistic, while the skew is the modelled one with no allowance for on-chip variation of
-the clock tree. Paths that start at IOLOGIC or PLL cells are not checked there, and the I/O
-timing budgets cover them.
+checks hold on every path of one clock net between flops and block RAM ports, through any number
+of LUTs and distributed RAM read ports. Slack is the fast clock-to-q of the slice or block RAM,
+plus the routed delay scaled by ``HOLD_ROUTE_FACTOR``, less the slow hold time of the input pin
+and the clock skew between the two ends taken from the routed clock net. The factor is 0.5 in
+``flow/settings.mk``, and in the Trellis interconnect data of speed grade 8, 305 of the 318 wire
+classes with a nonzero delay have a minimum delay above half their maximum delay. The other 13
+are almost all connections into LUT input C (for example ``q_to_c`` and ``span0hl_to_c``), where
+the scaled delay can exceed the minimum by up to about 55 ps, and each such wire feeds a LUT whose
+delay the check leaves out. Logic delays are taken as zero, so the data path is pessimistic,
+while the skew is the modelled one with no allowance for on-chip variation of the clock tree.
+Paths that start at IOLOGIC or PLL cells are not checked there, and are left to the I/O timing
+budgets.
 
 Account
 -------

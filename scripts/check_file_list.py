@@ -6,6 +6,9 @@ import sys
 
 
 def main():
+    if len(sys.argv) != 3:
+        print('usage: check_file_list.py FILE_LIST RTL_FOLDER')
+        return 2
     list_path, rtl_dir = sys.argv[1:3]
     with open(list_path) as handle:
         listed = [line.split('//')[0].strip() for line in handle]

@@ -311,8 +311,9 @@ before that slot sees none of the update, and a lookup issued after it sees all 
 write hole records the last sequence issued on each lane since the last core reset (or none). The model
 applies the update after those lookups and before any later ones (``Scoreboard.update`` with the record),
 so it gives every lookup exactly the tag the hardware gives, whatever the clock phases. The hazard tracker
-forwards every planned update that is not yet written to the plans after it, so the plan of each update
-sees every earlier update, and the model applies updates in command order.
+keeps each planned update, and forwards it to later plans, until every plan whose reads were issued before
+its write hole has been decided (the retention rule of the updates chapter). The plan of each update
+therefore sees every earlier update, and the model applies updates in command order.
 
 ``DEFAULT_TAG`` and ``PRECEDENCE`` writes take a hole of their own and take effect in it. Port and VLAN
 writes take one hole. The other updates take a planning hole, whose reads come back at the end of the
@@ -335,8 +336,8 @@ prefix update, uncorrectable node on path   1        no            error       t
 hash row or ``ERROR_INJECT`` write          0        no            done
 ==========================================  =======  ============  ==========  =========================
 
-An update that reports full, not found or error changes nothing. The error status is not yet in the
-management chapter's status list.
+An update that reports full, not found or error changes nothing. The management chapter answers these
+outcomes with status 2, 1 and 4.
 
 MAC insert
 ~~~~~~~~~~
@@ -457,10 +458,11 @@ Line                                              Event
                                                   ``trie`` or ``record``
 ================================================  ==================================================================
 
-The vectors are generated and must not be edited. Every value in them is hexadecimal except the counts and
-the status words. The lookup vectors hold tables with full-size formats but few entries (12 ports, 24 VLANs,
-61 MAC bindings, one of them moved, and 40 prefixes), with single-bit errors injected into every table and
-uncorrectable words in the VLAN, MAC and trie tables.
+The vectors are generated and must not be edited. Every value in them is hexadecimal except the counts,
+the status words and the hash row numbers of ``registers.txt``, which are decimal. The lookup vectors hold
+tables with full-size formats but few entries (12 ports, 24 VLANs, 61 MAC bindings, one of them moved, and
+40 prefixes), with single-bit errors injected into every table and uncorrectable words in the VLAN, MAC and
+trie tables.
 
 =================  ============================================================================================
 File               Lines

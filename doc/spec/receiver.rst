@@ -294,20 +294,20 @@ Verification
 ------------
 
 The unit testbench (``sim/unit/descriptor``, ``make -f sim/unit/descriptor/descriptor.mk unit-descriptor``)
-drives the pins from a behavioural serializer at 600 Mb/s with a bit time 100 ppm long, random lane skews
-of up to 14 bit times either way from lane 0, 60 ps of jitter on every data edge, and the primitive models
-of ``sim/models``. Its switch chip model sends the training pattern until it has seen ``aligned`` for 16
+drives the pins from a behavioural serializer at 600 Mb/s with a bit time 100 ppm long, random lane skews of
+up to 14 bit times either way from lane 0, 60 ps of jitter on every data edge, and the primitive models of
+``sim/models``. Its switch chip model sends the training pattern until it has seen ``aligned`` for 16
 frames, then superframes of sync, descriptor and idle slots. The testbench checks every entry against what
 was sent: order and gap coverage from ``resume_sequence``, the fields of every descriptor, and that every
 descriptor sent with a good CRC got an entry. It covers power-up training, a bad descriptor, a bad idle
 slot, a gap of 3, a full crossing FIFO, a closed and reopened port, a forwarded clock stopped for 3 us, a
 CRC burst, a change of the switch chip's receiver state, a gap of 200, two missing sync slots, a reset
-request, and a reset request with the port opened only after training, and it fails if any retrain takes more than 40 us or an entry more than 200 ns. It passes in
-Verilator and in Icarus (``unit-descriptor-icarus``), where it also checks that no control output is
-unknown after the power-up reset. The skew limit is set with ``+skew`` in thousandths of a bit time and
-the jitter with ``+jitter`` in picoseconds. Eight random seeds pass at 15.9 bit times of skew, four pass
-at 250 ps and four at 500 ps of jitter, and at 20 bit times of skew, outside the deskew range, the
-testbench fails.
+request, and a reset request with the port opened only after training, and it fails if any retrain takes
+more than 40 us or an entry more than 200 ns. It passes in Verilator and in Icarus
+(``unit-descriptor-icarus``), where it also checks that no control output is unknown after the power-up
+reset. The skew limit is set with ``+skew`` in thousandths of a bit time and the jitter with ``+jitter`` in
+picoseconds. Eight random seeds pass at 15.9 bit times of skew, four pass at 250 ps and four at 500 ps of
+jitter, and at 20 bit times of skew, outside the deskew range, the testbench fails.
 
 The fabric part was placed and routed alone (nextpnr ``--out-of-context``, LFE5U-85F, speed 8) with a
 200 MHz target on seeds 1 to 3 and reached 236, 233 and 230 MHz. It takes 3,262 logic cells after packing

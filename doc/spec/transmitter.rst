@@ -155,11 +155,11 @@ transmit share                                           111.7 ns
 =======================================================  ===========
 
 The receive side therefore has 188 ns from the end of the descriptor slot at its pins to the rising edge of
-``accepting``. The receiver chapter gives about 110 ns from the last bit of a frame to the entry of its first
-slot. Slot 0 of a frame ends 45 ns before the frame does, so the largest receive share is about 155 ns, and
-the 300 ns bound holds with about 33 ns to spare. The result testbench measures the transmit share from the
-change of ``accepting`` at the transmitter's input to the last bit of the last status slot at the lane
-register, and fails above 15 cycles. It saw at most 12 cycles (80 ns).
+``accepting``. The receiver chapter measures at most 136 ns from the end of a descriptor slot on its latest
+lane to its entry, over slots in every position of a frame, so the 300 ns bound holds with about 50 ns to
+spare. That receive share is a measured figure, not a derived bound. The result testbench measures the
+transmit share from the change of ``accepting`` at the transmitter's input to the last bit of the last
+status slot at the lane register, and fails above 15 cycles. It saw at most 12 cycles (80 ns).
 
 Crossing FIFOs
 --------------
@@ -414,11 +414,11 @@ runs time each unit alone with its ports unconstrained.
 Whole image
 ~~~~~~~~~~~
 
-One full place and route of the shell image (seed 1, static placer, ``constraints/ermine.lpf`` and
-``constraints/timing.lpf``) met every clock: transmit A 188.9 MHz and transmit B 191.6 MHz against 150
-MHz, core 105.8 MHz against 75 MHz, receive A 194.3 and receive B 200.7 MHz against 150 MHz, RGMII transmit
-252.0 and RGMII receive 223.2 MHz against 125 MHz. The largest routed delay between domains was 3.5 ns (core
-to transmit B, bound 6.67 ns or more), so every crossing listed above stayed under its bound. nextpnr gives
-zero delay to every global and edge clock net, so the same run cannot show the skew between the two
-ECLKSYNCB outputs of a side. Hold was not checked in this run. The release figures on four seeds come from
-the flow.
+The run record ``runs/shell-seeds`` placed and routed the shell image with ``constraints/ermine.lpf`` and
+``constraints/timing.lpf`` on four seeds, and every seed met every clock. On the committed seed 1 the
+transmit clocks reached 187.5 MHz (A) and 190.9 MHz (B) against 150 MHz, the core 101.2 MHz against 75 MHz,
+the receive clocks 197.1 MHz (A) and 193.2 MHz (B) against 150 MHz, and the RGMII transmit and receive
+clocks 223.8 and 212.7 MHz against 125 MHz. The longest path between domains was 3.46 ns (core to transmit
+B, bound 6.67 ns or more), so every crossing listed above stayed under its bound, and the hold check of the
+flow found no violation. nextpnr gives zero delay to every global and edge clock net, so the run cannot show
+the skew between the two ECLKSYNCB outputs of a side.

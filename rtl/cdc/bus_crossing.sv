@@ -34,7 +34,7 @@ module bus_crossing #(
     .data_out(request_at_destination)
   );
 
-  // The value is sent again on every round trip, so a destination reset heals by itself. The source side
+  // the value is sent again on every round trip, so a destination reset heals by itself. The source side
   // has no reset at all, because a reset asserted while the destination samples the held copy could tear it.
   always_ff @(posedge source_clock) begin
     if (request == acknowledge_at_source) begin

@@ -110,7 +110,7 @@ module crossing_fifo #(
     end
   end
 
-  // The write reset is asserted asynchronously and closes the port at once, so an accept near that
+  // the write reset is asserted asynchronously and closes the port at once, so an accept near that
   // edge can resolve either way in each flop it reaches. The pointer is therefore kept only in Gray code,
   // where an accept flips a single bit, and the slot under it is written in every cycle it is free, so a
   // counted entry always holds the data that was offered with it.

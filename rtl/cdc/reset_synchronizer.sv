@@ -6,7 +6,7 @@ module reset_synchronizer #(
   output logic reset_out
 );
 
-  // The power-up value matches the reset value, as the configuration sets it. Four-state simulation needs
+  // the power-up value matches the reset value, as the configuration sets it. Four-state simulation needs
   // it because the reset source can already be high at time zero and then never shows an edge.
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [STAGES-1:0] stages = '1;

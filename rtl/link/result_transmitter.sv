@@ -136,7 +136,7 @@ module result_transmitter
     resume_capture <= resume_sequence;
   end
 
-  // The fifo's read data come straight from a block RAM output, so they are registered here before any
+  // the fifo's read data come straight from a block RAM output, so they are registered here before any
   // slot logic sees them.
   logic          held_valid;
   result_entry_t held;

@@ -108,7 +108,7 @@ module ermine_top
     .CLKINTFB(right_spare[5])
   );
 
-  // The lower PLLs have their dedicated inputs in the 2.5 V banks, so this reference reaches the
+  // the lower PLLs have their dedicated inputs in the 2.5 V banks, so this reference reaches the
   // lower-left site through general routing. Every PLL site is fixed, since the placer otherwise hands
   // out the upper sites in cell order.
   (* keep, BEL = "X2/Y94/EHXPLL_LL" *)

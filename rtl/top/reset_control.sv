@@ -48,7 +48,7 @@ module reset_control #(
     .data_out({right_locked, rgmii_locked})
   );
 
-  // Every flop here starts at its reset value, for the same reason as in the reset synchronizer, since
+  // every flop here starts at its reset value, for the same reason as in the reset synchronizer, since
   // the core clock only runs once the left PLL has locked.
 
   // request stretching
@@ -75,7 +75,7 @@ module reset_control #(
 
   assign receive_reset_request = requested[1:0];
 
-  // Gearing start after a lock and after every transmit reset. A transmit reset holds the fabric in reset
+  // gearing start after a lock and after every transmit reset. A transmit reset holds the fabric in reset
   // for 8 core cycles before it stops the edge clocks, so the frame on the pins is finished (as zeros)
   // and no half-sent slot can be completed by the switch chip once the clock runs again.
   logic [1:0]                   side_locked;

@@ -132,9 +132,8 @@ inferred as a DP16KD without its output register::
   Info: 4.98 ns logic, 2.86 ns routing
 
 The 4.26 ns clock-to-out of the block RAM leaves 2.4 ns for four LUT levels of the fetch and
-send decision and their routing. The fix asked of the transmit logic is to register the read
-data after the RAM, so that the DP16KD output register is used, and to take the fetch decision
-from registered state.
+send decision and their routing. The fix is to register the read data after the RAM and to take
+the fetch decision from registered state (see ``shell-seeds``).
 
 ==================  ==========  ==========
 Clock               Target      This run

@@ -1,6 +1,3 @@
-# unit testbenches of the transmit side, run from the repository root:
-#   make -f sim/unit/transmit/transmit.mk transmit-unit
-
 TRANSMIT_BUILD ?= build/unit/transmit
 TRANSMIT_TB := sim/unit/transmit
 VERILATOR_UNIT := verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-ZERODLY -j 4

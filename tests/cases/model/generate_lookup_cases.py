@@ -127,7 +127,7 @@ def write_files(directory, seed=2026):
     directory.mkdir(parents=True, exist_ok=True)
 
     with open(directory / "registers.txt", "w") as stream:
-        stream.write(HEADER + "# name [index ...] value, hexadecimal\n")
+        stream.write(HEADER + "# name [index ...] value; values hexadecimal, hash row numbers decimal\n")
         stream.write(f"precedence {model.precedence:03x}\ndefault_tag {model.default_tag:04x}\n")
         for row, value in enumerate(hash_rows(model.hash.matrices)):
             stream.write(f"hash {row} {value:015x}\n")

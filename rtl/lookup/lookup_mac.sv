@@ -1,0 +1,106 @@
+module lookup_mac
+  import lookup_pkg::*;
+(
+  input  logic                                          clock,
+
+  // access, cycle 2
+  input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0]   bucket,
+  input  logic [1:0][MAC_RAMS-1:0]                      write,
+  input  logic [1:0][MAC_WORD-1:0]                      write_data,
+
+  // compare, cycle 6
+  input  logic [1:0][KEY_BITS-1:0]                      key,
+  input  logic [1:0]                                    hole,
+
+  // words, cycle 7
+  output status_t [1:0][MAC_RAMS-1:0]                   status,
+  output mac_read_t [1:0][MAC_RAMS-1:0]                 hole_read,
+
+  // result, cycle 7
+  output logic [1:0]                                    hit,
+  output logic [1:0]                                    error,
+  output logic [1:0][15:0]                              tag
+);
+
+  logic [1:0][MAC_RAMS-1:0][MAC_WORD-1:0]               word;
+  logic [1:0][MAC_RAMS-1:0][MAC_WORD-1:0]               stored;
+  logic [1:0][MAC_RAMS-1:0][MAC_DATA-1:0]               raw;
+  logic [1:0][MAC_RAMS-1:0][MAC_WORD-MAC_DATA-1:0]      syndrome;
+  logic [1:0][MAC_RAMS-1:0]                             match;
+  logic [1:0][MAC_RAMS-1:0][15:0]                       slot_tag;
+
+  // one ram per sub-table and way
+  for (genvar r = 0; r < MAC_RAMS; r++) begin : way
+    logic [1:0][BUCKET_BITS-1:0] address;
+    logic [1:0][MAC_WORD-1:0]    read;
+
+    assign address = {bucket[1][r / WAYS], bucket[0][r / WAYS]};
+
+    lookup_ram #(.WIDTH(MAC_WORD), .ADDRESS_BITS(BUCKET_BITS)) memory (
+      .clock      (clock),
+      .write      ({write[1][r], write[0][r]}),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (read)
+    );
+
+    assign word[0][r] = read[0];
+    assign word[1][r] = read[1];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : lane
+    for (genvar r = 0; r < MAC_RAMS; r++) begin : slot
+      logic [MAC_WORD-MAC_DATA-1:0] check;
+      logic [MAC_DATA-1:0]          data;
+      status_t                      decoded;
+
+      // the words of a bucket come from blocks all over the die, so they are registered before any logic
+      always_ff @(posedge clock) begin
+        stored[p][r] <= word[p][r];
+      end
+
+      // cycle 5: syndrome
+      lookup_syndrome #(.DATA_BITS(MAC_DATA), .CHECK_BITS(MAC_WORD - MAC_DATA)) syndrome_unit (
+        .word     (stored[p][r]),
+        .syndrome (check)
+      );
+
+      always_ff @(posedge clock) begin
+        raw[p][r] <= stored[p][r][MAC_DATA-1:0];
+        syndrome[p][r] <= check;
+      end
+
+      // cycle 6: correction and key compare
+      lookup_correct #(.DATA_BITS(MAC_DATA), .CHECK_BITS(MAC_WORD - MAC_DATA)) correct_unit (
+        .raw      (raw[p][r]),
+        .syndrome (syndrome[p][r]),
+        .data     (data),
+        .status   (decoded)
+      );
+
+      always_ff @(posedge clock) begin
+        match[p][r] <= data[76] && data[KEY_BITS-1:0] == key[p] && decoded != STATUS_UNCORRECTABLE;
+        slot_tag[p][r] <= data[75:60];
+        status[p][r] <= decoded;
+        if (hole[p])
+          hole_read[p][r] <= {decoded, data};
+      end
+    end
+
+    // cycle 7: the first matching slot gives the tag
+    always_comb begin
+      hit[p] = 1'b0;
+      tag[p] = '0;
+      error[p] = 1'b0;
+      for (int r = MAC_RAMS - 1; r >= 0; r--) begin
+        if (match[p][r]) begin
+          hit[p] = 1'b1;
+          tag[p] = slot_tag[p][r];
+        end
+        if (status[p][r] == STATUS_UNCORRECTABLE)
+          error[p] = 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+package lookup_pkg;
+
+  import ermine_pkg::*;
+
+  localparam int LANES = 2;
+  localparam int PORTS = 48;
+  localparam int SUB_TABLES = 3;
+  localparam int WAYS = 4;
+  localparam int MAC_RAMS = SUB_TABLES * WAYS;
+  localparam int BUCKET_BITS = 10;
+  localparam int KEY_BITS = 60;
+  localparam int HASH_ROWS = SUB_TABLES * BUCKET_BITS;
+  localparam int TRIE_DEPTH = 32;
+  localparam int TRIE_LEVELS = TRIE_DEPTH + 1;
+  localparam int LUT_DEPTHS = 8;
+  localparam int NODE_BITS = 10;
+
+  // word and data widths
+  localparam int ENTRY_WORD = 24;
+  localparam int ENTRY_DATA = 18;
+  localparam int MAC_WORD = 90;
+  localparam int MAC_DATA = 82;
+  localparam int NODE_WORD = 40;
+  localparam int NODE_DATA = 33;
+  localparam int LEAF_WORD = 16;
+  localparam int LEAF_DATA = 11;
+
+  // register reset values
+  localparam logic [11:0] PRECEDENCE_RESET = 12'h2A3;
+  localparam logic [15:0] DEFAULT_TAG_RESET = 16'h0000;
+
+  // stage of every table access, in cycles after the issue cycle
+  localparam int STAGE_MAC = 2;
+  localparam int STAGE_LEAF = 2 * TRIE_DEPTH + 1;
+  localparam int STAGE_RECORD = STAGE_LEAF + 2;
+  localparam int STAGE_VLAN = STAGE_LEAF + 2;
+  localparam int STAGE_PORT = STAGE_RECORD + 2;
+  localparam int STAGE_MERGE = STAGE_RECORD + 3;
+  localparam int LATENCY = STAGE_MERGE + 1;
+
+  // cycle in which a hole's read words are presented
+  localparam int RETURN_MAC = STAGE_MAC + 5;
+
+  function automatic int stage_node(input int depth);
+    return 2 * depth + 1;
+  endfunction
+
+  function automatic int return_node(input int depth);
+    return 2 * depth + 4;
+  endfunction
+
+  // clearing after a core reset, two words per port and cycle on the 4K table
+  localparam int CLEAR_CYCLES = 2048;
+
+  typedef enum logic [1:0] {
+    ISSUE_LOOKUP = 2'd0,
+    ISSUE_ERROR  = 2'd1,
+    ISSUE_END    = 2'd2
+  } issue_kind_t;
+
+  typedef enum logic [2:0] {
+    SLOT_EMPTY  = 3'd0,
+    SLOT_LOOKUP = 3'd1,
+    SLOT_ERROR  = 3'd2,
+    SLOT_END    = 3'd3,
+    SLOT_HOLE   = 3'd4,
+    SLOT_CLEAR  = 3'd5
+  } slot_kind_t;
+
+  typedef enum logic [1:0] {
+    STATUS_CLEAN         = 2'd0,
+    STATUS_CORRECTED     = 2'd1,
+    STATUS_UNCORRECTABLE = 2'd2
+  } status_t;
+
+  // hole returns
+  typedef struct packed {
+    status_t                status;
+    logic [ENTRY_DATA-1:0]  data;
+  } entry_read_t;
+
+  typedef struct packed {
+    status_t                status;
+    logic [MAC_DATA-1:0]    data;
+  } mac_read_t;
+
+  typedef struct packed {
+    logic [NODE_BITS-1:0]   index;
+    status_t                status;
+    logic [NODE_DATA-1:0]   data;
+  } node_read_t;
+
+  typedef struct packed {
+    logic [NODE_BITS-1:0]   address;
+    status_t                status;
+    logic [ENTRY_DATA-1:0]  data;
+  } record_read_t;
+
+  // hsiao column of every data bit: odd weight 3 and up, by weight, then value
+  function automatic logic [MAC_DATA*8-1:0] hsiao_columns(input int data_bits, input int check_bits);
+    logic [MAC_DATA*8-1:0] list;
+    int count;
+    list = '0;
+    count = 0;
+    for (int weight = 3; weight <= check_bits; weight += 2)
+      for (int value = 0; value < (1 << check_bits); value++)
+        if ($countones(value) == weight && count < data_bits) begin
+          list[count*8 +: 8] = 8'(value);
+          count++;
+        end
+    return list;
+  endfunction
+
+  // xorshift32 rows of the reset hash matrices
+  function automatic logic [31:0] xorshift32(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [HASH_ROWS*KEY_BITS-1:0] hash_reset();
+    logic [HASH_ROWS*KEY_BITS-1:0] rows;
+    logic [31:0] state;
+    logic [27:0] high;
+    rows = '0;
+    state = 32'h6A09E667;
+    for (int row = 0; row < HASH_ROWS; row++) begin
+      state = xorshift32(state);
+      high = state[27:0];
+      state = xorshift32(state);
+      rows[row*KEY_BITS +: KEY_BITS] = {high, state};
+    end
+    return rows;
+  endfunction
+
+endpackage
