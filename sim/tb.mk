@@ -15,12 +15,13 @@ TB_TOP := sim/tb/ermine_tb.sv
 SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
 
 # every test runs in its own simulation after a power-up
-SIM_TESTS := power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc reset_rx_a reset_rx_b reset_tx_a reset_tx_b \
-  reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx
+SIM_TESTS := power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
+  reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx
 SIM_JOBS := 3
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
 LONG_LIMIT_NS := 3000000
+LONG_SEED := 7
 
 VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
@@ -33,13 +34,13 @@ $(VERILATOR_BINARY): $(SIM_SOURCES) sim/tb.mk
 	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
 
-# a log without the final count line means the simulation crashed or hung, which is a failure.
+# a log without the final count line means that the simulation crashed or hung, which is a failure
 define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  './$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true'
-	passed=0; failed=0; \
+	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
 	  grep -E '^(PASS|FAIL) ' $$log || true; \
@@ -55,16 +56,12 @@ sim: $(VERILATOR_BINARY)
 	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS))
 
 sim-long: $(VERILATOR_BINARY)
-	$(call run_tests,long,$(LONG_LIMIT_NS),+long $(SIM_ARGS))
+	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS))
 
-# four-state run of a shortened power-up. The reset tests need force, which Icarus lacks for this top. The
-# lookup files are left out while the shell top does not instantiate them, because Icarus elaborates every
-# module and sim/models has no DP16KD yet. Once the top uses them this build fails on the missing modules.
-ICARUS_RTL := $(filter-out rtl/lookup/%,$(RTL_FILES))
-
+# four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top
 $(ICARUS_IMAGE): $(SIM_SOURCES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
-	iverilog -g2012 -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(ICARUS_RTL) $(TB_MODELS) $(TB_TOP) \
+	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/icarus_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/icarus_build.log | tail -n 40; exit 1; }
 
 sim-icarus: $(ICARUS_IMAGE)
@@ -74,7 +71,7 @@ sim-icarus: $(ICARUS_IMAGE)
 
 sim-models:
 	mkdir -p $(SIM_DIR)/models
-	iverilog -g2012 -o $(SIM_DIR)/models/primitives.vvp sim/models/*.sv
+	iverilog -g2012 -s primitives_test -o $(SIM_DIR)/models/primitives.vvp sim/models/*.sv
 	vvp -n $(SIM_DIR)/models/primitives.vvp > $(SIM_DIR)/models/icarus.log
 	grep -qx 'PASS primitives' $(SIM_DIR)/models/icarus.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module primitives_test \
@@ -96,18 +93,20 @@ lint-tb:
 	! grep -E '^%Error|^%Warning-[A-Z]+: sim/' $(SIM_DIR)/lint_tb.log
 	echo "testbench lint: clean"
 
-# smoke test of the synthesized netlist with the tool's own cell models, in Icarus because Verilator does not
-# take the bidirectional TRELLIS_IO model at the top level. Outside CI. The management port is left out
+# smoke test of the synthesized netlist, outside CI. The tool's cell models are used except its DP16KD,
+# which has no behaviour, so the cell files are read without cells_sim.v. Icarus runs it because Verilator
+# does not take the bidirectional TRELLIS_IO model at the top level. The management port is left out
 # because the PHY reset counter is not kept in the netlist.
 NETLIST_FILE := build/synth/ermine_top_netlist.v
 YOSYS_CELL_DIR := $(shell yosys-config --datdir)/ecp5
+YOSYS_CELLS := $(YOSYS_CELL_DIR)/common_sim.vh $(YOSYS_CELL_DIR)/ccu2c_sim.vh
 NETLIST_MODELS := $(filter-out sim/models/BB.sv,$(SIM_MODELS))
 NETLIST_IMAGE := $(SIM_DIR)/netlist/ermine_tb.vvp
 
 $(NETLIST_IMAGE): $(NETLIST_FILE) $(TB_PACKAGE) $(NETLIST_MODELS) $(TB_MODELS) $(TB_TOP) sim/tb.mk
 	mkdir -p $(SIM_DIR)/netlist
-	iverilog -g2012 -DNETLIST -DNO_INCLUDES -I$(YOSYS_CELL_DIR) -o $@ $(TB_PACKAGE) $(NETLIST_MODELS) \
-	  $(YOSYS_CELL_DIR)/cells_sim.v $(NETLIST_FILE) $(TB_MODELS) $(TB_TOP) \
+	iverilog -g2012 -s ermine_tb -DNETLIST -I$(YOSYS_CELL_DIR) -o $@ $(TB_PACKAGE) $(NETLIST_MODELS) $(YOSYS_CELLS) \
+	  $(NETLIST_FILE) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/netlist_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/netlist_build.log | tail -n 40; exit 1; }
 
 sim-netlist: $(NETLIST_IMAGE)
@@ -115,7 +114,7 @@ sim-netlist: $(NETLIST_IMAGE)
 	grep -E '^(PASS|FAIL) |ERROR' $(SIM_DIR)/netlist.log | head -n 20 || true
 	grep -qx '1 passed, 0 failed' $(SIM_DIR)/netlist.log
 
-# line coverage of the RTL over the whole suite, outside CI
+# line coverage of the RTL that the top instantiates, over the whole suite, outside CI
 COVERAGE_DIR := $(SIM_DIR)/coverage
 COVERAGE_BINARY := $(COVERAGE_DIR)/verilator/ermine_tb
 

@@ -227,6 +227,9 @@ module primitives_test;
       end
     end
 
+    // block RAM, 36 bit pseudo dual port with byte enables
+    ram_check();
+
     // single-clock double data rate
     check(ddr_words > 100 && ddr_errors == 0, $sformatf("IDDRX1F/ODDRX1F %0d errors in %0d words", ddr_errors, ddr_words));
 
@@ -237,6 +240,73 @@ module primitives_test;
       $display("FAIL primitives");
     $finish;
   end
+
+  logic ram_clock = 1'b0;
+  always #5 ram_clock = !ram_clock;
+  logic [13:0] wide_write_address = '0, wide_read_address = '0, narrow_address_a = '0, narrow_address_b = '0;
+  logic [35:0] wide_write_data = '0;
+  logic [17:0] wide_low, wide_high, narrow_in_a = '0, narrow_in_b = '0, narrow_out_a, narrow_out_b;
+  logic wide_write = 1'b0, wide_read = 1'b0, narrow_write_a = 1'b0, narrow_write_b = 1'b0;
+
+  DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("NOREG"), .REGMODE_B("NOREG")) wide_ram (
+    .CLKA(ram_clock), .CEA(1'b1), .OCEA(1'b1), .WEA(wide_write), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(wide_write_address[13]), .ADA12(wide_write_address[12]), .ADA11(wide_write_address[11]),
+    .ADA10(wide_write_address[10]), .ADA9(wide_write_address[9]), .ADA8(wide_write_address[8]),
+    .ADA7(wide_write_address[7]), .ADA6(wide_write_address[6]), .ADA5(wide_write_address[5]),
+    .ADA4(wide_write_address[4]), .ADA3(wide_write_address[3]), .ADA2(wide_write_address[2]),
+    .ADA1(wide_write_address[1]), .ADA0(wide_write_address[0]),
+    .DIA17(wide_write_data[17]), .DIA16(wide_write_data[16]), .DIA15(wide_write_data[15]), .DIA14(wide_write_data[14]),
+    .DIA13(wide_write_data[13]), .DIA12(wide_write_data[12]), .DIA11(wide_write_data[11]), .DIA10(wide_write_data[10]),
+    .DIA9(wide_write_data[9]), .DIA8(wide_write_data[8]), .DIA7(wide_write_data[7]), .DIA6(wide_write_data[6]),
+    .DIA5(wide_write_data[5]), .DIA4(wide_write_data[4]), .DIA3(wide_write_data[3]), .DIA2(wide_write_data[2]),
+    .DIA1(wide_write_data[1]), .DIA0(wide_write_data[0]),
+    .DIB17(wide_write_data[35]), .DIB16(wide_write_data[34]), .DIB15(wide_write_data[33]), .DIB14(wide_write_data[32]),
+    .DIB13(wide_write_data[31]), .DIB12(wide_write_data[30]), .DIB11(wide_write_data[29]), .DIB10(wide_write_data[28]),
+    .DIB9(wide_write_data[27]), .DIB8(wide_write_data[26]), .DIB7(wide_write_data[25]), .DIB6(wide_write_data[24]),
+    .DIB5(wide_write_data[23]), .DIB4(wide_write_data[22]), .DIB3(wide_write_data[21]), .DIB2(wide_write_data[20]),
+    .DIB1(wide_write_data[19]), .DIB0(wide_write_data[18]),
+    .CLKB(ram_clock), .CEB(wide_read), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(wide_read_address[13]), .ADB12(wide_read_address[12]), .ADB11(wide_read_address[11]),
+    .ADB10(wide_read_address[10]), .ADB9(wide_read_address[9]), .ADB8(wide_read_address[8]),
+    .ADB7(wide_read_address[7]), .ADB6(wide_read_address[6]), .ADB5(wide_read_address[5]),
+    .ADB4(wide_read_address[4]), .ADB3(wide_read_address[3]), .ADB2(wide_read_address[2]),
+    .ADB1(wide_read_address[1]), .ADB0(wide_read_address[0]),
+    .DOA17(wide_low[17]), .DOA16(wide_low[16]), .DOA15(wide_low[15]), .DOA14(wide_low[14]), .DOA13(wide_low[13]),
+    .DOA12(wide_low[12]), .DOA11(wide_low[11]), .DOA10(wide_low[10]), .DOA9(wide_low[9]), .DOA8(wide_low[8]),
+    .DOA7(wide_low[7]), .DOA6(wide_low[6]), .DOA5(wide_low[5]), .DOA4(wide_low[4]), .DOA3(wide_low[3]),
+    .DOA2(wide_low[2]), .DOA1(wide_low[1]), .DOA0(wide_low[0]),
+    .DOB17(wide_high[17]), .DOB16(wide_high[16]), .DOB15(wide_high[15]), .DOB14(wide_high[14]), .DOB13(wide_high[13]),
+    .DOB12(wide_high[12]), .DOB11(wide_high[11]), .DOB10(wide_high[10]), .DOB9(wide_high[9]), .DOB8(wide_high[8]),
+    .DOB7(wide_high[7]), .DOB6(wide_high[6]), .DOB5(wide_high[5]), .DOB4(wide_high[4]), .DOB3(wide_high[3]),
+    .DOB2(wide_high[2]), .DOB1(wide_high[1]), .DOB0(wide_high[0])
+  );
+
+  task automatic ram_check();
+    logic [35:0] expected;
+    @(negedge ram_clock);
+    for (int i = 0; i < 4; i++) begin
+      wide_write_address = {5'(i + 3), 5'b0, 4'b1111};
+      wide_write_data = {4{9'(i * 37 + 5)}} ^ 36'h5a5a5a5a5;
+      wide_write = 1'b1;
+      @(negedge ram_clock);
+    end
+    // bytes 1 and 3 only
+    wide_write_address = {5'd4, 5'b0, 4'b1010};
+    wide_write_data = '1;
+    @(negedge ram_clock);
+    wide_write = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      wide_read_address = {5'(i + 3), 5'b0, 4'b0000};
+      wide_read = 1'b1;
+      @(negedge ram_clock);
+      expected = {4{9'(i * 37 + 5)}} ^ 36'h5a5a5a5a5;
+      if (i == 1)
+        expected = {9'h1ff, expected[26:18], 9'h1ff, expected[8:0]};
+      check({wide_high, wide_low} == (break_check && i == 2 ? ~expected : expected),
+            $sformatf("DP16KD word %0d read %h, written %h", i, {wide_high, wide_low}, expected));
+    end
+    wide_read = 1'b0;
+  endtask
 
   // each received pair equals a pair sent a fixed number of cycles earlier
   int ddr_latency = -1;

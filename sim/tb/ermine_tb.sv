@@ -61,9 +61,11 @@ module ermine_tb;
     .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control)
   );
 
-`ifdef NETLIST
-`elsif VERILATOR
+  // the netlist keeps no crossing_fifo, and Icarus has no bind
+`ifndef NETLIST
+`ifdef VERILATOR
   bind crossing_fifo crossing_fifo_monitor #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) monitor (.*);
+`endif
 `endif
 
   // reset request bits, as in the top level's reset_request
@@ -96,7 +98,7 @@ module ermine_tb;
     return side_a.errors + side_b.errors + phy.errors + monitor_errors + tb_errors + unknown_errors;
   endfunction
 
-  // each port is tested on its own because Icarus reports a concatenation with the pulled-up nets as unknown.
+  // each port is tested on its own because Icarus reports a concatenation with the pulled-up nets as unknown
   function automatic bit outputs_unknown();
     return $isunknown(result_a_clock) || $isunknown(result_a_data) || $isunknown(result_b_clock)
            || $isunknown(result_b_data) || $isunknown(rgmii_tx_clock) || $isunknown(rgmii_tx_data)
@@ -129,7 +131,7 @@ module ermine_tb;
       tb_error($sformatf("mdio_clock %b flash_cs_n %b", mdio_clock, flash_cs_n));
 
   // the PHY reset is held for 10 ms, far longer than a test, so its counter is moved close to the end once
-  // it has been seen counting with phy_reset_n low.
+  // it has been seen counting with phy_reset_n low
 `ifndef NETLIST
   initial begin
     #5000;
@@ -179,7 +181,6 @@ module ermine_tb;
     end
     took = $realtime - start;
   endtask
-
 
   task automatic mark_answers();
     side_a_answered_mark = side_a.answered;
@@ -417,6 +418,27 @@ module ermine_tb;
   endtask
 
 
+  // the switch model must first see the reset: result training after a transmit reset, status slots after a
+  // core reset on both sides
+  task automatic wait_disturbed(input int which);
+    real start;
+    bit seen;
+    start = $realtime;
+    seen = 1'b0;
+    while (!seen && $realtime - start < 5000.0) begin
+      #10;
+      if (which == TX_A)
+        seen = side_a.image_result_training || !side_a.result_aligned;
+      else if (which == TX_B)
+        seen = side_b.image_result_training || !side_b.result_aligned;
+      else
+        seen = side_a.in_status_period && side_b.in_status_period;
+    end
+    if (!seen)
+      tb_error("the switch model saw no effect of the reset within 5 us");
+    mark_answers();
+  endtask
+
   // a domain reset alone, in mid-traffic
   task automatic domain_reset(input string name, input int which, input real length);
     real released, requested;
@@ -480,9 +502,10 @@ module ermine_tb;
       RX_A: expect_retrain(0, released);
       RX_B: expect_retrain(1, released);
       TX_A, TX_B, CORE: begin
+        wait_disturbed(which);
         wait_running(which == TX_B ? 1 : 0, 150000.0, ok, took);
         if (!ok)
-          tb_error("side A not running after the reset");
+          tb_error($sformatf("side %s not running after the reset", which == TX_B ? "B" : "A"));
         if (which == CORE) begin
           wait_running(1, 150000.0, ok, took);
           if (!ok)

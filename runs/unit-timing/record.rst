@@ -1,0 +1,46 @@
+Unit timing out of context
+==========================
+
+Each fabric unit was placed and routed alone with nextpnr-ecp5 ``--out-of-context`` to check that it closes
+about a third faster than its clock, which the full device takes back. The command was::
+
+    yosys -p "read_slang <files> --top <unit>; synth_ecp5 -top <unit> -json <unit>.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json <unit>.json \
+        --freq <target> --placer static --seed <n>
+
+with seeds 1, 2 and 3 run side by side. The I/O cells, the clock trees and the crossings between units are
+not part of these runs. The whole image is timed in ``shell-seeds``.
+
+Results
+-------
+
+====================================  ======  ============  ==============================  ==============
+Unit                                  Clock   Target (MHz)  Fmax, seeds 1 / 2 / 3 (MHz)     Result
+====================================  ======  ============  ==============================  ==============
+``descriptor_receiver``               150     200           235.9 / 233.4 / 230.3           meets
+``descriptor_clock_manager``          75      100           296 / 287 / 301                 meets
+``result_transmitter``                150     200           216.4 / 225.7 / 234.2           meets
+``lane_loopback``                     75      100           150.1 / 156.3 / 156.1           meets
+receive ``crossing_fifo``, write      150     200           224.9 / 213.0 / 226.7           meets
+receive ``crossing_fifo``, read       75      100           237.2 / 266.7 / 246.8           meets
+result ``crossing_fifo``, write       75      100           200.0 / 185.5 / 189.4           meets
+result ``crossing_fifo``, read        150     200           239.4 / 225.2 / 259.9           meets
+result FIFO with transmitter          150     200           191.0 / 189.0 / 192.0           misses by 5 %
+``rgmii_echo``, receive               125     165           222.2 / 218.0 / 217.3           meets
+``rgmii_echo``, transmit              125     165           257.3 / 269.4 / 249.3           meets
+``reset_control``                     75      100           345.2 / 364.4 / 348.2           meets
+``bus_crossing``, source              75      100           532.2 / 569.2 / 607.2           meets
+``bus_crossing``, destination         150     200           548.6 / 629.7 / 541.1           meets
+====================================  ======  ============  ==============================  ==============
+
+``descriptor_receiver`` uses 3,262 logic cells (2,352 LUT4 and 290 carry cells from synthesis) and 3,383
+flip-flops, against the requirements' estimate of 3,000 LUTs for a receiver.
+
+Account
+-------
+
+Every unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
+reaches 189 to 192 MHz against 200 MHz. The path is the block RAM's unregistered output (4.26 ns
+clock-to-out) into a register with no logic between, because Yosys does not map the RAM's output register
+for an inferred memory. At the real 150 MHz the path keeps 1.4 ns of slack, and every seed of the whole
+image meets the transmit clocks (``shell-seeds``), so the miss is listed and not fixed.
