@@ -45,6 +45,9 @@ Every lane of both link directions runs at 600 Mb/s beside a 300 MHz clock that 
 switch chip sends the descriptor clock centred in the data eye at its own pins. The image sends the result
 clock edge-aligned with the result data, so the switch chip's receiver must place its own sampling point.
 
+The lanes of a descriptor link must arrive at the image's pins within 16 bit times (26.7 ns) of each other,
+which the receiver's deskew takes up.
+
 A lane carries a continuous stream of 9-bit lane words. A frame is 36 bits, four consecutive lane words,
 and the frame boundary is the same on every lane of a link. A slot is made of the lane words sent at the
 same time on all lanes of the link, so a descriptor slot is 13 x 9 = 117 bits and a result slot is
@@ -188,7 +191,10 @@ accepted descriptor gets at most one result slot, in sequence order, within 2 us
 exactly one unless its lookup is lost in a core reset, or its result is discarded by a transmit reset or
 while the result link trains (both below).
 
-The 2 us bound holds while the link carries at most the rated load of the specification. The error
+A descriptor arrives when the last bit of its slot reaches the image's pins, and its result has left when
+the last bit of the result slot has left them. The image keeps that time under 1.8 us, so a result also
+reaches the switch chip before its safeguard below. The bound holds while the link carries at most the
+rated load of the specification. The error
 results of a gap leave together, and each delays the results behind it by one slot time (15 ns). The rules
 of Loss of alignment allow at most six consecutive bad slots before the link counts as lost, so the added delay
 stays under 100 ns. A larger gap follows only a full receive FIFO, which the rated load does not reach.
@@ -198,7 +204,8 @@ the descriptors already accepted. It then sends status slots, with ``s`` equal t
 result it sent, until the side accepts a descriptor again. A status slot therefore promises that no result
 after ``s`` will follow until the link leaves the status period. The last status slot leaves the image's pins
 no later than 300 ns after the end of the first descriptor slot accepted after the period (the bound is
-derived in the specification), and the idle and sync slots that follow carry that descriptor's sequence.
+derived in the specification), and the idle and sync slots that follow carry that descriptor's sequence. Sync slots sent during a status
+period carry ``s + 1``.
 After a power-up the result link starts in a status period with ``s = 511``. After a reset of the transmit
 domain alone, idle and sync slots carry sequence zero until the first result is sent if the side is
 accepting, and otherwise the result link starts in a status period with ``s = 511`` as after a power-up.
