@@ -1,0 +1,179 @@
+Clocks
+======
+
+A 25 MHz oscillator feeds three PLLs, and the two forwarded clocks of the descriptor links and the PHY's
+receive clock enter on clock-capable pins. Each domain runs on one clock, and each path between domains is
+one of the crossings listed below.
+
+==========  ========================================================================  =========  ===============
+Clock       Source                                                                    Frequency  Domain
+==========  ========================================================================  =========  ===============
+oscillator  one net on balls A6 (``osc_left``) and A19 (``osc_right``)                25 MHz     PLL references
+rx_a edge   ``descriptor_a_clock`` on F2 (PCLKT7_0), ECLKSYNCB of bank 7              300 MHz    IDDRX2F, side A
+rx_a        rx_a edge clock divided by 2 in a CLKDIVF                                 150 MHz    receive A
+rx_b edge   ``descriptor_b_clock`` on J20 (PCLKT2_0), ECLKSYNCB of bank 2             300 MHz    IDDRX2F, side B
+rx_b        rx_b edge clock divided by 2 in a CLKDIVF                                 150 MHz    receive B
+tx_a edge   left PLL CLKOP through ECLKSYNCB 0 of bank 6                              300 MHz    ODDRX2F, side A
+tx_a        left PLL CLKOP through ECLKSYNCB 1 of bank 6, divided by 2 in a CLKDIVF   150 MHz    transmit A
+tx_b edge   right PLL CLKOP through ECLKSYNCB 0 of bank 3                             300 MHz    ODDRX2F, side B
+tx_b        right PLL CLKOP through ECLKSYNCB 1 of bank 3, divided by 2 in a CLKDIVF  150 MHz    transmit B
+core        left PLL CLKOS                                                            75 MHz     core
+rgmii_rx    ``rgmii_rx_clock`` on B12 (PCLKT1_0)                                      125 MHz    RGMII receive
+rgmii_tx    RGMII PLL CLKOP                                                           125 MHz    RGMII transmit
+==========  ========================================================================  =========  ===============
+
+PLLs
+----
+
+Each PLL takes the oscillator with CLKOP as its feedback path. The VCO runs at 25 MHz x CLKFB_DIV x
+CLKOP_DIV.
+
++-------+---------------------+----------+-----------+-----------+---------+--------------------------------+
+| PLL   | Reference           | CLKI_DIV | CLKFB_DIV | CLKOP_DIV | VCO     | Outputs                        |
++=======+=====================+==========+===========+===========+=========+================================+
+| left  | ``osc_left`` (A6)   | 1        | 12        | 2         | 600 MHz | CLKOP 300 MHz, CLKOS (DIV 8)   |
+|       |                     |          |           |           |         | 75 MHz                         |
++-------+---------------------+----------+-----------+-----------+---------+--------------------------------+
+| right | ``osc_right`` (A19) | 1        | 12        | 2         | 600 MHz | CLKOP 300 MHz                  |
++-------+---------------------+----------+-----------+-----------+---------+--------------------------------+
+| RGMII | ``osc_left`` (A6),  | 1        | 5         | 4         | 500 MHz | CLKOP 125 MHz                  |
+|       | general routing     |          |           |           |         |                                |
++-------+---------------------+----------+-----------+-----------+---------+--------------------------------+
+
+The left PLL is the upper-left one and the right PLL the upper-right one, because only a PLL of its own side
+can drive a side's edge clock (DR-9). The oscillator reaches both on their dedicated inputs, and neither
+transmit PLL takes its reference through fabric. RGMII has a third PLL, the lower-left one, because a 600
+MHz VCO cannot give 125 MHz. The dedicated inputs of the lower PLLs are in the 2.5 V banks 6 and 3, so the
+RGMII PLL takes ``osc_left`` through general routing, which stays on the left side of the die. The
+lower-right PLL is spare. Each PLL is fixed to its site by a placement attribute, because its placement
+would otherwise depend on the order of the netlist.
+
+Edge clocks
+-----------
+
+On each side the receive and transmit gearing have their own edge clock. The forwarded clock drives the
+receive ECLKSYNCB directly from its PCLK pin, and the receive SCLK is the CLKDIVF output. ECLK and SCLK of
+the IDDRX2F cells therefore come from one source with a fixed phase. The transmit side takes its PLL's CLKOP
+through two ECLKSYNCB cells of the result bank. The first drives the ECLK of the ODDRX2F cells, and the
+second feeds only the CLKDIVF whose output is the transmit SCLK. SCLK is thus divided from the same source
+as ECLK, as the gearing expects. The second cell is needed because a side has one CLKDIVF per edge clock
+index, the receive divider takes index 0, and nextpnr gives the first edge clock of each bank index 0, so
+the transmit divider is placed on index 1 by a placement attribute. Place and route does not check the skew
+between the two ECLKSYNCB outputs, which is listed below as an unchecked assumption.
+
+The transmit edge clocks of a side are started by the reset control after its PLL locks and again after each
+transmit reset request, in the order that the device requires: both ECLKSYNCB cells stopped and the CLKDIVF
+and ODDRX2F cells held in reset, the resets released after 8 core cycles, both ECLKSYNCB cells started after
+16, and the transmit domain released from reset after 24.
+
+The receive edge clock is restarted by the core-domain clock manager of its side in the order that the
+device requires: ECLKSYNCB stopped, CLKDIVF reset, CLKDIVF released, ECLKSYNCB started, with 8 core
+cycles between steps. The descriptor link module exports the divided clock at its boundary, and its
+receive-domain ports are timed to it.
+
+The clock manager watches bit 3 of a free-running 4-bit counter on the receive SCLK. The bit changes every
+8 SCLK cycles, about every 4 core cycles. A toggle on each SCLK cycle would be a 75 MHz square wave, and
+sampled by the 75 MHz core clock it could stay constant for tens of microseconds, because the two clocks
+come from different oscillators. The clock counts as lost after 16 core cycles without a change and as
+present again after 4 changes.
+
+Related clocks
+--------------
+
+The core clock and the left transmit clocks come from one VCO, and the right transmit and RGMII transmit
+clocks from PLLs on the same oscillator. These clocks are locked in frequency, but their phases are not
+controlled, and each path between them is a crossing. The receive clocks come from the switch chip and may
+differ by 200 ppm from the oscillator. The RGMII receive clock comes from the PHY. The two sides do not
+exchange data.
+
+Unchecked assumptions
+---------------------
+
+Two timing figures are outside what place and route checks:
+
+* the skew between the outputs of the two transmit ECLKSYNCB cells of a side at the ODDRX2F, which must
+  keep SCLK stable at the falling ECLK edge (both cells are in the same bank and driven by one net, so the
+  skew is expected to be small, but it is not measured),
+* the jitter that the general-routing reference adds to the RGMII PLL, which the RGMII transmit clock
+  carries to the PHY (assumed to stay within the PHY's input jitter limit).
+
+Crossings
+---------
+
+The bound is the largest routed delay allowed from the source register to the first register of the
+destination domain. A Gray pointer changes at most once per source cycle, so a path no longer than the
+source period leaves at most one bit in flight, and the destination sees either the old or the new value. A
+FIFO entry or a held bus is stable for at least two destination cycles before it is used, and one
+destination period leaves a full cycle of margin. A level through a two-flop synchronizer needs no bound for
+correctness, and the bound given keeps its latency as designed. The figures use the periods 6.67 ns (150
+MHz), 8 ns (125 MHz) and 13.3 ns (75 MHz). Each side has its own copy of the crossings between its receive,
+transmit and core domains.
+
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| Crossing               | Direction            | Mechanism                    | Bound                      | Routed, shell-seeds, |
+|                        |                      |                              |                            | seed 1               |
++========================+======================+==============================+============================+======================+
+| lane entries           | receive -> core      | crossing FIFO, Gray          | write pointer bits 6.67    | write pointer 0.80   |
+|                        |                      | pointers, two-flop           | ns, read pointer bits 13.3 | ns, read pointer     |
+|                        |                      | synchronizers                | ns, memory to read         | 0.74 ns, RAM inside  |
+|                        |                      |                              | register 13.3 ns           | the DP16KD           |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| results                | core -> transmit     | crossing FIFO, Gray          | write pointer bits 13.3    | write pointer 1.15   |
+|                        |                      | pointers, two-flop           | ns, read pointer bits 6.67 | ns, read pointer     |
+|                        |                      | synchronizers                | ns, memory to read         | 0.80 ns, RAM inside  |
+|                        |                      |                              | register 6.67 ns           | the DP16KD           |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| FIFO reset handshake   | both ways            | two-flop synchronizers on    | one destination period     | 0.77 ns              |
+| (both FIFOs)           |                      | levels                       |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| aligned, accepting,    | receive -> transmit  | two-flop synchronizers       | 6.67 ns                    | 1.01 ns              |
+| peer_aligned           |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| resume sequence (9     | receive -> transmit  | bus held while accepting is  | 13.3 ns                    | 0.71 ns              |
+| bits)                  |                      | high, taken after accepting  |                            |                      |
+|                        |                      | has been seen high for two   |                            |                      |
+|                        |                      | cycles                       |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 2.36 ns              |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | constant in the      |
+|                        |                      | request and acknowledge      |                            | shell, not routed    |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| clock presence (SCLK / | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.55 ns              |
+| 16)                    |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| alignment lost         | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.86 ns              |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | ends at I/O cells,   |
+| divider reset          | transmit I/O         | apart                        |                            | not measured         |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| receive reset, counter | core -> receive      | reset synchronizer           | 6.67 ns (release)          | 0.46 ns              |
+| reset                  |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| transmit, RGMII resets | core -> each domain  | reset synchronizer           | one destination period     | 0.48 ns              |
+|                        |                      |                              | (release)                  |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | asynchronous, not    |
+|                        |                      | power-up reset)              |                            | measured             |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | asynchronous, not    |
+| lock                   |                      |                              |                            | measured             |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| RGMII echo (shell)     | RGMII receive ->     | crossing FIFO                | pointer bits 8 ns, memory  | pointers 0.57 ns,    |
+|                        | RGMII transmit       |                              | 8 ns                       | RAM 2.04 ns          |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| commands (planned)     | RGMII receive ->     | crossing FIFO                | pointer bits 8 ns and 13.3 | not built            |
+|                        | core                 |                              | ns, memory 13.3 ns         |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| answers (planned)      | core -> RGMII        | crossing FIFO                | pointer bits 13.3 ns and 8 | not built            |
+|                        | transmit             |                              | ns, memory 8 ns            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| link and frame         | receive, RGMII       | held bus with a toggle       | 13.3 ns                    | not built            |
+| counters (planned)     | receive -> core      | request and acknowledge      |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+
+The routed delays are the largest of both sides in the committed seed of the run ``runs/shell-seeds``, whose
+``crossings.csv`` lists each connection. All four seeds of that run met every clock. Crossings of units that
+are not built yet have no routed figure, and neither have the paths that end at I/O cells or start at a PLL
+lock output, which the run's crossing list does not cover. The default tag is a constant in the shell image,
+so its crossing is not routed yet.

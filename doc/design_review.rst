@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it and recomputing its budgets.
+Every finding below has a failing case. DR-1 to DR-15 come from the first reading. DR-16 to DR-21 come
+from a second reading of the plan after the first fixes, and each was kept only after its case was traced
+through the plan as written. A finding that is not yet covered is marked open with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1 A bad slot could not be answered in order
+     - At 62.51 Mpps in 65.63 M slots/s at least 4.8 % of slots are idle. A bit error in an idle slot
+       between sequences 200 and 201 made a phantom error result and shifted every later tag by one. A
+       corrupted descriptor on a quiet side showed only at the next descriptor, possibly milliseconds later.
+     - serious
+     - Idle and sync slots carry the next expected sequence, a bad slot produces nothing, and a gap is
+       answered in order with error results (Interface, Sequence continuity).
+     - testbench ``bad_crc``, receiver unit testbench (``sim/unit/descriptor``), model ``test_slots.py``
+   * - DR-2 Dropping a command frame reordered updates
+     - In a storm, frame 41 (insert M) finds the command FIFO full and is dropped, frame 42 (delete M) is
+       applied as a no-op, and the resent frame 41 binds M after the CPU deleted it. A lost answer replays
+       a frame the same way.
+     - serious
+     - Only the next expected frame is accepted, and only when its whole batch fits. Other frames are
+       answered with the expected number, and a repeat of the last accepted frame gets its stored answer
+       (Management, Acceptance).
+     - open, the management endpoint is not built
+   * - DR-3 The model could not be bit-exact in storms
+     - An insert's write hole at core cycle c and a descriptor for the same MAC that issues at c - 1 or
+       c + 1, depending on synchronizer phase and clock drift, get different tags from the same stimulus.
+     - serious
+     - Each write hole records the last sequence issued on each lane. The scoreboard applies the update
+       to the model at that point, and the visibility bound is measured from the same record.
+     - model ``test_updates.py`` (``test_record_orders_updates_and_lookups``), RTL open, the update engine is
+       not finished
+   * - DR-4 A reset of one side tore a crossing FIFO
+     - A 32-deep receive FIFO holds write pointer 23 and read pointer 21. A receive reset clears the write
+       pointer, and the core sees (0 - 21) mod 64 = 43 entries, or a torn value, and emits stale
+       descriptors. A transmit reset does the same to a result FIFO.
+     - serious
+     - The resetting side requests, the other side drains what was written whole and acknowledges, and
+       both pointers clear together (Resets, Crossing FIFO resets).
+     - testbench ``reset_rx_a``, ``reset_rx_b``, ``reset_tx_a``, ``reset_tx_b``, ``reset_core``, with the FIFO
+       monitor bound into every crossing FIFO, and the crossing FIFO unit testbench (``sim/unit/transmit``)
+   * - DR-5 Real results and training defaults had no boundary
+     - When alignment is lost, about 80 descriptors are still in the lane. If the switch chip defaults
+       everything at the first status slot, 80 real results arrive for released packets. If they are held
+       until training ends, they leave 100 us late.
+     - serious
+     - The result link sends every result of the accepted descriptors, then status slots with the last
+       sequence sent and the default tag, and the switch chip defaults only the packets after it.
+     - testbench ``clock_drop``, ``clock_stuck_high``, ``bit_slip``, ``crc_burst``, ``sync_loss``,
+       ``sequence_jump``
+   * - DR-6 A core reset lost descriptors silently and could tear a write hole
+     - A core reset drops about 72 lookups per side with neither a result nor a status slot. A reset in
+       the middle of a /24 insert leaves depth 15 pointing at a freed node.
+     - serious
+     - A core reset clears every table and the CPU reloads them. The result links send default-tag status
+       slots from the reset until the lanes run, from state held in the transmit domain (with the sequence
+       of DR-16).
+     - testbench ``reset_core``, ``core_in_flight``. Table clearing exists in the lookup core (``rtl/lookup``,
+       unit testbench ``sim/unit/lookup``) but is not in the image yet, so it is open at the top level.
+   * - DR-7 Hash keys could change under a full table
+     - Writing one sub-table's key hides about 4,096 bindings at once, deletes miss the old copies, and a
+       reload needs 16,384 slots of 12,288. Keys that only XOR a constant into a fixed network leave 2^18
+       MACs colliding in all three buckets whatever the key.
+     - serious
+     - Each hash is a 60 x 10 matrix in registers (H3), writable only while the MAC table is empty.
+     - model ``test_hashing.py``, ``test_updates.py`` (``test_hash_matrix_written_only_when_empty``), RTL
+       open, the register bus is not built
+   * - DR-8 A two-move relocation search needed 38 holes
+     - With all 12 candidate ways full, a second level reads 192 buckets in 32 more holes, about 620
+       cycles per insert, so the 7 M holes/s left for updates serve only 184 K such inserts a second. A
+       random churn at 8,192 bindings needed one move in 0.13 to 1.6 % of inserts and two moves in none.
+     - serious
+     - Relocation stops at one move (6 holes at most) and table full is reported otherwise. The holes per
+       update and the table-full probability are in the lookup chapter.
+     - model ``test_updates.py`` (``test_one_move``, ``test_table_full``) and the churn measurement of the
+       lookup chapter, RTL open
+   * - DR-9 PLL count and reach
+     - A left edge clock can be driven only by a left PLL, a bank 6 or 7 PCLK pin or fabric, and 125 MHz
+       cannot come from a 600 MHz VCO.
+     - minor
+     - Three PLLs (left transmit with the core clock, right transmit, RGMII), with the oscillator on A6
+       and A19 (Clocks).
+     - ``make pack`` in CI, and ``runs/shell-seeds``, which placed and routed the three PLLs on four seeds
+   * - DR-10 Aging during a side outage
+     - An outage longer than the aging period deletes the bindings seen only on that lane.
+     - minor
+     - Aging pauses while either side is not aligned.
+     - open, the aging scrubber is not built
+   * - DR-11 Hit counts across a two-move chain
+     - A two-move chain needs three accesses to one counter block in one hole.
+     - minor
+     - None needed, the case is removed by the one-move limit of DR-8.
+     - no test, the case cannot occur
+   * - DR-12 The port split was stated too strictly
+     - 13 x 3.720 + 11 x 1.488 = 64.73 Mpps fits the 65.63 M slots/s of a link, and 14 multigigabit ports
+       do not.
+     - minor
+     - At most 13 multigigabit ports per side (Budgets, Packet rate).
+     - arithmetic only, Budgets
+   * - DR-13 Trie block count
+     - A count of 75 blocks put depth 32 in three columns. Depth-32 nodes have no children, so a 16-bit
+       word in one column holds them and the count stays 73.
+     - minor
+     - No change to the design. Both node formats are stated (Budgets, Block RAM).
+     - open, the trie exists as a unit (``rtl/lookup``, ``sim/unit/lookup``) but is not in the image yet, and
+       the synthesis report of the full image will show the count
+   * - DR-14 RGMII receive hold depends on the clock insertion delay
+     - The device database does not give the insertion delay of the receive clock tree, so the hold
+       margin at the IDDRX1F cannot be computed.
+     - minor
+     - The budget carries input delays and marks the PHY and insertion figures as assumed (Management,
+       RGMII endpoint).
+     - open, the management endpoint is not built and no run has measured the delay
+   * - DR-15 LUT estimate
+     - The 33-depth walk with a SECDED decoder per depth and lane comes to about 10,500 LUTs against
+       8,000, and the MAC engine to about 6,900 against 9,000.
+     - minor
+     - None. The total stays near 44,000 and is tracked, neither padded nor cut (Budgets, Logic).
+     - open, the lookup core exists as a unit (``rtl/lookup``, ``sim/unit/lookup``) but is not in the image
+       yet
+   * - DR-16 Core reset status carried the last accepted sequence
+     - Holds for the plan, whose DR-6 fix sends status slots with the last sequence accepted. The about
+       72 lookups per side lost in the core reset fall at or before that sequence, so the switch chip
+       neither gets their results nor defaults them.
+     - serious
+     - Status slots carry the last result actually sent (Interface, Results and status slots).
+     - testbench ``core_in_flight``
+   * - DR-17 No rule set the expected sequence after training
+     - Holds for the plan, which keeps the receiver's expected sequence across training while the switch
+       chip numbers on. The first descriptor after training shows a gap of more than 125 in three cases
+       of four, so the link is declared lost again and can retrain indefinitely.
+     - serious
+     - The first good sync slot after training loads the expected sequence, and the switch chip resumes
+       with the first packet it has not defaulted (Links, Sequence numbers).
+     - testbench ``clock_drop``, ``clock_stuck_high``, receiver unit testbench (``sim/unit/descriptor``)
+   * - DR-18 The hazard tracker dropped an update too early
+     - Holds for the plan, which keeps an update only until it is written. Insert B's planning reads are
+       issued just before insert A's write hole and return after it. A has then left the tracker, B's
+       reads show A's slot as free, and B overwrites A.
+     - serious
+     - Each update is kept, and forwarded, until every plan whose reads were issued before its write hole
+       has been decided (updates chapter).
+     - Murphi ``formal/murphi/messages.m``, which fails its assertion when ``NAIVE_RETENTION`` restores the
+       plan's rule
+   * - DR-19 The switch chip could not report its result receiver's alignment
+     - Holds for the plan, whose descriptor slot has no field for it. After a transmit reset the image
+       cannot tell whether the switch chip's result receiver has realigned, and if it has not, every
+       result of that side is lost and the side stays untagged.
+     - serious
+     - Each end reports its receiver state in its pattern and in idle and sync slots, and the image sends
+       the result pattern after every transmit reset (Interface, Training handshake).
+     - testbench ``reset_tx_a``, ``reset_tx_b``
+   * - DR-20 The board always booted the fallback
+     - Holds for the plan, which puts the fallback at address 0. The device loads address 0 at power-up,
+       the fallback passes its check, and the primary never runs.
+     - serious
+     - Primary at address 0, fallback in a protected upper region, jump command at the end of the flash
+       (Management, Flash layout).
+     - ``make flash`` (``scripts/check_flash.py``, and the self-test that rejects a swapped image)
+   * - DR-21 Aging could delete a binding the CPU had just renewed
+     - Holds for the plan, whose scrubber decides from hit counters read in a scrub hole and deletes in a
+       later hole. An insert of the same binding between the two is deleted at once.
+     - serious
+     - Every insert restarts the binding's age, and a planned aging delete is cancelled if the binding
+       was inserted or hit since the scrub read.
+     - Murphi ``formal/murphi/messages.m``, which fails its assertion when ``NAIVE_AGING`` restores the plan's
+       rule

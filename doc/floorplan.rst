@@ -1,0 +1,58 @@
+Floorplan
+=========
+
+The floorplan follows the banks. Each side's descriptor link enters at the upper half of its edge and its
+result link leaves at the lower half, and the two lanes meet in the table RAMs in the middle of the die.
+
+=====================  =====================================  ==================================================
+Unit                   Placed                                 Reason
+=====================  =====================================  ==================================================
+descriptor receiver A  left edge, beside bank 7               I/O cells, DELAYF and IDDRX2F are in bank 7
+descriptor receiver B  right edge, beside bank 2              I/O cells are in bank 2
+result transmitter A   left edge, beside bank 6               ODDRX2F and the output pairs are in bank 6
+result transmitter B   right edge, beside bank 3              output pairs are in bank 3
+lane A front end       left of the middle, upper half         between receiver A and the tables
+lane B front end       right of the middle, upper half        between receiver B and the tables
+trie RAMs              middle of block RAM rows 46 and 70     read by both lanes, each depth beside the next
+MAC RAMs               block RAM rows 22 and 82, not fixed    read by both lanes on their own ports
+                       yet
+lane merges            left and right of the middle, lower    between the tables and the transmitters
+                       half
+RGMII endpoint         top edge, bank 1                       RGMII pins and the PHY clock input
+update engine          upper middle                           between the RGMII endpoint and the tables, with
+                                                              the register bus
+configuration flash    bank 8, bottom left                    fixed configuration pins
+=====================  =====================================  ==================================================
+
+The die is 127 tiles wide and 96 tiles high (Trellis database). Banks 7 and 2 span tile rows 11 to 44 of the
+left and right edges and banks 6 and 3 rows 47 to 92 (pin plan). The block RAMs lie in four rows that cross
+the whole die, at tile rows 22, 46, 70 and 82, with 52 blocks each. The MAC and trie tables need 133 of the
+208 blocks. The trie depths are placed in walk order, so that the read of each depth sits beside the one
+that gives its address. The lookup core fixes the 73 trie blocks to sites (parameter ``PLACE_TRIE``): along
+tile row 46 from left to right over block groups 2 to 10, then back along row 70 from right to left, with
+the depth-32 block at X19/Y70. Each group is 4 blocks wide, at tile columns 4, 13, 22 and so on in steps of
+9 up to 114, which gives the 52 blocks of a row. Rows 22 and 82 and the ends of rows 46 and 70 are left for
+the MAC table, the VLAN table, the prefix records, the hit counters and the FIFOs, whose sites are not fixed
+yet. The exact pair of each link lane is given in the pin plan.
+
+Congestion
+----------
+
+Both lanes read each MAC and trie block, lane A on port A and lane B on port B, and the update engine uses
+both ports during a hole. Each lane reads 12 MAC words of 90 bits and a 40-bit trie node per depth in every
+cycle, corrects each word, compares 12 keys and checks each lookup against the relocations in flight. This
+logic is fed from gearing on opposite edges and meets at the same RAM blocks in the middle of the die, so
+routing congestion and the timing of the paths from RAM output through the SECDED decoder to the compare are
+expected to be the hardest part of timing closure. To keep the wide words local, the decoder and the key
+compare of each way are placed beside its blocks, once for each lane, and only the hit flags and tags travel
+to the lane's merge.
+
+Runs
+----
+
+The placement picture of each place-and-route run is kept with its record in ``runs/`` (``placement.png``).
+The runs so far, ``runs/shell-first-pnr`` and ``runs/shell-seeds``, placed the shell image, and no run of the
+full design exists because the lookup core is not yet part of the image. In both runs the logic of each side
+gathered beside the upper half of its edge, between the descriptor bank and the top of the result bank, and
+the RGMII shell sat at the top beside bank 1. The lower half of the die held little more than the result
+I/O cells.

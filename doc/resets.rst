@@ -1,0 +1,120 @@
+Resets
+======
+
+Every clock domain has its own reset. It is asserted asynchronously and released synchronously to its own
+clock through a reset synchronizer. Logic in one domain can be reset while the others run.
+
+=================  ==========================================================================================
+Domain             Reset
+=================  ==========================================================================================
+core, power-up     ``core_power_reset``, asserted until the left PLL locks. It resets only the reset control,
+                   the receive clock managers and their watchdogs, which must run whatever else is in reset,
+                   and through a reset synchronizer on each receive SCLK the receive counters (CRC errors
+                   and gaps), which no other reset clears.
+core               ``core_reset``, for the lanes and all other core logic
+receive A, B       ``receive_reset`` of the side's descriptor link
+transmit A, B      the reset of the side's result link
+RGMII receive      the reset of the RGMII receive logic
+RGMII transmit     the reset of the RGMII transmit logic
+=================  ==========================================================================================
+
+Sources
+-------
+
++------------------------+----------------------------+------------------------------------------------+
+| Domain                 | Released on                | Sources                                        |
++========================+============================+================================================+
+| receive (rx_a, rx_b)   | receive SCLK of the side   | power-up, the side's reset request, a stopped  |
+|                        |                            | forwarded clock (held until the clock is back  |
+|                        |                            | and restarted), lost alignment                 |
++------------------------+----------------------------+------------------------------------------------+
+| transmit (tx_a, tx_b)  | transmit SCLK of the side  | power-up, until the side's PLL locks and its   |
+|                        |                            | edge clock has been started (24 core cycles    |
+|                        |                            | later), the side's reset request               |
++------------------------+----------------------------+------------------------------------------------+
+| core                   | core clock                 | power-up (until the left PLL locks), the core  |
+|                        |                            | reset request                                  |
++------------------------+----------------------------+------------------------------------------------+
+| RGMII receive          | RGMII receive clock        | power-up, the RGMII receive reset request      |
++------------------------+----------------------------+------------------------------------------------+
+| RGMII transmit         | RGMII transmit clock       | power-up (until the RGMII PLL locks), the      |
+|                        |                            | RGMII transmit reset request                   |
++------------------------+----------------------------+------------------------------------------------+
+
+A reset request is a core-domain level, one bit per domain in the order rx_a, rx_b, tx_a, tx_b, core,
+rgmii_rx, rgmii_tx from bit 0 (``RESET_REQUEST`` in the register map). A request of any length holds the
+domain in reset for at least 16 core cycles. A domain whose clock is absent stays in reset until the clock
+runs, because its release is synchronous. After a power-up the PHY reset (``phy_reset_n``) is held low for
+10 ms (750,000 core cycles). A stopped forwarded clock holds the receive domain in reset until the clock is
+seen again and the edge clock has been restarted (Clocks).
+
+What a reset does alone
+-----------------------
+
++----------------+--------------------------------+----------------------------------------------------------+
+| Reset alone    | Cleared                        | Effect at the ports and links                            |
++================+================================+==========================================================+
+| receive        | receiver state: delay          | The receive FIFO's write port closes at once. The lane   |
+|                | settings, framing, deskew,     | reads every entry written whole, then ends the stream,   |
+|                | expected sequence, superframe  | and the result link sends those results followed by      |
+|                | phase                          | status slots. The receiver retrains and reports aligned  |
+|                |                                | = 0. The crc, gap and retrain counters and the tables    |
+|                |                                | are kept.                                                |
++----------------+--------------------------------+----------------------------------------------------------+
+| transmit       | framer, training state, status | The result FIFO's content is discarded and its write     |
+|                | state (s = 511), next sequence | port stays closed until the handshake ends, so the lane  |
+|                | 0, and the edge clocks, which  | discards the results it produces meanwhile. The result   |
+|                | are restarted                  | link sends its pattern until peer_aligned = 1. The       |
+|                |                                | descriptor link and the lookups go on.                   |
++----------------+--------------------------------+----------------------------------------------------------+
+| core           | lanes, registers, update       | The receive FIFO's content is discarded and the          |
+|                | engine, every table (cleared   | receivers stop accepting, but stay aligned. The result   |
+|                | before the lanes run again,    | FIFO's write port closes, the result link sends the      |
+|                | lane chapter)                  | results already written, then status slots with the core |
+|                |                                | running flag at 0 until the side accepts again. Commands |
+|                |                                | in the command FIFO and answers not yet sent are         |
+|                |                                | discarded.                                               |
++----------------+--------------------------------+----------------------------------------------------------+
+| RGMII receive  | frame receiver, expected frame | The command FIFO's write port closes, a frame being      |
+|                | sequence (0), last accepted    | received is lost, and the core executes every command    |
+|                | frame                          | written whole before the reset.                          |
++----------------+--------------------------------+----------------------------------------------------------+
+| RGMII transmit | frame transmitter              | The answer FIFO's content is discarded. The CPU resends  |
+|                |                                | the frames whose answers it misses, and a repeat of the  |
+|                |                                | last accepted frame is answered from the stored answer,  |
+|                |                                | which is held in the core domain.                        |
++----------------+--------------------------------+----------------------------------------------------------+
+
+A receive or transmit reset leaves the tables alone. A core reset clears all tables, because the update
+engine's free lists and hazard state do not survive it, and the CPU loads the tables again.
+
+Crossing FIFO resets
+--------------------
+
+A crossing FIFO is never reset from one side. Each side's reset starts a handshake with the other side, and
+both pointers are cleared together at its end (DR-4).
+
+* Writer reset. The write port closes at once. The write pointer is held in Gray code and is not reset, so
+  it cannot tear. The reader closes its own port, reads each entry that was written whole (it waits 8
+  read cycles for the last pointer step to arrive before it judges the FIFO empty), reports the drain with
+  a one-cycle ``writer_drained`` pulse, and requests the clear.
+* Reader reset. The content is discarded, the reader requests the clear, and the write port stays closed.
+* Clear. When the writer is out of reset it clears its pointer and acknowledges. The reader clears its own
+  pointer, waits for the acknowledgement to fall, and opens both ports.
+
+A FIFO therefore never shows a phantom or stale entry, whichever side is reset and whenever.
+
+Ports during and after reset
+----------------------------
+
+No port accepts a transfer while the logic behind it is in reset. A crossing FIFO's write port is open only
+when its reader is out of reset and no handshake is running, and its read port only when its writer is out
+of reset. A lane that finds the result FIFO closed discards its result, because a fixed-latency pipeline
+cannot stall.
+
+Every control output has a defined value from the assertion of its domain's reset, and the result links
+send their pattern or status slots from the first frame after a reset. A transfer offered in the first
+cycle after a port opens is accepted. The top-level testbench resets each domain alone in mid-traffic
+(tests ``reset_rx_a`` to ``reset_rgmii_tx``), the crossing FIFO testbench offers a write and a read in the
+first cycle after each port opens, and a four-state Icarus run of the top checks that no output is unknown
+after reset.
