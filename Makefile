@@ -164,9 +164,8 @@ endef
 
 # protocol models in formal/murphi
 model:
-	@fragment="$(wildcard formal/murphi/*.mk)"; \
-	test -n "$$fragment" || { echo "model: no make fragment in formal/murphi"; exit 1; }; \
-	$(MAKE) --no-print-directory -f $$fragment model
+	@test -f formal/murphi/Makefile || { echo "model: formal/murphi/Makefile is missing"; exit 1; }
+	$(MAKE) --no-print-directory -f formal/murphi/Makefile model BUILD=$(abspath $(BUILD))/murphi
 
 # planted faults
 FAULT_OPTIONS :=

@@ -17,6 +17,7 @@ rtl/lookup/lookup_entry_table.sv
 rtl/lookup/lookup_error_log.sv
 rtl/lookup/lookup_lutram.sv
 rtl/lookup/lookup_mac.sv
+rtl/lookup/lookup_block.sv
 rtl/lookup/lookup_ram.sv
 rtl/lookup/lookup_secded.sv
 rtl/lookup/lookup_syndrome.sv

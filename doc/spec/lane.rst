@@ -152,8 +152,8 @@ Hole reads
 ~~~~~~~~~~
 
 Every read is valid in the cycle given below, and the outputs hold it until the next hole reaches the same
-stage. A read word is corrected as for a lookup and carries its status (0 clean,
-1 corrected, 2 uncorrectable). Reads by a hole are not counted in ``ECC_COUNT``.
+stage. A read word is corrected as for a lookup and carries its status (0 clean, 1 corrected, 2
+uncorrectable). Reads by a hole are not counted in ``ECC_COUNT``.
 
 =========================  ======  ==========================================================================
 Output                     Cycle   Contents
@@ -180,7 +180,7 @@ Registers
 Port                               Use
 =================================  ==========================================================================
 ``hash_write``, ``hash_row``,      writes ``HASH_LOW`` (``hash_high`` 0) or ``HASH_HIGH`` of row ``hash_row``
-``hash_high``, ``hash_value``      at once; rows 30 and 31 are ignored
+``hash_high``, ``hash_value``      at once, rows 30 and 31 ignored
 ``hash_rows``                      the 30 rows, 60 bits each
 ``precedence``, ``default_tag``    the values at the merge stage
 ``ecc_count_write[t]``,            loads ``ECC_COUNT`` of table ``t``: corrected count from bits 15:0,
@@ -213,6 +213,46 @@ The hash rows return to their reset values, ``PRECEDENCE`` to 0x2A3 and ``DEFAUL
 and error addresses to zero. Only the slot kinds, the clearing state, the register queue and the registers are
 reset. The data registers of the pipeline are not.
 
+Resources and timing
+--------------------
+
+The core was synthesized alone (``read_slang`` and ``synth_ecp5 -top lookup_core``, yosys 0.69) and placed and
+routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100
+--placer static``, nextpnr 0.11.1) on seeds 1, 2 and 3.
+
+======================  ========  =================================================================
+Resource                Used      Note
+======================  ========  =================================================================
+LUT4 (synthesis)        28,329    MAC 8,634, trie levels about 9,100, error counters 2,442
+PFUMX and L6MUX21       4,665     wide multiplexers beside the LUT4
+TRELLIS_COMB (placed)   30,847    37 % of the device
+TRELLIS_FF              27,813    33 %, mostly pipeline and hole read registers
+TRELLIS_DPR16X4         390       trie depths 1 to 7 and the port table, both copies
+DP16KD                  141       67 %, all with ``REGMODE OUTREG``
+======================  ========  =================================================================
+
+The walk's LUT count is close to the estimate of the design review (10,500 for both trie walkers), and the
+MAC logic is above its 6,900 because every one of the 24 words has its own decoder and the hole read path.
+
+=============  ===========  ====================================================================
+Seed           Fmax         Critical path
+=============  ===========  ====================================================================
+1              111.8 MHz    depth 19 block, lane B decoder, depth 20 address (tile row 46 to 70)
+2              104.4 MHz    the same path, one LUT longer
+3              111.9 MHz    depth 27 block, lane B decoder, depth 28 address within row 70
+=============  ===========  ====================================================================
+
+Every seed meets 100 MHz, a third above the core clock. Five changes decided this, each after a run that
+showed its path. The correctable syndromes are a table rather than the OR of every flip signal, which took
+3,800 LUT4 out of the MAC logic and shortened the status logic of every decoder. The syndrome is summed in
+groups of four that synthesis keeps, because it had built the 16-input parity of a node as a chain of four
+LUTs (91.9 MHz before). The MAC words are registered in the fabric before their syndrome (93.6 MHz before,
+from a MAC block through the syndrome and the correctable table, which synthesis had moved ahead of the
+syndrome register), and the MAC addresses leave registers that feed nothing else (86.4 MHz before, from a
+stage register through the bucket multiplexer across the die). The trie blocks sit on fixed sites in walk
+order, because the placer had put a depth's blocks more than 50 tiles from the decoder that addresses them
+(94.6 and 95.8 MHz before). Hold is not checked in an out-of-context run.
+
 Verification
 ------------
 
@@ -224,12 +264,14 @@ compared whole with the vectors (type, sequence, tag, source and CRC-6), every r
 cycles after its entry, and the four pairs of counts must equal the vectors' counts. For each of the port,
 VLAN, MAC and IPv4 sources the testbench then puts a write hole between lookups of one descriptor on both
 lanes and checks that every lookup before the hole sees none of its writes and every lookup after it sees
-all of them. Finally one bad word per table is written and looked up, and its address and status must appear
+all of them. Then one bad word per table is written and looked up, and its address and status must appear
 in ``ECC_ADDRESS`` with the counts moved by one.
 
-The block RAM model starts with random contents and the Verilator build randomizes every register, so a word
-that the clearing misses makes the cases fail (seen with the clearing slots removed). The self-test runs the
-testbench on a copy of the vectors with one bit of one expected result slot flipped and on a copy with a
+The Verilator build randomizes every register and LUT RAM bit at start, and after the checks above the
+testbench resets the core in mid-traffic and runs 60 of the cases again, which must all miss with the reset
+default tag and count no error, so a word that the clearing misses fails the run (seen with the clearing slots
+removed). The block RAMs are the project's behavioural model (``sim/models/DP16KD.sv``). The self-test runs
+the testbench on a copy of the vectors with one bit of one expected result slot flipped and on a copy with a
 wrong MAC count, and passes only if both runs fail.
 
 =================================================================  ==============================================

@@ -1,7 +1,10 @@
 module lookup_core
   import ermine_pkg::*;
   import lookup_pkg::*;
-(
+#(
+  // the trie blocks on the floorplan's sites, in walk order
+  parameter bit PLACE_TRIE = 1'b1
+) (
   input  logic                                        clock,
   input  logic                                        reset,
   output logic                                        ready,
@@ -123,7 +126,7 @@ module lookup_core
     end
   end
 
-  // a clearing slot carries its addresses in its key; two ports never write one word in the same cycle
+  // clearing slots carry their addresses in the key, and port b counts down so the two ports never meet
   descriptor_t [1:0] clear_key;
 
   assign clear_key[0] = {clear_count[5:0], 1'b0, clear_count, 38'b0, clear_count[NODE_BITS-1:0], 22'b0,
@@ -242,7 +245,7 @@ module lookup_core
     end
   end
 
-  // mac: hash in cycles 1 and 2, read in 2, words in 4 to 7
+  // mac: hash in cycles 1 and 2, read in 3, words in 5 to 8
   for (genvar l = 0; l < LANES; l++) begin : hash
     logic [KEY_BITS-1:0] hash_key;
 
@@ -326,7 +329,7 @@ module lookup_core
       assign node_data[l][d] = hole_node_word[l][d];
     end
 
-    lookup_trie_level #(.DEPTH(d)) trie_level (
+    lookup_trie_level #(.DEPTH(d), .PLACED(PLACE_TRIE)) trie_level (
       .clock      (clock),
       .write      ({node_write[1][d], node_write[0][d]}),
       .address    ({node_address[1][d], node_address[0][d]}),
@@ -580,7 +583,7 @@ module lookup_core
       hole_done <= kind[0][STAGE_MERGE] == SLOT_HOLE;
   end
 
-  // error counters: table 0 vlan, 1 mac, 2 trie, 3 prefix records
+  // error counters, tables 0 vlan, 1 mac, 2 trie, 3 prefix records
   logic [1:0]       vlan_corrected, vlan_uncorrectable;
   logic [1:0][15:0] vlan_where;
   logic [23:0]      mac_corrected, mac_uncorrectable;

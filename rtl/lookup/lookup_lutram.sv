@@ -10,7 +10,7 @@ module lookup_lutram #(
   output logic [1:0][WIDTH-1:0]        read_data
 );
 
-  // one copy per lane, both written together; the read takes two cycles like a block with its output register
+  // one copy per lane, both written together, read in two cycles like a block with its output register
   for (genvar p = 0; p < 2; p++) begin : copy
     (* ram_style = "distributed" *)
     logic [WIDTH-1:0]        cells [1 << ADDRESS_BITS];

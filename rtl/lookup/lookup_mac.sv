@@ -8,20 +8,23 @@ module lookup_mac
   input  logic [1:0][MAC_RAMS-1:0]                      write,
   input  logic [1:0][MAC_WORD-1:0]                      write_data,
 
-  // compare, cycle 6
+  // compare, cycle 7
   input  logic [1:0][KEY_BITS-1:0]                      key,
   input  logic [1:0]                                    hole,
 
-  // words, cycle 7
+  // words, cycle 8
   output status_t [1:0][MAC_RAMS-1:0]                   status,
   output mac_read_t [1:0][MAC_RAMS-1:0]                 hole_read,
 
-  // result, cycle 7
+  // result, cycle 8
   output logic [1:0]                                    hit,
   output logic [1:0]                                    error,
   output logic [1:0][15:0]                              tag
 );
 
+  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0]          bucket_held;
+  logic [1:0][MAC_RAMS-1:0]                             write_held;
+  logic [1:0][MAC_WORD-1:0]                             data_held;
   logic [1:0][MAC_RAMS-1:0][MAC_WORD-1:0]               word;
   logic [1:0][MAC_RAMS-1:0][MAC_WORD-1:0]               stored;
   logic [1:0][MAC_RAMS-1:0][MAC_DATA-1:0]               raw;
@@ -29,18 +32,25 @@ module lookup_mac
   logic [1:0][MAC_RAMS-1:0]                             match;
   logic [1:0][MAC_RAMS-1:0][15:0]                       slot_tag;
 
-  // one ram per sub-table and way
+  // the 60 blocks lie all over the die, so their addresses leave registers that feed nothing else
+  always_ff @(posedge clock) begin
+    bucket_held <= bucket;
+    write_held <= write;
+    data_held <= write_data;
+  end
+
+  // one ram per sub-table and way, read in cycle 3
   for (genvar r = 0; r < MAC_RAMS; r++) begin : way
     logic [1:0][BUCKET_BITS-1:0] address;
     logic [1:0][MAC_WORD-1:0]    read;
 
-    assign address = {bucket[1][r / WAYS], bucket[0][r / WAYS]};
+    assign address = {bucket_held[1][r / WAYS], bucket_held[0][r / WAYS]};
 
     lookup_ram #(.WIDTH(MAC_WORD), .ADDRESS_BITS(BUCKET_BITS)) memory (
       .clock      (clock),
-      .write      ({write[1][r], write[0][r]}),
+      .write      ({write_held[1][r], write_held[0][r]}),
       .address    (address),
-      .write_data (write_data),
+      .write_data (data_held),
       .read_data  (read)
     );
 
@@ -54,12 +64,12 @@ module lookup_mac
       logic [MAC_DATA-1:0]          data;
       status_t                      decoded;
 
-      // the words of a bucket come from blocks all over the die, so they are registered before any logic
+      // the words arrive in cycle 5 from blocks all over the die, so they are registered before any logic
       always_ff @(posedge clock) begin
         stored[p][r] <= word[p][r];
       end
 
-      // cycle 5: syndrome
+      // cycle 6: syndrome
       lookup_syndrome #(.DATA_BITS(MAC_DATA), .CHECK_BITS(MAC_WORD - MAC_DATA)) syndrome_unit (
         .word     (stored[p][r]),
         .syndrome (check)
@@ -70,7 +80,7 @@ module lookup_mac
         syndrome[p][r] <= check;
       end
 
-      // cycle 6: correction and key compare
+      // cycle 7: correction and key compare
       lookup_correct #(.DATA_BITS(MAC_DATA), .CHECK_BITS(MAC_WORD - MAC_DATA)) correct_unit (
         .raw      (raw[p][r]),
         .syndrome (syndrome[p][r]),
@@ -87,7 +97,7 @@ module lookup_mac
       end
     end
 
-    // cycle 7: the first matching slot gives the tag
+    // cycle 8: the first matching slot gives the tag
     always_comb begin
       hit[p] = 1'b0;
       tag[p] = '0;

@@ -39,7 +39,7 @@ package lookup_pkg;
   localparam int LATENCY = STAGE_MERGE + 1;
 
   // cycle in which a hole's read words are presented
-  localparam int RETURN_MAC = STAGE_MAC + 5;
+  localparam int RETURN_MAC = STAGE_MAC + 6;
 
   function automatic int stage_node(input int depth);
     return 2 * depth + 1;
@@ -109,6 +109,26 @@ package lookup_pkg;
           count++;
         end
     return list;
+  endfunction
+
+  // block ram sites in walk order, depths 8 to 19 left to right along the row at tile row 46, depths 20 to 31
+  // right to left beneath them at row 70, and the leaves at the end of that row (13 groups of four per row)
+  function automatic string block_site(input int n);
+    int group_start [13];
+    int position;
+    int row;
+    group_start = '{4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114};
+    if (n < 36) begin
+      position = n + 8;
+      row = 46;
+    end else if (n < 72) begin
+      position = 79 - n;
+      row = 70;
+    end else begin
+      position = 7;
+      row = 70;
+    end
+    return $sformatf("X%0d/Y%0d/EBR%0d", group_start[position / 4] + 2 * (position % 4), row, position % 4);
   endfunction
 
   // xorshift32 rows of the reset hash matrices

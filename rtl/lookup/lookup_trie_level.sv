@@ -1,7 +1,8 @@
 module lookup_trie_level
   import lookup_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit PLACED = 1'b0
 ) (
   input  logic                        clock,
   // the root has no address, and port b never writes a lut ram level
@@ -54,7 +55,9 @@ module lookup_trie_level
       assign block_data[p] = write_data[p][WORD-1:0];
     end
 
-    lookup_ram #(.WIDTH(WORD), .ADDRESS_BITS(NODE_BITS)) storage (
+    localparam int SITE = !PLACED ? -1 : DEPTH == TRIE_DEPTH ? 3 * (TRIE_DEPTH - LUT_DEPTHS) : 3 * (DEPTH - LUT_DEPTHS);
+
+    lookup_ram #(.WIDTH(WORD), .ADDRESS_BITS(NODE_BITS), .SITE(SITE)) storage (
       .clock      (clock),
       .write      (write),
       .address    (block_address),

@@ -1,13 +1,10 @@
-# lookup core unit testbench, run from the repository root:
-#   make -f sim/unit/lookup/lookup.mk lookup-unit
-
 LOOKUP_BUILD ?= build/sim/lookup
 LOOKUP_VECTORS := tests/cases/model/lookup
 LOOKUP_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/lookup/lookup_syndrome.sv \
-  rtl/lookup/lookup_correct.sv rtl/lookup/lookup_secded.sv rtl/lookup/lookup_ram.sv rtl/lookup/lookup_lutram.sv \
-  rtl/lookup/lookup_trie_level.sv rtl/lookup/lookup_entry_table.sv rtl/lookup/lookup_mac.sv \
-  rtl/lookup/lookup_error_log.sv rtl/lookup/lookup_core.sv
-LOOKUP_TB := sim/unit/lookup/DP16KD.sv sim/unit/lookup/lookup_core_tb.sv
+  rtl/lookup/lookup_correct.sv rtl/lookup/lookup_secded.sv rtl/lookup/lookup_block.sv rtl/lookup/lookup_ram.sv \
+  rtl/lookup/lookup_lutram.sv rtl/lookup/lookup_trie_level.sv rtl/lookup/lookup_entry_table.sv \
+  rtl/lookup/lookup_mac.sv rtl/lookup/lookup_error_log.sv rtl/lookup/lookup_core.sv
+LOOKUP_TB := sim/models/DP16KD.sv sim/unit/lookup/lookup_core_tb.sv
 
 .PHONY: lookup-unit lookup-run lookup-selftest lookup-lint
 
@@ -15,11 +12,12 @@ lookup-unit: lookup-run lookup-selftest
 
 $(LOOKUP_BUILD)/Vlookup_core_tb: $(LOOKUP_RTL) $(LOOKUP_TB)
 	@mkdir -p $(LOOKUP_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module lookup_core_tb \
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint \
+	  -Wno-style -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module lookup_core_tb \
 	  -Mdir $(LOOKUP_BUILD)/obj -o ../Vlookup_core_tb -j 4 $(LOOKUP_RTL) $(LOOKUP_TB) > $(LOOKUP_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(LOOKUP_BUILD)/build.log; exit 1; }
 
-# the run must print PASS and its summary
+# every seed must print PASS; the C++ is built without optimization, which halves the build and costs seconds of run
 lookup-run: $(LOOKUP_BUILD)/Vlookup_core_tb
 	@for seed in 1 2 3; do \
 	  $< +vectors=$(LOOKUP_VECTORS) +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 > $(LOOKUP_BUILD)/run-$$seed.log 2>&1; \
@@ -47,5 +45,4 @@ lookup-selftest: $(LOOKUP_BUILD)/Vlookup_core_tb
 	@echo "lookup-selftest: corrupted vectors fail as they must"
 
 lookup-lint:
-	verilator --lint-only -Wall --top-module lookup_core flow/lint.vlt sim/unit/lookup/lint.vlt $(LOOKUP_RTL) \
-	  sim/unit/lookup/DP16KD.sv
+	verilator --lint-only -Wall --top-module lookup_core flow/lint.vlt flow/ecp5_cells.sv $(LOOKUP_RTL)

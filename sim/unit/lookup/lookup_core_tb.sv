@@ -322,7 +322,7 @@ module lookup_core_tb;
     return {body, crc6(body)};
   endfunction
 
-  // issue helpers, all driven on the falling edge
+  // issue tasks, all driven on the falling edge
   task automatic idle_cycle();
     @(negedge clock);
     issue_valid = '0;
@@ -913,7 +913,49 @@ module lookup_core_tb;
       error_address("trie address", 2, write, 0, probe, 16'd0, 1'b1);
     end
 
-    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, errors %0d",
+    // a core reset in mid-traffic clears every table: the first cases now miss everywhere
+    @(negedge clock);
+    issue_valid = '0;
+    issue_valid[0] = 1'b1;
+    issue_kind[0] = ISSUE_LOOKUP;
+    reset = 1'b1;
+    @(negedge clock);
+    issue_valid = '0;
+    expected[0].delete();
+    expected[1].delete();
+    repeat (3) @(negedge clock);
+    reset = 1'b0;
+    if (ready) fail("ready during the clearing");
+    wait (ready);
+    if (ecc_corrected != '0 || ecc_uncorrectable != '0 || default_tag != 16'h0000 || precedence != PRECEDENCE_RESET)
+      fail("counters or registers not reset");
+    for (int n = 0; n < 60; n++) begin
+      logic [116:0] slot;
+      slot = case_slot[n];
+      @(negedge clock);
+      issue_valid = '0;
+      begin
+        expected_t want;
+        int l;
+        l = case_lane[n];
+        want = '0;
+        want.cycle = cycle;
+        want.sequence_number = slot[16:8];
+        want.slot = result_slot('{end_marker: 1'b0, sequence_number: slot[16:8], tag: 16'h0000, source: SOURCE_DEFAULT});
+        issue_valid[l] = 1'b1;
+        issue_kind[l] = ISSUE_LOOKUP;
+        issue_sequence[l] = slot[16:8];
+        issue_descriptor[l] = '{port: slot[114:109], vlan: slot[108:97], mac: slot[96:49], ipv4: slot[48:17]};
+        expected[l].push_back(want);
+      end
+    end
+    repeat (LATENCY + 6) idle_cycle();
+    if (ecc_corrected != '0 || ecc_uncorrectable != '0)
+      fail("a cleared table still holds a word with a check error");
+    for (int l = 0; l < 2; l++)
+      if (expected[l].size() != 0) fail($sformatf("lane %0d: %0d results missing after the reset", l, expected[l].size()));
+
+    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, reset cleared, errors %0d",
              ordering_checked, addresses_checked, errors);
     if (errors == 0)
       $display("PASS");
