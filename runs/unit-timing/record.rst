@@ -31,13 +31,22 @@ result FIFO with transmitter          150     200           191.0 / 189.0 / 192.
 ``reset_control``                     75      100           345.2 / 364.4 / 348.2           meets
 ``bus_crossing``, source              75      100           532.2 / 569.2 / 607.2           meets
 ``bus_crossing``, destination         150     200           548.6 / 629.7 / 541.1           meets
+``lookup_core`` (both lanes)          75      100           111.8 / 104.4 / 111.9           meets
 ====================================  ======  ============  ==============================  ==============
+
+``lookup_core`` uses 28,329 LUT4, 27,813 flip-flops, 390 DPR16X4 and 141 DP16KD after synthesis
+(30,847 TRELLIS_COMB after placement). Its critical path on every seed is the trie walk, from one depth's
+block output through the SECDED decoder to the next depth's address.
 
 ``descriptor_receiver`` uses 3,262 logic cells (2,352 LUT4 and 290 carry cells from synthesis) and 3,383
 flip-flops, against the requirements' estimate of 3,000 LUTs for a receiver.
 
 Account
 -------
+
+The lookup core reached 65.8 to 95.8 MHz on its earlier cuts. Its depth-7 LUT RAM had gone into block RAM
+without the output register, the syndrome was chained four LUTs deep, and the MAC words and addresses
+were not registered before their logic. Those were fixed, and the trie blocks were placed in walk order.
 
 Every unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
 reaches 189 to 192 MHz against 200 MHz. The path is the block RAM's unregistered output (4.26 ns
