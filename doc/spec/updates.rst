@@ -1,0 +1,303 @@
+Table update protocol
+=====================
+
+Table updates share the lanes' RAMs with the lookups through holes. The update engine plans each update from
+reads taken in holes, the hazard tracker keeps every decided update until no later plan can need it, and an
+update becomes visible in the issue slot of its write hole. This chapter gives the rules that make updates
+correct while both lanes run at full rate. The lookup chapter gives the table rules and the hole count of
+every update, and the update engine chapter gives the implementation and its visibility bound. The rules
+were checked with two Murphi models before the engine was written (Models, below).
+
+Holes
+-----
+
+When an update is ready, both lanes skip the same issue slot. This hole travels down both pipelines, and
+the update engine reads or writes each table RAM, on both of its ports, in the cycle in which the hole passes
+that RAM's stage. Because lookups and holes pass every RAM at the same fixed stage, the order of accesses at
+each RAM is the order of issue. A lookup issued before a hole therefore sees none of the hole's writes at any
+stage, and a lookup issued after it sees all of them. Holes are at most one in ten core cycles.
+
+There are four kinds of hole:
+
+==================  ==================================================================================
+Hole                Use
+==================  ==================================================================================
+planning            reads the words a plan needs (the three candidate buckets, or the trie path)
+relocation          reads the other buckets of the residents when all 12 candidate ways are taken
+write               writes every word of one decided update
+scrub               reads one table word for the scrubber, with the hit counters of a MAC slot
+==================  ==================================================================================
+
+In a cycle that may take a hole, the engine takes the write hole of the oldest entry, else the next
+relocation hole of the oldest plan, else the planning hole of the oldest plan still waiting for one. A scrub
+hole is taken only when no update hole is due. The scrubber's updates add to the hole counts of the lookup
+chapter: a scrub read takes one hole, a write-back one write hole (its reads were the scrub read), and an
+aging delete a planning hole and, if it is not cancelled, a write hole.
+
+Plans and entries
+-----------------
+
+A command leaves the command FIFO into one of two plan slots. Its planning hole reads the table, and the
+reads reach the planner a fixed number of cycles later. Plans are decided in update order, oldest first, so
+a plan whose reads return early waits for the plans ahead of it. A decision turns the plan into an entry of
+the hazard tracker, which holds four places shared with the plans, and a command is taken from the FIFO only
+while a place is free. Write holes issue in entry order. An entry that writes nothing (not found, table full,
+a cancelled aging delete or write-back) completes, without a hole, once every earlier entry has completed.
+Each CPU command gets its status in command order, in the cycle after its write hole or at its completion.
+
+Hazard tracker
+--------------
+
+A plan is decided from words read in its holes, but earlier updates may change those words after the reads
+were taken. Before it decides, the planner therefore overlays the words it read with the entries of the
+tracker. The rules are:
+
+* Forwarding: a plan sees every entry whose write hole has not issued and every entry whose write hole issued
+  after the plan's first read, applied in update order over the words it read. A write-back's first read is
+  its scrub read, and an aging delete's is its own planning hole. Hit counters are forwarded only from
+  entries whose write hole issued after the read that returned the counter, because the lanes also change
+  counters and a forwarded copy would hide their hits.
+* Retention: an entry is kept until its write hole has passed the last stage it writes, every plan whose first
+  read was issued before that write hole has been decided, and every lookup issued before that write hole has
+  delivered its hit report (one lane latency after the hole).
+
+Retention that ended at the write hole would lose updates. With an 80-cycle lane and the MAC read near its
+start, insert K1 has its planning hole in cycle 0, picks the free slot X in cycle 80 and writes it in a write
+hole in cycle 90. Insert K2 into the same bucket has its planning hole in cycle 60 and reads X while it is
+still free. Its data returns in cycle 140, when K1 would already have left the tracker, so K2 would pick X
+too and overwrite K1. A scrub write-back would restore an old word in the same way.
+
+An engine may instead hold back the planning hole of a table until every earlier update of that table has
+been written, which the update engine chapter does. No entry is then ever forwarded. The scrub read must be
+ordered in the same way: a scrub hole of a table is issued only when no plan or unwritten entry of that table
+is pending, and no later command of that table is planned until the write-back or aging delete that the
+scrub read raised has been decided. Without that, a write-back restores a slot that an insert planned after
+the scrub read has written (``write_back_after_insert`` below).
+
+Relocation and table full
+-------------------------
+
+Relocation stops at one move. The relocation holes belong to the plan that needs them, so the plan's first
+read stays its planning hole and the forwarding rule covers the relocation reads too. The resident's new
+copy and the new binding are written in the one write hole, at most two writes per physical RAM, so a lookup
+finds the resident in exactly one slot before, during and after the move. The resident's hit counters move
+with it in the same hole. They are read at the counter read stage and written, with the new binding's
+counters, at the counter write stage. An insert that finds no single move reports table full after its
+relocation reads and writes nothing.
+
+Free lists
+----------
+
+A MAC insert finds its free way from the words of its plan, after forwarding. Trie nodes and prefix ids come
+from free lists held by the planner, which are taken and released at the decision, so the next decision may
+take a node or id freed by the one before it. Freed nodes are not written. A lookup issued before the hole
+that unlinks a node reads every depth before the next hole passes that depth, so it never sees the node's
+new contents.
+
+Visibility
+----------
+
+An update becomes visible in the issue slot of its write hole. Each write hole records the last sequence
+number issued on each lane, so the scoreboard applies the update after exactly those lookups, and the
+visibility bound is measured from the same record. The bound is counted from the cycle a command leaves the
+command FIFO to that issue slot, or to its completion if it writes nothing. The update engine chapter states
+and proves it for the engine as built.
+
+For a planner that overlaps plans of one table, as the models do, the longest path is two inserts in a row
+whose candidates are all taken. The second can start its relocation reads only after the first has been
+decided. With ``S`` the cycles from a hole's issue to the planner's use of its reads, ``G`` the hole spacing
+and ``R`` the relocation holes of a plan, the bound is 3S + (2R - 1)G + 3 cycles, which is 313 cycles for
+S = 80, G = 10 and R = 4.
+
+Hit counters and aging
+----------------------
+
+Each lane counts the hits of every MAC slot at the end of its pipeline. A scrub hole reads the counters of its
+slot on both lanes and clears them, so a counter that is set at the next scrub read means a hit since the last
+one. Every insert that writes a binding sets its slot's counters, which restarts the binding's age, and a
+delete clears them.
+
+A scrub read that finds a valid binding with every counter clear raises an aging delete of that key, and the
+scrubber reads nothing more until that delete has been decided. The aging delete is planned like a CPU delete.
+Its planning hole reads the key's candidate buckets and their counters, and it is cancelled when the binding
+is absent or any of its counters is set after forwarding. An insert or a hit of the key after the scrub read
+therefore cancels it. A hit counted after the aging delete's planning hole does not, since the binding was
+idle for a whole aging period up to that read. Only an aging delete that writes is reported to the CPU.
+
+A hit report carries the slot and the lane's sequence number. If a retained entry whose write hole issued
+after that lookup has rewritten the slot, the tracker moves the report to the resident's new slot when the
+entry moved it, and drops the report when the entry deleted or replaced the binding. Hit counts therefore
+follow each binding exactly.
+
+Scrub write-back
+----------------
+
+A scrub read that finds a corrected error in a word raises a write-back of the corrected word, unless it also
+raised an aging delete. The write-back takes a plan slot with the scrub read as its first read, and the
+scrubber waits for its decision before the next scrub read. It is
+cancelled when a forwarded entry writes the same slot, because that slot then holds a newer word with fresh
+check bits. Otherwise its write hole writes the corrected word.
+
+Models
+------
+
+``formal/murphi/messages.m`` checks the messages between the command FIFO, the planner, the hazard tracker,
+the holes, the scrubber and the lanes' hit reports. One step is one hole slot, and every RAM access of a hole
+is taken at its issue, an order that ``pipeline.m`` shows to hold stage by stage. A message that its receiver
+does not expect in its present state is an error (read data for a plan that is not reading, a relocation
+return out of turn, scrub data with no scrub read, a write hole for a written entry, a status out of command
+order).
+
+``formal/murphi/pipeline.m`` steps the lane cycle by cycle. Holes and one observed lookup pass the stages, and
+each touches the port table (both lanes' copies), the VLAN table, the two MAC sub-tables, the three trie
+depths and the prefix records at that table's stage. The only stalls are the holes and the only bypass is the
+tracker's forwarding. The observed lookup can be issued in any cycle, for any key and address, and its
+expected results are fixed at its issue slot, which is where the write-hole record places it.
+
+=========================  ==================================================  ===================================
+Item                       messages.m                                          pipeline.m
+=========================  ==================================================  ===================================
+step                       one hole slot                                       one core cycle
+MAC table                  2 sub-tables of 2 buckets of 1 way, 3 keys          same
+hashes                     every key on one pair, each key its own pair,       the first two
+                           two keys sharing a pair
+trie                       none                                                depths 0 to 2, one node per depth,
+                                                                               2 prefix ids, 3 prefixes
+port and VLAN              none                                                one entry each, two port copies
+latency                    2 slots                                             6 stages, reads returned at the end
+hole spacing               one per slot                                        2 cycles
+relocation holes           1 (2 in one run)                                    1
+plans, tracker places      2, 4                                                2, 4
+commands                   2 (4 without scrub and lookups)                     2
+scrubber, hit lookups      one scrub read, one hitting lookup                  none
+start                      any legal placement, counters clear                 any legal placement, 5 tries
+=========================  ==================================================  ===================================
+
+Both models check ownership (a key in at most one slot, and only a candidate slot, between write holes, and
+one copy for every lookup in ``pipeline.m``), data (``messages.m`` compares the table with the update order
+after every hole slot, ``pipeline.m`` checks every table the observed lookup reads, at its stage), order
+(statuses in command order, and every decision consistent with the update order) and visibility (a plan or
+entry that is still pending when the bound is reached is an error). ``messages.m`` also checks that an aging
+delete never removes a binding inserted or hit since its scrub read, and that every hit report is credited to
+the binding it hit or to none. Deadlock freedom follows from the visibility check, because time always
+advances and so a stuck engine reaches the bound, and rumur's stuck detection is on as well.
+
+The models leave out the third sub-table and the other ways, error correction (a scrub read may report a
+corrected error at will), the per-lane counters (one counter per slot, set or clear), the length of the
+aging period (every scrub read ends one), the placement rule beyond what one way per bucket shows, trie depths
+beyond the third and more than one node per depth (so a trie full outcome occurs that the full trie never gives),
+the management frames, resets, and more than one scrub read in flight. ``pipeline.m`` has no scrubber or hit
+counters, and ``messages.m`` no trie, port or VLAN table. Both return planning reads at the end of the lane,
+which is the longest window. The lane chapter returns reads per table earlier, which only shortens it.
+
+Findings
+~~~~~~~~
+
+Each rule above that a model rejects is kept in its model as a constant, so the counterexample can be made
+again. ``make -C formal/murphi model-naive`` runs them all and passes only if each fails on its own check. The
+counterexamples are the directed cases of ``tests/cases/update_protocol``.
+
+=======================  ============================================  ====================================  =============================
+Run                      Rule checked                                  Failing check                         Case
+=======================  ============================================  ====================================  =============================
+naive-retention-mac      entry dropped at its write hole               MAC lookup outside the update order   ``insert_same_bucket``
+naive-retention          same, one key inserted twice                  insert missed a held binding          ``reinsert_same_key``
+naive-write-back         same, scrub write-back                        table differs from the update order   ``write_back_after_insert``
+naive-retention-prefix   same, trie delete then insert                 prefix lookup outside the order       ``prefix_delete_then_insert``
+naive-aging              aging delete not checked at planning          renewed binding removed               ``aging_after_renew``
+naive-hit-drain          entry not kept for late hit reports           hit credited to a deleted binding     ``hit_after_delete``
+naive-count-forward      counters forwarded from the scrub read        renewed binding removed               ``aging_after_move``
+serialized-scrub         per-table serialization, scrub read free      table differs from the update order   ``write_back_after_insert``
+write-at-issue           every RAM written at the hole's issue         prefix lookup outside the order       ``record_write_stage``
+split-move               move written in two holes                     binding found in two slots            ``move_in_one_hole``
+tight-bound              bound one hole slot below the model's         write hole later than the bound       ``visibility_worst_case``
+tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
+=======================  ============================================  ====================================  =============================
+
+``make -C formal/murphi model-mutants`` plants faults for the checks that no rule above reaches: one lane's
+port copy not written, the VLAN written a stage late, an insert placed in a slot that is not a candidate (in
+each model), a command FIFO that serves the newest command first, and a relocation return sent as planning
+data. Each fails on the check it targets (port, VLAN, ownership, status order, unexpected message).
+
+The models also settled these points:
+
+* Forwarding has to be counted from each read. ``naive-count-forward`` forwarded counters to an aging delete
+  from its scrub read. A move's counter copy, written before the aging delete's own planning read, was then
+  applied again over a counter that a later delete had cleared, and a binding hit since the scrub read was
+  deleted.
+* Retention has to last a lane latency beyond the write hole for the hit reports of lookups issued before it.
+* Plans are decided in update order, and a plan whose reads return early waits.
+* An aging delete is cancelled from the counters read in its own planning hole, which the scrub read's
+  clear, the insert's restart and the lanes' hits make exact.
+* The tight visibility bound is 3L + 2R - 1 hole slots in ``messages.m`` (checked for L = 2 with R = 1, 2
+  and 3, and for L = 3) and 3S + 3 cycles in ``pipeline.m`` (checked for S = 6 and 8 with G = 2, 3 and 4).
+  The formula of the Visibility section covers both.
+* A per-table serialized engine is correct without forwarding (``messages-serialized``) only with the scrub
+  read serialized as well.
+
+Runs
+~~~~
+
+``make -C formal/murphi model`` checks that rumur is installed, writes each configuration's model with its
+constants, generates the verifier with ``rumur --deadlock-detection stuck --threads 4``, compiles it with
+``cc -O2 -mcx16 -std=c11 -lpthread`` and runs it under a 300 s time-out. A time-out, a missing tool or any
+error fails the target. Rumur has no option that undefines fields, so the models undefine every field that
+holds nothing (free plan and tracker places, the tag of an empty word or an absent binding, a finished
+lookup), and the verifier reports a read of an undefined field as an error. The figures below are from one
+run of the three targets on a shared 15-core machine, which took 368 s, 337 s and 140 s of wall time with
+about 20 s of C compilation per run. Every failing run of ``model-naive`` stops within 45 s. Its state count
+changes a little from run to run, because the four threads reach the first error in different orders.
+
+=========================  ==========================================  ===========  =======
+Run                        Configuration                               States       Time
+=========================  ==========================================  ===========  =======
+messages                   default (hash: each key its own pair)       4,076,280    46 s
+messages-shared-pair       every key on one pair                       1,953,377    22 s
+messages-half-shared       two keys sharing a pair                     3,029,450    33 s
+messages-commands          4 commands, no scrub or lookup              1,093,892    11 s
+messages-reloc2            as above, 2 relocation holes                1,274,348    12 s
+messages-serialized        serialized planner with serialized scrub    1,988,645    20 s
+pipeline-mac               port, VLAN and MAC updates                  7,817,109    39 s
+pipeline-mac-shared-pair   same, every key on one pair                 4,840,329    25 s
+pipeline-prefix            port, VLAN and prefix updates               1,686,336    8 s
+=========================  ==========================================  ===========  =======
+
+Directed cases
+--------------
+
+Each file of ``tests/cases/update_protocol`` is one case for the update engine's testbench. A line holds one
+directive or one timed action, and ``#`` starts a comment. Keys are named ``K1`` to ``K3``. A key line names
+the key's bucket in sub-table 0 and in sub-table 1 with a letter, and keys with the same letter share that
+bucket. The testbench picks keys and hash rows that give this pattern and fills sub-table 2 and the other ways
+of every named bucket beforehand with bindings that cannot move, so each named bucket has one usable way.
+``mac none`` is a MAC address with no binding, and the address 192.0.2.1 matches no prefix. The precedence is
+MAC, IPv4, VLAN, port.
+
+==========================================================  ==================================================
+Line                                                        Meaning
+==========================================================  ==================================================
+``case <name>``                                             name of the case
+``found <model> <run> <check>``                             the model run whose counterexample this is
+``key <K> <bucket> <bucket>``                               buckets of the key in sub-tables 0 and 1
+``preload mac <K> sub <s> tag <t> [idle]``                  binding written before cycle 0, counters clear
+                                                            when ``idle``
+``preload prefix <a.b.c.d/n> tag <t>``                      prefix written before cycle 0
+``@<c> <action>``                                           action in core cycle ``c`` of the case
+``+<n> after <event> <action>``                             action ``n`` cycles after the issue of an event
+``stream from <event> to <time> <lookup>``                  the lookup in every issue slot of the interval
+``status <i> done|full|absent``                             status of the ``i``-th command of the case
+``bound <i>``                                               command ``i`` completes within the engine's bound
+``@end <lookup or expect>``                                 after every command has completed
+==========================================================  ==================================================
+
+An event is ``plan <i>``, ``write <i>`` (the planning or write hole of the ``i``-th command) or ``scrub`` (the
+forced scrub hole), and a time is either ``@<c>`` or ``+<n> after <event>``. The actions are ``insert mac <K>
+tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``scrub sub <s> of <K>
+[corrected]`` and ``lookup <lookup>``, where a lookup is ``lane <A|B> mac <K|none> ip <address> expect
+<result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
+scrubber's next read that slot, granted when no update hole is due, and ``corrected`` plants a single-bit
+error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default``, and ``<result> until write
+<i> then <result>`` changes at that write hole. The final checks are ``expect copies <K> <n>`` (slots holding
+the key), ``expect hits sub <s> of <K> lane <L> <n>`` and ``expect aging-reports <n>``. Every lookup is also
+checked by the scoreboard with the write-hole records. The cycles in the cases are set for the 80-cycle lane
+so that the interleaving of the counterexample occurs, rather than copied from the models.
