@@ -1,0 +1,53 @@
+Update protocol models
+======================
+
+This run checked the update protocol in Murphi before the update engine's RTL is built on it. It was made
+in a clean clone of commit fadc3a9 with rumur 2025.02.02, the generated C compiled with
+``cc -O2 -mcx16 -std=c11`` and run on 4 threads with a 300 s limit per configuration::
+
+    make model
+    make -f formal/murphi/Makefile model-naive
+
+Results
+-------
+
+Every configuration of ``make model`` passes::
+
+    pass messages: 4076280 states in 44s
+    pass messages-shared-pair: 1953377 states in 20s
+    pass messages-half-shared: 3029450 states in 39s
+    pass messages-commands: 1093892 states in 13s
+    pass messages-reloc2: 1274348 states in 13s
+    pass messages-serialized: 1988645 states in 22s
+    pass pipeline-mac: 7817109 states in 43s
+    pass pipeline-mac-shared-pair: 4840329 states in 29s
+    pass pipeline-prefix: 1686336 states in 9s
+
+Every variant of ``model-naive`` fails on the check it targets::
+
+    fails as expected naive-retention: insert missed a binding the update order holds, 14597 states in 1s
+    fails as expected naive-write-back: invariant "data" failed, 21379 states in 1s
+    fails as expected naive-aging: aging delete removed a binding renewed since its scrub read, 24497 states in 0s
+    fails as expected naive-hit-drain: hit credited to a binding that was deleted, 4995 states in 0s
+    fails as expected naive-count-forward: aging delete removed a binding renewed since its scrub read, 4275630 states in 49s
+    fails as expected serialized-scrub: invariant "data" failed, 18554 states in 0s
+    fails as expected tight-bound: write hole later than the visibility bound, 891430 states in 7s
+    fails as expected naive-retention-mac: mac lookup outside the update order, 4257685 states in 23s
+    fails as expected naive-retention-prefix: prefix lookup outside the update order, 602034 states in 3s
+    fails as expected write-at-issue: prefix lookup outside the update order, 417515 states in 2s
+    fails as expected split-move: binding found in two slots, 4351341 states in 25s
+    fails as expected tight-bound-pipeline: write hole later than the visibility bound, 4714785 states in 24s
+
+Account
+-------
+
+The plan's hazard tracker, which dropped a planned update once it was written, loses a binding in
+``naive-retention`` and ``naive-retention-mac``, and the plan's aging delete removes a binding the CPU has
+just renewed in ``naive-aging``. The rules that replace them (the updates chapter, Hazard tracker and
+Aging) pass in every configuration. The first version of the counter forwarding rule was itself rejected
+(``naive-count-forward``) and changed. Each counterexample is a case in ``tests/cases/update_protocol``.
+
+The sizes are the smallest at which requests collide, and what the models leave out is listed in the
+updates chapter (Models). Deadlock freedom rests on the visibility check and rumur's stuck detection, not
+on rumur's liveness check, which made runs about five times slower. Rumur has no option to undefine idle
+fields, so the models undefine them themselves and treat a read of an undefined field as an error.
