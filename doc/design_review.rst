@@ -150,8 +150,10 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - serious
      - Each update is kept, and forwarded, until every plan whose reads were issued before its write hole
        has been decided (updates chapter).
-     - Murphi ``formal/murphi/messages.m``, which fails its assertion when ``NAIVE_RETENTION`` restores the
-       plan's rule
+     - Murphi ``make -f formal/murphi/Makefile model-naive`` (``naive-retention``, ``naive-retention-mac``,
+       ``naive-write-back``, ``naive-retention-prefix`` fail, ``make model`` passes, ``runs/update-protocol-models``),
+       cases ``insert_same_bucket`` and ``reinsert_same_key`` in ``tests/cases/update_protocol``; the RTL
+       test is open until the update engine is in the image
    * - DR-19 The switch chip could not report its result receiver's alignment
      - Holds for the plan, whose descriptor slot has no field for it. After a transmit reset the image
        cannot tell whether the switch chip's result receiver has realigned, and if it has not, every
@@ -173,5 +175,6 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - serious
      - Every insert restarts the binding's age, and a planned aging delete is cancelled if the binding
        was inserted or hit since the scrub read.
-     - Murphi ``formal/murphi/messages.m``, which fails its assertion when ``NAIVE_AGING`` restores the plan's
-       rule
+     - Murphi ``model-naive`` (``naive-aging`` and ``naive-count-forward`` fail, ``make model`` passes,
+       ``runs/update-protocol-models``), cases ``aging_after_renew`` and ``aging_after_move``; the RTL test is
+       open, the aging scrubber is not built
