@@ -173,7 +173,8 @@ transmit and core domains.
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 
 The routed delays are the largest of both sides in the committed seed of the run ``runs/shell-seeds``, whose
-``crossings.csv`` lists each connection. All four seeds of that run met every clock. Crossings of units that
+``crossings.csv`` lists each connection. All four seeds of that run met every clock. The release run
+``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Crossings of units that
 are not built yet have no routed figure, and neither have the paths that end at I/O cells or start at a PLL
 lock output, which the run's crossing list does not cover. The default tag is a constant in the shell image,
 so its crossing is not routed yet.
