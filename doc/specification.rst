@@ -42,9 +42,9 @@ switch chip gives its packets the default tag in the meantime. A fallback image 
 boots when the primary image fails its check.
 
 The current build is the shell image. It contains every I/O cell, gearing stage, PLL and link trainer, and
-its lanes answer each descriptor with the echo tag after a fixed delay. The lookup core exists as a unit but
-is not yet part of the image. The update engine is being written, and the management endpoint is not built
-yet. The chapters below specify all of them.
+its lanes answer each descriptor with the echo tag after a fixed delay. The lookup core and the update engine exist
+as units with their own testbenches but are not yet part of the image. The management endpoint and the
+aging scrubber are not built yet. The chapters below specify all of them.
 
 .. include:: spec/links.rst
 
@@ -57,6 +57,8 @@ yet. The chapters below specify all of them.
 .. include:: spec/transmitter.rst
 
 .. include:: spec/updates.rst
+
+.. include:: spec/update_engine.rst
 
 .. include:: spec/management.rst
 

@@ -1,5 +1,6 @@
 rtl/pkg/ermine_pkg.sv
 rtl/lookup/lookup_pkg.sv
+rtl/update/update_pkg.sv
 rtl/cdc/bus_crossing.sv
 rtl/cdc/crossing_fifo.sv
 rtl/cdc/reset_synchronizer.sv
@@ -22,6 +23,13 @@ rtl/lookup/lookup_ram.sv
 rtl/lookup/lookup_secded.sv
 rtl/lookup/lookup_syndrome.sv
 rtl/lookup/lookup_trie_level.sv
+rtl/update/update_encode.sv
+rtl/update/update_fifo.sv
+rtl/update/update_schedule.sv
+rtl/update/update_free_list.sv
+rtl/update/update_mac_plan.sv
+rtl/update/update_trie_plan.sv
+rtl/update/update_engine.sv
 rtl/rgmii/rgmii_echo.sv
 rtl/rgmii/rgmii_shell.sv
 rtl/top/ermine_top.sv

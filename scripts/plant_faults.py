@@ -31,12 +31,12 @@ OPERATORS = {
 
 # make targets of the copy, tried in this order
 CHECKS = {
-    'rtl': ['lint', 'unit-descriptor', 'unit-transmit', 'unit-lookup', 'sim', 'synth', 'pack'],
+    'rtl': ['lint', 'unit-descriptor', 'unit-transmit', 'unit-lookup', 'unit-update', 'proof', 'sim', 'synth', 'pack'],
     'constraints': ['lint-lpf', 'unit-scripts', 'pack'],
     'flow': ['lint-lpf', 'unit-scripts', 'pack'],
 }
 CHECK_TIMEOUT = {'lint': 600, 'lint-lpf': 300, 'unit-descriptor': 900, 'unit-transmit': 900,
-                 'unit-lookup': 900, 'unit-scripts': 600, 'synth': 1800, 'pack': 1800, 'sim': 1800}
+                 'unit-lookup': 900, 'unit-update': 900, 'proof': 1800, 'unit-scripts': 600, 'synth': 1800, 'pack': 1800, 'sim': 1800}
 SIMILARITY = 0.6
 PACKAGE_PINS = '/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json'
 

@@ -1,0 +1,598 @@
+module update_engine
+  import ermine_pkg::*;
+  import lookup_pkg::*;
+  import update_pkg::*;
+#(
+  parameter int FIFO_DEPTH_LOG2 = 6
+) (
+  input  logic                                        clock,
+  input  logic                                        reset,
+
+  // commands in, statuses out in command order
+  input  logic                                        command_valid,
+  output logic                                        command_ready,
+  input  update_command_t                             command,
+  output logic                                        status_valid,
+  output update_status_t                              status,
+  output logic [13:0]                                 mac_bindings,
+  output logic [10:0]                                 prefixes_held,
+  output logic                                        busy,
+
+  // lookup core
+  input  logic                                        ready,
+  input  logic [1:0]                                  issued,
+  input  logic [1:0][8:0]                             last_sequence,
+  output logic                                        hole,
+  output descriptor_t [1:0]                           hole_key,
+  output logic                                        hole_default_write,
+  output logic [15:0]                                 hole_default_tag,
+  output logic                                        hole_precedence_write,
+  output logic [11:0]                                 hole_precedence,
+  output logic [1:0]                                  hole_bucket_select,
+  output logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket,
+  output logic [1:0][MAC_RAMS-1:0]                    hole_mac_write,
+  output logic [1:0][MAC_WORD-1:0]                    hole_mac_word,
+  output logic [1:0][TRIE_LEVELS-1:0]                 hole_node_select,
+  output logic [1:0][TRIE_LEVELS-1:0][NODE_BITS-1:0]  hole_node_index,
+  output logic [1:0][TRIE_LEVELS-1:0]                 hole_node_write,
+  output logic [1:0][TRIE_LEVELS-1:0][NODE_WORD-1:0]  hole_node_word,
+  output logic [1:0]                                  hole_record_select,
+  output logic [1:0][NODE_BITS-1:0]                   hole_record_address,
+  output logic [1:0]                                  hole_record_write,
+  output logic [1:0][ENTRY_WORD-1:0]                  hole_record_word,
+  output logic [1:0]                                  hole_vlan_write,
+  output logic [1:0][ENTRY_WORD-1:0]                  hole_vlan_word,
+  output logic                                        hole_port_write,
+  output logic [16:0]                                 hole_port_entry,
+  input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
+  // plans read the buckets and the trie through port a only
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
+  input  node_read_t [1:0][TRIE_LEVELS-1:0]           hole_node_read,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
+  output logic                                        hash_write,
+  output logic [4:0]                                  hash_row,
+  output logic                                        hash_high,
+  output logic [31:0]                                 hash_value
+);
+
+  // command fifo
+  logic            fifo_empty;
+  logic            fifo_full;
+  update_command_t waiting_command;
+  logic            intake;
+  logic            intake_slot;
+
+  assign command_ready = !fifo_full;
+
+  update_fifo #(.WIDTH($bits(update_command_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) commands (
+    .clock      (clock),
+    .reset      (reset),
+    .write      (command_valid),
+    .write_data (command),
+    .full       (fifo_full),
+    .read       (intake),
+    .read_data  (waiting_command),
+    .empty      (fifo_empty)
+  );
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic plan_class_t class_of(input update_command_t next);
+    case (next.opcode)
+      OP_MAC_INSERT, OP_MAC_DELETE:       return CLASS_MAC;
+      OP_PREFIX_INSERT, OP_PREFIX_DELETE: return next.vlan <= 12'd32 ? CLASS_TRIE : CLASS_NONE;
+      OP_PORT_WRITE:                      return next.vlan < 12'(PORTS) ? CLASS_WRITE : CLASS_NONE;
+      OP_VLAN_WRITE, OP_DEFAULT_TAG, OP_PRECEDENCE: return CLASS_WRITE;
+      default:                            return CLASS_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] prefix_of(input update_command_t next);
+    return next.vlan[5:0] == 6'd0 ? 32'd0 : next.mac[31:0] & (32'hFFFFFFFF << (6'd32 - next.vlan[5:0]));
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // schedule
+  plan_class_t head_class;
+  logic        head_relocated;
+  logic        head_relocate;
+  logic        head_writes;
+  logic        decide;
+  hole_kind_t  hole_kind;
+  logic        hole_slot;
+  logic [1:0]  relocation_index;
+  logic        complete;
+  logic [2:0]  complete_holes;
+  logic        schedule_busy;
+
+  update_schedule schedule (
+    .clock                (clock),
+    .reset                (reset),
+    .ready                (ready),
+    .waiting              (!fifo_empty),
+    .waiting_class        (class_of(waiting_command)),
+    .intake               (intake),
+    .intake_slot          (intake_slot),
+    .head_class           (head_class),
+    .head_relocated       (head_relocated),
+    .head_relocate        (head_relocate),
+    .head_writes          (head_writes),
+    .decide               (decide),
+    .hole                 (hole),
+    .hole_kind            (hole_kind),
+    .hole_slot            (hole_slot),
+    .relocation_index     (relocation_index),
+    .complete             (complete),
+    .complete_holes       (complete_holes),
+    .busy                 (schedule_busy)
+  );
+
+  logic free_initialized;
+  logic free_busy;
+
+  assign busy = schedule_busy || !fifo_empty || free_busy || !free_initialized;
+
+  // commands of the plans, oldest first
+  update_command_t [1:0] plan_command;
+  update_command_t       head;
+  update_command_t       planned;
+
+  assign head = plan_command[0];
+  assign planned = plan_command[hole_slot];
+
+  always_ff @(posedge clock) begin
+    if (decide)
+      plan_command[0] <= plan_command[1];
+    if (intake)
+      plan_command[intake_slot] <= waiting_command;
+  end
+
+  // planners
+  logic                                        mac_relocate;
+  update_code_t                                mac_code;
+  logic [1:0]                                  mac_valid;
+  logic [1:0][3:0]                             mac_ram;
+  logic [1:0][BUCKET_BITS-1:0]                 mac_bucket;
+  logic [1:0][MAC_DATA-1:0]                    mac_data;
+  logic signed [1:0]                           mac_change;
+  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket;
+  logic                                        plan_hole;
+
+  assign plan_hole = hole && hole_kind == HOLE_PLAN;
+
+  update_mac_plan mac_plan (
+    .clock             (clock),
+    .reset             (reset),
+    .plan_hole         (plan_hole && class_of(planned) == CLASS_MAC),
+    .plan_insert       (planned.opcode == OP_MAC_INSERT),
+    .plan_key          ({planned.vlan, planned.mac}),
+    .plan_tag          (planned.tag),
+    .relocation_hole   (hole && hole_kind == HOLE_RELOCATION),
+    .relocation_index  (relocation_index),
+    .relocation_bucket (relocation_bucket),
+    .hole_mac_read     (hole_mac_read),
+    .plan_bucket_read  (hole_bucket_read[0]),
+    .hash_rows         (hash_rows),
+    .relocated         (head_relocated),
+    .relocate          (mac_relocate),
+    .code              (mac_code),
+    .write_valid       (mac_valid),
+    .write_ram         (mac_ram),
+    .write_bucket      (mac_bucket),
+    .write_data        (mac_data),
+    .binding_change    (mac_change)
+  );
+
+  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free;
+  logic [TRIE_LEVELS-1:0]                list_empty;
+  update_code_t                          trie_code;
+  logic                                  trie_writes;
+  logic                                  trie_nodes;
+  logic [TRIE_LEVELS-1:0]                free_lists;
+  logic                                  free_release;
+  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] free_indices;
+  logic signed [1:0]                     prefix_change;
+  logic                                  trie_commit;
+  logic [NODE_WORD-1:0]                  node_flip;
+  logic [ENTRY_WORD-1:0]                 record_flip;
+  logic                                  trie_write_hole;
+  logic [1:0][TRIE_LEVELS-1:0]           trie_node_select;
+  logic [1:0][TRIE_LEVELS-1:0][NODE_BITS-1:0] trie_node_index;
+  logic [TRIE_LEVELS-1:0]                trie_node_write;
+  logic [TRIE_LEVELS-1:0][NODE_WORD-1:0] trie_node_word;
+  logic                                  trie_record_write;
+  logic [ENTRY_WORD-1:0]                 trie_record_word;
+
+  update_trie_plan trie_plan (
+    .clock          (clock),
+    .reset          (reset),
+    .plan_hole      (plan_hole && class_of(planned) == CLASS_TRIE),
+    .plan_insert    (planned.opcode == OP_PREFIX_INSERT),
+    .plan_address   (prefix_of(planned)),
+    .plan_length    (planned.vlan[5:0]),
+    .plan_tag       (planned.tag),
+    .node_read      (hole_node_read[0]),
+    .next_free      (next_free),
+    .empty          (list_empty),
+    .code           (trie_code),
+    .writes         (trie_writes),
+    .nodes          (trie_nodes),
+    .free_lists     (free_lists),
+    .free_release   (free_release),
+    .free_indices   (free_indices),
+    .prefix_change  (prefix_change),
+    .commit         (trie_commit),
+    .node_flip      (node_flip),
+    .record_flip    (record_flip),
+    .write_hole     (trie_write_hole),
+    .node_select    (trie_node_select),
+    .node_index     (trie_node_index),
+    .node_write     (trie_node_write),
+    .node_word      (trie_node_word),
+    .record_select  (hole_record_select),
+    .record_address (hole_record_address),
+    .record_write   (trie_record_write),
+    .record_word    (trie_record_word)
+  );
+
+  update_free_list free_list (
+    .clock        (clock),
+    .reset        (reset),
+    .initialized  (free_initialized),
+    .next_free    (next_free),
+    .empty        (list_empty),
+    .start        (trie_commit && trie_writes),
+    .release_mode (free_release),
+    .lists        (free_lists),
+    .indices      (free_indices),
+    .busy         (free_busy)
+  );
+
+  always_comb begin
+    head_relocate = head_class == CLASS_MAC && mac_relocate;
+    case (head_class)
+      CLASS_MAC:   head_writes = mac_valid[0];
+      CLASS_TRIE:  head_writes = trie_writes;
+      CLASS_WRITE: head_writes = 1'b1;
+      default:     head_writes = 1'b0;
+    endcase
+  end
+
+  // error injection, armed until the next word written to its table
+  localparam logic [1:0] TABLE_VLAN = 2'd0;
+  localparam logic [1:0] TABLE_MAC = 2'd1;
+  localparam logic [1:0] TABLE_TRIE = 2'd2;
+  localparam logic [1:0] TABLE_RECORD = 2'd3;
+
+  logic                inject_armed;
+  logic [1:0]          inject_table;
+  logic [MAC_WORD-1:0] inject_mask;
+  logic [MAC_WORD-1:0] inject_request;
+  logic                inject_used;
+
+  // positions at or above a word's width flip nothing
+  always_comb begin
+    inject_request = '0;
+    for (int j = 0; j < MAC_WORD; j++)
+      if (head.mac[6:0] == 7'(j) || (head.flag && head.mac[14:8] == 7'(j)))
+        inject_request[j] = 1'b1;
+  end
+
+  always_comb begin
+    inject_used = 1'b0;
+    node_flip = '0;
+    record_flip = '0;
+    if (decide && inject_armed)
+      case (head_class)
+        CLASS_MAC: inject_used = inject_table == TABLE_MAC && mac_valid[0];
+        CLASS_TRIE:
+          if (trie_writes && trie_nodes && inject_table == TABLE_TRIE) begin
+            inject_used = 1'b1;
+            node_flip = inject_mask[NODE_WORD-1:0];
+          end else if (trie_writes && inject_table == TABLE_RECORD) begin
+            inject_used = 1'b1;
+            record_flip = inject_mask[ENTRY_WORD-1:0];
+          end
+        CLASS_WRITE: inject_used = head.opcode == OP_VLAN_WRITE && inject_table == TABLE_VLAN;
+        default: ;
+      endcase
+  end
+
+  assign trie_commit = decide && head_class == CLASS_TRIE;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      inject_armed <= 1'b0;
+      inject_table <= '0;
+      inject_mask <= '0;
+      mac_bindings <= '0;
+      prefixes_held <= '0;
+    end else if (decide) begin
+      if (inject_used)
+        inject_armed <= 1'b0;
+      if (head.opcode == OP_INJECT) begin
+        inject_armed <= 1'b1;
+        inject_table <= head.vlan[1:0];
+        inject_mask <= inject_request;
+      end
+      if (head_class == CLASS_MAC)
+        mac_bindings <= mac_bindings + 14'($signed(mac_change));
+      if (head_class == CLASS_TRIE)
+        prefixes_held <= prefixes_held + 11'($signed(prefix_change));
+    end
+  end
+
+  // the mac words of the latest decided mac update
+  logic [1:0]                  mac_entry_valid;
+  logic [1:0][3:0]             mac_entry_ram;
+  logic [1:0][BUCKET_BITS-1:0] mac_entry_bucket;
+  logic [1:0][MAC_DATA-1:0]    mac_entry_data;
+  logic [MAC_WORD-1:0]         mac_entry_flip;
+
+  always_ff @(posedge clock) begin
+    if (decide && head_class == CLASS_MAC) begin
+      mac_entry_valid <= mac_valid;
+      mac_entry_ram <= mac_ram;
+      mac_entry_bucket <= mac_bucket;
+      mac_entry_data <= mac_data;
+      mac_entry_flip <= inject_used ? inject_mask : '0;
+    end
+  end
+
+  // entries in command order, as the schedule holds them
+  typedef struct packed {
+    update_opcode_t opcode;
+    update_code_t   code;
+    logic [11:0]    address;
+    logic [23:0]    value;
+    logic           flag;
+    logic [31:0]    hash;
+  } payload_t;
+
+  payload_t [3:0] payload;
+  logic [2:0]     payloads;
+  payload_t       decided;
+  payload_t       oldest;
+  logic [ENTRY_WORD-1:0] vlan_word;
+
+  update_encode #(.DATA_BITS(ENTRY_DATA), .CHECK_BITS(ENTRY_WORD - ENTRY_DATA)) vlan_encode (
+    .data ({1'b0, head.flag, head.tag}),
+    .word (vlan_word)
+  );
+
+  always_comb begin
+    decided = '0;
+    decided.opcode = head.opcode;
+    decided.address = head.vlan;
+    decided.hash = head.mac[31:0];
+    decided.flag = head.flag;
+    case (head_class)
+      CLASS_MAC:  decided.code = mac_code;
+      CLASS_TRIE: decided.code = trie_code;
+      CLASS_WRITE:
+        case (head.opcode)
+          OP_VLAN_WRITE: decided.value = vlan_word ^ (inject_used ? inject_mask[ENTRY_WORD-1:0] : '0);
+          OP_PORT_WRITE: decided.value = 24'({head.flag, head.tag});
+          default:       decided.value = 24'(head.tag);
+        endcase
+      default:
+        case (head.opcode)
+          OP_INJECT:     decided.code = CODE_DONE;
+          OP_HASH_WRITE: decided.code = mac_bindings == 0 && head.vlan < 12'(HASH_ROWS) ? CODE_DONE : CODE_REFUSED;
+          default:       decided.code = CODE_REFUSED;
+        endcase
+    endcase
+  end
+
+  assign oldest = payload[0];
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      payloads <= '0;
+    end else begin
+      payloads <= payloads + 3'(decide) - 3'(complete);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    payload_t [3:0] next;
+    next = payload;
+    if (complete)
+      next = {payload_t'('0), payload[3:1]};
+    if (decide)
+      next[payloads - 3'(complete)] = decided;
+    payload <= next;
+  end
+
+  // statuses, a write hole's with the record of the lanes in its issue cycle
+  logic write_hole;
+
+  assign write_hole = hole && hole_kind == HOLE_WRITE;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      status_valid <= 1'b0;
+      status <= '0;
+      hash_write <= 1'b0;
+    end else begin
+      status_valid <= 1'b0;
+      hash_write <= 1'b0;
+      if (complete) begin
+        status_valid <= 1'b1;
+        status <= '{code: oldest.code, holes: complete_holes, write_hole: write_hole, issued: issued,
+                    last_sequence: last_sequence};
+        hash_write <= oldest.opcode == OP_HASH_WRITE && oldest.code == CODE_DONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    hash_row <= oldest.address[4:0];
+    hash_high <= oldest.flag;
+    hash_value <= oldest.hash;
+  end
+
+  // hole issue
+  always_comb begin
+    hole_key = '0;
+    hole_default_write = 1'b0;
+    hole_default_tag = '0;
+    hole_precedence_write = 1'b0;
+    hole_precedence = '0;
+    trie_write_hole = 1'b0;
+    if (plan_hole) begin
+      if (class_of(planned) == CLASS_MAC) begin
+        hole_key[0].vlan = planned.vlan;
+        hole_key[0].mac = planned.mac;
+      end else begin
+        hole_key[0].ipv4 = prefix_of(planned);
+      end
+      hole_key[1] = hole_key[0];
+    end
+    if (write_hole)
+      case (oldest.opcode)
+        OP_VLAN_WRITE: begin
+          hole_key[0].vlan = oldest.address;
+          hole_key[1].vlan = oldest.address ^ 12'd1;
+        end
+        OP_PORT_WRITE: hole_key[0].port = oldest.address[5:0];
+        OP_DEFAULT_TAG: begin
+          hole_default_write = 1'b1;
+          hole_default_tag = oldest.value[15:0];
+        end
+        OP_PRECEDENCE: begin
+          hole_precedence_write = 1'b1;
+          hole_precedence = oldest.value[11:0];
+        end
+        OP_PREFIX_INSERT, OP_PREFIX_DELETE: trie_write_hole = 1'b1;
+        default: ;
+      endcase
+  end
+
+  // mac accesses in cycle 2, set up in cycle 1: the two ports of a sub-table never share a bucket when one of
+  // them writes
+  logic                     relocation_next;
+  logic                     mac_write_next;
+  logic [1:0][MAC_WORD-1:0] mac_stored;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      relocation_next <= 1'b0;
+      mac_write_next <= 1'b0;
+    end else begin
+      relocation_next <= hole && hole_kind == HOLE_RELOCATION;
+      mac_write_next <= write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE);
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : mac_encode
+    update_encode #(.DATA_BITS(MAC_DATA), .CHECK_BITS(MAC_WORD - MAC_DATA)) encode (
+      .data (mac_entry_data[p]),
+      .word (mac_stored[p])
+    );
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      hole_bucket_select <= '0;
+      hole_bucket <= '0;
+      hole_mac_write <= '0;
+      hole_mac_word <= '0;
+    end else begin
+      hole_bucket_select <= '0;
+      hole_bucket <= '0;
+      hole_mac_write <= '0;
+      hole_mac_word <= '0;
+      if (relocation_next) begin
+        hole_bucket_select <= 2'b11;
+        hole_bucket <= relocation_bucket;
+      end
+      if (mac_write_next) begin
+        hole_bucket_select <= 2'b11;
+        for (int m = 0; m < SUB_TABLES; m++) begin
+          hole_bucket[0][m] <= '0;
+          hole_bucket[1][m] <= BUCKET_BITS'(1);
+          if (mac_entry_valid[0] && mac_entry_ram[0] / 4'(WAYS) == 4'(m)) begin
+            hole_bucket[0][m] <= mac_entry_bucket[0];
+            hole_bucket[1][m] <= mac_entry_bucket[0] ^ BUCKET_BITS'(1);
+          end
+          if (mac_entry_valid[1] && mac_entry_ram[1] / 4'(WAYS) == 4'(m)) begin
+            hole_bucket[0][m] <= mac_entry_bucket[1] ^ BUCKET_BITS'(1);
+            hole_bucket[1][m] <= mac_entry_bucket[1];
+          end
+        end
+        for (int p = 0; p < 2; p++)
+          if (mac_entry_valid[p]) begin
+            hole_mac_write[p][mac_entry_ram[p]] <= 1'b1;
+            hole_mac_word[p] <= mac_stored[p] ^ (p == 0 ? mac_entry_flip : '0);
+          end
+      end
+    end
+  end
+
+  // trie and record accesses come from the trie planner, port b reading beside port a
+  assign hole_node_select = trie_node_select;
+  assign hole_node_index = trie_node_index;
+  assign hole_node_write = {TRIE_LEVELS'(0), trie_node_write};
+  assign hole_node_word = {(TRIE_LEVELS * NODE_WORD)'(0), trie_node_word};
+  assign hole_record_write = {1'b0, trie_record_write};
+  assign hole_record_word = {ENTRY_WORD'(0), trie_record_word};
+
+  // vlan and port words wait in order for their stage, at most seven holes being in the pipeline
+  logic [STAGE_VLAN-1:1] vlan_at;
+  logic [STAGE_PORT-1:1] port_at;
+  logic [7:0][23:0]      vlan_value;
+  logic [7:0][16:0]      port_value;
+  logic [2:0]            vlan_in, vlan_out;
+  logic [2:0]            port_in, port_out;
+  logic                  vlan_hole;
+  logic                  port_hole;
+
+  assign vlan_hole = write_hole && oldest.opcode == OP_VLAN_WRITE;
+  assign port_hole = write_hole && oldest.opcode == OP_PORT_WRITE;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      vlan_at <= '0;
+      port_at <= '0;
+      vlan_in <= '0;
+      vlan_out <= '0;
+      port_in <= '0;
+      port_out <= '0;
+      hole_vlan_write <= '0;
+      hole_vlan_word <= '0;
+      hole_port_write <= 1'b0;
+      hole_port_entry <= '0;
+    end else begin
+      vlan_at <= {vlan_at[STAGE_VLAN-2:1], vlan_hole};
+      port_at <= {port_at[STAGE_PORT-2:1], port_hole};
+      if (vlan_hole)
+        vlan_in <= vlan_in + 3'd1;
+      if (port_hole)
+        port_in <= port_in + 3'd1;
+      hole_vlan_write <= '0;
+      hole_vlan_word <= '0;
+      hole_port_write <= 1'b0;
+      hole_port_entry <= '0;
+      if (vlan_at[STAGE_VLAN-1]) begin
+        hole_vlan_write <= 2'b01;
+        hole_vlan_word[0] <= vlan_value[vlan_out];
+        vlan_out <= vlan_out + 3'd1;
+      end
+      if (port_at[STAGE_PORT-1]) begin
+        hole_port_write <= 1'b1;
+        hole_port_entry <= port_value[port_out];
+        port_out <= port_out + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (vlan_hole)
+      vlan_value[vlan_in] <= oldest.value;
+    if (port_hole)
+      port_value[port_in] <= oldest.value[16:0];
+  end
+
+endmodule

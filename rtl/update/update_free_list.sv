@@ -1,0 +1,245 @@
+module update_free_list
+  import lookup_pkg::*;
+(
+  input  logic                                  clock,
+  input  logic                                  reset,
+  output logic                                  initialized,
+
+  // lowest free index of every list: list 0 the prefix ids, list d the nodes of depth d
+  output logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free,
+  output logic [TRIE_LEVELS-1:0]                empty,
+
+  // one take or release per marked list, two cycles each and one more at the end
+  input  logic                                  start,
+  input  logic                                  release_mode,
+  input  logic [TRIE_LEVELS-1:0]                lists,
+  input  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] indices,
+  output logic                                  busy
+);
+
+  localparam int LISTS = TRIE_LEVELS;
+  localparam int WORD_BITS = 32;
+  localparam int WORD_INDEX = 5;
+
+  // bitmap words of each list, the small depths packed
+  function automatic int list_words(input int list);
+    if (list == 0 || list >= NODE_BITS) return 32;
+    return list <= WORD_INDEX ? 1 : 1 << (list - WORD_INDEX);
+  endfunction
+
+  function automatic logic [LISTS*NODE_BITS-1:0] bases();
+    logic [LISTS*NODE_BITS-1:0] table_out;
+    int base;
+    base = 0;
+    for (int list = 0; list < LISTS; list++) begin
+      table_out[list*NODE_BITS +: NODE_BITS] = NODE_BITS'(base);
+      base += list_words(list);
+    end
+    return table_out;
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] full_word(input int list);
+    if (list == 0 || list >= WORD_INDEX) return '1;
+    return WORD_BITS'((64'd1 << (1 << list)) - 1);
+  endfunction
+
+  function automatic logic [LISTS*WORD_BITS-1:0] summary_reset();
+    logic [LISTS*WORD_BITS-1:0] value;
+    for (int list = 0; list < LISTS; list++)
+      value[list*WORD_BITS +: WORD_BITS] = list_words(list) == 32 ? '1 : WORD_BITS'((64'd1 << list_words(list)) - 1);
+    return value;
+  endfunction
+
+  // the lowest set bit is isolated on the carry chain and then encoded, which keeps the logic shallow
+  function automatic logic [WORD_INDEX-1:0] lowest(input logic [WORD_BITS-1:0] value);
+    logic [WORD_BITS-1:0] single;
+    single = value & (~value + WORD_BITS'(1));
+    lowest = '0;
+    for (int b = 0; b < WORD_INDEX; b++)
+      for (int i = 0; i < WORD_BITS; i++)
+        if (i[b]) lowest[b] = lowest[b] | single[i];
+  endfunction
+
+  localparam logic [LISTS*NODE_BITS-1:0] BASE = bases();
+  localparam logic [LISTS*WORD_BITS-1:0] SUMMARY_RESET = summary_reset();
+
+  // bitmap, one bit per free index; a read never meets a write of its own word, so no collision logic is wanted
+  (* no_rw_check *)
+  logic [WORD_BITS-1:0] bitmap [1024];
+  logic [NODE_BITS-1:0] read_address;
+  logic [WORD_BITS-1:0] read_data;
+  logic                 write;
+  logic [NODE_BITS-1:0] write_address;
+  logic [WORD_BITS-1:0] write_data;
+
+  always_ff @(posedge clock) begin
+    if (write)
+      bitmap[write_address] <= write_data;
+    read_data <= bitmap[read_address];
+  end
+
+  // filling after reset
+  logic [5:0]            fill_list;
+  logic [WORD_INDEX-1:0] fill_word;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      initialized <= 1'b0;
+      fill_list <= '0;
+      fill_word <= '0;
+    end else if (!initialized) begin
+      if (32'(fill_word) == list_words(int'(fill_list)) - 1) begin
+        fill_word <= '0;
+        fill_list <= fill_list + 6'd1;
+        if (int'(fill_list) == LISTS - 1)
+          initialized <= 1'b1;
+      end else begin
+        fill_word <= fill_word + 1'b1;
+      end
+    end
+  end
+
+  // operations, each read in one cycle and changed in the next; the next lowest index is found two or three cycles
+  // later, beside the following operations, which work on other lists
+  logic [LISTS-1:0]                 pending;
+  logic                             releasing;
+  logic                             changing;
+  logic [5:0]                       list;
+  logic [NODE_BITS-1:0]             index;
+  logic                             second;
+  logic                             second_held;
+  logic [WORD_BITS-1:0]             second_data;
+  logic [5:0]                       second_list;
+  logic [WORD_INDEX-1:0]            second_word;
+  logic                             refresh;
+  logic [5:0]                       refresh_list;
+  logic [WORD_INDEX-1:0]            refresh_word;
+  logic [WORD_BITS-1:0]             refresh_data;
+  (* ram_style = "distributed" *)
+  logic [WORD_BITS-1:0]             summary [64];
+  logic [WORD_BITS-1:0]             summary_word;
+  logic                             summary_write;
+  logic [5:0]                       summary_list;
+  logic [WORD_BITS-1:0]             summary_data;
+  logic [5:0]                       pick;
+  logic [NODE_BITS-1:0]             pick_index;
+  logic [WORD_BITS-1:0]             changed;
+  logic [WORD_BITS-1:0]             remaining;
+
+  // the next list to work on is found a cycle ahead
+  function automatic logic [5:0] first_of(input logic [LISTS-1:0] marked);
+    logic [LISTS-1:0] single;
+    single = marked & (~marked + LISTS'(1));
+    first_of = '0;
+    for (int b = 0; b < 6; b++)
+      for (int l = 0; l < LISTS; l++)
+        if (l[b]) first_of[b] = first_of[b] | single[l];
+  endfunction
+
+  assign pick_index = releasing ? indices[pick] : next_free[pick];
+  assign changed = releasing ? read_data | (WORD_BITS'(1) << index[WORD_INDEX-1:0])
+                             : read_data & ~(WORD_BITS'(1) << index[WORD_INDEX-1:0]);
+  assign busy = pending != 0 || second || second_held || refresh;
+
+  // one word per list of the words that hold a free bit, in lut ram, read with the bitmap word
+  logic [WORD_BITS-1:0] summary_held;
+  logic [NODE_BITS-1:0] base_held;
+
+  assign summary_word = summary[pick];
+  assign remaining = summary_held & ~(WORD_BITS'(1) << index[NODE_BITS-1:WORD_INDEX]);
+
+  always_ff @(posedge clock) begin
+    summary_held <= summary_word;
+    base_held <= BASE[pick*NODE_BITS +: NODE_BITS];
+  end
+
+  always_comb begin
+    summary_write = !initialized && fill_word == '0;
+    summary_list = fill_list;
+    summary_data = SUMMARY_RESET[fill_list*WORD_BITS +: WORD_BITS];
+    if (initialized) begin
+      summary_write = changing && (releasing || changed == 0);
+      summary_list = list;
+      summary_data = releasing ? summary_held | (WORD_BITS'(1) << index[NODE_BITS-1:WORD_INDEX]) : remaining;
+    end
+  end
+
+  always_ff @(posedge clock)
+    if (summary_write)
+      summary[summary_list] <= summary_data;
+
+  always_comb begin
+    read_address = BASE[pick*NODE_BITS +: NODE_BITS] + NODE_BITS'(pick_index[NODE_BITS-1:WORD_INDEX]);
+    if (changing)
+      read_address = base_held + NODE_BITS'(lowest(remaining));
+    write = !initialized || changing;
+    write_address = !initialized ? BASE[fill_list*NODE_BITS +: NODE_BITS] + NODE_BITS'(fill_word)
+                                 : base_held + NODE_BITS'(index[NODE_BITS-1:WORD_INDEX]);
+    write_data = !initialized ? full_word(int'(fill_list)) : changed;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      pending <= '0;
+      pick <= '0;
+      releasing <= 1'b0;
+      changing <= 1'b0;
+      list <= '0;
+      index <= '0;
+      second <= 1'b0;
+      second_held <= 1'b0;
+      second_data <= '0;
+      second_list <= '0;
+      second_word <= '0;
+      refresh <= 1'b0;
+      refresh_list <= '0;
+      refresh_word <= '0;
+      refresh_data <= '0;
+      next_free <= '0;
+      empty <= '0;
+    end else begin
+      // the block ram's output is registered before its lowest bit is searched
+      second <= 1'b0;
+      second_held <= second;
+      second_data <= read_data;
+      if (second_held)
+        next_free[second_list] <= {second_word, lowest(second_data)};
+      refresh <= 1'b0;
+      if (refresh)
+        next_free[refresh_list] <= {refresh_word, lowest(refresh_data)};
+
+      if (start) begin
+        pending <= lists;
+        pick <= first_of(lists);
+        releasing <= release_mode;
+        changing <= 1'b0;
+      end else if (changing) begin
+        changing <= 1'b0;
+        pending[list] <= 1'b0;
+        pick <= first_of(pending & ~(LISTS'(1) << list));
+        if (releasing) begin
+          if (empty[list] || index < next_free[list]) begin
+            next_free[list] <= index;
+            empty[list] <= 1'b0;
+          end
+        end else if (changed != 0) begin
+          refresh <= 1'b1;
+          refresh_list <= list;
+          refresh_word <= index[NODE_BITS-1:WORD_INDEX];
+          refresh_data <= changed;
+        end else if (remaining == 0) begin
+          empty[list] <= 1'b1;
+        end else begin
+          second <= 1'b1;
+          second_list <= list;
+          second_word <= lowest(remaining);
+        end
+      end else if (pending != 0) begin
+        changing <= 1'b1;
+        list <= pick;
+        index <= pick_index;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,304 @@
+module update_mac_plan
+  import lookup_pkg::*;
+  import update_pkg::*;
+(
+  input  logic                                        clock,
+  input  logic                                        reset,
+
+  // holes of the plan, in their issue cycles
+  input  logic                                        plan_hole,
+  input  logic                                        plan_insert,
+  input  logic [KEY_BITS-1:0]                         plan_key,
+  input  logic [15:0]                                 plan_tag,
+  input  logic                                        relocation_hole,
+  input  logic [1:0]                                  relocation_index,
+  output logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket,
+
+  // reads
+  input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
+  input  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      plan_bucket_read,
+  input  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
+
+  // outcome, two cycles after the planning reads or 13 after the last relocation reads
+  input  logic                                        relocated,
+  output logic                                        relocate,
+  output update_code_t                                code,
+  output logic [1:0]                                  write_valid,
+  output logic [1:0][3:0]                             write_ram,
+  output logic [1:0][BUCKET_BITS-1:0]                 write_bucket,
+  output logic [1:0][MAC_DATA-1:0]                    write_data,
+  output logic signed [1:0]                           binding_change
+);
+
+  localparam int RESIDENTS = MAC_RAMS;
+
+  // planning reads, registered as they are presented
+  logic [RETURN_MAC:1]                        plan_at;
+  logic [RETURN_MAC:1]                        relocation_at;
+  logic [RETURN_MAC:1][1:0]                   relocation_at_index;
+  logic                                       insert;
+  logic [KEY_BITS-1:0]                        key;
+  logic [15:0]                                tag;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]     bucket;
+  logic [RESIDENTS-1:0][MAC_DATA-1:0]         slot;
+  logic [RESIDENTS-1:0]                       readable;
+  logic [RESIDENTS-1:0]                       match;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      plan_at <= '0;
+      relocation_at <= '0;
+    end else begin
+      plan_at <= {plan_at[RETURN_MAC-1:1], plan_hole};
+      relocation_at <= {relocation_at[RETURN_MAC-1:1], relocation_hole};
+    end
+  end
+
+  // the plan is taken a cycle after its hole, so the hole decision drives no enables here
+  logic                plan_insert_held;
+  logic [KEY_BITS-1:0] plan_key_held;
+  logic [15:0]         plan_tag_held;
+
+  always_ff @(posedge clock) begin
+    relocation_at_index <= {relocation_at_index[RETURN_MAC-1:1], relocation_index};
+    plan_insert_held <= plan_insert;
+    plan_key_held <= plan_key;
+    plan_tag_held <= plan_tag;
+    if (plan_at[1]) begin
+      insert <= plan_insert_held;
+      key <= plan_key_held;
+      tag <= plan_tag_held;
+    end
+    if (plan_at[RETURN_MAC]) begin
+      bucket <= plan_bucket_read;
+      for (int r = 0; r < RESIDENTS; r++) begin
+        slot[r] <= hole_mac_read[0][r].data;
+        readable[r] <= hole_mac_read[0][r].status != STATUS_UNCORRECTABLE;
+        match[r] <= hole_mac_read[0][r].status != STATUS_UNCORRECTABLE && hole_mac_read[0][r].data[76]
+                    && hole_mac_read[0][r].data[KEY_BITS-1:0] == key;
+      end
+    end
+  end
+
+  // first outcome, registered a cycle after the reads
+  logic [MAC_DATA-1:0] new_word;
+
+  assign new_word = {5'b0, 1'b1, tag, key};
+
+  logic                first_relocate;
+  update_code_t        first_code;
+  logic                first_valid;
+  logic [3:0]          first_ram;
+  logic [MAC_DATA-1:0] first_data;
+  logic signed [1:0]   first_change;
+  logic                found;
+  logic [3:0]          found_ram;
+  logic [2:0]          best_count;
+  logic [3:0]          best_ram;
+
+  always_comb begin
+    logic [2:0] count;
+    logic [3:0] free_ram;
+
+    found = 1'b0;
+    found_ram = '0;
+    for (int r = RESIDENTS - 1; r >= 0; r--)
+      if (match[r]) begin
+        found = 1'b1;
+        found_ram = 4'(r);
+      end
+
+    // the bucket with the most free ways, the lowest sub-table on a tie, its lowest free way
+    best_count = '0;
+    best_ram = '0;
+    for (int m = 0; m < SUB_TABLES; m++) begin
+      count = '0;
+      free_ram = '0;
+      for (int w = WAYS - 1; w >= 0; w--)
+        if (readable[m*WAYS + w] && !slot[m*WAYS + w][76]) begin
+          count = count + 3'd1;
+          free_ram = 4'(m * WAYS + w);
+        end
+      if (count > best_count) begin
+        best_count = count;
+        best_ram = free_ram;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    first_relocate <= 1'b0;
+    first_valid <= 1'b0;
+    first_ram <= found ? found_ram : best_ram;
+    first_data <= insert ? new_word : '0;
+    first_change <= '0;
+    first_code <= CODE_DONE;
+    if (insert) begin
+      if (found) begin
+        first_valid <= 1'b1;
+      end else if (best_count != 0) begin
+        first_valid <= 1'b1;
+        first_change <= 2'sd1;
+      end else begin
+        first_relocate <= 1'b1;
+        first_code <= CODE_FULL;
+      end
+    end else if (found) begin
+      first_valid <= 1'b1;
+      first_change <= -2'sd1;
+    end else begin
+      first_code <= CODE_NOT_FOUND;
+    end
+  end
+
+  // other buckets of the residents, one resident per cycle after the reads
+  logic [RESIDENTS-1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] resident_bucket;
+  logic [3:0]                                            hashing;
+  logic                                                  hash_busy;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]                hashed;
+  logic [KEY_BITS-1:0]                                   hash_key;
+
+  assign hash_key = slot[hashing][KEY_BITS-1:0];
+
+  for (genvar m = 0; m < SUB_TABLES; m++) begin : hash
+    for (genvar i = 0; i < BUCKET_BITS; i++) begin : bit_of
+      assign hashed[m][i] = ^(hash_key & hash_rows[m*BUCKET_BITS + i]);
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      hashing <= '0;
+      hash_busy <= 1'b0;
+    end else if (plan_at[RETURN_MAC]) begin
+      hashing <= '0;
+      hash_busy <= 1'b1;
+    end else if (hash_busy) begin
+      hashing <= hashing + 4'd1;
+      if (hashing == 4'(RESIDENTS - 1))
+        hash_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (hash_busy)
+      resident_bucket[hashing] <= hashed;
+  end
+
+  // relocation hole h reads, for each sub-table t, residents 2h and 2h + 1 of those outside t
+  function automatic int resident_of(input int h, input int p, input int t);
+    int k;
+    k = 2 * h + p;
+    if (t == 0) return k + WAYS;
+    if (t == 1) return k < WAYS ? k : k + WAYS;
+    return k;
+  endfunction
+
+  // presented a cycle after the relocation hole
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < SUB_TABLES; t++) begin
+        relocation_bucket[p][t] = '0;
+        for (int h = 0; h < 4; h++)
+          if (relocation_at_index[1] == 2'(h))
+            relocation_bucket[p][t] = resident_bucket[resident_of(h, p, t)][t];
+      end
+  end
+
+  // free ways of every resident's other buckets
+  logic [RESIDENTS-1:0][SUB_TABLES-1:0][2:0] pair_count;
+  logic [RESIDENTS-1:0][SUB_TABLES-1:0][1:0] pair_way;
+
+  always_ff @(posedge clock) begin
+    logic [2:0] count;
+    logic [1:0] way;
+    if (relocation_at[RETURN_MAC])
+      for (int h = 0; h < 4; h++)
+        if (relocation_at_index[RETURN_MAC] == 2'(h))
+          for (int p = 0; p < 2; p++)
+            for (int t = 0; t < SUB_TABLES; t++) begin
+              count = '0;
+              way = '0;
+              for (int w = WAYS - 1; w >= 0; w--)
+                if (hole_mac_read[p][t*WAYS + w].status != STATUS_UNCORRECTABLE && !hole_mac_read[p][t*WAYS + w].data[76]) begin
+                  count = count + 3'd1;
+                  way = 2'(w);
+                end
+              pair_count[resident_of(h, p, t)][t] <= count;
+              pair_way[resident_of(h, p, t)][t] <= way;
+            end
+  end
+
+  // the move into the emptiest bucket, the first candidate on a tie, one resident per cycle
+  logic [3:0] scanning;
+  logic       scan_busy;
+  logic [2:0] move_count;
+  logic [3:0] move_resident;
+  logic [1:0] move_target;
+  logic [1:0] move_way;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      scanning <= '0;
+      scan_busy <= 1'b0;
+    end else if (relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'd3) begin
+      scanning <= '0;
+      scan_busy <= 1'b1;
+    end else if (scan_busy) begin
+      scanning <= scanning + 4'd1;
+      if (scanning == 4'(RESIDENTS - 1))
+        scan_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    logic [2:0] count;
+    logic [3:0] resident;
+    logic [1:0] target;
+    logic [1:0] way;
+    count = move_count;
+    resident = move_resident;
+    target = move_target;
+    way = move_way;
+    if (relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'd3)
+      count = '0;
+    else if (scan_busy && readable[scanning])
+      for (int t = 0; t < SUB_TABLES; t++)
+        if (2'(t) != 2'(scanning / 4'(WAYS)) && pair_count[scanning][t] > count) begin
+          count = pair_count[scanning][t];
+          resident = scanning;
+          target = 2'(t);
+          way = pair_way[scanning][t];
+        end
+    move_count <= count;
+    move_resident <= resident;
+    move_target <= target;
+    move_way <= way;
+  end
+
+  // outcome
+  always_comb begin
+    relocate = first_relocate && !relocated;
+    code = first_code;
+    write_valid = {1'b0, first_valid};
+    write_ram = {4'd0, first_ram};
+    write_bucket = {BUCKET_BITS'(0), bucket[first_ram / 4'(WAYS)]};
+    write_data = {MAC_DATA'(0), first_data};
+    binding_change = first_change;
+    if (relocated) begin
+      if (move_count != 0) begin
+        code = CODE_DONE;
+        write_valid = 2'b11;
+        write_ram = {move_resident, 4'(move_target * WAYS) + 4'(move_way)};
+        write_bucket = {bucket[move_resident / 4'(WAYS)], resident_bucket[move_resident][move_target]};
+        write_data = {new_word, slot[move_resident]};
+        binding_change = 2'sd1;
+      end else begin
+        code = CODE_FULL;
+        write_valid = '0;
+        binding_change = '0;
+      end
+    end
+  end
+
+endmodule
