@@ -32,11 +32,17 @@ result FIFO with transmitter          150     200           191.0 / 189.0 / 192.
 ``bus_crossing``, source              75      100           532.2 / 569.2 / 607.2           meets
 ``bus_crossing``, destination         150     200           548.6 / 629.7 / 541.1           meets
 ``lookup_core`` (both lanes)          75      100           111.8 / 104.4 / 111.9           meets
+``update_engine``                     75      100           84.1 / 81.1 / 84.2              misses by 16 %
 ====================================  ======  ============  ==============================  ==============
 
 ``lookup_core`` uses 28,329 LUT4, 27,813 flip-flops, 390 DPR16X4 and 141 DP16KD after synthesis
 (30,847 TRELLIS_COMB after placement). Its critical path on every seed is the trie walk, from one depth's
 block output through the SECDED decoder to the next depth's address.
+
+``update_engine`` uses 13,481 LUT4, 6,726 flip-flops, 116 DPR16X4 and 2 DP16KD (15,203 logic cells after
+placement), against the requirements' estimate of 7,000 LUTs for the insert, relocation and hazard unit.
+Its critical path on every seed starts at the free-list bitmap's block RAM output, which is not registered
+(4.26 ns clock-to-out), and ends at the summary RAM's write enable.
 
 ``descriptor_receiver`` uses 3,262 logic cells (2,352 LUT4 and 290 carry cells from synthesis) and 3,383
 flip-flops, against the requirements' estimate of 3,000 LUTs for a receiver.
@@ -48,7 +54,10 @@ The lookup core reached 65.8 to 95.8 MHz on its earlier cuts. Its depth-7 LUT RA
 without the output register, the syndrome was chained four LUTs deep, and the MAC words and addresses
 were not registered before their logic. Those were fixed, and the trie blocks were placed in walk order.
 
-Every unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
+The update engine meets its 75 MHz clock alone but not the 100 MHz aim. Registering the free-list RAM
+output costs one more pipeline cycle in the free list and has not been done.
+
+Every other unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
 reaches 189 to 192 MHz against 200 MHz. The path is the block RAM's unregistered output (4.26 ns
 clock-to-out) into a register with no logic between, because Yosys does not map the RAM's output register
 for an inferred memory. At the real 150 MHz the path keeps 1.4 ns of slack, and every seed of the whole
