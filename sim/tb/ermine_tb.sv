@@ -163,7 +163,7 @@ module ermine_tb;
 `endif
   endtask
 
-  // helpers
+  // waiting on the switch models
   task automatic wait_running(input int side, input real limit, output bit ok, output real took);
     real start;
     start = $realtime;
