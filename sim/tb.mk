@@ -59,9 +59,12 @@ sim-long: $(VERILATOR_BINARY)
 	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS))
 
 # four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top
+# the update engine is not in the image yet and Icarus does not parse its named struct patterns
+ICARUS_RTL_FILES := $(filter-out rtl/update/%,$(RTL_FILES))
+
 $(ICARUS_IMAGE): $(SIM_SOURCES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
-	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_TOP) \
+	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(ICARUS_RTL_FILES) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/icarus_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/icarus_build.log | tail -n 40; exit 1; }
 
 sim-icarus: $(ICARUS_IMAGE)
