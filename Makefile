@@ -56,7 +56,7 @@ UNIT_TESTS := tests/cases/lpf model/tests
 
 unit: unit-rtl unit-scripts
 
-unit-rtl: unit-models unit-descriptor unit-transmit unit-lookup unit-update
+unit-rtl: unit-models unit-descriptor unit-transmit unit-lookup unit-update unit-management
 
 unit-models: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/tb.mk sim-models
@@ -79,6 +79,10 @@ unit-update: | $(BUILD)
 
 update-protocol: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-protocol UPDATE_BUILD=$(BUILD)/unit/update
+
+unit-management: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/unit/management/management.mk management-unit \
+	  MANAGEMENT_BUILD=$(BUILD)/unit/management
 
 proof: | $(BUILD)
 	$(MAKE) --no-print-directory -f formal/sby/proof.mk proof PROOF_BUILD=$(BUILD)/formal/visibility

@@ -5,7 +5,8 @@ rtl/cdc/bus_crossing.sv
 rtl/cdc/crossing_fifo.sv
 rtl/cdc/reset_synchronizer.sv
 rtl/cdc/synchronizer.sv
-rtl/core/lane_loopback.sv
+rtl/core/lane_issue.sv
+rtl/core/ermine_core.sv
 rtl/link/descriptor_clock_manager.sv
 rtl/link/descriptor_lane.sv
 rtl/link/descriptor_link.sv
@@ -30,6 +31,8 @@ rtl/update/update_free_list.sv
 rtl/update/update_mac_plan.sv
 rtl/update/update_trie_plan.sv
 rtl/update/update_engine.sv
+rtl/rgmii/management_receiver_decode.sv
+rtl/rgmii/management_receiver.sv
 rtl/rgmii/rgmii_echo.sv
 rtl/rgmii/rgmii_shell.sv
 rtl/top/ermine_top.sv

@@ -31,12 +31,12 @@ OPERATORS = {
 
 # make targets of the copy, tried in this order
 CHECKS = {
-    'rtl': ['lint', 'unit-descriptor', 'unit-transmit', 'unit-lookup', 'unit-update', 'proof', 'sim', 'synth', 'pack'],
+    'rtl': ['lint', 'unit-descriptor', 'unit-transmit', 'unit-lookup', 'unit-update', 'unit-management', 'proof', 'sim', 'synth', 'pack'],
     'constraints': ['lint-lpf', 'unit-scripts', 'pack'],
     'flow': ['lint-lpf', 'unit-scripts', 'pack'],
 }
 CHECK_TIMEOUT = {'lint': 600, 'lint-lpf': 300, 'unit-descriptor': 900, 'unit-transmit': 900,
-                 'unit-lookup': 900, 'unit-update': 900, 'proof': 1800, 'unit-scripts': 600, 'synth': 1800, 'pack': 1800, 'sim': 1800}
+                 'unit-lookup': 900, 'unit-update': 900, 'unit-management': 900, 'proof': 1800, 'unit-scripts': 600, 'synth': 1800, 'pack': 1800, 'sim': 1800}
 SIMILARITY = 0.6
 PACKAGE_PINS = '/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json'
 
@@ -394,6 +394,10 @@ def run_fault(row, work, make_args, unusable):
     if found is None:
         return {'id': row['id'], 'result': 'anchor lost', 'checks': []}
     path, index, replacement = found
+
+    # the synthesis stage decides from content, so a copy of its results is only reused when no input changed
+    if os.path.isfile(os.path.join('build', 'synth', 'synth.stamp')):
+        shutil.copytree(os.path.join('build', 'synth'), os.path.join(root, 'build', 'synth'))
     full = os.path.join(root, path)
     with open(full) as handle:
         lines = handle.read().split('\n')

@@ -14,8 +14,8 @@ TB_MONITORS := sim/tb/crossing_fifo_monitor.sv
 TB_TOP := sim/tb/ermine_tb.sv
 SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
 
-# every test runs in its own simulation after a power-up
-SIM_TESTS := power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
+# every test runs in its own simulation after a power-up; the storm is the longest, so it starts first
+SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx
 SIM_JOBS := 3
 SIM_LIMIT_NS := 400000
@@ -27,7 +27,7 @@ VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno
 VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
 ICARUS_IMAGE := $(SIM_DIR)/ermine_tb.vvp
 
-.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb
+.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb sim-storm-full
 
 $(VERILATOR_BINARY): $(SIM_SOURCES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
@@ -39,7 +39,7 @@ define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  './$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true'
+	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true'
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
@@ -52,19 +52,65 @@ define run_tests
 	test $$failed -eq 0
 endef
 
-sim: $(VERILATOR_BINARY)
-	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS))
+# table storm: generated commands and lookup keys, then the model's replay of the log and the bounds
+STORM_GENERATOR := tests/cases/storm/generate_storm.py
+STORM_CHECK := python3 sim/tb/storm_check.py
+STORM_MODEL := $(wildcard model/ermine_model/*.py)
+STORM_BOUND := $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
+STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8
+STORM_LIMIT_NS := 1500000
+STORM_INPUT := $(SIM_DIR)/storm/ci
 
-sim-long: $(VERILATOR_BINARY)
-	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS))
+$(STORM_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
+	python3 $(STORM_GENERATOR) $(STORM_INPUT) $(STORM_OPTIONS)
+
+# arguments of a storm run: input folder, log name
+storm_args = +storm_commands=$(1)/commands.txt +storm_pool=$(1)/pool.txt +storm_log=$(2).events \
+  +storm_timing=$(2).timing
+
+# the run's log must replay without a mismatch, every bound must hold, and each planted fault must be caught
+define storm_check
+	@test -n "$(STORM_BOUND)" || { echo "FAIL storm: no VISIBILITY_BOUND in rtl/update/update_schedule.sv"; exit 1; }
+	$(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) --selftest $(1)-selftest > $(1).check 2>&1 || \
+	  { cat $(1).check; echo "FAIL storm check, see $(1).check"; exit 1; }
+	@grep -E '^(lane|phase|[0-9]+ (mismatches|commands)|storm (check|self-test))' $(1).check
+endef
+
+sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
+	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS) $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/tests/storm) \
+	  +storm_limit_ns=$(STORM_LIMIT_NS))
+	$(if $(filter storm,$(SIM_TESTS)),$(call storm_check,$(SIM_DIR)/tests/storm))
+
+# full-size storms outside CI: 8,192 bindings and 1,024 prefixes, as 1,024 host routes with distinct first
+# 10 bits in one run and the chain /0 to /32 with random prefixes in the other, 2 ms of churn each
+STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32
+STORM_FULL_RUNS := hosts chain
+STORM_FULL_LIMIT_NS := 9000000
+
+$(SIM_DIR)/storm/full-%/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
+	python3 $(STORM_GENERATOR) $(SIM_DIR)/storm/full-$* $(STORM_FULL_OPTIONS) --prefix-set $* --seed 2
+
+sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/storm/full-$(run)/commands.txt)
+	rm -rf $(SIM_DIR)/storm-full
+	mkdir -p $(SIM_DIR)/storm-full
+	printf '%s\n' $(STORM_FULL_RUNS) | xargs -P 2 -I{} sh -c \
+	  '$(VERILATOR_BINARY) +test=storm +limit_ns=$(SIM_LIMIT_NS) +storm_limit_ns=$(STORM_FULL_LIMIT_NS) \
+	  $(call storm_args,$(SIM_DIR)/storm/full-{},$(SIM_DIR)/storm-full/{}) > $(SIM_DIR)/storm-full/{}.log 2>&1 || true'
+	@for run in $(STORM_FULL_RUNS); do grep -E '^(PASS|FAIL) |walltime|storm:' $(SIM_DIR)/storm-full/$$run.log || true; \
+	  grep -qx '1 passed, 0 failed' $(SIM_DIR)/storm-full/$$run.log || { echo "FAIL storm-full $$run"; exit 1; }; done
+	$(call storm_check,$(SIM_DIR)/storm-full/hosts)
+	$(call storm_check,$(SIM_DIR)/storm-full/chain)
+
+sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
+	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS) \
+	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS))
+	$(if $(filter storm,$(SIM_TESTS)),$(call storm_check,$(SIM_DIR)/long/storm))
 
 # four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top
-# the update engine is not in the image yet and Icarus does not parse its named struct patterns
-ICARUS_RTL_FILES := $(filter-out rtl/update/%,$(RTL_FILES))
 
 $(ICARUS_IMAGE): $(SIM_SOURCES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
-	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(ICARUS_RTL_FILES) $(TB_MODELS) $(TB_TOP) \
+	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/icarus_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/icarus_build.log | tail -n 40; exit 1; }
 
 sim-icarus: $(ICARUS_IMAGE)
@@ -85,9 +131,10 @@ sim-models:
 
 # lint of the testbench and models only; the RTL is linted by the flow. The waived rules are the intended
 # style of behavioural models: blocking edge processes, declaration initial values, the clock gate latch,
-# unmodelled primitive inputs, and wide testbench arithmetic.
+# unmodelled primitive inputs, wide testbench arithmetic, and selects in the branches of the block RAM model
+# for widths that a 4-bit block never takes.
 LINT_WAIVERS := -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-LATCH -Wno-ZERODLY -Wno-WIDTH -Wno-UNUSEDPARAM \
-  -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-SYNCASYNCNET
+  -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-SYNCASYNCNET -Wno-SELRANGE
 
 lint-tb:
 	mkdir -p $(SIM_DIR)
@@ -126,11 +173,12 @@ $(COVERAGE_BINARY): $(SIM_SOURCES) sim/tb.mk
 	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
 
-sim-coverage: $(COVERAGE_BINARY)
+sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt
 	rm -rf $(COVERAGE_DIR)/runs $(COVERAGE_DIR)/annotated
 	mkdir -p $(COVERAGE_DIR)/runs
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  './$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
+	  '$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
+	  $(call storm_args,$(STORM_INPUT),$(COVERAGE_DIR)/runs/storm) +storm_limit_ns=$(STORM_LIMIT_NS) \
 	  > $(COVERAGE_DIR)/runs/{}.log 2>&1 || true'
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat
 	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat

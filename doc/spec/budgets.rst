@@ -53,25 +53,115 @@ share of inserts that relocate are also given in the lookup chapter.
 Latency
 -------
 
-A result must leave within 2 us of its descriptor's arrival. The plan shares the time out as below, with 80
-core cycles for the lane. The figures of the other chapters are quoted with their source.
+A result must leave within 2 us of its descriptor's arrival, and the interface holds the image to 1.8 us so
+that a result also reaches the switch chip before its 1.9 us safeguard. That holds only if the switch chip's
+own serializer, deserializer and board traces take at most 100 ns. With the 200 ns that the interface
+assumes for them in the status rule, a result must leave within 1.7 us to be applied. The plan shares the
+time out as below, and the figures are those of the lookup lane.
 
 =====================================  ========  ===========================================  ====================
 Step                                   Budget    Figure                                       Source
 =====================================  ========  ===========================================  ====================
 descriptor framing, CRC and entry      150 ns    136 ns, measured in the unit testbench        receiver chapter
-receive FIFO wait and crossing         300 ns    180 ns, derived (173 ns and the pointer       transmitter chapter
-                                                 path)
-lookup lane                            1.07 us   947 ns, 71 core cycles (the shell lane       lane chapter
-                                                 takes 80)
+receive crossing and queueing          300 ns    182 ns, derived (47 ns and 135 ns, below)     this chapter
+lookup lane                            1.07 us   960 ns, 72 core cycles (71 and the write)     lane chapter
 result crossing and framing            150 ns    145 ns, derived                               transmitter chapter
-total                                  1.67 us   1.41 us, of 2 us
+total                                  1.67 us   1.43 us
 =====================================  ========  ===========================================  ====================
 
-The receive FIFO figure and the FIFO depths of the transmitter chapter assume the loopback lane, which takes
-an entry in every core cycle (75 M/s). The lookup lane skips one cycle in ten for holes and takes at most
-67.5 M entries/s, still above the 65.63 M descriptor slots/s of a link, but the backlog bound and the FIFO
-depths must be derived again for it before it replaces the loopback lane.
+The total leaves 270 ns to the 1.7 us, 370 ns to the interface's 1.8 us and 570 ns to the 2 us of the
+requirements.
+
+An entry can be taken at most 47 ns after the receive edge that writes it: the 6.7 ns pointer path, up to
+one core cycle to the first synchronizer edge, the second stage and the read register. The lane presents
+it at the issue ports in that cycle, the lookup core has its result at the outputs in cycle 71, and the
+result FIFO takes it at the end of that cycle, 72 core cycles after the entry was presented. Every register
+that the core adds between the FIFOs and the lookup core adds 13.3 ns.
+
+A result waits only behind earlier results that came faster than the chain passes them on. The result link is
+the slowest stage, at 63 results in 64 slots, one per 15.24 ns on average. The lane is faster even with a hole
+in every tenth cycle, one result per 14.82 ns with the core clock 200 ppm slow, and a hole ahead of a result
+costs it at most one cycle (13.3 ns). A result therefore leaves no later than it would with nothing ahead,
+plus 13.3 ns, plus the largest excess over the runs of entries that end with its own. The excess of a run is
+15.24 ns for every result ahead of it in the run, less the length of the run. At the link's ceiling the worst
+run is the 63 descriptors between two sync slots, with the 6 gap answers of the longest burst of bad slots
+carried into its first entry. Its last descriptor has 68 results ahead of it, which need 68 x 15.24 = 1,036 ns
+of the result link, while the run lasts 927 ns (139 receive cycles with the receive clock 200 ppm fast), so
+the last result waits 110 ns. Consecutive result slots leave the pins 13.3 or 20 ns apart rather than every
+15 ns, which adds 1.7 ns.
+
+Both links have the same slot rate, so while the descriptor link runs at its ceiling with its clock 200 ppm
+fast, the result link falls behind by 0.2 ns every microsecond. The link can run at its ceiling only while the
+switch chip empties a queue of descriptors, which drains at 65.64 - 62.51 = 3.1 M/s. The switch chip is
+assumed to queue no more than the 125 descriptors that a side can have outstanding (Links), so such a run
+lasts at most 40 us and adds 8 ns. The queueing is then at most 13.3 + 110 + 1.7 + 8 = 133 ns, taken as
+135 ns.
+
+A status period never holds a result back. The transmitter sends a held result before any status slot, a
+status period starts only behind the last result written before it, and it ends at most 300 ns after the
+first descriptor accepted after it, while the result of that descriptor needs at least the 960 ns of the
+lane.
+
+FIFO depths
+-----------
+
+The receive FIFO must take the lane's backlog when holes are issued at their highest rate, and the result
+FIFO the results that the lane writes faster than the link sends them when no holes are issued. Each count
+below is what the FIFO's writer can see, because the writer refuses an entry when that count reaches the
+depth.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The receiver writes at most one entry per slot, four in a frame of 60 ns (59.99 ns with the receive clock
+200 ppm fast). An entry with gap ``n`` keeps the lane for at most ``n + 1`` issue cycles. At the rated load
+a gap is at most 6, because six consecutive bad slots are the most before alignment is lost, so any window
+of length L brings at most 4 ceil(L / 60 ns) + 6 issue cycles of work, with sync slots counted as slots.
+With a hole in every tenth cycle and the core clock 200 ppm slow, the lane has at least k - ceil(k / 10)
+issue cycles in any k core cycles, 67.49 M/s against the 66.68 M/s of one entry per slot. The largest
+excess falls in a window just over one frame long, 14 issue cycles of work against 3 served, so at most 11
+wait for the lane. An entry reaches the lane at most 47 ns after its write (Latency), and the writer sees a
+read at most 26.7 ns after it (the 13.3 ns pointer path and two receive cycles). Over a window longer by
+these 73.4 ns the same count gives 16, so the writer never counts more than 16 entries.
+
+When the write port opens, after a receive reset or after a core reset and the 2,048 clearing cycles of the
+lookup core, both pointers have been cleared and the receiver accepts its first good slot with gap 0. No
+entry is written while the port is closed. A burst at the link's ceiling from that moment, with holes from
+the first cycle in which the lookup core is ready, is therefore the case above starting from an empty FIFO,
+and the bound of 16 holds from the first entry.
+
+A gap of 125 is the largest that the sequence rule accepts. The rated load never makes one, because a gap
+above 6 follows only a full FIFO, but the FIFO is sized to take it without a drop all the same. Its 126
+issue cycles take 140 core cycles (1.87 us) with holes back to back. Counting also the 173 ns that the gap
+entry can wait behind 11 issue cycles and the 73.4 ns above, at most 4 ceil(2.11 us / 60 ns) = 144 entries
+are written behind it before it is done. That is more than 128, so the FIFO has 256 entries. In a FIFO of
+128 the last 16 of those slots would be dropped and answered as a second gap, and the link would stay
+aligned.
+
+Result FIFO
+~~~~~~~~~~~
+
+The lane writes at most one result per core cycle, 75 M/s when no hole is issued, and the result link reads
+63 results in 64 slots, 65.63 M/s. Both clocks come from the oscillator, so their ratio does not drift. From
+the latency above, a result leaves the pins at most 295 ns after its write: the 145 ns of result crossing
+and framing, the 135 ns of queueing and one core cycle by which two entries' crossings into the core can
+differ. At least nine transmit cycles (60 ns) of that follow its read, and the writer sees the read at most
+33.3 ns after it (the 6.7 ns pointer path and two core cycles). The writer therefore counts a result for at
+most 268 ns, in which the lane writes at most 21 results. Holes only lower that count.
+
+After a core reset the write port opens about 200 ns after the core side leaves reset (transmitter
+chapter), long before the first result, which needs at least the 960 ns of the lane. During result-link
+training the transmitter reads and drops results, and during a transmit reset the closed write port makes
+the lane drop and count them, so neither fills the FIFO.
+
+After a gap of 125 with the link at its ceiling behind it, the chain holds the gap's 126 results on top of
+its normal queue. The lane without holes passes them to the result FIFO faster than the link sends them,
+so the FIFO can hold nearly all of them, about 140 of its 256. They drain only as the load falls below the
+65.63 M/s of the result link, at 3.1 M/s at the rated load, so for about 45 us results leave later than 2 us
+and the switch chip's safeguard gives their packets the default tag. None is lost or reordered.
+
+If the descriptor link ran at its ceiling with its clock 200 ppm fast for longer than the switch chip's
+queue allows, the result FIFO would grow by 13 results every millisecond and would fill after about 18 ms.
 
 Block RAM
 ---------
@@ -88,7 +178,7 @@ trie, depths 8 to 31        24 x 1,024 x 40                     1K x 18, 3 wide 
 trie, depth 32              1,024 x 16                          1K x 18                                1
 prefix records              1,024 x 24                          1K x 18 and 1K x 9                     2
 hit counters                2 lanes x (12,288 + 1,024)          2K x 9, 7 per lane                     14
-receive FIFOs               2 x 128 x 116                       512 x 36, 4 wide                       8
+receive FIFOs               2 x 256 x 116                       512 x 36, 4 wide                       8
 result FIFOs                2 x 256 x 29                        512 x 36                               2
 update engine FIFOs                                             updates chapter                        2
 RGMII command FIFO          512 x 96                            512 x 36, 3 wide                       3
@@ -96,14 +186,13 @@ RGMII answer store          64 x 36                             512 x 36        
 total                                                                                                  171
 ==========================  ==================================  =====================================  ======
 
-Of the device's 208 blocks, 37 remain. The FIFO depths are set in the transmitter chapter, and the update
-engine figure is the plan's. The requirements estimate 122 blocks, with 48 each for the MAC table and the
-trie. Their MAC figure holds 8K words of 88 bits in 512 x 36 columns. That organization has only one read
-port, while two lanes need two, and 8K slots would leave no free slot for the moves of a hashed table
-holding 8K bindings. The table therefore has 12,288 slots (8,192 bindings fill 67 %) in 1K x 18 columns, 60
-blocks. The trie needs 73 blocks because each depth from 10 to 32 must hold 1,024 nodes, which 1,024
-prefixes of length 32 with distinct first 10 bits reach. The external figure (8K bindings, 1,024 prefixes)
-is kept and the block estimate gives way.
+Of the device's 208 blocks, 37 remain. The FIFO depths are derived above, and the update engine figure is the
+plan's. The requirements estimate 122 blocks, with 48 each for the MAC table and the trie. Their MAC figure
+holds 8K words of 88 bits in 512 x 36 columns. That organization has only one read port, while two lanes need
+two, and 8K slots would leave no free slot for the moves of a hashed table holding 8K bindings. The table
+therefore has 12,288 slots (8,192 bindings fill 67 %) in 1K x 18 columns, 60 blocks. The trie needs 73 blocks
+because each depth from 10 to 32 must hold 1,024 nodes, which 1,024 prefixes of length 32 with distinct first
+10 bits reach. The external figure (8K bindings, 1,024 prefixes) is kept and the block estimate gives way.
 
 Logic
 -----

@@ -38,6 +38,24 @@ and the precedence used by an entry are those in force at its issue, because bot
 a hole reaches the merge stage (below). ``issued`` and ``last_sequence`` are the write-hole record. In the
 cycle a hole is presented they cover exactly the entries issued before it.
 
+Front ends
+----------
+
+The core (``ermine_core``) puts a front end (``lane_issue``) between each side's receive crossing and its lane.
+A lane entry with a gap count of ``n`` becomes ``n`` gap answers for the sequences before its own, followed by
+the lookup or end marker that the entry carries, in consecutive issue cycles. An entry that the receive side
+leaves behind when its stream drains is followed by one end marker. The front end presents an entry in the
+cycle in which the crossing shows it, and takes it only in a cycle in which the lane takes an entry, so every
+cycle of a hole holds both front ends where they are.
+
+Results go to each side's result crossing as they leave the lane, because the lane has fixed latency and can
+not stall. A result that meets a full crossing is lost and counted in ``dropped_count``, which the budgets
+chapter shows cannot happen at the rated load.
+
+The links' core-side ends are held in reset from the start of a core reset until ``ready`` rises, so that the
+crossings accept no entry while the tables are cleared. During those 2,048 cycles the transmitters send status
+slots and the switch chip gives its packets the default tag, as after any core reset.
+
 Stages
 ------
 

@@ -5,9 +5,9 @@ Each side returns its results through a chain of three units. The receive crossi
 from the receive domain (150 MHz) into the core (75 MHz). The lane turns each entry into results after a
 fixed delay, and the result crossing FIFO carries them into the transmit domain (150 MHz). There the result
 transmitter (``result_transmitter``) frames them into result slots, and the I/O part of the result link
-(``result_link``) serializes four data lanes and the clock lane. The shell image uses the loopback lane
-(``lane_loopback``) in place of the lookup lane. The two sides are identical, and ``link_side`` holds one
-side's chain.
+(``result_link``) serializes four data lanes and the clock lane. The lane is one of the two lanes of the lookup
+core (lane pipeline chapter). The two sides are identical, and ``link_side`` holds one side's chain up to the
+core ends of its two crossings.
 
 Result link
 -----------
@@ -211,43 +211,13 @@ RGMII echo             RGMII receive reset, a frame being sent is cut short
 Depths
 ~~~~~~
 
-The receive FIFO is 128 entries of 116 bits (4 DP16KD). The lane issues one result per core cycle, 75 M/s,
-and the receiver writes at most one entry per slot, 4 entries per 60 ns frame. An entry with gap ``n``
-keeps the lane busy for ``n + 1`` cycles. Three bad slots in a superframe are allowed before alignment is
-lost, so at the rated load a gap is at most 6 (three slots at the end of one superframe, then a missing
-sync slot and two more). The work that can arrive in any window of length L is then at most
-4 ceil(L / 60 ns) + 6 units against L / 13.3 ns served, so the backlog never exceeds 10 entries. An entry
-therefore waits at most 10 core cycles in the queue and 3 in the crossing, 173 ns, plus at most 6.7 ns on
-the pointer path, within the 300 ns that the latency budget gives the receive FIFO. The depth of 128
-covers the largest gap that the sequence rule accepts without a loss of alignment (125). The lane then
-spends 126 cycles (1.68 us) on one entry, during which at most 4 x 28 = 112 entries arrive. A depth of 32
-would cost the same four blocks.
-
-The result FIFO is 256 entries of 29 bits (1 DP16KD). The link sends at most 63 results per 64 slots,
-65.6 M/s, against the lane's 75 M/s. At the rated load the result FIFO holds at most the 10 results of the
-receive backlog. After a gap of 125 with the link full behind it, the lane runs at full rate until its own
-backlog is gone, and the results pile up in the result FIFO at 75 - 65.6 M/s for about 13 us, about 126
-entries. Those results leave later than 2 us and the switch chip's safeguard has already given their packets
-the default tag, but none is lost or reordered.
+The receive FIFO is 256 entries of 116 bits in four DP16KD, and the result FIFO 256 entries of 29 bits in
+one DP16KD. Budgets derives both depths for the lookup lane. A 512 x 36 block holds up to 512 entries, so
+the receive FIFO takes four blocks at any depth up to 512.
 
 The RGMII echo FIFO is 64 entries of 9 bits (distributed RAM). The transmit side starts a frame 16 bytes
 after the first byte is available, unless the bytes queued up during the interframe gap, so the FIFO holds
 about 16 bytes. A 1,518-byte frame drifts by 0.3 bytes at 200 ppm.
-
-Loopback lane
--------------
-
-``lane_loopback`` reads one entry per core cycle from the receive FIFO and writes the results into the
-result FIFO exactly 80 core cycles after the cycle in which it read the entry. An entry with gap ``n`` first
-gives ``n`` error results (source 7, default tag) for the sequences ``q - n`` to ``q - 1``, one per cycle,
-during which the lane reads nothing. A descriptor entry then gives its echo result (source 6, the echo tag of
-the interface), a gap entry nothing more, and an end entry an end marker. A ``writer_drained`` pulse of the
-receive FIFO makes the lane write an end marker of its own as soon as it is not expanding a gap.
-
-The delay line is a 128-word RAM written every cycle with the issue stage and read 79 words behind, plus its
-read register. After a core reset nothing leaves it until it has been filled once. A result that finds the
-result FIFO closed or full is dropped and counted (16-bit saturating ``dropped_count``), because a
-fixed-latency pipeline cannot wait. That happens during a transmit reset, as the interface allows.
 
 RGMII shell
 -----------
@@ -278,8 +248,8 @@ Timing results, no path between two domains was longer than 3.5 ns.
 =============================  =====================  =========================================  ===============
 Crossing                       Direction              Mechanism                                  Bound
 =============================  =====================  =========================================  ===============
-entry write pointer (8 bits)   receive to core        Gray code, two-flop synchronizer           6.67 ns
-entry read pointer (8 bits)    core to receive        Gray code, two-flop synchronizer           13.3 ns
+entry write pointer (9 bits)   receive to core        Gray code, two-flop synchronizer           6.67 ns
+entry read pointer (9 bits)    core to receive        Gray code, two-flop synchronizer           13.3 ns
 entry RAM                      receive to core        RAM written on the receive clock, read     13.3 ns
                                                       two core cycles after the pointer arrives
 entry handshake levels         both ways              two-flop synchronizers                     one destination
@@ -343,10 +313,9 @@ result_transmitter_tb    the lane stream is decoded from the training marker on.
                          register), the slot latency (15 cycles from the FIFO read to the lane
                          register) and a drain that arrives while the last result is
                          still held.
-lane_loopback_tb         20,000 random entries with gaps up to 125, end entries, drained pulses and
-                         a result FIFO that refuses 1 % of the writes. Every result in order, with
-                         the latency of 80 cycles checked on each first result of an entry, and
-                         ``dropped_count``.
+lane_issue_tb            20,000 random entries with gaps up to 125, end entries and drained pulses,
+                         with one cycle in ten held as by a hole. Every issue in order, with its
+                         kind, sequence and descriptor.
 reset_control_tb         power-up with the PLLs locking one after the other and their clocks
                          starting only then, a request of one cycle and of 40 cycles for each
                          domain alone, and a loss of the right PLL's lock. Every reset holds its
@@ -392,7 +361,6 @@ third above its clock, on three seeds. The figures are the routed maximum freque
 Unit                    Clock (target)        Seed 1   Seed 2   Seed 3   Cells
 ======================  ====================  =======  =======  =======  ===============================
 result_transmitter      150 MHz (200 MHz)     216.4    225.7    234.2    344 LUT4, 374 FF
-lane_loopback           75 MHz (100 MHz)      150.1    156.3    156.1    312 LUT4, 157 FF, 1 DP16KD
 crossing_fifo, entries  write 150 (200 MHz)   224.9    213.0    226.7    71 LUT4, 75 FF, 4 DP16KD
                         read 75 (100 MHz)     237.2    266.7    246.8
 crossing_fifo, results  write 75 (100 MHz)    200.0    185.5    189.4    76 LUT4, 82 FF, 1 DP16KD

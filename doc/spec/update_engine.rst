@@ -15,7 +15,8 @@ Unit                    Work
 ``update_fifo``         command FIFO, 64 commands (one management batch) in LUT RAM
 ``update_schedule``     plan and entry slots, hole cap, hole priorities, readiness timers
 ``update_mac_plan``     bucket reads, key match, bucket choice, hashes of the residents, relocation reads
-``update_trie_plan``    walk of the planning hole, insert and delete decisions, trie and record writes
+``update_trie_plan``    read buffer and walk of two planning holes, insert and delete decisions, trie and
+                        record writes
 ``update_free_list``    lowest free node per depth and lowest free prefix id
 ``update_encode``       SECDED encoder of the lookup chapter's codes
 ======================  ========================================================================================
@@ -79,12 +80,14 @@ may take a hole the engine chooses, in this order:
 
 1. the write hole of the oldest entry, if it writes;
 2. the next relocation hole of the oldest plan;
-3. the planning hole of the oldest plan that is still waiting for one, if nothing earlier of its table is
-   still in flight.
+3. the planning hole of the oldest plan that is still waiting for one, unless earlier updates of its table
+   hold it back.
 
 A planning hole of a MAC command is held back while a MAC plan ahead of it is undecided or a MAC entry is not
-yet written, and a prefix command waits the same way for earlier prefix updates. Plans of different tables
-overlap, so a MAC command behind a prefix command is read while the prefix walk is in the pipeline.
+yet written. A planning hole of a prefix command is held back only while two earlier prefix updates are pending
+(an undecided plan or an unwritten entry each), so one prefix plan can read the trie while the prefix update
+ahead of it is still being walked or waits for its write hole. Plans of different tables overlap, so a MAC
+command behind a prefix command is read while the prefix walk is in the pipeline.
 
 The data path presents each plan's outcome a fixed number of cycles after its hole, and the schedule decides
 the oldest plan in that cycle or later:
@@ -97,27 +100,46 @@ hashes of the 12 residents     20           one resident per cycle from cycle 9
 first relocation hole          20 or later  after the hashes
 move outcome                   21           after the last relocation hole: reads in 8, pairs in 9,
                                             one resident per cycle in 9 to 20
-trie outcome                   71           depth 32 read in cycle 68, taken in 69, outcome registered
-free list work                 2 per list   after a trie decision, at most 33 lists and three cycles more
+trie outcome                   73           depth 32 presented in cycle 68 and buffered in 68 or 69,
+                                            fetched in the next cycle, walked in the one after, outcome
+                                            registered
+free list work                 2 per list   from the cycle after a trie decision that writes, at most 33
+                                            lists and four cycles more
 =============================  ===========  ==============================================================
 
-The free lists finish the work of a trie decision within 69 cycles. The next trie decision comes at least 82
-cycles later (its planning hole waits for the write hole, which follows the decision, and then for the hole
-spacing and the 71 cycles of its walk), so a trie decision never waits for the free lists. The proof checks that
-trie decisions are at least 70 cycles apart, and the testbench fails if one meets busy free lists.
+A trie decision also waits for the trie unit. It is taken only when no trie entry is unwritten, at least 71
+cycles after a trie decision that writes (the free lists finish its work within 71 cycles), at least 36 cycles
+after any other trie decision (the walk of the next plan catches up from the read buffer within 36 cycles) and
+at least 67 cycles after the last trie write hole (that hole has then passed the record stage and no longer
+needs the entry registers that the decision replaces). A single counter, ``trie_hold`` in ``update_schedule``,
+holds the longest of these waits. The proof checks the three spacings at every trie decision, and the testbench
+fails if a trie decision meets busy free lists or a walk that has not finished.
 
 Hazard tracker
 --------------
 
 The entry queue is the hazard tracker. An entry is the decided update with its outcome, kept from its decision
 until its write hole, and its words stay in the unit of its table until the write hole has passed the last
-stage it writes (MAC cycle 2, record and VLAN cycle 67, port cycle 69). The engine takes the choice that the
-updates chapter allows: a planning hole waits for every earlier update of its table, so every plan reads its
-words after the write hole of every earlier update that could change them. When a plan is decided, no entry
-of its table is unwritten or was written after its reads, the set of entries that the forwarding rule gives it
-is always empty, and the tracker keeps no forwarding path. The proof checks this as an invariant of the
-schedule. It costs throughput only when two updates of one table follow each other (MAC 21 cycles each,
-prefix 82), and MAC and prefix plans still overlap.
+stage it writes (MAC cycle 2, record and VLAN cycle 67, port cycle 69).
+
+For the MAC table the engine takes the choice that the updates chapter allows: a planning hole waits for every
+earlier MAC update, so every MAC plan reads its words after the write hole of every earlier update that could
+change them, the forwarding rule gives it no entry, and the MAC unit keeps no forwarding path. This costs
+throughput only when two MAC updates follow each other (21 cycles each).
+
+For the trie the engine forwards. A prefix plan may read while one earlier prefix update is pending, so the
+forwarding rule gives it at most that one update, and only when that update writes nodes. The trie unit keeps
+the last decided update that wrote nodes (its first node, with depth, index and word, and its new nodes) and
+lays it over the walk: where the walk reaches that first node, by depth and index, it takes the decided word,
+and below it the walk follows the update's new nodes for as long as the prefix runs along them. The reads of a
+plan are taken into a read buffer of two contexts, one per plan that can be in flight, and a plan is walked
+from its buffer, one depth per cycle, only after the plan ahead of it has been decided. An update whose write
+hole came before the plan's reads is laid over words that already hold it, which changes nothing, so the trie
+unit needs no record of write holes. The retention rule is kept because the kept update is replaced only by the
+next trie decision that writes nodes, which comes after every plan that read before its write hole has been
+walked. A first node written with two injected bit errors is laid over as uncorrectable, as its read would be.
+The proof checks, as an invariant of the schedule, that a MAC plan past its planning hole has no earlier MAC
+update pending and a prefix plan at most one earlier prefix update.
 
 Relocation, one move
 ~~~~~~~~~~~~~~~~~~~~
@@ -137,12 +159,15 @@ ids, 803 words of 32 bits, the depths below 5 packed one word each). A summary w
 read beside the bitmap word, marks the bitmap words that hold a free bit, and the lowest free index of every
 list is kept in a register, so a decision takes an index from every depth in the same cycle. A take clears the bit and finds the next lowest,
 from the same word or from the lowest word the summary shows. A release sets the bit and lowers the register
-if the released index is below it. An operation reads its bitmap word in one cycle and writes it in the next.
-The new lowest index is searched two cycles later from a registered copy of the word, beside the following
-operation, which works on another list, and a take whose word becomes empty reads the next word the summary
-shows in the same way. The work of a decision therefore lasts at most two cycles per list it touches and three
-more. The bitmap is filled in 803 cycles after a core reset, well before ``ready``
-rises. The policy is the model's, lowest free index per depth and lowest free prefix id.
+if the released index is below it. The block has no output register where Yosys infers it, so the word read is
+registered in the fabric before any logic. An operation is prepared from the picked list (address, summary word
+and next word of the summary) in one cycle, reads its bitmap word in the next, waits one cycle for the
+registered word and changes and writes it in the third. Its waiting cycle reads the next word the summary shows,
+which a take uses only if its own word becomes empty, and the new lowest index is searched a cycle after the
+change. Operations start every other cycle, each on its own list, so the work of a decision lasts at most two
+cycles per list it touches and four more after its start. The bitmap is filled in 803 cycles after a core
+reset, well before ``ready`` rises. The policy is the model's, lowest free index per depth and lowest free
+prefix id.
 
 Writes and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,20 +190,24 @@ The longest case found is a command behind another of its own table that needs a
 the queue when it leaves the FIFO. For two MAC inserts that both relocate, the entries take their holes by
 cycle 19, and the insert ahead gets its planning hole in cycle 29, is told to relocate in 39, reads in cycles
 49 to 79 and is decided in 100. Its write hole in cycle 101 releases the command's own planning hole in 111,
-and the same steps end in its write hole in cycle 183. Two prefix updates come to the same 183 cycles
-(planning holes in 29 and 111, decisions in 100 and 182). The testbench measured 183 cycles, in the
-back-to-back replay of the update vectors.
+and the same steps end in its write hole in cycle 183. Two prefix updates take less, because the second one
+reads while the first is walked: planning holes in 29 and 39, decisions in 102 and 173 (71 cycles after the
+first, for its free lists) and the second write hole in cycle 174. The testbench measured 174 cycles, in the
+back-to-back replay of the update vectors, which hold no pair of relocating inserts.
 
 The proof takes ``update_schedule``, which holds every part of the engine that decides when a command moves:
-the slots, the readiness timers, the hole cap, the priorities and the serialization by table. The data path
+the slots, the readiness timers, the hole cap, the priorities, the hold on planning holes by table and the
+trie hold on decisions. The data path
 reaches it only through the class of the waiting command and the relocation and write flags of the oldest
 plan, and the proof leaves all three free in every cycle, with ``ready`` high after the reset. A command is
 picked at will as it leaves the FIFO, and a counter times it to its completion. The bound is proved by
 k-induction (SymbiYosys with yices, depth 4) together with an invariant that bounds what is left of the
 picked command: the wait for the next hole slot, ten cycles for every entry ahead of it, and for every plan
 ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run and one per
-decision, plus ten cycles for the one planning hole that a later plan may take first. The proof also shows
-that trie decisions are at least 70 cycles apart. The invariant gives 246 cycles at the worst intake, two MAC
+decision, plus ten cycles for the one planning hole that a later plan may take first. A prefix plan behind
+another prefix update that is undecided or unwritten counts the whole 70-cycle trie hold as still to come. The
+proof also shows the spacings of trie decisions given under hole scheduling. The invariant gives 246 cycles at
+the worst intake, two MAC
 inserts that may both relocate behind two entries, where the schedule needs 183, because it adds waits that
 in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
 15 minutes and were stopped.
@@ -188,14 +217,18 @@ Queue bound
 
 The management endpoint accepts a frame only when its whole batch of up to 64 commands fits, and the command
 FIFO holds one batch. At the rated update rate of one million commands a second a batch arrives every 4,800
-core cycles. The engine serves MAC updates in 21 cycles each when they follow each other, and relocating
-inserts and prefix updates in 82, while updates of different tables overlap. The last command of a batch
-therefore waits for at most 63 commands and its own bound: 63 x 21 + 246 = 1,569 cycles (20.9 us) for a batch
-of MAC updates, and 63 x 82 + 246 = 5,412 cycles (72 us) for a batch of prefix updates. The FIFO is empty
-again before the next batch unless more than about 70 % of the batch are prefix updates or moves. A storm of
-prefix updates alone is served at 0.91 million a second, below the rated rate. The testbench's storm (frames
-of 1 to 64 commands at the rated rate, every command kind) measured at most 2,332 cycles from a command's
-arrival to its write hole.
+core cycles. The engine serves MAC updates in 21 cycles each when they follow each other, relocating inserts
+in 82, and prefix updates that write in 71 (the trie hold), while updates of different tables overlap. The last
+command of a batch therefore waits for at most 63 commands and its own bound: 63 x 21 + 246 = 1,569 cycles
+(20.9 us) for a batch of MAC updates, and 63 x 71 + 246 = 4,719 cycles (62.9 us) for a batch of prefix updates.
+Only relocating inserts take longer than the 75 cycles that a command has at the rated rate, so the FIFO is
+empty again before the next batch unless more than about a third of the batch are moves.
+
+A storm of prefix updates alone is kept up with. Served back to back, 600 prefix inserts and deletes took
+38,689 cycles, 64.5 cycles each or 1.16 million a second (deletes of absent prefixes write nothing and hold the
+next trie decision for 36 cycles only). The testbench's storms at the rated rate, in frames of 1 to 64 commands,
+measured at most 2,272 cycles from a command's arrival to its write hole with every command kind, and 4,311
+cycles with prefix updates alone, where a frame of 64 prefix updates is served in about 4,100 cycles.
 
 Resources and timing
 --------------------
@@ -230,7 +263,9 @@ Aging and scrubbing
 Aging and scrubbing are not built. The schedule has room for them as a fourth hole kind below planning holes,
 taken only when no update hole is due. As the updates chapter requires of a serialized engine, a scrub hole
 of a table must then wait until no plan or unwritten entry of that table is pending, and no later command of
-that table may be planned until the write-back or aging delete raised by the scrub read has been decided. A
+that table may be planned until the write-back or aging delete raised by the scrub read has been decided. The
+same holds for scrub reads of the trie, whose plans otherwise overlap, because the trie unit forwards only the
+last decided prefix update. A
 write-back or aging delete enters the plan slots as a plan of its table. The hit counters and the retention
 of entries for late hit reports come with the scrubber.
 
@@ -240,8 +275,9 @@ Verification
 =====================================================================  =========================================
 Command (from the repository root)                                     Use
 =====================================================================  =========================================
-``make -f sim/unit/update/update.mk update-unit``                      replay, protocol cases, storms and the
-                                                                       self-test, Verilator, under 3 minutes
+``make -f sim/unit/update/update.mk update-unit``                      replay, protocol cases, storms, the
+                                                                       prefix storms and the self-test,
+                                                                       Verilator, about 5 minutes
 ``make -f sim/unit/update/update.mk update-lint``                      Verilator lint of the engine with ``-Wall``
 ``make -f formal/sby/proof.mk proof``                                  the visibility proof and its self-test
 =====================================================================  =========================================
@@ -257,9 +293,13 @@ checked together with the model. The four cases that need the scrubber or the hi
 lookups on both lanes in 95 % of the cycles. The storm starts by crowding bucket triples, so that moves and
 full inserts occur, and mixes every command kind with error injection. The statuses and hole counts are
 compared with the model, and the event log is checked by ``ermine_model.check`` with every result and the
-four pairs of error counts. The testbench also checks the hole spacing, the record of every write hole, the
-bound on every command, the port rules of the lane chapter and that every word input is zero without a
-write. The self-test corrupts a written word of the vectors and a result of a storm log, runs a storm with a
+four pairs of error counts. ``update-prefix-storm`` runs 600 prefix updates alone, back to back and at the
+rated rate, checks both runs in the same way and fails if the back-to-back run is served slower than 75 cycles
+a command. It also runs prefix plans back to back behind an insert whose first node carries one or two injected
+bit errors, which the trie unit must lay over the later walks as corrected or uncorrectable. The testbench also
+checks the hole spacing, the record of every write hole, the bound on every command, the port rules of the lane
+chapter, that every word input is zero without a write, and that every trie decision meets idle free lists and
+a finished walk. The self-test corrupts a written word of the vectors and a result of a storm log, runs a storm with a
 bound one cycle below the worst it measured and a protocol case with a wrong status, and passes only if all four
 fail. ``proof-selftest`` runs the proof's model without the invariant as a bounded check with a bound of 80 cycles,
 which a trace breaks.

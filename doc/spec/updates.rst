@@ -68,7 +68,9 @@ still free. Its data returns in cycle 140, when K1 would already have left the t
 too and overwrite K1. A scrub write-back would restore an old word in the same way.
 
 An engine may instead hold back the planning hole of a table until every earlier update of that table has
-been written, which the update engine chapter does. No entry is then ever forwarded. The scrub read must be
+been written, which the update engine chapter does for the MAC table. No entry of that table is then ever
+forwarded. For the trie it lets a plan read while one earlier prefix update is pending and forwards that
+update, keeping it until the next prefix update that writes nodes is decided. The scrub read must be
 ordered in the same way: a scrub hole of a table is issued only when no plan or unwritten entry of that table
 is pending, and no later command of that table is planned until the write-back or aging delete that the
 scrub read raised has been decided. Without that, a write-back restores a slot that an insert planned after

@@ -1,13 +1,16 @@
 import argparse
 import sys
 
-from .core import Model
+from .core import ABSENT, DONE, ERROR, FULL, REFUSED, Model
 from .scoreboard import OrderError, Scoreboard
 from .slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, Gap, ResultSlot, SlotError
 from .text import parse_command
 from .words import GROUPS
 
 LIMIT = 20
+
+# status codes of the management chapter
+STATUS_CODES = {DONE: 0, ABSENT: 1, FULL: 2, REFUSED: 3, ERROR: 4}
 
 
 class LogError(ValueError):
@@ -22,6 +25,8 @@ def check(lines, output=sys.stdout):
     board = Scoreboard(Model())
     observed = [[], []]
     counters = {}
+    mismatches = 0
+    unchecked = None
 
     # replay in log order
     for number, line in enumerate(lines, 1):
@@ -38,9 +43,21 @@ def check(lines, output=sys.stdout):
             elif kind == "gap":
                 board.accept(int(fields[1]), Gap(int(fields[2], 16)))
             elif kind == "command":
-                board.update(parse_command(fields[1:]))
+                unchecked = board.update(parse_command(fields[1:]))
             elif kind == "hole":
-                board.update(parse_command(fields[3:]), (record_value(fields[1]), record_value(fields[2])))
+                unchecked = board.update(parse_command(fields[3:]), (record_value(fields[1]), record_value(fields[2])))
+            elif kind == "status":
+                # code, hole count and write-hole flag reported for the command on the line before
+                if unchecked is None:
+                    raise LogError("a status line must follow its command or hole line")
+                reported = (int(fields[1]), int(fields[2]), int(fields[3]))
+                wanted = (STATUS_CODES[unchecked.status], unchecked.holes, int(unchecked.write_hole))
+                if reported != wanted:
+                    mismatches += 1
+                    if mismatches <= LIMIT:
+                        print(f"line {number}: status {reported} for {unchecked.command}, expected {wanted}",
+                              file=output)
+                unchecked = None
             elif kind == "result":
                 observed[int(fields[1])].append(ResultSlot.unpack(int(fields[2], 16)))
             elif kind == "counters":
@@ -56,7 +73,6 @@ def check(lines, output=sys.stdout):
     expected = board.drain()
     if not any(expected) and not any(observed):
         raise LogError("the log holds no lookup and no result")
-    mismatches = 0
     for lane in range(2):
         wanted = [ResultSlot(RESULT_DATA, *result) for result in expected[lane]]
         for index in range(max(len(wanted), len(observed[lane]))):

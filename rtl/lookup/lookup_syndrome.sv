@@ -11,42 +11,45 @@ module lookup_syndrome
   localparam logic [MAC_DATA*8-1:0] COLUMNS = hsiao_columns(DATA_BITS, CHECK_BITS);
   localparam int GROUPS = (DATA_BITS + 4) / 4;
 
-  // word bit of the n-th term of check bit i: its data bits, then the stored check bit
-  function automatic int term(input int i, input int n);
+  // word bit of every term of every check bit, its data bits and then the stored check bit, 255 for none
+  localparam int TERMS = GROUPS * 4;
+
+  function automatic logic [CHECK_BITS*TERMS*8-1:0] term_table();
+    logic [CHECK_BITS*TERMS*8-1:0] list;
     int count;
-    count = 0;
-    for (int j = 0; j < DATA_BITS; j++)
-      if (COLUMNS[j*8 + i]) begin
-        if (count == n)
-          return j;
-        count++;
-      end
-    return count == n ? DATA_BITS + i : -1;
+    list = '1;
+    for (int i = 0; i < CHECK_BITS; i++) begin
+      count = 0;
+      for (int j = 0; j < DATA_BITS; j++)
+        if (COLUMNS[j*8 + i]) begin
+          list[(i*TERMS + count)*8 +: 8] = 8'(j);
+          count++;
+        end
+      list[(i*TERMS + count)*8 +: 8] = 8'(DATA_BITS + i);
+    end
+    return list;
   endfunction
 
+  localparam logic [CHECK_BITS*TERMS*8-1:0] TERM_TABLE = term_table();
+
   // the terms are summed in kept groups of four, so the tree stays two or three levels deep
-  for (genvar i = 0; i < CHECK_BITS; i++) begin : check
-    logic [GROUPS-1:0] sum;
+  (* keep *) logic [CHECK_BITS*GROUPS-1:0] part;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : group
-      (* keep *) logic part;
-      logic [3:0]      terms;
-
-      for (genvar k = 0; k < 4; k++) begin : slot
-        localparam int INDEX = term(i, 4 * g + k);
-
-        if (INDEX >= 0) begin : used
-          assign terms[k] = word[INDEX];
-        end else begin : empty
-          assign terms[k] = 1'b0;
+  always_comb begin
+    int index;
+    for (int i = 0; i < CHECK_BITS; i++)
+      for (int g = 0; g < GROUPS; g++) begin
+        part[i*GROUPS + g] = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          index = int'(TERM_TABLE[(i*TERMS + 4*g + k)*8 +: 8]);
+          if (index != 255)
+            part[i*GROUPS + g] = part[i*GROUPS + g] ^ word[index];
         end
       end
+  end
 
-      assign part = ^terms;
-      assign sum[g] = part;
-    end
-
-    assign syndrome[i] = ^sum;
+  for (genvar i = 0; i < CHECK_BITS; i++) begin : check
+    assign syndrome[i] = ^part[i*GROUPS +: GROUPS];
   end
 
 endmodule

@@ -1,4 +1,6 @@
-module rgmii_shell (
+module rgmii_shell
+  import update_pkg::*;
+(
   input  logic        receive_clock,
   input  logic        receive_reset,
   input  logic [3:0]  pin_receive_data,
@@ -10,8 +12,18 @@ module rgmii_shell (
   output logic [3:0]  pin_transmit_data,
   output logic        pin_transmit_control,
 
-  output logic [15:0] frame_count,
-  output logic [15:0] underrun_count
+  input  logic            core_clock,
+  input  logic            core_reset,
+  output logic            command_valid,
+  output update_command_t command,
+  input  logic            command_ready,
+
+  output logic [15:0]     frame_count,
+  output logic [15:0]     underrun_count,
+  output logic [15:0]     accepted_count,
+  output logic [15:0]     fcs_error_count,
+  output logic [15:0]     rejected_count,
+  output logic [15:0]     expected_sequence
 );
 
   // receive cells, rising edge first
@@ -57,6 +69,27 @@ module rgmii_shell (
     .underrun_count
   );
 
+  // command frames
+  logic [15:0] command_frame_count;
+
+  management_receiver receiver (
+    .receive_clock,
+    .receive_reset,
+    .receive_byte({receive_fall, receive_rise}),
+    .receive_valid(control_rise),
+    .receive_error(control_rise ^ control_fall),
+    .core_clock,
+    .core_reset,
+    .command_valid,
+    .command,
+    .command_ready,
+    .frame_count(command_frame_count),
+    .accepted_count,
+    .fcs_error_count,
+    .rejected_count,
+    .expected_sequence
+  );
+
   // transmit cells, clock edge-aligned for a phy that adds the delay
   for (genvar i = 0; i < 4; i++) begin : transmit_data
     ODDRX1F driver (
@@ -83,5 +116,9 @@ module rgmii_shell (
     .D1(1'b0),
     .Q(pin_transmit_clock)
   );
+
+  // read by the register bus in the full image
+  logic unused;
+  assign unused = &{1'b0, command_frame_count};
 
 endmodule

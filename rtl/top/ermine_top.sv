@@ -1,5 +1,6 @@
 module ermine_top
   import ermine_pkg::*;
+  import update_pkg::*;
 (
   input  logic                        osc_left,
   input  logic                        osc_right,
@@ -181,14 +182,60 @@ module ermine_top
   );
 
   // core registers
-  logic [15:0] default_tag;
+  // lookup core
+  logic                     core_ready;
+  logic                     link_core_reset;
+  logic [1:0]               lane_entry_valid;
+  lane_entry_t [1:0]        lane_entry;
+  logic [1:0]               lane_entry_ready;
+  logic [1:0]               entry_stream_drained;
+  logic [1:0]               lane_result_valid;
+  result_entry_t [1:0]      lane_result;
+  logic [1:0]               lane_result_ready;
+  logic [1:0][15:0]         dropped_count;
+  logic                     command_valid;
+  logic                     command_ready;
+  update_command_t          command;
+  logic                     status_valid;
+  update_status_t           status;
+  logic [13:0]              mac_bindings;
+  logic [10:0]              prefixes_held;
+  logic                     update_busy;
+  logic [15:0]              default_tag;
+  logic [3:0][15:0]         ecc_corrected;
+  logic [3:0][15:0]         ecc_uncorrectable;
+  logic [3:0][15:0]         ecc_address;
+  logic [3:0]               ecc_address_uncorrectable;
 
-  always_ff @(posedge core_clock or posedge core_reset) begin
-    if (core_reset)
-      default_tag <= 16'h0000;
-    else
-      default_tag <= default_tag;
-  end
+  ermine_core core (
+    .clock(core_clock),
+    .reset(core_reset),
+    .ready(core_ready),
+    .entry_valid(lane_entry_valid),
+    .entry(lane_entry),
+    .entry_ready(lane_entry_ready),
+    .entry_stream_drained,
+    .result_valid(lane_result_valid),
+    .result(lane_result),
+    .result_ready(lane_result_ready),
+    .dropped_count,
+    .command_valid,
+    .command_ready,
+    .command,
+    .status_valid,
+    .status,
+    .mac_bindings,
+    .prefixes_held,
+    .update_busy,
+    .default_tag,
+    .ecc_corrected,
+    .ecc_uncorrectable,
+    .ecc_address,
+    .ecc_address_uncorrectable
+  );
+
+  // the links stay closed until the tables are cleared; ready is low whenever core_reset is, so this never glitches
+  assign link_core_reset = core_reset || !core_ready;
 
   // links
   logic [1:0]        clock_present;
@@ -196,14 +243,13 @@ module ermine_top
   logic [1:0][15:0]  crc_error_count;
   logic [1:0][15:0]  gap_count;
   logic [1:0][7:0]   retrain_count;
-  logic [1:0][15:0]  dropped_count;
   logic [1:0]        training;
   logic [1:0]        status_active;
 
   link_side #(.SIDE(0)) side_a (
     .core_clock,
     .core_power_reset,
-    .core_reset,
+    .core_reset(link_core_reset),
     .default_tag,
     .receive_reset_request(receive_reset_request[0]),
     .edge_clock_source(left_edge_source),
@@ -220,15 +266,21 @@ module ermine_top
     .crc_error_count(crc_error_count[0]),
     .gap_count(gap_count[0]),
     .retrain_count(retrain_count[0]),
-    .dropped_count(dropped_count[0]),
     .training(training[0]),
-    .status_active(status_active[0])
+    .status_active(status_active[0]),
+    .lane_entry_valid(lane_entry_valid[0]),
+    .lane_entry(lane_entry[0]),
+    .lane_entry_ready(lane_entry_ready[0]),
+    .entry_stream_drained(entry_stream_drained[0]),
+    .lane_result_valid(lane_result_valid[0]),
+    .lane_result(lane_result[0]),
+    .lane_result_ready(lane_result_ready[0])
   );
 
   link_side #(.SIDE(1)) side_b (
     .core_clock,
     .core_power_reset,
-    .core_reset,
+    .core_reset(link_core_reset),
     .default_tag,
     .receive_reset_request(receive_reset_request[1]),
     .edge_clock_source(right_edge_source),
@@ -245,14 +297,24 @@ module ermine_top
     .crc_error_count(crc_error_count[1]),
     .gap_count(gap_count[1]),
     .retrain_count(retrain_count[1]),
-    .dropped_count(dropped_count[1]),
     .training(training[1]),
-    .status_active(status_active[1])
+    .status_active(status_active[1]),
+    .lane_entry_valid(lane_entry_valid[1]),
+    .lane_entry(lane_entry[1]),
+    .lane_entry_ready(lane_entry_ready[1]),
+    .entry_stream_drained(entry_stream_drained[1]),
+    .lane_result_valid(lane_result_valid[1]),
+    .lane_result(lane_result[1]),
+    .lane_result_ready(lane_result_ready[1])
   );
 
   // management port
   logic [15:0] frame_count;
   logic [15:0] underrun_count;
+  logic [15:0] accepted_count;
+  logic [15:0] fcs_error_count;
+  logic [15:0] rejected_count;
+  logic [15:0] expected_sequence;
 
   rgmii_shell management (
     .receive_clock(rgmii_rx_clock),
@@ -264,8 +326,17 @@ module ermine_top
     .pin_transmit_clock(rgmii_tx_clock),
     .pin_transmit_data(rgmii_tx_data),
     .pin_transmit_control(rgmii_tx_control),
+    .core_clock,
+    .core_reset,
+    .command_valid,
+    .command,
+    .command_ready,
     .frame_count,
-    .underrun_count
+    .underrun_count,
+    .accepted_count,
+    .fcs_error_count,
+    .rejected_count,
+    .expected_sequence
   );
 
   // mdio and flash data are released through explicit bidirectional buffers
@@ -301,6 +372,8 @@ module ermine_top
   // status counters are read by the register bus in the full image
   logic unused;
   assign unused = &{1'b0, mdio_input, flash_input, left_spare, right_spare, rgmii_spare, clock_present, aligned, crc_error_count, gap_count, retrain_count, dropped_count,
-                    training, status_active, frame_count, underrun_count};
+                    training, status_active, frame_count, underrun_count, accepted_count, fcs_error_count,
+                    rejected_count, expected_sequence, status_valid, status, mac_bindings, prefixes_held, update_busy,
+                    ecc_corrected, ecc_uncorrectable, ecc_address, ecc_address_uncorrectable};
 
 endmodule

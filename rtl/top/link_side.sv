@@ -25,12 +25,20 @@ module link_side
   output logic [15:0]                 crc_error_count,
   output logic [15:0]                 gap_count,
   output logic [7:0]                  retrain_count,
-  output logic [15:0]                 dropped_count,
   output logic                        training,
-  output logic                        status_active
+  output logic                        status_active,
+
+  // core ends of the crossings
+  output logic                        lane_entry_valid,
+  output lane_entry_t                 lane_entry,
+  input  logic                        lane_entry_ready,
+  output logic                        entry_stream_drained,
+  input  logic                        lane_result_valid,
+  input  result_entry_t               lane_result,
+  output logic                        lane_result_ready
 );
 
-  localparam int RECEIVE_DEPTH_LOG2 = 7;
+  localparam int RECEIVE_DEPTH_LOG2 = 8;
   localparam int RESULT_DEPTH_LOG2 = 8;
 
   // receive domain
@@ -67,10 +75,6 @@ module link_side
   );
 
   // receive to core
-  logic        lane_entry_valid;
-  lane_entry_t lane_entry;
-  logic        lane_entry_ready;
-  logic        entry_stream_drained;
   logic        lane_port_open;
 
   crossing_fifo #(
@@ -90,25 +94,6 @@ module link_side
     .read_ready(lane_entry_ready),
     .read_open(lane_port_open),
     .writer_drained(entry_stream_drained)
-  );
-
-  // core
-  logic          lane_result_valid;
-  result_entry_t lane_result;
-  logic          lane_result_ready;
-
-  lane_loopback lane (
-    .clock(core_clock),
-    .reset(core_reset),
-    .default_tag,
-    .entry_valid(lane_entry_valid),
-    .entry(lane_entry),
-    .entry_ready(lane_entry_ready),
-    .entry_stream_drained,
-    .result_valid(lane_result_valid),
-    .result(lane_result),
-    .result_ready(lane_result_ready),
-    .dropped_count
   );
 
   // core to transmit

@@ -81,11 +81,12 @@ module update_engine
   function automatic plan_class_t class_of(input update_command_t next);
     case (next.opcode)
       OP_MAC_INSERT, OP_MAC_DELETE:       return CLASS_MAC;
-      OP_PREFIX_INSERT, OP_PREFIX_DELETE: return next.vlan <= 12'd32 ? CLASS_TRIE : CLASS_NONE;
-      OP_PORT_WRITE:                      return next.vlan < 12'(PORTS) ? CLASS_WRITE : CLASS_NONE;
+      OP_PREFIX_INSERT, OP_PREFIX_DELETE: if (next.vlan <= 12'd32) return CLASS_TRIE;
+      OP_PORT_WRITE:                      if (next.vlan < 12'(PORTS)) return CLASS_WRITE;
       OP_VLAN_WRITE, OP_DEFAULT_TAG, OP_PRECEDENCE: return CLASS_WRITE;
-      default:                            return CLASS_NONE;
+      default: ;
     endcase
+    return CLASS_NONE;
   endfunction
 
   function automatic logic [31:0] prefix_of(input update_command_t next);
@@ -94,6 +95,7 @@ module update_engine
   // verilator lint_on UNUSEDSIGNAL
 
   // schedule
+  plan_class_t waiting_class;
   plan_class_t head_class;
   logic        head_relocated;
   logic        head_relocate;
@@ -106,12 +108,15 @@ module update_engine
   logic [2:0]  complete_holes;
   logic        schedule_busy;
 
+  always_comb
+    waiting_class = class_of(waiting_command);
+
   update_schedule schedule (
     .clock                (clock),
     .reset                (reset),
     .ready                (ready),
     .waiting              (!fifo_empty),
-    .waiting_class        (class_of(waiting_command)),
+    .waiting_class        (waiting_class),
     .intake               (intake),
     .intake_slot          (intake_slot),
     .head_class           (head_class),
@@ -130,6 +135,7 @@ module update_engine
 
   logic free_initialized;
   logic free_busy;
+  logic free_start;
 
   assign busy = schedule_busy || !fifo_empty || free_busy || !free_initialized;
 
@@ -138,8 +144,37 @@ module update_engine
   update_command_t       head;
   update_command_t       planned;
 
-  assign head = plan_command[0];
-  assign planned = plan_command[hole_slot];
+  // the fields are taken apart procedurally, because some simulators do not update continuous expressions of
+  // struct members
+  logic                plan_hole;
+  logic                relocation_hole;
+  plan_class_t         planned_class;
+  logic                mac_plan_hole;
+  logic                trie_plan_hole;
+  logic                planned_mac_insert;
+  logic                planned_prefix_insert;
+  logic [KEY_BITS-1:0] planned_key;
+  logic [31:0]         planned_prefix;
+  logic [5:0]          planned_length;
+  logic [15:0]         planned_tag;
+
+  always_comb
+    head = plan_command[0];
+
+  always_comb begin
+    planned = plan_command[hole_slot];
+    planned_class = class_of(planned);
+    plan_hole = hole && hole_kind == HOLE_PLAN;
+    relocation_hole = hole && hole_kind == HOLE_RELOCATION;
+    mac_plan_hole = plan_hole && planned_class == CLASS_MAC;
+    trie_plan_hole = plan_hole && planned_class == CLASS_TRIE;
+    planned_mac_insert = planned.opcode == OP_MAC_INSERT;
+    planned_prefix_insert = planned.opcode == OP_PREFIX_INSERT;
+    planned_key = {planned.vlan, planned.mac};
+    planned_prefix = prefix_of(planned);
+    planned_length = planned.vlan[5:0];
+    planned_tag = planned.tag;
+  end
 
   always_ff @(posedge clock) begin
     if (decide)
@@ -157,18 +192,15 @@ module update_engine
   logic [1:0][MAC_DATA-1:0]                    mac_data;
   logic signed [1:0]                           mac_change;
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket;
-  logic                                        plan_hole;
-
-  assign plan_hole = hole && hole_kind == HOLE_PLAN;
 
   update_mac_plan mac_plan (
     .clock             (clock),
     .reset             (reset),
-    .plan_hole         (plan_hole && class_of(planned) == CLASS_MAC),
-    .plan_insert       (planned.opcode == OP_MAC_INSERT),
-    .plan_key          ({planned.vlan, planned.mac}),
-    .plan_tag          (planned.tag),
-    .relocation_hole   (hole && hole_kind == HOLE_RELOCATION),
+    .plan_hole         (mac_plan_hole),
+    .plan_insert       (planned_mac_insert),
+    .plan_key          (planned_key),
+    .plan_tag          (planned_tag),
+    .relocation_hole   (relocation_hole),
     .relocation_index  (relocation_index),
     .relocation_bucket (relocation_bucket),
     .hole_mac_read     (hole_mac_read),
@@ -196,6 +228,7 @@ module update_engine
   logic                                  trie_commit;
   logic [NODE_WORD-1:0]                  node_flip;
   logic [ENTRY_WORD-1:0]                 record_flip;
+  logic [1:0]                            flip_double;
   logic                                  trie_write_hole;
   logic [1:0][TRIE_LEVELS-1:0]           trie_node_select;
   logic [1:0][TRIE_LEVELS-1:0][NODE_BITS-1:0] trie_node_index;
@@ -207,11 +240,11 @@ module update_engine
   update_trie_plan trie_plan (
     .clock          (clock),
     .reset          (reset),
-    .plan_hole      (plan_hole && class_of(planned) == CLASS_TRIE),
-    .plan_insert    (planned.opcode == OP_PREFIX_INSERT),
-    .plan_address   (prefix_of(planned)),
-    .plan_length    (planned.vlan[5:0]),
-    .plan_tag       (planned.tag),
+    .plan_hole      (trie_plan_hole),
+    .plan_insert    (planned_prefix_insert),
+    .plan_address   (planned_prefix),
+    .plan_length    (planned_length),
+    .plan_tag       (planned_tag),
     .node_read      (hole_node_read[0]),
     .next_free      (next_free),
     .empty          (list_empty),
@@ -224,6 +257,7 @@ module update_engine
     .prefix_change  (prefix_change),
     .commit         (trie_commit),
     .node_flip      (node_flip),
+    .flip_double    (flip_double),
     .record_flip    (record_flip),
     .write_hole     (trie_write_hole),
     .node_select    (trie_node_select),
@@ -242,7 +276,7 @@ module update_engine
     .initialized  (free_initialized),
     .next_free    (next_free),
     .empty        (list_empty),
-    .start        (trie_commit && trie_writes),
+    .start        (free_start),
     .release_mode (free_release),
     .lists        (free_lists),
     .indices      (free_indices),
@@ -268,6 +302,7 @@ module update_engine
   logic                inject_armed;
   logic [1:0]          inject_table;
   logic [MAC_WORD-1:0] inject_mask;
+  logic [1:0]          inject_double;
   logic [MAC_WORD-1:0] inject_request;
   logic                inject_used;
 
@@ -301,11 +336,26 @@ module update_engine
 
   assign trie_commit = decide && head_class == CLASS_TRIE;
 
+  // a trie word written with two flipped bits, at depth 32 or above it, reads as uncorrectable
+  function automatic logic two_bits(input logic [NODE_WORD-1:0] value);
+    return (value & (value - NODE_WORD'(1))) != '0;
+  endfunction
+
+  assign flip_double = inject_armed && inject_table == TABLE_TRIE ? inject_double : 2'b00;
+
+  // the free lists start a cycle after the decision, from the outcome it leaves in place
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      free_start <= 1'b0;
+    else
+      free_start <= trie_commit && trie_writes;
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       inject_armed <= 1'b0;
       inject_table <= '0;
       inject_mask <= '0;
+      inject_double <= '0;
       mac_bindings <= '0;
       prefixes_held <= '0;
     end else if (decide) begin
@@ -315,6 +365,7 @@ module update_engine
         inject_armed <= 1'b1;
         inject_table <= head.vlan[1:0];
         inject_mask <= inject_request;
+        inject_double <= {two_bits(NODE_WORD'(inject_request[LEAF_WORD-1:0])), two_bits(inject_request[NODE_WORD-1:0])};
       end
       if (head_class == CLASS_MAC)
         mac_bindings <= mac_bindings + 14'($signed(mac_change));
@@ -354,10 +405,14 @@ module update_engine
   logic [2:0]     payloads;
   payload_t       decided;
   payload_t       oldest;
+  logic [ENTRY_DATA-1:0] vlan_data;
   logic [ENTRY_WORD-1:0] vlan_word;
 
+  always_comb
+    vlan_data = {1'b0, head.flag, head.tag};
+
   update_encode #(.DATA_BITS(ENTRY_DATA), .CHECK_BITS(ENTRY_WORD - ENTRY_DATA)) vlan_encode (
-    .data ({1'b0, head.flag, head.tag}),
+    .data (vlan_data),
     .word (vlan_word)
   );
 
@@ -379,13 +434,18 @@ module update_engine
       default:
         case (head.opcode)
           OP_INJECT:     decided.code = CODE_DONE;
-          OP_HASH_WRITE: decided.code = mac_bindings == 0 && head.vlan < 12'(HASH_ROWS) ? CODE_DONE : CODE_REFUSED;
+          OP_HASH_WRITE:
+            if (mac_bindings == 0 && head.vlan < 12'(HASH_ROWS))
+              decided.code = CODE_DONE;
+            else
+              decided.code = CODE_REFUSED;
           default:       decided.code = CODE_REFUSED;
         endcase
     endcase
   end
 
-  assign oldest = payload[0];
+  always_comb
+    oldest = payload[0];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -407,8 +467,14 @@ module update_engine
 
   // statuses, a write hole's with the record of the lanes in its issue cycle
   logic write_hole;
+  logic vlan_hole;
+  logic port_hole;
 
-  assign write_hole = hole && hole_kind == HOLE_WRITE;
+  always_comb begin
+    write_hole = hole && hole_kind == HOLE_WRITE;
+    vlan_hole = write_hole && oldest.opcode == OP_VLAN_WRITE;
+    port_hole = write_hole && oldest.opcode == OP_PORT_WRITE;
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -420,8 +486,11 @@ module update_engine
       hash_write <= 1'b0;
       if (complete) begin
         status_valid <= 1'b1;
-        status <= '{code: oldest.code, holes: complete_holes, write_hole: write_hole, issued: issued,
-                    last_sequence: last_sequence};
+        status.code <= oldest.code;
+        status.holes <= complete_holes;
+        status.write_hole <= write_hole;
+        status.issued <= issued;
+        status.last_sequence <= last_sequence;
         hash_write <= oldest.opcode == OP_HASH_WRITE && oldest.code == CODE_DONE;
       end
     end
@@ -442,11 +511,11 @@ module update_engine
     hole_precedence = '0;
     trie_write_hole = 1'b0;
     if (plan_hole) begin
-      if (class_of(planned) == CLASS_MAC) begin
+      if (planned_class == CLASS_MAC) begin
         hole_key[0].vlan = planned.vlan;
         hole_key[0].mac = planned.mac;
       end else begin
-        hole_key[0].ipv4 = prefix_of(planned);
+        hole_key[0].ipv4 = planned_prefix;
       end
       hole_key[1] = hole_key[0];
     end
@@ -481,7 +550,7 @@ module update_engine
       relocation_next <= 1'b0;
       mac_write_next <= 1'b0;
     end else begin
-      relocation_next <= hole && hole_kind == HOLE_RELOCATION;
+      relocation_next <= relocation_hole;
       mac_write_next <= write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE);
     end
   end
@@ -522,11 +591,14 @@ module update_engine
             hole_bucket[1][m] <= mac_entry_bucket[1];
           end
         end
-        for (int p = 0; p < 2; p++)
-          if (mac_entry_valid[p]) begin
-            hole_mac_write[p][mac_entry_ram[p]] <= 1'b1;
-            hole_mac_word[p] <= mac_stored[p] ^ (p == 0 ? mac_entry_flip : '0);
-          end
+        if (mac_entry_valid[0]) begin
+          hole_mac_write[0] <= MAC_RAMS'(1) << mac_entry_ram[0];
+          hole_mac_word[0] <= mac_stored[0] ^ mac_entry_flip;
+        end
+        if (mac_entry_valid[1]) begin
+          hole_mac_write[1] <= MAC_RAMS'(1) << mac_entry_ram[1];
+          hole_mac_word[1] <= mac_stored[1];
+        end
       end
     end
   end
@@ -546,11 +618,6 @@ module update_engine
   logic [7:0][16:0]      port_value;
   logic [2:0]            vlan_in, vlan_out;
   logic [2:0]            port_in, port_out;
-  logic                  vlan_hole;
-  logic                  port_hole;
-
-  assign vlan_hole = write_hole && oldest.opcode == OP_VLAN_WRITE;
-  assign port_hole = write_hole && oldest.opcode == OP_PORT_WRITE;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin

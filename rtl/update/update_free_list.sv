@@ -9,7 +9,7 @@ module update_free_list
   output logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free,
   output logic [TRIE_LEVELS-1:0]                empty,
 
-  // one take or release per marked list, two cycles each and one more at the end
+  // one take or release per marked list, two cycles each and four more after the start
   input  logic                                  start,
   input  logic                                  release_mode,
   input  logic [TRIE_LEVELS-1:0]                lists,
@@ -68,14 +68,17 @@ module update_free_list
   logic [WORD_BITS-1:0] bitmap [1024];
   logic [NODE_BITS-1:0] read_address;
   logic [WORD_BITS-1:0] read_data;
+  logic [WORD_BITS-1:0] read_held;
   logic                 write;
   logic [NODE_BITS-1:0] write_address;
   logic [WORD_BITS-1:0] write_data;
 
+  // the block has no output register here, so its word is registered in the fabric before any logic
   always_ff @(posedge clock) begin
     if (write)
       bitmap[write_address] <= write_data;
     read_data <= bitmap[read_address];
+    read_held <= read_data;
   end
 
   // filling after reset
@@ -99,16 +102,25 @@ module update_free_list
     end
   end
 
-  // operations, each read in one cycle and changed in the next; the next lowest index is found two or three cycles
-  // later, beside the following operations, which work on other lists
+  // an operation is prepared from the picked list, reads its word in the next cycle, waits one cycle for the
+  // registered word and changes it in the third; operations start every other cycle, each on its own list
   logic [LISTS-1:0]                 pending;
   logic                             releasing;
+  logic                             prepared;
+  logic                             waiting;
   logic                             changing;
+  logic [5:0]                       prepared_list;
+  logic [NODE_BITS-1:0]             prepared_index;
+  logic [NODE_BITS-1:0]             prepared_base;
+  logic [NODE_BITS-1:0]             prepared_address;
+  logic [WORD_BITS-1:0]             prepared_summary;
+  logic [WORD_INDEX-1:0]            next_word;
+  logic                             lowers;
   logic [5:0]                       list;
   logic [NODE_BITS-1:0]             index;
+  logic [NODE_BITS-1:0]             base_held;
+  logic [WORD_BITS-1:0]             summary_held;
   logic                             second;
-  logic                             second_held;
-  logic [WORD_BITS-1:0]             second_data;
   logic [5:0]                       second_list;
   logic [WORD_INDEX-1:0]            second_word;
   logic                             refresh;
@@ -117,16 +129,15 @@ module update_free_list
   logic [WORD_BITS-1:0]             refresh_data;
   (* ram_style = "distributed" *)
   logic [WORD_BITS-1:0]             summary [64];
-  logic [WORD_BITS-1:0]             summary_word;
   logic                             summary_write;
   logic [5:0]                       summary_list;
   logic [WORD_BITS-1:0]             summary_data;
   logic [5:0]                       pick;
   logic [NODE_BITS-1:0]             pick_index;
+  logic [NODE_BITS-1:0]             pick_base;
   logic [WORD_BITS-1:0]             changed;
   logic [WORD_BITS-1:0]             remaining;
 
-  // the next list to work on is found a cycle ahead
   function automatic logic [5:0] first_of(input logic [LISTS-1:0] marked);
     logic [LISTS-1:0] single;
     single = marked & (~marked + LISTS'(1));
@@ -137,22 +148,13 @@ module update_free_list
   endfunction
 
   assign pick_index = releasing ? indices[pick] : next_free[pick];
-  assign changed = releasing ? read_data | (WORD_BITS'(1) << index[WORD_INDEX-1:0])
-                             : read_data & ~(WORD_BITS'(1) << index[WORD_INDEX-1:0]);
-  assign busy = pending != 0 || second || second_held || refresh;
-
-  // one word per list of the words that hold a free bit, in lut ram, read with the bitmap word
-  logic [WORD_BITS-1:0] summary_held;
-  logic [NODE_BITS-1:0] base_held;
-
-  assign summary_word = summary[pick];
+  assign pick_base = BASE[pick*NODE_BITS +: NODE_BITS];
+  assign changed = releasing ? read_held | (WORD_BITS'(1) << index[WORD_INDEX-1:0])
+                             : read_held & ~(WORD_BITS'(1) << index[WORD_INDEX-1:0]);
   assign remaining = summary_held & ~(WORD_BITS'(1) << index[NODE_BITS-1:WORD_INDEX]);
+  assign busy = start || pending != 0 || prepared || waiting || changing || second || refresh;
 
-  always_ff @(posedge clock) begin
-    summary_held <= summary_word;
-    base_held <= BASE[pick*NODE_BITS +: NODE_BITS];
-  end
-
+  // one word per list of the words that hold a free bit, in lut ram
   always_comb begin
     summary_write = !initialized && fill_word == '0;
     summary_list = fill_list;
@@ -168,14 +170,35 @@ module update_free_list
     if (summary_write)
       summary[summary_list] <= summary_data;
 
+  // a waiting operation reads the next word the summary shows, which is used only if its own word becomes empty
   always_comb begin
-    read_address = BASE[pick*NODE_BITS +: NODE_BITS] + NODE_BITS'(pick_index[NODE_BITS-1:WORD_INDEX]);
-    if (changing)
-      read_address = base_held + NODE_BITS'(lowest(remaining));
+    read_address = prepared_address;
+    if (waiting)
+      read_address = base_held + NODE_BITS'(next_word);
     write = !initialized || changing;
     write_address = !initialized ? BASE[fill_list*NODE_BITS +: NODE_BITS] + NODE_BITS'(fill_word)
                                  : base_held + NODE_BITS'(index[NODE_BITS-1:WORD_INDEX]);
     write_data = !initialized ? full_word(int'(fill_list)) : changed;
+  end
+
+  // the next word and the comparison of a release are found a cycle ahead of their use
+  always_ff @(posedge clock) begin
+    if (!prepared) begin
+      prepared_list <= pick;
+      prepared_index <= pick_index;
+      prepared_base <= pick_base;
+      prepared_address <= pick_base + NODE_BITS'(pick_index[NODE_BITS-1:WORD_INDEX]);
+      prepared_summary <= summary[pick];
+    end
+    if (prepared) begin
+      list <= prepared_list;
+      index <= prepared_index;
+      base_held <= prepared_base;
+      summary_held <= prepared_summary;
+      next_word <= lowest(prepared_summary & ~(WORD_BITS'(1) << prepared_index[NODE_BITS-1:WORD_INDEX]));
+    end
+    if (waiting)
+      lowers <= empty[list] || index < next_free[list];
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -183,12 +206,10 @@ module update_free_list
       pending <= '0;
       pick <= '0;
       releasing <= 1'b0;
+      prepared <= 1'b0;
+      waiting <= 1'b0;
       changing <= 1'b0;
-      list <= '0;
-      index <= '0;
       second <= 1'b0;
-      second_held <= 1'b0;
-      second_data <= '0;
       second_list <= '0;
       second_word <= '0;
       refresh <= 1'b0;
@@ -198,12 +219,10 @@ module update_free_list
       next_free <= '0;
       empty <= '0;
     end else begin
-      // the block ram's output is registered before its lowest bit is searched
+      // the next word of a take that emptied its own word is in the register a cycle after the change
       second <= 1'b0;
-      second_held <= second;
-      second_data <= read_data;
-      if (second_held)
-        next_free[second_list] <= {second_word, lowest(second_data)};
+      if (second)
+        next_free[second_list] <= {second_word, lowest(read_held)};
       refresh <= 1'b0;
       if (refresh)
         next_free[refresh_list] <= {refresh_word, lowest(refresh_data)};
@@ -212,13 +231,26 @@ module update_free_list
         pending <= lists;
         pick <= first_of(lists);
         releasing <= release_mode;
+      end else if (pending != 0 && !prepared) begin
+        prepared <= 1'b1;
+        pending[pick] <= 1'b0;
+        pick <= first_of(pending & ~(LISTS'(1) << pick));
+      end
+
+      if (prepared) begin
+        prepared <= 1'b0;
+        waiting <= 1'b1;
+      end
+
+      if (waiting) begin
+        waiting <= 1'b0;
+        changing <= 1'b1;
+      end
+
+      if (changing) begin
         changing <= 1'b0;
-      end else if (changing) begin
-        changing <= 1'b0;
-        pending[list] <= 1'b0;
-        pick <= first_of(pending & ~(LISTS'(1) << list));
         if (releasing) begin
-          if (empty[list] || index < next_free[list]) begin
+          if (lowers) begin
             next_free[list] <= index;
             empty[list] <= 1'b0;
           end
@@ -232,12 +264,8 @@ module update_free_list
         end else begin
           second <= 1'b1;
           second_list <= list;
-          second_word <= lowest(remaining);
+          second_word <= next_word;
         end
-      end else if (pending != 0) begin
-        changing <= 1'b1;
-        list <= pick;
-        index <= pick_index;
       end
     end
   end

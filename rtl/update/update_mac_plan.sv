@@ -81,9 +81,14 @@ module update_mac_plan
   end
 
   // first outcome, registered a cycle after the reads
-  logic [MAC_DATA-1:0] new_word;
+  logic [MAC_DATA-1:0]  new_word;
+  logic [RESIDENTS-1:0] vacant;
 
   assign new_word = {5'b0, 1'b1, tag, key};
+
+  for (genvar r = 0; r < RESIDENTS; r++) begin : vacancy
+    assign vacant[r] = readable[r] && !slot[r][76];
+  end
 
   logic                first_relocate;
   update_code_t        first_code;
@@ -115,7 +120,7 @@ module update_mac_plan
       count = '0;
       free_ram = '0;
       for (int w = WAYS - 1; w >= 0; w--)
-        if (readable[m*WAYS + w] && !slot[m*WAYS + w][76]) begin
+        if (vacant[m*WAYS + w]) begin
           count = count + 3'd1;
           free_ram = 4'(m * WAYS + w);
         end
@@ -158,7 +163,7 @@ module update_mac_plan
   logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]                hashed;
   logic [KEY_BITS-1:0]                                   hash_key;
 
-  assign hash_key = slot[hashing][KEY_BITS-1:0];
+  assign hash_key = KEY_BITS'(slot[hashing]);
 
   for (genvar m = 0; m < SUB_TABLES; m++) begin : hash
     for (genvar i = 0; i < BUCKET_BITS; i++) begin : bit_of
@@ -195,38 +200,55 @@ module update_mac_plan
   endfunction
 
   // presented a cycle after the relocation hole
-  always_comb begin
-    for (int p = 0; p < 2; p++)
-      for (int t = 0; t < SUB_TABLES; t++) begin
-        relocation_bucket[p][t] = '0;
-        for (int h = 0; h < 4; h++)
-          if (relocation_at_index[1] == 2'(h))
-            relocation_bucket[p][t] = resident_bucket[resident_of(h, p, t)][t];
+  for (genvar p = 0; p < 2; p++) begin : relocation_port
+    for (genvar t = 0; t < SUB_TABLES; t++) begin : relocation_table
+      logic [3:0][BUCKET_BITS-1:0] choice;
+
+      for (genvar h = 0; h < 4; h++) begin : per_hole
+        assign choice[h] = resident_bucket[resident_of(h, p, t)][t];
       end
+
+      assign relocation_bucket[p][t] = choice[relocation_at_index[1]];
+    end
   end
 
   // free ways of every resident's other buckets
-  logic [RESIDENTS-1:0][SUB_TABLES-1:0][2:0] pair_count;
-  logic [RESIDENTS-1:0][SUB_TABLES-1:0][1:0] pair_way;
+  logic [2:0] pair_count [RESIDENTS][SUB_TABLES];
+  logic [1:0] pair_way [RESIDENTS][SUB_TABLES];
 
-  always_ff @(posedge clock) begin
-    logic [2:0] count;
-    logic [1:0] way;
-    if (relocation_at[RETURN_MAC])
-      for (int h = 0; h < 4; h++)
-        if (relocation_at_index[RETURN_MAC] == 2'(h))
-          for (int p = 0; p < 2; p++)
-            for (int t = 0; t < SUB_TABLES; t++) begin
-              count = '0;
-              way = '0;
-              for (int w = WAYS - 1; w >= 0; w--)
-                if (hole_mac_read[p][t*WAYS + w].status != STATUS_UNCORRECTABLE && !hole_mac_read[p][t*WAYS + w].data[76]) begin
-                  count = count + 3'd1;
-                  way = 2'(w);
-                end
-              pair_count[resident_of(h, p, t)][t] <= count;
-              pair_way[resident_of(h, p, t)][t] <= way;
-            end
+  for (genvar p = 0; p < 2; p++) begin : read_port
+    for (genvar t = 0; t < SUB_TABLES; t++) begin : read_table
+      logic [WAYS-1:0] open_way;
+      logic [2:0]      count;
+      logic [1:0]      way;
+
+      for (genvar w = 0; w < WAYS; w++) begin : per_way
+        mac_read_t read;
+
+        always_comb begin
+          read = hole_mac_read[p][t*WAYS + w];
+          open_way[w] = read.status != STATUS_UNCORRECTABLE && !read.data[76];
+        end
+      end
+
+      always_comb begin
+        count = '0;
+        way = '0;
+        for (int w = WAYS - 1; w >= 0; w--)
+          if (open_way[w]) begin
+            count = count + 3'd1;
+            way = 2'(w);
+          end
+      end
+
+      for (genvar h = 0; h < 4; h++) begin : per_hole
+        always_ff @(posedge clock)
+          if (relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'(h)) begin
+            pair_count[resident_of(h, p, t)][t] <= count;
+            pair_way[resident_of(h, p, t)][t] <= way;
+          end
+      end
+    end
   end
 
   // the move into the emptiest bucket, the first candidate on a tie, one resident per cycle
@@ -277,6 +299,10 @@ module update_mac_plan
   end
 
   // outcome
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0] moved_buckets;
+
+  assign moved_buckets = resident_bucket[move_resident];
+
   always_comb begin
     relocate = first_relocate && !relocated;
     code = first_code;
@@ -290,7 +316,7 @@ module update_mac_plan
         code = CODE_DONE;
         write_valid = 2'b11;
         write_ram = {move_resident, 4'(move_target * WAYS) + 4'(move_way)};
-        write_bucket = {bucket[move_resident / 4'(WAYS)], resident_bucket[move_resident][move_target]};
+        write_bucket = {bucket[move_resident / 4'(WAYS)], moved_buckets[move_target]};
         write_data = {new_word, slot[move_resident]};
         binding_change = 2'sd1;
       end else begin

@@ -36,11 +36,18 @@ module update_schedule
 
   // plan and entry timing in core cycles after the hole, as the data path takes it
   localparam int MAC_READY = RETURN_MAC + 2;
-  localparam int TRIE_READY = return_node(TRIE_DEPTH) + 3;
+  localparam int TRIE_READY = return_node(TRIE_DEPTH) + 5;
   localparam int HASH_READY = RETURN_MAC + 12;
   localparam int MOVE_READY = RETURN_MAC + 13;
   localparam int RELOCATION_HOLES = 4;
   localparam int TIMER_LIMIT = TRIE_READY > HASH_READY ? TRIE_READY : HASH_READY;
+
+  // a trie decision waits for the free lists of a writing trie decision before it (71 cycles), for the walk of its
+  // plan to catch up from the read buffer after any trie decision (36 cycles), and for the last trie write hole to
+  // pass the record stage (67 cycles), because the decision replaces the trie unit's entry registers
+  localparam int TRIE_SPACING = 70;
+  localparam int TRIE_WALK = 35;
+  localparam int TRIE_WRITTEN = 66;
 
   // proved in formal/sby: cycles from a command leaving the fifo to its completion
   // verilator lint_off UNUSEDPARAM
@@ -94,17 +101,28 @@ module update_schedule
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // a planning hole waits for every earlier update of its table, so no plan needs a forwarded word
+  // a mac planning hole waits for every earlier mac update, so no mac plan needs a forwarded word; a trie planning
+  // hole may pass one earlier trie update that is pending, which the trie unit lays over the walk; at most one trie
+  // entry is unwritten, because a trie decision waits for the write hole of the one before, so a flag stands for it
+  logic trie_unwritten_held;
+
   function automatic logic blocked(input plan_t [PLANS-1:0] plans, input entry_t [ENTRIES-1:0] entries,
-                                   input int slot);
-    blocked = 1'b0;
+                                   input logic trie_entry, input int slot);
+    logic earlier;
+    earlier = 1'b0;
     for (int p = 0; p < PLANS; p++)
       if (p < slot && plans[p].valid && plans[p].kind == plans[slot].kind)
-        blocked = 1'b1;
+        earlier = 1'b1;
+    if (plans[slot].kind == CLASS_TRIE)
+      return earlier && trie_entry;
     for (int e = 0; e < ENTRIES; e++)
       if (entries[e].valid && entries[e].writes && entries[e].kind == plans[slot].kind)
-        blocked = 1'b1;
+        earlier = 1'b1;
+    return earlier;
   endfunction
+
+  // cycles until the next trie decision may be taken
+  logic [6:0] trie_hold, trie_hold_next;
 
   assign head_class = plan[0].kind;
   assign head_relocated = plan[0].relocated;
@@ -114,9 +132,14 @@ module update_schedule
     int entries_held;
     logic hole_free;
     logic waiting_plan;
+    logic trie_free;
+    plan_t updated;
+    entry_t added;
 
     plan_next = plan;
     entry_next = entry;
+    updated = '0;
+    added = '0;
     spacing_next = spacing == 4'(HOLE_SPACING - 1) ? spacing : spacing + 4'd1;
     intake = 1'b0;
     intake_slot = 1'b0;
@@ -129,16 +152,20 @@ module update_schedule
     complete_holes = '0;
 
     // read timers
-    for (int p = 0; p < PLANS; p++)
-      if (plan[p].valid) begin
-        if (plan[p].timer < 7'(TIMER_LIMIT))
-          plan_next[p].timer = plan[p].timer + 7'd1;
+    for (int p = 0; p < PLANS; p++) begin
+      updated = plan[p];
+      if (updated.valid) begin
+        if (updated.timer < 7'(TIMER_LIMIT))
+          updated.timer = updated.timer + 7'd1;
         if (settled(plan[p]))
-          plan_next[p].phase = PHASE_READY;
+          updated.phase = PHASE_READY;
       end
+      plan_next[p] = updated;
+    end
 
     // completion of the oldest entry, with its write hole if it writes
     hole_free = ready && spacing == 4'(HOLE_SPACING - 1);
+    trie_hold_next = trie_hold == '0 ? trie_hold : trie_hold - 7'd1;
     if (entry[0].valid && (!entry[0].writes || hole_free)) begin
       complete = 1'b1;
       complete_holes = entry[0].holes + 3'(entry[0].writes);
@@ -146,6 +173,8 @@ module update_schedule
         hole = 1'b1;
         hole_kind = HOLE_WRITE;
         hole_free = 1'b0;
+        if (entry[0].kind == CLASS_TRIE && trie_hold_next < 7'(TRIE_WRITTEN))
+          trie_hold_next = 7'(TRIE_WRITTEN);
       end
       for (int e = 0; e < ENTRIES - 1; e++)
         entry_next[e] = entry_next[e + 1];
@@ -170,31 +199,40 @@ module update_schedule
     for (int p = 0; p < PLANS; p++)
       if (plan[p].valid && plan[p].phase == PHASE_WAIT_PLAN && !waiting_plan) begin
         waiting_plan = 1'b1;
-        if (hole_free && !blocked(plan, entry, p)) begin
+        if (hole_free && !blocked(plan, entry, trie_unwritten_held, p)) begin
           hole = 1'b1;
           hole_kind = HOLE_PLAN;
           hole_slot = 1'(p);
           hole_free = 1'b0;
-          plan_next[p].phase = PHASE_READING;
-          plan_next[p].timer = 7'd1;
-          plan_next[p].holes = plan[p].holes + 3'd1;
+          updated = plan_next[p];
+          updated.phase = PHASE_READING;
+          updated.timer = 7'd1;
+          updated.holes = plan[p].holes + 3'd1;
+          plan_next[p] = updated;
         end
       end
     if (hole)
       spacing_next = '0;
 
-    // the oldest plan is decided once its reads are in
+    // the oldest plan is decided once its reads are in, a trie plan also once the trie unit is free
     entries_held = 0;
     for (int e = 0; e < ENTRIES; e++)
       if (entry_next[e].valid) entries_held++;
-    if (plan[0].valid && settled(plan[0])) begin
+    trie_free = trie_hold == '0 && !trie_unwritten_held;
+    if (plan[0].valid && settled(plan[0]) && (plan[0].kind != CLASS_TRIE || trie_free)) begin
       if (plan[0].kind == CLASS_MAC && head_relocate && !plan[0].relocated) begin
         plan_next[0].phase = PHASE_WAIT_RELOCATION;
         plan_next[0].relocations = '0;
       end else begin
         decide = 1'b1;
-        entry_next[entries_held] = '{valid: 1'b1, kind: plan[0].kind, writes: head_writes,
-                                     holes: plan_next[0].holes, watched: plan[0].watched};
+        if (plan[0].kind == CLASS_TRIE)
+          trie_hold_next = head_writes ? 7'(TRIE_SPACING) : 7'(TRIE_WALK);
+        added.valid = 1'b1;
+        added.kind = plan[0].kind;
+        added.writes = head_writes;
+        added.holes = plan_next[0].holes;
+        added.watched = plan[0].watched;
+        entry_next[entries_held] = added;
         entries_held++;
         for (int p = 0; p < PLANS - 1; p++)
           plan_next[p] = plan_next[p + 1];
@@ -209,10 +247,14 @@ module update_schedule
     if (waiting && plans_held < PLANS && plans_held + entries_held < ENTRIES) begin
       intake = 1'b1;
       intake_slot = 1'(plans_held);
-      plan_next[plans_held] = '{valid: 1'b1, kind: waiting_class,
-                                phase: waiting_class == CLASS_MAC || waiting_class == CLASS_TRIE ? PHASE_WAIT_PLAN
-                                                                                                 : PHASE_READY,
-                                relocated: 1'b0, relocations: '0, timer: '0, holes: '0, watched: watch_start};
+      updated = '0;
+      updated.valid = 1'b1;
+      updated.kind = waiting_class;
+      updated.phase = PHASE_READY;
+      if (waiting_class == CLASS_MAC || waiting_class == CLASS_TRIE)
+        updated.phase = PHASE_WAIT_PLAN;
+      updated.watched = watch_start;
+      plan_next[plans_held] = updated;
     end
   end
 
@@ -221,10 +263,17 @@ module update_schedule
       plan <= '0;
       entry <= '0;
       spacing <= 4'(HOLE_SPACING - 1);
+      trie_hold <= '0;
+      trie_unwritten_held <= 1'b0;
     end else begin
       plan <= plan_next;
       entry <= entry_next;
       spacing <= spacing_next;
+      trie_hold <= trie_hold_next;
+      if (decide && plan[0].kind == CLASS_TRIE && head_writes)
+        trie_unwritten_held <= 1'b1;
+      else if (complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
+        trie_unwritten_held <= 1'b0;
     end
   end
 
@@ -240,6 +289,24 @@ module update_schedule
 `ifndef CHECKED_BOUND
 `define CHECKED_BOUND VISIBILITY_BOUND
 `endif
+
+  function automatic int pending_before(input plan_t [PLANS-1:0] plans, input entry_t [ENTRIES-1:0] entries,
+                                        input int slot);
+    pending_before = 0;
+    for (int p = 0; p < PLANS; p++)
+      if (p < slot && plans[p].valid && plans[p].kind == plans[slot].kind)
+        pending_before++;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entries[e].valid && entries[e].writes && entries[e].kind == plans[slot].kind)
+        pending_before++;
+  endfunction
+
+  function automatic logic trie_unwritten(input entry_t [ENTRIES-1:0] entries);
+    trie_unwritten = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entries[e].valid && entries[e].writes && entries[e].kind == CLASS_TRIE)
+        trie_unwritten = 1'b1;
+  endfunction
 
   // one command, picked at will, is timed from the fifo to its completion
   logic       initial_cycle = 1'b1;
@@ -265,17 +332,25 @@ module update_schedule
     end
   end
 
-  // the free lists finish the two cycles per list of a trie decision and three more, at most 69, before the next
-  // one
+  // the free lists finish the work of a trie decision, two cycles per list and five more, at most 71, before the
+  // next one, and a trie write hole has passed the record stage, 67 cycles, before the next trie decision
   logic [6:0] since_trie;
+  logic [6:0] since_trie_write;
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (reset)
       since_trie <= '1;
-    else if (decide && plan[0].kind == CLASS_TRIE)
+    else if (decide && plan[0].kind == CLASS_TRIE && head_writes)
       since_trie <= '0;
     else if (since_trie != '1)
       since_trie <= since_trie + 7'd1;
+    if (reset)
+      since_trie_write <= '1;
+    else if (complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
+      since_trie_write <= '0;
+    else if (since_trie_write != '1)
+      since_trie_write <= since_trie_write + 7'd1;
+  end
 
   // a plan behind the watched one may take one planning hole while the watched one is undecided
   logic overtaken;
@@ -303,8 +378,9 @@ module update_schedule
     else if (watched_plan && hole && hole_kind == HOLE_PLAN && int'(hole_slot) > watched_slot)
       overtaken <= 1'b1;
 
-  // what is left of a plan at most, in holes of ten cycles, timer cycles and decisions
-  function automatic int left(input plan_t p);
+  // what is left of a plan at most, in holes of ten cycles, timer cycles and decisions; a trie plan behind another
+  // trie update that is undecided or unwritten may wait the whole trie spacing after it
+  function automatic int left(input plan_t p, input logic trie_behind, input int hold);
     int holes;
     int cycles;
     int decisions;
@@ -327,6 +403,10 @@ module update_schedule
         cycles = TRIE_READY;
       else if (p.phase == PHASE_READING)
         cycles = int'(p.timer) < TRIE_READY ? TRIE_READY - int'(p.timer) : 0;
+      if (trie_behind && cycles < TRIE_SPACING)
+        cycles = TRIE_SPACING;
+      else if (!trie_behind && cycles < hold)
+        cycles = hold;
     end
     return 10 * holes + cycles + decisions;
   endfunction
@@ -337,6 +417,8 @@ module update_schedule
   int remaining;
 
   always_comb begin
+    logic trie_behind;
+    trie_behind = 1'b0;
     plans_count = 0;
     entries_count = 0;
     for (int p = 0; p < PLANS; p++)
@@ -346,8 +428,12 @@ module update_schedule
     wait_hole = HOLE_SPACING - 1 - int'(spacing);
     if (watched_plan) begin
       remaining = wait_hole + 10 * entries_count + (overtaken ? 0 : 10);
+      trie_behind = trie_unwritten(entry);
       for (int p = 0; p < PLANS; p++)
-        if (p <= watched_slot) remaining += left(plan[p]);
+        if (p <= watched_slot) begin
+          remaining += left(plan[p], trie_behind, int'(trie_hold));
+          if (plan[p].valid && plan[p].kind == CLASS_TRIE) trie_behind = 1'b1;
+        end
     end else begin
       remaining = wait_hole + 10 * watched_entry;
     end
@@ -386,19 +472,25 @@ module update_schedule
           if (plan[p].phase == PHASE_READY && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE))
             assert (plan[p].timer >= ready_time(plan[p].kind, plan[p].relocated));
           if (plan[p].phase == PHASE_WAIT_RELOCATION) assert (plan[p].timer >= 7'(MAC_READY));
-          if (plan[p].kind == CLASS_TRIE && plan[p].phase != PHASE_WAIT_PLAN)
-            assert (since_trie >= plan[p].timer);
           if (plan[p].phase == PHASE_WAIT_PLAN) assert (!plan[p].relocated);
         end
 
-      // one plan of a table past its planning hole at a time, and none while an entry of the table is unwritten
+      // a mac plan past its planning hole has no earlier mac update pending, a trie plan at most one trie update
       for (int p = 0; p < PLANS; p++)
-        if (plan[p].valid && plan[p].phase != PHASE_WAIT_PLAN && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE)) begin
-          for (int q = 0; q < PLANS; q++)
-            if (q != p && plan[q].valid && plan[q].kind == plan[p].kind) assert (q > p && plan[q].phase == PHASE_WAIT_PLAN);
-          for (int e = 0; e < ENTRIES; e++)
-            if (entry[e].valid && entry[e].writes) assert (entry[e].kind != plan[p].kind);
-        end
+        if (plan[p].valid && plan[p].phase != PHASE_WAIT_PLAN && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE))
+          assert (pending_before(plan, entry, p) <= (plan[p].kind == CLASS_TRIE ? 1 : 0));
+
+      // one trie entry at most is unwritten, and the flag tells whether it is there
+      assert (trie_unwritten_held == trie_unwritten(entry));
+      for (int e = 0; e < ENTRIES; e++)
+        for (int f = 0; f < ENTRIES; f++)
+          if (e != f && entry[e].valid && entry[e].writes && entry[e].kind == CLASS_TRIE && entry[f].valid && entry[f].writes)
+            assert (entry[f].kind != CLASS_TRIE);
+
+      // the trie hold covers the spacing after the last trie decision and the last trie write hole
+      assert (trie_hold <= 7'(TRIE_SPACING));
+      assert (since_trie == '1 || int'(since_trie) + int'(trie_hold) >= TRIE_SPACING);
+      assert (since_trie_write == '1 || int'(since_trie_write) + int'(trie_hold) >= TRIE_WRITTEN);
 
       // the watched command is in one place, and what is left of it fits the bound
       assert (watching == (watched_plan || (entry[watched_entry].valid && entry[watched_entry].watched)));
@@ -419,7 +511,8 @@ module update_schedule
 `ifndef AGE_ONLY
       if (watching) assert (int'(watch_age) + remaining <= `CHECKED_BOUND);
 `endif
-      if (decide && plan[0].kind == CLASS_TRIE) assert (since_trie >= 7'd69);
+      if (decide && plan[0].kind == CLASS_TRIE)
+        assert (since_trie >= 7'(TRIE_SPACING) && since_trie_write >= 7'(TRIE_WRITTEN) && !trie_unwritten(entry));
     end
 
   always_comb begin

@@ -13,7 +13,8 @@ module update_trie_plan
   input  logic [15:0]                           plan_tag,
   input  node_read_t [TRIE_LEVELS-1:0]          node_read,
 
-  // outcome, registered, from cycle 71 of the planning hole
+  // outcome of the oldest trie plan, registered, from cycle 73 of its planning hole, and the free list work of the
+  // decided update
   input  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free,
   input  logic [TRIE_LEVELS-1:0]                empty,
   output update_code_t                          code,
@@ -27,6 +28,7 @@ module update_trie_plan
   // the decided update, kept until its write hole has passed
   input  logic                                  commit,
   input  logic [NODE_WORD-1:0]                 node_flip,
+  input  logic [1:0]                            flip_double,
   input  logic [ENTRY_WORD-1:0]                 record_flip,
   input  logic                                  write_hole,
 
@@ -41,72 +43,212 @@ module update_trie_plan
   output logic [ENTRY_WORD-1:0]                 record_word
 );
 
-  // the plan
-  logic                 insert;
-  logic [31:0]          address;
-  logic [5:0]           length;
-  logic [15:0]          tag;
-  logic [6:0]           timer;
+  // two trie plans can be read at once, so the planning holes take two contexts in turn, and the walk takes them
+  // in the same order, each once the plan before it has been decided
+  logic hole_context;
+  logic walk_context;
+  logic parity;
 
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset)
-      timer <= '1;
-    else if (plan_hole)
-      timer <= 7'd1;
-    else if (timer != '1)
-      timer <= timer + 7'd1;
-  end
-
-  // the plan is taken a cycle after its hole, before its first read
+  // the plan is taken a cycle after its hole, so the hole decision drives no enables here
   logic        plan_taken;
   logic        plan_insert_held;
   logic [31:0] plan_address_held;
   logic [5:0]  plan_length_held;
   logic [15:0] plan_tag_held;
 
-  always_ff @(posedge clock or posedge reset)
-    if (reset)
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
       plan_taken <= 1'b0;
-    else
+      hole_context <= 1'b0;
+      parity <= 1'b0;
+    end else begin
       plan_taken <= plan_hole;
+      parity <= !parity;
+      if (plan_taken)
+        hole_context <= !hole_context;
+    end
+  end
 
   always_ff @(posedge clock) begin
     plan_insert_held <= plan_insert;
     plan_address_held <= plan_address;
     plan_length_held <= plan_length;
     plan_tag_held <= plan_tag;
-    if (plan_taken) begin
+  end
+
+  // depth d is presented in cycle 2d + 4 of the hole and held for ten cycles; a context takes it in a cycle of its
+  // own parity, a cycle late if need be, so the two contexts never write the read buffer in the same cycle
+  localparam int READ_BITS = NODE_BITS + 1 + NODE_DATA;
+
+  logic [1:0]       context_insert;
+  logic [1:0][31:0] context_address;
+  logic [1:0][5:0]  context_length;
+  logic [1:0][15:0] context_tag;
+  logic [1:0][5:0]  captured;
+  logic [1:0]       capture;
+  logic [1:0][5:0]  capture_depth;
+
+  for (genvar c = 0; c < 2; c++) begin : plan_context
+    logic [6:0]  timer;
+    logic        late;
+    logic [5:0]  count;
+    logic        insert_kept;
+    logic [31:0] address_kept;
+    logic [5:0]  length_kept;
+    logic [15:0] tag_kept;
+    logic        opened;
+
+    assign opened = plan_taken && hole_context == 1'(c);
+
+    always_ff @(posedge clock or posedge reset) begin
+      if (reset) begin
+        timer <= '1;
+        late <= 1'b0;
+        count <= '0;
+      end else begin
+        if (opened) begin
+          timer <= 7'd2;
+          late <= parity == 1'(c);
+        end else if (timer != '1) begin
+          timer <= timer + 7'd1;
+        end
+        if (opened || (commit && walk_context == 1'(c)))
+          count <= '0;
+        else if (capture[c])
+          count <= capture_depth[c] + 6'd1;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (opened) begin
+        insert_kept <= plan_insert_held;
+        address_kept <= plan_address_held;
+        length_kept <= plan_length_held;
+        tag_kept <= plan_tag_held;
+      end
+    end
+
+    assign capture[c] = timer >= 7'd4 + 7'(late) && timer <= 7'(return_node(TRIE_DEPTH)) + 7'(late)
+                        && parity == 1'(c);
+    assign capture_depth[c] = 6'((timer - 7'd4 - 7'(late)) >> 1);
+    assign captured[c] = count;
+    assign context_insert[c] = insert_kept;
+    assign context_address[c] = address_kept;
+    assign context_length[c] = length_kept;
+    assign context_tag[c] = tag_kept;
+  end
+
+  function automatic logic [6:0] buffer_address(input logic buffer_context, input logic [5:0] depth);
+    return 7'(depth) + (buffer_context ? 7'(TRIE_LEVELS) : 7'd0);
+  endfunction
+
+  logic                 capture_context;
+  logic [5:0]           capture_at;
+  node_read_t           capture_read;
+  (* ram_style = "distributed" *)
+  logic [READ_BITS-1:0] read_buffer [2*TRIE_LEVELS];
+
+  always_comb begin
+    capture_context = capture[1];
+    capture_at = capture[1] ? capture_depth[1] : capture_depth[0];
+    capture_read = node_read[capture_at];
+  end
+
+  always_ff @(posedge clock)
+    if (capture != '0)
+      read_buffer[buffer_address(capture_context, capture_at)]
+        <= {capture_read.index, capture_read.status == STATUS_UNCORRECTABLE, capture_read.data};
+
+  // the operands of the plan walked, from its context when the walk moves to it, or from its hole if that comes
+  // later
+  logic        insert;
+  logic [31:0] address;
+  logic [5:0]  length;
+  logic [15:0] tag;
+  logic        next_context;
+
+  assign next_context = commit ? !walk_context : walk_context;
+
+  always_ff @(posedge clock) begin
+    if (plan_taken && hole_context == next_context) begin
       insert <= plan_insert_held;
       address <= plan_address_held;
       length <= plan_length_held;
       tag <= plan_tag_held;
+    end else if (commit) begin
+      insert <= context_insert[!walk_context];
+      address <= context_address[!walk_context];
+      length <= context_length[!walk_context];
+      tag <= context_tag[!walk_context];
     end
   end
 
-  // depth d is presented in cycle 2d + 4, taken in 2d + 5
-  logic                 taken;
-  logic [5:0]           taken_depth;
-  node_read_t           taken_read;
+  // one depth per cycle from the buffer, registered before it is walked
+  logic [5:0]           cursor;
+  logic                 fetch;
+  logic                 fetched;
+  logic [5:0]           fetched_depth;
+  logic [READ_BITS-1:0] fetched_read;
+
+  assign fetch = cursor <= 6'(TRIE_DEPTH) && captured[walk_context] > cursor;
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset)
-      taken <= 1'b0;
-    else
-      taken <= timer >= 7'd4 && timer <= 7'(return_node(TRIE_DEPTH)) && !timer[0];
+    if (reset) begin
+      walk_context <= 1'b0;
+      cursor <= '0;
+      fetched <= 1'b0;
+    end else if (commit) begin
+      walk_context <= !walk_context;
+      cursor <= '0;
+      fetched <= 1'b0;
+    end else begin
+      fetched <= fetch;
+      if (fetch)
+        cursor <= cursor + 6'd1;
+    end
   end
 
-  logic [5:0] read_depth;
-
-  assign read_depth = timer < 7'd4 || timer > 7'(return_node(TRIE_DEPTH)) ? '0 : 6'((timer - 7'd4) >> 1);
-
   always_ff @(posedge clock) begin
-    taken_depth <= read_depth;
-    taken_read <= node_read[read_depth];
+    fetched_depth <= cursor;
+    fetched_read <= read_buffer[buffer_address(walk_context, cursor)];
+  end
+
+  // the latest decided update that wrote nodes is laid over the reads, which may have been taken before its write
+  // hole: its first node where the walk meets it, and below that its new nodes as long as the walk follows them
+  logic                                  overlay;
+  logic                                  overlay_nodes;
+  logic [5:0]                            overlay_first;
+  logic [NODE_BITS-1:0]                  overlay_first_index;
+  logic [NODE_DATA-1:0]                  overlay_first_word;
+  logic                                  overlay_first_bad;
+  logic [5:0]                            overlay_length;
+  logic [31:0]                           overlay_address;
+  logic [NODE_BITS-1:0]                  overlay_id;
+  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] entry_index;
+  logic [NODE_BITS-1:0]                  overlay_index;
+  logic [NODE_DATA-1:0]                  overlay_word;
+
+  always_comb begin
+    overlay_index = entry_index[fetched_depth];
+    overlay_word = '0;
+    if (fetched_depth == overlay_first) begin
+      overlay_word = overlay_first_word;
+    end else if (fetched_depth == overlay_length) begin
+      overlay_word[32] = 1'b1;
+      overlay_word[31:22] = overlay_id;
+    end else if (overlay_address[5'(31 - fetched_depth)]) begin
+      overlay_word[21] = 1'b1;
+      overlay_word[20:11] = entry_index[fetched_depth + 6'd1];
+    end else begin
+      overlay_word[10] = 1'b1;
+      overlay_word[9:0] = entry_index[fetched_depth + 6'd1];
+    end
   end
 
   // walk along the prefix
   logic                                  walking;
   logic                                  failed;
+  logic                                  following;
   logic [5:0]                            last;
   logic [NODE_BITS-1:0]                  last_index;
   logic [NODE_DATA-1:0]                  last_word;
@@ -116,34 +258,61 @@ module update_trie_plan
   logic [NODE_DATA-1:0]                  anchor_word;
   logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] path_index;
 
-  always_ff @(posedge clock) begin
-    logic turn;
-    if (plan_taken) begin
+  always_ff @(posedge clock or posedge reset) begin
+    logic                 turn;
+    logic [NODE_BITS-1:0] read_index;
+    logic                 read_bad;
+    logic [NODE_DATA-1:0] read_data;
+    logic                 met;
+    logic [NODE_BITS-1:0] step_index;
+    logic [NODE_DATA-1:0] step_data;
+    logic                 step_bad;
+    if (reset) begin
       walking <= 1'b1;
       failed <= 1'b0;
+      following <= 1'b0;
+      reached <= 1'b0;
+      last <= '0;
+      last_index <= '0;
+      last_word <= '0;
+      anchor <= '0;
+      anchor_index <= '0;
+      anchor_word <= '0;
+      path_index <= '0;
+    end else if (commit) begin
+      walking <= 1'b1;
+      failed <= 1'b0;
+      following <= 1'b0;
       reached <= 1'b0;
       last <= '0;
       anchor <= '0;
-    end else if (taken && walking && taken_depth <= length) begin
-      turn = address[5'(31 - taken_depth)];
-      if (taken_read.status == STATUS_UNCORRECTABLE) begin
+    end else if (fetched && walking && fetched_depth <= length) begin
+      {read_index, read_bad, read_data} = fetched_read;
+      turn = address[5'(31 - fetched_depth)];
+      met = following || (overlay && fetched_depth == overlay_first && read_index == overlay_first_index);
+      step_index = following ? overlay_index : read_index;
+      step_data = met ? overlay_word : read_data;
+      step_bad = following ? 1'b0 : met ? overlay_first_bad : read_bad;
+      if (step_bad) begin
         walking <= 1'b0;
         failed <= 1'b1;
       end else begin
-        path_index[taken_depth] <= taken_read.index;
-        last <= taken_depth;
-        last_index <= taken_read.index;
-        last_word <= taken_read.data;
-        if (taken_depth == length) begin
+        path_index[fetched_depth] <= step_index;
+        last <= fetched_depth;
+        last_index <= step_index;
+        last_word <= step_data;
+        if (fetched_depth == length) begin
           walking <= 1'b0;
           reached <= 1'b1;
         end else begin
-          walking <= turn ? taken_read.data[21] : taken_read.data[10];
+          walking <= turn ? step_data[21] : step_data[10];
+          following <= met && overlay_nodes && fetched_depth < overlay_length
+                       && turn == overlay_address[5'(31 - fetched_depth)];
           // a node that keeps a prefix or its other child survives a delete below it
-          if (taken_depth == 0 || taken_read.data[32] || (turn ? taken_read.data[10] : taken_read.data[21])) begin
-            anchor <= taken_depth;
-            anchor_index <= taken_read.index;
-            anchor_word <= taken_read.data;
+          if (fetched_depth == 0 || step_data[32] || (turn ? step_data[10] : step_data[21])) begin
+            anchor <= fetched_depth;
+            anchor_index <= step_index;
+            anchor_word <= step_data;
           end
         end
       end
@@ -151,12 +320,14 @@ module update_trie_plan
   end
 
   // outcome
-  logic                 held;
-  logic [NODE_BITS-1:0] held_id;
-  logic                 kept;
-  logic [5:0]           survivor;
+  logic                   held;
+  logic [NODE_BITS-1:0]   held_id;
+  logic                   kept;
+  logic [5:0]             survivor;
   logic [TRIE_LEVELS-1:0] span;
-  logic                 room;
+  logic                   room;
+  logic [TRIE_LEVELS-1:0] outcome_lists;
+  logic                   outcome_release;
 
   assign held = reached && last_word[32];
   assign held_id = last_word[31:22];
@@ -173,8 +344,8 @@ module update_trie_plan
     code <= CODE_DONE;
     writes <= 1'b1;
     nodes <= !(insert && held);
-    free_lists <= '0;
-    free_release <= !insert;
+    outcome_lists <= '0;
+    outcome_release <= !insert;
     prefix_change <= '0;
     if (failed) begin
       code <= CODE_ERROR;
@@ -183,7 +354,7 @@ module update_trie_plan
     end else if (insert) begin
       if (!held) begin
         if (room) begin
-          free_lists <= span | TRIE_LEVELS'(1);
+          outcome_lists <= span | TRIE_LEVELS'(1);
           prefix_change <= 2'sd1;
         end else begin
           code <= CODE_FULL;
@@ -192,7 +363,7 @@ module update_trie_plan
         end
       end
     end else if (held) begin
-      free_lists <= span | TRIE_LEVELS'(1);
+      outcome_lists <= span | TRIE_LEVELS'(1);
       prefix_change <= -2'sd1;
     end else begin
       code <= CODE_NOT_FOUND;
@@ -201,7 +372,7 @@ module update_trie_plan
     end
   end
 
-  // the decided update
+  // the decided update; an update that writes nothing leaves the registers, and the overlay, as they are
   typedef enum logic [1:0] {
     ENTRY_NODES,
     ENTRY_RECORD,
@@ -214,7 +385,6 @@ module update_trie_plan
   logic [31:0]                           entry_address;
   logic [NODE_BITS-1:0]                  entry_first_index;
   logic [NODE_DATA-1:0]                  entry_first_word;
-  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] entry_index;
   logic [NODE_BITS-1:0]                  entry_id;
   logic [15:0]                           entry_tag;
   logic [NODE_WORD-1:0]                  entry_node_flip;
@@ -224,6 +394,9 @@ module update_trie_plan
 
   // the first node's data as the decision gives it
   logic [NODE_DATA-1:0] entry_word;
+  logic [5:0]           first_depth;
+  logic [NODE_BITS-1:0] first_index;
+  logic                 first_bad;
 
   always_comb begin
     entry_word = last_word;
@@ -249,10 +422,23 @@ module update_trie_plan
           entry_word[10:0] = '0;
       end
     end
+    first_depth = insert ? last : survivor;
+    first_index = insert || survivor == length ? last_index : anchor_index;
+    // a word written with two flipped bits reads as uncorrectable
+    first_bad = first_depth == 6'(TRIE_DEPTH) ? flip_double[1] : flip_double[0];
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      overlay <= 1'b0;
+    else if (commit && writes && nodes)
+      overlay <= 1'b1;
   end
 
   always_ff @(posedge clock) begin
-    if (commit) begin
+    if (commit && writes) begin
+      free_lists <= outcome_lists;
+      free_release <= outcome_release;
       entry_length <= length;
       entry_address <= address;
       entry_tag <= tag;
@@ -273,8 +459,18 @@ module update_trie_plan
         entry_kind <= ENTRY_DELETE;
         entry_id <= held_id;
         entry_first <= survivor;
-        entry_first_index <= survivor == length ? last_index : anchor_index;
+        entry_first_index <= first_index;
         entry_index <= path_index;
+      end
+      if (nodes) begin
+        overlay_nodes <= insert;
+        overlay_first <= first_depth;
+        overlay_first_index <= first_index;
+        overlay_first_word <= entry_word;
+        overlay_first_bad <= first_bad;
+        overlay_length <= length;
+        overlay_address <= address;
+        overlay_id <= insert ? next_free[0] : held_id;
       end
     end
   end

@@ -45,12 +45,12 @@ module ermine_tb;
   );
 
   // the two sides run off their own clocks, one fast and one slow against the oscillator
-  switch_model #(.NAME("A"), .PPM(120.0), .DRIFT_PPM(60.0), .DRIFT_PERIOD(37000.0), .START_TIME(13.1)) side_a (
+  switch_model #(.NAME("A"), .LANE(0), .PPM(120.0), .DRIFT_PPM(60.0), .DRIFT_PERIOD(37000.0), .START_TIME(13.1)) side_a (
     .descriptor_clock(descriptor_a_clock), .descriptor_data(descriptor_a_data),
     .result_clock(result_a_clock), .result_data(result_a_data)
   );
 
-  switch_model #(.NAME("B"), .PPM(-100.0), .DRIFT_PPM(80.0), .DRIFT_PERIOD(53000.0), .START_TIME(7.7)) side_b (
+  switch_model #(.NAME("B"), .LANE(1), .PPM(-100.0), .DRIFT_PPM(80.0), .DRIFT_PERIOD(53000.0), .START_TIME(7.7)) side_b (
     .descriptor_clock(descriptor_b_clock), .descriptor_data(descriptor_b_data),
     .result_clock(result_b_clock), .result_data(result_b_data)
   );
@@ -586,6 +586,396 @@ module ermine_tb;
     end_test();
   endtask
 
+  // table storm: commands arrive in management frames on the RGMII pins while both sides send lookups at full
+  // rate, and every descriptor, result and command outcome goes to a log that the model's checker replays
+  localparam int FIFO_COMMANDS = 64;
+  localparam int FRAME_GOOD = 0;
+  localparam int FRAME_BAD_FCS = 1;
+  localparam int FRAME_OUT_OF_ORDER = 2;
+  localparam int FRAME_REPEAT = 3;
+  localparam int LOOKUP_BUDGET = 450;
+  localparam int RATED_PERMILLE = 952;
+
+  string       storm_phases [$];
+  int          frame_size [$];
+  real         frame_start [$];
+  int          frame_kind [$];
+  int          frame_phase [$];
+  int          frame_first [$];
+  logic [95:0] command_wire [$];
+  logic [80:0] command_word [$];
+  logic [80:0] command_mask [$];
+  string       command_text [$];
+  int          expected_index [$];
+  int          expected_phase [$];
+  descriptor_t storm_pool [$];
+
+  function automatic string trimmed(input string text);
+    int first, last;
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t"))
+      first++;
+    while (last >= first && (text[last] == "\n" || text[last] == "\r" || text[last] == " "))
+      last--;
+    if (last < first)
+      return "";
+    return text.substr(first, last);
+  endfunction
+
+  task automatic read_storm(input string path, output bit ok);
+    int file, fields, size, kind;
+    real start;
+    string token, rest;
+    logic [95:0] wire_bits;
+    logic [80:0] word, mask;
+    ok = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(file, "%s", token) == 1) begin
+      if (token == "phase") begin
+        fields = $fscanf(file, "%s", token);
+        storm_phases.push_back(token);
+      end else if (token == "frame") begin
+        fields = $fscanf(file, "%d %f %d", size, start, kind);
+        if (fields != 3 || storm_phases.size() == 0 || size < 1 || size > FIFO_COMMANDS) begin
+          tb_error($sformatf("%s: unreadable frame line", path));
+          $fclose(file);
+          return;
+        end
+        frame_size.push_back(size);
+        frame_start.push_back(start);
+        frame_kind.push_back(kind);
+        frame_phase.push_back(storm_phases.size() - 1);
+        frame_first.push_back(command_wire.size());
+      end else if (token == "c") begin
+        fields = $fscanf(file, "%h %h %h", wire_bits, word, mask);
+        void'($fgets(rest, file));
+        if (fields != 3 || frame_size.size() == 0 || trimmed(rest) == "") begin
+          tb_error($sformatf("%s: unreadable command line", path));
+          $fclose(file);
+          return;
+        end
+        if (frame_kind[frame_kind.size() - 1] == FRAME_GOOD) begin
+          expected_index.push_back(command_wire.size());
+          expected_phase.push_back(storm_phases.size() - 1);
+        end
+        command_wire.push_back(wire_bits);
+        command_word.push_back(word);
+        command_mask.push_back(mask);
+        command_text.push_back(trimmed(rest));
+      end else if (token.len() > 0 && token[0] == "#") begin
+        void'($fgets(rest, file));
+      end else begin
+        tb_error($sformatf("%s: unknown line starting with %s", path, token));
+        $fclose(file);
+        return;
+      end
+    end
+    $fclose(file);
+    foreach (frame_size[f])
+      if (frame_first[f] + frame_size[f] > command_wire.size()) begin
+        tb_error($sformatf("%s: frame %0d lists fewer commands than its size", path, f));
+        return;
+      end
+    ok = expected_index.size() > 0;
+    if (!ok)
+      tb_error($sformatf("%s: no command to send", path));
+  endtask
+
+  task automatic read_pool(input string path, output bit ok);
+    int file;
+    string line;
+    logic [31:0] port, vlan, ipv4;
+    logic [63:0] mac;
+    ok = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (trimmed(line) == "" || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%h %h %h %h", port, vlan, mac, ipv4) != 4) begin
+        tb_error($sformatf("%s: unreadable line %s", path, trimmed(line)));
+        $fclose(file);
+        return;
+      end
+      storm_pool.push_back({port[5:0], vlan[11:0], mac[47:0], ipv4});
+    end
+    $fclose(file);
+    ok = storm_pool.size() > 0;
+    if (!ok)
+      tb_error($sformatf("%s: no descriptor", path));
+  endtask
+
+  // core-domain record of every command: entry into the fifo, intake, write hole or completion
+  bit          storm_active = 1'b0;
+  longint      core_cycle = 0;
+  int          storm_log = 0;
+  int          storm_timing = 0;
+  int          storm_entered = 0;
+  int          storm_taken = 0;
+  int          storm_statuses = 0;
+  int          storm_write_holes = 0;
+  longint      entry_cycle [$];
+  longint      intake_cycle [$];
+  int          entry_ahead [$];
+  int          storm_codes [8];
+
+`ifdef NETLIST
+  task automatic storm();
+    start_test("storm");
+    tb_error("the storm needs the RTL hierarchy");
+    end_test();
+  endtask
+`else
+  task automatic storm_status();
+    int index;
+    string record_a, record_b, text;
+    longint done;
+    index = storm_statuses;
+    text = "unknown";
+    if (index < expected_index.size())
+      text = command_text[expected_index[index]];
+    if (index >= intake_cycle.size()) begin
+      tb_error($sformatf("status %0d before its command left the fifo", index));
+      storm_statuses++;
+      return;
+    end
+    if (dut.core.status.write_hole) begin
+      record_a = "-";
+      record_b = "-";
+      if (dut.core.status.issued[0])
+        record_a = $sformatf("%0h", dut.core.status.last_sequence[0]);
+      if (dut.core.status.issued[1])
+        record_b = $sformatf("%0h", dut.core.status.last_sequence[1]);
+      $fdisplay(storm_log, "hole %s %s %s", record_a, record_b, text);
+      done = core_cycle - 1;
+      side_a.since_hole = 0;
+      side_b.since_hole = 0;
+      storm_write_holes++;
+    end else begin
+      $fdisplay(storm_log, "command %s", text);
+      done = core_cycle;
+    end
+    $fdisplay(storm_log, "status %0d %0d %0d", dut.core.status.code, dut.core.status.holes, dut.core.status.write_hole);
+    $fdisplay(storm_timing, "t %0d %0d %0d %0d %0d %0d %0d", index, entry_cycle[index], intake_cycle[index], done,
+              dut.core.status.write_hole, entry_ahead[index], expected_phase[index]);
+    storm_codes[dut.core.status.code]++;
+    storm_statuses++;
+  endtask
+
+  always @(posedge dut.core_clock) begin
+    if (storm_active) begin
+      if (dut.core.command_valid && dut.core.command_ready) begin
+        if (storm_entered >= expected_index.size())
+          tb_error("a command entered the fifo that no accepted frame carried");
+        else if (((dut.core.command ^ command_word[expected_index[storm_entered]])
+                  & command_mask[expected_index[storm_entered]]) != '0)
+          tb_error($sformatf("fifo entry %0d is %h, frame command %s is %h", storm_entered, dut.core.command,
+                             command_text[expected_index[storm_entered]], command_word[expected_index[storm_entered]]));
+        entry_cycle.push_back(core_cycle);
+        entry_ahead.push_back(storm_entered - storm_statuses);
+        storm_entered++;
+      end
+      if (dut.core.updates.intake) begin
+        intake_cycle.push_back(core_cycle);
+        storm_taken++;
+      end
+      if (dut.core.status_valid)
+        storm_status();
+    end
+    core_cycle = core_cycle + 1;
+  end
+
+  task automatic send_request(input int f, input logic [15:0] number);
+    logic [95:0] command_bits;
+    phy.payload[0] = number[15:8];
+    phy.payload[1] = number[7:0];
+    phy.payload[2] = 8'h00;
+    phy.payload[3] = 8'(frame_size[f]);
+    for (int i = 0; i < frame_size[f]; i++) begin
+      command_bits = command_wire[frame_first[f] + i];
+      for (int b = 0; b < 12; b++)
+        phy.payload[4 + 12 * i + b] = command_bits[95 - 8 * b -: 8];
+    end
+    phy.send_payload(4 + 12 * frame_size[f], frame_kind[f] == FRAME_BAD_FCS);
+  endtask
+
+  int storm_rejections = 0;
+
+  // the cpu side: frames in file order, each good one resent until the receiver takes it (go-back-N)
+  task automatic storm_frames();
+    logic [15:0] next_number;
+    int accepted_commands;
+    int tries;
+    real phase_begin, limit;
+    bit taken;
+    next_number = '0;
+    accepted_commands = 0;
+    foreach (storm_phases[p]) begin
+      // The load runs at the rated 62.5 Mpps a side and the later phases with every slot full. A full link
+      // returns no more results than the image's own clock allows, so a switch whose clock is fast builds up
+      // a result backlog of 180 ppm, which would pass the latency bound after about 4 ms.
+      side_a.rate_permille = storm_phases[p] == "load" ? RATED_PERMILLE : 1000;
+      side_b.rate_permille = side_a.rate_permille;
+      phase_begin = $realtime;
+      $fdisplay(storm_timing, "phase %s %0d %0.1f %0d %0d %0d %0d", storm_phases[p], core_cycle, $realtime,
+                side_a.descriptors_sent, side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+      for (int f = 0; f < frame_size.size(); f++) begin
+        if (frame_phase[f] != p)
+          continue;
+        if (frame_start[f] >= 0.0) begin
+          if (phase_begin + frame_start[f] > $realtime)
+            #(phase_begin + frame_start[f] - $realtime);
+        end else
+          while (accepted_commands - storm_taken + frame_size[f] > FIFO_COMMANDS)
+            #40;
+        tries = 0;
+        taken = 1'b0;
+        while (!taken && tries < 50) begin
+          tries++;
+          case (frame_kind[f])
+            FRAME_OUT_OF_ORDER: send_request(f, next_number + 16'd5);
+            FRAME_REPEAT: send_request(f, next_number - 16'd1);
+            default: send_request(f, next_number);
+          endcase
+          while (phy.line_byte.size() != 0)
+            #8;
+          limit = $realtime + 3000.0;
+          while (dut.expected_sequence == next_number && $realtime < limit)
+            #20;
+          if (frame_kind[f] != FRAME_GOOD) begin
+            if (dut.expected_sequence != next_number)
+              tb_error($sformatf("frame %0d of kind %0d moved the expected sequence to %0d", f, frame_kind[f],
+                                 dut.expected_sequence));
+            taken = 1'b1;
+          end else if (dut.expected_sequence == next_number + 16'd1) begin
+            next_number = next_number + 16'd1;
+            accepted_commands += frame_size[f];
+            taken = 1'b1;
+          end else begin
+            storm_rejections++;
+            if (dut.expected_sequence != next_number)
+              tb_error($sformatf("expected sequence %0d after frame %0d was sent as %0d", dut.expected_sequence, f,
+                                 next_number));
+            #500;
+          end
+        end
+        if (!taken)
+          tb_error($sformatf("frame %0d refused %0d times", f, tries));
+      end
+
+      // the next phase starts once this one has every status
+      limit = $realtime + 200000.0;
+      while (storm_statuses < accepted_commands && $realtime < limit)
+        #100;
+      if (storm_statuses < accepted_commands)
+        tb_error($sformatf("%0d of %0d statuses at the end of phase %s", storm_statuses, accepted_commands,
+                           storm_phases[p]));
+      #2000;
+    end
+  endtask
+
+  task automatic storm();
+    string path;
+    bit ok;
+    start_test("storm");
+    ok = 1'b1;
+    if (!$value$plusargs("storm_commands=%s", path)) begin
+      tb_error("+storm_commands=FILE is required");
+      ok = 1'b0;
+    end else
+      read_storm(path, ok);
+    if (ok && !$value$plusargs("storm_pool=%s", path)) begin
+      tb_error("+storm_pool=FILE is required");
+      ok = 1'b0;
+    end else if (ok)
+      read_pool(path, ok);
+    if (ok && !$value$plusargs("storm_log=%s", path)) begin
+      tb_error("+storm_log=FILE is required");
+      ok = 1'b0;
+    end else if (ok) begin
+      storm_log = $fopen(path, "w");
+      if (!$value$plusargs("storm_timing=%s", path))
+        path = {path, ".timing"};
+      storm_timing = $fopen(path, "w");
+      if (storm_log == 0 || storm_timing == 0) begin
+        tb_error("cannot open the storm log");
+        ok = 1'b0;
+      end
+    end
+
+    if (ok) begin
+      // every packet sent so far has its outcome before the log starts
+      side_a.traffic_enabled = 1'b0;
+      side_b.traffic_enabled = 1'b0;
+      #2500;
+      if (side_a.unresolved() != 0 || side_b.unresolved() != 0)
+        tb_error("packets without an outcome before the storm");
+      foreach (storm_pool[i]) begin
+        side_a.key_pool.push_back(storm_pool[i]);
+        side_b.key_pool.push_back(storm_pool[i]);
+      end
+      side_a.tables_empty = 1'b0;
+      side_b.tables_empty = 1'b0;
+      side_a.rate_permille = RATED_PERMILLE;
+      side_b.rate_permille = RATED_PERMILLE;
+      side_a.lookup_budget = LOOKUP_BUDGET;
+      side_b.lookup_budget = LOOKUP_BUDGET;
+      side_a.since_hole = 0;
+      side_b.since_hole = 0;
+      side_a.log_file = storm_log;
+      side_b.log_file = storm_log;
+      $fdisplay(storm_timing, "start %0d %0.1f %0d %0d %0d %0d", core_cycle, $realtime, side_a.descriptors_sent,
+                side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+      storm_active = 1'b1;
+      side_a.traffic_enabled = 1'b1;
+      side_b.traffic_enabled = 1'b1;
+      #1000;
+
+      storm_frames();
+
+      // lookups after the last write see the final tables, then every packet reaches its outcome
+      #3000;
+      side_a.traffic_enabled = 1'b0;
+      side_b.traffic_enabled = 1'b0;
+      $fdisplay(storm_timing, "end %0d %0.1f %0d %0d %0d %0d", core_cycle, $realtime, side_a.descriptors_sent,
+                side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+      #2500;
+      if (side_a.unresolved() != 0 || side_b.unresolved() != 0)
+        tb_error($sformatf("packets without an outcome after the storm (A %0d, B %0d)", side_a.unresolved(),
+                           side_b.unresolved()));
+      storm_active = 1'b0;
+      side_a.log_file = 0;
+      side_b.log_file = 0;
+      $fdisplay(storm_log, "counters vlan %0d %0d", dut.core.ecc_corrected[0], dut.core.ecc_uncorrectable[0]);
+      $fdisplay(storm_log, "counters mac %0d %0d", dut.core.ecc_corrected[1], dut.core.ecc_uncorrectable[1]);
+      $fdisplay(storm_log, "counters trie %0d %0d", dut.core.ecc_corrected[2], dut.core.ecc_uncorrectable[2]);
+      $fdisplay(storm_log, "counters record %0d %0d", dut.core.ecc_corrected[3], dut.core.ecc_uncorrectable[3]);
+      $fclose(storm_log);
+      $fclose(storm_timing);
+      storm_log = 0;
+      storm_timing = 0;
+
+      if (storm_entered != expected_index.size() || storm_statuses != expected_index.size())
+        tb_error($sformatf("%0d commands in the frames, %0d entered the fifo, %0d statuses", expected_index.size(),
+                           storm_entered, storm_statuses));
+      $display("%0.3f ns storm: %0d frames, %0d commands, %0d write holes, %0d refused frames resent, status codes done %0d not found %0d full %0d refused %0d error %0d",
+               $realtime, frame_size.size(), storm_statuses, storm_write_holes, storm_rejections, storm_codes[0],
+               storm_codes[1], storm_codes[2], storm_codes[3], storm_codes[4]);
+      $display("%0.3f ns storm: lookups paused for the hole record A %0d B %0d slots", $realtime, side_a.budget_pauses,
+               side_b.budget_pauses);
+    end
+    end_test();
+  endtask
+`endif
+
   // test selection
   string test_list;
   string tests [$];
@@ -613,6 +1003,9 @@ module ermine_tb;
     void'($value$plusargs("traffic_ns=%f", traffic_time));
     void'($value$plusargs("limit_ns=%f", time_limit));
     split_list(test_list);
+    foreach (tests[i])
+      if (tests[i] == "storm")
+        void'($value$plusargs("storm_limit_ns=%f", time_limit));
 
     // per-lane board skew, and one lane close to ten bit times late
     for (int l = 0; l < DESCRIPTOR_LANES; l++) begin
@@ -675,6 +1068,8 @@ module ermine_tb;
       domain_reset("reset_rgmii_tx", RGMII_TX, 200.0);
     else if (name == "core_in_flight")
       core_in_flight();
+    else if (name == "storm")
+      storm();
     else begin
       start_test(name);
       tb_error("unknown test");

@@ -15,7 +15,8 @@ package link_model_pkg;
   localparam logic [1:0] TYPE_SYNC = 2'b10;
   localparam logic [1:0] TYPE_STATUS = 2'b11;
 
-  localparam logic [2:0] SOURCE_ECHO = 3'd6;
+  localparam logic [2:0] SOURCE_DEFAULT = 3'd0;
+  localparam logic [2:0] SOURCE_IPV4 = 3'd4;
   localparam logic [2:0] SOURCE_ERROR = 3'd7;
 
   int monitor_errors = 0;
@@ -55,15 +56,6 @@ package link_model_pkg;
     slot[16:8] = number;
     slot[7:0] = crc8(slot);
     return slot;
-  endfunction
-
-  function automatic logic [15:0] echo_tag(input descriptor_t descriptor);
-    logic [5:0] port;
-    logic [11:0] vlan;
-    logic [47:0] mac;
-    logic [31:0] ipv4;
-    {port, vlan, mac, ipv4} = descriptor;
-    return {10'b0, port} ^ {4'b0, vlan} ^ mac[47:32] ^ mac[31:16] ^ mac[15:0] ^ ipv4[31:16] ^ ipv4[15:0];
   endfunction
 
   // training frame of one lane, first bit in bit 35

@@ -15,7 +15,7 @@ module rgmii_phy #(
 );
 
   localparam int FRAMES = 32;
-  localparam int LONGEST = 256;
+  localparam int LONGEST = 1536;
   localparam int MESSAGE_LIMIT = 20;
   localparam real HALF_PERIOD = 4.0 * (1.0 - PPM * 1.0e-6);
 
@@ -53,12 +53,38 @@ module rgmii_phy #(
   logic [7:0] line_byte [$];
   logic line_valid [$];
 
+  // bytes after the EtherType of the next frame, filled by the caller of send_payload
+  logic [7:0] payload [LONGEST];
+
+  // filler frames use EtherType 0x88B6, which the management receiver ignores, so random bytes never
+  // form a request; management frames use 0x88B5
   task automatic send_frame(input int length);
+    for (int i = 0; i < length - 18; i++)
+      payload[i] = 8'($urandom);
+    queue_frame(length, 16'h88b6, 1'b0);
+  endtask
+
+  task automatic send_payload(input int payload_length, input bit bad_fcs);
+    int length;
+    length = payload_length + 18;
+    if (length < 64) begin
+      for (int i = payload_length; i < 46; i++)
+        payload[i] = 8'h00;
+      length = 64;
+    end
+    queue_frame(length, 16'h88b5, bad_fcs);
+  endtask
+
+  task automatic queue_frame(input int length, input logic [15:0] ether_type, input bit bad_fcs);
     logic [31:0] crc;
     logic [7:0] value;
     int slot;
     if (sent_tail - sent_head >= FRAMES) begin
       report_error("too many frames outstanding");
+      return;
+    end
+    if (length > LONGEST) begin
+      report_error($sformatf("frame of %0d bytes is longer than the model takes", length));
       return;
     end
     slot = sent_tail % FRAMES;
@@ -69,15 +95,17 @@ module rgmii_phy #(
       else if (i < 12)
         value = 8'h02 + 8'(i);
       else if (i == 12)
-        value = 8'h88;
+        value = ether_type[15:8];
       else if (i == 13)
-        value = 8'hb5;
+        value = ether_type[7:0];
       else
-        value = 8'($urandom);
+        value = payload[i - 14];
       sent_bytes[slot][i] = value;
       crc = crc32_byte(crc, value);
     end
     crc = ~crc;
+    if (bad_fcs)
+      crc[0] = !crc[0];
     for (int i = 0; i < 4; i++)
       sent_bytes[slot][length - 4 + i] = crc[8 * i +: 8];
     sent_length[slot] = length;

@@ -4,6 +4,7 @@ module switch_model
   import link_model_pkg::*;
 #(
   parameter NAME = "A",
+  parameter int LANE = 0,
   parameter real PPM = 100.0,
   parameter real DRIFT_PPM = 50.0,
   parameter real DRIFT_PERIOD = 40000.0,
@@ -43,6 +44,16 @@ module switch_model
   int corrupt_idles = 0;
   int corrupt_syncs = 0;
   int corrupt_slots = 0;
+
+  // with empty tables every lookup gets the default tag and source 0; otherwise the log's checker judges tags
+  bit tables_empty = 1'b1;
+  descriptor_t key_pool [$];
+  int log_file = 0;
+
+  // descriptors stop while a write hole record would name more lookups than the sequence can tell apart
+  int lookup_budget = -1;
+  int since_hole = 0;
+  int budget_pauses = 0;
 
   // link state
   bit result_aligned = 1'b0;
@@ -154,6 +165,8 @@ module switch_model
 
   function automatic descriptor_t random_descriptor();
     descriptor_t descriptor;
+    if (key_pool.size() > 0)
+      return key_pool[$urandom_range(0, key_pool.size() - 1)];
     descriptor = 98'({$urandom, $urandom, $urandom, $urandom});
     descriptor[97:92] = 6'($urandom_range(0, 47));
     return descriptor;
@@ -173,8 +186,12 @@ module switch_model
         corrupt_syncs = corrupt_syncs - 1;
         corrupt = 1'b1;
       end
+    end else if (traffic_enabled && lookup_budget >= 0 && since_hole >= lookup_budget) begin
+      budget_pauses = budget_pauses + 1;
+      slot = control_slot(TYPE_IDLE, next_sequence, result_aligned);
     end else if (traffic_enabled && (first_after_training || $urandom_range(0, 999) < rate_permille)) begin
       first_after_training = 1'b0;
+      since_hole = since_hole + 1;
       if (held_state[next_sequence] == HELD)
         report_error($sformatf("sequence %0d still held when reused", next_sequence));
       held_state[next_sequence] = HELD;
@@ -190,7 +207,8 @@ module switch_model
       if (corrupt || corrupt_slots > 0) begin
         held_corrupted[next_sequence] = 1'b1;
         corrupted_total = corrupted_total + 1;
-      end
+      end else if (log_file != 0)
+        $fdisplay(log_file, "lookup %0d %h", LANE, slot);
       next_sequence = next_sequence + 1;
       descriptors_sent = descriptors_sent + 1;
     end else begin
@@ -533,7 +551,11 @@ module switch_model
         end
       end
 
-      default: receive_result(number, slot[24:9], slot[8:6], finish);
+      default: begin
+        if (log_file != 0)
+          $fdisplay(log_file, "result %0d %h", LANE, slot);
+        receive_result(number, slot[24:9], slot[8:6], finish);
+      end
     endcase
   endtask
 
@@ -609,20 +631,22 @@ module switch_model
     if (latency > LATENCY_LIMIT)
       report_error($sformatf("result for sequence %0d after %0.1f ns", number, latency));
     held_state[number] = ANSWERED;
-    if (source == SOURCE_ECHO) begin
+    if (source <= SOURCE_IPV4) begin
       answered = answered + 1;
       if (outage_active)
         outage_answers.push_back(held_start[number]);
       if (held_corrupted[number])
-        report_error($sformatf("echo result for corrupted descriptor %0d", number));
-      if (tag != echo_tag(held_descriptor[number]))
-        report_error($sformatf("sequence %0d tag %h, expected %h", number, tag,
-                               echo_tag(held_descriptor[number])));
+        report_error($sformatf("lookup result for corrupted descriptor %0d", number));
+      if (tables_empty && (source != SOURCE_DEFAULT || tag != default_tag))
+        report_error($sformatf("sequence %0d tag %h source %0d, expected the default tag %h with source 0", number,
+                               tag, source, default_tag));
     end else if (source == SOURCE_ERROR) begin
       error_results = error_results + 1;
-      if (tag != default_tag)
+
+      // an uncorrectable table word gives source 7 as well, which the log's checker judges
+      if (tables_empty && tag != default_tag)
         report_error($sformatf("error result %0d with tag %h", number, tag));
-      if (!held_corrupted[number] && !in_outage(held_start[number], LATENCY_LIMIT + 200.0, 0.0))
+      if (tables_empty && !held_corrupted[number] && !in_outage(held_start[number], LATENCY_LIMIT + 200.0, 0.0))
         report_error($sformatf("error result for good descriptor %0d", number));
     end else
       report_error($sformatf("sequence %0d with source %0d", number, source));
@@ -661,7 +685,7 @@ module switch_model
   endfunction
 
   task automatic summary();
-    $display("side %s: %0d descriptors, %0d echo, %0d error results, %0d status, %0d safeguard, %0d lost defaults, %0d status slots, %0d bad result slots, %0d descriptor trainings, %0d result alignments, worst latency %0.1f ns, %0d errors",
+    $display("side %s: %0d descriptors, %0d lookup results, %0d error results, %0d status, %0d safeguard, %0d lost defaults, %0d status slots, %0d bad result slots, %0d descriptor trainings, %0d result alignments, worst latency %0.1f ns, %0d errors",
              NAME, descriptors_sent, answered, error_results, status_defaults, safeguard_defaults,
              lost_defaults, status_slots, result_crc_errors, descriptor_trainings, result_alignments,
              worst_latency, errors);

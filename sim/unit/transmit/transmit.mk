@@ -28,9 +28,9 @@ $(TRANSMIT_BUILD)/transmitter/Vresult_transmitter_tb: $(PACKAGE) $(SYNCHRONIZER)
 	@mkdir -p $(dir $@)
 	$(VERILATOR_UNIT) --top-module result_transmitter_tb -Mdir $(TRANSMIT_BUILD)/transmitter $^
 
-$(TRANSMIT_BUILD)/lane/Vlane_loopback_tb: $(PACKAGE) rtl/core/lane_loopback.sv $(TRANSMIT_TB)/lane_loopback_tb.sv
+$(TRANSMIT_BUILD)/lane/Vlane_issue_tb: $(PACKAGE) rtl/lookup/lookup_pkg.sv rtl/core/lane_issue.sv $(TRANSMIT_TB)/lane_issue_tb.sv
 	@mkdir -p $(dir $@)
-	$(VERILATOR_UNIT) --top-module lane_loopback_tb -Mdir $(TRANSMIT_BUILD)/lane $^
+	$(VERILATOR_UNIT) --top-module lane_issue_tb -Mdir $(TRANSMIT_BUILD)/lane $^
 
 $(TRANSMIT_BUILD)/resets/Vreset_control_tb: $(SYNCHRONIZER) rtl/cdc/reset_synchronizer.sv rtl/top/reset_control.sv $(TRANSMIT_TB)/reset_control_tb.sv
 	@mkdir -p $(dir $@)
@@ -63,7 +63,7 @@ transmit-fifo: $(TRANSMIT_BUILD)/fifo8/Vcrossing_fifo_tb $(TRANSMIT_BUILD)/fifo3
 transmit-transmitter: $(TRANSMIT_BUILD)/transmitter/Vresult_transmitter_tb
 	$(call run_unit,$<,$(TRANSMIT_BUILD)/transmitter.log)
 
-transmit-lane: $(TRANSMIT_BUILD)/lane/Vlane_loopback_tb
+transmit-lane: $(TRANSMIT_BUILD)/lane/Vlane_issue_tb
 	$(call run_unit,$<,$(TRANSMIT_BUILD)/lane.log)
 
 transmit-resets: $(TRANSMIT_BUILD)/resets/Vreset_control_tb

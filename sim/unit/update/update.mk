@@ -13,9 +13,9 @@ UPDATE_TB := sim/models/DP16KD.sv sim/unit/update/update_engine_tb.sv
 UPDATE_SIM := $(UPDATE_BUILD)/Vupdate_engine_tb
 UPDATE_RUN = $(UPDATE_SIM) +bound=$(UPDATE_BOUND) +verilator+rand+reset+2
 
-.PHONY: update-unit update-replay update-protocol update-storm update-selftest update-lint
+.PHONY: update-unit update-replay update-protocol update-storm update-prefix-storm update-selftest update-lint
 
-update-unit: update-replay update-storm update-selftest update-protocol
+update-unit: update-replay update-storm update-prefix-storm update-selftest update-protocol
 
 $(UPDATE_SIM): $(UPDATE_RTL) $(UPDATE_TB)
 	@mkdir -p $(UPDATE_BUILD)
@@ -72,6 +72,40 @@ update-storm: $(UPDATE_SIM)
 	    $(UPDATE_BUILD)/storm-$$seed.status $(UPDATE_BUILD)/storm-$$seed.check \
 	    || { echo "FAIL update-storm seed $$seed"; exit 1; }; \
 	done
+
+# prefix updates alone: back to back they must be served at the rated rate of one million a second (75 core
+# cycles each) or faster, and a storm of them at the rated rate is checked against the model like the others
+update-prefix-storm: $(UPDATE_SIM)
+	@for run in rate:0 storm:75; do \
+	  name=prefix-$${run%%:*}; \
+	  $(UPDATE_TOOL) storm $(UPDATE_BUILD)/$$name.cmd $(UPDATE_BUILD)/$$name.lookups --seed 3 --commands 600 \
+	    --prefix-only --spacing $${run##*:}; \
+	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/$$name.cmd +lookups=$(UPDATE_BUILD)/$$name.lookups \
+	    +log=$(UPDATE_BUILD)/$$name.events +status=$(UPDATE_BUILD)/$$name.status \
+	    +seed=3 +verilator+seed+3 > $(UPDATE_BUILD)/$$name.log 2>&1; \
+	  grep -E '^(ERROR|update_engine_tb)' $(UPDATE_BUILD)/$$name.log | head -20; \
+	  grep -q '^PASS$$' $(UPDATE_BUILD)/$$name.log || { echo "FAIL update-prefix-storm $$name"; exit 1; }; \
+	  $(UPDATE_TOOL) check $(UPDATE_BUILD)/$$name.cmd $(UPDATE_BUILD)/$$name.events \
+	    $(UPDATE_BUILD)/$$name.status $(UPDATE_BUILD)/$$name.check || { echo "FAIL update-prefix-storm $$name"; exit 1; }; \
+	done; \
+	cycles=$$(sed -n 's/.*served in \([0-9]*\) cycles.*/\1/p' $(UPDATE_BUILD)/prefix-rate.log); \
+	commands=$$(grep -c . $(UPDATE_BUILD)/prefix-rate.cmd); \
+	test -n "$$cycles" || { echo "FAIL update-prefix-storm: no service time in the log"; exit 1; }; \
+	echo "update-prefix-storm: $$commands prefix updates back to back in $$cycles cycles," \
+	  "$$(awk -v c=$$cycles -v n=$$commands 'BEGIN { printf "%.1f cycles each, %.2f M/s at 75 MHz", c / n, 75 * n / c }')"; \
+	test $$((cycles)) -le $$((75 * commands)) || { echo "FAIL update-prefix-storm: below the rated rate"; exit 1; }
+	@for bits in 1 2; do \
+	  name=prefix-overlay-$$bits; \
+	  $(UPDATE_TOOL) overlay $(UPDATE_BUILD)/$$name.cmd --bits $$bits; \
+	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/$$name.cmd +lookups=$(UPDATE_BUILD)/prefix-rate.lookups \
+	    +log=$(UPDATE_BUILD)/$$name.events +status=$(UPDATE_BUILD)/$$name.status \
+	    +seed=3 +verilator+seed+3 > $(UPDATE_BUILD)/$$name.log 2>&1; \
+	  grep -q '^PASS$$' $(UPDATE_BUILD)/$$name.log || { grep '^ERROR' $(UPDATE_BUILD)/$$name.log; echo "FAIL update-prefix-storm $$name"; exit 1; }; \
+	  $(UPDATE_TOOL) check $(UPDATE_BUILD)/$$name.cmd $(UPDATE_BUILD)/$$name.events $(UPDATE_BUILD)/$$name.status \
+	    $(UPDATE_BUILD)/$$name.check > $(UPDATE_BUILD)/$$name.compare || { cat $(UPDATE_BUILD)/$$name.compare; \
+	    echo "FAIL update-prefix-storm $$name"; exit 1; }; \
+	done; \
+	echo "update-prefix-storm: prefix plans behind an insert with one or two injected bits agree with the model"
 
 # a wrong word in the vectors, a wrong result in a storm log and a bound one cycle short must each fail
 update-selftest: $(UPDATE_SIM)

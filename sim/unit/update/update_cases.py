@@ -123,7 +123,7 @@ def storm(options):
     commands = []
 
     # crowded bucket triples, so moves and full inserts happen
-    for _ in range(options.crowded):
+    for _ in range(0 if options.prefix_only else options.crowded):
         crowded = tuple(generator.randrange(1024) for _ in range(3))
         partial = [preimage(model.hash.matrices, crowded[:2] + (generator.randrange(1024),), generator)
                    for _ in range(4)]
@@ -146,6 +146,8 @@ def storm(options):
 
     while len(commands) < options.commands:
         kind = generator.random()
+        if options.prefix_only:
+            kind = 0.55 + 0.30 * generator.random()
         if kind < 0.40:
             commands.append(MacInsert(*mac(pick()), generator.getrandbits(16)))
         elif kind < 0.55:
@@ -201,6 +203,15 @@ def storm(options):
             base = generator.choice(bases) if generator.random() < 0.9 else generator.getrandbits(32)
             ipv4 = base ^ (generator.getrandbits(generator.choice((0, 4, 8, 16, 32))) if generator.random() < 0.5 else 0)
             stream.write(f"{generator.randrange(64):x} {vlan:x} {address:x} {ipv4 & 0xFFFFFFFF:x}\n")
+
+
+def overlay(options):
+    # prefix plans back to back behind an insert whose first node, the root, carries injected bits: the plans read
+    # before its write hole must see the word as written, uncorrectable with two bits and corrected with one
+    bits = (3, 9) if options.bits == 2 else (3,)
+    commands = [ErrorInject(TRIE, bits), PrefixInsert(0x0A000000, 8, 1), PrefixInsert(0x0A010000, 16, 2),
+                PrefixInsert(0x0A010200, 24, 3), PrefixDelete(0x0A000000, 8)]
+    write_commands(options.output, commands, [0] * len(commands))
 
 
 def storm_commands(path):
@@ -547,7 +558,13 @@ def main():
     option.add_argument("--crowded", type=int, default=2)
     option.add_argument("--spacing", type=int, default=75)
     option.add_argument("--pause", type=int, default=300)
+    option.add_argument("--prefix-only", action="store_true", help="prefix inserts and deletes only")
     option.set_defaults(run=storm)
+
+    option = commands.add_parser("overlay", help="prefix plans behind an insert with injected bits")
+    option.add_argument("output", type=Path)
+    option.add_argument("--bits", type=int, choices=(1, 2), default=2)
+    option.set_defaults(run=overlay)
 
     option = commands.add_parser("check", help="check a storm run")
     option.add_argument("commands", type=Path)

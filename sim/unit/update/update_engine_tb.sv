@@ -119,6 +119,7 @@ module update_engine_tb;
   int              holes_seen = 0;
   int              worst_visibility = 0;
   int              worst_queue = 0;
+  int unsigned     last_status = 0;
 
   task automatic read_commands();
     int file;
@@ -331,11 +332,18 @@ module update_engine_tb;
     end
   end
 
+  // a trie decision meets idle free lists and a finished walk, whose outcome was registered in the cycle before
+  logic walk_stepped = 1'b0;
+
   always_ff @(posedge clock) begin
     if (engine.intake && !reset)
       intake.push_back(cycle);
     if (engine.trie_commit && (engine.free_busy || !engine.free_initialized))
       error("a trie decision while the free lists are busy");
+    walk_stepped <= engine.trie_plan.fetched && engine.trie_plan.walking
+                    && engine.trie_plan.fetched_depth <= engine.trie_plan.length;
+    if (engine.trie_commit && (engine.trie_plan.walking || walk_stepped))
+      error("a trie decision before the walk of its plan has finished");
   end
 
   // lookups on both lanes, paused on a lane whose record would grow too long to name one lookup
@@ -454,6 +462,7 @@ module update_engine_tb;
         $fdisplay(status_handle, "status %0d %0d %0d %0d %0d %0d", statuses, status.code, status.holes,
                   status.write_hole, status.write_hole ? visibility : -1, status.write_hole ? queue : -1);
       statuses++;
+      last_status <= cycle;
     end
   end
 
@@ -593,6 +602,8 @@ module update_engine_tb;
 
     $display("update_engine_tb: %0d commands, %0d holes, worst visibility %0d cycles (bound %0d), worst queue %0d cycles",
              commands.size(), holes_seen, worst_visibility, bound, worst_queue);
+    if (arrival.size() > 0)
+      $display("update_engine_tb: served in %0d cycles from the first arrival", last_status - arrival[0]);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

@@ -1,0 +1,244 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+from ermine_model.crc import crc6  # noqa: E402
+
+
+class TimingError(ValueError):
+    pass
+
+
+def start_checker(log):
+    environment = dict(os.environ, PYTHONPATH=str(REPOSITORY / "model"))
+    return subprocess.Popen([sys.executable, "-m", "ermine_model.check", str(log)], env=environment,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+
+def finish_checker(checker):
+    text, _ = checker.communicate()
+    return checker.returncode, text.strip()
+
+
+def read_timing(path):
+    marks = {}
+    phases = []
+    commands = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            if fields[0] in ("start", "end"):
+                marks[fields[0]] = (int(fields[1]), float(fields[2]), *map(int, fields[3:7]))
+            elif fields[0] == "phase":
+                phases.append((fields[1], int(fields[2]), float(fields[3]), *map(int, fields[4:8])))
+            elif fields[0] == "t":
+                index, entry, intake, done, write_hole, ahead, phase = map(int, fields[1:8])
+                commands[index] = (entry, intake, done, write_hole, ahead, phase)
+            else:
+                raise TimingError(f"unknown line {fields[0]}")
+        except (IndexError, ValueError) as error:
+            raise TimingError(f"{path} line {number}: {error}") from error
+    if "start" not in marks or "end" not in marks or not phases or not commands:
+        raise TimingError(f"{path}: start, end, phase or command lines missing")
+    if sorted(commands) != list(range(len(commands))):
+        raise TimingError(f"{path}: commands are not numbered 0 to {len(commands) - 1}")
+    return marks, phases, commands
+
+
+def check_timing(path, options, output):
+    marks, phases, commands = read_timing(path)
+    failures = 0
+
+    def fail(message):
+        nonlocal failures
+        failures += 1
+        if failures <= 20:
+            print(message, file=output)
+
+    # every command: fifo entry, intake, write hole or completion
+    worst_visible = (0, None)
+    worst_queue = (0, None)
+    for index, (entry, intake, done, write_hole, ahead, _) in sorted(commands.items()):
+        if not entry <= intake <= done:
+            fail(f"command {index}: entry {entry}, intake {intake}, done {done} out of order")
+            continue
+        visible = done - intake
+        queue = done - entry
+        limit = ahead * options.queue_step + options.bound
+        if visible > worst_visible[0]:
+            worst_visible = (visible, index)
+        if queue > worst_queue[0]:
+            worst_queue = (queue, index)
+        if visible > options.bound:
+            fail(f"command {index}: {'write hole' if write_hole else 'completion'} {visible} cycles after "
+                 f"leaving the fifo, bound {options.bound}")
+        if queue > limit:
+            fail(f"command {index}: {queue} cycles from fifo entry with {ahead} commands ahead, bound {limit}")
+
+    # core clock period from the start and end marks
+    period = (marks["end"][1] - marks["start"][1]) / (marks["end"][0] - marks["start"][0])
+    holes = sum(1 for value in commands.values() if value[3])
+    print(f"{len(commands)} commands, {holes} write holes, worst visibility {worst_visible[0]} cycles "
+          f"(command {worst_visible[1]}, bound {options.bound}), worst fifo entry to write hole {worst_queue[0]} "
+          f"cycles (command {worst_queue[1]}), core clock {period:.3f} ns", file=output)
+
+    # update and lookup rates of each phase
+    bounds = phases + [("end", *marks["end"])]
+    for number, (name, cycle, moment, sent_a, sent_b, paused_a, paused_b) in enumerate(phases):
+        _, end_cycle, end_moment, end_a, end_b, end_paused_a, end_paused_b = bounds[number + 1]
+        done = sorted(value[2] for value in commands.values() if value[5] == number)
+        if not done:
+            fail(f"phase {name}: no command")
+            continue
+        span = (end_moment - moment) / 1000.0
+        lookup_a = (end_a - sent_a) / span
+        lookup_b = (end_b - sent_b) / span
+        first, last = done[0], done[-1]
+        rate = (len(done) - 1) / ((last - first) * period / 1000.0) if last > first else 0.0
+        per_microsecond = {}
+        for cycle_done in done:
+            bucket = int((cycle_done - cycle) * period / 1000.0)
+            per_microsecond[bucket] = per_microsecond.get(bucket, 0) + 1
+        print(f"phase {name}: {len(done)} statuses in {(last - first) * period / 1000.0:.1f} us, {rate:.3f} M/s "
+              f"from first to last status, at most {max(per_microsecond.values())} in one microsecond; "
+              f"lookups {lookup_a:.2f} and {lookup_b:.2f} Mpps on sides A and B over {span:.1f} us, "
+              f"{end_paused_a - paused_a} and {end_paused_b - paused_b} slots paused for the hole record",
+              file=output)
+        if name == "churn":
+            if rate < options.rate * 0.99:
+                fail(f"phase churn: {rate:.3f} M/s, below the rated {options.rate} M/s")
+            if min(lookup_a, lookup_b) < options.lookup_rate:
+                fail(f"phase churn: lookups below {options.lookup_rate} Mpps per side")
+    return failures
+
+
+def check(options, checker, output=sys.stdout):
+    code, text = finish_checker(checker)
+    print(text, file=output)
+    failures = 0
+    if code != 0:
+        print(f"ermine_model.check exit {code}", file=output)
+        failures += 1
+    try:
+        failures += check_timing(options.timing, options, output)
+    except (OSError, TimingError) as error:
+        print(f"timing: {error}", file=output)
+        failures += 1
+    print(f"storm check: {'PASS' if failures == 0 else 'FAIL'} ({failures} failures)", file=output)
+    return failures
+
+
+# planted faults, each of which must make the check fail: a result tag, a status code and a corrected count
+# changed in one copy of the log (one replay, each must be reported), and a write hole moved past the bound in
+# a copy of the timing
+def plant(options):
+    work = Path(options.selftest)
+    work.mkdir(parents=True, exist_ok=True)
+    lines = open(options.log).read().splitlines()
+    timing = open(options.timing).read().splitlines()
+    results = [number for number, line in enumerate(lines) if line.startswith("result 1 ")]
+    statuses = [number for number, line in enumerate(lines) if line.startswith("status ")]
+    holes = [number for number, line in enumerate(timing) if line.startswith("t ") and line.split()[5] == "1"]
+    counters = [number for number, line in enumerate(lines) if line.startswith("counters mac ")]
+    if not results or not statuses or not holes or not counters:
+        raise TimingError("the run has no result, status, write hole or counter line to corrupt")
+
+    result_line = results[len(results) // 2]
+    fields = lines[result_line].split()
+    body = (int(fields[2], 16) >> 6) ^ (1 << 3)
+    fields[2] = f"{(body << 6) | crc6(body, 30):09x}"
+    lines[result_line] = " ".join(fields)
+    status_line = statuses[len(statuses) // 2]
+    fields = lines[status_line].split()
+    fields[1] = "2" if fields[1] != "2" else "0"
+    lines[status_line] = " ".join(fields)
+    fields = lines[counters[0]].split()
+    fields[2] = str(int(fields[2]) + 1)
+    lines[counters[0]] = " ".join(fields)
+    (work / "bad.events").write_text("\n".join(lines) + "\n")
+
+    late = list(timing)
+    hole_line = holes[len(holes) // 2]
+    fields = late[hole_line].split()
+    fields[4] = str(int(fields[3]) + options.bound + 1)
+    late[hole_line] = " ".join(fields)
+    (work / "bad.timing").write_text("\n".join(late) + "\n")
+
+    # a command that waited in the fifo with nothing ahead of it for longer than the bound, but was visible
+    # soon after its intake
+    queued = list(timing)
+    fields = queued[holes[len(holes) // 3]].split()
+    done = int(fields[4])
+    fields[2], fields[3], fields[6] = str(done - options.bound - 1), str(done - 10), "0"
+    queued[holes[len(holes) // 3]] = " ".join(fields)
+    (work / "queued.timing").write_text("\n".join(queued) + "\n")
+    return work, status_line + 1
+
+
+def judge(options, work, status_number, checker):
+    code, text = finish_checker(checker)
+    (work / "bad.check").write_text(text + "\n")
+    caught = {
+        "result tag flipped": code == 1 and "lane 1 result" in text,
+        "status code changed": code == 1 and f"line {status_number}: status" in text,
+        "corrected count changed": code == 1 and "mac counters" in text,
+    }
+    runs = {
+        "write hole past the bound": (work / "bad.timing", options),
+        "fifo wait past the queue bound": (work / "queued.timing", options),
+        "churn rate demanded 10 % higher": (options.timing, argparse.Namespace(
+            **{**vars(options), "rate": options.rate * 1.1})),
+        "lookup rate demanded 10 % higher": (options.timing, argparse.Namespace(
+            **{**vars(options), "lookup_rate": options.lookup_rate * 1.1})),
+    }
+    for name, (timing, planted) in runs.items():
+        with open(work / f"{name.split()[0]}-{name.split()[1]}.check", "w") as stream:
+            try:
+                caught[name] = check_timing(timing, planted, stream) > 0
+            except TimingError as error:
+                print(error, file=stream)
+                caught[name] = False
+    for name, seen in caught.items():
+        print(f"storm self-test: {name}: {'caught' if seen else 'MISSED'}")
+    return all(caught.values())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check a storm run of the top-level testbench")
+    parser.add_argument("log", type=Path)
+    parser.add_argument("timing", type=Path)
+    parser.add_argument("--bound", type=int, required=True, help="visibility bound in core cycles")
+    parser.add_argument("--queue-step", type=int, default=82,
+                        help="core cycles that each command ahead in the fifo may add")
+    parser.add_argument("--rate", type=float, default=1.0, help="rated churn commands per microsecond")
+    parser.add_argument("--lookup-rate", type=float, default=62.5, help="lookups per microsecond and side")
+    parser.add_argument("--selftest", help="folder for the planted-fault copies, each of which must fail")
+    options = parser.parse_args()
+
+    # the planted copy is replayed beside the real log
+    try:
+        checker = start_checker(options.log)
+        planted = None
+        if options.selftest:
+            work, status_number = plant(options)
+            planted = start_checker(work / "bad.events")
+    except (OSError, TimingError) as error:
+        print(f"storm check: cannot run: {error}")
+        sys.exit(2)
+    failures = check(options, checker)
+    if planted is not None and not judge(options, work, status_number, planted):
+        print("storm self-test: FAIL")
+        failures += 1
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+from ermine_model.core import (DONE, DefaultTagWrite, ErrorInject, MacDelete, MacInsert, Model,  # noqa: E402
+                               PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert, VlanWrite, prefix_mask)
+from ermine_model.hashing import preimage  # noqa: E402
+from ermine_model.text import format_command  # noqa: E402
+from ermine_model.words import GROUPS  # noqa: E402
+
+FIFO_COMMANDS = 64
+FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT = range(4)
+
+# register addresses of the management chapter
+DEFAULT_TAG_ADDRESS = 0x0008
+PRECEDENCE_ADDRESS = 0x000C
+ERROR_INJECT_ADDRESS = 0x0020
+WORD_BITS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
+PRECEDENCE_RESET = 0x2A3
+PRECEDENCE_IPV4_FIRST = 0x29C
+
+# update_command_t: opcode 80:77, flag 76, vlan 75:64, mac 63:16, tag 15:0
+OPCODE, FLAG, VLAN, MAC, TAG = (77, 4), (76, 1), (64, 12), (16, 48), (0, 16)
+
+
+def field(value, place):
+    shift, width = place
+    return (value & ((1 << width) - 1)) << shift
+
+
+def ones(place, width=None):
+    shift, full = place
+    return ((1 << (width if width is not None else full)) - 1) << shift
+
+
+def encode(command):
+    """Wire bytes of the management chapter, and the update engine word with the mask of its used fields."""
+    if isinstance(command, (MacInsert, MacDelete)):
+        opcode = 1 if isinstance(command, MacInsert) else 2
+        tag = getattr(command, "tag", 0)
+        wire = bytes([opcode]) + command.vlan.to_bytes(2, "big") + command.mac.to_bytes(6, "big")
+        wire += tag.to_bytes(2, "big") if opcode == 1 else b""
+        word = field(opcode, OPCODE) | field(command.vlan, VLAN) | field(command.mac, MAC) | field(tag, TAG)
+        mask = ones(OPCODE) | ones(VLAN) | ones(MAC) | (ones(TAG) if opcode == 1 else 0)
+    elif isinstance(command, (PrefixInsert, PrefixDelete)):
+        opcode = 3 if isinstance(command, PrefixInsert) else 4
+        tag = getattr(command, "tag", 0)
+        wire = bytes([opcode, command.length]) + command.address.to_bytes(4, "big")
+        wire += tag.to_bytes(2, "big") if opcode == 3 else b""
+        word = field(opcode, OPCODE) | field(command.length, VLAN) | field(command.address, MAC) | field(tag, TAG)
+        # address bits below the prefix length are ignored by the engine
+        mask = ones(OPCODE) | ones(VLAN) | (prefix_mask(command.length) << MAC[0]) | (ones(TAG) if opcode == 3 else 0)
+    elif isinstance(command, PortWrite):
+        wire = bytes([5, command.port, int(command.valid)]) + command.tag.to_bytes(2, "big")
+        word = field(5, OPCODE) | field(int(command.valid), FLAG) | field(command.port, VLAN) | field(command.tag, TAG)
+        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
+    elif isinstance(command, VlanWrite):
+        wire = bytes([6]) + command.vlan.to_bytes(2, "big") + bytes([int(command.valid)]) + command.tag.to_bytes(2, "big")
+        word = field(6, OPCODE) | field(int(command.valid), FLAG) | field(command.vlan, VLAN) | field(command.tag, TAG)
+        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
+    elif isinstance(command, DefaultTagWrite):
+        wire = bytes([7]) + DEFAULT_TAG_ADDRESS.to_bytes(2, "big") + command.tag.to_bytes(4, "big")
+        word = field(7, OPCODE) | field(command.tag, TAG)
+        mask = ones(OPCODE) | ones(TAG)
+    elif isinstance(command, PrecedenceWrite):
+        wire = bytes([7]) + PRECEDENCE_ADDRESS.to_bytes(2, "big") + command.value.to_bytes(4, "big")
+        word = field(8, OPCODE) | field(command.value, TAG)
+        mask = ones(OPCODE) | ones(TAG, 12)
+    elif isinstance(command, ErrorInject):
+        bits = list(command.bits)
+        table = GROUPS.index(command.table)
+        second = len(bits) > 1
+        value = table | bits[0] << 8 | (bits[1] if second else 0) << 16 | int(second) << 23 | 1 << 31
+        wire = bytes([7]) + ERROR_INJECT_ADDRESS.to_bytes(2, "big") + value.to_bytes(4, "big")
+        word = (field(10, OPCODE) | field(int(second), FLAG) | field(table, VLAN)
+                | field(bits[0] | (bits[1] if second else 0) << 8, MAC))
+        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN, 2) | ones(MAC, 7) | (ones(MAC, 15) if second else 0)
+    else:
+        raise ValueError(f"no management form for {command}")
+    return wire.ljust(12, b"\0"), word, mask
+
+
+class Storm:
+    def __init__(self, options):
+        self.options = options
+        self.generator = random.Random(options.seed)
+        self.model = Model()
+        self.frames = []
+        self.held_keys = []
+        self.stable_keys = []
+        self.churned_keys = []
+        self.crowd_keys = []
+        self.held_prefixes = []
+        self.free_prefixes = []
+        self.hosts = {}
+        self.chain_address = self.generator.getrandbits(32)
+        self.outcomes = {}
+        self.moves = 0
+
+    def tag(self):
+        return self.generator.getrandbits(16)
+
+    def new_key(self):
+        while True:
+            key = (self.generator.randrange(4096) << 48) | self.generator.getrandbits(48)
+            if key not in self.known:
+                self.known.add(key)
+                return key
+
+    def command(self, command):
+        outcome = self.model.apply(command)
+        self.outcomes[outcome.status] = self.outcomes.get(outcome.status, 0) + 1
+        self.moves += outcome.moved
+        return command
+
+    # prefix sets
+    def host_prefix(self, top):
+        # a /32 whose first 10 bits are top; the low 22 bits are random and never zero
+        return (top << 22) | self.generator.randrange(1, 1 << 22), 32
+
+    def prefix_set(self):
+        options = self.options
+        prefixes = []
+        if options.prefix_set in ("mixed", "chain"):
+            prefixes += [(self.chain_address & prefix_mask(length), length) for length in range(33)]
+        host_count = options.prefixes if options.prefix_set == "hosts" else options.hosts
+        for top in self.generator.sample(range(1024), host_count):
+            address, length = self.host_prefix(top)
+            self.hosts[(address, length)] = top
+            prefixes.append((address, length))
+        seen = set(prefixes)
+        while len(prefixes) < options.prefixes:
+            length = self.generator.randrange(4, 33)
+            address = self.generator.getrandbits(32) & prefix_mask(length)
+            if (address, length) not in seen:
+                seen.add((address, length))
+                prefixes.append((address, length))
+        self.generator.shuffle(prefixes)
+        return prefixes
+
+    def prefix_command(self, address, length, insert):
+        # one command in ten carries address bits below its length, which the engine must ignore
+        if length < 32 and self.generator.random() < 0.1:
+            address |= self.generator.getrandbits(32 - length)
+        if insert:
+            return PrefixInsert(address, length, self.tag())
+        return PrefixDelete(address, length)
+
+    # phases
+    def load(self):
+        options = self.options
+        self.known = set()
+        commands = [self.command(DefaultTagWrite(0x0DEF))]
+        for port in self.generator.sample(range(48), 8):
+            commands.append(self.command(PortWrite(port, self.tag(), True)))
+        self.vlans = self.generator.sample(range(4096), 8)
+        for vlan in self.vlans:
+            commands.append(self.command(VlanWrite(vlan, self.tag(), True)))
+
+        keys = [self.new_key() for _ in range(options.macs)]
+        prefixes = self.prefix_set()
+        mac_commands = [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in keys]
+        prefix_commands = [self.prefix_command(address, length, True) for address, length in prefixes]
+
+        # prefixes spread evenly among the bindings, so their plans overlap with the MAC plans
+        step = len(mac_commands) / max(1, len(prefix_commands))
+        placed = [(index, 1, command) for index, command in enumerate(mac_commands)]
+        placed += [(index * step, 0, command) for index, command in enumerate(prefix_commands)]
+        merged = [command for _, _, command in sorted(placed, key=lambda item: item[:2])]
+        commands += [self.command(command) for command in merged]
+        self.held_keys = list(keys)
+        self.held_prefixes = list(prefixes)
+
+        # refused, repeated and corrupted frames first, none of which may reach the fifo
+        first = commands[:4]
+        self.frames.append(("load", -1.0, FRAME_OUT_OF_ORDER, first))
+        self.frames.append(("load", -1.0, FRAME_BAD_FCS, first))
+        self.frames.append(("load", -1.0, FRAME_GOOD, first))
+        self.frames.append(("load", -1.0, FRAME_REPEAT, first))
+        for start in range(4, len(commands), options.load_batch):
+            self.frames.append(("load", -1.0, FRAME_GOOD, commands[start:start + options.load_batch]))
+
+    def churn(self):
+        options = self.options
+        generator = self.generator
+        count = int(options.churn_us * options.rate)
+        commands = []
+        deleted_prefixes = []
+        stable = set(generator.sample(range(len(self.held_keys)), len(self.held_keys) // 2))
+        self.stable_keys = [key for index, key in enumerate(self.held_keys) if index in stable]
+        movable = [key for index, key in enumerate(self.held_keys) if index not in stable]
+        deleted_keys = []
+        pending_host = None
+
+        # crowded bucket triples: four keys share two buckets of a triple and fourteen all three, so the later
+        # ones need a move or find the triple full
+        crowds = []
+        for _ in range(options.crowded):
+            triple = tuple(generator.randrange(1024) for _ in range(3))
+            partial = [preimage(self.model.hash.matrices, triple[:2] + (generator.randrange(1024),), generator)
+                       for _ in range(4)]
+            full = [preimage(self.model.hash.matrices, triple, generator) for _ in range(14)]
+            crowds.append(partial + full)
+            self.crowd_keys += partial + full
+        crowd_at = {(group + 1) * count // (options.crowded + 1): group for group in range(options.crowded)}
+
+        # single-bit errors, each armed for the next word written to its table, so lookups count corrections
+        inject_at = {(number * count) // max(1, options.inject) + 1: (GROUPS[number % len(GROUPS)], 1)
+                     for number in range(options.inject)}
+
+        # double-bit errors in the last tenth, so the words they leave uncorrectable stay in use only briefly
+        for number in range(options.double):
+            position = count - count // 10 + (number * (count // 10)) // max(1, options.double) + 2
+            inject_at[position] = (GROUPS[(number + 1) % len(GROUPS)], 2)
+        while len(commands) < count:
+            if len(commands) in inject_at:
+                table, flips = inject_at.pop(len(commands))
+                commands.append(ErrorInject(table, tuple(generator.sample(range(WORD_BITS[table]), flips))))
+                continue
+            if len(commands) in crowd_at:
+                for key in crowds.pop(0):
+                    commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+                    movable.append(key)
+                    self.known.add(key)
+                del crowd_at[len(commands) - 18]
+                continue
+            if len(commands) == count // 3:
+                commands.append(PrecedenceWrite(PRECEDENCE_IPV4_FIRST))
+                continue
+            if len(commands) == 2 * count // 3:
+                commands.append(PrecedenceWrite(PRECEDENCE_RESET))
+                continue
+            choice = generator.random()
+            if choice < 0.02:
+                commands.append(VlanWrite(generator.choice(self.vlans), self.tag(), generator.random() < 0.8))
+                continue
+            if choice < 0.03:
+                commands.append(PortWrite(generator.randrange(48), self.tag(), generator.random() < 0.8))
+                continue
+            choice = generator.random()
+            if pending_host is not None:
+                # a host route takes the place of the one just deleted, on the same first 10 bits
+                address, length = self.host_prefix(pending_host)
+                self.hosts[(address, length)] = pending_host
+                self.held_prefixes.append((address, length))
+                commands.append(self.prefix_command(address, length, True))
+                pending_host = None
+            elif choice < options.prefix_share:
+                if deleted_prefixes and (generator.random() < 0.5 or len(self.held_prefixes) < 2):
+                    address, length = deleted_prefixes.pop(generator.randrange(len(deleted_prefixes)))
+                    self.held_prefixes.append((address, length))
+                    commands.append(self.prefix_command(address, length, True))
+                else:
+                    address, length = self.held_prefixes.pop(generator.randrange(len(self.held_prefixes)))
+                    commands.append(self.prefix_command(address, length, False))
+                    if (address, length) in self.hosts:
+                        pending_host = self.hosts[(address, length)]
+                    else:
+                        deleted_prefixes.append((address, length))
+            elif choice < options.prefix_share + 0.03:
+                key = self.new_key()
+                commands.append(MacDelete(key >> 48, key & ((1 << 48) - 1)))
+                self.churned_keys.append(key)
+            elif choice < options.prefix_share + 0.08 and movable:
+                key = generator.choice(movable)
+                commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+            elif movable and (len(movable) + len(self.stable_keys) >= options.macs
+                              or (generator.random() < 0.5 and len(movable) + len(self.stable_keys) > options.macs - 8)):
+                key = movable.pop(generator.randrange(len(movable)))
+                deleted_keys.append(key)
+                self.churned_keys.append(key)
+                commands.append(MacDelete(key >> 48, key & ((1 << 48) - 1)))
+            else:
+                if deleted_keys and generator.random() < 0.3:
+                    key = deleted_keys.pop(generator.randrange(len(deleted_keys)))
+                else:
+                    key = self.new_key()
+                movable.append(key)
+                self.churned_keys.append(key)
+                commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+        commands = [self.command(command) for command in commands]
+
+        # frames of a fixed size at the rated rate
+        period = options.batch / options.rate
+        for number, start in enumerate(range(0, len(commands), options.batch)):
+            self.frames.append(("churn", number * period * 1000.0, FRAME_GOOD, commands[start:start + options.batch]))
+
+    def pool(self):
+        generator = self.generator
+        entries = []
+        chain = self.chain_address
+        hosts = list(self.hosts)
+        prefixes = self.held_prefixes
+        for _ in range(self.options.pool):
+            choice = generator.random()
+            if choice < 0.1 and self.crowd_keys:
+                key = generator.choice(self.crowd_keys)
+            elif choice < 0.35 and self.stable_keys:
+                key = generator.choice(self.stable_keys)
+            elif choice < 0.6 and self.churned_keys:
+                key = generator.choice(self.churned_keys)
+            else:
+                vlan = generator.choice(self.vlans) if generator.random() < 0.3 else generator.randrange(4096)
+                key = (vlan << 48) | generator.getrandbits(48)
+            choice = generator.random()
+            if choice < 0.25 and self.options.prefix_set != "hosts":
+                ipv4 = chain ^ ((1 << generator.randrange(32)) if generator.random() < 0.9 else 0)
+            elif choice < 0.5 and hosts:
+                address, _ = generator.choice(hosts)
+                ipv4 = address ^ (generator.choice((0, 0, 1, 1 << 21, 1 << 22)))
+            elif choice < 0.75 and prefixes:
+                address, length = generator.choice(prefixes)
+                ipv4 = address | (generator.getrandbits(32 - length) if length < 32 else 0)
+            else:
+                ipv4 = generator.getrandbits(32)
+            entries.append((generator.randrange(48), key >> 48, key & ((1 << 48) - 1), ipv4))
+        return entries
+
+    def write(self, directory, header):
+        directory.mkdir(parents=True, exist_ok=True)
+        with open(directory / "commands.txt", "w") as stream:
+            stream.write(header)
+            phase = None
+            for name, start, kind, commands in self.frames:
+                if name != phase:
+                    stream.write(f"phase {name}\n")
+                    phase = name
+                stream.write(f"frame {len(commands)} {start:.1f} {kind}\n")
+                for command in commands:
+                    wire, word, mask = encode(command)
+                    stream.write(f"c {wire.hex()} {word:021x} {mask:021x} {format_command(command)}\n")
+        with open(directory / "pool.txt", "w") as stream:
+            stream.write(header)
+            for port, vlan, mac, ipv4 in self.pool():
+                stream.write(f"{port:x} {vlan:x} {mac:x} {ipv4:x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="command frames and lookup pool of a testbench table storm")
+    parser.add_argument("directory", type=Path)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--macs", type=int, default=1024)
+    parser.add_argument("--prefixes", type=int, default=160)
+    parser.add_argument("--prefix-set", choices=("mixed", "hosts", "chain"), default="mixed",
+                        help="mixed: chain /0 to /32, --hosts /32s and random prefixes; hosts: /32s only, "
+                             "each with its own first 10 bits; chain: the chain and random prefixes")
+    parser.add_argument("--hosts", type=int, default=64)
+    parser.add_argument("--churn-us", type=float, default=100.0)
+    parser.add_argument("--rate", type=float, default=1.0, help="churn commands per microsecond")
+    parser.add_argument("--batch", type=int, default=6, help="commands per churn frame")
+    parser.add_argument("--load-batch", type=int, default=32)
+    parser.add_argument("--prefix-share", type=float, default=0.25)
+    parser.add_argument("--crowded", type=int, default=2, help="crowded bucket triples filled during the churn")
+    parser.add_argument("--inject", type=int, default=0, help="single-bit error injections during the churn")
+    parser.add_argument("--double", type=int, default=0, help="double-bit error injections near the end of the churn")
+    parser.add_argument("--pool", type=int, default=4096)
+    options = parser.parse_args()
+    if not 1 <= options.batch <= FIFO_COMMANDS or not 4 <= options.load_batch <= FIFO_COMMANDS:
+        parser.error("frames carry 1 to 64 commands, load frames at least 4")
+    if options.prefix_set == "hosts" and options.prefixes > 1024:
+        parser.error("at most 1,024 host routes with distinct first 10 bits")
+
+    storm = Storm(options)
+    storm.load()
+    storm.churn()
+    header = ("# generated by tests/cases/storm/generate_storm.py " + " ".join(sys.argv[1:]) + "\n")
+    storm.write(options.directory, header)
+    total = sum(len(commands) for _, _, kind, commands in storm.frames if kind == FRAME_GOOD)
+    print(f"storm: {len(storm.frames)} frames, {total} commands, model outcomes "
+          + ", ".join(f"{status} {count}" for status, count in sorted(storm.outcomes.items()))
+          + f", {storm.moves} moves, {storm.model.bindings} bindings and {len(storm.held_prefixes)} prefixes at the end")
+    if storm.outcomes.get(DONE, 0) == 0:
+        sys.exit("storm: no command succeeds in the model")
+
+
+if __name__ == "__main__":
+    main()
