@@ -74,7 +74,7 @@ unit-lookup: | $(BUILD)
 
 # the protocol cases that need the aging scrubber fail until it is built, so CI runs the rest
 unit-update: | $(BUILD)
-	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-replay update-storm update-selftest \
+	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-replay update-storm update-prefix-storm update-selftest \
 	  UPDATE_BUILD=$(BUILD)/unit/update
 
 update-protocol: | $(BUILD)

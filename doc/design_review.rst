@@ -31,15 +31,18 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - Only the next expected frame is accepted, and only when its whole batch fits. Other frames are
        answered with the expected number, and a repeat of the last accepted frame gets its stored answer
        (Management, Acceptance).
-     - open, the management endpoint is not built
+     - management receiver unit testbench (``sim/unit/management``: out of order, repeat, no room, bad FCS),
+       testbench ``storm`` (an out-of-order frame, a repeat and a bad FCS reach no command); answers and the
+       stored answer of a repeat are open, the transmit half of the endpoint is not built
    * - DR-3 The model could not be bit-exact in storms
      - An insert's write hole at core cycle c and a descriptor for the same MAC that issues at c - 1 or
        c + 1, depending on synchronizer phase and clock drift, get different tags from the same stimulus.
      - serious
      - Each write hole records the last sequence issued on each lane. The scoreboard applies the update
        to the model at that point, and the visibility bound is measured from the same record.
-     - model ``test_updates.py`` (``test_record_orders_updates_and_lookups``), RTL open, the update engine is
-       not finished
+     - model ``test_updates.py`` (``test_record_orders_updates_and_lookups``), update engine unit testbench
+       (``update-storm``), testbench ``storm`` and ``make -f sim/tb.mk sim-storm-full``, whose logs the model
+       replays at the recorded points
    * - DR-4 A reset of one side tore a crossing FIFO
      - A 32-deep receive FIFO holds write pointer 23 and read pointer 21. A receive reset clears the write
        pointer, and the core sees (0 - 21) mod 64 = 43 entries, or a torn value, and emits stale
@@ -65,8 +68,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - A core reset clears every table and the CPU reloads them. The result links send default-tag status
        slots from the reset until the lanes run, from state held in the transmit domain (with the sequence
        of DR-16).
-     - testbench ``reset_core``, ``core_in_flight``. Table clearing exists in the lookup core (``rtl/lookup``,
-       unit testbench ``sim/unit/lookup``) but is not in the image yet, so it is open at the top level.
+     - testbench ``reset_core``, ``core_in_flight``, with the clearing of the lookup core in the image, and the
+       lookup core unit testbench (``sim/unit/lookup``), which resets the core in mid-traffic
    * - DR-7 Hash keys could change under a full table
      - Writing one sub-table's key hides about 4,096 bindings at once, deletes miss the old copies, and a
        reload needs 16,384 slots of 12,288. Keys that only XOR a constant into a fixed network leave 2^18
@@ -74,7 +77,7 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - serious
      - Each hash is a 60 x 10 matrix in registers (H3), writable only while the MAC table is empty.
      - model ``test_hashing.py``, ``test_updates.py`` (``test_hash_matrix_written_only_when_empty``), RTL
-       open, the register bus is not built
+       open, because neither the update vectors nor the storms write a hash row
    * - DR-8 A two-move relocation search needed 38 holes
      - With all 12 candidate ways full, a second level reads 192 buckets in 32 more holes, about 620
        cycles per insert, so the 7 M holes/s left for updates serve only 184 K such inserts a second. A
@@ -82,8 +85,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - serious
      - Relocation stops at one move (6 holes at most) and table full is reported otherwise. The holes per
        update and the table-full probability are in the lookup chapter.
-     - model ``test_updates.py`` (``test_one_move``, ``test_table_full``) and the churn measurement of the
-       lookup chapter, RTL open
+     - model ``test_updates.py`` (``test_one_move``, ``test_table_full``), the churn measurement of the
+       lookup chapter, update engine unit testbench (``update-replay``, every hole count compared)
    * - DR-9 PLL count and reach
      - A left edge clock can be driven only by a left PLL, a bank 6 or 7 PCLK pin or fabric, and 125 MHz
        cannot come from a 600 MHz VCO.
@@ -112,8 +115,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
        word in one column holds them and the count stays 73.
      - minor
      - No change to the design. Both node formats are stated (Budgets, Block RAM).
-     - open, the trie exists as a unit (``rtl/lookup``, ``sim/unit/lookup``) but is not in the image yet, and
-       the synthesis report of the full image will show the count
+     - synthesis of the image (``make synth``): 153 DP16KD, of which 73 hold the trie, 60 the MAC table, 6
+       the VLAN table, 2 the prefix records, 10 the crossing FIFOs and 2 the free lists
    * - DR-14 RGMII receive hold depends on the clock insertion delay
      - The device database does not give the insertion delay of the receive clock tree, so the hold
        margin at the IDDRX1F cannot be computed.
@@ -152,8 +155,9 @@ through the plan as written. A finding that is not yet covered is marked open wi
        has been decided (updates chapter).
      - Murphi ``make -f formal/murphi/Makefile model-naive`` (``naive-retention``, ``naive-retention-mac``,
        ``naive-write-back``, ``naive-retention-prefix`` fail, ``make model`` passes, ``runs/update-protocol-models``),
-       cases ``insert_same_bucket`` and ``reinsert_same_key`` in ``tests/cases/update_protocol``; the RTL
-       test is open until the update engine is in the image
+       cases ``insert_same_bucket`` and ``reinsert_same_key`` in ``tests/cases/update_protocol``, which pass on
+       the update engine (``make update-protocol``), and the testbench ``storm``. The engine serializes the
+       plans of each table, so no plan needs a forwarded word
    * - DR-19 The switch chip could not report its result receiver's alignment
      - Holds for the plan, whose descriptor slot has no field for it. After a transmit reset the image
        cannot tell whether the switch chip's result receiver has realigned, and if it has not, every

@@ -34,12 +34,14 @@ $(VERILATOR_BINARY): $(SIM_SOURCES) sim/tb.mk
 	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
 
-# a log without the final count line means that the simulation crashed or hung, which is a failure
+# a log without the final count line means that the simulation crashed or hung, which is a failure; the
+# storm's log is checked in its own slot while the other tests run
 define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true'
+	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
+	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm); fi'
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
@@ -57,7 +59,7 @@ STORM_GENERATOR := tests/cases/storm/generate_storm.py
 STORM_CHECK := python3 sim/tb/storm_check.py
 STORM_MODEL := $(wildcard model/ermine_model/*.py)
 STORM_BOUND := $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
-STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8
+STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8 --double 2
 STORM_LIMIT_NS := 1500000
 STORM_INPUT := $(SIM_DIR)/storm/ci
 
@@ -69,21 +71,24 @@ storm_args = +storm_commands=$(1)/commands.txt +storm_pool=$(1)/pool.txt +storm_
   +storm_timing=$(2).timing
 
 # the run's log must replay without a mismatch, every bound must hold, and each planted fault must be caught
-define storm_check
+storm_check_command = $(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) --selftest $(1)-selftest \
+  > $(1).check 2>&1 && echo 0 > $(1).status || echo $$? > $(1).status
+
+define storm_result
 	@test -n "$(STORM_BOUND)" || { echo "FAIL storm: no VISIBILITY_BOUND in rtl/update/update_schedule.sv"; exit 1; }
-	$(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) --selftest $(1)-selftest > $(1).check 2>&1 || \
-	  { cat $(1).check; echo "FAIL storm check, see $(1).check"; exit 1; }
-	@grep -E '^(lane|phase|[0-9]+ (mismatches|commands)|storm (check|self-test))' $(1).check
+	@test -s $(1).status || { echo "FAIL storm check did not run"; exit 1; }
+	@grep -E '^(lane|phase|[0-9]+ (mismatches|commands)|storm (check|self-test))' $(1).check || true
+	@test "$$(cat $(1).status)" = 0 || { cat $(1).check; echo "FAIL storm check, see $(1).check"; exit 1; }
 endef
 
 sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
 	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS) $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/tests/storm) \
 	  +storm_limit_ns=$(STORM_LIMIT_NS))
-	$(if $(filter storm,$(SIM_TESTS)),$(call storm_check,$(SIM_DIR)/tests/storm))
+	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/tests/storm))
 
 # full-size storms outside CI: 8,192 bindings and 1,024 prefixes, as 1,024 host routes with distinct first
 # 10 bits in one run and the chain /0 to /32 with random prefixes in the other, 2 ms of churn each
-STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32
+STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32 --double 8
 STORM_FULL_RUNS := hosts chain
 STORM_FULL_LIMIT_NS := 9000000
 
@@ -95,16 +100,17 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 	mkdir -p $(SIM_DIR)/storm-full
 	printf '%s\n' $(STORM_FULL_RUNS) | xargs -P 2 -I{} sh -c \
 	  '$(VERILATOR_BINARY) +test=storm +limit_ns=$(SIM_LIMIT_NS) +storm_limit_ns=$(STORM_FULL_LIMIT_NS) \
-	  $(call storm_args,$(SIM_DIR)/storm/full-{},$(SIM_DIR)/storm-full/{}) > $(SIM_DIR)/storm-full/{}.log 2>&1 || true'
+	  $(call storm_args,$(SIM_DIR)/storm/full-{},$(SIM_DIR)/storm-full/{}) > $(SIM_DIR)/storm-full/{}.log 2>&1 || true; \
+	  $(call storm_check_command,$(SIM_DIR)/storm-full/{})'
 	@for run in $(STORM_FULL_RUNS); do grep -E '^(PASS|FAIL) |walltime|storm:' $(SIM_DIR)/storm-full/$$run.log || true; \
 	  grep -qx '1 passed, 0 failed' $(SIM_DIR)/storm-full/$$run.log || { echo "FAIL storm-full $$run"; exit 1; }; done
-	$(call storm_check,$(SIM_DIR)/storm-full/hosts)
-	$(call storm_check,$(SIM_DIR)/storm-full/chain)
+	$(call storm_result,$(SIM_DIR)/storm-full/hosts)
+	$(call storm_result,$(SIM_DIR)/storm-full/chain)
 
 sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
 	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS) \
 	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS))
-	$(if $(filter storm,$(SIM_TESTS)),$(call storm_check,$(SIM_DIR)/long/storm))
+	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/long/storm))
 
 # four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top
 

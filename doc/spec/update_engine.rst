@@ -100,16 +100,18 @@ hashes of the 12 residents     20           one resident per cycle from cycle 9
 first relocation hole          20 or later  after the hashes
 move outcome                   21           after the last relocation hole: reads in 8, pairs in 9,
                                             one resident per cycle in 9 to 20
-trie outcome                   73           depth 32 presented in cycle 68 and buffered in 68 or 69,
-                                            fetched in the next cycle, walked in the one after, outcome
-                                            registered
+trie outcome                   75           depth 32 presented in cycle 68 and taken in 68 or 69 within
+                                            its group of eight depths, written to the read buffer in the
+                                            next cycle, fetched in the next and walked in the one after,
+                                            then the span of depths and the outcome registered
 free list work                 2 per list   from the cycle after a trie decision that writes, at most 33
                                             lists and four cycles more
 =============================  ===========  ==============================================================
 
-A trie decision also waits for the trie unit. It is taken only when no trie entry is unwritten, at least 71
-cycles after a trie decision that writes (the free lists finish its work within 71 cycles), at least 36 cycles
-after any other trie decision (the walk of the next plan catches up from the read buffer within 36 cycles) and
+A trie decision also waits for the trie unit. It is taken only when no trie entry is unwritten, at least 72
+cycles after a trie decision that writes (the free lists finish its work within 71 cycles, and the first node's
+word is registered from their lowest free indices a cycle before the decision), at least 37 cycles
+after any other trie decision (the walk of the next plan catches up from the read buffer within 37 cycles) and
 at least 67 cycles after the last trie write hole (that hole has then passed the record stage and no longer
 needs the entry registers that the decision replaces). A single counter, ``trie_hold`` in ``update_schedule``,
 holds the longest of these waits. The proof checks the three spacings at every trie decision, and the testbench
@@ -191,8 +193,8 @@ the queue when it leaves the FIFO. For two MAC inserts that both relocate, the e
 cycle 19, and the insert ahead gets its planning hole in cycle 29, is told to relocate in 39, reads in cycles
 49 to 79 and is decided in 100. Its write hole in cycle 101 releases the command's own planning hole in 111,
 and the same steps end in its write hole in cycle 183. Two prefix updates take less, because the second one
-reads while the first is walked: planning holes in 29 and 39, decisions in 102 and 173 (71 cycles after the
-first, for its free lists) and the second write hole in cycle 174. The testbench measured 174 cycles, in the
+reads while the first is walked: planning holes in 29 and 39, decisions in 104 and 176 (72 cycles after the
+first, for its free lists) and the second write hole in cycle 177. The testbench measured 177 cycles, in the
 back-to-back replay of the update vectors, which hold no pair of relocating inserts.
 
 The proof takes ``update_schedule``, which holds every part of the engine that decides when a command moves:
@@ -205,7 +207,7 @@ k-induction (SymbiYosys with yices, depth 4) together with an invariant that bou
 picked command: the wait for the next hole slot, ten cycles for every entry ahead of it, and for every plan
 ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run and one per
 decision, plus ten cycles for the one planning hole that a later plan may take first. A prefix plan behind
-another prefix update that is undecided or unwritten counts the whole 70-cycle trie hold as still to come. The
+another prefix update that is undecided or unwritten counts the whole 71-cycle trie hold as still to come. The
 proof also shows the spacings of trie decisions given under hole scheduling. The invariant gives 246 cycles at
 the worst intake, two MAC
 inserts that may both relocate behind two entries, where the schedule needs 183, because it adds waits that
@@ -218,17 +220,18 @@ Queue bound
 The management endpoint accepts a frame only when its whole batch of up to 64 commands fits, and the command
 FIFO holds one batch. At the rated update rate of one million commands a second a batch arrives every 4,800
 core cycles. The engine serves MAC updates in 21 cycles each when they follow each other, relocating inserts
-in 82, and prefix updates that write in 71 (the trie hold), while updates of different tables overlap. The last
+in 82, and prefix updates that write in 72 (the trie hold), while updates of different tables overlap. The last
 command of a batch therefore waits for at most 63 commands and its own bound: 63 x 21 + 246 = 1,569 cycles
-(20.9 us) for a batch of MAC updates, and 63 x 71 + 246 = 4,719 cycles (62.9 us) for a batch of prefix updates.
+(20.9 us) for a batch of MAC updates, and 63 x 72 + 246 = 4,782 cycles (63.8 us) for a batch of prefix updates.
 Only relocating inserts take longer than the 75 cycles that a command has at the rated rate, so the FIFO is
 empty again before the next batch unless more than about a third of the batch are moves.
 
 A storm of prefix updates alone is kept up with. Served back to back, 600 prefix inserts and deletes took
-38,689 cycles, 64.5 cycles each or 1.16 million a second (deletes of absent prefixes write nothing and hold the
-next trie decision for 36 cycles only). The testbench's storms at the rated rate, in frames of 1 to 64 commands,
-measured at most 2,272 cycles from a command's arrival to its write hole with every command kind, and 4,311
-cycles with prefix updates alone, where a frame of 64 prefix updates is served in about 4,100 cycles.
+39,290 cycles, 65.5 cycles each or 1.15 million a second (deletes of absent prefixes write nothing and hold the
+next trie decision for 37 cycles only). A run of prefix updates that all write is served at one per 72 cycles,
+1.04 million a second. The testbench's storms at the rated rate, in frames of 1 to 64 commands, measured at
+most 2,308 cycles from a command's arrival to its write hole with every command kind, and 4,376 cycles with
+prefix updates alone, where a frame of 64 prefix updates is served in about 4,200 cycles.
 
 Resources and timing
 --------------------
@@ -240,22 +243,22 @@ nextpnr-ecp5 places and routes it out of context at a 100 MHz target (``--85k --
 ==========================  ===================================================================
 Item                        Figure
 ==========================  ===================================================================
-LUT4 after synthesis        13,481 (the requirements estimate 7,000 for this unit)
-logic cells after placing   15,203 of 83,640
-flip-flops                  6,726
-LUT RAM (DPR16X4)           116 (command FIFO and the summary words)
+LUT4 after synthesis        14,285 (the requirements estimate 7,000 for this unit)
+logic cells after placing   16,533 of 83,640
+flip-flops                  7,497
+LUT RAM (DPR16X4)           171 (command FIFO, summary words, trie read buffer)
 DP16KD                      2 (free list bitmap)
 multipliers                 0
-Fmax, seeds 1, 2 and 3      84.1, 81.1 and 84.2 MHz, every seed above the 75 MHz core clock
+Fmax, seeds 1, 2 and 3      95.6, 102.1 and 101.9 MHz
 ==========================  ===================================================================
 
-The 100 MHz target is not met. On every seed the critical path starts at the free list bitmap's block RAM output, which is not
-registered in the block (4.26 ns clock to output), and ends at the write enable of the summary LUT RAM, through
-the test of whether the changed word is empty. Registering the block's output would add a cycle to every free
-list operation, which the 82-cycle spacing of trie decisions can take only if the search of the next index moves
-a further cycle back as well. The engine uses about twice the LUTs of the estimate, most of
+The 100 MHz target is met on seeds 2 and 3. On seed 1 the critical path runs from the walk's operands through
+the span of new or freed depths into its register. The paths that limited earlier cuts were moved behind
+registers: the free list bitmap's block output (4.26 ns clock to output, not registered in the block), the free
+list's next word and release comparison, the trie read select, the hash of a resident, the first node's word of a
+trie decision and the depth the trie write picks. The engine uses about twice the LUTs of the estimate, most of
 them in the MAC unit (12 read words, the hashes of the residents, the relocation pairs) and the trie unit (the
-33-depth walk and write).
+33-depth walk, the read buffer of two plans and the write).
 
 Aging and scrubbing
 -------------------

@@ -2,8 +2,9 @@ module lookup_core
   import ermine_pkg::*;
   import lookup_pkg::*;
 #(
-  // the trie blocks on the floorplan's sites, in walk order
-  parameter bit PLACE_TRIE = 1'b1
+  // the trie blocks on the floorplan's sites, in walk order, and the MAC blocks spread along two rows
+  parameter bit PLACE_TRIE = 1'b1,
+  parameter bit PLACE_MAC = 1'b1
 ) (
   input  logic                                        clock,
   input  logic                                        reset,
@@ -281,7 +282,7 @@ module lookup_core
     assign mac_hole[l] = kind[l][RETURN_MAC-1] == SLOT_HOLE;
   end
 
-  lookup_mac mac_table (
+  lookup_mac #(.PLACED(PLACE_MAC)) mac_table (
     .clock      (clock),
     .bucket     (mac_bucket),
     .write      (mac_write),

@@ -1,6 +1,8 @@
 module lookup_mac
   import lookup_pkg::*;
-(
+#(
+  parameter bit PLACED = 1'b0
+) (
   input  logic                                          clock,
 
   // access, cycle 2
@@ -46,7 +48,7 @@ module lookup_mac
 
     assign address = {bucket_held[1][r / WAYS], bucket_held[0][r / WAYS]};
 
-    lookup_ram #(.WIDTH(MAC_WORD), .ADDRESS_BITS(BUCKET_BITS)) memory (
+    lookup_ram #(.WIDTH(MAC_WORD), .ADDRESS_BITS(BUCKET_BITS), .SITE(PLACED ? MAC_SITES + 5 * r : -1)) memory (
       .clock      (clock),
       .write      ({write_held[1][r], write_held[0][r]}),
       .address    (address),

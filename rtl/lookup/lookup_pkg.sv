@@ -112,7 +112,10 @@ package lookup_pkg;
   endfunction
 
   // block ram sites in walk order, depths 8 to 19 left to right along the row at tile row 46, depths 20 to 31
-  // right to left beneath them at row 70, and the leaves at the end of that row (13 groups of four per row)
+  // right to left beneath them at row 70, and the leaves at the end of that row (13 groups of four per row);
+  // from MAC_SITES on, the MAC rams 0 to 9 along row 22 and rams 10 and 11 in the middle of row 82
+  localparam int MAC_SITES = 100;
+
   function automatic string block_site(input int n);
     int group_start [13];
     int position;
@@ -124,9 +127,15 @@ package lookup_pkg;
     end else if (n < 72) begin
       position = 79 - n;
       row = 70;
-    end else begin
+    end else if (n < MAC_SITES) begin
       position = 7;
       row = 70;
+    end else if (n < MAC_SITES + 50) begin
+      position = n - MAC_SITES;
+      row = 22;
+    end else begin
+      position = n - MAC_SITES - 50 + 21;
+      row = 82;
     end
     return $sformatf("X%0d/Y%0d/EBR%0d", group_start[position / 4] + 2 * (position % 4), row, position % 4);
   endfunction

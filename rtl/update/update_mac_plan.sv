@@ -163,7 +163,13 @@ module update_mac_plan
   logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]                hashed;
   logic [KEY_BITS-1:0]                                   hash_key;
 
-  assign hash_key = KEY_BITS'(slot[hashing]);
+  // the key of each resident is registered a cycle ahead of its hash, the first from the read itself
+  always_ff @(posedge clock) begin
+    if (plan_at[RETURN_MAC])
+      hash_key <= hole_mac_read[0][0].data[KEY_BITS-1:0];
+    else
+      hash_key <= KEY_BITS'(slot[hashing + 4'd1]);
+  end
 
   for (genvar m = 0; m < SUB_TABLES; m++) begin : hash
     for (genvar i = 0; i < BUCKET_BITS; i++) begin : bit_of

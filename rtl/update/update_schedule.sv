@@ -36,17 +36,18 @@ module update_schedule
 
   // plan and entry timing in core cycles after the hole, as the data path takes it
   localparam int MAC_READY = RETURN_MAC + 2;
-  localparam int TRIE_READY = return_node(TRIE_DEPTH) + 5;
+  localparam int TRIE_READY = return_node(TRIE_DEPTH) + 7;
   localparam int HASH_READY = RETURN_MAC + 12;
   localparam int MOVE_READY = RETURN_MAC + 13;
   localparam int RELOCATION_HOLES = 4;
   localparam int TIMER_LIMIT = TRIE_READY > HASH_READY ? TRIE_READY : HASH_READY;
 
-  // a trie decision waits for the free lists of a writing trie decision before it (71 cycles), for the walk of its
-  // plan to catch up from the read buffer after any trie decision (36 cycles), and for the last trie write hole to
+  // a trie decision waits for the free lists of a writing trie decision before it (72 cycles, one more than their
+  // work, because the first node's word is registered from their lowest free indices), for the walk of its
+  // plan to catch up from the read buffer after any trie decision (37 cycles), and for the last trie write hole to
   // pass the record stage (67 cycles), because the decision replaces the trie unit's entry registers
-  localparam int TRIE_SPACING = 70;
-  localparam int TRIE_WALK = 35;
+  localparam int TRIE_SPACING = 71;
+  localparam int TRIE_WALK = 36;
   localparam int TRIE_WRITTEN = 66;
 
   // proved in formal/sby: cycles from a command leaving the fifo to its completion
@@ -91,7 +92,8 @@ module update_schedule
     return relocated ? 7'(MOVE_READY) : 7'(MAC_READY);
   endfunction
 
-  // reads are in from the cycle the data path presents its outcome
+  // reads are in from the cycle the data path presents its outcome; the phase turns ready as the timer reaches
+  // that cycle, so the decision needs no comparison
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic settled(input plan_t entry_plan);
     if (entry_plan.phase == PHASE_READY) return 1'b1;
@@ -101,9 +103,9 @@ module update_schedule
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // a mac planning hole waits for every earlier mac update, so no mac plan needs a forwarded word; a trie planning
-  // hole may pass one earlier trie update that is pending, which the trie unit lays over the walk; at most one trie
-  // entry is unwritten, because a trie decision waits for the write hole of the one before, so a flag stands for it
+  // a mac planning hole waits for every earlier mac update, so no mac plan needs a forwarded word. A trie planning
+  // hole may pass one pending trie update, which the trie unit lays over the walk. At most one trie entry is
+  // unwritten, because a trie decision waits for the write hole of the one before, so a flag stands for it
   logic trie_unwritten_held;
 
   function automatic logic blocked(input plan_t [PLANS-1:0] plans, input entry_t [ENTRIES-1:0] entries,
@@ -157,7 +159,7 @@ module update_schedule
       if (updated.valid) begin
         if (updated.timer < 7'(TIMER_LIMIT))
           updated.timer = updated.timer + 7'd1;
-        if (settled(plan[p]))
+        if (settled(updated))
           updated.phase = PHASE_READY;
       end
       plan_next[p] = updated;
@@ -219,7 +221,7 @@ module update_schedule
     for (int e = 0; e < ENTRIES; e++)
       if (entry_next[e].valid) entries_held++;
     trie_free = trie_hold == '0 && !trie_unwritten_held;
-    if (plan[0].valid && settled(plan[0]) && (plan[0].kind != CLASS_TRIE || trie_free)) begin
+    if (plan[0].valid && plan[0].phase == PHASE_READY && (plan[0].kind != CLASS_TRIE || trie_free)) begin
       if (plan[0].kind == CLASS_MAC && head_relocate && !plan[0].relocated) begin
         plan_next[0].phase = PHASE_WAIT_RELOCATION;
         plan_next[0].relocations = '0;
@@ -467,8 +469,8 @@ module update_schedule
           if (plan[p].phase == PHASE_WAIT_PLAN || plan[p].phase == PHASE_READING || (plan[p].phase == PHASE_READY && !plan[p].relocated))
             assert (plan[p].relocations == 0);
           if (plan[p].phase == PHASE_READING)
-            assert (plan[p].timer >= 7'd1 && plan[p].timer <= ready_time(plan[p].kind, 1'b0));
-          if (plan[p].phase == PHASE_RELOCATING) assert (plan[p].timer <= 7'(MOVE_READY));
+            assert (plan[p].timer >= 7'd1 && plan[p].timer < ready_time(plan[p].kind, 1'b0));
+          if (plan[p].phase == PHASE_RELOCATING) assert (plan[p].timer < 7'(MOVE_READY));
           if (plan[p].phase == PHASE_READY && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE))
             assert (plan[p].timer >= ready_time(plan[p].kind, plan[p].relocated));
           if (plan[p].phase == PHASE_WAIT_RELOCATION) assert (plan[p].timer >= 7'(MAC_READY));

@@ -13,7 +13,7 @@ module update_trie_plan
   input  logic [15:0]                           plan_tag,
   input  node_read_t [TRIE_LEVELS-1:0]          node_read,
 
-  // outcome of the oldest trie plan, registered, from cycle 73 of its planning hole, and the free list work of the
+  // outcome of the oldest trie plan, registered, from cycle 75 of its planning hole, and the free list work of the
   // decided update
   input  logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free,
   input  logic [TRIE_LEVELS-1:0]                empty,
@@ -76,7 +76,7 @@ module update_trie_plan
     plan_tag_held <= plan_tag;
   end
 
-  // depth d is presented in cycle 2d + 4 of the hole and held for ten cycles; a context takes it in a cycle of its
+  // depth d is presented in cycle 2d + 4 of the hole and held for ten cycles. A context takes it in a cycle of its
   // own parity, a cycle late if need be, so the two contexts never write the read buffer in the same cycle
   localparam int READ_BITS = NODE_BITS + 1 + NODE_DATA;
 
@@ -87,6 +87,9 @@ module update_trie_plan
   logic [1:0][5:0]  captured;
   logic [1:0]       capture;
   logic [1:0][5:0]  capture_depth;
+  logic             grouped;
+  logic             grouped_context;
+  logic [5:0]       grouped_at;
 
   for (genvar c = 0; c < 2; c++) begin : plan_context
     logic [6:0]  timer;
@@ -100,22 +103,34 @@ module update_trie_plan
 
     assign opened = plan_taken && hole_context == 1'(c);
 
+    // the capture of the next cycle is registered, so the depth select comes from flip-flops
+    logic [6:0] timer_next;
+    logic       capture_held;
+    logic [5:0] depth_held;
+
+    assign timer_next = timer + 7'd1;
+
     always_ff @(posedge clock or posedge reset) begin
       if (reset) begin
         timer <= '1;
         late <= 1'b0;
         count <= '0;
+        capture_held <= 1'b0;
+        depth_held <= '0;
       end else begin
         if (opened) begin
           timer <= 7'd2;
           late <= parity == 1'(c);
         end else if (timer != '1) begin
-          timer <= timer + 7'd1;
+          timer <= timer_next;
         end
+        capture_held <= !opened && timer != '1 && timer_next >= 7'd4 + 7'(late)
+                        && timer_next <= 7'(return_node(TRIE_DEPTH)) + 7'(late) && parity != 1'(c);
+        depth_held <= 6'((timer_next - 7'd4 - 7'(late)) >> 1);
         if (opened || (commit && walk_context == 1'(c)))
           count <= '0;
-        else if (capture[c])
-          count <= capture_depth[c] + 6'd1;
+        else if (grouped && grouped_context == 1'(c))
+          count <= grouped_at + 6'd1;
       end
     end
 
@@ -128,9 +143,8 @@ module update_trie_plan
       end
     end
 
-    assign capture[c] = timer >= 7'd4 + 7'(late) && timer <= 7'(return_node(TRIE_DEPTH)) + 7'(late)
-                        && parity == 1'(c);
-    assign capture_depth[c] = 6'((timer - 7'd4 - 7'(late)) >> 1);
+    assign capture[c] = capture_held;
+    assign capture_depth[c] = depth_held;
     assign captured[c] = count;
     assign context_insert[c] = insert_kept;
     assign context_address[c] = address_kept;
@@ -142,22 +156,53 @@ module update_trie_plan
     return 7'(depth) + (buffer_context ? 7'(TRIE_LEVELS) : 7'd0);
   endfunction
 
-  logic                 capture_context;
-  logic [5:0]           capture_at;
-  node_read_t           capture_read;
+  // the read is selected in two steps, within groups of eight depths and then the group, with a register between
+  // them, and written to the buffer a cycle after its capture
+  localparam int GROUPS = TRIE_LEVELS / 8 + 1;
+
+  logic                    capture_context;
+  logic [5:0]              capture_at;
+  node_read_t [GROUPS-1:0] group_read;
+  node_read_t              grouped_read;
   (* ram_style = "distributed" *)
-  logic [READ_BITS-1:0] read_buffer [2*TRIE_LEVELS];
+  logic [READ_BITS-1:0]    read_buffer [2*TRIE_LEVELS];
 
   always_comb begin
     capture_context = capture[1];
     capture_at = capture[1] ? capture_depth[1] : capture_depth[0];
-    capture_read = node_read[capture_at];
   end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : capture_group
+    node_read_t member;
+
+    always_ff @(posedge clock)
+      if (g == GROUPS - 1)
+        member <= node_read[TRIE_DEPTH];
+      else
+        member <= node_read[8*g + int'(capture_at[2:0])];
+
+    assign group_read[g] = member;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      grouped <= 1'b0;
+      grouped_context <= 1'b0;
+      grouped_at <= '0;
+    end else begin
+      grouped <= capture != '0;
+      grouped_context <= capture_context;
+      grouped_at <= capture_at;
+    end
+  end
+
+  always_comb
+    grouped_read = group_read[grouped_at[5:3]];
+
   always_ff @(posedge clock)
-    if (capture != '0)
-      read_buffer[buffer_address(capture_context, capture_at)]
-        <= {capture_read.index, capture_read.status == STATUS_UNCORRECTABLE, capture_read.data};
+    if (grouped)
+      read_buffer[buffer_address(grouped_context, grouped_at)]
+        <= {grouped_read.index, grouped_read.status == STATUS_UNCORRECTABLE, grouped_read.data};
 
   // the operands of the plan walked, from its context when the walk moves to it, or from its hole if that comes
   // later
@@ -213,8 +258,8 @@ module update_trie_plan
     fetched_read <= read_buffer[buffer_address(walk_context, cursor)];
   end
 
-  // the latest decided update that wrote nodes is laid over the reads, which may have been taken before its write
-  // hole: its first node where the walk meets it, and below that its new nodes as long as the walk follows them
+  // the latest decided update that wrote nodes is laid over the reads, which may predate its write hole. The walk
+  // takes its first node where it meets it, and its new nodes below for as long as it follows them
   logic                                  overlay;
   logic                                  overlay_nodes;
   logic [5:0]                            overlay_first;
@@ -319,12 +364,13 @@ module update_trie_plan
     end
   end
 
-  // outcome
+  // outcome, two cycles after the walk, with the span of new or freed depths registered first
   logic                   held;
   logic [NODE_BITS-1:0]   held_id;
   logic                   kept;
   logic [5:0]             survivor;
   logic [TRIE_LEVELS-1:0] span;
+  logic [TRIE_LEVELS-1:0] span_held;
   logic                   room;
   logic [TRIE_LEVELS-1:0] outcome_lists;
   logic                   outcome_release;
@@ -334,11 +380,14 @@ module update_trie_plan
   assign kept = last_word[10] || last_word[21];
   assign survivor = length == 0 || kept ? length : anchor;
 
-  always_comb begin
+  always_comb
     for (int d = 0; d < TRIE_LEVELS; d++)
       span[d] = 6'(d) > (insert ? last : survivor) && 6'(d) <= length;
-    room = !empty[0] && (span & empty & ~TRIE_LEVELS'(1)) == 0;
-  end
+
+  always_ff @(posedge clock)
+    span_held <= span;
+
+  assign room = !empty[0] && (span_held & empty & ~TRIE_LEVELS'(1)) == 0;
 
   always_ff @(posedge clock) begin
     code <= CODE_DONE;
@@ -354,7 +403,7 @@ module update_trie_plan
     end else if (insert) begin
       if (!held) begin
         if (room) begin
-          outcome_lists <= span | TRIE_LEVELS'(1);
+          outcome_lists <= span_held | TRIE_LEVELS'(1);
           prefix_change <= 2'sd1;
         end else begin
           code <= CODE_FULL;
@@ -363,7 +412,7 @@ module update_trie_plan
         end
       end
     end else if (held) begin
-      outcome_lists <= span | TRIE_LEVELS'(1);
+      outcome_lists <= span_held | TRIE_LEVELS'(1);
       prefix_change <= -2'sd1;
     end else begin
       code <= CODE_NOT_FOUND;
@@ -372,7 +421,7 @@ module update_trie_plan
     end
   end
 
-  // the decided update; an update that writes nothing leaves the registers, and the overlay, as they are
+  // the decided update, whose registers and overlay stay as they are when it writes nothing
   typedef enum logic [1:0] {
     ENTRY_NODES,
     ENTRY_RECORD,
@@ -392,11 +441,27 @@ module update_trie_plan
 
   assign free_indices = {entry_index[TRIE_LEVELS-1:1], entry_id};
 
-  // the first node's data as the decision gives it
+  // the first node's data as the decision gives it, registered like the outcome
   logic [NODE_DATA-1:0] entry_word;
   logic [5:0]           first_depth;
   logic [NODE_BITS-1:0] first_index;
+  logic [NODE_DATA-1:0] entry_word_held;
+  logic [5:0]           first_depth_held;
+  logic [NODE_BITS-1:0] first_index_held;
   logic                 first_bad;
+
+  // the survivor and the turns are registered a cycle before the word, which takes the free indices last
+  logic [5:0] survivor_held;
+  logic       turn_last;
+  logic       turn_survivor;
+  logic       kept_first;
+
+  always_ff @(posedge clock) begin
+    survivor_held <= survivor;
+    turn_last <= address[5'(31 - last)];
+    turn_survivor <= address[5'(31 - survivor)];
+    kept_first <= survivor == length;
+  end
 
   always_comb begin
     entry_word = last_word;
@@ -404,7 +469,7 @@ module update_trie_plan
       if (last == length) begin
         entry_word[32] = 1'b1;
         entry_word[31:22] = next_free[0];
-      end else if (address[5'(31 - last)]) begin
+      end else if (turn_last) begin
         entry_word[21] = 1'b1;
         entry_word[20:11] = next_free[last + 6'd1];
       end else begin
@@ -412,21 +477,28 @@ module update_trie_plan
         entry_word[9:0] = next_free[last + 6'd1];
       end
     end else if (!insert) begin
-      if (survivor == length) begin
+      if (kept_first) begin
         entry_word[32:22] = '0;
       end else begin
         entry_word = anchor_word;
-        if (address[5'(31 - survivor)])
+        if (turn_survivor)
           entry_word[21:11] = '0;
         else
           entry_word[10:0] = '0;
       end
     end
-    first_depth = insert ? last : survivor;
-    first_index = insert || survivor == length ? last_index : anchor_index;
-    // a word written with two flipped bits reads as uncorrectable
-    first_bad = first_depth == 6'(TRIE_DEPTH) ? flip_double[1] : flip_double[0];
+    first_depth = insert ? last : survivor_held;
+    first_index = insert || kept_first ? last_index : anchor_index;
   end
+
+  always_ff @(posedge clock) begin
+    entry_word_held <= entry_word;
+    first_depth_held <= first_depth;
+    first_index_held <= first_index;
+  end
+
+  // a word written with two flipped bits reads as uncorrectable
+  assign first_bad = first_depth_held == 6'(TRIE_DEPTH) ? flip_double[1] : flip_double[0];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -444,7 +516,7 @@ module update_trie_plan
       entry_tag <= tag;
       entry_node_flip <= node_flip;
       entry_record_flip <= record_flip;
-      entry_first_word <= entry_word;
+      entry_first_word <= entry_word_held;
       if (insert && held) begin
         entry_kind <= ENTRY_RECORD;
         entry_id <= held_id;
@@ -459,14 +531,14 @@ module update_trie_plan
         entry_kind <= ENTRY_DELETE;
         entry_id <= held_id;
         entry_first <= survivor;
-        entry_first_index <= first_index;
+        entry_first_index <= first_index_held;
         entry_index <= path_index;
       end
       if (nodes) begin
         overlay_nodes <= insert;
-        overlay_first <= first_depth;
-        overlay_first_index <= first_index;
-        overlay_first_word <= entry_word;
+        overlay_first <= first_depth_held;
+        overlay_first_index <= first_index_held;
+        overlay_first_word <= entry_word_held;
         overlay_first_bad <= first_bad;
         overlay_length <= length;
         overlay_address <= address;
@@ -496,6 +568,7 @@ module update_trie_plan
   logic [NODE_WORD-1:0] root_word;
   logic [NODE_WORD-1:0] root_code;
   logic [5:0]           pick_depth;
+  logic [5:0]           pick_below;
   logic                 pick_write;
   logic [NODE_DATA-1:0] pick_data;
   logic [NODE_BITS-1:0] pick_index;
@@ -507,7 +580,19 @@ module update_trie_plan
 
   assign root_word = root_code ^ entry_node_flip;
 
-  assign pick_depth = 6'((write_timer + 7'd1) >> 1);
+  // the depth picked is half the timer, rounded up, kept in registers with the depth below it
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      pick_depth <= '0;
+      pick_below <= 6'd1;
+    end else if (write_hole) begin
+      pick_depth <= 6'd1;
+      pick_below <= 6'd2;
+    end else if (write_timer != '1 && !write_timer[0]) begin
+      pick_depth <= pick_depth + 6'd1;
+      pick_below <= pick_below + 6'd1;
+    end
+  end
 
   always_comb begin
     pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH)
@@ -523,10 +608,10 @@ module update_trie_plan
       pick_data[31:22] = entry_id;
     end else if (entry_address[5'(31 - pick_depth)]) begin
       pick_data[21] = 1'b1;
-      pick_data[20:11] = entry_index[pick_depth + 6'd1];
+      pick_data[20:11] = entry_index[pick_below];
     end else begin
       pick_data[10] = 1'b1;
-      pick_data[9:0] = entry_index[pick_depth + 6'd1];
+      pick_data[9:0] = entry_index[pick_below];
     end
   end
 

@@ -20,7 +20,10 @@ Unit                                  Clock   Target (MHz)  Fmax, seeds 1 / 2 / 
 ``descriptor_receiver``               150     200           235.9 / 233.4 / 230.3           meets
 ``descriptor_clock_manager``          75      100           296 / 287 / 301                 meets
 ``result_transmitter``                150     200           216.4 / 225.7 / 234.2           meets
-``lane_loopback``                     75      100           150.1 / 156.3 / 156.1           meets
+``lane_loopback`` (since removed)     75      100           150.1 / 156.3 / 156.1           meets
+``lane_issue``                        75      100           320.8 / 278.2 / 244.5           meets
+``management_receiver``, receive      125     165           181.0 / 175.5 / not run         meets
+``management_receiver``, core         75      165           216.4 / 238.2 / not run         meets
 receive ``crossing_fifo``, write      150     200           224.9 / 213.0 / 226.7           meets
 receive ``crossing_fifo``, read       75      100           237.2 / 266.7 / 246.8           meets
 result ``crossing_fifo``, write       75      100           200.0 / 185.5 / 189.4           meets
@@ -32,17 +35,37 @@ result FIFO with transmitter          150     200           191.0 / 189.0 / 192.
 ``bus_crossing``, source              75      100           532.2 / 569.2 / 607.2           meets
 ``bus_crossing``, destination         150     200           548.6 / 629.7 / 541.1           meets
 ``lookup_core`` (both lanes)          75      100           111.8 / 104.4 / 111.9           meets
-``update_engine``                     75      100           84.1 / 81.1 / 84.2              misses by 16 %
+``update_engine``, first cut          75      100           84.1 / 81.1 / 84.2              misses by 16 %
+``update_engine``                     75      100           95.6 / 102.1 / 101.9            meets on 2 of 3
 ====================================  ======  ============  ==============================  ==============
 
 ``lookup_core`` uses 28,329 LUT4, 27,813 flip-flops, 390 DPR16X4 and 141 DP16KD after synthesis
 (30,847 TRELLIS_COMB after placement). Its critical path on every seed is the trie walk, from one depth's
 block output through the SECDED decoder to the next depth's address.
 
-``update_engine`` uses 13,481 LUT4, 6,726 flip-flops, 116 DPR16X4 and 2 DP16KD (15,203 logic cells after
-placement), against the requirements' estimate of 7,000 LUTs for the insert, relocation and hazard unit.
-Its critical path on every seed starts at the free-list bitmap's block RAM output, which is not registered
-(4.26 ns clock-to-out), and ends at the summary RAM's write enable.
+``update_engine`` uses 14,285 LUT4, 7,497 flip-flops, 171 DPR16X4 and 2 DP16KD (16,533 logic cells after
+placement), about twice the requirements' estimate of 7,000 LUTs for the insert, relocation and hazard unit.
+Its first cut (13,481 LUT4) reached 81 to 84 MHz, with every seed's critical path starting at the free-list
+bitmap's block RAM output, which was not registered (4.26 ns clock-to-out), and ending at the summary RAM's
+write enable. The current engine registers that output and each free-list operation gets a prepare stage.
+Its critical paths now run from the trie plan's walk length through the span of depths (seed 1, which
+misses 100 MHz at 95.6), from the first depth through the entry word (seed 2) and from the free-list write
+address to the bitmap data input (seed 3).
+
+========================================  ===========================
+``update_engine`` cut                     Fmax, seeds 1 / 2 / 3 (MHz)
+========================================  ===========================
+first cut                                 84.1 / 81.1 / 84.2
+Icarus-clean rewrite only                 87.7 / 89.5 / 77.6
+bitmap output registered                  90.1 / 91.0 / 87.8
+prepare stage, registered start           89.8 / 88.9 / 87.9
+first cut of the prefix overlap           79.2 / 76.7 / 70.4
+current                                   95.6 / 102.1 / 101.9
+========================================  ===========================
+
+``management_receiver`` uses 913 LUT4, 445 flip-flops and 105 DPR16X4 (the frame ring and its crossing) and
+no block RAM. Its critical path is the command decode into the ring's write data. It was run on two seeds
+only, at 165 MHz for both of its clocks.
 
 ``descriptor_receiver`` uses 3,262 logic cells (2,352 LUT4 and 290 carry cells from synthesis) and 3,383
 flip-flops, against the requirements' estimate of 3,000 LUTs for a receiver.
@@ -54,8 +77,8 @@ The lookup core reached 65.8 to 95.8 MHz on its earlier cuts. Its depth-7 LUT RA
 without the output register, the syndrome was chained four LUTs deep, and the MAC words and addresses
 were not registered before their logic. Those were fixed, and the trie blocks were placed in walk order.
 
-The update engine meets its 75 MHz clock alone but not the 100 MHz aim. Registering the free-list RAM
-output costs one more pipeline cycle in the free list and has not been done.
+The update engine meets its 75 MHz clock alone on every cut, and the 100 MHz aim on two of three seeds of
+the current one.
 
 Every other unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
 reaches 189 to 192 MHz against 200 MHz. The path is the block RAM's unregistered output (4.26 ns

@@ -593,6 +593,8 @@ module ermine_tb;
   localparam int FRAME_BAD_FCS = 1;
   localparam int FRAME_OUT_OF_ORDER = 2;
   localparam int FRAME_REPEAT = 3;
+  localparam int FRAME_FLUSH = 4;
+  localparam int FRAME_AFTER = 5;
   localparam int LOOKUP_BUDGET = 450;
   localparam int RATED_PERMILLE = 952;
 
@@ -726,6 +728,9 @@ module ermine_tb;
   longint      intake_cycle [$];
   int          entry_ahead [$];
   int          storm_codes [8];
+  int          core_statuses = 0;
+  int          core_codes [$];
+  logic [15:0] storm_number = '0;
 
 `ifdef NETLIST
   task automatic storm();
@@ -790,6 +795,10 @@ module ermine_tb;
       if (dut.core.status_valid)
         storm_status();
     end
+    if (dut.core.status_valid) begin
+      core_statuses++;
+      core_codes.push_back(int'(dut.core.status.code));
+    end
     core_cycle = core_cycle + 1;
   end
 
@@ -811,24 +820,25 @@ module ermine_tb;
 
   // the cpu side: frames in file order, each good one resent until the receiver takes it (go-back-N)
   task automatic storm_frames();
-    logic [15:0] next_number;
     int accepted_commands;
     int tries;
     real phase_begin, limit;
     bit taken;
-    next_number = '0;
     accepted_commands = 0;
     foreach (storm_phases[p]) begin
+      if (storm_phases[p] == "reset")
+        continue;
       // The load runs at the rated 62.5 Mpps a side and the later phases with every slot full. A full link
-      // returns no more results than the image's own clock allows, so a switch whose clock is fast builds up
-      // a result backlog of 180 ppm, which would pass the latency bound after about 4 ms.
+      // returns results no faster than the image's own clock allows, so against a switch clock up to 180 ppm
+      // fast the result backlog grows by about 12 results a millisecond and passes the latency bound after
+      // about 4 ms.
       side_a.rate_permille = storm_phases[p] == "load" ? RATED_PERMILLE : 1000;
       side_b.rate_permille = side_a.rate_permille;
       phase_begin = $realtime;
       $fdisplay(storm_timing, "phase %s %0d %0.1f %0d %0d %0d %0d", storm_phases[p], core_cycle, $realtime,
                 side_a.descriptors_sent, side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
       for (int f = 0; f < frame_size.size(); f++) begin
-        if (frame_phase[f] != p)
+        if (frame_phase[f] != p || frame_kind[f] >= FRAME_FLUSH)
           continue;
         if (frame_start[f] >= 0.0) begin
           if (phase_begin + frame_start[f] > $realtime)
@@ -841,29 +851,29 @@ module ermine_tb;
         while (!taken && tries < 50) begin
           tries++;
           case (frame_kind[f])
-            FRAME_OUT_OF_ORDER: send_request(f, next_number + 16'd5);
-            FRAME_REPEAT: send_request(f, next_number - 16'd1);
-            default: send_request(f, next_number);
+            FRAME_OUT_OF_ORDER: send_request(f, storm_number + 16'd5);
+            FRAME_REPEAT: send_request(f, storm_number - 16'd1);
+            default: send_request(f, storm_number);
           endcase
           while (phy.line_byte.size() != 0)
             #8;
           limit = $realtime + 3000.0;
-          while (dut.expected_sequence == next_number && $realtime < limit)
+          while (dut.expected_sequence == storm_number && $realtime < limit)
             #20;
           if (frame_kind[f] != FRAME_GOOD) begin
-            if (dut.expected_sequence != next_number)
+            if (dut.expected_sequence != storm_number)
               tb_error($sformatf("frame %0d of kind %0d moved the expected sequence to %0d", f, frame_kind[f],
                                  dut.expected_sequence));
             taken = 1'b1;
-          end else if (dut.expected_sequence == next_number + 16'd1) begin
-            next_number = next_number + 16'd1;
+          end else if (dut.expected_sequence == storm_number + 16'd1) begin
+            storm_number = storm_number + 16'd1;
             accepted_commands += frame_size[f];
             taken = 1'b1;
           end else begin
             storm_rejections++;
-            if (dut.expected_sequence != next_number)
+            if (dut.expected_sequence != storm_number)
               tb_error($sformatf("expected sequence %0d after frame %0d was sent as %0d", dut.expected_sequence, f,
-                                 next_number));
+                                 storm_number));
             #500;
           end
         end
@@ -880,6 +890,97 @@ module ermine_tb;
                            storm_phases[p]));
       #2000;
     end
+  endtask
+
+  // a frame outside the model's log, which must be taken within 3 us
+  task automatic send_unlogged(input int f);
+    real limit;
+    send_request(f, storm_number);
+    while (phy.line_byte.size() != 0)
+      #8;
+    limit = $realtime + 3000.0;
+    while (dut.expected_sequence == storm_number && $realtime < limit)
+      #20;
+    if (dut.expected_sequence != storm_number + 16'd1)
+      tb_error($sformatf("frame %0d was not taken, expected sequence %0d", f, dut.expected_sequence));
+    storm_number = dut.expected_sequence;
+  endtask
+
+  // A core reset in mid-traffic, while a batch of inserts of held keys is being applied. The rest of the batch
+  // is discarded and every table and register is cleared, so every later lookup gets the reset default tag
+  // with source 0, and the receiver keeps its frame sequence for the next request.
+  task automatic storm_reset();
+    int batch, later, status_mark, applied;
+    bit ok;
+    real took, limit;
+    batch = -1;
+    later = -1;
+    foreach (frame_kind[f])
+      if (frame_kind[f] == FRAME_FLUSH)
+        batch = f;
+      else if (frame_kind[f] == FRAME_AFTER)
+        later = f;
+    if (batch < 0)
+      return;
+    side_a.rate_permille = RATED_PERMILLE;
+    side_b.rate_permille = RATED_PERMILLE;
+    side_a.traffic_enabled = 1'b1;
+    side_b.traffic_enabled = 1'b1;
+    #1000;
+
+    status_mark = core_statuses;
+    send_unlogged(batch);
+    limit = $realtime + 5000.0;
+    while (core_statuses < status_mark + 4 && $realtime < limit)
+      #20;
+    side_a.begin_outage();
+    side_b.begin_outage();
+    mark_answers();
+    request_reset(7'(1 << CORE));
+    #13;
+    release_reset();
+    wait (dut.core_reset === 1'b1);
+    applied = core_statuses - status_mark;
+    if (applied < 4 || applied >= frame_size[batch])
+      tb_error($sformatf("%0d of %0d commands of the batch applied when the core reset came", applied,
+                         frame_size[batch]));
+    wait_disturbed(CORE);
+    wait_running(0, 150000.0, ok, took);
+    if (!ok)
+      tb_error("side A not running after the core reset");
+    wait_running(1, 150000.0, ok, took);
+    if (!ok)
+      tb_error("side B not running after the core reset");
+    if (core_statuses != status_mark + applied)
+      tb_error($sformatf("%0d commands of the batch applied after the core reset", core_statuses - status_mark - applied));
+
+    // every result from here on must come from cleared tables
+    side_a.tables_empty = 1'b1;
+    side_b.tables_empty = 1'b1;
+    #2500;
+    side_a.end_outage();
+    side_b.end_outage();
+    #15000;
+
+    // the deletes of held keys find nothing
+    if (later >= 0) begin
+      status_mark = core_statuses;
+      send_unlogged(later);
+      limit = $realtime + 10000.0;
+      while (core_statuses < status_mark + frame_size[later] && $realtime < limit)
+        #100;
+      if (core_statuses != status_mark + frame_size[later])
+        tb_error($sformatf("%0d statuses for the %0d commands sent after the core reset", core_statuses - status_mark,
+                           frame_size[later]));
+      for (int i = status_mark; i < core_statuses; i++)
+        if (core_codes[i] != 1)
+          tb_error($sformatf("delete of a key held before the core reset answered with status %0d", core_codes[i]));
+      #5000;
+    end
+    quiesce();
+    $display("%0.3f ns storm: core reset after %0d of %0d batch commands, then %0d lookup results on A and %0d on B from cleared tables",
+             $realtime, applied, frame_size[batch], side_a.answered - side_a_answered_mark,
+             side_b.answered - side_b_answered_mark);
   endtask
 
   task automatic storm();
@@ -954,6 +1055,8 @@ module ermine_tb;
       storm_active = 1'b0;
       side_a.log_file = 0;
       side_b.log_file = 0;
+      side_a.lookup_budget = -1;
+      side_b.lookup_budget = -1;
       $fdisplay(storm_log, "counters vlan %0d %0d", dut.core.ecc_corrected[0], dut.core.ecc_uncorrectable[0]);
       $fdisplay(storm_log, "counters mac %0d %0d", dut.core.ecc_corrected[1], dut.core.ecc_uncorrectable[1]);
       $fdisplay(storm_log, "counters trie %0d %0d", dut.core.ecc_corrected[2], dut.core.ecc_uncorrectable[2]);
@@ -971,6 +1074,7 @@ module ermine_tb;
                storm_codes[1], storm_codes[2], storm_codes[3], storm_codes[4]);
       $display("%0.3f ns storm: lookups paused for the hole record A %0d B %0d slots", $realtime, side_a.budget_pauses,
                side_b.budget_pauses);
+      storm_reset();
     end
     end_test();
   endtask

@@ -332,17 +332,18 @@ module update_engine_tb;
     end
   end
 
-  // a trie decision meets idle free lists and a finished walk, whose outcome was registered in the cycle before
-  logic walk_stepped = 1'b0;
+  // a trie decision meets idle free lists and a walk that finished two cycles before, as its outcome is registered
+  // in two steps
+  logic [1:0] walk_stepped = '0;
 
   always_ff @(posedge clock) begin
     if (engine.intake && !reset)
       intake.push_back(cycle);
     if (engine.trie_commit && (engine.free_busy || !engine.free_initialized))
       error("a trie decision while the free lists are busy");
-    walk_stepped <= engine.trie_plan.fetched && engine.trie_plan.walking
-                    && engine.trie_plan.fetched_depth <= engine.trie_plan.length;
-    if (engine.trie_commit && (engine.trie_plan.walking || walk_stepped))
+    walk_stepped <= {walk_stepped[0], engine.trie_plan.fetched && engine.trie_plan.walking
+                                      && engine.trie_plan.fetched_depth <= engine.trie_plan.length};
+    if (engine.trie_commit && (engine.trie_plan.walking || walk_stepped != '0))
       error("a trie decision before the walk of its plan has finished");
   end
 
