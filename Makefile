@@ -19,7 +19,7 @@ IMAGE_DIR := $(BUILD)/image
 CI_CHECKS := lint unit proof sim sim-icarus synth pack faults
 
 .PHONY: ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
-        unit-lookup unit-update update-protocol proof unit-scripts sim sim-icarus sim-long synth pack pnr pnr-seeds \
+        unit-lookup unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
         bitstream flash flash-selftest model faults faults-selftest clean
 
 $(BUILD):
@@ -47,7 +47,7 @@ lint-lpf: | $(BUILD)
 	  python3 scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst
 
 # simulation in sim/tb.mk
-sim sim-icarus sim-long: | $(BUILD)
+sim sim-icarus sim-long sim-storm-full: | $(BUILD)
 	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f sim/tb.mk $@
 
@@ -210,7 +210,7 @@ ci: | $(BUILD)
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci-summary; \
 	test $$failed -eq 0
 
-full: lint unit proof sim sim-icarus sim-long pnr-seeds flash model
+full: lint unit proof sim sim-icarus sim-long sim-storm-full pnr-seeds flash model
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \

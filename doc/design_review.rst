@@ -129,8 +129,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
        8,000, and the MAC engine to about 6,900 against 9,000.
      - minor
      - None. The total stays near 44,000 and is tracked, neither padded nor cut (Budgets, Logic).
-     - open, the lookup core exists as a unit (``rtl/lookup``, ``sim/unit/lookup``) but is not in the image
-       yet
+     - synthesis of the image (``make synth`` at 60dc6a8): 44,497 LUT4 without the units not yet built, of
+       which the update engine takes 14,285; the lookup core alone uses 28,329 (lane chapter)
    * - DR-16 Core reset status carried the last accepted sequence
      - Holds for the plan, whose DR-6 fix sends status slots with the last sequence accepted. The about
        72 lookups per side lost in the core reset fall at or before that sequence, so the switch chip

@@ -200,7 +200,13 @@ Logic
 The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR-15) gives about 10,500 for
 the two trie walkers, with a SECDED decoder per depth and lane, instead of 8,000, and about 6,900 for the
 two MAC engines instead of 9,000. The total becomes about 44,400 (53 %). It is tracked against the synthesis
-reports and neither padded nor cut. The shell image alone uses 8,353 LUT4 (``runs/shell-seeds``, seed 1).
+reports and neither padded nor cut. The shell image alone used 8,353 LUT4 (``runs/shell-seeds``, seed 1).
+
+The image with the lookup core, the update engine and the management receiver uses 44,497 LUT4 after
+synthesis (``make synth`` at 60dc6a8), with the error counters and addresses removed because nothing reads
+them yet. The update engine alone uses 14,285 of them, about twice its estimate, and the lookup core alone
+28,329 with its counters. The answers of the management endpoint, the register bus, the scrubber and the hit
+counters are not built, so the total will exceed the estimate.
 
 PLLs
 ----

@@ -1,0 +1,118 @@
+Full-size table storm
+=====================
+
+This run drove the whole image with full-size tables while commands arrived through the RGMII pins at the
+rated update rate and both descriptor links carried lookups. Both runs passed: the Python model agreed with
+every result, status and error count, and no update took longer than the visibility bound. The tree was
+commit 5235f13 with local changes to the testbench (the storm's closing core reset, the double-bit
+injections and the lookup rate per phase), on a shared 15-core machine at a load of about 10.
+
+Command
+-------
+
+::
+
+    make -f sim/tb.mk sim-storm-full SIM_DIR=<folder>
+
+The target generates both inputs with ``tests/cases/storm/generate_storm.py --macs 8192 --prefixes 1024
+--churn-us 2000 --crowded 6 --inject 32 --double 8 --seed 2`` and ``--prefix-set hosts`` or ``chain``,
+runs the two storms side by side in the Verilator build of ``ermine_tb`` (``+test=storm``), and checks each
+log with ``sim/tb/storm_check.py``, which replays it through ``ermine_model.check`` and plants its own faults.
+
+Storm
+-----
+
+Each run powers up, loads the tables, churns them, and ends with a core reset. Every command travels in a
+management frame on the RGMII receive pins, and the frame sequence starts from 0.
+
+=====================  ==========================================================================================
+Phase                  Content
+=====================  ==========================================================================================
+load                   default tag, 8 port and 8 VLAN entries, 8,192 MAC bindings and 1,024 prefixes, in frames
+                       of 32 commands sent whenever the FIFO has room, after one frame out of order, one with a
+                       bad FCS and one repeat, none of which may reach the FIFO. Lookups at 62.5 Mpps a side.
+churn                  2,000 commands in frames of 6 every 6 us (1 M/s): MAC inserts of new keys and deletes of
+                       held ones, tag rewrites, deletes of absent keys, prefix deletes and inserts (a quarter),
+                       port and VLAN writes, two precedence writes, six crowded bucket triples of 18 inserts
+                       that force moves and table full, and 39 error injections (single-bit spread over the
+                       churn, double-bit in its last tenth). Lookups in every slot, 65.6 Mpps a side.
+reset                  64 inserts of held keys, a core reset after 4 of them, then 20 us of lookups that must all
+                       get the reset default tag with source 0, and 4 deletes of held keys that must find nothing
+=====================  ==========================================================================================
+
+The lookups draw from a pool of 4,096 descriptors: held bindings that never change, keys inserted or deleted
+in the churn, keys of the crowded triples, misses on written and unwritten VLANs, and addresses under each
+prefix set (neighbours of the host routes, the chain address with one bit flipped at every depth, and
+addresses inside the other prefixes).
+
+==========  =====================================================================================================
+Run         Prefix set
+==========  =====================================================================================================
+hosts       1,024 host routes whose first 10 bits take every value once, so every trie depth from 10 to 32 holds
+            1,024 nodes and every prefix id is used. A churned route is deleted and another with the same first
+            10 bits inserted after it.
+chain       the 33 prefixes /0 to /32 of one address, and 991 random prefixes of lengths 4 to 32
+==========  =====================================================================================================
+
+Results
+-------
+
+=========================================  =====================  =====================
+Figure                                     hosts                  chain
+=========================================  =====================  =====================
+commands (statuses)                        11,233                 11,233
+write holes                                11,124                 11,127
+moves, table full                          55, 14                 60, 13
+results compared with the model            661,188                661,188
+mismatches                                 0                      0
+results with source 7 (table errors)       45                     6
+corrected / uncorrectable reads (VLAN)     1,488 / 88             3,160 / 40
+corrected / uncorrectable reads (MAC)      1,098 / 66             916 / 20
+corrected / uncorrectable reads (trie)     339 / 58               704 / 9
+corrected / uncorrectable reads (record)   102 / 0                1,077 / 0
+load rate                                  2.906 M/s              2.906 M/s
+churn rate                                 1.000 M/s              1.000 M/s
+most statuses in one microsecond (churn)   6                      5
+churn lookups, side A / side B             65.63 / 65.62 Mpps     65.63 / 65.62 Mpps
+worst visibility (bound 246 cycles)        168 cycles             177 cycles
+worst FIFO entry to write hole             1,554 cycles           1,554 cycles
+sim time, wall time                        5.32 ms, 1,058 s       5.32 ms, 1,075 s
+=========================================  =====================  =====================
+
+Visibility is counted from the cycle a command leaves the command FIFO to the issue cycle of its write hole,
+or to its status when it writes nothing, as the update engine chapter states it. The FIFO entry to write
+hole figure is checked against the Queue bound of that chapter, 82 cycles for every command ahead in the
+FIFO plus the visibility bound. The churn rate is the status count over the time from the first to the last
+churn status. The simulation ran at 5.0 us of sim per wall second in each process, and the target took
+20 min 45 s with a 2 min build. The self-test of each check caught a changed result tag, status code and
+corrected count, a write hole one cycle past the bound, a FIFO wait past the queue bound, and rates demanded
+10 % higher.
+
+Excerpt of the hosts check::
+
+    lane 0: 330669 results expected, 330669 observed
+    lane 1: 330519 results expected, 330519 observed
+    0 mismatches
+    11233 commands, 11124 write holes, worst visibility 168 cycles (command 9320, bound 246)
+    phase churn: 2000 statuses in 1998.0 us, 1.000 M/s from first to last status; lookups 65.63 and 65.62 Mpps
+
+Account
+-------
+
+An earlier run of the same storm, with lookups in every slot from the start, failed at 4.78 ms in both runs.
+A link returns at most 63 results in 64 slots of the image's own transmit clock, and the side A switch model
+runs up to 180 ppm fast, so its result backlog grew by about 12 results a millisecond until results left
+1.84 us after their descriptors and the switch model's 1.9 us safeguard fired. The interface only promises
+the latency bound at the rated load of 62.5 Mpps, so the load phase now runs at the rated load and only the
+2 ms churn fills every slot, which adds about 0.4 us at most.
+
+Each write hole record names lookups by their 9-bit sequence, so the model's replay can only place an update
+when fewer than 512 lookups of a lane were sent since the previous write hole. The switch models hold back
+descriptors once 450 have been sent since the last write hole. That happened for 124 and 128 slots at the
+start of the load phase, while the refused frames went by, and never in the churn.
+
+Not covered: answer frames (not built), so acceptance was read from the receiver's expected sequence; the
+scrubber, aging and hit counters (not built); hash row writes and refused commands, which the model's log
+format cannot carry; link errors and resets other than the one core reset during the storm; the results
+between that core reset and the end of its status period, which only the switch model's rules check; one
+seed per prefix set.
