@@ -134,10 +134,10 @@ transmit and core domains.
 |                        |                      | has been seen high for two   |                            |                      |
 |                        |                      | cycles                       |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 2.36 ns              |
+| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 2.36 ns (shell)      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | constant in the      |
-|                        |                      | request and acknowledge      |                            | shell, not routed    |
+| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | 1.29 ns (full image) |
+|                        |                      | request and acknowledge      |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 | clock presence (SCLK / | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.55 ns              |
 | 16)                    |                      |                              |                            |                      |
@@ -162,8 +162,9 @@ transmit and core domains.
 | RGMII echo (shell)     | RGMII receive ->     | crossing FIFO                | pointer bits 8 ns, memory  | pointers 0.57 ns,    |
 |                        | RGMII transmit       |                              | 8 ns                       | RAM 2.04 ns          |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| commands (planned)     | RGMII receive ->     | crossing FIFO                | pointer bits 8 ns and 13.3 | not built            |
-|                        | core                 |                              | ns, memory 13.3 ns         |                      |
+| commands               | RGMII receive ->     | crossing FIFO, Gray          | pointer bits 8 ns and 13.3 | 0.74 ns to the core, |
+|                        | core                 | pointers, two-flop           | ns, memory 13.3 ns         | 1.88 ns back (full   |
+|                        |                      | synchronizers                |                            | image)               |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 | answers (planned)      | core -> RGMII        | crossing FIFO                | pointer bits 13.3 ns and 8 | not built            |
 |                        | transmit             |                              | ns, memory 8 ns            |                      |
@@ -176,5 +177,7 @@ The routed delays are the largest of both sides in the committed seed of the run
 ``crossings.csv`` lists each connection. All four seeds of that run met every clock. The release run
 ``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Crossings of units that
 are not built yet have no routed figure, and neither have the paths that end at I/O cells or start at a PLL
-lock output, which the run's crossing list does not cover. The default tag is a constant in the shell image,
-so its crossing is not routed yet.
+lock output, which the run's crossing list does not cover. Rows marked full image come from
+``runs/image-full-pnr`` (324 crossing connections), which also found the core-running synchronizer of each
+transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). That
+input is now a flop, and the change has not been routed.

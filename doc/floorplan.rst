@@ -14,8 +14,8 @@ result transmitter B   right edge, beside bank 3              output pairs are i
 lane A front end       left of the middle, upper half         between receiver A and the tables
 lane B front end       right of the middle, upper half        between receiver B and the tables
 trie RAMs              middle of block RAM rows 46 and 70     read by both lanes, each depth beside the next
-MAC RAMs               block RAM rows 22 and 82, not fixed    read by both lanes on their own ports
-                       yet
+MAC RAMs               block RAM row 22 (RAMs 0 to 9) and     read by both lanes on their own ports, spread so
+                       the middle of row 82 (RAMs 10, 11)     that their decoders do not crowd one region
 lane merges            left and right of the middle, lower    between the tables and the transmitters
                        half
 RGMII endpoint         top edge, bank 1                       RGMII pins and the PHY clock input
@@ -31,9 +31,10 @@ the whole die, at tile rows 22, 46, 70 and 82, with 52 blocks each. The MAC and 
 that gives its address. The lookup core fixes the 73 trie blocks to sites (parameter ``PLACE_TRIE``): along
 tile row 46 from left to right over block groups 2 to 10, then back along row 70 from right to left, with
 the depth-32 block at X19/Y70. Each group is 4 blocks wide, at tile columns 4, 13, 22 and so on in steps of
-9 up to 114, which gives the 52 blocks of a row. Rows 22 and 82 and the ends of rows 46 and 70 are left for
-the MAC table, the VLAN table, the prefix records, the hit counters and the FIFOs, whose sites are not fixed
-yet. The exact pair of each link lane is given in the pin plan.
+9 up to 114, which gives the 52 blocks of a row. The lookup core also fixes the 60 MAC blocks (parameter
+``PLACE_MAC``): the five blocks of each MAC RAM are neighbours, RAMs 0 to 9 fill row 22 from the left, and
+RAMs 10 and 11 take positions 21 to 30 of row 82. The rest of row 82 and the ends of rows 46 and 70 are left
+for the VLAN table, the prefix records, the hit counters and the FIFOs, whose sites are not fixed. The exact pair of each link lane is given in the pin plan.
 
 Congestion
 ----------
@@ -51,8 +52,14 @@ Runs
 ----
 
 The placement picture of each place-and-route run is kept with its record in ``runs/`` (``placement.png``).
-The runs so far, ``runs/shell-first-pnr`` and ``runs/shell-seeds``, placed the shell image, and no run of the
-full design exists because the lookup core is not yet part of the image. In both runs the logic of each side
+The runs ``runs/shell-first-pnr`` and ``runs/shell-seeds`` placed the shell image. The logic of each side
 gathered beside the upper half of its edge, between the descriptor bank and the top of the result bank, and
-the RGMII shell sat at the top beside bank 1. The lower half of the die held little more than the result
-I/O cells.
+the RGMII shell sat at the top beside bank 1.
+
+The full image fills the die (``runs/image-full-pnr``). Each side keeps to its edge, the management receiver
+sits below bank 1, and the core takes everything between. With the MAC blocks left to the placer, it put
+most of them into the middle of row 22, and the MAC decoders, the hash logic and the update engine's MAC
+planner met in one region above the middle of the die that router1 could not clear in two hours
+(``runs/image-first-pnr``). Fixing the MAC blocks along row 22 let the same design route in 80 minutes.
+Splitting the MAC RAMs evenly between rows 22 and 82, or confining the update engine to the lower half of
+the die, gave lower estimates of the core clock after placement.

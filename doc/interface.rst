@@ -111,13 +111,11 @@ Code    Source     Meaning
 3       MAC        MAC and VLAN binding
 4       IPv4       longest-prefix match
 5       reserved   kept for the quarantine flag
-6       echo       the shell image's loopback (tag derived from the descriptor)
+6       reserved   returned only by the shell image's loopback lane
 7       error      sequence lost on the descriptor link, or an uncorrectable table word
                    with no other hit; the tag is the default tag
 ======  =========  ===============================================================
 
-The shell image answers every descriptor with source 6 and the tag
-``{10'b0, port} ^ {4'b0, vlan} ^ mac[47:32] ^ mac[31:16] ^ mac[15:0] ^ ipv4[31:16] ^ ipv4[15:0]``.
 The default tag is 0x0000 after a core reset.
 
 Training pattern

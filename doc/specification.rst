@@ -41,10 +41,10 @@ A side whose link loses its clock or its alignment retrains within 100 us with a
 switch chip gives its packets the default tag in the meantime. A fallback image in the configuration flash
 boots when the primary image fails its check.
 
-The current build is the shell image. It contains every I/O cell, gearing stage, PLL and link trainer, and
-its lanes answer each descriptor with the echo tag after a fixed delay. The lookup core and the update engine exist
-as units with their own testbenches but are not yet part of the image. The management endpoint and the
-aging scrubber are not built yet. The chapters below specify all of them.
+The current build contains every I/O cell, gearing stage, PLL and link trainer, the lookup core with both
+lanes, the update engine and the receive half of the management endpoint. The answers of the endpoint, the
+register bus, the MDIO master, the aging scrubber and the hit counters are not built yet. The chapters below
+specify all of them.
 
 .. include:: spec/links.rst
 

@@ -443,7 +443,9 @@ Command (from the repository root)                         Use
 
 The log for ``ermine_model.check`` has one event per line, written in the order the events happened, so a
 ``hole`` line comes after the lookups it names. Values are hexadecimal, and commands are written as in
-``updates.txt`` below. A log with no lookup and no result cannot pass.
+``updates.txt`` below. A log with no lookup and no result cannot pass. A record names a lookup by its 9-bit
+sequence, so the replay can place an update only while fewer than 512 lookups of a lane have been logged
+since the previous ``hole`` line, and a testbench must hold back descriptors to keep to that.
 
 ================================================  ==================================================================
 Line                                              Event
@@ -453,6 +455,8 @@ Line                                              Event
 ``hole`` sequence A, sequence B, command          a command that took a write hole, with its record (``-`` when no
                                                   lookup was issued on that lane since the core reset)
 ``command`` command                               a command that took no write hole
+``status`` code, holes, write hole                the status of the command on the line before (decimal), compared
+                                                  with the model's code, hole count and write-hole flag
 ``result`` lane, result slot                      a result slot sent on that lane, in order
 ``counters`` table, corrected, uncorrectable      the counts after the run (decimal), for ``vlan``, ``mac``,
                                                   ``trie`` or ``record``

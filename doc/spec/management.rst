@@ -6,9 +6,13 @@ each carrying a frame sequence number and a batch of commands, and the image ans
 commands change the tables, read and write the registers and counters, and inject errors. An MDIO master
 and the PHY reset are driven through registers.
 
-The management endpoint is not built yet. The shell image returns each frame that it receives on RGMII
-unchanged, holds MDC low and releases MDIO. This chapter is the specification that the endpoint will be
-built and tested against.
+Only the receive half of the endpoint is built (``management_receiver``). It finds request frames, checks
+their FCS, length and frame sequence, applies the acceptance rule below and moves accepted batches into the
+command FIFO, but it sends no answer. The image still returns each frame that it receives on RGMII
+unchanged, holds MDC low and releases MDIO. Register writes other than ``DEFAULT_TAG``, ``PRECEDENCE``,
+``HASH_LOW``, ``HASH_HIGH`` and ``ERROR_INJECT`` reach the update engine as a command that it refuses, and so
+does every register read and hit count command. This chapter is the specification that the whole endpoint
+will be built and tested against.
 
 RGMII endpoint
 --------------

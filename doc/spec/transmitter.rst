@@ -222,7 +222,7 @@ about 16 bytes. A 1,518-byte frame drifts by 0.3 bytes at 200 ppm.
 RGMII shell
 -----------
 
-The shell image answers the management port with an echo. Each RGMII receive pin has an IDDRX1F on the PHY's
+The image still answers the management port with an echo, beside the management receiver. Each RGMII receive pin has an IDDRX1F on the PHY's
 receive clock (rising edge bits 3:0 and RX_DV, falling edge bits 7:4 and RX_DV xor RX_ER). The received bytes
 of a frame, preamble and FCS included, go through a crossing FIFO into the RGMII transmit domain and leave
 through ODDRX1F cells, with the transmit clock sent edge-aligned because the PHY adds the clock delay. A byte

@@ -29,9 +29,8 @@ module crossing_fifo #(
 
   function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] binary;
-    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
+    for (int i = 0; i < POINTER_BITS; i++)
+      binary[i] = ^(gray >> i);
     return binary;
   endfunction
 

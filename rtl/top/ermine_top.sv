@@ -184,7 +184,9 @@ module ermine_top
   // core registers
   // lookup core
   logic                     core_ready;
-  logic                     link_core_reset;
+  // verilator lint_off PROCASSINIT
+  logic                     link_core_reset = 1'b1;
+  // verilator lint_on PROCASSINIT
   logic [1:0]               lane_entry_valid;
   lane_entry_t [1:0]        lane_entry;
   logic [1:0]               lane_entry_ready;
@@ -234,8 +236,13 @@ module ermine_top
     .ecc_address_uncorrectable
   );
 
-  // the links stay closed until the tables are cleared; ready is low whenever core_reset is, so this never glitches
-  assign link_core_reset = core_reset || !core_ready;
+  // the links stay closed until the tables are cleared; a flop, because the transmitters synchronize it
+  always_ff @(posedge core_clock or posedge core_reset) begin
+    if (core_reset)
+      link_core_reset <= 1'b1;
+    else
+      link_core_reset <= !core_ready;
+  end
 
   // links
   logic [1:0]        clock_present;

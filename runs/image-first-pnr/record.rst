@@ -64,4 +64,4 @@ Fix
 
 The MAC blocks are fixed by ``BEL`` attributes (``PLACE_MAC`` of ``lookup_core``): RAMs 0 to 9 along the
 whole of row 22 and RAMs 10 and 11 in the middle of row 82, five neighbouring blocks per RAM. The next run
-is ``image-release``.
+is ``image-full-pnr``.

@@ -7,6 +7,11 @@ every result, status and error count, and no update took longer than the visibil
 commit 5235f13 with local changes to the testbench (the storm's closing core reset, the double-bit
 injections and the lookup rate per phase), on a shared 15-core machine at a load of about 10.
 
+The target was run again on the tree of 60dc6a8 (the update engine with overlapping prefix plans), with the
+MAC block sites of the following commit, which simulation does not see. Both runs passed again with the same
+result counts and worst visibility (168 and 177 cycles), at 4.33 us of sim per wall second (1,229 s a run).
+The figures below are from the first run.
+
 Command
 -------
 
