@@ -26,6 +26,8 @@ Unit                                  Clock   Target (MHz)  Fmax, seeds 1 / 2 / 
 ``management_receiver``, core         75      165           216.4 / 238.2 / not run         meets
 receive ``crossing_fifo``, write      150     200           224.9 / 213.0 / 226.7           meets
 receive ``crossing_fifo``, read       75      100           237.2 / 266.7 / 246.8           meets
+receive FIFO at 256, write, ripple    150     200           197.4 / 197.0 / not run         misses by 2 %
+receive FIFO at 256, write            150     200           212.0 / 209.3 / not run         meets
 result ``crossing_fifo``, write       75      100           200.0 / 185.5 / 189.4           meets
 result ``crossing_fifo``, read        150     200           239.4 / 225.2 / 259.9           meets
 result FIFO with transmitter          150     200           191.0 / 189.0 / 192.0           misses by 5 %
@@ -79,6 +81,11 @@ were not registered before their logic. Those were fixed, and the trie blocks we
 
 The update engine meets its 75 MHz clock alone on every cut, and the 100 MHz aim on two of three seeds of
 the current one.
+
+The receive crossing FIFO was timed at 128 entries. At 256 entries (the depth the lookup lane needs) its
+write side missed 200 MHz alone while its Gray write pointer was converted to binary by a ripple of XORs, and
+the whole image missed 150 MHz on that path (``image-full-pnr``). Each binary bit is now the XOR reduction of
+the Gray bits above it.
 
 Every other unit closes alone at its target but one pair. The result FIFO timed together with the transmitter
 reaches 189 to 192 MHz against 200 MHz. The path is the block RAM's unregistered output (4.26 ns
