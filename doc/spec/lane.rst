@@ -65,10 +65,13 @@ Cycle          Work
 1              entry registered, H3 hash in four partial parities of 15 key bits per bucket bit
 2              parities summed, bucket addresses registered
 3              MAC blocks addressed
+4              hit counters of the three buckets addressed
 5              24 MAC words registered in the fabric
 6              MAC syndromes
 7              MAC correction and key compare
-8              first matching slot, MAC error, MAC counters
+7              hit counters registered and laid over with the writes they missed
+8              first matching slot, MAC error, ECC counts, hit counter of the matching slot changed
+9              hit counter written
 1 to 67        trie walk, depth ``d`` addressed in cycle ``2d + 1`` and corrected in ``2d + 3``
 67             leaf corrected, prefix record addressed with the best match, VLAN entry addressed
 69             record and VLAN entry corrected, port table read, sources registered
@@ -146,6 +149,14 @@ Input                           Cycle   Use
 ``hole_record_write[p]``        67      writes ``hole_record_word[p]``
 ``hole_vlan_write[p]``          67      writes ``hole_vlan_word[p]`` to the key's VLAN entry
 ``hole_port_write``             69      writes ``hole_port_entry`` to the port entry of ``hole_key[0]``
+``hole_count_select``,          4       ``hole_count_bucket[m]`` replaces the bucket of sub-table ``m`` for
+``hole_count_bucket``                   the hit counters of both lanes
+``hole_count_mode[m]``,         8       changes the counter of way ``hole_count_way[m]`` in sub-table ``m``
+``hole_count_way[m]``                   on both lanes: 0 keeps it, 1 writes ``hole_count_value``, 2 copies
+                                        the lane's own counter of RAM ``hole_count_source`` as read in this
+                                        hole
+``hole_count_value``,           8       value written, RAM whose counter is copied
+``hole_count_source``
 ==============================  ======  ====================================================================
 
 Words are written as stored, check bits included, so the update engine encodes them and applies
@@ -186,10 +197,43 @@ Output                     Cycle   Contents
 ``hole_record_read[p]``    71      ``record_read_t``: address read, status, 18 data bits
 ``hole_vlan_read[p]``      71      ``entry_read_t``: status, 18 data bits
 ``hole_port_read[p]``      71      port entry of ``hole_key[p]``, 17 bits (0 for ports 48 to 63)
+``hole_count_valid``       9       a hole's hit counter reads are presented
+``hole_count_read[l][r]``  9       lane ``l``'s hit counter of the slot of RAM ``r`` in the bucket read,
+                                   before the hole's own change
 =========================  ======  ==========================================================================
 
 The index returned at each depth is the one read, either the walk's child index or the selected one. The
 index of depths below 10 is as presented, and only its low ``d`` bits address the level.
+
+Hit counters
+------------
+
+Each lane keeps an 8-bit hit counter for every MAC slot (``lookup_count``, three per lane, one per
+sub-table). A sub-table's counters sit in two blocks of 1K x 18, addressed by bucket, with one way in each
+9-bit byte, so a counter is written alone through the byte enables. Port A reads and port B writes. A lane
+addresses the three buckets of its slot in cycle 4. The words leave the blocks in cycle 6 and are registered in
+the fabric, the lane adds one to the counter of the slot that matched in cycle 8, and the counter is written in
+cycle 9. A word addressed in cycle 4 misses the writes of the five slots issued just before. The writes of the
+four older ones are kept and laid over the word in cycle 7, newest last, and the write of the slot just ahead,
+formed in that cycle, replaces the counter in cycle 8 when the two slots share a bucket. The change in cycle 8
+therefore starts from registers: the matching way is known from the registered key compare, and because at
+most one way matches, its counter is taken by an OR of the ways rather than by the index of the match. A
+counter stops at 255.
+
+A hole reads and changes the counters in the same cycles, through the same ports, so lookups and holes reach
+the counters in issue order. A lookup issued before a write hole is counted before the hole changes its slot,
+and one issued after it is counted after, whatever the distance between them. No hit is held back, moved or
+dropped, and the tracker keeps no entry for late hits. The hole's change is one of the modes above in each
+sub-table, the same on both lanes. Because each sub-table has one write port, a hole changes at most one
+counter per sub-table, which is all that a move needs (the resident's new slot and the new binding's slot lie
+in different sub-tables).
+
+The counters are cleared with the tables after a core reset, by the clearing slots in cycle 9.
+
+The counter is 8 bits wide because the hit count write sets one byte on both lanes, and a wider counter
+would hold values that no write can set and double the blocks. Aging needs only zero or not zero, and a
+counter that stops at 255 keeps that answer. A hit count read returns each lane's counter zero-extended to
+16 bits.
 
 Registers
 ---------
@@ -236,30 +280,37 @@ Resources and timing
 
 The core was synthesized alone (``read_slang`` and ``synth_ecp5 -top lookup_core``, yosys 0.69) and placed and
 routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100
---placer static``, nextpnr 0.11.1) on seeds 1, 2 and 3.
+--placer static``, nextpnr 0.11.1) on seeds 1, 2 and 3, on the working tree of 21 December 2026 with the hit
+counters. The ``-nowidelut`` count maps every multiplexer into LUT4. The figures without the counters are those
+recorded for the last commit, except its ``-nowidelut`` count, which was taken in the same way.
 
-======================  ========  =================================================================
-Resource                Used      Note
-======================  ========  =================================================================
-LUT4 (synthesis)        28,329    MAC 8,634, trie levels about 9,100, error counters 2,442
-PFUMX and L6MUX21       4,665     wide multiplexers beside the LUT4
-TRELLIS_COMB (placed)   30,847    37 % of the device
-TRELLIS_FF              27,813    33 %, mostly pipeline and hole read registers
-TRELLIS_DPR16X4         390       trie depths 1 to 7 and the port table, both copies
-DP16KD                  141       67 %, all with ``REGMODE OUTREG``
-======================  ========  =================================================================
+======================  ==========  ==========  ===========================================================
+Resource                Used        Before      Note
+======================  ==========  ==========  ===========================================================
+LUT4 (synthesis)        30,817      28,329      MAC 8,634 and trie levels about 9,100 before the counters,
+                                                error counters 2,442
+PFUMX and L6MUX21       5,312       4,665       wide multiplexers beside the LUT4
+LUT4, ``-nowidelut``    27,522      25,512      the hit counters take about 2,000
+TRELLIS_COMB (placed)   33,623      30,847      40 % of the device
+TRELLIS_FF              29,188      27,813      35 %, mostly pipeline and hole read registers
+TRELLIS_DPR16X4         390         390         trie depths 1 to 7 and the port table, both copies
+DP16KD                  153         141         73 %, all with ``REGMODE OUTREG``, 12 for the hit counters
+======================  ==========  ==========  ===========================================================
 
 The walk's LUT count is close to the estimate of the design review (10,500 for both trie walkers), and the
 MAC logic is above its 6,900 because every one of the 24 words has its own decoder and the hole read path.
 
-=============  ===========  ====================================================================
-Seed           Fmax         Critical path
-=============  ===========  ====================================================================
-1              111.8 MHz    depth 19 block, lane B decoder, depth 20 address (tile row 46 to 70)
-2              104.4 MHz    the same path, one LUT longer
-3              111.9 MHz    depth 27 block, lane B decoder, depth 28 address within row 70
-=============  ===========  ====================================================================
+=============  ===========  ===========  ==========================================================
+Seed           Fmax         Before       Critical path
+=============  ===========  ===========  ==========================================================
+1              106.7 MHz    111.8 MHz    depth 22 block, lane B decoder, depth 23 address
+2              107.7 MHz    104.4 MHz    depth 17 block, lane A decoder, depth 18 address
+3              106.7 MHz    111.9 MHz    depth 19 block, lane B decoder, depth 20 address (row 46 to 70)
+=============  ===========  ===========  ==========================================================
 
+The hit counters are not on any critical path. Their change in cycle 8 starts from registers, because an
+earlier cut that selected the counter by the index of the matching way and laid the missed writes over the
+word in the same cycle reached only 75 to 82 MHz after placement, and it was not routed.
 Every seed meets 100 MHz, a third above the core clock. Five changes decided this, each after a run that
 showed its path. The correctable syndromes are a table rather than the OR of every flip signal, which took
 3,800 LUT4 out of the MAC logic and shortened the status logic of every decoder. The syndrome is summed in
@@ -282,7 +333,11 @@ compared whole with the vectors (type, sequence, tag, source and CRC-6), every r
 cycles after its entry, and the four pairs of counts must equal the vectors' counts. For each of the port,
 VLAN, MAC and IPv4 sources the testbench then puts a write hole between lookups of one descriptor on both
 lanes and checks that every lookup before the hole sees none of its writes and every lookup after it sees
-all of them. Then one bad word per table is written and looked up, and its address and status must appear
+all of them. A hole then sets the hit counters of the MAC binding just written to 250, eight lookups on lane A
+and three on lane B follow it back to back, so that lane A's counter stops at 255, and the next hole must read
+255 and 253. A copy of those counters into another sub-table and a clear are read back in the same way. With
+the write of the slot just ahead left out of the lay-over, this check fails. Then one bad word per table is
+written and looked up, and its address and status must appear
 in ``ECC_ADDRESS`` with the counts moved by one.
 
 The Verilator build randomizes every register and LUT RAM bit at start, and after the checks above the

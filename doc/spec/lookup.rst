@@ -26,7 +26,8 @@ trie, depth 32         1,024                16      5 bits      1K x 18         
 prefix records         1,024                24      6 bits      1K x 18, 2 wide                       2
 =====================  ===================  ======  ==========  ====================================  ======
 
-The tables take 141 blocks. Every block is true dual port, with lane A on port A and lane B on port B, and
+The tables take 141 blocks, and the hit counters of the MAC slots 12 more (lane chapter). Every block is true
+dual port, with lane A on port A and lane B on port B, and
 the update engine uses both ports in a hole. The DP16KD is at most 18 bits wide in that mode (1K x 18,
 2K x 9, 4K x 4, 8K x 2 or 16K x 1), so a 90-bit MAC word needs five 1K x 18 columns per way and a 40-bit
 trie node three per depth. The 24-bit VLAN entry takes six 4K x 4 columns. Depths 8 and 9 hold only 256
@@ -271,8 +272,9 @@ Errors and counters
 -------------------
 
 Corrected data is used as if it had been read clean, and the stored word is not changed by a lookup. The
-scrubber writes corrected words back. Each table number ``t`` (0 VLAN, 1 MAC, 2 trie, 3 prefix records)
-has a corrected and an uncorrectable count in ``ECC_COUNT``. Every word that a lookup uses adds one to the
+scrubber writes corrected MAC words back, and trie nodes, prefix records and VLAN entries are not scrubbed.
+Each table number ``t`` (0 VLAN, 1 MAC, 2 trie, 3 prefix records) has a corrected and an uncorrectable count
+in ``ECC_COUNT``. Every word that a lookup uses adds one to the
 count of its status, so a lookup can add up to 12 to the MAC counts and up to 33 to the trie counts. The
 words used are the VLAN entry, the 12 MAC slots, the trie words on the walk's path, and the prefix record
 when it is read. Reads by the update engine are not counted. The 16-bit counts wrap.
@@ -333,11 +335,26 @@ prefix insert or delete                     2        yes           done        t
 prefix insert, no free prefix id            1        no            full        the path
 prefix delete, prefix not held              1        no            not found   the path
 prefix update, uncorrectable node on path   1        no            error       the path
+hit count read, key held                    1        no            done        3 buckets and counters
+hit count write, key held                   2        yes           done        3 buckets
+hit count read or write, key not held       1        no            not found   3 buckets
 hash row or ``ERROR_INJECT`` write          0        no            done
 ==========================================  =======  ============  ==========  =========================
 
 An update that reports full, not found or error changes nothing. The management chapter answers these
 outcomes with status 2, 1 and 4.
+
+Hit counts
+~~~~~~~~~~
+
+Each lane counts, for every MAC slot, the lookups whose MAC compare hit that slot, whatever the precedence
+makes of the hit. A count is 8 bits and stops at 255. Counts change in issue order with the updates: a lookup
+issued before a write hole is counted before the hole's update, one issued after it after. An insert that
+writes a binding sets both lanes' counts of its slot to one, also when it only rewrites the tag. A move carries
+the resident's counts to its new slot and sets the new binding's to one. A delete, an aging delete and a scrub
+read set them to zero (the scrub read after reading them), and a hit count write sets both to its byte. A hit
+count read answers with the counts as they were at its planning hole, lane A in bits 31:16 and lane B in 15:0.
+A core reset clears every count. Prefix records have no counts, and hit count commands of kind 1 are refused.
 
 MAC insert
 ~~~~~~~~~~

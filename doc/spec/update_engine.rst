@@ -19,10 +19,12 @@ Unit                    Work
                         record writes
 ``update_free_list``    lowest free node per depth and lowest free prefix id
 ``update_encode``       SECDED encoder of the lookup chapter's codes
+``update_engine``       the units above, the entry payloads, error injection, the hit counter work of each
+                        hole and the scrubber
 ======================  ========================================================================================
 
-A command leaves the FIFO into one of two plan slots, oldest first. A MAC or prefix command becomes a plan
-that needs a planning hole. A port, VLAN, default tag or precedence write, an error injection, a hash row write
+A command leaves the FIFO into one of two plan slots, oldest first. A MAC or prefix command, a hit count command
+and the scrubber's aging deletes and write-backs become plans that need a planning hole. A port, VLAN, default tag or precedence write, an error injection, a hash row write
 and a refused command need no reads and are ready at once. Only the oldest plan is decided. The decision
 turns it into an entry in the entry queue (four places, shared with the plans), and the oldest entry is
 completed either with its write hole or, when it writes nothing, at once. A status leaves for each command
@@ -41,9 +43,19 @@ Port                        Direction  Use
 ``status``                  out        ``update_status_t``: code, holes, write hole, ``issued``, ``last_sequence``
 ``mac_bindings``            out        MAC bindings held (``TABLE_STATE`` bits 13:0)
 ``prefixes_held``           out        prefixes held (``TABLE_STATE`` bits 26:16)
-``busy``                    out        a command, a plan, an entry or free list work is pending
+``busy``                    out        a command, a plan, an entry, free list work or scrubber work is pending
+``inject_register``         out        ``ERROR_INJECT`` as read, bit 31 cleared when a word takes the flip
 ``hash_write`` and fields   out        a hash row write that was accepted, to ``lookup_core``
-hole ports                  out/in     the hole inputs and reads of the lane chapter, same names
+``second_pulse``            in         one cycle in every second
+``aging_period``            in         ``AGING_PERIOD`` in seconds, 0 stops aging deletes
+``aging_enable``            in         both sides aligned, scrub reads stop while it is low
+``report_valid``,           out        an aging delete that wrote its binding, held until ``report_ready``
+``report``                             (``aging_report_t``: VLAN and MAC)
+``report_ready``            in         the report is taken
+``scrub_select``,           in         test input: the next scrub read takes this slot (RAM in bits 13:10,
+``scrub_select_slot``                  bucket in 9:0) and spends no budget, tied low in the image
+hole ports                  out/in     the hole inputs and reads of the lane chapter, same names, the hit
+                                       counter ports included
 ==========================  =========  ======================================================================
 
 The operands share the fields of ``update_command_t``:
@@ -60,8 +72,11 @@ VLAN write          6       ``vlan``, valid in ``flag``, ``tag``
 default tag         7       ``tag``
 precedence          8       ``tag[11:0]``
 hash row write      9       row in ``vlan[4:0]``, ``HASH_HIGH`` in ``flag``, value in ``mac[31:0]``
-error injection     10      table in ``vlan[1:0]``, first bit in ``mac[6:0]``, second in ``mac[14:8]``,
-                            second bit used when ``flag`` is set
+error injection     10      the ``ERROR_INJECT`` value in ``mac[31:0]``, armed when bit 31 is set
+hit count read      11      kind in ``flag`` (0 MAC), key as in the MAC delete
+hit count write     12      as the read, the byte for both lanes in ``tag[7:0]``
+write-back          13      the scrubber's, slot in ``mac[13:0]``, refused from the FIFO
+aging delete        14      the scrubber's, key as in the MAC delete, refused from the FIFO
 ==================  ======  ==========================================================================
 
 The status code follows the management chapter: 0 done, 1 not found, 2 table full, 3 refused (a port above
@@ -69,7 +84,10 @@ The status code follows the management chapter: 0 done, 1 not found, 2 table ful
 4 not applied because a word on the planning path was uncorrectable. ``holes`` counts every hole the command
 took, which is the hole count of the lookup chapter's table. A command with a write hole reports its status
 in the cycle after the hole, with ``issued`` and ``last_sequence`` as ``lookup_core`` presented them in the
-hole's issue cycle. A hash row write takes effect when it completes, after every earlier update has been
+hole's issue cycle. A hit count read writes nothing and reports in the cycle after its completion, with the
+record of its planning hole and its counts in ``data`` (lane A in bits 31:16, lane B in 15:0). Hit count
+commands of kind 1 (prefix records) are refused, because the prefix record counters are not built. The
+scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
 written, and it is accepted only if no binding is held after the earlier commands.
 
 Hole scheduling
@@ -81,7 +99,8 @@ may take a hole the engine chooses, in this order:
 1. the write hole of the oldest entry, if it writes;
 2. the next relocation hole of the oldest plan;
 3. the planning hole of the oldest plan that is still waiting for one, unless earlier updates of its table
-   hold it back.
+   hold it back;
+4. a scrub hole, if the scrubber asks for one and the engine holds no plan and no entry.
 
 A planning hole of a MAC command is held back while a MAC plan ahead of it is undecided or a MAC entry is not
 yet written. A planning hole of a prefix command is held back only while two earlier prefix updates are pending
@@ -186,7 +205,19 @@ Visibility bound
 
 An update becomes visible at the issue slot of its write hole. The bound is counted in core cycles from the
 cycle a command leaves the FIFO to that issue slot, or to its completion if it writes nothing, with holes at
-most one in ten cycles. It is 246 cycles (3.28 us), ``VISIBILITY_BOUND`` in ``update_schedule``.
+most one in ten cycles. It is 246 cycles (3.28 us), ``VISIBILITY_BOUND`` in ``update_schedule``, with the
+scrubber running.
+
+The bound is the invariant below at the worst intake, two MAC inserts that may both relocate behind two entries.
+Each insert has six holes still to come (planning, four relocation and write, 60 cycles), the hash and move
+timers (20 + 21 cycles) and two decisions, 103 cycles in all. With 9 cycles of wait for the next hole slot,
+10 for each of the two entries and 10 for a planning hole that a later plan may take first, the invariant
+gives 9 + 20 + 10 + 2 x 103 = 245 cycles after the cycle in which the command is counted as one, so 246.
+
+The scrubber leaves these figures as they were. A scrub hole is taken only while the engine holds no plan and
+no entry, so it can only take the hole slot just before a command enters, which the wait for the next hole slot
+already covers. The scrubber's aging deletes and write-backs enter the plan slots as MAC commands and are timed
+like a MAC delete, and a CPU command that enters behind one counts it among the plans ahead.
 
 The longest case found is a command behind another of its own table that needs as long, with two entries in
 the queue when it leaves the FIFO. For two MAC inserts that both relocate, the entries take their holes by
@@ -199,19 +230,19 @@ back-to-back replay of the update vectors, which hold no pair of relocating inse
 
 The proof takes ``update_schedule``, which holds every part of the engine that decides when a command moves:
 the slots, the readiness timers, the hole cap, the priorities, the hold on planning holes by table and the
-trie hold on decisions. The data path
-reaches it only through the class of the waiting command and the relocation and write flags of the oldest
-plan, and the proof leaves all three free in every cycle, with ``ready`` high after the reset. A command is
+trie hold on decisions, and the scrub hole. The data path
+reaches it only through the class of the waiting command, the relocation and write flags of the oldest
+plan and the scrubber's request, and the proof leaves all four free in every cycle, with ``ready`` high after
+the reset. A command is
 picked at will as it leaves the FIFO, and a counter times it to its completion. The bound is proved by
 k-induction (SymbiYosys with yices, depth 4) together with an invariant that bounds what is left of the
 picked command: the wait for the next hole slot, ten cycles for every entry ahead of it, and for every plan
 ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run and one per
 decision, plus ten cycles for the one planning hole that a later plan may take first. A prefix plan behind
 another prefix update that is undecided or unwritten counts the whole 71-cycle trie hold as still to come. The
-proof also shows the spacings of trie decisions given under hole scheduling. The invariant gives 246 cycles at
-the worst intake, two MAC
-inserts that may both relocate behind two entries, where the schedule needs 183, because it adds waits that
-in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
+proof also shows the spacings of trie decisions given under hole scheduling, and that a scrub hole is never
+taken while a plan or an entry is held. The schedule needs 183 cycles at the worst intake where the invariant
+gives 246, because the invariant adds waits that in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
 15 minutes and were stopped.
 
 Queue bound
@@ -226,51 +257,127 @@ command of a batch therefore waits for at most 63 commands and its own bound: 63
 Only relocating inserts take longer than the 75 cycles that a command has at the rated rate, so the FIFO is
 empty again before the next batch unless more than about a third of the batch are moves.
 
+The scrubber adds at most one command to these waits. Its command enters only while the FIFO is empty, so a
+batch can find one aging delete or write-back ahead of it, which is served like a MAC delete in 21 cycles:
+64 x 21 + 246 = 1,590 cycles (21.2 us) for a batch of MAC updates. A scrub hole is taken only while the engine
+is empty and delays no update. The scrubber itself waits for an empty engine, so under a storm that never lets
+the FIFO run empty its sweep stops until the storm ends.
+
 A storm of prefix updates alone is kept up with. Served back to back, 600 prefix inserts and deletes took
 39,290 cycles, 65.5 cycles each or 1.15 million a second (deletes of absent prefixes write nothing and hold the
 next trie decision for 37 cycles only). A run of prefix updates that all write is served at one per 72 cycles,
 1.04 million a second. The testbench's storms at the rated rate, in frames of 1 to 64 commands, measured at
-most 2,308 cycles from a command's arrival to its write hole with every command kind, and 4,376 cycles with
-prefix updates alone, where a frame of 64 prefix updates is served in about 4,200 cycles.
+most 2,383 cycles from a command's arrival to its write hole with every command kind and the scrubber running,
+and 4,376 cycles with prefix updates alone, where a frame of 64 prefix updates is served in about 4,200 cycles.
 
 Resources and timing
 --------------------
 
 Yosys (``read_slang``, ``synth_ecp5``) maps the engine alone, without ``lookup_core``, to the figures below, and
 nextpnr-ecp5 places and routes it out of context at a 100 MHz target (``--85k --package CABGA381 --speed 8
---placer static``), a third above the core clock to leave room for the full image.
+--out-of-context --placer static``), a third above the core clock to leave room for the full image. The counts
+of the first two rows come from ``synth_ecp5 -nowidelut``, which maps every multiplexer into LUT4, and the
+placed netlist from ``synth_ecp5``. The runs were made on the working tree of 21 December 2026. The ``-nowidelut``
+counts before the scrubber were taken in the same way from the last commit, and its placed figures are the ones
+recorded for that commit.
 
-==========================  ===================================================================
-Item                        Figure
-==========================  ===================================================================
-LUT4 after synthesis        14,285 (the requirements estimate 7,000 for this unit)
-logic cells after placing   16,533 of 83,640
-flip-flops                  7,497
-LUT RAM (DPR16X4)           171 (command FIFO, summary words, trie read buffer)
-DP16KD                      2 (free list bitmap)
-multipliers                 0
-Fmax, seeds 1, 2 and 3      95.6, 102.1 and 101.9 MHz
-==========================  ===================================================================
+==========================  =====================  ===================  ==================================
+Item                        With the scrubber      Before               Note
+==========================  =====================  ===================  ==================================
+LUT4, ``-nowidelut``        15,706                 14,087               the requirements estimate 7,000,
+                                                                        and 4,000 for the scrubber and
+                                                                        hit counters
+flip-flops                  7,844                  7,497
+LUT4 and PFUMX, placed      15,806 and 1,975       14,285 (LUT4)
+logic cells after placing   18,112 of 83,640       16,533
+LUT RAM (DPR16X4)           171                    171                  command FIFO, summary words, trie
+                                                                        read buffer
+DP16KD                      2                      2                    free list bitmap
+multipliers                 0                      0
+Fmax, seeds 1, 2 and 3      90.8, 95.7, 92.3 MHz   95.6, 102.1, 101.9
+==========================  =====================  ===================  ==================================
 
-The 100 MHz target is met on seeds 2 and 3. On seed 1 the critical path runs from the walk's operands through
-the span of new or freed depths into its register. The paths that limited earlier cuts were moved behind
-registers: the free list bitmap's block output (4.26 ns clock to output, not registered in the block), the free
-list's next word and release comparison, the trie read select, the hash of a resident, the first node's word of a
-trie decision and the depth the trie write picks. The engine uses about twice the LUTs of the estimate, most of
-them in the MAC unit (12 read words, the hashes of the residents, the relocation pairs) and the trie unit (the
-33-depth walk, the read buffer of two plans and the write).
+The engine meets its 75 MHz clock on every seed, and misses the 100 MHz aim on all three. The critical paths
+are in units the scrubber did not change: the free list's write address through its summary word (seeds 1
+and 3) and the trie unit's first depth into the word of a decision (seed 2). About 8 ns of their 10.4 to 11 ns
+are routing, and the scrubber's logic moved them by spreading the placement. Registering the free list's lowest
+index a cycle before its comparison was tried and gave 91.1, 78.3 and 76.4 MHz, with the critical path moving to
+the trie unit's span of new or freed depths on two seeds, so it was not kept. The first cut of the scrubber
+reached only 66 to 77 MHz (with ``-nowidelut``), because the aging decision and the scrub read took the counters
+of the slot through a select by the index of the first matching way, which put the priority encoder of the key
+compare and a 12-way multiplexer in front of the decision. The counters of the matching slot are now an OR of
+the matching ways, since at most one way matches, and the scrubbed slot's counters are selected by its
+registered slot number. A review of the engine for duplicated or over-wide logic found three things in the
+new logic and changed them: the scrub read and a write-back's planning read each selected an 82-bit word out of
+12 (the scrub read now goes through the MAC unit's capture, so one selection serves both), the aging key was
+kept twice, and a hit count read's data and record had been added to every entry of the queue, where they now
+use the value and hash fields that a MAC entry leaves free. Together they took 1,039 LUT4 and 276 flip-flops out
+of the first cut (16,647 LUT4). The engine uses about twice the LUTs of the estimate, most of them in the MAC
+unit (12 read words, the hashes of the residents, the relocation pairs) and the trie unit (the 33-depth walk,
+the read buffer of two plans and the write).
 
 Aging and scrubbing
 -------------------
 
-Aging and scrubbing are not built. The schedule has room for them as a fourth hole kind below planning holes,
-taken only when no update hole is due. As the updates chapter requires of a serialized engine, a scrub hole
-of a table must then wait until no plan or unwritten entry of that table is pending, and no later command of
-that table may be planned until the write-back or aging delete raised by the scrub read has been decided. The
-same holds for scrub reads of the trie, whose plans otherwise overlap, because the trie unit forwards only the
-last decided prefix update. A
-write-back or aging delete enters the plan slots as a plan of its table. The hit counters and the retention
-of entries for late hit reports come with the scrubber.
+The scrubber reads one MAC slot in each scrub hole, with both lanes' hit counters of that slot, and clears those
+counters in the same hole. Its pointer takes buckets 0 to 1,023 of RAM 0, then of RAM 1, and so on to RAM 11,
+and starts again. Every ``second_pulse`` while ``aging_enable`` is high adds 12,288 to a budget of 17 bits,
+which stops at its top, and every read that the pointer chooses spends ``AGING_PERIOD``, or 300 when
+``AGING_PERIOD`` is 0. The scrubber asks for a hole while the budget covers a read, so the table is swept once
+per aging period, in a burst of 12,288 / ``AGING_PERIOD`` reads after each second. At the reset period of 300 s
+the burst is 41 reads, and at a period of 1 s it is 12,288 reads, which take at least 1.6 ms of holes.
+
+When the reads return, in cycle 9 of the scrub hole, the scrubber raises:
+
+* an aging delete of the binding, if the word is readable, holds a valid binding, both counters are zero and
+  ``AGING_PERIOD`` is not 0;
+* otherwise a write-back, if the word was corrected;
+* otherwise nothing.
+
+A binding is therefore deleted by the first scrub read that finds both counters clear, one sweep after the read
+that cleared them, so it has been idle for between one and two aging periods.
+
+The raised command is offered to the plan slots as a MAC command (opcodes 14 and 13) and enters only when the
+FIFO is empty, behind every CPU command that was waiting. It takes its own planning hole:
+
+* The aging delete reads the key's candidate buckets and their counters. It writes when the key is held and
+  both counters of its slot are zero, and is cancelled otherwise, without a hole. A CPU insert of the key that
+  reaches the FIFO before the aging delete enters is planned and written first and sets the counters to one,
+  and a hit after the scrub read sets a counter, so either cancels the delete (DR-21). An insert that arrives
+  after the aging delete has entered is applied after it, as a new binding. Its write hole writes an all-zero word and
+  clears the counters, and ``report_valid`` rises in the next cycle.
+* The write-back selects the slot's bucket in its planning hole and writes the word as corrected by that read,
+  if the word still reads as corrected. It is cancelled when the word reads clean (it was rewritten since the
+  scrub read) or uncorrectable. Because the write-back reads the slot again, this engine needs no forwarding
+  for it, at the cost of one more hole than the updates chapter counts.
+
+Neither has a status. Both take an armed ``ERROR_INJECT`` of the MAC table like any other MAC word written.
+
+A scrub hole is taken only while the engine holds no plan and no entry, so no plan or unwritten entry of any
+table is pending at a scrub read, and the scrubber asks for no hole while a raised command or a report is
+waiting. Between a scrub read and the decision of what it raised, only CPU commands can be planned, and each of
+them is written before the raised command's own planning hole by the MAC serialization. A report waits in its
+register until ``report_ready``, and the scrubber reads nothing meanwhile, so no report is lost. While
+``aging_enable`` is low the scrubber neither reads nor adds to its budget, so a binding seen only on a side that
+is down is not aged during the outage (DR-10). With ``AGING_PERIOD`` 0 the sweep goes on at the 300 s pace for
+write-backs and raises no aging delete.
+
+The engine carries out the hit count rules of the lookup chapter with the counter inputs of each hole (lane
+chapter), taken from the decided entry in the hole's issue cycle:
+
+==========================  ===================================================================================
+Hole                        Counter work in the sub-tables of the slots written
+==========================  ===================================================================================
+MAC insert                  write 1 in the slot written
+MAC insert with a move      copy from the resident's old slot into its new one, write 1 in the old one
+MAC delete, aging delete    write 0
+hit count write             write the byte
+scrub read                  write 0 in the slot read, after the read
+planning hole               none, the 12 candidate slots are read
+==========================  ===================================================================================
+
+The trie nodes, the prefix records and the VLAN table are not scrubbed, so a corrected error in them stays
+until the word is written again. The prefix records have no hit counters.
 
 Verification
 ------------
@@ -280,7 +387,7 @@ Command (from the repository root)                                     Use
 =====================================================================  =========================================
 ``make -f sim/unit/update/update.mk update-unit``                      replay, protocol cases, storms, the
                                                                        prefix storms and the self-test,
-                                                                       Verilator, about 5 minutes
+                                                                       Verilator, about 8 minutes
 ``make -f sim/unit/update/update.mk update-lint``                      Verilator lint of the engine with ``-Wall``
 ``make -f formal/sby/proof.mk proof``                                  the visibility proof and its self-test
 =====================================================================  =========================================
@@ -289,20 +396,32 @@ The unit testbench runs ``lookup_core`` with the engine. It replays ``tests/case
 back to back and one command every 200 cycles, and compares every status, hole count and written word with the
 vectors, the words taken at the hole inputs in the cycle of their stage. It runs every case of
 ``tests/cases/update_protocol``: the testbench builds keys on the reset hash rows with the bucket pattern of the
-case and fills the other ways of every named bucket, and the case's statuses, lookups, copy counts and bound are
-checked together with the model. The four cases that need the scrubber or the hit counters
-(``aging_after_move``, ``aging_after_renew``, ``hit_after_delete``, ``write_back_after_insert``) cannot run, and
-``update-protocol`` fails on them until the scrubber exists. Two random storms at the rated rate, in frames of 1 to 64 commands, run with
-lookups on both lanes in 95 % of the cycles. The storm starts by crowding bucket triples, so that moves and
-full inserts occur, and mixes every command kind with error injection. The statuses and hole counts are
-compared with the model, and the event log is checked by ``ermine_model.check`` with every result and the
-four pairs of error counts. ``update-prefix-storm`` runs 600 prefix updates alone, back to back and at the
-rated rate, checks both runs in the same way and fails if the back-to-back run is served slower than 75 cycles
-a command. It also runs prefix plans back to back behind an insert whose first node carries one or two injected
-bit errors, which the trie unit must lay over the later walks as corrected or uncorrectable. The testbench also
-checks the hole spacing, the record of every write hole, the bound on every command, the port rules of the lane
-chapter, that every word input is zero without a write, and that every trie decision meets idle free lists and
-a finished walk. The self-test corrupts a written word of the vectors and a result of a storm log, runs a storm with a
-bound one cycle below the worst it measured and a protocol case with a wrong status, and passes only if all four
-fail. ``proof-selftest`` runs the proof's model without the invariant as a bounded check with a bound of 80 cycles,
-which a trace breaks.
+case and fills the other ways of every named bucket, and the case's statuses, lookups, copy counts, hit counts,
+aging reports and bound are checked together with the model. A case's scrub reads are forced through
+``scrub_select``, with ``AGING_PERIOD`` at 300 and no second pulse, and a planted bit is flipped in the block
+model's word before the read.
+
+Two random storms at the rated rate, in frames of 1 to 64 commands, run with lookups on both lanes in 95 % of
+the cycles. The storm starts by crowding bucket triples, so that moves and full inserts occur, and mixes every
+command kind with error injection and hit count reads and writes. Every other key of the crowded triples is
+never looked up, and besides the paced sweep (a second every 4,000 cycles, ``AGING_PERIOD`` 48) scrub reads are
+forced into the crowded buckets and into the slots that injected bits reach, so aging deletes and write-backs
+occur. ``report_ready`` is low in half of the cycles. The event log, with every scrub read, aging and
+write-back decision and scrubber write hole, is replayed by the unit's checker (``check`` in
+``sim/unit/update/update_cases.py``) against the model with a hit counter per lane and slot: it compares every
+status and hole count, every hit count read's data, every scrub read's word status and counters, every
+decision the scrubber raised and whether it wrote, the order of the reports, every result and the four pairs of
+error counts.
+
+``update-prefix-storm`` runs 600 prefix updates alone, back to back and at the rated rate, checks both runs in
+the same way and fails if the back-to-back run is served slower than 75 cycles a command. It also runs prefix
+plans back to back behind an insert whose first node carries one or two injected bit errors, which the trie
+unit must lay over the later walks as corrected or uncorrectable. The testbench also checks the hole spacing,
+the record of every write hole, the bound on every CPU command, the port rules of the lane chapter, that every
+word input is zero without a write, and that every trie decision meets idle free lists and a finished walk.
+
+The self-test corrupts a written word of the vectors, a result and a hit count of a storm log, runs a storm
+with a bound one cycle below the worst it measured, a protocol case with a wrong status and one with a wrong
+number of aging reports, and passes only if all six fail. ``proof-selftest`` runs the proof's model without the
+invariant as a bounded check with a bound of 80 cycles, which a trace breaks, and ``proof-scrub-selftest`` runs
+the proof on a copy of the schedule that takes a scrub hole beside a plan or an entry, which must fail.

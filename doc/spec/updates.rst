@@ -32,7 +32,9 @@ In a cycle that may take a hole, the engine takes the write hole of the oldest e
 relocation hole of the oldest plan, else the planning hole of the oldest plan still waiting for one. A scrub
 hole is taken only when no update hole is due. The scrubber's updates add to the hole counts of the lookup
 chapter: a scrub read takes one hole, a write-back one write hole (its reads were the scrub read), and an
-aging delete a planning hole and, if it is not cancelled, a write hole.
+aging delete a planning hole and, if it is not cancelled, a write hole. The update engine takes a scrub hole
+only while it holds no plan or entry, and its write-back reads the slot again in a planning hole of its own
+(update engine chapter).
 
 Plans and entries
 -----------------
@@ -131,6 +133,12 @@ after that lookup has rewritten the slot, the tracker moves the report to the re
 entry moved it, and drops the report when the entry deleted or replaced the binding. Hit counts therefore
 follow each binding exactly.
 
+A lane that changes its counters at the stage where the holes change them needs no report at all. The lane
+chapter's lanes count in cycle 8, and a hole reads, copies, sets and clears the counters in the same cycles,
+so the counters see lookups and holes in issue order. A lookup issued before a write hole is counted before
+the hole moves or clears its slot, which is what moving or dropping its report achieves, and the tracker keeps
+no entry for late hits.
+
 Scrub write-back
 ----------------
 
@@ -138,7 +146,9 @@ A scrub read that finds a corrected error in a word raises a write-back of the c
 raised an aging delete. The write-back takes a plan slot with the scrub read as its first read, and the
 scrubber waits for its decision before the next scrub read. It is
 cancelled when a forwarded entry writes the same slot, because that slot then holds a newer word with fresh
-check bits. Otherwise its write hole writes the corrected word.
+check bits. Otherwise its write hole writes the corrected word. A write-back that reads its slot again in a
+planning hole of its own, after every earlier update of the table has been written, needs no forwarding. It
+writes the word as that read corrected it, and is cancelled when the word reads clean or uncorrectable.
 
 Models
 ------
@@ -302,4 +312,8 @@ error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default`
 <i> then <result>`` changes at that write hole. The final checks are ``expect copies <K> <n>`` (slots holding
 the key), ``expect hits sub <s> of <K> lane <L> <n>`` and ``expect aging-reports <n>``. Every lookup is also
 checked by the scoreboard with the write-hole records. The cycles in the cases are set for the 80-cycle lane
-so that the interleaving of the counterexample occurs, rather than copied from the models.
+so that the interleaving of the counterexample occurs, rather than copied from the models, except in
+``hit_after_delete``, whose lookup must fall between a planning hole and a write hole that the update engine
+issues 10 to 20 cycles apart. A preload marked ``idle`` is followed by a scrub read of its slot, which clears the
+counters that its insert set. ``expect hits`` is read by a scrub read of the slot after the end, and ``expect
+aging-reports`` counts the reports the engine raised.

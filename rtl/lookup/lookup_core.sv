@@ -45,6 +45,12 @@ module lookup_core
   input  logic [1:0][ENTRY_WORD-1:0]                  hole_vlan_word,
   input  logic                                        hole_port_write,
   input  logic [16:0]                                 hole_port_entry,
+  input  logic                                        hole_count_select,
+  input  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      hole_count_bucket,
+  input  count_mode_t [SUB_TABLES-1:0]                hole_count_mode,
+  input  logic [SUB_TABLES-1:0][1:0]                  hole_count_way,
+  input  logic [COUNT_BITS-1:0]                       hole_count_value,
+  input  logic [3:0]                                  hole_count_source,
 
   // hole reads
   output logic                                        hole_mac_valid,
@@ -56,6 +62,8 @@ module lookup_core
   output record_read_t [1:0]                          hole_record_read,
   output entry_read_t [1:0]                           hole_vlan_read,
   output logic [1:0][16:0]                            hole_port_read,
+  output logic                                        hole_count_valid,
+  output logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
 
   // registers
   input  logic                                        hash_write,
@@ -106,6 +114,8 @@ module lookup_core
   logic [1:0]                                    mac_hole;
   status_t [1:0][MAC_RAMS-1:0]                   mac_status;
   logic [1:0]                                    mac_hit;
+  logic [1:0][3:0]                               mac_hit_ram;
+  logic [1:0][MAC_RAMS-1:0]                      mac_match;
   logic [1:0]                                    mac_error;
   logic [1:0][15:0]                              mac_tag;
 
@@ -292,12 +302,85 @@ module lookup_core
     .status     (mac_status),
     .hole_read  (hole_mac_read),
     .hit        (mac_hit),
+    .hit_ram    (mac_hit_ram),
+    .slot_match (mac_match),
     .error      (mac_error),
     .tag        (mac_tag)
   );
 
   assign hole_mac_valid = kind[0][RETURN_MAC] == SLOT_HOLE;
   assign hole_bucket_read = {bucket[1][RETURN_MAC], bucket[0][RETURN_MAC]};
+
+  // hit counters of the mac slots, one set per lane, counted in cycle 8 from the slot that hit; a hole reads
+  // them in the same cycles and changes them as the update engine tells
+  logic [1:0][SUB_TABLES-1:0][WAYS-1:0]                  count_write;
+  logic [1:0][SUB_TABLES-1:0][COUNT_BITS-1:0]            count_value;
+  logic [1:0][SUB_TABLES-1:0][WAYS-1:0][COUNT_BITS-1:0]  counts;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]                                            hit_counted;
+  logic [1:0][13:0]                                      hit_slot;
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar l = 0; l < LANES; l++) begin : counting
+    logic [MAC_RAMS-1:0][COUNT_BITS-1:0] slot_count;
+    logic                                counting_lookup;
+    logic                                hole_change;
+
+    assign slot_count = counts[l];
+    assign counting_lookup = kind[l][STAGE_COUNT_CHANGE] == SLOT_LOOKUP;
+    assign hit_counted[l] = counting_lookup && mac_hit[l];
+    assign hit_slot[l] = {mac_hit_ram[l], bucket[l][STAGE_COUNT_CHANGE][mac_hit_ram[l] / 4'(WAYS)]};
+    assign hole_change = kind[l][STAGE_COUNT_CHANGE] == SLOT_HOLE;
+
+    for (genvar m = 0; m < SUB_TABLES; m++) begin : sub_table
+      logic [BUCKET_BITS-1:0] address;
+
+      assign address = kind[l][STAGE_COUNT] == SLOT_HOLE && hole_count_select ? hole_count_bucket[m]
+                     : bucket[l][STAGE_COUNT][m];
+
+      // at most one slot matches, so its counter is picked by an OR rather than by the index of the match
+      logic [WAYS-1:0] matched;
+
+      assign matched = mac_match[l][m*WAYS +: WAYS];
+
+      always_comb begin
+        count_write[l][m] = '0;
+        count_value[l][m] = '0;
+        if (kind[l][STAGE_COUNT_CHANGE] == SLOT_CLEAR) begin
+          count_write[l][m] = '1;
+        end else if (counting_lookup) begin
+          count_write[l][m] = matched;
+          for (int w = 0; w < WAYS; w++)
+            if (matched[w])
+              count_value[l][m] = count_value[l][m] | (counts[l][m][w] == '1 ? counts[l][m][w]
+                                                       : counts[l][m][w] + COUNT_BITS'(1));
+        end else if (hole_change && hole_count_mode[m] != COUNT_KEEP) begin
+          count_write[l][m][hole_count_way[m]] = 1'b1;
+          count_value[l][m] = hole_count_mode[m] == COUNT_COPY ? slot_count[hole_count_source] : hole_count_value;
+        end
+      end
+
+      lookup_count #(.SLOTS(WAYS)) counter (
+        .clock        (clock),
+        .reset        (reset),
+        .read_address (address),
+        .count        (counts[l][m]),
+        .write        (count_write[l][m]),
+        .write_value  (count_value[l][m])
+      );
+    end
+
+    always_ff @(posedge clock)
+      if (hole_change)
+        hole_count_read[l] <= slot_count;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      hole_count_valid <= 1'b0;
+    else
+      hole_count_valid <= kind[0][STAGE_COUNT_CHANGE] == SLOT_HOLE;
+  end
 
   // trie: depth d read in cycle 2d+1, its word corrected in 2d+3
   logic [1:0][TRIE_LEVELS-1:0][NODE_BITS-1:0] node_address;

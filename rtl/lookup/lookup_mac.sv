@@ -20,6 +20,8 @@ module lookup_mac
 
   // result, cycle 8
   output logic [1:0]                                    hit,
+  output logic [1:0][3:0]                               hit_ram,
+  output logic [1:0][MAC_RAMS-1:0]                      slot_match,
   output logic [1:0]                                    error,
   output logic [1:0][15:0]                              tag
 );
@@ -32,6 +34,8 @@ module lookup_mac
   logic [1:0][MAC_RAMS-1:0][MAC_DATA-1:0]               raw;
   logic [1:0][MAC_RAMS-1:0][MAC_WORD-MAC_DATA-1:0]      syndrome;
   logic [1:0][MAC_RAMS-1:0]                             match;
+
+  assign slot_match = match;
   logic [1:0][MAC_RAMS-1:0][15:0]                       slot_tag;
 
   // the 60 blocks lie all over the die, so their addresses leave registers that feed nothing else
@@ -102,11 +106,13 @@ module lookup_mac
     // cycle 8: the first matching slot gives the tag
     always_comb begin
       hit[p] = 1'b0;
+      hit_ram[p] = '0;
       tag[p] = '0;
       error[p] = 1'b0;
       for (int r = MAC_RAMS - 1; r >= 0; r--) begin
         if (match[p][r]) begin
           hit[p] = 1'b1;
+          hit_ram[p] = 4'(r);
           tag[p] = slot_tag[p][r];
         end
         if (status[p][r] == STATUS_UNCORRECTABLE)

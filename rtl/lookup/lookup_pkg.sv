@@ -41,6 +41,20 @@ package lookup_pkg;
   // cycle in which a hole's read words are presented
   localparam int RETURN_MAC = STAGE_MAC + 6;
 
+  // hit counters: read in cycle 4, changed in cycle 8 when the slot that hit is known, written in cycle 9, and a
+  // hole's counter reads presented in cycle 9
+  localparam int COUNT_BITS = 8;
+  localparam int STAGE_COUNT = 4;
+  localparam int STAGE_COUNT_CHANGE = RETURN_MAC;
+  localparam int RETURN_COUNT = STAGE_COUNT_CHANGE + 1;
+
+  // counter work of a hole in one sub-table, the same on both lanes
+  typedef enum logic [1:0] {
+    COUNT_KEEP  = 2'd0,
+    COUNT_WRITE = 2'd1,
+    COUNT_COPY  = 2'd2
+  } count_mode_t;
+
   function automatic int stage_node(input int depth);
     return 2 * depth + 1;
   endfunction

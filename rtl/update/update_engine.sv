@@ -2,6 +2,7 @@ module update_engine
   import ermine_pkg::*;
   import lookup_pkg::*;
   import update_pkg::*;
+  import management_pkg::*;
 #(
   parameter int FIFO_DEPTH_LOG2 = 6
 ) (
@@ -17,6 +18,17 @@ module update_engine
   output logic [13:0]                                 mac_bindings,
   output logic [10:0]                                 prefixes_held,
   output logic                                        busy,
+  output logic [31:0]                                 inject_register,
+
+  // scrubber and aging
+  input  logic                                        second_pulse,
+  input  logic [15:0]                                 aging_period,
+  input  logic                                        aging_enable,
+  output logic                                        report_valid,
+  output aging_report_t                               report,
+  input  logic                                        report_ready,
+  input  logic                                        scrub_select,
+  input  logic [13:0]                                 scrub_select_slot,
 
   // lookup core
   input  logic                                        ready,
@@ -44,7 +56,14 @@ module update_engine
   output logic [1:0][ENTRY_WORD-1:0]                  hole_vlan_word,
   output logic                                        hole_port_write,
   output logic [16:0]                                 hole_port_entry,
+  output logic                                        hole_count_select,
+  output logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      hole_count_bucket,
+  output count_mode_t [SUB_TABLES-1:0]                hole_count_mode,
+  output logic [SUB_TABLES-1:0][1:0]                  hole_count_way,
+  output logic [COUNT_BITS-1:0]                       hole_count_value,
+  output logic [3:0]                                  hole_count_source,
   input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
+  input  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
   // plans read the buckets and the trie through port a only
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
@@ -60,9 +79,12 @@ module update_engine
   // command fifo
   logic            fifo_empty;
   logic            fifo_full;
+  update_command_t fifo_command;
   update_command_t waiting_command;
   logic            intake;
   logic            intake_slot;
+  logic            raised_valid;
+  update_command_t raised_command;
 
   assign command_ready = !fifo_full;
 
@@ -72,15 +94,27 @@ module update_engine
     .write      (command_valid),
     .write_data (command),
     .full       (fifo_full),
-    .read       (intake),
-    .read_data  (waiting_command),
+    .read       (intake && !fifo_empty),
+    .read_data  (fifo_command),
     .empty      (fifo_empty)
   );
+
+  // a scrubber command enters only when no cpu command waits, and the opcodes of scrubber work are refused
+  // from the fifo
+  always_comb begin
+    waiting_command = raised_command;
+    if (!fifo_empty) begin
+      waiting_command = fifo_command;
+      if (fifo_command.opcode == OP_WRITE_BACK || fifo_command.opcode == OP_AGING_DELETE)
+        waiting_command.opcode = OP_NONE;
+    end
+  end
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic plan_class_t class_of(input update_command_t next);
     case (next.opcode)
-      OP_MAC_INSERT, OP_MAC_DELETE:       return CLASS_MAC;
+      OP_MAC_INSERT, OP_MAC_DELETE, OP_AGING_DELETE, OP_WRITE_BACK: return CLASS_MAC;
+      OP_HIT_READ, OP_HIT_WRITE:          if (!next.flag) return CLASS_MAC;
       OP_PREFIX_INSERT, OP_PREFIX_DELETE: if (next.vlan <= 12'd32) return CLASS_TRIE;
       OP_PORT_WRITE:                      if (next.vlan < 12'(PORTS)) return CLASS_WRITE;
       OP_VLAN_WRITE, OP_DEFAULT_TAG, OP_PRECEDENCE: return CLASS_WRITE;
@@ -107,6 +141,8 @@ module update_engine
   logic        complete;
   logic [2:0]  complete_holes;
   logic        schedule_busy;
+  logic        scrub_request;
+  logic [13:0] scrub_target;
 
   always_comb
     waiting_class = class_of(waiting_command);
@@ -115,10 +151,11 @@ module update_engine
     .clock                (clock),
     .reset                (reset),
     .ready                (ready),
-    .waiting              (!fifo_empty),
+    .waiting              (!fifo_empty || raised_valid),
     .waiting_class        (waiting_class),
     .intake               (intake),
     .intake_slot          (intake_slot),
+    .scrub_request        (scrub_request),
     .head_class           (head_class),
     .head_relocated       (head_relocated),
     .head_relocate        (head_relocate),
@@ -136,8 +173,9 @@ module update_engine
   logic free_initialized;
   logic free_busy;
   logic free_start;
+  logic scrub_busy;
 
-  assign busy = schedule_busy || !fifo_empty || free_busy || !free_initialized;
+  assign busy = schedule_busy || !fifo_empty || free_busy || !free_initialized || scrub_busy;
 
   // commands of the plans, oldest first
   update_command_t [1:0] plan_command;
@@ -148,10 +186,10 @@ module update_engine
   // struct members
   logic                plan_hole;
   logic                relocation_hole;
+  logic                scrub_hole;
   plan_class_t         planned_class;
   logic                mac_plan_hole;
   logic                trie_plan_hole;
-  logic                planned_mac_insert;
   logic                planned_prefix_insert;
   logic [KEY_BITS-1:0] planned_key;
   logic [31:0]         planned_prefix;
@@ -166,9 +204,9 @@ module update_engine
     planned_class = class_of(planned);
     plan_hole = hole && hole_kind == HOLE_PLAN;
     relocation_hole = hole && hole_kind == HOLE_RELOCATION;
+    scrub_hole = hole && hole_kind == HOLE_SCRUB;
     mac_plan_hole = plan_hole && planned_class == CLASS_MAC;
     trie_plan_hole = plan_hole && planned_class == CLASS_TRIE;
-    planned_mac_insert = planned.opcode == OP_MAC_INSERT;
     planned_prefix_insert = planned.opcode == OP_PREFIX_INSERT;
     planned_key = {planned.vlan, planned.mac};
     planned_prefix = prefix_of(planned);
@@ -191,20 +229,25 @@ module update_engine
   logic [1:0][BUCKET_BITS-1:0]                 mac_bucket;
   logic [1:0][MAC_DATA-1:0]                    mac_data;
   logic signed [1:0]                           mac_change;
+  logic [1:0][COUNT_BITS-1:0]                  mac_found_count;
+  mac_read_t                                   mac_slot_read;
+  logic [1:0][COUNT_BITS-1:0]                  mac_slot_count;
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket;
 
   update_mac_plan mac_plan (
     .clock             (clock),
     .reset             (reset),
-    .plan_hole         (mac_plan_hole),
-    .plan_insert       (planned_mac_insert),
+    .plan_hole         (mac_plan_hole || scrub_hole),
+    .plan_opcode       (scrub_hole ? OP_WRITE_BACK : planned.opcode),
     .plan_key          (planned_key),
+    .plan_ram          (scrub_hole ? scrub_target[13:10] : planned.mac[13:10]),
     .plan_tag          (planned_tag),
     .relocation_hole   (relocation_hole),
     .relocation_index  (relocation_index),
     .relocation_bucket (relocation_bucket),
     .hole_mac_read     (hole_mac_read),
     .plan_bucket_read  (hole_bucket_read[0]),
+    .hole_count_read   (hole_count_read),
     .hash_rows         (hash_rows),
     .relocated         (head_relocated),
     .relocate          (mac_relocate),
@@ -213,7 +256,10 @@ module update_engine
     .write_ram         (mac_ram),
     .write_bucket      (mac_bucket),
     .write_data        (mac_data),
-    .binding_change    (mac_change)
+    .binding_change    (mac_change),
+    .found_count       (mac_found_count),
+    .slot_read         (mac_slot_read),
+    .slot_count        (mac_slot_count)
   );
 
   logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free;
@@ -301,6 +347,9 @@ module update_engine
 
   logic                inject_armed;
   logic [1:0]          inject_table;
+  logic [6:0]          inject_first;
+  logic [6:0]          inject_second;
+  logic                inject_second_used;
   logic [MAC_WORD-1:0] inject_mask;
   logic [1:0]          inject_double;
   logic [MAC_WORD-1:0] inject_request;
@@ -310,9 +359,12 @@ module update_engine
   always_comb begin
     inject_request = '0;
     for (int j = 0; j < MAC_WORD; j++)
-      if (head.mac[6:0] == 7'(j) || (head.flag && head.mac[14:8] == 7'(j)))
+      if (head.mac[14:8] == 7'(j) || (head.mac[23] && head.mac[22:16] == 7'(j)))
         inject_request[j] = 1'b1;
   end
+
+  assign inject_register = {inject_armed, 7'd0, inject_second_used, inject_second, 1'b0, inject_first, 6'd0,
+                            inject_table};
 
   always_comb begin
     inject_used = 1'b0;
@@ -320,7 +372,7 @@ module update_engine
     record_flip = '0;
     if (decide && inject_armed)
       case (head_class)
-        CLASS_MAC: inject_used = inject_table == TABLE_MAC && mac_valid[0];
+        CLASS_MAC: inject_used = inject_table == TABLE_MAC && mac_valid[0] && head.opcode != OP_HIT_WRITE;
         CLASS_TRIE:
           if (trie_writes && trie_nodes && inject_table == TABLE_TRIE) begin
             inject_used = 1'b1;
@@ -354,6 +406,9 @@ module update_engine
     if (reset) begin
       inject_armed <= 1'b0;
       inject_table <= '0;
+      inject_first <= '0;
+      inject_second <= '0;
+      inject_second_used <= 1'b0;
       inject_mask <= '0;
       inject_double <= '0;
       mac_bindings <= '0;
@@ -362,8 +417,11 @@ module update_engine
       if (inject_used)
         inject_armed <= 1'b0;
       if (head.opcode == OP_INJECT) begin
-        inject_armed <= 1'b1;
-        inject_table <= head.vlan[1:0];
+        inject_armed <= head.mac[31];
+        inject_table <= head.mac[1:0];
+        inject_first <= head.mac[14:8];
+        inject_second <= head.mac[22:16];
+        inject_second_used <= head.mac[23];
         inject_mask <= inject_request;
         inject_double <= {two_bits(NODE_WORD'(inject_request[LEAF_WORD-1:0])), two_bits(inject_request[NODE_WORD-1:0])};
       end
@@ -390,6 +448,16 @@ module update_engine
       mac_entry_flip <= inject_used ? inject_mask : '0;
     end
   end
+
+  // record of the last mac planning hole, which a hit count read reports because it writes nothing
+  logic [1:0]      plan_issued;
+  logic [1:0][8:0] plan_last_sequence;
+
+  always_ff @(posedge clock)
+    if (mac_plan_hole) begin
+      plan_issued <= issued;
+      plan_last_sequence <= last_sequence;
+    end
 
   // entries in command order, as the schedule holds them
   typedef struct packed {
@@ -423,7 +491,15 @@ module update_engine
     decided.hash = head.mac[31:0];
     decided.flag = head.flag;
     case (head_class)
-      CLASS_MAC:  decided.code = mac_code;
+      CLASS_MAC: begin
+        // a hit count read keeps its counts in value and the record of its planning hole in hash
+        decided.code = mac_code;
+        decided.value = 24'(head.tag[COUNT_BITS-1:0]);
+        if (head.opcode == OP_HIT_READ) begin
+          decided.value = 24'({mac_found_count[0], mac_found_count[1]});
+          decided.hash = 32'({plan_issued, plan_last_sequence});
+        end
+      end
       CLASS_TRIE: decided.code = trie_code;
       CLASS_WRITE:
         case (head.opcode)
@@ -485,12 +561,17 @@ module update_engine
       status_valid <= 1'b0;
       hash_write <= 1'b0;
       if (complete) begin
-        status_valid <= 1'b1;
+        status_valid <= oldest.opcode != OP_AGING_DELETE && oldest.opcode != OP_WRITE_BACK;
         status.code <= oldest.code;
         status.holes <= complete_holes;
         status.write_hole <= write_hole;
         status.issued <= issued;
         status.last_sequence <= last_sequence;
+        status.data <= '0;
+        if (oldest.opcode == OP_HIT_READ) begin
+          {status.issued, status.last_sequence} <= oldest.hash[19:0];
+          status.data <= {8'd0, oldest.value[15:8], 8'd0, oldest.value[7:0]};
+        end
         hash_write <= oldest.opcode == OP_HASH_WRITE && oldest.code == CODE_DONE;
       end
     end
@@ -542,16 +623,23 @@ module update_engine
   // mac accesses in cycle 2, set up in cycle 1: the two ports of a sub-table never share a bucket when one of
   // them writes
   logic                     relocation_next;
+  logic                     select_next;
+  logic [BUCKET_BITS-1:0]   select_bucket;
   logic                     mac_write_next;
   logic [1:0][MAC_WORD-1:0] mac_stored;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       relocation_next <= 1'b0;
+      select_next <= 1'b0;
+      select_bucket <= '0;
       mac_write_next <= 1'b0;
     end else begin
       relocation_next <= relocation_hole;
-      mac_write_next <= write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE);
+      select_next <= scrub_hole || (mac_plan_hole && planned.opcode == OP_WRITE_BACK);
+      select_bucket <= scrub_hole ? scrub_target[BUCKET_BITS-1:0] : planned.mac[BUCKET_BITS-1:0];
+      mac_write_next <= write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
+                                       || oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK);
     end
   end
 
@@ -576,6 +664,10 @@ module update_engine
       if (relocation_next) begin
         hole_bucket_select <= 2'b11;
         hole_bucket <= relocation_bucket;
+      end
+      if (select_next) begin
+        hole_bucket_select <= 2'b11;
+        hole_bucket <= {2 * SUB_TABLES{select_bucket}};
       end
       if (mac_write_next) begin
         hole_bucket_select <= 2'b11;
@@ -660,6 +752,196 @@ module update_engine
       vlan_value[vlan_in] <= oldest.value;
     if (port_hole)
       port_value[port_in] <= oldest.value[16:0];
+  end
+
+  // hit counter work of a write or scrub hole, taken in its issue cycle and presented at the counter stages
+  localparam int MAC_SLOTS = MAC_RAMS * (1 << BUCKET_BITS);
+
+  logic [RETURN_COUNT:1]                  count_at;
+  logic                                   count_work;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0] count_bucket;
+  count_mode_t [SUB_TABLES-1:0]           count_mode;
+  logic [SUB_TABLES-1:0][1:0]             count_way;
+  logic [COUNT_BITS-1:0]                  count_value;
+  logic [3:0]                             count_source;
+  logic                                   mac_hole;
+
+  always_comb begin
+    mac_hole = write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
+                              || oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK
+                              || oldest.opcode == OP_HIT_WRITE);
+    count_work = scrub_hole || mac_hole;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      count_at <= '0;
+    else
+      count_at <= {count_at[RETURN_COUNT-1:1], count_work};
+  end
+
+  // a move carries the resident's counters to its new slot and starts the new binding's at one, an insert
+  // starts them at one, a delete or a scrub read clears them and a hit count write sets them
+  always_ff @(posedge clock) begin
+    if (count_work) begin
+      count_mode <= {SUB_TABLES{COUNT_KEEP}};
+      count_way <= '0;
+      count_value <= '0;
+      count_source <= mac_entry_ram[1];
+      for (int m = 0; m < SUB_TABLES; m++) begin
+        count_bucket[m] <= scrub_hole ? scrub_target[BUCKET_BITS-1:0] : '0;
+        for (int e = 0; e < 2; e++)
+          if (!scrub_hole && mac_entry_ram[e] / 4'(WAYS) == 4'(m) && (e == 0 || mac_entry_valid[1]))
+            count_bucket[m] <= mac_entry_bucket[e];
+      end
+      if (scrub_hole) begin
+        count_mode[scrub_target[13:10] / 4'(WAYS)] <= COUNT_WRITE;
+        count_way[scrub_target[13:10] / 4'(WAYS)] <= 2'(scrub_target[13:10] % 4'(WAYS));
+      end else begin
+        case (oldest.opcode)
+          OP_MAC_INSERT: begin
+            count_value <= COUNT_BITS'(1);
+            count_mode[mac_entry_ram[0] / 4'(WAYS)] <= mac_entry_valid[1] ? COUNT_COPY : COUNT_WRITE;
+            count_way[mac_entry_ram[0] / 4'(WAYS)] <= 2'(mac_entry_ram[0] % 4'(WAYS));
+            if (mac_entry_valid[1]) begin
+              count_mode[mac_entry_ram[1] / 4'(WAYS)] <= COUNT_WRITE;
+              count_way[mac_entry_ram[1] / 4'(WAYS)] <= 2'(mac_entry_ram[1] % 4'(WAYS));
+            end
+          end
+          OP_MAC_DELETE, OP_AGING_DELETE, OP_HIT_WRITE: begin
+            count_value <= oldest.opcode == OP_HIT_WRITE ? oldest.value[COUNT_BITS-1:0] : '0;
+            count_mode[mac_entry_ram[0] / 4'(WAYS)] <= COUNT_WRITE;
+            count_way[mac_entry_ram[0] / 4'(WAYS)] <= 2'(mac_entry_ram[0] % 4'(WAYS));
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    hole_count_select = count_at[STAGE_COUNT];
+    hole_count_bucket = count_at[STAGE_COUNT] ? count_bucket : '0;
+    hole_count_mode = count_at[STAGE_COUNT_CHANGE] ? count_mode : {SUB_TABLES{COUNT_KEEP}};
+    hole_count_way = count_way;
+    hole_count_value = count_value;
+    hole_count_source = count_source;
+  end
+
+  // scrubber: one mac slot per scrub hole, a sweep of every slot per aging period. Every second adds one sweep
+  // of slots to the budget and each read spends the period in seconds, so reads come in a burst after each
+  // second. A period of 0 keeps the pace of the reset period and raises no aging delete
+  typedef enum logic [1:0] {
+    SCRUB_IDLE,
+    SCRUB_READING,
+    SCRUB_RAISED
+  } scrub_state_t;
+
+  scrub_state_t        scrub_state;
+  logic [16:0]         scrub_budget;
+  logic [15:0]         scrub_cost;
+  logic [13:0]         scrub_pointer;
+  logic [13:0]         scrub_slot;
+  logic                scrub_return;
+
+  // a scrub read and its outcome, for the testbench
+  mac_read_t                  scrub_word;
+  logic [1:0][COUNT_BITS-1:0] scrub_count;
+  logic                       scrub_aging;
+  logic                       scrub_write_back;
+
+  logic [17:0] scrub_sum;
+  logic [16:0] scrub_budget_next;
+
+  assign scrub_cost = aging_period == '0 ? 16'd300 : aging_period;
+
+  always_comb begin
+    scrub_sum = {1'b0, scrub_budget};
+    if (second_pulse && aging_enable)
+      scrub_sum = scrub_sum + 18'(MAC_SLOTS);
+    if (scrub_hole && !scrub_select)
+      scrub_sum = scrub_sum - 18'(scrub_cost);
+    scrub_budget_next = scrub_sum[17] ? '1 : scrub_sum[16:0];
+  end
+  assign scrub_request = scrub_state == SCRUB_IDLE && !report_valid
+                         && (scrub_select || (aging_enable && scrub_budget >= 17'(scrub_cost)));
+  assign scrub_return = count_at[RETURN_COUNT] && scrub_state == SCRUB_READING;
+  assign scrub_target = scrub_select ? scrub_select_slot : scrub_pointer;
+  assign scrub_busy = scrub_state != SCRUB_IDLE;
+  assign raised_valid = scrub_state == SCRUB_RAISED;
+
+  // the mac planner takes the scrub read like a write-back's planning read
+  always_comb begin
+    scrub_word = mac_slot_read;
+    scrub_count = mac_slot_count;
+    scrub_aging = aging_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
+                  && scrub_count == '0;
+    scrub_write_back = !scrub_aging && scrub_word.status == STATUS_CORRECTED;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      scrub_state <= SCRUB_IDLE;
+      scrub_budget <= '0;
+      scrub_pointer <= '0;
+      scrub_slot <= '0;
+      raised_command <= '0;
+    end else begin
+      scrub_budget <= scrub_budget_next;
+
+      case (scrub_state)
+        SCRUB_IDLE:
+          if (scrub_hole) begin
+            scrub_state <= SCRUB_READING;
+            scrub_slot <= scrub_target;
+            if (!scrub_select)
+              scrub_pointer <= scrub_pointer[BUCKET_BITS-1:0] != '1 ? scrub_pointer + 14'd1
+                             : scrub_pointer[13:10] == 4'(MAC_RAMS - 1) ? '0 : {scrub_pointer[13:10] + 4'd1, 10'd0};
+          end
+        SCRUB_READING:
+          if (scrub_return) begin
+            scrub_state <= scrub_state_t'(scrub_aging || scrub_write_back ? SCRUB_RAISED : SCRUB_IDLE);
+            raised_command <= '0;
+            raised_command.opcode <= update_opcode_t'(scrub_aging ? OP_AGING_DELETE : OP_WRITE_BACK);
+            raised_command.vlan <= scrub_aging ? scrub_word.data[59:48] : '0;
+            raised_command.mac <= scrub_aging ? scrub_word.data[47:0] : 48'(scrub_slot);
+          end
+        default:
+          if (intake && fifo_empty)
+            scrub_state <= SCRUB_IDLE;
+      endcase
+    end
+  end
+
+  // decisions on scrubber work, for the testbench
+  // verilator lint_off UNUSEDSIGNAL
+  logic [KEY_BITS-1:0] aging_key;
+  logic aging_decided;
+  logic write_back_decided;
+  logic aging_write_hole;
+  logic write_back_write_hole;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign aging_key = {raised_command.vlan, raised_command.mac};
+  assign aging_decided = decide && head.opcode == OP_AGING_DELETE;
+  assign write_back_decided = decide && head.opcode == OP_WRITE_BACK;
+  assign aging_write_hole = write_hole && oldest.opcode == OP_AGING_DELETE;
+  assign write_back_write_hole = write_hole && oldest.opcode == OP_WRITE_BACK;
+
+  // aging reports, one at a time; the scrubber reads nothing while one waits, so none is lost
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      report_valid <= 1'b0;
+      report <= '0;
+    end else begin
+      if (report_valid && report_ready)
+        report_valid <= 1'b0;
+      if (write_hole && oldest.opcode == OP_AGING_DELETE) begin
+        report_valid <= 1'b1;
+        report.vlan <= raised_command.vlan;
+        report.mac <= raised_command.mac;
+      end
+    end
   end
 
 endmodule

@@ -7,8 +7,9 @@ module update_mac_plan
 
   // holes of the plan, in their issue cycles
   input  logic                                        plan_hole,
-  input  logic                                        plan_insert,
+  input  update_opcode_t                              plan_opcode,
   input  logic [KEY_BITS-1:0]                         plan_key,
+  input  logic [3:0]                                  plan_ram,
   input  logic [15:0]                                 plan_tag,
   input  logic                                        relocation_hole,
   input  logic [1:0]                                  relocation_index,
@@ -17,6 +18,7 @@ module update_mac_plan
   // reads
   input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
   input  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      plan_bucket_read,
+  input  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
   input  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
 
   // outcome, two cycles after the planning reads or 13 after the last relocation reads
@@ -27,21 +29,28 @@ module update_mac_plan
   output logic [1:0][3:0]                             write_ram,
   output logic [1:0][BUCKET_BITS-1:0]                 write_bucket,
   output logic [1:0][MAC_DATA-1:0]                    write_data,
-  output logic signed [1:0]                           binding_change
+  output logic signed [1:0]                           binding_change,
+  output logic [1:0][COUNT_BITS-1:0]                  found_count,
+  output mac_read_t                                   slot_read,
+  output logic [1:0][COUNT_BITS-1:0]                  slot_count
 );
 
   localparam int RESIDENTS = MAC_RAMS;
 
   // planning reads, registered as they are presented
-  logic [RETURN_MAC:1]                        plan_at;
+  logic [RETURN_COUNT:1]                      plan_at;
   logic [RETURN_MAC:1]                        relocation_at;
   logic [RETURN_MAC:1][1:0]                   relocation_at_index;
+  update_opcode_t                             opcode;
   logic                                       insert;
+  logic                                       write_back;
+  logic [3:0]                                 slot_ram;
   logic [KEY_BITS-1:0]                        key;
   logic [15:0]                                tag;
   logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]     bucket;
   logic [RESIDENTS-1:0][MAC_DATA-1:0]         slot;
   logic [RESIDENTS-1:0]                       readable;
+  logic [RESIDENTS-1:0]                       corrected;
   logic [RESIDENTS-1:0]                       match;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -49,23 +58,28 @@ module update_mac_plan
       plan_at <= '0;
       relocation_at <= '0;
     end else begin
-      plan_at <= {plan_at[RETURN_MAC-1:1], plan_hole};
+      plan_at <= {plan_at[RETURN_COUNT-1:1], plan_hole};
       relocation_at <= {relocation_at[RETURN_MAC-1:1], relocation_hole};
     end
   end
 
   // the plan is taken a cycle after its hole, so the hole decision drives no enables here
-  logic                plan_insert_held;
+  update_opcode_t      plan_opcode_held;
   logic [KEY_BITS-1:0] plan_key_held;
+  logic [3:0]          plan_ram_held;
   logic [15:0]         plan_tag_held;
 
   always_ff @(posedge clock) begin
     relocation_at_index <= {relocation_at_index[RETURN_MAC-1:1], relocation_index};
-    plan_insert_held <= plan_insert;
+    plan_opcode_held <= plan_opcode;
     plan_key_held <= plan_key;
+    plan_ram_held <= plan_ram;
     plan_tag_held <= plan_tag;
     if (plan_at[1]) begin
-      insert <= plan_insert_held;
+      opcode <= plan_opcode_held;
+      insert <= plan_opcode_held == OP_MAC_INSERT;
+      write_back <= plan_opcode_held == OP_WRITE_BACK;
+      slot_ram <= plan_ram_held;
       key <= plan_key_held;
       tag <= plan_tag_held;
     end
@@ -74,6 +88,7 @@ module update_mac_plan
       for (int r = 0; r < RESIDENTS; r++) begin
         slot[r] <= hole_mac_read[0][r].data;
         readable[r] <= hole_mac_read[0][r].status != STATUS_UNCORRECTABLE;
+        corrected[r] <= hole_mac_read[0][r].status == STATUS_CORRECTED;
         match[r] <= hole_mac_read[0][r].status != STATUS_UNCORRECTABLE && hole_mac_read[0][r].data[76]
                     && hole_mac_read[0][r].data[KEY_BITS-1:0] == key;
       end
@@ -131,29 +146,80 @@ module update_mac_plan
     end
   end
 
+  // the word and counters of a write-back's slot, which a scrub read also takes, presented a cycle after the
+  // words, and the counters of the slot that holds the key, kept from that cycle. At most one slot matches, so
+  // the key's counters are an OR of the matching slots' rather than a select by the first match, which kept
+  // the priority of the match out of the decisions that use them
+  logic [MAC_DATA-1:0]        slot_data;
+  logic [1:0][COUNT_BITS-1:0] found_count_held;
+
+  assign slot_data = slot[slot_ram];
+  assign slot_read = {!readable[slot_ram] ? STATUS_UNCORRECTABLE : corrected[slot_ram] ? STATUS_CORRECTED : STATUS_CLEAN,
+                      slot_data};
+  assign slot_count = {hole_count_read[1][slot_ram], hole_count_read[0][slot_ram]};
+
+  always_comb begin
+    found_count = found_count_held;
+    if (plan_at[RETURN_COUNT]) begin
+      found_count = '0;
+      for (int r = 0; r < RESIDENTS; r++)
+        if (match[r])
+          found_count = found_count | {hole_count_read[1][r], hole_count_read[0][r]};
+    end
+  end
+
+  always_ff @(posedge clock)
+    if (plan_at[RETURN_COUNT])
+      found_count_held <= found_count;
+
+  // an aging delete is cancelled when the binding is absent or a counter was set since the scrub read, and a
+  // write-back when the word no longer reads as corrected; a hit count read writes nothing
   always_ff @(posedge clock) begin
     first_relocate <= 1'b0;
     first_valid <= 1'b0;
-    first_ram <= found ? found_ram : best_ram;
-    first_data <= insert ? new_word : '0;
+    first_ram <= write_back ? slot_ram : found ? found_ram : best_ram;
+    first_data <= insert ? new_word : write_back ? slot_data : '0;
     first_change <= '0;
     first_code <= CODE_DONE;
-    if (insert) begin
-      if (found) begin
-        first_valid <= 1'b1;
-      end else if (best_count != 0) begin
-        first_valid <= 1'b1;
-        first_change <= 2'sd1;
-      end else begin
-        first_relocate <= 1'b1;
-        first_code <= CODE_FULL;
-      end
-    end else if (found) begin
-      first_valid <= 1'b1;
-      first_change <= -2'sd1;
-    end else begin
-      first_code <= CODE_NOT_FOUND;
-    end
+    case (opcode)
+      OP_MAC_INSERT:
+        if (found) begin
+          first_valid <= 1'b1;
+        end else if (best_count != 0) begin
+          first_valid <= 1'b1;
+          first_change <= 2'sd1;
+        end else begin
+          first_relocate <= 1'b1;
+          first_code <= CODE_FULL;
+        end
+      OP_WRITE_BACK:
+        if (corrected[slot_ram])
+          first_valid <= 1'b1;
+        else
+          first_code <= CODE_NOT_FOUND;
+      OP_HIT_READ:
+        if (!found)
+          first_code <= CODE_NOT_FOUND;
+      OP_HIT_WRITE:
+        if (found)
+          first_valid <= 1'b1;
+        else
+          first_code <= CODE_NOT_FOUND;
+      OP_AGING_DELETE:
+        if (found && found_count == '0) begin
+          first_valid <= 1'b1;
+          first_change <= -2'sd1;
+        end else begin
+          first_code <= CODE_NOT_FOUND;
+        end
+      default:
+        if (found) begin
+          first_valid <= 1'b1;
+          first_change <= -2'sd1;
+        end else begin
+          first_code <= CODE_NOT_FOUND;
+        end
+    endcase
   end
 
   // other buckets of the residents, one resident per cycle after the reads

@@ -11,7 +11,11 @@ package update_pkg;
     OP_DEFAULT_TAG   = 4'd7,
     OP_PRECEDENCE    = 4'd8,
     OP_HASH_WRITE    = 4'd9,
-    OP_INJECT        = 4'd10
+    OP_INJECT        = 4'd10,
+    OP_HIT_READ      = 4'd11,
+    OP_HIT_WRITE     = 4'd12,
+    OP_WRITE_BACK    = 4'd13,
+    OP_AGING_DELETE  = 4'd14
   } update_opcode_t;
 
   // operands share the fields below, as listed in the update engine chapter
@@ -37,6 +41,7 @@ package update_pkg;
     logic            write_hole;
     logic [1:0]      issued;
     logic [1:0][8:0] last_sequence;
+    logic [31:0]     data;
   } update_status_t;
 
   typedef enum logic [1:0] {
@@ -49,7 +54,8 @@ package update_pkg;
   typedef enum logic [1:0] {
     HOLE_PLAN,
     HOLE_RELOCATION,
-    HOLE_WRITE
+    HOLE_WRITE,
+    HOLE_SCRUB
   } hole_kind_t;
 
   // minimum spacing of holes in core cycles

@@ -15,6 +15,9 @@ module update_schedule
   output logic               intake,
   output logic               intake_slot,
 
+  // scrubber
+  input  logic               scrub_request,
+
   // the oldest plan
   output plan_class_t        head_class,
   output logic               head_relocated,
@@ -213,6 +216,13 @@ module update_schedule
           plan_next[p] = updated;
         end
       end
+
+    // a scrub hole only while no plan or entry is held, so it never delays an update
+    if (hole_free && scrub_request && !busy) begin
+      hole = 1'b1;
+      hole_kind = HOLE_SCRUB;
+      hole_free = 1'b0;
+    end
     if (hole)
       spacing_next = '0;
 
@@ -515,6 +525,10 @@ module update_schedule
 `endif
       if (decide && plan[0].kind == CLASS_TRIE)
         assert (since_trie >= 7'(TRIE_SPACING) && since_trie_write >= 7'(TRIE_WRITTEN) && !trie_unwritten(entry));
+
+      // a scrub hole finds the schedule empty, so it delays no update
+      if (hole && hole_kind == HOLE_SCRUB)
+        assert (plans_count == 0 && entries_count == 0);
     end
 
   always_comb begin

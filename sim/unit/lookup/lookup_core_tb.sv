@@ -80,6 +80,14 @@ module lookup_core_tb;
   record_read_t [1:0]                          hole_record_read;
   entry_read_t [1:0]                           hole_vlan_read;
   logic [1:0][16:0]                            hole_port_read;
+  logic                                        count_select = 1'b0;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      count_bucket = '0;
+  count_mode_t [SUB_TABLES-1:0]                count_mode = {SUB_TABLES{COUNT_KEEP}};
+  logic [SUB_TABLES-1:0][1:0]                  count_way = '0;
+  logic [COUNT_BITS-1:0]                       count_value = '0;
+  logic [3:0]                                  count_source = '0;
+  logic                                        count_valid;
+  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -145,6 +153,12 @@ module lookup_core_tb;
     .hole_vlan_word            (vlan_plan.vlan_word),
     .hole_port_write           (port_plan.port_write),
     .hole_port_entry           (port_plan.port_entry),
+    .hole_count_select         (count_select),
+    .hole_count_bucket         (count_bucket),
+    .hole_count_mode           (count_mode),
+    .hole_count_way            (count_way),
+    .hole_count_value          (count_value),
+    .hole_count_source         (count_source),
     .hole_mac_valid            (hole_mac_valid),
     .hole_bucket_read          (hole_bucket_read),
     .hole_mac_read             (hole_mac_read),
@@ -154,6 +168,8 @@ module lookup_core_tb;
     .hole_record_read          (hole_record_read),
     .hole_vlan_read            (hole_vlan_read),
     .hole_port_read            (hole_port_read),
+    .hole_count_valid          (count_valid),
+    .hole_count_read           (count_read),
     .hash_write                (hash_write),
     .hash_row                  (hash_row),
     .hash_high                 (hash_high),
@@ -703,6 +719,120 @@ module lookup_core_tb;
 
   int addresses_checked = 0;
 
+  // hit counter work of a hole, driven at the counter stages like the table inputs
+  typedef struct packed {
+    logic                                   select;
+    logic [SUB_TABLES-1:0][BUCKET_BITS-1:0] bucket;
+    count_mode_t [SUB_TABLES-1:0]           mode;
+    logic [SUB_TABLES-1:0][1:0]             way;
+    logic [COUNT_BITS-1:0]                  value;
+    logic [3:0]                             source;
+  } count_work_t;
+
+  count_work_t count_work [longint];
+  int          counts_checked = 0;
+
+  always @(negedge clock) begin
+    count_select <= 1'b0;
+    count_bucket <= '0;
+    count_mode <= {SUB_TABLES{COUNT_KEEP}};
+    if (count_work.exists(cycle - STAGE_COUNT)) begin
+      count_select <= count_work[cycle - STAGE_COUNT].select;
+      count_bucket <= count_work[cycle - STAGE_COUNT].bucket;
+    end
+    if (count_work.exists(cycle - STAGE_COUNT_CHANGE)) begin
+      count_mode <= count_work[cycle - STAGE_COUNT_CHANGE].mode;
+      count_way <= count_work[cycle - STAGE_COUNT_CHANGE].way;
+      count_value <= count_work[cycle - STAGE_COUNT_CHANGE].value;
+      count_source <= count_work[cycle - STAGE_COUNT_CHANGE].source;
+    end
+  end
+
+  task automatic count_hole(input descriptor_t descriptor, input count_work_t work);
+    plan_t plan;
+    plan = '0;
+    plan.key = {descriptor, descriptor};
+    @(negedge clock);
+    issue_valid = '0;
+    hole = 1'b1;
+    issue_plan = plan;
+    hole_at[cycle] = plans.size();
+    count_work[cycle] = work;
+    plans.push_back(plan);
+    @(negedge clock);
+    hole = 1'b0;
+  endtask
+
+  task automatic count_lookup(input descriptor_t descriptor, input logic [1:0] lanes);
+    @(negedge clock);
+    hole = 1'b0;
+    issue_valid = lanes;
+    for (int l = 0; l < 2; l++)
+      if (lanes[l]) begin
+        expected_t want;
+        want = '0;
+        want.cycle = cycle;
+        want.phase = 2'd3;
+        issue_kind[l] = ISSUE_LOOKUP;
+        issue_sequence[l] = 9'd0;
+        issue_descriptor[l] = descriptor;
+        expected[l].push_back(want);
+      end
+  endtask
+
+  task automatic expect_counts(input string name, input int ram, input logic [COUNT_BITS-1:0] lane_a,
+                               input logic [COUNT_BITS-1:0] lane_b);
+    repeat (RETURN_COUNT + 1) idle_cycle();
+    if (count_read[0][ram] != lane_a || count_read[1][ram] != lane_b)
+      fail($sformatf("%s: counters %0d %0d, expected %0d %0d", name, count_read[0][ram], count_read[1][ram], lane_a,
+                     lane_b));
+    counts_checked++;
+  endtask
+
+  // a binding's hit counters: a hole sets them, lookups on both lanes in the next cycles count on top of that
+  // write (the last four writes are laid over each read), a lookup stops at 255, a hole right behind them reads
+  // them, a copy takes another slot's counters and a write clears them
+  task automatic hit_counts(input descriptor_t probe, input int ram);
+    count_work_t work;
+    logic [BUCKET_BITS-1:0] home;
+    logic [BUCKET_BITS-1:0] other;
+    home = bucket_of({probe.vlan, probe.mac}, ram / WAYS);
+    other = bucket_of({probe.vlan, probe.mac}, 0);
+
+    work = '0;
+    work.select = 1'b1;
+    work.bucket[ram / WAYS] = home;
+    work.mode[ram / WAYS] = COUNT_WRITE;
+    work.way[ram / WAYS] = 2'(ram % WAYS);
+    work.value = 8'd250;
+    count_hole(probe, work);
+    for (int n = 0; n < 8; n++)
+      count_lookup(probe, n < 3 ? 2'b11 : 2'b01);
+    count_hole(probe, '0);
+    expect_counts("counting", ram, 8'd255, 8'd253);
+
+    work = '0;
+    work.select = 1'b1;
+    work.bucket[0] = other;
+    work.bucket[ram / WAYS] = home;
+    work.mode[0] = COUNT_COPY;
+    work.source = 4'(ram);
+    count_hole(probe, work);
+    count_lookup(probe, 2'b10);
+    work.mode[0] = COUNT_KEEP;
+    count_hole(probe, work);
+    expect_counts("copy", 0, 8'd255, 8'd253);
+    if (count_read[1][ram] != 8'd254) fail("copy: the lookup after the copy was not counted");
+
+    work.mode = {SUB_TABLES{COUNT_KEEP}};
+    work.mode[0] = COUNT_WRITE;
+    work.value = '0;
+    count_hole(probe, work);
+    work.mode[0] = COUNT_KEEP;
+    count_hole(probe, work);
+    expect_counts("clear", 0, 8'd0, 8'd0);
+  endtask
+
   function automatic logic [BUCKET_BITS-1:0] bucket_of(input logic [KEY_BITS-1:0] key, input int sub_table);
     logic [BUCKET_BITS-1:0] bucket;
     for (int i = 0; i < BUCKET_BITS; i++)
@@ -870,6 +1000,7 @@ module lookup_core_tb;
       write.mac_write[1][7] = 1'b1;
       write.mac_word[1] = encode({5'b0, 1'b1, 16'h7003, probe.vlan, probe.mac}, MAC_DATA, MAC_WORD - MAC_DATA);
       ordering("mac", 12'o3, probe, write, 16'h7003, SOURCE_MAC);
+      hit_counts(probe, 7);
 
       write = '0;
       write.key = {probe, probe};
@@ -955,8 +1086,9 @@ module lookup_core_tb;
     for (int l = 0; l < 2; l++)
       if (expected[l].size() != 0) fail($sformatf("lane %0d: %0d results missing after the reset", l, expected[l].size()));
 
-    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, reset cleared, errors %0d",
-             ordering_checked, addresses_checked, errors);
+    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, hit counter reads %0d, reset cleared, errors %0d",
+             ordering_checked, addresses_checked, counts_checked, errors);
+    if (counts_checked != 3) fail("the hit counter checks did not all run");
     if (errors == 0)
       $display("PASS");
     else

@@ -3,12 +3,12 @@ UPDATE_VECTORS := tests/cases/model/updates/updates.txt
 UPDATE_PROTOCOL := $(sort $(wildcard tests/cases/update_protocol/*.txt))
 UPDATE_BOUND ?= $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
 UPDATE_TOOL := python3 sim/unit/update/update_cases.py
-UPDATE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/update/update_pkg.sv \
+UPDATE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/update/update_pkg.sv rtl/pkg/management_pkg.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lookup/*.sv))) \
   rtl/update/update_encode.sv rtl/update/update_fifo.sv rtl/update/update_schedule.sv \
   rtl/update/update_free_list.sv rtl/update/update_mac_plan.sv rtl/update/update_trie_plan.sv \
   rtl/update/update_engine.sv
-UPDATE_ENGINE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv $(filter rtl/update/%,$(UPDATE_RTL))
+UPDATE_ENGINE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/pkg/management_pkg.sv $(filter rtl/update/%,$(UPDATE_RTL))
 UPDATE_TB := sim/models/DP16KD.sv sim/unit/update/update_engine_tb.sv
 UPDATE_SIM := $(UPDATE_BUILD)/Vupdate_engine_tb
 UPDATE_RUN = $(UPDATE_SIM) +bound=$(UPDATE_BOUND) +verilator+rand+reset+2
@@ -37,15 +37,16 @@ update-replay: $(UPDATE_SIM)
 	    || { echo "FAIL update-replay spacing $$spacing"; exit 1; }; \
 	done
 
-# every protocol counterexample; a case that cannot be run (it needs the scrubber) fails
+# every protocol counterexample; a case that cannot be run fails
 update-protocol: $(UPDATE_SIM)
 	@test -n "$(UPDATE_PROTOCOL)" || { echo "FAIL update-protocol: no cases in tests/cases/update_protocol"; exit 1; }
 	@failed=""; \
 	for case in $(UPDATE_PROTOCOL); do \
 	  name=$$(basename $$case .txt); \
 	  if ! $(UPDATE_TOOL) protocol $$case $(UPDATE_BUILD)/$$name.cmd $(UPDATE_BUILD)/$$name.lookups \
-	    $(UPDATE_BUILD)/$$name.expect; then failed="$$failed $$name"; continue; fi; \
+	    $(UPDATE_BUILD)/$$name.expect $(UPDATE_BUILD)/$$name.scrubs; then failed="$$failed $$name"; continue; fi; \
 	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/$$name.cmd +lookups=$(UPDATE_BUILD)/$$name.lookups +script \
+	    +scrubs=$(UPDATE_BUILD)/$$name.scrubs +period=300 \
 	    +log=$(UPDATE_BUILD)/$$name.events +status=$(UPDATE_BUILD)/$$name.status \
 	    +seed=1 +verilator+seed+1 > $(UPDATE_BUILD)/$$name.log 2>&1; \
 	  if ! grep -q '^PASS$$' $(UPDATE_BUILD)/$$name.log; then \
@@ -57,19 +58,21 @@ update-protocol: $(UPDATE_SIM)
 	done; \
 	test -z "$$failed" || { echo "FAIL update-protocol:$$failed"; exit 1; }
 
-# random storms at the rated update rate against the model, lookups on both lanes
+# random storms at the rated update rate against the model, lookups on both lanes, with paced scrub reads (a
+# second every 4,000 cycles, AGING_PERIOD 48), forced scrub reads of the crowded buckets and stalled reports
 update-storm: $(UPDATE_SIM)
 	@for run in 1:1000 2:600; do \
 	  seed=$${run%%:*}; \
 	  $(UPDATE_TOOL) storm $(UPDATE_BUILD)/storm-$$seed.cmd $(UPDATE_BUILD)/storm-$$seed.lookups --seed $$seed \
-	    --commands $${run##*:}; \
+	    --commands $${run##*:} --scrubs $(UPDATE_BUILD)/storm-$$seed.scrubs; \
 	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/storm-$$seed.cmd +lookups=$(UPDATE_BUILD)/storm-$$seed.lookups \
+	    +scrubs=$(UPDATE_BUILD)/storm-$$seed.scrubs +pulse=4000 +period=48 +stall=50 \
 	    +log=$(UPDATE_BUILD)/storm-$$seed.events +status=$(UPDATE_BUILD)/storm-$$seed.status \
 	    +seed=$$seed +verilator+seed+$$seed > $(UPDATE_BUILD)/storm-$$seed.log 2>&1; \
 	  grep -E '^(ERROR|update_engine_tb)' $(UPDATE_BUILD)/storm-$$seed.log | head -20; \
 	  grep -q '^PASS$$' $(UPDATE_BUILD)/storm-$$seed.log || { echo "FAIL update-storm seed $$seed"; exit 1; }; \
 	  $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-$$seed.cmd $(UPDATE_BUILD)/storm-$$seed.events \
-	    $(UPDATE_BUILD)/storm-$$seed.status $(UPDATE_BUILD)/storm-$$seed.check \
+	    $(UPDATE_BUILD)/storm-$$seed.status $(UPDATE_BUILD)/storm-$$seed.check --aging \
 	    || { echo "FAIL update-storm seed $$seed"; exit 1; }; \
 	done
 
@@ -116,8 +119,15 @@ update-selftest: $(UPDATE_SIM)
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("result 1")][300]; f = lines[n].split(); s = int(f[2], 16); b = (s >> 6) ^ (1 << 3); import importlib; sys.path.insert(0, "model"); from ermine_model.crc import crc6; f[2] = "%09x" % ((b << 6) | crc6(b, 30)); lines[n] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
 	  $(UPDATE_BUILD)/storm-2.events $(UPDATE_BUILD)/bad-storm.events
 	@if $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-2.cmd $(UPDATE_BUILD)/bad-storm.events $(UPDATE_BUILD)/storm-2.status \
-	  $(UPDATE_BUILD)/bad-storm.check > $(UPDATE_BUILD)/bad-storm.log; then \
+	  $(UPDATE_BUILD)/bad-storm.check --aging > $(UPDATE_BUILD)/bad-storm.log; then \
 	  echo "FAIL update-selftest: a wrong result in a storm log was not caught"; exit 1; fi
+	@grep -q 'result.*expected' $(UPDATE_BUILD)/bad-storm.log || { echo "FAIL update-selftest: the wrong result was not the failure"; exit 1; }
+	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("scrub ") and l.split()[6] != "0"][3]; f = lines[n].split(); f[6] = "%x" % (int(f[6], 16) - 1); lines[n] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
+	  $(UPDATE_BUILD)/storm-2.events $(UPDATE_BUILD)/bad-count.events
+	@if $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-2.cmd $(UPDATE_BUILD)/bad-count.events $(UPDATE_BUILD)/storm-2.status \
+	  $(UPDATE_BUILD)/bad-count.check --aging > $(UPDATE_BUILD)/bad-count.log; then \
+	  echo "FAIL update-selftest: a wrong hit count in a scrub read was not caught"; exit 1; fi
+	@grep -q 'counters' $(UPDATE_BUILD)/bad-count.log || { echo "FAIL update-selftest: the wrong hit count was not the failure"; exit 1; }
 	@worst=$$(sed -n 's/.*worst visibility \([0-9]*\) cycles.*/\1/p' $(UPDATE_BUILD)/replay-0.log); \
 	$(UPDATE_SIM) +bound=$$((worst - 1)) +commands=$(UPDATE_BUILD)/replay-0.cmd \
 	  +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > $(UPDATE_BUILD)/bad-bound.log 2>&1; \
@@ -125,13 +135,25 @@ update-selftest: $(UPDATE_SIM)
 	  echo "FAIL update-selftest: a bound of $$((worst - 1)) cycles was not reported broken"; exit 1; fi
 	@sed 's/^status 1 done/status 1 full/' tests/cases/update_protocol/insert_same_bucket.txt > $(UPDATE_BUILD)/bad-case.txt
 	@$(UPDATE_TOOL) protocol $(UPDATE_BUILD)/bad-case.txt $(UPDATE_BUILD)/bad-case.cmd $(UPDATE_BUILD)/bad-case.lookups \
-	  $(UPDATE_BUILD)/bad-case.expect
+	  $(UPDATE_BUILD)/bad-case.expect $(UPDATE_BUILD)/bad-case.scrubs
 	@$(UPDATE_RUN) +commands=$(UPDATE_BUILD)/bad-case.cmd +lookups=$(UPDATE_BUILD)/bad-case.lookups +script \
+	  +scrubs=$(UPDATE_BUILD)/bad-case.scrubs +period=300 \
 	  +log=$(UPDATE_BUILD)/bad-case.events +status=$(UPDATE_BUILD)/bad-case.status +seed=1 > $(UPDATE_BUILD)/bad-case.log 2>&1
 	@if $(UPDATE_TOOL) protocol-check $(UPDATE_BUILD)/bad-case.expect $(UPDATE_BUILD)/bad-case.events \
 	  $(UPDATE_BUILD)/bad-case.status $(UPDATE_BUILD)/bad-case.check > $(UPDATE_BUILD)/bad-case.compare; then \
 	  echo "FAIL update-selftest: a wrong status in a protocol case was not caught"; exit 1; fi
-	@echo "update-selftest: a wrong word, a wrong result, a short bound and a wrong case status fail as they must"
+	@sed 's/^@end expect aging-reports 0/@end expect aging-reports 1/' tests/cases/update_protocol/aging_after_renew.txt \
+	  > $(UPDATE_BUILD)/bad-aging.txt
+	@$(UPDATE_TOOL) protocol $(UPDATE_BUILD)/bad-aging.txt $(UPDATE_BUILD)/bad-aging.cmd $(UPDATE_BUILD)/bad-aging.lookups \
+	  $(UPDATE_BUILD)/bad-aging.expect $(UPDATE_BUILD)/bad-aging.scrubs
+	@$(UPDATE_RUN) +commands=$(UPDATE_BUILD)/bad-aging.cmd +lookups=$(UPDATE_BUILD)/bad-aging.lookups +script \
+	  +scrubs=$(UPDATE_BUILD)/bad-aging.scrubs +period=300 \
+	  +log=$(UPDATE_BUILD)/bad-aging.events +status=$(UPDATE_BUILD)/bad-aging.status +seed=1 > $(UPDATE_BUILD)/bad-aging.log 2>&1
+	@if $(UPDATE_TOOL) protocol-check $(UPDATE_BUILD)/bad-aging.expect $(UPDATE_BUILD)/bad-aging.events \
+	  $(UPDATE_BUILD)/bad-aging.status $(UPDATE_BUILD)/bad-aging.check > $(UPDATE_BUILD)/bad-aging.compare; then \
+	  echo "FAIL update-selftest: a wrong aging report count in a protocol case was not caught"; exit 1; fi
+	@echo "update-selftest: a wrong word, a wrong result, a wrong hit count, a short bound, a wrong case status and a" \
+	  "wrong aging report count fail as they must"
 
 update-lint:
 	verilator --lint-only -Wall --top-module update_engine flow/lint.vlt $(UPDATE_ENGINE_RTL)

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import json
+from collections import deque
+import os
 import random
 import subprocess
 import sys
@@ -9,15 +11,19 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPOSITORY / "model"))
 
-from ermine_model.core import (DefaultTagWrite, ErrorInject, MacDelete, MacInsert, Model, PortWrite,  # noqa: E402
-                               PrecedenceWrite, PrefixDelete, PrefixInsert, VlanWrite, prefix_mask)
+from ermine_model.core import (AgingDelete, DefaultTagWrite, ErrorInject, HitRead, HitWrite,  # noqa: E402
+                               MacDelete, MacInsert, Model, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert,
+                               VlanWrite, WriteBack, prefix_mask)
+from ermine_model.check import STATUS_CODES  # noqa: E402
 from ermine_model.hashing import preimage  # noqa: E402
+from ermine_model.slots import RESULT_DATA, DescriptorSlot, Gap, ResultSlot  # noqa: E402
 from ermine_model.text import format_command, parse_command  # noqa: E402
 from ermine_model.words import CODES, GROUPS, TRIE  # noqa: E402
 
 # opcodes of the update engine's command word
 OPCODES = {MacInsert: 1, MacDelete: 2, PrefixInsert: 3, PrefixDelete: 4, PortWrite: 5, VlanWrite: 6,
-           DefaultTagWrite: 7, PrecedenceWrite: 8, ErrorInject: 10}
+           DefaultTagWrite: 7, PrecedenceWrite: 8, ErrorInject: 10, HitRead: 11, HitWrite: 12}
+COUNT_LIMIT = 255
 STATUS_NAMES = {0: "done", 1: "absent", 2: "full", 3: "refused", 4: "error"}
 WIDTHS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
 
@@ -37,10 +43,11 @@ def command_fields(command):
         return opcode, 0, 0, 0, command.tag
     if isinstance(command, PrecedenceWrite):
         return opcode, 0, 0, 0, command.value
-    bits = list(command.bits)
-    second = len(bits) > 1
-    mac = bits[0] | ((bits[1] if second else 0) << 8)
-    return opcode, int(second), GROUPS.index(command.table), mac, 0
+    if isinstance(command, HitRead):
+        return opcode, command.kind, command.first, command.second, 0
+    if isinstance(command, HitWrite):
+        return opcode, command.kind, command.first, command.second, command.value
+    return opcode, 0, 0, command.value, 0
 
 
 def write_commands(path, commands, delays):
@@ -119,6 +126,8 @@ def storm(options):
     model = Model()
     keys = []
     crowd = []
+    idle = set()
+    triples = []
     prefixes = []
     commands = []
 
@@ -129,6 +138,10 @@ def storm(options):
                    for _ in range(4)]
         full = [preimage(model.hash.matrices, crowded, generator) for _ in range(14)]
         crowd += partial + full
+        triples.append(crowded)
+
+        # no lookup names these keys, so scrub reads of their slots raise aging deletes
+        idle.update(full[::2])
 
         # keys that can move go in first, so the crowded ones that follow need moves and then find the triple full
         for key in partial + full:
@@ -164,10 +177,16 @@ def storm(options):
             commands.append(PortWrite(generator.randrange(48), generator.getrandbits(16), generator.random() < 0.8))
         elif kind < 0.95:
             commands.append(VlanWrite(generator.randrange(16), generator.getrandbits(16), generator.random() < 0.8))
-        elif kind < 0.97:
+        elif kind < 0.96:
             commands.append(PrecedenceWrite(generator.choice((0x2A3, 0x0A1, 0x8D1, 0x04C, 0x123))))
-        elif kind < 0.98:
+        elif kind < 0.965:
             commands.append(DefaultTagWrite(generator.getrandbits(16)))
+        elif kind < 0.98:
+            key = pick()
+            if generator.random() < 0.7:
+                commands.append(HitRead(0, *mac(key)))
+            else:
+                commands.append(HitWrite(0, *mac(key), generator.choice((0, 1, 0x80, 0xFF))))
         else:
             table = generator.choice(GROUPS)
             count = 1 if table == TRIE else generator.choice((1, 2))
@@ -194,10 +213,34 @@ def storm(options):
         position += batch
     write_commands(options.output, paced, delays)
 
+    # scrub reads forced into the crowded buckets at random times, besides the paced ones, and into the slots
+    # that injected single-bit errors are expected to reach, so that write-backs occur
+    if options.scrubs:
+        length = sum(delays)
+        forced = []
+        for when in (generator.randrange(length) for _ in range(options.scrub_reads if triples else 0)):
+            triple = generator.choice(triples)
+            ram = generator.randrange(12)
+            forced.append((when, ram, triple[ram // 4]))
+        replay = Model()
+        arrival = 0
+        for command, delay in zip(paced, delays):
+            arrival += delay
+            armed = replay.inject
+            outcome = replay.apply(command)
+            mac_writes = [write for write in outcome.writes if write.table == "mac"]
+            if armed is not None and replay.inject is None and mac_writes:
+                for later in (300, 3000):
+                    forced.append((arrival + later, mac_writes[0].index, mac_writes[0].address))
+        with open(options.scrubs, "w") as stream:
+            for when, ram, bucket in sorted(forced):
+                stream.write(f"s {ram} {bucket} 0 0 0 {when}\n")
+
     # lookups: mostly keys and addresses the commands use
+    looked_up = [key for key in keys if key not in idle]
     with open(options.lookups, "w") as stream:
         for _ in range(4096):
-            vlan, address = mac(generator.choice(keys) if generator.random() < 0.8 else generator.getrandbits(60))
+            vlan, address = mac(generator.choice(looked_up) if generator.random() < 0.8 else generator.getrandbits(60))
             if generator.random() < 0.2:
                 vlan = generator.randrange(16)
             base = generator.choice(bases) if generator.random() < 0.9 else generator.getrandbits(32)
@@ -236,45 +279,268 @@ def storm_commands(path):
         elif opcode == 8:
             commands.append(PrecedenceWrite(tag))
         elif opcode == 10:
-            bits = (mac & 0x7F, (mac >> 8) & 0x7F) if flag else (mac & 0x7F,)
-            commands.append(ErrorInject(GROUPS[vlan], bits))
+            bits = (mac >> 8 & 0x7F, mac >> 16 & 0x7F) if mac >> 23 & 1 else (mac >> 8 & 0x7F,)
+            commands.append(ErrorInject(GROUPS[mac & 3], bits))
+        elif opcode == 11:
+            commands.append(HitRead(flag, vlan, mac))
+        elif opcode == 12:
+            commands.append(HitWrite(flag, vlan, mac, tag & 0xFF))
         else:
             raise ValueError(f"{path}: opcode {opcode}")
     return commands
 
 
+class CountingBoard:
+    """Replays lookups and updates in the order of the write-hole records, keeping each lane's hit counter of
+    every MAC slot as the lanes count them, in issue order."""
+
+    def __init__(self, model):
+        self.model = model
+        self.pending = [deque(), deque()]
+        self.last = [None, None]
+        self.results = [[], []]
+        self.hits = {}
+        self.recent = [deque(maxlen=1024), deque(maxlen=1024)]
+
+    def accept(self, lane, entry):
+        self.pending[lane].append(entry)
+
+    def issue(self, lane):
+        entry = self.pending[lane].popleft()
+        if isinstance(entry, Gap):
+            result = self.model.gap(entry.sequence)
+        else:
+            result = self.model.lookup(entry)
+            slot = self.slot_of(entry.vlan << 48 | entry.mac)
+            self.recent[lane].append((entry.sequence, slot, self.hits_of(lane, slot)))
+            if slot is not None:
+                self.hits[lane, slot] = min(COUNT_LIMIT, self.hits_of(lane, slot) + 1)
+        self.last[lane] = entry.sequence
+        self.results[lane].append(result)
+
+    def catch_up(self, record):
+        for lane in range(2):
+            if record[lane] is None:
+                if self.last[lane] is not None:
+                    raise ValueError(f"lane {lane} record says nothing issued, but {self.last[lane]:x} was")
+                continue
+            while self.last[lane] != record[lane]:
+                if not self.pending[lane]:
+                    raise ValueError(f"lane {lane} record {record[lane]:x} is ahead of the accepted lookups")
+                self.issue(lane)
+
+    def update(self, command, record=None):
+        if record is not None:
+            self.catch_up(record)
+        outcome = self.model.apply(command)
+        if outcome.write_hole != (record is not None):
+            raise ValueError(f"{format_command(command)}: write hole {outcome.write_hole}, record {record}")
+        return outcome
+
+    def drain(self):
+        for lane in range(2):
+            while self.pending[lane]:
+                self.issue(lane)
+        return self.results
+
+    def hits_at(self, record, slot):
+        # counts as they were after the lookups a record names, which may lie behind the replay; only lookups
+        # can have changed them since, because no mac update is written while a hit count read waits
+        counts = []
+        for lane in range(2):
+            if record[lane] is not None and any(entry.sequence == record[lane] for entry in self.pending[lane]):
+                self.catch_up(tuple(record[lane] if other == lane else self.last[other] for other in range(2)))
+            value = self.hits_of(lane, slot)
+            if record[lane] != self.last[lane]:
+                history = list(self.recent[lane])
+                start = 0
+                if record[lane] is not None:
+                    start = max(index for index, entry in enumerate(history) if entry[0] == record[lane]) + 1
+                value = next((before for _, where, before in history[start:] if where == slot), value)
+            counts.append(value)
+        return counts
+
+    def slot_of(self, key):
+        buckets, _, found = self.model.mac_find(key)
+        return None if found is None else (found[0] * 4 + found[1], buckets[found[0]])
+
+    def hits_of(self, lane, slot):
+        return self.hits.get((lane, slot), 0)
+
+    def set_hits(self, slot, values):
+        for lane in range(2):
+            self.hits[lane, slot] = values[lane]
+
+
+def record_of(fields):
+    return tuple(None if text == "-" else int(text, 16) for text in fields)
+
+
+def slot_address(slot):
+    return slot[0] * 1024 + slot[1]
+
+
+def check_events(lines, commands, statuses, aging, output=sys.stdout):
+    """Replays a testbench event log against the model with the unit's counter model; returns the failures."""
+    board = CountingBoard(Model())
+    model = board.model
+    failures = []
+    observed = [[], []]
+    counters = {}
+    raised = None
+    written = []
+    reports = 0
+    scrubs = 0
+
+    def fail(number, text):
+        failures.append(f"line {number}: {text}")
+
+    def compare(number, index, outcome, data=None):
+        seen = statuses.get(index)
+        want = (STATUS_NAMES[STATUS_CODES[outcome.status]], outcome.holes, int(outcome.write_hole))
+        if seen is None or seen[:3] != want:
+            fail(number, f"command {index} ({format_command(commands[index])}): status {seen and seen[:3]}, "
+                         f"expected {want}")
+        elif data is not None and int(seen[3][-1], 16) != data:
+            fail(number, f"command {index} ({format_command(commands[index])}): data {seen[3][-1]}, "
+                         f"expected {data:08x}")
+
+    def counter_effect(command, outcome, before):
+        if not outcome.write_hole:
+            return
+        if isinstance(command, MacInsert):
+            slots = [(write.index, write.address) for write in outcome.writes]
+            if outcome.moved:
+                board.set_hits(slots[0], (board.hits_of(0, slots[1]), board.hits_of(1, slots[1])))
+            board.set_hits(slots[-1], (1, 1))
+        elif isinstance(command, (MacDelete, AgingDelete)):
+            board.set_hits((outcome.writes[0].index, outcome.writes[0].address), (0, 0))
+        elif isinstance(command, HitWrite) and command.kind == 0:
+            board.set_hits(before, (command.value, command.value))
+
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind == "lookup":
+            board.accept(int(fields[1]), DescriptorSlot.unpack(int(fields[2], 16)).descriptor())
+        elif kind == "result":
+            observed[int(fields[1])].append(ResultSlot.unpack(int(fields[2], 16)))
+        elif kind == "counters":
+            counters[fields[1]] = (int(fields[2]), int(fields[3]))
+        elif kind == "command":
+            index = int(fields[1])
+            compare(number, index, board.update(commands[index]))
+        elif kind == "plan":
+            index = int(fields[3])
+            command = commands[index]
+            slot = board.slot_of(command.first << 48 | command.second)
+            outcome = model.apply(command)
+            counts = board.hits_at(record_of(fields[1:3]), slot) if slot is not None else None
+            data = None if slot is None else counts[0] << 16 | counts[1]
+            compare(number, index, outcome, data)
+        elif kind == "hole" and fields[3] == "aging_delete":
+            command = AgingDelete(int(fields[4], 16), int(fields[5], 16))
+            if not written or written[-1][1] is not None:
+                fail(number, "an aging delete write hole that no aging decision announced")
+                written.append((command.vlan << 48 | command.mac, None))
+            outcome = board.update(command, record_of(fields[1:3]))
+            if not outcome.write_hole:
+                fail(number, f"aging delete of {fields[4]} {fields[5]} finds no binding")
+            else:
+                counter_effect(command, outcome, None)
+            written[-1] = (written[-1][0], True)
+        elif kind == "hole" and fields[3] == "write_back":
+            board.update(WriteBack("mac", int(fields[5], 16)), record_of(fields[1:3]))
+        elif kind == "hole":
+            index = int(fields[3])
+            command = commands[index]
+            board.catch_up(record_of(fields[1:3]))
+            before = board.slot_of(command.first << 48 | command.second) if isinstance(command, HitWrite) else None
+            outcome = board.update(command, record_of(fields[1:3]))
+            counter_effect(command, outcome, before)
+            compare(number, index, outcome)
+        elif kind == "scrub":
+            scrubs += 1
+            if raised is not None:
+                fail(number, f"a scrub read while {raised} is still to be decided")
+            board.catch_up(record_of(fields[1:3]))
+            address = int(fields[4], 16)
+            slot = (address // 1024, address % 1024)
+            data, status = model.read("mac", slot[0], slot[1])
+            hits = (int(fields[6], 16), int(fields[7], 16))
+            if int(fields[5]) != status:
+                fail(number, f"scrub of {address:x}: status {fields[5]}, expected {status}")
+            if hits != (board.hits_of(0, slot), board.hits_of(1, slot)):
+                fail(number, f"scrub of {address:x}: counters {hits}, expected {board.hits_of(0, slot)} "
+                             f"{board.hits_of(1, slot)}")
+            board.set_hits(slot, (0, 0))
+            valid = status != 2 and data >> 76 & 1
+            if aging and valid and hits == (0, 0):
+                raised = ("aging", data & ((1 << 60) - 1))
+            elif status == 1:
+                raised = ("write_back", address)
+        elif kind == "aging":
+            board.catch_up(record_of(fields[1:3]))
+            key = int(fields[3], 16) << 48 | int(fields[4], 16)
+            if raised != ("aging", key):
+                fail(number, f"aging delete of {key:x}, expected {raised}")
+            raised = None
+            slot = board.slot_of(key)
+            writes = slot is not None and board.hits_of(0, slot) == 0 and board.hits_of(1, slot) == 0
+            if int(fields[5]) != int(writes):
+                fail(number, f"aging delete of {key:x}: write {fields[5]}, expected {int(writes)}")
+            if writes:
+                written.append((key, None))
+        elif kind == "write_back":
+            board.catch_up(record_of(fields[1:3]))
+            address = int(fields[4], 16)
+            if raised != ("write_back", address):
+                fail(number, f"write-back of {address:x}, expected {raised}")
+            raised = None
+            _, status = model.read("mac", address // 1024, address % 1024)
+            if int(fields[5]) != int(status == 1):
+                fail(number, f"write-back of {address:x}: write {fields[5]}, expected {int(status == 1)}")
+        elif kind == "report":
+            key = int(fields[1], 16) << 48 | int(fields[2], 16)
+            if reports >= len(written) or written[reports][0] != key:
+                fail(number, f"report of {key:x} out of order of the aging deletes")
+            reports += 1
+        else:
+            fail(number, f"unknown event {kind}")
+
+    expected = board.drain()
+    if not any(expected) and not any(observed):
+        failures.append("the log holds no lookup and no result")
+    for lane in range(2):
+        wanted = [ResultSlot(RESULT_DATA, *result) for result in expected[lane]]
+        for index in range(max(len(wanted), len(observed[lane]))):
+            want = wanted[index] if index < len(wanted) else None
+            seen = observed[lane][index] if index < len(observed[lane]) else None
+            if want != seen:
+                failures.append(f"lane {lane} result {index}: expected {want}, observed {seen}")
+    for table, pair in counters.items():
+        if (model.corrected[table], model.uncorrectable[table]) != pair:
+            failures.append(f"{table} counters: expected {model.corrected[table]} {model.uncorrectable[table]}, "
+                            f"observed {pair[0]} {pair[1]}")
+    missing = sorted(set(range(len(commands))) - set(statuses))
+    if missing:
+        failures.append(f"no status for commands {missing[:10]}")
+    print(f"{len(commands)} commands, {scrubs} scrub reads, {len(written)} aging deletes, {reports} reports, "
+          f"{sum(len(lane) for lane in observed)} results, {len(failures)} failures", file=output)
+    return failures, reports
+
+
 def check_storm(options):
     commands = storm_commands(options.commands)
-    texts = [format_command(command) for command in commands]
-
-    # the event log names commands by number; the checker wants their text
-    with open(options.output, "w") as stream:
-        for line in open(options.log):
-            fields = line.split()
-            if fields and fields[0] in ("hole", "command"):
-                index = int(fields[-1])
-                fields[-1] = texts[index]
-            stream.write(" ".join(fields) + "\n")
-
-    # statuses and hole counts against the model, in command order
-    model = Model()
     outcomes, _ = tb_outcomes(options.status)
-    mismatches = 0
-    for index, command in enumerate(commands):
-        outcome = model.apply(command)
-        expected = (outcome.status, outcome.holes, int(outcome.write_hole))
-        observed = outcomes.get(index)
-        if observed is None or observed[:3] != expected:
-            mismatches += 1
-            if mismatches <= 20:
-                print(f"command {index} ({texts[index]}): expected {expected}, observed {observed and observed[:3]}")
-    print(f"{len(commands)} commands, {mismatches} status mismatches")
-    checker = subprocess.run([sys.executable, "-m", "ermine_model.check", str(options.output)],
-                             env={"PYTHONPATH": str(REPOSITORY / "model")}, capture_output=True, text=True)
-    print(checker.stdout.strip())
-    if checker.returncode:
-        print(f"ermine_model.check exit {checker.returncode}: {checker.stderr.strip()}")
-    return 1 if mismatches or checker.returncode else 0
+    with open(options.log) as stream:
+        lines = stream.readlines()
+    failures, _ = check_events(lines, commands, outcomes, options.aging)
+    for failure in failures[:20]:
+        print(failure)
+    return 1 if failures else 0
 
 
 # protocol cases: keys are built on the reset hash rows, every named bucket keeps one usable way
@@ -296,7 +562,7 @@ def parse_time(words):
     if words[0].startswith("+") and words[1] == "after":
         offset = int(words[0][1:])
         if words[2] == "scrub":
-            raise CaseError("scrub holes need the scrubber, which is not built")
+            return (4, 0, offset), words[3:]
         kind = {"plan": 1, "write": 2}[words[2]]
         return (kind, int(words[3]), offset), words[4:]
     raise CaseError(f"no time in {' '.join(words)}")
@@ -326,7 +592,9 @@ def protocol(options):
     commands = []
     preloads = []
     lookups = []
-    checks = {"status": {}, "copies": {}, "bound": []}
+    checks = {"status": {}, "copies": {}, "bound": [], "hits": []}
+    scrubs = []
+    usable = {}
     unused = preimage(matrices, (5, 6, 7), generator)
 
     def address(text):
@@ -365,6 +633,13 @@ def protocol(options):
         for bucket in sorted(named[1]):
             for _ in range(3):
                 insert(preimage(matrices, (FILLER_BUCKETS[0], bucket, FILLER_BUCKETS[2]), generator))
+        for sub_table in range(2):
+            for bucket in named[sub_table]:
+                usable[sub_table, bucket] = model.free_ways(model.mac_bucket(sub_table, bucket))[0]
+
+    def slot_of(sub_table, name):
+        bucket = model.hash.buckets(keys[name])[sub_table]
+        return sub_table * 4 + usable[sub_table, bucket], bucket
 
     case_commands = []
     lookup_id = 0
@@ -381,6 +656,7 @@ def protocol(options):
                     temporary = preimage(matrices, (buckets[0], FILLER_BUCKETS[1], FILLER_BUCKETS[2]), generator)
                     insert(temporary)
                 insert(key, tag)
+                position = len(preloads) - 1
                 if temporary is not None:
                     command = MacDelete(temporary >> 48, temporary & ((1 << 48) - 1))
                     preloads.append(command)
@@ -388,6 +664,9 @@ def protocol(options):
                 _, _, found = model.mac_find(key)
                 if found is None or found[0] != sub:
                     raise CaseError(f"preload of {words[2]} did not land in sub-table {sub}")
+                if "idle" in words[7:]:
+                    # a scrub read after its write hole clears the counters that the insert set
+                    scrubs.append((slot_of(sub, words[2]), 0, ("preload", position, 0)))
             else:
                 text, length = words[2].split("/")
                 command = PrefixInsert(address(text) & prefix_mask(int(length)), int(length), int(words[4], 16))
@@ -411,12 +690,21 @@ def protocol(options):
         if body[0] == "expect":
             if body[1] == "copies":
                 checks["copies"][body[2]] = int(body[3])
+            elif body[1] == "hits":
+                # expect hits sub <s> of <K> lane <L> <n>, read by a scrub read after the end
+                slot = slot_of(int(body[3]), body[5])
+                checks["hits"].append((slot[0] * 1024 + slot[1], "AB".index(body[7]), int(body[8])))
+                scrubs.append((slot, 0, (3, 0, 50 + 20 * len(checks["hits"]))))
+            elif body[1] == "aging-reports":
+                checks["reports"] = int(body[2])
             else:
-                raise CaseError(f"{' '.join(body)} needs hit counters or aging, which are not built")
+                raise CaseError(f"unknown check {' '.join(body)}")
             continue
         action = body[0]
         if action == "scrub":
-            raise CaseError("scrub reads need the scrubber, which is not built")
+            # scrub sub <s> of <K> [corrected]
+            scrubs.append((slot_of(int(body[2]), body[4]), int(len(body) > 5 and body[5] == "corrected"), start))
+            continue
         if action in ("insert", "delete"):
             if body[1] == "mac":
                 vlan, mac_value = key_fields(body[2])
@@ -443,6 +731,21 @@ def protocol(options):
         else:
             raise CaseError(f"unknown action {action}")
 
+    # scrub reads are forced in file order: the preloads' first, the case's, then those after the end; a time
+    # after the scrub refers to the case's scrub read
+    scrubs.sort(key=lambda scrub: 0 if scrub[2][0] == "preload" else 2 if scrub[2][0] == 3 else 1)
+    first_case_scrub = sum(1 for scrub in scrubs if scrub[2][0] == "preload")
+
+    def timed(when):
+        return (4, first_case_scrub, when[2]) if when[0] == 4 else when
+    case_commands = [(command, timed(when)) for command, when in case_commands]
+    lookups = [entry[:5] + (timed(entry[5]), timed(entry[6])) + entry[7:] for entry in lookups]
+    with open(options.scrubs, "w") as stream:
+        for (ram, bucket), plant, when in scrubs:
+            kind, index, offset = timed(when)
+            if kind == "preload":
+                kind, index, offset = 2, index - len(preloads) + 1, 1
+            stream.write(f"s {ram} {bucket} {plant} {kind} {index} {offset}\n")
     with open(options.commands, "w") as stream:
         for command in preloads:
             opcode, flag, vlan, mac_value, tag = command_fields(command)
@@ -495,16 +798,31 @@ def protocol_check(options):
     issued = {}
     results = {}
     records = {}
+    scrubbed = {}
+    reports = 0
+    with open(options.log) as stream:
+        lines = stream.readlines()
     with open(options.output, "w") as stream:
-        for line in open(options.log):
+        for line in lines:
             fields = line.split()
-            if fields and fields[0] in ("hole", "command"):
+            if fields and fields[0] in ("hole", "command", "plan") and fields[-1].isdigit():
                 records[int(fields[-1])] = fields[1:3]
                 fields[-1] = texts[int(fields[-1])]
             if fields and fields[0] == "result":
                 slot = int(fields[2], 16)
                 results[(int(fields[1]), (slot >> 25) & 0x1FF)] = ((slot >> 9) & 0xFFFF, (slot >> 6) & 0x7)
+            if fields and fields[0] == "scrub":
+                scrubbed[int(fields[4], 16)] = (int(fields[6], 16), int(fields[7], 16))
+            if fields and fields[0] == "report":
+                reports += 1
             stream.write(" ".join(fields) + "\n")
+    for address, lane, count in expect["checks"]["hits"]:
+        if address not in scrubbed:
+            failures.append(f"no scrub read of slot {address:x} for its hit count")
+        elif scrubbed[address][lane] != count:
+            failures.append(f"hits of slot {address:x} lane {'AB'[lane]}: {scrubbed[address][lane]}, expected {count}")
+    if "reports" in expect["checks"] and reports != expect["checks"]["reports"]:
+        failures.append(f"{reports} aging reports, expected {expect['checks']['reports']}")
     for line in open(options.status):
         fields = line.split()
         if fields and fields[0] == "lk":
@@ -522,14 +840,13 @@ def protocol_check(options):
             seen = results.get((lane_seen, sequence))
             if seen is None or seen[1] != want[1] or (want[1] != 0 and seen[0] != want[0]):
                 failures.append(f"lookup {number} lane {lane_seen} sequence {sequence:x}: expected {want}, observed {seen}")
-    checker = subprocess.run([sys.executable, "-m", "ermine_model.check", str(options.output)],
-                             env={"PYTHONPATH": str(REPOSITORY / "model")}, capture_output=True, text=True)
-    if checker.returncode:
-        failures.append(f"ermine_model.check exit {checker.returncode}: {checker.stdout.strip()} {checker.stderr.strip()}")
+    replay, _ = check_events(lines, commands, outcomes, True, output=open(os.devnull, "w"))
+    failures += replay
     for failure in failures[:20]:
         print(failure)
     print(f"{len(commands) - preloads} case commands after {preloads} preloads, "
-          f"{sum(len(v) for v in issued.values())} case lookups, {len(failures)} failures")
+          f"{sum(len(v) for v in issued.values())} case lookups, {len(scrubbed)} slots scrubbed, {reports} aging "
+          f"reports, {len(failures)} failures")
     return 1 if failures else 0
 
 
@@ -559,6 +876,8 @@ def main():
     option.add_argument("--spacing", type=int, default=75)
     option.add_argument("--pause", type=int, default=300)
     option.add_argument("--prefix-only", action="store_true", help="prefix inserts and deletes only")
+    option.add_argument("--scrubs", type=Path, help="file of forced scrub reads of the crowded buckets")
+    option.add_argument("--scrub-reads", type=int, default=200)
     option.set_defaults(run=storm)
 
     option = commands.add_parser("overlay", help="prefix plans behind an insert with injected bits")
@@ -571,6 +890,7 @@ def main():
     option.add_argument("log", type=Path)
     option.add_argument("status", type=Path)
     option.add_argument("output", type=Path)
+    option.add_argument("--aging", action="store_true", help="aging deletes are raised (AGING_PERIOD not 0)")
     option.set_defaults(run=check_storm)
 
     option = commands.add_parser("protocol", help="commands, lookups and checks of a protocol case")
@@ -578,6 +898,7 @@ def main():
     option.add_argument("commands", type=Path)
     option.add_argument("lookups", type=Path)
     option.add_argument("expect", type=Path)
+    option.add_argument("scrubs", type=Path)
     option.set_defaults(run=protocol_run)
 
     option = commands.add_parser("protocol-check", help="check a protocol case run")

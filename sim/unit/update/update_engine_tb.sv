@@ -51,6 +51,14 @@ module update_engine_tb;
   record_read_t [1:0]                          hole_record_read;
   entry_read_t [1:0]                           hole_vlan_read;
   logic [1:0][16:0]                            hole_port_read;
+  logic                                        hole_count_select;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      hole_count_bucket;
+  count_mode_t [SUB_TABLES-1:0]                hole_count_mode;
+  logic [SUB_TABLES-1:0][1:0]                  hole_count_way;
+  logic [COUNT_BITS-1:0]                       hole_count_value;
+  logic [3:0]                                  hole_count_source;
+  logic                                        hole_count_valid;
+  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -74,6 +82,15 @@ module update_engine_tb;
   logic [13:0]     mac_bindings;
   logic [10:0]     prefixes_held;
   logic            busy;
+  logic [31:0]     inject_register;
+  logic            second_pulse = 1'b0;
+  logic [15:0]     aging_period = '0;
+  logic            aging_enable = 1'b0;
+  logic            report_valid;
+  management_pkg::aging_report_t report;
+  logic            report_ready = 1'b1;
+  logic            scrub_select = 1'b0;
+  logic [13:0]     scrub_select_slot = '0;
 
   assign ecc_count_write = '0;
   assign ecc_count_value = '0;
@@ -92,6 +109,7 @@ module update_engine_tb;
   string       lookup_file;
   string       log_file;
   string       status_file;
+  string       scrub_file;
   int          bound;
   int          seed;
   int          log_handle;
@@ -196,12 +214,14 @@ module update_engine_tb;
   // times of a case: its start, the planning and write holes of its commands, the end of every command
   int          case_start = -1;
   int          case_end = -1;
+  int          scrub_cycles [int];
   int          plan_cycle [int];
   int          write_cycle [int];
   int          plans_seen = 0;
 
   function automatic bit planned_command(input update_command_t next);
     return next.opcode == OP_MAC_INSERT || next.opcode == OP_MAC_DELETE
+           || ((next.opcode == OP_HIT_READ || next.opcode == OP_HIT_WRITE) && !next.flag)
            || ((next.opcode == OP_PREFIX_INSERT || next.opcode == OP_PREFIX_DELETE) && next.vlan <= 12'd32);
   endfunction
 
@@ -213,12 +233,14 @@ module update_engine_tb;
       1: return plan_cycle.exists(global) ? plan_cycle[global] + offset : -1;
       2: return write_cycle.exists(global) ? write_cycle[global] + offset : -1;
       3: return case_end < 0 ? -1 : case_end + offset;
+      4: return scrub_cycles.exists(index) ? scrub_cycles[index] + offset : -1;
       default: return -1;
     endcase
   endfunction
 
   always_ff @(posedge clock) if (!reset) begin
-    if (hole && ready && engine.hole_kind == HOLE_PLAN) begin
+    if (hole && ready && engine.hole_kind == HOLE_PLAN && engine.planned.opcode != OP_AGING_DELETE
+        && engine.planned.opcode != OP_WRITE_BACK) begin
       for (int i = 0, n = 0; i < commands.size(); i++)
         if (planned_command(commands[i])) begin
           if (n == plans_seen) plan_cycle[i] = int'(cycle);
@@ -226,7 +248,7 @@ module update_engine_tb;
         end
       plans_seen++;
     end
-    if (scripted && case_start < 0 && statuses == preloads && intake.size() == preloads)
+    if (case_start < 0 && statuses == preloads && intake.size() == preloads)
       case_start = int'(cycle) + 100;
     if (scripted && case_end < 0 && statuses == commands.size())
       case_end = int'(cycle) + 100;
@@ -337,7 +359,7 @@ module update_engine_tb;
   logic [1:0] walk_stepped = '0;
 
   always_ff @(posedge clock) begin
-    if (engine.intake && !reset)
+    if (engine.intake && !engine.fifo_empty && !reset)
       intake.push_back(cycle);
     if (engine.trie_commit && (engine.free_busy || !engine.free_initialized))
       error("a trie decision while the free lists are busy");
@@ -456,12 +478,15 @@ module update_engine_tb;
         if (visibility > bound)
           error($sformatf("command %0d visible %0d cycles after leaving the fifo, bound %0d", statuses, visibility,
                           bound));
+      end else if (commands[statuses].opcode == OP_HIT_READ && status.code == CODE_DONE) begin
+        log($sformatf("plan %s %0d", record, statuses));
+        hit_reads++;
       end else begin
         log($sformatf("command %0d", statuses));
       end
       if (status_handle != 0)
-        $fdisplay(status_handle, "status %0d %0d %0d %0d %0d %0d", statuses, status.code, status.holes,
-                  status.write_hole, status.write_hole ? visibility : -1, status.write_hole ? queue : -1);
+        $fdisplay(status_handle, "status %0d %0d %0d %0d %0d %0d %08h", statuses, status.code, status.holes,
+                  status.write_hole, status.write_hole ? visibility : -1, status.write_hole ? queue : -1, status.data);
       statuses++;
       last_status <= cycle;
     end
@@ -538,11 +563,138 @@ module update_engine_tb;
       void'(owner(STAGE_PORT));
   end
 
+  // scrub reads forced by a case or a storm: a slot, an optional bit planted in its word first, and a time
+  int          scrub_ram [$];
+  int          scrub_bucket [$];
+  int          scrub_plant [$];
+  int          scrub_when [$][3];
+  int          scrub_next = 0;
+  bit          scrub_waiting = 1'b0;
+  bit          plant_now = 1'b0;
+  int          pulse_spacing = 0;
+  int          period_option = 0;
+  int          report_stall = 0;
+  bit          pacing = 1'b0;
+  int          scrubs_seen = 0;
+  int          aging_deletes = 0;
+  int          write_backs = 0;
+  int          reports_seen = 0;
+  int          hit_reads = 0;
+
+  task automatic read_scrubs(input string name);
+    int file;
+    string kind;
+    int ram, bucket, plant, when, index, offset;
+    file = $fopen(name, "r");
+    if (file == 0) $fatal(1, "cannot open %s", name);
+    while (!$feof(file)) begin
+      if ($fscanf(file, "%s %d %d %d %d %d %d\n", kind, ram, bucket, plant, when, index, offset) != 7) break;
+      if (kind != "s") $fatal(1, "%s: unreadable line", name);
+      scrub_ram.push_back(ram);
+      scrub_bucket.push_back(bucket);
+      scrub_plant.push_back(plant);
+      scrub_when.push_back('{when, index, offset});
+    end
+    $fclose(file);
+  endtask
+
+  // the bit is planted in the first column of the slot's word, where it flips key bit 0
+  for (genvar r = 0; r < MAC_RAMS; r++) begin : plant
+    always @(posedge clock)
+      if (plant_now && scrub_ram[scrub_next] == r)
+        core.mac_table.way[r].memory.column[0].block.placed.block.words[scrub_bucket[scrub_next]][0] <=
+          !core.mac_table.way[r].memory.column[0].block.placed.block.words[scrub_bucket[scrub_next]][0];
+  end
+
+  always_ff @(posedge clock) begin
+    plant_now <= 1'b0;
+    if (!reset && ready && scrub_next < scrub_ram.size()) begin
+      if (scrub_waiting) begin
+        if (hole && engine.hole_kind == HOLE_SCRUB) begin
+          scrub_select <= 1'b0;
+          scrub_waiting <= 1'b0;
+          scrub_cycles[scrub_next] = int'(cycle);
+          scrub_next <= scrub_next + 1;
+        end
+      end else if (!plant_now && resolve(scrub_when[scrub_next][0], scrub_when[scrub_next][1],
+                                         scrub_when[scrub_next][2]) >= 0
+                   && int'(cycle) >= resolve(scrub_when[scrub_next][0], scrub_when[scrub_next][1],
+                                             scrub_when[scrub_next][2])) begin
+        if (scrub_plant[scrub_next] != 0)
+          plant_now <= 1'b1;
+        scrub_select <= 1'b1;
+        scrub_select_slot <= 14'({scrub_ram[scrub_next], 10'(scrub_bucket[scrub_next])});
+        scrub_waiting <= 1'b1;
+      end
+    end
+  end
+
+  // seconds and report stalls
+  int unsigned pulse_count = 0;
+
+  always_ff @(posedge clock) begin
+    second_pulse <= 1'b0;
+    if (pacing && pulse_spacing > 0) begin
+      pulse_count <= pulse_count + 1;
+      if (pulse_count % pulse_spacing == 0)
+        second_pulse <= 1'b1;
+    end
+    report_ready <= report_stall == 0 || ($urandom % 100) >= report_stall;
+  end
+
+  // scrubber events, each with the record of its hole
+  logic [1:0]      scrub_issued;
+  logic [1:0][8:0] scrub_sequence;
+
+  function automatic string record_text(input logic [1:0] lanes_issued, input logic [1:0][8:0] sequences);
+    return $sformatf("%s %s", lanes_issued[0] ? $sformatf("%0h", sequences[0]) : "-",
+                     lanes_issued[1] ? $sformatf("%0h", sequences[1]) : "-");
+  endfunction
+
+  always_ff @(posedge clock) if (!reset) begin
+    if (hole && ready && engine.hole_kind == HOLE_SCRUB) begin
+      scrub_issued <= issued;
+      scrub_sequence <= last_sequence;
+      scrubs_seen++;
+    end
+    if (engine.scrub_return)
+      log($sformatf("scrub %s mac %0h %0d %0h %0h", record_text(scrub_issued, scrub_sequence),
+                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0]), engine.scrub_word.status,
+                    engine.scrub_count[0], engine.scrub_count[1]));
+    if (engine.aging_decided)
+      log($sformatf("aging %s %0h %0h %0d", record_text(engine.plan_issued, engine.plan_last_sequence),
+                    engine.head.vlan, engine.head.mac, engine.mac_valid[0]));
+    if (engine.write_back_decided)
+      log($sformatf("write_back %s mac %0h %0d", record_text(engine.plan_issued, engine.plan_last_sequence),
+                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0]), engine.mac_valid[0]));
+    if (engine.aging_write_hole) begin
+      log($sformatf("hole %s aging_delete %0h %0h", record_text(issued, last_sequence), engine.aging_key[59:48],
+                    engine.aging_key[47:0]));
+      hole_owner[cycle] = -1;
+      aging_deletes++;
+    end
+    if (engine.write_back_write_hole) begin
+      log($sformatf("hole %s write_back mac %0h", record_text(issued, last_sequence),
+                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0])));
+      hole_owner[cycle] = -1;
+      write_backs++;
+    end
+    if (report_valid && report_ready) begin
+      log($sformatf("report %0h %0h", report.vlan, report.mac));
+      reports_seen++;
+    end
+  end
+
   // run
   initial begin
     if (!$value$plusargs("commands=%s", command_file)) $fatal(1, "+commands=FILE is required");
     if (!$value$plusargs("bound=%d", bound)) $fatal(1, "+bound=CYCLES is required");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("scrubs=%s", scrub_file)) read_scrubs(scrub_file);
+    if (!$value$plusargs("pulse=%d", pulse_spacing)) pulse_spacing = 0;
+    if (!$value$plusargs("stall=%d", report_stall)) report_stall = 0;
+    if ($value$plusargs("period=%d", period_option)) aging_period = 16'(period_option);
+    aging_enable = 1'b1;
     void'($urandom(seed));
     if ($value$plusargs("lookups=%s", lookup_file)) begin
       if ($test$plusargs("script")) read_script();
@@ -561,6 +713,7 @@ module update_engine_tb;
     lookups_on = pool.size() > 0;
     feed_wait = delays.size() > 0 ? delays[0] : 0;
     feeding = 1'b1;
+    pacing = 1'b1;
 
     fork
       wait (statuses == commands.size());
@@ -579,10 +732,19 @@ module update_engine_tb;
         if (!script_done[i] && script_from[i] == script_to[i])
           error($sformatf("case lookup %0d never issued", script_id[i]));
     end
+    pacing = 1'b0;
+    report_stall = 0;
+    fork
+      wait (!busy && scrub_next >= scrub_ram.size());
+      repeat (20000) @(posedge clock);
+    join_any
+    disable fork;
     lookups_on = 1'b0;
     repeat (LATENCY + 10) @(posedge clock);
     if (busy)
       error("engine still busy after the last status");
+    if (scrub_next < scrub_ram.size())
+      error($sformatf("only %0d of %0d forced scrub reads issued", scrub_next, scrub_ram.size()));
 
     log($sformatf("counters vlan %0d %0d", ecc_corrected[0], ecc_uncorrectable[0]));
     log($sformatf("counters mac %0d %0d", ecc_corrected[1], ecc_uncorrectable[1]));
@@ -593,7 +755,7 @@ module update_engine_tb;
         error($sformatf("writes of the hole of cycle %0d, which no command took as its write hole", issue));
     if (status_handle != 0) begin
       foreach (writes[issue])
-        if (hole_owner.exists(issue))
+        if (hole_owner.exists(issue) && hole_owner[issue] >= 0)
           for (int n = 0; n < writes[issue].size(); n++)
             $fdisplay(status_handle, "wr %0d %s", hole_owner[issue], writes[issue][n].substr(3, writes[issue][n].len() - 1));
       $fclose(status_handle);
@@ -603,6 +765,8 @@ module update_engine_tb;
 
     $display("update_engine_tb: %0d commands, %0d holes, worst visibility %0d cycles (bound %0d), worst queue %0d cycles",
              commands.size(), holes_seen, worst_visibility, bound, worst_queue);
+    $display("update_engine_tb: %0d scrub reads, %0d aging deletes, %0d write-backs, %0d reports, %0d hit count reads",
+             scrubs_seen, aging_deletes, write_backs, reports_seen, hit_reads);
     if (arrival.size() > 0)
       $display("update_engine_tb: served in %0d cycles from the first arrival", last_status - arrival[0]);
     if (errors == 0) $display("PASS");
