@@ -1,94 +1,90 @@
 module management_receiver
-  import update_pkg::*;
-(
-  input  logic            receive_clock,
-  input  logic            receive_reset,
-  input  logic [7:0]      receive_byte,
-  input  logic            receive_valid,
-  input  logic            receive_error,
+  import management_pkg::*;
+  import endpoint_pkg::*;
+#(
+  parameter int SLOT_BITS = 7
+) (
+  input  logic                 receive_clock,
+  input  logic                 receive_reset,
+  input  logic [7:0]           receive_byte,
+  input  logic                 receive_valid,
+  input  logic                 receive_error,
 
-  input  logic            core_clock,
-  input  logic            core_reset,
-  output logic            command_valid,
-  output update_command_t command,
-  input  logic            command_ready,
+  output logic                 slot_write,
+  output logic [SLOT_BITS-1:0] slot_address,
+  output management_command_t  slot_command,
+  input  logic [SLOT_BITS:0]   release_pointer,
 
-  output logic [15:0]     frame_count,
-  output logic [15:0]     accepted_count,
-  output logic [15:0]     fcs_error_count,
-  output logic [15:0]     rejected_count,
-  output logic [15:0]     expected_sequence
+  output logic                 batch_valid,
+  output batch_token_t         batch_token,
+  input  logic                 batch_ready,
+
+  output logic                 refusal_valid,
+  output refusal_t             refusal,
+  input  logic                 refusal_ready,
+
+  input  logic                 resync_request,
+  output logic                 resync_acknowledge,
+
+  output logic [31:0]          frames_accepted,
+  output logic [31:0]          frames_repeated,
+  output logic [31:0]          frames_order,
+  output logic [31:0]          frames_room,
+  output logic [31:0]          frames_bad,
+  output logic [15:0]          expected_sequence
 );
 
-  localparam logic [15:0] ETHERTYPE = 16'h88B5;
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB88320;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-  localparam int COMMAND_BITS = $bits(update_command_t);
-  localparam int RING_LOG2 = 6;
-  localparam int RING_DEPTH = 1 << RING_LOG2;
-  localparam int CROSSING_LOG2 = 4;
+  localparam int SLOTS = 1 << SLOT_BITS;
 
-  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] value);
     logic [31:0] next;
     next = crc;
     for (int i = 0; i < 8; i++)
-      next = (next >> 1) ^ (CRC_POLYNOMIAL & {32{next[0] ^ data[i]}});
+      next = (next >> 1) ^ (CRC_POLYNOMIAL & {32{next[0] ^ value[i]}});
     return next;
   endfunction
 
-  // input register
+  // every flop of this unit is reset synchronously by a reset that has passed one more flop, so that a
+  // reset meeting the end of a frame either commits and counts its batch or does neither
   logic [7:0] data;
   logic       data_valid;
   logic       data_error;
 
-  always_ff @(posedge receive_clock or posedge receive_reset) begin
-    if (receive_reset) begin
-      data_valid <= 1'b0;
-      data_error <= 1'b0;
-    end else begin
-      data_valid <= receive_valid;
-      data_error <= receive_valid && receive_error;
-    end
-  end
-
-  always_ff @(posedge receive_clock)
+  always_ff @(posedge receive_clock) begin
     data <= receive_byte;
-
-  // the staging ring is part of the command path, so it is cleared by the core reset and keeps its
-  // committed commands through a receive reset until the crossing opens again
-  logic ring_reset;
-
-  reset_synchronizer ring_reset_synchronizer (
-    .clock(receive_clock),
-    .reset_in(core_reset),
-    .reset_out(ring_reset)
-  );
-
-  // the frame receiver sees the ring reset through a synchronizer, because its assertion is asynchronous
-  logic ring_open;
-  logic ring_usable;
-
-  always_ff @(posedge receive_clock or posedge ring_reset) begin
-    if (ring_reset)
-      ring_open <= 1'b0;
-    else
-      ring_open <= 1'b1;
+    data_valid <= receive_valid && !receive_reset;
+    data_error <= receive_valid && receive_error;
   end
 
-  synchronizer ring_open_crossing (
-    .clock(receive_clock),
-    .reset(receive_reset),
-    .data_in(ring_open),
-    .data_out(ring_usable)
-  );
+  // command memory pointers
+  // the committed end has no reset. It moves only at a commit and, after a core reset, to the core's
+  // read pointer, which stands still until the acknowledgement has gone back.
+  /* verilator lint_off PROCASSINIT */
+  logic [SLOT_BITS:0] commit_pointer = '0;
+  logic [1:0]         resync_delay = '0;
+  logic               resync_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [SLOT_BITS:0] frame_pointer;
+  logic [SLOT_BITS:0] free_slots;
+  logic               resync_busy;
+  logic               commit;
 
-  logic [RING_LOG2:0] write_pointer;
-  logic [RING_LOG2:0] commit_pointer;
-  logic [RING_LOG2:0] drain_pointer;
-  logic [RING_LOG2:0] free_slots;
-  logic               drain_valid;
-  logic               drain_ready;
-  logic               accept;
+  assign resync_busy = resync_request || resync_seen;
+  assign resync_acknowledge = resync_seen;
+
+  always_ff @(posedge receive_clock) begin
+    resync_delay <= {resync_delay[0], resync_request};
+    resync_seen <= resync_request && resync_delay[1];
+
+    if (resync_request)
+      commit_pointer <= release_pointer;
+    else if (commit)
+      commit_pointer <= frame_pointer;
+
+    free_slots <= (SLOT_BITS + 1)'(SLOTS) - (commit_pointer - release_pointer);
+  end
 
   // frame receiver
   typedef enum logic [1:0] {HUNT, FRAME, DISCARD} frame_state_t;
@@ -99,10 +95,16 @@ module management_receiver
   logic             error_seen;
   logic             type_high;
   logic             management;
+  logic [95:0]      addresses;
   logic [7:0]       sequence_high;
+  logic [15:0]      frame_sequence;
   logic             sequence_good;
+  logic             sequence_previous;
   logic             kind_good;
+  logic             count_good;
+  logic [6:0]       batch_count;
   logic             admitted;
+  logic             spoiled;
   logic             long_body;
   logic [6:0]       last_index;
   logic             collecting;
@@ -112,7 +114,6 @@ module management_receiver
   logic [6:0]       command_index;
   logic [11:0][7:0] command_bytes;
   logic             command_complete;
-  logic             path_lost;
   logic             ending;
   logic             crc_good;
   logic             length_good;
@@ -122,9 +123,9 @@ module management_receiver
 
   assign count_byte = state == FRAME && data_valid && byte_count == 11'd17;
   assign count_in_range = data != 8'd0 && data <= 8'd64;
-  assign room_now = ring_usable && data <= 8'(free_slots);
+  assign room_now = data <= 8'(free_slots) && batch_ready && !resync_busy;
 
-  always_ff @(posedge receive_clock or posedge receive_reset) begin
+  always_ff @(posedge receive_clock) begin
     if (receive_reset) begin
       state <= HUNT;
       byte_count <= '0;
@@ -132,10 +133,12 @@ module management_receiver
       error_seen <= 1'b0;
       type_high <= 1'b0;
       management <= 1'b0;
-      sequence_high <= '0;
       sequence_good <= 1'b0;
+      sequence_previous <= 1'b0;
       kind_good <= 1'b0;
+      count_good <= 1'b0;
       admitted <= 1'b0;
+      spoiled <= 1'b0;
       long_body <= 1'b0;
       last_index <= '0;
       collecting <= 1'b0;
@@ -147,10 +150,11 @@ module management_receiver
       ending <= 1'b0;
       crc_good <= 1'b0;
       length_good <= 1'b0;
-      frame_count <= '0;
     end else begin
       ending <= 1'b0;
       command_complete <= 1'b0;
+      if (resync_busy)
+        spoiled <= 1'b1;
 
       case (state)
         HUNT: begin
@@ -161,10 +165,13 @@ module management_receiver
               crc <= '1;
               error_seen <= 1'b0;
               management <= 1'b0;
+              sequence_good <= 1'b0;
+              sequence_previous <= 1'b0;
+              kind_good <= 1'b0;
+              count_good <= 1'b0;
               admitted <= 1'b0;
               collecting <= 1'b0;
               body_complete <= 1'b0;
-              frame_count <= frame_count + 1'b1;
             end else if (data_error || data != 8'h55) begin
               state <= DISCARD;
             end
@@ -193,10 +200,15 @@ module management_receiver
                   state <= DISCARD;
               end
               11'd14: sequence_high <= data;
-              11'd15: sequence_good <= {sequence_high, data} == expected_sequence;
+              11'd15: begin
+                sequence_good <= {sequence_high, data} == expected_sequence;
+                sequence_previous <= {sequence_high, data} == expected_sequence - 1'b1;
+              end
               11'd16: kind_good <= data == 8'd0;
               11'd17: begin
+                count_good <= count_in_range;
                 admitted <= kind_good && count_in_range && sequence_good && room_now;
+                spoiled <= resync_busy;
                 collecting <= kind_good && count_in_range;
                 long_body <= data >= 8'd4;
                 last_index <= data[6:0] - 1'b1;
@@ -234,134 +246,134 @@ module management_receiver
     end
   end
 
+  // fields kept without reset, since only the control flops decide whether they are used
   always_ff @(posedge receive_clock) begin
-    if (state == FRAME && data_valid && collecting)
-      command_bytes <= {command_bytes[10:0], data};
-  end
-
-  // a core reset from the count byte on loses the frame
-  always_ff @(posedge receive_clock or posedge receive_reset) begin
-    if (receive_reset)
-      path_lost <= 1'b0;
-    else if (count_byte)
-      path_lost <= 1'b0;
-    else if (!ring_usable)
-      path_lost <= 1'b1;
-  end
-
-  // acceptance
-  logic frame_intact;
-
-  assign frame_intact = crc_good && !error_seen;
-  assign accept = ending && frame_intact && length_good && admitted && !path_lost && ring_usable;
-
-  always_ff @(posedge receive_clock or posedge receive_reset) begin
-    if (receive_reset) begin
-      accepted_count <= '0;
-      fcs_error_count <= '0;
-      rejected_count <= '0;
-      expected_sequence <= '0;
-    end else if (ending) begin
-      if (!frame_intact) begin
-        fcs_error_count <= fcs_error_count + 1'b1;
-      end else if (accept) begin
-        accepted_count <= accepted_count + 1'b1;
-        expected_sequence <= expected_sequence + 1'b1;
-      end else begin
-        rejected_count <= rejected_count + 1'b1;
-      end
+    if (state == FRAME && data_valid) begin
+      if (byte_count < 11'd12)
+        addresses <= {addresses[87:0], data};
+      if (byte_count == 11'd15)
+        frame_sequence <= {sequence_high, data};
+      if (byte_count == 11'd17)
+        batch_count <= data[6:0];
+      if (collecting)
+        command_bytes <= {command_bytes[10:0], data};
     end
   end
 
-  // decode and stage
-  update_command_t decoded;
-
-  management_receiver_decode decode (
-    .command_bytes,
-    .command(decoded)
-  );
-
-  logic [COMMAND_BITS-1:0] ring [RING_DEPTH];
-  logic [COMMAND_BITS-1:0] drain_word;
-
-  always_ff @(posedge receive_clock) begin
-    if (command_complete)
-      ring[write_pointer[RING_LOG2-1:0]] <= decoded;
-  end
-
-  assign drain_word = ring[drain_pointer[RING_LOG2-1:0]];
-
-  // the ring does not take the receive reset, so its write address is never reset and the commit reaches it
-  // through a synchronizer. The address is loaded at every count byte and holds the end of a frame until
-  // its commit has arrived.
-  logic commit_pulse;
-  logic commit_now;
-
+  // commands go to free slots from the committed end on, and become visible only at the commit
   always_ff @(posedge receive_clock) begin
     if (count_byte)
-      write_pointer <= commit_pointer;
+      frame_pointer <= commit_pointer;
     else if (command_complete)
-      write_pointer <= write_pointer + 1'b1;
+      frame_pointer <= frame_pointer + 1'b1;
   end
 
-  always_ff @(posedge receive_clock or posedge receive_reset) begin
-    if (receive_reset)
-      commit_pulse <= 1'b0;
+  assign slot_write = command_complete;
+  assign slot_address = frame_pointer[SLOT_BITS-1:0];
+  assign slot_command = command_bytes;
+
+  // acceptance, decided in the cycle after the end of a frame and carried out in the next
+  logic       intact;
+  logic       well_formed;
+  logic       last_accepted;
+  logic [2:0] outcome;
+  logic       deciding;
+  logic       decided_intact;
+  logic       decided_accept;
+  logic       decided_repeat;
+  logic [2:0] decided_outcome;
+  logic       accept;
+  logic       take_repeat;
+
+  assign intact = crc_good && !error_seen;
+  assign well_formed = kind_good && count_good && length_good;
+
+  always_comb begin
+    if (!well_formed)
+      outcome = 3'(OUTCOME_MALFORMED);
+    else if (sequence_good || (sequence_previous && last_accepted))
+      outcome = 3'(OUTCOME_ROOM);
     else
-      commit_pulse <= accept;
+      outcome = 3'(OUTCOME_ORDER);
   end
 
-  synchronizer commit_crossing (
-    .clock(receive_clock),
-    .reset(ring_reset),
-    .data_in(commit_pulse),
-    .data_out(commit_now)
-  );
-
-  // only the ring is counted as room, so a batch can be refused while the crossing and the engine's fifo
-  // still have space. The free count lags the commit by a few cycles, which is safe because a count byte
-  // comes at least 17 cycles after the end of the previous frame and draining only adds room.
-  assign drain_valid = drain_pointer != commit_pointer;
-
-  always_ff @(posedge receive_clock or posedge ring_reset) begin
-    if (ring_reset) begin
-      commit_pointer <= '0;
-      drain_pointer <= '0;
-      free_slots <= (RING_LOG2 + 1)'(RING_DEPTH);
+  always_ff @(posedge receive_clock) begin
+    if (receive_reset) begin
+      deciding <= 1'b0;
+      decided_intact <= 1'b0;
+      decided_accept <= 1'b0;
+      decided_repeat <= 1'b0;
+      decided_outcome <= '0;
     end else begin
-      if (commit_now)
-        commit_pointer <= write_pointer;
-      if (drain_valid && drain_ready)
-        drain_pointer <= drain_pointer + 1'b1;
-      free_slots <= (RING_LOG2 + 1)'(RING_DEPTH) - (commit_pointer - drain_pointer);
+      deciding <= ending;
+      decided_intact <= intact;
+      decided_accept <= intact && well_formed && sequence_good && admitted && !spoiled;
+      decided_repeat <= intact && well_formed && !sequence_good && sequence_previous && last_accepted;
+      decided_outcome <= outcome;
     end
   end
 
-  // crossing into the core domain
-  logic [COMMAND_BITS-1:0] command_word;
-  logic                    write_open;
-  logic                    read_open;
-  logic                    writer_drained;
+  assign accept = deciding && decided_accept && !resync_busy;
+  assign take_repeat = deciding && decided_repeat && !resync_busy;
+  assign commit = accept && batch_ready;
 
-  crossing_fifo #(.WIDTH(COMMAND_BITS), .DEPTH_LOG2(CROSSING_LOG2)) command_crossing (
-    .write_clock(receive_clock),
-    .write_reset(receive_reset),
-    .write_data(drain_word),
-    .write_valid(drain_valid),
-    .write_ready(drain_ready),
-    .write_open,
-    .read_clock(core_clock),
-    .read_reset(core_reset),
-    .read_data(command_word),
-    .read_valid(command_valid),
-    .read_ready(command_ready),
-    .read_open,
-    .writer_drained
-  );
+  assign batch_valid = accept || take_repeat;
+  assign batch_token = {take_repeat, frame_sequence, batch_count, addresses};
 
-  assign command = update_command_t'(command_word);
+  assign refusal_valid = deciding && decided_intact && !(batch_valid && batch_ready);
+  assign refusal = {decided_outcome, expected_sequence, frame_sequence, addresses};
 
+  // counters follow one cycle later, which keeps them off the path from the queue's room to the commit
+  logic count_accepted;
+  logic count_repeated;
+  logic count_order;
+  logic count_room;
+  logic count_bad;
+
+  always_ff @(posedge receive_clock) begin
+    if (receive_reset) begin
+      count_accepted <= 1'b0;
+      count_repeated <= 1'b0;
+      count_order <= 1'b0;
+      count_room <= 1'b0;
+      count_bad <= 1'b0;
+    end else begin
+      count_accepted <= commit;
+      count_repeated <= take_repeat && batch_ready;
+      count_order <= refusal_valid && decided_outcome == 3'(OUTCOME_ORDER);
+      count_room <= refusal_valid && decided_outcome == 3'(OUTCOME_ROOM);
+      count_bad <= (deciding && !decided_intact) || (refusal_valid && decided_outcome == 3'(OUTCOME_MALFORMED));
+    end
+  end
+
+  always_ff @(posedge receive_clock) begin
+    if (receive_reset) begin
+      expected_sequence <= '0;
+      last_accepted <= 1'b0;
+      frames_accepted <= '0;
+      frames_repeated <= '0;
+      frames_order <= '0;
+      frames_room <= '0;
+      frames_bad <= '0;
+    end else begin
+      if (count_accepted) begin
+        frames_accepted <= frames_accepted + 1'b1;
+        expected_sequence <= expected_sequence + 1'b1;
+        last_accepted <= 1'b1;
+      end
+      if (count_repeated)
+        frames_repeated <= frames_repeated + 1'b1;
+      if (count_order)
+        frames_order <= frames_order + 1'b1;
+      if (count_room)
+        frames_room <= frames_room + 1'b1;
+      if (count_bad)
+        frames_bad <= frames_bad + 1'b1;
+    end
+  end
+
+  // a refusal that finds the transmit queue full is counted but not answered
   logic unused;
-  assign unused = &{1'b0, write_open, read_open, writer_drained};
+  assign unused = &{1'b0, refusal_ready};
 
 endmodule

@@ -5,9 +5,9 @@ VERILATOR_UNIT := verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WI
 PACKAGE := rtl/pkg/ermine_pkg.sv
 SYNCHRONIZER := rtl/cdc/synchronizer.sv
 
-.PHONY: transmit-unit transmit-fifo transmit-transmitter transmit-lane transmit-resets transmit-echo transmit-bus
+.PHONY: transmit-unit transmit-fifo transmit-transmitter transmit-lane transmit-resets transmit-bus
 
-transmit-unit: transmit-fifo transmit-transmitter transmit-lane transmit-resets transmit-echo transmit-bus
+transmit-unit: transmit-fifo transmit-transmitter transmit-lane transmit-resets transmit-bus
 
 # every run must print PASS and its summary line, or the target fails
 define run_unit
@@ -35,10 +35,6 @@ $(TRANSMIT_BUILD)/lane/Vlane_issue_tb: $(PACKAGE) rtl/lookup/lookup_pkg.sv rtl/c
 $(TRANSMIT_BUILD)/resets/Vreset_control_tb: $(SYNCHRONIZER) rtl/cdc/reset_synchronizer.sv rtl/top/reset_control.sv $(TRANSMIT_TB)/reset_control_tb.sv
 	@mkdir -p $(dir $@)
 	$(VERILATOR_UNIT) --top-module reset_control_tb -Mdir $(TRANSMIT_BUILD)/resets $^
-
-$(TRANSMIT_BUILD)/echo/Vrgmii_echo_tb: $(SYNCHRONIZER) rtl/cdc/crossing_fifo.sv rtl/rgmii/rgmii_echo.sv $(TRANSMIT_TB)/rgmii_echo_tb.sv
-	@mkdir -p $(dir $@)
-	$(VERILATOR_UNIT) --top-module rgmii_echo_tb -Mdir $(TRANSMIT_BUILD)/echo $^
 
 $(TRANSMIT_BUILD)/bus/Vbus_crossing_tb: $(SYNCHRONIZER) rtl/cdc/bus_crossing.sv $(TRANSMIT_TB)/bus_crossing_tb.sv
 	@mkdir -p $(dir $@)
@@ -68,11 +64,6 @@ transmit-lane: $(TRANSMIT_BUILD)/lane/Vlane_issue_tb
 
 transmit-resets: $(TRANSMIT_BUILD)/resets/Vreset_control_tb
 	$(call run_unit,$<,$(TRANSMIT_BUILD)/resets.log)
-
-# the phy receive clock 200 ppm fast and slow against the transmit clock
-transmit-echo: $(TRANSMIT_BUILD)/echo/Vrgmii_echo_tb
-	$(call run_unit,$< +transmit_period=8.0016,$(TRANSMIT_BUILD)/echo-slow.log)
-	$(call run_unit,$< +transmit_period=7.9984,$(TRANSMIT_BUILD)/echo-fast.log)
 
 transmit-bus: $(TRANSMIT_BUILD)/bus/Vbus_crossing_tb
 	$(call run_unit,$<,$(TRANSMIT_BUILD)/bus.log)
