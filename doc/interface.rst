@@ -234,3 +234,147 @@ The image sends the result training pattern after a power-up, after a reset of t
 and whenever the switch chip reports ``peer_aligned = 0`` while the image's descriptor receiver is aligned.
 It stops when ``peer_aligned = 1`` is received. Results that become ready while the pattern is sent are
 discarded, and the switch chip's safeguard gives their packets the default tag.
+
+Registers
+---------
+
+The CPU reads and writes the registers with the register read (0x08) and register write (0x07) commands of
+management frames. The map, the fields and the reset values are in the Registers section of the management
+chapter. The register bus runs in the core domain and answers each command with one result, in the order the
+commands were accepted.
+
+========================================================  ======  ==============================================
+Request                                                   Status  Data and effect
+========================================================  ======  ==============================================
+read of a register in the map                             0       its value
+read of ``RESET_REQUEST``                                 0       zero
+read of an address that is not in the map, or whose       3       zero
+bits 1:0 are not zero
+write of an RW or WO register                             0       the value is written
+write of ``DEFAULT_TAG``, ``PRECEDENCE``,                 engine  carried out by the update engine, which
+``ERROR_INJECT``, ``HASH_LOW`` or ``HASH_HIGH``                   gives the status
+write of an RO register or of an address that is not in   3       nothing changes
+the map
+write of ``MDIO_COMMAND`` while its bit 31 reads 1        3       nothing changes
+write of ``HASH_LOW`` or ``HASH_HIGH`` while a MAC        3       nothing changes (DR-7)
+binding is held after the earlier commands
+========================================================  ======  ==============================================
+
+A read, or a write that the register bus carries out itself, is executed only after every earlier command
+has its status, and the commands behind it wait. A read therefore returns the value after all earlier
+commands have taken effect. After a write of ``DEFAULT_TAG`` or ``PRECEDENCE`` the next register command
+also waits 73 core cycles from that write's status, the time its write hole takes to reach the lanes' merge
+stage, so a read returns the value that lookups issued after the hole use. Values changed outside the
+command stream (error counts, link state and counters, reset state, ``FRAMES_*``) are sampled when the read
+is executed. The link counters cross from the receive domain as a held bus, and a read returns a value that
+the counter held no more than 160 ns earlier.
+
+A core reset returns every register to its reset value, except the ones that reflect other domains
+(``LINK_STATE``, ``CRC_ERRORS``, ``GAPS``, ``RETRAINS``, ``RESET_STATE`` and ``FRAMES_*``). ``RESET_STATE``
+bit 4 always reads 0, because the register bus itself is held in reset while the core is.
+
+MDIO and PHY reset
+------------------
+
+The MDIO master sends IEEE 802.3 clause 22 frames: 32 preamble ones, start 01, opcode (10 read, 01 write),
+PHY address, register address, turnaround and 16 data bits, most significant bit first. A write of
+``MDIO_COMMAND`` with bit 31 set starts an access, and bit 31 reads 1 until the last bit has been sent. A
+read's data is in ``MDIO_DATA`` once bit 31 reads 0 again.
+
+=========================================  =================  =============================================
+Item                                       Figure             Note
+=========================================  =================  =============================================
+MDC                                        2.34 MHz           core clock divided by 32, 213 ns high and
+                                                              213 ns low; MDC stays low between accesses
+access                                     64 MDC periods     27.3 us from the write of bit 31
+MDIO set-up and hold at the MDC rising     213 ns each,       MDIO changes only with the falling edge of
+edge, bits driven by the image             less pin skew      MDC; the skew between the two output pins is
+                                                              assumed below 10 ns and was not measured
+read data, PHY clock-to-output             300 ns at most     assumed (the clause 22 limit); sampled through
+                                                              a two-flop synchronizer about 30 ns before
+                                                              the rising edge at the pin, which leaves
+                                                              about 90 ns of margin
+MDIO released                              between accesses   from the first turnaround bit of a read to its
+                                                              end; a pull-up on the board is assumed
+``phy_reset_n``                            low 10 ms after    then low while ``PHY_CONTROL`` bit 0 is 1
+                                           power-up
+=========================================  =================  =============================================
+
+A read of a PHY address that no PHY answers returns 0xFFFF, the pulled-up line. A core reset clears
+``PHY_CONTROL``, which releases the PHY, and stops an access at once with MDC low and MDIO released. The PHY
+then sees a frame cut short, a write in it may not have been made, and the CPU repeats the access.
+
+Requests that meet
+------------------
+
+The outcome where two requests reach the same key, register or counter is given below. Where the order is
+free, the CPU must not depend on it.
+
++------------------------------------+------------------------------------------------------------------------+
+| Requests                           | Outcome                                                                |
++====================================+========================================================================+
+| CPU insert and aging delete of one | A scrub read is taken only while no update is pending, and a MAC       |
+| key                                | command is planned only after the aging delete that the scrub read     |
+|                                    | raised has been decided. If the aging delete writes, the insert then   |
+|                                    | finds the key absent and inserts it again, and the delete's report can |
+|                                    | reach the CPU before or after the insert's answer. If a hit cancelled  |
+|                                    | the aging delete, the insert replaces the tag in place and no report   |
+|                                    | is sent. Either way the key is held with the inserted tag once the     |
+|                                    | insert has its status.                                                 |
++------------------------------------+------------------------------------------------------------------------+
+| CPU delete or hit count command    | The command waits for the aging delete's decision. If the aging delete |
+| and aging delete of one key        | wrote, the command finds no binding and gets status 1.                 |
++------------------------------------+------------------------------------------------------------------------+
+| register write executed by the     | The write takes effect in the cycle it is executed and needs no hole.  |
+| register bus while a hole is in    | No register that a lookup reads is written this way, so the hole and   |
+| the lanes                          | the lookups around it are not affected. A write of ``AGING_PERIOD``    |
+|                                    | applies from the next scrub decision.                                  |
++------------------------------------+------------------------------------------------------------------------+
+| ``DEFAULT_TAG`` or ``PRECEDENCE``  | Lookups issued before the write hole use the old value, and lookups    |
+| write and lookups                  | issued after it use the new one (lane chapter).                        |
++------------------------------------+------------------------------------------------------------------------+
+| hash row write while a MAC insert  | The hash row write is completed after every earlier command. It is     |
+| or delete is in flight             | refused if a binding is held once they have been written, and accepted |
+|                                    | if none is. A MAC command behind it is planned with the new row. An    |
+|                                    | aging delete that empties the table is not ordered with the CPU's      |
+|                                    | commands, so whether it comes before the hash row write is free, and   |
+|                                    | a refused write may be accepted when it is sent again.                 |
++------------------------------------+------------------------------------------------------------------------+
+| ``ECC_COUNT`` write and a lookup   | The written value is kept, and the counts that lookups add in the      |
+| that counts an error in the same   | write's cycle are lost. Counts in later cycles are added to it.        |
+| table                              |                                                                        |
++------------------------------------+------------------------------------------------------------------------+
+| ``ECC_COUNT`` or ``ECC_ADDRESS``   | The read returns the value in the cycle it is executed. Lookups still  |
+| read while lookups run             | in the lanes may count later, so the order between the read and those  |
+|                                    | lookups is free.                                                       |
++------------------------------------+------------------------------------------------------------------------+
+| ``TABLE_FULL`` write and MAC       | Both are in command order. An insert before the write is counted       |
+| inserts answered with status 2     | before it, and one after it adds to the written value.                 |
++------------------------------------+------------------------------------------------------------------------+
+| hit count read while lookups hit   | The read returns the counts of the lookups issued before its planning  |
+| the key                            | hole, as recorded by that hole.                                        |
++------------------------------------+------------------------------------------------------------------------+
+| hit count write while lookups hit  | The counters are set at the write hole. Lookups issued after it count  |
+| the key                            | on top of the written value, and those before it are overwritten.      |
++------------------------------------+------------------------------------------------------------------------+
+| hit count read and scrub read of   | A scrub read clears the counters it reads, so a hit count read after   |
+| one binding                        | it returns the hits since the scrub read. Scrub reads are not ordered  |
+|                                    | with the CPU's commands, so which comes first is free.                 |
++------------------------------------+------------------------------------------------------------------------+
+| ``MDIO_COMMAND`` write while an    | Refused with status 3. The access in progress is not changed.          |
+| access runs                        |                                                                        |
++------------------------------------+------------------------------------------------------------------------+
+| ``PHY_CONTROL`` write while an     | The access still runs to its end on the pins. A PHY put into reset     |
+| access runs                        | does not answer, and a read then returns 0xFFFF.                       |
++------------------------------------+------------------------------------------------------------------------+
+| ``RESET_REQUEST`` with the core    | The core reset is asserted 3 core cycles after the write is executed.  |
+| bit and the commands behind it     | The write's answer can be lost, and the commands behind it are         |
+|                                    | discarded with the batch.                                              |
++------------------------------------+------------------------------------------------------------------------+
+
+The unit testbench of the register bus (``sim/unit/registers``) checks the register commands against a
+stand-in for the update engine and the lookup core: every read and write, reads behind table commands and
+behind ``DEFAULT_TAG`` and ``PRECEDENCE`` writes, the refusals, MDIO against a PHY model with the clause 22
+timing checks, and a core reset in mid-traffic with a command in the first cycle after it. It also checks
+the ``ECC_COUNT`` row on the lookup core's own error log. The rows on aging, hash row writes and hit counts
+follow from the update engine chapter and have no test of their own here.

@@ -2,7 +2,10 @@ Resets
 ======
 
 Every clock domain has its own reset. It is asserted asynchronously and released synchronously to its own
-clock through a reset synchronizer. Logic in one domain can be reset while the others run.
+clock through a reset synchronizer. Logic in one domain can be reset while the others run. The management
+receiver is the one exception: it takes the RGMII receive reset through one more flop and resets
+synchronously, so that a reset meeting the end of a frame either commits and counts the frame's batch or does
+neither (management chapter, Resets and a stopped receive clock).
 
 =================  ==========================================================================================
 Domain             Reset
@@ -72,12 +75,13 @@ What a reset does alone
 |                | before the lanes run again,    | FIFO's write port closes, the result link sends the      |
 |                | lane chapter)                  | results already written, then status slots with the core |
 |                |                                | running flag at 0 until the side accepts again. Commands |
-|                |                                | in the command FIFO and answers not yet sent are         |
-|                |                                | discarded.                                               |
+|                |                                | not yet executed and answers not yet written whole are   |
+|                |                                | discarded, and a repeat of a discarded batch is answered |
+|                |                                | with outcome 5.                                          |
 +----------------+--------------------------------+----------------------------------------------------------+
-| RGMII receive  | frame receiver, expected frame | The command FIFO's write port closes, a frame being      |
-|                | sequence (0), last accepted    | received is lost, and the core executes every command    |
-|                | frame                          | written whole before the reset.                          |
+| RGMII receive  | frame receiver, expected frame | A frame being received is lost. Every batch committed    |
+|                | sequence (0), last accepted    | before the reset is executed and answered, because the   |
+|                | frame                          | core reads the command memory on its own clock.          |
 +----------------+--------------------------------+----------------------------------------------------------+
 | RGMII transmit | frame transmitter              | The answer FIFO's content is discarded. The CPU resends  |
 |                |                                | the frames whose answers it misses, and a repeat of the  |

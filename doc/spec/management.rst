@@ -6,13 +6,11 @@ each carrying a frame sequence number and a batch of commands, and the image ans
 commands change the tables, read and write the registers and counters, and inject errors. An MDIO master
 and the PHY reset are driven through registers.
 
-Only the receive half of the endpoint is built (``management_receiver``). It finds request frames, checks
-their FCS, length and frame sequence, applies the acceptance rule below and moves accepted batches into the
-command FIFO, but it sends no answer. The image still returns each frame that it receives on RGMII
-unchanged, holds MDC low and releases MDIO. Register writes other than ``DEFAULT_TAG``, ``PRECEDENCE``,
-``HASH_LOW``, ``HASH_HIGH`` and ``ERROR_INJECT`` reach the update engine as a command that it refuses, and so
-does every register read and hit count command. This chapter is the specification that the whole endpoint
-will be built and tested against.
+The endpoint (``rgmii_endpoint``) works in three clock domains. Its receive half (``management_receiver``)
+checks each request, applies the acceptance rule and writes the commands into the command memory. Its core
+half (``management_answer``) hands the commands to ``management_core``, collects one result for each, and
+writes the answer and report frames. Its transmit half (``management_transmitter``) sends those frames and
+answers a refused request at once.
 
 RGMII endpoint
 --------------
@@ -45,6 +43,68 @@ The receive clock enters on B12 (PCLKT1_0) in bank 1. The insertion delay of its
 sampling point later than the data, so the data path carries an input delay that moves the sampling point
 back into the window (DR-14).
 
+Endpoint queues
+---------------
+
+=================  ================  ==========  ==========================================================
+Queue              Domains           Entries     Contents
+=================  ================  ==========  ==========================================================
+command memory     receive, core     128         commands of accepted batches (block RAM)
+batch queue        receive to core   16          one token for each accepted batch or repeat
+refusal queue      receive to        16          refused requests with their outcome
+                   transmit
+batch records      core              16          batches taken and not yet released
+result memory      core              512         results (block RAM)
+report queue       core              16          aging deletes waiting for a report frame
+answer queue       core to transmit  512 words   answer and report frames (block RAM)
+=================  ================  ==========  ==========================================================
+
+A batch token carries the frame sequence, the command count and both addresses of the request. The core
+half takes the tokens in order. It hands the commands of a batch to ``management_core`` one at a time, at
+most one every two core cycles, and each only when the result memory has a slot for its result, so every
+command handed over has room for its result. Results are stored in command order. When the last result of
+a batch has arrived, the core half writes the answer into the answer queue. The results of the latest
+batch stay in the result memory as the stored answer until a later batch is taken. The status of a result
+is kept in 4 bits, which holds every status code of the Commands section.
+
+The transmit half sends each answer, refusal and report whole, and takes a waiting refusal before a waiting
+answer. The core half writes a result every four core cycles (53 ns), faster than the transmit half sends
+one (eight bytes, 64 ns), so an answer that has started never runs dry while the core runs. If it does,
+because a core reset stopped the writing, the frame ends with TX_ER and the receiver of the CPU drops it.
+
+Endpoint resources and timing
+-----------------------------
+
+Yosys (``read_slang``, ``synth_ecp5 -nowidelut``) maps the endpoint to the figures below, from the working
+tree of 21 December 2026. The requirements estimate 4,000 LUTs and 6 block RAMs for the endpoint and the
+register bus together. For the timing runs the IDDRX1F and ODDRX1F cells were deleted and their nets made
+ports, because nextpnr-ecp5 packs no I/O cell out of context::
+
+    yosys -p "read_slang <cells_bb.v> <endpoint files> --top rgmii_endpoint; hierarchy -top rgmii_endpoint;
+              proc; delete rgmii_endpoint/t:IDDRX1F rgmii_endpoint/t:ODDRX1F;
+              expose rgmii_endpoint/w:transmit_byte rgmii_endpoint/w:transmit_enable
+                     rgmii_endpoint/w:transmit_error;
+              setundef -undriven -expose rgmii_endpoint;
+              synth_ecp5 -nowidelut -top rgmii_endpoint -json endpoint.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json endpoint.json \
+        --pre-pack clocks.py --placer static --seed <n>
+
+The pre-pack script sets 167 MHz on both RGMII clocks and 100 MHz on the core clock, a third above 125 and
+75 MHz. Each clock is timed alone, so the crossings between them are not part of these figures.
+
+==============================  ===========================================================================
+Item                            Figure
+==============================  ===========================================================================
+LUT4 after synthesis            1,468, with 237 CCU2C carry cells
+logic cells after placing       2,804 of 83,640
+flip-flops                      2,252
+LUT RAM (DPR16X4)               116 (batch, refusal and report queues, batch records)
+DP16KD                          5 (command memory 3, result memory 1, answer queue 1)
+receive clock, seeds 1, 2, 3    170.2, 171.6 and 176.9 MHz
+transmit clock, seeds 1, 2, 3   184.0, 190.4 and 175.4 MHz
+core clock, seeds 1, 2, 3       143.4, 147.5 and 144.1 MHz
+==============================  ===========================================================================
+
 Frames
 ------
 
@@ -64,40 +124,163 @@ Offset  Bytes  Request field
 ======  =====  =======================================================================================
 Offset  Bytes  Answer field
 ======  =====  =======================================================================================
-0       2      expected frame sequence (the next one the endpoint will accept)
+0       2      expected frame sequence, the sequence answered plus one for outcomes 0, 1 and 5, and the
+               expected sequence when the request was refused for the others
 2       1      kind, 1 for an answer
-3       1      outcome: 0 accepted, 1 repeat, 2 out of order, 3 no room, 4 malformed
+3       1      outcome (Acceptance)
 4       2      sequence of the frame answered
 6       1      result count, equal to the command count for outcomes 0 and 1, otherwise 0
 7       1      zero
 8       8 n    results: status (1 byte), zero (3 bytes), data (4 bytes)
 ======  =====  =======================================================================================
 
-An answer goes to the source address of the request, from the request's destination address. Report frames
-(kind 2) carry the bindings deleted by aging, written as delete commands. In place of the frame sequence
-they carry a 16-bit report number of their own, so that the CPU can see a lost report. Reports are not
-repeated.
+An answer goes to the source address of the request, from the request's destination address. The image
+has no MAC address of its own, so the CPU must send its requests to a unicast address.
+
+Report frames (kind 2) carry the bindings deleted by aging, written as MAC delete commands. In place of the
+frame sequence they carry a 16-bit report number of their own, so that the CPU can see a lost report.
+
+======  =====  =======================================================================================
+Offset  Bytes  Report field
+======  =====  =======================================================================================
+0       2      report number, 0 for the first report frame after a core reset
+2       1      kind, 2 for a report
+3       1      delete count, 1 to 16
+4       12 n   MAC delete commands (opcode 0x02, VLAN, MAC, three zero bytes)
+======  =====  =======================================================================================
+
+A report frame goes to the source address of the latest request accepted since the core reset, from that
+request's destination address. Until such a request has arrived, the core half takes no report, and the
+update engine holds its aging deletes back. A report frame carries the deletes waiting when it starts, up
+to 16. Every report frame that the core half starts is numbered, including one that a reset then discards,
+so a lost report shows as a gap. Reports are not repeated.
+
+Answers and reports are padded to 60 bytes before the FCS, and at least 12 idle cycles separate two frames.
 
 Acceptance
 ----------
 
-The endpoint accepts a request only if its frame sequence equals the expected sequence and the command FIFO
-has room for the whole batch when the frame starts. The commands are written into the FIFO as they arrive
-and committed together at the end of the frame if its FCS and length are good. An accepted frame moves the
-expected sequence on by one. Its answer is sent when all commands of the batch have finished, and the
-endpoint keeps that answer.
+The receive half accepts a request only if it is well formed, its frame sequence equals the expected
+sequence, and, when its command count arrives, the command memory has a free slot for every command and the
+batch queue has room. The commands are written into free slots as they arrive. If the FCS and the length
+are good, the batch is committed a few cycles after the end of the frame. In that one receive clock edge
+the committed end of the command memory moves past the batch and its token enters the batch queue. The
+expected sequence and ``FRAMES_ACCEPTED`` follow in the next edge, and a receive reset that comes between
+clears them anyway. A request is therefore counted as accepted exactly when its batch is committed. Its
+answer is sent when all of its results have arrived.
 
-A repeat of the last accepted frame (one below the expected sequence) gets the stored answer again, with
-outcome 1, and none of its commands is applied a second time. A repeat that arrives before the batch has
-finished is answered when it finishes. Any other frame with a good FCS is dropped, counted and answered at
-once with the expected sequence and the reason. The CPU then resends from the expected sequence (go-back-N).
-Commands are therefore applied exactly once and in the CPU's order, whether a frame is lost, dropped for
-lack of room or answered twice (DR-2).
+A repeat of the last accepted frame (one below the expected sequence) passes through the batch queue as a
+token without commands. The core half answers it from the stored answer with outcome 1, after the answer
+with outcome 0 if the batch has not finished yet, and none of its commands is applied a second time. Any
+other request with a good FCS is refused, counted and answered at once with the expected sequence and the
+reason. The CPU then resends from the expected sequence (go-back-N). Commands are therefore applied exactly
+once and in the CPU's order, whether a frame is lost, refused for lack of room or answered twice (DR-2).
+
+=======  ============  ======================================================  ===================
+Outcome  Meaning       Request                                                 Counted in
+=======  ============  ======================================================  ===================
+0        accepted      expected sequence, room for the batch                   ``FRAMES_ACCEPTED``
+1        repeat        one below the expected sequence after an accepted       ``FRAMES_REPEATED``
+                       frame
+2        out of order  any other sequence                                      ``FRAMES_ORDER``
+3        no room       expected sequence or a repeat, but no room in the       ``FRAMES_ROOM``
+                       command memory or the batch queue, or a core reset
+                       under way
+4        malformed     kind other than 0, count 0 or above 64, or a length     ``FRAMES_BAD``
+                       that does not match the count
+5        discarded     a repeat of a frame whose batch or stored answer a      ``FRAMES_REPEATED``
+                       core reset discarded
+none     no answer     bad FCS or a receive error                              ``FRAMES_BAD``
+=======  ============  ======================================================  ===================
+
+A malformed request is reported as such whatever its sequence. A refusal that finds the refusal queue full
+is counted but not answered.
 
 After a power-up or an RGMII receive reset the expected sequence is 0 and there is no last accepted frame.
 Only the answer of the last accepted frame is kept. If the answer of an earlier frame is lost, the CPU
 learns from the expected sequence that the frame was applied, but not its results, so a CPU that needs every
 result keeps one frame outstanding while it waits for read data.
+
+Room and queue depth
+--------------------
+
+Room is judged when the command count of a request arrives. The receive half sees the read pointer of the
+command memory through a synchronizer a few cycles late, which can only understate the room. The batch
+queue holds 16 tokens and the core half two more, so 18 batches can wait behind a stalled core, as the unit
+testbench measures with single-command requests.
+
+The command memory holds two full batches, so that a 64-command request is accepted while the previous
+batch is still being handed over. At the rated one million commands a second in frames of 64, a frame
+arrives every 4,800 core cycles. The update engine serves 64 prefix updates that all write in 64 x 72 =
+4,608 cycles, so the backlog does not grow, and when the next count byte arrives the previous batch has
+entered the engine's 64-entry FIFO or been executed. A memory of one batch (64 slots, as in the first
+receiver) refuses the next frame while any command of the previous batch still waits in it, and the last
+command of a batch of prefix updates can wait 4,782 cycles, only 18 fewer than the frame period. The unit
+testbench sends 64-command frames every 64 us, and pairs of them back to back every 128 us, into a model
+of the engine that holds 64 commands and serves one every 72 cycles, and none is refused.
+
+Accepted commands that are not yet executed are held in the command memory (at most 128), in
+``management_core`` (one) and in the engine FIFO (64). The last command of a batch therefore waits behind
+at most 127 + 1 + 64 commands and the one being served, 193 in all, and then for its own bound of 246
+cycles from the update engine chapter.
+
+=========================  ===========  =========================  ==========
+Commands in the queue      Each         Bound (core cycles)        Bound (us)
+=========================  ===========  =========================  ==========
+MAC updates                21           193 x 21 + 246 = 4,299     57.3
+prefix updates that write  72           193 x 72 + 246 = 14,142    188.6
+relocating inserts         82           193 x 82 + 246 = 16,072    214.3
+=========================  ===========  =========================  ==========
+
+These bounds replace the ones for a single batch in the queue bound of the update engine chapter (1,569
+and 4,782 cycles), which counted only the 63 commands ahead in the same batch. The first receiver could
+hold 64 + 17 + 64 = 145 commands, so those figures were too low for it as well.
+
+Resets and a stopped receive clock
+----------------------------------
+
+The receive half takes the RGMII receive reset through one more flop and is reset synchronously, and so
+are the write ports of its batch and refusal queues. A reset that meets the end of a frame therefore either
+commits and counts the batch or does neither. A frame cut by
+the reset is lost without an answer, and the batches committed before it are executed and answered. The
+expected sequence returns to 0 and the last accepted frame is forgotten, so a repeat of it is answered as
+out of order.
+
+A batch moves on at its commit without the receive clock. Its commands are in the memory before the commit,
+and its token enters the batch queue in the commit edge, whose Gray pointer the core domain samples with
+its own clock. A stopped PHY clock therefore strands no accepted batch. The core-domain copies of the
+counters and of the expected sequence are updated only while the receive clock runs.
+
+A core reset discards the tokens in the batch queue, the commands in the memory, the results, the stored
+answer, the waiting reports and every frame that the core half has not finished writing into the answer
+queue. A frame already written whole is still sent, and one that the reset cuts while it is written ends
+with TX_ER. The core half then has the receive half move the committed end of the memory to the core's
+read pointer, through a request and an acknowledgement that each cross on a synchronizer, and the receive
+half answers requests with outcome 3 until the handshake is over. A request whose batch was committed
+before the reset reached the receive domain is counted as accepted and then discarded, and the expected
+sequence stays past it. A repeat of such a frame, or of any frame whose stored answer the reset cleared, is
+answered with outcome 5 and no results. The CPU thus learns that the batch was not executed, and because
+the core reset also cleared the tables, it reloads them before it goes on. If the receive clock is stopped
+during a core reset, the handshake waits for it, and no batch is taken until it has finished.
+
+A transmit reset discards the answer and refusal queues and cuts the frame on the wire. The stored answer
+is held in the core half, so a repeat still gets it.
+
+The unit testbench (``sim/unit/management``) moves each of these events across the end of a frame one
+receive cycle at a time, from 4 cycles before the last byte to 8 after it (from 2 before for the stopped
+clock).
+
+=========================  ===============================================================================
+Event                      Result at each offset
+=========================  ===============================================================================
+receive reset              The batch is executed and answered exactly when the receive domain counted it.
+                           Kept from 6 cycles after the last byte on.
+core reset                 Refused with outcome 3 up to 4 cycles after the last byte. Accepted, discarded
+                           and reported as discarded to a repeat from 5 cycles on. Never executed.
+receive clock stopped for  Executed and answered while the clock is stopped exactly when it was counted
+20 us                      before the clock stopped, which is from 7 cycles after the last byte on.
+                           Otherwise committed when the clock runs again.
+=========================  ===============================================================================
 
 Commands
 --------
@@ -139,8 +322,8 @@ Status  Meaning
 4       not applied, because a word read on the update's planning path was uncorrectable
 ======  =============================================================================================
 
-A core reset discards the commands still in the FIFO and the answers not yet sent. A core reset follows a
-power-up or a request of the CPU. The CPU then treats the frames not yet answered as lost and reloads the
+A core reset discards the commands still queued and the answers not yet written (Resets and a stopped
+receive clock). A core reset follows a power-up or a request of the CPU. The CPU then treats the frames not yet answered as lost and reloads the
 tables, which the core reset has cleared. The expected frame sequence is kept, because it is held in the
 RGMII receive domain.
 
@@ -155,6 +338,8 @@ index). The reset values are those after a power-up.
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | Address      | Register        | Bits  | Field                                        | Reset    | Access |
 +==============+=================+=======+==============================================+==========+========+
+| 0x0000       | USERCODE        | 31:0  | usercode of the running image                | image    | RO     |
++--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0004       | SCRATCH         | 31:0  | any value                                    | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0008       | DEFAULT_TAG     | 15:0  | tag for a lookup with no hit                 | 0x0000   | RW     |
@@ -216,7 +401,7 @@ index). The reset values are those after a power-up.
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0204       | RESET_STATE     | 6:0   | domain in reset, same order                  | none     | RO     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
-| 0x0204       | RESET_STATE     | 10:8  | left, right and RGMII PLL locked             | none     | RO     |
+| 0x0204       | RESET_STATE     | 10:8  | left (8), right and RGMII (10) PLL locked    | none     | RO     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0300       | MDIO_COMMAND    | 15:0  | data to write                                | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
@@ -255,6 +440,19 @@ written only while ``TABLE_STATE`` shows no MAC binding. A write at any other ti
 new matrix would hide the bindings already placed with the old one (DR-7). A reset request resets the
 domain for at least 16 core cycles. The answer to a frame that resets the core or an RGMII domain can be
 lost.
+
+A read of an address that is not in the table, a write of an RO register and a write of ``MDIO_COMMAND``
+while an access runs are refused with status 3, and a read of ``RESET_REQUEST`` returns zero. ``RESET_STATE``
+bit 4 always reads 0, because the register bus is in the core domain. The interface chapter gives the
+outcome of every register command, the MDIO timing and the order of requests that meet.
+
+``USERCODE`` holds 0x45524D31 in the primary image and 0x45524D30 in the fallback, the same values that the
+two bitstreams carry. The fabric cannot read the configuration's own usercode, so the value comes from the
+``USERCODE`` parameter of ``ermine_top``, and the fallback must be synthesized, placed and routed with the
+parameter set to its value. The two images then differ in those 32 constant bits and in their timing runs.
+Patching the constant into one routed configuration would need a cell that a script can find, which was
+not built. The Makefile's bitstream target still packs one routed design twice, so until it builds the
+fallback on its own, the fallback's ``USERCODE`` register reads 0x45524D31.
 
 Flash layout
 ------------

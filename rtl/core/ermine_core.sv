@@ -2,7 +2,11 @@ module ermine_core
   import ermine_pkg::*;
   import lookup_pkg::*;
   import update_pkg::*;
-(
+  import management_pkg::*;
+#(
+  parameter int CYCLES_PER_SECOND = 75_000_000,
+  parameter logic [31:0] USERCODE = 32'h4552_4D31
+) (
   input  logic                 clock,
   input  logic                 reset,
   output logic                 ready,
@@ -17,23 +21,59 @@ module ermine_core
   input  logic [1:0]           result_ready,
   output logic [1:0][15:0]     dropped_count,
 
-  // commands
-  input  logic                 command_valid,
-  output logic                 command_ready,
-  input  update_command_t      command,
-  output logic                 status_valid,
-  output update_status_t       status,
-  output logic [13:0]          mac_bindings,
-  output logic [10:0]          prefixes_held,
-  output logic                 update_busy,
+  // management commands, results and aging reports
+  input  logic                 management_command_valid,
+  input  management_command_t  management_command,
+  output logic                 management_command_ready,
+  output logic                 management_result_valid,
+  output management_result_t   management_result,
+  output logic                 report_valid,
+  output aging_report_t        report,
+  input  logic                 report_ready,
 
-  // registers
+  // registers kept outside the core
   output logic [15:0]          default_tag,
-  output logic [3:0][15:0]     ecc_corrected,
-  output logic [3:0][15:0]     ecc_uncorrectable,
-  output logic [3:0][15:0]     ecc_address,
-  output logic [3:0]           ecc_address_uncorrectable
+  input  logic [1:0][5:0]      link_state,
+  input  logic [1:0][15:0]     crc_error_count,
+  input  logic [1:0][15:0]     gap_count,
+  input  logic [1:0][7:0]      retrain_count,
+  output logic [6:0]           reset_request,
+  input  logic [6:0]           reset_state,
+  input  logic [2:0]           pll_locked,
+  input  logic [31:0]          frames_accepted,
+  input  logic [31:0]          frames_repeated,
+  input  logic [31:0]          frames_order,
+  input  logic [31:0]          frames_room,
+  input  logic [31:0]          frames_bad,
+
+  // phy
+  output logic                 mdio_clock,
+  output logic                 mdio_out,
+  output logic                 mdio_drive,
+  input  logic                 mdio_in,
+  output logic                 phy_hold
 );
+
+  // register bus and update engine
+  logic                        command_valid;
+  logic                        command_ready;
+  update_command_t             command;
+  logic                        status_valid;
+  update_status_t              status;
+  logic [13:0]                 mac_bindings;
+  logic [10:0]                 prefixes_held;
+  logic                        update_busy;
+  logic [31:0]                 inject_register;
+  logic                        second_pulse;
+  logic [15:0]                 aging_period;
+  logic                        aging_enable;
+  logic                        engine_report_valid;
+  aging_report_t               engine_report;
+  logic                        engine_report_ready;
+  logic [3:0][15:0]            ecc_corrected;
+  logic [3:0][15:0]            ecc_uncorrectable;
+  logic [3:0][15:0]            ecc_address;
+  logic [3:0]                  ecc_address_uncorrectable;
 
   // lookup core ports
   logic [1:0]                                  issue_valid;
@@ -73,6 +113,14 @@ module ermine_core
   record_read_t [1:0]                          hole_record_read;
   entry_read_t [1:0]                           hole_vlan_read;
   logic [1:0][16:0]                            hole_port_read;
+  logic                                        hole_count_select;
+  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      hole_count_bucket;
+  count_mode_t [SUB_TABLES-1:0]                hole_count_mode;
+  logic [SUB_TABLES-1:0][1:0]                  hole_count_way;
+  logic [COUNT_BITS-1:0]                       hole_count_value;
+  logic [3:0]                                  hole_count_source;
+  logic                                        hole_count_valid;
+  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -111,9 +159,61 @@ module ermine_core
     end
   end
 
-  // the error counters are written by the register bus, which is not in the image yet
-  assign ecc_count_write = '0;
-  assign ecc_count_value = '0;
+  management_core #(
+    .CYCLES_PER_SECOND(CYCLES_PER_SECOND),
+    .USERCODE(USERCODE)
+  ) management (
+    .clock,
+    .reset,
+    .command_valid         (management_command_valid),
+    .command               (management_command),
+    .command_ready         (management_command_ready),
+    .result_valid          (management_result_valid),
+    .result                (management_result),
+    .report_valid,
+    .report,
+    .report_ready,
+    .engine_command_valid  (command_valid),
+    .engine_command        (command),
+    .engine_command_ready  (command_ready),
+    .engine_status_valid   (status_valid),
+    .engine_status         (status),
+    .engine_report_valid,
+    .engine_report,
+    .engine_report_ready,
+    .mac_bindings,
+    .prefixes_held,
+    .inject_register,
+    .second_pulse,
+    .aging_period,
+    .aging_enable,
+    .default_tag,
+    .precedence,
+    .hash_rows,
+    .ecc_corrected,
+    .ecc_uncorrectable,
+    .ecc_address,
+    .ecc_address_uncorrectable,
+    .ecc_count_write,
+    .ecc_count_value,
+    .link_state,
+    .crc_error_count,
+    .gap_count,
+    .retrain_count,
+    .reset_request,
+    .reset_state,
+    .pll_locked,
+    .frames_accepted,
+    .frames_repeated,
+    .frames_order,
+    .frames_room,
+    .frames_bad,
+    .mdio_clock,
+    .mdio_out,
+    .mdio_drive,
+    .mdio_in,
+    .phy_hold
+  );
 
   lookup_core lookup (
     .clock,
@@ -149,6 +249,12 @@ module ermine_core
     .hole_vlan_word,
     .hole_port_write,
     .hole_port_entry,
+    .hole_count_select,
+    .hole_count_bucket,
+    .hole_count_mode,
+    .hole_count_way,
+    .hole_count_value,
+    .hole_count_source,
     .hole_mac_valid,
     .hole_bucket_read,
     .hole_mac_read,
@@ -158,6 +264,8 @@ module ermine_core
     .hole_record_read,
     .hole_vlan_read,
     .hole_port_read,
+    .hole_count_valid,
+    .hole_count_read,
     .hash_write,
     .hash_row,
     .hash_high,
@@ -184,6 +292,15 @@ module ermine_core
     .mac_bindings,
     .prefixes_held,
     .busy                  (update_busy),
+    .inject_register,
+    .second_pulse,
+    .aging_period,
+    .aging_enable,
+    .report_valid          (engine_report_valid),
+    .report                (engine_report),
+    .report_ready          (engine_report_ready),
+    .scrub_select          (1'b0),
+    .scrub_select_slot     (14'd0),
     .ready,
     .issued,
     .last_sequence,
@@ -209,7 +326,14 @@ module ermine_core
     .hole_vlan_word,
     .hole_port_write,
     .hole_port_entry,
+    .hole_count_select,
+    .hole_count_bucket,
+    .hole_count_mode,
+    .hole_count_way,
+    .hole_count_value,
+    .hole_count_source,
     .hole_mac_read,
+    .hole_count_read,
     .hole_bucket_read,
     .hole_node_read,
     .hash_rows,
@@ -219,9 +343,8 @@ module ermine_core
     .hash_value
   );
 
-  // read back by the register bus in the full image
   logic unused;
-  assign unused = &{1'b0, precedence, hole_mac_valid, hole_node_valid, hole_done, hole_record_read, hole_vlan_read,
-                    hole_port_read};
+  assign unused = &{1'b0, hole_mac_valid, hole_node_valid, hole_done, hole_record_read, hole_vlan_read,
+                    hole_port_read, hole_count_valid, update_busy};
 
 endmodule

@@ -1,7 +1,10 @@
 module ermine_top
   import ermine_pkg::*;
-  import update_pkg::*;
-(
+  import management_pkg::*;
+#(
+  parameter int CYCLES_PER_SECOND = 75_000_000,
+  parameter logic [31:0] USERCODE = 32'h4552_4D31
+) (
   input  logic                        osc_left,
   input  logic                        osc_right,
 
@@ -155,9 +158,9 @@ module ermine_top
   logic       rgmii_rx_reset;
   logic       rgmii_tx_reset;
   logic [6:0] reset_request;
-
-  // driven by the register bus in the full image
-  assign reset_request = '0;
+  logic       phy_hold;
+  logic [3:0] domain_in_reset;
+  logic [2:0] pll_locked;
 
   reset_control resets (
     .core_clock,
@@ -165,6 +168,7 @@ module ermine_top
     .right_lock,
     .rgmii_lock,
     .reset_request,
+    .phy_hold,
     .transmit_a_clock,
     .transmit_b_clock,
     .rgmii_rx_clock,
@@ -178,11 +182,12 @@ module ermine_top
     .transmit_gearing_reset,
     .rgmii_rx_reset,
     .rgmii_tx_reset,
-    .phy_reset_n
+    .phy_reset_n,
+    .domain_in_reset,
+    .pll_locked
   );
 
-  // core registers
-  // lookup core
+  // core and register bus
   logic                     core_ready;
   // verilator lint_off PROCASSINIT
   logic                     link_core_reset = 1'b1;
@@ -197,19 +202,35 @@ module ermine_top
   logic [1:0][15:0]         dropped_count;
   logic                     command_valid;
   logic                     command_ready;
-  update_command_t          command;
-  logic                     status_valid;
-  update_status_t           status;
-  logic [13:0]              mac_bindings;
-  logic [10:0]              prefixes_held;
-  logic                     update_busy;
+  management_command_t      command;
+  logic                     result_valid;
+  management_result_t       result;
+  logic                     report_valid;
+  aging_report_t            report;
+  logic                     report_ready;
   logic [15:0]              default_tag;
-  logic [3:0][15:0]         ecc_corrected;
-  logic [3:0][15:0]         ecc_uncorrectable;
-  logic [3:0][15:0]         ecc_address;
-  logic [3:0]               ecc_address_uncorrectable;
+  logic [1:0][5:0]          link_state;
+  logic [1:0][15:0]         crc_error_count;
+  logic [1:0][15:0]         gap_count;
+  logic [1:0][7:0]          retrain_count;
+  logic [1:0]               receive_in_reset;
+  logic [6:0]               reset_state;
+  logic [31:0]              frames_accepted;
+  logic [31:0]              frames_repeated;
+  logic [31:0]              frames_order;
+  logic [31:0]              frames_room;
+  logic [31:0]              frames_bad;
+  logic                     mdio_out;
+  logic                     mdio_drive;
+  logic                     mdio_input;
 
-  ermine_core core (
+  // the core domain reads its own reset as 0
+  assign reset_state = {domain_in_reset[3:2], 1'b0, domain_in_reset[1:0], receive_in_reset};
+
+  ermine_core #(
+    .CYCLES_PER_SECOND(CYCLES_PER_SECOND),
+    .USERCODE(USERCODE)
+  ) core (
     .clock(core_clock),
     .reset(core_reset),
     .ready(core_ready),
@@ -221,19 +242,32 @@ module ermine_top
     .result(lane_result),
     .result_ready(lane_result_ready),
     .dropped_count,
-    .command_valid,
-    .command_ready,
-    .command,
-    .status_valid,
-    .status,
-    .mac_bindings,
-    .prefixes_held,
-    .update_busy,
+    .management_command_valid(command_valid),
+    .management_command(command),
+    .management_command_ready(command_ready),
+    .management_result_valid(result_valid),
+    .management_result(result),
+    .report_valid,
+    .report,
+    .report_ready,
     .default_tag,
-    .ecc_corrected,
-    .ecc_uncorrectable,
-    .ecc_address,
-    .ecc_address_uncorrectable
+    .link_state,
+    .crc_error_count,
+    .gap_count,
+    .retrain_count,
+    .reset_request,
+    .reset_state,
+    .pll_locked,
+    .frames_accepted,
+    .frames_repeated,
+    .frames_order,
+    .frames_room,
+    .frames_bad,
+    .mdio_clock,
+    .mdio_out,
+    .mdio_drive,
+    .mdio_in(mdio_input),
+    .phy_hold
   );
 
   // the links stay closed until the tables are cleared; a flop, because the transmitters synchronize it
@@ -245,14 +279,6 @@ module ermine_top
   end
 
   // links
-  logic [1:0]        clock_present;
-  logic [1:0]        aligned;
-  logic [1:0][15:0]  crc_error_count;
-  logic [1:0][15:0]  gap_count;
-  logic [1:0][7:0]   retrain_count;
-  logic [1:0]        training;
-  logic [1:0]        status_active;
-
   link_side #(.SIDE(0)) side_a (
     .core_clock,
     .core_power_reset,
@@ -268,13 +294,11 @@ module ermine_top
     .descriptor_data(descriptor_a_data),
     .result_clock(result_a_clock),
     .result_data(result_a_data),
-    .clock_present(clock_present[0]),
-    .aligned(aligned[0]),
+    .link_state(link_state[0]),
     .crc_error_count(crc_error_count[0]),
     .gap_count(gap_count[0]),
     .retrain_count(retrain_count[0]),
-    .training(training[0]),
-    .status_active(status_active[0]),
+    .receive_in_reset(receive_in_reset[0]),
     .lane_entry_valid(lane_entry_valid[0]),
     .lane_entry(lane_entry[0]),
     .lane_entry_ready(lane_entry_ready[0]),
@@ -299,13 +323,11 @@ module ermine_top
     .descriptor_data(descriptor_b_data),
     .result_clock(result_b_clock),
     .result_data(result_b_data),
-    .clock_present(clock_present[1]),
-    .aligned(aligned[1]),
+    .link_state(link_state[1]),
     .crc_error_count(crc_error_count[1]),
     .gap_count(gap_count[1]),
     .retrain_count(retrain_count[1]),
-    .training(training[1]),
-    .status_active(status_active[1]),
+    .receive_in_reset(receive_in_reset[1]),
     .lane_entry_valid(lane_entry_valid[1]),
     .lane_entry(lane_entry[1]),
     .lane_entry_ready(lane_entry_ready[1]),
@@ -316,14 +338,9 @@ module ermine_top
   );
 
   // management port
-  logic [15:0] frame_count;
-  logic [15:0] underrun_count;
-  logic [15:0] accepted_count;
-  logic [15:0] fcs_error_count;
-  logic [15:0] rejected_count;
   logic [15:0] expected_sequence;
 
-  rgmii_shell management (
+  rgmii_endpoint management (
     .receive_clock(rgmii_rx_clock),
     .receive_reset(rgmii_rx_reset),
     .pin_receive_data(rgmii_rx_data),
@@ -338,23 +355,25 @@ module ermine_top
     .command_valid,
     .command,
     .command_ready,
-    .frame_count,
-    .underrun_count,
-    .accepted_count,
-    .fcs_error_count,
-    .rejected_count,
+    .result_valid,
+    .result,
+    .report_valid,
+    .report,
+    .report_ready,
+    .frames_accepted,
+    .frames_repeated,
+    .frames_order,
+    .frames_room,
+    .frames_bad,
     .expected_sequence
   );
 
-  // mdio and flash data are released through explicit bidirectional buffers
-  logic       mdio_input;
+  // mdio and flash data go through explicit bidirectional buffers
   logic [3:0] flash_input;
 
-  assign mdio_clock = 1'b0;
-
   BB mdio_buffer (
-    .I(1'b0),
-    .T(1'b1),
+    .I(mdio_out),
+    .T(!mdio_drive),
     .O(mdio_input),
     .B(mdio_data)
   );
@@ -376,11 +395,7 @@ module ermine_top
     .USRMCLKTS(1'b1)
   );
 
-  // status counters are read by the register bus in the full image
   logic unused;
-  assign unused = &{1'b0, mdio_input, flash_input, left_spare, right_spare, rgmii_spare, clock_present, aligned, crc_error_count, gap_count, retrain_count, dropped_count,
-                    training, status_active, frame_count, underrun_count, accepted_count, fcs_error_count,
-                    rejected_count, expected_sequence, status_valid, status, mac_bindings, prefixes_held, update_busy,
-                    ecc_corrected, ecc_uncorrectable, ecc_address, ecc_address_uncorrectable};
+  assign unused = &{1'b0, flash_input, left_spare, right_spare, rgmii_spare, dropped_count, expected_sequence};
 
 endmodule

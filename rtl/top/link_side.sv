@@ -20,13 +20,12 @@ module link_side
   output logic                        result_clock,
   output logic [RESULT_LANES-1:0]     result_data,
 
-  output logic                        clock_present,
-  output logic                        aligned,
+  // status in the core domain, for the registers
+  output logic [5:0]                  link_state,
   output logic [15:0]                 crc_error_count,
   output logic [15:0]                 gap_count,
   output logic [7:0]                  retrain_count,
-  output logic                        training,
-  output logic                        status_active,
+  output logic                        receive_in_reset,
 
   // core ends of the crossings
   output logic                        lane_entry_valid,
@@ -42,6 +41,10 @@ module link_side
   localparam int RESULT_DEPTH_LOG2 = 8;
 
   // receive domain
+  logic        clock_present;
+  logic        aligned;
+  logic [15:0] receive_crc_count;
+  logic [15:0] receive_gap_count;
   logic        receive_clock;
   logic        receive_reset;
   logic        entry_valid;
@@ -69,8 +72,8 @@ module link_side
     .accepting,
     .resume_sequence,
     .peer_aligned,
-    .crc_error_count,
-    .gap_count,
+    .crc_error_count(receive_crc_count),
+    .gap_count(receive_gap_count),
     .retrain_count
   );
 
@@ -105,6 +108,8 @@ module link_side
   logic          result_read_open;
   logic [15:0]   transmit_default_tag;
   logic          core_running;
+  logic          training;
+  logic          status_active;
 
   crossing_fifo #(
     .WIDTH($bits(result_entry_t)),
@@ -155,6 +160,37 @@ module link_side
     .status_active,
     .pin_clock(result_clock),
     .pin_data(result_data)
+  );
+
+  // status into the core domain, reset only at power-up so that it reads true while the tables are cleared.
+  // The flags are independent levels, and the counters a held bus that keeps its last value while the
+  // receive clock is absent.
+  logic [2:0] receive_flags;
+  logic [1:0] transmit_flags;
+
+  synchronizer #(.WIDTH(4), .RESET_VALUE(4'b0001)) receive_state_crossing (
+    .clock(core_clock),
+    .reset(core_power_reset),
+    .data_in({aligned, accepting, peer_aligned, receive_reset}),
+    .data_out({receive_flags, receive_in_reset})
+  );
+
+  synchronizer #(.WIDTH(2), .RESET_VALUE(2'b11)) transmit_state_crossing (
+    .clock(core_clock),
+    .reset(core_power_reset),
+    .data_in({training, status_active}),
+    .data_out(transmit_flags)
+  );
+
+  assign link_state = {transmit_flags[0], transmit_flags[1], clock_present, receive_flags[0], receive_flags[1],
+                       receive_flags[2]};
+
+  bus_crossing #(.WIDTH(32)) counter_crossing (
+    .source_clock(receive_clock),
+    .source_data({receive_crc_count, receive_gap_count}),
+    .destination_clock(core_clock),
+    .destination_reset(core_power_reset),
+    .destination_data({crc_error_count, gap_count})
   );
 
   // open flags are for the register bus only

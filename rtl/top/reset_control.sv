@@ -8,6 +8,7 @@ module reset_control #(
   input  logic       right_lock,
   input  logic       rgmii_lock,
   input  logic [6:0] reset_request,
+  input  logic       phy_hold,
 
   input  logic       transmit_a_clock,
   input  logic       transmit_b_clock,
@@ -24,7 +25,11 @@ module reset_control #(
   output logic [1:0] transmit_gearing_reset = '1,
   output logic       rgmii_rx_reset,
   output logic       rgmii_tx_reset,
-  output logic       phy_reset_n = 1'b0
+  output logic       phy_reset_n = 1'b0,
+
+  // core-domain copies for RESET_STATE: tx_a, tx_b, rgmii_rx, rgmii_tx, and the left, right and RGMII locks
+  output logic [3:0] domain_in_reset,
+  output logic [2:0] pll_locked
 );
 
   localparam int STRETCH_BITS = $clog2(STRETCH_CYCLES);
@@ -164,7 +169,7 @@ module reset_control #(
     .reset_out(rgmii_tx_reset)
   );
 
-  // phy reset held low for 10 ms after power-up
+  // phy reset held low for 10 ms after power-up, and while PHY_CONTROL asks for it
   logic [PHY_BITS-1:0] phy_count = '0;
 
   always_ff @(posedge core_clock or posedge core_power_reset) begin
@@ -174,9 +179,19 @@ module reset_control #(
     end else if (phy_count != PHY_BITS'(PHY_RESET_CYCLES)) begin
       phy_count <= phy_count + 1'b1;
     end else begin
-      phy_reset_n <= 1'b1;
+      phy_reset_n <= !phy_hold;
     end
   end
+
+  // reset state
+  synchronizer #(.WIDTH(4), .RESET_VALUE(4'hF)) reset_state_crossing (
+    .clock(core_clock),
+    .reset(core_power_reset),
+    .data_in({rgmii_tx_reset, rgmii_rx_reset, transmit_b_reset, transmit_a_reset}),
+    .data_out(domain_in_reset)
+  );
+
+  assign pll_locked = {rgmii_locked, right_locked, !core_power_reset};
 
   /* verilator lint_on PROCASSINIT */
 

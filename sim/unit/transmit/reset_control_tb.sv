@@ -23,6 +23,9 @@ module reset_control_tb;
   logic       rgmii_rx_reset;
   logic       rgmii_tx_reset;
   logic       phy_reset_n;
+  logic       phy_hold = 1'b0;
+  logic [3:0] domain_in_reset;
+  logic [2:0] pll_locked;
 
   reset_control #(.PHY_RESET_CYCLES(PHY_CYCLES)) dut (.*);
 
@@ -89,7 +92,14 @@ module reset_control_tb;
       fail($sformatf("edge clock B stopped %0.1f ns after its reset", $realtime - reset_rose[1]));
   end
 
+  // core-domain copies of the other domains' resets, for RESET_STATE
+  logic [3:0] state_seen;
+  always @(posedge core_clock) state_seen <= state_seen | domain_in_reset;
+
   task automatic request(int domain, int cycles);
+    int copy;
+    copy = domain == 2 ? 0 : domain == 3 ? 1 : domain == 5 ? 2 : domain == 6 ? 3 : -1;
+    state_seen = '0;
     for (int i = 0; i < 7; i++)
       held[i] = 0;
     gearing_restarted = '0;
@@ -107,6 +117,8 @@ module reset_control_tb;
       fail($sformatf("domain %0d still in reset", domain));
     if (gearing_restarted != ((domain == 2) ? 2'b01 : (domain == 3) ? 2'b10 : 2'b00))
       fail($sformatf("gearing restarted %b for a request of domain %0d", gearing_restarted, domain));
+    if (state_seen != (copy < 0 ? 4'b0000 : 4'b0001 << copy) || domain_in_reset != '0)
+      fail($sformatf("reset state copy saw %b for a request of domain %0d", state_seen, domain));
   endtask
 
   int phy_low_cycles = 0;
@@ -137,6 +149,19 @@ module reset_control_tb;
       fail("phy reset not released");
     if (phy_low_cycles < PHY_CYCLES)
       fail($sformatf("phy reset low for %0d cycles", phy_low_cycles));
+    if (pll_locked !== 3'b111 || domain_in_reset !== '0)
+      fail($sformatf("pll locks %b and reset state %b with every domain running", pll_locked, domain_in_reset));
+
+    // PHY_CONTROL holds the phy in reset
+    @(negedge core_clock);
+    phy_hold = 1;
+    repeat (2) @(negedge core_clock);
+    if (phy_reset_n)
+      fail("phy reset not asserted by the hold");
+    phy_hold = 0;
+    repeat (2) @(negedge core_clock);
+    if (!phy_reset_n)
+      fail("phy reset not released after the hold");
 
     // a request of one cycle and a long one, for every domain alone
     for (int domain = 0; domain < 7; domain++) begin
@@ -151,6 +176,8 @@ module reset_control_tb;
       fail("side B not stopped after losing lock");
     if (transmit_a_reset || core_reset)
       fail("side A or core reset by the right pll");
+    if (pll_locked !== 3'b101 || domain_in_reset !== 4'b0010)
+      fail($sformatf("pll locks %b and reset state %b after the right pll lost lock", pll_locked, domain_in_reset));
     right_lock = 1;
     #1000;
     if (transmit_b_reset)
