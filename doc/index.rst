@@ -3,7 +3,8 @@ Documents
 
 * Interface (``interface.rst``): ports, link formats and protocol
 * Specification (``specification.rst``): the design, with the chapters on links, descriptor receiver,
-  lookup, lane pipeline, result transmitter, updates, management and budgets under ``spec/``
+  lookup, lane pipeline, result transmitter, updates, management, the reference model and budgets under
+  ``spec/``
 * Pin and bank plan (``pins.rst``)
 * Clocks (``clocks.rst``)
 * Resets (``resets.rst``)

@@ -62,4 +62,6 @@ specify all of them.
 
 .. include:: spec/management.rst
 
+.. include:: spec/model.rst
+
 .. include:: spec/budgets.rst

@@ -6,7 +6,8 @@ from .hashing import H3, INDEX_BITS, SUB_TABLES, hash_matrices, hash_rows, reset
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN,
                     Descriptor)
-from .words import (CODES, GROUP, GROUPS, KEY_MASK, LEAF, MAC, NODE, RECORD, VLAN, Node, entry_data,
+from .registers import AGING_PERIOD_RESET, INJECT_MASK, USERCODE_PRIMARY, register_at
+from .words import (CODES, GROUP, GROUPS, KEY_MASK, LEAF, MAC, NODE, RECORD, TRIE, VLAN, Node, entry_data,
                     entry_fields, key_of, leaf_data, leaf_fields, mac_data, node_data, node_fields)
 
 PORTS = 48
@@ -89,6 +90,69 @@ class ErrorInject:
     table: str
     bits: tuple
 
+    @property
+    def value(self):
+        second = len(self.bits) > 1
+        return (GROUPS.index(self.table) | self.bits[0] << 8 | (self.bits[-1] if second else 0) << 16
+                | int(second) << 23 | 1 << 31)
+
+
+@dataclass(frozen=True)
+class InjectWrite:
+    value: int
+
+
+@dataclass(frozen=True)
+class RegisterWrite:
+    address: int
+    value: int
+
+
+@dataclass(frozen=True)
+class RegisterRead:
+    address: int
+
+
+@dataclass(frozen=True)
+class HitRead:
+    kind: int
+    first: int
+    second: int
+
+    @property
+    def binding(self):
+        return hit_binding(self.kind, self.first, self.second)
+
+
+@dataclass(frozen=True)
+class HitWrite:
+    kind: int
+    first: int
+    second: int
+    value: int
+
+    @property
+    def binding(self):
+        return hit_binding(self.kind, self.first, self.second)
+
+
+@dataclass(frozen=True)
+class Refused:
+    wire: bytes
+
+
+# scrubber work, which has no cpu status
+@dataclass(frozen=True)
+class AgingDelete:
+    vlan: int
+    mac: int
+
+
+@dataclass(frozen=True)
+class WriteBack:
+    table: str
+    address: int
+
 
 @dataclass
 class Write:
@@ -107,6 +171,7 @@ class Outcome:
     write_hole: bool = False
     moved: bool = False
     writes: list = field(default_factory=list)
+    data: int = 0
 
 
 class Result(NamedTuple):
@@ -115,12 +180,36 @@ class Result(NamedTuple):
     source: int
 
 
+def word_place(group, address):
+    # ECC_ADDRESS form to RAM, index and address
+    if group == MAC:
+        return MAC, address >> 10, address & (BUCKETS - 1)
+    if group == TRIE:
+        depth, node = address >> 10, address & (NODES - 1)
+        if depth == TRIE_DEPTH:
+            return LEAF, 0, node
+        return NODE, depth, node & (node_rows(depth) - 1)
+    return group, 0, address
+
+
 def node_rows(depth):
     return min(1 << depth, NODES)
 
 
 def prefix_mask(length):
     return (0xFFFFFFFF << (32 - length)) & 0xFFFFFFFF
+
+
+def mac_binding(key):
+    return ("mac", key)
+
+
+def prefix_binding(address, length):
+    return ("prefix", (address & prefix_mask(length), length))
+
+
+def hit_binding(kind, first, second):
+    return mac_binding(first << 48 | second) if kind == 0 else prefix_binding(second, first)
 
 
 def precedence_order(value):
@@ -149,7 +238,21 @@ class Model:
         self.corrected = dict.fromkeys(GROUPS, 0)
         self.uncorrectable = dict.fromkeys(GROUPS, 0)
         self.error_address = dict.fromkeys(GROUPS, (0, False))
+        self.error_addresses = {group: set() for group in GROUPS}
         self.inject = None
+        self.inject_register = 0
+
+        # registers held outside the tables
+        self.scratch = 0
+        self.aging_period = AGING_PERIOD_RESET
+        self.table_full = 0
+        self.phy_control = 0
+        self.mdio_command = 0
+        self.mdio_started = False
+
+        # binding hit by the last lookup, for the hit counters
+        self.last_hit = (None, None)
+        self.prefix_of = {}
 
         # update engine state; the root node is never freed
         self.bindings = 0
@@ -179,6 +282,7 @@ class Model:
         else:
             return
         self.error_address[group] = (address, status == UNCORRECTABLE)
+        self.error_addresses[group].add(self.error_address[group])
 
     # lookup
     def lookup(self, descriptor):
@@ -205,6 +309,7 @@ class Model:
         key = descriptor.key
         buckets = self.hash.buckets(key)
         mac_error = False
+        prefix_hit = None
         for sub_table in range(SUB_TABLES):
             for way in range(WAYS):
                 data, status = self.read(MAC, sub_table * WAYS + way, buckets[sub_table])
@@ -244,6 +349,8 @@ class Model:
                 tag, valid = entry_fields(data)
                 if valid:
                     hits[SOURCE_IPV4] = tag
+                    prefix_hit = ("prefix", self.prefix_of[best]) if best in self.prefix_of else None
+        self.last_hit = (mac_binding(key) if SOURCE_MAC in hits else None, prefix_hit)
 
         # precedence merge
         order = precedence_order(self.precedence)
@@ -270,8 +377,19 @@ class Model:
             DefaultTagWrite: self.register_write,
             HashWrite: self.hash_write,
             ErrorInject: self.error_inject,
+            InjectWrite: self.inject_write,
+            RegisterWrite: self.generic_write,
+            RegisterRead: self.register_read,
+            HitRead: self.hit_access,
+            HitWrite: self.hit_access,
+            Refused: self.refuse,
+            AgingDelete: self.aging_delete,
+            WriteBack: self.write_back,
         }[type(command)]
-        return handler(command)
+        outcome = handler(command)
+        if isinstance(command, MacInsert) and outcome.status == FULL:
+            self.table_full = (self.table_full + 1) & COUNTER_MASK
+        return outcome
 
     def commit(self, outcome):
         for write in outcome.writes:
@@ -279,6 +397,7 @@ class Model:
             if self.inject and self.inject[0] == GROUP[write.table]:
                 word ^= self.inject[1] & ((1 << CODES[write.table].width) - 1)
                 self.inject = None
+                self.inject_register &= ~(1 << 31)
             write.word = word
             self.ram[write.table][write.index][write.address] = word
         outcome.write_hole = True
@@ -286,7 +405,7 @@ class Model:
 
     def port_write(self, command):
         if not 0 <= command.port < PORTS:
-            raise ValueError("port out of range")
+            return Outcome(command, REFUSED, 0)
         self.port[command.port] = entry_data(command.tag, command.valid)
         return Outcome(command, DONE, 1, write_hole=True)
 
@@ -319,8 +438,130 @@ class Model:
             raise ValueError("injection takes a table and one or two bit positions")
         if any(not 0 <= bit < 128 for bit in command.bits):
             raise ValueError("bit positions are 7 bits")
-        self.inject = (command.table, sum(1 << bit for bit in set(command.bits)))
+        self.load_inject(command.value)
         return Outcome(command, DONE, 0)
+
+    def inject_write(self, command):
+        self.load_inject(command.value)
+        return Outcome(command, DONE, 0)
+
+    def load_inject(self, value):
+        # a write with the armed bit clear keeps the fields and drops a request not yet used
+        value &= INJECT_MASK
+        self.inject_register = value
+        self.inject = None
+        if value >> 31:
+            mask = 1 << (value >> 8 & 0x7F)
+            if value >> 23 & 1:
+                mask |= 1 << (value >> 16 & 0x7F)
+            self.inject = (GROUPS[value & 3], mask)
+
+    # registers that no table update carries
+    def register_value(self, name, index=0):
+        if name == "USERCODE":
+            return USERCODE_PRIMARY
+        if name == "SCRATCH":
+            return self.scratch
+        if name == "DEFAULT_TAG":
+            return self.default_tag
+        if name == "PRECEDENCE":
+            return self.precedence
+        if name == "AGING_PERIOD":
+            return self.aging_period
+        if name == "TABLE_STATE":
+            return self.bindings | (PREFIXES - len(self.free_prefixes)) << 16
+        if name == "TABLE_FULL":
+            return self.table_full
+        if name == "ERROR_INJECT":
+            return self.inject_register
+        if name == "ECC_COUNT":
+            return self.corrected[GROUPS[index]] | self.uncorrectable[GROUPS[index]] << 16
+        if name == "ECC_ADDRESS":
+            address, bad = self.error_address[GROUPS[index]]
+            return address | int(bad) << 31
+        if name == "RESET_REQUEST":
+            return 0
+        if name == "PHY_CONTROL":
+            return self.phy_control
+        if name == "MDIO_COMMAND":
+            return self.mdio_command
+        if name in ("HASH_LOW", "HASH_HIGH"):
+            row = hash_rows(self.hash.matrices)[index]
+            return row & 0xFFFFFFFF if name == "HASH_LOW" else row >> 32
+        return None
+
+    def generic_write(self, command):
+        register = register_at(command.address)
+        if register is None or register.access == "RO":
+            return Outcome(command, REFUSED, 0)
+        value = command.value & register.mask
+        if register.name == "SCRATCH":
+            self.scratch = value
+        elif register.name == "AGING_PERIOD":
+            self.aging_period = value
+        elif register.name == "TABLE_FULL":
+            self.table_full = value
+        elif register.name == "ECC_COUNT":
+            group = GROUPS[register.index]
+            self.corrected[group], self.uncorrectable[group] = value & COUNTER_MASK, value >> 16
+        elif register.name == "PHY_CONTROL":
+            self.phy_control = value
+        elif register.name == "MDIO_COMMAND":
+            self.mdio_command = value & ~(1 << 31)
+            self.mdio_started |= bool(value >> 31)
+        elif register.name == "DEFAULT_TAG":
+            return self.apply(DefaultTagWrite(value))
+        elif register.name == "PRECEDENCE":
+            return self.apply(PrecedenceWrite(value))
+        elif register.name == "ERROR_INJECT":
+            return self.apply(InjectWrite(value))
+        elif register.name in ("HASH_LOW", "HASH_HIGH"):
+            return self.apply(HashWrite(register.index, register.name == "HASH_HIGH", value))
+        return Outcome(command, DONE, 0)
+
+    def register_read(self, command):
+        register = register_at(command.address)
+        if register is None:
+            return Outcome(command, REFUSED, 0)
+        value = self.register_value(register.name, register.index)
+        return Outcome(command, DONE, 0, data=value or 0)
+
+    def refuse(self, command):
+        return Outcome(command, REFUSED, 0)
+
+    # hit counts are kept by the scoreboard, which knows the lanes; the model finds the binding
+    def hit_access(self, command):
+        write = isinstance(command, HitWrite)
+        if command.kind == 0:
+            _, _, found = self.mac_find(command.first << 48 | command.second)
+            if not found:
+                return Outcome(command, ABSENT, 1)
+        else:
+            length = command.first
+            path, error = self.trie_path(command.second & prefix_mask(length), length)
+            if error:
+                return Outcome(command, ERROR, 1)
+            if len(path) != length + 1 or not path[-1][1].prefix_valid:
+                return Outcome(command, ABSENT, 1)
+        if write:
+            return self.commit(Outcome(command, DONE, 2))
+        return Outcome(command, DONE, 1)
+
+    def aging_delete(self, command):
+        outcome = self.mac_delete(MacDelete(command.vlan, command.mac))
+        outcome.command = command
+        return outcome
+
+    def write_back(self, command):
+        table, index, address = word_place(command.table, command.address)
+        data, status = self.read(table, index, address)
+        if status == UNCORRECTABLE:
+            raise ValueError(f"write-back of an uncorrectable {command.table} word at {command.address:#x}")
+        return self.commit(Outcome(command, DONE, 1, writes=[Write(table, index, address, data)]))
+
+    def word_status(self, group, address):
+        table, index, position = word_place(group, address)
+        return self.read(table, index, position)
 
     # mac table
     def mac_bucket(self, sub_table, bucket):
@@ -428,12 +669,14 @@ class Model:
         # existing prefix keeps its id
         if len(path) == length + 1 and path[-1][1].prefix_valid:
             prefix = path[-1][1].prefix
+            self.prefix_of[prefix] = (address, length)
             return self.commit(Outcome(command, DONE, 2, writes=[Write(RECORD, 0, prefix, entry_data(command.tag, True))]))
 
         last = len(path) - 1
         if not self.free_prefixes or any(not self.free_nodes[depth] for depth in range(last + 1, length + 1)):
             return Outcome(command, FULL, 1)
         prefix = heapq.heappop(self.free_prefixes)
+        self.prefix_of[prefix] = (address, length)
         indices = {depth: heapq.heappop(self.free_nodes[depth]) for depth in range(last + 1, length + 1)}
         indices[last] = path[last][0]
 
@@ -470,5 +713,6 @@ class Model:
             node = replace(path[depth][1])
             node.set_child(address >> (31 - depth) & 1, 0, False)
         heapq.heappush(self.free_prefixes, prefix)
+        self.prefix_of.pop(prefix, None)
         writes = [self.node_write(depth, path[depth][0], node), Write(RECORD, 0, prefix, 0)]
         return self.commit(Outcome(command, DONE, 2, writes=writes))

@@ -1,34 +1,56 @@
 from collections import deque
 
+from .core import (DONE, AgingDelete, HitRead, HitWrite, MacDelete, MacInsert, Model, PrefixDelete, PrefixInsert,
+                   mac_binding, prefix_binding)
+from .hits import CounterError, HitCounters
 from .slots import Gap
 
 LANES = 2
+HISTORY = 2048
 
 
 class OrderError(RuntimeError):
     pass
 
 
+class HoleError(OrderError):
+    # the update was applied, but the log and the model disagree on whether it took a write hole
+    def __init__(self, message, outcome):
+        super().__init__(message)
+        self.outcome = outcome
+
+
 class Scoreboard:
     """Replays lookups and updates in the order recorded by the write holes."""
 
-    def __init__(self, model):
+    def __init__(self, model, counters=None):
         self.model = model
+        self.counters = counters if counters is not None else HitCounters()
         self.pending = [deque() for _ in range(LANES)]
         self.last = [None] * LANES
         self.results = [[] for _ in range(LANES)]
         self.outcomes = []
+
+        # issue positions for the hit counters
+        self.position = [0] * LANES
+        self.reset_position = [0] * LANES
+        self.history = [deque(maxlen=HISTORY) for _ in range(LANES)]
 
     def accept(self, lane, entry):
         self.pending[lane].append(entry)
 
     def issue(self, lane):
         entry = self.pending[lane].popleft()
+        self.position[lane] += 1
         if isinstance(entry, Gap):
             result = self.model.gap(entry.sequence)
         else:
             result = self.model.lookup(entry)
+            for binding in self.model.last_hit:
+                if binding is not None:
+                    self.counters.hit(binding, lane, self.position[lane])
         self.last[lane] = entry.sequence
+        self.history[lane].append((self.position[lane], entry.sequence))
         self.results[lane].append(result)
         return result
 
@@ -43,20 +65,84 @@ class Scoreboard:
                 raise OrderError(f"lane {lane} record {sequence} is ahead of the accepted entries")
             self.issue(lane)
 
-    def update(self, command, record=None):
+    def locate(self, record):
+        # a record may lie behind the lookups already issued, and since sequences wrap the nearer of an issued and
+        # a pending lookup is taken
+        positions = []
+        for lane in range(LANES):
+            sequence = record[lane]
+            if sequence is None:
+                positions.append(self.reset_position[lane])
+                continue
+            behind = next((back for back, (_, value) in enumerate(reversed(self.history[lane]))
+                           if value == sequence), None)
+            ahead = next((index + 1 for index, entry in enumerate(self.pending[lane]) if entry.sequence == sequence),
+                         None)
+            if ahead is not None and (behind is None or ahead < behind):
+                self.advance(lane, sequence)
+                behind = 0
+            if behind is None:
+                raise OrderError(f"lane {lane} record {sequence} names no lookup near the replay")
+            position = self.history[lane][-1 - behind][0]
+            if position <= self.reset_position[lane]:
+                raise OrderError(f"lane {lane} record {sequence} names a lookup before the core reset")
+            positions.append(position)
+        return positions
+
+    def counts(self, binding, record):
+        try:
+            return self.counters.value(binding, self.locate(record))
+        except CounterError as error:
+            raise OrderError(str(error)) from error
+
+    def update(self, command, record=None, plan=None):
         if record is not None:
             for lane in range(LANES):
                 self.advance(lane, record[lane])
         outcome = self.model.apply(command)
-        if outcome.write_hole and record is None:
-            raise OrderError(f"{command} took a write hole but no record was given")
-        if not outcome.write_hole and record is not None:
-            raise OrderError(f"{command} took no write hole but a record was given")
         self.outcomes.append(outcome)
+        self.count(command, outcome, plan)
+        if outcome.write_hole and record is None:
+            raise HoleError(f"{command} takes a write hole in the model but is logged without one", outcome)
+        if not outcome.write_hole and record is not None:
+            raise HoleError(f"{command} takes no write hole in the model but is logged with one", outcome)
         return outcome
+
+    def count(self, command, outcome, plan):
+        if outcome.status != DONE:
+            return
+        positions = list(self.position)
+        if isinstance(command, MacInsert):
+            self.counters.set(mac_binding(command.vlan << 48 | command.mac), self.counters.insert_value, positions)
+        elif isinstance(command, PrefixInsert):
+            self.counters.set(prefix_binding(command.address, command.length), self.counters.insert_value, positions)
+        elif isinstance(command, (MacDelete, AgingDelete)):
+            self.counters.remove(mac_binding(command.vlan << 48 | command.mac))
+        elif isinstance(command, PrefixDelete):
+            self.counters.remove(prefix_binding(command.address, command.length))
+        elif isinstance(command, HitWrite):
+            self.counters.set(command.binding, command.value, positions)
+        elif isinstance(command, HitRead):
+            if plan is None:
+                lane_a, lane_b = self.counters.value(command.binding, self.position)
+                outcome.data = lane_a << 16 | lane_b
+                raise HoleError(f"{command} is logged without the record of its planning hole", outcome)
+            lane_a, lane_b = self.counts(command.binding, plan)
+            outcome.data = lane_a << 16 | lane_b
 
     def drain(self):
         for lane in range(LANES):
             while self.pending[lane]:
                 self.issue(lane)
         return self.results
+
+    def accepted(self, lane):
+        return len(self.results[lane]) + len(self.pending[lane])
+
+    def core_reset(self, model=None):
+        # lookups still pending were in the lane and see the tables before the reset
+        self.drain()
+        self.model = model if model is not None else Model()
+        self.counters.clear_all()
+        self.last = [None] * LANES
+        self.reset_position = list(self.position)

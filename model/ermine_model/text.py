@@ -1,5 +1,7 @@
-from .core import (DefaultTagWrite, ErrorInject, MacDelete, MacInsert, PortWrite, PrecedenceWrite, PrefixDelete,
-                   PrefixInsert, VlanWrite)
+from .core import (AgingDelete, DefaultTagWrite, ErrorInject, HashWrite, HitRead, HitWrite, InjectWrite, MacDelete,
+                   MacInsert, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert, Refused, RegisterRead,
+                   RegisterWrite, VlanWrite, WriteBack)
+from .management import decode_command, encode_command, register_write
 from .words import GROUPS
 
 
@@ -22,18 +24,45 @@ def format_command(command):
         return f"default_tag {command.tag:04x}"
     if isinstance(command, ErrorInject):
         return f"inject {GROUPS.index(command.table)} " + " ".join(f"{bit:x}" for bit in command.bits)
+    if isinstance(command, (HashWrite, InjectWrite, RegisterWrite)):
+        wire = encode_command(command)
+        return f"register_write {wire[1] << 8 | wire[2]:04x} {int.from_bytes(wire[3:7], 'big'):08x}"
+    if isinstance(command, RegisterRead):
+        return f"register_read {command.address:04x}"
+    if isinstance(command, HitRead):
+        return f"hit_read {command.kind} {command.first:x} {command.second:x}"
+    if isinstance(command, HitWrite):
+        return f"hit_write {command.kind} {command.first:x} {command.second:x} {command.value:02x}"
+    if isinstance(command, Refused):
+        return f"raw {bytes(command.wire).hex()}"
+    if isinstance(command, AgingDelete):
+        return f"aging_delete {command.vlan:03x} {command.mac:012x}"
+    if isinstance(command, WriteBack):
+        return f"write_back {command.table} {command.address:x}"
     raise ValueError(f"no text form for {command}")
 
 
 def parse_command(fields):
-    name, values = fields[0], [int(value, 16) for value in fields[1:]]
+    name = fields[0]
+    if name == "write_back":
+        if fields[1] not in GROUPS:
+            raise ValueError(f"unknown table {fields[1]}")
+        return WriteBack(fields[1], int(fields[2], 16))
+    if name == "raw":
+        if len(fields) != 2 or len(fields[1]) != 24:
+            raise ValueError("raw takes 24 hex digits")
+        return decode_command(bytes.fromhex(fields[1]))
+    values = [int(value, 16) for value in fields[1:]]
     if name == "inject":
         return ErrorInject(GROUPS[values[0]], tuple(values[1:]))
     if name in ("port_write", "vlan_write"):
         kind = PortWrite if name == "port_write" else VlanWrite
         return kind(values[0], values[2], bool(values[1]))
+    if name == "register_write":
+        return register_write(*values)
     kinds = {"mac_insert": MacInsert, "mac_delete": MacDelete, "prefix_insert": PrefixInsert,
-             "prefix_delete": PrefixDelete, "precedence": PrecedenceWrite, "default_tag": DefaultTagWrite}
+             "prefix_delete": PrefixDelete, "precedence": PrecedenceWrite, "default_tag": DefaultTagWrite,
+             "register_read": RegisterRead, "hit_read": HitRead, "hit_write": HitWrite, "aging_delete": AgingDelete}
     if name not in kinds:
         raise ValueError(f"unknown command {name}")
     return kinds[name](*values)

@@ -2,7 +2,7 @@ import random
 import unittest
 
 from support import descriptor, longest_match
-from ermine_model.core import (PRECEDENCE_RESET, DefaultTagWrite, ErrorInject, MacInsert, Model, PortWrite,
+from ermine_model.core import (PRECEDENCE_RESET, REFUSED, DefaultTagWrite, ErrorInject, MacInsert, Model, PortWrite,
                                PrecedenceWrite, PrefixDelete, PrefixInsert, VlanWrite, precedence_order)
 from ermine_model.secded import MAC_CODE, NODE_CODE
 from ermine_model.slots import SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN
@@ -54,8 +54,8 @@ class PrecedenceTest(unittest.TestCase):
         self.assertEqual(model.lookup(descriptor(port=51)).source, SOURCE_DEFAULT)
         model.apply(PortWrite(3, 0x1001, valid=False))
         self.assertEqual(model.lookup(PACKET).source, SOURCE_DEFAULT)
-        with self.assertRaises(ValueError):
-            model.apply(PortWrite(48, 1))
+        outcome = model.apply(PortWrite(48, 1))
+        self.assertEqual((outcome.status, outcome.holes, outcome.write_hole), (REFUSED, 0, False))
 
 
 class TrieTest(unittest.TestCase):

@@ -9,6 +9,14 @@ REPOSITORY = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPOSITORY / "model"))
 
 from ermine_model.crc import crc6  # noqa: E402
+from ermine_model.management import KIND_ANSWER, KIND_REPORT, PREAMBLE, fcs  # noqa: E402
+from ermine_model.core import RegisterRead  # noqa: E402
+from ermine_model.registers import register_at  # noqa: E402
+from ermine_model.text import parse_command  # noqa: E402
+
+# registers whose reads the model predicts exactly, so that a changed bit always shows
+EXACT = ("SCRATCH", "DEFAULT_TAG", "PRECEDENCE", "AGING_PERIOD", "TABLE_STATE", "TABLE_FULL", "ERROR_INJECT",
+         "HASH_LOW", "HASH_HIGH", "PHY_CONTROL")
 
 
 class TimingError(ValueError):
@@ -136,20 +144,60 @@ def check(options, checker, output=sys.stdout):
     return failures
 
 
-# planted faults, each of which must make the check fail: a result tag, a status code and a corrected count
-# changed in one copy of the log (one replay, each must be reported), and a write hole moved past the bound in
-# a copy of the timing
+# planted faults, each of which must make the check fail: in one copy of the log (one replay, each must be
+# reported) a result tag, a status code, a corrected count, a byte of an answer's result, the data of a register
+# read, a counter of a scrub read, an aging decision and a report number are changed, and in copies of the
+# timing a write hole is moved past the bound and a command made to wait too long in the fifo.
+def frame_kind(line):
+    data = bytes.fromhex(line.split()[2])
+    return data[len(PREAMBLE) + 16] if len(data) > len(PREAMBLE) + 18 else None
+
+
+def exact_read(line):
+    fields = line.split()
+    if fields[0] != "command":
+        return False
+    try:
+        command = parse_command(fields[1:])
+    except (ValueError, IndexError):
+        return False
+    register = register_at(command.address) if isinstance(command, RegisterRead) else None
+    return register is not None and register.name in EXACT
+
+
+def refreshed(line, change):
+    kind, gap, text = line.split()
+    body = bytearray(bytes.fromhex(text)[len(PREAMBLE):-4])
+    change(body)
+    return f"{kind} {gap} {(PREAMBLE + bytes(body) + fcs(bytes(body))).hex()}"
+
+
 def plant(options):
     work = Path(options.selftest)
     work.mkdir(parents=True, exist_ok=True)
     lines = open(options.log).read().splitlines()
     timing = open(options.timing).read().splitlines()
-    results = [number for number, line in enumerate(lines) if line.startswith("result 1 ")]
-    statuses = [number for number, line in enumerate(lines) if line.startswith("status ")]
+
+    def numbers(test):
+        return [number for number, line in enumerate(lines) if test(line)]
+
+    results = numbers(lambda line: line.startswith("result 1 "))
+    statuses = numbers(lambda line: line.startswith("status "))
     holes = [number for number, line in enumerate(timing) if line.startswith("t ") and line.split()[5] == "1"]
-    counters = [number for number, line in enumerate(lines) if line.startswith("counters mac ")]
-    if not results or not statuses or not holes or not counters:
-        raise TimingError("the run has no result, status, write hole or counter line to corrupt")
+    counters = numbers(lambda line: line.startswith("counters mac "))
+    answers = numbers(lambda line: line.startswith("transmit ") and frame_kind(line) == KIND_ANSWER
+                      and bytes.fromhex(line.split()[2])[len(PREAMBLE) + 20] > 0)
+    reports = numbers(lambda line: line.startswith("transmit ") and frame_kind(line) == KIND_REPORT)
+    reads = [number + 1 for number in numbers(exact_read)
+             if number + 1 < len(lines) and len(lines[number + 1].split()) == 5]
+    scrubs = numbers(lambda line: line.startswith("scrub ") and line.split()[3] == "mac")
+    decisions = numbers(lambda line: line.startswith("aging "))
+    missing = [name for name, found in (("result", results), ("status", statuses), ("write hole", holes),
+                                        ("counter", counters), ("answer with results", answers),
+                                        ("report", reports), ("register read with data", reads),
+                                        ("mac scrub read", scrubs), ("aging decision", decisions)) if not found]
+    if missing:
+        raise TimingError("the run has no " + ", ".join(missing) + " line to corrupt")
 
     result_line = results[len(results) // 2]
     fields = lines[result_line].split()
@@ -163,7 +211,27 @@ def plant(options):
     fields = lines[counters[0]].split()
     fields[2] = str(int(fields[2]) + 1)
     lines[counters[0]] = " ".join(fields)
+
+    # the last data byte of the first result of an answer, with a good fcs
+    answer_line = answers[len(answers) // 2]
+    lines[answer_line] = refreshed(lines[answer_line], lambda body: body.__setitem__(14 + 15, body[14 + 15] ^ 0x10))
+    read_line = next(number for number in reads if number != status_line)
+    fields = lines[read_line].split()
+    fields[4] = f"{int(fields[4], 16) ^ 0x100:08x}"
+    lines[read_line] = " ".join(fields)
+    scrub_line = scrubs[len(scrubs) // 2]
+    fields = lines[scrub_line].split()
+    fields[6] = f"{int(fields[6], 16) + 1:x}"
+    lines[scrub_line] = " ".join(fields)
+    decision_line = decisions[len(decisions) // 2]
+    fields = lines[decision_line].split()
+    fields[5] = "0" if fields[5] == "1" else "1"
+    lines[decision_line] = " ".join(fields)
+    report_line = reports[len(reports) // 2]
+    lines[report_line] = refreshed(lines[report_line], lambda body: body.__setitem__(15, body[15] ^ 0x40))
     (work / "bad.events").write_text("\n".join(lines) + "\n")
+    planted = {"status": status_line + 1, "answer": answer_line + 1, "read": read_line + 1, "scrub": scrub_line + 1,
+               "aging": decision_line + 1, "report": report_line + 1}
 
     late = list(timing)
     hole_line = holes[len(holes) // 2]
@@ -180,16 +248,21 @@ def plant(options):
     fields[2], fields[3], fields[6] = str(done - options.bound - 1), str(done - 10), "0"
     queued[holes[len(holes) // 3]] = " ".join(fields)
     (work / "queued.timing").write_text("\n".join(queued) + "\n")
-    return work, status_line + 1
+    return work, planted
 
 
-def judge(options, work, status_number, checker):
+def judge(options, work, planted, checker):
     code, text = finish_checker(checker)
     (work / "bad.check").write_text(text + "\n")
     caught = {
         "result tag flipped": code == 1 and "lane 1 result" in text,
-        "status code changed": code == 1 and f"line {status_number}: status" in text,
+        "status code changed": code == 1 and f"line {planted['status']}: status" in text,
         "corrected count changed": code == 1 and "mac counters" in text,
+        "answer result byte changed": code == 1 and f"line {planted['answer']}: " in text,
+        "register read data changed": code == 1 and f"line {planted['read']}: " in text,
+        "scrub counter changed": code == 1 and f"line {planted['scrub']}: " in text,
+        "aging decision flipped": code == 1 and f"line {planted['aging']}: " in text,
+        "report number changed": code == 1 and f"line {planted['report']}: " in text,
     }
     runs = {
         "write hole past the bound": (work / "bad.timing", options),
@@ -228,13 +301,13 @@ def main():
         checker = start_checker(options.log)
         planted = None
         if options.selftest:
-            work, status_number = plant(options)
+            work, planted_lines = plant(options)
             planted = start_checker(work / "bad.events")
     except (OSError, TimingError) as error:
         print(f"storm check: cannot run: {error}")
         sys.exit(2)
     failures = check(options, checker)
-    if planted is not None and not judge(options, work, status_number, planted):
+    if planted is not None and not judge(options, work, planted_lines, planted):
         print("storm self-test: FAIL")
         failures += 1
     sys.exit(1 if failures else 0)

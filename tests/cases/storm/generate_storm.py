@@ -7,25 +7,36 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPOSITORY / "model"))
 
-from ermine_model.core import (DONE, DefaultTagWrite, ErrorInject, MacDelete, MacInsert, Model,  # noqa: E402
-                               PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert, VlanWrite, prefix_mask)
-from ermine_model.hashing import preimage  # noqa: E402
+from ermine_model.core import (DONE, DefaultTagWrite, ErrorInject, HashWrite, HitRead, HitWrite,  # noqa: E402
+                               InjectWrite, MacDelete, MacInsert, Model, PortWrite, PrecedenceWrite, PrefixDelete,
+                               PrefixInsert, Refused, RegisterRead, RegisterWrite, VlanWrite, prefix_mask)
+from ermine_model.hashing import hash_rows, preimage  # noqa: E402
+from ermine_model.management import encode_command  # noqa: E402
+from ermine_model.registers import INJECT_MASK, REGISTERS, address_of  # noqa: E402
 from ermine_model.text import format_command  # noqa: E402
 from ermine_model.words import GROUPS  # noqa: E402
 
 FIFO_COMMANDS = 64
-FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT, FRAME_FLUSH, FRAME_AFTER = range(6)
+FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT, FRAME_FLUSH, FRAME_AFTER, FRAME_QUIET = range(7)
 
-# register addresses of the management chapter
-DEFAULT_TAG_ADDRESS = 0x0008
-PRECEDENCE_ADDRESS = 0x000C
-ERROR_INJECT_ADDRESS = 0x0020
 WORD_BITS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
 PRECEDENCE_RESET = 0x2A3
 PRECEDENCE_IPV4_FIRST = 0x29C
 
 # update_command_t: opcode 80:77, flag 76, vlan 75:64, mac 63:16, tag 15:0
 OPCODE, FLAG, VLAN, MAC, TAG = (77, 4), (76, 1), (64, 12), (16, 48), (0, 16)
+OP_HASH_WRITE, OP_INJECT, OP_HIT_READ, OP_HIT_WRITE = 9, 10, 11, 12
+
+# registers whose value changes with traffic, read in every register frame
+COUNTERS = ("TABLE_STATE", "TABLE_FULL", "ERROR_INJECT", "ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS", "GAPS",
+            "RETRAINS", "LINK_STATE", "FRAMES_ACCEPTED", "FRAMES_REPEATED", "FRAMES_ORDER", "FRAMES_ROOM",
+            "FRAMES_BAD")
+
+# commands the management chapter refuses: unknown opcodes and operands out of range
+REFUSED_WIRES = ("000000000000000000000000", "0b0000000000000000000000", "ff0102030405060708090a0b",
+                 "053001123400000000000000", "050502123400000000000000", "061000011234000000000000",
+                 "032100000000123400000000", "04ff00000000000000000000", "090200000000000000000000",
+                 "0a0300640000000000000005")
 
 
 def field(value, place):
@@ -38,51 +49,55 @@ def ones(place, width=None):
     return ((1 << (width if width is not None else full)) - 1) << shift
 
 
-def encode(command):
-    """Wire bytes of the management chapter, and the update engine word with the mask of its used fields."""
+# update_command_t and the mask of its used fields, mask 0 for a command that management_core answers itself
+def engine_word(command):
     if isinstance(command, (MacInsert, MacDelete)):
         opcode = 1 if isinstance(command, MacInsert) else 2
         tag = getattr(command, "tag", 0)
-        wire = bytes([opcode]) + command.vlan.to_bytes(2, "big") + command.mac.to_bytes(6, "big")
-        wire += tag.to_bytes(2, "big") if opcode == 1 else b""
         word = field(opcode, OPCODE) | field(command.vlan, VLAN) | field(command.mac, MAC) | field(tag, TAG)
-        mask = ones(OPCODE) | ones(VLAN) | ones(MAC) | (ones(TAG) if opcode == 1 else 0)
-    elif isinstance(command, (PrefixInsert, PrefixDelete)):
+        return word, ones(OPCODE) | ones(VLAN) | ones(MAC) | (ones(TAG) if opcode == 1 else 0)
+    if isinstance(command, (PrefixInsert, PrefixDelete)):
         opcode = 3 if isinstance(command, PrefixInsert) else 4
         tag = getattr(command, "tag", 0)
-        wire = bytes([opcode, command.length]) + command.address.to_bytes(4, "big")
-        wire += tag.to_bytes(2, "big") if opcode == 3 else b""
         word = field(opcode, OPCODE) | field(command.length, VLAN) | field(command.address, MAC) | field(tag, TAG)
         # address bits below the prefix length are ignored by the engine
-        mask = ones(OPCODE) | ones(VLAN) | (prefix_mask(command.length) << MAC[0]) | (ones(TAG) if opcode == 3 else 0)
-    elif isinstance(command, PortWrite):
-        wire = bytes([5, command.port, int(command.valid)]) + command.tag.to_bytes(2, "big")
+        return word, (ones(OPCODE) | ones(VLAN) | (prefix_mask(command.length) << MAC[0])
+                      | (ones(TAG) if opcode == 3 else 0))
+    if isinstance(command, PortWrite):
         word = field(5, OPCODE) | field(int(command.valid), FLAG) | field(command.port, VLAN) | field(command.tag, TAG)
-        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
-    elif isinstance(command, VlanWrite):
-        wire = bytes([6]) + command.vlan.to_bytes(2, "big") + bytes([int(command.valid)]) + command.tag.to_bytes(2, "big")
+        return word, ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
+    if isinstance(command, VlanWrite):
         word = field(6, OPCODE) | field(int(command.valid), FLAG) | field(command.vlan, VLAN) | field(command.tag, TAG)
-        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
-    elif isinstance(command, DefaultTagWrite):
-        wire = bytes([7]) + DEFAULT_TAG_ADDRESS.to_bytes(2, "big") + command.tag.to_bytes(4, "big")
-        word = field(7, OPCODE) | field(command.tag, TAG)
-        mask = ones(OPCODE) | ones(TAG)
-    elif isinstance(command, PrecedenceWrite):
-        wire = bytes([7]) + PRECEDENCE_ADDRESS.to_bytes(2, "big") + command.value.to_bytes(4, "big")
-        word = field(8, OPCODE) | field(command.value, TAG)
-        mask = ones(OPCODE) | ones(TAG, 12)
-    elif isinstance(command, ErrorInject):
-        bits = list(command.bits)
-        table = GROUPS.index(command.table)
-        second = len(bits) > 1
-        value = table | bits[0] << 8 | (bits[1] if second else 0) << 16 | int(second) << 23 | 1 << 31
-        wire = bytes([7]) + ERROR_INJECT_ADDRESS.to_bytes(2, "big") + value.to_bytes(4, "big")
-        word = (field(10, OPCODE) | field(int(second), FLAG) | field(table, VLAN)
-                | field(bits[0] | (bits[1] if second else 0) << 8, MAC))
-        mask = ones(OPCODE) | ones(FLAG) | ones(VLAN, 2) | ones(MAC, 7) | (ones(MAC, 15) if second else 0)
-    else:
-        raise ValueError(f"no management form for {command}")
-    return wire.ljust(12, b"\0"), word, mask
+        return word, ones(OPCODE) | ones(FLAG) | ones(VLAN) | ones(TAG)
+    if isinstance(command, DefaultTagWrite):
+        return field(7, OPCODE) | field(command.tag, TAG), ones(OPCODE) | ones(TAG)
+    if isinstance(command, PrecedenceWrite):
+        return field(8, OPCODE) | field(command.value, TAG), ones(OPCODE) | ones(TAG, 12)
+    if isinstance(command, HashWrite):
+        word = (field(OP_HASH_WRITE, OPCODE) | field(int(command.high), FLAG) | field(command.row, VLAN)
+                | field(command.value, MAC))
+        return word, ones(OPCODE) | ones(FLAG) | ones(VLAN, 5) | ones(MAC, 32)
+    if isinstance(command, (ErrorInject, InjectWrite)):
+        return field(OP_INJECT, OPCODE) | field(command.value, MAC), ones(OPCODE) | INJECT_MASK << MAC[0]
+    if isinstance(command, (HitRead, HitWrite)):
+        opcode = OP_HIT_READ if isinstance(command, HitRead) else OP_HIT_WRITE
+        word = field(opcode, OPCODE) | field(command.kind, FLAG)
+        mask = ones(OPCODE) | ones(FLAG)
+        if command.kind == 0:
+            word |= field(command.first, VLAN) | field(command.second, MAC)
+            mask |= ones(VLAN) | ones(MAC)
+        else:
+            word |= field(command.first, VLAN) | field(command.second, MAC)
+            mask |= ones(VLAN, 6) | (prefix_mask(command.first) << MAC[0])
+        if opcode == OP_HIT_WRITE:
+            word |= field(command.value, TAG)
+            mask |= ones(TAG, 8)
+        return word, mask
+    return 0, 0
+
+
+def encode(command):
+    return (encode_command(command), *engine_word(command))
 
 
 class Storm:
@@ -157,6 +172,16 @@ class Storm:
         commands = [self.command(DefaultTagWrite(0x0DEF))]
         for port in self.generator.sample(range(48), 8):
             commands.append(self.command(PortWrite(port, self.tag(), True)))
+
+        # rows 0 and 1 of the first hash swapped while the table is empty, so lookups and inserts use new
+        # buckets with the same rank, and the aging period
+        rows = hash_rows(self.model.hash.matrices)
+        for row, value in ((0, rows[1]), (1, rows[0])):
+            commands.append(self.command(HashWrite(row, False, value & 0xFFFFFFFF)))
+            commands.append(self.command(HashWrite(row, True, value >> 32)))
+        commands.append(self.command(RegisterWrite(address_of("AGING_PERIOD"), options.aging_period)))
+        commands += [self.command(RegisterRead(address_of(name, row))) for name in ("HASH_LOW", "HASH_HIGH")
+                     for row in (0, 1)]
         self.vlans = self.generator.sample(range(4096), 8)
         for vlan in self.vlans:
             commands.append(self.command(VlanWrite(vlan, self.tag(), True)))
@@ -175,6 +200,26 @@ class Storm:
         self.held_keys = list(keys)
         self.held_prefixes = list(prefixes)
 
+        # once loaded: a refused hash row write, refused commands, scratch, hit counts and the injection register
+        rows = hash_rows(self.model.hash.matrices)
+        after = [HashWrite(5, False, rows[5] & 0xFFFFFFFF ^ 1), RegisterRead(address_of("HASH_LOW", 5))]
+        after += [Refused(bytes.fromhex(wire)) for wire in REFUSED_WIRES]
+        after += [RegisterWrite(address_of("TABLE_STATE"), 0), RegisterWrite(address_of("FRAMES_BAD"), 0),
+                  RegisterWrite(0x10F0, 1), RegisterRead(0x0048), RegisterRead(0x0006), RegisterRead(0x0202)]
+        after += [RegisterWrite(address_of("SCRATCH"), 0xA5C3_0FF1), RegisterRead(address_of("SCRATCH")),
+                  RegisterRead(address_of("TABLE_STATE")), RegisterRead(address_of("AGING_PERIOD"))]
+        after += [InjectWrite(0x0000_1F01), RegisterRead(address_of("ERROR_INJECT"))]
+        for key in self.generator.sample(keys, 4):
+            after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
+        for key in self.generator.sample(keys, 4):
+            after.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), self.generator.choice((0, 0, 3, 0xFF))))
+            after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
+        for address, length in self.generator.sample(prefixes, 2):
+            after.append(HitRead(1, length, address))
+            after.append(HitWrite(1, length, address, 7))
+        after.append(HitRead(0, 0xFFF, 0xFFFF_FFFF_FFFF))
+        commands += [self.command(command) for command in after]
+
         # refused, repeated and corrupted frames first, none of which may reach the fifo
         first = commands[:4]
         self.frames.append(("load", -1.0, FRAME_OUT_OF_ORDER, first))
@@ -183,6 +228,17 @@ class Storm:
         self.frames.append(("load", -1.0, FRAME_REPEAT, first))
         for start in range(4, len(commands), options.load_batch):
             self.frames.append(("load", -1.0, FRAME_GOOD, commands[start:start + options.load_batch]))
+        self.register_frames("load", every=False)
+
+    # reads of the registers, sent with the lookups stopped so that every count is exact
+    def register_frames(self, phase, every):
+        if every:
+            addresses = sorted(REGISTERS)
+        else:
+            addresses = sorted(address for address, register in REGISTERS.items() if register.name in COUNTERS)
+        reads = [self.command(RegisterRead(address)) for address in addresses]
+        for start in range(0, len(reads), FIFO_COMMANDS):
+            self.frames.append((phase, -1.0, FRAME_QUIET, reads[start:start + FIFO_COMMANDS]))
 
     def churn(self):
         options = self.options
@@ -235,6 +291,23 @@ class Storm:
                 commands.append(PrecedenceWrite(PRECEDENCE_RESET))
                 continue
             choice = generator.random()
+            if choice < options.hit_share:
+                key = generator.choice(self.stable_keys)
+                if generator.random() < 0.8:
+                    commands.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
+                else:
+                    commands.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), generator.choice((0, 1, 0x80))))
+                continue
+            choice = generator.random()
+            if choice < 0.004:
+                commands.append(Refused(bytes.fromhex(generator.choice(REFUSED_WIRES))))
+                continue
+            if choice < 0.012:
+                name = generator.choice(COUNTERS)
+                commands.append(RegisterRead(address_of(name, generator.randrange(4 if name.startswith("ECC") else 2)
+                                                         if name in ("ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS",
+                                                                     "GAPS", "RETRAINS", "LINK_STATE") else 0)))
+                continue
             if choice < 0.02:
                 commands.append(VlanWrite(generator.choice(self.vlans), self.tag(), generator.random() < 0.8))
                 continue
@@ -288,6 +361,7 @@ class Storm:
         period = options.batch / options.rate
         for number, start in enumerate(range(0, len(commands), options.batch)):
             self.frames.append(("churn", number * period * 1000.0, FRAME_GOOD, commands[start:start + options.batch]))
+        self.register_frames("churn", every=False)
 
     def reset(self):
         # outside the model's log: a batch of inserts of held keys that a core reset interrupts, then deletes
@@ -369,6 +443,12 @@ def main():
     parser.add_argument("--inject", type=int, default=0, help="single-bit error injections during the churn")
     parser.add_argument("--double", type=int, default=0, help="double-bit error injections near the end of the churn")
     parser.add_argument("--pool", type=int, default=4096)
+    parser.add_argument("--aging-period", type=int, default=1,
+                        help="AGING_PERIOD written at the start of the load, in seconds of the testbench's clock")
+    parser.add_argument("--hit-share", type=float, default=0.02,
+                        help="share of churn commands that read or write a hit count")
+    parser.add_argument("--registers", action="store_true",
+                        help="read every register before the load (the reset values)")
     options = parser.parse_args()
     if not 1 <= options.batch <= FIFO_COMMANDS or not 4 <= options.load_batch <= FIFO_COMMANDS:
         parser.error("frames carry 1 to 64 commands, load frames at least 4")
@@ -376,12 +456,14 @@ def main():
         parser.error("at most 1,024 host routes with distinct first 10 bits")
 
     storm = Storm(options)
+    if options.registers:
+        storm.register_frames("registers", every=True)
     storm.load()
     storm.churn()
     storm.reset()
     header = ("# generated by tests/cases/storm/generate_storm.py " + " ".join(sys.argv[1:]) + "\n")
     storm.write(options.directory, header)
-    total = sum(len(commands) for _, _, kind, commands in storm.frames if kind == FRAME_GOOD)
+    total = sum(len(commands) for _, _, kind, commands in storm.frames if kind in (FRAME_GOOD, FRAME_QUIET))
     print(f"storm: {len(storm.frames)} frames, {total} commands, model outcomes "
           + ", ".join(f"{status} {count}" for status, count in sorted(storm.outcomes.items()))
           + f", {storm.moves} moves, {storm.model.bindings} bindings and {len(storm.held_prefixes)} prefixes at the end")

@@ -1,0 +1,188 @@
+Reference model
+===============
+
+The Python model in ``model/ermine_model`` replays a testbench log and predicts, from the specification
+alone, every result slot, every command status and result, every answer and report frame on the RGMII
+transmit pins, every register read, and every hit count and aging decision. The lookup chapter gives its
+lookup and update rules. This chapter gives the rest: the management endpoint, the registers, the hit
+counters and the aging checks, and the log lines that carry them. The lines of the lookup chapter
+(``lookup``, ``gap``, ``hole``, ``command``, ``status``, ``result`` and ``counters``) keep their meaning.
+
+A log that ``ermine_model.check`` cannot use (exit code 2 in the lookup chapter) is one with an unknown line
+or flag, a field it cannot parse, a record that names no lookup near the replay, a command line with no
+accepted command waiting, or no lookup, result or frame at all. A command logged with a write hole, or
+without the planning record of a hit count read, where the model disagrees is a mismatch.
+
+Log lines
+---------
+
+A record is the last sequence issued on lanes A and B since the last core reset, ``-`` for a lane that has
+issued nothing. Records are taken in the issue cycle of the hole that the line names. Values are hexadecimal
+except codes, counts and gaps. The rule of the lookup chapter that fewer than 512 lookups of a lane are logged
+between two lines with records applies to every line below that carries one.
+
+================================================  =================================================================
+Line                                              Event
+================================================  =================================================================
+``status`` code, holes, write hole, data          as in the lookup chapter, with the command's 32-bit result data
+                                                  (register read value, hit counts) as a fourth field
+``plan`` record, command                          a hit count read, with the record of its planning hole, in place
+                                                  of its ``command`` line
+``receive`` bytes, flag                           a frame on the receive pins, preamble to FCS, at its end, with
+                                                  ``error`` when RX_ER was asserted in it
+``transmit`` gap, bytes                           a frame on the transmit pins, preamble to FCS, at its end, with
+                                                  the idle byte times since the previous frame (``-`` for the
+                                                  first)
+``quiet``                                         every lookup logged so far has left the lane, and lookups are
+                                                  stopped
+``scrub`` record, table, address, ECC, counts     a scrub read, with its slot in the ``ECC_ADDRESS`` format, the
+                                                  word's status (0 clean, 1 corrected, 2 uncorrectable) and the
+                                                  two lanes' counts that it read and cleared
+``aging`` record, VLAN, MAC, write                an aging delete decided at its planning hole, 1 if it writes
+``hole`` record, ``aging_delete`` VLAN MAC        its write hole, with no ``status`` line
+``write_back`` table, address, write              a scrub write-back decided, 1 if it writes
+``hole`` record, ``write_back`` table address     its write hole, with no ``status`` line
+``reset`` domain                                  a reset of one domain of ``RESET_REQUEST``, when it is asserted
+``link`` side, ``crc`` or ``retrain``             a bad descriptor slot or a loss of alignment caused by the
+                                                  testbench
+``link`` side, ``up``                             the side accepts descriptors and sends results again
+``link`` side, ``state``, value                   the ``LINK_STATE`` value expected from then on
+================================================  =================================================================
+
+Each CPU command has one ``hole``, ``command`` or ``plan`` line followed by its ``status``, in command order.
+A command that the update engine answers is logged at the engine's status. A command that
+``management_core`` answers itself (a register read, a write of a register the engine does not hold, a refused
+command) is logged at its result with zero holes. The command names of the lookup chapter are joined by
+``register_write`` address value, ``register_read`` address, ``hit_read`` kind and key, ``hit_write`` kind, key
+and value, and ``raw`` with the 12 command bytes as sent. The key of a hit count command is VLAN and MAC for
+kind 0 and length and prefix for kind 1. Once a log holds a ``receive`` line, the model takes each command
+from the accepted frames and checks that the logged name agrees with it.
+
+Management endpoint
+-------------------
+
+The model decides the outcome of every request from its bytes, by the acceptance rules of the management
+chapter. A frame of another EtherType is ignored, and a frame with a bad FCS or a receive error is counted in
+``FRAMES_BAD`` without an answer. A malformed request is one whose kind is not 0, whose count is not 1 to 64,
+or whose payload is shorter than 4 + 12 n bytes, or longer than that and above the 46-byte minimum.
+
+Room depends on the queues' timing, which the model does not follow. A request that the model would accept
+or answer as a repeat is taken as refused for room when a later answer with outcome 3 names its sequence.
+Such a refusal while every accepted command already has its status is a mismatch, unless a core reset came
+after the last accepted request.
+
+The model builds each answer byte for byte, with the addresses, fields, padding and FCS of the management
+chapter. An answer of an accepted batch is due when every command has its status, and the answers of
+repeats follow it. Answers of accepted frames and repeats must leave in the order the requests were taken,
+and a refusal may pass them. Every transmitted answer must equal a due answer, and every due answer must be
+seen before the log ends. Every transmitted frame must have a good FCS, at least 64 bytes and a gap of at
+least 12 bytes before it. A frame ended with TX_ER is logged with the flag ``error`` and is accepted only
+while a reset may have cut an answer or report.
+
+A report frame must carry the next aging deletes in the order of their write holes, at most 16, with the
+next report number. It must be addressed as the management chapter requires, to one of the requests accepted
+since the core reset.
+
+Commands and registers
+----------------------
+
+The command bytes are decoded as in the management chapter. Bytes after the last operand are ignored. A
+command is refused (status 3, no hole) for an unknown opcode, a port above 47, a VLAN above 4095, a valid
+byte above 1, a prefix length above 32 or a hit count kind above 1. A register write is refused at an unknown
+or unaligned address and at a read-only register, and a read is refused at an unknown or unaligned address.
+A read of ``RESET_REQUEST`` returns 0. ``USERCODE`` (0x0000) reads 0x45524D31, the primary image.
+
+Writes of ``DEFAULT_TAG`` and ``PRECEDENCE`` take a hole, and writes of ``ERROR_INJECT`` and the hash rows go
+through the update engine with no hole. A write of ``ERROR_INJECT`` stores the listed fields and arms a flip
+only when bit 31 is set, so a write with bit 31 clear also drops a request not yet used. The next table word
+written after arming takes the flip, whether a CPU update, an aging delete or a write-back wrote it, and bit
+31 then reads 0. Two equal bit positions flip one bit. ``TABLE_FULL`` counts MAC inserts answered with status
+2. A write of ``MDIO_COMMAND`` while an access runs may be refused.
+
+Most registers read exactly the value that the earlier commands leave. The others are bounded:
+
+=====================================  ======================================================================
+Register                               Value accepted
+=====================================  ======================================================================
+``FRAMES_*``                           between the count before the request that carries the read and the
+                                       count at the read
+``ECC_COUNT``                          exact after a ``quiet`` line with no lookup after it, otherwise between
+                                       the count at the last quiet point and the count with every pending
+                                       lookup counting its most words
+``ECC_ADDRESS``                        the address and flag of a word that a lookup counted
+``CRC_ERRORS``, ``GAPS``,              the first read of a log sets the base, and later reads add the
+``RETRAINS``                           ``link`` events (``GAPS`` counts runs of ``gap`` lines) in the same
+                                       window as ``FRAMES_*``
+``LINK_STATE``                         the last ``link`` state line, and a read with none is a mismatch
+``RESET_STATE``                        0x700, except the bits of domains reset since the last quiet point
+``MDIO_COMMAND``, ``MDIO_DATA``        bit 31 of ``MDIO_COMMAND`` once an access has started, and the data
+                                       bits of ``MDIO_DATA``, are left to the testbench
+=====================================  ======================================================================
+
+Hit counts and aging
+--------------------
+
+The model keeps the counts of each binding and lane rather than of each slot, because the tracker makes the
+counts follow each binding. A lookup whose MAC compare hits a slot adds one whatever the precedence, and a
+lookup with a valid prefix record adds one to that prefix. A count saturates at 255. An insert that writes a
+binding, a tag rewrite included, sets both lanes to 1, as in the lookup chapter. A delete removes the
+binding's counts, a hit count write sets both lanes to its byte and a scrub read clears them. Each count is
+kept as a base with the position where it was written and the positions of the later hits, so it can be taken
+at a record that lies behind lookups already replayed. Order is issue order throughout.
+
+A scrub read is checked against the word that the model holds in that slot and against its counts at the
+scrub record. It must raise an aging delete when the word is a readable valid binding, both counts are zero
+and ``AGING_PERIOD`` is not 0, and otherwise a write-back when the word was corrected. The aging delete must
+write unless the binding is absent or a count is nonzero at its own planning hole. The write-back must write
+when the word still reads as corrected after every earlier update, which is what its own planning hole
+reads. A scrub read while a raised decision is still due, a decision that no scrub read raised and a
+decided write with no write hole are mismatches.
+
+The model follows the command table of the management chapter for hit count commands of kind 1 and counts
+the hits of each prefix as it does for a MAC binding. The lookup chapter refuses these commands, and the
+two chapters disagree until one of them is changed.
+
+Resets
+------
+
+A core reset clears the tables, the counts and the core registers, drops every accepted command without a
+status, and discards the batches they belong to, which get no answer. Answers and reports not yet seen may
+then be missing, and the results that leave for the lookups still in the lanes must be a prefix of the
+model's. Records restart at ``-``. The expected sequence is kept, a repeat of the last accepted frame is
+answered with outcome 5, and report numbers start again at 0 once the reports written before the reset
+have left. An RGMII receive reset sets the expected sequence and the ``FRAMES_*`` counts to 0 and forgets
+the last accepted frame. An RGMII transmit reset may lose the answers and reports not yet seen, and the
+report number may skip the frames it discarded. A reset of a link domain or a ``link`` retrain line opens a
+window on that side's lane, which the side's ``up`` line closes. The results of the lookups in flight when it
+opens and of those accepted before it closes may each be missing, and every result that does leave must
+still be the model's, in order. A window left open at the end of the log is a mismatch. A request committed in the few cycles in which a core reset
+reaches the receive domain is taken as accepted and executed, so a testbench keeps frames away from a core
+reset in a logged segment.
+
+Storm check
+-----------
+
+``sim/tb/storm_check.py`` runs the model on a storm's log beside the timing checks of the update engine
+chapter. With ``--selftest`` it also replays a copy of the log with eight faults planted and requires each to
+be reported: a result tag, a status code, the MAC error count, a data byte of an answer (with its FCS made
+good again), the data of an exactly predicted register read, a count of a MAC scrub read, an aging decision
+and a report number. A log that lacks any of those line kinds cannot be checked and fails.
+
+``tests/cases/storm/generate_storm.py`` writes the storm's frames and lookup pool. Frames of kind 6 hold
+register reads and are sent at a quiet point. The load swaps two hash rows while the table is empty and
+reads them back, then sends a refused hash row write, refused commands and registers, hit count reads and
+writes and an ``ERROR_INJECT`` write with bit 31 clear. The churn adds hit count commands, refused commands
+and counter reads, and every phase ends with a read of every counter.
+
+=========================  ==========================================================================
+Option                     Use
+=========================  ==========================================================================
+``--aging-period``         ``AGING_PERIOD`` written at the start of the load (1, in testbench seconds)
+``--hit-share``            share of churn commands that read or write a hit count (0.02)
+``--registers``            read every register before the load
+``--seed``                 stimulus seed, two for each prefix set in the full-size storms
+=========================  ==========================================================================
+
+The unit tests in ``model/tests`` replay logs of a stand-in for the image (``bench.py``) that assembles
+its answers and reports without the model's frame code, and require each fault planted in them to be
+reported.
