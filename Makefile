@@ -16,11 +16,9 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
 IMAGE_DIR := $(BUILD)/image
 
-CI_CHECKS := lint unit proof sim sim-icarus synth pack faults
-
 .PHONY: ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
         unit-lookup unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
-        bitstream flash flash-selftest model faults faults-selftest clean
+        bitstream flash flash-selftest model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -51,12 +49,29 @@ sim sim-icarus sim-long sim-storm-full: | $(BUILD)
 	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f sim/tb.mk $@
 
+# gate-level smoke test of the synthesized netlist, outside CI
+netlist-smoke netlist-smoke-selftest: synth
+	$(MAKE) --no-print-directory -f sim/netlist.mk $@ NETLIST_INPUT=$(NETLIST_VERILOG) NETLIST_BUILD=$(BUILD)/netlist
+
 # unit testbenches and script tests
 UNIT_TESTS := tests/cases/lpf model/tests
 
 unit: unit-rtl unit-scripts
 
-unit-rtl: unit-models unit-descriptor unit-transmit unit-lookup unit-update unit-management
+UNIT_RTL := \
+  unit-models \
+  unit-descriptor \
+  unit-transmit \
+  unit-lookup \
+  unit-update \
+  unit-management \
+  unit-registers
+
+unit-rtl: $(UNIT_RTL)
+
+unit-registers: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/unit/registers/registers.mk registers-unit \
+	  REGISTERS_BUILD=$(BUILD)/unit/registers
 
 unit-models: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/tb.mk sim-models
@@ -72,11 +87,14 @@ unit-transmit: | $(BUILD)
 unit-lookup: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/lookup/lookup.mk lookup-unit LOOKUP_BUILD=$(BUILD)/unit/lookup
 
-# the protocol cases that need the aging scrubber fail until it is built, so CI runs the rest
+# the replay and the storms write files of their own and run side by side; the self-test reads the replay
+# and the second storm, so it goes last
 unit-update: | $(BUILD)
-	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-replay update-storm update-prefix-storm update-selftest \
+	$(MAKE) --no-print-directory -j3 -f sim/unit/update/update.mk update-replay update-storm update-prefix-storm \
 	  UPDATE_BUILD=$(BUILD)/unit/update
+	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-selftest UPDATE_BUILD=$(BUILD)/unit/update
 
+# the cases that need the aging scrubber fail until it is built
 update-protocol: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/update/update.mk update-protocol UPDATE_BUILD=$(BUILD)/unit/update
 
@@ -84,8 +102,9 @@ unit-management: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/management/management.mk management-unit \
 	  MANAGEMENT_BUILD=$(BUILD)/unit/management
 
+# the proof and its self-test are independent runs of a few minutes each
 proof: | $(BUILD)
-	$(MAKE) --no-print-directory -f formal/sby/proof.mk proof PROOF_BUILD=$(BUILD)/formal/visibility
+	$(MAKE) --no-print-directory -j2 -f formal/sby/proof.mk proof PROOF_BUILD=$(BUILD)/formal/visibility
 
 unit-scripts:
 	status=0; \
@@ -186,7 +205,8 @@ model:
 FAULT_OPTIONS :=
 
 faults: | $(BUILD)
-	python3 scripts/plant_faults.py run --table tests/faults/table.csv --work $(BUILD)/faults $(FAULT_OPTIONS)
+	python3 scripts/plant_faults.py run --table tests/faults/table.csv --work $(BUILD)/faults \
+	  --synthesis $(BUILD)/synth $(FAULT_OPTIONS)
 
 # the runner must fail on a fault that no check can see
 faults-selftest: | $(BUILD)
@@ -194,23 +214,9 @@ faults-selftest: | $(BUILD)
 	  echo "faults-selftest: FAILED, an invisible fault was reported as caught"; exit 1; \
 	else echo "faults-selftest: invisible fault reported as missed, as it should be"; fi
 
-ci: | $(BUILD)
-	@passed=0; failed=0; failures=""; \
-	for check in $(CI_CHECKS); do \
-	  echo "=== $$check"; \
-	  options=""; \
-	  if [ "$$check" = faults ] && [ $$failed -eq 0 ]; then \
-	    echo "the unchanged tree has just passed every check, so the fault runner skips its baseline"; \
-	    options="FAULT_OPTIONS=--no-baseline"; \
-	  fi; \
-	  if $(MAKE) --no-print-directory -k $$check $$options; then passed=$$((passed + 1)); echo "=== $$check passed"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "=== $$check FAILED"; fi; \
-	done; \
-	test -z "$$failures" || echo "failed checks:$$failures"; \
-	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci-summary; \
-	test $$failed -eq 0
+include flow/ci.mk
 
-full: lint unit proof sim sim-icarus sim-long sim-storm-full pnr-seeds flash model
+full: lint unit proof sim sim-icarus sim-long sim-storm-full netlist-smoke pnr-seeds flash model
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \

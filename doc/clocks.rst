@@ -55,11 +55,31 @@ On each side the receive and transmit gearing have their own edge clock. The for
 receive ECLKSYNCB directly from its PCLK pin, and the receive SCLK is the CLKDIVF output. ECLK and SCLK of
 the IDDRX2F cells therefore come from one source with a fixed phase. The transmit side takes its PLL's CLKOP
 through two ECLKSYNCB cells of the result bank. The first drives the ECLK of the ODDRX2F cells, and the
-second feeds only the CLKDIVF whose output is the transmit SCLK. SCLK is thus divided from the same source
-as ECLK, as the gearing expects. The second cell is needed because a side has one CLKDIVF per edge clock
-index, the receive divider takes index 0, and nextpnr gives the first edge clock of each bank index 0, so
-the transmit divider is placed on index 1 by a placement attribute. Place and route does not check the skew
-between the two ECLKSYNCB outputs, which is listed below as an unchecked assumption.
+second feeds only the CLKDIVF whose output is the transmit SCLK, so SCLK is divided from the same PLL output
+as ECLK but through a second edge clock buffer. The skew between the two buffer outputs is not checked.
+
+=============  ==================  ======================  ==================
+Side           Receive edge clock  Transmit gearing ECLK   Transmit divider
+=============  ==================  ======================  ==================
+A (left)       bank 7 ECLK0,       ECLKSYNC0_BK6,          ECLKSYNC1_BK6,
+               CLKDIV_L0           bank 6 ECLK0            CLKDIV_L1
+B (right)      bank 2 ECLK0,       ECLKSYNC0_BK3,          ECLKSYNC1_BK3,
+               CLKDIV_R0           bank 3 ECLK0            CLKDIV_R1
+=============  ==================  ======================  ==================
+
+The usual arrangement, one ECLKSYNCB feeding both the ODDRX2F cells and the CLKDIVF, cannot be built on
+either side with nextpnr 0.11.1. A side has two dividers, and in the Trellis routing database divider 0
+selects edge clock 0 of either bank of the side and divider 1 edge clock 1. The packer gives every edge
+clock the first free index of its bank and places a divider by that index, so the receive and transmit
+dividers of a side would both need divider 0, and a placement attribute on the CLKDIVF is overwritten. The
+only way to index 1 is the edge clock bridge. On the left side a transmit clock sent through ECLKBRIDGECS
+and the bridge's ECLKSYNCB is promoted to bank 6 ECLK1 and places and routes, but the right bridge drives
+index 0 only, and nextpnr leaves the bridge's mode bit (``ECLKBRIDGECS1.MODE``) at NONE, which no document
+says passes the clock. ``runs/result-edge-clock`` has the test design and its results.
+
+The skew cannot be bounded from the timing database either. The speed 8 data of Project Trellis holds no
+delay of ECLKSYNCB, CLKDIVF or the edge clock wires, and the one SCLK-to-ECLK check of ODDRX2F has setup and
+hold of zero, so it is listed below as an unchecked assumption.
 
 The transmit edge clocks of a side are started by the reset control after its PLL locks and again after each
 transmit reset request, in the order that the device requires: both ECLKSYNCB cells stopped and the CLKDIVF
@@ -92,8 +112,8 @@ Unchecked assumptions
 Two timing figures are outside what place and route checks:
 
 * the skew between the outputs of the two transmit ECLKSYNCB cells of a side at the ODDRX2F, which must
-  keep SCLK stable at the falling ECLK edge (both cells are in the same bank and driven by one net, so the
-  skew is expected to be small, but it is not measured),
+  keep SCLK stable at the falling ECLK edge (both cells are in one tile and take one net, but neither the
+  timing database nor place and route gives a figure for it),
 * the jitter that the general-routing reference adds to the RGMII PLL, which the RGMII transmit clock
   carries to the PHY (assumed to stay within the PHY's input jitter limit).
 

@@ -38,6 +38,9 @@ CHECKS = {
 CHECK_TIMEOUT = {'lint': 600, 'lint-lpf': 300, 'unit-descriptor': 900, 'unit-transmit': 900,
                  'unit-lookup': 900, 'unit-update': 900, 'unit-management': 900, 'proof': 1800, 'unit-scripts': 600, 'synth': 1800, 'pack': 1800, 'sim': 1800}
 SIMILARITY = 0.6
+
+# a check that is part of another passed on the unchanged tree when the whole did
+PART_OF = {'lint-lpf': 'lint'}
 PACKAGE_PINS = '/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json'
 
 
@@ -374,18 +377,21 @@ def copy_design(destination):
 
 
 def run_check(root, check, log_path, make_args):
+    # a copy builds in its own folder, whatever the calling make was given
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ('MAKEFLAGS', 'MFLAGS', 'MAKELEVEL', 'MAKEOVERRIDES')}
     started = time.monotonic()
     try:
         with open(log_path, 'w') as log:
             status = subprocess.run(['make', '--no-print-directory', check] + make_args, cwd=root, stdout=log,
-                                    stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                    stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, env=environment,
                                     timeout=CHECK_TIMEOUT[check]).returncode
     except subprocess.TimeoutExpired:
         return 'timeout', time.monotonic() - started
     return ('pass' if status == 0 else 'fail'), time.monotonic() - started
 
 
-def run_fault(row, work, make_args, unusable):
+def run_fault(row, work, make_args, unusable, synthesis):
     root = os.path.join(work, row['id'])
     shutil.rmtree(root, ignore_errors=True)
     os.makedirs(root)
@@ -396,8 +402,8 @@ def run_fault(row, work, make_args, unusable):
     path, index, replacement = found
 
     # the synthesis stage decides from content, so a copy of its results is only reused when no input changed
-    if os.path.isfile(os.path.join('build', 'synth', 'synth.stamp')):
-        shutil.copytree(os.path.join('build', 'synth'), os.path.join(root, 'build', 'synth'))
+    if os.path.isfile(os.path.join(synthesis, 'synth.stamp')):
+        shutil.copytree(synthesis, os.path.join(root, 'build', 'synth'))
     full = os.path.join(root, path)
     with open(full) as handle:
         lines = handle.read().split('\n')
@@ -452,7 +458,15 @@ def run(args):
 
     # a check that fails on the unchanged design cannot catch a fault, so it is left out
     unusable = set()
-    if args.no_baseline:
+    if args.baseline_passed is not None:
+        passed = set(args.baseline_passed)
+        for check in needed:
+            if check not in passed and PART_OF.get(check) not in passed:
+                unusable.add(check)
+                problems.append(f'the unchanged design did not pass {check}, so that check is left out')
+        print('faults: baseline taken from the checks that passed on the unchanged tree: ' +
+              ', '.join(check for check in needed if check not in unusable))
+    elif args.no_baseline:
         print('faults: baseline not run here, the unchanged design must pass ' + ', '.join(needed))
     else:
         for check, verdict, seconds in run_baseline(needed, work, args.make_args):
@@ -462,7 +476,7 @@ def run(args):
                 problems.append(f'the unchanged design does not pass {check}, so that check is left out')
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run_fault, row, work, args.make_args, unusable) for row in active]
+        jobs = [pool.submit(run_fault, row, work, args.make_args, unusable, args.synthesis) for row in active]
         results = [job.result() for job in jobs]
 
     for row in rows:
@@ -499,9 +513,13 @@ def main():
     run_parser = commands.add_parser('run')
     run_parser.add_argument('--table', default='tests/faults/table.csv')
     run_parser.add_argument('--work', default='build/faults')
-    run_parser.add_argument('--jobs', type=int, default=3)
+    run_parser.add_argument('--jobs', type=int, default=6)
     run_parser.add_argument('--minimum', type=int, default=3)
     run_parser.add_argument('--no-baseline', action='store_true')
+    run_parser.add_argument('--baseline-passed', nargs='*', metavar='CHECK',
+                            help='skip the baseline, the unchanged tree passed these checks and no others')
+    run_parser.add_argument('--synthesis', default=os.path.join('build', 'synth'),
+                            help='synthesis results of the unchanged tree, reused while the netlist inputs match')
     run_parser.add_argument('--make-args', nargs='*', default=[], help='VARIABLE=value for every check')
     args = parser.parse_args()
     return draw(args) if args.command == 'draw' else run(args)

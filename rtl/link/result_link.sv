@@ -38,7 +38,7 @@ module result_link
   );
 
   // the divider gets its own copy of the edge clock on the bank's second edge clock. With one shared edge
-  // clock the placer puts the receive and transmit dividers of a side on the same site and packing fails.
+  // clock the packer puts the receive and transmit dividers of a side on the same site and packing fails.
   if (SIDE == 0) begin : divider_sync_left
     (* BEL = "X0/Y47/ECLKSYNC1_BK6" *)
     ECLKSYNCB sync (
