@@ -16,7 +16,7 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
 IMAGE_DIR := $(BUILD)/image
 
-.PHONY: ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
+.PHONY: unit-sizes ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
         unit-lookup unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
         bitstream flash flash-selftest model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
@@ -119,6 +119,14 @@ synth: | $(BUILD)
 	  --env TOP=$(TOP) RTL_LIST=$(RTL_LIST) NETLIST=$(NETLIST) NETLIST_VERILOG=$(NETLIST_VERILOG) \
 	        STATISTICS=$(BUILD)/synth/statistics.txt -- \
 	  yosys -c flow/synth.tcl
+
+# resources per unit of the estimates table, split from the flat netlist
+unit-sizes: synth
+	$(STAGE) --name hierarchy --stamp $(BUILD)/synth/hierarchy.stamp \
+	  --inputs @$(RTL_LIST) flow/hierarchy.tcl flow/synth_cells.sv --outputs $(BUILD)/synth/hierarchy.json \
+	  --log $(BUILD)/synth/hierarchy.log --env TOP=$(TOP) RTL_LIST=$(RTL_LIST) HIERARCHY=$(BUILD)/synth/hierarchy.json -- \
+	  yosys -c flow/hierarchy.tcl
+	python3 scripts/unit_sizes.py $(NETLIST) $(BUILD)/synth/hierarchy.json
 
 # packing, also the constraint check of CI
 pack: synth

@@ -177,36 +177,112 @@ MAC table                   12 ways x 1,024 x 90                1K x 18, 5 wide 
 trie, depths 8 to 31        24 x 1,024 x 40                     1K x 18, 3 wide per depth              72
 trie, depth 32              1,024 x 16                          1K x 18                                1
 prefix records              1,024 x 24                          1K x 18 and 1K x 9                     2
-hit counters                2 lanes x (12,288 + 1,024)          2K x 9, 7 per lane                     14
+hit counters                2 lanes x 12,288 x 8                1K x 18, two a word, 6 per lane        12
 receive FIFOs               2 x 256 x 116                       512 x 36, 4 wide                       8
 result FIFOs                2 x 256 x 29                        512 x 36                               2
-update engine FIFOs                                             updates chapter                        2
-RGMII command FIFO          512 x 96                            512 x 36, 3 wide                       3
-RGMII answer store          64 x 36                             512 x 36                               1
-total                                                                                                  171
+free-list bitmap            803 x 32                            1K x 18, 2 wide                        2
+RGMII command memory        128 x 96                            512 x 36, 3 wide                       3
+RGMII result memory         512 x 36                            512 x 36                               1
+RGMII answer queue          512 x 34                            512 x 36                               1
+total                                                                                                  170
 ==========================  ==================================  =====================================  ======
 
-Of the device's 208 blocks, 37 remain. The FIFO depths are derived above, and the update engine figure is the
-plan's. The requirements estimate 122 blocks, with 48 each for the MAC table and the trie. Their MAC figure
-holds 8K words of 88 bits in 512 x 36 columns. That organization has only one read port, while two lanes need
-two, and 8K slots would leave no free slot for the moves of a hashed table holding 8K bindings. The table
-therefore has 12,288 slots (8,192 bindings fill 67 %) in 1K x 18 columns, 60 blocks. The trie needs 73 blocks
-because each depth from 10 to 32 must hold 1,024 nodes, which 1,024 prefixes of length 32 with distinct first
-10 bits reach. The external figure (8K bindings, 1,024 prefixes) is kept and the block estimate gives way.
+Of the device's 208 blocks, 38 remain. The FIFO depths are derived above, and the free-list bitmap of the
+update engine is described in the update engine chapter (Free lists). Every count in the table is that of the
+synthesized image (Logic). The requirements estimate 122 blocks, with 48 each for the MAC table and the trie.
+Their MAC figure holds 8K words of 88 bits in 512 x 36 columns. That organization has only one read port,
+while two lanes need two, and 8K slots would leave no free slot for the moves of a hashed table holding 8K
+bindings. The table therefore has 12,288 slots (8,192 bindings fill 67 %) in 1K x 18 columns, 60 blocks. The
+trie needs 73 blocks because each depth from 10 to 32 must hold 1,024 nodes, which 1,024 prefixes of length 32
+with distinct first 10 bits reach. The external figure (8K bindings, 1,024 prefixes) is kept and the block
+estimate gives way.
 
 Logic
 -----
 
-The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR-15) gives about 10,500 for
-the two trie walkers, with a SECDED decoder per depth and lane, instead of 8,000, and about 6,900 for the
-two MAC engines instead of 9,000. The total becomes about 44,400 (53 %). It is tracked against the synthesis
-reports and neither padded nor cut. The shell image alone used 8,353 LUT4 (``runs/shell-seeds``, seed 1).
+The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR-15) gave about 10,500 for
+the two trie walkers, with a SECDED decoder per depth and lane, and about 6,900 for the two MAC engines, for
+about 44,400 in all. The image is tracked against the synthesis report and neither padded nor cut.
 
-The image with the lookup core, the update engine and the management receiver uses 44,497 LUT4 after
-synthesis (``make synth`` at 60dc6a8), with the error counters and addresses removed because nothing reads
-them yet. The update engine alone uses 14,285 of them, about twice its estimate, and the lookup core alone
-28,329 with its counters. The answers of the management endpoint, the register bus, the scrubber and the hit
-counters are not built, so the total will exceed the estimate.
+The table gives the whole image at ca5403b, synthesized with the commands of ``flow/synth.tcl`` as
+``make synth`` runs them, with plain ``synth_ecp5`` and no ``-nowidelut``. An estimate row counts both
+instances of a unit where there are two, and so does each figure beside it.
+
+=========================================  ========  ======  ========  ======  ==========  =====  =======
+Unit                                       Estimate  LUT4    Estimate  DP16KD  Flip-flops  CCU2C  DPR16X4
+                                           (LUTs)            (blocks)
+=========================================  ========  ======  ========  ======  ==========  =====  =======
+descriptor receiver, deskew, deframer x2   3,000     4,852   4         8       7,023       621    0
+lookup front end x2                        5,000     3,401   4         6       4,288       96     40
+MAC bucket engine with ECC x2              9,000     8,552   48        60      9,561       0      0
+IPv4 trie walker with ECC x2               8,000     12,894  48        75      8,619       33     360
+precedence merge and result framer x2      4,000     1,963   0         2       2,942       56     0
+insert, relocation and hazard tracker      7,000     14,459  4         2       7,836       385    171
+aging scrubber and hit counters            4,000     2,544   8         12      1,595       111    0
+RGMII endpoint and register bus            4,000     4,218   6         5       3,342       293    124
+reset control, PLLs and I/O                          108               0       106         23     0
+total                                      44,000    52,991  122       170     45,312      1,618  695
+device                                               83,640            208
+=========================================  ========  ======  ========  ======  ==========  =====  =======
+
+The image uses 63 % of the LUT4 and 82 % of the block RAMs, 20 % more LUTs and 48 more blocks than the
+estimate. The synthesis also uses 6,483 PFUMX and 79 L6MUX21, which join LUT4 pairs in the slices and are
+not counted above. The block count is that of the Block RAM section.
+
+Four units are well above their estimates.
+
+* The descriptor receivers use 4,852 LUT4 and 8 blocks. The deskew, the deframer and the CRC over 13 lanes
+  take about 1,600 LUT4 a side, and the 13 lane instances with their eye search and word alignment about
+  700. Each receive FIFO has 256 entries of 116 bits (FIFO depths), which take 4 blocks a side where the
+  estimate has 4 for both.
+* The trie walkers use 12,894 LUT4. The 66 SECDED decoders and the walk registers behind them take about
+  5,200, the node storage with its address multiplexers and LUT RAM depths about 3,700, the node reads held
+  for the update engine about 1,200, and the error log about 2,200, because it sums the corrected and
+  uncorrectable words of all 66 decoders in every cycle. The block count is derived in the Block RAM
+  section.
+* The insert, relocation and hazard tracker uses 14,459 LUT4, about twice its estimate. The trie planner
+  takes about 4,600, the MAC planner about 3,800 and the free lists about 2,700. The rest is the engine's
+  own pipeline, which holds the MAC entries, the register payloads and the hole words of the updates in
+  flight.
+* The MAC engines use 60 blocks against 48, for the reasons in the Block RAM section. Their logic stays
+  below the estimate.
+
+The figures were split by unit in the flat netlist with ``make unit-sizes`` (``scripts/unit_sizes.py``), because ``read_slang`` flattens the design. Each
+flip-flop, block RAM and LUT RAM cell is given to the instance whose RTL signal it holds, as named by the
+cell's source file and the names that Yosys keeps for the signal. Logic between registers goes to the units
+of the registers and ports that it feeds, in equal shares where it feeds more than one, which is the case
+for 1,434 LUT4. 9,077 flip-flops keep no signal name of their own module, and these were placed by the
+name of the cell or by the logic that they feed. The instances fall to the units as below.
+
+=========================================  ================================================================
+Unit                                       Instances and signals
+=========================================  ================================================================
+descriptor receiver, deskew, deframer      ``descriptor_link`` and the receive ``crossing_fifo`` of each side
+lookup front end                           ``lane_issue``, the VLAN table and its error log, the port tables,
+                                           the hash rows and hashing, the slot kinds, the port and VLAN
+                                           fields of the key, and the VLAN and port reads of a hole
+MAC bucket engine                          ``lookup_mac`` and its error log, the bucket pipeline, and the MAC
+                                           and VLAN key bits of cycles 2 to 7
+IPv4 trie walker                           the 33 ``lookup_trie_level`` instances, the prefix records, their
+                                           error logs, the walk, the IPv4 key bits and the node reads of a
+                                           hole
+precedence merge and result framer         the merge, the precedence and default tag registers, the
+                                           sequence numbers, and each side's result ``crossing_fifo``,
+                                           default tag crossing and ``result_link``
+insert, relocation and hazard tracker      ``update_engine`` and its submodules, apart from the scrubber
+aging scrubber and hit counters            the six ``lookup_count`` instances with their write logic, and the
+                                           scrubber and aging registers of ``update_engine``
+RGMII endpoint and register bus            ``rgmii_endpoint``, ``management_core`` with ``mdio_master``, the
+                                           status and counter crossings of each side
+reset control, PLLs and I/O                ``reset_control`` and the top level
+=========================================  ================================================================
+
+The split is approximate where logic is shared or a name was lost. Counted by instance in the same
+netlist, the lookup core has 28,006 LUT4, the update engine 14,999, the management endpoint 1,572 and the
+management core 2,726. Their runs out of context under ``-nowidelut`` (``runs/unit-timing``) give 27,522,
+15,706, 1,468 and 2,780. With the hierarchy kept (``read_slang --keep-hierarchy`` and
+``synth_ecp5 -noflatten``), the same sources map to 76,802 LUT4, 19,960 of them in the SECDED correction of
+the trie depths alone, so those figures are not used.
 
 PLLs
 ----
