@@ -8,6 +8,7 @@ rtl/cdc/crossing_fifo.sv
 rtl/cdc/reset_synchronizer.sv
 rtl/cdc/synchronizer.sv
 rtl/core/lane_issue.sv
+rtl/core/hash_row_copy.sv
 rtl/core/management_core.sv
 rtl/core/ermine_core.sv
 rtl/link/descriptor_clock_manager.sv

@@ -159,6 +159,21 @@ module ermine_core
     end
   end
 
+  // register bus copy of the hash rows
+  logic [4:0]          hash_read_row;
+  logic [KEY_BITS-1:0] hash_read_value;
+
+  hash_row_copy hash_copy (
+    .clock,
+    .reset,
+    .write      (hash_write),
+    .row        (hash_row),
+    .high       (hash_high),
+    .value      (hash_value),
+    .read_row   (hash_read_row),
+    .read_value (hash_read_value)
+  );
+
   management_core #(
     .CYCLES_PER_SECOND(CYCLES_PER_SECOND),
     .USERCODE(USERCODE)
@@ -189,7 +204,8 @@ module ermine_core
     .aging_enable,
     .default_tag,
     .precedence,
-    .hash_rows,
+    .hash_read_row,
+    .hash_read_value,
     .ecc_corrected,
     .ecc_uncorrectable,
     .ecc_address,

@@ -39,7 +39,8 @@ module management_core
   // lookup core
   input  logic [15:0]                        default_tag,
   input  logic [11:0]                        precedence,
-  input  logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows,
+  output logic [4:0]                         hash_read_row,
+  input  logic [KEY_BITS-1:0]                hash_read_value,
   input  logic [3:0][15:0]                   ecc_corrected,
   input  logic [3:0][15:0]                   ecc_uncorrectable,
   input  logic [3:0][15:0]                   ecc_address,
@@ -381,7 +382,7 @@ module management_core
     table_number = read_address[5:4];
     side = read_address[5];
     row = read_address[11:3];
-    hash_row = hash_rows[row[4:0]];
+    hash_row = hash_read_value;
     read_value = '0;
     read_known = 1'b1;
 
@@ -432,6 +433,8 @@ module management_core
       endcase
     end
   end
+
+  assign hash_read_row = read_address[7:3];
 
   // results in command order: the engine's statuses, or a register command's answer
   always_ff @(posedge clock or posedge reset) begin

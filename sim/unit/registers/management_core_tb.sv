@@ -59,6 +59,10 @@ module management_core_tb #(
   logic [15:0]                        default_tag = '0;
   logic [11:0]                        precedence = 12'h2A3;
   logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows;
+  logic [4:0]                         hash_read_row;
+  logic [KEY_BITS-1:0]                hash_read_value;
+
+  assign hash_read_value = hash_rows[hash_read_row];
   logic [3:0][15:0]                   ecc_corrected = '0;
   logic [3:0][15:0]                   ecc_uncorrectable = '0;
   logic [3:0][15:0]                   ecc_address = '0;
@@ -110,7 +114,8 @@ module management_core_tb #(
     .aging_enable,
     .default_tag,
     .precedence,
-    .hash_rows,
+    .hash_read_row,
+    .hash_read_value,
     .ecc_corrected,
     .ecc_uncorrectable,
     .ecc_address,
