@@ -9,14 +9,19 @@ RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(shell cat $(RTL_LIST))
 
 SIM_MODELS := $(filter-out sim/models/primitives_test.sv,$(wildcard sim/models/*.sv))
 TB_PACKAGE := sim/tb/link_model_pkg.sv
-TB_MODELS := sim/tb/switch_model.sv sim/tb/rgmii_phy.sv
+TB_MODELS := sim/tb/switch_model.sv sim/tb/rgmii_phy.sv sim/tb/management_cpu.sv
 TB_MONITORS := sim/tb/crossing_fifo_monitor.sv
 TB_TOP := sim/tb/ermine_tb.sv
+TB_INCLUDES := sim/tb/management_tests.svh
 SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
+
+TB_DEFINES := -Isim/tb
 
 # every test runs in its own simulation after a power-up; the storm is the longest, so it starts first
 SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
-  reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx
+  reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
+  loaded_recovery_a loaded_recovery_b registers hash_rows mdio answers inject hit_counts prefix_hit_counts \
+  reset_request
 SIM_JOBS := 3
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -27,27 +32,37 @@ VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno
 VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
 ICARUS_IMAGE := $(SIM_DIR)/ermine_tb.vvp
 
-.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb sim-storm-full
+.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb sim-storm-full sim-selftest
 
-$(VERILATOR_BINARY): $(SIM_SOURCES) sim/tb.mk
+$(VERILATOR_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
-	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
+	verilator $(VERILATOR_FLAGS) $(TB_DEFINES) --Mdir $(SIM_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
 
-# a log without the final count line means that the simulation crashed or hung, which is a failure; the
-# storm's log is checked in its own slot while the other tests run
+# A log without the final count line means that the simulation crashed or hung, which is a failure. Every
+# test also writes the model's log, which the model replays: the storm's in its own check with the bounds,
+# every other one on its own. A test whose replay finds a mismatch or cannot run fails.
+EVENTS_ARG = +events=$(SIM_DIR)/$(1)/{}.events
+model_check_command = if [ -e $(1).events ]; then PYTHONPATH=model python3 -m ermine_model.check $(1).events \
+  > $(1).model 2>&1 && echo 0 > $(1).model_status || echo $$? > $(1).model_status; fi
+
 define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
-	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm); fi'
+	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) $(EVENTS_ARG) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
+	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm); \
+	  else $(call model_check_command,$(SIM_DIR)/$(1)/{}); fi'
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
-	  grep -E '^(PASS|FAIL) ' $$log || true; \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log || true); \
 	  if [ -z "$$line" ]; then echo "FAIL $$test (no result line, see $$log)"; failed=$$((failed + 1)); continue; fi; \
+	  status=$(SIM_DIR)/$(1)/$$test.model_status; \
+	  if [ $$test != storm ] && [ "$$(cat $$status 2>/dev/null)" != 0 ]; then \
+	    grep -E '^FAIL ' $$log || true; \
+	    echo "FAIL $$test (model replay, see $(SIM_DIR)/$(1)/$$test.model)"; failed=$$((failed + 1)); continue; fi; \
+	  grep -E '^(PASS|FAIL) ' $$log || true; \
 	  passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -59,7 +74,8 @@ STORM_GENERATOR := tests/cases/storm/generate_storm.py
 STORM_CHECK := python3 sim/tb/storm_check.py
 STORM_MODEL := $(wildcard model/ermine_model/*.py)
 STORM_BOUND := $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
-STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8 --double 2
+STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8 --double 2 \
+  --aging-period 1
 STORM_LIMIT_NS := 1500000
 STORM_INPUT := $(SIM_DIR)/storm/ci
 
@@ -81,42 +97,76 @@ define storm_result
 	@test "$$(cat $(1).status)" = 0 || { cat $(1).check; echo "FAIL storm check, see $(1).check"; exit 1; }
 endef
 
-sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
+# tables for the link losses: bindings of every source, no churn
+LOAD_INPUT := $(SIM_DIR)/storm/load
+LOAD_OPTIONS := --seed 3 --macs 256 --prefixes 32 --hosts 8 --churn-us 0 --crowded 0
+load_args = +load_commands=$(LOAD_INPUT)/commands.txt +load_pool=$(LOAD_INPUT)/pool.txt
+
+$(LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
+	python3 $(STORM_GENERATOR) $(LOAD_INPUT) $(LOAD_OPTIONS)
+
+sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
+  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt)
 	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS) $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/tests/storm) \
-	  +storm_limit_ns=$(STORM_LIMIT_NS))
+	  +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args))
 	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/tests/storm))
 
 # full-size storms outside CI: 8,192 bindings and 1,024 prefixes, as 1,024 host routes with distinct first
-# 10 bits in one run and the chain /0 to /32 with random prefixes in the other, 2 ms of churn each
-STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32 --double 8
-STORM_FULL_RUNS := hosts chain
+# 10 bits or as the chain /0 to /32 with random prefixes, each with two stimulus seeds, 2 ms of churn against
+# full-rate lookups and aging deletes after a one-second period of the testbench's clock
+STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32 --double 8 --aging-period 1
+STORM_FULL_RUNS := hosts-2 hosts-3 chain-2 chain-3
 STORM_FULL_LIMIT_NS := 9000000
 
 $(SIM_DIR)/storm/full-%/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
-	python3 $(STORM_GENERATOR) $(SIM_DIR)/storm/full-$* $(STORM_FULL_OPTIONS) --prefix-set $* --seed 2
+	python3 $(STORM_GENERATOR) $(SIM_DIR)/storm/full-$* $(STORM_FULL_OPTIONS) --prefix-set $(word 1,$(subst -, ,$*)) \
+	  --seed $(word 2,$(subst -, ,$*))
 
 sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/storm/full-$(run)/commands.txt)
 	rm -rf $(SIM_DIR)/storm-full
 	mkdir -p $(SIM_DIR)/storm-full
-	printf '%s\n' $(STORM_FULL_RUNS) | xargs -P 2 -I{} sh -c \
+	printf '%s\n' $(STORM_FULL_RUNS) | xargs -P 4 -I{} sh -c \
 	  '$(VERILATOR_BINARY) +test=storm +limit_ns=$(SIM_LIMIT_NS) +storm_limit_ns=$(STORM_FULL_LIMIT_NS) \
 	  $(call storm_args,$(SIM_DIR)/storm/full-{},$(SIM_DIR)/storm-full/{}) > $(SIM_DIR)/storm-full/{}.log 2>&1 || true; \
 	  $(call storm_check_command,$(SIM_DIR)/storm-full/{})'
 	@for run in $(STORM_FULL_RUNS); do grep -E '^(PASS|FAIL) |walltime|storm:' $(SIM_DIR)/storm-full/$$run.log || true; \
 	  grep -qx '1 passed, 0 failed' $(SIM_DIR)/storm-full/$$run.log || { echo "FAIL storm-full $$run"; exit 1; }; done
-	$(call storm_result,$(SIM_DIR)/storm-full/hosts)
-	$(call storm_result,$(SIM_DIR)/storm-full/chain)
+	$(foreach run,$(STORM_FULL_RUNS),$(call storm_result,$(SIM_DIR)/storm-full/$(run))
+	)
 
-sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt)
+# Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
+# corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.
+SELFTEST_RUNS := registers:register_value mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag \
+  answers:answer_missing registers:answer_bytes registers:fcs clock_drop:retrain_limit
+SELFTEST_DIR := $(SIM_DIR)/selftest
+
+sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)
+	printf '%s\n' $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; plant=$${0##*:}; \
+	  $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
+	  +events=$(SELFTEST_DIR)/$$test-$$plant.events > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
+	@status=0; for run in $(SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
+	  if grep -qx '0 passed, 1 failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
+	  else echo "testbench self-test $$run: MISSED"; status=1; fi; done; \
+	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \
+	  > $(SELFTEST_DIR)/planted.events; \
+	if PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted.events > $(SELFTEST_DIR)/planted.model 2>&1; \
+	then echo "testbench self-test model replay of a changed register read: MISSED"; status=1; \
+	else echo "testbench self-test model replay of a changed register read: caught"; fi; \
+	test $$status -eq 0
+
+sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
+  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt)
 	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS) \
-	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS))
+	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args))
 	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/long/storm))
 
 # four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top
 
-$(ICARUS_IMAGE): $(SIM_SOURCES) sim/tb.mk
+$(ICARUS_IMAGE): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
-	iverilog -g2012 -s ermine_tb -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_TOP) \
+	iverilog -g2012 -s ermine_tb $(TB_DEFINES) -o $@ $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/icarus_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/icarus_build.log | tail -n 40; exit 1; }
 
 sim-icarus: $(ICARUS_IMAGE)
@@ -144,7 +194,7 @@ LINT_WAIVERS := -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-LATCH -Wno-ZERODLY -Wno-WIDTH 
 
 lint-tb:
 	mkdir -p $(SIM_DIR)
-	verilator --lint-only --timing -Wall -Wno-fatal --top-module ermine_tb $(LINT_WAIVERS) flow/lint.vlt \
+	verilator --lint-only --timing -Wall -Wno-fatal --top-module ermine_tb $(LINT_WAIVERS) $(TB_DEFINES) flow/lint.vlt \
 	  $(SIM_SOURCES) > $(SIM_DIR)/lint_tb.log 2>&1 || true
 	! grep -E '^%Error|^%Warning-[A-Z]+: sim/' $(SIM_DIR)/lint_tb.log
 	echo "testbench lint: clean"
@@ -159,9 +209,9 @@ YOSYS_CELLS := $(YOSYS_CELL_DIR)/common_sim.vh $(YOSYS_CELL_DIR)/ccu2c_sim.vh
 NETLIST_MODELS := $(filter-out sim/models/BB.sv,$(SIM_MODELS))
 NETLIST_IMAGE := $(SIM_DIR)/netlist/ermine_tb.vvp
 
-$(NETLIST_IMAGE): $(NETLIST_FILE) $(TB_PACKAGE) $(NETLIST_MODELS) $(TB_MODELS) $(TB_TOP) sim/tb.mk
+$(NETLIST_IMAGE): $(NETLIST_FILE) $(TB_PACKAGE) $(NETLIST_MODELS) $(TB_MODELS) $(TB_TOP) $(TB_INCLUDES) sim/tb.mk
 	mkdir -p $(SIM_DIR)/netlist
-	iverilog -g2012 -s ermine_tb -DNETLIST -I$(YOSYS_CELL_DIR) -o $@ $(TB_PACKAGE) $(NETLIST_MODELS) $(YOSYS_CELLS) \
+	iverilog -g2012 -s ermine_tb -DNETLIST $(TB_DEFINES) -I$(YOSYS_CELL_DIR) -o $@ $(TB_PACKAGE) $(NETLIST_MODELS) $(YOSYS_CELLS) \
 	  $(NETLIST_FILE) $(TB_MODELS) $(TB_TOP) \
 	  > $(SIM_DIR)/netlist_build.log 2>&1 || { grep -v sorry $(SIM_DIR)/netlist_build.log | tail -n 40; exit 1; }
 
@@ -174,9 +224,9 @@ sim-netlist: $(NETLIST_IMAGE)
 COVERAGE_DIR := $(SIM_DIR)/coverage
 COVERAGE_BINARY := $(COVERAGE_DIR)/verilator/ermine_tb
 
-$(COVERAGE_BINARY): $(SIM_SOURCES) sim/tb.mk
+$(COVERAGE_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	mkdir -p $(COVERAGE_DIR)
-	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
+	verilator $(VERILATOR_FLAGS) $(TB_DEFINES) --coverage-line --Mdir $(COVERAGE_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
 
 sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt

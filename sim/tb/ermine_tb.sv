@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the image's second is shortened so that aging runs within a test
+`ifndef ERMINE_SECOND
+`define ERMINE_SECOND 7500
+`endif
+
 module ermine_tb;
 
   import link_model_pkg::*;
@@ -20,7 +25,11 @@ module ermine_tb;
   tri1         mdio_data;
   tri1  [3:0]  flash_data;
 
+`ifdef NETLIST
   ermine_top dut (
+`else
+  ermine_top #(.CYCLES_PER_SECOND(`ERMINE_SECOND)) dut (
+`endif
     .osc_left(oscillator),
     .osc_right(oscillator),
     .descriptor_a_clock(descriptor_a_clock),
@@ -61,6 +70,14 @@ module ermine_tb;
     .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control)
   );
 
+  mdio_phy #(.ADDRESS(5'd1)) phy_mdio (
+    .mdc(mdio_clock),
+    .mdio(mdio_data),
+    .reset_n(phy_reset_n)
+  );
+
+  management_cpu cpu ();
+
   // the netlist keeps no crossing_fifo, and Icarus has no bind
 `ifndef NETLIST
 `ifdef VERILATOR
@@ -89,13 +106,20 @@ module ermine_tb;
   string current_test = "";
   real traffic_time = 20000.0;
 
+  // the model's log, and the commands and results of the management core
+  int events_log = 0;
+  bit resets_logged = 1'b0;
+  int core_commands = 0;
+  int core_results = 0;
+
   task automatic tb_error(input string message);
     tb_errors = tb_errors + 1;
     $display("%0.3f ns test %s: ERROR %s", $realtime, current_test, message);
   endtask
 
   function automatic int all_errors();
-    return side_a.errors + side_b.errors + phy.errors + monitor_errors + tb_errors + unknown_errors;
+    return side_a.errors + side_b.errors + phy.errors + phy_mdio.errors + cpu.errors + monitor_errors + tb_errors
+           + unknown_errors;
   endfunction
 
   // each port is tested on its own because Icarus reports a concatenation with the pulled-up nets as unknown
@@ -125,10 +149,10 @@ module ermine_tb;
     check_unknown = 1'b1;
   end
 
-  // static levels of the shell
-  always @(mdio_clock or flash_cs_n)
-    if (check_unknown && (mdio_clock !== 1'b0 || flash_cs_n !== 1'b1))
-      tb_error($sformatf("mdio_clock %b flash_cs_n %b", mdio_clock, flash_cs_n));
+  // the flash stays deselected
+  always @(flash_cs_n)
+    if (check_unknown && flash_cs_n !== 1'b1)
+      tb_error($sformatf("flash_cs_n %b", flash_cs_n));
 
   // the PHY reset is held for 10 ms, far longer than a test, so its counter is moved close to the end once
   // it has been seen counting with phy_reset_n low
@@ -180,6 +204,8 @@ module ermine_tb;
       end
     end
     took = $realtime - start;
+    if (ok)
+      log_event(side == 0 ? "link a up" : "link b up");
   endtask
 
   task automatic mark_answers();
@@ -200,18 +226,23 @@ module ermine_tb;
     side_b.traffic_enabled = 1'b1;
   endtask
 
+  // filler frames, which the image ignores, then one request that reads SCRATCH
   task automatic send_frames(input int count);
     for (int i = 0; i < count; i++)
       phy.send_and_time($urandom_range(64, 160));
+    cpu.clear();
+    cpu.add_read(16'h0004);
+    cpu.send_as(cpu.next_frame, 1'b0);
   endtask
 
-  task automatic wait_echoes(input real limit);
+  // the answer to the request, which moves the sequence on when it was accepted
+  task automatic wait_probe(input real limit);
     real start;
     start = $realtime;
-    while (phy.outstanding() != 0 && $realtime - start < limit)
+    while (cpu.unanswered() != 0 && $realtime - start < limit)
       #200;
-    if (phy.outstanding() != 0)
-      tb_error($sformatf("%0d frames not echoed", phy.outstanding()));
+    if (cpu.answer_outcome[cpu.next_frame % cpu.REQUESTS] == cpu.OUTCOME_ACCEPTED)
+      cpu.next_frame = cpu.next_frame + 16'd1;
   endtask
 
   int errors_at_start;
@@ -257,6 +288,8 @@ module ermine_tb;
     #2200;
     side_a.end_outage();
     side_b.end_outage();
+    log_link_state();
+    resets_logged = 1'b1;
 `ifdef NETLIST
     // the PHY reset lasts 10 ms and its counter is not kept in the netlist, so the management port is left out
     #(traffic_time);
@@ -264,7 +297,7 @@ module ermine_tb;
     wait (phy.running);
     send_frames(2);
     #(traffic_time);
-    wait_echoes(10000.0);
+    wait_probe(10000.0);
 `endif
     quiesce();
     if (name != "setup" || all_errors() != errors_at_start)
@@ -272,6 +305,8 @@ module ermine_tb;
   endtask
 
   // wait for a side that lost alignment to retrain within 100 us of the cause ending
+  real retrain_limit = 100000.0;
+
   task automatic expect_retrain(input int side, input real cause_end);
     bit ok;
     real took;
@@ -287,7 +322,7 @@ module ermine_tb;
     training_end = side == 0 ? side_a.last_training_end : side_b.last_training_end;
     if (!ok)
       tb_error("side not running again");
-    else if (training_end - cause_end > 100000.0)
+    else if (training_end - cause_end > retrain_limit)
       tb_error($sformatf("descriptor link accepting %0.1f us after the cause ended", (training_end - cause_end) / 1000.0));
     else
       $display("%0.3f ns side %s accepting again %0.1f us after the cause ended", $realtime, side == 0 ? "A" : "B",
@@ -441,7 +476,8 @@ module ermine_tb;
 
   // a domain reset alone, in mid-traffic
   task automatic domain_reset(input string name, input int which, input real length);
-    real released, requested;
+    real released, requested, limit;
+    int outcome, results;
     bit ok;
     real took;
     int alignments;
@@ -476,6 +512,20 @@ module ermine_tb;
       join_none
       #300;
     end
+
+    // a batch that the core reset cuts off in the full image, once a few of its commands have their results
+    if (which == CORE) begin
+      cpu.clear();
+      for (int i = 0; i < 48; i++)
+        cpu.add_prefix_insert(6'd32, 32'h0a00_0000 + 32'(i << 8), 16'h2000 + 16'(i));
+      results = core_results;
+      cpu.send_as(cpu.next_frame, 1'b0);
+      limit = $realtime + 20000.0;
+      while (core_results < results + 4 && $realtime < limit)
+        #20;
+      if (core_results < results + 4 || core_results >= results + 48)
+        tb_error($sformatf("%0d of 48 commands of the batch done when the core reset came", core_results - results));
+    end
     mark_answers();
     requested = $realtime;
     request_reset(7'(1 << which));
@@ -483,16 +533,29 @@ module ermine_tb;
     release_reset();
     released = $realtime;
 
-    // a frame whose first byte is on the pins in the first receive cycle after the reset
+    // a frame whose first byte is on the pins in the first receive cycle after the reset; the full image
+    // expects frame 0 after it
     if (which == RGMII_RX) begin
       wait (dut.rgmii_rx_reset == 1'b0);
       phy.loss_end = $realtime;
       if (phy.line_byte.size() != 0)
         tb_error("receive line still busy when the RGMII receive reset ended");
-      send_frames(1);
+      cpu.next_frame = '0;
+      send_frames(0);
+      phy.send_and_time(64);
+      cpu.wait_answer(16'd0, outcome);
+      if (outcome != cpu.OUTCOME_ACCEPTED)
+        tb_error($sformatf("frame 0 sent in the first cycle after the receive reset answered with outcome %0d",
+                           outcome));
+      else
+        cpu.next_frame = 16'd1;
     end
-    if (which == RGMII_TX)
+    if (which == RGMII_TX) begin
       phy.loss_end = $realtime + 500.0;
+      cpu.forgive_before($realtime + 500.0);
+    end
+    if (which == CORE)
+      cpu.forgive_before($realtime);
     if (which == CORE) begin
       side_a.rate_permille = 952;
       side_b.rate_permille = 952;
@@ -524,6 +587,8 @@ module ermine_tb;
       tb_error("status slots after a transmit reset, which leaves the descriptor link accepting");
     if (which == CORE && (side_a.status_slots == slots_a || side_b.status_slots == slots_b))
       tb_error("no status slots during the core reset");
+    if (which == CORE)
+      repeat_after_core_reset();
     if (which == RGMII_RX || which == RGMII_TX)
       if (side_a.status_slots != slots_a || side_b.status_slots != slots_b)
         tb_error("status slots during an RGMII reset");
@@ -533,9 +598,20 @@ module ermine_tb;
     side_a.realign_on_training = 1'b0;
     send_frames(2);
     #(traffic_time);
-    wait_echoes(10000.0);
+    wait_probe(10000.0);
     quiesce();
     end_test();
+  endtask
+
+  // The batch cut off by the core reset was counted as accepted and lost its answer. Its repeat is answered
+  // as discarded, and the expected sequence has moved past it.
+  task automatic repeat_after_core_reset();
+    int outcome;
+    cpu.send_as(cpu.next_frame, 1'b0);
+    cpu.wait_answer(cpu.next_frame, outcome);
+    if (outcome != cpu.OUTCOME_DISCARDED)
+      tb_error($sformatf("repeat of the batch that the core reset cut off answered with outcome %0d", outcome));
+    cpu.next_frame = cpu.next_frame + 16'd1;
   endtask
 
   // core reset with a full lane: status slots carry the last result sent and the core running flag is low
@@ -586,6 +662,211 @@ module ermine_tb;
     end_test();
   endtask
 
+  // the model's log: frames on the RGMII pins, every command with its status, lookups and results while
+  // tables are loaded, and the events that a test causes
+
+  task automatic log_event(input string text);
+    if (events_log != 0)
+      $fdisplay(events_log, "%s", text);
+  endtask
+
+  // The model finds the lookup of a record by its 9-bit sequence, so the switch models hold back lookups
+  // while a lane would have 512 logged since the last line with a record
+  function automatic void record_logged();
+    side_a.since_hole = 0;
+    side_b.since_hole = 0;
+  endfunction
+
+  // Lookups and gaps as the lanes issue them, so that the log holds exactly what the lookup core saw. A lane
+  // whose lookups have never been logged is not replayed by the model, so its records read as nothing
+  // issued.
+  int lane_log = 0;
+  int lanes_logged [2] = '{0, 0};
+
+  function automatic string record_text(input int lane, input logic issued, input logic [8:0] last_sequence);
+    if (!issued || lanes_logged[lane] == 0)
+      return "-";
+    return $sformatf("%0h", last_sequence);
+  endfunction
+
+`ifndef NETLIST
+  always @(posedge dut.core_clock)
+    if (lane_log != 0 && dut.core_reset !== 1'b1 && dut.core.accept)
+      for (int l = 0; l < 2; l++)
+        if (dut.core.issue_valid[l]) begin
+          if (dut.core.issue_kind[l] == lookup_pkg::ISSUE_LOOKUP) begin
+            $fdisplay(lane_log, "lookup %0d %h", l, descriptor_slot(dut.core.issue_descriptor[l],
+                                                                   dut.core.issue_sequence[l]));
+            lanes_logged[l]++;
+          end else if (dut.core.issue_kind[l] == lookup_pkg::ISSUE_ERROR) begin
+            $fdisplay(lane_log, "gap %0d %h", l, dut.core.issue_sequence[l]);
+            lanes_logged[l]++;
+          end
+        end
+`endif
+
+  // Commands into the core and their results, in command order. A command that the update engine carries
+  // out has its engine status before its result, and the management core runs its own commands only once
+  // every earlier one has its status, so the results pair with the commands in order.
+`ifndef NETLIST
+  logic [95:0] core_raw [$];
+  logic [7:0]  engine_code [$];
+  logic [2:0]  engine_holes [$];
+  bit          engine_write_hole [$];
+  string       engine_records [$];
+
+  function automatic string raw_text(input logic [95:0] command);
+    return $sformatf("raw %024h", command);
+  endfunction
+
+  always @(posedge dut.core_clock) begin
+    logic [95:0] raw;
+    string record_a, record_b;
+    if (dut.core_reset === 1'b1) begin
+      side_a.default_tag = 16'h0;
+      side_b.default_tag = 16'h0;
+      cpu.report_seen = 1'b0;
+      core_raw.delete();
+      engine_code.delete();
+      engine_holes.delete();
+      engine_write_hole.delete();
+      engine_records.delete();
+    end else begin
+      if (dut.core.management_result_valid) begin
+        core_results++;
+        if (core_raw.size() == 0)
+          tb_error("a management result without a command");
+        else begin
+          raw = core_raw.pop_front();
+          if (engine_code.size() != 0) begin
+            if (engine_write_hole[0]) begin
+              log_event({"hole ", engine_records[0], " ", raw_text(raw)});
+              record_logged();
+            end else if (raw[95:88] == 8'h09 && engine_holes[0] != 3'd0) begin
+              log_event({"plan ", engine_records[0], " ", raw_text(raw)});
+              record_logged();
+            end else
+              log_event({"command ", raw_text(raw)});
+            log_event($sformatf("status %0d %0d %0d %08h", dut.core.management_result.status, engine_holes[0],
+                                engine_write_hole[0], dut.core.management_result.data));
+            if (dut.core.management_result.status != engine_code[0])
+              tb_error($sformatf("result status %0d for engine status %0d of %h", dut.core.management_result.status,
+                                 engine_code[0], raw));
+            void'(engine_code.pop_front());
+            void'(engine_holes.pop_front());
+            void'(engine_write_hole.pop_front());
+            void'(engine_records.pop_front());
+          end else begin
+            log_event({"command ", raw_text(raw)});
+            log_event($sformatf("status %0d 0 0 %08h", dut.core.management_result.status,
+                                dut.core.management_result.data));
+          end
+          if (raw[95:72] == 24'h07_0008 && dut.core.management_result.status == 8'd0) begin
+            side_a.default_tag = raw[55:40];
+            side_b.default_tag = raw[55:40];
+          end
+        end
+      end
+
+      // a status is paired with its result a cycle or more later, so it is queued after the result is taken
+      if (dut.core.status_valid) begin
+        record_a = record_text(0, dut.core.status.issued[0], dut.core.status.last_sequence[0]);
+        record_b = record_text(1, dut.core.status.issued[1], dut.core.status.last_sequence[1]);
+        engine_code.push_back(8'(dut.core.status.code));
+        engine_holes.push_back(dut.core.status.holes);
+        engine_write_hole.push_back(dut.core.status.write_hole);
+        engine_records.push_back({record_a, " ", record_b});
+      end
+      if (dut.core.management_command_valid && dut.core.management_command_ready) begin
+        core_raw.push_back(dut.core.management_command);
+        core_commands++;
+      end
+    end
+  end
+`endif
+
+  // scrubber and aging events of the update engine, each with the record of its own hole
+`ifndef NETLIST
+  string scrub_record [$];
+  int    scrub_reads = 0;
+  int    aging_deletes = 0;
+  int    aging_cancelled = 0;
+  int    write_backs = 0;
+
+  function automatic string engine_record(input logic [1:0] issued, input logic [1:0][8:0] last_sequence);
+    return {record_text(0, issued[0], last_sequence[0]), " ", record_text(1, issued[1], last_sequence[1])};
+  endfunction
+
+  always @(posedge dut.core_clock) begin
+    string record;
+    if (dut.core_reset === 1'b1)
+      scrub_record.delete();
+    else begin
+      record = engine_record(dut.core.updates.issued, dut.core.updates.last_sequence);
+      if (dut.core.updates.hole && dut.core.updates.hole_kind == update_pkg::HOLE_SCRUB)
+        scrub_record.push_back(record);
+      if (dut.core.updates.scrub_return) begin
+        scrub_reads++;
+        if (scrub_record.size() == 0)
+          tb_error("a scrub read returned without its scrub hole");
+        else begin
+          log_event($sformatf("scrub %s mac %0h %0d %0h %0h", scrub_record.pop_front(), dut.core.updates.scrub_slot,
+                              dut.core.updates.scrub_word.status, dut.core.updates.scrub_count[0],
+                              dut.core.updates.scrub_count[1]));
+          record_logged();
+        end
+      end
+      if (dut.core.updates.aging_decided) begin
+        if (dut.core.updates.mac_valid[0])
+          aging_deletes++;
+        else
+          aging_cancelled++;
+        log_event($sformatf("aging %s %0h %0h %0d", engine_record(dut.core.updates.plan_issued,
+                            dut.core.updates.plan_last_sequence), dut.core.updates.head.vlan, dut.core.updates.head.mac,
+                            dut.core.updates.mac_valid[0]));
+        record_logged();
+      end
+      if (dut.core.updates.aging_write_hole) begin
+        log_event($sformatf("hole %s aging_delete %0h %0h", record, dut.core.updates.aging_key[59:48],
+                            dut.core.updates.aging_key[47:0]));
+        record_logged();
+      end
+      if (dut.core.updates.write_back_decided) begin
+        write_backs = write_backs + dut.core.updates.mac_valid[0];
+        log_event($sformatf("write_back mac %0h %0d", dut.core.updates.scrub_slot, dut.core.updates.mac_valid[0]));
+      end
+      if (dut.core.updates.write_back_write_hole) begin
+        log_event($sformatf("hole %s write_back mac %0h", record, dut.core.updates.scrub_slot));
+        record_logged();
+      end
+    end
+  end
+`endif
+
+  // LINK_STATE of both sides running: aligned, accepting, peer aligned and clock present
+  task automatic log_link_state();
+    log_event("link a state f");
+    log_event("link b state f");
+  endtask
+
+  // Each domain reset as the model sees it, whatever its source, once the power-up is over. A receive reset
+  // also follows every link loss.
+  task automatic log_reset(input int which);
+    string names [7] = '{"rx_a", "rx_b", "tx_a", "tx_b", "core", "rgmii_rx", "rgmii_tx"};
+    if (resets_logged)
+      log_event({"reset ", names[which]});
+  endtask
+
+`ifndef NETLIST
+  always @(posedge dut.receive_reset_request[0]) log_reset(RX_A);
+  always @(posedge dut.receive_reset_request[1]) log_reset(RX_B);
+  always @(posedge dut.transmit_a_reset) log_reset(TX_A);
+  always @(posedge dut.transmit_b_reset) log_reset(TX_B);
+  always @(posedge dut.core_reset) log_reset(CORE);
+  always @(posedge dut.rgmii_rx_reset) log_reset(RGMII_RX);
+  always @(posedge dut.rgmii_tx_reset) log_reset(RGMII_TX);
+`endif
+
   // table storm: commands arrive in management frames on the RGMII pins while both sides send lookups at full
   // rate, and every descriptor, result and command outcome goes to a log that the model's checker replays
   localparam int FIFO_COMMANDS = 64;
@@ -595,6 +876,7 @@ module ermine_tb;
   localparam int FRAME_REPEAT = 3;
   localparam int FRAME_FLUSH = 4;
   localparam int FRAME_AFTER = 5;
+  localparam int FRAME_QUIET = 6;
   localparam int LOOKUP_BUDGET = 450;
   localparam int RATED_PERMILLE = 952;
 
@@ -605,8 +887,6 @@ module ermine_tb;
   int          frame_phase [$];
   int          frame_first [$];
   logic [95:0] command_wire [$];
-  logic [80:0] command_word [$];
-  logic [80:0] command_mask [$];
   string       command_text [$];
   int          expected_index [$];
   int          expected_phase [$];
@@ -661,13 +941,11 @@ module ermine_tb;
           $fclose(file);
           return;
         end
-        if (frame_kind[frame_kind.size() - 1] == FRAME_GOOD) begin
+        if (frame_kind[frame_kind.size() - 1] == FRAME_GOOD || frame_kind[frame_kind.size() - 1] == FRAME_QUIET) begin
           expected_index.push_back(command_wire.size());
           expected_phase.push_back(storm_phases.size() - 1);
         end
         command_wire.push_back(wire_bits);
-        command_word.push_back(word);
-        command_mask.push_back(mask);
         command_text.push_back(trimmed(rest));
       end else if (token.len() > 0 && token[0] == "#") begin
         void'($fgets(rest, file));
@@ -731,6 +1009,9 @@ module ermine_tb;
   int          core_statuses = 0;
   int          core_codes [$];
   logic [15:0] storm_number = '0;
+  int          storm_phase = 0;
+  int          commands_mark = 0;
+  int          results_mark = 0;
 
 `ifdef NETLIST
   task automatic storm();
@@ -739,38 +1020,24 @@ module ermine_tb;
     end_test();
   endtask
 `else
+  // the timing of each command that the update engine answers; the monitor logs its outcome
   task automatic storm_status();
     int index;
-    string record_a, record_b, text;
     longint done;
     index = storm_statuses;
-    text = "unknown";
-    if (index < expected_index.size())
-      text = command_text[expected_index[index]];
     if (index >= intake_cycle.size()) begin
       tb_error($sformatf("status %0d before its command left the fifo", index));
       storm_statuses++;
       return;
     end
     if (dut.core.status.write_hole) begin
-      record_a = "-";
-      record_b = "-";
-      if (dut.core.status.issued[0])
-        record_a = $sformatf("%0h", dut.core.status.last_sequence[0]);
-      if (dut.core.status.issued[1])
-        record_b = $sformatf("%0h", dut.core.status.last_sequence[1]);
-      $fdisplay(storm_log, "hole %s %s %s", record_a, record_b, text);
       done = core_cycle - 1;
-      side_a.since_hole = 0;
-      side_b.since_hole = 0;
       storm_write_holes++;
-    end else begin
-      $fdisplay(storm_log, "command %s", text);
+    end else
       done = core_cycle;
-    end
-    $fdisplay(storm_log, "status %0d %0d %0d", dut.core.status.code, dut.core.status.holes, dut.core.status.write_hole);
-    $fdisplay(storm_timing, "t %0d %0d %0d %0d %0d %0d %0d", index, entry_cycle[index], intake_cycle[index], done,
-              dut.core.status.write_hole, entry_ahead[index], expected_phase[index]);
+    if (storm_timing != 0)
+      $fdisplay(storm_timing, "t %0d %0d %0d %0d %0d %0d %0d", index, entry_cycle[index], intake_cycle[index], done,
+                dut.core.status.write_hole, entry_ahead[index], storm_phase);
     storm_codes[dut.core.status.code]++;
     storm_statuses++;
   endtask
@@ -780,15 +1047,12 @@ module ermine_tb;
       if (dut.core.command_valid && dut.core.command_ready) begin
         if (storm_entered >= expected_index.size())
           tb_error("a command entered the fifo that no accepted frame carried");
-        else if (((dut.core.command ^ command_word[expected_index[storm_entered]])
-                  & command_mask[expected_index[storm_entered]]) != '0)
-          tb_error($sformatf("fifo entry %0d is %h, frame command %s is %h", storm_entered, dut.core.command,
-                             command_text[expected_index[storm_entered]], command_word[expected_index[storm_entered]]));
         entry_cycle.push_back(core_cycle);
         entry_ahead.push_back(storm_entered - storm_statuses);
         storm_entered++;
       end
-      if (dut.core.updates.intake) begin
+      // an intake with the fifo empty takes the scrubber's own command, which has no status
+      if (dut.core.updates.intake && !dut.core.updates.fifo_empty) begin
         intake_cycle.push_back(core_cycle);
         storm_taken++;
       end
@@ -803,48 +1067,76 @@ module ermine_tb;
   end
 
   task automatic send_request(input int f, input logic [15:0] number);
-    logic [95:0] command_bits;
-    phy.payload[0] = number[15:8];
-    phy.payload[1] = number[7:0];
-    phy.payload[2] = 8'h00;
-    phy.payload[3] = 8'(frame_size[f]);
-    for (int i = 0; i < frame_size[f]; i++) begin
-      command_bits = command_wire[frame_first[f] + i];
-      for (int b = 0; b < 12; b++)
-        phy.payload[4 + 12 * i + b] = command_bits[95 - 8 * b -: 8];
-    end
-    phy.send_payload(4 + 12 * frame_size[f], frame_kind[f] == FRAME_BAD_FCS);
+    cpu.clear();
+    for (int i = 0; i < frame_size[f]; i++)
+      cpu.add(command_wire[frame_first[f] + i]);
+    cpu.send_as(number, frame_kind[f] == FRAME_BAD_FCS);
   endtask
 
   int storm_rejections = 0;
 
   // the cpu side: frames in file order, each good one resent until the receiver takes it (go-back-N)
-  task automatic storm_frames();
+  // commands that left the receive queue and commands that have their outcome, some of which never reach
+  // the update engine
+  function automatic int commands_taken();
+    return core_commands - commands_mark;
+  endfunction
+
+  function automatic int commands_done();
+    return core_results - results_mark;
+  endfunction
+
+  task automatic storm_frames(input string only_phase);
     int accepted_commands;
     int tries;
+    int outcome;
     real phase_begin, limit;
     bit taken;
     accepted_commands = 0;
     foreach (storm_phases[p]) begin
-      if (storm_phases[p] == "reset")
+      if (storm_phases[p] == "reset" || (only_phase != "" && storm_phases[p] != only_phase))
         continue;
       // The load runs at the rated 62.5 Mpps a side and the later phases with every slot full. A full link
       // returns results no faster than the image's own clock allows, so against a switch clock up to 180 ppm
       // fast the result backlog grows by about 12 results a millisecond and passes the latency bound after
       // about 4 ms.
+      storm_phase = p;
       side_a.rate_permille = storm_phases[p] == "load" ? RATED_PERMILLE : 1000;
       side_b.rate_permille = side_a.rate_permille;
       phase_begin = $realtime;
-      $fdisplay(storm_timing, "phase %s %0d %0.1f %0d %0d %0d %0d", storm_phases[p], core_cycle, $realtime,
-                side_a.descriptors_sent, side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+      if (storm_timing != 0)
+        $fdisplay(storm_timing, "phase %s %0d %0.1f %0d %0d %0d %0d", storm_phases[p], core_cycle, $realtime,
+                  side_a.descriptors_sent, side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
       for (int f = 0; f < frame_size.size(); f++) begin
-        if (frame_phase[f] != p || frame_kind[f] >= FRAME_FLUSH)
+        if (frame_phase[f] != p || frame_kind[f] == FRAME_FLUSH || frame_kind[f] == FRAME_AFTER)
           continue;
+
+        // Register reads that the model compares exactly, sent with every lookup resolved. In the churn the
+        // lookups keep running, because the phase is judged on its lookup rate.
+        if (frame_kind[f] == FRAME_QUIET && storm_phases[p] != "churn") begin
+          side_a.traffic_enabled = 1'b0;
+          side_b.traffic_enabled = 1'b0;
+          #2500;
+          if (side_a.unresolved() != 0 || side_b.unresolved() != 0)
+            tb_error("packets without an outcome at a quiet point");
+          log_event("quiet");
+          send_request(f, storm_number);
+          cpu.wait_answer(storm_number, outcome);
+          if (outcome != cpu.OUTCOME_ACCEPTED)
+            tb_error($sformatf("frame %0d of register reads answered with outcome %0d", f, outcome));
+          else begin
+            storm_number = storm_number + 16'd1;
+            accepted_commands += frame_size[f];
+          end
+          side_a.traffic_enabled = 1'b1;
+          side_b.traffic_enabled = 1'b1;
+          continue;
+        end
         if (frame_start[f] >= 0.0) begin
           if (phase_begin + frame_start[f] > $realtime)
             #(phase_begin + frame_start[f] - $realtime);
         end else
-          while (accepted_commands - storm_taken + frame_size[f] > FIFO_COMMANDS)
+          while (accepted_commands - commands_taken() + frame_size[f] > FIFO_COMMANDS)
             #40;
         tries = 0;
         taken = 1'b0;
@@ -860,7 +1152,7 @@ module ermine_tb;
           limit = $realtime + 3000.0;
           while (dut.expected_sequence == storm_number && $realtime < limit)
             #20;
-          if (frame_kind[f] != FRAME_GOOD) begin
+          if (frame_kind[f] != FRAME_GOOD && frame_kind[f] != FRAME_QUIET) begin
             if (dut.expected_sequence != storm_number)
               tb_error($sformatf("frame %0d of kind %0d moved the expected sequence to %0d", f, frame_kind[f],
                                  dut.expected_sequence));
@@ -883,10 +1175,10 @@ module ermine_tb;
 
       // the next phase starts once this one has every status
       limit = $realtime + 200000.0;
-      while (storm_statuses < accepted_commands && $realtime < limit)
+      while (commands_done() < accepted_commands && $realtime < limit)
         #100;
-      if (storm_statuses < accepted_commands)
-        tb_error($sformatf("%0d of %0d statuses at the end of phase %s", storm_statuses, accepted_commands,
+      if (commands_done() < accepted_commands)
+        tb_error($sformatf("%0d of %0d statuses at the end of phase %s", commands_done(), accepted_commands,
                            storm_phases[p]));
       #2000;
     end
@@ -940,6 +1232,7 @@ module ermine_tb;
     #13;
     release_reset();
     wait (dut.core_reset === 1'b1);
+    cpu.forgive_before($realtime);
     applied = core_statuses - status_mark;
     if (applied < 4 || applied >= frame_size[batch])
       tb_error($sformatf("%0d of %0d commands of the batch applied when the core reset came", applied,
@@ -957,6 +1250,8 @@ module ermine_tb;
     // every result from here on must come from cleared tables
     side_a.tables_empty = 1'b1;
     side_b.tables_empty = 1'b1;
+    side_a.default_tag = 16'h0;
+    side_b.default_tag = 16'h0;
     #2500;
     side_a.end_outage();
     side_b.end_outage();
@@ -1002,7 +1297,7 @@ module ermine_tb;
       tb_error("+storm_log=FILE is required");
       ok = 1'b0;
     end else if (ok) begin
-      storm_log = $fopen(path, "w");
+      storm_log = events_log;
       if (!$value$plusargs("storm_timing=%s", path))
         path = {path, ".timing"};
       storm_timing = $fopen(path, "w");
@@ -1033,14 +1328,19 @@ module ermine_tb;
       side_b.since_hole = 0;
       side_a.log_file = storm_log;
       side_b.log_file = storm_log;
+      lane_log = storm_log;
       $fdisplay(storm_timing, "start %0d %0.1f %0d %0d %0d %0d", core_cycle, $realtime, side_a.descriptors_sent,
                 side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+      commands_mark = core_commands;
+      results_mark = core_results;
+      storm_number = cpu.next_frame;
       storm_active = 1'b1;
       side_a.traffic_enabled = 1'b1;
       side_b.traffic_enabled = 1'b1;
       #1000;
 
-      storm_frames();
+      storm_frames("");
+      cpu.next_frame = storm_number;
 
       // lookups after the last write see the final tables, then every packet reaches its outcome
       #3000;
@@ -1055,20 +1355,26 @@ module ermine_tb;
       storm_active = 1'b0;
       side_a.log_file = 0;
       side_b.log_file = 0;
+      lane_log = 0;
       side_a.lookup_budget = -1;
       side_b.lookup_budget = -1;
       $fdisplay(storm_log, "counters vlan %0d %0d", dut.core.ecc_corrected[0], dut.core.ecc_uncorrectable[0]);
       $fdisplay(storm_log, "counters mac %0d %0d", dut.core.ecc_corrected[1], dut.core.ecc_uncorrectable[1]);
       $fdisplay(storm_log, "counters trie %0d %0d", dut.core.ecc_corrected[2], dut.core.ecc_uncorrectable[2]);
       $fdisplay(storm_log, "counters record %0d %0d", dut.core.ecc_corrected[3], dut.core.ecc_uncorrectable[3]);
+
+      // the model needs every answer before the log ends
+      wait_answers(100000.0);
       $fclose(storm_log);
       $fclose(storm_timing);
       storm_log = 0;
       storm_timing = 0;
+      events_log = 0;
+      phy.log_file = 0;
 
-      if (storm_entered != expected_index.size() || storm_statuses != expected_index.size())
-        tb_error($sformatf("%0d commands in the frames, %0d entered the fifo, %0d statuses", expected_index.size(),
-                           storm_entered, storm_statuses));
+      if (core_commands - commands_mark != expected_index.size() || core_results - results_mark != expected_index.size())
+        tb_error($sformatf("%0d commands in the frames, %0d reached the core, %0d results", expected_index.size(),
+                           core_commands - commands_mark, core_results - results_mark));
       $display("%0.3f ns storm: %0d frames, %0d commands, %0d write holes, %0d refused frames resent, status codes done %0d not found %0d full %0d refused %0d error %0d",
                $realtime, frame_size.size(), storm_statuses, storm_write_holes, storm_rejections, storm_codes[0],
                storm_codes[1], storm_codes[2], storm_codes[3], storm_codes[4]);
@@ -1079,6 +1385,8 @@ module ermine_tb;
     end_test();
   endtask
 `endif
+
+`include "management_tests.svh"
 
   // test selection
   string test_list;
@@ -1099,8 +1407,15 @@ module ermine_tb;
 
   initial begin
     string first_test;
+    string events_path;
     if (!$value$plusargs("test=%s", test_list))
       test_list = "power_up";
+    void'($value$plusargs("plant=%s", planted));
+    cpu.plant_length = planted == "answer_bytes";
+    phy.plant_fcs = planted == "fcs";
+    if (planted == "retrain_limit")
+      retrain_limit = 1000.0;
+
     if ($test$plusargs("long")) begin
       traffic_time = 200000.0;
     end
@@ -1110,6 +1425,19 @@ module ermine_tb;
     foreach (tests[i])
       if (tests[i] == "storm")
         void'($value$plusargs("storm_limit_ns=%f", time_limit));
+
+    // the storm's log is the model's log of the whole run
+    events_path = "";
+    if (!$value$plusargs("events=%s", events_path))
+      foreach (tests[i])
+        if (tests[i] == "storm")
+          void'($value$plusargs("storm_log=%s", events_path));
+    if (events_path != "") begin
+      events_log = $fopen(events_path, "w");
+      if (events_log == 0)
+        tb_error($sformatf("cannot open %s", events_path));
+      phy.log_file = events_log;
+    end
 
     // per-lane board skew, and one lane close to ten bit times late
     for (int l = 0; l < DESCRIPTOR_LANES; l++) begin
@@ -1174,6 +1502,26 @@ module ermine_tb;
       core_in_flight();
     else if (name == "storm")
       storm();
+    else if (name == "registers")
+      registers();
+    else if (name == "hash_rows")
+      hash_rows();
+    else if (name == "mdio")
+      mdio();
+    else if (name == "answers")
+      answers();
+    else if (name == "inject")
+      inject();
+    else if (name == "hit_counts")
+      hit_counts();
+    else if (name == "prefix_hit_counts")
+      prefix_hit_counts();
+    else if (name == "reset_request")
+      reset_request();
+    else if (name == "loaded_recovery_a")
+      loaded_recovery("loaded_recovery_a", 0);
+    else if (name == "loaded_recovery_b")
+      loaded_recovery("loaded_recovery_b", 1);
     else begin
       start_test(name);
       tb_error("unknown test");

@@ -17,12 +17,24 @@ module rgmii_phy #(
   localparam int FRAMES = 32;
   localparam int LONGEST = 1536;
   localparam int MESSAGE_LIMIT = 20;
+  localparam int GAP_BYTES = 12;
+  localparam int RECEIVED = 256;
   localparam real HALF_PERIOD = 4.0 * (1.0 - PPM * 1.0e-6);
+
+  // addresses of the management CPU and of the image
+  localparam logic [47:0] CPU_ADDRESS = 48'h02_43_50_55_00_01;
+  localparam logic [47:0] IMAGE_ADDRESS = 48'h02_45_52_4d_00_01;
+  localparam logic [15:0] MANAGEMENT_TYPE = 16'h88b5;
+  localparam logic [15:0] FILLER_TYPE = 16'h88b6;
 
   int errors = 0;
   int frames_sent = 0;
-  int frames_echoed = 0;
-  int frames_lost = 0;
+  int frames_received = 0;
+  int reset_pulses = 0;
+  int log_file = 0;
+
+  // planted fault of the self-test: every FCS from the image judged with one bit flipped
+  bit plant_fcs = 1'b0;
 
   function automatic void report_error(input string message);
     errors = errors + 1;
@@ -30,12 +42,8 @@ module rgmii_phy #(
       $display("%0.3f ns rgmii: ERROR %s", $realtime, message);
   endfunction
 
-  // frames sent and not yet echoed, with the bytes after the start delimiter
+  // the last frames sent, with the bytes after the start delimiter
   logic [7:0] sent_bytes [FRAMES][LONGEST];
-  int sent_length [FRAMES];
-  real sent_start [FRAMES];
-  real sent_finish [FRAMES];
-  int sent_head = 0;
   int sent_tail = 0;
 
   // receive windows in which a frame may be lost, set by the tests around an RGMII reset
@@ -49,19 +57,21 @@ module rgmii_phy #(
     return crc;
   endfunction
 
-  // transmit side of the PHY: bytes to the image, both edges
+  // transmit side of the PHY: bytes to the image, both edges, and the text of each frame for the log
   logic [7:0] line_byte [$];
   logic line_valid [$];
+  bit line_last [$];
+  string line_text [$];
 
   // bytes after the EtherType of the next frame, filled by the caller of send_payload
   logic [7:0] payload [LONGEST];
 
-  // filler frames use EtherType 0x88B6, which the management receiver ignores, so random bytes never
-  // form a request; management frames use 0x88B5
+  // filler frames use an EtherType that the management receiver ignores, so random bytes never form a
+  // request
   task automatic send_frame(input int length);
     for (int i = 0; i < length - 18; i++)
       payload[i] = 8'($urandom);
-    queue_frame(length, 16'h88b6, 1'b0);
+    queue_frame(length, FILLER_TYPE, 1'b0);
   endtask
 
   task automatic send_payload(input int payload_length, input bit bad_fcs);
@@ -72,34 +82,23 @@ module rgmii_phy #(
         payload[i] = 8'h00;
       length = 64;
     end
-    queue_frame(length, 16'h88b5, bad_fcs);
+    queue_frame(length, MANAGEMENT_TYPE, bad_fcs);
   endtask
 
   task automatic queue_frame(input int length, input logic [15:0] ether_type, input bit bad_fcs);
     logic [31:0] crc;
     logic [7:0] value;
+    logic [111:0] header;
     int slot;
-    if (sent_tail - sent_head >= FRAMES) begin
-      report_error("too many frames outstanding");
-      return;
-    end
     if (length > LONGEST) begin
       report_error($sformatf("frame of %0d bytes is longer than the model takes", length));
       return;
     end
     slot = sent_tail % FRAMES;
+    header = {IMAGE_ADDRESS, CPU_ADDRESS, ether_type};
     crc = 32'hffffffff;
     for (int i = 0; i < length - 4; i++) begin
-      if (i < 6)
-        value = 8'hff;
-      else if (i < 12)
-        value = 8'h02 + 8'(i);
-      else if (i == 12)
-        value = ether_type[15:8];
-      else if (i == 13)
-        value = ether_type[7:0];
-      else
-        value = payload[i - 14];
+      value = i < 14 ? header[111 - 8 * i -: 8] : payload[i - 14];
       sent_bytes[slot][i] = value;
       crc = crc32_byte(crc, value);
     end
@@ -108,26 +107,36 @@ module rgmii_phy #(
       crc[0] = !crc[0];
     for (int i = 0; i < 4; i++)
       sent_bytes[slot][length - 4 + i] = crc[8 * i +: 8];
-    sent_length[slot] = length;
+    line_text.push_back({"55555555555555d5", frame_text(slot, length)});
     for (int i = 0; i < 7; i++) begin
       line_byte.push_back(8'h55);
       line_valid.push_back(1'b1);
+      line_last.push_back(1'b0);
     end
     line_byte.push_back(8'hd5);
     line_valid.push_back(1'b1);
+    line_last.push_back(1'b0);
     for (int i = 0; i < length; i++) begin
       line_byte.push_back(sent_bytes[slot][i]);
       line_valid.push_back(1'b1);
+      line_last.push_back(i == length - 1);
     end
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < GAP_BYTES; i++) begin
       line_byte.push_back(8'h00);
       line_valid.push_back(1'b0);
+      line_last.push_back(1'b0);
     end
-    sent_start[slot] = 1.0e18;
-    sent_finish[slot] = 1.0e18;
     sent_tail = sent_tail + 1;
     frames_sent = frames_sent + 1;
   endtask
+
+  function automatic string frame_text(input int slot, input int length);
+    string text;
+    text = "";
+    for (int i = 0; i < length; i++)
+      text = {text, $sformatf("%02h", sent_bytes[slot][i])};
+    return text;
+  endfunction
 
   // the PHY delays its receive clock by CLOCK_DELAY, so data changes in the middle of each clock phase
   bit running = 1'b0;
@@ -140,20 +149,35 @@ module rgmii_phy #(
     running = 1'b1;
   end
 
+  // a reset pulse from PHY_CONTROL after the power-up reset is counted; the model keeps its clocks running
+  always @(negedge reset_n)
+    if (running)
+      reset_pulses = reset_pulses + 1;
+
   initial begin
     longint k;
     logic [7:0] value;
     logic valid;
+    bit last;
+    string text;
     k = 0;
     value = '0;
     valid = 1'b0;
+    last = 1'b0;
     wait (running);
     forever begin
       #(base_time + k * HALF_PERIOD - $realtime);
       if ((k % 2) == 0) begin
+        if (last) begin
+          text = line_text.pop_front();
+          if (log_file != 0)
+            $fdisplay(log_file, "receive %s", text);
+        end
+        last = 1'b0;
         if (line_byte.size() > 0) begin
           value = line_byte.pop_front();
           valid = line_valid.pop_front();
+          last = line_last.pop_front();
         end else begin
           value = '0;
           valid = 1'b0;
@@ -180,14 +204,17 @@ module rgmii_phy #(
   end
 
   // receive side of the PHY: sample the image's edge-aligned transmit data after the internal delay
-  logic [7:0] echo_bytes [LONGEST + 16];
-  int echo_length = 0;
-  bit echo_active = 1'b0;
-  bit echo_errored = 1'b0;
+  logic [7:0] line_bytes [LONGEST + 16];
+  int line_length = 0;
+  bit line_active = 1'b0;
+  bit line_errored = 1'b0;
   logic [3:0] low_nibble;
   logic transmit_enable;
   real last_rise = -1.0;
   int clock_cycles = 0;
+  int idle_bytes = GAP_BYTES;
+  longint idle_count = -1;
+  longint frame_gap = -1;
 
   initial forever begin
     @(posedge tx_clock);
@@ -204,103 +231,115 @@ module rgmii_phy #(
     @(negedge tx_clock);
     #(CLOCK_DELAY);
     if (transmit_enable === 1'b1) begin
+      if (!line_active && idle_bytes < GAP_BYTES && !in_loss_window())
+        report_error($sformatf("inter-frame gap of %0d bytes", idle_bytes));
       if (tx_control !== 1'b1) begin
-        echo_errored = 1'b1;
+        line_errored = 1'b1;
         if (!in_loss_window())
           report_error("TX_ER during a frame");
       end
-      if (echo_length < LONGEST + 16)
-        echo_bytes[echo_length] = {tx_data, low_nibble};
-      echo_length = echo_length + 1;
-      echo_active = 1'b1;
+      if (line_length < LONGEST + 16)
+        line_bytes[line_length] = {tx_data, low_nibble};
+      line_length = line_length + 1;
+      if (!line_active)
+        frame_gap = idle_count;
+      line_active = 1'b1;
+      idle_bytes = 0;
     end else begin
       if (tx_control === 1'b1)
         report_error("TX_ER outside a frame");
-      if (echo_active)
-        check_echo();
-      echo_active = 1'b0;
-      echo_errored = 1'b0;
-      echo_length = 0;
+      if (line_active) begin
+        end_of_frame();
+        idle_count = 0;
+      end
+      if (idle_count >= 0)
+        idle_count = idle_count + 1;
+      line_active = 1'b0;
+      line_errored = 1'b0;
+      line_length = 0;
+      if (idle_bytes < GAP_BYTES)
+        idle_bytes = idle_bytes + 1;
     end
   end
-
-  function automatic bit echo_matches(input int slot, input int first);
-    if (echo_length - first != sent_length[slot])
-      return 1'b0;
-    for (int i = 0; i < sent_length[slot]; i++)
-      if (echo_bytes[first + i] != sent_bytes[slot][i])
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
-  function automatic bit echo_is_prefix(input int slot, input int first);
-    if (echo_length - first > sent_length[slot])
-      return 1'b0;
-    for (int i = first; i < echo_length; i++)
-      if (echo_bytes[i] != sent_bytes[slot][i - first])
-        return 1'b0;
-    return 1'b1;
-  endfunction
 
   function automatic bit in_loss_window();
     return $realtime >= loss_start && $realtime <= loss_end + 2000.0;
   endfunction
 
-  function automatic bit frame_in_loss_window(input int slot);
-    return sent_finish[slot] >= loss_start && sent_start[slot] <= loss_end;
-  endfunction
+
+  // frames from the image after the start delimiter, FCS removed, for the management CPU
+  logic [7:0] received_bytes [RECEIVED][LONGEST];
+  int received_length [RECEIVED];
+  real received_time [RECEIVED];
+  int received_head = 0;
+  int received_tail = 0;
 
   // inside a loss window a frame may vanish or come back cut short, ended by TX_ER or by the end of the
-  // frame, but never altered.
-  task automatic check_echo();
+  // frame, but never altered
+  task automatic end_of_frame();
     int first;
-    int slot;
-    if (echo_errored) begin
+    int length;
+    logic [31:0] crc;
+    if (log_file != 0)
+      $fdisplay(log_file, "transmit %s %s%s", frame_gap < 0 ? "-" : $sformatf("%0d", frame_gap),
+                line_text_of(0, line_length), line_errored ? " error" : "");
+    if (line_errored) begin
       if (!in_loss_window())
         report_error("frame ended with TX_ER outside a reset");
       return;
     end
     first = 0;
-    while (first < echo_length && first < 8 && echo_bytes[first] == 8'h55)
+    while (first < line_length && first < 8 && line_bytes[first] == 8'h55)
       first = first + 1;
-    if (first == 0 || first >= echo_length || echo_bytes[first] != 8'hd5) begin
+    if (first != 7 || line_length <= 8 || line_bytes[first] != 8'hd5) begin
       if (!in_loss_window())
-        report_error($sformatf("echoed frame of %0d bytes without preamble and delimiter", echo_length));
+        report_error($sformatf("frame of %0d bytes without a 7-byte preamble and delimiter", line_length));
       return;
     end
     first = first + 1;
-    while (sent_head < sent_tail) begin
-      slot = sent_head % FRAMES;
-      if (echo_matches(slot, first)) begin
-        sent_head = sent_head + 1;
-        frames_echoed = frames_echoed + 1;
-        return;
-      end
-      if (!frame_in_loss_window(slot))
-        break;
-      sent_head = sent_head + 1;
-      frames_lost = frames_lost + 1;
-      if (in_loss_window() && echo_is_prefix(slot, first))
-        return;
+    length = line_length - first;
+    if (length > LONGEST) begin
+      report_error($sformatf("frame of %0d bytes from the image", length));
+      return;
     end
-    report_error($sformatf("echoed frame of %0d bytes matches no frame sent (next expected %0d bytes)",
-                           echo_length - first, sent_head < sent_tail ? sent_length[sent_head % FRAMES] : 0));
+
+    // FCS and minimum length; a short or damaged frame is accepted only inside a loss window
+    crc = 32'hffffffff;
+    for (int i = 0; i < length - 4; i++)
+      crc = crc32_byte(crc, line_bytes[first + i]);
+    crc = ~crc ^ 32'(plant_fcs);
+    if (length < 64 || {line_bytes[first + length - 1], line_bytes[first + length - 2], line_bytes[first + length - 3],
+                        line_bytes[first + length - 4]} != crc) begin
+      if (!in_loss_window())
+        report_error($sformatf("frame of %0d bytes from the image with a bad FCS or shorter than 64 bytes", length));
+      return;
+    end
+    if (received_tail - received_head >= RECEIVED) begin
+      report_error("received frames not taken by the CPU");
+      return;
+    end
+    for (int i = 0; i < length - 4; i++)
+      received_bytes[received_tail % RECEIVED][i] = line_bytes[first + i];
+    received_length[received_tail % RECEIVED] = length - 4;
+    received_time[received_tail % RECEIVED] = $realtime;
+    received_tail = received_tail + 1;
+    frames_received = frames_received + 1;
   endtask
 
-  // frames are sent one at a time, so start and finish come from the line queue
+  function automatic string line_text_of(input int first, input int length);
+    string text;
+    text = "";
+    for (int i = 0; i < length; i++)
+      text = {text, $sformatf("%02h", line_bytes[first + i])};
+    return text;
+  endfunction
+
+  // a filler frame, returning once its last byte is on the pins
   task automatic send_and_time(input int length);
-    int slot;
-    slot = sent_tail % FRAMES;
     send_frame(length);
     wait (running);
-    sent_start[slot] = $realtime;
     while (line_byte.size() != 0)
       #8;
-    sent_finish[slot] = $realtime;
   endtask
-
-  function automatic int outstanding();
-    return sent_tail - sent_head;
-  endfunction
 
 endmodule

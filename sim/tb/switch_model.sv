@@ -46,9 +46,31 @@ module switch_model
   int corrupt_slots = 0;
 
   // with empty tables every lookup gets the default tag and source 0; otherwise the log's checker judges tags
+  // against the lookups that the testbench logs as the lanes issue them
   bit tables_empty = 1'b1;
   descriptor_t key_pool [$];
   int log_file = 0;
+
+  // results that a test expects for given descriptors: tag in 18:3, source in 2:0
+  descriptor_t expected_key [$];
+  logic [18:0] expected_outcome [$];
+  int expected_checked = 0;
+
+  function automatic void expect_tag(input descriptor_t descriptor, input logic [15:0] tag, input logic [2:0] source);
+    expected_key.push_back(descriptor);
+    expected_outcome.push_back({tag, source});
+  endfunction
+
+  // the expectations of another side, for a test that sends the same keys on both
+  function automatic void copy_expected(input descriptor_t key, input logic [18:0] outcome);
+    expected_key.push_back(key);
+    expected_outcome.push_back(outcome);
+  endfunction
+
+  function automatic void clear_expected();
+    expected_key.delete();
+    expected_outcome.delete();
+  endfunction
 
   // descriptors stop while a write hole record would name more lookups than the sequence can tell apart
   int lookup_budget = -1;
@@ -207,8 +229,7 @@ module switch_model
       if (corrupt || corrupt_slots > 0) begin
         held_corrupted[next_sequence] = 1'b1;
         corrupted_total = corrupted_total + 1;
-      end else if (log_file != 0)
-        $fdisplay(log_file, "lookup %0d %h", LANE, slot);
+      end
       next_sequence = next_sequence + 1;
       descriptors_sent = descriptors_sent + 1;
     end else begin
@@ -571,6 +592,7 @@ module switch_model
                                 input real finish);
     int gap;
     real latency;
+    logic [18:0] wanted;
     if (in_status_period) begin
       in_status_period = 1'b0;
       powered_up_status = 1'b0;
@@ -631,6 +653,15 @@ module switch_model
     if (latency > LATENCY_LIMIT)
       report_error($sformatf("result for sequence %0d after %0.1f ns", number, latency));
     held_state[number] = ANSWERED;
+    foreach (expected_key[i])
+      if (expected_key[i] == held_descriptor[number] && !held_corrupted[number]) begin
+        wanted = expected_outcome[i];
+        expected_checked = expected_checked + 1;
+        if ({tag, source} != wanted)
+          report_error($sformatf("sequence %0d tag %h source %0d, expected tag %h source %0d", number, tag, source,
+                                 wanted[18:3], wanted[2:0]));
+        break;
+      end
     if (source <= SOURCE_IPV4) begin
       answered = answered + 1;
       if (outage_active)
@@ -644,8 +675,8 @@ module switch_model
       error_results = error_results + 1;
 
       // an uncorrectable table word gives source 7 as well, which the log's checker judges
-      if (tables_empty && tag != default_tag)
-        report_error($sformatf("error result %0d with tag %h", number, tag));
+      if (tag != default_tag)
+        report_error($sformatf("error result %0d with tag %h, default tag is %h", number, tag, default_tag));
       if (tables_empty && !held_corrupted[number] && !in_outage(held_start[number], LATENCY_LIMIT + 200.0, 0.0))
         report_error($sformatf("error result for good descriptor %0d", number));
     end else

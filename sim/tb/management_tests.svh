@@ -1,0 +1,1052 @@
+  // register addresses of the management chapter
+  localparam logic [15:0] USERCODE = 16'h0000;
+  localparam logic [15:0] SCRATCH = 16'h0004;
+  localparam logic [15:0] DEFAULT_TAG = 16'h0008;
+  localparam logic [15:0] PRECEDENCE = 16'h000c;
+  localparam logic [15:0] AGING_PERIOD = 16'h0010;
+  localparam logic [15:0] TABLE_STATE = 16'h0014;
+  localparam logic [15:0] TABLE_FULL = 16'h0018;
+  localparam logic [15:0] ERROR_INJECT = 16'h0020;
+  localparam logic [15:0] ECC_COUNT = 16'h0040;
+  localparam logic [15:0] ECC_ADDRESS = 16'h0044;
+  localparam logic [15:0] LINK_STATE = 16'h0100;
+  localparam logic [15:0] CRC_ERRORS = 16'h0104;
+  localparam logic [15:0] GAPS = 16'h0108;
+  localparam logic [15:0] RETRAINS = 16'h010c;
+  localparam logic [15:0] RESET_REQUEST = 16'h0200;
+  localparam logic [15:0] RESET_STATE = 16'h0204;
+  localparam logic [15:0] MDIO_COMMAND = 16'h0300;
+  localparam logic [15:0] MDIO_DATA = 16'h0304;
+  localparam logic [15:0] PHY_CONTROL = 16'h0308;
+  localparam logic [15:0] FRAMES_ACCEPTED = 16'h0400;
+  localparam logic [15:0] FRAMES_REPEATED = 16'h0404;
+  localparam logic [15:0] FRAMES_ORDER = 16'h0408;
+  localparam logic [15:0] FRAMES_ROOM = 16'h040c;
+  localparam logic [15:0] FRAMES_BAD = 16'h0410;
+  localparam logic [15:0] HASH_LOW = 16'h1000;
+
+  localparam logic [31:0] USERCODE_PRIMARY = 32'h4552_4d31;
+  localparam logic [31:0] PRECEDENCE_RESET = 32'h0000_02a3;
+  localparam logic [31:0] AGING_PERIOD_RESET = 32'd300;
+  localparam logic [31:0] LINK_RUNNING = 32'h0000_000f;
+  localparam logic [31:0] RESET_STATE_RUNNING = 32'h0000_0700;
+  localparam int HASH_ROWS = 30;
+
+  localparam logic [7:0] STATUS_DONE = 8'd0;
+  localparam logic [7:0] STATUS_NOT_FOUND = 8'd1;
+  localparam logic [7:0] STATUS_FULL = 8'd2;
+  localparam logic [7:0] STATUS_REFUSED = 8'd3;
+
+  // A wrong expectation planted on purpose, so that each kind of check is seen to fail once
+  string planted = "";
+
+  function automatic bit plant(input string name);
+    return planted == name;
+  endfunction
+
+  // expected result of each command of the batch being built
+  string       check_what [64];
+  logic [7:0]  check_status [64];
+  logic [31:0] check_value [64];
+  logic [31:0] check_mask [64];
+
+  function automatic void expect_last(input string what, input logic [7:0] status, input logic [31:0] value,
+                                      input logic [31:0] mask);
+    int i;
+    i = cpu.batch_size - 1;
+    check_what[i] = what;
+    check_status[i] = status;
+    check_value[i] = value;
+    check_mask[i] = mask;
+  endfunction
+
+  function automatic void expect_read(input string what, input logic [15:0] address, input logic [31:0] value);
+    cpu.add_read(address);
+    expect_last(what, STATUS_DONE, value, 32'hffff_ffff);
+  endfunction
+
+  function automatic void expect_write(input string what, input logic [15:0] address, input logic [31:0] value,
+                                       input logic [7:0] status);
+    cpu.add_write(address, value);
+    expect_last(what, status, 32'h0, 32'hffff_ffff);
+  endfunction
+
+  function automatic void expect_command(input string what, input logic [95:0] command, input logic [7:0] status);
+    cpu.add(command);
+    expect_last(what, status, 32'h0, 32'h0);
+  endfunction
+
+  // send the batch and compare every result
+  task automatic run_checks(output bit ok);
+    logic [7:0] status;
+    logic [31:0] value;
+    cpu.request(ok);
+    if (!ok) begin
+      tb_error("batch not answered");
+      return;
+    end
+    for (int i = 0; i < cpu.sent_count[(cpu.next_frame - 16'd1) % cpu.REQUESTS]; i++) begin
+      status = cpu.last_status(i);
+      value = cpu.last_data(i);
+      if (status != check_status[i] || ((value ^ check_value[i]) & check_mask[i]) != '0) begin
+        ok = 1'b0;
+        tb_error($sformatf("%s: status %0d data %h, expected status %0d data %h (mask %h)", check_what[i], status,
+                           value, check_status[i], check_value[i], check_mask[i]));
+      end
+    end
+    clear_checks();
+  endtask
+
+  // a command added without an expectation must be done
+  function automatic void clear_checks();
+    for (int i = 0; i < 64; i++) begin
+      check_what[i] = $sformatf("command %0d", i);
+      check_status[i] = STATUS_DONE;
+      check_value[i] = 32'h0;
+      check_mask[i] = 32'h0;
+    end
+  endfunction
+
+  initial clear_checks();
+
+  task automatic read_one(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    cpu.read_register(address, value, status);
+    if (status != STATUS_DONE)
+      tb_error($sformatf("read of %h answered with status %0d", address, status));
+  endtask
+
+  task automatic write_one(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] status;
+    cpu.write_register(address, value, status);
+    if (status != STATUS_DONE)
+      tb_error($sformatf("write of %h to %h answered with status %0d", value, address, status));
+  endtask
+
+  // hash rows after a core reset: a xorshift32 sequence from the lookup chapter's seed
+  function automatic logic [59:0] reset_hash_row(input int row);
+    logic [31:0] state, high;
+    logic [59:0] value;
+    state = 32'h6a09_e667;
+    value = '0;
+    for (int r = 0; r <= row; r++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      high = state;
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      value = 60'({high, state});
+    end
+    return value;
+  endfunction
+
+  // Icarus takes no select of a function's result
+  function automatic logic [31:0] reset_hash_low(input int row);
+    logic [59:0] value;
+    value = reset_hash_row(row);
+    return value[31:0];
+  endfunction
+
+  function automatic logic [31:0] reset_hash_high(input int row);
+    logic [59:0] value;
+    value = reset_hash_row(row);
+    return {4'h0, value[59:32]};
+  endfunction
+
+  // traffic off while a test changes the default tag or loads keys, so that no result is judged against a
+  // register value in the middle of its change
+  task automatic pause_traffic();
+    side_a.traffic_enabled = 1'b0;
+    side_b.traffic_enabled = 1'b0;
+    #2500;
+    if (side_a.unresolved() == 0 && side_b.unresolved() == 0)
+      log_event("quiet");
+  endtask
+
+  // lookups and results into the model's log, switched with the traffic paused
+  task automatic log_lookups(input bit on);
+    lane_log = on ? events_log : 0;
+    side_a.log_file = lane_log;
+    side_b.log_file = lane_log;
+  endtask
+
+  task automatic resume_traffic();
+    side_a.traffic_enabled = 1'b1;
+    side_b.traffic_enabled = 1'b1;
+  endtask
+
+  // addresses that hold no register, unaligned ones among them
+  logic [15:0] unknown_addresses [20] = '{16'h0001, 16'h0002, 16'h0003, 16'h001c, 16'h0024, 16'h0030, 16'h0048,
+                                         16'h0080, 16'h00fc, 16'h0110, 16'h0140, 16'h0208, 16'h030c, 16'h0414,
+                                         16'h0500, 16'h1001, 16'h10f0, 16'h10f4, 16'h2000, 16'hfffc};
+
+  // every register after power-up, read, write and refusal
+  task automatic registers();
+    bit ok;
+    logic [31:0] accepted;
+    int answers_before;
+    start_test("registers");
+
+    // reset values
+    answers_before = cpu.answers;
+    cpu.clear();
+    expect_read("USERCODE", USERCODE, plant("register_value") ? 32'h4552_4d30 : USERCODE_PRIMARY);
+    expect_read("SCRATCH", SCRATCH, 32'h0);
+    expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'h0);
+    expect_read("PRECEDENCE", PRECEDENCE, PRECEDENCE_RESET);
+    expect_read("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    expect_read("TABLE_FULL", TABLE_FULL, 32'h0);
+    expect_read("ERROR_INJECT", ERROR_INJECT, 32'h0);
+    for (int t = 0; t < 4; t++) begin
+      expect_read($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0);
+      expect_read($sformatf("ECC_ADDRESS %0d", t), ECC_ADDRESS + 16'(16 * t), 32'h0);
+    end
+    for (int s = 0; s < 2; s++) begin
+      expect_read($sformatf("LINK_STATE %0d", s), LINK_STATE + 16'(32 * s), LINK_RUNNING);
+      expect_read($sformatf("CRC_ERRORS %0d", s), CRC_ERRORS + 16'(32 * s), 32'h0);
+      expect_read($sformatf("GAPS %0d", s), GAPS + 16'(32 * s), 32'h0);
+      expect_read($sformatf("RETRAINS %0d", s), RETRAINS + 16'(32 * s), 32'h0);
+    end
+    expect_read("RESET_REQUEST", RESET_REQUEST, 32'h0);
+    expect_read("RESET_STATE", RESET_STATE, RESET_STATE_RUNNING);
+    expect_read("MDIO_COMMAND", MDIO_COMMAND, 32'h0);
+    expect_read("MDIO_DATA", MDIO_DATA, 32'h0);
+    expect_read("PHY_CONTROL", PHY_CONTROL, 32'h0);
+    expect_read("FRAMES_ACCEPTED", FRAMES_ACCEPTED, 32'h0);
+    check_mask[cpu.batch_size - 1] = 32'h0;
+    expect_read("FRAMES_REPEATED", FRAMES_REPEATED, 32'h0);
+    expect_read("FRAMES_ORDER", FRAMES_ORDER, 32'h0);
+    expect_read("FRAMES_ROOM", FRAMES_ROOM, 32'h0);
+    expect_read("FRAMES_BAD", FRAMES_BAD, 32'h0);
+    run_checks(ok);
+
+    // the frame that carries the read may or may not be counted yet, because the count crosses on its own
+    accepted = cpu.last_data(cpu.batch_size - 5);
+    if (accepted != answers_before && accepted != answers_before + 1)
+      tb_error($sformatf("FRAMES_ACCEPTED %0d after %0d accepted frames", accepted, answers_before));
+
+    cpu.clear();
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      expect_read($sformatf("HASH_LOW %0d", r), HASH_LOW + 16'(8 * r), reset_hash_low(r));
+      expect_read($sformatf("HASH_HIGH %0d", r), HASH_LOW + 16'(8 * r + 4), reset_hash_high(r));
+    end
+    run_checks(ok);
+
+    // each writable register with every bit set, then back to its reset value; bits not listed read as zero
+    pause_traffic();
+    cpu.clear();
+    expect_write("SCRATCH", SCRATCH, 32'ha5c3_96e1, STATUS_DONE);
+    expect_read("SCRATCH", SCRATCH, 32'ha5c3_96e1);
+    expect_write("DEFAULT_TAG", DEFAULT_TAG, 32'hffff_8421, STATUS_DONE);
+    expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'h0000_8421);
+    expect_write("PRECEDENCE", PRECEDENCE, 32'hffff_f1a4, STATUS_DONE);
+    expect_read("PRECEDENCE", PRECEDENCE, 32'h0000_01a4);
+    expect_write("AGING_PERIOD", AGING_PERIOD, 32'hffff_0007, STATUS_DONE);
+    expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0000_0007);
+    expect_write("TABLE_FULL", TABLE_FULL, 32'h1234_5678, STATUS_DONE);
+    expect_read("TABLE_FULL", TABLE_FULL, 32'h0000_5678);
+    expect_write("ERROR_INJECT", ERROR_INJECT, 32'h7fff_ffff, STATUS_DONE);
+    expect_read("ERROR_INJECT", ERROR_INJECT, 32'h00ff_7f03);
+    for (int t = 0; t < 4; t++) begin
+      expect_write($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0003_0010 + t, STATUS_DONE);
+      expect_read($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0003_0010 + t);
+    end
+    expect_write("MDIO_COMMAND", MDIO_COMMAND, 32'h7fff_ffff, STATUS_DONE);
+    expect_read("MDIO_COMMAND", MDIO_COMMAND, 32'h07ff_ffff);
+    expect_write("HASH_LOW 7", HASH_LOW + 16'(8 * 7), 32'hffff_ffff, STATUS_DONE);
+    expect_read("HASH_LOW 7", HASH_LOW + 16'(8 * 7), 32'hffff_ffff);
+    expect_write("HASH_HIGH 7", HASH_LOW + 16'(8 * 7 + 4), 32'hffff_ffff, STATUS_DONE);
+    expect_read("HASH_HIGH 7", HASH_LOW + 16'(8 * 7 + 4), 32'h0fff_ffff);
+    run_checks(ok);
+
+    cpu.clear();
+    expect_write("SCRATCH", SCRATCH, 32'h0, STATUS_DONE);
+    expect_write("DEFAULT_TAG", DEFAULT_TAG, 32'h0, STATUS_DONE);
+    expect_write("PRECEDENCE", PRECEDENCE, PRECEDENCE_RESET, STATUS_DONE);
+    expect_write("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET, STATUS_DONE);
+    expect_write("TABLE_FULL", TABLE_FULL, 32'h0, STATUS_DONE);
+    expect_write("ERROR_INJECT", ERROR_INJECT, 32'h0, STATUS_DONE);
+    for (int t = 0; t < 4; t++)
+      expect_write($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0, STATUS_DONE);
+    expect_write("MDIO_COMMAND", MDIO_COMMAND, 32'h0, STATUS_DONE);
+    expect_write("HASH_LOW 7", HASH_LOW + 16'(8 * 7), reset_hash_low(7), STATUS_DONE);
+    expect_write("HASH_HIGH 7", HASH_LOW + 16'(8 * 7 + 4), reset_hash_high(7), STATUS_DONE);
+    expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'h0);
+    expect_read("PRECEDENCE", PRECEDENCE, PRECEDENCE_RESET);
+    expect_read("HASH_HIGH 7", HASH_LOW + 16'(8 * 7 + 4), reset_hash_high(7));
+    run_checks(ok);
+    resume_traffic();
+
+    // writes to read-only registers are refused and change nothing
+    cpu.clear();
+    expect_write("USERCODE", USERCODE, 32'hffff_ffff, STATUS_REFUSED);
+    expect_write("TABLE_STATE", TABLE_STATE, 32'hffff_ffff, STATUS_REFUSED);
+    for (int t = 0; t < 4; t++)
+      expect_write($sformatf("ECC_ADDRESS %0d", t), ECC_ADDRESS + 16'(16 * t), 32'hffff_ffff, STATUS_REFUSED);
+    for (int s = 0; s < 2; s++) begin
+      expect_write($sformatf("LINK_STATE %0d", s), LINK_STATE + 16'(32 * s), 32'hffff_ffff, STATUS_REFUSED);
+      expect_write($sformatf("CRC_ERRORS %0d", s), CRC_ERRORS + 16'(32 * s), 32'hffff_ffff, STATUS_REFUSED);
+      expect_write($sformatf("GAPS %0d", s), GAPS + 16'(32 * s), 32'hffff_ffff, STATUS_REFUSED);
+      expect_write($sformatf("RETRAINS %0d", s), RETRAINS + 16'(32 * s), 32'hffff_ffff, STATUS_REFUSED);
+    end
+    expect_write("RESET_STATE", RESET_STATE, 32'hffff_ffff, STATUS_REFUSED);
+    expect_write("MDIO_DATA", MDIO_DATA, 32'hffff_ffff, STATUS_REFUSED);
+    for (int f = 0; f < 5; f++)
+      expect_write($sformatf("FRAMES %0d", f), FRAMES_ACCEPTED + 16'(4 * f), 32'hffff_ffff, STATUS_REFUSED);
+    expect_read("USERCODE", USERCODE, USERCODE_PRIMARY);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    expect_read("LINK_STATE 0", LINK_STATE, LINK_RUNNING);
+    expect_read("ECC_ADDRESS 1", ECC_ADDRESS + 16'd16, 32'h0);
+    expect_read("MDIO_DATA", MDIO_DATA, 32'h0);
+    expect_read("FRAMES_BAD", FRAMES_BAD, 32'h0);
+    run_checks(ok);
+
+    cpu.clear();
+    foreach (unknown_addresses[i]) begin
+      cpu.add_read(unknown_addresses[i]);
+      expect_last($sformatf("read of unknown address %h", unknown_addresses[i]), STATUS_REFUSED, 32'h0,
+                  32'hffff_ffff);
+      expect_write($sformatf("write of unknown address %h", unknown_addresses[i]), unknown_addresses[i],
+                   32'h1, STATUS_REFUSED);
+    end
+    run_checks(ok);
+
+    // unknown opcodes and operands out of range
+    cpu.clear();
+    expect_command("opcode 00", {8'h00, 88'h0}, STATUS_REFUSED);
+    expect_command("opcode 0B", {8'h0b, 88'h0}, STATUS_REFUSED);
+    expect_command("opcode 7F", {8'h7f, 88'h0}, STATUS_REFUSED);
+    expect_command("opcode FF", {8'hff, 88'h0}, STATUS_REFUSED);
+    expect_command("port 48", {8'h05, 8'd48, 8'h01, 16'h1234, 56'h0}, STATUS_REFUSED);
+    expect_command("port valid 2", {8'h05, 8'd3, 8'h02, 16'h1234, 56'h0}, STATUS_REFUSED);
+    expect_command("VLAN 4096", {8'h06, 16'h1000, 8'h01, 16'h1234, 48'h0}, STATUS_REFUSED);
+    expect_command("MAC insert VLAN 4096", {8'h01, 16'h1000, 48'h0200_0000_0001, 16'h1234, 8'h0}, STATUS_REFUSED);
+    expect_command("prefix length 33", {8'h03, 8'd33, 32'h0a00_0000, 16'h1234, 32'h0}, STATUS_REFUSED);
+    expect_command("prefix delete length 40", {8'h04, 8'd40, 32'h0a00_0000, 48'h0}, STATUS_REFUSED);
+    expect_command("hit count kind 2", {8'h09, 8'h02, 16'h0001, 48'h0200_0000_0001, 16'h0}, STATUS_REFUSED);
+    expect_command("delete of a key not held", {8'h02, 16'h0001, 48'h0200_0000_0001, 24'h0}, STATUS_NOT_FOUND);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    run_checks(ok);
+    end_test();
+  endtask
+
+  // descriptors with one binding source each
+  function automatic descriptor_t lookup_key(input logic [5:0] port, input logic [11:0] vlan, input logic [47:0] mac,
+                                             input logic [31:0] ipv4);
+    return {port, vlan, mac, ipv4};
+  endfunction
+
+  // hash rows written while the MAC table is empty, then refused while it holds a binding (DR-7). The new
+  // rows make hash m the key bits 10m + 9 to 10m, so keys that agree in MAC bits 29:0 share one bucket in
+  // every sub-table: twelve fit and the thirteenth finds the table full, which the reset rows would never do.
+  task automatic hash_rows();
+    bit ok;
+    logic [47:0] mac;
+    logic [11:0] vlan;
+    logic [15:0] tag;
+    logic [59:0] row;
+    descriptor_t key;
+    start_test("hash_rows");
+    pause_traffic();
+    cpu.clear();
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      row = 60'd1 << r;
+      expect_write($sformatf("HASH_LOW %0d", r), HASH_LOW + 16'(8 * r), row[31:0], STATUS_DONE);
+      expect_write($sformatf("HASH_HIGH %0d", r), HASH_LOW + 16'(8 * r + 4), {4'h0, row[59:32]}, STATUS_DONE);
+    end
+    expect_read("HASH_LOW 3", HASH_LOW + 16'd24, 32'h0000_0008);
+    expect_read("HASH_HIGH 29", HASH_LOW + 16'(8 * 29 + 4), 32'h0);
+    run_checks(ok);
+
+    cpu.clear();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.key_pool.delete();
+    for (int k = 0; k < 13; k++) begin
+      vlan = 12'(100 + k);
+      mac = {18'(k * 7919 + 1), 30'h2bad_cafe};
+      tag = 16'h4000 + 16'(k);
+      cpu.add_mac_insert(vlan, mac, tag);
+      expect_last($sformatf("insert %0d into one bucket triple", k), k < 12 ? STATUS_DONE : STATUS_FULL, 32'h0, 32'h0);
+      side_a.key_pool.push_back(lookup_key(6'd40 + 6'(k % 4), vlan, mac, 32'hc0a8_0000 + k));
+      side_a.expect_tag(side_a.key_pool[k], k < 12 ? tag : 16'h0, k < 12 ? 3'd3 : 3'd0);
+    end
+    expect_read("TABLE_STATE", TABLE_STATE, 32'd12);
+    expect_read("TABLE_FULL", TABLE_FULL, 32'd1);
+    expect_write("HASH_LOW 0 while held", HASH_LOW, 32'h1234_5678, STATUS_REFUSED);
+    expect_write("HASH_HIGH 29 while held", HASH_LOW + 16'(8 * 29 + 4), 32'h1, STATUS_REFUSED);
+    expect_read("HASH_LOW 0", HASH_LOW, 32'h0000_0001);
+    expect_read("HASH_HIGH 29", HASH_LOW + 16'(8 * 29 + 4), 32'h0);
+    run_checks(ok);
+
+    // lookups find the twelve held keys with the new rows
+    for (int i = 0; i < side_a.key_pool.size(); i++)
+      side_b.key_pool.push_back(side_a.key_pool[i]);
+    for (int i = 0; i < side_a.expected_key.size(); i++)
+      side_b.copy_expected(side_a.expected_key[i], side_a.expected_outcome[i]);
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    log_lookups(1'b1);
+    resume_traffic();
+    #(traffic_time);
+    pause_traffic();
+    log_lookups(1'b0);
+    if (side_a.expected_checked == 0 || side_b.expected_checked == 0)
+      tb_error("no lookup of the loaded keys was compared");
+
+    // once the table is empty again the rows can be written back
+    cpu.clear();
+    for (int k = 0; k < 12; k++) begin
+      key = side_a.key_pool[k];
+      cpu.add_mac_delete(key[91:80], key[79:32]);
+      expect_last($sformatf("delete %0d", k), STATUS_DONE, 32'h0, 32'h0);
+    end
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    run_checks(ok);
+    cpu.clear();
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      expect_write($sformatf("HASH_LOW %0d", r), HASH_LOW + 16'(8 * r), reset_hash_low(r), STATUS_DONE);
+      expect_write($sformatf("HASH_HIGH %0d", r), HASH_LOW + 16'(8 * r + 4), reset_hash_high(r),
+                   STATUS_DONE);
+    end
+    run_checks(ok);
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.tables_empty = 1'b1;
+    side_b.tables_empty = 1'b1;
+    resume_traffic();
+    #(traffic_time);
+    quiesce();
+    end_test();
+  endtask
+
+  // MDIO accesses against the PHY model, whose own checks cover the MDC period and the set-up and hold of
+  // MDIO, then a PHY reset pulse through PHY_CONTROL
+  task automatic mdio_access(input logic [31:0] command, output logic [31:0] data);
+    logic [31:0] value;
+    real start;
+    write_one(MDIO_COMMAND, command | 32'h8000_0000);
+    start = $realtime;
+    value = 32'h8000_0000;
+    while (value[31] && $realtime - start < 60000.0)
+      read_one(MDIO_COMMAND, value);
+    if (value[31])
+      tb_error("MDIO access still busy after 60 us");
+    if (value[30:0] != command[30:0])
+      tb_error($sformatf("MDIO_COMMAND reads %h after the access of %h", value, command));
+    read_one(MDIO_DATA, data);
+  endtask
+
+  task automatic mdio();
+    logic [31:0] data, expected;
+    int writes, reads;
+    bit ok;
+    start_test("mdio");
+    writes = phy_mdio.writes;
+    reads = phy_mdio.reads;
+
+    // write register 5 of PHY 1, read it and register 7 back, then a PHY that does not answer
+    mdio_access({5'h0, 1'b0, 5'd1, 5'd5, 16'h1234}, data);
+    if (phy_mdio.writes != writes + 1 || phy_mdio.last_write_register != 5'd5 || phy_mdio.last_write_data != 16'h1234)
+      tb_error($sformatf("PHY saw %0d writes, last register %0d data %h", phy_mdio.writes - writes,
+                         phy_mdio.last_write_register, phy_mdio.last_write_data));
+    mdio_access({5'h0, 1'b1, 5'd1, 5'd5, 16'h0}, data);
+    expected = plant("mdio_data") ? 32'h0000_4321 : 32'h0000_1234;
+    if (data != expected)
+      tb_error($sformatf("MDIO read of register 5 gave %h, expected %h", data, expected));
+    mdio_access({5'h0, 1'b1, 5'd1, 5'd7, 16'h0}, data);
+    if (data != 32'h0000_a507)
+      tb_error($sformatf("MDIO read of register 7 gave %h", data));
+    mdio_access({5'h0, 1'b1, 5'd2, 5'd7, 16'h0}, data);
+    if (data != 32'h0000_ffff)
+      tb_error($sformatf("MDIO read of an absent PHY gave %h, expected ffff from the pull-up", data));
+    if (phy_mdio.reads != reads + 2)
+      tb_error($sformatf("PHY answered %0d reads", phy_mdio.reads - reads));
+
+    // a reset pulse from one batch: phy_reset_n falls and rises, and the PHY's registers return to their
+    // reset values
+    writes = phy.reset_pulses;
+    cpu.clear();
+    expect_write("PHY_CONTROL 1", PHY_CONTROL, 32'hffff_ffff, STATUS_DONE);
+    expect_read("PHY_CONTROL", PHY_CONTROL, 32'h1);
+    expect_write("PHY_CONTROL 0", PHY_CONTROL, 32'h0, STATUS_DONE);
+    expect_read("PHY_CONTROL", PHY_CONTROL, 32'h0);
+    run_checks(ok);
+    if (phy.reset_pulses != writes + 1)
+      tb_error($sformatf("%0d PHY reset pulses for one PHY_CONTROL write of 1", phy.reset_pulses - writes));
+    if (phy_reset_n !== 1'b1)
+      tb_error("phy_reset_n low after PHY_CONTROL was cleared");
+    mdio_access({5'h0, 1'b1, 5'd1, 5'd5, 16'h0}, data);
+    if (data != 32'h0000_a505)
+      tb_error($sformatf("register 5 reads %h after the PHY reset, expected its reset value a505", data));
+    end_test();
+  endtask
+
+  // the answer protocol: repeats, refusals, malformed and damaged frames
+  task automatic send_header_only(input logic [15:0] number, input logic [7:0] kind, input logic [7:0] count,
+                                  input int commands);
+    phy.payload[0] = number[15:8];
+    phy.payload[1] = number[7:0];
+    phy.payload[2] = kind;
+    phy.payload[3] = count;
+    for (int i = 0; i < 12 * commands; i++)
+      phy.payload[4 + i] = 8'h00;
+    for (int i = 0; i < commands; i++)
+      phy.payload[4 + 12 * i] = 8'h08;
+    phy.send_payload(4 + 12 * commands, 1'b0);
+  endtask
+
+  task automatic expect_refusal(input string what, input int outcome);
+    real start;
+    int count_before;
+    count_before = cpu.refusals;
+    start = $realtime;
+    while (cpu.refusals == count_before && $realtime - start < 20000.0)
+      #100;
+    if (cpu.refusals == count_before)
+      tb_error($sformatf("%s: no answer within 20 us", what));
+    else if (cpu.last_refusal_outcome != outcome || cpu.last_expected != cpu.next_frame)
+      tb_error($sformatf("%s: outcome %0d expected sequence %0d, wanted outcome %0d and %0d", what,
+                         cpu.last_refusal_outcome, cpu.last_expected, outcome, cpu.next_frame));
+  endtask
+
+  task automatic answers();
+    bit ok;
+    int outcome, commands, repeats, refusals, bad;
+    logic [15:0] number;
+    logic [31:0] value;
+    start_test("answers");
+
+    // a repeat of the last accepted frame gets its answer again and applies nothing
+    cpu.clear();
+    expect_write("SCRATCH", SCRATCH, 32'h0000_0011, STATUS_DONE);
+    expect_read("SCRATCH", SCRATCH, 32'h0000_0011);
+    run_checks(ok);
+    commands = core_commands;
+    repeats = cpu.repeats;
+    number = cpu.next_frame - 16'd1;
+    cpu.send_as(number, 1'b0);
+    cpu.wait_answer(number, outcome);
+    if (outcome != cpu.OUTCOME_REPEAT)
+      tb_error($sformatf("repeat of frame %0d answered with outcome %0d", number, outcome));
+    #2000;
+    if (core_commands != commands)
+      tb_error($sformatf("repeat of frame %0d reached the core with %0d commands", number, core_commands - commands));
+
+    // a repeat that arrives while its batch is still running is answered when the batch finishes
+    cpu.clear();
+    for (int i = 0; i < 48; i++)
+      cpu.add_prefix_insert(6'd32, 32'h0a00_0000 + 32'(i << 8), 16'h2000 + 16'(i));
+    cpu.add_read(TABLE_STATE);
+    number = cpu.next_frame;
+    cpu.send_as(number, 1'b0);
+    #7000;
+    if (cpu.answered[number % cpu.REQUESTS])
+      tb_error("the long batch was answered before its repeat was sent");
+    repeats = cpu.repeats;
+    cpu.send_as(number, 1'b0);
+    cpu.wait_answer(number, outcome);
+    if (outcome < 0 || !cpu.answered[number % cpu.REQUESTS])
+      tb_error("long batch without an accepted answer");
+    value = cpu.result_data[number % cpu.REQUESTS][48];
+    if (value[26:16] != 11'd48)
+      tb_error($sformatf("TABLE_STATE %h after 48 prefix inserts", value));
+    #5000;
+    if (cpu.repeats != repeats + 1)
+      tb_error($sformatf("%0d answers to the repeat sent during the batch", cpu.repeats - repeats));
+    cpu.next_frame = cpu.next_frame + 16'd1;
+
+    // frames out of order, malformed frames and a frame with a bad FCS
+    cpu.clear();
+    cpu.add_read(SCRATCH);
+    cpu.send_as(cpu.next_frame + 16'd5, 1'b0);
+    expect_refusal("frame ahead of the expected sequence", cpu.OUTCOME_ORDER);
+    cpu.send_as(cpu.next_frame - 16'd2, 1'b0);
+    expect_refusal("frame two below the expected sequence", cpu.OUTCOME_ORDER);
+    send_header_only(cpu.next_frame, 8'h00, 8'd0, 0);
+    expect_refusal("frame with no command", cpu.OUTCOME_MALFORMED);
+    send_header_only(cpu.next_frame, 8'h00, 8'd65, 65);
+    expect_refusal("frame of 65 commands", cpu.OUTCOME_MALFORMED);
+    send_header_only(cpu.next_frame, 8'h01, 8'd1, 1);
+    expect_refusal("frame of kind 1", cpu.OUTCOME_MALFORMED);
+    send_header_only(cpu.next_frame, 8'h00, 8'd6, 5);
+    expect_refusal("frame shorter than its count", cpu.OUTCOME_MALFORMED);
+    refusals = cpu.refusals;
+    bad = cpu.answers;
+    cpu.clear();
+    cpu.add_read(SCRATCH);
+    cpu.plant_missing = plant("answer_missing");
+    cpu.send_as(cpu.next_frame, 1'b1);
+    cpu.plant_missing = 1'b0;
+    #20000;
+    if (cpu.refusals != refusals || cpu.answers != bad)
+      tb_error("a frame with a bad FCS was answered");
+    cpu.clear();
+    expect_read("FRAMES_REPEATED", FRAMES_REPEATED, 32'd2);
+    expect_read("FRAMES_ORDER", FRAMES_ORDER, 32'd2);
+    expect_read("FRAMES_BAD", FRAMES_BAD, 32'd5);
+    expect_read("FRAMES_ROOM", FRAMES_ROOM, 32'd0);
+    run_checks(ok);
+
+    // frames back to back until one is refused for lack of room, then go-back-N from the expected sequence
+    cpu.clear();
+    for (int i = 0; i < 64; i++)
+      cpu.add_prefix_insert(6'd32, 32'h0b00_0000 + 32'(i << 16), 16'h3000 + 16'(i));
+    number = cpu.next_frame;
+    refusals = cpu.refusals;
+    for (int f = 0; f < 5; f++)
+      cpu.send_as(number + 16'(f), 1'b0);
+    wait_answers(400000.0);
+    if (cpu.refusals == refusals)
+      $display("%0.3f ns test answers: no frame of five was refused for room", $realtime);
+    cpu.next_frame = cpu.last_expected;
+    cpu.clear();
+    expect_read("TABLE_STATE", TABLE_STATE, 32'd112 << 16);
+    expect_read("FRAMES_ROOM", FRAMES_ROOM, 32'(cpu.room_refusals));
+    run_checks(ok);
+    end_test();
+  endtask
+
+  // every request answered or its deadline reported
+  task automatic wait_answers(input real limit);
+    real start;
+    start = $realtime;
+    while (cpu.unanswered() != 0 && $realtime - start < limit)
+      #200;
+  endtask
+
+  // one flipped bit in the next word written to each table is corrected by every lookup that reads it, and
+  // two flipped bits in a MAC word give error results with the default tag
+  task automatic inject();
+    bit ok;
+    logic [31:0] value;
+    descriptor_t mac_key, vlan_key, record_key, trie_key, double_key;
+    start_test("inject");
+    pause_traffic();
+    mac_key = lookup_key(6'd41, 12'h123, 48'h0200_1234_5678, 32'hc0a8_0001);
+    vlan_key = lookup_key(6'd42, 12'h456, 48'h0200_0000_0042, 32'hc0a8_0002);
+    record_key = lookup_key(6'd43, 12'h789, 48'h0200_0000_0043, 32'h0a01_0203);
+    trie_key = lookup_key(6'd44, 12'h78a, 48'h0200_0000_0044, 32'h0a02_0304);
+    double_key = lookup_key(6'd45, 12'h78b, 48'h0200_0000_0045, 32'hc0a8_0005);
+
+    cpu.clear();
+    expect_write("arm MAC", ERROR_INJECT, 32'h8000_0501, STATUS_DONE);
+    expect_read("ERROR_INJECT armed", ERROR_INJECT, 32'h8000_0501);
+    cpu.add_mac_insert(12'h123, 48'h0200_1234_5678, 16'h5151);
+    expect_last("MAC insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_read("ERROR_INJECT after the MAC write", ERROR_INJECT, plant("register_value") ? 32'h8000_0501 : 32'h0000_0501);
+    expect_write("arm VLAN", ERROR_INJECT, 32'h8000_0300, STATUS_DONE);
+    cpu.add_vlan_write(12'h456, 1'b1, 16'h7777);
+    expect_last("VLAN write", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm record", ERROR_INJECT, 32'h8000_0203, STATUS_DONE);
+    cpu.add_prefix_insert(6'd16, 32'h0a01_0000, 16'h8888);
+    expect_last("prefix insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm trie", ERROR_INJECT, 32'h8000_0102, STATUS_DONE);
+    cpu.add_prefix_insert(6'd16, 32'h0a02_0000, 16'h9999);
+    expect_last("prefix insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_read("ERROR_INJECT disarmed", ERROR_INJECT, 32'h0000_0102);
+    run_checks(ok);
+
+    side_a.key_pool = '{mac_key, vlan_key, record_key, trie_key};
+    side_b.key_pool = side_a.key_pool;
+    side_a.clear_expected();
+    side_a.expect_tag(mac_key, 16'h5151, 3'd3);
+    side_a.expect_tag(vlan_key, 16'h7777, 3'd2);
+    side_a.expect_tag(record_key, 16'h8888, 3'd4);
+    side_a.expect_tag(trie_key, 16'h9999, 3'd4);
+    side_b.clear_expected();
+    for (int i = 0; i < side_a.expected_key.size(); i++)
+      side_b.copy_expected(side_a.expected_key[i], side_a.expected_outcome[i]);
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    log_lookups(1'b1);
+    resume_traffic();
+    #5000;
+    pause_traffic();
+    for (int t = 0; t < 4; t++) begin
+      read_one(ECC_COUNT + 16'(16 * t), value);
+      if (value[15:0] == 16'h0 || value[31:16] != 16'h0)
+        tb_error($sformatf("ECC_COUNT %0d reads %h after lookups of a word with one flipped bit", t, value));
+      read_one(ECC_ADDRESS + 16'(16 * t), value);
+      if (value[31])
+        tb_error($sformatf("ECC_ADDRESS %0d reads %h, marked uncorrectable", t, value));
+    end
+
+    cpu.clear();
+    expect_write("arm MAC twice", ERROR_INJECT, 32'h8089_0501, STATUS_DONE);
+    cpu.add_mac_insert(12'h78b, 48'h0200_0000_0045, 16'h6262);
+    expect_last("MAC insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_read("ERROR_INJECT after the MAC write", ERROR_INJECT, 32'h0089_0501);
+    run_checks(ok);
+    side_a.key_pool = '{double_key};
+    side_b.key_pool = side_a.key_pool;
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.expect_tag(double_key, 16'h0000, 3'd7);
+    side_b.expect_tag(double_key, 16'h0000, 3'd7);
+    resume_traffic();
+    #5000;
+    pause_traffic();
+    read_one(ECC_COUNT + 16'd16, value);
+    if (value[31:16] == 16'h0)
+      tb_error($sformatf("ECC_COUNT 1 reads %h after lookups of a word with two flipped bits", value));
+    read_one(ECC_ADDRESS + 16'd16, value);
+    if (!value[31])
+      tb_error($sformatf("ECC_ADDRESS 1 reads %h, not marked uncorrectable", value));
+    if (side_a.expected_checked == 0 || side_b.expected_checked == 0)
+      tb_error("no lookup of the loaded keys was compared");
+    log_lookups(1'b0);
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    end_test();
+  endtask
+
+  // Hit counts of one binding, counted on the side that looked it up. Counters are 8 bits a lane and
+  // saturate, and an insert sets them to 1.
+  function automatic logic [15:0] saturated(input logic [15:0] base, input int hits);
+    return base + hits > 255 ? 16'd255 : base + 16'(hits);
+  endfunction
+
+  task automatic count_hits(input descriptor_t key, input logic [15:0] tag, input logic [2:0] source,
+                            output int sent_a, output int sent_b);
+    side_a.key_pool = '{key};
+    side_b.key_pool = '{key};
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.expect_tag(key, tag, source);
+    side_b.expect_tag(key, tag, source);
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    log_lookups(1'b1);
+    sent_a = side_a.descriptors_sent;
+    side_a.traffic_enabled = 1'b1;
+    #2000;
+    side_a.traffic_enabled = 1'b0;
+    #2500;
+    sent_a = side_a.descriptors_sent - sent_a;
+    sent_b = side_b.descriptors_sent;
+    side_b.traffic_enabled = 1'b1;
+    #1000;
+    side_b.traffic_enabled = 1'b0;
+    #2500;
+    sent_b = side_b.descriptors_sent - sent_b;
+    log_event("quiet");
+    if (side_a.expected_checked == 0 || side_b.expected_checked == 0)
+      tb_error("no lookup of the key was compared");
+  endtask
+
+  task automatic end_hits();
+    log_lookups(1'b0);
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.tables_empty = 1'b1;
+    side_b.tables_empty = 1'b1;
+    resume_traffic();
+    #(traffic_time);
+    quiesce();
+  endtask
+
+  task automatic hit_counts();
+    bit ok;
+    logic [31:0] base;
+    int sent_a, sent_b;
+    start_test("hit_counts");
+    pause_traffic();
+    cpu.clear();
+    cpu.add_mac_insert(12'h321, 48'h0200_0000_0321, 16'h1111);
+    expect_last("MAC insert", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0321);
+    expect_last("hit count after the insert", STATUS_DONE, 32'h0001_0001, 32'hffff_ffff);
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0322);
+    expect_last("hit count of a key not held", STATUS_NOT_FOUND, 32'h0, 32'hffff_ffff);
+    run_checks(ok);
+    base = cpu.last_data(1);
+
+    count_hits(lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a03_0001), 16'h1111, 3'd3, sent_a, sent_b);
+    cpu.clear();
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0321);
+    expect_last("hit count", STATUS_DONE, {saturated(base[31:16], sent_a),
+                saturated(base[15:0], sent_b + int'(plant("hit_count")))}, 32'hffff_ffff);
+    cpu.add_hit_write(12'h321, 48'h0200_0000_0321, 8'h05);
+    expect_last("hit count write", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0321);
+    expect_last("hit count after the write", STATUS_DONE, 32'h0005_0005, 32'hffff_ffff);
+    cpu.add_hit_write(12'h321, 48'h0200_0000_0322, 8'h05);
+    expect_last("hit count write of a key not held", STATUS_NOT_FOUND, 32'h0, 32'h0);
+    cpu.add_mac_insert(12'h321, 48'h0200_0000_0321, 16'h1112);
+    expect_last("insert of the held key", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0321);
+    expect_last("hit count after the tag rewrite", STATUS_DONE, 32'h0001_0001, 32'hffff_ffff);
+    cpu.add_mac_delete(12'h321, 48'h0200_0000_0321);
+    expect_last("MAC delete", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_hit_read(12'h321, 48'h0200_0000_0321);
+    expect_last("hit count after the delete", STATUS_NOT_FOUND, 32'h0, 32'hffff_ffff);
+    run_checks(ok);
+    $display("%0.3f ns test hit_counts: %0d lookups on side A and %0d on side B", $realtime, sent_a, sent_b);
+    end_hits();
+    end_test();
+  endtask
+
+  task automatic prefix_hit_counts();
+    bit ok;
+    logic [31:0] base;
+    int sent_a, sent_b;
+    start_test("prefix_hit_counts");
+    pause_traffic();
+    cpu.clear();
+    cpu.add_prefix_insert(6'd24, 32'h0a03_0000, 16'h2222);
+    expect_last("prefix insert", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_prefix_hit_read(6'd24, 32'h0a03_0000);
+    expect_last("prefix hit count", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_prefix_hit_read(6'd25, 32'h0a03_0000);
+    expect_last("hit count of a prefix not held", STATUS_NOT_FOUND, 32'h0, 32'hffff_ffff);
+    run_checks(ok);
+    base = cpu.last_data(1);
+    count_hits(lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a03_0001), 16'h2222, 3'd4, sent_a, sent_b);
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd24, 32'h0a03_0000);
+    expect_last("prefix hit count", STATUS_DONE, {saturated(base[31:16], sent_a), saturated(base[15:0], sent_b)},
+                32'hffff_ffff);
+    cpu.add_prefix_hit_write(6'd24, 32'h0a03_0000, 8'hff);
+    expect_last("prefix hit count write", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_prefix_hit_read(6'd24, 32'h0a03_0000);
+    expect_last("prefix hit count", STATUS_DONE, 32'h00ff_00ff, 32'hffff_ffff);
+    run_checks(ok);
+    end_hits();
+    end_test();
+  endtask
+
+  // each domain reset through RESET_REQUEST; the answer to a frame that resets the core or an RGMII domain
+  // can be lost
+  task automatic reset_request();
+    bit ok, running;
+    real took, moment;
+    int outcome;
+    logic [15:0] number;
+    logic [31:0] value;
+    start_test("reset_request");
+    for (int which = RX_A; which <= RGMII_TX; which++) begin
+      if (which == RX_A || which == TX_A || which == CORE)
+        side_a.begin_outage();
+      if (which == RX_B || which == TX_B || which == CORE)
+        side_b.begin_outage();
+      if (which == TX_A)
+        side_a.realign_on_training = 1'b1;
+      if (which == TX_B)
+        side_b.realign_on_training = 1'b1;
+      mark_answers();
+      cpu.clear();
+      cpu.add_write(RESET_REQUEST, 32'(1 << which));
+      number = cpu.next_frame;
+      moment = $realtime;
+      cpu.send_as(number, 1'b0);
+      if (which == CORE || which == RGMII_RX || which == RGMII_TX) begin
+        cpu.forgive_before(moment + 1.0);
+        phy.loss_start = moment;
+        phy.loss_end = moment + 20000.0;
+        #20000;
+      end else
+        cpu.wait_answer(number, outcome);
+      case (which)
+        RX_A: expect_retrain(0, $realtime);
+        RX_B: expect_retrain(1, $realtime);
+        TX_A, TX_B, CORE: begin
+          wait_running(which == TX_B ? 1 : 0, 150000.0, ok, took);
+          if (!ok)
+            tb_error("side not running after the reset");
+          if (which == CORE) begin
+            wait_running(1, 150000.0, ok, took);
+            if (!ok)
+              tb_error("side B not running after the reset");
+          end
+        end
+        default: ;
+      endcase
+
+      // the stored answer of the frame that reset the transmit domain is sent again for its repeat, and the
+      // reset is not requested a second time
+      if (which == RGMII_TX) begin
+        cpu.send_as(number, 1'b0);
+        cpu.wait_answer(number, outcome);
+        if (outcome != cpu.OUTCOME_REPEAT)
+          tb_error($sformatf("repeat of the frame that reset the RGMII transmit domain answered with outcome %0d",
+                             outcome));
+        if (dut.rgmii_tx_reset !== 1'b0)
+          tb_error("the repeat reset the RGMII transmit domain again");
+      end
+
+      // the receive reset starts the frame sequence again at 0; the others keep it
+      cpu.next_frame = which == RGMII_RX ? 16'd0 : number + 16'd1;
+      read_one(RESET_STATE, value);
+      if (value != RESET_STATE_RUNNING)
+        tb_error($sformatf("RESET_STATE %h after the reset of domain %0d", value, which));
+      #2500;
+      side_a.end_outage();
+      side_b.end_outage();
+      side_a.realign_on_training = 1'b0;
+      side_b.realign_on_training = 1'b0;
+      #5000;
+    end
+    quiesce();
+    end_test();
+  endtask
+
+  // Link losses on one side while the tables hold bindings of every source, loaded through the RGMII pins
+  // with lookups running. The first command of the load sets a nonzero default tag, which every status slot
+  // and error result of the outages must carry.
+  task automatic load_tables(output bit ok);
+    string path;
+    ok = 1'b1;
+    if (!$value$plusargs("load_commands=%s", path)) begin
+      tb_error("+load_commands=FILE is required");
+      ok = 1'b0;
+    end else
+      read_storm(path, ok);
+    if (ok && !$value$plusargs("load_pool=%s", path)) begin
+      tb_error("+load_pool=FILE is required");
+      ok = 1'b0;
+    end else if (ok)
+      read_pool(path, ok);
+    if (ok && events_log == 0) begin
+      tb_error("+events=FILE is required");
+      ok = 1'b0;
+    end
+    if (!ok)
+      return;
+
+    pause_traffic();
+    for (int i = 0; i < storm_pool.size(); i++) begin
+      side_a.key_pool.push_back(storm_pool[i]);
+      side_b.key_pool.push_back(storm_pool[i]);
+    end
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    side_a.lookup_budget = LOOKUP_BUDGET;
+    side_b.lookup_budget = LOOKUP_BUDGET;
+    side_a.since_hole = 0;
+    side_b.since_hole = 0;
+    log_lookups(1'b1);
+    commands_mark = core_commands;
+    results_mark = core_results;
+    storm_number = cpu.next_frame;
+    storm_active = 1'b1;
+    resume_traffic();
+    #1000;
+    storm_frames("load");
+    storm_active = 1'b0;
+    cpu.next_frame = storm_number;
+
+    if (side_a.default_tag == 16'h0 || side_b.default_tag == 16'h0)
+      tb_error("the load left the default tag at 0");
+    if (plant("default_tag"))
+      side_a.default_tag = side_a.default_tag ^ 16'h0001;
+  endtask
+
+  localparam int LOSS_CLOCK_DROP = 0;
+  localparam int LOSS_CLOCK_STUCK = 1;
+  localparam int LOSS_BIT_SLIP = 2;
+  localparam int LOSS_SYNC = 3;
+
+  task automatic link_loss(input int side, input int kind);
+    real cause_end, dropped;
+    string name;
+    int status_mark;
+    name = side == 0 ? "a" : "b";
+    status_mark = side == 0 ? side_a.status_defaults : side_b.status_defaults;
+    #2500;
+    if (side == 0)
+      side_a.begin_outage();
+    else
+      side_b.begin_outage();
+    case (kind)
+      LOSS_CLOCK_DROP, LOSS_CLOCK_STUCK: begin
+        if (side == 0) begin
+          side_a.stopped_level = kind == LOSS_CLOCK_STUCK;
+          #(side_a.bit_time[(side_a.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+          side_a.clock_enabled = 1'b0;
+          #2000;
+          side_a.clock_enabled = 1'b1;
+        end else begin
+          side_b.stopped_level = kind == LOSS_CLOCK_STUCK;
+          #(side_b.bit_time[(side_b.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+          side_b.clock_enabled = 1'b0;
+          #2000;
+          side_b.clock_enabled = 1'b1;
+        end
+      end
+      LOSS_BIT_SLIP:
+        if (side == 0)
+          side_a.lane_offset[5] = side_a.lane_offset[5] + 1;
+        else
+          side_b.lane_offset[9] = side_b.lane_offset[9] + 1;
+      default:
+        if (side == 0)
+          side_a.corrupt_syncs = 2;
+        else
+          side_b.corrupt_syncs = 2;
+    endcase
+    cause_end = $realtime;
+    log_event({"link ", name, " retrain"});
+    mark_answers();
+    expect_retrain(side, cause_end);
+    if ((side == 0 ? side_a.status_defaults : side_b.status_defaults) == status_mark)
+      tb_error("no packet was given the default tag by a status slot");
+    #2500;
+    if (side == 0)
+      side_a.end_outage();
+    else
+      side_b.end_outage();
+    #(traffic_time);
+  endtask
+
+  task automatic loaded_recovery(input string name, input int side);
+    bit ok;
+    logic [31:0] value;
+    start_test(name);
+    load_tables(ok);
+    if (ok) begin
+      link_loss(side, LOSS_CLOCK_DROP);
+      link_loss(side, LOSS_CLOCK_STUCK);
+      link_loss(side, LOSS_BIT_SLIP);
+      link_loss(side, LOSS_SYNC);
+      quiesce();
+      cpu.clear();
+      expect_read("LINK_STATE A", LINK_STATE, LINK_RUNNING);
+      expect_read("LINK_STATE B", LINK_STATE + 16'd32, LINK_RUNNING);
+      expect_read("RETRAINS", RETRAINS + 16'(32 * side), 32'd4);
+      expect_read("RETRAINS of the other side", RETRAINS + 16'(32 * (1 - side)), 32'd0);
+      expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'(side_b.default_tag));
+      run_checks(ok);
+      close_log();
+    end
+    end_test();
+  endtask
+
+  // the ECC counts at the end, and every answer before the log ends
+  task automatic close_log();
+    side_a.traffic_enabled = 1'b0;
+    side_b.traffic_enabled = 1'b0;
+    #2500;
+    log_lookups(1'b0);
+    side_a.lookup_budget = -1;
+    side_b.lookup_budget = -1;
+    wait_answers(100000.0);
+    log_event($sformatf("counters vlan %0d %0d", dut.core.ecc_corrected[0], dut.core.ecc_uncorrectable[0]));
+    log_event($sformatf("counters mac %0d %0d", dut.core.ecc_corrected[1], dut.core.ecc_uncorrectable[1]));
+    log_event($sformatf("counters trie %0d %0d", dut.core.ecc_corrected[2], dut.core.ecc_uncorrectable[2]));
+    log_event($sformatf("counters record %0d %0d", dut.core.ecc_corrected[3], dut.core.ecc_uncorrectable[3]));
+    $fclose(events_log);
+    events_log = 0;
+    phy.log_file = 0;
+    side_a.traffic_enabled = 1'b1;
+    side_b.traffic_enabled = 1'b1;
+  endtask
