@@ -16,6 +16,8 @@ lane B front end       right of the middle, upper half        between receiver B
 trie RAMs              middle of block RAM rows 46 and 70     read by both lanes, each depth beside the next
 MAC RAMs               block RAM row 22 (RAMs 0 to 9) and     read by both lanes on their own ports, spread so
                        the middle of row 82 (RAMs 10, 11)     that their decoders do not crowd one region
+hash matrix and trees  between the trie rows, columns 24 to   one block of dense wiring with narrow buses, kept
+                       80 of tile rows 48 to 66               off the MAC decoders over row 22
 lane merges            left and right of the middle, lower    between the tables and the transmitters
                        half
 RGMII endpoint         top edge, bank 1                       RGMII pins and the PHY clock input
@@ -48,6 +50,14 @@ expected to be the hardest part of timing closure. To keep the wide words local,
 compare of each way are placed beside its blocks, once for each lane, and only the hit flags and tags travel
 to the lane's merge.
 
+The MAC hash is programmable. Each of its 30 rows of 60 bits gives one bucket bit, the parity of the key
+masked by the row. Three trees evaluate it, one for each lane and one in the MAC planner for the residents it
+moves, about 1,300 LUTs each, and each tree reads all 1,800 matrix flops. The matrix and the trees form one
+block of dense wiring. Left to the placer, that block sits over row 22 among the MAC decoders, where it
+carried a third of the wires that router2 left overused (``runs/image-congestion``). ``flow/pre_place.py``
+confines it to columns 24 to 80 of tile rows 48 to 66, between the trie rows, where little else is routed. A
+tree takes a 60-bit key and gives 30 bucket bits, so only these narrow buses cross to row 22.
+
 Runs
 ----
 
@@ -62,4 +72,6 @@ most of them into the middle of row 22, and the MAC decoders, the hash logic and
 planner met in one region above the middle of the die that router1 could not clear in two hours
 (``runs/image-first-pnr``). Fixing the MAC blocks along row 22 let the same design route in 80 minutes.
 Splitting the MAC RAMs evenly between rows 22 and 82, or confining the update engine to the lower half of
-the die, gave lower estimates of the core clock after placement.
+the die, gave lower estimates of the core clock after placement. The netlist with the fixes of that run
+still did not route, because the hash matrix and its trees sat in the same band over row 22. With them
+confined between the trie rows, seed 1 routed in 67 minutes and met every clock (``runs/image-congestion``).

@@ -1,0 +1,71 @@
+import re
+
+# the hash matrix and the three trees that read it (both lanes and the mac planner) go into the free band
+# between the trie rows at tile rows 46 and 70; left to the placer they gather over the mac rams of row 22,
+# among the mac decoders, and that band cannot be routed
+REGION = (24, 48, 80, 66)
+
+# the trees are found from the flops they feed, because synthesis names the matrix flops after whatever
+# logic they drive; the lane key flops feed the trees too and stay free
+TREE_OUTPUTS = re.compile(r'core\.(lookup\.hash_part|updates\.mac_plan\.resident_bucket)\[\d+\]')
+TREE_PREFIXES = ('core.lookup.hash_part', 'core.updates.mac_plan.hash')
+KEY_PREFIX = 'core.lookup.key'
+FLOPS = ('TRELLIS_FF', 'DP16KD', 'TRELLIS_IO', 'TRELLIS_RAMW')
+CLOCKS = ('CLK', 'LSR', 'WCK')
+KINDS = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW')
+MINIMUM_CELLS = 5000
+
+
+def output_net(cell):
+    for name, port in cell.ports:
+        if port.net is not None and str(port.type).endswith('OUT'):
+            return port.net.name
+    return ''
+
+
+def fan_in(seeds):
+    # the combinational cone behind the seeds and the flops at its inputs
+    logic = set()
+    flops = set()
+    stack = list(seeds)
+    while stack:
+        cell = stack.pop()
+        for name, port in cell.ports:
+            if port.net is None or str(port.type).endswith('OUT') or name in CLOCKS:
+                continue
+            driver = port.net.driver.cell
+            if driver is None or driver.name in logic or driver.name in flops:
+                continue
+            if driver.type in FLOPS:
+                flops.add(driver.name)
+            else:
+                logic.add(driver.name)
+                stack.append(driver)
+    return logic, flops
+
+
+# the cell map's iterator has no __iter__, so it is walked by plain loops and never by a comprehension
+seeds = []
+named = set()
+for name, cell in ctx.cells:
+    if cell.type == 'TRELLIS_FF' and TREE_OUTPUTS.fullmatch(output_net(cell)):
+        seeds.append(cell)
+    if cell.type in KINDS and name.startswith(TREE_PREFIXES):
+        named.add(name)
+
+logic, sources = fan_in(seeds)
+matrix = set()
+for name in sources:
+    cell = ctx.cells[name]
+    if cell.type == 'TRELLIS_FF' and not output_net(cell).startswith(KEY_PREFIX):
+        matrix.add(name)
+members = {cell.name for cell in seeds} | logic | matrix | named
+
+if len(members) < MINIMUM_CELLS:
+    raise SystemExit(f'pre_place: the hash trees matched {len(members)} cells, fewer than {MINIMUM_CELLS}')
+
+ctx.createRectangularRegion('hash', *REGION)
+for name in members:
+    ctx.constrainCellToRegion(name, 'hash')
+print(f'pre_place: {len(members)} hash cells in tiles {REGION}, {len(seeds)} tree outputs, {len(matrix)} flops '
+      f'at their inputs')
