@@ -54,20 +54,31 @@ class Scoreboard:
         self.results[lane].append(result)
         return result
 
+    def latest(self, lane, sequence):
+        # sequences wrap after 512 entries, and fewer than that are ever logged beyond a record's point, so the
+        # last pending entry of a sequence is the one a record names
+        index = None
+        for number, entry in enumerate(self.pending[lane]):
+            if entry.sequence == sequence:
+                index = number
+        return index
+
     def advance(self, lane, sequence):
         # issue up to the lookup the record names; none means nothing issued since reset
         if sequence is None:
             if self.last[lane] is not None:
                 raise OrderError(f"lane {lane} record says nothing issued, but {self.last[lane]} was")
             return
-        while self.last[lane] != sequence:
-            if not self.pending[lane]:
+        index = self.latest(lane, sequence)
+        if index is None:
+            if self.last[lane] != sequence:
                 raise OrderError(f"lane {lane} record {sequence} is ahead of the accepted entries")
+            return
+        for _ in range(index + 1):
             self.issue(lane)
 
     def locate(self, record):
-        # a record may lie behind the lookups already issued, and since sequences wrap the nearer of an issued and
-        # a pending lookup is taken
+        # a record may lie behind the lookups already issued
         positions = []
         for lane in range(LANES):
             sequence = record[lane]
@@ -76,9 +87,9 @@ class Scoreboard:
                 continue
             behind = next((back for back, (_, value) in enumerate(reversed(self.history[lane]))
                            if value == sequence), None)
-            ahead = next((index + 1 for index, entry in enumerate(self.pending[lane]) if entry.sequence == sequence),
-                         None)
-            if ahead is not None and (behind is None or ahead < behind):
+            # the most recently logged entry of the sequence is the one named, pending before issued
+            ahead = self.latest(lane, sequence)
+            if ahead is not None:
                 self.advance(lane, sequence)
                 behind = 0
             if behind is None:
