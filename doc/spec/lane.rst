@@ -74,9 +74,12 @@ Cycle          Work
 9              hit counter written
 1 to 67        trie walk, depth ``d`` addressed in cycle ``2d + 1`` and corrected in ``2d + 3``
 67             leaf corrected, prefix record addressed with the best match, VLAN entry addressed
+68             prefix hit counters addressed with the record's index
 69             record and VLAN entry corrected, port table read, sources registered
 70             precedence merge
 71             result at the outputs
+72             prefix hit counter of the record changed if the IPv4 source hit
+73             prefix hit counter written
 =============  ==============================================================================================
 
 Every block RAM uses its output register (``REGMODE OUTREG``), so a word addressed in cycle ``c`` is at the
@@ -157,11 +160,18 @@ Input                           Cycle   Use
                                         hole
 ``hole_count_value``,           8       value written, RAM whose counter is copied
 ``hole_count_source``
+``hole_prefix_count_select``,   68      ``hole_prefix_count_address`` replaces the record index for the
+``hole_prefix_count_address``           prefix hit counters of both lanes
+``hole_prefix_count_write``,    72      writes ``hole_prefix_count_value`` to that record's counter on both
+``hole_prefix_count_value``             lanes
 ==============================  ======  ====================================================================
 
 Words are written as stored, check bits included, so the update engine encodes them and applies
 ``ERROR_INJECT``. Without a select, a hole walks the trie and hashes the key exactly as a lookup does, so a
-planning hole with the key of a prefix or a binding in ``hole_key[0]`` returns the words on its path. Every
+planning hole with the key of a prefix or a binding in ``hole_key[0]`` returns the words on its path. A hole's
+walk stops taking best matches below the depth in the port field of its key, so a planning hole with a prefix
+and its length there addresses the prefix hit counters of that prefix's record when it is held. The indices
+read along the path do not depend on the port field. Every
 input is ignored outside its cycle, and in a cycle without a hole at that stage.
 
 The update engine must keep to these rules:
@@ -184,23 +194,25 @@ Every read is valid in the cycle given below, and the outputs hold it until the 
 stage. A read word is corrected as for a lookup and carries its status (0 clean, 1 corrected, 2
 uncorrectable). Reads by a hole are not counted in ``ECC_COUNT``.
 
-=========================  ======  ==========================================================================
-Output                     Cycle   Contents
-=========================  ======  ==========================================================================
-``hole_mac_valid``         8       a hole's MAC reads are presented
-``hole_bucket_read[p]``    8       the three buckets read by port ``p``
-``hole_mac_read[p][r]``    8       ``mac_read_t`` of RAM ``r = 4m + w``: status, 82 data bits
-``hole_node_valid[d]``     2d + 4  a hole's depth ``d`` reads are presented
-``hole_node_read[p][d]``   2d + 4  ``node_read_t``: index read, status, 33 data bits (a leaf in the node
-                                   format, prefix id in 31:22 and its valid bit in 32)
-``hole_done``              71      the hole leaves the pipeline, with the reads below
-``hole_record_read[p]``    71      ``record_read_t``: address read, status, 18 data bits
-``hole_vlan_read[p]``      71      ``entry_read_t``: status, 18 data bits
-``hole_port_read[p]``      71      port entry of ``hole_key[p]``, 17 bits (0 for ports 48 to 63)
-``hole_count_valid``       9       a hole's hit counter reads are presented
-``hole_count_read[l][r]``  9       lane ``l``'s hit counter of the slot of RAM ``r`` in the bucket read,
-                                   before the hole's own change
-=========================  ======  ==========================================================================
+===========================  ======  ==========================================================================
+Output                       Cycle   Contents
+===========================  ======  ==========================================================================
+``hole_mac_valid``           8       a hole's MAC reads are presented
+``hole_bucket_read[p]``      8       the three buckets read by port ``p``
+``hole_mac_read[p][r]``      8       ``mac_read_t`` of RAM ``r = 4m + w``: status, 82 data bits
+``hole_node_valid[d]``       2d + 4  a hole's depth ``d`` reads are presented
+``hole_node_read[p][d]``     2d + 4  ``node_read_t``: index read, status, 33 data bits (a leaf in the node
+                                     format, prefix id in 31:22 and its valid bit in 32)
+``hole_done``                71      the hole leaves the pipeline, with the reads below
+``hole_record_read[p]``      71      ``record_read_t``: address read, status, 18 data bits
+``hole_vlan_read[p]``        71      ``entry_read_t``: status, 18 data bits
+``hole_port_read[p]``        71      port entry of ``hole_key[p]``, 17 bits (0 for ports 48 to 63)
+``hole_count_valid``         9       a hole's hit counter reads are presented
+``hole_count_read[l][r]``    9       lane ``l``'s hit counter of the slot of RAM ``r`` in the bucket read,
+                                     before the hole's own change
+``hole_prefix_count_read``   73      lane ``l``'s prefix hit counter of the record addressed in cycle 68,
+``[l]``                              before the hole's own change
+===========================  ======  ==========================================================================
 
 The index returned at each depth is the one read, either the walk's child index or the selected one. The
 index of depths below 10 is as presented, and only its low ``d`` bits address the level.
@@ -229,6 +241,14 @@ counter per sub-table, which is all that a move needs (the resident's new slot a
 in different sub-tables).
 
 The counters are cleared with the tables after a core reset, by the clearing slots in cycle 9.
+
+Each lane keeps an 8-bit hit counter for every prefix record as well, in one more ``lookup_count`` of one
+1K x 18 block per lane. The record index that addressed the record in cycle 67 is registered and addresses the
+counters in cycle 68, after the hole's select, so the leaf's correction does not also drive the counter block.
+The counter is changed in cycle 72, when a lookup whose IPv4 source hit (walk without an uncorrectable node, a
+best match, a readable and valid record) adds one, and written in cycle 73. A hole reads the record's counters
+in the same cycles and may write them. The lay-over of missed writes is the one of the MAC counters, four
+cycles from address to change, and the clearing slots clear these counters in cycle 72.
 
 The counter is 8 bits wide because the hit count write sets one byte on both lanes, and a wider counter
 would hold values that no write can set and double the blocks. Aging needs only zero or not zero, and a
@@ -280,21 +300,23 @@ Resources and timing
 
 The core was synthesized alone (``read_slang`` and ``synth_ecp5 -top lookup_core``, yosys 0.69) and placed and
 routed out of context (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100
---placer static``, nextpnr 0.11.1) on seeds 1, 2 and 3, on the working tree of 21 December 2026 with the hit
-counters. The ``-nowidelut`` count maps every multiplexer into LUT4. The figures without the counters are those
-recorded for the last commit, except its ``-nowidelut`` count, which was taken in the same way.
+--placer static``, nextpnr 0.11.1) on seeds 1, 2 and 3, on the working tree of 22 December 2026 with the MAC
+and prefix hit counters. The ``-nowidelut`` count maps every multiplexer into LUT4. The figures without the
+counters are those recorded for the commit before them, except its ``-nowidelut`` count, which was taken in the
+same way.
 
 ======================  ==========  ==========  ===========================================================
 Resource                Used        Before      Note
 ======================  ==========  ==========  ===========================================================
-LUT4 (synthesis)        30,817      28,329      MAC 8,634 and trie levels about 9,100 before the counters,
+LUT4 (synthesis)        30,930      28,329      MAC 8,634 and trie levels about 9,100 before the counters,
                                                 error counters 2,442
-PFUMX and L6MUX21       5,312       4,665       wide multiplexers beside the LUT4
-LUT4, ``-nowidelut``    27,522      25,512      the hit counters take about 2,000
-TRELLIS_COMB (placed)   33,623      30,847      40 % of the device
-TRELLIS_FF              29,188      27,813      35 %, mostly pipeline and hole read registers
+PFUMX and L6MUX21       5,301       4,665       wide multiplexers beside the LUT4
+LUT4, ``-nowidelut``    27,861      25,512      the hit counters take about 2,300
+TRELLIS_COMB (placed)   33,760      30,847      40 % of the device
+TRELLIS_FF              29,532      27,813      35 %, mostly pipeline and hole read registers
 TRELLIS_DPR16X4         390         390         trie depths 1 to 7 and the port table, both copies
-DP16KD                  153         141         73 %, all with ``REGMODE OUTREG``, 12 for the hit counters
+DP16KD                  155         141         75 %, all with ``REGMODE OUTREG``, 12 for the MAC hit
+                                                counters and 2 for the prefix hit counters
 ======================  ==========  ==========  ===========================================================
 
 The walk's LUT count is close to the estimate of the design review (10,500 for both trie walkers), and the
@@ -303,14 +325,15 @@ MAC logic is above its 6,900 because every one of the 24 words has its own decod
 =============  ===========  ===========  ==========================================================
 Seed           Fmax         Before       Critical path
 =============  ===========  ===========  ==========================================================
-1              106.7 MHz    111.8 MHz    depth 22 block, lane B decoder, depth 23 address
-2              107.7 MHz    104.4 MHz    depth 17 block, lane A decoder, depth 18 address
-3              106.7 MHz    111.9 MHz    depth 19 block, lane B decoder, depth 20 address (row 46 to 70)
+1              108.8 MHz    111.8 MHz    depth 19 block, lane B decoder, depth 20 address
+2              107.7 MHz    104.4 MHz    depth 11 block, lane B decoder, depth 12 address
+3              108.1 MHz    111.9 MHz    depth 15 block, lane B decoder, depth 16 address
 =============  ===========  ===========  ==========================================================
 
 The hit counters are not on any critical path. Their change in cycle 8 starts from registers, because an
 earlier cut that selected the counter by the index of the matching way and laid the missed writes over the
-word in the same cycle reached only 75 to 82 MHz after placement, and it was not routed.
+word in the same cycle reached only 75 to 82 MHz after placement, and it was not routed. The prefix counters
+take their address from a register for the same reason, a cycle after the record.
 Every seed meets 100 MHz, a third above the core clock. Five changes decided this, each after a run that
 showed its path. The correctable syndromes are a table rather than the OR of every flip signal, which took
 3,800 LUT4 out of the MAC logic and shortened the status logic of every decoder. The syndrome is summed in

@@ -338,6 +338,10 @@ prefix update, uncorrectable node on path   1        no            error       t
 hit count read, key held                    1        no            done        3 buckets and counters
 hit count write, key held                   2        yes           done        3 buckets
 hit count read or write, key not held       1        no            not found   3 buckets
+prefix hit count read, prefix held          1        no            done        the path and counters
+prefix hit count write, prefix held         2        yes           done        the path
+prefix hit count, prefix not held           1        no            not found   the path
+prefix hit count, uncorrectable node        1        no            error       the path
 hash row or ``ERROR_INJECT`` write          0        no            done
 ==========================================  =======  ============  ==========  =========================
 
@@ -354,7 +358,16 @@ writes a binding sets both lanes' counts of its slot to one, also when it only r
 the resident's counts to its new slot and sets the new binding's to one. A delete, an aging delete and a scrub
 read set them to zero (the scrub read after reading them), and a hit count write sets both to its byte. A hit
 count read answers with the counts as they were at its planning hole, lane A in bits 31:16 and lane B in 15:0.
-A core reset clears every count. Prefix records have no counts, and hit count commands of kind 1 are refused.
+A core reset clears every count.
+
+Each lane also counts, for every prefix record, the lookups whose IPv4 source hit with that record, that is the
+record of the longest prefix held on the walk, readable and valid, whatever the precedence. These counts follow
+the same rules: 8 bits that stop at 255, issue order with the updates, one after an insert that writes the
+prefix (also a tag rewrite), zero after its delete and the byte of a hit count write of kind 1. The prefix of a
+hit count command of kind 1 is given as in a prefix delete, and it is held when its own node at its length has
+a valid prefix. A hit count read of kind 1 is planned only after every earlier prefix update has been written,
+so the counts it reads at its planning hole include the effect of every earlier command. The prefix records
+are not scrubbed, so their counts serve the hit count commands only and no prefix is aged.
 
 MAC insert
 ~~~~~~~~~~

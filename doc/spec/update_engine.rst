@@ -73,7 +73,7 @@ default tag         7       ``tag``
 precedence          8       ``tag[11:0]``
 hash row write      9       row in ``vlan[4:0]``, ``HASH_HIGH`` in ``flag``, value in ``mac[31:0]``
 error injection     10      the ``ERROR_INJECT`` value in ``mac[31:0]``, armed when bit 31 is set
-hit count read      11      kind in ``flag`` (0 MAC), key as in the MAC delete
+hit count read      11      kind in ``flag`` (0 MAC, 1 prefix), key as in the MAC or the prefix delete
 hit count write     12      as the read, the byte for both lanes in ``tag[7:0]``
 write-back          13      the scrubber's, slot in ``mac[13:0]``, refused from the FIFO
 aging delete        14      the scrubber's, key as in the MAC delete, refused from the FIFO
@@ -85,9 +85,10 @@ The status code follows the management chapter: 0 done, 1 not found, 2 table ful
 took, which is the hole count of the lookup chapter's table. A command with a write hole reports its status
 in the cycle after the hole, with ``issued`` and ``last_sequence`` as ``lookup_core`` presented them in the
 hole's issue cycle. A hit count read writes nothing and reports in the cycle after its completion, with the
-record of its planning hole and its counts in ``data`` (lane A in bits 31:16, lane B in 15:0). Hit count
-commands of kind 1 (prefix records) are refused, because the prefix record counters are not built. The
-scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
+record of its planning hole and its counts in ``data`` (lane A in bits 31:16, lane B in 15:0), which are zero
+when the key is not held. A hit count command of kind 1 is a prefix plan: the trie unit walks its prefix like a
+delete's and decides held, not held or error, and a write that finds the prefix writes the record's counters in
+its write hole and nothing else. The scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
 written, and it is accepted only if no binding is held after the earlier commands.
 
 Hole scheduling
@@ -105,7 +106,10 @@ may take a hole the engine chooses, in this order:
 A planning hole of a MAC command is held back while a MAC plan ahead of it is undecided or a MAC entry is not
 yet written. A planning hole of a prefix command is held back only while two earlier prefix updates are pending
 (an undecided plan or an unwritten entry each), so one prefix plan can read the trie while the prefix update
-ahead of it is still being walked or waits for its write hole. Plans of different tables overlap, so a MAC
+ahead of it is still being walked or waits for its write hole. A prefix hit count read is the exception. It is
+marked ordered as it leaves the FIFO and held back, like a MAC plan, while any earlier prefix plan is undecided
+or a prefix entry is unwritten, because it reads the counters in its planning hole and the trie unit can lay an
+earlier update over the walk but not over the counters. Plans of different tables overlap, so a MAC
 command behind a prefix command is read while the prefix walk is in the pipeline.
 
 The data path presents each plan's outcome a fixed number of cycles after its hole, and the schedule decides
@@ -123,8 +127,10 @@ trie outcome                   75           depth 32 presented in cycle 68 and t
                                             its group of eight depths, written to the read buffer in the
                                             next cycle, fetched in the next and walked in the one after,
                                             then the span of depths and the outcome registered
+prefix hit counts              74           read in cycle 68 of the planning hole, presented in 73, kept by
+                                            the engine a cycle later, before the trie outcome
 free list work                 2 per list   from the cycle after a trie decision that writes, at most 33
-                                            lists and four cycles more
+                                            lists and five cycles more
 =============================  ===========  ==============================================================
 
 A trie decision also waits for the trie unit. It is taken only when no trie entry is unwritten, at least 72
@@ -185,8 +191,9 @@ registered in the fabric before any logic. An operation is prepared from the pic
 and next word of the summary) in one cycle, reads its bitmap word in the next, waits one cycle for the
 registered word and changes and writes it in the third. Its waiting cycle reads the next word the summary shows,
 which a take uses only if its own word becomes empty, and the new lowest index is searched a cycle after the
-change. Operations start every other cycle, each on its own list, so the work of a decision lasts at most two
-cycles per list it touches and four more after its start. The bitmap is filled in 803 cycles after a core
+change into one register and written to its list in the next cycle, so the search does not drive the 33 index
+registers. Operations start every other cycle, each on its own list, so the work of a decision lasts at most two
+cycles per list it touches and five more after its start, 71 cycles for 33 lists. The bitmap is filled in 803 cycles after a core
 reset, well before ``ready`` rises. The policy is the model's, lowest free index per depth and lowest free
 prefix id.
 
@@ -239,8 +246,10 @@ k-induction (SymbiYosys with yices, depth 4) together with an invariant that bou
 picked command: the wait for the next hole slot, ten cycles for every entry ahead of it, and for every plan
 ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run and one per
 decision, plus ten cycles for the one planning hole that a later plan may take first. A prefix plan behind
-another prefix update that is undecided or unwritten counts the whole 71-cycle trie hold as still to come. The
-proof also shows the spacings of trie decisions given under hole scheduling, and that a scrub hole is never
+another prefix update that is undecided or unwritten counts the whole 71-cycle trie hold as still to come. An
+ordered plan (a prefix hit count read) is counted like any prefix plan, and the invariant adds that it has no
+earlier prefix update pending once past its planning hole. The bound stays at 246 cycles, because the sum
+already counts the plan ahead of it in full before its own holes and timers. The proof also shows the spacings of trie decisions given under hole scheduling, and that a scrub hole is never
 taken while a plan or an entry is held. The schedule needs 183 cycles at the worst intake where the invariant
 gives 246, because the invariant adds waits that in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
 15 minutes and were stopped.
@@ -257,6 +266,13 @@ command of a batch therefore waits for at most 63 commands and its own bound: 63
 Only relocating inserts take longer than the 75 cycles that a command has at the rated rate, so the FIFO is
 empty again before the next batch unless more than about a third of the batch are moves.
 
+Prefix hit count reads are served one at a time, because each waits for the decision of the prefix plan ahead
+of it. Back to back, after four prefix inserts, 64 of them took 4,874 cycles, 76 cycles each, so a batch of
+64 prefix hit count reads alone takes about 1.5 % longer than the frame period, and its last command can wait
+63 x 76 + 246 = 5,034 cycles (67.1 us). Such a batch is not an update, so the rated update rate is not
+affected, but a CPU that sends full batches of them back to back will find the FIFO still busy with part of the
+previous batch.
+
 The scrubber adds at most one command to these waits. Its command enters only while the FIFO is empty, so a
 batch can find one aging delete or write-back ahead of it, which is served like a MAC delete in 21 cycles:
 64 x 21 + 246 = 1,590 cycles (21.2 us) for a batch of MAC updates. A scrub hole is taken only while the engine
@@ -267,54 +283,81 @@ A storm of prefix updates alone is kept up with. Served back to back, 600 prefix
 39,290 cycles, 65.5 cycles each or 1.15 million a second (deletes of absent prefixes write nothing and hold the
 next trie decision for 37 cycles only). A run of prefix updates that all write is served at one per 72 cycles,
 1.04 million a second. The testbench's storms at the rated rate, in frames of 1 to 64 commands, measured at
-most 2,383 cycles from a command's arrival to its write hole with every command kind and the scrubber running,
-and 4,376 cycles with prefix updates alone, where a frame of 64 prefix updates is served in about 4,200 cycles.
+most 2,388 cycles from a command's arrival to its write hole with every command kind and the scrubber running,
+and 4,153 cycles with prefix updates and prefix hit counts alone, where a frame of 64 prefix updates is served in
+about 4,200 cycles.
 
 Resources and timing
 --------------------
 
-Yosys (``read_slang``, ``synth_ecp5``) maps the engine alone, without ``lookup_core``, to the figures below, and
-nextpnr-ecp5 places and routes it out of context at a 100 MHz target (``--85k --package CABGA381 --speed 8
---out-of-context --placer static``), a third above the core clock to leave room for the full image. The counts
-of the first two rows come from ``synth_ecp5 -nowidelut``, which maps every multiplexer into LUT4, and the
-placed netlist from ``synth_ecp5``. The runs were made on the working tree of 21 December 2026. The ``-nowidelut``
-counts before the scrubber were taken in the same way from the last commit, and its placed figures are the ones
-recorded for that commit.
+The engine alone, without ``lookup_core``, was mapped and then placed and routed out of context at a 100 MHz
+target, a third above the core clock to leave room for the full image, on seeds 1, 2 and 3 side by side::
 
-==========================  =====================  ===================  ==================================
-Item                        With the scrubber      Before               Note
-==========================  =====================  ===================  ==================================
-LUT4, ``-nowidelut``        15,706                 14,087               the requirements estimate 7,000,
-                                                                        and 4,000 for the scrubber and
-                                                                        hit counters
-flip-flops                  7,844                  7,497
-LUT4 and PFUMX, placed      15,806 and 1,975       14,285 (LUT4)
-logic cells after placing   18,112 of 83,640       16,533
-LUT RAM (DPR16X4)           171                    171                  command FIFO, summary words, trie
-                                                                        read buffer
-DP16KD                      2                      2                    free list bitmap
-multipliers                 0                      0
-Fmax, seeds 1, 2 and 3      90.8, 95.7, 92.3 MHz   95.6, 102.1, 101.9
-==========================  =====================  ===================  ==================================
+    yosys -p "read_slang <engine files> --top update_engine; synth_ecp5 -nowidelut -top update_engine -json e.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json e.json --freq 100 --placer static \
+        --seed <n>
 
-The engine meets its 75 MHz clock on every seed, and misses the 100 MHz aim on all three. The critical paths
-are in units the scrubber did not change: the free list's write address through its summary word (seeds 1
-and 3) and the trie unit's first depth into the word of a decision (seed 2). About 8 ns of their 10.4 to 11 ns
-are routing, and the scrubber's logic moved them by spreading the placement. Registering the free list's lowest
-index a cycle before its comparison was tried and gave 91.1, 78.3 and 76.4 MHz, with the critical path moving to
-the trie unit's span of new or freed depths on two seeds, so it was not kept. The first cut of the scrubber
-reached only 66 to 77 MHz (with ``-nowidelut``), because the aging decision and the scrub read took the counters
-of the slot through a select by the index of the first matching way, which put the priority encoder of the key
-compare and a 12-way multiplexer in front of the decision. The counters of the matching slot are now an OR of
-the matching ways, since at most one way matches, and the scrubbed slot's counters are selected by its
-registered slot number. A review of the engine for duplicated or over-wide logic found three things in the
-new logic and changed them: the scrub read and a write-back's planning read each selected an 82-bit word out of
-12 (the scrub read now goes through the MAC unit's capture, so one selection serves both), the aging key was
-kept twice, and a hit count read's data and record had been added to every entry of the queue, where they now
-use the value and hash fields that a MAC entry leaves free. Together they took 1,039 LUT4 and 276 flip-flops out
-of the first cut (16,647 LUT4). The engine uses about twice the LUTs of the estimate, most of them in the MAC
-unit (12 read words, the hashes of the residents, the relocation pairs) and the trie unit (the 33-depth walk,
-the read buffer of two plans and the write).
+The engine files are those of ``UPDATE_ENGINE_RTL`` in ``sim/unit/update/update.mk``. Every figure of the
+tables below comes from the ``-nowidelut`` netlist, which maps every multiplexer into LUT4, and from the working
+tree of 22 December 2026, the figures marked before from that tree without the prefix hit counters.
+
+=====================  ================  ===================  ==========================================
+Item                   Now               Before               Note
+=====================  ================  ===================  ==========================================
+LUT4                   15,542            15,706               the requirements estimate 7,000, and
+                                                              4,000 for the scrubber and hit counters
+flip-flops             8,189             7,844
+logic cells placed     18,078 of 83,640  18,016
+LUT RAM (DPR16X4)      171               171                  command FIFO, summary words, trie read
+                                                              buffer
+DP16KD                 2                 2                    free list bitmap
+multipliers            0                 0
+Fmax, seeds 1, 2, 3    109.7, 111.4,     93.5, 93.2, 92.6
+                       108.1 MHz
+=====================  ================  ===================  ==========================================
+
+The same tree mapped by ``synth_ecp5`` without ``-nowidelut`` gives 15,610 LUT4, 1,937 PFUMX and 17 L6MUX21,
+and places and routes at 104.7, 106.6 and 105.4 MHz on the same seeds. The figures recorded for that mapping of
+the tree before the prefix hit counters were 90.8, 95.7 and 92.3 MHz, and that run was not repeated.
+
+The engine had lost its margin when the scrubber was added, and the prefix hit counters add little logic to
+it. About 8 ns of each critical path was routing, so each cut registered the start of a long path or moved a
+selection to a cycle where its operands were already in registers, without changing what the engine does in
+any cycle. Each row below was placed and routed on the three seeds before the next change was made.
+
+=================================================  ===================  =======================================
+Cut                                                Fmax, seeds 1, 2, 3  Critical paths
+=================================================  ===================  =======================================
+before                                             93.5, 93.2, 92.6     free list lowest index into the first
+                                                                        node's word, its release comparison,
+                                                                        schedule into the plan slots
+prefix hit counters; the free list's new lowest    94.3, 95.3, 97.8     span of depths, the walk's overlay
+index written a cycle after its search, its                             comparison, schedule into the hit
+release comparison from registers; small counts                         count read's record
+in the schedule
+span from depth masks; the walk's comparisons      91.2, 96.2, 97.4     schedule through the class decode of
+made as each depth is fetched; the slot of a                            the planned and the waiting command
+planning hole found from the plans alone
+class and ordering kept with each command in the   96.3, 96.9, 98.4     free list pick (seeds 1, 2), the
+FIFO; class of the planning hole from the                               relocation scan (seed 3)
+schedule; FIFO flags registered
+next list picked while the last one reads; the     96.6, 103.7, 94.7    free list summary write enable
+bitmap address summed at the block; the scanned
+resident's counts selected a cycle ahead
+summary write registered                           110.1, 98.6, 99.4    bitmap write data of the reset fill
+fill address and data registered (now)             109.7, 111.4, 108.1  scrubber's raised command (1), free
+                                                                        list pick index (2), the walk's
+                                                                        fetched comparison (3)
+=================================================  ===================  =======================================
+
+The free list's new lowest index now reaches its list one cycle later than before. A decision's free list work
+therefore ends at most 70 cycles after the decision instead of 69, still inside the 71-cycle trie hold, so the
+next trie decision meets idle free lists and registers its first node's word from the final indices, as the
+testbench checks at every trie decision. The summary word of a list is written a cycle after its change, and
+no later operation of the same decision reads that list. The replay of the update vectors, back to back and
+spaced, the back-to-back prefix storm and the storm of seed 1 without its prefix hit count commands (1,173
+commands, 4,427 scrub reads, 20 aging deletes) give the same event logs and statuses, cycle for cycle, before
+and after these cuts.
 
 Aging and scrubbing
 -------------------
@@ -374,10 +417,17 @@ MAC delete, aging delete    write 0
 hit count write             write the byte
 scrub read                  write 0 in the slot read, after the read
 planning hole               none, the 12 candidate slots are read
+prefix insert               write 1 in the record's counters, in cycle 72 of the write hole
+prefix delete               write 0 in the record's counters
+prefix hit count write      write the byte in the record's counters
+prefix planning hole        none, the counters of the prefix's record are read when it is held
 ==========================  ===================================================================================
 
-The trie nodes, the prefix records and the VLAN table are not scrubbed, so a corrected error in them stays
-until the word is written again. The prefix records have no hit counters.
+The record's counters are addressed from registers that the trie unit loads with the record word in cycle 66 of
+the write hole and moves along a shift register to the change in cycle 72, because the next trie decision may
+replace the entry registers from cycle 67 and the write timer starts again at the next trie write hole. The trie
+nodes, the prefix records and the VLAN table are not scrubbed, so a corrected error in them stays until the word
+is written again, and no prefix is aged.
 
 Verification
 ------------
@@ -406,22 +456,25 @@ the cycles. The storm starts by crowding bucket triples, so that moves and full 
 command kind with error injection and hit count reads and writes. Every other key of the crowded triples is
 never looked up, and besides the paced sweep (a second every 4,000 cycles, ``AGING_PERIOD`` 48) scrub reads are
 forced into the crowded buckets and into the slots that injected bits reach, so aging deletes and write-backs
-occur. ``report_ready`` is low in half of the cycles. The event log, with every scrub read, aging and
+occur. Half of the hit count commands are of kind 1, on prefixes given before and now and then on one never
+given. ``report_ready`` is low in half of the cycles. The event log, with every scrub read, aging and
 write-back decision and scrubber write hole, is replayed by the unit's checker (``check`` in
-``sim/unit/update/update_cases.py``) against the model with a hit counter per lane and slot: it compares every
-status and hole count, every hit count read's data, every scrub read's word status and counters, every
+``sim/unit/update/update_cases.py``) against the model with a hit counter per lane and MAC slot or held
+prefix: it compares every status and hole count, every hit count read's data, every scrub read's word status and counters, every
 decision the scrubber raised and whether it wrote, the order of the reports, every result and the four pairs of
 error counts.
 
-``update-prefix-storm`` runs 600 prefix updates alone, back to back and at the rated rate, checks both runs in
-the same way and fails if the back-to-back run is served slower than 75 cycles a command. It also runs prefix
+``update-prefix-storm`` runs 600 prefix updates alone, back to back and at the rated rate, the second run with a
+tenth of prefix hit count reads and writes among them, checks both runs in the same way and fails if the
+back-to-back run is served slower than 75 cycles a command. It also runs prefix
 plans back to back behind an insert whose first node carries one or two injected bit errors, which the trie
 unit must lay over the later walks as corrected or uncorrectable. The testbench also checks the hole spacing,
 the record of every write hole, the bound on every CPU command, the port rules of the lane chapter, that every
 word input is zero without a write, and that every trie decision meets idle free lists and a finished walk.
 
-The self-test corrupts a written word of the vectors, a result and a hit count of a storm log, runs a storm
-with a bound one cycle below the worst it measured, a protocol case with a wrong status and one with a wrong
-number of aging reports, and passes only if all six fail. ``proof-selftest`` runs the proof's model without the
+The self-test corrupts a written word of the vectors, a result and a hit count of a storm log, the data of a
+prefix hit count read in a storm's statuses, runs a storm with a bound one cycle below the worst it measured, a
+protocol case with a wrong status and one with a wrong number of aging reports, and passes only if all seven
+fail. ``proof-selftest`` runs the proof's model without the
 invariant as a bounded check with a bound of 80 cycles, which a trace breaks, and ``proof-scrub-selftest`` runs
 the proof on a copy of the schedule that takes a scrub hole beside a plan or an entry, which must fail.

@@ -139,6 +139,15 @@ so the counters see lookups and holes in issue order. A lookup issued before a w
 the hole moves or clears its slot, which is what moving or dropping its report achieves, and the tracker keeps
 no entry for late hits.
 
+The prefix records have hit counters of the same kind, changed at the end of the pipeline by lookups and by the
+write holes of prefix inserts, deletes and hit count writes, so they too see lookups and holes in issue order. A
+prefix plan may read the trie before the write hole of the prefix update ahead of it and takes that update from
+the tracker, but counters cannot be forwarded that way, because the update's own reset of the counters to one
+or zero and every hit before its write hole would both be missing. A hit count read of a prefix, which takes its
+counts in its planning hole, therefore waits for every earlier prefix update to be written, as a MAC plan waits
+for the MAC updates. A hit count write of a prefix writes in its own write hole, after the update ahead of it,
+and needs no such wait.
+
 Scrub write-back
 ----------------
 
@@ -226,6 +235,10 @@ tight-bound              bound one hole slot below the model's         write hol
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
 =======================  ============================================  ====================================  =============================
 
+One case comes from the RTL rather than a model, because the models have no prefix hit counters.
+``prefix_read_behind_insert`` reads the hit counts of a prefix right behind its insert, and it fails with
+counts of zero when the prefix hit count read is allowed to pass the pending insert like other prefix plans.
+
 ``make -C formal/murphi model-mutants`` plants faults for the checks that no rule above reaches: one lane's
 port copy not written, the VLAN written a stage late, an insert placed in a slot that is not a candidate (in
 each model), a command FIFO that serves the newest command first, and a relocation return sent as planning
@@ -297,15 +310,16 @@ Line                                                        Meaning
 ``@<c> <action>``                                           action in core cycle ``c`` of the case
 ``+<n> after <event> <action>``                             action ``n`` cycles after the issue of an event
 ``stream from <event> to <time> <lookup>``                  the lookup in every issue slot of the interval
-``status <i> done|full|absent``                             status of the ``i``-th command of the case
+``status <i> done|full|absent [data <hex>]``                status of the ``i``-th command of the case, and
+                                                            its data
 ``bound <i>``                                               command ``i`` completes within the engine's bound
 ``@end <lookup or expect>``                                 after every command has completed
 ==========================================================  ==================================================
 
 An event is ``plan <i>``, ``write <i>`` (the planning or write hole of the ``i``-th command) or ``scrub`` (the
 forced scrub hole), and a time is either ``@<c>`` or ``+<n> after <event>``. The actions are ``insert mac <K>
-tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``scrub sub <s> of <K>
-[corrected]`` and ``lookup <lookup>``, where a lookup is ``lane <A|B> mac <K|none> ip <address> expect
+tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``read prefix <p>`` (a
+hit count read of kind 1), ``scrub sub <s> of <K> [corrected]`` and ``lookup <lookup>``, where a lookup is ``lane <A|B> mac <K|none> ip <address> expect
 <result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
 scrubber's next read that slot, granted when no update hole is due, and ``corrected`` plants a single-bit
 error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default``, and ``<result> until write

@@ -121,6 +121,11 @@ module ermine_core
   logic [3:0]                                  hole_count_source;
   logic                                        hole_count_valid;
   logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read;
+  logic                                        hole_prefix_count_select;
+  logic [NODE_BITS-1:0]                        hole_prefix_count_address;
+  logic                                        hole_prefix_count_write;
+  logic [COUNT_BITS-1:0]                       hole_prefix_count_value;
+  logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -271,6 +276,10 @@ module ermine_core
     .hole_count_way,
     .hole_count_value,
     .hole_count_source,
+    .hole_prefix_count_select,
+    .hole_prefix_count_address,
+    .hole_prefix_count_write,
+    .hole_prefix_count_value,
     .hole_mac_valid,
     .hole_bucket_read,
     .hole_mac_read,
@@ -282,6 +291,7 @@ module ermine_core
     .hole_port_read,
     .hole_count_valid,
     .hole_count_read,
+    .hole_prefix_count_read,
     .hash_write,
     .hash_row,
     .hash_high,
@@ -350,6 +360,11 @@ module ermine_core
     .hole_count_source,
     .hole_mac_read,
     .hole_count_read,
+    .hole_prefix_count_select,
+    .hole_prefix_count_address,
+    .hole_prefix_count_write,
+    .hole_prefix_count_value,
+    .hole_prefix_count_read,
     .hole_bucket_read,
     .hole_node_read,
     .hash_rows,

@@ -51,6 +51,10 @@ module lookup_core
   input  logic [SUB_TABLES-1:0][1:0]                  hole_count_way,
   input  logic [COUNT_BITS-1:0]                       hole_count_value,
   input  logic [3:0]                                  hole_count_source,
+  input  logic                                        hole_prefix_count_select,
+  input  logic [NODE_BITS-1:0]                        hole_prefix_count_address,
+  input  logic                                        hole_prefix_count_write,
+  input  logic [COUNT_BITS-1:0]                       hole_prefix_count_value,
 
   // hole reads
   output logic                                        hole_mac_valid,
@@ -64,6 +68,7 @@ module lookup_core
   output logic [1:0][16:0]                            hole_port_read,
   output logic                                        hole_count_valid,
   output logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
+  output logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read,
 
   // registers
   input  logic                                        hash_write,
@@ -468,8 +473,13 @@ module lookup_core
           assign walk_next[l][s] = walk_step(walk[l][s], node[l][D][32:22], node_status[l][D], 1'b0,
                                              record_address[l]);
         end else begin : node_step
-          assign walk_next[l][s] = walk_step(walk[l][s], node[l][D][32:22], node_status[l][D],
-                                             key[l][s].ipv4[31-D] ? node[l][D][21] : node[l][D][10],
+          // a hole walks no deeper than the depth in its port field, so a hit count read finds its own prefix
+          // as the best match
+          logic below;
+
+          assign below = (key[l][s].ipv4[31-D] ? node[l][D][21] : node[l][D][10])
+                         && !(kind[l][s] == SLOT_HOLE && key[l][s].port == 6'(D));
+          assign walk_next[l][s] = walk_step(walk[l][s], node[l][D][32:22], node_status[l][D], below,
                                              node_address[l][D+1]);
         end
       end else begin : carry
@@ -566,6 +576,69 @@ module lookup_core
                          vlan[l][15:0]};
       port_source[l] <= {port_read[l][16], 1'b0, port_read[l][15:0]};
     end
+  end
+
+  // hit counters of the prefix records, one set per lane, counted in cycle 72 for a lookup whose prefix source
+  // hit; a hole reads them in the same cycles and writes one record's counters on both lanes
+  logic [1:0][NODE_BITS-1:0] prefix_hit_address;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]                prefix_counted;
+  logic [1:0][NODE_BITS-1:0] prefix_slot;
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar l = 0; l < LANES; l++) begin : prefix_counting
+    logic [NODE_BITS-1:0]  read_address;
+    logic [STAGE_PREFIX_CHANGE:STAGE_PREFIX_COUNT+1][NODE_BITS-1:0] address;
+    slot_kind_t            change_kind;
+    logic [STAGE_PREFIX_CHANGE:STAGE_MERGE+1] hit;
+    logic [COUNT_BITS-1:0] count;
+    logic                  write;
+    logic [COUNT_BITS-1:0] value;
+
+    always_ff @(posedge clock) begin
+      prefix_hit_address[l] <= leaf_match[l] ? node[l][TRIE_DEPTH][31:22] : walk[l][STAGE_RECORD].best;
+      address[STAGE_PREFIX_COUNT+1] <= read_address;
+      for (int s = STAGE_PREFIX_COUNT + 2; s <= STAGE_PREFIX_CHANGE; s++)
+        address[s] <= address[s-1];
+      change_kind <= kind[l][LATENCY];
+      hit[STAGE_MERGE+1] <= ipv4_source[l].hit;
+      for (int s = STAGE_MERGE + 2; s <= STAGE_PREFIX_CHANGE; s++)
+        hit[s] <= hit[s-1];
+    end
+
+    assign read_address = kind[l][STAGE_PREFIX_COUNT] == SLOT_CLEAR ? key[l][STAGE_PREFIX_COUNT].ipv4[NODE_BITS-1:0]
+                        : kind[l][STAGE_PREFIX_COUNT] == SLOT_HOLE && hole_prefix_count_select ? hole_prefix_count_address
+                        : prefix_hit_address[l];
+
+    assign prefix_counted[l] = change_kind == SLOT_LOOKUP && hit[STAGE_PREFIX_CHANGE];
+    assign prefix_slot[l] = address[STAGE_PREFIX_CHANGE];
+
+    always_comb begin
+      write = 1'b0;
+      value = '0;
+      if (change_kind == SLOT_CLEAR) begin
+        write = 1'b1;
+      end else if (prefix_counted[l]) begin
+        write = 1'b1;
+        value = count == '1 ? count : count + COUNT_BITS'(1);
+      end else if (change_kind == SLOT_HOLE && hole_prefix_count_write) begin
+        write = 1'b1;
+        value = hole_prefix_count_value;
+      end
+    end
+
+    lookup_count #(.SLOTS(1)) counter (
+      .clock        (clock),
+      .reset        (reset),
+      .read_address (read_address),
+      .count        (count),
+      .write        (write),
+      .write_value  (value)
+    );
+
+    always_ff @(posedge clock)
+      if (change_kind == SLOT_HOLE)
+        hole_prefix_count_read[l] <= count;
   end
 
   // merge

@@ -48,6 +48,12 @@ package lookup_pkg;
   localparam int STAGE_COUNT_CHANGE = RETURN_MAC;
   localparam int RETURN_COUNT = STAGE_COUNT_CHANGE + 1;
 
+  // prefix hit counters: the record index registered in cycle 68, changed in cycle 72 and a hole's counts
+  // presented in 73
+  localparam int STAGE_PREFIX_COUNT = STAGE_RECORD + 1;
+  localparam int STAGE_PREFIX_CHANGE = STAGE_PREFIX_COUNT + STAGE_COUNT_CHANGE - STAGE_COUNT;
+  localparam int RETURN_PREFIX_COUNT = STAGE_PREFIX_CHANGE + 1;
+
   // counter work of a hole in one sub-table, the same on both lanes
   typedef enum logic [1:0] {
     COUNT_KEEP  = 2'd0,

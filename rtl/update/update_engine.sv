@@ -64,6 +64,11 @@ module update_engine
   output logic [3:0]                                  hole_count_source,
   input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
   input  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
+  output logic                                        hole_prefix_count_select,
+  output logic [NODE_BITS-1:0]                        hole_prefix_count_address,
+  output logic                                        hole_prefix_count_write,
+  output logic [COUNT_BITS-1:0]                       hole_prefix_count_value,
+  input  logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read,
   // plans read the buckets and the trie through port a only
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
@@ -76,45 +81,12 @@ module update_engine
   output logic [31:0]                                 hash_value
 );
 
-  // command fifo
-  logic            fifo_empty;
-  logic            fifo_full;
-  update_command_t fifo_command;
-  update_command_t waiting_command;
-  logic            intake;
-  logic            intake_slot;
-  logic            raised_valid;
-  update_command_t raised_command;
-
-  assign command_ready = !fifo_full;
-
-  update_fifo #(.WIDTH($bits(update_command_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) commands (
-    .clock      (clock),
-    .reset      (reset),
-    .write      (command_valid),
-    .write_data (command),
-    .full       (fifo_full),
-    .read       (intake && !fifo_empty),
-    .read_data  (fifo_command),
-    .empty      (fifo_empty)
-  );
-
-  // a scrubber command enters only when no cpu command waits, and the opcodes of scrubber work are refused
-  // from the fifo
-  always_comb begin
-    waiting_command = raised_command;
-    if (!fifo_empty) begin
-      waiting_command = fifo_command;
-      if (fifo_command.opcode == OP_WRITE_BACK || fifo_command.opcode == OP_AGING_DELETE)
-        waiting_command.opcode = OP_NONE;
-    end
-  end
-
   // verilator lint_off UNUSEDSIGNAL
   function automatic plan_class_t class_of(input update_command_t next);
     case (next.opcode)
       OP_MAC_INSERT, OP_MAC_DELETE, OP_AGING_DELETE, OP_WRITE_BACK: return CLASS_MAC;
       OP_HIT_READ, OP_HIT_WRITE:          if (!next.flag) return CLASS_MAC;
+                                          else if (next.vlan <= 12'd32) return CLASS_TRIE;
       OP_PREFIX_INSERT, OP_PREFIX_DELETE: if (next.vlan <= 12'd32) return CLASS_TRIE;
       OP_PORT_WRITE:                      if (next.vlan < 12'(PORTS)) return CLASS_WRITE;
       OP_VLAN_WRITE, OP_DEFAULT_TAG, OP_PRECEDENCE: return CLASS_WRITE;
@@ -128,8 +100,50 @@ module update_engine
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
+  // command fifo; each command is kept with its class and ordering, found as it is written, so the schedule
+  // takes them from the fifo without decoding
+  logic            fifo_empty;
+  logic            fifo_full;
+  update_command_t entered;
+  update_command_t fifo_command;
+  plan_class_t     fifo_class;
+  logic            fifo_ordered;
+  update_command_t waiting_command;
+  plan_class_t     waiting_class;
+  logic            waiting_ordered;
+  logic            intake;
+  logic            intake_slot;
+  logic            raised_valid;
+  update_command_t raised_command;
+
+  assign command_ready = !fifo_full;
+
+  // the opcodes of scrubber work are refused from the fifo
+  always_comb begin
+    entered = command;
+    if (command.opcode == OP_WRITE_BACK || command.opcode == OP_AGING_DELETE)
+      entered.opcode = OP_NONE;
+  end
+
+  update_fifo #(.WIDTH($bits(update_command_t) + 3), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) commands (
+    .clock      (clock),
+    .reset      (reset),
+    .write      (command_valid),
+    .write_data ({class_of(entered), entered.opcode == OP_HIT_READ && entered.flag, entered}),
+    .full       (fifo_full),
+    .read       (intake && !fifo_empty),
+    .read_data  ({fifo_class, fifo_ordered, fifo_command}),
+    .empty      (fifo_empty)
+  );
+
+  // a scrubber command, always a mac plan, enters only when no cpu command waits
+  always_comb begin
+    waiting_command = fifo_empty ? raised_command : fifo_command;
+    waiting_class = fifo_empty ? CLASS_MAC : fifo_class;
+    waiting_ordered = !fifo_empty && fifo_ordered;
+  end
+
   // schedule
-  plan_class_t waiting_class;
   plan_class_t head_class;
   logic        head_relocated;
   logic        head_relocate;
@@ -137,6 +151,7 @@ module update_engine
   logic        decide;
   hole_kind_t  hole_kind;
   logic        hole_slot;
+  plan_class_t hole_class;
   logic [1:0]  relocation_index;
   logic        complete;
   logic [2:0]  complete_holes;
@@ -144,15 +159,13 @@ module update_engine
   logic        scrub_request;
   logic [13:0] scrub_target;
 
-  always_comb
-    waiting_class = class_of(waiting_command);
-
   update_schedule schedule (
     .clock                (clock),
     .reset                (reset),
     .ready                (ready),
     .waiting              (!fifo_empty || raised_valid),
     .waiting_class        (waiting_class),
+    .waiting_ordered      (waiting_ordered),
     .intake               (intake),
     .intake_slot          (intake_slot),
     .scrub_request        (scrub_request),
@@ -164,6 +177,7 @@ module update_engine
     .hole                 (hole),
     .hole_kind            (hole_kind),
     .hole_slot            (hole_slot),
+    .hole_class           (hole_class),
     .relocation_index     (relocation_index),
     .complete             (complete),
     .complete_holes       (complete_holes),
@@ -191,6 +205,8 @@ module update_engine
   logic                mac_plan_hole;
   logic                trie_plan_hole;
   logic                planned_prefix_insert;
+  logic                planned_hit_read;
+  logic                planned_hit_write;
   logic [KEY_BITS-1:0] planned_key;
   logic [31:0]         planned_prefix;
   logic [5:0]          planned_length;
@@ -201,13 +217,15 @@ module update_engine
 
   always_comb begin
     planned = plan_command[hole_slot];
-    planned_class = class_of(planned);
+    planned_class = hole_class;
     plan_hole = hole && hole_kind == HOLE_PLAN;
     relocation_hole = hole && hole_kind == HOLE_RELOCATION;
     scrub_hole = hole && hole_kind == HOLE_SCRUB;
     mac_plan_hole = plan_hole && planned_class == CLASS_MAC;
     trie_plan_hole = plan_hole && planned_class == CLASS_TRIE;
     planned_prefix_insert = planned.opcode == OP_PREFIX_INSERT;
+    planned_hit_read = planned.opcode == OP_HIT_READ;
+    planned_hit_write = planned.opcode == OP_HIT_WRITE;
     planned_key = {planned.vlan, planned.mac};
     planned_prefix = prefix_of(planned);
     planned_length = planned.vlan[5:0];
@@ -288,6 +306,8 @@ module update_engine
     .reset          (reset),
     .plan_hole      (trie_plan_hole),
     .plan_insert    (planned_prefix_insert),
+    .plan_hit_read  (planned_hit_read),
+    .plan_hit_write (planned_hit_write),
     .plan_address   (planned_prefix),
     .plan_length    (planned_length),
     .plan_tag       (planned_tag),
@@ -313,7 +333,11 @@ module update_engine
     .record_select  (hole_record_select),
     .record_address (hole_record_address),
     .record_write   (trie_record_write),
-    .record_word    (trie_record_word)
+    .record_word    (trie_record_word),
+    .count_select   (hole_prefix_count_select),
+    .count_address  (hole_prefix_count_address),
+    .count_write    (hole_prefix_count_write),
+    .count_value    (hole_prefix_count_value)
   );
 
   update_free_list free_list (
@@ -377,7 +401,7 @@ module update_engine
           if (trie_writes && trie_nodes && inject_table == TABLE_TRIE) begin
             inject_used = 1'b1;
             node_flip = inject_mask[NODE_WORD-1:0];
-          end else if (trie_writes && inject_table == TABLE_RECORD) begin
+          end else if (trie_writes && inject_table == TABLE_RECORD && head.opcode != OP_HIT_WRITE) begin
             inject_used = 1'b1;
             record_flip = inject_mask[ENTRY_WORD-1:0];
           end
@@ -459,6 +483,34 @@ module update_engine
       plan_last_sequence <= last_sequence;
     end
 
+  // a prefix hit count read takes its planning hole with no trie update before it pending, and only one is read
+  // at a time; its counts come back at a fixed cycle after the hole and are kept, with its record, until the
+  // decision
+  logic [1:0]                 hit_issued;
+  logic [1:0][8:0]            hit_last_sequence;
+  logic [6:0]                 hit_timer;
+  logic [1:0][COUNT_BITS-1:0] hit_counts;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      hit_timer <= '0;
+    else if (trie_plan_hole && planned_hit_read)
+      hit_timer <= 7'd1;
+    else if (hit_timer == 7'(RETURN_PREFIX_COUNT))
+      hit_timer <= '0;
+    else if (hit_timer != '0)
+      hit_timer <= hit_timer + 7'd1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (trie_plan_hole && planned_hit_read) begin
+      hit_issued <= issued;
+      hit_last_sequence <= last_sequence;
+    end
+    if (hit_timer == 7'(RETURN_PREFIX_COUNT))
+      hit_counts <= hole_prefix_count_read;
+  end
+
   // entries in command order, as the schedule holds them
   typedef struct packed {
     update_opcode_t opcode;
@@ -500,7 +552,13 @@ module update_engine
           decided.hash = 32'({plan_issued, plan_last_sequence});
         end
       end
-      CLASS_TRIE: decided.code = trie_code;
+      CLASS_TRIE: begin
+        decided.code = trie_code;
+        if (head.opcode == OP_HIT_READ) begin
+          decided.value = trie_code == CODE_DONE ? 24'({hit_counts[0], hit_counts[1]}) : '0;
+          decided.hash = 32'({hit_issued, hit_last_sequence});
+        end
+      end
       CLASS_WRITE:
         case (head.opcode)
           OP_VLAN_WRITE: decided.value = vlan_word ^ (inject_used ? inject_mask[ENTRY_WORD-1:0] : '0);
@@ -597,6 +655,7 @@ module update_engine
         hole_key[0].mac = planned.mac;
       end else begin
         hole_key[0].ipv4 = planned_prefix;
+        hole_key[0].port = planned_length;
       end
       hole_key[1] = hole_key[0];
     end

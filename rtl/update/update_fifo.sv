@@ -16,8 +16,11 @@ module update_fifo #(
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;
 
-  assign empty = write_pointer == read_pointer;
-  assign full = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+  logic [DEPTH_LOG2:0] write_next;
+  logic [DEPTH_LOG2:0] read_next;
+
+  assign write_next = write && !full ? write_pointer + 1'b1 : write_pointer;
+  assign read_next = read && !empty ? read_pointer + 1'b1 : read_pointer;
   assign read_data = memory[read_pointer[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge clock) begin
@@ -29,11 +32,13 @@ module update_fifo #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
     end else begin
-      if (write && !full)
-        write_pointer <= write_pointer + 1'b1;
-      if (read && !empty)
-        read_pointer <= read_pointer + 1'b1;
+      write_pointer <= write_next;
+      read_pointer <= read_next;
+      empty <= write_next == read_next;
+      full <= write_next == {~read_next[DEPTH_LOG2], read_next[DEPTH_LOG2-1:0]};
     end
   end
 

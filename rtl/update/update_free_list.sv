@@ -9,7 +9,7 @@ module update_free_list
   output logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] next_free,
   output logic [TRIE_LEVELS-1:0]                empty,
 
-  // one take or release per marked list, two cycles each and four more after the start
+  // one take or release per marked list, two cycles each and five more after the start
   input  logic                                  start,
   input  logic                                  release_mode,
   input  logic [TRIE_LEVELS-1:0]                lists,
@@ -81,9 +81,24 @@ module update_free_list
     read_held <= read_data;
   end
 
-  // filling after reset
+  // filling after reset, each word written a cycle after it is counted, so its address and value come from
+  // registers
   logic [5:0]            fill_list;
   logic [WORD_INDEX-1:0] fill_word;
+  logic                  filling;
+  logic [NODE_BITS-1:0]  fill_address;
+  logic [WORD_BITS-1:0]  fill_data;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      filling <= 1'b0;
+    else
+      filling <= !initialized;
+
+  always_ff @(posedge clock) begin
+    fill_address <= BASE[fill_list*NODE_BITS +: NODE_BITS] + NODE_BITS'(fill_word);
+    fill_data <= full_word(int'(fill_list));
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -112,7 +127,6 @@ module update_free_list
   logic [5:0]                       prepared_list;
   logic [NODE_BITS-1:0]             prepared_index;
   logic [NODE_BITS-1:0]             prepared_base;
-  logic [NODE_BITS-1:0]             prepared_address;
   logic [WORD_BITS-1:0]             prepared_summary;
   logic [WORD_INDEX-1:0]            next_word;
   logic                             lowers;
@@ -127,11 +141,19 @@ module update_free_list
   logic [5:0]                       refresh_list;
   logic [WORD_INDEX-1:0]            refresh_word;
   logic [WORD_BITS-1:0]             refresh_data;
+  logic                             update;
+  logic [5:0]                       update_list;
+  logic [NODE_BITS-1:0]             update_index;
+  logic [NODE_BITS-1:0]             list_free;
+  logic                             list_empty;
   (* ram_style = "distributed" *)
   logic [WORD_BITS-1:0]             summary [64];
   logic                             summary_write;
   logic [5:0]                       summary_list;
   logic [WORD_BITS-1:0]             summary_data;
+  logic                             summary_store;
+  logic [5:0]                       summary_store_list;
+  logic [WORD_BITS-1:0]             summary_store_data;
   logic [5:0]                       pick;
   logic [NODE_BITS-1:0]             pick_index;
   logic [NODE_BITS-1:0]             pick_base;
@@ -152,7 +174,8 @@ module update_free_list
   assign changed = releasing ? read_held | (WORD_BITS'(1) << index[WORD_INDEX-1:0])
                              : read_held & ~(WORD_BITS'(1) << index[WORD_INDEX-1:0]);
   assign remaining = summary_held & ~(WORD_BITS'(1) << index[NODE_BITS-1:WORD_INDEX]);
-  assign busy = start || pending != 0 || prepared || waiting || changing || second || refresh;
+  assign busy = start || pending != 0 || prepared || waiting || changing || second || refresh || update
+                || summary_store;
 
   // one word per list of the words that hold a free bit, in lut ram
   always_comb begin
@@ -166,19 +189,29 @@ module update_free_list
     end
   end
 
-  always_ff @(posedge clock)
-    if (summary_write)
-      summary[summary_list] <= summary_data;
+  // the write is registered first, because the empty test of the changed word would otherwise drive every
+  // write enable of the lut ram; no later operation of the same decision reads that list's summary
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      summary_store <= 1'b0;
+    else
+      summary_store <= summary_write;
+
+  always_ff @(posedge clock) begin
+    summary_store_list <= summary_list;
+    summary_store_data <= summary_data;
+    if (summary_store)
+      summary[summary_store_list] <= summary_store_data;
+  end
 
   // a waiting operation reads the next word the summary shows, which is used only if its own word becomes empty
   always_comb begin
-    read_address = prepared_address;
+    read_address = prepared_base + NODE_BITS'(prepared_index[NODE_BITS-1:WORD_INDEX]);
     if (waiting)
       read_address = base_held + NODE_BITS'(next_word);
-    write = !initialized || changing;
-    write_address = !initialized ? BASE[fill_list*NODE_BITS +: NODE_BITS] + NODE_BITS'(fill_word)
-                                 : base_held + NODE_BITS'(index[NODE_BITS-1:WORD_INDEX]);
-    write_data = !initialized ? full_word(int'(fill_list)) : changed;
+    write = filling || changing;
+    write_address = filling ? fill_address : base_held + NODE_BITS'(index[NODE_BITS-1:WORD_INDEX]);
+    write_data = filling ? fill_data : changed;
   end
 
   // the next word and the comparison of a release are found a cycle ahead of their use
@@ -187,7 +220,6 @@ module update_free_list
       prepared_list <= pick;
       prepared_index <= pick_index;
       prepared_base <= pick_base;
-      prepared_address <= pick_base + NODE_BITS'(pick_index[NODE_BITS-1:WORD_INDEX]);
       prepared_summary <= summary[pick];
     end
     if (prepared) begin
@@ -196,9 +228,23 @@ module update_free_list
       base_held <= prepared_base;
       summary_held <= prepared_summary;
       next_word <= lowest(prepared_summary & ~(WORD_BITS'(1) << prepared_index[NODE_BITS-1:WORD_INDEX]));
+      list_free <= next_free[prepared_list];
+      list_empty <= empty[prepared_list];
     end
     if (waiting)
-      lowers <= empty[list] || index < next_free[list];
+      lowers <= list_empty || index < list_free;
+  end
+
+  // the lowest free bit of a word is found into one register and written to its list a cycle later, so the
+  // search does not fan out to every list
+  always_ff @(posedge clock) begin
+    if (second) begin
+      update_list <= second_list;
+      update_index <= {second_word, lowest(read_held)};
+    end else begin
+      update_list <= refresh_list;
+      update_index <= {refresh_word, lowest(refresh_data)};
+    end
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -216,16 +262,16 @@ module update_free_list
       refresh_list <= '0;
       refresh_word <= '0;
       refresh_data <= '0;
+      update <= 1'b0;
       next_free <= '0;
       empty <= '0;
     end else begin
       // the next word of a take that emptied its own word is in the register a cycle after the change
       second <= 1'b0;
-      if (second)
-        next_free[second_list] <= {second_word, lowest(read_held)};
       refresh <= 1'b0;
-      if (refresh)
-        next_free[refresh_list] <= {refresh_word, lowest(refresh_data)};
+      update <= second || refresh;
+      if (update)
+        next_free[update_list] <= update_index;
 
       if (start) begin
         pending <= lists;
@@ -234,8 +280,11 @@ module update_free_list
       end else if (pending != 0 && !prepared) begin
         prepared <= 1'b1;
         pending[pick] <= 1'b0;
-        pick <= first_of(pending & ~(LISTS'(1) << pick));
       end
+
+      // the next list is picked while the one just prepared reads its word, from the pending lists left
+      if (!start && prepared)
+        pick <= first_of(pending);
 
       if (prepared) begin
         prepared <= 1'b0;

@@ -330,12 +330,32 @@ module update_mac_plan
   logic [3:0] move_resident;
   logic [1:0] move_target;
   logic [1:0] move_way;
+  logic       scan_start;
+
+  assign scan_start = relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'd3;
+
+  // the resident scanned next is selected a cycle ahead; its free ways were counted in an earlier relocation
+  // hole, or in the last one for residents scanned from the second cycle on
+  logic [3:0] scan_next;
+  logic [2:0] scan_count [SUB_TABLES];
+  logic [1:0] scan_way [SUB_TABLES];
+  logic       scan_readable;
+
+  assign scan_next = scan_start || scanning == 4'(RESIDENTS - 1) ? '0 : scanning + 4'd1;
+
+  always_ff @(posedge clock) begin
+    for (int t = 0; t < SUB_TABLES; t++) begin
+      scan_count[t] <= pair_count[scan_next][t];
+      scan_way[t] <= pair_way[scan_next][t];
+    end
+    scan_readable <= readable[scan_next];
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       scanning <= '0;
       scan_busy <= 1'b0;
-    end else if (relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'd3) begin
+    end else if (scan_start) begin
       scanning <= '0;
       scan_busy <= 1'b1;
     end else if (scan_busy) begin
@@ -354,15 +374,15 @@ module update_mac_plan
     resident = move_resident;
     target = move_target;
     way = move_way;
-    if (relocation_at[RETURN_MAC] && relocation_at_index[RETURN_MAC] == 2'd3)
+    if (scan_start)
       count = '0;
-    else if (scan_busy && readable[scanning])
+    else if (scan_busy && scan_readable)
       for (int t = 0; t < SUB_TABLES; t++)
-        if (2'(t) != 2'(scanning / 4'(WAYS)) && pair_count[scanning][t] > count) begin
-          count = pair_count[scanning][t];
+        if (2'(t) != 2'(scanning / 4'(WAYS)) && scan_count[t] > count) begin
+          count = scan_count[t];
           resident = scanning;
           target = 2'(t);
-          way = pair_way[scanning][t];
+          way = scan_way[t];
         end
     move_count <= count;
     move_resident <= resident;

@@ -12,6 +12,7 @@ module update_schedule
   // command fifo
   input  logic               waiting,
   input  plan_class_t        waiting_class,
+  input  logic               waiting_ordered,
   output logic               intake,
   output logic               intake_slot,
 
@@ -29,6 +30,7 @@ module update_schedule
   output logic               hole,
   output hole_kind_t         hole_kind,
   output logic               hole_slot,
+  output plan_class_t        hole_class,
   output logic [1:0]         relocation_index,
 
   // completions in command order, a write hole's in its issue cycle
@@ -74,6 +76,7 @@ module update_schedule
     logic [2:0]  relocations;
     logic [6:0]  timer;
     logic [2:0]  holes;
+    logic        ordered;
     logic        watched;
   } plan_t;
 
@@ -107,7 +110,8 @@ module update_schedule
   // verilator lint_on UNUSEDSIGNAL
 
   // a mac planning hole waits for every earlier mac update, so no mac plan needs a forwarded word. A trie planning
-  // hole may pass one pending trie update, which the trie unit lays over the walk. At most one trie entry is
+  // hole may pass one pending trie update, which the trie unit lays over the walk, except an ordered one (a prefix
+  // hit count read), which reads the counters in its hole and so waits like a mac plan. At most one trie entry is
   // unwritten, because a trie decision waits for the write hole of the one before, so a flag stands for it
   logic trie_unwritten_held;
 
@@ -119,7 +123,7 @@ module update_schedule
       if (p < slot && plans[p].valid && plans[p].kind == plans[slot].kind)
         earlier = 1'b1;
     if (plans[slot].kind == CLASS_TRIE)
-      return earlier && trie_entry;
+      return plans[slot].ordered ? earlier || trie_entry : earlier && trie_entry;
     for (int e = 0; e < ENTRIES; e++)
       if (entries[e].valid && entries[e].writes && entries[e].kind == plans[slot].kind)
         earlier = 1'b1;
@@ -133,8 +137,8 @@ module update_schedule
   assign head_relocated = plan[0].relocated;
 
   always_comb begin
-    int plans_held;
-    int entries_held;
+    logic [2:0] plans_held;
+    logic [2:0] entries_held;
     logic hole_free;
     logic waiting_plan;
     logic trie_free;
@@ -151,8 +155,15 @@ module update_schedule
     decide = 1'b0;
     hole = 1'b0;
     hole_kind = HOLE_PLAN;
-    hole_slot = 1'b0;
     relocation_index = '0;
+
+    // the slot a planning hole would serve comes from the plans alone, so the engine selects the planned
+    // command before the hole is decided
+    hole_slot = 1'b0;
+    for (int p = PLANS - 1; p >= 0; p--)
+      if (plan[p].valid && plan[p].phase == PHASE_WAIT_PLAN)
+        hole_slot = 1'(p);
+    hole_class = plan[hole_slot].kind;
     complete = 1'b0;
     complete_holes = '0;
 
@@ -207,7 +218,6 @@ module update_schedule
         if (hole_free && !blocked(plan, entry, trie_unwritten_held, p)) begin
           hole = 1'b1;
           hole_kind = HOLE_PLAN;
-          hole_slot = 1'(p);
           hole_free = 1'b0;
           updated = plan_next[p];
           updated.phase = PHASE_READING;
@@ -227,9 +237,9 @@ module update_schedule
       spacing_next = '0;
 
     // the oldest plan is decided once its reads are in, a trie plan also once the trie unit is free
-    entries_held = 0;
+    entries_held = '0;
     for (int e = 0; e < ENTRIES; e++)
-      if (entry_next[e].valid) entries_held++;
+      if (entry_next[e].valid) entries_held = entries_held + 3'd1;
     trie_free = trie_hold == '0 && !trie_unwritten_held;
     if (plan[0].valid && plan[0].phase == PHASE_READY && (plan[0].kind != CLASS_TRIE || trie_free)) begin
       if (plan[0].kind == CLASS_MAC && head_relocate && !plan[0].relocated) begin
@@ -244,8 +254,8 @@ module update_schedule
         added.writes = head_writes;
         added.holes = plan_next[0].holes;
         added.watched = plan[0].watched;
-        entry_next[entries_held] = added;
-        entries_held++;
+        entry_next[entries_held[1:0]] = added;
+        entries_held = entries_held + 3'd1;
         for (int p = 0; p < PLANS - 1; p++)
           plan_next[p] = plan_next[p + 1];
         plan_next[PLANS-1] = '0;
@@ -253,20 +263,21 @@ module update_schedule
     end
 
     // intake behind the plans left
-    plans_held = 0;
+    plans_held = '0;
     for (int p = 0; p < PLANS; p++)
-      if (plan_next[p].valid) plans_held++;
-    if (waiting && plans_held < PLANS && plans_held + entries_held < ENTRIES) begin
+      if (plan_next[p].valid) plans_held = plans_held + 3'd1;
+    if (waiting && plans_held < 3'(PLANS) && plans_held + entries_held < 3'(ENTRIES)) begin
       intake = 1'b1;
-      intake_slot = 1'(plans_held);
+      intake_slot = plans_held[0];
       updated = '0;
       updated.valid = 1'b1;
       updated.kind = waiting_class;
       updated.phase = PHASE_READY;
       if (waiting_class == CLASS_MAC || waiting_class == CLASS_TRIE)
         updated.phase = PHASE_WAIT_PLAN;
+      updated.ordered = waiting_class == CLASS_TRIE && waiting_ordered;
       updated.watched = watch_start;
-      plan_next[plans_held] = updated;
+      plan_next[plans_held[0]] = updated;
     end
   end
 
@@ -467,6 +478,7 @@ module update_schedule
           assert (plan[p].phase <= PHASE_READY);
           if (plan[p].kind == CLASS_NONE || plan[p].kind == CLASS_WRITE)
             assert (plan[p].phase == PHASE_READY && !plan[p].relocated);
+          if (plan[p].ordered) assert (plan[p].kind == CLASS_TRIE);
           if (plan[p].kind == CLASS_TRIE)
             assert (plan[p].phase == PHASE_WAIT_PLAN || plan[p].phase == PHASE_READING || plan[p].phase == PHASE_READY);
           if (plan[p].kind == CLASS_TRIE) assert (!plan[p].relocated && plan[p].relocations == 0);
@@ -490,7 +502,7 @@ module update_schedule
       // a mac plan past its planning hole has no earlier mac update pending, a trie plan at most one trie update
       for (int p = 0; p < PLANS; p++)
         if (plan[p].valid && plan[p].phase != PHASE_WAIT_PLAN && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE))
-          assert (pending_before(plan, entry, p) <= (plan[p].kind == CLASS_TRIE ? 1 : 0));
+          assert (pending_before(plan, entry, p) <= (plan[p].kind == CLASS_TRIE && !plan[p].ordered ? 1 : 0));
 
       // one trie entry at most is unwritten, and the flag tells whether it is there
       assert (trie_unwritten_held == trie_unwritten(entry));

@@ -8,6 +8,8 @@ module update_trie_plan
   // planning hole, in its issue cycle
   input  logic                                  plan_hole,
   input  logic                                  plan_insert,
+  input  logic                                  plan_hit_read,
+  input  logic                                  plan_hit_write,
   input  logic [31:0]                           plan_address,
   input  logic [5:0]                            plan_length,
   input  logic [15:0]                           plan_tag,
@@ -40,7 +42,11 @@ module update_trie_plan
   output logic [1:0]                            record_select,
   output logic [1:0][NODE_BITS-1:0]             record_address,
   output logic                                  record_write,
-  output logic [ENTRY_WORD-1:0]                 record_word
+  output logic [ENTRY_WORD-1:0]                 record_word,
+  output logic                                  count_select,
+  output logic [NODE_BITS-1:0]                  count_address,
+  output logic                                  count_write,
+  output logic [COUNT_BITS-1:0]                 count_value
 );
 
   // two trie plans can be read at once, so the planning holes take two contexts in turn, and the walk takes them
@@ -52,6 +58,7 @@ module update_trie_plan
   // the plan is taken a cycle after its hole, so the hole decision drives no enables here
   logic        plan_taken;
   logic        plan_insert_held;
+  logic [1:0]  plan_hit_held;
   logic [31:0] plan_address_held;
   logic [5:0]  plan_length_held;
   logic [15:0] plan_tag_held;
@@ -71,6 +78,7 @@ module update_trie_plan
 
   always_ff @(posedge clock) begin
     plan_insert_held <= plan_insert;
+    plan_hit_held <= {plan_hit_write, plan_hit_read};
     plan_address_held <= plan_address;
     plan_length_held <= plan_length;
     plan_tag_held <= plan_tag;
@@ -81,6 +89,7 @@ module update_trie_plan
   localparam int READ_BITS = NODE_BITS + 1 + NODE_DATA;
 
   logic [1:0]       context_insert;
+  logic [1:0][1:0]  context_hit;
   logic [1:0][31:0] context_address;
   logic [1:0][5:0]  context_length;
   logic [1:0][15:0] context_tag;
@@ -96,6 +105,7 @@ module update_trie_plan
     logic        late;
     logic [5:0]  count;
     logic        insert_kept;
+    logic [1:0]  hit_kept;
     logic [31:0] address_kept;
     logic [5:0]  length_kept;
     logic [15:0] tag_kept;
@@ -137,6 +147,7 @@ module update_trie_plan
     always_ff @(posedge clock) begin
       if (opened) begin
         insert_kept <= plan_insert_held;
+        hit_kept <= plan_hit_held;
         address_kept <= plan_address_held;
         length_kept <= plan_length_held;
         tag_kept <= plan_tag_held;
@@ -147,10 +158,16 @@ module update_trie_plan
     assign capture_depth[c] = depth_held;
     assign captured[c] = count;
     assign context_insert[c] = insert_kept;
+    assign context_hit[c] = hit_kept;
     assign context_address[c] = address_kept;
     assign context_length[c] = length_kept;
     assign context_tag[c] = tag_kept;
   end
+
+  function automatic logic [TRIE_LEVELS-1:0] above(input logic [5:0] depth);
+    for (int d = 0; d < TRIE_LEVELS; d++)
+      above[d] = 6'(d) > depth;
+  endfunction
 
   function automatic logic [6:0] buffer_address(input logic buffer_context, input logic [5:0] depth);
     return 7'(depth) + (buffer_context ? 7'(TRIE_LEVELS) : 7'd0);
@@ -207,7 +224,9 @@ module update_trie_plan
   // the operands of the plan walked, from its context when the walk moves to it, or from its hole if that comes
   // later
   logic        insert;
+  logic [1:0]  hit;
   logic [31:0] address;
+  logic [TRIE_LEVELS-1:0] length_above;
   logic [5:0]  length;
   logic [15:0] tag;
   logic        next_context;
@@ -217,13 +236,17 @@ module update_trie_plan
   always_ff @(posedge clock) begin
     if (plan_taken && hole_context == next_context) begin
       insert <= plan_insert_held;
+      hit <= plan_hit_held;
       address <= plan_address_held;
       length <= plan_length_held;
+      length_above <= above(plan_length_held);
       tag <= plan_tag_held;
     end else if (commit) begin
       insert <= context_insert[!walk_context];
+      hit <= context_hit[!walk_context];
       address <= context_address[!walk_context];
       length <= context_length[!walk_context];
+      length_above <= above(context_length[!walk_context]);
       tag <= context_tag[!walk_context];
     end
   end
@@ -253,10 +276,6 @@ module update_trie_plan
     end
   end
 
-  always_ff @(posedge clock) begin
-    fetched_depth <= cursor;
-    fetched_read <= read_buffer[buffer_address(walk_context, cursor)];
-  end
 
   // the latest decided update that wrote nodes is laid over the reads, which may predate its write hole. The walk
   // takes its first node where it meets it, and its new nodes below for as long as it follows them
@@ -273,20 +292,50 @@ module update_trie_plan
   logic [NODE_BITS-1:0]                  overlay_index;
   logic [NODE_DATA-1:0]                  overlay_word;
 
+  // the comparisons of the walk step are made as the depth is fetched; the operands, the overlay and the entry
+  // indices change only at a decision, after which nothing fetched before is walked
+  logic                 fetched_within;
+  logic                 fetched_end;
+  logic                 fetched_turn;
+  logic                 fetched_first;
+  logic                 fetched_meets;
+  logic                 fetched_overlay_end;
+  logic                 fetched_overlay_inside;
+  logic                 fetched_overlay_turn;
+  logic [NODE_BITS-1:0] fetched_entry_index;
+  logic [NODE_BITS-1:0] fetched_entry_below;
+
+  always_ff @(posedge clock) begin
+    logic [READ_BITS-1:0] read;
+    read = read_buffer[buffer_address(walk_context, cursor)];
+    fetched_depth <= cursor;
+    fetched_read <= read;
+    fetched_within <= cursor <= length;
+    fetched_end <= cursor == length;
+    fetched_turn <= address[5'(31 - cursor)];
+    fetched_first <= cursor == overlay_first;
+    fetched_meets <= read[READ_BITS-1 -: NODE_BITS] == overlay_first_index;
+    fetched_overlay_end <= cursor == overlay_length;
+    fetched_overlay_inside <= cursor < overlay_length;
+    fetched_overlay_turn <= overlay_address[5'(31 - cursor)];
+    fetched_entry_index <= entry_index[cursor];
+    fetched_entry_below <= entry_index[cursor + 6'd1];
+  end
+
   always_comb begin
-    overlay_index = entry_index[fetched_depth];
+    overlay_index = fetched_entry_index;
     overlay_word = '0;
-    if (fetched_depth == overlay_first) begin
+    if (fetched_first) begin
       overlay_word = overlay_first_word;
-    end else if (fetched_depth == overlay_length) begin
+    end else if (fetched_overlay_end) begin
       overlay_word[32] = 1'b1;
       overlay_word[31:22] = overlay_id;
-    end else if (overlay_address[5'(31 - fetched_depth)]) begin
+    end else if (fetched_overlay_turn) begin
       overlay_word[21] = 1'b1;
-      overlay_word[20:11] = entry_index[fetched_depth + 6'd1];
+      overlay_word[20:11] = fetched_entry_below;
     end else begin
       overlay_word[10] = 1'b1;
-      overlay_word[9:0] = entry_index[fetched_depth + 6'd1];
+      overlay_word[9:0] = fetched_entry_below;
     end
   end
 
@@ -295,6 +344,9 @@ module update_trie_plan
   logic                                  failed;
   logic                                  following;
   logic [5:0]                            last;
+  logic [5:0]                            last_below;
+  logic [TRIE_LEVELS-1:0]                last_above;
+  logic [TRIE_LEVELS-1:0]                anchor_above;
   logic [NODE_BITS-1:0]                  last_index;
   logic [NODE_DATA-1:0]                  last_word;
   logic                                  reached;
@@ -318,9 +370,12 @@ module update_trie_plan
       following <= 1'b0;
       reached <= 1'b0;
       last <= '0;
+      last_above <= above('0);
+      last_below <= 6'd1;
       last_index <= '0;
       last_word <= '0;
       anchor <= '0;
+      anchor_above <= above('0);
       anchor_index <= '0;
       anchor_word <= '0;
       path_index <= '0;
@@ -330,11 +385,14 @@ module update_trie_plan
       following <= 1'b0;
       reached <= 1'b0;
       last <= '0;
+      last_above <= above('0);
+      last_below <= 6'd1;
       anchor <= '0;
-    end else if (fetched && walking && fetched_depth <= length) begin
+      anchor_above <= above('0);
+    end else if (fetched && walking && fetched_within) begin
       {read_index, read_bad, read_data} = fetched_read;
-      turn = address[5'(31 - fetched_depth)];
-      met = following || (overlay && fetched_depth == overlay_first && read_index == overlay_first_index);
+      turn = fetched_turn;
+      met = following || (overlay && fetched_first && fetched_meets);
       step_index = following ? overlay_index : read_index;
       step_data = met ? overlay_word : read_data;
       step_bad = following ? 1'b0 : met ? overlay_first_bad : read_bad;
@@ -344,18 +402,20 @@ module update_trie_plan
       end else begin
         path_index[fetched_depth] <= step_index;
         last <= fetched_depth;
+        last_above <= above(fetched_depth);
+        last_below <= fetched_depth + 6'd1;
         last_index <= step_index;
         last_word <= step_data;
-        if (fetched_depth == length) begin
+        if (fetched_end) begin
           walking <= 1'b0;
           reached <= 1'b1;
         end else begin
           walking <= turn ? step_data[21] : step_data[10];
-          following <= met && overlay_nodes && fetched_depth < overlay_length
-                       && turn == overlay_address[5'(31 - fetched_depth)];
+          following <= met && overlay_nodes && fetched_overlay_inside && turn == fetched_overlay_turn;
           // a node that keeps a prefix or its other child survives a delete below it
           if (fetched_depth == 0 || step_data[32] || (turn ? step_data[10] : step_data[21])) begin
             anchor <= fetched_depth;
+            anchor_above <= above(fetched_depth);
             anchor_index <= step_index;
             anchor_word <= step_data;
           end
@@ -380,9 +440,10 @@ module update_trie_plan
   assign kept = last_word[10] || last_word[21];
   assign survivor = length == 0 || kept ? length : anchor;
 
+  // the depths below the last node, the anchor and the length are kept as masks, so the span is a select
+  // and an AND
   always_comb
-    for (int d = 0; d < TRIE_LEVELS; d++)
-      span[d] = 6'(d) > (insert ? last : survivor) && 6'(d) <= length;
+    span = (insert ? last_above : length == 0 || kept ? length_above : anchor_above) & ~length_above;
 
   always_ff @(posedge clock)
     span_held <= span;
@@ -400,6 +461,13 @@ module update_trie_plan
       code <= CODE_ERROR;
       writes <= 1'b0;
       nodes <= 1'b0;
+    end else if (hit != '0) begin
+      // a hit count command changes no node, record or list
+      outcome_release <= 1'b0;
+      nodes <= 1'b0;
+      writes <= held && hit[1];
+      if (!held)
+        code <= CODE_NOT_FOUND;
     end else if (insert) begin
       if (!held) begin
         if (room) begin
@@ -425,7 +493,8 @@ module update_trie_plan
   typedef enum logic [1:0] {
     ENTRY_NODES,
     ENTRY_RECORD,
-    ENTRY_DELETE
+    ENTRY_DELETE,
+    ENTRY_COUNT
   } entry_kind_t;
 
   entry_kind_t                           entry_kind;
@@ -471,10 +540,10 @@ module update_trie_plan
         entry_word[31:22] = next_free[0];
       end else if (turn_last) begin
         entry_word[21] = 1'b1;
-        entry_word[20:11] = next_free[last + 6'd1];
+        entry_word[20:11] = next_free[last_below];
       end else begin
         entry_word[10] = 1'b1;
-        entry_word[9:0] = next_free[last + 6'd1];
+        entry_word[9:0] = next_free[last_below];
       end
     end else if (!insert) begin
       if (kept_first) begin
@@ -517,7 +586,11 @@ module update_trie_plan
       entry_node_flip <= node_flip;
       entry_record_flip <= record_flip;
       entry_first_word <= entry_word_held;
-      if (insert && held) begin
+      if (hit != '0) begin
+        entry_kind <= ENTRY_COUNT;
+        entry_id <= held_id;
+        entry_first <= length;
+      end else if (insert && held) begin
         entry_kind <= ENTRY_RECORD;
         entry_id <= held_id;
         entry_first <= length;
@@ -596,7 +669,7 @@ module update_trie_plan
 
   always_comb begin
     pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH)
-                 && entry_kind != ENTRY_RECORD && pick_depth >= entry_first
+                 && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && pick_depth >= entry_first
                  && pick_depth <= (entry_kind == ENTRY_DELETE ? entry_first : entry_length);
     pick_data = '0;
     pick_index = entry_index[pick_depth];
@@ -639,7 +712,7 @@ module update_trie_plan
   // the root is the only depth written from the hole's issue cycle, so the hole drives only its word
   logic root_write;
 
-  assign root_write = write_hole && entry_kind != ENTRY_RECORD && entry_first == '0;
+  assign root_write = write_hole && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && entry_first == '0;
   assign next_write = root_write || chosen_write;
   assign next_depth = root_write ? '0 : chosen_depth;
   assign next_index = root_write ? entry_first_index : chosen_index;
@@ -719,7 +792,7 @@ module update_trie_plan
       record_address <= '0;
       record_write <= 1'b0;
       record_word <= '0;
-      if (write_timer == 7'(STAGE_RECORD - 1)) begin
+      if (write_timer == 7'(STAGE_RECORD - 1) && entry_kind != ENTRY_COUNT) begin
         record_select <= 2'b11;
         record_address <= {entry_id ^ NODE_BITS'(1), entry_id};
         record_write <= 1'b1;
@@ -727,5 +800,42 @@ module update_trie_plan
       end
     end
   end
+
+  // the record's hit counters: an insert starts them at one, a delete clears them and a hit count write sets
+  // them. They are taken with the record word, because the next trie decision may replace the entry registers
+  // in the cycle after, and a shift register carries the write to its stage, because the write timer restarts
+  // at the next write hole
+  localparam int COUNT_DELAY = STAGE_PREFIX_CHANGE - STAGE_PREFIX_COUNT;
+
+  logic                   count_taken;
+  logic [NODE_BITS-1:0]   count_taken_address;
+  logic [COUNT_BITS-1:0]  count_taken_value;
+  logic [COUNT_DELAY:1]   count_at;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      count_taken <= 1'b0;
+      count_select <= 1'b0;
+      count_at <= '0;
+    end else begin
+      count_taken <= write_timer == 7'(STAGE_RECORD - 1);
+      count_select <= count_taken;
+      count_at <= {count_at[COUNT_DELAY-1:1], count_select};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_timer == 7'(STAGE_RECORD - 1)) begin
+      count_taken_address <= entry_id;
+      count_taken_value <= entry_kind == ENTRY_COUNT ? entry_tag[COUNT_BITS-1:0]
+                         : entry_kind == ENTRY_DELETE ? COUNT_BITS'(0) : COUNT_BITS'(1);
+    end
+    if (count_taken) begin
+      count_address <= count_taken_address;
+      count_value <= count_taken_value;
+    end
+  end
+
+  assign count_write = count_at[COUNT_DELAY];
 
 endmodule

@@ -88,6 +88,7 @@ module lookup_core_tb;
   logic [3:0]                                  count_source = '0;
   logic                                        count_valid;
   logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    count_read;
+  logic [1:0][COUNT_BITS-1:0]                  prefix_count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -159,6 +160,10 @@ module lookup_core_tb;
     .hole_count_way            (count_way),
     .hole_count_value          (count_value),
     .hole_count_source         (count_source),
+    .hole_prefix_count_select  (1'b0),
+    .hole_prefix_count_address (NODE_BITS'(0)),
+    .hole_prefix_count_write   (1'b0),
+    .hole_prefix_count_value   (COUNT_BITS'(0)),
     .hole_mac_valid            (hole_mac_valid),
     .hole_bucket_read          (hole_bucket_read),
     .hole_mac_read             (hole_mac_read),
@@ -170,6 +175,7 @@ module lookup_core_tb;
     .hole_port_read            (hole_port_read),
     .hole_count_valid          (count_valid),
     .hole_count_read           (count_read),
+    .hole_prefix_count_read    (prefix_count_read),
     .hash_write                (hash_write),
     .hash_row                  (hash_row),
     .hash_high                 (hash_high),

@@ -77,12 +77,12 @@ update-storm: $(UPDATE_SIM)
 	done
 
 # prefix updates alone: back to back they must be served at the rated rate of one million a second (75 core
-# cycles each) or faster, and a storm of them at the rated rate is checked against the model like the others
+# cycles each) or faster, and a storm of them with prefix hit counts at the rated rate is checked against the model
 update-prefix-storm: $(UPDATE_SIM)
-	@for run in rate:0 storm:75; do \
-	  name=prefix-$${run%%:*}; \
+	@for run in rate:0:0 storm:75:0.1; do \
+	  name=prefix-$$(echo $$run | cut -d: -f1); \
 	  $(UPDATE_TOOL) storm $(UPDATE_BUILD)/$$name.cmd $(UPDATE_BUILD)/$$name.lookups --seed 3 --commands 600 \
-	    --prefix-only --spacing $${run##*:}; \
+	    --prefix-only --spacing $$(echo $$run | cut -d: -f2) --prefix-hits $$(echo $$run | cut -d: -f3); \
 	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/$$name.cmd +lookups=$(UPDATE_BUILD)/$$name.lookups \
 	    +log=$(UPDATE_BUILD)/$$name.events +status=$(UPDATE_BUILD)/$$name.status \
 	    +seed=3 +verilator+seed+3 > $(UPDATE_BUILD)/$$name.log 2>&1; \
@@ -110,7 +110,7 @@ update-prefix-storm: $(UPDATE_SIM)
 	done; \
 	echo "update-prefix-storm: prefix plans behind an insert with one or two injected bits agree with the model"
 
-# a wrong word in the vectors, a wrong result in a storm log and a bound one cycle short must each fail
+# a wrong word in the vectors, a wrong result or hit count in a storm log and a bound one cycle short must each fail
 update-selftest: $(UPDATE_SIM)
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("wr node")][5]; f = lines[n].split(); f[4] = "%010x" % (int(f[4], 16) ^ 1); lines[n] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
 	  $(UPDATE_VECTORS) $(UPDATE_BUILD)/bad-updates.txt
@@ -128,6 +128,12 @@ update-selftest: $(UPDATE_SIM)
 	  $(UPDATE_BUILD)/bad-count.check --aging > $(UPDATE_BUILD)/bad-count.log; then \
 	  echo "FAIL update-selftest: a wrong hit count in a scrub read was not caught"; exit 1; fi
 	@grep -q 'counters' $(UPDATE_BUILD)/bad-count.log || { echo "FAIL update-selftest: the wrong hit count was not the failure"; exit 1; }
+	@python3 -c 'import sys; commands = [l.split() for l in open(sys.argv[1])]; lines = open(sys.argv[2]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("status ") and commands[int(l.split()[1])][1:3] == ["b", "1"] and l.split()[2] == "0" and int(l.split()[7], 16) != 0][0]; f = lines[n].split(); f[7] = "%08x" % (int(f[7], 16) ^ 0x10000); lines[n] = " ".join(f); open(sys.argv[3], "w").write("\n".join(lines) + "\n")' \
+	  $(UPDATE_BUILD)/storm-1.cmd $(UPDATE_BUILD)/storm-1.status $(UPDATE_BUILD)/bad-prefix.status
+	@if $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-1.cmd $(UPDATE_BUILD)/storm-1.events $(UPDATE_BUILD)/bad-prefix.status \
+	  $(UPDATE_BUILD)/bad-prefix.check --aging > $(UPDATE_BUILD)/bad-prefix.log; then \
+	  echo "FAIL update-selftest: a wrong prefix hit count was not caught"; exit 1; fi
+	@grep -q 'hit_read 1 .*data' $(UPDATE_BUILD)/bad-prefix.log || { echo "FAIL update-selftest: the wrong prefix hit count was not the failure"; exit 1; }
 	@worst=$$(sed -n 's/.*worst visibility \([0-9]*\) cycles.*/\1/p' $(UPDATE_BUILD)/replay-0.log); \
 	$(UPDATE_SIM) +bound=$$((worst - 1)) +commands=$(UPDATE_BUILD)/replay-0.cmd \
 	  +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > $(UPDATE_BUILD)/bad-bound.log 2>&1; \
@@ -152,8 +158,8 @@ update-selftest: $(UPDATE_SIM)
 	@if $(UPDATE_TOOL) protocol-check $(UPDATE_BUILD)/bad-aging.expect $(UPDATE_BUILD)/bad-aging.events \
 	  $(UPDATE_BUILD)/bad-aging.status $(UPDATE_BUILD)/bad-aging.check > $(UPDATE_BUILD)/bad-aging.compare; then \
 	  echo "FAIL update-selftest: a wrong aging report count in a protocol case was not caught"; exit 1; fi
-	@echo "update-selftest: a wrong word, a wrong result, a wrong hit count, a short bound, a wrong case status and a" \
-	  "wrong aging report count fail as they must"
+	@echo "update-selftest: a wrong word, a wrong result, a wrong hit count, a wrong prefix hit count, a short bound," \
+	  "a wrong case status and a wrong aging report count fail as they must"
 
 update-lint:
 	verilator --lint-only -Wall --top-module update_engine flow/lint.vlt $(UPDATE_ENGINE_RTL)

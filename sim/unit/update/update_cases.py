@@ -13,7 +13,7 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 
 from ermine_model.core import (AgingDelete, DefaultTagWrite, ErrorInject, HitRead, HitWrite,  # noqa: E402
                                MacDelete, MacInsert, Model, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert,
-                               VlanWrite, WriteBack, prefix_mask)
+                               VlanWrite, WriteBack, prefix_binding, prefix_mask)
 from ermine_model.check import STATUS_CODES  # noqa: E402
 from ermine_model.hashing import preimage  # noqa: E402
 from ermine_model.slots import RESULT_DATA, DescriptorSlot, Gap, ResultSlot  # noqa: E402
@@ -160,7 +160,8 @@ def storm(options):
     while len(commands) < options.commands:
         kind = generator.random()
         if options.prefix_only:
-            kind = 0.55 + 0.30 * generator.random()
+            kind = 0.97 if options.prefix_hits and generator.random() < options.prefix_hits \
+                else 0.55 + 0.30 * generator.random()
         if kind < 0.40:
             commands.append(MacInsert(*mac(pick()), generator.getrandbits(16)))
         elif kind < 0.55:
@@ -181,6 +182,14 @@ def storm(options):
             commands.append(PrecedenceWrite(generator.choice((0x2A3, 0x0A1, 0x8D1, 0x04C, 0x123))))
         elif kind < 0.965:
             commands.append(DefaultTagWrite(generator.getrandbits(16)))
+        elif kind < 0.98 and (options.prefix_only or generator.random() < 0.5):
+            # prefixes given before, most of them held, and now and then one never given
+            address, length = generator.choice(prefixes) if prefixes and generator.random() < 0.9 else \
+                (generator.getrandbits(32), generator.randrange(33))
+            if generator.random() < 0.7:
+                commands.append(HitRead(1, length, address))
+            else:
+                commands.append(HitWrite(1, length, address, generator.choice((0, 1, 0x80, 0xFE, 0xFF))))
         elif kind < 0.98:
             key = pick()
             if generator.random() < 0.7:
@@ -292,7 +301,7 @@ def storm_commands(path):
 
 class CountingBoard:
     """Replays lookups and updates in the order of the write-hole records, keeping each lane's hit counter of
-    every MAC slot as the lanes count them, in issue order."""
+    every MAC slot and every held prefix as the lanes count them, in issue order."""
 
     def __init__(self, model):
         self.model = model
@@ -310,11 +319,13 @@ class CountingBoard:
         if isinstance(entry, Gap):
             result = self.model.gap(entry.sequence)
         else:
-            result = self.model.lookup(entry)
             slot = self.slot_of(entry.vlan << 48 | entry.mac)
-            self.recent[lane].append((entry.sequence, slot, self.hits_of(lane, slot)))
-            if slot is not None:
-                self.hits[lane, slot] = min(COUNT_LIMIT, self.hits_of(lane, slot) + 1)
+            result = self.model.lookup(entry)
+            prefix = self.model.last_hit[1]
+            counted = [where for where in (slot, prefix) if where is not None]
+            self.recent[lane].append((entry.sequence, {where: self.hits_of(lane, where) for where in counted}))
+            for where in counted:
+                self.hits[lane, where] = min(COUNT_LIMIT, self.hits_of(lane, where) + 1)
         self.last[lane] = entry.sequence
         self.results[lane].append(result)
 
@@ -345,7 +356,8 @@ class CountingBoard:
 
     def hits_at(self, record, slot):
         # counts as they were after the lookups a record names, which may lie behind the replay; only lookups
-        # can have changed them since, because no mac update is written while a hit count read waits
+        # can have changed them since, because no update of the same table is written while a hit count read
+        # waits
         counts = []
         for lane in range(2):
             if record[lane] is not None and any(entry.sequence == record[lane] for entry in self.pending[lane]):
@@ -356,9 +368,16 @@ class CountingBoard:
                 start = 0
                 if record[lane] is not None:
                     start = max(index for index, entry in enumerate(history) if entry[0] == record[lane]) + 1
-                value = next((before for _, where, before in history[start:] if where == slot), value)
+                value = next((before[slot] for _, before in history[start:] if slot in before), value)
             counts.append(value)
         return counts
+
+    def counted(self, command):
+        # what a hit count command names: a mac slot, or a held prefix
+        if command.kind == 0:
+            return self.slot_of(command.first << 48 | command.second)
+        binding = prefix_binding(command.second, command.first)
+        return binding if binding[1] in self.model.prefix_of.values() else None
 
     def slot_of(self, key):
         buckets, _, found = self.model.mac_find(key)
@@ -415,7 +434,11 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
             board.set_hits(slots[-1], (1, 1))
         elif isinstance(command, (MacDelete, AgingDelete)):
             board.set_hits((outcome.writes[0].index, outcome.writes[0].address), (0, 0))
-        elif isinstance(command, HitWrite) and command.kind == 0:
+        elif isinstance(command, PrefixInsert):
+            board.set_hits(prefix_binding(command.address, command.length), (1, 1))
+        elif isinstance(command, PrefixDelete):
+            board.set_hits(prefix_binding(command.address, command.length), (0, 0))
+        elif isinstance(command, HitWrite):
             board.set_hits(before, (command.value, command.value))
 
     for number, line in enumerate(lines, 1):
@@ -435,7 +458,7 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
         elif kind == "plan":
             index = int(fields[3])
             command = commands[index]
-            slot = board.slot_of(command.first << 48 | command.second)
+            slot = board.counted(command)
             outcome = model.apply(command)
             counts = board.hits_at(record_of(fields[1:3]), slot) if slot is not None else None
             data = None if slot is None else counts[0] << 16 | counts[1]
@@ -457,7 +480,7 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
             index = int(fields[3])
             command = commands[index]
             board.catch_up(record_of(fields[1:3]))
-            before = board.slot_of(command.first << 48 | command.second) if isinstance(command, HitWrite) else None
+            before = board.counted(command) if isinstance(command, HitWrite) else None
             outcome = board.update(command, record_of(fields[1:3]))
             counter_effect(command, outcome, before)
             compare(number, index, outcome)
@@ -592,7 +615,7 @@ def protocol(options):
     commands = []
     preloads = []
     lookups = []
-    checks = {"status": {}, "copies": {}, "bound": [], "hits": []}
+    checks = {"status": {}, "data": {}, "copies": {}, "bound": [], "hits": []}
     scrubs = []
     usable = {}
     unused = preimage(matrices, (5, 6, 7), generator)
@@ -675,6 +698,8 @@ def protocol(options):
             continue
         if kind == "status":
             checks["status"][int(words[1])] = words[2]
+            if len(words) > 4 and words[3] == "data":
+                checks["data"][int(words[1])] = int(words[4], 16)
             continue
         if kind == "bound":
             checks["bound"].append(int(words[1]))
@@ -715,6 +740,10 @@ def protocol(options):
                 command = (PrefixInsert(prefix, int(length), int(body[4], 16)) if action == "insert"
                            else PrefixDelete(prefix, int(length)))
             case_commands.append((command, start))
+        elif action == "read" and body[1] == "prefix":
+            # read prefix <a.b.c.d/n>: a hit count read of kind 1
+            text, length = body[2].split("/")
+            case_commands.append((HitRead(1, int(length), address(text) & prefix_mask(int(length))), start))
         elif action == "lookup" or kind == "stream":
             words_lookup = body if kind == "stream" else body[1:]
             lane = "AB".index(words_lookup[1])
@@ -786,6 +815,10 @@ def protocol_check(options):
         seen = outcomes.get(preloads + int(number) - 1)
         if seen is None or seen[0] != status:
             failures.append(f"case status {number}: expected {status}, observed {seen and seen[0]}")
+    for number, data in expect["checks"].get("data", {}).items():
+        seen = outcomes.get(preloads + int(number) - 1)
+        if seen is None or int(seen[3][-1], 16) != data:
+            failures.append(f"case status {number}: data {seen and seen[3][-1]}, expected {data:08x}")
     for name, count in expect["checks"]["copies"].items():
         key = expect["keys"][name]
         copies = sum(1 for table in model.ram["mac"] for word in table
@@ -876,6 +909,8 @@ def main():
     option.add_argument("--spacing", type=int, default=75)
     option.add_argument("--pause", type=int, default=300)
     option.add_argument("--prefix-only", action="store_true", help="prefix inserts and deletes only")
+    option.add_argument("--prefix-hits", type=float, default=0.0,
+                        help="share of prefix hit count reads and writes among the prefix-only commands")
     option.add_argument("--scrubs", type=Path, help="file of forced scrub reads of the crowded buckets")
     option.add_argument("--scrub-reads", type=int, default=200)
     option.set_defaults(run=storm)

@@ -59,6 +59,11 @@ module update_engine_tb;
   logic [3:0]                                  hole_count_source;
   logic                                        hole_count_valid;
   logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read;
+  logic                                        hole_prefix_count_select;
+  logic [NODE_BITS-1:0]                        hole_prefix_count_address;
+  logic                                        hole_prefix_count_write;
+  logic [COUNT_BITS-1:0]                       hole_prefix_count_value;
+  logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read;
   logic                                        hash_write;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
@@ -221,7 +226,7 @@ module update_engine_tb;
 
   function automatic bit planned_command(input update_command_t next);
     return next.opcode == OP_MAC_INSERT || next.opcode == OP_MAC_DELETE
-           || ((next.opcode == OP_HIT_READ || next.opcode == OP_HIT_WRITE) && !next.flag)
+           || ((next.opcode == OP_HIT_READ || next.opcode == OP_HIT_WRITE) && (!next.flag || next.vlan <= 12'd32))
            || ((next.opcode == OP_PREFIX_INSERT || next.opcode == OP_PREFIX_DELETE) && next.vlan <= 12'd32);
   endfunction
 
