@@ -1466,68 +1466,240 @@ module ermine_tb;
     finish_run();
   end
 
-  // an if chain, because Icarus does not compare strings in a case statement
-  task automatic run_test(input string name);
+  // every test runs in an initial block of its own, so that the simulator compiles each as its own function
+  int test_id = 0;
+
+  function automatic int test_number(input string name);
     if (name == "power_up" || name == "skew")
-      ;
-    else if (name == "clock_drop")
-      clock_drop("clock_drop", 1'b0);
-    else if (name == "clock_stuck_high")
-      clock_drop("clock_stuck_high", 1'b1);
-    else if (name == "bit_slip")
-      lost_alignment("bit_slip", 0);
-    else if (name == "crc_burst")
-      lost_alignment("crc_burst", 1);
-    else if (name == "sync_loss")
-      lost_alignment("sync_loss", 0);
-    else if (name == "sequence_jump")
-      lost_alignment("sequence_jump", 1);
-    else if (name == "bad_crc")
-      bad_crc();
-    else if (name == "reset_rx_a")
-      domain_reset("reset_rx_a", RX_A, 200.0);
-    else if (name == "reset_rx_b")
-      domain_reset("reset_rx_b", RX_B, 13.0);
-    else if (name == "reset_tx_a")
-      domain_reset("reset_tx_a", TX_A, 200.0);
-    else if (name == "reset_tx_b")
-      domain_reset("reset_tx_b", TX_B, 13.0);
-    else if (name == "reset_core")
-      domain_reset("reset_core", CORE, 13.0);
-    else if (name == "reset_rgmii_rx")
-      domain_reset("reset_rgmii_rx", RGMII_RX, 600.0);
-    else if (name == "reset_rgmii_tx")
-      domain_reset("reset_rgmii_tx", RGMII_TX, 200.0);
-    else if (name == "core_in_flight")
-      core_in_flight();
-    else if (name == "storm")
-      storm();
-    else if (name == "registers")
-      registers();
-    else if (name == "hash_rows")
-      hash_rows();
-    else if (name == "mdio")
-      mdio();
-    else if (name == "answers")
-      answers();
-    else if (name == "inject")
-      inject();
-    else if (name == "hit_counts")
-      hit_counts();
-    else if (name == "prefix_hit_counts")
-      prefix_hit_counts();
-    else if (name == "reset_request")
-      reset_request();
-    else if (name == "loaded_recovery_a")
-      loaded_recovery("loaded_recovery_a", 0);
-    else if (name == "loaded_recovery_b")
-      loaded_recovery("loaded_recovery_b", 1);
-    else begin
+      return 1;
+    if (name == "clock_drop")
+      return 2;
+    if (name == "clock_stuck_high")
+      return 3;
+    if (name == "bit_slip")
+      return 4;
+    if (name == "crc_burst")
+      return 5;
+    if (name == "sync_loss")
+      return 6;
+    if (name == "sequence_jump")
+      return 7;
+    if (name == "bad_crc")
+      return 8;
+    if (name == "reset_rx_a")
+      return 9;
+    if (name == "reset_rx_b")
+      return 10;
+    if (name == "reset_tx_a")
+      return 11;
+    if (name == "reset_tx_b")
+      return 12;
+    if (name == "reset_core")
+      return 13;
+    if (name == "reset_rgmii_rx")
+      return 14;
+    if (name == "reset_rgmii_tx")
+      return 15;
+    if (name == "core_in_flight")
+      return 16;
+    if (name == "storm")
+      return 17;
+    if (name == "registers")
+      return 18;
+    if (name == "hash_rows")
+      return 19;
+    if (name == "mdio")
+      return 20;
+    if (name == "answers")
+      return 21;
+    if (name == "inject")
+      return 22;
+    if (name == "hit_counts")
+      return 23;
+    if (name == "prefix_hit_counts")
+      return 24;
+    if (name == "reset_request")
+      return 25;
+    if (name == "loaded_recovery_a")
+      return 26;
+    if (name == "loaded_recovery_b")
+      return 27;
+    return 0;
+  endfunction
+
+  task automatic run_test(input string name);
+    int number;
+    number = test_number(name);
+    if (number == 0) begin
       start_test(name);
       tb_error("unknown test");
       end_test();
+    end else begin
+      test_id = number;
+      wait (test_id == 0);
     end
   endtask
+
+  initial forever begin
+    wait (test_id == 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 2);
+    clock_drop("clock_drop", 1'b0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 3);
+    clock_drop("clock_stuck_high", 1'b1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 4);
+    lost_alignment("bit_slip", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 5);
+    lost_alignment("crc_burst", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 6);
+    lost_alignment("sync_loss", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 7);
+    lost_alignment("sequence_jump", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 8);
+    bad_crc();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 9);
+    domain_reset("reset_rx_a", RX_A, 200.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 10);
+    domain_reset("reset_rx_b", RX_B, 13.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 11);
+    domain_reset("reset_tx_a", TX_A, 200.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 12);
+    domain_reset("reset_tx_b", TX_B, 13.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 13);
+    domain_reset("reset_core", CORE, 13.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 14);
+    domain_reset("reset_rgmii_rx", RGMII_RX, 600.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 15);
+    domain_reset("reset_rgmii_tx", RGMII_TX, 200.0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 16);
+    core_in_flight();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 17);
+    storm();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 18);
+    registers();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 19);
+    hash_rows();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 20);
+    mdio();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 21);
+    answers();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 22);
+    inject();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 23);
+    hit_counts();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 24);
+    prefix_hit_counts();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 25);
+    reset_request();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 26);
+    loaded_recovery("loaded_recovery_a", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 27);
+    loaded_recovery("loaded_recovery_b", 1);
+    test_id = 0;
+  end
 
   task automatic finish_run();
     $display("%0d passed, %0d failed", passed, failed);
