@@ -139,8 +139,7 @@ reads. A scrub read while a raised decision is still due, a decision that no scr
 decided write with no write hole are mismatches.
 
 The model follows the command table of the management chapter for hit count commands of kind 1 and counts
-the hits of each prefix as it does for a MAC binding. The lookup chapter refuses these commands, and the
-two chapters disagree until one of them is changed.
+the hits of each prefix as it does for a MAC binding, at the record of the read's planning hole.
 
 Resets
 ------
