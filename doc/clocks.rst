@@ -179,24 +179,61 @@ transmit and core domains.
 | right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | asynchronous, not    |
 | lock                   |                      |                              |                            | measured             |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| RGMII echo (shell)     | RGMII receive ->     | crossing FIFO                | pointer bits 8 ns, memory  | pointers 0.57 ns,    |
-|                        | RGMII transmit       |                              | 8 ns                       | RAM 2.04 ns          |
+| command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | not routed           |
+|                        | core                 | is read only after the token | 13.3 ns                    |                      |
+|                        |                      | of its batch has crossed     |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| commands               | RGMII receive ->     | crossing FIFO, Gray          | pointer bits 8 ns and 13.3 | 0.74 ns to the core, |
-|                        | core                 | pointers, two-flop           | ns, memory 13.3 ns         | 1.88 ns back (full   |
-|                        |                      | synchronizers                |                            | image)               |
+| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | not routed           |
+|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, |                      |
+|                        |                      |                              | memory 13.3 ns             |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| answers (planned)      | core -> RGMII        | crossing FIFO                | pointer bits 13.3 ns and 8 | not built            |
-|                        | transmit             |                              | ns, memory 8 ns            |                      |
+| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | not routed           |
+| pointer                | receive              | two-flop synchronizers,      |                            |                      |
+|                        |                      | never reset                  |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| link and frame         | receive, RGMII       | held bus with a toggle       | 13.3 ns                    | not built            |
-| counters (planned)     | receive -> core      | request and acknowledge      |                            |                      |
+| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | not routed           |
+| request and            | receive              | synchronizers                |                            |                      |
+| acknowledge (core      |                      |                              |                            |                      |
+| reset)                 |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | not routed           |
+|                        | RGMII transmit       |                              | 8 ns                       |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | not routed           |
+|                        | transmit             | in block RAM                 | ns, read pointer bits 8    |                      |
+|                        |                      |                              | ns, memory 8 ns            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | not routed           |
+| expected sequence (176 | core                 | request and acknowledge      |                            |                      |
+| bits)                  |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | not routed           |
+| peer_aligned, receive  |                      | independent levels           |                            |                      |
+| reset                  |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | not routed           |
+| period                 |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | not routed           |
+| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  |                      |
+|                        |                      |                              | 13.3 ns                    |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | not routed           |
+| reset states           |                      |                              |                            |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | not routed           |
+|                        |                      |                              | (sampling margin in the    |                      |
+|                        |                      |                              | interface chapter)         |                      |
++------------------------+----------------------+------------------------------+----------------------------+----------------------+
+| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | not routed           |
+| of the three endpoint  |                      | synchronizers                |                            |                      |
+| FIFOs                  |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 
 The routed delays are the largest of both sides in the committed seed of the run ``runs/shell-seeds``, whose
 ``crossings.csv`` lists each connection. All four seeds of that run met every clock. The release run
-``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Crossings of units that
-are not built yet have no routed figure, and neither have the paths that end at I/O cells or start at a PLL
+``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. The crossings of the
+management endpoint and the register bus have not been routed, and neither have the paths that end at I/O cells or start at a PLL
 lock output, which the run's crossing list does not cover. Rows marked full image come from
 ``runs/image-full-pnr`` (324 crossing connections), which also found the core-running synchronizer of each
 transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). That

@@ -31,9 +31,9 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - Only the next expected frame is accepted, and only when its whole batch fits. Other frames are
        answered with the expected number, and a repeat of the last accepted frame gets its stored answer
        (Management, Acceptance).
-     - management receiver unit testbench (``sim/unit/management``: out of order, repeat, no room, bad FCS),
-       testbench ``storm`` (an out-of-order frame, a repeat and a bad FCS reach no command); answers and the
-       stored answer of a repeat are open, the transmit half of the endpoint is not built
+     - endpoint unit testbench (``sim/unit/management``: answers decoded from the transmit pins, out of order,
+       repeat before and after its batch finished, no room, malformed, bad FCS, resets at every offset around
+       a frame's end), testbench ``answers`` and ``storm`` (every answer byte compared with the model)
    * - DR-3 The model could not be bit-exact in storms
      - An insert's write hole at core cycle c and a descriptor for the same MAC that issues at c - 1 or
        c + 1, depending on synchronizer phase and clock drift, get different tags from the same stimulus.
@@ -76,8 +76,9 @@ through the plan as written. A finding that is not yet covered is marked open wi
        MACs colliding in all three buckets whatever the key.
      - serious
      - Each hash is a 60 x 10 matrix in registers (H3), writable only while the MAC table is empty.
-     - model ``test_hashing.py``, ``test_updates.py`` (``test_hash_matrix_written_only_when_empty``), RTL
-       open, because neither the update vectors nor the storms write a hash row
+     - model ``test_hashing.py``, ``test_updates.py`` (``test_hash_matrix_written_only_when_empty``),
+       testbench ``hash_rows`` (rows written while empty, then used by inserts and lookups, and a write refused
+       once a binding is held) and ``storm`` (a row swap while empty, a refused write once loaded)
    * - DR-8 A two-move relocation search needed 38 holes
      - With all 12 candidate ways full, a second level reads 192 buckets in 32 more holes, about 620
        cycles per insert, so the 7 M holes/s left for updates serve only 184 K such inserts a second. A
@@ -98,7 +99,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - An outage longer than the aging period deletes the bindings seen only on that lane.
      - minor
      - Aging pauses while either side is not aligned.
-     - open, the aging scrubber is not built
+     - testbench ``loaded_recovery_a`` and ``loaded_recovery_b`` (no scrub read while a side retrains, every
+       binding intact afterwards, model replay of every scrub)
    * - DR-11 Hit counts across a two-move chain
      - A two-move chain needs three accesses to one counter block in one hole.
      - minor
@@ -129,8 +131,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
        8,000, and the MAC engine to about 6,900 against 9,000.
      - minor
      - None. The total stays near 44,000 and is tracked, neither padded nor cut (Budgets, Logic).
-     - synthesis of the image (``make synth`` at 60dc6a8): 44,497 LUT4 without the units not yet built, of
-       which the update engine takes 14,285; the lookup core alone uses 28,329 (lane chapter)
+     - ``make unit-sizes`` at ca5403b: 52,991 LUT4 with every unit but the quarantine flag, the update engine
+       14,459 (Budgets, Logic)
    * - DR-16 Core reset status carried the last accepted sequence
      - Holds for the plan, whose DR-6 fix sends status slots with the last sequence accepted. The about
        72 lookups per side lost in the core reset fall at or before that sequence, so the switch chip
@@ -157,7 +159,8 @@ through the plan as written. A finding that is not yet covered is marked open wi
        ``naive-write-back``, ``naive-retention-prefix`` fail, ``make model`` passes, ``runs/update-protocol-models``),
        cases ``insert_same_bucket`` and ``reinsert_same_key`` in ``tests/cases/update_protocol``, which pass on
        the update engine (``make update-protocol``), and the testbench ``storm``. The engine serializes the
-       plans of each table, so no plan needs a forwarded word
+       MAC plans and the scrub reads of each table, so no MAC plan or write-back needs a forwarded word; the
+       case ``write_back_after_insert`` passes for that reason, not by reproducing its interleaving
    * - DR-19 The switch chip could not report its result receiver's alignment
      - Holds for the plan, whose descriptor slot has no field for it. After a transmit reset the image
        cannot tell whether the switch chip's result receiver has realigned, and if it has not, every
@@ -180,5 +183,6 @@ through the plan as written. A finding that is not yet covered is marked open wi
      - Every insert restarts the binding's age, and a planned aging delete is cancelled if the binding
        was inserted or hit since the scrub read.
      - Murphi ``model-naive`` (``naive-aging`` and ``naive-count-forward`` fail, ``make model`` passes,
-       ``runs/update-protocol-models``), cases ``aging_after_renew`` and ``aging_after_move``; the RTL test is
-       open, the aging scrubber is not built
+       ``runs/update-protocol-models``), cases ``aging_after_renew`` and ``aging_after_move`` in
+       ``make update-protocol`` (an engine without the cancel fails four checks), testbench ``storm`` (every
+       aging decision replayed by the model)

@@ -1,5 +1,5 @@
 # checks of make ci, run side by side
-CI_CHECKS := lint $(UNIT_RTL) unit-scripts update-protocol proof sim sim-icarus synth pack faults
+CI_CHECKS := lint $(UNIT_RTL) unit-scripts update-protocol proof sim sim-selftest sim-icarus synth pack faults
 CI_DIR = $(BUILD)/ci
 CI_JOBS := 32
 CI_TIMEOUT := 1200
@@ -8,9 +8,11 @@ CI_TIMEOUT := 1200
 # yield to them
 CI_NICE = $(if $(filter synth proof,$(1)),0,5)
 
-# pack and the faults take the shared netlist, and update-protocol reuses the update engine's simulator
+# pack and the faults take the shared netlist, update-protocol reuses the update engine's simulator and the
+# testbench self-test the top-level simulator
 ci-pack: ci-synth
 ci-update-protocol: ci-unit-update
+ci-sim-selftest: ci-sim
 
 # the fault runner skips its own baseline, so it waits for every other check and counts a catch only by a
 # check that passed here on the unchanged tree

@@ -22,7 +22,7 @@ SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst 
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
   loaded_recovery_a loaded_recovery_b registers hash_rows mdio answers inject hit_counts prefix_hit_counts \
   reset_request
-SIM_JOBS := 3
+SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
 LONG_LIMIT_NS := 3000000
@@ -147,7 +147,7 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
 	  $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
 	  +events=$(SELFTEST_DIR)/$$test-$$plant.events > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
 	@status=0; for run in $(SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
-	  if grep -qx '0 passed, 1 failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
+	  if grep -Eqx '0 passed, [1-9][0-9]* failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
 	  else echo "testbench self-test $$run: MISSED"; status=1; fi; done; \
 	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \
 	  > $(SELFTEST_DIR)/planted.events; \
