@@ -131,8 +131,10 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 	  $(call storm_check_command,$(SIM_DIR)/storm-full/{})'
 	@for run in $(STORM_FULL_RUNS); do grep -E '^(PASS|FAIL) |walltime|storm:' $(SIM_DIR)/storm-full/$$run.log || true; \
 	  grep -qx '1 passed, 0 failed' $(SIM_DIR)/storm-full/$$run.log || { echo "FAIL storm-full $$run"; exit 1; }; done
-	$(foreach run,$(STORM_FULL_RUNS),$(call storm_result,$(SIM_DIR)/storm-full/$(run))
-	)
+	$(call storm_result,$(SIM_DIR)/storm-full/hosts-2)
+	$(call storm_result,$(SIM_DIR)/storm-full/hosts-3)
+	$(call storm_result,$(SIM_DIR)/storm-full/chain-2)
+	$(call storm_result,$(SIM_DIR)/storm-full/chain-3)
 
 # Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
 # corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.

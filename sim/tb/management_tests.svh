@@ -941,7 +941,9 @@
     storm_active = 1'b1;
     resume_traffic();
     #1000;
+`ifndef NETLIST
     storm_frames("load");
+`endif
     storm_active = 1'b0;
     cpu.next_frame = storm_number;
 
@@ -1040,10 +1042,12 @@
     side_a.lookup_budget = -1;
     side_b.lookup_budget = -1;
     wait_answers(100000.0);
+`ifndef NETLIST
     log_event($sformatf("counters vlan %0d %0d", dut.core.ecc_corrected[0], dut.core.ecc_uncorrectable[0]));
     log_event($sformatf("counters mac %0d %0d", dut.core.ecc_corrected[1], dut.core.ecc_uncorrectable[1]));
     log_event($sformatf("counters trie %0d %0d", dut.core.ecc_corrected[2], dut.core.ecc_uncorrectable[2]));
     log_event($sformatf("counters record %0d %0d", dut.core.ecc_corrected[3], dut.core.ecc_uncorrectable[3]));
+`endif
     $fclose(events_log);
     events_log = 0;
     phy.log_file = 0;
