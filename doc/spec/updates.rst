@@ -235,9 +235,13 @@ tight-bound              bound one hole slot below the model's         write hol
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
 =======================  ============================================  ====================================  =============================
 
-One case comes from the RTL rather than a model, because the models have no prefix hit counters.
+Three cases come from the RTL rather than a model, because the models have no prefix hit counters.
 ``prefix_read_behind_insert`` reads the hit counts of a prefix right behind its insert, and it fails with
 counts of zero when the prefix hit count read is allowed to pass the pending insert like other prefix plans.
+``prefix_write_then_read`` reads a prefix's counts, writes them and reads them again, and it fails with the
+old counts when the write hole of a prefix hit count write does not reach the trie unit.
+``prefix_write_beside_mac`` writes a prefix's counts behind a MAC insert, and it fails with the binding's
+counters cleared when that write hole is also taken as MAC counter work.
 
 ``make -C formal/murphi model-mutants`` plants faults for the checks that no rule above reaches: one lane's
 port copy not written, the VLAN written a stage late, an insert placed in a slot that is not a candidate (in

@@ -675,6 +675,7 @@ module update_engine
           hole_precedence = oldest.value[11:0];
         end
         OP_PREFIX_INSERT, OP_PREFIX_DELETE: trie_write_hole = 1'b1;
+        OP_HIT_WRITE: trie_write_hole = oldest.flag;
         default: ;
       endcase
   end
@@ -828,7 +829,7 @@ module update_engine
   always_comb begin
     mac_hole = write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
                               || oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK
-                              || oldest.opcode == OP_HIT_WRITE);
+                              || (oldest.opcode == OP_HIT_WRITE && !oldest.flag));
     count_work = scrub_hole || mac_hole;
   end
 

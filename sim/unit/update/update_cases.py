@@ -744,6 +744,11 @@ def protocol(options):
             # read prefix <a.b.c.d/n>: a hit count read of kind 1
             text, length = body[2].split("/")
             case_commands.append((HitRead(1, int(length), address(text) & prefix_mask(int(length))), start))
+        elif action == "write" and body[1] == "prefix":
+            # write prefix <a.b.c.d/n> value <v>: a hit count write of kind 1
+            text, length = body[2].split("/")
+            case_commands.append((HitWrite(1, int(length), address(text) & prefix_mask(int(length)),
+                                           int(body[4], 16)), start))
         elif action == "lookup" or kind == "stream":
             words_lookup = body if kind == "stream" else body[1:]
             lane = "AB".index(words_lookup[1])
