@@ -52,6 +52,33 @@ same 31.3 us and gives the same 125 status and 359 safeguard results on side A a
 1272.3 ns. It carries on with the management port, which the netlist run leaves out, so its descriptor
 counts are higher.
 
+Image with every unit
+---------------------
+
+The same targets ran on the netlist of the working tree of 2026-12-22 01:11 UTC, the tree of 482d5d2 with
+the hash row copy and an unfinished usercode change in the register bus (52,140 LUT4, 46,065 TRELLIS_FF,
+172 DP16KD, the endpoint's answers, the register bus, MDIO, the scrubber and the hit counters included).
+Two references of the loaded-table tests to the core hierarchy are left out of the netlist build. The
+machine ran four place-and-route runs and four full-size storms at the same time (load average 12 to 18).
+
+::
+
+  make -f sim/netlist.mk netlist-smoke NETLIST_INPUT=<synth>/ermine_top_netlist.v NETLIST_BUILD=<folder>
+  make -f sim/netlist.mk netlist-smoke-selftest NETLIST_INPUT=<synth>/ermine_top_netlist.v NETLIST_BUILD=<folder>
+
+======================================  ==========================  ==========================================
+Run                                     Time                        Result
+======================================  ==========================  ==========================================
+Verilator build of the netlist          13 min 17 s                 34 warnings, no error
+``netlist-smoke``                       179 s for 39 us simulated   ``PASS power_up``, ``1 passed, 0 failed``
+``netlist-smoke-selftest``              150 us simulated            ``FAIL power_up (time limit)`` with
+                                                                    ``ERROR link not running after power-up
+                                                                    (A 0, B 1)``, as required
+======================================  ==========================  ==========================================
+
+Side A gave the same counts as on 3ecf5f8 (898 descriptors, 414 lookup results, 125 status, 359 safeguard,
+worst latency 1272.1 ns).
+
 Not checked
 -----------
 
