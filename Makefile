@@ -18,7 +18,7 @@ IMAGE_DIR := $(BUILD)/image
 
 .PHONY: unit-sizes ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
         unit-lookup unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
-        bitstream flash flash-selftest model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
+        bitstream flash flash-selftest usercode-check model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -45,7 +45,7 @@ lint-lpf: | $(BUILD)
 	  python3 scripts/check_timing_lpf.py $(TIMING_LPF) doc/interface.rst
 
 # simulation in sim/tb.mk
-sim sim-icarus sim-long sim-storm-full: | $(BUILD)
+sim sim-icarus sim-long sim-storm-full sim-selftest: | $(BUILD)
 	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f sim/tb.mk $@
 
@@ -54,7 +54,7 @@ netlist-smoke netlist-smoke-selftest: synth
 	$(MAKE) --no-print-directory -f sim/netlist.mk $@ NETLIST_INPUT=$(NETLIST_VERILOG) NETLIST_BUILD=$(BUILD)/netlist
 
 # unit testbenches and script tests
-UNIT_TESTS := tests/cases/lpf model/tests
+UNIT_TESTS := tests/cases/lpf tests/cases/usercode model/tests
 
 unit: unit-rtl unit-scripts
 
@@ -138,15 +138,18 @@ pack: synth
 	python3 scripts/pack_summary.py $(BUILD)/pack/report.json $(BUILD)/pack/nextpnr.log $(TIMING_LPF)
 
 # place and route on one seed; the record is written even when the run fails
-PNR_COMMAND = nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) --lpf $(PIN_LPF) --lpf $(TIMING_LPF) \
-  --placer $(PLACER) --seed $(SEED) --report $(PNR_DIR)/report.json --detailed-timing-report \
-  --placed-svg $(PNR_DIR)/placed.svg --textcfg $(PNR_DIR)/$(TOP).config --post-route flow/post_route.py
+PNR_COMMAND = nextpnr-ecp5 $(DEVICE_FLAGS) --threads 1 --json $(NETLIST) --lpf $(PIN_LPF) --lpf $(TIMING_LPF) \
+  --placer $(PLACER) --seed $(SEED) --pre-place flow/pre_place.py --report $(PNR_DIR)/report.json \
+  --detailed-timing-report \
+  --placed-svg $(PNR_DIR)/placed.svg --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/$(TOP)_routed.json \
+  --post-route flow/post_route.py
 
 pnr: synth
 	status=0; \
 	$(STAGE) --name pnr-seed$(SEED) --stamp $(PNR_DIR)/pnr.stamp \
-	  --inputs $(NETLIST) $(PIN_LPF) $(TIMING_LPF) flow/post_route.py \
+	  --inputs $(NETLIST) $(PIN_LPF) $(TIMING_LPF) flow/pre_place.py flow/post_route.py \
 	  --outputs $(PNR_DIR)/report.json $(PNR_DIR)/post_route.json $(PNR_DIR)/$(TOP).config \
+	    $(PNR_DIR)/$(TOP)_routed.json \
 	  --log $(PNR_DIR)/nextpnr.log --timeout $(PNR_TIMEOUT) \
 	  --env ERMINE_POST_ROUTE=$(PNR_DIR)/post_route.json ERMINE_CELL_TIMING=$(CELL_TIMING) \
 	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) -- \
@@ -164,20 +167,29 @@ pnr-seeds: synth
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-# images for the flash: the same design twice, told apart by the usercode
+# images for the flash: one routed design twice, told apart by the usercode that ecppack writes and by
+# the LUTs that the USERCODE register reads, which the fallback's configuration has rewritten
+ROUTED_CONFIG = $(COMMITTED_DIR)/$(TOP).config
+ROUTED_DESIGN = $(COMMITTED_DIR)/$(TOP)_routed.json
+
 bitstream: pnr
 	$(STAGE) --name primary-bitstream --stamp $(IMAGE_DIR)/primary.stamp \
 	  --inputs $(COMMITTED_DIR)/$(TOP).config --outputs $(IMAGE_DIR)/primary.bit \
 	  --log $(IMAGE_DIR)/primary.log -- \
 	  ecppack --spimode $(SPI_MODE) --usercode $(shell printf '%d' $(PRIMARY_USERCODE)) \
 	  --input $(COMMITTED_DIR)/$(TOP).config --bit $(IMAGE_DIR)/primary.bit
+	$(STAGE) --name fallback-config --stamp $(IMAGE_DIR)/fallback-config.stamp \
+	  --inputs $(ROUTED_CONFIG) $(ROUTED_DESIGN) scripts/patch_usercode.py \
+	  --outputs $(IMAGE_DIR)/fallback.config --log $(IMAGE_DIR)/fallback-config.log -- \
+	  python3 scripts/patch_usercode.py patch $(ROUTED_CONFIG) --placement $(ROUTED_DESIGN) \
+	  --expect $(PRIMARY_USERCODE) --usercode $(FALLBACK_USERCODE) --output $(IMAGE_DIR)/fallback.config
 	$(STAGE) --name fallback-bitstream --stamp $(IMAGE_DIR)/fallback.stamp \
-	  --inputs $(COMMITTED_DIR)/$(TOP).config --outputs $(IMAGE_DIR)/fallback.bit \
+	  --inputs $(IMAGE_DIR)/fallback.config --outputs $(IMAGE_DIR)/fallback.bit \
 	  --log $(IMAGE_DIR)/fallback.log -- \
 	  ecppack --spimode $(SPI_MODE) --usercode $(shell printf '%d' $(FALLBACK_USERCODE)) \
-	  --input $(COMMITTED_DIR)/$(TOP).config --bit $(IMAGE_DIR)/fallback.bit
+	  --input $(IMAGE_DIR)/fallback.config --bit $(IMAGE_DIR)/fallback.bit
 
-flash: bitstream flash-selftest
+flash: bitstream flash-selftest usercode-check
 	$(call assemble,primary,fallback,flash)
 	python3 scripts/check_flash.py $(IMAGE_DIR)/flash.bin --flash-mbit $(FLASH_MBIT) \
 	  --fallback-address $(FALLBACK_ADDRESS) \
@@ -191,6 +203,27 @@ flash-selftest: bitstream
 	  --primary-usercode $(PRIMARY_USERCODE) --fallback-usercode $(FALLBACK_USERCODE); then \
 	  echo "flash-selftest: FAILED, the swapped image was accepted"; exit 1; \
 	else echo "flash-selftest: swapped image rejected as it should be"; fi
+
+# both bitstreams unpacked and their USERCODE LUTs compared with the two usercodes, with no other
+# difference allowed. The check must reject the primary offered as the fallback, and the patch must
+# reject a routed design said to hold the fallback's usercode.
+TRELLIS_DATABASE := $(abspath $(dir $(shell command -v ecpunpack))/../share/trellis/database)
+USERCODE_CHECK = python3 scripts/patch_usercode.py check --placement $(ROUTED_DESIGN) --routed $(ROUTED_CONFIG) \
+  --database $(TRELLIS_DATABASE) --primary $(IMAGE_DIR)/primary.unpacked --primary-usercode $(PRIMARY_USERCODE) \
+  --fallback-usercode $(FALLBACK_USERCODE)
+
+usercode-check: bitstream
+	python3 -m unittest discover -s tests/cases/usercode
+	ecpunpack --input $(IMAGE_DIR)/primary.bit --textcfg $(IMAGE_DIR)/primary.unpacked
+	ecpunpack --input $(IMAGE_DIR)/fallback.bit --textcfg $(IMAGE_DIR)/fallback.unpacked
+	$(USERCODE_CHECK) --fallback $(IMAGE_DIR)/fallback.unpacked
+	if $(USERCODE_CHECK) --fallback $(IMAGE_DIR)/primary.unpacked; then \
+	  echo "usercode-check: FAILED, the primary was accepted as the fallback"; exit 1; \
+	else echo "usercode-check: primary rejected as the fallback, as it should be"; fi
+	if python3 scripts/patch_usercode.py patch $(ROUTED_CONFIG) --placement $(ROUTED_DESIGN) \
+	  --expect $(FALLBACK_USERCODE) --usercode $(PRIMARY_USERCODE) --output $(IMAGE_DIR)/wrong.config; then \
+	  echo "usercode-check: FAILED, the patch accepted the wrong usercode"; exit 1; \
+	else echo "usercode-check: patch rejected the wrong usercode, as it should be"; fi
 
 # $(1) at address 0, $(2) at the fallback address, jump block last
 define assemble

@@ -230,7 +230,13 @@ Commands in the queue      Each         Bound (core cycles)        Bound (us)
 MAC updates                21           193 x 21 + 246 = 4,299     57.3
 prefix updates that write  72           193 x 72 + 246 = 14,142    188.6
 relocating inserts         82           193 x 82 + 246 = 16,072    214.3
+prefix hit count reads     76           193 x 76 + 246 = 14,914    198.9
 =========================  ===========  =========================  ==========
+
+Hit count reads of kind 1 are served one at a time (update engine chapter), so a batch of 64 of them takes
+64 x 76 = 4,864 cycles, a little more than the frame period. Frames of them sent back to back at the full
+rate therefore build a backlog and are answered with no room now and then. They are not updates, so the rated
+update rate is not affected.
 
 These bounds replace the ones for a single batch in the queue bound of the update engine chapter (1,569
 and 4,782 cycles), which counted only the 63 commands ahead in the same batch. The first receiver could
@@ -447,12 +453,26 @@ bit 4 always reads 0, because the register bus is in the core domain. The interf
 outcome of every register command, the MDIO timing and the order of requests that meet.
 
 ``USERCODE`` holds 0x45524D31 in the primary image and 0x45524D30 in the fallback, the same values that the
-two bitstreams carry. The fabric cannot read the configuration's own usercode, so the value comes from the
-``USERCODE`` parameter of ``ermine_top``, and the fallback must be synthesized, placed and routed with the
-parameter set to its value. The two images then differ in those 32 constant bits and in their timing runs.
-Patching the constant into one routed configuration would need a cell that a script can find, which was
-not built. The Makefile's bitstream target still packs one routed design twice, so until it builds the
-fallback on its own, the fallback's ``USERCODE`` register reads 0x45524D31.
+two bitstreams carry as their configuration usercode. The fabric cannot read the configuration usercode, so
+each register bit is a LUT4 with a constant INIT of 0xFFFF or 0x0000. Synthesis and placement keep every
+one of the 32 LUTs as a cell of its own, marked with the attribute ``ermine_usercode_bit`` and the bit
+number. The routed design holds the primary's value, which is the ``USERCODE`` parameter of ``ermine_top``
+and must equal ``PRIMARY_USERCODE`` in ``flow/settings.mk``. In simulation and lint the register reads the
+parameter directly, because the LUTs are instantiated only when ``SYNTHESIS`` is defined.
+
+The bitstream target packs the primary from the routed configuration. ``scripts/patch_usercode.py`` finds
+the 32 cells in the routed design that nextpnr writes (``--write``) and rewrites their INIT words in a copy
+of the routed configuration with the fallback's bits, and the fallback is packed from that copy. A LUT's
+delay does not depend on its INIT, so both images are covered by the one timing run. A LUT on the bel
+``X4/Y32/SLICED.K0``, for example, has its INIT in the word ``SLICED.K0.INIT`` of the tile ``R32C4:PLC2``.
+The script fails when a bit has no cell or more than one, when two bits share a LUT, when a cell is not
+placed on a LUT or drives nothing, or when its word is missing or does not hold the primary's bit.
+
+The flash target unpacks both bitstreams with ``ecpunpack`` and checks that the 32 words hold the two
+usercodes and that no other line differs between the two images. The unpacker leaves out a word that holds
+its default, so a missing word is read as the default given in the Trellis database (0xFFFF for a LUT
+INIT). The target fails unless the check rejects the primary offered as the fallback and the patch rejects
+a routed design said to hold the fallback's usercode.
 
 Flash layout
 ------------

@@ -356,6 +356,7 @@ module management_core
   logic [15:0] read_address;
   logic [31:0] read_value;
   logic        read_known;
+  logic [31:0] usercode;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -410,7 +411,7 @@ module management_core
       endcase
     end else begin
       case (read_address)
-        USERCODE_ADDRESS:      read_value = USERCODE;
+        USERCODE_ADDRESS:      read_value = usercode;
         SCRATCH_ADDRESS:       read_value = scratch;
         DEFAULT_TAG_ADDRESS:   read_value = {16'd0, default_tag};
         PRECEDENCE_ADDRESS:    read_value = {20'd0, precedence};
@@ -460,6 +461,20 @@ module management_core
     end
   end
 
+  // usercode constant
+`ifdef SYNTHESIS
+  // Each bit is a kept LUT4 with a constant INIT, so that scripts/patch_usercode.py can find it in the
+  // routed configuration and rewrite it for the fallback image. Simulation and lint take the parameter.
+  for (genvar index = 0; index < 32; index++) begin : usercode_bits
+    (* keep, ermine_usercode_bit = index *)
+    LUT4 #(.INIT(USERCODE[index] ? 16'hFFFF : 16'h0000)) lut (
+      .A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(usercode[index])
+    );
+  end
+`else
+  assign usercode = USERCODE;
+`endif
+
   // mdio master
   mdio_master #(.HALF_PERIOD(MDIO_HALF_PERIOD)) mdio (
     .clock,
@@ -504,3 +519,10 @@ module management_core
                     inject_register[7:2]};
 
 endmodule
+
+`ifdef SYNTHESIS
+// ports only, synth_ecp5 puts its own LUT4 in place of this one
+(* blackbox *)
+module LUT4 #(parameter logic [15:0] INIT = 16'h0000) (input A, input B, input C, input D, output Z);
+endmodule
+`endif
