@@ -600,7 +600,7 @@ module lookup_core
       address[STAGE_PREFIX_COUNT+1] <= read_address;
       for (int s = STAGE_PREFIX_COUNT + 2; s <= STAGE_PREFIX_CHANGE; s++)
         address[s] <= address[s-1];
-      change_kind <= kind[l][LATENCY];
+      change_kind <= slot_kind_t'(kind[l][LATENCY]);
       hit[STAGE_MERGE+1] <= ipv4_source[l].hit;
       for (int s = STAGE_MERGE + 2; s <= STAGE_PREFIX_CHANGE; s++)
         hit[s] <= hit[s-1];

@@ -139,7 +139,7 @@ module update_engine
   // a scrubber command, always a mac plan, enters only when no cpu command waits
   always_comb begin
     waiting_command = fifo_empty ? raised_command : fifo_command;
-    waiting_class = fifo_empty ? CLASS_MAC : fifo_class;
+    waiting_class = plan_class_t'(fifo_empty ? CLASS_MAC : fifo_class);
     waiting_ordered = !fifo_empty && fifo_ordered;
   end
 
