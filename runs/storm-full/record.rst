@@ -1,6 +1,59 @@
 Full-size table storm
 =====================
 
+Storms with aging
+-----------------
+
+``make sim-storm-full`` now runs four storms side by side: the host-route and chain prefix sets, each with
+stimulus seeds 2 and 3, with the scrubber and the hit counters running, ``AGING_PERIOD`` set to one second
+of the testbench's clock (7,500 core cycles, 100 us) and register reads of every counter in quiet frames.
+The tree was the working tree of 2026-12-22 01:27 UTC (482d5d2 with the hash row copy, the restructured
+testbench and an unfinished usercode change that simulation does not see), on a machine that also ran four
+place-and-route runs (load average 12 to 18). Each storm took about 2,230 s of wall time for 5.3 ms of
+simulated time (2.48 us a second), and the whole target 42 minutes.
+
+=========  ======  ==========  ============  ==========  =========  ========  ===========================
+Run        Result  Results     Commands      Worst       Scrub      Aging     Failure
+                   A / B       (write        visibility  reads      deletes
+                               holes)        (cycles)
+=========  ======  ==========  ============  ==========  =========  ========  ===========================
+chain-2    pass    329,146 /   11,248        168         8,458      8         none
+                   329,006     (11,088)
+chain-3    pass    329,146 /   11,251        168         8,492      3         none
+                   329,006     (11,073)
+hosts-2    fail    329,146 /   11,241        168         7,071      5         churn rate 0.988 M/s
+                   329,006     (11,090)                                       against the check's 0.99
+hosts-3    fail    329,146 /   11,254        177         7,181      1         2 mismatches at one scrub
+                   329,006     (11,092)                                       read
+=========  ======  ==========  ============  ==========  =========  ========  ===========================
+
+Every tag, status, answer byte and register read agreed with the model in all four runs except the two
+lines of hosts-3 below. The churn ran at 65.63 and 65.62 Mpps a side, the worst wait from FIFO entry to
+write hole was 1,741 cycles, and every one of the twelve planted faults of the storm check was caught in
+every run. All aging deletes of these runs were written; none was cancelled, so the cancel rule (DR-21) is
+covered by the protocol cases and the unit storms only.
+
+hosts-3 failed on an engine fault::
+
+    line 1029394: scrub of mac 0xbbf read counters (0, 0), expected (255, 255)
+    line 1030331: aging_delete 42e 8d3008d430a2 decided, but no scrub read raised it
+
+A hit count write of a prefix was decoded as a MAC hit count write as well and cleared the counters of the
+last MAC slot that the engine had decided, here a binding whose counts a MAC hit count write had set to
+255, so the scrubber aged it out. The same decode kept the prefix write from reaching its own counters,
+which the top-level test ``prefix_hit_counts`` found. Both are fixed in 331f1d4, with the protocol cases
+``prefix_write_then_read`` and ``prefix_write_beside_mac``, which fail on the old engine.
+
+hosts-2 failed the rate check only. The storm check takes the churn rate from the commands that reach the
+update engine, and 25 of the 2,000 churn commands of this seed are register reads and refused commands
+that the management core answers itself, so the engine saw 1,975 commands in 1,998.7 us. Each command was
+answered, and the queue and visibility bounds held for every one. The chain runs had 18 and 15 such
+commands and stayed within the check's 1 % margin. The check is not changed yet, so the target fails on
+this seed until it counts every command of the phase.
+
+Storms of 5235f13 and 60dc6a8
+-----------------------------
+
 This run drove the whole image with full-size tables while commands arrived through the RGMII pins at the
 rated update rate and both descriptor links carried lookups. Both runs passed: the Python model agreed with
 every result, status and error count, and no update took longer than the visibility bound. The tree was
