@@ -61,6 +61,41 @@ def read_timing(path):
     return marks, phases, commands
 
 
+# register writes that the update engine carries out; every other register command is answered by the
+# management core and never reaches the engine's timing lines
+ENGINE_REGISTERS = (0x0008, 0x000C, 0x0020)
+
+
+def reaches_engine(command):
+    opcode = command[0]
+    address = command[1] << 8 | command[2]
+    if opcode == 0x08:
+        return False
+    if opcode == 0x07:
+        hash_row = address >> 12 == 1 and (address >> 3) & 0x1FF < 30 and address & 3 == 0
+        return address in ENGINE_REGISTERS or hash_row
+    return True
+
+
+def core_commands_between(log):
+    # the commands of the log in order, as a list of the number of core-answered commands seen before each
+    # engine command; a command line is the text after the record of a hole or plan line
+    before = []
+    core = 0
+    for line in open(log):
+        fields = line.split()
+        if not fields or fields[0] not in ("command", "hole", "plan"):
+            continue
+        text = fields[1:] if fields[0] == "command" else fields[3:]
+        if not text or text[0] != "raw":
+            continue
+        if reaches_engine(bytes.fromhex(text[1])):
+            before.append(core)
+        else:
+            core += 1
+    return before
+
+
 def check_timing(path, options, output):
     marks, phases, commands = read_timing(path)
     failures = 0
@@ -110,12 +145,23 @@ def check_timing(path, options, output):
         lookup_a = (end_a - sent_a) / span
         lookup_b = (end_b - sent_b) / span
         first, last = done[0], done[-1]
-        rate = (len(done) - 1) / ((last - first) * period / 1000.0) if last > first else 0.0
+        # commands that the management core answered between the phase's first and last engine commands
+        # count towards the offered rate too
+        answered = len(done)
+        if getattr(options, "core_before", None) is not None:
+            indices = sorted(index for index, value in commands.items() if value[5] == number)
+            if len(options.core_before) != len(commands):
+                fail(f"phase {name}: the log holds {len(options.core_before)} engine commands, the timing "
+                     f"{len(commands)}")
+            else:
+                answered += options.core_before[indices[-1]] - options.core_before[indices[0]]
+        rate = (answered - 1) / ((last - first) * period / 1000.0) if last > first else 0.0
         per_microsecond = {}
         for cycle_done in done:
             bucket = int((cycle_done - cycle) * period / 1000.0)
             per_microsecond[bucket] = per_microsecond.get(bucket, 0) + 1
-        print(f"phase {name}: {len(done)} statuses in {(last - first) * period / 1000.0:.1f} us, {rate:.3f} M/s "
+        print(f"phase {name}: {len(done)} engine and {answered - len(done)} core statuses in "
+              f"{(last - first) * period / 1000.0:.1f} us, {rate:.3f} M/s "
               f"from first to last status, at most {max(per_microsecond.values())} in one microsecond; "
               f"lookups {lookup_a:.2f} and {lookup_b:.2f} Mpps on sides A and B over {span:.1f} us, "
               f"{end_paused_a - paused_a} and {end_paused_b - paused_b} slots paused for the hole record",
@@ -136,6 +182,7 @@ def check(options, checker, output=sys.stdout):
         print(f"ermine_model.check exit {code}", file=output)
         failures += 1
     try:
+        options.core_before = core_commands_between(options.log)
         failures += check_timing(options.timing, options, output)
     except (OSError, TimingError) as error:
         print(f"timing: {error}", file=output)
