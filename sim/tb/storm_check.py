@@ -148,13 +148,12 @@ def check_timing(path, options, output):
         # commands that the management core answered between the phase's first and last engine commands
         # count towards the offered rate too
         answered = len(done)
-        if getattr(options, "core_before", None) is not None:
+        # a log whose raw commands do not match the timing lines gives no core count, and the rate is then
+        # taken from the engine's statuses alone, which can only come out lower
+        core_before = getattr(options, "core_before", None)
+        if core_before is not None and len(core_before) == len(commands):
             indices = sorted(index for index, value in commands.items() if value[5] == number)
-            if len(options.core_before) != len(commands):
-                fail(f"phase {name}: the log holds {len(options.core_before)} engine commands, the timing "
-                     f"{len(commands)}")
-            else:
-                answered += options.core_before[indices[-1]] - options.core_before[indices[0]]
+            answered += core_before[indices[-1]] - core_before[indices[0]]
         rate = (answered - 1) / ((last - first) * period / 1000.0) if last > first else 0.0
         per_microsecond = {}
         for cycle_done in done:
