@@ -51,6 +51,31 @@ answered, and the queue and visibility bounds held for every one. The chain runs
 commands and stayed within the check's 1 % margin. The check is not changed yet, so the target fails on
 this seed until it counts every command of the phase.
 
+Rerun of the host-route storms
+------------------------------
+
+hosts-2 and hosts-3 were run again on the tree of 866b831 (the decode fix of 331f1d4), with the storm check
+of 930c6e8 and 1764176, which counts the commands that the management core answers in a phase's rate. The
+machine also ran CI and four place-and-route runs.
+
+=========  ======================================  ========  ========  ===================================
+Run        Result                                  Scrub     Aging     Check
+                                                   reads     deletes
+=========  ======================================  ========  ========  ===================================
+hosts-2    pass, 0 mismatches, worst visibility    7,071     5         churn 1,975 engine and 24 core
+           168 cycles                                                  statuses in 1,998.7 us, 1.000 M/s;
+                                                                       12 of 12 planted faults caught
+hosts-3    0 mismatches, worst visibility 177      7,182     0         churn 1,988 and 12 statuses,
+           cycles; the target fails                                    1.000 M/s; the self-test cannot
+                                                                       run
+=========  ======================================  ========  ========  ===================================
+
+With the fault fixed, the binding that hosts-3 had aged out keeps its counts, and no other binding of that
+seed goes idle for a whole sweep, so the run has no aging decision and no report frame. The storm check's
+self-test plants a fault in an aging decision and a report and stops with ``cannot run: the run has no
+report, aging decision line to corrupt``, which fails the target. Run without the self-test, the check
+passed. The storm generator does not yet make sure that every seed ages a binding.
+
 Storms of 5235f13 and 60dc6a8
 -----------------------------
 
