@@ -69,3 +69,23 @@ for name in members:
     ctx.constrainCellToRegion(name, 'hash')
 print(f'pre_place: {len(members)} hash cells in tiles {REGION}, {len(seeds)} tree outputs, {len(matrix)} flops '
       f'at their inputs')
+
+# the link fifos sit at the block sites next to their own side, because the placer otherwise gives those
+# sites to the hit counters and pulls a receiver across the die to its fifo
+LINK_BLOCKS = {
+    'side_a.entry_crossing.memory.0.0': 'X4/Y46/EBR0',
+    'side_a.entry_crossing.memory.0.1': 'X6/Y46/EBR1',
+    'side_a.entry_crossing.memory.0.2': 'X8/Y46/EBR2',
+    'side_a.entry_crossing.memory.0.3': 'X10/Y46/EBR3',
+    'side_a.result_crossing.memory.0.0': 'X24/Y82/EBR1',
+    'side_b.entry_crossing.memory.0.0': 'X111/Y46/EBR3',
+    'side_b.entry_crossing.memory.0.1': 'X114/Y46/EBR0',
+    'side_b.entry_crossing.memory.0.2': 'X116/Y46/EBR1',
+    'side_b.entry_crossing.memory.0.3': 'X118/Y46/EBR2',
+    'side_b.result_crossing.memory.0.0': 'X114/Y70/EBR0',
+}
+for name, site in LINK_BLOCKS.items():
+    if name not in ctx.cells or ctx.cells[name].type != 'DP16KD':
+        raise SystemExit(f'pre_place: no block ram {name} for site {site}')
+    ctx.cells[name].setAttr('BEL', site)
+print(f'pre_place: {len(LINK_BLOCKS)} link fifo blocks at fixed sites')

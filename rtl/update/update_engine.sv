@@ -158,11 +158,21 @@ module update_engine
   logic        schedule_busy;
   logic        scrub_request;
   logic [13:0] scrub_target;
+  logic        schedule_ready;
+
+  // a local copy of the lookup core's ready, which only rises after the clear, because the shared flop
+  // sits far from the schedule and its route took a quarter of the core period
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      schedule_ready <= 1'b0;
+    else
+      schedule_ready <= ready;
+  end
 
   update_schedule schedule (
     .clock                (clock),
     .reset                (reset),
-    .ready                (ready),
+    .ready                (schedule_ready),
     .waiting              (!fifo_empty || raised_valid),
     .waiting_class        (waiting_class),
     .waiting_ordered      (waiting_ordered),
@@ -193,8 +203,11 @@ module update_engine
 
   // commands of the plans, oldest first
   update_command_t [1:0] plan_command;
+  logic [1:0][31:0]      plan_prefix;
   update_command_t       head;
+  // verilator lint_off UNUSEDSIGNAL
   update_command_t       planned;
+  // verilator lint_on UNUSEDSIGNAL
 
   // the fields are taken apart procedurally, because some simulators do not update continuous expressions of
   // struct members
@@ -227,16 +240,21 @@ module update_engine
     planned_hit_read = planned.opcode == OP_HIT_READ;
     planned_hit_write = planned.opcode == OP_HIT_WRITE;
     planned_key = {planned.vlan, planned.mac};
-    planned_prefix = prefix_of(planned);
+    planned_prefix = plan_prefix[hole_slot];
     planned_length = planned.vlan[5:0];
     planned_tag = planned.tag;
   end
 
+  // the masked prefix is kept with each plan, so the hole key needs no shifter behind the hole decision
   always_ff @(posedge clock) begin
-    if (decide)
+    if (decide) begin
       plan_command[0] <= plan_command[1];
-    if (intake)
+      plan_prefix[0] <= plan_prefix[1];
+    end
+    if (intake) begin
       plan_command[intake_slot] <= waiting_command;
+      plan_prefix[intake_slot] <= prefix_of(waiting_command);
+    end
   end
 
   // planners
