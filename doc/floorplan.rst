@@ -35,8 +35,23 @@ tile row 46 from left to right over block groups 2 to 10, then back along row 70
 the depth-32 block at X19/Y70. Each group is 4 blocks wide, at tile columns 4, 13, 22 and so on in steps of
 9 up to 114, which gives the 52 blocks of a row. The lookup core also fixes the 60 MAC blocks (parameter
 ``PLACE_MAC``): the five blocks of each MAC RAM are neighbours, RAMs 0 to 9 fill row 22 from the left, and
-RAMs 10 and 11 take positions 21 to 30 of row 82. The rest of row 82 and the ends of rows 46 and 70 are left
-for the VLAN table, the prefix records, the hit counters and the FIFOs, whose sites are not fixed. The exact pair of each link lane is given in the pin plan.
+RAMs 10 and 11 take positions 21 to 30 of row 82. ``flow/pre_place.py`` fixes the blocks of the link FIFOs
+beside their own side, because the placer otherwise gives the free sites at the left end of row 46 to the hit
+counters and puts side A's entry FIFO in the middle of row 82, which pulls receiver A across the die
+(``runs/image-units-pnr``).
+
+==========================  ====================================================
+FIFO                        Sites
+==========================  ====================================================
+side A entry (4 blocks)     X4/Y46/EBR0, X6/Y46/EBR1, X8/Y46/EBR2, X10/Y46/EBR3
+side A result               X24/Y82/EBR1
+side B entry (4 blocks)     X111/Y46/EBR3, X114/Y46/EBR0, X116/Y46/EBR1, X118/Y46/EBR2
+side B result               X114/Y70/EBR0
+==========================  ====================================================
+
+The rest of row 82 and the ends of rows 46 and 70 are left for the VLAN table, the prefix records, the hit
+counters and the management memories, whose sites are not fixed. The exact pair of each link lane is given in
+the pin plan.
 
 Congestion
 ----------

@@ -89,3 +89,37 @@ for name, site in LINK_BLOCKS.items():
         raise SystemExit(f'pre_place: no block ram {name} for site {site}')
     ctx.cells[name].setAttr('BEL', site)
 print(f'pre_place: {len(LINK_BLOCKS)} link fifo blocks at fixed sites')
+
+# each link receiver and the rgmii receiver stay beside their pins. Their event counters feed the register
+# bus through crossings, and the placer otherwise pulls the counters and the logic in front of them to the
+# far side of the die, where the management core reads them; the crossing then takes the long wire instead
+DOMAIN_REGIONS = {
+    'side_a.receive_clock': (1, 2, 40, 60),
+    'side_b.receive_clock': (86, 2, 125, 60),
+    'rgmii_rx_clock': (55, 1, 105, 30),
+}
+MINIMUM_DOMAIN_CELLS = 500
+
+
+def clock_net(cell):
+    for name, port in cell.ports:
+        if name == 'CLK' and port.net is not None:
+            return port.net.name
+    return ''
+
+
+for clock, region in DOMAIN_REGIONS.items():
+    domain_flops = []
+    for name, cell in ctx.cells:
+        if cell.type == 'TRELLIS_FF' and clock in clock_net(cell):
+            domain_flops.append(cell)
+    cone, _ = fan_in(domain_flops)
+    members = {cell.name for cell in domain_flops} | {name for name in cone if ctx.cells[name].type in KINDS}
+    if len(members) < MINIMUM_DOMAIN_CELLS:
+        raise SystemExit(f'pre_place: the {clock} domain matched {len(members)} cells, fewer than '
+                         f'{MINIMUM_DOMAIN_CELLS}')
+    region_name = clock.replace('.', '_')
+    ctx.createRectangularRegion(region_name, *region)
+    for name in members:
+        ctx.constrainCellToRegion(name, region_name)
+    print(f'pre_place: {len(members)} cells of {clock} in tiles {region}')
