@@ -75,7 +75,7 @@ STORM_CHECK := python3 sim/tb/storm_check.py
 STORM_MODEL := $(wildcard model/ermine_model/*.py)
 STORM_BOUND := $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
 STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8 --double 2 \
-  --aging-period 1
+  --aging-period 1 --idle 24
 STORM_LIMIT_NS := 1500000
 STORM_INPUT := $(SIM_DIR)/storm/ci
 
@@ -114,7 +114,8 @@ sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/comman
 # full-size storms outside CI: 8,192 bindings and 1,024 prefixes, as 1,024 host routes with distinct first
 # 10 bits or as the chain /0 to /32 with random prefixes, each with two stimulus seeds, 2 ms of churn against
 # full-rate lookups and aging deletes after a one-second period of the testbench's clock
-STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32 --double 8 --aging-period 1
+STORM_FULL_OPTIONS := --macs 8192 --prefixes 1024 --churn-us 2000 --crowded 6 --inject 32 --double 8 --aging-period 1 \
+  --idle 24
 STORM_FULL_RUNS := hosts-2 hosts-3 chain-2 chain-3
 STORM_FULL_LIMIT_NS := 9000000
 

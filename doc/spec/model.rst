@@ -173,10 +173,19 @@ reads them back, then sends a refused hash row write, refused commands and regis
 writes and an ``ERROR_INJECT`` write with bit 31 clear. The churn adds hit count commands, refused commands
 and counter reads, and every phase ends with a read of every counter.
 
+Idle bindings are inserted first into the empty table, so they take slots 0 to n - 1 of the scrubber's sweep
+(way 0 of the first sub-table). A hit count write of 0 at the end of the load clears the count of one that each
+insert set, and no lookup or later command touches them, so each ages at its first scrub read. With four or
+more, the load runs with ``AGING_PERIOD`` at 65,535, which leaves the scrubber a budget of two reads before the
+churn. The second churn frame writes the storm's period and then inserts the idle keys of slots 0 to 3. The
+scrubber reads the slot at its pointer in the cycle after the write, and the aging delete that this read raises
+enters behind the inserts and is cancelled.
+
 =========================  ==========================================================================
 Option                     Use
 =========================  ==========================================================================
-``--aging-period``         ``AGING_PERIOD`` written at the start of the load (1, in testbench seconds)
+``--aging-period``         ``AGING_PERIOD`` of the storm (1, in testbench seconds)
+``--idle``                 idle bindings (24 in the storms)
 ``--hit-share``            share of churn commands that read or write a hit count (0.02)
 ``--registers``            read every register before the load
 ``--seed``                 stimulus seed, two for each prefix set in the full-size storms

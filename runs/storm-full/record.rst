@@ -76,6 +76,109 @@ self-test plants a fault in an aging decision and a report and stops with ``cann
 report, aging decision line to corrupt``, which fails the target. Run without the self-test, the check
 passed. The storm generator does not yet make sure that every seed ages a binding.
 
+Idle bindings in every seed
+---------------------------
+
+A binding needs two scrub reads of its slot to age after an insert or a hit. The insert sets both counters of
+the slot to one and a scrub read clears them (``update_engine``, hit counter work), so the first read after the
+insert finds them set and only the next one, with no hit in between, raises the aging delete. The pointer
+steps through all 12,288 slots in order (the 1,024 buckets of way 0 of the first sub-table, then way 1, and so
+on), so the second read comes a whole sweep later, and the budget of one sweep per ``AGING_PERIOD`` makes that
+at least one period. A hit count write of 0 clears the counters as well, and the binding then ages at its
+next scrub read. In the storms the FIFO never empties during the load, so the first scrub read comes at the
+end of the load, and a run makes 6,700 to 8,500 reads, 55 to 69 % of a sweep. No slot is read twice, so an
+earlier aging delete needed a hit count write of 0 or a move after the binding's first scrub read. In hosts-2 two
+of the five followed a hit count write of 0, and the other three bindings were moved by churn inserts from slots of
+the first sub-table, already read, to slots of the second that were read later. hosts-3 had neither.
+
+``--idle 24`` now places 24 bindings at slots 0 to 23 by construction. Their keys are solved to hash to buckets 0
+to 23 of the first sub-table and are inserted first into the empty table, so each lands in way 0. A hit count
+write of 0 at the end of the load clears their counters, and they are kept out of the lookup pool and every later
+command. The load runs with ``AGING_PERIOD`` at 65,535, so the scrubber's budget (131,071 at most) allows two reads
+before the churn. The second churn frame writes the storm's period of 1 and then renews the idle keys of slots 0 to
+3. The engine has been idle for microseconds when that frame arrives, so the scrubber reads the slot at its
+pointer in the cycle after the write, before the renewals reach the FIFO. The aging delete that this read raises
+enters only once the FIFO is empty, after the renewal of its own key, and is cancelled. The full-size storms
+therefore age slots 0 and 1 at the end of the load, cancel the aging delete of slot 2, and age slots 4 to 23 in the
+churn. The CI storm's load of 0.45 ms leaves a budget below 65,535, so it reads nothing before the churn and cancels
+at slot 0.
+
+The run used the tree of dd8cb34 with the generator, storm check and option changes of this section (working tree
+of 2026-12-22), on a machine that also ran four to eight place-and-route jobs. Each storm took about 2,525 s of
+wall time for 5.3 ms of simulated time, and the target 47 minutes. The target was run again with the same changes
+on the tree of a750e5d, whose update engine has the schedule's own ready flop and the prefixes masked at intake of
+919589f. All four storms passed again with the same figures in every column of the table below, in 2,434 to
+2,483 s each.
+
+=========  ======  ==========  ============  ==========  ========  ========  =========  ==========
+Run        Result  Results     Commands      Worst       Scrub     Aging     Cancelled  Churn rate
+                   A / B       (write        visibility  reads     deletes
+                               holes)        (cycles)              written
+=========  ======  ==========  ============  ==========  ========  ========  =========  ==========
+chain-2    pass    329,620 /   11,265        168         8,460     29        1          1.001 M/s
+                   329,486     (11,086)
+chain-3    pass    329,620 /   11,271        168         8,040     33        1          1.000 M/s
+                   329,486     (11,115)
+hosts-2    pass    329,620 /   11,274        177         6,736     25        1          1.000 M/s
+                   329,486     (11,103)
+hosts-3    pass    329,620 /   11,278        177         6,811     29        1          1.000 M/s
+                   329,486     (11,116)
+=========  ======  ==========  ============  ==========  ========  ========  =========  ==========
+
+Every run had 0 mismatches, and every one of the twelve planted faults of the storm check was caught, the aging
+decision and the report number included. Of the 24 idle bindings, 22 were aged and reported and one was cancelled in
+each run. The other aging deletes came from hit count writes and moves as before. The churn lookups ran at 65.63 and
+65.62 Mpps a side, the load at 2.918 M/s, the worst wait from FIFO entry to write hole was 1,741 cycles, and the worst
+result latency 1,526 ns. The scrub reads changed by +2 to -452 against the earlier runs. Part of that is the read of
+the cancel, which spends the budget left by the long period, so the scrubber then waits up to one second (100 us)
+for the next, and the rest comes from the changed stimulus.
+
+The cancel in hosts-3, from its log::
+
+    command raw 070010000000010000000000
+    scrub ed 79 mac 2 0 0 0
+    hole fe 8b raw 0104138063421b6092cc3500
+    hole 111 9d raw 0109c647e6c7b317d9db0900
+    hole 124 b0 raw 01073075cd18418117695a00
+    hole 136 c2 raw 010cecfe32651c5253115400
+    aging 151 dd 730 75cd18418117 0
+
+and the check's new scrubber line::
+
+    scrubber: 6811 mac scrub reads, 29 aging deletes written and 1 cancelled, 2 write-backs decided, 29 report frames
+
+===========  ==================================  ==================================
+Run          Aging deletes written, cancelled    Aging deletes written, cancelled
+             before (c2305a8 and 482d5d2)        after
+===========  ==================================  ==================================
+chain-2      8, 0                                29, 1
+chain-3      3, 0                                33, 1
+hosts-2      5, 0                                25, 1
+hosts-3      0, 0 (self-test cannot run)         29, 1
+===========  ==================================  ==================================
+
+The CI storm (``make sim``, seed 1 with 1,024 bindings) passed with 423 scrub reads, 20 aging deletes written and
+one cancelled, and a churn rate of 1.029 M/s. All 28 tests of ``make sim`` passed on the same tree. An earlier
+version of the stimulus put a MAC insert ahead of the period write in the first churn frame. The write then came
+within the hole spacing of that insert's write hole, the renewals were planned before the scrub read and nothing was
+cancelled, so the write now opens a frame of its own timing. On a750e5d the CI storm gave the same figures, and all
+28 tests of ``make sim`` passed there as well.
+
+Not checked: the cancel through a lookup hit, which the stimulus cannot place, since a pooled key is hit every few
+tens of microseconds and so never idles; an aging delete after a whole idle sweep (the two-read path), which needs a
+run of more than a sweep and was not run at full size. The storm check reports the cancelled aging deletes but
+does not require one, so a change of engine timing that moves the scrub read behind the renewals would go unseen. Once the idle bindings have aged, the table holds up to 20 fewer bindings during the
+churn than the 8,192 of the load, because the churn keeps the other bindings at 8,168 at most.
+
+The earlier version of the CI stimulus also failed the storm test on a testbench rule::
+
+    637443.600 ns side B: ERROR error result 337 with tag 0def, default tag is 0000
+
+A table error result arrived with the old default tag after the testbench had taken the default tag of 0 at the
+closing core reset. The switch model compares an error result with the default tag in force when the result
+arrives, so a lookup that meets an uncorrectable word just before that reset fails any seed in the same way. That
+stimulus was replaced because it cancelled nothing, and the rule is unchanged.
+
 Storms of 5235f13 and 60dc6a8
 -----------------------------
 

@@ -173,6 +173,26 @@ def check_timing(path, options, output):
     return failures
 
 
+# scrubber figures of the log, reported only; the model's replay judges each line
+def scrubber_figures(log):
+    reads = written = cancelled = write_backs = reports = 0
+    for line in open(log):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "scrub" and len(fields) > 3 and fields[3] == "mac":
+            reads += 1
+        elif fields[0] == "aging":
+            written += fields[-1] == "1"
+            cancelled += fields[-1] == "0"
+        elif fields[0] == "write_back":
+            write_backs += 1
+        elif fields[0] == "transmit" and frame_kind(line) == KIND_REPORT:
+            reports += 1
+    return (f"scrubber: {reads} mac scrub reads, {written} aging deletes written and {cancelled} cancelled, "
+            f"{write_backs} write-backs decided, {reports} report frames")
+
+
 def check(options, checker, output=sys.stdout):
     code, text = finish_checker(checker)
     print(text, file=output)
@@ -181,6 +201,7 @@ def check(options, checker, output=sys.stdout):
         print(f"ermine_model.check exit {code}", file=output)
         failures += 1
     try:
+        print(scrubber_figures(options.log), file=output)
         options.core_before = core_commands_between(options.log)
         failures += check_timing(options.timing, options, output)
     except (OSError, TimingError) as error:

@@ -20,6 +20,8 @@ FIFO_COMMANDS = 64
 FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT, FRAME_FLUSH, FRAME_AFTER, FRAME_QUIET = range(7)
 
 WORD_BITS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
+HOLD_PERIOD = 0xFFFF
+RENEWED = 4
 PRECEDENCE_RESET = 0x2A3
 PRECEDENCE_IPV4_FIRST = 0x29C
 
@@ -110,6 +112,7 @@ class Storm:
         self.stable_keys = []
         self.churned_keys = []
         self.crowd_keys = []
+        self.idle_keys = []
         self.held_prefixes = []
         self.hosts = {}
         self.chain_address = self.generator.getrandbits(32)
@@ -131,6 +134,38 @@ class Storm:
         self.outcomes[outcome.status] = self.outcomes.get(outcome.status, 0) + 1
         self.moves += outcome.moved
         return command
+
+    # idle bindings go first into the empty table, so each lands in way 0 of the first sub-table and the
+    # scrubber reads them first, at slots 0 to idle - 1. Their hit count write of 0 at the end of the load
+    # clears the count of one that the insert set, so that a single scrub read ages each of them.
+    def place_idle(self):
+        for bucket in range(self.options.idle):
+            key = None
+            while key is None or key in self.known:
+                others = (self.generator.randrange(1024), self.generator.randrange(1024))
+                key = preimage(self.model.hash.matrices, (bucket,) + others, self.generator)
+            self.known.add(key)
+            self.idle_keys.append(key)
+        return list(self.idle_keys)
+
+    # the longest period during the load leaves the scrubber a budget of two reads at most before the churn,
+    # so its pointer is still at slot 0, 1 or 2 when the second churn frame sets the storm's period
+    def load_period(self):
+        return HOLD_PERIOD if self.renews() else self.options.aging_period
+
+    def renews(self):
+        options = self.options
+        return (options.idle >= RENEWED and options.batch > RENEWED
+                and int(options.churn_us * options.rate) > 2 * options.batch)
+
+    # The period write opens the second churn frame, after the engine has idled for microseconds, so the
+    # scrubber reads the slot at its pointer in the next cycle, before the renewals of slots 0 to 3 that
+    # follow the write reach the command FIFO. The aging delete raised by that read enters only when the FIFO
+    # is empty, so the renewal of its key is planned first and cancels it.
+    def renewal(self):
+        commands = [RegisterWrite(address_of("AGING_PERIOD"), self.options.aging_period)]
+        commands += [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in self.idle_keys[:RENEWED]]
+        return commands
 
     # prefix sets
     def host_prefix(self, top):
@@ -179,14 +214,14 @@ class Storm:
         for row, value in ((0, rows[1]), (1, rows[0])):
             commands.append(self.command(HashWrite(row, False, value & 0xFFFFFFFF)))
             commands.append(self.command(HashWrite(row, True, value >> 32)))
-        commands.append(self.command(RegisterWrite(address_of("AGING_PERIOD"), options.aging_period)))
+        commands.append(self.command(RegisterWrite(address_of("AGING_PERIOD"), self.load_period())))
         commands += [self.command(RegisterRead(address_of(name, row))) for name in ("HASH_LOW", "HASH_HIGH")
                      for row in (0, 1)]
         self.vlans = self.generator.sample(range(4096), 8)
         for vlan in self.vlans:
             commands.append(self.command(VlanWrite(vlan, self.tag(), True)))
 
-        keys = [self.new_key() for _ in range(options.macs)]
+        keys = self.place_idle() + [self.new_key() for _ in range(options.macs - options.idle)]
         prefixes = self.prefix_set()
         mac_commands = [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in keys]
         prefix_commands = [self.prefix_command(address, length, True) for address, length in prefixes]
@@ -197,21 +232,22 @@ class Storm:
         placed += [(index * step, 0, command) for index, command in enumerate(prefix_commands)]
         merged = [command for _, _, command in sorted(placed, key=lambda item: item[:2])]
         commands += [self.command(command) for command in merged]
-        self.held_keys = list(keys)
+        self.held_keys = keys[options.idle:]
         self.held_prefixes = list(prefixes)
 
         # once loaded: a refused hash row write, refused commands, scratch, hit counts and the injection register
         rows = hash_rows(self.model.hash.matrices)
-        after = [HashWrite(5, False, rows[5] & 0xFFFFFFFF ^ 1), RegisterRead(address_of("HASH_LOW", 5))]
+        after = [HitWrite(0, key >> 48, key & ((1 << 48) - 1), 0) for key in self.idle_keys]
+        after += [HashWrite(5, False, rows[5] & 0xFFFFFFFF ^ 1), RegisterRead(address_of("HASH_LOW", 5))]
         after += [Refused(bytes.fromhex(wire)) for wire in REFUSED_WIRES]
         after += [RegisterWrite(address_of("TABLE_STATE"), 0), RegisterWrite(address_of("FRAMES_BAD"), 0),
                   RegisterWrite(0x10F0, 1), RegisterRead(0x0048), RegisterRead(0x0006), RegisterRead(0x0202)]
         after += [RegisterWrite(address_of("SCRATCH"), 0xA5C3_0FF1), RegisterRead(address_of("SCRATCH")),
                   RegisterRead(address_of("TABLE_STATE")), RegisterRead(address_of("AGING_PERIOD"))]
         after += [InjectWrite(0x0000_1F01), RegisterRead(address_of("ERROR_INJECT"))]
-        for key in self.generator.sample(keys, 4):
+        for key in self.generator.sample(self.held_keys, 4):
             after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
-        for key in self.generator.sample(keys, 4):
+        for key in self.generator.sample(self.held_keys, 4):
             after.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), self.generator.choice((0, 0, 3, 0xFF))))
             after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
         for address, length in self.generator.sample(prefixes, 2):
@@ -244,13 +280,15 @@ class Storm:
         options = self.options
         generator = self.generator
         count = int(options.churn_us * options.rate)
-        commands = []
+        capacity = options.macs - options.idle
         deleted_prefixes = []
         stable = set(generator.sample(range(len(self.held_keys)), len(self.held_keys) // 2))
         self.stable_keys = [key for index, key in enumerate(self.held_keys) if index in stable]
         movable = [key for index, key in enumerate(self.held_keys) if index not in stable]
         deleted_keys = []
         pending_host = None
+        commands = []
+        renew_at = options.batch if self.renews() else None
 
         # crowded bucket triples: four keys share two buckets of a triple and fourteen all three, so the later
         # ones need a move or find the triple full
@@ -265,14 +303,21 @@ class Storm:
         crowd_at = {(group + 1) * count // (options.crowded + 1): group for group in range(options.crowded)}
 
         # single-bit errors, each armed for the next word written to its table, so lookups count corrections
-        inject_at = {(number * count) // max(1, options.inject) + 1: (GROUPS[number % len(GROUPS)], 1)
-                     for number in range(options.inject)}
+        inject_at = {}
+        for number in range(options.inject):
+            position = (number * count) // max(1, options.inject) + 1
+            if renew_at is not None and renew_at <= position <= renew_at + RENEWED:
+                position = renew_at + RENEWED + 1
+            inject_at[position] = (GROUPS[number % len(GROUPS)], 1)
 
         # double-bit errors in the last tenth, so the words they leave uncorrectable stay in use only briefly
         for number in range(options.double):
             position = count - count // 10 + (number * (count // 10)) // max(1, options.double) + 2
             inject_at[position] = (GROUPS[(number + 1) % len(GROUPS)], 2)
         while len(commands) < count:
+            if len(commands) == renew_at:
+                commands += self.renewal()
+                continue
             if len(commands) in inject_at:
                 table, flips = inject_at.pop(len(commands))
                 commands.append(ErrorInject(table, tuple(generator.sample(range(WORD_BITS[table]), flips))))
@@ -341,8 +386,8 @@ class Storm:
             elif choice < options.prefix_share + 0.08 and movable:
                 key = generator.choice(movable)
                 commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
-            elif movable and (len(movable) + len(self.stable_keys) >= options.macs
-                              or (generator.random() < 0.5 and len(movable) + len(self.stable_keys) > options.macs - 8)):
+            elif movable and (len(movable) + len(self.stable_keys) >= capacity
+                              or (generator.random() < 0.5 and len(movable) + len(self.stable_keys) > capacity - 8)):
                 key = movable.pop(generator.randrange(len(movable)))
                 deleted_keys.append(key)
                 self.churned_keys.append(key)
@@ -444,7 +489,12 @@ def main():
     parser.add_argument("--double", type=int, default=0, help="double-bit error injections near the end of the churn")
     parser.add_argument("--pool", type=int, default=4096)
     parser.add_argument("--aging-period", type=int, default=1,
-                        help="AGING_PERIOD written at the start of the load, in seconds of the testbench's clock")
+                        help="AGING_PERIOD in seconds of the testbench's clock, written at the start of the load, "
+                             "or in the second churn frame when idle bindings are renewed there")
+    parser.add_argument("--idle", type=int, default=0,
+                        help="bindings in the first slots of the scrubber's sweep that no lookup or later command "
+                             "touches, so that they age; with 4 or more, the second churn frame renews four of "
+                             "them to cancel an aging delete")
     parser.add_argument("--hit-share", type=float, default=0.02,
                         help="share of churn commands that read or write a hit count")
     parser.add_argument("--registers", action="store_true",
@@ -452,6 +502,8 @@ def main():
     options = parser.parse_args()
     if not 1 <= options.batch <= FIFO_COMMANDS or not 4 <= options.load_batch <= FIFO_COMMANDS:
         parser.error("frames carry 1 to 64 commands, load frames at least 4")
+    if not 0 <= options.idle <= min(1024, options.macs):
+        parser.error("at most one idle binding per bucket of the first sub-table, and no more than --macs")
     if options.prefix_set == "hosts" and options.prefixes > 1024:
         parser.error("at most 1,024 host routes with distinct first 10 bits")
 
