@@ -17,7 +17,7 @@ COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
 IMAGE_DIR := $(BUILD)/image
 
 .PHONY: unit-sizes ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
-        unit-lookup unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
+        unit-lookup unit-hash unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full synth pack pnr pnr-seeds \
         bitstream flash flash-selftest usercode-check model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
 $(BUILD):
@@ -63,6 +63,7 @@ UNIT_RTL := \
   unit-descriptor \
   unit-transmit \
   unit-lookup \
+  unit-hash \
   unit-update \
   unit-management \
   unit-registers
@@ -86,6 +87,9 @@ unit-transmit: | $(BUILD)
 
 unit-lookup: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/lookup/lookup.mk lookup-unit LOOKUP_BUILD=$(BUILD)/unit/lookup
+
+unit-hash: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/unit/hash/hash.mk hash-unit HASH_BUILD=$(BUILD)/unit/hash
 
 # the replay and the storms write files of their own and run side by side; the self-test reads the replay
 # and the second storm, so it goes last

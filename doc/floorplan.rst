@@ -16,8 +16,8 @@ lane B front end       right of the middle, upper half        between receiver B
 trie RAMs              middle of block RAM rows 46 and 70     read by both lanes, each depth beside the next
 MAC RAMs               block RAM row 22 (RAMs 0 to 9) and     read by both lanes on their own ports, spread so
                        the middle of row 82 (RAMs 10, 11)     that their decoders do not crowd one region
-hash matrix and trees  between the trie rows, columns 24 to   one block of dense wiring with narrow buses, kept
-                       80 of tile rows 48 to 66               off the MAC decoders over row 22
+MAC hash tables        between the trie rows, columns 24 to   three copies of the tables with their parities
+                       80 of tile rows 48 to 66               and the fill, kept off the MAC decoders over row 22
 lane merges            left and right of the middle, lower    between the tables and the transmitters
                        half
 RGMII endpoint         top edge, bank 1                       RGMII pins and the PHY clock input
@@ -66,12 +66,13 @@ compare of each way are placed beside its blocks, once for each lane, and only t
 to the lane's merge.
 
 The MAC hash is programmable. Each of its 30 rows of 60 bits gives one bucket bit, the parity of the key
-masked by the row. Three trees evaluate it, one for each lane and one in the MAC planner for the residents it
-moves, about 1,300 LUTs each, and each tree reads all 1,800 matrix flops. The matrix and the trees form one
-block of dense wiring. Left to the placer, that block sits over row 22 among the MAC decoders, where it
-carried a third of the wires that router2 left overused (``runs/image-congestion``). ``flow/pre_place.py``
-confines it to columns 24 to 80 of tile rows 48 to 66, between the trie rows, where little else is routed. A
-tree takes a 60-bit key and gives 30 bucket bits, so only these narrow buses cross to row 22.
+masked by the row. It was first built as a matrix of 1,800 flops read by three trees of about 1,300 LUTs, one
+for each lane and one in the MAC planner, and that block carried a third of the wires that router2 left
+overused over row 22 (``runs/image-congestion``). It is now held as 15 tables per copy, one for each 4-bit
+key slice, in LUT RAM (lookup chapter, Hash tables), so each bucket bit is the parity of 15 table bits and
+no flop fans out to the trees. ``flow/pre_place.py`` still confines the three copies, their parities and the
+fill to columns 24 to 80 of tile rows 48 to 66, between the trie rows, where little else is routed. A copy
+takes a 60-bit key and gives 30 bucket bits, so only these narrow buses cross to row 22.
 
 Runs
 ----

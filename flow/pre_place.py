@@ -1,19 +1,19 @@
 import re
 
-# the hash matrix and the three trees that read it (both lanes and the mac planner) go into the free band
-# between the trie rows at tile rows 46 and 70; left to the placer they gather over the mac rams of row 22,
-# among the mac decoders, and that band cannot be routed
+# the three copies of the mac hash tables (both lanes and the mac planner), their parity trees and the fill
+# go into the free band between the trie rows at tile rows 46 and 70, away from the mac decoders over the
+# mac rams of row 22
 REGION = (24, 48, 80, 66)
 
-# the trees are found from the flops they feed, because synthesis names the matrix flops after whatever
-# logic they drive; the lane key flops feed the trees too and stay free
+# the trees are found from the flops they feed, and the lut ram write cells and flops at their inputs are
+# added; the lane key flops feed the tables too and stay free
 TREE_OUTPUTS = re.compile(r'core\.(lookup\.hash_part|updates\.mac_plan\.resident_bucket)\[\d+\]')
-TREE_PREFIXES = ('core.lookup.hash_part', 'core.updates.mac_plan.hash')
+TREE_PREFIXES = ('core.lookup.hash', 'core.updates.mac_plan.hash')
 KEY_PREFIX = 'core.lookup.key'
 FLOPS = ('TRELLIS_FF', 'DP16KD', 'TRELLIS_IO', 'TRELLIS_RAMW')
 CLOCKS = ('CLK', 'LSR', 'WCK')
 KINDS = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW')
-MINIMUM_CELLS = 5000
+MINIMUM_CELLS = 2500
 
 
 def output_net(cell):
@@ -62,13 +62,13 @@ for name in sources:
 members = {cell.name for cell in seeds} | logic | matrix | named
 
 if len(members) < MINIMUM_CELLS:
-    raise SystemExit(f'pre_place: the hash trees matched {len(members)} cells, fewer than {MINIMUM_CELLS}')
+    raise SystemExit(f'pre_place: the hash tables matched {len(members)} cells, fewer than {MINIMUM_CELLS}')
 
 ctx.createRectangularRegion('hash', *REGION)
 for name in members:
     ctx.constrainCellToRegion(name, 'hash')
 print(f'pre_place: {len(members)} hash cells in tiles {REGION}, {len(seeds)} tree outputs, {len(matrix)} flops '
-      f'at their inputs')
+      f'and ram write cells at their inputs')
 
 # the link fifos sit at the block sites next to their own side, because the placer otherwise gives those
 # sites to the hit counters and pulls a receiver across the die to its fifo
@@ -94,11 +94,18 @@ print(f'pre_place: {len(LINK_BLOCKS)} link fifo blocks at fixed sites')
 # bus through crossings, and the placer otherwise pulls the counters and the logic in front of them to the
 # far side of the die, where the management core reads them; the crossing then takes the long wire instead
 DOMAIN_REGIONS = {
-    'side_a.receive_clock': (1, 2, 40, 60),
-    'side_b.receive_clock': (86, 2, 125, 60),
+    'side_a.receive_clock': (1, 2, 30, 60),
+    'side_b.receive_clock': (96, 2, 125, 60),
+    'transmit_a_clock': (1, 66, 45, 94),
+    'transmit_b_clock': (96, 56, 125, 80),
     'rgmii_rx_clock': (55, 1, 105, 30),
 }
-MINIMUM_DOMAIN_CELLS = 500
+MINIMUM_DOMAIN_CELLS = 400
+
+# a flop that drives most of its domain, such as a reset synchronizer used in logic, is kept near the middle
+# of the region; left free it sits at the region's edge next to its source in the other domain
+WIDE_FANOUT = 100
+CENTRE_HALF_SIZE = 6
 
 
 def clock_net(cell):
@@ -122,4 +129,21 @@ for clock, region in DOMAIN_REGIONS.items():
     ctx.createRectangularRegion(region_name, *region)
     for name in members:
         ctx.constrainCellToRegion(name, region_name)
-    print(f'pre_place: {len(members)} cells of {clock} in tiles {region}')
+
+    centre_x = (region[0] + region[2]) // 2
+    centre_y = (region[1] + region[3]) // 2
+    centre = (centre_x - CENTRE_HALF_SIZE, centre_y - CENTRE_HALF_SIZE,
+              centre_x + CENTRE_HALF_SIZE, centre_y + CENTRE_HALF_SIZE)
+    ctx.createRectangularRegion(region_name + '_centre', *centre)
+    wide = []
+    for cell in domain_flops:
+        net = output_net(cell)
+        users = 0
+        if net:
+            for user in ctx.nets[net].users:
+                users += 1
+        if users > WIDE_FANOUT:
+            wide.append(cell.name)
+            ctx.constrainCellToRegion(cell.name, region_name + '_centre')
+    print(f'pre_place: {len(members)} cells of {clock} in tiles {region}, {len(wide)} wide fanout flops '
+          f'in {centre}')

@@ -21,6 +21,8 @@ rtl/lookup/lookup_core.sv
 rtl/lookup/lookup_correct.sv
 rtl/lookup/lookup_entry_table.sv
 rtl/lookup/lookup_error_log.sv
+rtl/lookup/lookup_hash_fill.sv
+rtl/lookup/lookup_hash_table.sv
 rtl/lookup/lookup_count.sv
 rtl/lookup/lookup_lutram.sv
 rtl/lookup/lookup_mac.sv

@@ -41,7 +41,7 @@ INSTANCES = [
 
 # own signals of the instances that hold more than one unit
 LOOKUP_SIGNALS = [
-    (r"^(hash_part|hash_rows|hash_row_register|hash\[)", "front"),
+    (r"^(hash_part|hash_filler|hash\[)", "front"),
     (r"^(kind|clearing|clear_count|ready|issued|last_sequence)$", "front"),
     (r"^(port_copy|port_source|vlan_source|vlan_port)", "front"),
     (r"^(sequence_number|registers|register_\w+|precedence|default_tag|result|result_valid)$", "merge"),
@@ -49,7 +49,7 @@ LOOKUP_SIGNALS = [
     (r"^(bucket|mac|mac_\w+)$", "mac"),
     (r"^(walk|walk_next|node|node_\w+|ipv4_source|record|record_\w+|leaf_match)$", "trie"),
     (r"^(walker|record_port|level\[)", "trie"),
-    (r"^(counting\[|count_\w+|counts|hit_\w+|hole_count_\w+)", "aging"),
+    (r"^(counting\[|prefix_counting\[|prefix_counted|prefix_hit_address|prefix_slot|count_\w+|counts|hit_\w+|hole_count_\w+)", "aging"),
     (r"^(hole_node_read|hole_record_read|record_held)$", "trie"),
     (r"^hole_return\[\d\]\.(level|record_held)", "trie"),
     (r"^(hole_bucket_read|hole_mac_valid)$", "mac"),

@@ -204,44 +204,64 @@ The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR
 the two trie walkers, with a SECDED decoder per depth and lane, and about 6,900 for the two MAC engines, for
 about 44,400 in all. The image is tracked against the synthesis report and neither padded nor cut.
 
-The table gives the whole image at ca5403b, synthesized with the commands of ``flow/synth.tcl`` as
-``make synth`` runs them, with plain ``synth_ecp5`` and no ``-nowidelut``. An estimate row counts both
+The table gives the whole image of the working tree of 22 December 2026 (dd8cb34 with the MAC hash tables of
+the lookup chapter), synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with
+plain ``synth_ecp5`` and no ``-nowidelut``, and split with ``make unit-sizes``. An estimate row counts both
 instances of a unit where there are two, and so does each figure beside it.
 
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 Unit                                       Estimate  LUT4    Estimate  DP16KD  Flip-flops  CCU2C  DPR16X4
                                            (LUTs)            (blocks)
 =========================================  ========  ======  ========  ======  ==========  =====  =======
-descriptor receiver, deskew, deframer x2   3,000     4,852   4         8       7,023       621    0
-lookup front end x2                        5,000     3,401   4         6       4,288       96     40
-MAC bucket engine with ECC x2              9,000     8,552   48        60      9,561       0      0
-IPv4 trie walker with ECC x2               8,000     12,894  48        75      8,619       33     360
-precedence merge and result framer x2      4,000     1,963   0         2       2,942       56     0
-insert, relocation and hazard tracker      7,000     14,459  4         2       7,836       385    171
-aging scrubber and hit counters            4,000     2,544   8         12      1,595       111    0
-RGMII endpoint and register bus            4,000     4,218   6         5       3,342       293    124
-reset control, PLLs and I/O                          108               0       106         23     0
-total                                      44,000    52,991  122       170     45,312      1,618  695
+descriptor receiver, deskew, deframer x2   3,000     4,832   4         8       7,031       623    0
+lookup front end x2                        5,000     1,882   4         6       3,735       103    280
+MAC bucket engine with ECC x2              9,000     8,527   48        60      9,558       0      0
+IPv4 trie walker with ECC x2               8,000     12,699  48        75      8,447       12     360
+precedence merge and result framer x2      4,000     1,971   0         2       2,939       56     0
+insert, relocation and hazard tracker      7,000     13,371  4         2       7,732       452    291
+aging scrubber and hit counters            4,000     2,878   8         14      1,899       118    0
+RGMII endpoint and register bus            4,000     3,239   6         5       2,940       301    154
+reset control, PLLs and I/O                          117               0       109         26     0
+total                                      44,000    49,516  122       172     44,390      1,691  1,085
 device                                               83,640            208
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 
-The image uses 63 % of the LUT4 and 82 % of the block RAMs, 20 % more LUTs and 48 more blocks than the
-estimate. The synthesis also uses 6,483 PFUMX and 79 L6MUX21, which join LUT4 pairs in the slices and are
-not counted above. The block count is that of the Block RAM section.
+The image uses 59 % of the LUT4 and 83 % of the block RAMs, 13 % more LUTs and 50 more blocks than the
+estimate. The synthesis also uses 6,166 PFUMX and 86 L6MUX21, which join LUT4 pairs in the slices and are
+not counted above. The block count is two above the Block RAM section's, which does not list the prefix hit
+counters.
+
+The MAC hash tables replaced the hash matrix and its three trees. The same tree without them (dd8cb34)
+synthesizes as below.
+
+=========================================  ========  ========  ========  ==================================
+Figure                                     Matrix    Tables    Change    Where
+=========================================  ========  ========  ========  ==================================
+LUT4, whole image                          52,037    49,516    -2,521
+LUT4, lookup front end                     3,402     1,882     -1,520    both lanes' trees, the fill
+LUT4, insert and relocation tracker        14,228    13,371    -857      the MAC planner's tree
+flip-flops, whole image                    46,065    44,390    -1,675    1,800 matrix flops, 124 of the fill
+TRELLIS_DPR16X4                            725       1,085     +360      three copies of 120 cells
+PFUMX and L6MUX21                          6,219     6,252     +33
+=========================================  ========  ========  ========  ==================================
+
+Each DPR16X4 takes two slices for its storage and the write port of a third, so the 360 cells fill about
+1,080 slices (2,160 LUT4 places). The fill engine (``lookup_hash_fill``) maps to 650 LUT4 when it is
+synthesized alone, mostly the multiplexers that pick the cell of the row being written.
 
 Four units are well above their estimates.
 
-* The descriptor receivers use 4,852 LUT4 and 8 blocks. The deskew, the deframer and the CRC over 13 lanes
+* The descriptor receivers use 4,832 LUT4 and 8 blocks. The deskew, the deframer and the CRC over 13 lanes
   take about 1,600 LUT4 a side, and the 13 lane instances with their eye search and word alignment about
   700. Each receive FIFO has 256 entries of 116 bits (FIFO depths), which take 4 blocks a side where the
   estimate has 4 for both.
-* The trie walkers use 12,894 LUT4. The 66 SECDED decoders and the walk registers behind them take about
+* The trie walkers use 12,699 LUT4. The 66 SECDED decoders and the walk registers behind them take about
   5,200, the node storage with its address multiplexers and LUT RAM depths about 3,700, the node reads held
   for the update engine about 1,200, and the error log about 2,200, because it sums the corrected and
   uncorrectable words of all 66 decoders in every cycle. The block count is derived in the Block RAM
   section.
-* The insert, relocation and hazard tracker uses 14,459 LUT4, about twice its estimate. The trie planner
-  takes about 4,600, the MAC planner about 3,800 and the free lists about 2,700. The rest is the engine's
+* The insert, relocation and hazard tracker uses 13,371 LUT4, about twice its estimate. The trie planner
+  takes about 4,600, the MAC planner about 2,800 and the free lists about 2,700. The rest is the engine's
   own pipeline, which holds the MAC entries, the register payloads and the hole words of the updates in
   flight.
 * The MAC engines use 60 blocks against 48, for the reasons in the Block RAM section. Their logic stays
@@ -251,7 +271,7 @@ The figures were split by unit in the flat netlist with ``make unit-sizes`` (``s
 flip-flop, block RAM and LUT RAM cell is given to the instance whose RTL signal it holds, as named by the
 cell's source file and the names that Yosys keeps for the signal. Logic between registers goes to the units
 of the registers and ports that it feeds, in equal shares where it feeds more than one, which is the case
-for 1,434 LUT4. 9,077 flip-flops keep no signal name of their own module, and these were placed by the
+for 1,531 LUT4. 7,629 flip-flops keep no signal name of their own module, and these were placed by the
 name of the cell or by the logic that they feed. The instances fall to the units as below.
 
 =========================================  ================================================================
@@ -259,7 +279,7 @@ Unit                                       Instances and signals
 =========================================  ================================================================
 descriptor receiver, deskew, deframer      ``descriptor_link`` and the receive ``crossing_fifo`` of each side
 lookup front end                           ``lane_issue``, the VLAN table and its error log, the port tables,
-                                           the hash rows and hashing, the slot kinds, the port and VLAN
+                                           the hash tables and their fill, the slot kinds, the port and VLAN
                                            fields of the key, and the VLAN and port reads of a hole
 MAC bucket engine                          ``lookup_mac`` and its error log, the bucket pipeline, and the MAC
                                            and VLAN key bits of cycles 2 to 7
@@ -277,8 +297,8 @@ RGMII endpoint and register bus            ``rgmii_endpoint``, ``management_core
 reset control, PLLs and I/O                ``reset_control`` and the top level
 =========================================  ================================================================
 
-The split is approximate where logic is shared or a name was lost. Counted by instance in the same
-netlist, the lookup core has 28,006 LUT4, the update engine 14,999, the management endpoint 1,572 and the
+The split is approximate where logic is shared or a name was lost. Counted by instance in the netlist of
+ca5403b, the lookup core has 28,006 LUT4, the update engine 14,999, the management endpoint 1,572 and the
 management core 2,726. Their runs out of context under ``-nowidelut`` (``runs/unit-timing``) give 27,522,
 15,706, 1,468 and 2,780. With the hierarchy kept (``read_slang --keep-hierarchy`` and
 ``synth_ecp5 -noflatten``), the same sources map to 76,802 LUT4, 19,960 of them in the SECDED correction of

@@ -62,7 +62,7 @@ Stages
 =============  ==============================================================================================
 Cycle          Work
 =============  ==============================================================================================
-1              entry registered, H3 hash in four partial parities of 15 key bits per bucket bit
+1              entry registered, hash tables read, four partial parities of the table words per bucket bit
 2              parities summed, bucket addresses registered
 3              MAC blocks addressed
 4              hit counters of the three buckets addressed
@@ -262,8 +262,10 @@ Registers
 Port                               Use
 =================================  ==========================================================================
 ``hash_write``, ``hash_row``,      writes ``HASH_LOW`` (``hash_high`` 0) or ``HASH_HIGH`` of row ``hash_row``
-``hash_high``, ``hash_value``      at once, rows 30 and 31 ignored
-``hash_rows``                      the 30 rows, 60 bits each
+``hash_high``, ``hash_value``      and starts the fill of the hash tables, rows 30 and 31 ignored
+``hash_filling``                   the hash tables are being filled, high for 17 cycles after a row write
+                                   and 961 after a reset, no row write is taken while it is high
+``hash_fill``                      write port of the hash tables, for the MAC planner's copy
 ``precedence``, ``default_tag``    the values at the merge stage
 ``ecc_count_write[t]``,            loads ``ECC_COUNT`` of table ``t``: corrected count from bits 15:0,
 ``ecc_count_value``                uncorrectable count from bits 31:16
@@ -291,7 +293,7 @@ own stage registers and no net spans the die. ``ready`` rises 2,048 cycles (27.3
 the first entry or hole can be presented in that cycle. An entry issued after the last clearing slot reaches
 every table after it, so it sees every table cleared.
 
-The hash rows return to their reset values, ``PRECEDENCE`` to 0x2A3 and ``DEFAULT_TAG`` to 0, and the counters
+The hash tables are filled with the reset rows (lookup chapter, Hash tables), ``PRECEDENCE`` returns to 0x2A3 and ``DEFAULT_TAG`` to 0, and the counters
 and error addresses to zero. Only the slot kinds, the clearing state, the register queue and the registers are
 reset. The data registers of the pipeline are not.
 

@@ -208,9 +208,62 @@ the three together have rank 30.
 
 A row can be written only while the MAC table holds no binding, as counted by the update engine
 (``TABLE_STATE``). A write at any other time is refused and changes nothing, because the bindings already
-placed would no longer be found (DR-7). A row write takes effect at once and needs no hole, because an empty
-table gives every lookup a MAC miss whatever the hash. A different matrix changes only which empty words
-are read, and so only which stale errors are counted.
+placed would no longer be found (DR-7). A row write needs no hole, because an empty table gives every lookup
+a MAC miss whatever the hash. A different matrix changes only which empty words are read, and so only which
+stale errors are counted.
+
+Hash tables
+~~~~~~~~~~~
+
+The hash is linear over GF(2), so no lane reads the rows. The key is cut into 15 slices of 4 bits, slice
+``s`` being key bits ``4s + 3`` to ``4s``. Table ``T_s`` has 16 words of 30 bits, and bit ``r`` of word
+``v`` is the parity of ``v`` AND bits ``4s + 3`` to ``4s`` of row ``r``. Bit ``r`` of the three buckets
+(bit ``r - 10 m`` of ``H_m``) is then bit ``r`` of the XOR of ``T_s[slice s]`` over the 15 slices. The
+function is exactly that of the rows for every key and every matrix.
+
+=====================  ====================================================================================
+Item                   Value
+=====================  ====================================================================================
+tables                 15 per copy, 16 words of 30 bits each
+storage                LUT RAM (``TRELLIS_DPR16X4``), 8 cells per table of rows ``4c`` to ``4c + 3``, the
+                       last cell holding rows 28 and 29, so 120 cells per copy
+copies                 lane A and lane B (``lookup_core``), the MAC planner (``update_mac_plan``), 360 cells
+write port             ``hash_fill_t``, shared by the three copies: word address, 4 data bits per table,
+                       and a write enable for each register half and cell
+lane read              cycle 1, the four partial parities of slices 0 to 3, 4 to 7, 8 to 11 and 12 to 14
+                       registered in ``hash_part``, summed in cycle 2 as before
+planner read           one resident per cycle, the 15 words summed before ``resident_bucket``
+=====================  ====================================================================================
+
+The register bus reads the rows from their own copy in ``hash_row_copy``, because the tables cannot give
+them back.
+
+A row write changes bit ``r`` of every word of the 8 tables of the low half (slices 0 to 7) or the 7 tables
+of the high half (slices 8 to 14). ``lookup_hash_fill`` refills them in 16 cycles, one word address ``v`` per
+cycle. It reads word ``v`` of every table from lane A's copy, replaces bit ``r`` in the cell of rows
+``4 floor(r / 4)`` to ``4 floor(r / 4) + 3`` by the new parity, and writes that cell of every table of the
+half into all three copies in the next cycle. The other three rows of the cell are written back as they were
+read. ``hash_filling`` is high from the cycle after the write to the cycle of the last table write, 17
+cycles. Rows 30 and 31 start no fill. A write while a fill reads is lost, and the update engine never sends
+one (below).
+
+During a fill lane A's copy is read at the fill's address, and both lanes read a mix of old and new words.
+The MAC table is empty while a row can be written, so these lookups miss whatever buckets they read, and only
+the stale error counts can differ, as for any change of the matrix.
+
+The update engine holds the commands behind a hash row write from the write's intake until its completion,
+and after that while ``hash_write`` or ``hash_filling`` is high. It takes no scrubber command and issues no
+scrub hole while ``hash_filling`` is high. The next command therefore leaves the FIFO at the earliest 19
+cycles after the cycle in which the write completes, the cycle after the last table write, and its planning
+hole and every resident hash of its plan use the new matrix in all three copies, whether or not it came in the
+same frame. No command is planned with a half-filled table.
+
+After a core reset the fill engine replays the reset matrix as 60 row writes, the high half of each row before
+its low half, each value the next xorshift32 output. This takes 960 cycles, during which ``hash_filling`` is
+high from the first cycle after the reset, so the update engine takes no command before the tables hold the
+reset matrix. ``ready`` rises only after 2,048 cycles, so the replay delays only commands that need no hole
+(a hash row or ``ERROR_INJECT`` write) sent within it. A reset during a fill or the replay stops it, clears the
+pending table write and starts the replay again.
 
 Sources
 -------

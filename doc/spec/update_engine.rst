@@ -46,6 +46,8 @@ Port                        Direction  Use
 ``busy``                    out        a command, a plan, an entry, free list work or scrubber work is pending
 ``inject_register``         out        ``ERROR_INJECT`` as read, bit 31 cleared when a word takes the flip
 ``hash_write`` and fields   out        a hash row write that was accepted, to ``lookup_core``
+``hash_filling``            in         ``lookup_core`` is filling the hash tables after a row write or a reset
+``hash_fill``               in         write port of the hash tables, for the MAC planner's copy
 ``second_pulse``            in         one cycle in every second
 ``aging_period``            in         ``AGING_PERIOD`` in seconds, 0 stops aging deletes
 ``aging_enable``            in         both sides aligned, scrub reads stop while it is low
@@ -90,6 +92,13 @@ when the key is not held. A hit count command of kind 1 is a prefix plan: the tr
 delete's and decides held, not held or error, and a write that finds the prefix writes the record's counters in
 its write hole and nothing else. The scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
 written, and it is accepted only if no binding is held after the earlier commands.
+
+No command leaves the FIFO from the intake of a hash row write until it completes, in the cycle of
+``hash_write`` after that, or while ``hash_filling`` is high, and no scrub hole is issued while
+``hash_filling`` is high. A command behind a hash row write is therefore planned, and its residents hashed,
+with the new matrix in every copy of the hash tables (lookup chapter, Hash tables), and no command is planned
+before the tables hold the reset matrix after a core reset. The hold lies before the FIFO exit, where the
+visibility bound starts, so the bound does not change.
 
 Hole scheduling
 ---------------
@@ -172,7 +181,7 @@ Relocation, one move
 ~~~~~~~~~~~~~~~~~~~~
 
 When the 12 candidate ways of an insert are taken, the schedule gives the oldest plan four relocation holes.
-The MAC unit hashes the key of every resident with the registers' H3 rows and reads, in hole ``h``, for each
+The MAC unit hashes the key of every resident with its own copy of the hash tables and reads, in hole ``h``, for each
 sub-table ``t``, the buckets of residents ``2h`` and ``2h + 1`` of those that do not sit in ``t``, one on each
 port. It counts the free ways of each of the 24 buckets and then picks the move of the lookup chapter, one
 resident per cycle in resident order. The write hole writes the moved resident on port A and the new binding on

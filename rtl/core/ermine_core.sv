@@ -130,7 +130,8 @@ module ermine_core
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
   logic [31:0]                                 hash_value;
-  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows;
+  logic                                        hash_filling;
+  hash_fill_t                                  hash_fill;
   logic [11:0]                                 precedence;
   logic [3:0]                                  ecc_count_write;
   logic [31:0]                                 ecc_count_value;
@@ -296,7 +297,8 @@ module ermine_core
     .hash_row,
     .hash_high,
     .hash_value,
-    .hash_rows,
+    .hash_filling,
+    .hash_fill,
     .precedence,
     .default_tag,
     .ecc_count_write,
@@ -367,7 +369,8 @@ module ermine_core
     .hole_prefix_count_read,
     .hole_bucket_read,
     .hole_node_read,
-    .hash_rows,
+    .hash_filling,
+    .hash_fill,
     .hash_write,
     .hash_row,
     .hash_high,

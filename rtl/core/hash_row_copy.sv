@@ -11,8 +11,7 @@ module hash_row_copy
   output logic [KEY_BITS-1:0] read_value
 );
 
-  // the register bus reads this copy, taken from the same writes as the lookup core's rows, so that no
-  // fourth reader joins the hash trees at the matrix flops
+  // the register bus reads the rows here, because the lookup core keeps only their parities per key slice
   localparam logic [HASH_ROWS*KEY_BITS-1:0] HASH_RESET = hash_reset();
 
   logic [31:0]          low_rows [32];

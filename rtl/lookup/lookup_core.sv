@@ -75,7 +75,8 @@ module lookup_core
   input  logic [4:0]                                  hash_row,
   input  logic                                        hash_high,
   input  logic [31:0]                                 hash_value,
-  output logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
+  output logic                                        hash_filling,
+  output hash_fill_t                                  hash_fill,
   output logic [11:0]                                 precedence,
   output logic [15:0]                                 default_tag,
   input  logic [3:0]                                  ecc_count_write,
@@ -245,36 +246,56 @@ module lookup_core
     end
   end
 
-  // hash rows
-  localparam logic [HASH_ROWS*KEY_BITS-1:0] HASH_RESET = hash_reset();
+  // mac hash tables, filled again after every row write
+  logic                                              hash_reading;
+  logic [3:0]                                        hash_read_address;
+  logic [1:0][HASH_SLICES-1:0][HASH_ROWS-1:0]        hash_word;
 
-  for (genvar r = 0; r < HASH_ROWS; r++) begin : hash_row_register
-    always_ff @(posedge clock or posedge reset) begin
-      if (reset)
-        hash_rows[r] <= HASH_RESET[r*KEY_BITS +: KEY_BITS];
-      else if (hash_write && hash_row == 5'(r)) begin
-        if (hash_high)
-          hash_rows[r][KEY_BITS-1:32] <= hash_value[KEY_BITS-33:0];
-        else
-          hash_rows[r][31:0] <= hash_value;
-      end
-    end
-  end
+  lookup_hash_fill hash_filler (
+    .clock,
+    .reset,
+    .write        (hash_write),
+    .row          (hash_row),
+    .high         (hash_high),
+    .value        (hash_value),
+    .filling      (hash_filling),
+    .reading      (hash_reading),
+    .read_address (hash_read_address),
+    .read_word    (hash_word[0]),
+    .fill         (hash_fill)
+  );
 
   // mac: hash in cycles 1 and 2, read in 3, words in 5 to 8
   for (genvar l = 0; l < LANES; l++) begin : hash
     logic [KEY_BITS-1:0] hash_key;
 
-    assign hash_key = {key[l][1].vlan, key[l][1].mac};
+    // a fill reads the old words through lane a's copy; the mac table is empty during a fill, so lane a's
+    // lookups miss whatever bucket they get
+    if (l == 0) begin : fill_port
+      assign hash_key = hash_reading ? {HASH_SLICES{hash_read_address}} : {key[l][1].vlan, key[l][1].mac};
+    end else begin : key_port
+      assign hash_key = {key[l][1].vlan, key[l][1].mac};
+    end
 
+    lookup_hash_table hash_table (
+      .clock,
+      .fill  (hash_fill),
+      .key   (hash_key),
+      .word  (hash_word[l])
+    );
+
+    // partial parities of four slices each
     for (genvar r = 0; r < HASH_ROWS; r++) begin : row
-      logic [KEY_BITS-1:0] masked;
+      logic [15:0] column;
 
-      assign masked = hash_key & hash_rows[r];
+      for (genvar s = 0; s < HASH_SLICES; s++) begin : slice
+        assign column[s] = hash_word[l][s][r];
+      end
+      assign column[15] = 1'b0;
 
       always_ff @(posedge clock) begin
         for (int q = 0; q < 4; q++)
-          hash_part[l][r][q] <= ^masked[q*15 +: 15];
+          hash_part[l][r][q] <= ^column[q*4 +: 4];
       end
     end
 

@@ -10,6 +10,13 @@ package lookup_pkg;
   localparam int BUCKET_BITS = 10;
   localparam int KEY_BITS = 60;
   localparam int HASH_ROWS = SUB_TABLES * BUCKET_BITS;
+
+  // mac hash tables: one table of 16 words per 4-bit key slice, each word the 30 row parities of its slice
+  // value, stored four rows to a cell; the low register half of a row covers slices 0 to 7
+  localparam int HASH_SLICES = KEY_BITS / 4;
+  localparam int HASH_CELLS = (HASH_ROWS + 3) / 4;
+  localparam int HASH_LOW_SLICES = 8;
+
   localparam int TRIE_DEPTH = 32;
   localparam int TRIE_LEVELS = TRIE_DEPTH + 1;
   localparam int LUT_DEPTHS = 8;
@@ -93,6 +100,13 @@ package lookup_pkg;
     STATUS_UNCORRECTABLE = 2'd2
   } status_t;
 
+  // write port of the hash tables: one word address, one cell of every slice in one register half
+  typedef struct packed {
+    logic [1:0][HASH_CELLS-1:0]  enable;
+    logic [3:0]                  address;
+    logic [HASH_SLICES-1:0][3:0] data;
+  } hash_fill_t;
+
   // hole returns
   typedef struct packed {
     status_t                status;
@@ -169,12 +183,14 @@ package lookup_pkg;
     return next;
   endfunction
 
+  localparam logic [31:0] HASH_SEED = 32'h6A09E667;
+
   function automatic logic [HASH_ROWS*KEY_BITS-1:0] hash_reset();
     logic [HASH_ROWS*KEY_BITS-1:0] rows;
     logic [31:0] state;
     logic [27:0] high;
     rows = '0;
-    state = 32'h6A09E667;
+    state = HASH_SEED;
     for (int row = 0; row < HASH_ROWS; row++) begin
       state = xorshift32(state);
       high = state[27:0];

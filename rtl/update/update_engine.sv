@@ -74,7 +74,8 @@ module update_engine
   input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
   input  node_read_t [1:0][TRIE_LEVELS-1:0]           hole_node_read,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
+  input  logic                                        hash_filling,
+  input  hash_fill_t                                  hash_fill,
   output logic                                        hash_write,
   output logic [4:0]                                  hash_row,
   output logic                                        hash_high,
@@ -159,6 +160,7 @@ module update_engine
   logic        scrub_request;
   logic [13:0] scrub_target;
   logic        schedule_ready;
+  logic        hash_hold;
 
   // a local copy of the lookup core's ready, which only rises after the clear, because the shared flop
   // sits far from the schedule and its route took a quarter of the core period
@@ -169,16 +171,17 @@ module update_engine
       schedule_ready <= ready;
   end
 
+  // nothing is taken in while the lookup core fills its hash tables, so no plan reads a half-filled table
   update_schedule schedule (
     .clock                (clock),
     .reset                (reset),
     .ready                (schedule_ready),
-    .waiting              (!fifo_empty || raised_valid),
+    .waiting              ((!fifo_empty || raised_valid) && !hash_hold && !hash_write && !hash_filling),
     .waiting_class        (waiting_class),
     .waiting_ordered      (waiting_ordered),
     .intake               (intake),
     .intake_slot          (intake_slot),
-    .scrub_request        (scrub_request),
+    .scrub_request        (scrub_request && !hash_filling),
     .head_class           (head_class),
     .head_relocated       (head_relocated),
     .head_relocate        (head_relocate),
@@ -284,7 +287,7 @@ module update_engine
     .hole_mac_read     (hole_mac_read),
     .plan_bucket_read  (hole_bucket_read[0]),
     .hole_count_read   (hole_count_read),
-    .hash_rows         (hash_rows),
+    .hash_fill         (hash_fill),
     .relocated         (head_relocated),
     .relocate          (mac_relocate),
     .code              (mac_code),
@@ -651,6 +654,16 @@ module update_engine
         hash_write <= oldest.opcode == OP_HASH_WRITE && oldest.code == CODE_DONE;
       end
     end
+  end
+
+  // a hash row write holds the commands behind it until it completes, and its write and fill hold them after that
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      hash_hold <= 1'b0;
+    else if (intake && !fifo_empty && fifo_command.opcode == OP_HASH_WRITE)
+      hash_hold <= 1'b1;
+    else if (complete && oldest.opcode == OP_HASH_WRITE)
+      hash_hold <= 1'b0;
   end
 
   always_ff @(posedge clock) begin

@@ -19,7 +19,7 @@ module update_mac_plan
   input  mac_read_t [1:0][MAC_RAMS-1:0]               hole_mac_read,
   input  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      plan_bucket_read,
   input  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
-  input  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows,
+  input  hash_fill_t                                  hash_fill,
 
   // outcome, two cycles after the planning reads or 13 after the last relocation reads
   input  logic                                        relocated,
@@ -237,10 +237,24 @@ module update_mac_plan
       hash_key <= KEY_BITS'(slot[hashing + 4'd1]);
   end
 
-  for (genvar m = 0; m < SUB_TABLES; m++) begin : hash
-    for (genvar i = 0; i < BUCKET_BITS; i++) begin : bit_of
-      assign hashed[m][i] = ^(hash_key & hash_rows[m*BUCKET_BITS + i]);
+  // own copy of the lanes' hash tables, written with them
+  logic [HASH_SLICES-1:0][HASH_ROWS-1:0] hash_word;
+
+  lookup_hash_table hash_table (
+    .clock,
+    .fill  (hash_fill),
+    .key   (hash_key),
+    .word  (hash_word)
+  );
+
+  for (genvar r = 0; r < HASH_ROWS; r++) begin : bucket_bit
+    logic [HASH_SLICES-1:0] column;
+
+    for (genvar s = 0; s < HASH_SLICES; s++) begin : slice
+      assign column[s] = hash_word[s][r];
     end
+
+    assign hashed[r / BUCKET_BITS][r % BUCKET_BITS] = ^column;
   end
 
   always_ff @(posedge clock or posedge reset) begin

@@ -342,6 +342,7 @@
   // hash rows written while the MAC table is empty, then refused while it holds a binding (DR-7). The new
   // rows make hash m the key bits 10m + 9 to 10m, so keys that agree in MAC bits 29:0 share one bucket in
   // every sub-table: twelve fit and the thirteenth finds the table full, which the reset rows would never do.
+  // Row 29 is written in the frame of the inserts, right before the first, which must be planned with it.
   task automatic hash_rows();
     bit ok;
     logic [47:0] mac;
@@ -352,19 +353,21 @@
     start_test("hash_rows");
     pause_traffic();
     cpu.clear();
-    for (int r = 0; r < HASH_ROWS; r++) begin
+    for (int r = 0; r < HASH_ROWS - 1; r++) begin
       row = 60'd1 << r;
       expect_write($sformatf("HASH_LOW %0d", r), HASH_LOW + 16'(8 * r), row[31:0], STATUS_DONE);
       expect_write($sformatf("HASH_HIGH %0d", r), HASH_LOW + 16'(8 * r + 4), {4'h0, row[59:32]}, STATUS_DONE);
     end
     expect_read("HASH_LOW 3", HASH_LOW + 16'd24, 32'h0000_0008);
-    expect_read("HASH_HIGH 29", HASH_LOW + 16'(8 * 29 + 4), 32'h0);
     run_checks(ok);
 
     cpu.clear();
     side_a.clear_expected();
     side_b.clear_expected();
     side_a.key_pool.delete();
+    row = 60'd1 << 29;
+    expect_write("HASH_LOW 29", HASH_LOW + 16'(8 * 29), row[31:0], STATUS_DONE);
+    expect_write("HASH_HIGH 29", HASH_LOW + 16'(8 * 29 + 4), {4'h0, row[59:32]}, STATUS_DONE);
     for (int k = 0; k < 13; k++) begin
       vlan = 12'(100 + k);
       mac = {18'(k * 7919 + 1), 30'h2bad_cafe};

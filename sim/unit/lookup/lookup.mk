@@ -3,7 +3,8 @@ LOOKUP_VECTORS := tests/cases/model/lookup
 LOOKUP_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/lookup/lookup_syndrome.sv \
   rtl/lookup/lookup_correct.sv rtl/lookup/lookup_secded.sv rtl/lookup/lookup_block.sv rtl/lookup/lookup_ram.sv \
   rtl/lookup/lookup_lutram.sv rtl/lookup/lookup_trie_level.sv rtl/lookup/lookup_entry_table.sv \
-  rtl/lookup/lookup_mac.sv rtl/lookup/lookup_error_log.sv rtl/lookup/lookup_count.sv rtl/lookup/lookup_core.sv
+  rtl/lookup/lookup_mac.sv rtl/lookup/lookup_error_log.sv rtl/lookup/lookup_count.sv rtl/lookup/lookup_hash_table.sv \
+  rtl/lookup/lookup_hash_fill.sv rtl/lookup/lookup_core.sv
 LOOKUP_TB := sim/models/DP16KD.sv sim/unit/lookup/lookup_core_tb.sv
 
 .PHONY: lookup-unit lookup-run lookup-selftest lookup-lint

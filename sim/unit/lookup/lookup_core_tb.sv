@@ -93,7 +93,8 @@ module lookup_core_tb;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
   logic [31:0]                                 hash_value;
-  logic [HASH_ROWS-1:0][KEY_BITS-1:0]          hash_rows;
+  logic                                        hash_filling;
+  hash_fill_t                                  hash_fill;
   logic [11:0]                                 precedence;
   logic [15:0]                                 default_tag;
   logic [3:0]                                  ecc_count_write;
@@ -180,7 +181,8 @@ module lookup_core_tb;
     .hash_row                  (hash_row),
     .hash_high                 (hash_high),
     .hash_value                (hash_value),
-    .hash_rows                 (hash_rows),
+    .hash_filling              (hash_filling),
+    .hash_fill                 (hash_fill),
     .precedence                (precedence),
     .default_tag               (default_tag),
     .ecc_count_write           (ecc_count_write),
@@ -873,20 +875,22 @@ module lookup_core_tb;
     repeat (4) @(negedge clock);
     reset = 1'b0;
 
-    // registers
-    if (hash_rows != hash_reset()) fail("hash rows after reset differ from the reset rows");
+    // registers: the reset rows are filled first, and every row write is followed by its own fill
+    if (!hash_filling) fail("no hash fill after the reset");
     for (int r = 0; r < HASH_ROWS; r++)
       for (int half = 0; half < 2; half++) begin
-        @(negedge clock);
+        while (hash_filling)
+          @(negedge clock);
         hash_write = 1'b1;
         hash_row = 5'(r);
         hash_high = half[0];
         hash_value = half == 0 ? rows[r][31:0] : 32'(rows[r][59:32]);
+        @(negedge clock);
+        hash_write = 1'b0;
+        if (!hash_filling) fail($sformatf("no hash fill after the write of row %0d", r));
       end
-    @(negedge clock);
-    hash_write = 1'b0;
-    @(negedge clock);
-    if (hash_rows != rows) fail("hash rows not as written");
+    while (hash_filling)
+      @(negedge clock);
 
     wait (ready);
     begin
