@@ -4,7 +4,8 @@ Design review
 The plan was checked before design work by working concrete cases through it and recomputing its budgets.
 Every finding below has a failing case. DR-1 to DR-15 come from the first reading. DR-16 to DR-21 come
 from a second reading of the plan after the first fixes, and each was kept only after its case was traced
-through the plan as written. A finding that is not yet covered is marked open with the reason.
+through the plan as written. DR-22 to DR-24 come from a reading of the LUT RAM hash tables of 326c424, whose
+cases were simulated on the RTL. A finding that is not yet covered is marked open with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +76,14 @@ through the plan as written. A finding that is not yet covered is marked open wi
        reload needs 16,384 slots of 12,288. Keys that only XOR a constant into a fixed network leave 2^18
        MACs colliding in all three buckets whatever the key.
      - serious
-     - Each hash is a 60 x 10 matrix in registers (H3), writable only while the MAC table is empty.
+     - Each hash is a 60 x 10 matrix (H3), writable only while the MAC table is empty. Every reader holds it
+       as LUT RAM tables of one 4-bit key slice each, rewritten after a row write while the update engine
+       holds the next command.
      - model ``test_hashing.py``, ``test_updates.py`` (``test_hash_matrix_written_only_when_empty``),
-       testbench ``hash_rows`` (rows written while empty, then used by inserts and lookups, and a write refused
-       once a binding is held) and ``storm`` (a row swap while empty, a refused write once loaded)
+       testbench ``hash_rows`` (rows written while empty, one just ahead of the first insert in the same
+       frame, then used by inserts and lookups, and a write refused once a binding is held), ``storm`` (a
+       row swap while empty, a refused write once loaded) and ``make unit-hash`` (every table copy against
+       the matrix after random row writes and resets)
    * - DR-8 A two-move relocation search needed 38 holes
      - With all 12 candidate ways full, a second level reads 192 buckets in 32 more holes, about 620
        cycles per insert, so the 7 M holes/s left for updates serve only 184 K such inserts a second. A
@@ -186,3 +191,28 @@ through the plan as written. A finding that is not yet covered is marked open wi
        ``runs/update-protocol-models``), cases ``aging_after_renew`` and ``aging_after_move`` in
        ``make update-protocol`` (an engine without the cancel fails four checks), testbench ``storm`` (every
        aging decision replayed by the model)
+   * - DR-22 A row fill hashed lane A's lookups with the fill's address
+     - Insert VLAN 0 and MAC 0 (bucket 0 under any matrix), inject a two-bit error into its word, delete it,
+       then write ``HASH_LOW`` while both lanes look up another key in every cycle. The lane A lookup whose
+       cycle 1 falls on the first fill read is hashed with the key 0, reads the stale word and gives source
+       7 with one more uncorrectable MAC count, which the model does not predict. The tag is the default
+       tag either way.
+     - moderate
+     - Open: the fill should read the MAC planner's copy, which is idle during every fill, so that each
+       lookup reads its own key's old or new bucket. Not built, because the routed runs of this image were
+       under way. The lookup chapter states the present behaviour.
+     - a simulation of the review only; no test in the repository
+   * - DR-23 The LUT cost of a LUT RAM cell was understated
+     - A packing run of 300 DPR16X4 and 5,499 LUT4 gives 7,300 logic cells: each cell takes six LUT places,
+       not four, so the tables save about 450 places rather than 1,170.
+     - minor
+     - ``runs/hash-tables`` corrected.
+     - packing figures of ``runs/hash-tables``
+   * - DR-24 The hash replay after a reset delayed more commands than stated
+     - A frame of an ``ERROR_INJECT`` write and a ``SCRATCH`` read sent when the reset ends is answered 961
+       cycles later, because the register bus waits for the held engine command; the chapter said 960
+       cycles and named only the commands that need no hole.
+     - minor
+     - The lookup chapter gives 961 cycles and every command delayed. No answer time after a reset is
+       specified, so the delay is within the specification.
+     - a simulation of the review only

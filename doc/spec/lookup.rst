@@ -248,8 +248,11 @@ cycles. Rows 30 and 31 start no fill. A write while a fill reads is lost, and th
 one (below).
 
 During a fill lane A's copy is read at the fill's address, and both lanes read a mix of old and new words.
-The MAC table is empty while a row can be written, so these lookups miss whatever buckets they read, and only
-the stale error counts can differ, as for any change of the matrix.
+The MAC table is empty while a row can be written, so these lookups miss whatever buckets they read. A lane A
+lookup whose cycle 1 falls on fill address ``v`` reads the buckets of the key whose every slice is ``v``, not
+those of its own key. If one of those buckets holds a stale uncorrectable word (a binding deleted after an
+``ERROR_INJECT`` of two bits), that lookup gives source 7 and counts an uncorrectable MAC error, which the
+model does not predict (design review, DR-22).
 
 The update engine holds the commands behind a hash row write from the write's intake until its completion,
 and after that while ``hash_write`` or ``hash_filling`` is high. It takes no scrubber command and issues no
@@ -259,10 +262,12 @@ hole and every resident hash of its plan use the new matrix in all three copies,
 same frame. No command is planned with a half-filled table.
 
 After a core reset the fill engine replays the reset matrix as 60 row writes, the high half of each row before
-its low half, each value the next xorshift32 output. This takes 960 cycles, during which ``hash_filling`` is
-high from the first cycle after the reset, so the update engine takes no command before the tables hold the
-reset matrix. ``ready`` rises only after 2,048 cycles, so the replay delays only commands that need no hole
-(a hash row or ``ERROR_INJECT`` write) sent within it. A reset during a fill or the replay stops it, clears the
+its low half, each value the next xorshift32 output. This takes 960 cycles of table reads and one write, and
+``hash_filling`` is high from the first cycle after the reset, so the update engine takes no command before
+the tables hold the reset matrix, and a command offered in the first cycle after the reset is taken 961
+cycles later. ``ready`` rises only after 2,048 cycles, so the replay delays only the commands that need no
+hole (a hash row or ``ERROR_INJECT`` write, a refused command) sent within it, and every register access
+queued behind one of them, because the register bus waits until no engine command is outstanding. A reset during a fill or the replay stops it, clears the
 pending table write and starts the replay again.
 
 Sources

@@ -36,8 +36,9 @@ LUT4 after packing (placed netlist)     59,779    59,330    -449
 TRELLIS_COMB after packing              61,435    60,986    -449
 ======================================  ========  ========  ========
 
-The packed counts fall less than the synthesized LUT4, because every DPR16X4 takes four LUT places for its
-storage. The placed netlist of the tables (below) was synthesized before a last change that only moved the
+The packed counts fall less than the synthesized LUT4, because every DPR16X4 takes six LUT places, four
+for its storage and two beside its write port, so the 360 cells take 2,160 places and the change saves about
+450 of them. The placed netlist of the tables (below) was synthesized before a last change that only moved the
 parity sums into generate loops, which Icarus needs, and it had 49,424 LUT4 and the same flip-flops and
 cells. The difference of 92 LUT4 is the mapping's noise.
 

@@ -74,3 +74,48 @@ Not done
 
 No seed was routed, so the release rule (the committed seed and one other meeting every clock, hold too)
 is not met for the image with every unit, and there is no placement picture of a routed run.
+
+Cause of side A's receive clock
+-------------------------------
+
+The netlist of 1764176 was placed again on four seeds with a pre-route script that wrote every cell's site
+and every net's loads (not committed), and the receive domain's cells and paths were read from that dump.
+Side A's receive flops spread to tile column 56 at the 90th percentile and 118 at the 99th, while side B's
+stayed in columns 109 to 124. The longest path ran from ``decide_type`` at tile (27, 39) to a carry chain of
+``next_sequence`` at (85, 77): the placer had given the free block sites at the left end of row 46 to the
+hit counters (``counting[0]`` and ``counting[1]``, eight blocks) and put side A's entry FIFO at columns 78 to
+89 of row 82, and the deframer followed it. ``flow/pre_place.py`` then fixed the ten link FIFO blocks beside
+their sides (919589f, ``doc/floorplan.rst``).
+
+That alone did not help. The placement of 919589f on seed 1 put side A's ``gap_count`` counter at (115, 57),
+beside the register bus that reads it through ``counter_crossing``, 100 tiles from the receiver logic that
+increments it, and the RGMII receiver's ``frames_repeated`` and ``count_accepted`` counters at (104 to 107,
+7 to 61), away from the RGMII pins at column 76. Both counters are in the source domain of a crossing, so the
+long wire fell inside the fast domain instead of on the crossing. a750e5d confines the flops of each receive
+domain and of the RGMII receive domain, and the logic in front of them, to a region at their own edge.
+Placed on seed 19, side A's remaining long wires came from its receive reset synchronizer, which sat at the
+region's lower edge next to its source in the core domain, 60 tiles from its loads, and transmit A's reset
+was 78 tiles from its loads. 326c424 adds regions for the transmit domains and keeps every flop of more than
+100 loads in the middle of its region.
+
+Estimates after placement in MHz. The runs of 1764176 and 919589f were stopped after placement, because
+side A could not meet its clock. Seed 19 of 1764176 was stopped before placement ended.
+
+=========================  ======  =========================  =========================  =========================
+Clock                      Target  1764176 (seeds 1, 7, 42)   919589f (seeds 1, 7, 19,   a750e5d (seeds 1, 7, 19,
+                                                              42)                        42)
+=========================  ======  =========================  =========================  =========================
+core_clock                 75.00   49.89, 47.99, 49.77        53.38, 53.19, 51.50, 54.12 57.46, 57.33, 57.13, 62.10
+side_a.receive_clock       150.01  83.44, 80.21, 85.75        81.84, 82.68, 79.78, 77.51 137.76, 145.20, 121.37,
+                                                                                         127.93
+side_b.receive_clock       150.01  153.44, 158.60, 175.13     159.72, 142.88, 140.27,    162.76, 150.60, 153.47,
+                                                              137.87                     164.42
+transmit_a_clock           150.01  153.61, 181.39, 153.78     185.77, 173.22, 171.91,    136.82, 138.06, 134.61,
+                                                              187.79                     134.64
+transmit_b_clock           150.01  158.25, 179.21, 179.18     159.97, 175.25, 155.35,    177.59, 177.43, 174.92,
+                                                              163.21                     168.32
+rgmii_rx_clock             125.00  104.00, 120.29, 104.00     90.07, 89.57, 124.95,      121.20, 120.29, 123.99,
+                                                              94.28                      125.93
+rgmii_tx_source            125.00  136.44, 107.38, 123.87     140.55, 133.56, 153.96,    149.05, 161.11, 160.08,
+                                                              153.96                     170.21
+=========================  ======  =========================  =========================  =========================
