@@ -101,21 +101,15 @@ was 78 tiles from its loads. 326c424 adds regions for the transmit domains and k
 Estimates after placement in MHz. The runs of 1764176 and 919589f were stopped after placement, because
 side A could not meet its clock. Seed 19 of 1764176 was stopped before placement ended.
 
-=========================  ======  =========================  =========================  =========================
-Clock                      Target  1764176 (seeds 1, 7, 42)   919589f (seeds 1, 7, 19,   a750e5d (seeds 1, 7, 19,
-                                                              42)                        42)
-=========================  ======  =========================  =========================  =========================
-core_clock                 75.00   49.89, 47.99, 49.77        53.38, 53.19, 51.50, 54.12 57.46, 57.33, 57.13, 62.10
-side_a.receive_clock       150.01  83.44, 80.21, 85.75        81.84, 82.68, 79.78, 77.51 137.76, 145.20, 121.37,
-                                                                                         127.93
-side_b.receive_clock       150.01  153.44, 158.60, 175.13     159.72, 142.88, 140.27,    162.76, 150.60, 153.47,
-                                                              137.87                     164.42
-transmit_a_clock           150.01  153.61, 181.39, 153.78     185.77, 173.22, 171.91,    136.82, 138.06, 134.61,
-                                                              187.79                     134.64
-transmit_b_clock           150.01  158.25, 179.21, 179.18     159.97, 175.25, 155.35,    177.59, 177.43, 174.92,
-                                                              163.21                     168.32
-rgmii_rx_clock             125.00  104.00, 120.29, 104.00     90.07, 89.57, 124.95,      121.20, 120.29, 123.99,
-                                                              94.28                      125.93
-rgmii_tx_source            125.00  136.44, 107.38, 123.87     140.55, 133.56, 153.96,    149.05, 161.11, 160.08,
-                                                              153.96                     170.21
-=========================  ======  =========================  =========================  =========================
+====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Netlist                       1764176                  919589f                          a750e5d
+Seed                  Target  1       7       42      1       7       19      42      1       7       19      42
+====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+core_clock            75.00   49.89   47.99   49.77   53.38   53.19   51.50   54.12   57.46   57.33   57.13   62.10
+side_a.receive_clock  150.01  83.44   80.21   85.75   81.84   82.68   79.78   77.51   137.76  145.20  121.37  127.93
+side_b.receive_clock  150.01  153.44  158.60  175.13  159.72  142.88  140.27  137.87  162.76  150.60  153.47  164.42
+transmit_a_clock      150.01  153.61  181.39  153.78  185.77  173.22  171.91  187.79  136.82  138.06  134.61  134.64
+transmit_b_clock      150.01  158.25  179.21  179.18  159.97  175.25  155.35  163.21  177.59  177.43  174.92  168.32
+rgmii_rx_clock        125.00  104.00  120.29  104.00  90.07   89.57   124.95  94.28   121.20  120.29  123.99  125.93
+rgmii_tx_source       125.00  136.44  107.38  123.87  140.55  133.56  153.96  153.96  149.05  161.11  160.08  170.21
+====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
