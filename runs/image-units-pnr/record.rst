@@ -28,13 +28,13 @@ routed figures for the core clock and within 7 % for the others.
 Clock                       Target  Seed 1  Seed 7  Seed    Seed    3ecf5f8 run A, placed
                                                     19      42      (routed)
 ==========================  ======  ======  ======  ======  ======  ===========================
-core_clock                  75.00   48.58   47.70   49.76   49.48   52.94 (75.66)
-side_a.receive_clock        150.01  82.68   87.62   80.98   81.84   175.90 (165.15)
-side_b.receive_clock        150.01  173.22  170.10  173.19  169.92  162.76 (153.92)
-transmit_a_clock            150.01  171.26  171.03  171.91  195.85  177.43 (162.21)
-transmit_b_clock            150.01  194.89  185.19  185.60  162.89  163.21 (160.57)
-rgmii_rx_clock              125.00  119.32  122.96  129.89  120.21  135.21 (160.88)
-rgmii_tx_source             125.00  157.33  130.67  156.40  138.52  226.86 (244.32)
+core_clock            75.00   48.58    47.70    49.76    49.48    52.94    (75.66)
+side_a.receive_clock  150.01  82.68    87.62    80.98    81.84    175.90   (165.15)
+side_b.receive_clock  150.01  173.22   170.10   173.19   169.92   162.76   (153.92)
+transmit_a_clock      150.01  171.26   171.03   171.91   195.85   177.43   (162.21)
+transmit_b_clock      150.01  194.89   185.19   185.60   162.89   163.21   (160.57)
+rgmii_rx_clock        125.00  119.32   122.96   129.89   120.21   135.21   (160.88)
+rgmii_tx_source       125.00  157.33   130.67   156.40   138.52   226.86   (244.32)
 ==========================  ======  ======  ======  ======  ======  ===========================
 
 Routing
@@ -101,15 +101,15 @@ was 78 tiles from its loads. 326c424 adds regions for the transmit domains and k
 Estimates after placement in MHz. The runs of 1764176 and 919589f were stopped after placement, because
 side A could not meet its clock. Seed 19 of 1764176 was stopped before placement ended.
 
-====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Netlist                       1764176                  919589f                          a750e5d
-Seed                  Target  1       7       42      1       7       19      42      1       7       19      42
-====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-core_clock            75.00   49.89   47.99   49.77   53.38   53.19   51.50   54.12   57.46   57.33   57.13   62.10
-side_a.receive_clock  150.01  83.44   80.21   85.75   81.84   82.68   79.78   77.51   137.76  145.20  121.37  127.93
-side_b.receive_clock  150.01  153.44  158.60  175.13  159.72  142.88  140.27  137.87  162.76  150.60  153.47  164.42
-transmit_a_clock      150.01  153.61  181.39  153.78  185.77  173.22  171.91  187.79  136.82  138.06  134.61  134.64
-transmit_b_clock      150.01  158.25  179.21  179.18  159.97  175.25  155.35  163.21  177.59  177.43  174.92  168.32
-rgmii_rx_clock        125.00  104.00  120.29  104.00  90.07   89.57   124.95  94.28   121.20  120.29  123.99  125.93
-rgmii_tx_source       125.00  136.44  107.38  123.87  140.55  133.56  153.96  153.96  149.05  161.11  160.08  170.21
-====================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Netlist                       1764176                    919589f                             a750e5d
+Seed                  Target  1        7        42       1        7        19       42       1        7        19       42
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+core_clock            75.00   49.89    47.99    49.77    53.38    53.19    51.50    54.12    57.46    57.33    57.13    62.10
+side_a.receive_clock  150.01  83.44    80.21    85.75    81.84    82.68    79.78    77.51    137.76   145.20   121.37   127.93
+side_b.receive_clock  150.01  153.44   158.60   175.13   159.72   142.88   140.27   137.87   162.76   150.60   153.47   164.42
+transmit_a_clock      150.01  153.61   181.39   153.78   185.77   173.22   171.91   187.79   136.82   138.06   134.61   134.64
+transmit_b_clock      150.01  158.25   179.21   179.18   159.97   175.25   155.35   163.21   177.59   177.43   174.92   168.32
+rgmii_rx_clock        125.00  104.00   120.29   104.00   90.07    89.57    124.95   94.28    121.20   120.29   123.99   125.93
+rgmii_tx_source       125.00  136.44   107.38   123.87   140.55   133.56   153.96   153.96   149.05   161.11   160.08   170.21
+====================  ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
