@@ -28,13 +28,13 @@ routed figures for the core clock and within 7 % for the others.
 Clock                       Target  Seed 1  Seed 7  Seed    Seed    3ecf5f8 run A, placed
                                                     19      42      (routed)
 ==========================  ======  ======  ======  ======  ======  ===========================
-core_clock            75.00   48.58    47.70    49.76    49.48    52.94    (75.66)
-side_a.receive_clock  150.01  82.68    87.62    80.98    81.84    175.90   (165.15)
-side_b.receive_clock  150.01  173.22   170.10   173.19   169.92   162.76   (153.92)
-transmit_a_clock      150.01  171.26   171.03   171.91   195.85   177.43   (162.21)
-transmit_b_clock      150.01  194.89   185.19   185.60   162.89   163.21   (160.57)
-rgmii_rx_clock        125.00  119.32   122.96   129.89   120.21   135.21   (160.88)
-rgmii_tx_source       125.00  157.33   130.67   156.40   138.52   226.86   (244.32)
+core_clock                  75.00   48.58   47.70   49.76   49.48   52.94 (75.66)
+side_a.receive_clock        150.01  82.68   87.62   80.98   81.84   175.90 (165.15)
+side_b.receive_clock        150.01  173.22  170.10  173.19  169.92  162.76 (153.92)
+transmit_a_clock            150.01  171.26  171.03  171.91  195.85  177.43 (162.21)
+transmit_b_clock            150.01  194.89  185.19  185.60  162.89  163.21 (160.57)
+rgmii_rx_clock              125.00  119.32  122.96  129.89  120.21  135.21 (160.88)
+rgmii_tx_source             125.00  157.33  130.67  156.40  138.52  226.86 (244.32)
 ==========================  ======  ======  ======  ======  ======  ===========================
 
 Routing
