@@ -120,8 +120,9 @@ for clock, region in DOMAIN_REGIONS.items():
     for name, cell in ctx.cells:
         if cell.type == 'TRELLIS_FF' and clock in clock_net(cell):
             domain_flops.append(cell)
-    cone, _ = fan_in(domain_flops)
-    members = {cell.name for cell in domain_flops} | {name for name in cone if ctx.cells[name].type in KINDS}
+    # only the flops are confined: with their combinational cones as well, the static placer's strict
+    # legaliser does not finish on this netlist
+    members = {cell.name for cell in domain_flops}
     if len(members) < MINIMUM_DOMAIN_CELLS:
         raise SystemExit(f'pre_place: the {clock} domain matched {len(members)} cells, fewer than '
                          f'{MINIMUM_DOMAIN_CELLS}')
@@ -145,5 +146,5 @@ for clock, region in DOMAIN_REGIONS.items():
         if users > WIDE_FANOUT:
             wide.append(cell.name)
             ctx.constrainCellToRegion(cell.name, region_name + '_centre')
-    print(f'pre_place: {len(members)} cells of {clock} in tiles {region}, {len(wide)} wide fanout flops '
+    print(f'pre_place: {len(members)} flops of {clock} in tiles {region}, {len(wide)} wide fanout flops '
           f'in {centre}')

@@ -26,7 +26,7 @@ module result_transmitter
   localparam int FRAME_CYCLES = 9;
   localparam int SLOTS_PER_FRAME = 4;
   localparam int FRAME_BITS = SLOTS_PER_FRAME * WORD_BITS;
-  localparam int FIRST_BUILD_PHASE = FRAME_CYCLES - 1 - SLOTS_PER_FRAME;
+  localparam int FIRST_BUILD_PHASE = FRAME_CYCLES - 2 - SLOTS_PER_FRAME;
   localparam int TRAINING_COUNT_BITS = $clog2(MINIMUM_TRAINING_FRAMES + 1);
 
   function automatic logic [5:0] crc6(input logic [29:0] payload);
@@ -75,7 +75,7 @@ module result_transmitter
   logic       frame_start;
   logic       frame_load;
 
-  // slots are built late in the frame to keep latency short, the last one just before the load
+  // slots are built late in the frame to keep latency short, the last one two cycles before the load
   assign frame_start = phase == 4'd0;
   assign frame_load = phase == 4'(FRAME_CYCLES - 1);
   assign build_slot = phase >= 4'(FIRST_BUILD_PHASE) && phase < 4'(FIRST_BUILD_PHASE + SLOTS_PER_FRAME) && !training;
@@ -137,23 +137,35 @@ module result_transmitter
   end
 
   // the fifo's read data come straight from a block RAM output, so they are registered here before any
-  // slot logic sees them.
+  // slot logic sees them. A spare entry behind the held one lets the fifo's ready come from a flop, so the
+  // slot decision never reaches the fifo's read pointer and block RAM enable.
   logic          held_valid;
   result_entry_t held;
+  logic          spare_valid;
+  result_entry_t spare;
+  logic          accept;
   logic          drain_pending;
 
-  assign result_ready = !held_valid || take_result;
+  assign result_ready = !spare_valid;
+  assign accept = result_valid && !spare_valid;
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset)
+    if (reset) begin
       held_valid <= 1'b0;
-    else if (result_ready)
-      held_valid <= result_valid;
+      spare_valid <= 1'b0;
+    end else if (!held_valid || take_result) begin
+      held_valid <= spare_valid || accept;
+      spare_valid <= 1'b0;
+    end else if (accept) begin
+      spare_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clock) begin
-    if (result_ready)
-      held <= result;
+    if (!held_valid || take_result)
+      held <= spare_valid ? spare : result;
+    if (accept)
+      spare <= result;
   end
 
   always_comb begin
@@ -238,6 +250,8 @@ module result_transmitter
   logic                                        payload_valid;
   logic [SLOTS_PER_FRAME-2:0][RESULT_SLOT_BITS-1:0] frame_slots;
   logic [RESULT_SLOT_BITS-1:0]                 last_slot;
+  logic [1:0]                                  last_slot_index;
+  logic                                        last_slot_valid;
   logic                                        frame_training;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -257,11 +271,20 @@ module result_transmitter
     end
   end
 
-  assign last_slot = {payload, crc6(payload)};
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      last_slot_valid <= 1'b0;
+      last_slot_index <= '0;
+    end else begin
+      last_slot_valid <= payload_valid;
+      last_slot_index <= payload_slot;
+    end
+  end
 
   always_ff @(posedge clock) begin
-    if (payload_valid && payload_slot != 2'(SLOTS_PER_FRAME - 1))
-      frame_slots[payload_slot] <= last_slot;
+    last_slot <= {payload, crc6(payload)};
+    if (last_slot_valid && last_slot_index != 2'(SLOTS_PER_FRAME - 1))
+      frame_slots[last_slot_index] <= last_slot;
     if (frame_start)
       frame_training <= training;
   end

@@ -6,7 +6,9 @@ module result_transmitter_tb;
   localparam real PERIOD = 6.667;
   // bounds at the lane outputs, one cycle less than at the pins
   localparam int EXIT_BOUND_CYCLES = 15;
-  localparam int SLOT_BOUND_CYCLES = 15;
+  localparam int SLOT_BOUND_CYCLES = 16;
+  // a slot leaves the lane register this many cycles after its build at most
+  localparam int BUILD_WINDOW_CYCLES = 17;
 
   logic                          clock = 0;
   logic                          reset = 1;
@@ -49,6 +51,7 @@ module result_transmitter_tb;
   result_entry_t expected [$];
   longint        taken_at [$];
   longint        worst_result_latency = 0;
+  longint        last_pop_emitted = -1;
   longint       accepting_rise = -1;
   bit           drop_seen = 1;
   longint       drained_at = -1;
@@ -95,6 +98,11 @@ module result_transmitter_tb;
   longint       worst_exit = 0;
   bit           end_marker_due = 0;
 
+  // a result read while another waits in the transmitter is timed from that one's slot
+  function automatic longint head_since(longint taken);
+    return taken > last_pop_emitted ? taken : last_pop_emitted;
+  endfunction
+
   task automatic check_slot(logic [35:0] slot, longint emitted);
     logic [1:0]  kind;
     logic [8:0]  number;
@@ -128,13 +136,14 @@ module result_transmitter_tb;
       if (kind == RESULT_STATUS) begin
         void'(expected.pop_front());
         void'(taken_at.pop_front());
+        last_pop_emitted = emitted;
         status_hold = 1;
         status_hold_start = emitted;
-      end else if (kind == RESULT_DATA || emitted - marker_taken_at > 16) begin
+      end else if (kind == RESULT_DATA || emitted - head_since(marker_taken_at) > BUILD_WINDOW_CYCLES) begin
         fail("end marker not followed by a status slot");
       end
     end
-    if (drained_at >= 0 && emitted - drained_at > 16) begin
+    if (drained_at >= 0 && emitted - head_since(drained_at) > BUILD_WINDOW_CYCLES) begin
       status_hold = 1;
       status_hold_start = emitted;
       drained_at = -1;
@@ -149,12 +158,14 @@ module result_transmitter_tb;
           if ({number, tag, flags} != {expected[0].sequence_number, expected[0].tag, expected[0].source})
             fail($sformatf("result %0d/%h/%0d expected %0d/%h/%0d", number, tag, flags,
                            expected[0].sequence_number, expected[0].tag, expected[0].source));
-          if (emitted - taken_at[0] > SLOT_BOUND_CYCLES)
-            fail($sformatf("result sent %0d cycles after it was read", emitted - taken_at[0]));
-          if (emitted - taken_at[0] > worst_result_latency)
-            worst_result_latency = emitted - taken_at[0];
+          if (emitted - head_since(taken_at[0]) > SLOT_BOUND_CYCLES)
+            fail($sformatf("result sent %0d cycles after it was read or its predecessor sent",
+                           emitted - head_since(taken_at[0])));
+          if (emitted - head_since(taken_at[0]) > worst_result_latency)
+            worst_result_latency = emitted - head_since(taken_at[0]);
           void'(expected.pop_front());
           void'(taken_at.pop_front());
+          last_pop_emitted = emitted;
         end
         last_sent = number;
         next_sequence = number + 1'b1;
