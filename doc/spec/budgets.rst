@@ -65,8 +65,8 @@ Step                                   Budget    Figure                         
 descriptor framing, CRC and entry      150 ns    136 ns, measured in the unit testbench        receiver chapter
 receive crossing and queueing          300 ns    182 ns, derived (47 ns and 135 ns, below)     this chapter
 lookup lane                            1.07 us   960 ns, 72 core cycles (71 and the write)     lane chapter
-result crossing and framing            150 ns    145 ns, derived                               transmitter chapter
-total                                  1.67 us   1.43 us
+result crossing and framing            155 ns    152 ns, derived                               transmitter chapter
+total                                  1.68 us   1.43 us
 =====================================  ========  ===========================================  ====================
 
 The total leaves 270 ns to the 1.7 us, 370 ns to the interface's 1.8 us and 570 ns to the 2 us of the
@@ -143,11 +143,11 @@ Result FIFO
 
 The lane writes at most one result per core cycle, 75 M/s when no hole is issued, and the result link reads
 63 results in 64 slots, 65.63 M/s. Both clocks come from the oscillator, so their ratio does not drift. From
-the latency above, a result leaves the pins at most 295 ns after its write: the 145 ns of result crossing
+the latency above, a result leaves the pins at most 302 ns after its write: the 152 ns of result crossing
 and framing, the 135 ns of queueing and one core cycle by which two entries' crossings into the core can
 differ. At least nine transmit cycles (60 ns) of that follow its read, and the writer sees the read at most
 33.3 ns after it (the 6.7 ns pointer path and two core cycles). The writer therefore counts a result for at
-most 268 ns, in which the lane writes at most 21 results. Holes only lower that count.
+most 275 ns, in which the lane writes at most 21 results. Holes only lower that count.
 
 After a core reset the write port opens about 200 ns after the core side leaves reset (transmitter
 chapter), long before the first result, which needs at least the 960 ns of the lane. During result-link

@@ -53,14 +53,16 @@ Framing
 ~~~~~~~
 
 A frame takes 9 SCLK cycles and carries four slots on every lane. The transmitter builds the four slots of
-a frame in cycles 4 to 7 of the frame and adds the CRC-6 one cycle later. The first three slots wait in a
-frame buffer, and the last goes from the CRC stage straight into the lane shift registers, which are loaded
-at the end of cycle 8. During the next 9 cycles each lane sends 4 bits per cycle to its ODDRX2F, first bit
+a frame in cycles 3 to 6 of the frame, registers each slot's fields in the next cycle and its CRC-6 in the
+cycle after. The first three slots wait in a frame buffer, and the last goes from the CRC register straight
+into the lane shift registers, which are loaded at the end of cycle 8. During the next 9 cycles each lane sends 4 bits per cycle to its ODDRX2F, first bit
 in D0. Building late in the frame keeps the slot latency short.
 
 The read data of the result FIFO come straight from a block RAM output (4.26 ns from the clock), so the
-transmitter takes each entry into a holding register first and builds slots from that register. The
-holding register is refilled in the cycle it is emptied.
+transmitter takes each entry into a holding register first and builds slots from that register. A spare
+register behind it takes the next entry while the holding register is full, and the FIFO's ready is the
+spare register's empty flag, so the slot decision does not reach the FIFO's read pointer or block RAM
+enable. The holding register is refilled from the spare, or else from the FIFO, in the cycle it is emptied.
 
 Slot 0 of each superframe of 64 slots is a sync slot. For every other slot the transmitter takes, in this
 order:
@@ -118,19 +120,20 @@ buffer delay is taken as at most 5 ns (assumed, not from the device database).
 Slot latency
 ~~~~~~~~~~~~
 
-Slot k of a frame (k = 0 to 3) is built in frame cycle 4 + k. Its last bit leaves the lane register in
+Slot k of a frame (k = 0 to 3) is built in frame cycle 3 + k. Its last bit leaves the lane register in
 cycle 11 + 2k, counted from the same frame start, and the ODDRX2F sends it one cycle later. From the start
-of its build cycle to its last bit at the pin a slot takes 9 + k cycles, at most 12 T.
+of its build cycle to its last bit at the pin a slot takes 10 + k cycles, at most 13 T.
 
 A result that reaches the holding register just after the last build cycle of a frame waits for the next
 frame, and one slot more if that slot is a sync slot. From the cycle in which the transmitter reads it from
-the FIFO to its last bit at the pin it takes at most 16 T. A result written by the lane can be read at most
+the FIFO into an empty holding register to its last bit at the pin it takes at most 17 T. A result read
+into the spare register waits behind the held one and is counted below as a result ahead of it. A result written by the lane can be read at most
 3 T after its write pointer reaches the first synchronizer stage, and that path is bounded by one core
 period (Crossings). The transmit latency from the lane's write to the pin is therefore at most
 
-    13.3 ns + 3 T + 16 T + 5 ns = 145 ns
+    13.3 ns + 3 T + 17 T + 5 ns = 152 ns
 
-when no result waits ahead of it, within the 150 ns that the latency budget gives result framing and
+when no result waits ahead of it, within the 155 ns that the latency budget gives result framing and
 serialization. Each result ahead of it adds at most one slot time (15.2 ns with the sync slots).
 
 Status period exit
@@ -147,19 +150,19 @@ Step                                                     Time
 path to the first synchronizer stage (crossing bound)    6.7 ns
 first transmit edge after it                             6.7 ns
 second stage, second cycle high, status period ends      20.0 ns
-last status slot, built in the cycle before that edge,   73.3 ns
-to its last bit at the pin (12 T less the cycle
+last status slot, built in the cycle before that edge,   80.0 ns
+to its last bit at the pin (13 T less the cycle
 already counted)
 output buffer (assumed)                                  5.0 ns
-transmit share                                           111.7 ns
+transmit share                                           118.4 ns
 =======================================================  ===========
 
-The receive side therefore has 188 ns from the end of the descriptor slot at its pins to the rising edge of
+The receive side therefore has 181 ns from the end of the descriptor slot at its pins to the rising edge of
 ``accepting``. The receiver chapter measures at most 136 ns from the end of a descriptor slot on its latest
-lane to its entry, over slots in every position of a frame, so the 300 ns bound holds with about 50 ns to
+lane to its entry, over slots in every position of a frame, so the 300 ns bound holds with about 45 ns to
 spare. That receive share is a measured figure, not a derived bound. The result testbench measures the
 transmit share from the change of ``accepting`` at the transmitter's input to the last bit of the last
-status slot at the lane register, and fails above 15 cycles. It saw at most 12 cycles (80 ns).
+status slot at the lane register, and fails above 15 cycles. It saw at most 14 cycles (93 ns) on 0dec8c0.
 
 Crossing FIFOs
 --------------

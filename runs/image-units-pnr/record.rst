@@ -113,3 +113,60 @@ transmit_b_clock      150.01  158.25   179.21   179.18   159.97   175.25   155.3
 rgmii_rx_clock        125.00  104.00   120.29   104.00   90.07    89.57    124.95   94.28    121.20   120.29   123.99   125.93
 rgmii_tx_source       125.00  136.44   107.38   123.87   140.55   133.56   153.96   153.96   149.05   161.11   160.08   170.21
 ====================  ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Routed run of a750e5d
+---------------------
+
+Seed 1 of a750e5d was placed and routed with ``make pnr SEED=1``. Router1 took 8,434 s, far beyond the hour
+that the release rule allows, and every clock but transmit A met its target:
+
+====================  ======  =======  ========
+Clock                 Target  Routed   Slack
+====================  ======  =======  ========
+core_clock            75.00   80.43    met
+side_a.receive_clock  150.01  161.47   met
+side_b.receive_clock  150.01  150.47   0.020 ns
+transmit_a_clock      150.01  145.96   -0.185 ns
+transmit_b_clock      150.01  186.85   met
+rgmii_rx_clock        125.00  147.75   met
+rgmii_tx_source       125.00  160.80   met
+====================  ======  =======  ========
+
+The flow's hold check found no violation (worst 0.241 ns). The placement used 61,603 logic cells (73.7 %),
+46,130 flip-flops and 172 DP16KD. The crossing table of that run had a routed delay for every crossing,
+the RGMII and register bus crossings included, with the longest 5.42 ns from the core to side B. The
+critical path of transmit A ran through five LUT levels from ``result_crossing``'s ``output_valid`` and the
+transmitter's ``result_ready`` through ``slot_type`` and ``slot_sequence`` to the ``payload`` register,
+with about 1 ns of routing between levels because the logic was spread. The FIFO's ready therefore
+depended on the slot decision, and the last slot's CRC lay between the ``payload`` register and the lane
+shift registers. 0dec8c0 gives the transmitter a spare result register whose empty flag is the FIFO's
+ready, and a register of its own for each slot's CRC (transmitter chapter, Framing).
+
+The run's directory was on a machine that has since been replaced, so its report, crossing table and
+placement picture are not kept, and seed 7, which finished after seed 1, was never read. The figures above
+are those read from that run's report before the machine was replaced.
+
+Placement of 326c424
+--------------------
+
+With the LUT RAM hash tables of 326c424, nextpnr's static placer stopped making progress at ``Strict
+legalising 77965 cells`` for more than 45 minutes on every variant of ``flow/pre_place.py`` whose domain
+regions held the combinational cone in front of each domain's flops as well as the flops (five variants,
+with the regions of a750e5d and of 326c424). The cause was not found. The cones contain carry chains and
+IOLOGIC cells but no LUT RAM. Without the domain regions the placement legalised, but side A's receive clock
+was estimated at 68.9 MHz. With the regions holding the flops only, as 0dec8c0 has them, it legalised, and
+seed 1 gave these estimates after placement:
+
+====================  ======  ============
+Clock                 Target  Seed 1
+====================  ======  ============
+core_clock            75.00   53.74
+side_a.receive_clock  150.01  147.97
+side_b.receive_clock  150.01  156.62
+transmit_a_clock      150.01  131.32
+transmit_b_clock      150.01  179.69
+rgmii_rx_clock        125.00  140.04
+rgmii_tx_source       125.00  147.84
+====================  ======  ============
+
+That run was not routed.
