@@ -198,10 +198,12 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
        7 with one more uncorrectable MAC count, which the model does not predict. The tag is the default
        tag either way.
      - moderate
-     - Open: the fill should read the MAC planner's copy, which is idle during every fill, so that each
-       lookup reads its own key's old or new bucket. Not built, because the routed runs of this image were
-       under way. The lookup chapter states the present behaviour.
-     - a simulation of the review only; no test in the repository
+     - The fill is placed in the update engine and reads the MAC planner's copy, so both lanes always
+       hash their own keys and each lookup reads its key's buckets under the old or the new matrix (lookup
+       chapter, Hash tables). The planner's hashes during a fill are never used, because no relocation hole
+       falls in a fill. The fill keeps its 17 cycles and the update engine its cycle counts, and the 60
+       address multiplexers move from lane A's copy to the planner's.
+     - test pending
    * - DR-23 The LUT cost of a LUT RAM cell was understated
      - A packing run of 300 DPR16X4 and 5,499 LUT4 gives 7,300 logic cells: each cell takes six LUT places,
        not four, so the tables save about 450 places rather than 1,170.

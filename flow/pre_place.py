@@ -8,7 +8,7 @@ REGION = (24, 48, 80, 66)
 # the trees are found from the flops they feed, and the lut ram write cells and flops at their inputs are
 # added; the lane key flops feed the tables too and stay free
 TREE_OUTPUTS = re.compile(r'core\.(lookup\.hash_part|updates\.mac_plan\.resident_bucket)\[\d+\]')
-TREE_PREFIXES = ('core.lookup.hash', 'core.updates.mac_plan.hash')
+TREE_PREFIXES = ('core.lookup.hash', 'core.updates.mac_plan.hash', 'core.updates.hash_filler')
 KEY_PREFIX = 'core.lookup.key'
 FLOPS = ('TRELLIS_FF', 'DP16KD', 'TRELLIS_IO', 'TRELLIS_RAMW')
 CLOCKS = ('CLK', 'LSR', 'WCK')

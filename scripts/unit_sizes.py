@@ -37,11 +37,12 @@ INSTANCES = [
     (r"^core\.lookup\.level\[\d+\]\.trie_level$", "trie"),
     (r"^core\.lookup\.(records|trie_log|record_log)$", "trie"),
     (r"^core\.lookup\.(vlans|vlan_log)$", "front"),
+    (r"^core\.updates\.hash_filler$", "front"),
 ]
 
 # own signals of the instances that hold more than one unit
 LOOKUP_SIGNALS = [
-    (r"^(hash_part|hash_filler|hash\[)", "front"),
+    (r"^(hash_part|hash\[)", "front"),
     (r"^(kind|clearing|clear_count|ready|issued|last_sequence)$", "front"),
     (r"^(port_copy|port_source|vlan_source|vlan_port)", "front"),
     (r"^(sequence_number|registers|register_\w+|precedence|default_tag|result|result_valid)$", "merge"),

@@ -261,11 +261,8 @@ Registers
 =================================  ==========================================================================
 Port                               Use
 =================================  ==========================================================================
-``hash_write``, ``hash_row``,      writes ``HASH_LOW`` (``hash_high`` 0) or ``HASH_HIGH`` of row ``hash_row``
-``hash_high``, ``hash_value``      and starts the fill of the hash tables, rows 30 and 31 ignored
-``hash_filling``                   the hash tables are being filled, high for 17 cycles after a row write
-                                   and 961 after a reset, no row write is taken while it is high
-``hash_fill``                      write port of the hash tables, for the MAC planner's copy
+``hash_fill``                      write port of the lanes' hash tables, driven by the fill in the update
+                                   engine
 ``precedence``, ``default_tag``    the values at the merge stage
 ``ecc_count_write[t]``,            loads ``ECC_COUNT`` of table ``t``: corrected count from bits 15:0,
 ``ecc_count_value``                uncorrectable count from bits 31:16

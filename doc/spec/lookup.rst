@@ -230,29 +230,46 @@ storage                LUT RAM (``TRELLIS_DPR16X4``), 8 cells per table of rows 
 copies                 lane A and lane B (``lookup_core``), the MAC planner (``update_mac_plan``), 360 cells
 write port             ``hash_fill_t``, shared by the three copies: word address, 4 data bits per table,
                        and a write enable for each register half and cell
-lane read              cycle 1, the four partial parities of slices 0 to 3, 4 to 7, 8 to 11 and 12 to 14
-                       registered in ``hash_part``, summed in cycle 2 as before
-planner read           one resident per cycle, the 15 words summed before ``resident_bucket``
+lane read              cycle 1, each lane with its own key, the four partial parities of slices 0 to 3, 4 to
+                       7, 8 to 11 and 12 to 14 registered in ``hash_part``, summed in cycle 2 as before
+planner read           one resident per cycle, the 15 words summed before ``resident_bucket``, and the fill's
+                       reads while it fills
 =====================  ====================================================================================
 
 The register bus reads the rows from their own copy in ``hash_row_copy``, because the tables cannot give
 them back.
 
-A row write changes bit ``r`` of every word of the 8 tables of the low half (slices 0 to 7) or the 7 tables
-of the high half (slices 8 to 14). ``lookup_hash_fill`` refills them in 16 cycles, one word address ``v`` per
-cycle. It reads word ``v`` of every table from lane A's copy, replaces bit ``r`` in the cell of rows
-``4 floor(r / 4)`` to ``4 floor(r / 4) + 3`` by the new parity, and writes that cell of every table of the
-half into all three copies in the next cycle. The other three rows of the cell are written back as they were
-read. ``hash_filling`` is high from the cycle after the write to the cycle of the last table write, 17
-cycles. Rows 30 and 31 start no fill. A write while a fill reads is lost, and the update engine never sends
-one (below).
+A row write changes bit ``r`` of every word of the 8 tables of the low half (slices 0 to 7) or the 7 tables of
+the high half (slices 8 to 14). ``lookup_hash_fill``, which is placed in the update engine beside the MAC
+planner, refills them in 16 cycles, one word address ``v`` per cycle. It reads word ``v`` of every table from
+the planner's copy, replaces bit ``r`` in the cell of rows ``4 floor(r / 4)`` to ``4 floor(r / 4) + 3`` by the
+new parity, and writes that cell of every table of the half into all three copies in the next cycle. The other
+three rows of the cell are written back as they were read. ``hash_filling`` is high from the cycle after the
+write to the cycle of the last table write, 17 cycles. Rows 30 and 31 start no fill. A write while a fill
+reads is lost, and the update engine never sends one (below).
 
-During a fill lane A's copy is read at the fill's address, and both lanes read a mix of old and new words.
-The MAC table is empty while a row can be written, so these lookups miss whatever buckets they read. A lane A
-lookup whose cycle 1 falls on fill address ``v`` reads the buckets of the key whose every slice is ``v``, not
-those of its own key. If one of those buckets holds a stale uncorrectable word (a binding deleted after an
-``ERROR_INJECT`` of two bits), that lookup gives source 7 and counts an uncorrectable MAC error, which the
-model does not predict (design review, DR-22).
+While the fill reads, the planner's copy is addressed by the fill and not by the planner's resident key. The
+planner hashes the 12 residents read by every plan hole and scrub hole, and only the relocation holes of the
+same plan use those hashes. A plan that relocates is decided only after its relocation holes, and a hash row
+write completes after every earlier command, so no relocation hole uses a resident hashed during a fill. A
+plan without relocations or a scrub hole can have its residents hashed during a fill, and those hashes are
+never used.
+
+Lookups go on during a fill, and both lanes hash their own keys in every cycle. The cycles in which
+``hash_filling`` is high are numbered 1 to 17, cycle 1 being the cycle after ``hash_write``. In cycle ``j``
+words 0 to ``j - 3`` of every table of the written half hold the new parities and the other words the old
+ones. A lookup whose cycle 1 falls in cycle ``j`` of the fill therefore reads, for each slice ``s`` of the
+written half, the new word if its key's slice value is below ``j - 2`` and the old word otherwise. A lookup
+whose cycle 1 falls in cycle 1 or 2 reads only old words, and one whose cycle 1 comes after cycle 17 reads
+only new words. The old and the new matrix differ only in row ``r``, so only bit ``r - 10 m`` of ``H_m``
+(``m`` being ``floor(r / 10)``) can change, and whatever mix of words a lookup reads, that bit takes its old
+or its new value. The lookup therefore reads the three buckets of its own key under either the old or the new
+matrix, as the rule gives. For example, in cycle 5 a key whose slices of the written half are all below 3
+reads its new buckets, and one whose slices there are all 3 or above reads its old ones.
+
+The MAC table is empty while a row can be written, so these lookups miss. A stale uncorrectable word (a
+binding deleted after an ``ERROR_INJECT`` of two bits) gives source 7 and an uncorrectable MAC count only to a
+lookup whose own old or new buckets hold it (design review, DR-22).
 
 The update engine holds the commands behind a hash row write from the write's intake until its completion,
 and after that while ``hash_write`` or ``hash_filling`` is high. It takes no scrubber command and issues no

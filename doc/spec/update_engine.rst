@@ -45,9 +45,8 @@ Port                        Direction  Use
 ``prefixes_held``           out        prefixes held (``TABLE_STATE`` bits 26:16)
 ``busy``                    out        a command, a plan, an entry, free list work or scrubber work is pending
 ``inject_register``         out        ``ERROR_INJECT`` as read, bit 31 cleared when a word takes the flip
-``hash_write`` and fields   out        a hash row write that was accepted, to ``lookup_core``
-``hash_filling``            in         ``lookup_core`` is filling the hash tables after a row write or a reset
-``hash_fill``               in         write port of the hash tables, for the MAC planner's copy
+``hash_write`` and fields   out        a hash row write that was accepted, to the register bus copy of the rows
+``hash_fill``               out        write port of the hash tables, for the lanes' copies in ``lookup_core``
 ``second_pulse``            in         one cycle in every second
 ``aging_period``            in         ``AGING_PERIOD`` in seconds, 0 stops aging deletes
 ``aging_enable``            in         both sides aligned, scrub reads stop while it is low
@@ -93,12 +92,15 @@ delete's and decides held, not held or error, and a write that finds the prefix 
 its write hole and nothing else. The scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
 written, and it is accepted only if no binding is held after the earlier commands.
 
-No command leaves the FIFO from the intake of a hash row write until it completes, in the cycle of
-``hash_write`` after that, or while ``hash_filling`` is high, and no scrub hole is issued while
-``hash_filling`` is high. A command behind a hash row write is therefore planned, and its residents hashed,
-with the new matrix in every copy of the hash tables (lookup chapter, Hash tables), and no command is planned
-before the tables hold the reset matrix after a core reset. The hold lies before the FIFO exit, where the
-visibility bound starts, so the bound does not change.
+A hash row write (``hash_write`` with ``hash_row``, ``hash_high`` and ``hash_value``) starts the engine's own
+fill of the hash tables (``lookup_hash_fill``), which reads the MAC planner's copy and writes all three copies
+(lookup chapter, Hash tables). ``hash_filling`` is high for 17 cycles after a row write and 961 after a reset.
+Rows 30 and 31 start no fill. No command leaves the FIFO from the intake of a hash row write until it
+completes, in the cycle of ``hash_write`` after that, or while ``hash_filling`` is high, and no scrub hole is
+issued while ``hash_filling`` is high. A command behind a hash row write is therefore planned, and its
+residents hashed, with the new matrix in every copy of the hash tables, and no command is planned before the
+tables hold the reset matrix after a core reset. The hold lies before the FIFO exit, where the visibility
+bound starts, so the bound does not change.
 
 Hole scheduling
 ---------------

@@ -130,7 +130,6 @@ module ermine_core
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
   logic [31:0]                                 hash_value;
-  logic                                        hash_filling;
   hash_fill_t                                  hash_fill;
   logic [11:0]                                 precedence;
   logic [3:0]                                  ecc_count_write;
@@ -293,11 +292,6 @@ module ermine_core
     .hole_count_valid,
     .hole_count_read,
     .hole_prefix_count_read,
-    .hash_write,
-    .hash_row,
-    .hash_high,
-    .hash_value,
-    .hash_filling,
     .hash_fill,
     .precedence,
     .default_tag,
@@ -369,7 +363,6 @@ module ermine_core
     .hole_prefix_count_read,
     .hole_bucket_read,
     .hole_node_read,
-    .hash_filling,
     .hash_fill,
     .hash_write,
     .hash_row,

@@ -71,12 +71,7 @@ module lookup_core
   output logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read,
 
   // registers
-  input  logic                                        hash_write,
-  input  logic [4:0]                                  hash_row,
-  input  logic                                        hash_high,
-  input  logic [31:0]                                 hash_value,
-  output logic                                        hash_filling,
-  output hash_fill_t                                  hash_fill,
+  input  hash_fill_t                                  hash_fill,
   output logic [11:0]                                 precedence,
   output logic [15:0]                                 default_tag,
   input  logic [3:0]                                  ecc_count_write,
@@ -246,41 +241,14 @@ module lookup_core
     end
   end
 
-  // mac hash tables, filled again after every row write
-  logic                                              hash_reading;
-  logic [3:0]                                        hash_read_address;
-  logic [1:0][HASH_SLICES-1:0][HASH_ROWS-1:0]        hash_word;
-
-  lookup_hash_fill hash_filler (
-    .clock,
-    .reset,
-    .write        (hash_write),
-    .row          (hash_row),
-    .high         (hash_high),
-    .value        (hash_value),
-    .filling      (hash_filling),
-    .reading      (hash_reading),
-    .read_address (hash_read_address),
-    .read_word    (hash_word[0]),
-    .fill         (hash_fill)
-  );
-
   // mac: hash in cycles 1 and 2, read in 3, words in 5 to 8
+  logic [1:0][HASH_SLICES-1:0][HASH_ROWS-1:0] hash_word;
+
   for (genvar l = 0; l < LANES; l++) begin : hash
-    logic [KEY_BITS-1:0] hash_key;
-
-    // a fill reads the old words through lane a's copy; the mac table is empty during a fill, so lane a's
-    // lookups miss whatever bucket they get
-    if (l == 0) begin : fill_port
-      assign hash_key = hash_reading ? {HASH_SLICES{hash_read_address}} : {key[l][1].vlan, key[l][1].mac};
-    end else begin : key_port
-      assign hash_key = {key[l][1].vlan, key[l][1].mac};
-    end
-
     lookup_hash_table hash_table (
       .clock,
       .fill  (hash_fill),
-      .key   (hash_key),
+      .key   ({key[l][1].vlan, key[l][1].mac}),
       .word  (hash_word[l])
     );
 

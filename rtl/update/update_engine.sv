@@ -74,8 +74,7 @@ module update_engine
   input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
   input  node_read_t [1:0][TRIE_LEVELS-1:0]           hole_node_read,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic                                        hash_filling,
-  input  hash_fill_t                                  hash_fill,
+  output hash_fill_t                                  hash_fill,
   output logic                                        hash_write,
   output logic [4:0]                                  hash_row,
   output logic                                        hash_high,
@@ -161,6 +160,7 @@ module update_engine
   logic [13:0] scrub_target;
   logic        schedule_ready;
   logic        hash_hold;
+  logic        hash_filling;
 
   // a local copy of the lookup core's ready, which only rises after the clear, because the shared flop
   // sits far from the schedule and its route took a quarter of the core period
@@ -272,6 +272,9 @@ module update_engine
   mac_read_t                                   mac_slot_read;
   logic [1:0][COUNT_BITS-1:0]                  mac_slot_count;
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket;
+  logic                                        hash_reading;
+  logic [3:0]                                  hash_read_address;
+  logic [HASH_SLICES-1:0][HASH_ROWS-1:0]       hash_word;
 
   update_mac_plan mac_plan (
     .clock             (clock),
@@ -288,6 +291,9 @@ module update_engine
     .plan_bucket_read  (hole_bucket_read[0]),
     .hole_count_read   (hole_count_read),
     .hash_fill         (hash_fill),
+    .hash_reading      (hash_reading),
+    .hash_read_address (hash_read_address),
+    .hash_word         (hash_word),
     .relocated         (head_relocated),
     .relocate          (mac_relocate),
     .code              (mac_code),
@@ -671,6 +677,21 @@ module update_engine
     hash_high <= oldest.flag;
     hash_value <= oldest.hash;
   end
+
+  // table fill after a row write or a reset, reading the planner's copy
+  lookup_hash_fill hash_filler (
+    .clock,
+    .reset,
+    .write        (hash_write),
+    .row          (hash_row),
+    .high         (hash_high),
+    .value        (hash_value),
+    .filling      (hash_filling),
+    .reading      (hash_reading),
+    .read_address (hash_read_address),
+    .read_word    (hash_word),
+    .fill         (hash_fill)
+  );
 
   // hole issue
   always_comb begin

@@ -20,6 +20,9 @@ module update_mac_plan
   input  logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]      plan_bucket_read,
   input  logic [1:0][MAC_RAMS-1:0][COUNT_BITS-1:0]    hole_count_read,
   input  hash_fill_t                                  hash_fill,
+  input  logic                                        hash_reading,
+  input  logic [3:0]                                  hash_read_address,
+  output logic [HASH_SLICES-1:0][HASH_ROWS-1:0]       hash_word,
 
   // outcome, two cycles after the planning reads or 13 after the last relocation reads
   input  logic                                        relocated,
@@ -237,13 +240,12 @@ module update_mac_plan
       hash_key <= KEY_BITS'(slot[hashing + 4'd1]);
   end
 
-  // own copy of the lanes' hash tables, written with them
-  logic [HASH_SLICES-1:0][HASH_ROWS-1:0] hash_word;
-
+  // own copy of the lanes' hash tables, also read by the fill so that the lanes always hash their own keys.
+  // a plan whose residents are hashed during a fill starts no relocation, so it never uses them
   lookup_hash_table hash_table (
     .clock,
     .fill  (hash_fill),
-    .key   (hash_key),
+    .key   (hash_reading ? {HASH_SLICES{hash_read_address}} : hash_key),
     .word  (hash_word)
   );
 

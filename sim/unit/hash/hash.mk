@@ -21,10 +21,10 @@ hash-run: $(HASH_SIM)
 	  grep -q '^PASS$$' $(HASH_BUILD)/run-$$seed.log || { echo "FAIL hash-run seed $$seed"; exit 1; }; \
 	done
 
-# a flipped word in lane b's copy must fail the run
+# a flipped cell in lane b's copy must fail the run
 hash-selftest: $(HASH_SIM)
 	@$< +seed=1 +plant +verilator+seed+1 +verilator+rand+reset+2 > $(HASH_BUILD)/plant.log 2>&1; \
 	grep -E '^hash_table_tb' $(HASH_BUILD)/plant.log; \
 	if grep -q '^PASS$$' $(HASH_BUILD)/plant.log || ! grep -q '^FAIL$$' $(HASH_BUILD)/plant.log; then \
-	  echo "FAIL hash-selftest: the planted word was not found"; exit 1; fi; \
-	echo "hash-selftest: planted word found"
+	  echo "FAIL hash-selftest: the planted cell was not found"; exit 1; fi; \
+	echo "hash-selftest: planted cell found"

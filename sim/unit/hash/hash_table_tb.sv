@@ -23,7 +23,7 @@ module hash_table_tb;
 
   always #5 clock = !clock;
 
-  // copies as the design wires them: lane a's reads for the fill, lane b's and the planner's only for keys
+  // copies as the design wires them: the lanes' only for keys, the planner's also for the fill's reads
   lookup_hash_fill filler (
     .clock,
     .reset,
@@ -34,12 +34,12 @@ module hash_table_tb;
     .filling,
     .reading,
     .read_address,
-    .read_word (word[0]),
+    .read_word (word[2]),
     .fill
   );
 
-  assign table_key[0] = reading ? {HASH_SLICES{read_address}} : key[0];
-  assign table_key[2:1] = key[2:1];
+  assign table_key[1:0] = key[1:0];
+  assign table_key[2] = reading ? {HASH_SLICES{read_address}} : key[2];
 
   for (genvar c = 0; c < 3; c++) begin : copy
     lookup_hash_table hash_table (
@@ -56,6 +56,7 @@ module hash_table_tb;
   int checks = 0;
   int fills = 0;
   int first_checks = 0;
+  int fill_checks = 0;
   int reset_fills = 0;
 
   function automatic void fail(string message);
@@ -73,6 +74,21 @@ module hash_table_tb;
     parity = '0;
     for (int s = 0; s < HASH_SLICES; s++)
       parity ^= slices[s];
+  endfunction
+
+  // during a fill slice s of the written half has the new row bits where the key's slice is below the count
+  // of words written, and the old ones elsewhere
+  function automatic logic [HASH_ROWS-1:0] expected_in_fill(input logic [KEY_BITS-1:0] hashed_key,
+                                                            input logic [HASH_ROWS-1:0][KEY_BITS-1:0] old_rows,
+                                                            input bit chosen_high, input int written);
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      logic [KEY_BITS-1:0] mixed;
+      mixed = old_rows[r];
+      for (int s = 0; s < HASH_SLICES; s++)
+        if ((s >= HASH_LOW_SLICES) == chosen_high && int'(hashed_key[s*4 +: 4]) < written)
+          mixed[s*4 +: 4] = rows[r][s*4 +: 4];
+      expected_in_fill[r] = ^(hashed_key & mixed);
+    end
   endfunction
 
   function automatic logic [KEY_BITS-1:0] random_key();
@@ -119,6 +135,9 @@ module hash_table_tb;
   // one row half, then the first key in the first cycle the interlock lets through
   task automatic row_write(input int chosen_row, input bit chosen_high, input logic [31:0] chosen_value,
                            input bit at_once);
+    logic [HASH_ROWS-1:0][KEY_BITS-1:0] old_rows;
+    int cycles;
+
     if (!at_once)
       @(negedge clock);
     write = 1'b1;
@@ -132,12 +151,32 @@ module hash_table_tb;
       return;
     end
     if (!filling) fail($sformatf("filling low in the cycle after the write of row %0d", chosen_row));
+    old_rows = rows;
     if (chosen_high)
       rows[chosen_row][KEY_BITS-1:32] = chosen_value[KEY_BITS-33:0];
     else
       rows[chosen_row][31:0] = chosen_value;
-    while (filling)
+
+    // the lanes hash their own keys in every cycle of the fill, word v of the half new from cycle v + 3
+    cycles = 0;
+    while (filling) begin
+      cycles++;
+      key[1:0] = {random_key(), random_key()};
+      #1;
+      for (int c = 0; c < 2; c++) begin
+        logic [HASH_ROWS-1:0] got;
+        logic [HASH_ROWS-1:0] want;
+        got = parity(word[c]);
+        want = expected_in_fill(key[c], old_rows, chosen_high, cycles > 2 ? cycles - 2 : 0);
+        if (got !== want)
+          fail($sformatf("cycle %0d of the fill of row %0d %s: copy %0d key %015h hashes to %08h, not %08h",
+                         cycles, chosen_row, chosen_high ? "high" : "low", c, key[c], got, want));
+        fill_checks++;
+      end
       @(negedge clock);
+    end
+    if (cycles != 17)
+      fail($sformatf("the fill of row %0d took %0d cycles, not 17", chosen_row, cycles));
     fills++;
     key = {random_key(), random_key(), random_key()};
     #1 compare($sformatf("first cycle after the fill of row %0d %s", chosen_row, chosen_high ? "high" : "low"));
@@ -178,9 +217,10 @@ module hash_table_tb;
     reset = 1'b0;
     after_reset();
 
-    // a wrong word in lane b's copy must be found
+    // a wrong cell in every word of one table of lane b's copy must be found
     if (plant)
-      copy[1].hash_table.slice[5].group[3].parity[9] = ~copy[1].hash_table.slice[5].group[3].parity[9];
+      for (int v = 0; v < 16; v++)
+        copy[1].hash_table.slice[5].group[3].parity[v] = ~copy[1].hash_table.slice[5].group[3].parity[v];
 
     for (int n = 0; n < writes; n++) begin
       int choice;
@@ -203,8 +243,8 @@ module hash_table_tb;
     reset_in_fill(1'b0);
     repeat (50) idle_cycle("at the end");
 
-    $display("hash_table_tb seed %0d: %0d fills, %0d reset fills, %0d compares, %0d in the first cycle after a fill, %0d errors",
-             seed, fills, reset_fills, checks, first_checks, errors);
+    $display("hash_table_tb seed %0d: %0d fills, %0d reset fills, %0d compares, %0d in the first cycle after a fill, %0d during fills, %0d errors",
+             seed, fills, reset_fills, checks, first_checks, fill_checks, errors);
     if (errors == 0)
       $display("PASS");
     else

@@ -121,6 +121,32 @@ module lookup_core_tb;
     end
   end
 
+  // the hash fill and the planner's copy it reads, as the update engine holds them
+  logic                                  hash_reading;
+  logic [3:0]                            hash_read_address;
+  logic [HASH_SLICES-1:0][HASH_ROWS-1:0] hash_word;
+
+  lookup_hash_fill hash_filler (
+    .clock,
+    .reset,
+    .write        (hash_write),
+    .row          (hash_row),
+    .high         (hash_high),
+    .value        (hash_value),
+    .filling      (hash_filling),
+    .reading      (hash_reading),
+    .read_address (hash_read_address),
+    .read_word    (hash_word),
+    .fill         (hash_fill)
+  );
+
+  lookup_hash_table planner_copy (
+    .clock,
+    .fill (hash_fill),
+    .key  ({HASH_SLICES{hash_read_address}}),
+    .word (hash_word)
+  );
+
   lookup_core dut (
     .clock                     (clock),
     .reset                     (reset),
@@ -177,11 +203,6 @@ module lookup_core_tb;
     .hole_count_valid          (count_valid),
     .hole_count_read           (count_read),
     .hole_prefix_count_read    (prefix_count_read),
-    .hash_write                (hash_write),
-    .hash_row                  (hash_row),
-    .hash_high                 (hash_high),
-    .hash_value                (hash_value),
-    .hash_filling              (hash_filling),
     .hash_fill                 (hash_fill),
     .precedence                (precedence),
     .default_tag               (default_tag),

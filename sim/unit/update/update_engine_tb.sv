@@ -68,7 +68,6 @@ module update_engine_tb;
   logic [4:0]                                  hash_row;
   logic                                        hash_high;
   logic [31:0]                                 hash_value;
-  logic                                        hash_filling;
   hash_fill_t                                  hash_fill;
   logic [11:0]                                 precedence;
   logic [15:0]                                 default_tag;
