@@ -198,11 +198,12 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
        7 with one more uncorrectable MAC count, which the model does not predict. The tag is the default
        tag either way.
      - moderate
-     - The fill is placed in the update engine and reads the MAC planner's copy, so both lanes always
-       hash their own keys and each lookup reads its key's buckets under the old or the new matrix (lookup
-       chapter, Hash tables). The planner's hashes during a fill are never used, because no relocation hole
-       falls in a fill. The fill keeps its 17 cycles and the update engine its cycle counts, and the 60
-       address multiplexers move from lane A's copy to the planner's.
+     - The fill is placed in the update engine and reads the MAC planner's copy, so both lanes always hash
+       their own keys and each lookup reads its key's buckets under the old or the new matrix (lookup chapter,
+       Hash tables). No relocation hole uses a resident that the planner hashed during a fill. The fill keeps
+       its 17 cycles and the update engine its cycle counts, and the 60 address multiplexers move from lane
+       A's copy to the planner's. ``make synth`` gives 49,589 LUT4 for 7eda983 against 49,681 for 0a939c2,
+       with the same flip-flops and LUT RAM cells.
      - test pending
    * - DR-23 The LUT cost of a LUT RAM cell was understated
      - A packing run of 300 DPR16X4 and 5,499 LUT4 gives 7,300 logic cells: each cell takes six LUT places,
