@@ -146,14 +146,23 @@ module update_mac_plan
     end
   end
 
+  // one select of the held words serves the resident being hashed, a write-back's slot and the moved resident.
+  // A write-back never relocates, so its residents need no hashes, and the moved resident is taken only after
+  // the hashes, while no other mac plan can read
+  logic [3:0]          slot_pick;
+  logic [MAC_DATA-1:0] slot_data;
+  logic [3:0]          hashing;
+  logic [3:0]          move_resident;
+
+  assign slot_pick = relocated ? move_resident : write_back ? slot_ram : hashing + 4'd1;
+  assign slot_data = slot[slot_pick];
+
   // the word and counters of a write-back's slot, which a scrub read also takes, presented a cycle after the
   // words, and the counters of the slot that holds the key, kept from that cycle. At most one slot matches, so
   // the key's counters are an OR of the matching slots' rather than a select by the first match, which kept
   // the priority of the match out of the decisions that use them
-  logic [MAC_DATA-1:0]        slot_data;
   logic [1:0][COUNT_BITS-1:0] found_count_held;
 
-  assign slot_data = slot[slot_ram];
   assign slot_read = {!readable[slot_ram] ? STATUS_UNCORRECTABLE : corrected[slot_ram] ? STATUS_CORRECTED : STATUS_CLEAN,
                       slot_data};
   assign slot_count = {hole_count_read[1][slot_ram], hole_count_read[0][slot_ram]};
@@ -224,7 +233,6 @@ module update_mac_plan
 
   // other buckets of the residents, one resident per cycle after the reads
   logic [RESIDENTS-1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] resident_bucket;
-  logic [3:0]                                            hashing;
   logic                                                  hash_busy;
   logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]                hashed;
   logic [KEY_BITS-1:0]                                   hash_key;
@@ -234,7 +242,7 @@ module update_mac_plan
     if (plan_at[RETURN_MAC])
       hash_key <= hole_mac_read[0][0].data[KEY_BITS-1:0];
     else
-      hash_key <= KEY_BITS'(slot[hashing + 4'd1]);
+      hash_key <= KEY_BITS'(slot_data);
   end
 
   // own copy of the lanes' hash tables, written with them
@@ -341,7 +349,6 @@ module update_mac_plan
   logic [3:0] scanning;
   logic       scan_busy;
   logic [2:0] move_count;
-  logic [3:0] move_resident;
   logic [1:0] move_target;
   logic [1:0] move_way;
   logic       scan_start;
@@ -423,7 +430,7 @@ module update_mac_plan
         write_valid = 2'b11;
         write_ram = {move_resident, 4'(move_target * WAYS) + 4'(move_way)};
         write_bucket = {bucket[move_resident / 4'(WAYS)], moved_buckets[move_target]};
-        write_data = {new_word, slot[move_resident]};
+        write_data = {new_word, slot_data};
         binding_change = 2'sd1;
       end else begin
         code = CODE_FULL;
