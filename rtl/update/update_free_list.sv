@@ -128,6 +128,8 @@ module update_free_list
   logic [NODE_BITS-1:0]             prepared_index;
   logic [NODE_BITS-1:0]             prepared_base;
   logic [WORD_BITS-1:0]             prepared_summary;
+  logic [NODE_BITS-1:0]             prepared_free;
+  logic                             prepared_empty;
   logic [WORD_INDEX-1:0]            next_word;
   logic                             lowers;
   logic [5:0]                       list;
@@ -221,6 +223,8 @@ module update_free_list
       prepared_index <= pick_index;
       prepared_base <= pick_base;
       prepared_summary <= summary[pick];
+      prepared_free <= next_free[pick];
+      prepared_empty <= empty[pick];
     end
     if (prepared) begin
       list <= prepared_list;
@@ -228,17 +232,21 @@ module update_free_list
       base_held <= prepared_base;
       summary_held <= prepared_summary;
       next_word <= lowest(prepared_summary & ~(WORD_BITS'(1) << prepared_index[NODE_BITS-1:WORD_INDEX]));
-      list_free <= next_free[prepared_list];
-      list_empty <= empty[prepared_list];
+      list_free <= prepared_free;
+      list_empty <= prepared_empty;
     end
     if (waiting)
       lowers <= list_empty || index < list_free;
   end
 
   // the lowest free bit of a word is found into one register and written to its list a cycle later, so the
-  // search does not fan out to every list
+  // search does not fan out to every list. A release that lowers its list takes the same register, so the
+  // index registers have a single write port
   always_ff @(posedge clock) begin
-    if (second) begin
+    if (changing && releasing) begin
+      update_list <= list;
+      update_index <= index;
+    end else if (second) begin
       update_list <= second_list;
       update_index <= {second_word, lowest(read_held)};
     end else begin
@@ -269,7 +277,7 @@ module update_free_list
       // the next word of a take that emptied its own word is in the register a cycle after the change
       second <= 1'b0;
       refresh <= 1'b0;
-      update <= second || refresh;
+      update <= second || refresh || (changing && releasing && lowers);
       if (update)
         next_free[update_list] <= update_index;
 
@@ -299,10 +307,8 @@ module update_free_list
       if (changing) begin
         changing <= 1'b0;
         if (releasing) begin
-          if (lowers) begin
-            next_free[list] <= index;
+          if (lowers)
             empty[list] <= 1'b0;
-          end
         end else if (changed != 0) begin
           refresh <= 1'b1;
           refresh_list <= list;
