@@ -304,6 +304,13 @@ module update_trie_plan
   logic                 fetched_overlay_turn;
   logic [NODE_BITS-1:0] fetched_entry_index;
   logic [NODE_BITS-1:0] fetched_entry_below;
+  logic [NODE_BITS-1:0] cursor_entry_index;
+
+  // the entry index of the cursor's depth is the one below the depth fetched last, so one select gives both;
+  // at depth 0 it is stale, where the walk is never following
+  always_ff @(posedge clock)
+    if (!commit && fetch)
+      cursor_entry_index <= entry_index[cursor + 6'd1];
 
   always_ff @(posedge clock) begin
     logic [READ_BITS-1:0] read;
@@ -318,7 +325,7 @@ module update_trie_plan
     fetched_overlay_end <= cursor == overlay_length;
     fetched_overlay_inside <= cursor < overlay_length;
     fetched_overlay_turn <= overlay_address[5'(31 - cursor)];
-    fetched_entry_index <= entry_index[cursor];
+    fetched_entry_index <= cursor_entry_index;
     fetched_entry_below <= entry_index[cursor + 6'd1];
   end
 
@@ -642,6 +649,7 @@ module update_trie_plan
   logic [NODE_WORD-1:0] root_code;
   logic [5:0]           pick_depth;
   logic [5:0]           pick_below;
+  logic [NODE_BITS-1:0] pick_entry_index;
   logic                 pick_write;
   logic [NODE_DATA-1:0] pick_data;
   logic [NODE_BITS-1:0] pick_index;
@@ -653,7 +661,8 @@ module update_trie_plan
 
   assign root_word = root_code ^ entry_node_flip;
 
-  // the depth picked is half the timer, rounded up, kept in registers with the depth below it
+  // the depth picked is half the timer, rounded up, kept in registers with the depth below it and its entry
+  // index, which is the index below the depth picked before
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pick_depth <= '0;
@@ -667,12 +676,18 @@ module update_trie_plan
     end
   end
 
+  always_ff @(posedge clock)
+    if (write_hole)
+      pick_entry_index <= entry_index[1];
+    else if (write_timer != '1 && !write_timer[0])
+      pick_entry_index <= entry_index[pick_below];
+
   always_comb begin
     pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH)
                  && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && pick_depth >= entry_first
                  && pick_depth <= (entry_kind == ENTRY_DELETE ? entry_first : entry_length);
     pick_data = '0;
-    pick_index = entry_index[pick_depth];
+    pick_index = pick_entry_index;
     if (pick_depth == entry_first) begin
       pick_data = entry_first_word;
       pick_index = entry_first_index;
