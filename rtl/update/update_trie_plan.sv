@@ -258,21 +258,29 @@ module update_trie_plan
   logic [5:0]           fetched_depth;
   logic [READ_BITS-1:0] fetched_read;
 
+  // depths below the cursor and below the depth fetched, as masks; one more depth fetched shifts the mask
+  logic [TRIE_LEVELS-1:0] cursor_above;
+  logic [TRIE_LEVELS-1:0] fetched_above;
+
   assign fetch = cursor <= 6'(TRIE_DEPTH) && captured[walk_context] > cursor;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       walk_context <= 1'b0;
       cursor <= '0;
+      cursor_above <= above('0);
       fetched <= 1'b0;
     end else if (commit) begin
       walk_context <= !walk_context;
       cursor <= '0;
+      cursor_above <= above('0);
       fetched <= 1'b0;
     end else begin
       fetched <= fetch;
-      if (fetch)
+      if (fetch) begin
         cursor <= cursor + 6'd1;
+        cursor_above <= cursor_above << 1;
+      end
     end
   end
 
@@ -316,6 +324,7 @@ module update_trie_plan
     logic [READ_BITS-1:0] read;
     read = read_buffer[buffer_address(walk_context, cursor)];
     fetched_depth <= cursor;
+    fetched_above <= cursor_above;
     fetched_read <= read;
     fetched_within <= cursor <= length;
     fetched_end <= cursor == length;
@@ -409,7 +418,7 @@ module update_trie_plan
       end else begin
         path_index[fetched_depth] <= step_index;
         last <= fetched_depth;
-        last_above <= above(fetched_depth);
+        last_above <= fetched_above;
         last_below <= fetched_depth + 6'd1;
         last_index <= step_index;
         last_word <= step_data;
@@ -422,7 +431,7 @@ module update_trie_plan
           // a node that keeps a prefix or its other child survives a delete below it
           if (fetched_depth == 0 || step_data[32] || (turn ? step_data[10] : step_data[21])) begin
             anchor <= fetched_depth;
-            anchor_above <= above(fetched_depth);
+            anchor_above <= fetched_above;
             anchor_index <= step_index;
             anchor_word <= step_data;
           end
