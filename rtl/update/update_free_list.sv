@@ -149,7 +149,7 @@ module update_free_list
   logic [NODE_BITS-1:0]             list_free;
   logic                             list_empty;
   (* ram_style = "distributed" *)
-  logic [WORD_BITS-1:0]             summary [64];
+  logic [WORD_BITS-1:0]             summary [LISTS];
   logic                             summary_write;
   logic [5:0]                       summary_list;
   logic [WORD_BITS-1:0]             summary_data;
