@@ -543,7 +543,8 @@ module update_engine
   } payload_t;
 
   payload_t [3:0] payload;
-  logic [2:0]     payloads;
+  logic [1:0]     payload_in;
+  logic [1:0]     payload_out;
   payload_t       decided;
   payload_t       oldest;
   logic [ENTRY_DATA-1:0] vlan_data;
@@ -599,26 +600,23 @@ module update_engine
     endcase
   end
 
+  // a ring of four, so each payload is written once and only the oldest is selected
   always_comb
-    oldest = payload[0];
+    oldest = payload[payload_out];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      payloads <= '0;
+      payload_in <= '0;
+      payload_out <= '0;
     end else begin
-      payloads <= payloads + 3'(decide) - 3'(complete);
+      payload_in <= payload_in + 2'(decide);
+      payload_out <= payload_out + 2'(complete);
     end
   end
 
-  always_ff @(posedge clock) begin
-    payload_t [3:0] next;
-    next = payload;
-    if (complete)
-      next = {payload_t'('0), payload[3:1]};
+  always_ff @(posedge clock)
     if (decide)
-      next[payloads - 3'(complete)] = decided;
-    payload <= next;
-  end
+      payload[payload_in] <= decided;
 
   // statuses, a write hole's with the record of the lanes in its issue cycle
   logic write_hole;
@@ -797,8 +795,10 @@ module update_engine
   // vlan and port words wait in order for their stage, at most seven holes being in the pipeline
   logic [STAGE_VLAN-1:1] vlan_at;
   logic [STAGE_PORT-1:1] port_at;
-  logic [7:0][23:0]      vlan_value;
-  logic [7:0][16:0]      port_value;
+  (* ram_style = "distributed" *)
+  logic [23:0]           vlan_value [8];
+  (* ram_style = "distributed" *)
+  logic [16:0]           port_value [8];
   logic [2:0]            vlan_in, vlan_out;
   logic [2:0]            port_in, port_out;
 
