@@ -258,21 +258,29 @@ module update_trie_plan
   logic [5:0]           fetched_depth;
   logic [READ_BITS-1:0] fetched_read;
 
+  // depths below the cursor and below the depth fetched, as masks; one more depth fetched shifts the mask
+  logic [TRIE_LEVELS-1:0] cursor_above;
+  logic [TRIE_LEVELS-1:0] fetched_above;
+
   assign fetch = cursor <= 6'(TRIE_DEPTH) && captured[walk_context] > cursor;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       walk_context <= 1'b0;
       cursor <= '0;
+      cursor_above <= above('0);
       fetched <= 1'b0;
     end else if (commit) begin
       walk_context <= !walk_context;
       cursor <= '0;
+      cursor_above <= above('0);
       fetched <= 1'b0;
     end else begin
       fetched <= fetch;
-      if (fetch)
+      if (fetch) begin
         cursor <= cursor + 6'd1;
+        cursor_above <= cursor_above << 1;
+      end
     end
   end
 
@@ -304,11 +312,19 @@ module update_trie_plan
   logic                 fetched_overlay_turn;
   logic [NODE_BITS-1:0] fetched_entry_index;
   logic [NODE_BITS-1:0] fetched_entry_below;
+  logic [NODE_BITS-1:0] cursor_entry_index;
+
+  // the entry index of the cursor's depth is the one below the depth fetched last, so one select gives both;
+  // at depth 0 it is stale, where the walk is never following
+  always_ff @(posedge clock)
+    if (!commit && fetch)
+      cursor_entry_index <= entry_index[cursor + 6'd1];
 
   always_ff @(posedge clock) begin
     logic [READ_BITS-1:0] read;
     read = read_buffer[buffer_address(walk_context, cursor)];
     fetched_depth <= cursor;
+    fetched_above <= cursor_above;
     fetched_read <= read;
     fetched_within <= cursor <= length;
     fetched_end <= cursor == length;
@@ -318,7 +334,7 @@ module update_trie_plan
     fetched_overlay_end <= cursor == overlay_length;
     fetched_overlay_inside <= cursor < overlay_length;
     fetched_overlay_turn <= overlay_address[5'(31 - cursor)];
-    fetched_entry_index <= entry_index[cursor];
+    fetched_entry_index <= cursor_entry_index;
     fetched_entry_below <= entry_index[cursor + 6'd1];
   end
 
@@ -402,7 +418,7 @@ module update_trie_plan
       end else begin
         path_index[fetched_depth] <= step_index;
         last <= fetched_depth;
-        last_above <= above(fetched_depth);
+        last_above <= fetched_above;
         last_below <= fetched_depth + 6'd1;
         last_index <= step_index;
         last_word <= step_data;
@@ -415,7 +431,7 @@ module update_trie_plan
           // a node that keeps a prefix or its other child survives a delete below it
           if (fetched_depth == 0 || step_data[32] || (turn ? step_data[10] : step_data[21])) begin
             anchor <= fetched_depth;
-            anchor_above <= above(fetched_depth);
+            anchor_above <= fetched_above;
             anchor_index <= step_index;
             anchor_word <= step_data;
           end
@@ -642,6 +658,7 @@ module update_trie_plan
   logic [NODE_WORD-1:0] root_code;
   logic [5:0]           pick_depth;
   logic [5:0]           pick_below;
+  logic [NODE_BITS-1:0] pick_entry_index;
   logic                 pick_write;
   logic [NODE_DATA-1:0] pick_data;
   logic [NODE_BITS-1:0] pick_index;
@@ -653,7 +670,8 @@ module update_trie_plan
 
   assign root_word = root_code ^ entry_node_flip;
 
-  // the depth picked is half the timer, rounded up, kept in registers with the depth below it
+  // the depth picked is half the timer, rounded up, kept in registers with the depth below it and its entry
+  // index, which is the index below the depth picked before
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pick_depth <= '0;
@@ -667,12 +685,18 @@ module update_trie_plan
     end
   end
 
+  always_ff @(posedge clock)
+    if (write_hole)
+      pick_entry_index <= entry_index[1];
+    else if (write_timer != '1 && !write_timer[0])
+      pick_entry_index <= entry_index[pick_below];
+
   always_comb begin
     pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH)
                  && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && pick_depth >= entry_first
                  && pick_depth <= (entry_kind == ENTRY_DELETE ? entry_first : entry_length);
     pick_data = '0;
-    pick_index = entry_index[pick_depth];
+    pick_index = pick_entry_index;
     if (pick_depth == entry_first) begin
       pick_data = entry_first_word;
       pick_index = entry_first_index;
