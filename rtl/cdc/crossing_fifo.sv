@@ -27,11 +27,19 @@ module crossing_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] gray);
-    logic [POINTER_BITS-1:0] binary;
-    for (int i = 0; i < POINTER_BITS; i++)
-      binary[i] = ^(gray >> i);
-    return binary;
+  // the next gray code without a pass through binary: with even parity bit 0 flips, otherwise the bit left
+  // of the lowest one, or the top bit itself at the wrap
+  function automatic logic [POINTER_BITS-1:0] gray_step(input logic [POINTER_BITS-1:0] gray);
+    logic [POINTER_BITS-1:0] flip;
+    flip = '0;
+    if (!(^gray)) begin
+      flip[0] = 1'b1;
+    end else begin
+      for (int i = 1; i < POINTER_BITS; i++)
+        flip[i] = gray[i - 1] && (gray & POINTER_BITS'((1 << (i - 1)) - 1)) == '0;
+      flip[POINTER_BITS-1] = flip[POINTER_BITS-1] || (gray & POINTER_BITS'((1 << (POINTER_BITS - 1)) - 1)) == '0;
+    end
+    return gray ^ flip;
   endfunction
 
   logic [WIDTH-1:0] memory [DEPTH];
@@ -39,7 +47,7 @@ module crossing_fifo #(
   // write side
   logic                    write_pending;
   logic                    clear_done;
-  logic [POINTER_BITS-1:0] write_pointer;
+  logic [DEPTH_LOG2-1:0]   write_address;
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_at_writer;
   logic                    clear_command_at_writer;
@@ -92,7 +100,9 @@ module crossing_fifo #(
 
   // write port
   assign write_open = reader_open_at_writer && !write_pending && !clear_command_at_writer && !clear_done;
-  assign write_pointer = to_binary(write_gray);
+  always_comb
+    for (int i = 0; i < DEPTH_LOG2; i++)
+      write_address[i] = ^(write_gray >> i);
   assign full = (write_gray ==
                  {~read_gray_at_writer[POINTER_BITS-1:POINTER_BITS-2], read_gray_at_writer[POINTER_BITS-3:0]});
   assign write_ready = write_open && !full;
@@ -117,12 +127,12 @@ module crossing_fifo #(
     if (clear_command_at_writer)
       write_gray <= '0;
     else if (write_valid && write_ready)
-      write_gray <= to_gray(write_pointer + 1'b1);
+      write_gray <= gray_step(write_gray);
   end
 
   always_ff @(posedge write_clock) begin
     if (!full)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+      memory[write_address] <= write_data;
   end
 
   // read port

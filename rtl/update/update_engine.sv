@@ -964,8 +964,15 @@ module update_engine
 
   logic [17:0] scrub_sum;
   logic [16:0] scrub_budget_next;
+  logic [15:0] scrub_period;
+  logic        scrub_covered;
 
-  assign scrub_cost = aging_period == '0 ? 16'd300 : aging_period;
+  // the scrubber takes the period a cycle after the register, so that whether the budget covers a read
+  // comes from a flop: the compare sat in front of the hole choice and took a third of the core period
+  assign scrub_cost = scrub_period == '0 ? 16'd300 : scrub_period;
+
+  always_ff @(posedge clock)
+    scrub_period <= aging_period;
 
   always_comb begin
     scrub_sum = {1'b0, scrub_budget};
@@ -976,7 +983,7 @@ module update_engine
     scrub_budget_next = scrub_sum[17] ? '1 : scrub_sum[16:0];
   end
   assign scrub_request = scrub_state == SCRUB_IDLE && !report_valid
-                         && (scrub_select || (aging_enable && scrub_budget >= 17'(scrub_cost)));
+                         && (scrub_select || (aging_enable && scrub_covered));
   assign scrub_return = count_at[RETURN_COUNT] && scrub_state == SCRUB_READING;
   assign scrub_target = scrub_select ? scrub_select_slot : scrub_pointer;
   assign scrub_busy = scrub_state != SCRUB_IDLE;
@@ -986,7 +993,7 @@ module update_engine
   always_comb begin
     scrub_word = mac_slot_read;
     scrub_count = mac_slot_count;
-    scrub_aging = aging_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
+    scrub_aging = scrub_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
                   && scrub_count == '0;
     scrub_write_back = !scrub_aging && scrub_word.status == STATUS_CORRECTED;
   end
@@ -995,11 +1002,13 @@ module update_engine
     if (reset) begin
       scrub_state <= SCRUB_IDLE;
       scrub_budget <= '0;
+      scrub_covered <= 1'b0;
       scrub_pointer <= '0;
       scrub_slot <= '0;
       raised_command <= '0;
     end else begin
       scrub_budget <= scrub_budget_next;
+      scrub_covered <= scrub_budget_next >= 17'(aging_period == '0 ? 16'd300 : aging_period);
 
       case (scrub_state)
         SCRUB_IDLE:
