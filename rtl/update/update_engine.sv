@@ -400,12 +400,18 @@ module update_engine
   logic [MAC_WORD-1:0] inject_request;
   logic                inject_used;
 
-  // positions at or above a word's width flip nothing
+  // positions at or above a word's width flip nothing; each position is decoded in two parts
   always_comb begin
-    inject_request = '0;
+    logic [7:0]  first_high;
+    logic [15:0] first_low;
+    logic [7:0]  second_high;
+    logic [15:0] second_low;
+    first_high = 8'd1 << head.mac[14:12];
+    first_low = 16'd1 << head.mac[11:8];
+    second_high = head.mac[23] ? 8'd1 << head.mac[22:20] : 8'd0;
+    second_low = 16'd1 << head.mac[19:16];
     for (int j = 0; j < MAC_WORD; j++)
-      if (head.mac[14:8] == 7'(j) || (head.mac[23] && head.mac[22:16] == 7'(j)))
-        inject_request[j] = 1'b1;
+      inject_request[j] = (first_high[j / 16] && first_low[j % 16]) || (second_high[j / 16] && second_low[j % 16]);
   end
 
   assign inject_register = {inject_armed, 7'd0, inject_second_used, inject_second, 1'b0, inject_first, 6'd0,
