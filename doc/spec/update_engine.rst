@@ -201,7 +201,8 @@ and next word of the summary) in one cycle, reads its bitmap word in the next, w
 registered word and changes and writes it in the third. Its waiting cycle reads the next word the summary shows,
 which a take uses only if its own word becomes empty, and the new lowest index is searched a cycle after the
 change into one register and written to its list in the next cycle, so the search does not drive the 33 index
-registers. Operations start every other cycle, each on its own list, so the work of a decision lasts at most two
+registers. A release that lowers its list passes its index through the same register, so each index register
+has one write port. Operations start every other cycle, each on its own list, so the work of a decision lasts at most two
 cycles per list it touches and five more after its start, 71 cycles for 33 lists. The bitmap is filled in 803 cycles after a core
 reset, well before ``ready`` rises. The policy is the model's, lowest free index per depth and lowest free
 prefix id.

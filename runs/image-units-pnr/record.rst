@@ -170,3 +170,107 @@ rgmii_tx_source       125.00  147.84
 ====================  ======  ============
 
 That run was not routed.
+
+Update engine size
+------------------
+
+At 0a939c2 the image synthesized to 49,681 LUT4 with ``make synth``, and ``make unit-sizes`` gave 13,274 of
+them to the insert, relocation and hazard tracker, against an estimate of 7,000. The engine alone, without
+``lookup_core``, mapped to 14,630 LUT4 with the commands of ``flow/synth.tcl`` (``read_slang`` of the
+``UPDATE_ENGINE_RTL`` files and ``lookup_hash_table``, then ``synth_ecp5``). The split by unit below comes from
+the same sources read with ``--keep-hierarchy`` and mapped with ``synth_ecp5 -noflatten``, and the causes were
+found by counting the gates of each source line before LUT mapping (``synth_ecp5 -run begin:map_luts``).
+
+Most of the excess was selects of wide registers by an index that moves, not the function itself. The MAC
+planner selected its twelve held 82-bit words three times, for the resident being hashed, for a write-back's
+slot and for the moved resident. The free lists wrote each of the 33 lowest-index registers through two ports
+and selected them twice. The trie planner selected its 33 entry indices four times, twice by the walk's cursor
+and twice by the depth being written, and rebuilt the mask of the depths below the walk with comparators at
+every step. The engine's entry payloads, 76 bits each, were shifted with a write at a count that depended on
+the completion, and the VLAN and port words waiting for their stage sat in 328 flip-flops.
+
+Each select was narrowed where the cycle of its use allows it, without changing any outcome, word or cycle:
+
+* The MAC planner selects one held word, by the moved resident once the plan has relocated, by the slot of a
+  write-back, and otherwise by the resident being hashed. A write-back never relocates, so its residents need
+  no hashes, and no other MAC plan can read while a move waits for its decision.
+* A release that lowers its free list goes through the register that the search of a take already used, a
+  cycle later, which still ends the work as a take of the same list would. Its comparison uses the select of
+  the picked list made as it is prepared.
+* The trie planner keeps the entry index of the cursor's depth from the select of the depth below at the
+  previous fetch, and that of the depth being written from the select of the depth below at the previous
+  depth. The masks of the depths below are shifted one depth per fetch.
+* The free list summary has 33 words instead of 64.
+* Payloads are written once into a ring of four and the oldest is selected by a read pointer. The VLAN and
+  port words wait in LUT RAM.
+* The error injection mask is decoded from each position's upper three and lower four bits.
+
+=========================================  ==========================  ==========================
+Unit, hierarchical synthesis               0a939c2                     d4f0392
+                                           LUT4, FF, CCU2C, DPR16X4    LUT4, FF, CCU2C, DPR16X4
+=========================================  ==========================  ==========================
+MAC planner with its hash tables           4,757, 1,938, 0, 120        3,573, 1,938, 0, 120
+trie planner with its four encoders        4,622, 3,385, 247, 55       4,138, 3,469, 186, 55
+free lists                                 2,648, 738, 137, 32         1,661, 749, 137, 24
+engine pipeline with three encoders        2,995, 2,130, 78, 0         2,432, 1,803, 78, 11
+schedule                                   328, 82, 29, 0              328, 82, 29, 0
+command FIFO                               301, 16, 8, 84              301, 16, 8, 84
+total                                      15,651, 8,289, 499, 291     12,433, 8,057, 438, 294
+=========================================  ==========================  ==========================
+
+The hierarchical figures of a module whose source did not change moved by up to 90 LUT4 between runs of other
+trees, so a single step below 100 LUT4 is within the mapping's noise. The engine alone, flattened as the image
+is, gave these figures after each step:
+
+=======  =============================================  ======  =====  =====  =======
+Commit   Step                                           LUT4    FF     CCU2C  DPR16X4
+=======  =============================================  ======  =====  =====  =======
+0a939c2  before                                         14,630  8,255  499    291
+0ae02d4  one select of the MAC planner's held words     13,281  8,255  499    291
+91cc7d7  one write port on the free list indices        12,370  8,266  499    291
+4adbd35  one select each for the walk and the write     12,025  8,286  499    291
+5dc13e2  masks of the depths below by shifting          11,910  8,350  437    291
+409aaf1  free list summary of 33 words                  11,929  8,350  438    283
+6258531  payload ring, VLAN and port words in LUT RAM   11,341  8,023  438    294
+d4f0392  injection mask decoded in two parts            11,186  8,023  437    294
+=======  =============================================  ======  =====  =====  =======
+
+The whole image, from ``make synth`` and ``make unit-sizes`` on the tree of each commit:
+
+=============================================  ========  ========  ========
+Figure                                         0a939c2   d4f0392   Change
+=============================================  ========  ========  ========
+LUT4, whole image                              49,681    46,310    -3,371
+LUT4, insert, relocation and hazard tracker    13,274    9,789     -3,485
+flip-flops, whole image                        44,593    44,361    -232
+CCU2C                                          1,690     1,630     -60
+PFUMX                                          6,273     5,653     -620
+L6MUX21                                        56        49        -7
+TRELLIS_DPR16X4                                1,085     1,088     +3
+DP16KD                                         172       172       0
+=============================================  ========  ========  ========
+
+The other units moved by up to 121 LUT4 with no change to their source, and between 6258531 and d4f0392 the
+image grew by 111 LUT4 although the engine alone shrank by 155. A tree with the injection mask decoded from the
+positions held gave 48,722 LUT4, with 2,020 more in the trie walker and 796 L6MUX21 against 49 here, so a
+difference of a few hundred LUT4 in the whole image says little about the unit that changed.
+
+Two further changes were tried and dropped because the flattened engine grew: the injection mask decoded from
+the positions held instead of from a register (172 LUT4 more), and the planner's second word given as the new
+binding even when no move is written (120 LUT4 more).
+
+Every step passed ``make lint``, ``make -f sim/unit/update/update.mk update-unit`` and ``make
+update-protocol``. The schedule was not changed, so the proof was not run again. Every change was also compared
+with 0a939c2 cycle for cycle: a probe bound into the unit testbench, not committed, wrote every output of the
+engine in every cycle in which one changed (the node indices only where a node is selected, the hash row
+fields only with ``hash_write``), and the replay at both spacings, both storms, both prefix storms, both
+overlay runs and the 13 protocol cases gave the same probe output, statuses and event logs as 0a939c2. With a
+planted fault (the written depth's index taken from depth 2 instead of 1) the probe output differed in five
+runs. ``make sim`` passed at d4f0392 (28 tests and the storm check).
+
+The engine is still about 2,800 LUT4 above its estimate. What remains is mostly function: the twelve 60-bit
+key compares of a planning hole, the select of the trie read of each depth from the lookup core's 33 read
+ports, the SECDED encoders, the planner's hash parities and the free list's searches. The key compares and the
+trie read select could only shrink with a change to the hole interface of the lookup core, which was not made.
+No netlist of these commits was placed or routed, so their effect on the placement estimates and the route time
+of the image is not known.
