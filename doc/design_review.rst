@@ -104,8 +104,9 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - An outage longer than the aging period deletes the bindings seen only on that lane.
      - minor
      - Aging pauses while either side is not aligned.
-     - testbench ``loaded_recovery_a`` and ``loaded_recovery_b`` (no scrub read while a side retrains, every
-       binding intact afterwards, model replay of every scrub)
+     - testbench ``churn_recovery_a`` and ``churn_recovery_b`` (no scrub read while the side is not aligned,
+       with ``AGING_PERIOD`` at 1 and the counts of the bindings that only that side looks up at zero, every
+       binding read back through lookups afterwards, model replay of every scrub)
    * - DR-11 Hit counts across a two-move chain
      - A two-move chain needs three accesses to one counter block in one hole.
      - minor

@@ -20,8 +20,8 @@ TB_DEFINES := -Isim/tb
 # every test runs in its own simulation after a power-up; the storm is the longest, so it starts first
 SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
-  loaded_recovery_a loaded_recovery_b registers hash_rows mdio answers inject hit_counts prefix_hit_counts \
-  reset_request
+  loaded_recovery_a loaded_recovery_b churn_recovery_a churn_recovery_b registers hash_rows mdio answers inject \
+  hit_counts prefix_hit_counts reset_request
 SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -42,9 +42,15 @@ $(VERILATOR_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 # A log without the final count line means that the simulation crashed or hung, which is a failure. Every
 # test also writes the model's log, which the model replays: the storm's in its own check with the bounds,
 # every other one on its own. A test whose replay finds a mismatch or cannot run fails.
-EVENTS_ARG = +events=$(SIM_DIR)/$(1)/{}.events
+EVENTS_ARG = +events=$(SIM_DIR)/$(1)/{}.events +timing=$(SIM_DIR)/$(1)/{}.timing
 model_check_command = if [ -e $(1).events ]; then PYTHONPATH=model python3 -m ermine_model.check $(1).events \
   > $(1).model 2>&1 && echo 0 > $(1).model_status || echo $$? > $(1).model_status; fi
+
+# the link loss storms are replayed by the storm check with the bounds, less the lookups of the side that is down
+churn_check_command = if [ -e $(1).events ]; then $(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) \
+  --outage-side $(2) > $(1).model 2>&1 && echo 0 > $(1).model_status || echo $$? > $(1).model_status; fi
+test_check_command = case $(notdir $(1)) in churn_recovery_a) $(call churn_check_command,$(1),a);; \
+  churn_recovery_b) $(call churn_check_command,$(1),b);; *) $(call model_check_command,$(1));; esac
 
 define run_tests
 	rm -rf $(SIM_DIR)/$(1)
@@ -52,7 +58,7 @@ define run_tests
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) $(EVENTS_ARG) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
 	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm); \
-	  else $(call model_check_command,$(SIM_DIR)/$(1)/{}); fi'
+	  else $(call test_check_command,$(SIM_DIR)/$(1)/{}); fi'
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
@@ -105,10 +111,24 @@ load_args = +load_commands=$(LOAD_INPUT)/commands.txt +load_pool=$(LOAD_INPUT)/p
 $(LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 	python3 $(STORM_GENERATOR) $(LOAD_INPUT) $(LOAD_OPTIONS)
 
+# bindings of every source with 8 that only the side that loses its link looks up, then four outages, each
+# in 30 us of churn at 1 M/s
+CHURN_INPUT := $(SIM_DIR)/storm/churn
+CHURN_OPTIONS := --seed 3 --macs 128 --prefixes 32 --hosts 8 --churn-us 0 --crowded 0 --outages 4 --outage-us 30 \
+  --side-keys 8
+CHURN_LIMIT_NS := 700000
+churn_args = $(foreach side,a b,+churn_$(side)_commands=$(CHURN_INPUT)-$(side)/commands.txt \
+  +churn_$(side)_pool=$(CHURN_INPUT)-$(side)/pool.txt +churn_$(side)_verify=$(CHURN_INPUT)-$(side)/verify.txt) \
+  +churn_limit_ns=$(CHURN_LIMIT_NS)
+CHURN_FILES := $(CHURN_INPUT)-a/commands.txt $(CHURN_INPUT)-b/commands.txt
+
+$(CHURN_INPUT)-%/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
+	python3 $(STORM_GENERATOR) $(CHURN_INPUT)-$* $(CHURN_OPTIONS) --side $*
+
 sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
-  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt)
+  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt) $(if $(filter churn_%,$(SIM_TESTS)),$(CHURN_FILES))
 	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS) $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/tests/storm) \
-	  +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args))
+	  +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args) $(churn_args))
 	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/tests/storm))
 
 # full-size storms outside CI: 8,192 bindings and 1,024 prefixes, as 1,024 host routes with distinct first
@@ -139,19 +159,32 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 
 # Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
 # corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.
-SELFTEST_RUNS := registers:register_value mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag \
-  answers:answer_missing registers:answer_bytes registers:fcs clock_drop:retrain_limit
+# The link loss storms plant a scrubber that keeps reading while a side is down, a wrong expected result of
+# one lookup of the final tables, and one bad slot more than the testbench caused, which only the model's
+# replay of CRC_ERRORS can see. The longest runs go first.
+SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding registers:register_value mdio:mdio_data \
+  hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes registers:fcs \
+  clock_drop:retrain_limit
+SELFTEST_MODEL_RUNS := churn_recovery_a:crc_count
 SELFTEST_DIR := $(SIM_DIR)/selftest
 
-sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
+sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
-	printf '%s\n' $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; plant=$${0##*:}; \
-	  $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
-	  +events=$(SELFTEST_DIR)/$$test-$$plant.events > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
+	printf '%s\n' $(SELFTEST_MODEL_RUNS) $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
+	  plant=$${0##*:}; $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
+	  $(churn_args) +events=$(SELFTEST_DIR)/$$test-$$plant.events +timing=$(SELFTEST_DIR)/$$test-$$plant.timing \
+	  > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
 	@status=0; for run in $(SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
 	  if grep -Eqx '0 passed, [1-9][0-9]* failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
 	  else echo "testbench self-test $$run: MISSED"; status=1; fi; done; \
+	for run in $(SELFTEST_MODEL_RUNS); do name=$$(echo $$run | tr : -); side=$$(echo $$run | sed 's/.*_\([ab]\):.*/\1/'); \
+	  $(STORM_CHECK) $(SELFTEST_DIR)/$$name.events $(SELFTEST_DIR)/$$name.timing --bound $(STORM_BOUND) \
+	    --outage-side $$side > $(SELFTEST_DIR)/$$name.model 2>&1 && replay=0 || replay=$$?; \
+	  if grep -qx '1 passed, 0 failed' $(SELFTEST_DIR)/$$name.log && [ $$replay = 1 ] \
+	    && grep -q 'register_read 0104 read' $(SELFTEST_DIR)/$$name.model; then \
+	    echo "testbench self-test $$run, model replay: caught"; \
+	  else echo "testbench self-test $$run, model replay: MISSED"; status=1; fi; done; \
 	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \
 	  > $(SELFTEST_DIR)/planted.events; \
 	if PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted.events > $(SELFTEST_DIR)/planted.model 2>&1; \
@@ -160,9 +193,10 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
 	test $$status -eq 0
 
 sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
-  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt)
+  $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt) $(if $(filter churn_%,$(SIM_TESTS)),$(CHURN_FILES))
 	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS) \
-	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args))
+	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS) $(load_args) \
+	  $(churn_args))
 	$(if $(filter storm,$(SIM_TESTS)),$(call storm_result,$(SIM_DIR)/long/storm))
 
 # four-state run of a shortened power-up; the reset tests need force, which Icarus lacks for this top

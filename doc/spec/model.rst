@@ -191,6 +191,47 @@ Option                     Use
 ``--seed``                 stimulus seed, two for each prefix set in the full-size storms
 =========================  ==========================================================================
 
+Link losses during a storm
+--------------------------
+
+The tests ``churn_recovery_a`` and ``churn_recovery_b`` load the tables as the storm does, with the default
+tag 0x0DEF written through ``DEFAULT_TAG`` and ``AGING_PERIOD`` at 65,535, and then lose the link of one side
+four times: a dropped clock, a clock stuck high, a bit slip and two bad sync slots. The tables hold 128 MAC
+bindings and 32 prefixes. Each loss comes 2 us into a churn of 30 commands at 1 M/s (MAC and prefix inserts and deletes, port and VLAN writes, hit count commands
+and register reads other than the link registers), while both sides send a descriptor in every slot until
+the side goes down. ``--outages`` gives the generator the number of losses and ``--outage-us`` the churn of
+each, in place of the storm's churn and core reset.
+
+Eight bindings (``--side-keys``) are inserted first into the empty table, at slots 8 to 15 of the scrubber's
+sweep, and only the side that loses its link looks them up. The pool marks them with a fifth field, the side
+(0 or 1). A frame 6 us into the churn, sent only once that side has stopped accepting, sets ``AGING_PERIOD``
+to 1 and writes their hit counts to 0, and a frame at 11 us sets the counts to 1 and the period back. A
+scrubber that read in between would age them. The sweep takes milliseconds, far longer than an outage, so the hit count write
+stands in for the scrub read of the sweep before.
+
+Besides the switch model's checks and the replay of the log by the storm check (``--outage-side`` leaves the
+side that is down out of the lookup rate of each churn), the testbench checks:
+
+* that the side trains again within 100 us of the cause ending, and that status slots give packets the
+  default tag;
+* that no scrub read returns from 300 ns after the switch model sees ``aligned = 0`` to 200 ns before it sees
+  ``aligned = 1``, and that no binding of that side is aged;
+* that the second frame is done before the switch model sees ``aligned = 1``, without which the test proves
+  nothing;
+* after the last loss, one lookup on each side of every MAC key and prefix that the storm named, in turn,
+  against the result that the generator's model gives for its final tables (``verify.txt``);
+* ``RETRAINS`` and ``LINK_STATE`` of both sides and ``DEFAULT_TAG`` at the end.
+
+Every ``link`` line that a loss adds is logged, and the counters are read after each loss, so the model
+checks ``RETRAINS``, ``CRC_ERRORS`` and ``GAPS`` exactly. The bad slots are zero for a stopped clock and two
+for the sync loss. For the bit slip, the switch model replays the slots that it sent with the slipped lane
+one bit late, from the slot boundary at which the slip starts, and counts the slots that fail the CRC-8 up
+to the fourth in one superframe or the second missing sync slot.
+
+``make sim-selftest`` plants a scrubber that reads while the side is down (``aging_enable`` forced high), a
+wrong expected result in the final lookups and one bad slot more than was caused, which the replay must report
+as a wrong ``CRC_ERRORS`` read.
+
 The unit tests in ``model/tests`` replay logs of a stand-in for the image (``bench.py``) that assembles
 its answers and reports without the model's frame code, and require each fault planted in them to be
 reported.

@@ -789,6 +789,8 @@ module ermine_tb;
 `ifndef NETLIST
   string scrub_record [$];
   int    scrub_reads = 0;
+  real   scrub_times [$];
+  logic [59:0] aged_keys [$];
   int    aging_deletes = 0;
   int    aging_cancelled = 0;
   int    write_backs = 0;
@@ -807,6 +809,7 @@ module ermine_tb;
         scrub_record.push_back(record);
       if (dut.core.updates.scrub_return) begin
         scrub_reads++;
+        scrub_times.push_back($realtime);
         if (scrub_record.size() == 0)
           tb_error("a scrub read returned without its scrub hole");
         else begin
@@ -817,8 +820,10 @@ module ermine_tb;
         end
       end
       if (dut.core.updates.aging_decided) begin
-        if (dut.core.updates.mac_valid[0])
+        if (dut.core.updates.mac_valid[0]) begin
           aging_deletes++;
+          aged_keys.push_back({dut.core.updates.head.vlan, dut.core.updates.head.mac});
+        end
         else
           aging_cancelled++;
         log_event($sformatf("aging %s %0h %0h %0d", engine_record(dut.core.updates.plan_issued,
@@ -877,6 +882,8 @@ module ermine_tb;
   localparam int FRAME_FLUSH = 4;
   localparam int FRAME_AFTER = 5;
   localparam int FRAME_QUIET = 6;
+  localparam int FRAME_DOWN = 7;
+  localparam int FRAME_RESTORE = 8;
   localparam int LOOKUP_BUDGET = 450;
   localparam int RATED_PERMILLE = 952;
 
@@ -903,6 +910,11 @@ module ermine_tb;
     if (last < first)
       return "";
     return text.substr(first, last);
+  endfunction
+
+  // frames that the receiver must take, whose commands reach the core
+  function automatic bit frame_accepted(input int kind);
+    return kind == FRAME_GOOD || kind == FRAME_QUIET || kind == FRAME_DOWN || kind == FRAME_RESTORE;
   endfunction
 
   task automatic read_storm(input string path, output bit ok);
@@ -941,7 +953,7 @@ module ermine_tb;
           $fclose(file);
           return;
         end
-        if (frame_kind[frame_kind.size() - 1] == FRAME_GOOD || frame_kind[frame_kind.size() - 1] == FRAME_QUIET) begin
+        if (frame_accepted(frame_kind[frame_kind.size() - 1])) begin
           expected_index.push_back(command_wire.size());
           expected_phase.push_back(storm_phases.size() - 1);
         end
@@ -966,8 +978,25 @@ module ermine_tb;
       tb_error($sformatf("%s: no command to send", path));
   endtask
 
+  int storm_pool_side [$];
+
+  function automatic int words(input string line);
+    int count;
+    bit in_word;
+    count = 0;
+    in_word = 1'b0;
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r")
+        in_word = 1'b0;
+      else if (!in_word) begin
+        in_word = 1'b1;
+        count++;
+      end
+    return count;
+  endfunction
+
   task automatic read_pool(input string path, output bit ok);
-    int file;
+    int file, fields, side;
     string line;
     logic [31:0] port, vlan, ipv4;
     logic [63:0] mac;
@@ -980,12 +1009,19 @@ module ermine_tb;
     while ($fgets(line, file) > 0) begin
       if (trimmed(line) == "" || line[0] == "#")
         continue;
-      if ($sscanf(line, "%h %h %h %h", port, vlan, mac, ipv4) != 4) begin
+      // an optional fifth field names the one side that looks the entry up
+      side = -1;
+      if (words(line) == 5)
+        fields = $sscanf(line, "%h %h %h %h %d", port, vlan, mac, ipv4, side);
+      else
+        fields = $sscanf(line, "%h %h %h %h", port, vlan, mac, ipv4);
+      if (fields != words(line) || fields < 4 || fields > 5 || side < -1 || side > 1) begin
         tb_error($sformatf("%s: unreadable line %s", path, trimmed(line)));
         $fclose(file);
         return;
       end
       storm_pool.push_back({port[5:0], vlan[11:0], mac[47:0], ipv4});
+      storm_pool_side.push_back(fields == 5 ? side : -1);
     end
     $fclose(file);
     ok = storm_pool.size() > 0;
@@ -1010,6 +1046,12 @@ module ermine_tb;
   int          core_codes [$];
   logic [15:0] storm_number = '0;
   int          storm_phase = 0;
+
+  // the side of a link outage as the switch model sees it, and the core result count at which the frame
+  // that restores the aging period is done
+  real         down_seen = -1.0;
+  real         up_seen = -1.0;
+  int          restore_target = -1;
   int          commands_mark = 0;
   int          results_mark = 0;
 
@@ -1138,6 +1180,15 @@ module ermine_tb;
         end else
           while (accepted_commands - commands_taken() + frame_size[f] > FIFO_COMMANDS)
             #40;
+        // the counts are cleared only once the side that looks the keys up has stopped accepting
+        if (frame_kind[f] == FRAME_DOWN) begin
+          limit = $realtime + 10000.0;
+          while (down_seen < 0.0 && $realtime < limit)
+            #20;
+          if (down_seen < 0.0)
+            tb_error($sformatf("frame %0d waits for a side that did not go down", f));
+          #(1000);
+        end
         tries = 0;
         taken = 1'b0;
         while (!taken && tries < 50) begin
@@ -1152,7 +1203,7 @@ module ermine_tb;
           limit = $realtime + 3000.0;
           while (dut.expected_sequence == storm_number && $realtime < limit)
             #20;
-          if (frame_kind[f] != FRAME_GOOD && frame_kind[f] != FRAME_QUIET) begin
+          if (!frame_accepted(frame_kind[f])) begin
             if (dut.expected_sequence != storm_number)
               tb_error($sformatf("frame %0d of kind %0d moved the expected sequence to %0d", f, frame_kind[f],
                                  dut.expected_sequence));
@@ -1161,6 +1212,8 @@ module ermine_tb;
             storm_number = storm_number + 16'd1;
             accepted_commands += frame_size[f];
             taken = 1'b1;
+            if (frame_kind[f] == FRAME_RESTORE)
+              restore_target = results_mark + accepted_commands;
           end else begin
             storm_rejections++;
             if (dut.expected_sequence != storm_number)
@@ -1425,6 +1478,8 @@ module ermine_tb;
     foreach (tests[i])
       if (tests[i] == "storm")
         void'($value$plusargs("storm_limit_ns=%f", time_limit));
+      else if (tests[i] == "churn_recovery_a" || tests[i] == "churn_recovery_b")
+        void'($value$plusargs("churn_limit_ns=%f", time_limit));
 
     // the storm's log is the model's log of the whole run
     events_path = "";
@@ -1524,6 +1579,10 @@ module ermine_tb;
       return 26;
     if (name == "loaded_recovery_b")
       return 27;
+    if (name == "churn_recovery_a")
+      return 28;
+    if (name == "churn_recovery_b")
+      return 29;
     return 0;
   endfunction
 
@@ -1698,6 +1757,18 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 27);
     loaded_recovery("loaded_recovery_b", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 28);
+    churn_recovery("churn_recovery_a", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 29);
+    churn_recovery("churn_recovery_b", 1);
     test_id = 0;
   end
 

@@ -1057,3 +1057,318 @@
     side_a.traffic_enabled = 1'b1;
     side_b.traffic_enabled = 1'b1;
   endtask
+
+`ifndef NETLIST
+  // Link losses during a table storm. Each loss of one side comes 2 us into a churn of its own at the rated
+  // rate, with both sides looking up at full rate until the side goes down. Some bindings are looked up on
+  // that side only. Once it is down, one frame sets AGING_PERIOD to 1 and clears their counts, so that any
+  // scrub read before the side is aligned again would age them, and a later frame sets both back.
+  descriptor_t verify_key [$];
+  logic [18:0] verify_outcome [$];
+  logic [59:0] side_bindings [$];
+
+  task automatic read_verify(input string path, output bit ok);
+    int file, source;
+    string line;
+    logic [31:0] port, vlan, ipv4, tag;
+    logic [63:0] mac;
+    ok = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (trimmed(line) == "" || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%h %h %h %h %h %d", port, vlan, mac, ipv4, tag, source) != 6) begin
+        tb_error($sformatf("%s: unreadable line %s", path, trimmed(line)));
+        $fclose(file);
+        return;
+      end
+      verify_key.push_back({port[5:0], vlan[11:0], mac[47:0], ipv4});
+      verify_outcome.push_back({tag[15:0], 3'(source)});
+    end
+    $fclose(file);
+    ok = verify_key.size() > 0;
+    if (!ok)
+      tb_error($sformatf("%s: no lookup", path));
+  endtask
+
+  task automatic churn_inputs(input int side, output bit ok);
+    string commands, pool, verify, timing;
+    bit found;
+    if (side == 0)
+      found = $value$plusargs("churn_a_commands=%s", commands) && $value$plusargs("churn_a_pool=%s", pool)
+              && $value$plusargs("churn_a_verify=%s", verify);
+    else
+      found = $value$plusargs("churn_b_commands=%s", commands) && $value$plusargs("churn_b_pool=%s", pool)
+              && $value$plusargs("churn_b_verify=%s", verify);
+    ok = 1'b0;
+    if (!found || !$value$plusargs("timing=%s", timing) || events_log == 0) begin
+      tb_error("the churn commands, pool and verify files, +timing=FILE and +events=FILE are required");
+      return;
+    end
+    read_storm(commands, ok);
+    if (ok)
+      read_pool(pool, ok);
+    if (ok)
+      read_verify(verify, ok);
+    if (ok) begin
+      storm_timing = $fopen(timing, "w");
+      if (storm_timing == 0) begin
+        tb_error($sformatf("cannot open %s", timing));
+        ok = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic bit side_binding(input logic [59:0] key);
+    foreach (side_bindings[i])
+      if (side_bindings[i] == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void timing_mark(input string name);
+    $fdisplay(storm_timing, "%s %0d %0.1f %0d %0d %0d %0d", name, core_cycle, $realtime, side_a.descriptors_sent,
+              side_b.descriptors_sent, side_a.budget_pauses, side_b.budget_pauses);
+  endfunction
+
+  // the loss itself; a slipped lane sends every later slot one bit late from the first bit of slot first
+  task automatic cause_loss(input int side, input int kind, output real cause_end, output longint first);
+    first = -1;
+    case (kind)
+      LOSS_CLOCK_DROP, LOSS_CLOCK_STUCK:
+        if (side == 0) begin
+          side_a.stopped_level = kind == LOSS_CLOCK_STUCK;
+          #(side_a.bit_time[(side_a.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+          side_a.clock_enabled = 1'b0;
+          #2000;
+          side_a.clock_enabled = 1'b1;
+        end else begin
+          side_b.stopped_level = kind == LOSS_CLOCK_STUCK;
+          #(side_b.bit_time[(side_b.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+          side_b.clock_enabled = 1'b0;
+          #2000;
+          side_b.clock_enabled = 1'b1;
+        end
+      // the offset changes between the last bit of one slot and the first of the next on the pins
+      LOSS_BIT_SLIP:
+        if (side == 0) begin
+          first = side_a.slot_from(side_a.next_bit() + 18);
+          #(side_a.bit_time[side_a.sent_slot_bit[first % 512] % 512] - 0.6 - $realtime);
+          side_a.lane_offset[5] = side_a.lane_offset[5] + 1;
+        end else begin
+          first = side_b.slot_from(side_b.next_bit() + 18);
+          #(side_b.bit_time[side_b.sent_slot_bit[first % 512] % 512] - 0.6 - $realtime);
+          side_b.lane_offset[9] = side_b.lane_offset[9] + 1;
+        end
+      default:
+        if (side == 0)
+          side_a.corrupt_syncs = 2;
+        else
+          side_b.corrupt_syncs = 2;
+    endcase
+    cause_end = $realtime;
+  endtask
+
+  task automatic churn_outage(input int side, input int kind, input int number);
+    real cause_end;
+    longint first;
+    int status_mark, crc, scrubbed;
+    string name;
+    name = side == 0 ? "a" : "b";
+    status_mark = side == 0 ? side_a.status_defaults : side_b.status_defaults;
+    down_seen = -1.0;
+    up_seen = -1.0;
+    restore_target = -1;
+    crc = 0;
+    commands_mark = core_commands;
+    results_mark = core_results;
+    if (side == 0)
+      side_a.begin_outage();
+    else
+      side_b.begin_outage();
+    fork
+      storm_frames($sformatf("churn-%0d", number));
+      begin
+        #2000;
+        cause_loss(side, kind, cause_end, first);
+        log_event({"link ", name, " retrain"});
+        if (kind == LOSS_BIT_SLIP) begin
+          wait (down_seen >= 0.0);
+          crc = side == 0 ? side_a.slip_errors(5, first) : side_b.slip_errors(9, first);
+          if (first < 0 || crc < 0)
+            tb_error("no loss of alignment follows from the slipped slots");
+        end else if (kind == LOSS_SYNC)
+          crc = 2;
+        mark_answers();
+        expect_retrain(side, cause_end);
+      end
+      begin
+        if (side == 0) begin
+          wait (side_a.image_aligned == 1'b0);
+          down_seen = $realtime;
+          wait (side_a.image_aligned == 1'b1);
+        end else begin
+          wait (side_b.image_aligned == 1'b0);
+          down_seen = $realtime;
+          wait (side_b.image_aligned == 1'b1);
+        end
+        up_seen = $realtime;
+        if (restore_target < 0 || core_results < restore_target)
+          tb_error("AGING_PERIOD and the counts were not restored before the side was aligned again");
+      end
+    join
+
+    // bad slots that the testbench caused, which CRC_ERRORS must count
+    if (plant("crc_count"))
+      crc++;
+    repeat (crc)
+      log_event({"link ", name, " crc"});
+    if ((side == 0 ? side_a.status_defaults : side_b.status_defaults) == status_mark)
+      tb_error("no packet was given the default tag by a status slot");
+
+    // No scrub read while the side is not aligned. The margins cover a scrub hole that began before the
+    // loss and the time that the aligned flag takes to reach the switch model.
+    scrubbed = 0;
+    foreach (scrub_times[i])
+      if (scrub_times[i] > down_seen + 300.0 && scrub_times[i] < up_seen - 200.0)
+        scrubbed++;
+    if (scrubbed != 0)
+      tb_error($sformatf("%0d scrub reads while side %s was not aligned, from %0.1f to %0.1f ns", scrubbed,
+                         side == 0 ? "A" : "B", down_seen, up_seen));
+    $display("%0.3f ns test %s: outage %0d from %0.1f to %0.1f ns, %0d bad slots", $realtime, current_test,
+             number, down_seen, up_seen, crc);
+    #2500;
+    if (side == 0)
+      side_a.end_outage();
+    else
+      side_b.end_outage();
+    commands_mark = core_commands;
+    results_mark = core_results;
+    storm_frames($sformatf("settled-%0d", number));
+  endtask
+
+  // every key the storm named, in turn on both sides, against the model's tables at the end
+  task automatic verify_tables();
+    int size;
+    pause_traffic();
+    size = verify_key.size();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    foreach (verify_key[i]) begin
+      side_a.key_pool.push_back(verify_key[i]);
+      side_b.key_pool.push_back(verify_key[i]);
+      side_a.copy_expected(verify_key[i], i == 0 && plant("binding") ? verify_outcome[i] ^ 19'h8 : verify_outcome[i]);
+      side_b.copy_expected(verify_key[i], verify_outcome[i]);
+    end
+    side_a.expected_checked = 0;
+    side_b.expected_checked = 0;
+    side_a.pool_in_order = 1'b1;
+    side_b.pool_in_order = 1'b1;
+    side_a.lookup_budget = -1;
+    side_b.lookup_budget = -1;
+    resume_traffic();
+    #(2.0 * size * 15.0 + 3000.0);
+    pause_traffic();
+    if (side_a.expected_checked < size || side_b.expected_checked < size)
+      tb_error($sformatf("%0d and %0d lookups of the %0d keys compared", side_a.expected_checked,
+                         side_b.expected_checked, size));
+    side_a.pool_in_order = 1'b0;
+    side_b.pool_in_order = 1'b0;
+    side_a.clear_expected();
+    side_b.clear_expected();
+  endtask
+
+  task automatic churn_recovery(input string name, input int side);
+    bit ok;
+    int aged_mark;
+    logic [59:0] key;
+    descriptor_t entry;
+    start_test(name);
+    churn_inputs(side, ok);
+    if (ok) begin
+      pause_traffic();
+      side_bindings.delete();
+      side_a.key_pool.delete();
+      side_b.key_pool.delete();
+      for (int i = 0; i < storm_pool.size(); i++) begin
+        if (storm_pool_side[i] != 1)
+          side_a.key_pool.push_back(storm_pool[i]);
+        if (storm_pool_side[i] != 0)
+          side_b.key_pool.push_back(storm_pool[i]);
+        entry = storm_pool[i];
+        key = entry[91:32];
+        if (storm_pool_side[i] >= 0 && !side_binding(key))
+          side_bindings.push_back(key);
+      end
+      if (side_bindings.size() == 0)
+        tb_error("no binding is looked up on one side only");
+      side_a.tables_empty = 1'b0;
+      side_b.tables_empty = 1'b0;
+      side_a.lookup_budget = LOOKUP_BUDGET;
+      side_b.lookup_budget = LOOKUP_BUDGET;
+      side_a.since_hole = 0;
+      side_b.since_hole = 0;
+      log_lookups(1'b1);
+      timing_mark("start");
+      commands_mark = core_commands;
+      results_mark = core_results;
+      storm_number = cpu.next_frame;
+      storm_active = 1'b1;
+      resume_traffic();
+      #1000;
+      storm_frames("load");
+      if (side_a.default_tag == 16'h0 || side_b.default_tag == 16'h0)
+        tb_error("the load left the default tag at 0");
+      if (plant("default_tag"))
+        side_a.default_tag = side_a.default_tag ^ 16'h0001;
+
+      // a scrubber that ignores the lost alignment; Icarus forces no port of this hierarchy
+`ifndef __ICARUS__
+      if (plant("aging_pause"))
+        force dut.core.aging_enable = 1'b1;
+`endif
+      aged_mark = aged_keys.size();
+      churn_outage(side, LOSS_CLOCK_DROP, 0);
+      churn_outage(side, LOSS_CLOCK_STUCK, 1);
+      churn_outage(side, LOSS_BIT_SLIP, 2);
+      churn_outage(side, LOSS_SYNC, 3);
+`ifndef __ICARUS__
+      if (plant("aging_pause"))
+        release dut.core.aging_enable;
+`endif
+      timing_mark("end");
+      storm_active = 1'b0;
+      $fclose(storm_timing);
+      storm_timing = 0;
+      for (int i = aged_mark; i < aged_keys.size(); i++)
+        if (side_binding(aged_keys[i]))
+          tb_error($sformatf("binding %h, looked up on side %s only, aged during the outages", aged_keys[i],
+                             side == 0 ? "A" : "B"));
+
+      verify_tables();
+      cpu.next_frame = storm_number;
+      cpu.clear();
+      expect_read("LINK_STATE A", LINK_STATE, LINK_RUNNING);
+      expect_read("LINK_STATE B", LINK_STATE + 16'd32, LINK_RUNNING);
+      expect_read("RETRAINS", RETRAINS + 16'(32 * side), 32'd4);
+      expect_read("RETRAINS of the other side", RETRAINS + 16'(32 * (1 - side)), 32'd0);
+      expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'(side_b.default_tag));
+      expect_read("AGING_PERIOD", AGING_PERIOD, 32'hffff);
+      run_checks(ok);
+      close_log();
+    end
+    end_test();
+  endtask
+`else
+  task automatic churn_recovery(input string name, input int side);
+    start_test(name);
+    tb_error("the storm needs the RTL hierarchy");
+    end_test();
+  endtask
+`endif

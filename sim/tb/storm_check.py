@@ -138,8 +138,11 @@ def check_timing(path, options, output):
     for number, (name, cycle, moment, sent_a, sent_b, paused_a, paused_b) in enumerate(phases):
         _, end_cycle, end_moment, end_a, end_b, end_paused_a, end_paused_b = bounds[number + 1]
         done = sorted(value[2] for value in commands.values() if value[5] == number)
+        churn = name == "churn" or name.startswith("churn-")
         if not done:
-            fail(f"phase {name}: no command")
+            # a phase of register reads alone has no engine command
+            if churn or name == "load":
+                fail(f"phase {name}: no command")
             continue
         span = (end_moment - moment) / 1000.0
         lookup_a = (end_a - sent_a) / span
@@ -165,11 +168,14 @@ def check_timing(path, options, output):
               f"lookups {lookup_a:.2f} and {lookup_b:.2f} Mpps on sides A and B over {span:.1f} us, "
               f"{end_paused_a - paused_a} and {end_paused_b - paused_b} slots paused for the hole record",
               file=output)
-        if name == "churn":
+        if churn:
             if rate < options.rate * 0.99:
-                fail(f"phase churn: {rate:.3f} M/s, below the rated {options.rate} M/s")
-            if min(lookup_a, lookup_b) < options.lookup_rate:
-                fail(f"phase churn: lookups below {options.lookup_rate} Mpps per side")
+                fail(f"phase {name}: {rate:.3f} M/s, below the rated {options.rate} M/s")
+            # the side whose link is down sends no descriptor while it trains
+            rates = {"a": lookup_a, "b": lookup_b}
+            rates.pop(getattr(options, "outage_side", None), None)
+            if min(rates.values()) < options.lookup_rate:
+                fail(f"phase {name}: lookups below {options.lookup_rate} Mpps per side")
     return failures
 
 
@@ -361,6 +367,8 @@ def main():
     parser.add_argument("--rate", type=float, default=1.0, help="rated churn commands per microsecond")
     parser.add_argument("--lookup-rate", type=float, default=62.5, help="lookups per microsecond and side")
     parser.add_argument("--selftest", help="folder for the planted-fault copies, each of which must fail")
+    parser.add_argument("--outage-side", choices=("a", "b"),
+                        help="side whose link is lost in each churn phase, left out of the lookup rate")
     options = parser.parse_args()
 
     # the planted copy is replayed beside the real log

@@ -49,6 +49,8 @@ module switch_model
   // against the lookups that the testbench logs as the lanes issue them
   bit tables_empty = 1'b1;
   descriptor_t key_pool [$];
+  bit pool_in_order = 1'b0;
+  int pool_next = 0;
   int log_file = 0;
 
   // results that a test expects for given descriptors: tag in 18:3, source in 2:0
@@ -187,6 +189,10 @@ module switch_model
 
   function automatic descriptor_t random_descriptor();
     descriptor_t descriptor;
+    if (key_pool.size() > 0 && pool_in_order) begin
+      pool_next = (pool_next + 1) % key_pool.size();
+      return key_pool[pool_next];
+    end
     if (key_pool.size() > 0)
       return key_pool[$urandom_range(0, key_pool.size() - 1)];
     descriptor = 98'({$urandom, $urandom, $urandom, $urandom});
@@ -197,6 +203,12 @@ module switch_model
   // each descriptor frame is built two frames ahead of the pins
   int slot_in_superframe = 0;
   bit first_after_training = 1'b0;
+
+  // slots as sent, for the bad slots that a slipped lane gives the receiver
+  longint built_slots = 0;
+  logic [116:0] sent_slot [RING];
+  longint sent_slot_bit [RING];
+  int sent_slot_position [RING];
 
   function automatic logic [116:0] next_slot(input real start, input real finish);
     logic [116:0] slot;
@@ -278,7 +290,11 @@ module switch_model
         last_training_end = times[0];
       end
       for (int j = 0; j < 4; j++) begin
+        sent_slot_position[built_slots % RING] = slot_in_superframe;
         slot = next_slot(times[9 * j], times[9 * j + 9]);
+        sent_slot[built_slots % RING] = slot;
+        sent_slot_bit[built_slots % RING] = first + 9 * j;
+        built_slots = built_slots + 1;
         for (int l = 0; l < DESCRIPTOR_LANES; l++)
           frame[l][35 - 9 * j -: 9] = slot[9 * l + 8 -: 9];
       end
@@ -300,6 +316,62 @@ module switch_model
       build_frame();
     end
   end
+
+  // the first slot built that starts at or after a bit
+  function automatic longint slot_from(input longint bit_index);
+    longint s;
+    s = built_slots > 64 ? built_slots - 64 : 0;
+    while (s < built_slots && sent_slot_bit[s % RING] < bit_index)
+      s = s + 1;
+    return s < built_slots ? s : -1;
+  endfunction
+
+  // the next bit to reach the pins
+  function automatic longint next_bit();
+    longint k;
+    k = built_bits > 200 ? built_bits - 200 : 0;
+    while (k < built_bits && bit_time[k % RING] <= $realtime)
+      k = k + 1;
+    return k;
+  endfunction
+
+  // Bad slots that the receiver counts when lane l repeats the last bit of slot first - 1 and so sends every
+  // later slot one bit late, up to the loss of alignment: the fourth bad slot of a superframe or the second
+  // slot 0 in a row without a good sync slot. A shifted word that still passes its CRC is a good slot,
+  // because the type and sequence fields lie on other lanes.
+  function automatic int slip_errors(input int l, input longint first);
+    int bad, in_superframe, missed, lost;
+    longint s;
+    logic [116:0] slot;
+    logic [8:0] previous, word;
+    bad = 0;
+    in_superframe = 0;
+    missed = 0;
+    lost = 0;
+    slot = sent_slot[(first - 1) % RING];
+    previous = slot[9 * l + 8 -: 9];
+    s = first;
+    while (s < built_slots && !lost) begin
+      slot = sent_slot[s % RING];
+      word = slot[9 * l + 8 -: 9];
+      slot[9 * l + 8 -: 9] = {previous[0], word[8:1]};
+      previous = word;
+      if (sent_slot_position[s % RING] == 0)
+        in_superframe = 0;
+      if (crc8(slot) != slot[7:0] || slot[116:115] == 2'b11) begin
+        bad = bad + 1;
+        in_superframe = in_superframe + 1;
+        if (sent_slot_position[s % RING] == 0)
+          missed = missed + 1;
+        lost = in_superframe == 4 || missed == 2;
+      end else if (sent_slot_position[s % RING] == 0)
+        missed = slot[116:115] == TYPE_SYNC ? 0 : missed + 1;
+      s = s + 1;
+    end
+    if (!lost)
+      bad = -1;
+    slip_errors = bad;
+  endfunction
 
   function automatic real edge_jitter();
     int spread;

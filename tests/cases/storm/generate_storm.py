@@ -13,15 +13,25 @@ from ermine_model.core import (DONE, DefaultTagWrite, ErrorInject, HashWrite, Hi
 from ermine_model.hashing import hash_rows, preimage  # noqa: E402
 from ermine_model.management import encode_command  # noqa: E402
 from ermine_model.registers import INJECT_MASK, REGISTERS, address_of  # noqa: E402
+from ermine_model.slots import Descriptor  # noqa: E402
 from ermine_model.text import format_command  # noqa: E402
 from ermine_model.words import GROUPS  # noqa: E402
 
 FIFO_COMMANDS = 64
-FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT, FRAME_FLUSH, FRAME_AFTER, FRAME_QUIET = range(7)
+FRAME_GOOD, FRAME_BAD_FCS, FRAME_OUT_OF_ORDER, FRAME_REPEAT, FRAME_FLUSH, FRAME_AFTER, FRAME_QUIET, FRAME_DOWN, \
+    FRAME_RESTORE = range(9)
 
 WORD_BITS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
 HOLD_PERIOD = 0xFFFF
 RENEWED = 4
+
+# Bindings looked up on one side only sit in slots 8 onwards of the sweep, past the few slots that the
+# scrubber reads at the long period outside the outages.
+SIDE_SLOT = 8
+
+# the frames of an outage, in microseconds from the start of its churn, with the loss caused at 2 us
+DOWN_US = 6.0
+RESTORE_US = 11.0
 PRECEDENCE_RESET = 0x2A3
 PRECEDENCE_IPV4_FIRST = 0x29C
 
@@ -33,6 +43,9 @@ OP_HASH_WRITE, OP_INJECT, OP_HIT_READ, OP_HIT_WRITE = 9, 10, 11, 12
 COUNTERS = ("TABLE_STATE", "TABLE_FULL", "ERROR_INJECT", "ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS", "GAPS",
             "RETRAINS", "LINK_STATE", "FRAMES_ACCEPTED", "FRAMES_REPEATED", "FRAMES_ORDER", "FRAMES_ROOM",
             "FRAMES_BAD")
+
+# reads that the churn of a link outage leaves out, because their value changes while the side trains
+LINK_REGISTERS = ("CRC_ERRORS", "GAPS", "RETRAINS", "LINK_STATE")
 
 # commands the management chapter refuses: unknown opcodes and operands out of range
 REFUSED_WIRES = ("000000000000000000000000", "0b0000000000000000000000", "ff0102030405060708090a0b",
@@ -118,6 +131,9 @@ class Storm:
         self.chain_address = self.generator.getrandbits(32)
         self.outcomes = {}
         self.moves = 0
+        self.side_keys = []
+        self.all_prefixes = set()
+        self.hit_values = (0, 1, 0x80) if options.side_keys == 0 else (1, 0x80)
 
     def tag(self):
         return self.generator.getrandbits(16)
@@ -139,19 +155,25 @@ class Storm:
     # scrubber reads them first, at slots 0 to idle - 1. Their hit count write of 0 at the end of the load
     # clears the count of one that the insert set, so that a single scrub read ages each of them.
     def place_idle(self):
-        for bucket in range(self.options.idle):
+        self.idle_keys = self.place(range(self.options.idle))
+        self.side_keys = self.place(range(SIDE_SLOT, SIDE_SLOT + self.options.side_keys))
+        return self.idle_keys + self.side_keys
+
+    def place(self, buckets):
+        keys = []
+        for bucket in buckets:
             key = None
             while key is None or key in self.known:
                 others = (self.generator.randrange(1024), self.generator.randrange(1024))
                 key = preimage(self.model.hash.matrices, (bucket,) + others, self.generator)
             self.known.add(key)
-            self.idle_keys.append(key)
-        return list(self.idle_keys)
+            keys.append(key)
+        return keys
 
     # the longest period during the load leaves the scrubber a budget of two reads at most before the churn,
     # so its pointer is still at slot 0, 1 or 2 when the second churn frame sets the storm's period
     def load_period(self):
-        return HOLD_PERIOD if self.renews() else self.options.aging_period
+        return HOLD_PERIOD if self.renews() or self.options.side_keys else self.options.aging_period
 
     def renews(self):
         options = self.options
@@ -221,7 +243,7 @@ class Storm:
         for vlan in self.vlans:
             commands.append(self.command(VlanWrite(vlan, self.tag(), True)))
 
-        keys = self.place_idle() + [self.new_key() for _ in range(options.macs - options.idle)]
+        keys = self.place_idle() + [self.new_key() for _ in range(options.macs - options.idle - options.side_keys)]
         prefixes = self.prefix_set()
         mac_commands = [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in keys]
         prefix_commands = [self.prefix_command(address, length, True) for address, length in prefixes]
@@ -232,8 +254,9 @@ class Storm:
         placed += [(index * step, 0, command) for index, command in enumerate(prefix_commands)]
         merged = [command for _, _, command in sorted(placed, key=lambda item: item[:2])]
         commands += [self.command(command) for command in merged]
-        self.held_keys = keys[options.idle:]
+        self.held_keys = keys[options.idle + options.side_keys:]
         self.held_prefixes = list(prefixes)
+        self.all_prefixes.update(prefixes)
 
         # once loaded: a refused hash row write, refused commands, scratch, hit counts and the injection register
         rows = hash_rows(self.model.hash.matrices)
@@ -248,7 +271,8 @@ class Storm:
         for key in self.generator.sample(self.held_keys, 4):
             after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
         for key in self.generator.sample(self.held_keys, 4):
-            after.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), self.generator.choice((0, 0, 3, 0xFF))))
+            values = (0, 0, 3, 0xFF) if not options.side_keys else (3, 0xFF)
+            after.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), self.generator.choice(values)))
             after.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
         for address, length in self.generator.sample(prefixes, 2):
             after.append(HitRead(1, length, address))
@@ -276,11 +300,11 @@ class Storm:
         for start in range(0, len(reads), FIFO_COMMANDS):
             self.frames.append((phase, -1.0, FRAME_QUIET, reads[start:start + FIFO_COMMANDS]))
 
-    def churn(self):
+    def churn(self, phase="churn", count=None, counters=COUNTERS):
         options = self.options
         generator = self.generator
-        count = int(options.churn_us * options.rate)
-        capacity = options.macs - options.idle
+        count = int(options.churn_us * options.rate) if count is None else count
+        capacity = options.macs - options.idle - options.side_keys
         deleted_prefixes = []
         stable = set(generator.sample(range(len(self.held_keys)), len(self.held_keys) // 2))
         self.stable_keys = [key for index, key in enumerate(self.held_keys) if index in stable]
@@ -341,14 +365,14 @@ class Storm:
                 if generator.random() < 0.8:
                     commands.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
                 else:
-                    commands.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), generator.choice((0, 1, 0x80))))
+                    commands.append(HitWrite(0, key >> 48, key & ((1 << 48) - 1), generator.choice(self.hit_values)))
                 continue
             choice = generator.random()
             if choice < 0.004:
                 commands.append(Refused(bytes.fromhex(generator.choice(REFUSED_WIRES))))
                 continue
             if choice < 0.012:
-                name = generator.choice(COUNTERS)
+                name = generator.choice(counters)
                 commands.append(RegisterRead(address_of(name, generator.randrange(4 if name.startswith("ECC") else 2)
                                                          if name in ("ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS",
                                                                      "GAPS", "RETRAINS", "LINK_STATE") else 0)))
@@ -364,6 +388,7 @@ class Storm:
                 # a host route takes the place of the one just deleted, on the same first 10 bits
                 address, length = self.host_prefix(pending_host)
                 self.hosts[(address, length)] = pending_host
+                self.all_prefixes.add((address, length))
                 self.held_prefixes.append((address, length))
                 commands.append(self.prefix_command(address, length, True))
                 pending_host = None
@@ -401,12 +426,56 @@ class Storm:
                 self.churned_keys.append(key)
                 commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
         commands = [self.command(command) for command in commands]
+        self.held_keys = self.stable_keys + movable
 
         # frames of a fixed size at the rated rate
         period = options.batch / options.rate
         for number, start in enumerate(range(0, len(commands), options.batch)):
-            self.frames.append(("churn", number * period * 1000.0, FRAME_GOOD, commands[start:start + options.batch]))
-        self.register_frames("churn", every=False)
+            self.frames.append((phase, number * period * 1000.0, FRAME_GOOD, commands[start:start + options.batch]))
+        if phase == "churn":
+            self.register_frames("churn", every=False)
+
+    # One link outage: the churn runs through it at the rated rate. Once the side is down, one frame sets the
+    # shortest aging period and clears the counts of the bindings that only that side looks up, so that a
+    # scrub read during the outage would age them. Well before the side can be up again, a second frame sets
+    # their counts and the long period back. The link counters are read once the side is up.
+    def outage(self, number):
+        options = self.options
+        phase = f"churn-{number}"
+        self.churn(phase, int(options.outage_us * options.rate), tuple(name for name in COUNTERS
+                                                                        if name not in LINK_REGISTERS))
+        keys = [(key >> 48, key & ((1 << 48) - 1)) for key in self.side_keys]
+        down = [RegisterWrite(address_of("AGING_PERIOD"), 1)] + [HitWrite(0, vlan, mac, 0) for vlan, mac in keys]
+        restore = [HitWrite(0, vlan, mac, 1) for vlan, mac in keys]
+        restore.append(RegisterWrite(address_of("AGING_PERIOD"), HOLD_PERIOD))
+        self.frames.append((phase, DOWN_US * 1000.0, FRAME_DOWN, [self.command(command) for command in down]))
+        self.frames.append((phase, RESTORE_US * 1000.0, FRAME_RESTORE, [self.command(command) for command in restore]))
+        timed = [frame for frame in self.frames if frame[0] == phase]
+        self.frames = [frame for frame in self.frames if frame[0] != phase] + sorted(timed, key=lambda frame: frame[1])
+        self.register_frames(f"settled-{number}", every=False)
+
+    # every MAC key and prefix that the storm named, each in a lookup that shows whether it is held, with
+    # the result that the model gives at the end
+    def verification(self):
+        generator = self.generator
+        model = self.model
+        entries = []
+        macs = self.side_keys + self.held_keys + [key for key in self.churned_keys if key not in self.held_keys]
+        for key in dict.fromkeys(macs):
+            entries.append(Descriptor(generator.randrange(48), key >> 48, key & ((1 << 48) - 1),
+                                      generator.getrandbits(32), 0))
+        held = set(self.held_prefixes)
+        for address, length in sorted(self.all_prefixes):
+            ipv4 = address
+            for _ in range(64):
+                ipv4 = address | (generator.getrandbits(32 - length) if length < 32 else 0)
+                longer = any(other_length > length and (ipv4 & prefix_mask(other_length)) == other_address
+                             for other_address, other_length in held)
+                if not longer:
+                    break
+            key = self.new_key()
+            entries.append(Descriptor(generator.randrange(48), key >> 48, key & ((1 << 48) - 1), ipv4, 0))
+        return [(entry, model.lookup(entry)) for entry in entries]
 
     def reset(self):
         # outside the model's log: a batch of inserts of held keys that a core reset interrupts, then deletes
@@ -422,6 +491,10 @@ class Storm:
     def pool(self):
         generator = self.generator
         entries = []
+        for key in self.side_keys:
+            for _ in range(4):
+                entries.append((generator.randrange(48), key >> 48, key & ((1 << 48) - 1), generator.getrandbits(32),
+                                "ab".index(self.options.side)))
         chain = self.chain_address
         hosts = list(self.hosts)
         prefixes = self.held_prefixes
@@ -447,7 +520,7 @@ class Storm:
                 ipv4 = address | (generator.getrandbits(32 - length) if length < 32 else 0)
             else:
                 ipv4 = generator.getrandbits(32)
-            entries.append((generator.randrange(48), key >> 48, key & ((1 << 48) - 1), ipv4))
+            entries.append((generator.randrange(48), key >> 48, key & ((1 << 48) - 1), ipv4, None))
         return entries
 
     def write(self, directory, header):
@@ -465,8 +538,14 @@ class Storm:
                     stream.write(f"c {wire.hex()} {word:021x} {mask:021x} {format_command(command)}\n")
         with open(directory / "pool.txt", "w") as stream:
             stream.write(header)
-            for port, vlan, mac, ipv4 in self.pool():
-                stream.write(f"{port:x} {vlan:x} {mac:x} {ipv4:x}\n")
+            for port, vlan, mac, ipv4, side in self.pool():
+                stream.write(f"{port:x} {vlan:x} {mac:x} {ipv4:x}" + (f" {side}" if side is not None else "") + "\n")
+        if self.options.outages:
+            with open(directory / "verify.txt", "w") as stream:
+                stream.write(header)
+                for entry, result in self.verification():
+                    stream.write(f"{entry.port:x} {entry.vlan:x} {entry.mac:x} {entry.ipv4:x} {result.tag:x} "
+                                 f"{result.source}\n")
 
 
 def main():
@@ -499,7 +578,17 @@ def main():
                         help="share of churn commands that read or write a hit count")
     parser.add_argument("--registers", action="store_true",
                         help="read every register before the load (the reset values)")
+    parser.add_argument("--outages", type=int, default=0,
+                        help="link outages, each with a churn of its own in place of the churn and the core reset")
+    parser.add_argument("--outage-us", type=float, default=30.0, help="churn of each outage")
+    parser.add_argument("--side", choices=("a", "b"), default="a", help="side that loses its link")
+    parser.add_argument("--side-keys", type=int, default=0,
+                        help="bindings looked up only on the side that loses its link, at sweep slots 8 onwards")
     options = parser.parse_args()
+    if options.side_keys and options.idle:
+        parser.error("side keys and idle bindings are not used together")
+    if options.side_keys and not options.outages:
+        parser.error("side keys need --outages")
     if not 1 <= options.batch <= FIFO_COMMANDS or not 4 <= options.load_batch <= FIFO_COMMANDS:
         parser.error("frames carry 1 to 64 commands, load frames at least 4")
     if not 0 <= options.idle <= min(1024, options.macs):
@@ -511,8 +600,12 @@ def main():
     if options.registers:
         storm.register_frames("registers", every=True)
     storm.load()
-    storm.churn()
-    storm.reset()
+    if options.outages:
+        for number in range(options.outages):
+            storm.outage(number)
+    else:
+        storm.churn()
+        storm.reset()
     header = ("# generated by tests/cases/storm/generate_storm.py " + " ".join(sys.argv[1:]) + "\n")
     storm.write(options.directory, header)
     total = sum(len(commands) for _, _, kind, commands in storm.frames if kind in (FRAME_GOOD, FRAME_QUIET))
