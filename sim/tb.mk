@@ -159,19 +159,19 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 
 # Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
 # corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.
-# The link loss storms plant a scrubber that keeps reading while a side is down, a wrong expected result of
-# one lookup of the final tables, and one bad slot more than the testbench caused, which only the model's
-# replay of CRC_ERRORS can see. The longest runs go first.
-SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding registers:register_value mdio:mdio_data \
-  hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes registers:fcs \
-  clock_drop:retrain_limit
-SELFTEST_MODEL_RUNS := churn_recovery_a:crc_count
+# The link loss storms plant a scrubber that keeps reading while a side is down, and in one run a wrong
+# expected result of a lookup of the final tables with one bad slot more than was caused, which only the
+# model's replay of CRC_ERRORS can see. The longest runs go first.
+SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count registers:register_value \
+  mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes \
+  registers:fcs clock_drop:retrain_limit
+SELFTEST_MODEL_RUNS := churn_recovery_b:binding,crc_count
 SELFTEST_DIR := $(SIM_DIR)/selftest
 
 sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
-	printf '%s\n' $(SELFTEST_MODEL_RUNS) $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
+	printf '%s\n' $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
 	  plant=$${0##*:}; $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
 	  $(churn_args) +events=$(SELFTEST_DIR)/$$test-$$plant.events +timing=$(SELFTEST_DIR)/$$test-$$plant.timing \
 	  > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
@@ -179,10 +179,10 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	  if grep -Eqx '0 passed, [1-9][0-9]* failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
 	  else echo "testbench self-test $$run: MISSED"; status=1; fi; done; \
 	for run in $(SELFTEST_MODEL_RUNS); do name=$$(echo $$run | tr : -); side=$$(echo $$run | sed 's/.*_\([ab]\):.*/\1/'); \
+	  address=$$(test $$side = a && echo 0104 || echo 0124); \
 	  $(STORM_CHECK) $(SELFTEST_DIR)/$$name.events $(SELFTEST_DIR)/$$name.timing --bound $(STORM_BOUND) \
 	    --outage-side $$side > $(SELFTEST_DIR)/$$name.model 2>&1 && replay=0 || replay=$$?; \
-	  if grep -qx '1 passed, 0 failed' $(SELFTEST_DIR)/$$name.log && [ $$replay = 1 ] \
-	    && grep -q 'register_read 0104 read' $(SELFTEST_DIR)/$$name.model; then \
+	  if [ $$replay = 1 ] && grep -q "register_read $$address read" $(SELFTEST_DIR)/$$name.model; then \
 	    echo "testbench self-test $$run, model replay: caught"; \
 	  else echo "testbench self-test $$run, model replay: MISSED"; status=1; fi; done; \
 	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \

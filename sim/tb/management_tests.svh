@@ -37,11 +37,20 @@
   localparam logic [7:0] STATUS_FULL = 8'd2;
   localparam logic [7:0] STATUS_REFUSED = 8'd3;
 
-  // A wrong expectation planted on purpose, so that each kind of check is seen to fail once
+  // A wrong expectation planted on purpose, so that each kind of check is seen to fail once. One run can
+  // plant several, separated by commas, when each is seen by a check of its own.
   string planted = "";
 
   function automatic bit plant(input string name);
-    return planted == name;
+    int first;
+    first = 0;
+    for (int i = 0; i <= planted.len(); i++)
+      if (i == planted.len() || planted[i] == ",") begin
+        if (planted.substr(first, i - 1) == name)
+          return 1'b1;
+        first = i + 1;
+      end
+    return 1'b0;
   endfunction
 
   // expected result of each command of the batch being built
