@@ -1,0 +1,65 @@
+Routed runs of the image with every unit
+========================================
+
+Netlist of 0a939c2
+------------------
+
+The netlist of 0a939c2 (the transmitter of 0dec8c0; 49,681 LUT4, 1,085 DPR16X4, 44,593 flip-flops and
+172 DP16KD after ``make synth``) was placed and routed on seeds 1 and 7 side by side with ``make pnr SEED=n``
+(``--placer static --threads 1``, router1). The run records name f215835, because ``scripts/run_record.py``
+reads the commit at the end of the run and the tree had moved on, but the netlist was built before it. Two
+router2 runs of the same netlist (seeds 1 and 19, ``--threads 2``) ran beside them.
+
+=========================  ======  =========  =========
+Clock                      Target  Seed 1     Seed 7
+=========================  ======  =========  =========
+core_clock                 75.00   68.56      68.43
+side_a.receive_clock       150.01  154.97     141.66
+side_b.receive_clock       150.01  164.39     153.14
+transmit_a_clock           150.01  165.70     182.88
+transmit_b_clock           150.01  183.39     181.62
+rgmii_rx_clock             125.00  165.13     160.85
+rgmii_tx_source            125.00  175.35     161.84
+router1 time (s)                   3,627      3,769
+hold (flow check)                  0.241 ns   0.241 ns
+=========================  ======  =========  =========
+
+Both seeds placed 61,221 LUT4 (73.2 %) and routed in about an hour, against 8,434 s for seed 1 of a750e5d. The transmit clocks, which failed on
+a750e5d, now meet with 0.63 ns or more on both seeds (the spare result register and the CRC stage of 0dec8c0).
+Hold has no violation. Every crossing is direct or through memory, the longest routed crossing delay 5.44 ns
+(core to transmit B)::
+
+    Info: Router1 time 3627.11s
+    ERROR: Max frequency for clock                   '$glbnet$core_clock': 68.56 MHz (FAIL at 75.00 MHz)
+    Info: Max frequency for clock         '$glbnet$side_a.receive_clock': 154.97 MHz (PASS at 150.01 MHz)
+
+The core clock's critical path is the same on both seeds. It starts at the ``AGING_PERIOD`` register, takes
+the scrubber's budget compare (``scrub_budget >= scrub_cost``, a 17-bit carry chain behind the period's zero
+test, 4.3 ns), then the schedule's hole choice, the lookup core's slot kind and ready, and ends on a lane key
+flop, with 11.9 of its 14.6 ns in routing between the engine at tile (107, 52) and the lanes at (27, 47) and
+(82, 43). Side A's receive clock on seed 7 fails in the entry FIFO's write pointer: the Gray pointer is
+turned into binary through a chain of six LUTs, incremented in a carry chain and turned back into Gray
+(7.06 ns).
+
+The router2 runs did not converge. Overused wires fell to 15,730 (seed 1) and 16,072 (seed 19) by iteration
+11 and rose again to 19,479 and 20,558 by iterations 15 and 16, where they were stopped. The congestion map of
+seed 1 in iteration 10 puts the overuse in tile columns 16 to 100 and rows 16 to 56, from the MAC blocks of
+row 22 up to row 46. The hash matrix and its trees, 32.8 % of the overuse on 3ecf5f8
+(``runs/image-congestion``), no longer appear above 0.5 % since the hash tables moved into LUT RAM. The MAC
+read and write path now leads:
+
+=======================================  ======  ==================================================
+Nets                                     Share   What they carry
+=======================================  ======  ==================================================
+``core.lookup.mac_table``                29.2 %  write data to all 60 blocks (7.2), registered
+                                                 block words (5.7), block outputs (5.0), the
+                                                 syndrome, correction and compare of 24 slots
+``core.lookup.level``                    8.4 %   trie levels
+``core.updates.mac_plan``                7.2 %   the planner's resident hash and held slots
+``core.lookup.key``                      7.0 %   the lanes' key pipelines
+``core.hole_mac_read``                   6.8 %   corrected MAC words to the planner
+all other nets                           41.4 %
+=======================================  ======  ==================================================
+
+placement-0a939c2-seed1.png shows the placement of seed 1, each tile in the colour of the top-level unit with
+most cells in it (core red, side A blue, side B green, management orange).
