@@ -199,12 +199,15 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
        tag either way.
      - moderate
      - The fill is placed in the update engine and reads the MAC planner's copy, so both lanes always hash
-       their own keys and each lookup reads its key's buckets under the old or the new matrix (lookup chapter,
-       Hash tables). No relocation hole uses a resident that the planner hashed during a fill. The fill keeps
+       their own keys, each key slice of the written half with the old or the new row as the lookup chapter
+       gives (Hash tables), which can mix the two matrices. No relocation hole uses a resident that the planner hashed during a fill. The fill keeps
        its 17 cycles and the update engine its cycle counts, and the 60 address multiplexers move from lane
        A's copy to the planner's. ``make synth`` gives 49,589 LUT4 for 7eda983 against 49,681 for 0a939c2,
        with the same flip-flops and LUT RAM cells.
-     - test pending
+     - testbench ``hash_fill_lookups`` (the stale word, low and high half rows written 12 times each under
+       full-rate lookups of keys whose bucket is 0 under the old rows, the new rows or only a mix, every
+       tag, count and read replayed by the model), its replay self-tests ``fill_late`` and ``fill_ignored``,
+       model ``test_updates.py`` (``HashFillTest``), ``make unit-hash``
    * - DR-23 The LUT cost of a LUT RAM cell was understated
      - A packing run of 300 DPR16X4 and 5,499 LUT4 gives 7,300 logic cells: each cell takes six LUT places,
        not four, so the tables save about 450 places rather than 1,170.

@@ -342,10 +342,11 @@ free, the CPU must not depend on it.
 +------------------------------------+------------------------------------------------------------------------+
 | hash row write and lookups         | The table is empty, so every lookup misses the MAC source. A lookup    |
 |                                    | hashed while the tables are refilled, in the 17 cycles after the       |
-|                                    | write, reads the buckets of its own key under either the old or the    |
-|                                    | new matrix, by the rule of the lookup chapter (Hash tables). Only a    |
-|                                    | stale uncorrectable word in one of those buckets can give it source 7  |
-|                                    | and count an error (design review, DR-22).                             |
+|                                    | write, reads the buckets of its own key with the old row in some key   |
+|                                    | slices and the new row in the others, by the rule of the lookup        |
+|                                    | chapter (Hash tables). Only a stale uncorrectable word in one of       |
+|                                    | those buckets can give it source 7 and count an error (design review,  |
+|                                    | DR-22).                                                                |
 +------------------------------------+------------------------------------------------------------------------+
 | ``ECC_COUNT`` write and a lookup   | The written value is kept, and the counts that lookups add in the      |
 | that counts an error in the same   | write's cycle are lost. Counts in later cycles are added to it.        |

@@ -20,8 +20,8 @@ TB_DEFINES := -Isim/tb
 # every test runs in its own simulation after a power-up; the storm is the longest, so it starts first
 SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
-  loaded_recovery_a loaded_recovery_b registers hash_rows mdio answers inject hit_counts prefix_hit_counts \
-  reset_request
+  loaded_recovery_a loaded_recovery_b registers hash_rows hash_fill_lookups mdio answers inject hit_counts \
+  prefix_hit_counts reset_request
 SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -143,15 +143,24 @@ SELFTEST_RUNS := registers:register_value mdio:mdio_data hit_counts:hit_count lo
   answers:answer_missing registers:answer_bytes registers:fcs clock_drop:retrain_limit
 SELFTEST_DIR := $(SIM_DIR)/selftest
 
+# plants in a test's log rather than its own checks: the test passes and the model's replay must mismatch
+REPLAY_SELFTEST_RUNS := hash_fill_lookups:fill_late hash_fill_lookups:fill_ignored
+
 sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
-	printf '%s\n' $(SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; plant=$${0##*:}; \
+	printf '%s\n' $(SELFTEST_RUNS) $(REPLAY_SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; plant=$${0##*:}; \
 	  $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
 	  +events=$(SELFTEST_DIR)/$$test-$$plant.events > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
 	@status=0; for run in $(SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
 	  if grep -Eqx '0 passed, [1-9][0-9]* failed' $(SELFTEST_DIR)/$$name.log; then echo "testbench self-test $$run: caught"; \
 	  else echo "testbench self-test $$run: MISSED"; status=1; fi; done; \
+	for run in $(REPLAY_SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
+	  PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/$$name.events > $(SELFTEST_DIR)/$$name.model 2>&1 \
+	    && result=0 || result=$$?; \
+	  if grep -qx '1 passed, 0 failed' $(SELFTEST_DIR)/$$name.log && [ $$result = 1 ]; then \
+	    echo "testbench self-test model replay $$run: caught"; \
+	  else echo "testbench self-test model replay $$run: MISSED (replay exit $$result)"; status=1; fi; done; \
 	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \
 	  > $(SELFTEST_DIR)/planted.events; \
 	if PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted.events > $(SELFTEST_DIR)/planted.model 2>&1; \

@@ -262,14 +262,16 @@ ones. A lookup whose cycle 1 falls in cycle ``j`` of the fill therefore reads, f
 written half, the new word if its key's slice value is below ``j - 2`` and the old word otherwise. A lookup
 whose cycle 1 falls in cycle 1 or 2 reads only old words, and one whose cycle 1 comes after cycle 17 reads
 only new words. The old and the new matrix differ only in row ``r``, so only bit ``r - 10 m`` of ``H_m``
-(``m`` being ``floor(r / 10)``) can change, and whatever mix of words a lookup reads, that bit takes its old
-or its new value. The lookup therefore reads the three buckets of its own key under either the old or the new
-matrix, as the rule gives. For example, in cycle 5 a key whose slices of the written half are all below 3
-reads its new buckets, and one whose slices there are all 3 or above reads its old ones.
+(``m`` being ``floor(r / 10)``) can change. That bit is the parity of the key with the old row in the slices
+that read old words and with the new row in the others, which is not always its value under either matrix.
+For example, in cycle 5 a key whose slices of the written half are all below 3 reads its new buckets, and one
+whose slices there are all 3 or above reads its old ones. When row 0 moves from key bit 0 to key bits 12 and
+28, the key 0xF001 has bucket 1 in ``H_0`` under both matrices but reads bucket 0 in cycles 4 to 17, because
+slice 0 reads its new word and slice 3 its old one.
 
 The MAC table is empty while a row can be written, so these lookups miss. A stale uncorrectable word (a
 binding deleted after an ``ERROR_INJECT`` of two bits) gives source 7 and an uncorrectable MAC count only to a
-lookup whose own old or new buckets hold it (design review, DR-22).
+lookup whose buckets under the rule above hold it (design review, DR-22).
 
 The update engine holds the commands behind a hash row write from the write's intake until its completion,
 and after that while ``hash_write`` or ``hash_filling`` is high. It takes no scrubber command and issues no

@@ -47,6 +47,8 @@ Line                                              Event
                                                   testbench
 ``link`` side, ``up``                             the side accepts descriptors and sends results again
 ``link`` side, ``state``, value                   the ``LINK_STATE`` value expected from then on
+``fill`` cycle, record                            cycle 1 to 17 of the fill after a hash row write, with the record
+                                                  of the lookups whose cycle 1 falls in it or earlier
 ================================================  =================================================================
 
 Each CPU command has one ``hole``, ``command`` or ``plan`` line followed by its ``status``, in command order.
@@ -57,6 +59,22 @@ command) is logged at its result with zero holes. The command names of the looku
 and value, and ``raw`` with the 12 command bytes as sent. The key of a hit count command is VLAN and MAC for
 kind 0 and length and prefix for kind 1. Once a log holds a ``receive`` line, the model takes each command
 from the accepted frames and checks that the logged name agrees with it.
+
+Hash row fills
+--------------
+
+A hash row write that is done is followed by its 17 ``fill`` lines, in cycle order, after its own ``command``
+line. The testbench takes each record in its cycle and writes the lines once the fill and the write's line
+are both logged, so other lines may come between the write and its fill lines. The model keeps the old and
+the new matrix. A lookup not yet resolved at the write's line reads the old matrix until a ``fill`` line
+names it. The lookups that line ``j`` names, and no earlier line, have their cycle 1 in cycle ``j``, and
+each of them reads every slice of the written half whose key value is below ``j - 2`` with the new row and
+every other slice with the old one (lookup chapter, Hash tables). Because the hash is linear, the model
+splits the key in two, hashes one part with each matrix and adds the buckets. Lookups after the last line
+read the new matrix. A log with a ``fill`` line out of order or without a write, a line with a record or
+another hash row write before the 17 lines, or a write whose lines are missing at the end cannot be used.
+Commands plan with the new matrix from the write's line on, which is exact because the update engine holds
+them until the fill has ended.
 
 Management endpoint
 -------------------
@@ -193,4 +211,26 @@ Option                     Use
 
 The unit tests in ``model/tests`` replay logs of a stand-in for the image (``bench.py``) that assembles
 its answers and reports without the model's frame code, and require each fault planted in them to be
-reported.
+reported. The stand-in runs no lookup during a fill, so ``HashFillTest`` places one lookup in each cycle of a
+low and a high half fill and compares its source with the rule.
+
+Fill test
+---------
+
+The testbench ``hash_fill_lookups`` runs the failing case of DR-22. Key 0 (VLAN 0, MAC 0) is inserted and
+deleted with two bits flipped by ``ERROR_INJECT``, which leaves an uncorrectable word at MAC address 0 of an
+empty table. Rows 0 to 9 are written so that ``H_0`` is key bits 9 to 0. Row 0 of ``HASH_LOW`` is then
+written 12 times, alternating between key bit 0 and key bits 12 and 28, and in a second pass ``HASH_HIGH``
+of row 0 alternates between nothing and key bits 44 and 56. Both lanes look up keys in every slot the links
+carry, from a pool of key 0, a key that never reaches bucket 0, and four keys per pass whose ``H_0`` is 0
+under the old rows only, the new rows only, or only while the slices are mixed (the key 0xF001 of the
+lookup chapter). Key 0 must give source 7 and the other key source 0 on every lookup. The model replays
+every tag and every register read, ``ECC_COUNT`` of the MAC table after each pass included, and the counts
+at the end.
+
+``make -f sim/tb.mk sim-selftest`` runs the test twice more with faults planted in its ``fill`` lines: every
+record taken a cycle late (``fill_late``), and every lookup of a fill placed after it, as a model without
+the rule would resolve them (``fill_ignored``). The test must pass its own checks and the model's replay
+must report a mismatch each time. In ``make sim`` and ``sim-selftest`` on the commit that added the test, the
+clean replay had 0 mismatches in 1,840 results, 191 of them lookups of a key whose mixed bucket differs from
+both its old and its new one, and the planted replays gave 32 and 226 mismatches.

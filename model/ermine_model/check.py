@@ -147,7 +147,7 @@ class Checker:
                     "plan": self.command, "status": self.status, "result": self.result, "counters": self.counter,
                     "receive": self.receive, "transmit": self.transmit, "quiet": self.quiet_point,
                     "scrub": self.scrub, "aging": self.aging, "write_back": self.write_back, "reset": self.reset,
-                    "link": self.link}
+                    "link": self.link, "fill": self.fill}
         for number, line in enumerate(lines, 1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
@@ -575,6 +575,9 @@ class Checker:
         if written:
             self.scrub_writes.append(command)
 
+    def fill(self, fields, number):
+        self.board.fill(int(fields[1]), (record_value(fields[2]), record_value(fields[3])))
+
     # quiet points, resets and links
     def quiet_point(self, fields, number):
         self.board.drain()
@@ -671,6 +674,8 @@ class Checker:
         output = self.output
         if self.pending is not None and self.pending.batch is not None:
             self.mismatch(f"line {self.pending.number}: no status for {format_command(self.pending.outcome.command)}")
+        if self.model.fill is not None:
+            raise LogError("a hash row write without its fill lines")
         expected = self.board.drain()
         if not any(expected) and not any(self.observed) and not self.framed:
             raise LogError("the log holds no lookup, no result and no frame")

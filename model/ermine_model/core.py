@@ -2,7 +2,7 @@ import heapq
 from dataclasses import dataclass, field, replace
 from typing import NamedTuple
 
-from .hashing import H3, INDEX_BITS, SUB_TABLES, hash_matrices, hash_rows, reset_matrices
+from .hashing import H3, INDEX_BITS, KEY_BITS, SUB_TABLES, hash_matrices, hash_rows, reset_matrices
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN,
                     Descriptor)
@@ -19,6 +19,9 @@ NODES = 1024
 PREFIXES = 1024
 PRECEDENCE_RESET = 0x2A3
 COUNTER_MASK = 0xFFFF
+FILL_CYCLES = 17
+LOW_SLICES = 8
+SLICES = 15
 
 DONE = "done"
 ABSENT = "absent"
@@ -174,6 +177,24 @@ class Outcome:
     data: int = 0
 
 
+@dataclass
+class Fill:
+    old: H3
+    new: H3
+    high: bool
+    cycle: int = 0
+
+    def buckets(self, key):
+        # a slice of the written half reads its new word once the fill has written that word address, two
+        # cycles after reading it, and the hash is linear, so the key splits between the two matrices
+        fresh = 0
+        for index in range(LOW_SLICES, SLICES) if self.high else range(LOW_SLICES):
+            if key >> 4 * index & 0xF < self.cycle - 2:
+                fresh |= 0xF << 4 * index
+        stale = key & ~fresh & ((1 << KEY_BITS) - 1)
+        return tuple(a ^ b for a, b in zip(self.new.buckets(key & fresh), self.old.buckets(stale)))
+
+
 class Result(NamedTuple):
     sequence: int
     tag: int
@@ -233,6 +254,8 @@ class Model:
             RECORD: [[0] * PREFIXES],
         }
         self.hash = H3(matrices if matrices is not None else reset_matrices())
+        self.fill = None
+        self.last_fill = None
         self.precedence = PRECEDENCE_RESET
         self.default_tag = 0
         self.corrected = dict.fromkeys(GROUPS, 0)
@@ -307,7 +330,7 @@ class Model:
 
         # mac
         key = descriptor.key
-        buckets = self.hash.buckets(key)
+        buckets = self.fill.buckets(key) if self.fill is not None else self.hash.buckets(key)
         mac_error = False
         prefix_hit = None
         for sub_table in range(SUB_TABLES):
@@ -430,7 +453,8 @@ class Model:
             rows[command.row] = (rows[command.row] & 0xFFFFFFFF) | (command.value & 0xFFFFFFF) << 32
         else:
             rows[command.row] = (rows[command.row] & ~0xFFFFFFFF) | (command.value & 0xFFFFFFFF)
-        self.hash.load(hash_matrices(rows))
+        old, self.hash = self.hash, H3(hash_matrices(rows))
+        self.last_fill = Fill(old, self.hash, command.high)
         return Outcome(command, DONE, 0)
 
     def error_inject(self, command):

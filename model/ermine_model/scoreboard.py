@@ -1,7 +1,7 @@
 from collections import deque
 
-from .core import (DONE, AgingDelete, HitRead, HitWrite, MacDelete, MacInsert, Model, PrefixDelete, PrefixInsert,
-                   mac_binding, prefix_binding)
+from .core import (DONE, FILL_CYCLES, AgingDelete, HashWrite, HitRead, HitWrite, MacDelete, MacInsert, Model,
+                   PrefixDelete, PrefixInsert, mac_binding, prefix_binding)
 from .hits import CounterError, HitCounters
 from .slots import Gap
 
@@ -110,14 +110,33 @@ class Scoreboard:
         if record is not None:
             for lane in range(LANES):
                 self.advance(lane, record[lane])
+        if self.model.fill is not None and (record is not None or plan is not None):
+            raise OrderError("a command with a record before the fill lines of the last hash row write")
         outcome = self.model.apply(command)
         self.outcomes.append(outcome)
+
+        # lookups keep the old matrix until the fill lines place them
+        if isinstance(outcome.command, HashWrite) and outcome.status == DONE:
+            if self.model.fill is not None:
+                raise OrderError("a hash row write before the fill lines of the one before it")
+            self.model.fill = self.model.last_fill
         self.count(command, outcome, plan)
         if outcome.write_hole and record is None:
             raise HoleError(f"{command} takes a write hole in the model but is logged without one", outcome)
         if not outcome.write_hole and record is not None:
             raise HoleError(f"{command} takes no write hole in the model but is logged with one", outcome)
         return outcome
+
+    def fill(self, cycle, record):
+        # the lookups up to the record that were not issued by the line before have their cycle 1 in this cycle
+        fill = self.model.fill
+        if fill is None or cycle != fill.cycle + 1:
+            raise OrderError(f"fill cycle {cycle} out of order or with no hash row write")
+        fill.cycle = cycle
+        for lane in range(LANES):
+            self.advance(lane, record[lane])
+        if cycle == FILL_CYCLES:
+            self.model.fill = None
 
     def count(self, command, outcome, plan):
         if outcome.status != DONE:

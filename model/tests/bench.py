@@ -2,8 +2,8 @@ import struct
 import zlib
 
 import support  # noqa: F401
-from ermine_model.core import (DONE, AgingDelete, HitRead, HitWrite, MacDelete, MacInsert, Model, PrefixDelete,
-                               PrefixInsert, RegisterRead, WriteBack, mac_binding, prefix_binding)
+from ermine_model.core import (DONE, FILL_CYCLES, AgingDelete, HashWrite, HitRead, HitWrite, MacDelete, MacInsert,
+                               Model, PrefixDelete, PrefixInsert, RegisterRead, WriteBack, mac_binding, prefix_binding)
 from ermine_model.management import encode_command
 from ermine_model.slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, ResultSlot
 from ermine_model.text import format_command
@@ -85,6 +85,8 @@ class Bench:
             self.lines.append(f"command {text}")
         code = CODES[outcome.status]
         self.lines.append(f"status {code} {outcome.holes} {int(outcome.write_hole)} {data:08x}")
+        if isinstance(outcome.command, HashWrite) and outcome.status == DONE:
+            self.lines += [f"fill {cycle} {self.record()}" for cycle in range(1, FILL_CYCLES + 1)]
         return code, data
 
     def transmit(self, frame):

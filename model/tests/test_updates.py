@@ -2,11 +2,11 @@ import random
 import unittest
 
 from support import descriptor
-from ermine_model.core import (ABSENT, DONE, ERROR, FULL, REFUSED, ErrorInject, HashWrite, MacDelete, MacInsert,
-                               Model, PrefixDelete, PrefixInsert, VlanWrite)
+from ermine_model.core import (ABSENT, DONE, ERROR, FILL_CYCLES, FULL, REFUSED, ErrorInject, HashWrite, MacDelete,
+                               MacInsert, Model, PrefixDelete, PrefixInsert, VlanWrite)
 from ermine_model.hashing import hash_rows, preimage, reset_matrices, reset_rows
 from ermine_model.secded import CORRECTED, MAC_CODE
-from ermine_model.slots import Gap, SOURCE_ERROR, SOURCE_MAC
+from ermine_model.slots import Descriptor, Gap, SOURCE_ERROR, SOURCE_MAC
 from ermine_model.scoreboard import OrderError, Scoreboard
 from ermine_model.words import MAC, NODE, RECORD
 
@@ -215,3 +215,51 @@ class ScoreboardTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class HashFillTest(unittest.TestCase):
+    # the stale word of the design review's case: key 0 inserted, deleted with two bits flipped, so bucket 0 of
+    # sub-table 0 holds an uncorrectable word and the table is empty
+    def stale_model(self):
+        model = Model()
+        self.assertEqual(model.apply(MacInsert(0, 0, 0x1111)).status, DONE)
+        model.apply(ErrorInject("mac", (5, 9)))
+        self.assertEqual(model.apply(MacDelete(0, 0)).status, DONE)
+        for row in range(10):
+            model.apply(HashWrite(row, False, 1 << row))
+            model.apply(HashWrite(row, True, 0))
+        return model
+
+    def sources(self, high, value, key):
+        # the source of one lookup of the key whose cycle 1 falls in each cycle of a fill, and after it
+        seen = []
+        for cycle in range(1, FILL_CYCLES + 2):
+            model = self.stale_model()
+            board = Scoreboard(model)
+            board.update(HashWrite(0, high, value))
+            board.accept(0, Descriptor(60, key >> 48, key & (1 << 48) - 1, 0, 0))
+            for step in range(1, FILL_CYCLES + 1):
+                board.fill(step, (0 if step >= cycle else None, None))
+            seen.append(board.drain()[0][0].source)
+        return seen
+
+    def test_lookups_read_each_written_slice_old_or_new(self):
+        # row 0 of hash 0 moves from key bit 0 to key bits 12 and 28 (slices 0, 3 and 7)
+        self.assertEqual(self.sources(False, 0x10001000, 0x1), [0] * 3 + [7] * 15)
+        self.assertEqual(self.sources(False, 0x10001000, 0x1000), [7] * 3 + [0] * 15)
+
+        # old and new bucket agree, but slice 0 reads new and slice 3 old from cycle 4 to 17
+        self.assertEqual(self.sources(False, 0x10001000, 0xF001), [0] * 3 + [7] * 14 + [0])
+        self.assertEqual(self.sources(False, 0x10001000, 0x1000F000), [7] * 3 + [0] * 14 + [7])
+
+        # high half: key bits 44 and 56 join key bit 0
+        self.assertEqual(self.sources(True, 0x1001000, 0xF00000000001 | 0x1 << 56),
+                         [0] * 3 + [7] * 14 + [0])
+
+    def test_fill_lines_are_required(self):
+        board = Scoreboard(self.stale_model())
+        board.update(HashWrite(0, False, 1))
+        with self.assertRaises(OrderError):
+            board.update(HashWrite(1, False, 2))
+        with self.assertRaises(OrderError):
+            board.fill(2, (None, None))

@@ -705,6 +705,23 @@ module ermine_tb;
         end
 `endif
 
+  // Every cycle of a hash row fill has a line with the record of the lookups whose cycle 1 falls in it or
+  // earlier. The lines wait until the write's own line is logged, which may come after the fill.
+  localparam int FILL_CYCLES = 17;
+  int    fill_cycle = 0;
+  string fill_record [$];
+  string fill_lines [$];
+  int    hash_writes_logged = 0;
+  int    fills_logged = 0;
+
+  task automatic log_fills();
+    while (fill_lines.size() != 0 && fills_logged < hash_writes_logged) begin
+      log_event(fill_lines.pop_front());
+      fills_logged++;
+      record_logged();
+    end
+  endtask
+
   // Commands into the core and their results, in command order. A command that the update engine carries
   // out has its engine status before its result, and the management core runs its own commands only once
   // every earlier one has its status, so the results pair with the commands in order.
@@ -749,6 +766,10 @@ module ermine_tb;
               log_event({"command ", raw_text(raw)});
             log_event($sformatf("status %0d %0d %0d %08h", dut.core.management_result.status, engine_holes[0],
                                 engine_write_hole[0], dut.core.management_result.data));
+            if (raw[95:72] >= 24'h07_1000 && raw[95:72] < 24'h07_10f0 && dut.core.management_result.status == 8'd0) begin
+              hash_writes_logged++;
+              log_fills();
+            end
             if (dut.core.management_result.status != engine_code[0])
               tb_error($sformatf("result status %0d for engine status %0d of %h", dut.core.management_result.status,
                                  engine_code[0], raw));
@@ -839,6 +860,41 @@ module ermine_tb;
         log_event($sformatf("hole %s write_back mac %0h", record, dut.core.updates.scrub_slot));
         record_logged();
       end
+    end
+  end
+`endif
+
+`ifndef NETLIST
+  always @(posedge dut.core_clock) begin
+    string lines;
+    if (dut.core_reset === 1'b1) begin
+      fill_cycle = 0;
+      fill_record.delete();
+      fill_lines.delete();
+      hash_writes_logged = 0;
+      fills_logged = 0;
+    end else begin
+      if (fill_cycle > 0) begin
+        if (dut.core.updates.hash_filling !== 1'b1)
+          tb_error($sformatf("hash fill ended in its cycle %0d", fill_cycle));
+        fill_record.push_back(engine_record(dut.core.issued, dut.core.last_sequence));
+        if (fill_cycle == FILL_CYCLES) begin
+          lines = "";
+          for (int j = 0; j < FILL_CYCLES; j++) begin
+            // planted: records one cycle late, or every lookup of the fill placed after it
+            int taken;
+            taken = plant("fill_ignored") ? 0 : plant("fill_late") && j < FILL_CYCLES - 1 ? j + 1 : j;
+            lines = {lines, j == 0 ? "" : "\n", $sformatf("fill %0d %s", j + 1, fill_record[taken])};
+          end
+          fill_lines.push_back(lines);
+          fill_record.delete();
+          fill_cycle = 0;
+          log_fills();
+        end else
+          fill_cycle++;
+      end
+      if (dut.core.hash_write === 1'b1)
+        fill_cycle = 1;
     end
   end
 `endif
@@ -1524,6 +1580,8 @@ module ermine_tb;
       return 26;
     if (name == "loaded_recovery_b")
       return 27;
+    if (name == "hash_fill_lookups")
+      return 28;
     return 0;
   endfunction
 
@@ -1698,6 +1756,12 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 27);
     loaded_recovery("loaded_recovery_b", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 28);
+    hash_fill_lookups();
     test_id = 0;
   end
 

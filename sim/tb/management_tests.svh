@@ -428,6 +428,104 @@
     end_test();
   endtask
 
+  // Keys of each pass, whose bucket in hash 0 is 0 under the old rows, the new rows or a mix of the two.
+  // In the low half key bit 0 gives way to key bits 12 and 28, and in the high half key bits 44 and 56 join it.
+  function automatic descriptor_t fill_key(input int pass, input int index);
+    logic [59:0] keys [8] = '{60'h000_0000_0000_0001, 60'h000_0000_0000_1000, 60'h000_0000_0000_f001,
+                              60'h000_0000_1000_f000, 60'h000_1000_0000_0001, 60'h000_1000_0000_0000,
+                              60'h100_f000_0000_0001, 60'h100_f000_0000_0000};
+    logic [59:0] key;
+    key = keys[4 * pass + index];
+    return lookup_key(6'd50, key[59:48], key[47:0], 32'hc0a8_0102 + 32'(4 * pass + index));
+  endfunction
+
+  // The design review's row fill case (DR-22). Key 0 is inserted and deleted with two bits flipped, which
+  // leaves an uncorrectable word in bucket 0 of sub-table 0 way 0 of an empty table. Rows 0 to 9 make hash 0
+  // the key bits 9 to 0, and then row 0 is written back and forth, its low half in the first pass and its high
+  // half in the second, while both lanes look up keys at full rate. Each key's bucket is 0 under the old
+  // matrix, the new one, or only while some slices of the written half read new words and others old ones.
+  task automatic hash_fill_lookups();
+    localparam int WRITES = 12;
+    bit ok;
+    logic [31:0] value;
+    logic [31:0] uncorrectable;
+    logic [15:0] address;
+    logic [31:0] row_value [2];
+    descriptor_t stale_key, control_key;
+    start_test("hash_fill_lookups");
+    pause_traffic();
+    stale_key = lookup_key(6'd50, 12'h000, 48'h0000_0000_0000, 32'hc0a8_0100);
+    control_key = lookup_key(6'd50, 12'h000, 48'h0000_0000_0002, 32'hc0a8_0101);
+
+    cpu.clear();
+    expect_write("DEFAULT_TAG", DEFAULT_TAG, 32'h0000_0d22, STATUS_DONE);
+    cpu.add_mac_insert(12'h000, 48'h0, 16'h2222);
+    expect_last("insert key 0", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm MAC twice", ERROR_INJECT, 32'h8089_0501, STATUS_DONE);
+    cpu.add_mac_delete(12'h000, 48'h0);
+    expect_last("delete key 0", STATUS_DONE, 32'h0, 32'h0);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    for (int r = 0; r < 10; r++) begin
+      expect_write($sformatf("HASH_LOW %0d", r), HASH_LOW + 16'(8 * r), 32'd1 << r, STATUS_DONE);
+      expect_write($sformatf("HASH_HIGH %0d", r), HASH_LOW + 16'(8 * r + 4), 32'h0, STATUS_DONE);
+    end
+    run_checks(ok);
+    read_one(ECC_COUNT + 16'd16, value);
+    uncorrectable = value >> 16;
+
+    side_a.rate_permille = 1000;
+    side_b.rate_permille = 1000;
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    log_lookups(1'b1);
+    for (int pass = 0; pass < 2; pass++) begin
+      address = HASH_LOW + 16'(4 * pass);
+      row_value[0] = pass == 0 ? 32'h0000_0001 : 32'h0000_0000;
+      row_value[1] = pass == 0 ? 32'h1000_1000 : 32'h0100_1000;
+      side_a.key_pool = '{stale_key, control_key};
+      for (int k = 0; k < 4; k++)
+        side_a.key_pool.push_back(fill_key(pass, k));
+      side_b.key_pool = side_a.key_pool;
+      side_a.clear_expected();
+      side_b.clear_expected();
+      side_a.expect_tag(stale_key, 16'h0d22, 3'd7);
+      side_a.expect_tag(control_key, 16'h0d22, 3'd0);
+      side_b.expect_tag(stale_key, 16'h0d22, 3'd7);
+      side_b.expect_tag(control_key, 16'h0d22, 3'd0);
+
+      // the batch goes out as soon as the lanes run, so that few lookups are logged before the first fill
+      resume_traffic();
+      cpu.clear();
+      for (int w = 0; w < WRITES; w++)
+        expect_write($sformatf("%s 0 write %0d", pass == 0 ? "HASH_LOW" : "HASH_HIGH", w), address,
+                     row_value[(w + 1) % 2], STATUS_DONE);
+      expect_read("row 0 after the writes", address, row_value[0]);
+      run_checks(ok);
+      #1000;
+      pause_traffic();
+
+      read_one(ECC_COUNT + 16'd16, value);
+      if (value[31:16] <= 16'(uncorrectable) || value[15:0] != 16'h0)
+        tb_error($sformatf("ECC_COUNT 1 reads %h after pass %0d, uncorrectable count was %0d", value, pass,
+                           uncorrectable));
+      uncorrectable = value >> 16;
+      read_one(ECC_ADDRESS + 16'd16, value);
+      if (value != 32'h8000_0000)
+        tb_error($sformatf("ECC_ADDRESS 1 reads %h, expected the stale word at 0", value));
+      if (side_a.expected_checked == 0 || side_b.expected_checked == 0)
+        tb_error("no lookup of the stale or the control key was compared");
+    end
+
+    side_a.rate_permille = 952;
+    side_b.rate_permille = 952;
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    close_log();
+    end_test();
+  endtask
+
   // MDIO accesses against the PHY model, whose own checks cover the MDC period and the set-up and hold of
   // MDIO, then a PHY reset pulse through PHY_CONTROL
   task automatic mdio_access(input logic [31:0] command, output logic [31:0] data);
