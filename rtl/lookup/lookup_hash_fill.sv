@@ -55,7 +55,7 @@ module lookup_hash_fill
   end
 
   // the row's cell in word read_address of every table: the row's bit takes the new parity, and the other
-  // three rows keep what lane a's copy holds
+  // three rows keep what the planner's copy holds
   logic [HASH_SLICES-1:0][3:0] cell_word;
   logic [HASH_SLICES-1:0]      new_parity;
 
