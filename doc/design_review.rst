@@ -165,7 +165,10 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
        cases ``insert_same_bucket`` and ``reinsert_same_key`` in ``tests/cases/update_protocol``, which pass on
        the update engine (``make update-protocol``), and the testbench ``storm``. The engine serializes the
        MAC plans and the scrub reads of each table, so no MAC plan or write-back needs a forwarded word; the
-       case ``write_back_after_insert`` passes for that reason, not by reproducing its interleaving
+       case ``write_back_after_insert`` passes for that reason, not by reproducing its interleaving. For trie
+       and record write-backs, ``scrub.m`` (``naive-trie-write-back``, ``naive-record-write-back``,
+       ``scrub-beside-plan`` fail) and the cases ``trie_write_back_after_insert``,
+       ``record_write_back_after_insert`` and ``scrub_beside_prefix_plan``
    * - DR-19 The switch chip could not report its result receiver's alignment
      - Holds for the plan, whose descriptor slot has no field for it. After a transmit reset the image
        cannot tell whether the switch chip's result receiver has realigned, and if it has not, every
@@ -190,7 +193,8 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - Murphi ``model-naive`` (``naive-aging`` and ``naive-count-forward`` fail, ``make model`` passes,
        ``runs/update-protocol-models``), cases ``aging_after_renew`` and ``aging_after_move`` in
        ``make update-protocol`` (an engine without the cancel fails four checks), testbench ``storm`` (every
-       aging decision replayed by the model)
+       aging decision replayed by the model). For prefixes, ``scrub.m`` (``naive-prefix-aging`` and
+       ``naive-aging-order`` fail) and the cases ``prefix_aging_after_hit`` and ``prefix_aging_after_renew``
    * - DR-22 A row fill hashed lane A's lookups with the fill's address
      - Insert VLAN 0 and MAC 0 (bucket 0 under any matrix), inject a two-bit error into its word, delete it,
        then write ``HASH_LOW`` while both lanes look up another key in every cycle. The lane A lookup whose

@@ -325,10 +325,22 @@ free, the CPU must not depend on it.
 | CPU delete or hit count command    | The command waits for the aging delete's decision. If the aging delete |
 | and aging delete of one key        | wrote, the command finds no binding and gets status 1.                 |
 +------------------------------------+------------------------------------------------------------------------+
+| CPU insert, delete or hit count of | With prefix aging on (``AGING_PERIOD`` bit 16), a scrub read of the    |
+| a prefix and its aging delete      | prefix's record holds every CPU command in the command FIFO until the  |
+|                                    | read has returned and its aging delete has entered the engine, so the  |
+|                                    | aging delete comes first. It is cancelled by a hit since the scrub     |
+|                                    | read. If it writes, an insert behind it inserts the prefix again, and  |
+|                                    | a delete or hit count gets status 1. The report can reach the CPU      |
+|                                    | before or after the command's answer.                                  |
++------------------------------------+------------------------------------------------------------------------+
+| prefix or VLAN update and a scrub  | A trie, record or VLAN write-back is decided from its scrub read and   |
+| write-back of the same word        | comes before every command that reached the FIFO after that read, so a |
+|                                    | later update overwrites it and no update is ever undone.               |
++------------------------------------+------------------------------------------------------------------------+
 | register write executed by the     | The write takes effect in the cycle it is executed and needs no hole.  |
 | register bus while a hole is in    | No register that a lookup reads is written this way, so the hole and   |
 | the lanes                          | the lookups around it are not affected. A write of ``AGING_PERIOD``    |
-|                                    | applies from the next scrub decision.                                  |
+|                                    | applies from the next scrub decision, its bit 16 included.             |
 +------------------------------------+------------------------------------------------------------------------+
 | ``DEFAULT_TAG`` or ``PRECEDENCE``  | Lookups issued before the write hole use the old value, and lookups    |
 | write and lookups                  | issued after it use the new one (lane chapter).                        |

@@ -330,7 +330,8 @@ Errors and counters
 -------------------
 
 Corrected data is used as if it had been read clean, and the stored word is not changed by a lookup. The
-scrubber writes corrected MAC words back, and trie nodes, prefix records and VLAN entries are not scrubbed.
+scrubber reads every word of the VLAN, MAC, trie and prefix record tables once per aging period and writes
+corrected words back (update engine chapter).
 Each table number ``t`` (0 VLAN, 1 MAC, 2 trie, 3 prefix records) has a corrected and an uncorrectable count
 in ``ECC_COUNT``. Every word that a lookup uses adds one to the
 count of its status, so a lookup can add up to 12 to the MAC counts and up to 33 to the trie counts. The
@@ -424,8 +425,9 @@ the same rules: 8 bits that stop at 255, issue order with the updates, one after
 prefix (also a tag rewrite), zero after its delete and the byte of a hit count write of kind 1. The prefix of a
 hit count command of kind 1 is given as in a prefix delete, and it is held when its own node at its length has
 a valid prefix. A hit count read of kind 1 is planned only after every earlier prefix update has been written,
-so the counts it reads at its planning hole include the effect of every earlier command. The prefix records
-are not scrubbed, so their counts serve the hit count commands only and no prefix is aged.
+so the counts it reads at its planning hole include the effect of every earlier command. While prefix aging is
+on (``AGING_PERIOD`` bit 16), a scrub read of a record reads its counts and sets them to zero, and the
+prefixes are aged by them as the bindings are. While it is off, the scrubber leaves them as they are.
 
 MAC insert
 ~~~~~~~~~~

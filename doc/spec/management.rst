@@ -137,8 +137,9 @@ Offset  Bytes  Answer field
 An answer goes to the source address of the request, from the request's destination address. The image
 has no MAC address of its own, so the CPU must send its requests to a unicast address.
 
-Report frames (kind 2) carry the bindings deleted by aging, written as MAC delete commands. In place of the
-frame sequence they carry a 16-bit report number of their own, so that the CPU can see a lost report.
+Report frames (kind 2) carry the bindings and prefixes deleted by aging, each written as the delete command
+that would have removed it. In place of the frame sequence they carry a 16-bit report number of their own, so
+that the CPU can see a lost report.
 
 ======  =====  =======================================================================================
 Offset  Bytes  Report field
@@ -146,7 +147,8 @@ Offset  Bytes  Report field
 0       2      report number, 0 for the first report frame after a core reset
 2       1      kind, 2 for a report
 3       1      delete count, 1 to 16
-4       12 n   MAC delete commands (opcode 0x02, VLAN, MAC, three zero bytes)
+4       12 n   delete commands, in the order of the aging deletes: a MAC delete (opcode 0x02, VLAN,
+               MAC, three zero bytes) or a prefix delete (opcode 0x04, length, prefix, six zero bytes)
 ======  =====  =======================================================================================
 
 A report frame goes to the source address of the latest request accepted since the core reset, from that
@@ -355,6 +357,9 @@ index). The reset values are those after a power-up.
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0010       | AGING_PERIOD    | 15:0  | seconds without a hit before a binding is    | 300      | RW     |
 |              |                 |       | deleted, 0 disables aging                    |          |        |
++--------------+-----------------+-------+----------------------------------------------+----------+--------+
+| 0x0010       | AGING_PERIOD    | 16    | prefix aging, 1 ages the prefixes by the     | 0        | RW     |
+|              |                 |       | same period                                  |          |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0014       | TABLE_STATE     | 13:0  | MAC bindings held                            | 0        | RO     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+

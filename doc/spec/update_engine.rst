@@ -50,12 +50,15 @@ Port                        Direction  Use
 ``hash_fill``               in         write port of the hash tables, for the MAC planner's copy
 ``second_pulse``            in         one cycle in every second
 ``aging_period``            in         ``AGING_PERIOD`` in seconds, 0 stops aging deletes
+``prefix_aging``            in         ``AGING_PERIOD`` bit 16, prefixes are aged while it is high
 ``aging_enable``            in         both sides aligned, scrub reads stop while it is low
-``report_valid``,           out        an aging delete that wrote its binding, held until ``report_ready``
-``report``                             (``aging_report_t``: VLAN and MAC)
+``report_valid``,           out        an aging delete that wrote its binding or prefix, held until
+                                       ``report_ready``
+``report``                             (``aging_report_t``: ``prefix``, VLAN and MAC)
 ``report_ready``            in         the report is taken
-``scrub_select``,           in         test input: the next scrub read takes this slot (RAM in bits 13:10,
-``scrub_select_slot``                  bucket in 9:0) and spends no budget, tied low in the image
+``scrub_select``,           in         test input: the next scrub read takes this word (format of the
+``scrub_select_word``                  sweep pointer, Aging and scrubbing) and spends no budget, tied low
+                                       in the image
 hole ports                  out/in     the hole inputs and reads of the lane chapter, same names, the hit
                                        counter ports included
 ==========================  =========  ======================================================================
@@ -77,8 +80,9 @@ hash row write      9       row in ``vlan[4:0]``, ``HASH_HIGH`` in ``flag``, val
 error injection     10      the ``ERROR_INJECT`` value in ``mac[31:0]``, armed when bit 31 is set
 hit count read      11      kind in ``flag`` (0 MAC, 1 prefix), key as in the MAC or the prefix delete
 hit count write     12      as the read, the byte for both lanes in ``tag[7:0]``
-write-back          13      the scrubber's, slot in ``mac[13:0]``, refused from the FIFO
-aging delete        14      the scrubber's, key as in the MAC delete, refused from the FIFO
+write-back          13      the scrubber's (Aging and scrubbing), refused from the FIFO
+aging delete        14      the scrubber's, kind in ``flag``, key as in the MAC or the prefix delete,
+                            refused from the FIFO
 ==================  ======  ==========================================================================
 
 The status code follows the management chapter: 0 done, 1 not found, 2 table full, 3 refused (a port above
@@ -232,8 +236,9 @@ gives 9 + 20 + 10 + 2 x 103 = 245 cycles after the cycle in which the command is
 
 The scrubber leaves these figures as they were. A scrub hole is taken only while the engine holds no plan and
 no entry, so it can only take the hole slot just before a command enters, which the wait for the next hole slot
-already covers. The scrubber's aging deletes and write-backs enter the plan slots as MAC commands and are timed
-like a MAC delete, and a CPU command that enters behind one counts it among the plans ahead.
+already covers. The scrubber's aging deletes and write-backs enter the plan slots as MAC, trie or write
+commands and are timed like a command of their class, and a CPU command that enters behind one counts it among
+the plans ahead. The proof leaves the class and the ordered flag of every command free, so it covers them.
 
 The longest case found is a command behind another of its own table that needs as long, with two entries in
 the queue when it leaves the FIFO. For two MAC inserts that both relocate, the entries take their holes by
@@ -282,10 +287,12 @@ of it. Back to back, after four prefix inserts, 64 of them took 4,874 cycles, 76
 affected, but a CPU that sends full batches of them back to back will find the FIFO still busy with part of the
 previous batch.
 
-The scrubber adds at most one command to these waits. Its command enters only while the FIFO is empty, so a
-batch can find one aging delete or write-back ahead of it, which is served like a MAC delete in 21 cycles:
-64 x 21 + 246 = 1,590 cycles (21.2 us) for a batch of MAC updates. A scrub hole is taken only while the engine
-is empty and delays no update. The scrubber itself waits for an empty engine, so under a storm that never lets
+The scrubber adds at most one command to these waits. A MAC aging delete or write-back enters only while the
+FIFO is empty, so a batch can find one ahead of it, which is served like a MAC delete in 21 cycles:
+64 x 21 + 246 = 1,590 cycles (21.2 us) for a batch of MAC updates. A batch that arrives during a VLAN, trie or
+record scrub read waits in the FIFO for the read's return, at most 75 cycles, and then finds the raised
+command ahead of it in the plan slots, where the visibility bound of its first command counts it. A scrub hole is taken only while the engine is empty and delays no update that has
+left the FIFO. The scrubber itself waits for an empty engine, so under a storm that never lets
 the FIFO run empty its sweep stops until the storm ends.
 
 A storm of prefix updates alone is kept up with. Served back to back, 600 prefix inserts and deletes took
@@ -371,26 +378,82 @@ and after these cuts.
 Aging and scrubbing
 -------------------
 
-The scrubber reads one MAC slot in each scrub hole, with both lanes' hit counters of that slot, and clears those
-counters in the same hole. Its pointer takes buckets 0 to 1,023 of RAM 0, then of RAM 1, and so on to RAM 11,
-and starts again. Every ``second_pulse`` while ``aging_enable`` is high adds 12,288 to a budget of 17 bits,
-which stops at its top, and every read that the pointer chooses spends ``AGING_PERIOD``, or 300 when
-``AGING_PERIOD`` is 0. The scrubber asks for a hole while the budget covers a read, so the table is swept once
-per aging period, in a burst of 12,288 / ``AGING_PERIOD`` reads after each second. At the reset period of 300 s
-the burst is 41 reads, and at a period of 1 s it is 12,288 reads, which take at least 1.6 ms of holes.
+The scrubber reads one table word in each scrub hole. Its pointer sweeps every SECDED-protected word in this
+order, and starts again:
 
-When the reads return, in cycle 9 of the scrub hole, the scrubber raises:
+=====================  ========  ===================================================================
+Table                  Words     Order
+=====================  ========  ===================================================================
+MAC                    12,288    buckets 0 to 1,023 of RAM 0, then of RAM 1, and so on to RAM 11
+VLAN                   4,096     VLAN 0 to 4,095
+trie                   24,575    depth 0 to 32, at each depth its words from index 0 (``2^d`` words
+                                 below depth 10, 1,024 from depth 10)
+prefix records         1,024     prefix id 0 to 1,023
+sweep                  41,983
+=====================  ========  ===================================================================
 
-* an aging delete of the binding, if the word is readable, holds a valid binding, both counters are zero and
-  ``AGING_PERIOD`` is not 0;
+The port table has no check bits and is not read. A word is named by the pointer as a table ``t`` (as in
+``ECC_COUNT``: 0 VLAN, 1 MAC, 2 trie, 3 prefix records) in bits 21:20, a depth in bits 19:14 and an index in
+bits 13:0 (for the MAC table the RAM in 13:10 and the bucket in 9:0), which is also the format of
+``scrub_select_word``.
+
+Every ``second_pulse`` while ``aging_enable`` is high adds 41,983 to a budget of 17 bits, which stops at its
+top, and every read that the pointer chooses spends ``AGING_PERIOD``, or 300 when ``AGING_PERIOD`` is 0. The
+scrubber asks for a hole while the budget covers a read, so every word is read once per aging period, in a
+burst of 41,983 / ``AGING_PERIOD`` reads after each second. At the reset period of 300 s the burst is 140
+reads. At a period of 1 s it is 41,983 reads, of which the 12,288 MAC reads take at least 10 cycles each and
+the others at least 75 (below), about 2.4 million cycles or 32 ms of every second. The sweep therefore fits
+every period that ``AGING_PERIOD`` can hold, and the scrubber never needs more than 42,000 of the 0.5 million
+scrub holes a second that the budgets chapter sets aside.
+
+The scrub hole reads its word at that table's stage on port A:
+
+==============  ====================================================  ======================================
+Table           Read                                                  Returned to the scrubber
+==============  ====================================================  ======================================
+MAC             the slot's bucket, both lanes' counters of the slot   cycle 9
+VLAN            the VLAN in the hole key                              cycle 74
+trie            depth ``d`` at the index, selected by the trie unit   taken in cycle 2d + 4, used in cycle 74
+                as in a write hole but with no word written
+prefix record   the record at cycle 67, and both lanes' counters at   cycle 74
+                cycle 68 while prefix aging is on
+==============  ====================================================  ======================================
+
+A scrub read clears the counters it reads, the MAC slot's always and the record's only while prefix aging is
+on. A trie or record scrub hole takes the trie unit's record and counter path and the node selects of its
+write path, so it is asked for only when at least 74 cycles have passed since the last trie write hole or trie
+scrub hole, and the trie unit writes no word in it.
+
+When the read is returned, the scrubber raises:
+
+* an aging delete of the binding, if the word is a MAC slot, readable, holds a valid binding, both counters
+  are zero and ``AGING_PERIOD`` is not 0;
+* an aging delete of the prefix, if the word is a prefix record, readable and valid, both counters are zero,
+  ``AGING_PERIOD`` is not 0 and its bit 16 (prefix aging) is set;
 * otherwise a write-back, if the word was corrected;
 * otherwise nothing.
 
-A binding is therefore deleted by the first scrub read that finds both counters clear, one sweep after the read
-that cleared them, so it has been idle for between one and two aging periods.
+A binding or prefix is therefore deleted by the first scrub read that finds both counters clear, one sweep
+after the read that cleared them, so it has been idle for between one and two aging periods.
 
-The raised command is offered to the plan slots as a MAC command (opcodes 14 and 13) and enters only when the
-FIFO is empty, behind every CPU command that was waiting. It takes its own planning hole:
+The raised command is offered to the plan slots with the opcodes 14 and 13 and these fields:
+
+=========================  ==============  ==========================================================
+Raised command             Class           Fields
+=========================  ==============  ==========================================================
+MAC aging delete           MAC             ``flag`` 0, key as in the MAC delete
+prefix aging delete        trie, ordered   ``flag`` 1, prefix as in the prefix delete
+MAC write-back             MAC             table 1 in ``mac[47:46]``, slot in ``mac[13:0]``
+VLAN write-back            write           table 0, ``vlan``, valid in ``flag``, ``tag``, as a VLAN
+                                           write
+trie write-back            trie            table 2, depth in ``vlan[5:0]``, index in ``tag[9:0]``,
+                                           corrected data in ``mac[32:0]``
+record write-back          trie            table 3, prefix id in ``tag[9:0]``, corrected data in
+                                           ``mac[17:0]``
+=========================  ==============  ==========================================================
+
+A MAC command enters only when the FIFO is empty, behind every CPU command that was waiting, and takes its
+own planning hole:
 
 * The aging delete reads the key's candidate buckets and their counters. It writes when the key is held and
   both counters of its slot are zero, and is cancelled otherwise, without a hole. A CPU insert of the key that
@@ -403,16 +466,48 @@ FIFO is empty, behind every CPU command that was waiting. It takes its own plann
   scrub read) or uncorrectable. Because the write-back reads the slot again, this engine needs no forwarding
   for it, at the cost of one more hole than the updates chapter counts.
 
-Neither has a status. Both take an armed ``ERROR_INJECT`` of the MAC table like any other MAC word written.
+A command raised by a VLAN, trie or record scrub read is placed first in update order instead. No command
+leaves the FIFO from the scrub hole until that read has returned and raised nothing, or until its raised
+command has entered the plan slots, which it does ahead of every waiting CPU command. The engine held no plan
+or entry at the scrub hole, so no update of any table lies between the read and the raised command:
+
+* The prefix aging delete is planned as a prefix delete of its prefix, which the engine keeps per prefix id
+  (below), and is marked ordered. Its planning hole walks the prefix and reads the record's counters, as a
+  prefix hit count read does. It writes as a prefix delete when the prefix is held and both counters are
+  zero, and is cancelled otherwise. A hit after the scrub read sets a counter and cancels it. A CPU insert of
+  the prefix is applied after it, as a new prefix.
+* The VLAN write-back is a VLAN write of the corrected entry and takes one write hole.
+* The trie and record write-backs take a planning hole, which the schedule gives every trie plan, and are
+  decided at the trie outcome, 75 cycles later, from the data of the scrub read. They write always. The trie
+  unit writes the node at its depth's stage, with its own check bits, or the record in cycle 67 without its
+  counters. The decision replaces neither the update that the trie unit lays over later walks nor its free
+  lists, because the data of the word does not change.
+
+None of these has a status. A MAC write-back or aging delete takes an armed ``ERROR_INJECT`` of the MAC table
+like any other MAC word written, and a prefix aging delete takes one of the trie or the records as a prefix
+delete does. VLAN, trie and record write-backs take none, and an armed injection waits for the next word that
+a command writes. A node written with two flipped bits would otherwise have to be laid over the later walks
+as uncorrectable.
+
+The engine keeps the prefix of every prefix id in a memory of 1,024 words of 38 bits (``prefix_key``, length
+and masked address), written at the decision of every prefix insert that takes a new id. A record that reads
+valid belongs to the prefix most recently inserted with its id, because an id is taken only when it is free,
+so the memory gives the aging delete its prefix without a walk. An aging delete of a prefix is reported as a
+prefix delete (management chapter, report frames), with ``report.prefix`` set, the length in
+``report.vlan[5:0]`` and the address in ``report.mac[31:0]``.
 
 A scrub hole is taken only while the engine holds no plan and no entry, so no plan or unwritten entry of any
 table is pending at a scrub read, and the scrubber asks for no hole while a raised command or a report is
-waiting. Between a scrub read and the decision of what it raised, only CPU commands can be planned, and each of
-them is written before the raised command's own planning hole by the MAC serialization. A report waits in its
-register until ``report_ready``, and the scrubber reads nothing meanwhile, so no report is lost. While
-``aging_enable`` is low the scrubber neither reads nor adds to its budget, so a binding seen only on a side that
-is down is not aged during the outage (DR-10). With ``AGING_PERIOD`` 0 the sweep goes on at the 300 s pace for
-write-backs and raises no aging delete.
+waiting. For a MAC scrub read, only CPU commands can be planned between the read and the decision of what it
+raised, and each of them is written before the raised command's own planning hole by the MAC serialization.
+For the other tables none can. A report waits in its register until ``report_ready``, and the scrubber reads
+nothing meanwhile, so no report is lost. While ``aging_enable`` is low the scrubber neither reads nor adds to
+its budget, so a binding or prefix seen only on a side that is down is not aged during the outage (DR-10).
+With ``AGING_PERIOD`` 0 the sweep goes on at the 300 s pace for write-backs and raises no aging delete.
+
+The hold on the FIFO lies before the FIFO exit, where the visibility bound starts, so the bound does not
+change. A command that reaches the FIFO while a VLAN, trie or record scrub read is under way waits there for
+at most 75 cycles, until the read has returned and its raised command, if any, has entered ahead of it.
 
 The engine carries out the hit count rules of the lookup chapter with the counter inputs of each hole (lane
 chapter), taken from the decided entry in the hole's issue cycle:
@@ -424,19 +519,21 @@ MAC insert                  write 1 in the slot written
 MAC insert with a move      copy from the resident's old slot into its new one, write 1 in the old one
 MAC delete, aging delete    write 0
 hit count write             write the byte
-scrub read                  write 0 in the slot read, after the read
+MAC scrub read              write 0 in the slot read, after the read
 planning hole               none, the 12 candidate slots are read
 prefix insert               write 1 in the record's counters, in cycle 72 of the write hole
-prefix delete               write 0 in the record's counters
+prefix delete, prefix       write 0 in the record's counters
+aging delete
 prefix hit count write      write the byte in the record's counters
+record scrub read           write 0 in the record's counters in cycle 72, after the read in 68, while prefix
+                            aging is on, and none otherwise
+trie or record write-back   none
 prefix planning hole        none, the counters of the prefix's record are read when it is held
 ==========================  ===================================================================================
 
 The record's counters are addressed from registers that the trie unit loads with the record word in cycle 66 of
 the write hole and moves along a shift register to the change in cycle 72, because the next trie decision may
-replace the entry registers from cycle 67 and the write timer starts again at the next trie write hole. The trie
-nodes, the prefix records and the VLAN table are not scrubbed, so a corrected error in them stays until the word
-is written again, and no prefix is aged.
+replace the entry registers from cycle 67 and the write timer starts again at the next trie write hole.
 
 Verification
 ------------

@@ -25,7 +25,8 @@ Hole                Use
 planning            reads the words a plan needs (the three candidate buckets, or the trie path)
 relocation          reads the other buckets of the residents when all 12 candidate ways are taken
 write               writes every word of one decided update
-scrub               reads one table word for the scrubber, with the hit counters of a MAC slot
+scrub               reads one table word for the scrubber, with the hit counters of a MAC slot or a
+                    prefix record
 ==================  ==================================================================================
 
 In a cycle that may take a hole, the engine takes the write hole of the oldest entry, else the next
@@ -33,8 +34,9 @@ relocation hole of the oldest plan, else the planning hole of the oldest plan st
 hole is taken only when no update hole is due. The scrubber's updates add to the hole counts of the lookup
 chapter: a scrub read takes one hole, a write-back one write hole (its reads were the scrub read), and an
 aging delete a planning hole and, if it is not cancelled, a write hole. The update engine takes a scrub hole
-only while it holds no plan or entry, and its write-back reads the slot again in a planning hole of its own
-(update engine chapter).
+only while it holds no plan or entry. Its MAC write-back reads the slot again in a planning hole of its own,
+and its trie and record write-backs take a planning hole that reads nothing they use, so each of these costs
+one hole more (update engine chapter).
 
 Plans and entries
 -----------------
@@ -76,7 +78,16 @@ update, keeping it until the next prefix update that writes nodes is decided. Th
 ordered in the same way: a scrub hole of a table is issued only when no plan or unwritten entry of that table
 is pending, and no later command of that table is planned until the write-back or aging delete that the
 scrub read raised has been decided. Without that, a write-back restores a slot that an insert planned after
-the scrub read has written (``write_back_after_insert`` below).
+the scrub read has written (``write_back_after_insert`` below), and a trie write-back restores a node that a
+prefix insert has since pointed at a new child (``trie_write_back_after_insert``).
+
+A command raised by a scrub read of the VLAN table, the trie or the prefix records is therefore placed first
+in update order. No command leaves the command FIFO from the scrub hole until the raised command has entered
+the plan slots, or until the read has returned and raised nothing, and the raised command enters ahead of
+every CPU command that waits. Because the scrub hole found no plan or entry, the raised command is the first
+update of every table after the scrub read, and it is decided from that read. A later prefix plan may read
+while a trie write-back is pending without taking it from the tracker, because the write-back changes the
+check bits of a word and not its data.
 
 Relocation and table full
 -------------------------
@@ -128,6 +139,18 @@ is absent or any of its counters is set after forwarding. An insert or a hit of 
 therefore cancels it. A hit counted after the aging delete's planning hole does not, since the binding was
 idle for a whole aging period up to that read. Only an aging delete that writes is reported to the CPU.
 
+Prefixes are aged in the same way while prefix aging is on (management chapter, ``AGING_PERIOD``). A scrub
+read of a prefix record reads both lanes' counters of the record and clears them. When the record is readable
+and valid and both counters are clear, the scrub read raises an aging delete of the prefix that holds the
+record's id. That delete is planned like a prefix delete and reads the record's counters in its planning
+hole, as a prefix hit count read does, and it is cancelled when the prefix is not held, a node on its path is
+uncorrectable, or a counter is set. A hit after the scrub read therefore cancels it. An insert of the prefix
+cannot come between the scrub read and the aging delete, because the aging delete is placed first in update
+order. Such an insert is applied after the aging delete and restarts the prefix as a new one, as a MAC insert
+does after an aging delete that has entered. While prefix aging is off, a scrub read of a record neither
+reads nor clears its counters, so the counts of the prefix hit count commands run on until the CPU writes
+them.
+
 A hit report carries the slot and the lane's sequence number. If a retained entry whose write hole issued
 after that lookup has rewritten the slot, the tracker moves the report to the resident's new slot when the
 entry moved it, and drops the report when the entry deleted or replaced the binding. Hit counts therefore
@@ -158,6 +181,12 @@ cancelled when a forwarded entry writes the same slot, because that slot then ho
 check bits. Otherwise its write hole writes the corrected word. A write-back that reads its slot again in a
 planning hole of its own, after every earlier update of the table has been written, needs no forwarding. It
 writes the word as that read corrected it, and is cancelled when the word reads clean or uncorrectable.
+
+A write-back of a VLAN entry, a trie node or a prefix record is placed first in update order (Hazard
+tracker), so no entry can be forwarded to it and it always writes the data of its scrub read. A node is
+written at its depth's stage and a record in cycle 67, in the write path of the prefix updates, and the
+record's hit counters are left as they are. A freed node is scrubbed like any other, and its write-back
+rewrites the stale word that no lookup can reach. The port table has no check bits and is not scrubbed.
 
 Models
 ------
@@ -211,6 +240,29 @@ the management frames, resets, and more than one scrub read in flight. ``pipelin
 counters, and ``messages.m`` no trie, port or VLAN table. Both return planning reads at the end of the lane,
 which is the longest window. The lane chapter returns reads per table earlier, which only shortens it.
 
+``formal/murphi/scrub.m`` checks the scrubber against prefix updates and hits, at the messages level of
+``messages.m`` (one hole slot a step, every access at the hole's issue, reads returned two slots later). The
+trie has depths 0 to 2 with one node each, two prefix ids and two prefixes, 0/1 held at depth 1 and 00/2 at
+depth 2, so inserting 00/2 into an empty trie takes a node at each depth below the root and deleting it frees
+them, and each prefix reuses the other's node. The words are the three nodes and the two records, each record
+with one hit counter. The planner takes a planning hole for every command, decides in update order with the
+forwarding rule of the Hazard tracker section, and holds a planning hole back while two earlier prefix
+updates are pending, or any when the plan is ordered. Freed nodes are not written and keep their stale words,
+as in the engine. The scrubber reads any of the five words, may report a corrected error at will, and raises
+an aging delete from a valid record with a clear counter (prefix aging on) or a write-back from a corrected
+word, with the prefix taken from the planner's own record of each id. Two CPU commands (inserts and deletes
+of either prefix with either tag), one scrub read and one lookup of 00 or 01, which counts at its issue, are
+run from every legal trie with any counters.
+
+``scrub.m`` checks data (a lookup of each prefix finds it held with the tag of the update order as of the last
+write hole), ownership (held prefixes have their own ids, and a valid record belongs to a held prefix), order
+(statuses in command order, every plan decided from the words of the update order, and every write-back
+writing the word that the update order holds), aging (an aging delete never removes a prefix inserted or hit
+since its scrub read) and visibility, as the other models do. It leaves out the MAC table, the VLAN table,
+whose write-back keeps the same rule and is not modelled, the per-lane counters, more than one node per
+depth, the trie unit's overlay (the model forwards every retained entry, which ``pipeline.m`` and the
+testbench check against the overlay), the hit count commands, resets and the reports' wait for the CPU.
+
 Findings
 ~~~~~~~~
 
@@ -233,9 +285,18 @@ write-at-issue           every RAM written at the hole's issue         prefix lo
 split-move               move written in two holes                     binding found in two slots            ``move_in_one_hole``
 tight-bound              bound one hole slot below the model's         write hole later than the bound       ``visibility_worst_case``
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
+naive-trie-write-back    raised command enters behind CPU commands     write-back restores a changed word    ``trie_write_back_after_insert``
+naive-record-write-back  same, records only                            write-back restores a changed word    ``record_write_back_after_insert``
+naive-prefix-aging       prefix aging decided from the scrub read      renewed prefix removed                ``prefix_aging_after_hit``
+naive-aging-order        raised behind, aging delete not ordered       renewed prefix removed                ``prefix_aging_after_renew``
+scrub-beside-plan        scrub hole while a prefix plan reads          write-back restores a changed word    ``scrub_beside_prefix_plan``
+naive-retention-scrub    entry dropped at its write hole (scrub.m)     plan outside the update order         ``prefix_insert_twice``
+tight-bound-scrub        bound one hole slot below the model's         write hole later than the bound       ``insert_behind_trie_write_back``
 =======================  ============================================  ====================================  =============================
 
-Three cases come from the RTL rather than a model, because the models have no prefix hit counters.
+``prefix_aging_idle`` and ``prefix_aging_off`` check the two settings of prefix aging on an idle prefix and
+have no model run behind them. Three cases come from the RTL rather than a model, because the models have no
+prefix hit counters.
 ``prefix_read_behind_insert`` reads the hit counts of a prefix right behind its insert, and it fails with
 counts of zero when the prefix hit count read is allowed to pass the pending insert like other prefix plans.
 ``prefix_write_then_read`` reads a prefix's counts, writes them and reads them again, and it fails with the
@@ -263,6 +324,15 @@ The models also settled these points:
   The formula of the Visibility section covers both.
 * A per-table serialized engine is correct without forwarding (``messages-serialized``) only with the scrub
   read serialized as well.
+* A trie or record write-back decided from its scrub read is correct only as the first update after that read.
+  Placed behind the CPU commands that waited (``naive-trie-write-back``), or raised by a scrub hole taken beside
+  a prefix plan (``scrub-beside-plan``), it writes back a node or record that a prefix update had changed.
+* Prefix aging needs no hold when the aging delete is ordered and reads the counters again
+  (``scrub-ordered-aging`` passes), and an unordered one behind an insert removes the renewed prefix
+  (``naive-aging-order``). The engine places the aging delete first all the same, because the hold is there for
+  the write-backs, and keeps it ordered.
+* The tight bound of ``scrub.m`` is 4 hole slots. A command held in the FIFO behind a scrub read counts from
+  its intake, so the hold does not change it.
 
 Runs
 ~~~~
@@ -274,7 +344,8 @@ error fails the target. Rumur has no option that undefines fields, so the models
 holds nothing (free plan and tracker places, the tag of an empty word or an absent binding, a finished
 lookup), and the verifier reports a read of an undefined field as an error. The figures below are from one
 run of the three targets on a shared 15-core machine, which took 368 s, 337 s and 140 s of wall time with
-about 20 s of C compilation per run. Every failing run of ``model-naive`` stops within 45 s. Its state count
+about 20 s of C compilation per run. The four runs of ``scrub.m`` were added later and timed on their own.
+Every failing run of ``model-naive`` stops within 45 s. Its state count
 changes a little from run to run, because the four threads reach the first error in different orders.
 
 =========================  ==========================================  ===========  =======
@@ -289,6 +360,10 @@ messages-serialized        serialized planner with serialized scrub    1,988,645
 pipeline-mac               port, VLAN and MAC updates                  7,817,109    39 s
 pipeline-mac-shared-pair   same, every key on one pair                 4,840,329    25 s
 pipeline-prefix            port, VLAN and prefix updates               1,686,336    8 s
+scrub                      default                                     160,436      1 s
+scrub-wide                 3 commands, 2 scrub reads, 2 lookups        2,810,291    28 s
+scrub-no-prefix-aging      no prefix aging, 3 commands, 2 scrub reads  976,473      10 s
+scrub-ordered-aging        no hold, no write-back, ordered aging       108,522      0 s
 =========================  ==========================================  ===========  =======
 
 Directed cases
@@ -310,7 +385,9 @@ Line                                                        Meaning
 ``key <K> <bucket> <bucket>``                               buckets of the key in sub-tables 0 and 1
 ``preload mac <K> sub <s> tag <t> [idle]``                  binding written before cycle 0, counters clear
                                                             when ``idle``
-``preload prefix <a.b.c.d/n> tag <t>``                      prefix written before cycle 0
+``preload prefix <a.b.c.d/n> tag <t> [idle]``               prefix written before cycle 0, its record's
+                                                            counters cleared when ``idle``
+``aging prefixes on``                                       ``AGING_PERIOD`` bit 16 set from the start
 ``@<c> <action>``                                           action in core cycle ``c`` of the case
 ``+<n> after <event> <action>``                             action ``n`` cycles after the issue of an event
 ``stream from <event> to <time> <lookup>``                  the lookup in every issue slot of the interval
@@ -323,8 +400,10 @@ Line                                                        Meaning
 An event is ``plan <i>``, ``write <i>`` (the planning or write hole of the ``i``-th command) or ``scrub`` (the
 forced scrub hole), and a time is either ``@<c>`` or ``+<n> after <event>``. The actions are ``insert mac <K>
 tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``read prefix <p>`` (a
-hit count read of kind 1), ``scrub sub <s> of <K> [corrected]`` and ``lookup <lookup>``, where a lookup is ``lane <A|B> mac <K|none> ip <address> expect
-<result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
+hit count read of kind 1), ``scrub sub <s> of <K> [corrected]``, ``scrub depth <d> of <p> [corrected]`` (the
+node at depth ``d`` on the path of prefix ``p`` after the preloads, the root for depth 0),
+``scrub record of <p> [corrected]`` (the record of the preloaded prefix ``p``) and ``lookup <lookup>``, where a
+lookup is ``lane <A|B> mac <K|none> ip <address> expect <result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
 scrubber's next read that slot, granted when no update hole is due, and ``corrected`` plants a single-bit
 error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default``, and ``<result> until write
 <i> then <result>`` changes at that write hole. The final checks are ``expect copies <K> <n>`` (slots holding
@@ -332,6 +411,6 @@ the key), ``expect hits sub <s> of <K> lane <L> <n>`` and ``expect aging-reports
 checked by the scoreboard with the write-hole records. The cycles in the cases are set for the 80-cycle lane
 so that the interleaving of the counterexample occurs, rather than copied from the models, except in
 ``hit_after_delete``, whose lookup must fall between a planning hole and a write hole that the update engine
-issues 10 to 20 cycles apart. A preload marked ``idle`` is followed by a scrub read of its slot, which clears the
-counters that its insert set. ``expect hits`` is read by a scrub read of the slot after the end, and ``expect
+issues 10 to 20 cycles apart. A preload marked ``idle`` is followed by a scrub read of its slot or record, which
+clears the counters that its insert set (for a record only while prefix aging is on). ``expect hits`` is read by a scrub read of the slot after the end, and ``expect
 aging-reports`` counts the reports the engine raised.

@@ -24,9 +24,18 @@ pipeline-mac-shared-pair.model := pipeline
 pipeline-mac-shared-pair.set := HASH=0 PREFIX_UPDATES=false
 pipeline-prefix.model := pipeline
 pipeline-prefix.set := MAC_UPDATES=false
+scrub.model := scrub
+scrub.set :=
+scrub-wide.model := scrub
+scrub-wide.set := CPU_COMMANDS=3 SCRUB_READS=2 LOOKUPS=2
+scrub-no-prefix-aging.model := scrub
+scrub-no-prefix-aging.set := PREFIX_AGING=false CPU_COMMANDS=3 SCRUB_READS=2
+scrub-ordered-aging.model := scrub
+scrub-ordered-aging.set := HOLD_INTAKE=false SCRUB_CORRECTED=false
 
 PASS_RUNS := messages messages-shared-pair messages-half-shared messages-commands \
-	messages-reloc2 messages-serialized pipeline-mac pipeline-mac-shared-pair pipeline-prefix
+	messages-reloc2 messages-serialized pipeline-mac pipeline-mac-shared-pair pipeline-prefix \
+	scrub scrub-wide scrub-no-prefix-aging scrub-ordered-aging
 
 # naive rules: model, constants, and the check that must fail
 naive-retention.model := messages
@@ -65,10 +74,32 @@ split-move.expect := binding found in two slots
 tight-bound-pipeline.model := pipeline
 tight-bound-pipeline.set := HASH=0 PREFIX_UPDATES=false VISIBILITY_BOUND=3*STAGES+2
 tight-bound-pipeline.expect := write hole later than the visibility bound
+naive-trie-write-back.model := scrub
+naive-trie-write-back.set := HOLD_INTAKE=false
+naive-trie-write-back.expect := write-back restores a word the update order has changed
+naive-record-write-back.model := scrub
+naive-record-write-back.set := HOLD_INTAKE=false SCRUB_FIRST=3 PREFIX_AGING=false
+naive-record-write-back.expect := write-back restores a word the update order has changed
+naive-prefix-aging.model := scrub
+naive-prefix-aging.set := AGING_RECHECK=false
+naive-prefix-aging.expect := aging delete removed a prefix renewed since its scrub read
+naive-aging-order.model := scrub
+naive-aging-order.set := HOLD_INTAKE=false AGING_ORDERED=false SCRUB_CORRECTED=false
+naive-aging-order.expect := aging delete removed a prefix renewed since its scrub read
+scrub-beside-plan.model := scrub
+scrub-beside-plan.set := SCRUB_WHEN_EMPTY=false
+scrub-beside-plan.expect := write-back restores a word the update order has changed
+naive-retention-scrub.model := scrub
+naive-retention-scrub.set := NAIVE_RETENTION=true SCRUB_READS=0 LOOKUPS=0
+naive-retention-scrub.expect := plan decided from words outside the update order
+tight-bound-scrub.model := scrub
+tight-bound-scrub.set := VISIBILITY_BOUND=3
+tight-bound-scrub.expect := write hole later than the visibility bound
 
 FAIL_RUNS := naive-retention naive-write-back naive-aging naive-hit-drain naive-count-forward \
 	serialized-scrub tight-bound naive-retention-mac naive-retention-prefix write-at-issue split-move \
-	tight-bound-pipeline
+	tight-bound-pipeline naive-trie-write-back naive-record-write-back naive-prefix-aging \
+	naive-aging-order scrub-beside-plan naive-retention-scrub tight-bound-scrub
 
 # planted faults, for checks no naive rule reaches.  the pipeline placement
 # fault runs without the observed lookup, which would report it first.
@@ -97,8 +128,17 @@ mutant-placement-pipeline.set := TABLE_UPDATES=false PREFIX_UPDATES=false
 mutant-placement-pipeline.edit := s|addMac(n, free, w);|addMac(n, (free + 1) % SLOTS, w);|;s|^      observer.state = OBSERVER_WAITING$$|      false|
 mutant-placement-pipeline.expect := invariant "ownership" failed
 
+mutant-fifo-order-scrub.model := scrub
+mutant-fifo-order-scrub.set := FIFO_DEPTH=2 SCRUB_READS=0 LOOKUPS=0
+mutant-fifo-order-scrub.edit := s|fifo\[0\]\.|fifo[fifoCount - 1].|g
+mutant-fifo-order-scrub.expect := status out of command order
+mutant-record-ownership.model := scrub
+mutant-record-ownership.set := SCRUB_READS=0 LOOKUPS=0
+mutant-record-ownership.edit := s|^  addWrite(n, 3 + id, x);$$||
+mutant-record-ownership.expect := invariant "ownership" failed
+
 MUTANT_RUNS := mutant-port-lane mutant-vlan-stage mutant-placement mutant-fifo-order \
-	mutant-message mutant-placement-pipeline
+	mutant-message mutant-placement-pipeline mutant-fifo-order-scrub mutant-record-ownership
 
 .PHONY: model model-naive model-mutants tool $(addprefix pass-,$(PASS_RUNS)) \
 	$(addprefix fail-,$(FAIL_RUNS) $(MUTANT_RUNS))
