@@ -466,9 +466,11 @@ own planning hole:
   scrub read) or uncorrectable. Because the write-back reads the slot again, this engine needs no forwarding
   for it, at the cost of one more hole than the updates chapter counts.
 
-A command raised by a VLAN, trie or record scrub read is placed first in update order instead. No command
-leaves the FIFO from the scrub hole until that read has returned and raised nothing, or until its raised
-command has entered the plan slots, which it does ahead of every waiting CPU command. The engine held no plan
+A command raised by a VLAN, trie or record scrub read is placed first in update order instead. Such a scrub
+hole is asked for only while the FIFO is empty, so that no command enters the plan slots in its cycle and the
+sweep never holds back a CPU command that was already waiting. No command leaves the FIFO from the scrub hole
+until that read has returned and raised nothing, or until its raised command has entered the plan slots, which
+it does ahead of every CPU command that arrived meanwhile. The engine held no plan
 or entry at the scrub hole, so no update of any table lies between the read and the raised command:
 
 * The prefix aging delete is planned as a prefix delete of its prefix, which the engine keeps per prefix id
@@ -554,15 +556,19 @@ vectors, the words taken at the hole inputs in the cycle of their stage. It runs
 ``tests/cases/update_protocol``: the testbench builds keys on the reset hash rows with the bucket pattern of the
 case and fills the other ways of every named bucket, and the case's statuses, lookups, copy counts, hit counts,
 aging reports and bound are checked together with the model. A case's scrub reads are forced through
-``scrub_select``, with ``AGING_PERIOD`` at 300 and no second pulse, and a planted bit is flipped in the block
-model's word before the read.
+``scrub_select``, with ``AGING_PERIOD`` at 300 and no second pulse, and a planted bit is flipped in the word
+before the read (data bit 0, in the block model, the LUT RAM copies of both lanes or the root register). The
+testbench logs each plant with the lanes' record, and the checker flips the same bit in the model there.
 
 Two random storms at the rated rate, in frames of 1 to 64 commands, run with lookups on both lanes in 95 % of
 the cycles. The storm starts by crowding bucket triples, so that moves and full inserts occur, and mixes every
 command kind with error injection and hit count reads and writes. Every other key of the crowded triples is
 never looked up, and besides the paced sweep (a second every 4,000 cycles, ``AGING_PERIOD`` 48) scrub reads are
-forced into the crowded buckets and into the slots that injected bits reach, so aging deletes and write-backs
-occur. Half of the hit count commands are of kind 1, on prefixes given before and now and then on one never
+forced into the crowded buckets and into the words of every table that injected bits reach, so aging deletes
+and write-backs of MAC slots, VLAN entries, trie nodes and records occur. The second storm runs with prefix
+aging on and also forces reads of the records of prefix ids 0 to 15, so prefixes are aged under the storm. The
+paced sweep reads about 800 MAC slots in a storm and does not reach the other tables, whose reads are the forced
+ones. Half of the hit count commands are of kind 1, on prefixes given before and now and then on one never
 given. ``report_ready`` is low in half of the cycles. The event log, with every scrub read, aging and
 write-back decision and scrubber write hole, is replayed by the unit's checker (``check`` in
 ``sim/unit/update/update_cases.py``) against the model with a hit counter per lane and MAC slot or held

@@ -294,8 +294,10 @@ naive-retention-scrub    entry dropped at its write hole (scrub.m)     plan outs
 tight-bound-scrub        bound one hole slot below the model's         write hole later than the bound       ``insert_behind_trie_write_back``
 =======================  ============================================  ====================================  =============================
 
-``prefix_aging_idle`` and ``prefix_aging_off`` check the two settings of prefix aging on an idle prefix and
-have no model run behind them. Three cases come from the RTL rather than a model, because the models have no
+``prefix_aging_idle`` and ``prefix_aging_off`` check the two settings of prefix aging on an idle prefix, and
+``write_back_of_every_table`` checks that a node, record and VLAN write-back writes its word, by the error
+counts of the lookups that follow. It fails with a trie and VLAN write hole that writes nothing. These have no
+model run behind them. Three cases come from the RTL rather than a model, because the models have no
 prefix hit counters.
 ``prefix_read_behind_insert`` reads the hit counts of a prefix right behind its insert, and it fails with
 counts of zero when the prefix hit count read is allowed to pass the pending insert like other prefix plans.
@@ -402,7 +404,8 @@ forced scrub hole), and a time is either ``@<c>`` or ``+<n> after <event>``. The
 tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``read prefix <p>`` (a
 hit count read of kind 1), ``scrub sub <s> of <K> [corrected]``, ``scrub depth <d> of <p> [corrected]`` (the
 node at depth ``d`` on the path of prefix ``p`` after the preloads, the root for depth 0),
-``scrub record of <p> [corrected]`` (the record of the preloaded prefix ``p``) and ``lookup <lookup>``, where a
+``scrub record of <p> [corrected]`` (the record of the preloaded prefix ``p``), ``scrub vlan of <K|none>
+[corrected]`` (the VLAN entry of the key) and ``lookup <lookup>``, where a
 lookup is ``lane <A|B> mac <K|none> ip <address> expect <result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
 scrubber's next read that slot, granted when no update hole is due, and ``corrected`` plants a single-bit
 error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default``, and ``<result> until write

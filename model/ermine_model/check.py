@@ -13,7 +13,7 @@ from .scoreboard import LANES, HoleError, OrderError, Scoreboard
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, Gap, ResultSlot, SlotError
 from .text import format_command, parse_command
-from .words import GROUPS, KEY_MASK, MAC
+from .words import GROUPS, KEY_MASK, MAC, RECORD
 
 LIMIT = 50
 MINIMUM_FRAME = 64
@@ -536,10 +536,14 @@ class Checker:
                 self.mismatch(f"line {number}: scrub of mac {address:#x} read counters {seen}, expected {counts}")
             if valid:
                 self.board.counters.set(binding, 0, positions)
-                aging = counts == (0, 0) and self.model.aging_period != 0
+                aging = counts == (0, 0) and self.model.aging_period & 0xFFFF != 0
             if aging:
                 key = data & KEY_MASK
                 self.raised = ("aging", AgingDelete(key >> 48, key & ((1 << 48) - 1)))
+        elif group == RECORD and self.model.aging_period >> 16 & 1 and self.model.aging_period & 0xFFFF:
+            # prefix aging (AGING_PERIOD bit 16) is checked by the update engine's unit testbench only
+            if status != UNCORRECTABLE and data >> 16 & 1 and (int(fields[6], 16), int(fields[7], 16)) == (0, 0):
+                raise LogError(f"line {number}: a prefix aging delete, which this check does not model")
         if not aging and status == CORRECTED:
             self.raised = ("write-back", WriteBack(group, address))
 

@@ -557,7 +557,14 @@ class Model:
         data, status = self.read(table, index, address)
         if status == UNCORRECTABLE:
             raise ValueError(f"write-back of an uncorrectable {command.table} word at {command.address:#x}")
-        return self.commit(Outcome(command, DONE, 1, writes=[Write(table, index, address, data)]))
+        # only a mac write-back takes an armed injection, the others leave it for the next word a command writes
+        held = None
+        if command.table != MAC:
+            held, self.inject = self.inject, None
+        outcome = self.commit(Outcome(command, DONE, 1, writes=[Write(table, index, address, data)]))
+        if held is not None:
+            self.inject = held
+        return outcome
 
     def word_status(self, group, address):
         table, index, position = word_place(group, address)

@@ -21,7 +21,7 @@ LAYOUT = (
     ("SCRATCH", 0x0004, 0xFFFFFFFF, "RW", 1, 0),
     ("DEFAULT_TAG", 0x0008, 0xFFFF, "RW", 1, 0),
     ("PRECEDENCE", 0x000C, 0xFFF, "RW", 1, 0),
-    ("AGING_PERIOD", 0x0010, 0xFFFF, "RW", 1, 0),
+    ("AGING_PERIOD", 0x0010, 0x1FFFF, "RW", 1, 0),
     ("TABLE_STATE", 0x0014, 0x07FF3FFF, "RO", 1, 0),
     ("TABLE_FULL", 0x0018, 0xFFFF, "RW", 1, 0),
     ("ERROR_INJECT", 0x0020, INJECT_MASK, "RW", 1, 0),

@@ -125,8 +125,10 @@ class RegisterTest(unittest.TestCase):
         for address in (0x0048, 0x0006, 0x0202, 0x10F0, 0x0140, 0x0110, 0x011C, 0xFFFF):
             outcome = model.apply(RegisterRead(address))
             self.assertEqual((outcome.status, outcome.data), ("refused", 0), hex(address))
-        model.apply(RegisterWrite(address_of("AGING_PERIOD"), 0xFFFF0007))
+        model.apply(RegisterWrite(address_of("AGING_PERIOD"), 0xFFFE0007))
         self.assertEqual(self.read(model, "AGING_PERIOD").data, 7)
+        model.apply(RegisterWrite(address_of("AGING_PERIOD"), 0xFFFF0007))
+        self.assertEqual(self.read(model, "AGING_PERIOD").data, 0x10007)
         model.apply(RegisterWrite(address_of("RESET_REQUEST"), 0x7F))
         self.assertEqual(self.read(model, "RESET_REQUEST").data, 0)
 

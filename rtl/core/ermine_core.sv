@@ -66,6 +66,7 @@ module ermine_core
   logic [31:0]                 inject_register;
   logic                        second_pulse;
   logic [15:0]                 aging_period;
+  logic                        prefix_aging;
   logic                        aging_enable;
   logic                        engine_report_valid;
   aging_report_t               engine_report;
@@ -207,6 +208,7 @@ module ermine_core
     .inject_register,
     .second_pulse,
     .aging_period,
+    .prefix_aging,
     .aging_enable,
     .default_tag,
     .precedence,
@@ -323,12 +325,13 @@ module ermine_core
     .inject_register,
     .second_pulse,
     .aging_period,
+    .prefix_aging,
     .aging_enable,
     .report_valid          (engine_report_valid),
     .report                (engine_report),
     .report_ready          (engine_report_ready),
     .scrub_select          (1'b0),
-    .scrub_select_slot     (14'd0),
+    .scrub_select_word     (22'd0),
     .ready,
     .issued,
     .last_sequence,
@@ -369,6 +372,8 @@ module ermine_core
     .hole_prefix_count_read,
     .hole_bucket_read,
     .hole_node_read,
+    .hole_record_read,
+    .hole_vlan_read,
     .hash_filling,
     .hash_fill,
     .hash_write,
@@ -378,7 +383,7 @@ module ermine_core
   );
 
   logic unused;
-  assign unused = &{1'b0, hole_mac_valid, hole_node_valid, hole_done, hole_record_read, hole_vlan_read,
-                    hole_port_read, hole_count_valid, update_busy};
+  assign unused = &{1'b0, hole_mac_valid, hole_node_valid, hole_done, hole_port_read, hole_count_valid,
+                    update_busy};
 
 endmodule

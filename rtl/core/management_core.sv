@@ -34,6 +34,7 @@ module management_core
   input  logic [31:0]                        inject_register,
   output logic                               second_pulse,
   output logic [15:0]                        aging_period,
+  output logic                               prefix_aging,
   output logic                               aging_enable,
 
   // lookup core
@@ -307,6 +308,7 @@ module management_core
       local_busy <= 1'b0;
       scratch <= '0;
       aging_period <= AGING_PERIOD_RESET;
+      prefix_aging <= 1'b0;
       table_full <= '0;
       reset_request <= '0;
       mdio_command <= '0;
@@ -332,7 +334,7 @@ module management_core
       if (execute && held.write && write_accepted) begin
         case (held.address)
           SCRATCH_ADDRESS:       scratch <= held.value;
-          AGING_PERIOD_ADDRESS:  aging_period <= held.value[15:0];
+          AGING_PERIOD_ADDRESS:  {prefix_aging, aging_period} <= held.value[16:0];
           TABLE_FULL_ADDRESS:    table_full <= held.value[15:0];
           RESET_REQUEST_ADDRESS: reset_request <= held.value[6:0];
           PHY_CONTROL_ADDRESS:   phy_hold <= held.value[0];
@@ -415,7 +417,7 @@ module management_core
         SCRATCH_ADDRESS:       read_value = scratch;
         DEFAULT_TAG_ADDRESS:   read_value = {16'd0, default_tag};
         PRECEDENCE_ADDRESS:    read_value = {20'd0, precedence};
-        AGING_PERIOD_ADDRESS:  read_value = {16'd0, aging_period};
+        AGING_PERIOD_ADDRESS:  read_value = {15'd0, prefix_aging, aging_period};
         TABLE_STATE_ADDRESS:   read_value = {5'd0, prefixes_held, 2'd0, mac_bindings};
         TABLE_FULL_ADDRESS:    read_value = {16'd0, table_full};
         ERROR_INJECT_ADDRESS:  read_value = {inject_register[31], 7'd0, inject_register[23:16], 1'b0,

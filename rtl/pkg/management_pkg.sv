@@ -16,7 +16,9 @@ package management_pkg;
     logic [31:0] data;
   } management_result_t;
 
+  // a prefix is reported with its length in vlan and its address in mac
   typedef struct packed {
+    logic        prefix;
     logic [11:0] vlan;
     logic [47:0] mac;
   } aging_report_t;

@@ -324,8 +324,13 @@ module management_answer
         final_word = frame_left == 7'd1;
       end
       REPORT: begin
-        word_data = word_index == 2'd0 ? {8'h02, 4'd0, report_head.vlan, report_head.mac[47:40]} :
-                           word_index == 2'd1 ? report_head.mac[39:8] : {report_head.mac[7:0], 24'd0};
+        // a prefix goes out as a prefix delete: length, address, six zero bytes
+        if (report_head.prefix)
+          word_data = word_index == 2'd0 ? {8'h04, 2'd0, report_head.vlan[5:0], report_head.mac[31:16]} :
+                      word_index == 2'd1 ? {report_head.mac[15:0], 16'd0} : '0;
+        else
+          word_data = word_index == 2'd0 ? {8'h02, 4'd0, report_head.vlan, report_head.mac[47:40]} :
+                      word_index == 2'd1 ? report_head.mac[39:8] : {report_head.mac[7:0], 24'd0};
         final_word = word_index == 2'd2 && frame_left == 7'd1;
       end
       default: word_data = '0;

@@ -23,12 +23,13 @@ module update_engine
   // scrubber and aging
   input  logic                                        second_pulse,
   input  logic [15:0]                                 aging_period,
+  input  logic                                        prefix_aging,
   input  logic                                        aging_enable,
   output logic                                        report_valid,
   output aging_report_t                               report,
   input  logic                                        report_ready,
   input  logic                                        scrub_select,
-  input  logic [13:0]                                 scrub_select_slot,
+  input  logic [21:0]                                 scrub_select_word,
 
   // lookup core
   input  logic                                        ready,
@@ -69,10 +70,12 @@ module update_engine
   output logic                                        hole_prefix_count_write,
   output logic [COUNT_BITS-1:0]                       hole_prefix_count_value,
   input  logic [1:0][COUNT_BITS-1:0]                  hole_prefix_count_read,
-  // plans read the buckets and the trie through port a only
+  // plans and scrub reads take port a only
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket_read,
   input  node_read_t [1:0][TRIE_LEVELS-1:0]           hole_node_read,
+  input  record_read_t [1:0]                          hole_record_read,
+  input  entry_read_t [1:0]                           hole_vlan_read,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                                        hash_filling,
   input  hash_fill_t                                  hash_fill,
@@ -81,6 +84,12 @@ module update_engine
   output logic                                        hash_high,
   output logic [31:0]                                 hash_value
 );
+
+  // tables as numbered by the error counts, also the scrubber's and a write-back's
+  localparam logic [1:0] TABLE_VLAN = 2'd0;
+  localparam logic [1:0] TABLE_MAC = 2'd1;
+  localparam logic [1:0] TABLE_TRIE = 2'd2;
+  localparam logic [1:0] TABLE_RECORD = 2'd3;
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic plan_class_t class_of(input update_command_t next);
@@ -115,6 +124,11 @@ module update_engine
   logic            intake;
   logic            intake_slot;
   logic            raised_valid;
+  logic            raised_first;
+  plan_class_t     raised_class;
+  logic            raised_ordered;
+  logic            intake_held;
+  logic            taking_raised;
   update_command_t raised_command;
 
   assign command_ready = !fifo_full;
@@ -132,16 +146,18 @@ module update_engine
     .write      (command_valid),
     .write_data ({class_of(entered), entered.opcode == OP_HIT_READ && entered.flag, entered}),
     .full       (fifo_full),
-    .read       (intake && !fifo_empty),
+    .read       (intake && !taking_raised),
     .read_data  ({fifo_class, fifo_ordered, fifo_command}),
     .empty      (fifo_empty)
   );
 
-  // a scrubber command, always a mac plan, enters only when no cpu command waits
+  // a mac scrubber command enters only when no cpu command waits. The others enter first, and the fifo is held
+  // from their scrub hole until then, so no update lies between the scrub read and them
   always_comb begin
-    waiting_command = fifo_empty ? raised_command : fifo_command;
-    waiting_class = plan_class_t'(fifo_empty ? CLASS_MAC : fifo_class);
-    waiting_ordered = !fifo_empty && fifo_ordered;
+    taking_raised = raised_valid && (raised_first || fifo_empty);
+    waiting_command = taking_raised ? raised_command : fifo_command;
+    waiting_class = taking_raised ? raised_class : fifo_class;
+    waiting_ordered = taking_raised ? raised_ordered : fifo_ordered;
   end
 
   // schedule
@@ -158,7 +174,7 @@ module update_engine
   logic [2:0]  complete_holes;
   logic        schedule_busy;
   logic        scrub_request;
-  logic [13:0] scrub_target;
+  logic [21:0] scrub_target;
   logic        schedule_ready;
   logic        hash_hold;
 
@@ -176,7 +192,8 @@ module update_engine
     .clock                (clock),
     .reset                (reset),
     .ready                (schedule_ready),
-    .waiting              ((!fifo_empty || raised_valid) && !hash_hold && !hash_write && !hash_filling),
+    .waiting              ((taking_raised || (!fifo_empty && !intake_held)) && !hash_hold && !hash_write
+                           && !hash_filling),
     .waiting_class        (waiting_class),
     .waiting_ordered      (waiting_ordered),
     .intake               (intake),
@@ -217,12 +234,22 @@ module update_engine
   logic                plan_hole;
   logic                relocation_hole;
   logic                scrub_hole;
+  logic                mac_scrub_hole;
+  logic                trie_scrub_hole;
+  logic                vlan_scrub_hole;
+  // verilator lint_off UNUSEDSIGNAL
+  node_read_t          scrub_node;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                trie_path_free;
+  logic [1:0][COUNT_BITS-1:0] hit_counts;
   plan_class_t         planned_class;
   logic                mac_plan_hole;
   logic                trie_plan_hole;
   logic                planned_prefix_insert;
   logic                planned_hit_read;
   logic                planned_hit_write;
+  logic                planned_aging;
+  logic                planned_word;
   logic [KEY_BITS-1:0] planned_key;
   logic [31:0]         planned_prefix;
   logic [5:0]          planned_length;
@@ -237,11 +264,16 @@ module update_engine
     plan_hole = hole && hole_kind == HOLE_PLAN;
     relocation_hole = hole && hole_kind == HOLE_RELOCATION;
     scrub_hole = hole && hole_kind == HOLE_SCRUB;
+    mac_scrub_hole = scrub_hole && scrub_target[21:20] == TABLE_MAC;
+    trie_scrub_hole = scrub_hole && scrub_target[21] == 1'b1;
+    vlan_scrub_hole = scrub_hole && scrub_target[21:20] == TABLE_VLAN;
     mac_plan_hole = plan_hole && planned_class == CLASS_MAC;
     trie_plan_hole = plan_hole && planned_class == CLASS_TRIE;
     planned_prefix_insert = planned.opcode == OP_PREFIX_INSERT;
     planned_hit_read = planned.opcode == OP_HIT_READ;
     planned_hit_write = planned.opcode == OP_HIT_WRITE;
+    planned_aging = planned.opcode == OP_AGING_DELETE;
+    planned_word = planned.opcode == OP_WRITE_BACK;
     planned_key = {planned.vlan, planned.mac};
     planned_prefix = plan_prefix[hole_slot];
     planned_length = planned.vlan[5:0];
@@ -276,10 +308,10 @@ module update_engine
   update_mac_plan mac_plan (
     .clock             (clock),
     .reset             (reset),
-    .plan_hole         (mac_plan_hole || scrub_hole),
-    .plan_opcode       (scrub_hole ? OP_WRITE_BACK : planned.opcode),
+    .plan_hole         (mac_plan_hole || mac_scrub_hole),
+    .plan_opcode       (mac_scrub_hole ? OP_WRITE_BACK : planned.opcode),
     .plan_key          (planned_key),
-    .plan_ram          (scrub_hole ? scrub_target[13:10] : planned.mac[13:10]),
+    .plan_ram          (mac_scrub_hole ? scrub_target[13:10] : planned.mac[13:10]),
     .plan_tag          (planned_tag),
     .relocation_hole   (relocation_hole),
     .relocation_index  (relocation_index),
@@ -327,8 +359,9 @@ module update_engine
     .reset          (reset),
     .plan_hole      (trie_plan_hole),
     .plan_insert    (planned_prefix_insert),
-    .plan_hit_read  (planned_hit_read),
+    .plan_hit_read  (planned_hit_read || planned_word),
     .plan_hit_write (planned_hit_write),
+    .plan_aging     (planned_aging),
     .plan_address   (planned_prefix),
     .plan_length    (planned_length),
     .plan_tag       (planned_tag),
@@ -342,11 +375,24 @@ module update_engine
     .free_release   (free_release),
     .free_indices   (free_indices),
     .prefix_change  (prefix_change),
+    .aging_idle     (hit_counts == '0),
     .commit         (trie_commit),
     .node_flip      (node_flip),
     .flip_double    (flip_double),
     .record_flip    (record_flip),
     .write_hole     (trie_write_hole),
+    .commit_word    (head.opcode == OP_WRITE_BACK),
+    .commit_record  (head.mac[47:46] == TABLE_RECORD),
+    .commit_depth   (head.vlan[5:0]),
+    .commit_index   (head.tag[NODE_BITS-1:0]),
+    .commit_data    (head.mac[NODE_DATA-1:0]),
+    .scrub_hole     (trie_scrub_hole),
+    .scrub_record   (scrub_target[21:20] == TABLE_RECORD),
+    .scrub_clear    (prefix_aging),
+    .scrub_depth    (scrub_target[19:14]),
+    .scrub_index    (scrub_target[NODE_BITS-1:0]),
+    .scrub_node     (scrub_node),
+    .path_free      (trie_path_free),
     .node_select    (trie_node_select),
     .node_index     (trie_node_index),
     .node_write     (trie_node_write),
@@ -378,18 +424,13 @@ module update_engine
     head_relocate = head_class == CLASS_MAC && mac_relocate;
     case (head_class)
       CLASS_MAC:   head_writes = mac_valid[0];
-      CLASS_TRIE:  head_writes = trie_writes;
+      CLASS_TRIE:  head_writes = trie_writes || head.opcode == OP_WRITE_BACK;
       CLASS_WRITE: head_writes = 1'b1;
       default:     head_writes = 1'b0;
     endcase
   end
 
   // error injection, armed until the next word written to its table
-  localparam logic [1:0] TABLE_VLAN = 2'd0;
-  localparam logic [1:0] TABLE_MAC = 2'd1;
-  localparam logic [1:0] TABLE_TRIE = 2'd2;
-  localparam logic [1:0] TABLE_RECORD = 2'd3;
-
   logic                inject_armed;
   logic [1:0]          inject_table;
   logic [6:0]          inject_first;
@@ -510,12 +551,11 @@ module update_engine
   logic [1:0]                 hit_issued;
   logic [1:0][8:0]            hit_last_sequence;
   logic [6:0]                 hit_timer;
-  logic [1:0][COUNT_BITS-1:0] hit_counts;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
       hit_timer <= '0;
-    else if (trie_plan_hole && planned_hit_read)
+    else if (trie_plan_hole && (planned_hit_read || planned_aging))
       hit_timer <= 7'd1;
     else if (hit_timer == 7'(RETURN_PREFIX_COUNT))
       hit_timer <= '0;
@@ -524,7 +564,7 @@ module update_engine
   end
 
   always_ff @(posedge clock) begin
-    if (trie_plan_hole && planned_hit_read) begin
+    if (trie_plan_hole && (planned_hit_read || planned_aging)) begin
       hit_issued <= issued;
       hit_last_sequence <= last_sequence;
     end
@@ -539,6 +579,7 @@ module update_engine
     logic [11:0]    address;
     logic [23:0]    value;
     logic           flag;
+    logic [1:0]     table_id;
     logic [31:0]    hash;
   } payload_t;
 
@@ -563,6 +604,7 @@ module update_engine
     decided.address = head.vlan;
     decided.hash = head.mac[31:0];
     decided.flag = head.flag;
+    decided.table_id = head.mac[47:46];
     case (head_class)
       CLASS_MAC: begin
         // a hit count read keeps its counts in value and the record of its planning hole in hash
@@ -583,6 +625,7 @@ module update_engine
       CLASS_WRITE:
         case (head.opcode)
           OP_VLAN_WRITE: decided.value = vlan_word ^ (inject_used ? inject_mask[ENTRY_WORD-1:0] : '0);
+          OP_WRITE_BACK: decided.value = vlan_word;
           OP_PORT_WRITE: decided.value = 24'({head.flag, head.tag});
           default:       decided.value = 24'(head.tag);
         endcase
@@ -624,10 +667,15 @@ module update_engine
   logic write_hole;
   logic vlan_hole;
   logic port_hole;
+  logic mac_written;
 
   always_comb begin
     write_hole = hole && hole_kind == HOLE_WRITE;
-    vlan_hole = write_hole && oldest.opcode == OP_VLAN_WRITE;
+    mac_written = oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
+                  || (oldest.opcode == OP_AGING_DELETE && !oldest.flag)
+                  || (oldest.opcode == OP_WRITE_BACK && oldest.table_id == TABLE_MAC);
+    vlan_hole = write_hole && (oldest.opcode == OP_VLAN_WRITE
+                               || (oldest.opcode == OP_WRITE_BACK && oldest.table_id == TABLE_VLAN));
     port_hole = write_hole && oldest.opcode == OP_PORT_WRITE;
   end
 
@@ -690,11 +738,20 @@ module update_engine
       end
       hole_key[1] = hole_key[0];
     end
+    if (vlan_scrub_hole)
+      hole_key[0].vlan = scrub_target[11:0];
     if (write_hole)
       case (oldest.opcode)
         OP_VLAN_WRITE: begin
           hole_key[0].vlan = oldest.address;
           hole_key[1].vlan = oldest.address ^ 12'd1;
+        end
+        OP_WRITE_BACK: begin
+          trie_write_hole = oldest.table_id[1];
+          if (oldest.table_id == TABLE_VLAN) begin
+            hole_key[0].vlan = oldest.address;
+            hole_key[1].vlan = oldest.address ^ 12'd1;
+          end
         end
         OP_PORT_WRITE: hole_key[0].port = oldest.address[5:0];
         OP_DEFAULT_TAG: begin
@@ -706,7 +763,7 @@ module update_engine
           hole_precedence = oldest.value[11:0];
         end
         OP_PREFIX_INSERT, OP_PREFIX_DELETE: trie_write_hole = 1'b1;
-        OP_HIT_WRITE: trie_write_hole = oldest.flag;
+        OP_HIT_WRITE, OP_AGING_DELETE: trie_write_hole = oldest.flag;
         default: ;
       endcase
   end
@@ -727,10 +784,9 @@ module update_engine
       mac_write_next <= 1'b0;
     end else begin
       relocation_next <= relocation_hole;
-      select_next <= scrub_hole || (mac_plan_hole && planned.opcode == OP_WRITE_BACK);
+      select_next <= mac_scrub_hole || (mac_plan_hole && planned.opcode == OP_WRITE_BACK);
       select_bucket <= scrub_hole ? scrub_target[BUCKET_BITS-1:0] : planned.mac[BUCKET_BITS-1:0];
-      mac_write_next <= write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
-                                       || oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK);
+      mac_write_next <= write_hole && mac_written;
     end
   end
 
@@ -858,10 +914,8 @@ module update_engine
   logic                                   mac_hole;
 
   always_comb begin
-    mac_hole = write_hole && (oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
-                              || oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK
-                              || (oldest.opcode == OP_HIT_WRITE && !oldest.flag));
-    count_work = scrub_hole || mac_hole;
+    mac_hole = write_hole && (mac_written || (oldest.opcode == OP_HIT_WRITE && !oldest.flag));
+    count_work = mac_scrub_hole || mac_hole;
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -880,12 +934,12 @@ module update_engine
       count_value <= '0;
       count_source <= mac_entry_ram[1];
       for (int m = 0; m < SUB_TABLES; m++) begin
-        count_bucket[m] <= scrub_hole ? scrub_target[BUCKET_BITS-1:0] : '0;
+        count_bucket[m] <= mac_scrub_hole ? scrub_target[BUCKET_BITS-1:0] : '0;
         for (int e = 0; e < 2; e++)
-          if (!scrub_hole && mac_entry_ram[e] / 4'(WAYS) == 4'(m) && (e == 0 || mac_entry_valid[1]))
+          if (!mac_scrub_hole && mac_entry_ram[e] / 4'(WAYS) == 4'(m) && (e == 0 || mac_entry_valid[1]))
             count_bucket[m] <= mac_entry_bucket[e];
       end
-      if (scrub_hole) begin
+      if (mac_scrub_hole) begin
         count_mode[scrub_target[13:10] / 4'(WAYS)] <= COUNT_WRITE;
         count_way[scrub_target[13:10] / 4'(WAYS)] <= 2'(scrub_target[13:10] % 4'(WAYS));
       end else begin
@@ -919,9 +973,13 @@ module update_engine
     hole_count_source = count_source;
   end
 
-  // scrubber: one mac slot per scrub hole, a sweep of every slot per aging period. Every second adds one sweep
-  // of slots to the budget and each read spends the period in seconds, so reads come in a burst after each
-  // second. A period of 0 keeps the pace of the reset period and raises no aging delete
+  // scrubber: one word per scrub hole, a sweep of every word per aging period. Every second adds one sweep of
+  // words to the budget and each read spends the period in seconds, so reads come in a burst after each second.
+  // A period of 0 keeps the pace of the reset period and raises no aging delete
+  localparam int SWEEP_WORDS = MAC_SLOTS + (1 << 12) + ((1 << 10) - 1) + (TRIE_LEVELS - 10) * (1 << NODE_BITS)
+                               + (1 << NODE_BITS);
+  localparam int RETURN_SCRUB = RETURN_PREFIX_COUNT + 1;
+
   typedef enum logic [1:0] {
     SCRUB_IDLE,
     SCRUB_READING,
@@ -931,78 +989,175 @@ module update_engine
   scrub_state_t        scrub_state;
   logic [16:0]         scrub_budget;
   logic [15:0]         scrub_cost;
-  logic [13:0]         scrub_pointer;
-  logic [13:0]         scrub_slot;
+  logic [21:0]         scrub_pointer;
+  logic [21:0]         scrub_word_address;
+  logic [6:0]          scrub_timer;
   logic                scrub_return;
+  logic                scrub_ready;
 
   // a scrub read and its outcome, for the testbench
+  // verilator lint_off UNUSEDSIGNAL
+  logic [13:0]                scrub_slot;
+  // verilator lint_on UNUSEDSIGNAL
   mac_read_t                  scrub_word;
   logic [1:0][COUNT_BITS-1:0] scrub_count;
+  status_t                    scrub_status;
   logic                       scrub_aging;
   logic                       scrub_write_back;
 
   logic [17:0] scrub_sum;
   logic [16:0] scrub_budget_next;
+  logic [21:0] pointer_next;
 
   assign scrub_cost = aging_period == '0 ? 16'd300 : aging_period;
 
   always_comb begin
     scrub_sum = {1'b0, scrub_budget};
     if (second_pulse && aging_enable)
-      scrub_sum = scrub_sum + 18'(MAC_SLOTS);
+      scrub_sum = scrub_sum + 18'(SWEEP_WORDS);
     if (scrub_hole && !scrub_select)
       scrub_sum = scrub_sum - 18'(scrub_cost);
     scrub_budget_next = scrub_sum[17] ? '1 : scrub_sum[16:0];
   end
-  assign scrub_request = scrub_state == SCRUB_IDLE && !report_valid
+
+  // the sweep takes the mac slots, the vlans, the trie by depth and the records; depth d below 10 has 2^d words
+  always_comb begin
+    logic [1:0]  table_now;
+    logic [5:0]  depth;
+    logic [13:0] index;
+    logic        last;
+    {table_now, depth, index} = scrub_pointer;
+    case (table_now)
+      TABLE_MAC:  last = index[9:0] == '1 && index[13:10] == 4'(MAC_RAMS - 1);
+      TABLE_VLAN: last = index[11:0] == '1;
+      TABLE_TRIE: last = depth < 6'd10 ? index[9:0] == 10'((1 << depth) - 1) : index[9:0] == '1;
+      default:    last = index[9:0] == '1;
+    endcase
+    pointer_next = {table_now, depth, index + 14'd1};
+    if (table_now == TABLE_MAC && index[9:0] == '1)
+      pointer_next = {table_now, depth, index[13:10] + 4'd1, 10'd0};
+    if (last)
+      case (table_now)
+        TABLE_MAC:  pointer_next = {TABLE_VLAN, 20'd0};
+        TABLE_VLAN: pointer_next = {TABLE_TRIE, 20'd0};
+        TABLE_TRIE: pointer_next = depth == 6'(TRIE_DEPTH) ? {TABLE_RECORD, 20'd0} : {TABLE_TRIE, depth + 6'd1, 14'd0};
+        default:    pointer_next = {TABLE_MAC, 20'd0};
+      endcase
+  end
+
+  // a trie or record read takes the trie unit's write path, which must have finished its last hole
+  assign scrub_target = scrub_select ? scrub_select_word : scrub_pointer;
+  // a vlan, trie or record read holds the fifo until its raised command has entered, so it waits for an empty
+  // fifo and leaves the cpu commands ahead of the sweep
+  assign scrub_ready = scrub_target[21:20] == TABLE_MAC || (fifo_empty && (!scrub_target[21] || trie_path_free));
+  assign scrub_request = scrub_state == SCRUB_IDLE && !report_valid && scrub_ready
                          && (scrub_select || (aging_enable && scrub_budget >= 17'(scrub_cost)));
-  assign scrub_return = count_at[RETURN_COUNT] && scrub_state == SCRUB_READING;
-  assign scrub_target = scrub_select ? scrub_select_slot : scrub_pointer;
+  assign scrub_return = scrub_state == SCRUB_READING
+                        && scrub_timer == 7'(scrub_word_address[21:20] == TABLE_MAC ? RETURN_COUNT : RETURN_SCRUB);
   assign scrub_busy = scrub_state != SCRUB_IDLE;
   assign raised_valid = scrub_state == SCRUB_RAISED;
+  assign intake_held = scrub_busy && raised_first;
 
-  // the mac planner takes the scrub read like a write-back's planning read
+  // the prefix of every prefix id, written when an insert takes the id and read for the aging delete
+  logic [37:0] prefix_key [1 << NODE_BITS];
+  logic [37:0] prefix_key_read;
+
+  always_ff @(posedge clock) begin
+    if (decide && head_class == CLASS_TRIE && head.opcode == OP_PREFIX_INSERT && prefix_change == 2'sd1)
+      prefix_key[next_free[0]] <= {head.vlan[5:0], plan_prefix[0]};
+    if (trie_scrub_hole)
+      prefix_key_read <= prefix_key[scrub_target[NODE_BITS-1:0]];
+  end
+
+  // the word and counters returned, from the mac planner, the vlan and record reads or the trie unit's capture
   always_comb begin
     scrub_word = mac_slot_read;
     scrub_count = mac_slot_count;
-    scrub_aging = aging_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
-                  && scrub_count == '0;
-    scrub_write_back = !scrub_aging && scrub_word.status == STATUS_CORRECTED;
+    case (scrub_word_address[21:20])
+      TABLE_VLAN:   scrub_status = hole_vlan_read[0].status;
+      TABLE_TRIE:   scrub_status = scrub_node.status;
+      TABLE_RECORD: scrub_status = hole_record_read[0].status;
+      default:      scrub_status = mac_slot_read.status;
+    endcase
+    if (scrub_word_address[21:20] == TABLE_MAC)
+      scrub_aging = aging_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
+                    && scrub_count == '0;
+    else
+      scrub_aging = aging_period != '0 && prefix_aging && scrub_word_address[21:20] == TABLE_RECORD
+                    && scrub_status != STATUS_UNCORRECTABLE && hole_record_read[0].data[16]
+                    && hole_prefix_count_read == '0;
+    scrub_write_back = !scrub_aging && scrub_status == STATUS_CORRECTED;
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       scrub_state <= SCRUB_IDLE;
       scrub_budget <= '0;
-      scrub_pointer <= '0;
-      scrub_slot <= '0;
+      scrub_pointer <= {TABLE_MAC, 20'd0};
+      scrub_word_address <= '0;
+      scrub_timer <= '0;
       raised_command <= '0;
+      raised_first <= 1'b0;
+      raised_class <= CLASS_MAC;
+      raised_ordered <= 1'b0;
     end else begin
       scrub_budget <= scrub_budget_next;
+      scrub_timer <= scrub_timer + 7'd1;
 
       case (scrub_state)
         SCRUB_IDLE:
           if (scrub_hole) begin
             scrub_state <= SCRUB_READING;
-            scrub_slot <= scrub_target;
+            scrub_word_address <= scrub_target;
+            scrub_timer <= 7'd1;
+            raised_first <= scrub_target[21:20] != TABLE_MAC;
             if (!scrub_select)
-              scrub_pointer <= scrub_pointer[BUCKET_BITS-1:0] != '1 ? scrub_pointer + 14'd1
-                             : scrub_pointer[13:10] == 4'(MAC_RAMS - 1) ? '0 : {scrub_pointer[13:10] + 4'd1, 10'd0};
+              scrub_pointer <= pointer_next;
           end
         SCRUB_READING:
           if (scrub_return) begin
             scrub_state <= scrub_state_t'(scrub_aging || scrub_write_back ? SCRUB_RAISED : SCRUB_IDLE);
             raised_command <= '0;
             raised_command.opcode <= update_opcode_t'(scrub_aging ? OP_AGING_DELETE : OP_WRITE_BACK);
-            raised_command.vlan <= scrub_aging ? scrub_word.data[59:48] : '0;
-            raised_command.mac <= scrub_aging ? scrub_word.data[47:0] : 48'(scrub_slot);
+            raised_command.mac[47:46] <= scrub_word_address[21:20];
+            raised_class <= CLASS_TRIE;
+            raised_ordered <= scrub_aging;
+            case (scrub_word_address[21:20])
+              TABLE_MAC: begin
+                raised_class <= CLASS_MAC;
+                raised_command.vlan <= scrub_aging ? scrub_word.data[59:48] : '0;
+                raised_command.mac <= scrub_aging ? scrub_word.data[47:0] : {TABLE_MAC, 32'd0, scrub_word_address[13:0]};
+              end
+              TABLE_VLAN: begin
+                raised_class <= CLASS_WRITE;
+                raised_command.vlan <= scrub_word_address[11:0];
+                raised_command.flag <= hole_vlan_read[0].data[16];
+                raised_command.tag <= hole_vlan_read[0].data[15:0];
+              end
+              TABLE_TRIE: begin
+                raised_command.vlan <= 12'(scrub_word_address[19:14]);
+                raised_command.tag <= 16'(scrub_word_address[NODE_BITS-1:0]);
+                raised_command.mac[NODE_DATA-1:0] <= scrub_node.data;
+              end
+              default:
+                if (scrub_aging) begin
+                  raised_command.flag <= 1'b1;
+                  raised_command.vlan <= 12'(prefix_key_read[37:32]);
+                  raised_command.mac <= 48'(prefix_key_read[31:0]);
+                end else begin
+                  raised_command.tag <= 16'(scrub_word_address[NODE_BITS-1:0]);
+                  raised_command.mac[ENTRY_DATA-1:0] <= hole_record_read[0].data;
+                end
+            endcase
           end
         default:
-          if (intake && fifo_empty)
+          if (intake && taking_raised)
             scrub_state <= SCRUB_IDLE;
       endcase
     end
   end
+
+  assign scrub_slot = scrub_word_address[13:0];
 
   // decisions on scrubber work, for the testbench
   // verilator lint_off UNUSEDSIGNAL
@@ -1029,6 +1184,7 @@ module update_engine
         report_valid <= 1'b0;
       if (write_hole && oldest.opcode == OP_AGING_DELETE) begin
         report_valid <= 1'b1;
+        report.prefix <= raised_command.flag;
         report.vlan <= raised_command.vlan;
         report.mac <= raised_command.mac;
       end

@@ -10,6 +10,7 @@ module update_trie_plan
   input  logic                                  plan_insert,
   input  logic                                  plan_hit_read,
   input  logic                                  plan_hit_write,
+  input  logic                                  plan_aging,
   input  logic [31:0]                           plan_address,
   input  logic [5:0]                            plan_length,
   input  logic [15:0]                           plan_tag,
@@ -26,6 +27,7 @@ module update_trie_plan
   output logic                                  free_release,
   output logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] free_indices,
   output logic signed [1:0]                     prefix_change,
+  input  logic                                  aging_idle,
 
   // the decided update, kept until its write hole has passed
   input  logic                                  commit,
@@ -33,6 +35,22 @@ module update_trie_plan
   input  logic [1:0]                            flip_double,
   input  logic [ENTRY_WORD-1:0]                 record_flip,
   input  logic                                  write_hole,
+
+  // scrubber write-back, decided from the word of its scrub read
+  input  logic                                  commit_word,
+  input  logic                                  commit_record,
+  input  logic [5:0]                            commit_depth,
+  input  logic [NODE_BITS-1:0]                  commit_index,
+  input  logic [NODE_DATA-1:0]                  commit_data,
+
+  // scrub read of one node or record, through the write path with nothing written
+  input  logic                                  scrub_hole,
+  input  logic                                  scrub_record,
+  input  logic                                  scrub_clear,
+  input  logic [5:0]                            scrub_depth,
+  input  logic [NODE_BITS-1:0]                  scrub_index,
+  output node_read_t                            scrub_node,
+  output logic                                  path_free,
 
   // hole inputs, each registered for its stage
   output logic [1:0][TRIE_LEVELS-1:0]           node_select,
@@ -59,6 +77,7 @@ module update_trie_plan
   logic        plan_taken;
   logic        plan_insert_held;
   logic [1:0]  plan_hit_held;
+  logic        plan_aging_held;
   logic [31:0] plan_address_held;
   logic [5:0]  plan_length_held;
   logic [15:0] plan_tag_held;
@@ -79,6 +98,7 @@ module update_trie_plan
   always_ff @(posedge clock) begin
     plan_insert_held <= plan_insert;
     plan_hit_held <= {plan_hit_write, plan_hit_read};
+    plan_aging_held <= plan_aging;
     plan_address_held <= plan_address;
     plan_length_held <= plan_length;
     plan_tag_held <= plan_tag;
@@ -90,6 +110,7 @@ module update_trie_plan
 
   logic [1:0]       context_insert;
   logic [1:0][1:0]  context_hit;
+  logic [1:0]       context_aging;
   logic [1:0][31:0] context_address;
   logic [1:0][5:0]  context_length;
   logic [1:0][15:0] context_tag;
@@ -106,6 +127,7 @@ module update_trie_plan
     logic [5:0]  count;
     logic        insert_kept;
     logic [1:0]  hit_kept;
+    logic        aging_kept;
     logic [31:0] address_kept;
     logic [5:0]  length_kept;
     logic [15:0] tag_kept;
@@ -148,6 +170,7 @@ module update_trie_plan
       if (opened) begin
         insert_kept <= plan_insert_held;
         hit_kept <= plan_hit_held;
+        aging_kept <= plan_aging_held;
         address_kept <= plan_address_held;
         length_kept <= plan_length_held;
         tag_kept <= plan_tag_held;
@@ -159,6 +182,7 @@ module update_trie_plan
     assign captured[c] = count;
     assign context_insert[c] = insert_kept;
     assign context_hit[c] = hit_kept;
+    assign context_aging[c] = aging_kept;
     assign context_address[c] = address_kept;
     assign context_length[c] = length_kept;
     assign context_tag[c] = tag_kept;
@@ -184,9 +208,12 @@ module update_trie_plan
   (* ram_style = "distributed" *)
   logic [READ_BITS-1:0]    read_buffer [2*TRIE_LEVELS];
 
+  logic       scrub_capture;
+  logic [5:0] scrub_depth_kept;
+
   always_comb begin
     capture_context = capture[1];
-    capture_at = capture[1] ? capture_depth[1] : capture_depth[0];
+    capture_at = scrub_capture ? scrub_depth_kept : capture[1] ? capture_depth[1] : capture_depth[0];
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : capture_group
@@ -225,6 +252,7 @@ module update_trie_plan
   // later
   logic        insert;
   logic [1:0]  hit;
+  logic        aging;
   logic [31:0] address;
   logic [TRIE_LEVELS-1:0] length_above;
   logic [5:0]  length;
@@ -237,6 +265,7 @@ module update_trie_plan
     if (plan_taken && hole_context == next_context) begin
       insert <= plan_insert_held;
       hit <= plan_hit_held;
+      aging <= plan_aging_held;
       address <= plan_address_held;
       length <= plan_length_held;
       length_above <= above(plan_length_held);
@@ -244,6 +273,7 @@ module update_trie_plan
     end else if (commit) begin
       insert <= context_insert[!walk_context];
       hit <= context_hit[!walk_context];
+      aging <= context_aging[!walk_context];
       address <= context_address[!walk_context];
       length <= context_length[!walk_context];
       length_above <= above(context_length[!walk_context]);
@@ -461,6 +491,10 @@ module update_trie_plan
       code <= CODE_ERROR;
       writes <= 1'b0;
       nodes <= 1'b0;
+    end else if (aging && !aging_idle) begin
+      code <= CODE_NOT_FOUND;
+      writes <= 1'b0;
+      nodes <= 1'b0;
     end else if (hit != '0) begin
       // a hit count command changes no node, record or list
       outcome_release <= 1'b0;
@@ -490,11 +524,13 @@ module update_trie_plan
   end
 
   // the decided update, whose registers and overlay stay as they are when it writes nothing
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ENTRY_NODES,
     ENTRY_RECORD,
     ENTRY_DELETE,
-    ENTRY_COUNT
+    ENTRY_COUNT,
+    ENTRY_NODE_WORD,
+    ENTRY_RECORD_WORD
   } entry_kind_t;
 
   entry_kind_t                           entry_kind;
@@ -576,8 +612,17 @@ module update_trie_plan
       overlay <= 1'b1;
   end
 
+  // a write-back keeps the overlay and the free lists, because the word's data does not change
   always_ff @(posedge clock) begin
-    if (commit && writes) begin
+    if (commit && commit_word) begin
+      entry_kind <= commit_record ? ENTRY_RECORD_WORD : ENTRY_NODE_WORD;
+      entry_first <= commit_depth;
+      entry_first_index <= commit_index;
+      entry_first_word <= commit_data;
+      entry_id <= commit_index;
+      entry_node_flip <= '0;
+      entry_record_flip <= '0;
+    end else if (commit && writes) begin
       free_lists <= outcome_lists;
       free_release <= outcome_release;
       entry_length <= length;
@@ -620,22 +665,62 @@ module update_trie_plan
     end
   end
 
-  // write hole: depth d in cycle 2d + 1, the record in 67
-  logic [6:0] write_timer;
+  // write hole: depth d in cycle 2d + 1, the record in 67. A scrub hole runs the same timer and reads its word
+  // where a write hole would write it
+  logic [6:0]           write_timer;
+  logic                 scrubbing;
+  logic                 scrub_record_kept;
+  logic                 scrub_clear_kept;
+  logic [NODE_BITS-1:0] scrub_index_kept;
+  logic [6:0]           scrub_time;
+  logic                 scrub_grouped;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      write_timer <= '1;
+      scrubbing <= 1'b0;
+    end else if (write_hole) begin
+      write_timer <= 7'd1;
+      scrubbing <= 1'b0;
+    end else if (scrub_hole) begin
+      write_timer <= 7'd1;
+      scrubbing <= 1'b1;
+    end else if (write_timer != '1) begin
+      write_timer <= write_timer + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (scrub_hole) begin
+      scrub_record_kept <= scrub_record;
+      scrub_clear_kept <= scrub_clear;
+      scrub_depth_kept <= scrub_depth;
+      scrub_index_kept <= scrub_index;
+      scrub_time <= 7'({scrub_depth, 1'b0}) + 7'd4;
+    end
+  end
+
+  assign path_free = write_timer >= 7'(RETURN_PREFIX_COUNT + 1);
+
+  // the node read is taken through the capture groups, which no plan uses while a scrub read is out
+  assign scrub_capture = scrubbing && !scrub_record_kept && write_timer == scrub_time;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
-      write_timer <= '1;
-    else if (write_hole)
-      write_timer <= 7'd1;
-    else if (write_timer != '1)
-      write_timer <= write_timer + 7'd1;
+      scrub_grouped <= 1'b0;
+    else
+      scrub_grouped <= scrub_capture;
   end
+
+  always_ff @(posedge clock)
+    if (scrub_grouped)
+      scrub_node <= grouped_read;
 
   // a node is chosen in cycle 2d - 1 and encoded in 2d; the root's word is encoded from the decided update in
   // the hole's issue cycle, because that hole can follow the decision at once
   logic [5:0]           chosen_depth;
   logic                 chosen_write;
+  logic                 chosen_read;
   logic [NODE_DATA-1:0] chosen_data;
   logic [NODE_BITS-1:0] chosen_index;
   logic [NODE_WORD-1:0] root_word;
@@ -643,6 +728,7 @@ module update_trie_plan
   logic [5:0]           pick_depth;
   logic [5:0]           pick_below;
   logic                 pick_write;
+  logic                 pick_read;
   logic [NODE_DATA-1:0] pick_data;
   logic [NODE_BITS-1:0] pick_index;
 
@@ -658,7 +744,7 @@ module update_trie_plan
     if (reset) begin
       pick_depth <= '0;
       pick_below <= 6'd1;
-    end else if (write_hole) begin
+    end else if (write_hole || scrub_hole) begin
       pick_depth <= 6'd1;
       pick_below <= 6'd2;
     end else if (write_timer != '1 && !write_timer[0]) begin
@@ -668,9 +754,13 @@ module update_trie_plan
   end
 
   always_comb begin
-    pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH)
-                 && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && pick_depth >= entry_first
-                 && pick_depth <= (entry_kind == ENTRY_DELETE ? entry_first : entry_length);
+    pick_write = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH) && !scrubbing
+                 && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && entry_kind != ENTRY_RECORD_WORD
+                 && pick_depth >= entry_first
+                 && pick_depth <= (entry_kind == ENTRY_DELETE || entry_kind == ENTRY_NODE_WORD ? entry_first
+                                                                                                 : entry_length);
+    pick_read = write_timer != '1 && write_timer[0] && write_timer < 7'(2 * TRIE_DEPTH) && scrubbing
+                && !scrub_record_kept && pick_depth == scrub_depth_kept;
     pick_data = '0;
     pick_index = entry_index[pick_depth];
     if (pick_depth == entry_first) begin
@@ -691,14 +781,16 @@ module update_trie_plan
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       chosen_write <= 1'b0;
+      chosen_read <= 1'b0;
       chosen_depth <= '0;
       chosen_data <= '0;
       chosen_index <= '0;
     end else begin
       chosen_write <= pick_write;
+      chosen_read <= pick_read;
       chosen_depth <= pick_depth;
       chosen_data <= pick_data;
-      chosen_index <= pick_index;
+      chosen_index <= pick_read ? scrub_index_kept : pick_index;
     end
   end
 
@@ -711,11 +803,16 @@ module update_trie_plan
 
   // the root is the only depth written from the hole's issue cycle, so the hole drives only its word
   logic root_write;
+  logic root_read;
+  logic next_read;
 
-  assign root_write = write_hole && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT && entry_first == '0;
+  assign root_write = write_hole && entry_kind != ENTRY_RECORD && entry_kind != ENTRY_COUNT
+                      && entry_kind != ENTRY_RECORD_WORD && entry_first == '0;
+  assign root_read = scrub_hole && !scrub_record && scrub_depth == '0;
   assign next_write = root_write || chosen_write;
-  assign next_depth = root_write ? '0 : chosen_depth;
-  assign next_index = root_write ? entry_first_index : chosen_index;
+  assign next_read = root_read || chosen_read;
+  assign next_depth = root_write || root_read ? '0 : chosen_depth;
+  assign next_index = root_write ? entry_first_index : root_read ? '0 : chosen_index;
 
   update_encode #(.DATA_BITS(NODE_DATA), .CHECK_BITS(NODE_WORD - NODE_DATA)) node_code (
     .data (chosen_data),
@@ -738,22 +835,26 @@ module update_trie_plan
   logic [ENTRY_WORD-1:0] record_code;
 
   update_encode #(.DATA_BITS(ENTRY_DATA), .CHECK_BITS(ENTRY_WORD - ENTRY_DATA)) record_encode (
-    .data (entry_kind == ENTRY_DELETE ? ENTRY_DATA'(0) : {2'b01, entry_tag}),
+    .data (entry_kind == ENTRY_RECORD_WORD ? entry_first_word[ENTRY_DATA-1:0]
+           : entry_kind == ENTRY_DELETE ? ENTRY_DATA'(0) : {2'b01, entry_tag}),
     .word (record_code)
   );
 
   // one node per stage: the index is shared by every depth and only the selected depth's word is nonzero
   logic                 write_valid;
+  logic                 write_read;
   logic [5:0]           write_depth;
   logic [NODE_BITS-1:0] write_index;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       write_valid <= 1'b0;
+      write_read <= 1'b0;
       write_depth <= '0;
       write_index <= '0;
     end else begin
-      write_valid <= next_write;
+      write_valid <= next_write || next_read;
+      write_read <= next_read;
       write_depth <= next_depth;
       write_index <= next_index;
     end
@@ -776,7 +877,7 @@ module update_trie_plan
 
     assign node_select[0][d] = write_valid && write_depth == 6'(d);
     assign node_select[1][d] = write_valid && write_depth == 6'(d);
-    assign node_write[d] = write_valid && write_depth == 6'(d);
+    assign node_write[d] = write_valid && !write_read && write_depth == 6'(d);
     assign node_index[0][d] = write_index;
     assign node_index[1][d] = write_index ^ NODE_BITS'(1);
   end
@@ -792,7 +893,11 @@ module update_trie_plan
       record_address <= '0;
       record_write <= 1'b0;
       record_word <= '0;
-      if (write_timer == 7'(STAGE_RECORD - 1) && entry_kind != ENTRY_COUNT) begin
+      if (write_timer == 7'(STAGE_RECORD - 1) && scrubbing && scrub_record_kept) begin
+        record_select <= 2'b11;
+        record_address <= {scrub_index_kept ^ NODE_BITS'(1), scrub_index_kept};
+      end else if (write_timer == 7'(STAGE_RECORD - 1) && !scrubbing && entry_kind != ENTRY_COUNT
+                   && entry_kind != ENTRY_NODE_WORD) begin
         record_select <= 2'b11;
         record_address <= {entry_id ^ NODE_BITS'(1), entry_id};
         record_write <= 1'b1;
@@ -807,28 +912,39 @@ module update_trie_plan
   // at the next write hole
   localparam int COUNT_DELAY = STAGE_PREFIX_CHANGE - STAGE_PREFIX_COUNT;
 
+  // a record scrub read reads the counters and clears them only while prefix aging is on; a write-back leaves them
   logic                   count_taken;
+  logic                   count_taken_write;
+  logic                   count_changed;
   logic [NODE_BITS-1:0]   count_taken_address;
   logic [COUNT_BITS-1:0]  count_taken_value;
   logic [COUNT_DELAY:1]   count_at;
+  logic                   count_record_scrub;
+
+  assign count_record_scrub = scrubbing && scrub_record_kept;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       count_taken <= 1'b0;
+      count_taken_write <= 1'b0;
       count_select <= 1'b0;
+      count_changed <= 1'b0;
       count_at <= '0;
     end else begin
-      count_taken <= write_timer == 7'(STAGE_RECORD - 1);
+      count_taken <= write_timer == 7'(STAGE_RECORD - 1) && (count_record_scrub
+                     || (!scrubbing && entry_kind != ENTRY_NODE_WORD && entry_kind != ENTRY_RECORD_WORD));
+      count_taken_write <= !count_record_scrub || scrub_clear_kept;
       count_select <= count_taken;
-      count_at <= {count_at[COUNT_DELAY-1:1], count_select};
+      count_changed <= count_taken && count_taken_write;
+      count_at <= {count_at[COUNT_DELAY-1:1], count_changed};
     end
   end
 
   always_ff @(posedge clock) begin
     if (write_timer == 7'(STAGE_RECORD - 1)) begin
-      count_taken_address <= entry_id;
-      count_taken_value <= entry_kind == ENTRY_COUNT ? entry_tag[COUNT_BITS-1:0]
-                         : entry_kind == ENTRY_DELETE ? COUNT_BITS'(0) : COUNT_BITS'(1);
+      count_taken_address <= count_record_scrub ? scrub_index_kept : entry_id;
+      count_taken_value <= count_record_scrub || entry_kind == ENTRY_DELETE ? COUNT_BITS'(0)
+                         : entry_kind == ENTRY_COUNT ? entry_tag[COUNT_BITS-1:0] : COUNT_BITS'(1);
     end
     if (count_taken) begin
       count_address <= count_taken_address;

@@ -797,6 +797,30 @@ module ermine_tb;
     return {record_text(0, issued[0], last_sequence[0]), " ", record_text(1, issued[1], last_sequence[1])};
   endfunction
 
+  // the scrubbed word as the error counts name it
+  function automatic bit scrubbed_mac();
+    return dut.core.updates.scrub_word_address[21:20] == 2'd1;
+  endfunction
+
+  function automatic bit scrubbed_record();
+    return dut.core.updates.scrub_word_address[21:20] == 2'd3;
+  endfunction
+
+  function automatic string scrub_group();
+    case (dut.core.updates.scrub_word_address[21:20])
+      2'd0:    return "vlan";
+      2'd1:    return "mac";
+      2'd2:    return "trie";
+      default: return "record";
+    endcase
+  endfunction
+
+  function automatic int scrub_place();
+    logic [21:0] word;
+    word = dut.core.updates.scrub_word_address;
+    return word[21:20] == 2'd2 ? int'(word[19:14]) * 1024 + int'(word[9:0]) : int'(word[13:0]);
+  endfunction
+
   always @(posedge dut.core_clock) begin
     string record;
     if (dut.core_reset === 1'b1)
@@ -810,9 +834,12 @@ module ermine_tb;
         if (scrub_record.size() == 0)
           tb_error("a scrub read returned without its scrub hole");
         else begin
-          log_event($sformatf("scrub %s mac %0h %0d %0h %0h", scrub_record.pop_front(), dut.core.updates.scrub_slot,
-                              dut.core.updates.scrub_word.status, dut.core.updates.scrub_count[0],
-                              dut.core.updates.scrub_count[1]));
+          log_event($sformatf("scrub %s %s %0h %0d %0h %0h", scrub_record.pop_front(), scrub_group(),
+                              scrub_place(), dut.core.updates.scrub_status,
+                              scrubbed_mac() ? dut.core.updates.scrub_count[0] : scrubbed_record()
+                              ? dut.core.hole_prefix_count_read[0] : 8'd0,
+                              scrubbed_mac() ? dut.core.updates.scrub_count[1] : scrubbed_record()
+                              ? dut.core.hole_prefix_count_read[1] : 8'd0));
           record_logged();
         end
       end
@@ -833,10 +860,11 @@ module ermine_tb;
       end
       if (dut.core.updates.write_back_decided) begin
         write_backs = write_backs + dut.core.updates.mac_valid[0];
-        log_event($sformatf("write_back mac %0h %0d", dut.core.updates.scrub_slot, dut.core.updates.mac_valid[0]));
+        log_event($sformatf("write_back %s %0h %0d", scrub_group(), scrub_place(),
+                            scrubbed_mac() ? dut.core.updates.mac_valid[0] : 1'b1));
       end
       if (dut.core.updates.write_back_write_hole) begin
-        log_event($sformatf("hole %s write_back mac %0h", record, dut.core.updates.scrub_slot));
+        log_event($sformatf("hole %s write_back %s %0h", record, scrub_group(), scrub_place()));
         record_logged();
       end
     end

@@ -331,7 +331,11 @@ module management_endpoint_tb;
   always @(negedge core_clock) begin
     if (!report_valid || report_ready) begin
       report_valid <= report_probe || (reports_on && $urandom_range(9999) < 3);
-      report <= '{vlan: 12'($urandom), mac: {$urandom, $urandom}};
+      // one in four is a prefix: a length up to 32 and an address
+      if ($urandom_range(3) == 0)
+        report <= '{prefix: 1'b1, vlan: 12'($urandom_range(32)), mac: 48'($urandom)};
+      else
+        report <= '{prefix: 1'b0, vlan: 12'($urandom), mac: {$urandom, $urandom}};
     end
   end
 
@@ -488,10 +492,20 @@ module management_endpoint_tb;
       aging_report_t got;
       int at;
       at = 18 + 12 * r;
-      got.vlan = {body[at + 1][3:0], body[at + 2]};
-      got.mac = field48(body, at + 3);
-      if (body[at] != 8'h02 || body[at + 1][7:4] != 0 || body[at + 9] != 0 || body[at + 10] != 0 || body[at + 11] != 0)
-        fail("report command is not a mac delete");
+      got.prefix = body[at] == 8'h04;
+      if (got.prefix) begin
+        got.vlan = 12'(body[at + 1]);
+        got.mac = 48'({body[at + 2], body[at + 3], body[at + 4], body[at + 5]});
+        if (body[at + 1][7:6] != 0 || body[at + 6] != 0 || body[at + 7] != 0 || body[at + 8] != 0
+            || body[at + 9] != 0 || body[at + 10] != 0 || body[at + 11] != 0)
+          fail("report command is not a prefix delete");
+      end else begin
+        got.vlan = {body[at + 1][3:0], body[at + 2]};
+        got.mac = field48(body, at + 3);
+        if (body[at] != 8'h02 || body[at + 1][7:4] != 0 || body[at + 9] != 0 || body[at + 10] != 0
+            || body[at + 11] != 0)
+          fail("report command is not a mac delete");
+      end
       if (reports_taken.size() == 0) begin
         fail("report frame with a delete that was never offered");
         return;

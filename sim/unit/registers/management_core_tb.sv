@@ -55,6 +55,7 @@ module management_core_tb #(
   logic [31:0]                        inject_register = '0;
   logic                               second_pulse;
   logic [15:0]                        aging_period;
+  logic                               prefix_aging;
   logic                               aging_enable;
   logic [15:0]                        default_tag = '0;
   logic [11:0]                        precedence = 12'h2A3;
@@ -111,6 +112,7 @@ module management_core_tb #(
     .inject_register,
     .second_pulse,
     .aging_period,
+    .prefix_aging,
     .aging_enable,
     .default_tag,
     .precedence,
@@ -162,7 +164,7 @@ module management_core_tb #(
     logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows;
     logic [31:0]                        inject;
     logic [31:0]                        scratch;
-    logic [15:0]                        aging;
+    logic [16:0]                        aging;
     logic [15:0]                        table_full;
     logic [3:0][31:0]                   ecc;
     logic [26:0]                        mdio_command;
@@ -186,7 +188,7 @@ module management_core_tb #(
     state.hash_rows = hash_start();
     state.inject = '0;
     state.scratch = plant == 1 ? 32'd1 : 32'd0;
-    state.aging = 16'd300;
+    state.aging = 17'd300;
     state.table_full = '0;
     state.ecc = '0;
     state.mdio_command = '0;
@@ -515,7 +517,7 @@ module management_core_tb #(
       16'h0004: data = model.scratch;
       16'h0008: data = {16'd0, model.default_tag};
       16'h000C: data = {20'd0, model.precedence};
-      16'h0010: data = {16'd0, model.aging};
+      16'h0010: data = {15'd0, model.aging};
       16'h0014: data = {5'd0, 11'(model.prefix), 2'd0, 14'(model.mac)};
       16'h0018: data = {16'd0, model.table_full};
       16'h0020: data = model.inject;
@@ -536,7 +538,7 @@ module management_core_tb #(
   // a local register write and its effect on the model
   function automatic logic [7:0] write_expect(input logic [15:0] address, input logic [31:0] value);
     if (address == 16'h0004) model.scratch = value;
-    else if (address == 16'h0010) model.aging = value[15:0];
+    else if (address == 16'h0010) model.aging = value[16:0];
     else if (address == 16'h0018) model.table_full = value[15:0];
     else if (address == 16'h0200) ;
     else if (address == 16'h0308) model.phy_hold = value[0];
@@ -888,8 +890,8 @@ module management_core_tb #(
     if (!reset && aging_enable !== aligned_before)
       report_error("aging_enable does not follow both sides' alignment");
     aligned_before <= !reset && link_state[0][0] && link_state[1][0];
-    if (!reset && aging_period !== model.aging && expected.size() == 0 && send_queue.size() == 0)
-      report_error("aging_period differs from AGING_PERIOD");
+    if (!reset && {prefix_aging, aging_period} !== model.aging && expected.size() == 0 && send_queue.size() == 0)
+      report_error("aging_period or prefix_aging differs from AGING_PERIOD");
   end
 
   always @(posedge clock) begin

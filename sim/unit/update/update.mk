@@ -61,10 +61,10 @@ update-protocol: $(UPDATE_SIM)
 # random storms at the rated update rate against the model, lookups on both lanes, with paced scrub reads (a
 # second every 4,000 cycles, AGING_PERIOD 48), forced scrub reads of the crowded buckets and stalled reports
 update-storm: $(UPDATE_SIM)
-	@for run in 1:1000 2:600; do \
-	  seed=$${run%%:*}; \
+	@for run in 1:1000: 2:600:--prefix-aging; do \
+	  seed=$${run%%:*}; rest=$${run#*:}; flags=$${rest#*:}; \
 	  $(UPDATE_TOOL) storm $(UPDATE_BUILD)/storm-$$seed.cmd $(UPDATE_BUILD)/storm-$$seed.lookups --seed $$seed \
-	    --commands $${run##*:} --scrubs $(UPDATE_BUILD)/storm-$$seed.scrubs; \
+	    --commands $${rest%%:*} --scrubs $(UPDATE_BUILD)/storm-$$seed.scrubs $$flags; \
 	  $(UPDATE_RUN) +commands=$(UPDATE_BUILD)/storm-$$seed.cmd +lookups=$(UPDATE_BUILD)/storm-$$seed.lookups \
 	    +scrubs=$(UPDATE_BUILD)/storm-$$seed.scrubs +pulse=4000 +period=48 +stall=50 \
 	    +log=$(UPDATE_BUILD)/storm-$$seed.events +status=$(UPDATE_BUILD)/storm-$$seed.status \
@@ -72,7 +72,7 @@ update-storm: $(UPDATE_SIM)
 	  grep -E '^(ERROR|update_engine_tb)' $(UPDATE_BUILD)/storm-$$seed.log | head -20; \
 	  grep -q '^PASS$$' $(UPDATE_BUILD)/storm-$$seed.log || { echo "FAIL update-storm seed $$seed"; exit 1; }; \
 	  $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-$$seed.cmd $(UPDATE_BUILD)/storm-$$seed.events \
-	    $(UPDATE_BUILD)/storm-$$seed.status $(UPDATE_BUILD)/storm-$$seed.check --aging \
+	    $(UPDATE_BUILD)/storm-$$seed.status $(UPDATE_BUILD)/storm-$$seed.check --aging $$flags \
 	    || { echo "FAIL update-storm seed $$seed"; exit 1; }; \
 	done
 
@@ -119,13 +119,13 @@ update-selftest: $(UPDATE_SIM)
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("result 1")][300]; f = lines[n].split(); s = int(f[2], 16); b = (s >> 6) ^ (1 << 3); import importlib; sys.path.insert(0, "model"); from ermine_model.crc import crc6; f[2] = "%09x" % ((b << 6) | crc6(b, 30)); lines[n] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
 	  $(UPDATE_BUILD)/storm-2.events $(UPDATE_BUILD)/bad-storm.events
 	@if $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-2.cmd $(UPDATE_BUILD)/bad-storm.events $(UPDATE_BUILD)/storm-2.status \
-	  $(UPDATE_BUILD)/bad-storm.check --aging > $(UPDATE_BUILD)/bad-storm.log; then \
+	  $(UPDATE_BUILD)/bad-storm.check --aging --prefix-aging > $(UPDATE_BUILD)/bad-storm.log; then \
 	  echo "FAIL update-selftest: a wrong result in a storm log was not caught"; exit 1; fi
 	@grep -q 'result.*expected' $(UPDATE_BUILD)/bad-storm.log || { echo "FAIL update-selftest: the wrong result was not the failure"; exit 1; }
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("scrub ") and l.split()[6] != "0"][3]; f = lines[n].split(); f[6] = "%x" % (int(f[6], 16) - 1); lines[n] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
 	  $(UPDATE_BUILD)/storm-2.events $(UPDATE_BUILD)/bad-count.events
 	@if $(UPDATE_TOOL) check $(UPDATE_BUILD)/storm-2.cmd $(UPDATE_BUILD)/bad-count.events $(UPDATE_BUILD)/storm-2.status \
-	  $(UPDATE_BUILD)/bad-count.check --aging > $(UPDATE_BUILD)/bad-count.log; then \
+	  $(UPDATE_BUILD)/bad-count.check --aging --prefix-aging > $(UPDATE_BUILD)/bad-count.log; then \
 	  echo "FAIL update-selftest: a wrong hit count in a scrub read was not caught"; exit 1; fi
 	@grep -q 'counters' $(UPDATE_BUILD)/bad-count.log || { echo "FAIL update-selftest: the wrong hit count was not the failure"; exit 1; }
 	@python3 -c 'import sys; commands = [l.split() for l in open(sys.argv[1])]; lines = open(sys.argv[2]).read().splitlines(); n = [i for i, l in enumerate(lines) if l.startswith("status ") and commands[int(l.split()[1])][1:3] == ["b", "1"] and l.split()[2] == "0" and int(l.split()[7], 16) != 0][0]; f = lines[n].split(); f[7] = "%08x" % (int(f[7], 16) ^ 0x10000); lines[n] = " ".join(f); open(sys.argv[3], "w").write("\n".join(lines) + "\n")' \

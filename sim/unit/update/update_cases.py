@@ -13,12 +13,12 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 
 from ermine_model.core import (AgingDelete, DefaultTagWrite, ErrorInject, HitRead, HitWrite,  # noqa: E402
                                MacDelete, MacInsert, Model, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert,
-                               VlanWrite, WriteBack, prefix_binding, prefix_mask)
+                               VlanWrite, WriteBack, prefix_binding, prefix_mask, word_place)
 from ermine_model.check import STATUS_CODES  # noqa: E402
 from ermine_model.hashing import preimage  # noqa: E402
 from ermine_model.slots import RESULT_DATA, DescriptorSlot, Gap, ResultSlot  # noqa: E402
 from ermine_model.text import format_command, parse_command  # noqa: E402
-from ermine_model.words import CODES, GROUPS, TRIE  # noqa: E402
+from ermine_model.words import CODES, GROUP, GROUPS, TRIE  # noqa: E402
 
 # opcodes of the update engine's command word
 OPCODES = {MacInsert: 1, MacDelete: 2, PrefixInsert: 3, PrefixDelete: 4, PortWrite: 5, VlanWrite: 6,
@@ -237,13 +237,27 @@ def storm(options):
             arrival += delay
             armed = replay.inject
             outcome = replay.apply(command)
-            mac_writes = [write for write in outcome.writes if write.table == "mac"]
-            if armed is not None and replay.inject is None and mac_writes:
+            # the first word the injection reached, in every table
+            if armed is not None and replay.inject is None and outcome.writes:
+                first = outcome.writes[0]
+                group = GROUP[first.table]
+                place = first.address if group != "trie" else first.index * 1024 + first.address
+                if first.table == "leaf":
+                    place = 32 * 1024 + first.address
+                if group == "mac":
+                    place = first.index * 1024 + first.address
                 for later in (300, 3000):
-                    forced.append((arrival + later, mac_writes[0].index, mac_writes[0].address))
+                    forced.append((arrival + later, scrub_word(group, place)))
+        # with prefix aging on, records of the first prefix ids are read at random times as well
+        if options.prefix_aging:
+            for when in (generator.randrange(length) for _ in range(options.scrub_reads // 2)):
+                forced.append((when, scrub_word("record", generator.randrange(16))))
         with open(options.scrubs, "w") as stream:
-            for when, ram, bucket in sorted(forced):
-                stream.write(f"s {ram} {bucket} 0 0 0 {when}\n")
+            if options.prefix_aging:
+                stream.write("a 1\n")
+            for entry in sorted(forced):
+                word = entry[1] if len(entry) == 2 else scrub_word("mac", entry[1] * 1024 + entry[2])
+                stream.write(f"s {word} 0 0 0 {entry[0]}\n")
 
     # lookups: mostly keys and addresses the commands use
     looked_up = [key for key in keys if key not in idle]
@@ -391,6 +405,26 @@ class CountingBoard:
             self.hits[lane, slot] = values[lane]
 
 
+def scrub_order(model, command):
+    # the node that a prefix delete would clear, or None when the prefix is not held or its path is unreadable
+    if isinstance(command, AgingDelete):
+        return model.mac_find(command.vlan << 48 | command.mac)[2]
+    path, error = model.trie_path(command.address & prefix_mask(command.length), command.length)
+    if error or len(path) != command.length + 1 or not path[-1][1].prefix_valid:
+        return None
+    return path[-1]
+
+
+def scrub_word(group, address):
+    # the scrubber's word: table in 21:20, depth in 19:14, index in 13:0; addresses as ECC_ADDRESS gives them
+    table = GROUPS.index(group)
+    if group == "mac":
+        return table << 20 | address
+    if group == "trie":
+        return table << 20 | (address >> 10) << 14 | (address & 0x3FF)
+    return table << 20 | address
+
+
 def record_of(fields):
     return tuple(None if text == "-" else int(text, 16) for text in fields)
 
@@ -399,7 +433,7 @@ def slot_address(slot):
     return slot[0] * 1024 + slot[1]
 
 
-def check_events(lines, commands, statuses, aging, output=sys.stdout):
+def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_aging=False):
     """Replays a testbench event log against the model with the unit's counter model; returns the failures."""
     board = CountingBoard(Model())
     model = board.model
@@ -464,18 +498,24 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
             data = None if slot is None else counts[0] << 16 | counts[1]
             compare(number, index, outcome, data)
         elif kind == "hole" and fields[3] == "aging_delete":
-            command = AgingDelete(int(fields[4], 16), int(fields[5], 16))
+            if fields[4] == "prefix":
+                command = PrefixDelete(int(fields[6], 16), int(fields[5], 16))
+                key = ("prefix", command.length, command.address)
+            else:
+                command = AgingDelete(int(fields[4], 16), int(fields[5], 16))
+                key = command.vlan << 48 | command.mac
             if not written or written[-1][1] is not None:
                 fail(number, "an aging delete write hole that no aging decision announced")
-                written.append((command.vlan << 48 | command.mac, None))
-            outcome = board.update(command, record_of(fields[1:3]))
-            if not outcome.write_hole:
-                fail(number, f"aging delete of {fields[4]} {fields[5]} finds no binding")
+                written.append((key, None))
+            board.catch_up(record_of(fields[1:3]))
+            if scrub_order(model, command) is None:
+                fail(number, f"aging delete of {format_command(command)} finds nothing to delete")
             else:
+                outcome = board.update(command, record_of(fields[1:3]))
                 counter_effect(command, outcome, None)
             written[-1] = (written[-1][0], True)
         elif kind == "hole" and fields[3] == "write_back":
-            board.update(WriteBack("mac", int(fields[5], 16)), record_of(fields[1:3]))
+            board.update(WriteBack(fields[4], int(fields[5], 16)), record_of(fields[1:3]))
         elif kind == "hole":
             index = int(fields[3])
             command = commands[index]
@@ -484,6 +524,30 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
             outcome = board.update(command, record_of(fields[1:3]))
             counter_effect(command, outcome, before)
             compare(number, index, outcome)
+        elif kind == "plant":
+            board.catch_up(record_of(fields[1:3]))
+            model.corrupt(*word_place(fields[3], int(fields[4], 16)), 1)
+        elif kind == "scrub" and fields[3] != "mac":
+            scrubs += 1
+            if raised is not None:
+                fail(number, f"a scrub read while {raised} is still to be decided")
+            board.catch_up(record_of(fields[1:3]))
+            group, address = fields[3], int(fields[4], 16)
+            data, status = model.word_status(group, address)
+            if int(fields[5]) != status:
+                fail(number, f"scrub of {group} {address:x}: status {fields[5]}, expected {status}")
+            raised = ("write_back", group, address) if status == 1 else None
+            if group == "record":
+                held = model.prefix_of.get(address)
+                binding = prefix_binding(*held) if held else None
+                hits = (int(fields[6], 16), int(fields[7], 16))
+                wanted = (board.hits_of(0, binding), board.hits_of(1, binding)) if binding else (0, 0)
+                if hits != wanted:
+                    fail(number, f"scrub of record {address:x}: counters {hits}, expected {wanted}")
+                if prefix_aging and binding:
+                    board.set_hits(binding, (0, 0))
+                if aging and prefix_aging and status != 2 and data >> 16 & 1 and hits == (0, 0) and held:
+                    raised = ("prefix", held[1], held[0])
         elif kind == "scrub":
             scrubs += 1
             if raised is not None:
@@ -503,7 +567,22 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
             if aging and valid and hits == (0, 0):
                 raised = ("aging", data & ((1 << 60) - 1))
             elif status == 1:
-                raised = ("write_back", address)
+                raised = ("write_back", "mac", address)
+        elif kind == "aging" and fields[3] == "prefix":
+            length, prefix = int(fields[4], 16), int(fields[5], 16)
+            if raised != ("prefix", length, prefix):
+                fail(number, f"aging delete of prefix {prefix:x}/{length}, expected {raised}")
+            raised = None
+            command = PrefixDelete(prefix, length)
+            binding = prefix_binding(prefix, length)
+            held = scrub_order(model, command) is not None
+            counts = board.hits_at(record_of(fields[1:3]), binding) if held else None
+            writes = held and counts == [0, 0]
+            if int(fields[6]) != int(writes):
+                fail(number, f"aging delete of prefix {prefix:x}/{length}: write {fields[6]}, expected {int(writes)} "
+                             f"(held {held}, counters {counts})")
+            if writes:
+                written.append((("prefix", length, prefix), None))
         elif kind == "aging":
             board.catch_up(record_of(fields[1:3]))
             key = int(fields[3], 16) << 48 | int(fields[4], 16)
@@ -518,15 +597,21 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout):
                 written.append((key, None))
         elif kind == "write_back":
             board.catch_up(record_of(fields[1:3]))
-            address = int(fields[4], 16)
-            if raised != ("write_back", address):
-                fail(number, f"write-back of {address:x}, expected {raised}")
+            group, address = fields[3], int(fields[4], 16)
+            if raised != ("write_back", group, address):
+                fail(number, f"write-back of {group} {address:x}, expected {raised}")
             raised = None
-            _, status = model.read("mac", address // 1024, address % 1024)
-            if int(fields[5]) != int(status == 1):
-                fail(number, f"write-back of {address:x}: write {fields[5]}, expected {int(status == 1)}")
+            # a mac write-back reads its slot again and writes only a word still corrected; the others are
+            # decided from the scrub read, with nothing written in between
+            _, status = model.word_status(group, address)
+            wanted = int(status == 1) if group == "mac" else 1
+            if int(fields[5]) != wanted or (group != "mac" and status != 1):
+                fail(number, f"write-back of {group} {address:x}: write {fields[5]}, expected {wanted} (status {status})")
         elif kind == "report":
-            key = int(fields[1], 16) << 48 | int(fields[2], 16)
+            if fields[1] == "prefix":
+                key = ("prefix", int(fields[2], 16), int(fields[3], 16))
+            else:
+                key = int(fields[1], 16) << 48 | int(fields[2], 16)
             if reports >= len(written) or written[reports][0] != key:
                 fail(number, f"report of {key:x} out of order of the aging deletes")
             reports += 1
@@ -560,7 +645,7 @@ def check_storm(options):
     outcomes, _ = tb_outcomes(options.status)
     with open(options.log) as stream:
         lines = stream.readlines()
-    failures, _ = check_events(lines, commands, outcomes, options.aging)
+    failures, _ = check_events(lines, commands, outcomes, options.aging, prefix_aging=options.prefix_aging)
     for failure in failures[:20]:
         print(failure)
     return 1 if failures else 0
@@ -617,6 +702,7 @@ def protocol(options):
     lookups = []
     checks = {"status": {}, "data": {}, "copies": {}, "bound": [], "hits": []}
     scrubs = []
+    prefix_aging = False
     usable = {}
     unused = preimage(matrices, (5, 6, 7), generator)
 
@@ -662,13 +748,35 @@ def protocol(options):
 
     def slot_of(sub_table, name):
         bucket = model.hash.buckets(keys[name])[sub_table]
-        return sub_table * 4 + usable[sub_table, bucket], bucket
+        return scrub_word("mac", (sub_table * 4 + usable[sub_table, bucket]) * 1024 + bucket)
+
+    def prefix_of(text):
+        text, length = text.split("/")
+        return address(text) & prefix_mask(int(length)), int(length)
+
+    def record_word(text):
+        prefix = prefix_of(text)
+        for number, held in model.prefix_of.items():
+            if held == prefix:
+                return scrub_word("record", number)
+        raise CaseError(f"{text} is not held after the preloads")
+
+    def node_word(depth, text):
+        # the node at that depth on the prefix's path, as the preloads left the trie
+        prefix, length = prefix_of(text)
+        path, error = model.trie_path(prefix, max(depth, length))
+        if error or len(path) <= depth:
+            raise CaseError(f"no node at depth {depth} on the path of {text}")
+        return scrub_word("trie", depth * 1024 + path[depth][0])
 
     case_commands = []
     lookup_id = 0
     for words in lines:
         kind = words[0]
         if kind in ("case", "found", "key"):
+            continue
+        if kind == "aging" and words[1:] == ["prefixes", "on"]:
+            prefix_aging = True
             continue
         if kind == "preload":
             if words[1] == "mac":
@@ -695,6 +803,8 @@ def protocol(options):
                 command = PrefixInsert(address(text) & prefix_mask(int(length)), int(length), int(words[4], 16))
                 preloads.append(command)
                 model.apply(command)
+                if "idle" in words[5:]:
+                    scrubs.append((record_word(words[2]), 0, ("preload", len(preloads) - 1, 0)))
             continue
         if kind == "status":
             checks["status"][int(words[1])] = words[2]
@@ -717,9 +827,9 @@ def protocol(options):
                 checks["copies"][body[2]] = int(body[3])
             elif body[1] == "hits":
                 # expect hits sub <s> of <K> lane <L> <n>, read by a scrub read after the end
-                slot = slot_of(int(body[3]), body[5])
-                checks["hits"].append((slot[0] * 1024 + slot[1], "AB".index(body[7]), int(body[8])))
-                scrubs.append((slot, 0, (3, 0, 50 + 20 * len(checks["hits"]))))
+                word = slot_of(int(body[3]), body[5])
+                checks["hits"].append((word & 0x3FFF, "AB".index(body[7]), int(body[8])))
+                scrubs.append((word, 0, (3, 0, 50 + 20 * len(checks["hits"]))))
             elif body[1] == "aging-reports":
                 checks["reports"] = int(body[2])
             else:
@@ -727,8 +837,19 @@ def protocol(options):
             continue
         action = body[0]
         if action == "scrub":
-            # scrub sub <s> of <K> [corrected]
-            scrubs.append((slot_of(int(body[2]), body[4]), int(len(body) > 5 and body[5] == "corrected"), start))
+            # scrub sub <s> of <K>, scrub depth <d> of <prefix>, scrub record of <prefix>; then [corrected]
+            corrected = int(body[-1] == "corrected")
+            if body[1] == "sub":
+                word = slot_of(int(body[2]), body[4])
+            elif body[1] == "depth":
+                word = node_word(int(body[2]), body[4])
+            elif body[1] == "record":
+                word = record_word(body[3])
+            elif body[1] == "vlan":
+                word = scrub_word("vlan", key_fields(body[3])[0])
+            else:
+                raise CaseError(f"unknown scrub {' '.join(body)}")
+            scrubs.append((word, corrected, start))
             continue
         if action in ("insert", "delete"):
             if body[1] == "mac":
@@ -775,11 +896,13 @@ def protocol(options):
     case_commands = [(command, timed(when)) for command, when in case_commands]
     lookups = [entry[:5] + (timed(entry[5]), timed(entry[6])) + entry[7:] for entry in lookups]
     with open(options.scrubs, "w") as stream:
-        for (ram, bucket), plant, when in scrubs:
+        if prefix_aging:
+            stream.write("a 1\n")
+        for word, plant, when in scrubs:
             kind, index, offset = timed(when)
             if kind == "preload":
                 kind, index, offset = 2, index - len(preloads) + 1, 1
-            stream.write(f"s {ram} {bucket} {plant} {kind} {index} {offset}\n")
+            stream.write(f"s {word} {plant} {kind} {index} {offset}\n")
     with open(options.commands, "w") as stream:
         for command in preloads:
             opcode, flag, vlan, mac_value, tag = command_fields(command)
@@ -792,7 +915,7 @@ def protocol(options):
             stream.write(f"l {number} {lane} {vlan:x} {mac_value:x} {ipv4:x} {start[0]} {start[1]} {start[2]} "
                          f"{end[0]} {end[1]} {end[2]}\n")
     with open(options.expect, "w") as stream:
-        json.dump({"preloads": len(preloads), "checks": checks,
+        json.dump({"preloads": len(preloads), "checks": checks, "prefix_aging": prefix_aging,
                    "keys": {name: key for name, key in keys.items()},
                    "lookups": [(number, lane, result, later) for number, lane, _, _, _, _, _, result, later in lookups],
                    "commands": [format_command(command) for command in preloads + [c for c, _ in case_commands]]},
@@ -807,9 +930,31 @@ def protocol_check(options):
     failures = []
 
     # statuses and words against the model, and the case's own statuses
+    # the commands in the order of the log, with the scrubber's deletes and write-backs where they were written
+    with open(options.log) as stream:
+        lines = stream.readlines()
+    order = []
+    for line in lines:
+        fields = line.split()
+        if len(fields) > 4 and fields[0] == "hole" and fields[3] == "aging_delete":
+            order.append(PrefixDelete(int(fields[6], 16), int(fields[5], 16)) if fields[4] == "prefix"
+                         else AgingDelete(int(fields[4], 16), int(fields[5], 16)))
+        elif len(fields) > 4 and fields[0] == "hole" and fields[3] == "write_back":
+            order.append(WriteBack(fields[4], int(fields[5], 16)))
+        elif fields and fields[0] == "plant":
+            order.append(word_place(fields[3], int(fields[4], 16)))
+        elif fields and fields[0] in ("hole", "command", "plan") and fields[-1].isdigit():
+            order.append(int(fields[-1]))
     model = Model()
-    for index, command in enumerate(commands):
-        outcome = model.apply(command)
+    for entry in order + [index for index in range(len(commands)) if index not in order]:
+        if isinstance(entry, tuple):
+            model.corrupt(*entry, 1)
+            continue
+        if not isinstance(entry, int):
+            model.apply(entry)
+            continue
+        index = entry
+        outcome = model.apply(commands[index])
         wanted = [f"out {outcome.status} {outcome.holes} {int(outcome.write_hole)}"] + [
             f"wr {w.table} {w.index:x} {w.address:x} {w.word:0{-(-CODES[w.table].width // 4)}x}" for w in outcome.writes]
         seen = outcomes.get(index)
@@ -838,18 +983,17 @@ def protocol_check(options):
     records = {}
     scrubbed = {}
     reports = 0
-    with open(options.log) as stream:
-        lines = stream.readlines()
     with open(options.output, "w") as stream:
         for line in lines:
             fields = line.split()
-            if fields and fields[0] in ("hole", "command", "plan") and fields[-1].isdigit():
+            if (fields and fields[0] in ("hole", "command", "plan") and fields[-1].isdigit()
+                    and (len(fields) < 4 or fields[3] not in ("write_back", "aging_delete"))):
                 records[int(fields[-1])] = fields[1:3]
                 fields[-1] = texts[int(fields[-1])]
             if fields and fields[0] == "result":
                 slot = int(fields[2], 16)
                 results[(int(fields[1]), (slot >> 25) & 0x1FF)] = ((slot >> 9) & 0xFFFF, (slot >> 6) & 0x7)
-            if fields and fields[0] == "scrub":
+            if fields and fields[0] == "scrub" and fields[3] == "mac":
                 scrubbed[int(fields[4], 16)] = (int(fields[6], 16), int(fields[7], 16))
             if fields and fields[0] == "report":
                 reports += 1
@@ -878,7 +1022,8 @@ def protocol_check(options):
             seen = results.get((lane_seen, sequence))
             if seen is None or seen[1] != want[1] or (want[1] != 0 and seen[0] != want[0]):
                 failures.append(f"lookup {number} lane {lane_seen} sequence {sequence:x}: expected {want}, observed {seen}")
-    replay, _ = check_events(lines, commands, outcomes, True, output=open(os.devnull, "w"))
+    replay, _ = check_events(lines, commands, outcomes, True, output=open(os.devnull, "w"),
+                             prefix_aging=expect.get("prefix_aging", False))
     failures += replay
     for failure in failures[:20]:
         print(failure)
@@ -918,6 +1063,7 @@ def main():
                         help="share of prefix hit count reads and writes among the prefix-only commands")
     option.add_argument("--scrubs", type=Path, help="file of forced scrub reads of the crowded buckets")
     option.add_argument("--scrub-reads", type=int, default=200)
+    option.add_argument("--prefix-aging", action="store_true", help="prefix aging on, records scrubbed")
     option.set_defaults(run=storm)
 
     option = commands.add_parser("overlay", help="prefix plans behind an insert with injected bits")
@@ -931,6 +1077,7 @@ def main():
     option.add_argument("status", type=Path)
     option.add_argument("output", type=Path)
     option.add_argument("--aging", action="store_true", help="aging deletes are raised (AGING_PERIOD not 0)")
+    option.add_argument("--prefix-aging", action="store_true", help="prefix aging on")
     option.set_defaults(run=check_storm)
 
     option = commands.add_parser("protocol", help="commands, lookups and checks of a protocol case")

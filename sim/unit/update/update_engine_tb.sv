@@ -91,12 +91,13 @@ module update_engine_tb;
   logic [31:0]     inject_register;
   logic            second_pulse = 1'b0;
   logic [15:0]     aging_period = '0;
+  logic            prefix_aging = 1'b0;
   logic            aging_enable = 1'b0;
   logic            report_valid;
   management_pkg::aging_report_t report;
   logic            report_ready = 1'b1;
   logic            scrub_select = 1'b0;
-  logic [13:0]     scrub_select_slot = '0;
+  logic [21:0]     scrub_select_word = '0;
 
   assign ecc_count_write = '0;
   assign ecc_count_value = '0;
@@ -365,7 +366,7 @@ module update_engine_tb;
   logic [1:0] walk_stepped = '0;
 
   always_ff @(posedge clock) begin
-    if (engine.intake && !engine.fifo_empty && !reset)
+    if (engine.intake && !engine.taking_raised && !reset)
       intake.push_back(cycle);
     if (engine.trie_commit && (engine.free_busy || !engine.free_initialized))
       error("a trie decision while the free lists are busy");
@@ -569,9 +570,9 @@ module update_engine_tb;
       void'(owner(STAGE_PORT));
   end
 
-  // scrub reads forced by a case or a storm: a slot, an optional bit planted in its word first, and a time
-  int          scrub_ram [$];
-  int          scrub_bucket [$];
+  // scrub reads forced by a case or a storm: a word in the scrubber's format, an optional bit planted in it first,
+  // and a time
+  int          scrub_address [$];
   int          scrub_plant [$];
   int          scrub_when [$][3];
   int          scrub_next = 0;
@@ -587,34 +588,73 @@ module update_engine_tb;
   int          reports_seen = 0;
   int          hit_reads = 0;
 
+  // a line "a 1" turns prefix aging on
   task automatic read_scrubs(input string name);
     int file;
     string kind;
-    int ram, bucket, plant, when, index, offset;
+    int address, plant, when, index, offset;
     file = $fopen(name, "r");
     if (file == 0) $fatal(1, "cannot open %s", name);
     while (!$feof(file)) begin
-      if ($fscanf(file, "%s %d %d %d %d %d %d\n", kind, ram, bucket, plant, when, index, offset) != 7) break;
-      if (kind != "s") $fatal(1, "%s: unreadable line", name);
-      scrub_ram.push_back(ram);
-      scrub_bucket.push_back(bucket);
+      if ($fscanf(file, "%s %d", kind, address) != 2) break;
+      if (kind == "a") begin
+        prefix_aging = address[0];
+        continue;
+      end
+      if (kind != "s" || $fscanf(file, " %d %d %d %d\n", plant, when, index, offset) != 4)
+        $fatal(1, "%s: unreadable line", name);
+      scrub_address.push_back(address);
       scrub_plant.push_back(plant);
       scrub_when.push_back('{when, index, offset});
     end
     $fclose(file);
   endtask
 
-  // the bit is planted in the first column of the slot's word, where it flips key bit 0
+  // the bit is planted in the first column of the word, where it flips data bit 0
+  logic [1:0]  plant_table;
+  logic [5:0]  plant_depth;
+  logic [13:0] plant_index;
+
+  assign {plant_table, plant_depth, plant_index} = 22'(scrub_next < scrub_address.size() ? scrub_address[scrub_next] : 0);
+
   for (genvar r = 0; r < MAC_RAMS; r++) begin : plant
     always @(posedge clock)
-      if (plant_now && scrub_ram[scrub_next] == r)
-        core.mac_table.way[r].memory.column[0].block.placed.block.words[scrub_bucket[scrub_next]][0] <=
-          !core.mac_table.way[r].memory.column[0].block.placed.block.words[scrub_bucket[scrub_next]][0];
+      if (plant_now && plant_table == 2'd1 && plant_index[13:10] == 4'(r))
+        core.mac_table.way[r].memory.column[0].block.placed.block.words[plant_index[9:0]][0] <=
+          !core.mac_table.way[r].memory.column[0].block.placed.block.words[plant_index[9:0]][0];
+  end
+
+  always @(posedge clock) begin
+    if (plant_now && plant_table == 2'd0)
+      core.vlans.memory.column[0].block.free.block.words[plant_index[11:0]][0] <=
+        !core.vlans.memory.column[0].block.free.block.words[plant_index[11:0]][0];
+    if (plant_now && plant_table == 2'd3)
+      core.records.memory.column[0].block.free.block.words[plant_index[9:0]][0] <=
+        !core.records.memory.column[0].block.free.block.words[plant_index[9:0]][0];
+    if (plant_now && plant_table == 2'd2 && plant_depth == 6'd0)
+      core.level[0].trie_level.root.value[0] <= !core.level[0].trie_level.root.value[0];
+  end
+
+  for (genvar d = 1; d < TRIE_LEVELS; d++) begin : plant_node
+    if (d < 8) begin : lut
+      always @(posedge clock)
+        if (plant_now && plant_table == 2'd2 && plant_depth == 6'(d)) begin
+          core.level[d].trie_level.lut.storage.copy[0].cells[plant_index[d-1:0]][0] <=
+            !core.level[d].trie_level.lut.storage.copy[0].cells[plant_index[d-1:0]][0];
+          core.level[d].trie_level.lut.storage.copy[1].cells[plant_index[d-1:0]][0] <=
+            !core.level[d].trie_level.lut.storage.copy[1].cells[plant_index[d-1:0]][0];
+        end
+    end else begin : block
+      always @(posedge clock)
+        if (plant_now && plant_table == 2'd2 && plant_depth == 6'(d))
+          core.level[d].trie_level.block.storage.column[0].block.placed.block.words[plant_index[9:0]][0] <=
+            !core.level[d].trie_level.block.storage.column[0].block.placed.block.words[plant_index[9:0]][0];
+    end
   end
 
   always_ff @(posedge clock) begin
     plant_now <= 1'b0;
-    if (!reset && ready && scrub_next < scrub_ram.size()) begin
+    if (!reset && ready && scrub_next < scrub_address.size()) begin
       if (scrub_waiting) begin
         if (hole && engine.hole_kind == HOLE_SCRUB) begin
           scrub_select <= 1'b0;
@@ -629,7 +669,7 @@ module update_engine_tb;
         if (scrub_plant[scrub_next] != 0)
           plant_now <= 1'b1;
         scrub_select <= 1'b1;
-        scrub_select_slot <= 14'({scrub_ram[scrub_next], 10'(scrub_bucket[scrub_next])});
+        scrub_select_word <= 22'(scrub_address[scrub_next]);
         scrub_waiting <= 1'b1;
       end
     end
@@ -652,6 +692,24 @@ module update_engine_tb;
   logic [1:0]      scrub_issued;
   logic [1:0][8:0] scrub_sequence;
 
+  // a scrubbed word as the error counts name it: the group and the address of ECC_ADDRESS
+  function automatic string scrub_group(input logic [1:0] table_id);
+    case (table_id)
+      2'd0:    return "vlan";
+      2'd1:    return "mac";
+      2'd2:    return "trie";
+      default: return "record";
+    endcase
+  endfunction
+
+  function automatic int scrub_place(input logic [21:0] word);
+    case (word[21:20])
+      2'd1:    return int'(word[13:10]) * 1024 + int'(word[9:0]);
+      2'd2:    return int'(word[19:14]) * 1024 + int'(word[9:0]);
+      default: return int'(word[13:0]);
+    endcase
+  endfunction
+
   function automatic string record_text(input logic [1:0] lanes_issued, input logic [1:0][8:0] sequences);
     return $sformatf("%s %s", lanes_issued[0] ? $sformatf("%0h", sequences[0]) : "-",
                      lanes_issued[1] ? $sformatf("%0h", sequences[1]) : "-");
@@ -663,30 +721,50 @@ module update_engine_tb;
       scrub_sequence <= last_sequence;
       scrubs_seen++;
     end
+    if (plant_now)
+      log($sformatf("plant %s %s %0h", record_text(issued, last_sequence), scrub_group(plant_table),
+                    scrub_place({plant_table, plant_depth, plant_index})));
     if (engine.scrub_return)
-      log($sformatf("scrub %s mac %0h %0d %0h %0h", record_text(scrub_issued, scrub_sequence),
-                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0]), engine.scrub_word.status,
-                    engine.scrub_count[0], engine.scrub_count[1]));
-    if (engine.aging_decided)
+      log($sformatf("scrub %s %s %0h %0d %0h %0h", record_text(scrub_issued, scrub_sequence),
+                    scrub_group(engine.scrub_word_address[21:20]), scrub_place(engine.scrub_word_address),
+                    engine.scrub_status,
+                    engine.scrub_word_address[21:20] == 2'd1 ? engine.scrub_count[0]
+                    : engine.scrub_word_address[21:20] == 2'd3 ? hole_prefix_count_read[0] : 8'd0,
+                    engine.scrub_word_address[21:20] == 2'd1 ? engine.scrub_count[1]
+                    : engine.scrub_word_address[21:20] == 2'd3 ? hole_prefix_count_read[1] : 8'd0));
+    if (engine.aging_decided && !engine.head.flag)
       log($sformatf("aging %s %0h %0h %0d", record_text(engine.plan_issued, engine.plan_last_sequence),
                     engine.head.vlan, engine.head.mac, engine.mac_valid[0]));
+    if (engine.aging_decided && engine.head.flag)
+      log($sformatf("aging %s prefix %0h %0h %0d", record_text(engine.hit_issued, engine.hit_last_sequence),
+                    engine.head.vlan[5:0], engine.head.mac[31:0], engine.trie_writes));
     if (engine.write_back_decided)
-      log($sformatf("write_back %s mac %0h %0d", record_text(engine.plan_issued, engine.plan_last_sequence),
-                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0]), engine.mac_valid[0]));
+      log($sformatf("write_back %s %s %0h %0d",
+                    engine.head.mac[47:46] == 2'd1 ? record_text(engine.plan_issued, engine.plan_last_sequence)
+                                                   : record_text(scrub_issued, scrub_sequence),
+                    scrub_group(engine.scrub_word_address[21:20]), scrub_place(engine.scrub_word_address),
+                    engine.head.mac[47:46] == 2'd1 ? engine.mac_valid[0] : 1'b1));
     if (engine.aging_write_hole) begin
-      log($sformatf("hole %s aging_delete %0h %0h", record_text(issued, last_sequence), engine.aging_key[59:48],
-                    engine.aging_key[47:0]));
+      if (engine.oldest.flag)
+        log($sformatf("hole %s aging_delete prefix %0h %0h", record_text(issued, last_sequence),
+                      engine.aging_key[53:48], engine.aging_key[31:0]));
+      else
+        log($sformatf("hole %s aging_delete %0h %0h", record_text(issued, last_sequence), engine.aging_key[59:48],
+                      engine.aging_key[47:0]));
       hole_owner[cycle] = -1;
       aging_deletes++;
     end
     if (engine.write_back_write_hole) begin
-      log($sformatf("hole %s write_back mac %0h", record_text(issued, last_sequence),
-                    int'(engine.scrub_slot[13:10]) * 1024 + int'(engine.scrub_slot[9:0])));
+      log($sformatf("hole %s write_back %s %0h", record_text(issued, last_sequence),
+                    scrub_group(engine.scrub_word_address[21:20]), scrub_place(engine.scrub_word_address)));
       hole_owner[cycle] = -1;
       write_backs++;
     end
     if (report_valid && report_ready) begin
-      log($sformatf("report %0h %0h", report.vlan, report.mac));
+      if (report.prefix)
+        log($sformatf("report prefix %0h %0h", report.vlan[5:0], report.mac[31:0]));
+      else
+        log($sformatf("report %0h %0h", report.vlan, report.mac));
       reports_seen++;
     end
   end
@@ -733,15 +811,16 @@ module update_engine_tb;
     // let the last writes and lookups leave the pipeline, and the lookups of a case run to its end
     repeat (100) @(posedge clock);
     if (script_id.size() > 0) begin
-      repeat (200) @(posedge clock);
+      repeat (2000) @(posedge clock);
       foreach (script_done[i])
         if (!script_done[i] && script_from[i] == script_to[i])
           error($sformatf("case lookup %0d never issued", script_id[i]));
     end
     pacing = 1'b0;
+    aging_enable = 1'b0;
     report_stall = 0;
     fork
-      wait (!busy && scrub_next >= scrub_ram.size());
+      wait (!busy && scrub_next >= scrub_address.size());
       repeat (20000) @(posedge clock);
     join_any
     disable fork;
@@ -749,8 +828,8 @@ module update_engine_tb;
     repeat (LATENCY + 10) @(posedge clock);
     if (busy)
       error("engine still busy after the last status");
-    if (scrub_next < scrub_ram.size())
-      error($sformatf("only %0d of %0d forced scrub reads issued", scrub_next, scrub_ram.size()));
+    if (scrub_next < scrub_address.size())
+      error($sformatf("only %0d of %0d forced scrub reads issued", scrub_next, scrub_address.size()));
 
     log($sformatf("counters vlan %0d %0d", ecc_corrected[0], ecc_uncorrectable[0]));
     log($sformatf("counters mac %0d %0d", ecc_corrected[1], ecc_uncorrectable[1]));
