@@ -269,6 +269,11 @@ command stream (error counts, link state and counters, reset state, ``FRAMES_*``
 is executed. The link counters cross from the receive domain as a held bus, and a read returns a value that
 the counter held no more than 160 ns earlier.
 
+``AGING_PERIOD`` holds the aging period in bits 15:0 and, in bit 16, the switch for prefix aging, which is
+off after a reset so that static prefixes stay until the CPU deletes them. With it on, the scrubber ages
+prefixes by their hit counts as it ages MAC bindings and reports each as a prefix delete (update engine
+chapter, Aging and scrubbing).
+
 A core reset returns every register to its reset value, except the ones that reflect other domains
 (``LINK_STATE``, ``CRC_ERRORS``, ``GAPS``, ``RETRAINS``, ``RESET_STATE`` and ``FRAMES_*``). ``RESET_STATE``
 bit 4 always reads 0, because the register bus itself is held in reset while the core is.

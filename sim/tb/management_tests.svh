@@ -244,8 +244,10 @@
     expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'h0000_8421);
     expect_write("PRECEDENCE", PRECEDENCE, 32'hffff_f1a4, STATUS_DONE);
     expect_read("PRECEDENCE", PRECEDENCE, 32'h0000_01a4);
-    expect_write("AGING_PERIOD", AGING_PERIOD, 32'hffff_0007, STATUS_DONE);
+    expect_write("AGING_PERIOD", AGING_PERIOD, 32'hfffe_0007, STATUS_DONE);
     expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0000_0007);
+    expect_write("AGING_PERIOD", AGING_PERIOD, 32'hffff_0007, STATUS_DONE);
+    expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0001_0007);
     expect_write("TABLE_FULL", TABLE_FULL, 32'h1234_5678, STATUS_DONE);
     expect_read("TABLE_FULL", TABLE_FULL, 32'h0000_5678);
     expect_write("ERROR_INJECT", ERROR_INJECT, 32'h7fff_ffff, STATUS_DONE);
