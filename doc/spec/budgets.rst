@@ -181,14 +181,16 @@ hit counters                2 lanes x 12,288 x 8                1K x 18, two a w
 receive FIFOs               2 x 256 x 116                       512 x 36, 4 wide                       8
 result FIFOs                2 x 256 x 29                        512 x 36                               2
 free-list bitmap            803 x 32                            1K x 18, 2 wide                        2
+prefix keys                 1,024 x 38                          1K x 18, 3 wide                        3
 RGMII command memory        128 x 96                            512 x 36, 3 wide                       3
 RGMII result memory         512 x 36                            512 x 36                               1
 RGMII answer queue          512 x 34                            512 x 36                               1
-total                                                                                                  170
+total                                                                                                  173
 ==========================  ==================================  =====================================  ======
 
-Of the device's 208 blocks, 38 remain. The FIFO depths are derived above, and the free-list bitmap of the
-update engine is described in the update engine chapter (Free lists). Every count in the table is that of the
+Of the device's 208 blocks, 35 remain. The FIFO depths are derived above, and the free-list bitmap of the
+update engine is described in the update engine chapter (Free lists), and the prefix keys, from which the
+scrubber takes the prefix of an aging delete, in its Aging and scrubbing section. Every count in the table is that of the
 synthesized image (Logic). The requirements estimate 122 blocks, with 48 each for the MAC table and the trie.
 Their MAC figure holds 8K words of 88 bits in 512 x 36 columns. That organization has only one read port,
 while two lanes need two, and 8K slots would leave no free slot for the moves of a hashed table holding 8K
@@ -230,6 +232,26 @@ The image uses 59 % of the LUT4 and 83 % of the block RAMs, 13 % more LUTs and 5
 estimate. The synthesis also uses 6,166 PFUMX and 86 L6MUX21, which join LUT4 pairs in the slices and are
 not counted above. The block count is two above the Block RAM section's, which does not list the prefix hit
 counters.
+
+The scrubber's reads of every table and prefix aging were added later. Both trees below were synthesized with
+``make synth`` and split with ``make unit-sizes`` in the same way, 0a939c2 without them and 9155560 with them.
+
+=========================================  =======  =======  ======  =======================================
+Figure                                     0a939c2  9155560  Change  Where
+=========================================  =======  =======  ======  =======================================
+LUT4, whole image                          49,681   50,154   +473
+LUT4, insert and hazard tracker            13,274   13,496   +222    raised commands, write-back path of the
+                                                                     trie unit, scrub reads through it
+LUT4, aging scrubber and hit counters      2,936    3,060    +124    sweep pointer over four tables
+LUT4, RGMII endpoint and register bus      3,197    3,296    +99     prefix reports, ``AGING_PERIOD`` bit 16
+DP16KD                                     172      175      +3      prefix keys
+flip-flops                                 44,593   44,793   +200
+TRELLIS_DPR16X4                            1,085    1,086    +1      the wider report queue
+PFUMX and L6MUX21                          6,329    6,464    +135
+=========================================  =======  =======  ======  =======================================
+
+The other units moved by up to 104 LUT4 either way between the two runs, which is the spread of the mapping
+and not a change of their RTL.
 
 The MAC hash tables replaced the hash matrix and its three trees. The same tree without them (dd8cb34)
 synthesizes as below.

@@ -332,6 +332,10 @@ Fmax, seeds 1, 2, 3    109.7, 111.4,     93.5, 93.2, 92.6
                        108.1 MHz
 =====================  ================  ===================  ==========================================
 
+These figures predate the scrubber's reads of the VLAN, trie and record tables and prefix aging, and the
+engine was not placed and routed out of context again after them. In the whole image they add 222 LUT4 and
+the three DP16KD of the prefix keys to the engine (budgets chapter, Logic).
+
 The same tree mapped by ``synth_ecp5`` without ``-nowidelut`` gives 15,610 LUT4, 1,937 PFUMX and 17 L6MUX21,
 and places and routes at 104.7, 106.6 and 105.4 MHz on the same seeds. The figures recorded for that mapping of
 the tree before the prefix hit counters were 90.8, 95.7 and 92.3 MHz, and that run was not repeated.
