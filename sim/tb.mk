@@ -21,7 +21,7 @@ TB_DEFINES := -Isim/tb
 SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
   loaded_recovery_a loaded_recovery_b registers hash_rows mdio answers inject hit_counts prefix_hit_counts \
-  reset_request
+  reset_request scrub_tables prefix_aging
 SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -140,7 +140,8 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 # Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
 # corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.
 SELFTEST_RUNS := registers:register_value mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag \
-  answers:answer_missing registers:answer_bytes registers:fcs clock_drop:retrain_limit
+  answers:answer_missing registers:answer_bytes registers:fcs clock_drop:retrain_limit \
+  scrub_tables:write_back prefix_aging:aging_off prefix_aging:aging_report prefix_aging:aging_pause
 SELFTEST_DIR := $(SIM_DIR)/selftest
 
 sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
@@ -157,6 +158,14 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt
 	if PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted.events > $(SELFTEST_DIR)/planted.model 2>&1; \
 	then echo "testbench self-test model replay of a changed register read: MISSED"; status=1; \
 	else echo "testbench self-test model replay of a changed register read: caught"; fi; \
+	sed -E '0,/^(aging .* prefix [0-9a-f]+ [0-9a-f]+) 1$$/s//\1 0/' $(SELFTEST_DIR)/prefix_aging-aging_report.events \
+	  > $(SELFTEST_DIR)/planted-aging.events; \
+	if cmp -s $(SELFTEST_DIR)/prefix_aging-aging_report.events $(SELFTEST_DIR)/planted-aging.events; \
+	then echo "testbench self-test model replay of a prefix aging delete: no decision to change"; status=1; \
+	elif PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted-aging.events \
+	  > $(SELFTEST_DIR)/planted-aging.model 2>&1; \
+	then echo "testbench self-test model replay of a prefix aging delete said cancelled: MISSED"; status=1; \
+	else echo "testbench self-test model replay of a prefix aging delete said cancelled: caught"; fi; \
 	test $$status -eq 0
 
 sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \

@@ -3,17 +3,18 @@ import sys
 from collections import deque
 from dataclasses import dataclass
 
-from .core import ABSENT, DONE, ERROR, FULL, REFUSED, AgingDelete, RegisterRead, RegisterWrite, WriteBack, mac_binding
+from .core import (ABSENT, DONE, ERROR, FULL, REFUSED, AgingDelete, MacDelete, PrefixAgingDelete, PrefixDelete,
+                   RegisterRead, RegisterWrite, WriteBack, mac_binding, prefix_binding)
 from .hits import HitCounters
 from .management import (ACCEPTED, DISCARDED, ETHERTYPE, KIND_ANSWER, KIND_REPORT, NO_ROOM, OUTCOME_NAMES, PREAMBLE,
                          REPEAT, REPORT_LIMIT, Endpoint, FrameError, answer_payload, build_frame, canonical,
-                         parse_frame, report_payload)
+                         encode_command, parse_frame, report_payload)
 from .registers import register_at
 from .scoreboard import LANES, HoleError, OrderError, Scoreboard
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, Gap, ResultSlot, SlotError
 from .text import format_command, parse_command
-from .words import GROUPS, KEY_MASK, MAC
+from .words import GROUPS, KEY_MASK, MAC, RECORD
 
 LIMIT = 50
 MINIMUM_FRAME = 64
@@ -204,7 +205,7 @@ class Checker:
         self.pending = None
 
         # scrubber work has no status
-        if isinstance(command, (AgingDelete, WriteBack)):
+        if isinstance(command, (AgingDelete, PrefixAgingDelete, WriteBack)):
             if kind != "hole":
                 raise LogError("scrubber work is logged at its write hole")
             wanted = self.scrub_writes.popleft() if self.scrub_writes else None
@@ -213,9 +214,13 @@ class Checker:
                               f"{format_command(wanted) if wanted else 'no scrubber write'}")
             if isinstance(command, AgingDelete) and not self.model.mac_find(command.vlan << 48 | command.mac)[2]:
                 return
+            if isinstance(command, PrefixAgingDelete) and not self.prefix_held(command):
+                return
             self.board.update(command, record)
             if isinstance(command, AgingDelete):
-                self.reports.append([(command.vlan, command.mac), False])
+                self.reports.append([MacDelete(command.vlan, command.mac), False])
+            elif isinstance(command, PrefixAgingDelete):
+                self.reports.append([PrefixDelete(command.address, command.length), False])
             return
 
         batch, index = None, 0
@@ -505,8 +510,7 @@ class Checker:
         while len(deletes) < count and self.reports:
             entry, optional = self.reports.popleft()
             wanted_at = 4 + 12 * len(deletes)
-            carried = payload[wanted_at + 1:wanted_at + 3] + payload[wanted_at + 3:wanted_at + 9]
-            if optional and carried != entry[0].to_bytes(2, "big") + entry[1].to_bytes(6, "big"):
+            if optional and payload[wanted_at:wanted_at + 12] != encode_command(entry):
                 continue
             deletes.append(entry)
         wanted = build_frame(frame.destination, frame.source, report_payload(reported, deletes))
@@ -527,6 +531,19 @@ class Checker:
         if ecc != status:
             self.mismatch(f"line {number}: scrub of {group} {address:#x} read ecc status {ecc}, expected {status}")
         aging = False
+        if group == RECORD and self.model.prefix_aging and status != UNCORRECTABLE and data >> 16 & 1:
+            # the record's counts are read and cleared only while prefix aging is on
+            prefix = self.model.prefix_of.get(address)
+            binding = prefix_binding(*prefix) if prefix is not None else None
+            counts = self.board.counts(binding, record) if binding is not None else (0, 0)
+            seen = (int(fields[6], 16), int(fields[7], 16))
+            if seen != counts:
+                self.mismatch(f"line {number}: scrub of record {address:#x} read counters {seen}, expected {counts}")
+            if binding is not None:
+                self.board.counters.set(binding, 0, positions)
+                aging = counts == (0, 0) and self.model.period != 0
+            if aging:
+                self.raised = ("aging", PrefixAgingDelete(*prefix))
         if group == MAC:
             valid = status != UNCORRECTABLE and data >> 76 & 1
             binding = mac_binding(data & KEY_MASK) if valid else None
@@ -536,23 +553,36 @@ class Checker:
                 self.mismatch(f"line {number}: scrub of mac {address:#x} read counters {seen}, expected {counts}")
             if valid:
                 self.board.counters.set(binding, 0, positions)
-                aging = counts == (0, 0) and self.model.aging_period != 0
+                aging = counts == (0, 0) and self.model.period != 0
             if aging:
                 key = data & KEY_MASK
                 self.raised = ("aging", AgingDelete(key >> 48, key & ((1 << 48) - 1)))
         if not aging and status == CORRECTED:
             self.raised = ("write-back", WriteBack(group, address))
 
+    def prefix_held(self, command):
+        path, error = self.model.trie_path(command.address, command.length)
+        return not error and len(path) == command.length + 1 and path[-1][1].prefix_valid
+
     def aging(self, fields, number):
         record = (record_value(fields[1]), record_value(fields[2]))
-        command = AgingDelete(int(fields[3], 16), int(fields[4], 16))
-        written = int(fields[5])
+        if fields[3] == "prefix":
+            command = PrefixAgingDelete(int(fields[4], 16), int(fields[5], 16))
+            written = int(fields[6])
+        else:
+            command = AgingDelete(int(fields[3], 16), int(fields[4], 16))
+            written = int(fields[5])
         raised, self.raised = self.raised, None
         if raised is None or raised[1] != command:
             self.mismatch(f"line {number}: {format_command(command)} decided, but no scrub read raised it")
-        key = command.vlan << 48 | command.mac
-        held = self.model.mac_find(key)[2] is not None
-        counts = self.board.counts(mac_binding(key), record) if held else None
+        if isinstance(command, PrefixAgingDelete):
+            held = self.prefix_held(command)
+            binding = prefix_binding(command.address, command.length)
+        else:
+            key = command.vlan << 48 | command.mac
+            held = self.model.mac_find(key)[2] is not None
+            binding = mac_binding(key)
+        counts = self.board.counts(binding, record) if held else None
         wanted = int(held and counts == (0, 0))
         if written != wanted:
             self.mismatch(f"line {number}: {format_command(command)} {'written' if written else 'cancelled'}, "
@@ -567,8 +597,11 @@ class Checker:
         if raised is None or raised[1] != command:
             self.mismatch(f"line {number}: {format_command(command)} decided, but no scrub read raised it")
             return
-        # the write-back reads its slot again in its own planning hole and writes only a word still corrected
-        wanted = int(self.model.word_status(command.table, command.address)[1] == CORRECTED)
+        # a mac write-back reads its slot again in its own planning hole and writes only a word still corrected,
+        # and the others are placed first in update order and always write
+        wanted = 1
+        if command.table == MAC:
+            wanted = int(self.model.word_status(command.table, command.address)[1] == CORRECTED)
         if written != wanted:
             self.mismatch(f"line {number}: {format_command(command)} {'written' if written else 'cancelled'}, "
                           f"expected {'written' if wanted else 'cancelled'}")
@@ -692,9 +725,9 @@ class Checker:
                 self.mismatch(f"no {answer.name}")
         if self.queue:
             self.mismatch(f"{len(self.queue)} accepted commands without a status")
-        for (vlan, mac), optional in self.reports:
+        for delete, optional in self.reports:
             if not optional:
-                self.mismatch(f"aging delete of {vlan:03x} {mac:012x} never reported")
+                self.mismatch(f"aging delete {format_command(delete)} never reported")
         if self.scrub_writes:
             self.mismatch(f"{len(self.scrub_writes)} scrubber writes decided but never written")
         if self.framed:

@@ -6,7 +6,7 @@ from .hashing import H3, INDEX_BITS, SUB_TABLES, hash_matrices, hash_rows, reset
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN,
                     Descriptor)
-from .registers import AGING_PERIOD_RESET, INJECT_MASK, USERCODE_PRIMARY, register_at
+from .registers import AGING_PERIOD_RESET, INJECT_MASK, PREFIX_AGING, USERCODE_PRIMARY, register_at
 from .words import (CODES, GROUP, GROUPS, KEY_MASK, LEAF, MAC, NODE, RECORD, TRIE, VLAN, Node, entry_data,
                     entry_fields, key_of, leaf_data, leaf_fields, mac_data, node_data, node_fields)
 
@@ -146,6 +146,12 @@ class Refused:
 class AgingDelete:
     vlan: int
     mac: int
+
+
+@dataclass(frozen=True)
+class PrefixAgingDelete:
+    address: int
+    length: int
 
 
 @dataclass(frozen=True)
@@ -384,6 +390,7 @@ class Model:
             HitWrite: self.hit_access,
             Refused: self.refuse,
             AgingDelete: self.aging_delete,
+            PrefixAgingDelete: self.prefix_aging_delete,
             WriteBack: self.write_back,
         }[type(command)]
         outcome = handler(command)
@@ -551,6 +558,20 @@ class Model:
         outcome = self.mac_delete(MacDelete(command.vlan, command.mac))
         outcome.command = command
         return outcome
+
+    def prefix_aging_delete(self, command):
+        outcome = self.prefix_delete(PrefixDelete(command.address, command.length))
+        outcome.command = command
+        return outcome
+
+    # AGING_PERIOD holds the period in bits 15:0 and prefix aging in bit 16
+    @property
+    def period(self):
+        return self.aging_period & 0xFFFF
+
+    @property
+    def prefix_aging(self):
+        return bool(self.aging_period & PREFIX_AGING)
 
     def write_back(self, command):
         table, index, address = word_place(command.table, command.address)

@@ -178,8 +178,8 @@ def answer_payload(expected, outcome, sequence, results):
 
 def report_payload(number, deletes):
     payload = number.to_bytes(2, "big") + bytes([KIND_REPORT, len(deletes)])
-    for vlan, mac in deletes:
-        payload += encode_command(MacDelete(vlan, mac))
+    for delete in deletes:
+        payload += encode_command(delete)
     return payload
 
 

@@ -1,7 +1,7 @@
 from collections import deque
 
-from .core import (DONE, AgingDelete, HitRead, HitWrite, MacDelete, MacInsert, Model, PrefixDelete, PrefixInsert,
-                   mac_binding, prefix_binding)
+from .core import (DONE, AgingDelete, HitRead, HitWrite, MacDelete, MacInsert, Model, PrefixAgingDelete, PrefixDelete,
+                   PrefixInsert, mac_binding, prefix_binding)
 from .hits import CounterError, HitCounters
 from .slots import Gap
 
@@ -129,7 +129,7 @@ class Scoreboard:
             self.counters.set(prefix_binding(command.address, command.length), self.counters.insert_value, positions)
         elif isinstance(command, (MacDelete, AgingDelete)):
             self.counters.remove(mac_binding(command.vlan << 48 | command.mac))
-        elif isinstance(command, PrefixDelete):
+        elif isinstance(command, (PrefixDelete, PrefixAgingDelete)):
             self.counters.remove(prefix_binding(command.address, command.length))
         elif isinstance(command, HitWrite):
             self.counters.set(command.binding, command.value, positions)

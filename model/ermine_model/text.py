@@ -1,4 +1,4 @@
-from .core import (AgingDelete, DefaultTagWrite, ErrorInject, HashWrite, HitRead, HitWrite, InjectWrite, MacDelete,
+from .core import (AgingDelete, PrefixAgingDelete, DefaultTagWrite, ErrorInject, HashWrite, HitRead, HitWrite, InjectWrite, MacDelete,
                    MacInsert, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert, Refused, RegisterRead,
                    RegisterWrite, VlanWrite, WriteBack)
 from .management import decode_command, encode_command, register_write
@@ -37,6 +37,8 @@ def format_command(command):
         return f"raw {bytes(command.wire).hex()}"
     if isinstance(command, AgingDelete):
         return f"aging_delete {command.vlan:03x} {command.mac:012x}"
+    if isinstance(command, PrefixAgingDelete):
+        return f"prefix_aging_delete {command.address:08x} {command.length:x}"
     if isinstance(command, WriteBack):
         return f"write_back {command.table} {command.address:x}"
     raise ValueError(f"no text form for {command}")
@@ -62,7 +64,8 @@ def parse_command(fields):
         return register_write(*values)
     kinds = {"mac_insert": MacInsert, "mac_delete": MacDelete, "prefix_insert": PrefixInsert,
              "prefix_delete": PrefixDelete, "precedence": PrecedenceWrite, "default_tag": DefaultTagWrite,
-             "register_read": RegisterRead, "hit_read": HitRead, "hit_write": HitWrite, "aging_delete": AgingDelete}
+             "register_read": RegisterRead, "hit_read": HitRead, "hit_write": HitWrite, "aging_delete": AgingDelete,
+             "prefix_aging_delete": PrefixAgingDelete}
     if name not in kinds:
         raise ValueError(f"unknown command {name}")
     return kinds[name](*values)

@@ -126,7 +126,7 @@ class RegisterTest(unittest.TestCase):
             outcome = model.apply(RegisterRead(address))
             self.assertEqual((outcome.status, outcome.data), ("refused", 0), hex(address))
         model.apply(RegisterWrite(address_of("AGING_PERIOD"), 0xFFFF0007))
-        self.assertEqual(self.read(model, "AGING_PERIOD").data, 7)
+        self.assertEqual(self.read(model, "AGING_PERIOD").data, 0x10007)
         model.apply(RegisterWrite(address_of("RESET_REQUEST"), 0x7F))
         self.assertEqual(self.read(model, "RESET_REQUEST").data, 0)
 

@@ -792,31 +792,80 @@ module ermine_tb;
   int    aging_deletes = 0;
   int    aging_cancelled = 0;
   int    write_backs = 0;
+  int    scrub_holes = 0;
+  int    scrub_reads_of [4] = '{0, 0, 0, 0};
+  string table_names [4] = '{"vlan", "mac", "trie", "record"};
+
+  // the word of the latest scrub read, in the ECC_ADDRESS format of its table
+  logic [1:0]  scrub_table = '0;
+  logic [15:0] scrub_address = '0;
+  int          scrub_status_seen = 0;
+  logic [21:0] scrub_hole_word = '0;
+  bit          prefix_aging_raised = 1'b0;
+  bit          prefix_aging_taken = 1'b0;
+  logic [37:0] prefix_aging_key = '0;
 
   function automatic string engine_record(input logic [1:0] issued, input logic [1:0][8:0] last_sequence);
     return {record_text(0, issued[0], last_sequence[0]), " ", record_text(1, issued[1], last_sequence[1])};
   endfunction
 
+  function automatic logic [15:0] scrub_word_address(input logic [21:0] word);
+    case (word[21:20])
+      2'd0: return 16'(word[11:0]);
+      2'd1: return 16'(word[13:0]);
+      2'd2: return 16'({word[19:14], word[9:0]});
+      default: return 16'(word[9:0]);
+    endcase
+  endfunction
+
+  // A prefix aging delete that the engine cancels has no event of its own, so it is logged as cancelled when
+  // the next scrub hole shows that the engine is empty again
   always @(posedge dut.core_clock) begin
     string record;
-    if (dut.core_reset === 1'b1)
+    if (dut.core_reset === 1'b1) begin
       scrub_record.delete();
-    else begin
+      prefix_aging_raised = 1'b0;
+      prefix_aging_taken = 1'b0;
+    end else begin
       record = engine_record(dut.core.updates.issued, dut.core.updates.last_sequence);
-      if (dut.core.updates.hole && dut.core.updates.hole_kind == update_pkg::HOLE_SCRUB)
+      if (dut.core.updates.hole && dut.core.updates.hole_kind == update_pkg::HOLE_SCRUB) begin
+        scrub_holes++;
+        scrub_hole_word = dut.core.updates.scrub_target;
         scrub_record.push_back(record);
+        if (prefix_aging_raised) begin
+          aging_cancelled++;
+          log_event($sformatf("aging %s prefix %08h %0h 0", record, prefix_aging_key[31:0], prefix_aging_key[37:32]));
+          prefix_aging_raised = 1'b0;
+        end
+      end
+      if (prefix_aging_raised && !prefix_aging_taken) begin
+        prefix_aging_key = {dut.core.updates.raised_command.vlan[5:0], dut.core.updates.raised_command.mac[31:0]};
+        prefix_aging_taken = 1'b1;
+      end
       if (dut.core.updates.scrub_return) begin
         scrub_reads++;
+        scrub_table = dut.core.updates.scrub_word_address[21:20];
+        scrub_address = scrub_word_address(dut.core.updates.scrub_word_address);
+        scrub_reads_of[scrub_table]++;
+        scrub_status_seen = int'(dut.core.updates.scrub_status);
         if (scrub_record.size() == 0)
           tb_error("a scrub read returned without its scrub hole");
         else begin
-          log_event($sformatf("scrub %s mac %0h %0d %0h %0h", scrub_record.pop_front(), dut.core.updates.scrub_slot,
-                              dut.core.updates.scrub_word.status, dut.core.updates.scrub_count[0],
-                              dut.core.updates.scrub_count[1]));
+          // a record's counts come from the hole's prefix counter read, a slot's from the planner
+          if (scrub_table == 2'd3)
+            log_event($sformatf("scrub %s record %0h %0d %0h %0h", scrub_record.pop_front(), scrub_address,
+                                dut.core.updates.scrub_status, dut.core.updates.hole_prefix_count_read[0],
+                                dut.core.updates.hole_prefix_count_read[1]));
+          else
+            log_event($sformatf("scrub %s %s %0h %0d %0h %0h", scrub_record.pop_front(), table_names[scrub_table],
+                                scrub_address, dut.core.updates.scrub_status, dut.core.updates.scrub_count[0],
+                                dut.core.updates.scrub_count[1]));
           record_logged();
         end
+        prefix_aging_raised = scrub_table == 2'd3 && dut.core.updates.scrub_aging;
+        prefix_aging_taken = 1'b0;
       end
-      if (dut.core.updates.aging_decided) begin
+      if (dut.core.updates.aging_decided && scrub_table == 2'd1) begin
         if (dut.core.updates.mac_valid[0])
           aging_deletes++;
         else
@@ -827,16 +876,29 @@ module ermine_tb;
         record_logged();
       end
       if (dut.core.updates.aging_write_hole) begin
-        log_event($sformatf("hole %s aging_delete %0h %0h", record, dut.core.updates.aging_key[59:48],
-                            dut.core.updates.aging_key[47:0]));
+        if (scrub_table == 2'd3) begin
+          aging_deletes++;
+          // the trie planner keeps no record of the planning hole, so the write hole's stands for it
+          log_event($sformatf("aging %s prefix %08h %0h 1", record, dut.core.updates.aging_key[31:0],
+                              dut.core.updates.aging_key[53:48]));
+          log_event($sformatf("hole %s prefix_aging_delete %08h %0h", record, dut.core.updates.aging_key[31:0],
+                              dut.core.updates.aging_key[53:48]));
+          prefix_aging_raised = 1'b0;
+        end else
+          log_event($sformatf("hole %s aging_delete %0h %0h", record, dut.core.updates.aging_key[59:48],
+                              dut.core.updates.aging_key[47:0]));
         record_logged();
       end
-      if (dut.core.updates.write_back_decided) begin
+      if (dut.core.updates.write_back_decided && scrub_table == 2'd1) begin
         write_backs = write_backs + dut.core.updates.mac_valid[0];
-        log_event($sformatf("write_back mac %0h %0d", dut.core.updates.scrub_slot, dut.core.updates.mac_valid[0]));
+        log_event($sformatf("write_back mac %0h %0d", scrub_address, dut.core.updates.mac_valid[0]));
       end
       if (dut.core.updates.write_back_write_hole) begin
-        log_event($sformatf("hole %s write_back mac %0h", record, dut.core.updates.scrub_slot));
+        if (scrub_table != 2'd1) begin
+          write_backs++;
+          log_event($sformatf("write_back %s %0h 1", table_names[scrub_table], scrub_address));
+        end
+        log_event($sformatf("hole %s write_back %s %0h", record, table_names[scrub_table], scrub_address));
         record_logged();
       end
     end
@@ -1524,6 +1586,10 @@ module ermine_tb;
       return 26;
     if (name == "loaded_recovery_b")
       return 27;
+    if (name == "scrub_tables")
+      return 28;
+    if (name == "prefix_aging")
+      return 29;
     return 0;
   endfunction
 
@@ -1698,6 +1764,18 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 27);
     loaded_recovery("loaded_recovery_b", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 28);
+    scrub_tables();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 29);
+    prefix_aging();
     test_id = 0;
   end
 

@@ -231,6 +231,7 @@ module management_cpu;
   logic [15:0] report_number = '0;
   bit          report_seen = 1'b0;
   logic [59:0] reported_key [$];
+  logic [37:0] reported_prefix [$];
   int          reports = 0;
   int          report_gaps = 0;
 
@@ -335,9 +336,15 @@ module management_cpu;
     for (int i = 0; i < count; i++) begin
       for (int b = 0; b < 12; b++)
         command[95 - 8 * b -: 8] = frame[18 + 12 * i + b];
-      if (command[95:88] != 8'h02 || command[87:84] != 4'h0 || command[23:0] != 24'h0)
-        report_error($sformatf("report %0d: entry %0d is %h, not a MAC delete", number, i, command));
-      reported_key.push_back(command[83:24]);
+      if (command[95:88] == 8'h04) begin
+        if (command[87:86] != 2'b00 || command[85:80] > 6'd32 || command[47:0] != 48'h0)
+          report_error($sformatf("report %0d: entry %0d is %h, not a prefix delete", number, i, command));
+        reported_prefix.push_back(command[85:48]);
+      end else begin
+        if (command[95:88] != 8'h02 || command[87:84] != 4'h0 || command[23:0] != 24'h0)
+          report_error($sformatf("report %0d: entry %0d is %h, not a MAC or prefix delete", number, i, command));
+        reported_key.push_back(command[83:24]);
+      end
     end
   endtask
 

@@ -245,7 +245,7 @@
     expect_write("PRECEDENCE", PRECEDENCE, 32'hffff_f1a4, STATUS_DONE);
     expect_read("PRECEDENCE", PRECEDENCE, 32'h0000_01a4);
     expect_write("AGING_PERIOD", AGING_PERIOD, 32'hffff_0007, STATUS_DONE);
-    expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0000_0007);
+    expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0001_0007);
     expect_write("TABLE_FULL", TABLE_FULL, 32'h1234_5678, STATUS_DONE);
     expect_read("TABLE_FULL", TABLE_FULL, 32'h0000_5678);
     expect_write("ERROR_INJECT", ERROR_INJECT, 32'h7fff_ffff, STATUS_DONE);
@@ -1057,3 +1057,441 @@
     side_a.traffic_enabled = 1'b1;
     side_b.traffic_enabled = 1'b1;
   endtask
+
+  // the scrubber's test input and sweep pointer are forced, which needs the RTL and Verilator
+`ifdef NETLIST
+  `define ERMINE_NO_SCRUB_FORCE
+`elsif __ICARUS__
+  `define ERMINE_NO_SCRUB_FORCE
+`endif
+
+`ifdef ERMINE_NO_SCRUB_FORCE
+  task automatic scrub_tables();
+    start_test("scrub_tables");
+    tb_error("the scrubber cannot be steered in this simulation");
+    end_test();
+  endtask
+
+  task automatic prefix_aging();
+    start_test("prefix_aging");
+    tb_error("the scrubber cannot be steered in this simulation");
+    end_test();
+  endtask
+`else
+
+  // The sweep takes minutes of simulated time to come round to a trie node or a prefix record, so a test
+  // steers the scrubber's next read to the word with the engine's scrub_select input, which the image ties
+  // low. The read then takes its hole, returns and raises its command as it would in the sweep.
+  task automatic scrub_word(input logic [21:0] word, output bit ok);
+    ok = 1'b0;
+    begin
+      int holes, reads;
+      real start;
+      // a read of the sweep's own may take the first hole
+      force dut.core.updates.scrub_select_word = word;
+      force dut.core.updates.scrub_select = 1'b1;
+      start = $realtime;
+      holes = scrub_holes;
+      while ((scrub_holes == holes || scrub_hole_word != word) && $realtime - start < 20000.0) begin
+        holes = scrub_holes;
+        @(posedge dut.core_clock);
+        #1;
+      end
+      reads = scrub_reads;
+      // held at the image's tie-off, because a release does not restore a constant port in Verilator
+      force dut.core.updates.scrub_select = 1'b0;
+      force dut.core.updates.scrub_select_word = '0;
+      if (scrub_holes == holes) begin
+        tb_error($sformatf("no scrub hole within 20 us for word %h", word));
+        return;
+      end
+      while (scrub_reads == reads && $realtime - start < 25000.0) begin
+        @(posedge dut.core_clock);
+        #1;
+      end
+      if (scrub_reads == reads || scrub_table != word[21:20] || scrub_address != scrub_word_address(word)) begin
+        tb_error($sformatf("scrub read of word %h returned %s %h", word, table_names[scrub_table], scrub_address));
+        return;
+      end
+
+      // the raised command's planning and write holes
+      #3000;
+      ok = 1'b1;
+    end
+  endtask
+
+  // sweep pointer format: table in 21:20, depth in 19:14, index in 13:0
+  function automatic logic [21:0] sweep_word(input logic [1:0] table_number, input logic [15:0] ecc_address);
+    case (table_number)
+      2'd2: return {table_number, ecc_address[15:10], 4'h0, ecc_address[9:0]};
+      default: return {table_number, 6'd0, ecc_address[13:0]};
+    endcase
+  endfunction
+
+  // lookups of the pool with every result checked, then a quiet point
+  task automatic pool_lookups(input real length);
+    side_a.tables_empty = 1'b0;
+    side_b.tables_empty = 1'b0;
+    side_b.clear_expected();
+    for (int i = 0; i < side_a.expected_key.size(); i++)
+      side_b.copy_expected(side_a.expected_key[i], side_a.expected_outcome[i]);
+    side_b.key_pool = side_a.key_pool;
+    side_a.expected_checked = 0;
+    side_b.expected_checked = 0;
+    resume_traffic();
+    #(length);
+    pause_traffic();
+    if (side_a.expected_checked == 0 || side_b.expected_checked == 0)
+      tb_error("no lookup of the pool was compared");
+  endtask
+
+  // One flipped bit in a VLAN entry, a MAC slot, a trie node and a prefix record. Lookups count each word as
+  // corrected, a scrub read of each raises a write-back, and lookups after it find every word clean. The
+  // port table has no check bits and is not scrubbed.
+  // Steers the next scrub read to a VLAN entry as soon as the management core hands over the first command
+  // of a batch, so that a VLAN write further down the batch reaches the command FIFO while the read is
+  // under way. The read returns in cycle 74 of its hole.
+  task automatic scrub_beside_command(input logic [11:0] vlan, output bit reached);
+    real hole_time, intake_time, start;
+    int holes;
+    reached = 1'b0;
+    @(posedge dut.core_clock iff (dut.core.management_command_valid && dut.core.management_command_ready));
+    holes = scrub_holes;
+    force dut.core.updates.scrub_select_word = {2'd0, 8'd0, vlan};
+    force dut.core.updates.scrub_select = 1'b1;
+    start = $realtime;
+    while ((scrub_holes == holes || scrub_hole_word != {2'd0, 8'd0, vlan}) && $realtime - start < 20000.0) begin
+      holes = scrub_holes;
+      @(posedge dut.core_clock);
+      #1;
+    end
+    hole_time = $realtime;
+    force dut.core.updates.scrub_select = 1'b0;
+    force dut.core.updates.scrub_select_word = '0;
+    while (!(dut.core.command_valid && dut.core.command_ready && dut.core.command.opcode == update_pkg::OP_VLAN_WRITE)
+           && $realtime - start < 20000.0)
+      @(posedge dut.core_clock);
+    intake_time = $realtime;
+    $display("%0.3f ns test %s: VLAN write entered the FIFO %0.1f ns after the scrub hole", $realtime, current_test,
+             intake_time - hole_time);
+    reached = scrub_holes != holes && intake_time > hole_time && intake_time - hole_time < 900.0;
+  endtask
+
+  int write_backs_mark;
+  logic [31:0] value_mark;
+
+  task automatic scrub_tables();
+    bit ok;
+    logic [31:0] value;
+    logic [15:0] address [4];
+    logic [15:0] wanted [4];
+    bit reached;
+    descriptor_t mac_key, vlan_key, trie_key, record_key, race_key;
+    start_test("scrub_tables");
+    pause_traffic();
+    mac_key = lookup_key(6'd41, 12'h123, 48'h0200_1234_5678, 32'hc0a8_0001);
+    vlan_key = lookup_key(6'd42, 12'h456, 48'h0200_0000_0042, 32'hc0a8_0002);
+    trie_key = lookup_key(6'd44, 12'h78a, 48'h0200_0000_0044, 32'h0b02_0304);
+    record_key = lookup_key(6'd43, 12'h789, 48'h0200_0000_0043, 32'h0a01_0203);
+    race_key = lookup_key(6'd45, 12'h457, 48'h0200_0000_0045, 32'hc0a8_0005);
+
+    // 11/8 leaves the path of 10/8 at depth 7, so its insert writes node 0 of depth 7 first, and the second
+    // insert of 10/8 writes only its record (prefix id 0)
+    // the longest period keeps the sweep's own reads rare, so that each steered read gets the next hole
+    cpu.clear();
+    expect_write("AGING_PERIOD", AGING_PERIOD, 32'h0000_ffff, STATUS_DONE);
+    cpu.add_prefix_insert(6'd8, 32'h0a00_0000, 16'h0801);
+    expect_last("prefix insert 10/8", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm MAC", ERROR_INJECT, 32'h8000_0501, STATUS_DONE);
+    cpu.add_mac_insert(12'h123, 48'h0200_1234_5678, 16'h5151);
+    expect_last("MAC insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm VLAN", ERROR_INJECT, 32'h8000_0300, STATUS_DONE);
+    cpu.add_vlan_write(12'h456, 1'b1, 16'h7777);
+    expect_last("VLAN write", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm trie", ERROR_INJECT, 32'h8000_0102, STATUS_DONE);
+    cpu.add_prefix_insert(6'd8, 32'h0b00_0000, 16'h0b01);
+    expect_last("prefix insert 11/8", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("arm record", ERROR_INJECT, 32'h8000_0203, STATUS_DONE);
+    cpu.add_prefix_insert(6'd8, 32'h0a00_0000, 16'h0802);
+    expect_last("tag rewrite of 10/8", STATUS_DONE, 32'h0, 32'h0);
+    expect_read("ERROR_INJECT disarmed", ERROR_INJECT, 32'h0000_0203);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0002_0001);
+    run_checks(ok);
+
+    side_a.key_pool = '{mac_key, vlan_key, trie_key, record_key};
+    side_a.clear_expected();
+    side_a.expect_tag(mac_key, 16'h5151, 3'd3);
+    side_a.expect_tag(vlan_key, 16'h7777, 3'd2);
+    side_a.expect_tag(trie_key, 16'h0b01, 3'd4);
+    side_a.expect_tag(record_key, 16'h0802, 3'd4);
+    log_lookups(1'b1);
+    pool_lookups(5000.0);
+
+    // each word reads as corrected, at the address of the lookup chapter
+    wanted = '{16'h0456, 16'h0000, 16'h1c00, 16'h0000};
+    for (int t = 0; t < 4; t++) begin
+      read_one(ECC_COUNT + 16'(16 * t), value);
+      if (value[15:0] == 16'h0 || value[31:16] != 16'h0)
+        tb_error($sformatf("ECC_COUNT %0d reads %h after lookups of a word with one flipped bit", t, value));
+      read_one(ECC_ADDRESS + 16'(16 * t), value);
+      address[t] = value[15:0];
+      if (value[31] || (t != 1 && value[15:0] != wanted[t]))
+        tb_error($sformatf("ECC_ADDRESS %0d reads %h, expected %h", t, value, wanted[t]));
+    end
+
+    // scrub reads are not counted, so the counts stay at zero from here
+    cpu.clear();
+    for (int t = 0; t < 4; t++)
+      expect_write($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0, STATUS_DONE);
+    run_checks(ok);
+    write_backs_mark = write_backs;
+    for (int t = 0; t < 4; t++)
+      if (!(t == 0 && plant("write_back"))) begin
+        scrub_word(sweep_word(2'(t), address[t]), ok);
+        if (ok && scrub_status_seen != 1)
+          tb_error($sformatf("scrub read of table %0d word %h read status %0d, expected corrected", t, address[t],
+                             scrub_status_seen));
+      end
+    if (write_backs - write_backs_mark != (plant("write_back") ? 3 : 4))
+      tb_error($sformatf("%0d write-backs for four corrected scrub reads", write_backs - write_backs_mark));
+    cpu.clear();
+    for (int t = 0; t < 4; t++)
+      expect_read($sformatf("ECC_COUNT %0d after the scrub reads", t), ECC_COUNT + 16'(16 * t), 32'h0);
+    run_checks(ok);
+
+    // a VLAN write behind a write-back of its own entry: the write-back writes first, so the new tag stays
+    cpu.clear();
+    expect_write("arm VLAN again", ERROR_INJECT, 32'h8000_0400, STATUS_DONE);
+    cpu.add_vlan_write(12'h457, 1'b1, 16'h7001);
+    expect_last("VLAN write", STATUS_DONE, 32'h0, 32'h0);
+    run_checks(ok);
+    write_backs_mark = write_backs;
+    cpu.clear();
+    for (int i = 0; i < 10; i++)
+      expect_read("SCRATCH", SCRATCH, 32'h0);
+    cpu.add_vlan_write(12'h457, 1'b1, 16'h7002);
+    expect_last("VLAN write during the scrub read of its entry", STATUS_DONE, 32'h0, 32'h0);
+    fork
+      run_checks(ok);
+      scrub_beside_command(12'h457, reached);
+    join
+    if (!reached)
+      tb_error("the VLAN write did not reach the FIFO during the scrub read of its entry");
+    #3000;
+    if (write_backs != write_backs_mark + 1)
+      tb_error($sformatf("%0d write-backs for the corrected VLAN entry", write_backs - write_backs_mark));
+    write_backs_mark = write_backs;
+    side_a.key_pool.push_back(race_key);
+    side_a.expect_tag(race_key, 16'h7002, 3'd2);
+
+    // the same words again, by lookups and by a second scrub read
+    pool_lookups(5000.0);
+    for (int t = 0; t < 4; t++) begin
+      scrub_word(sweep_word(2'(t), address[t]), ok);
+      if (ok && scrub_status_seen != 0)
+        tb_error($sformatf("second scrub read of table %0d word %h read status %0d, expected clean", t, address[t],
+                           scrub_status_seen));
+    end
+    cpu.clear();
+    for (int t = 0; t < 4; t++)
+      expect_read($sformatf("ECC_COUNT %0d after the write-backs", t), ECC_COUNT + 16'(16 * t), 32'h0);
+    expect_read("TABLE_STATE", TABLE_STATE, 32'h0002_0001);
+    run_checks(ok);
+    if (write_backs != write_backs_mark)
+      tb_error("a scrub read of a clean word raised a write-back");
+    log_lookups(1'b0);
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    end_test();
+  endtask
+
+  // the prefix of the last report entry, length above the address
+  task automatic expect_prefix_report(input string what, input int reports_before, input logic [37:0] prefix);
+    real start;
+    start = $realtime;
+    while (cpu.reported_prefix.size() == reports_before && $realtime - start < 20000.0)
+      #200;
+    if (cpu.reported_prefix.size() != reports_before + 1)
+      tb_error($sformatf("%s: %0d prefix deletes reported, expected one", what,
+                         cpu.reported_prefix.size() - reports_before));
+    else if (cpu.reported_prefix[reports_before] != prefix)
+      tb_error($sformatf("%s: report carries /%0d %h, expected /%0d %h", what,
+                         cpu.reported_prefix[reports_before][37:32], cpu.reported_prefix[reports_before][31:0],
+                         prefix[37:32], prefix[31:0]));
+  endtask
+
+  // Prefix aging by AGING_PERIOD bit 16. Each scrub read of a record stands for one sweep. A prefix is deleted
+  // by the first read that finds both counters clear, so it has been idle for one to two periods, and a hit
+  // or an insert between the reads keeps it. While a side is down the scrubber reads nothing.
+  localparam logic [37:0] PREFIX_ONE = {6'd16, 32'h0a01_0000};
+  localparam logic [37:0] PREFIX_TWO = {6'd16, 32'h0a02_0000};
+  localparam logic [37:0] PREFIX_THREE = {6'd16, 32'h0a03_0000};
+
+  // expected tags of the prefix test's pool, 0 for a prefix not held
+  task automatic expect_prefix_tags(input descriptor_t keys [4], input logic [15:0] tags [3]);
+    side_a.clear_expected();
+    for (int i = 0; i < 3; i++)
+      side_a.expect_tag(keys[i], tags[i], tags[i] == 16'h0 ? 3'd0 : 3'd4);
+    side_a.expect_tag(keys[3], 16'h0000, 3'd0);
+  endtask
+
+  task automatic prefix_aging();
+    bit ok;
+    int reported, holes;
+    real cause_end, start;
+    descriptor_t key_one, key_two, key_three, other_key;
+    descriptor_t keys [4];
+    start_test("prefix_aging");
+    pause_traffic();
+    key_one = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a01_0203);
+    key_two = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a02_0203);
+    key_three = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a03_0203);
+    other_key = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'hc0a8_0203);
+    keys = '{key_one, key_two, key_three, other_key};
+
+    // prefix ids 0, 1 and 2, with aging every second but not of prefixes
+    cpu.clear();
+    cpu.add_prefix_insert(6'd16, 32'h0a01_0000, 16'h1601);
+    expect_last("prefix insert one", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_prefix_insert(6'd16, 32'h0a02_0000, 16'h1602);
+    expect_last("prefix insert two", STATUS_DONE, 32'h0, 32'h0);
+    cpu.add_prefix_insert(6'd16, 32'h0a03_0000, 16'h1603);
+    expect_last("prefix insert three", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("AGING_PERIOD", AGING_PERIOD, plant("aging_off") ? 32'h0001_0001 : 32'h0000_0001, STATUS_DONE);
+    expect_read("AGING_PERIOD", AGING_PERIOD, plant("aging_off") ? 32'h0001_0001 : 32'h0000_0001);
+    run_checks(ok);
+    side_a.key_pool = '{key_one, key_two, key_three, other_key};
+    expect_prefix_tags(keys, '{16'h1601, 16'h1602, 16'h1603});
+    log_lookups(1'b1);
+    pool_lookups(3000.0);
+
+    // bit 16 clear: two reads of an idle record neither age it nor clear its counts
+    reported = cpu.reported_prefix.size();
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd16, 32'h0a01_0000);
+    expect_last("hit counts of prefix one", STATUS_DONE, 32'h0, 32'h0);
+    run_checks(ok);
+    value_mark = cpu.last_data(0);
+    scrub_word({2'd3, 20'd0}, ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    #5000;
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd16, 32'h0a01_0000);
+    expect_last("hit counts of prefix one after two scrub reads with prefix aging off", STATUS_DONE, value_mark,
+                32'hffff_ffff);
+    expect_read("TABLE_STATE with prefix aging off", TABLE_STATE, 32'h0003_0000);
+    run_checks(ok);
+    if (cpu.reported_prefix.size() != reported)
+      tb_error("a prefix was reported with prefix aging off");
+
+    // bit 16 set: the first read clears the counts that the insert and the lookups left, the second deletes
+    cpu.clear();
+    expect_write("AGING_PERIOD with prefix aging", AGING_PERIOD, 32'h0001_0001, STATUS_DONE);
+    expect_read("AGING_PERIOD with prefix aging", AGING_PERIOD, 32'h0001_0001);
+    run_checks(ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd16, 32'h0a01_0000);
+    expect_last("hit counts of prefix one after its scrub read", STATUS_DONE, 32'h0, 32'hffff_ffff);
+    expect_read("TABLE_STATE after one scrub read", TABLE_STATE, 32'h0003_0000);
+    run_checks(ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    expect_prefix_report("idle prefix one", reported,
+                         plant("aging_report") ? {6'd17, 32'h0a01_0000} : PREFIX_ONE);
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd16, 32'h0a01_0000);
+    expect_last("hit counts of the aged prefix", STATUS_NOT_FOUND, 32'h0, 32'h0);
+    expect_read("TABLE_STATE after the aging delete", TABLE_STATE, 32'h0002_0000);
+    run_checks(ok);
+    expect_prefix_tags(keys, '{16'h0000, 16'h1602, 16'h1603});
+
+    // prefix two is hit and prefix three inserted again between two reads of their records, so both stay
+    side_a.key_pool = '{key_one, other_key};
+    scrub_word({2'd3, 20'd1}, ok);
+    scrub_word({2'd3, 20'd2}, ok);
+    side_a.key_pool = '{key_one, key_two, other_key};
+    pool_lookups(3000.0);
+    cpu.clear();
+    cpu.add_prefix_insert(6'd16, 32'h0a03_0000, 16'h1613);
+    expect_last("prefix three inserted again", STATUS_DONE, 32'h0, 32'h0);
+    run_checks(ok);
+    expect_prefix_tags(keys, '{16'h0000, 16'h1602, 16'h1613});
+    reported = cpu.reported_prefix.size();
+    scrub_word({2'd3, 20'd1}, ok);
+    scrub_word({2'd3, 20'd2}, ok);
+    #5000;
+    cpu.clear();
+    expect_read("TABLE_STATE after hits and a renewal", TABLE_STATE, 32'h0002_0000);
+    run_checks(ok);
+    if (cpu.reported_prefix.size() != reported)
+      tb_error("a prefix hit or inserted since the last scrub read of its record was reported");
+
+    // with no hit since, the next read of record 1 deletes prefix two
+    side_a.key_pool = '{key_one, other_key};
+    pool_lookups(2000.0);
+    scrub_word({2'd3, 20'd1}, ok);
+    expect_prefix_report("prefix two idle for a period", reported, PREFIX_TWO);
+    expect_prefix_tags(keys, '{16'h0000, 16'h0000, 16'h1613});
+    side_a.key_pool = '{key_two, key_three};
+    pool_lookups(2000.0);
+    cpu.clear();
+    cpu.add_prefix_hit_read(6'd16, 32'h0a02_0000);
+    expect_last("hit counts of prefix two", STATUS_NOT_FOUND, 32'h0, 32'h0);
+    expect_read("TABLE_STATE after the second aging delete", TABLE_STATE, 32'h0001_0000);
+    run_checks(ok);
+
+    // DR-10: prefix three is idle, the sweep pointer is placed on its record while side A is down, and the
+    // record is read only once the side is up again. The pool hits no prefix.
+    scrub_word({2'd3, 20'd2}, ok);
+    side_a.key_pool = '{other_key};
+    pool_lookups(1000.0);
+    reported = cpu.reported_prefix.size();
+    resume_traffic();
+    #2500;
+    if (!plant("aging_pause")) begin
+      side_a.begin_outage();
+      #(side_a.bit_time[(side_a.built_bits - 2 * FRAME_BITS + 17) % 512] - $realtime);
+      side_a.clock_enabled = 1'b0;
+    end
+    start = $realtime;
+    while (dut.core.updates.aging_enable && $realtime - start < 10000.0)
+      #100;
+    if (dut.core.updates.aging_enable && !plant("aging_pause"))
+      tb_error("aging_enable still high 10 us after side A lost its clock");
+    #500;
+    force dut.core.updates.scrub_pointer = {2'd3, 20'd2};
+    @(posedge dut.core_clock);
+    release dut.core.updates.scrub_pointer;
+    holes = scrub_holes;
+    #10000;
+    if (scrub_holes != holes)
+      tb_error($sformatf("%0d scrub holes while side A was down", scrub_holes - holes));
+    if (cpu.reported_prefix.size() != reported)
+      tb_error("a prefix was reported while side A was down");
+    if (!plant("aging_pause")) begin
+      side_a.clock_enabled = 1'b1;
+      cause_end = $realtime;
+      log_event("link a retrain");
+      mark_answers();
+      expect_retrain(0, cause_end);
+      #2500;
+      side_a.end_outage();
+    end
+    expect_prefix_report("prefix three after side A is up", reported, PREFIX_THREE);
+    expect_prefix_tags(keys, '{16'h0000, 16'h0000, 16'h0000});
+    side_a.key_pool = '{other_key, key_three};
+    pool_lookups(2000.0);
+    cpu.clear();
+    expect_read("TABLE_STATE after the outage", TABLE_STATE, 32'h0000_0000);
+    expect_write("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET, STATUS_DONE);
+    run_checks(ok);
+    log_lookups(1'b0);
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    end_test();
+  endtask
+`endif
