@@ -155,7 +155,7 @@ module update_engine
   always_comb begin
     taking_raised = raised_valid && (raised_first || fifo_empty);
     waiting_command = taking_raised ? raised_command : fifo_command;
-    waiting_class = taking_raised ? raised_class : fifo_class;
+    waiting_class = plan_class_t'(taking_raised ? raised_class : fifo_class);
     waiting_ordered = taking_raised ? raised_ordered : fifo_ordered;
   end
 

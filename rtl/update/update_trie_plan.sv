@@ -631,7 +631,7 @@ module update_trie_plan
   // a write-back keeps the overlay and the free lists, because the word's data does not change
   always_ff @(posedge clock) begin
     if (commit && commit_word) begin
-      entry_kind <= commit_record ? ENTRY_RECORD_WORD : ENTRY_NODE_WORD;
+      entry_kind <= entry_kind_t'(commit_record ? ENTRY_RECORD_WORD : ENTRY_NODE_WORD);
       entry_first <= commit_depth;
       entry_first_index <= commit_index;
       entry_first_word <= commit_data;

@@ -1478,6 +1478,10 @@
   task automatic churn_recovery(input string name, input int side);
     start_test(name);
     tb_error("the storm needs the RTL hierarchy");
+    end_test();
+  endtask
+`endif
+
   // the scrubber's test input and sweep pointer are forced, which needs the RTL and Verilator
 `ifdef NETLIST
   `define ERMINE_NO_SCRUB_FORCE
