@@ -42,6 +42,12 @@ module crossing_fifo #(
     return gray ^ flip;
   endfunction
 
+  // slots are taken in the gray order of the pointer's low bits, so that the write address needs one gate
+  // level on the gray pointer instead of a chain back to binary; both ports use the same order
+  function automatic logic [DEPTH_LOG2-1:0] slot(input logic [POINTER_BITS-1:0] gray);
+    return gray[DEPTH_LOG2-1:0] ^ (DEPTH_LOG2'(gray[POINTER_BITS-1]) << (DEPTH_LOG2 - 1));
+  endfunction
+
   logic [WIDTH-1:0] memory [DEPTH];
 
   // write side
@@ -100,9 +106,7 @@ module crossing_fifo #(
 
   // write port
   assign write_open = reader_open_at_writer && !write_pending && !clear_command_at_writer && !clear_done;
-  always_comb
-    for (int i = 0; i < DEPTH_LOG2; i++)
-      write_address[i] = ^(write_gray >> i);
+  assign write_address = slot(write_gray);
   assign full = (write_gray ==
                  {~read_gray_at_writer[POINTER_BITS-1:POINTER_BITS-2], read_gray_at_writer[POINTER_BITS-3:0]});
   assign write_ready = write_open && !full;
@@ -143,7 +147,7 @@ module crossing_fifo #(
 
   always_ff @(posedge read_clock) begin
     if (fetch)
-      read_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+      read_data <= memory[slot(read_gray)];
   end
 
   always_ff @(posedge read_clock) begin
