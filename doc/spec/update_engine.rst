@@ -551,6 +551,9 @@ Command (from the repository root)                                     Use
                                                                        prefix storms and the self-test,
                                                                        Verilator, about 8 minutes
 ``make -f sim/unit/update/update.mk update-lint``                      Verilator lint of the engine with ``-Wall``
+``make -f sim/unit/update/update.mk update-sweep``                     one whole sweep of the scrubber in order,
+                                                                       outside ``update-unit``, and its
+                                                                       self-test
 ``make -f formal/sby/proof.mk proof``                                  the visibility proof and its self-test
 =====================================================================  =========================================
 

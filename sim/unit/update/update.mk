@@ -13,7 +13,8 @@ UPDATE_TB := sim/models/DP16KD.sv sim/unit/update/update_engine_tb.sv
 UPDATE_SIM := $(UPDATE_BUILD)/Vupdate_engine_tb
 UPDATE_RUN = $(UPDATE_SIM) +bound=$(UPDATE_BOUND) +verilator+rand+reset+2
 
-.PHONY: update-unit update-replay update-protocol update-storm update-prefix-storm update-selftest update-lint
+.PHONY: update-unit update-replay update-protocol update-storm update-prefix-storm update-selftest update-lint \
+	update-sweep
 
 update-unit: update-replay update-storm update-prefix-storm update-selftest update-protocol
 
@@ -163,3 +164,18 @@ update-selftest: $(UPDATE_SIM)
 
 update-lint:
 	verilator --lint-only -Wall --top-module update_engine flow/lint.vlt $(UPDATE_ENGINE_RTL)
+
+# one whole sweep and one read more, outside update-unit (about 2.5 million cycles): every word of every table
+# in order, a second every 100 cycles at AGING_PERIOD 1; the check must also reject the log with a read left out
+update-sweep: $(UPDATE_SIM)
+	@echo "c 8 0 0 0 2a3 0" > $(UPDATE_BUILD)/sweep.cmd
+	@$(UPDATE_RUN) +commands=$(UPDATE_BUILD)/sweep.cmd +pulse=100 +period=1 +sweep=41984 \
+	  +log=$(UPDATE_BUILD)/sweep.events +status=$(UPDATE_BUILD)/sweep.status +seed=1 +verilator+seed+1 \
+	  > $(UPDATE_BUILD)/sweep.log 2>&1
+	@grep -E '^(ERROR|update_engine_tb)' $(UPDATE_BUILD)/sweep.log | head -20
+	@grep -q '^PASS$$' $(UPDATE_BUILD)/sweep.log || { echo "FAIL update-sweep"; exit 1; }
+	@$(UPDATE_TOOL) sweep $(UPDATE_BUILD)/sweep.events || { echo "FAIL update-sweep"; exit 1; }
+	@awk '/^scrub / && ++n == 20000 { next } { print }' $(UPDATE_BUILD)/sweep.events > $(UPDATE_BUILD)/bad-sweep.events
+	@if $(UPDATE_TOOL) sweep $(UPDATE_BUILD)/bad-sweep.events > $(UPDATE_BUILD)/bad-sweep.log; then \
+	  echo "FAIL update-sweep: a read left out of the sweep was not caught"; exit 1; fi
+	@echo "update-sweep: a read left out of the sweep is caught"

@@ -1033,6 +1033,33 @@ def protocol_check(options):
     return 1 if failures else 0
 
 
+def sweep(options):
+    """The first scrub reads of a paced run must read every word of every table once, in the sweep's order."""
+    wanted = [("mac", address) for address in range(12 * 1024)]
+    wanted += [("vlan", address) for address in range(4096)]
+    for depth in range(33):
+        wanted += [("trie", depth * 1024 + node) for node in range(min(1 << depth, 1024))]
+    wanted += [("record", address) for address in range(1024)]
+    seen = []
+    for line in open(options.log):
+        fields = line.split()
+        if fields and fields[0] == "scrub":
+            seen.append((fields[3], int(fields[4], 16)))
+    failures = []
+    if len(seen) < len(wanted):
+        failures.append(f"{len(seen)} scrub reads, a sweep is {len(wanted)}")
+    for index, (want, got) in enumerate(zip(wanted, seen)):
+        if want != got:
+            failures.append(f"scrub read {index}: {got[0]} {got[1]:x}, expected {want[0]} {want[1]:x}")
+            break
+    if len(seen) > len(wanted) and seen[len(wanted)] != wanted[0]:
+        failures.append(f"the read after the sweep is {seen[len(wanted)]}, expected {wanted[0]}")
+    for failure in failures:
+        print(failure)
+    print(f"{min(len(seen), len(wanted))} of {len(wanted)} words read in order, {len(failures)} failures")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="update engine unit testbench inputs and checks")
     commands = parser.add_subparsers(dest="action", required=True)
@@ -1079,6 +1106,10 @@ def main():
     option.add_argument("--aging", action="store_true", help="aging deletes are raised (AGING_PERIOD not 0)")
     option.add_argument("--prefix-aging", action="store_true", help="prefix aging on")
     option.set_defaults(run=check_storm)
+
+    option = commands.add_parser("sweep", help="check that a run's scrub reads sweep every word in order")
+    option.add_argument("log", type=Path)
+    option.set_defaults(run=sweep)
 
     option = commands.add_parser("protocol", help="commands, lookups and checks of a protocol case")
     option.add_argument("case", type=Path)

@@ -587,6 +587,7 @@ module update_engine_tb;
   int          write_backs = 0;
   int          reports_seen = 0;
   int          hit_reads = 0;
+  int          sweep_reads = 0;
 
   // a line "a 1" turns prefix aging on
   task automatic read_scrubs(input string name);
@@ -815,6 +816,14 @@ module update_engine_tb;
       foreach (script_done[i])
         if (!script_done[i] && script_from[i] == script_to[i])
           error($sformatf("case lookup %0d never issued", script_id[i]));
+    end
+    // a whole sweep is run to its end first, at the pace of the options
+    if ($value$plusargs("sweep=%d", sweep_reads)) begin
+      fork
+        wait (scrubs_seen >= sweep_reads);
+        repeat (200 * sweep_reads) @(posedge clock);
+      join_any
+      disable fork;
     end
     pacing = 1'b0;
     aging_enable = 1'b0;
