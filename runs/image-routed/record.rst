@@ -63,3 +63,48 @@ all other nets                           41.4 %
 
 placement-0a939c2-seed1.png shows the placement of seed 1, each tile in the colour of the top-level unit with
 most cells in it (core red, side A blue, side B green, management orange).
+
+Netlist of 917b9c0
+------------------
+
+917b9c0 adds to 0a939c2 the hash fill that reads the MAC planner's copy (DR-22), the narrower update engine
+(0ae02d4 to d4f0392: 46,499 LUT4 after ``make synth``, 3,182 fewer), the churn recovery tests, and two fixes
+for the paths above (85a903c). The scrubber keeps whether its budget covers a read in a flop, computed from
+the next budget with the period that it takes a cycle after the register, and the crossing FIFO's write
+pointer steps in Gray code without the pass through binary. Seeds 1, 7, 19 and 42 were placed and routed
+side by side with ``make -j4 pnr-seed-n``.
+
+=========================  ======  =========  =========  =========  =========
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42
+=========================  ======  =========  =========  =========  =========
+core_clock                 75.00   78.72      74.41      78.73      79.59
+side_a.receive_clock       150.01  155.62     153.00     167.00     138.48
+side_b.receive_clock       150.01  165.48     152.67     172.29     172.95
+transmit_a_clock           150.01  176.27     180.02     165.07     180.31
+transmit_b_clock           150.01  181.92     181.32     180.28     183.96
+rgmii_rx_clock             125.00  149.95     139.98     141.86     146.97
+rgmii_tx_source            125.00  159.59     165.40     158.48     165.13
+router1 time (s)                   2,204      3,471      2,479      2,470
+result                             pass       fail       pass       fail
+=========================  ======  =========  =========  =========  =========
+
+Seeds 1 and 19 meet every clock, and the flow's hold check finds no violation on any seed (worst 0.241 ns).
+The placement uses 57,757 LUT4 places (69.1 %), 3,464 fewer than 0a939c2, and the routes of seeds 1, 19 and
+42 took 37 to 41 minutes, seed 7's 58. Every crossing is direct or through memory, and the longest routed crossing delay is 5.70 ns (core
+to side B, seed 19). Seed 42 fails side A's receive clock on the entry FIFO's write address, where the Gray
+pointer still went back to binary through eight LUTs for the block RAM address (7.22 ns)::
+
+    Info:   clk-to-q  0.40  0.40 Source side_a.entry_crossing.write_gray_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  1.18 Source side_a.entry_crossing.write_address_LUT4_Z_7.F
+    ...
+    Info:      logic  0.18  6.04 Source side_a.entry_crossing.write_address_LUT4_Z_6.F
+    Info:      setup  0.20  7.22 Source side_a.entry_crossing.memory.0.3.ADA5
+
+Seed 7 misses the core clock by 0.106 ns on a path from the endpoint's command memory (4.10 ns block RAM
+clock-to-output) through the management core's command decode, eight LUT levels, into its ``held``
+register (13.44 ns, 7.89 ns of it routing).
+
+245454d takes the FIFO's slots in the Gray order of the pointer, so the write address is one gate level on
+the Gray pointer.
+
+placement-917b9c0-seed1.png shows the placement of seed 1.

@@ -8,7 +8,8 @@ UPDATE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/update/update_p
   rtl/update/update_encode.sv rtl/update/update_fifo.sv rtl/update/update_schedule.sv \
   rtl/update/update_free_list.sv rtl/update/update_mac_plan.sv rtl/update/update_trie_plan.sv \
   rtl/update/update_engine.sv
-UPDATE_ENGINE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/pkg/management_pkg.sv $(filter rtl/update/%,$(UPDATE_RTL))
+UPDATE_ENGINE_RTL := rtl/pkg/ermine_pkg.sv rtl/lookup/lookup_pkg.sv rtl/pkg/management_pkg.sv rtl/lookup/lookup_hash_fill.sv \
+  rtl/lookup/lookup_hash_table.sv rtl/lookup/lookup_lutram.sv $(filter rtl/update/%,$(UPDATE_RTL))
 UPDATE_TB := sim/models/DP16KD.sv sim/unit/update/update_engine_tb.sv
 UPDATE_SIM := $(UPDATE_BUILD)/Vupdate_engine_tb
 UPDATE_RUN = $(UPDATE_SIM) +bound=$(UPDATE_BOUND) +verilator+rand+reset+2
