@@ -206,35 +206,36 @@ The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR
 the two trie walkers, with a SECDED decoder per depth and lane, and about 6,900 for the two MAC engines, for
 about 44,400 in all. The image is tracked against the synthesis report and neither padded nor cut.
 
-The table gives the whole image of the working tree of 22 December 2026 (dd8cb34 with the MAC hash tables of
-the lookup chapter), synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with
-plain ``synth_ecp5`` and no ``-nowidelut``, and split with ``make unit-sizes``. An estimate row counts both
+The table gives the whole image of 245454d, with the narrower update engine and the scrubber over every
+table, synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with plain
+``synth_ecp5`` and no ``-nowidelut``, and split with ``make unit-sizes``. An estimate row counts both
 instances of a unit where there are two, and so does each figure beside it.
 
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 Unit                                       Estimate  LUT4    Estimate  DP16KD  Flip-flops  CCU2C  DPR16X4
                                            (LUTs)            (blocks)
 =========================================  ========  ======  ========  ======  ==========  =====  =======
-descriptor receiver, deskew, deframer x2   3,000     4,832   4         8       7,031       623    0
-lookup front end x2                        5,000     1,882   4         6       3,735       103    280
-MAC bucket engine with ECC x2              9,000     8,527   48        60      9,558       0      0
-IPv4 trie walker with ECC x2               8,000     12,699  48        75      8,447       12     360
-precedence merge and result framer x2      4,000     1,971   0         2       2,939       56     0
-insert, relocation and hazard tracker      7,000     13,371  4         2       7,732       452    291
-aging scrubber and hit counters            4,000     2,878   8         14      1,899       118    0
-RGMII endpoint and register bus            4,000     3,239   6         5       2,940       301    154
-reset control, PLLs and I/O                          117               0       109         26     0
-total                                      44,000    49,516  122       172     44,390      1,691  1,085
+descriptor receiver, deskew, deframer x2   3,000     4,858   4         8       7,031       615    0
+lookup front end x2                        5,000     1,895   4         6       3,757       97     280
+MAC bucket engine with ECC x2              9,000     8,662   48        60      9,576       19     0
+IPv4 trie walker with ECC x2               8,000     12,801  48        75      8,504       10     360
+precedence merge and result framer x2      4,000     2,053   0         2       3,073       45     0
+insert, relocation and hazard tracker      7,000     10,057  4         5       7,694       402    294
+aging scrubber and hit counters            4,000     2,993   8         14      1,905       127    0
+RGMII endpoint and register bus            4,000     3,224   6         5       2,932       286    155
+reset control, PLLs and I/O                          136               0       106         29     0
+total                                      44,000    46,679  122       175     44,578      1,630  1,089
 device                                               83,640            208
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 
-The image uses 59 % of the LUT4 and 83 % of the block RAMs, 13 % more LUTs and 50 more blocks than the
-estimate. The synthesis also uses 6,166 PFUMX and 86 L6MUX21, which join LUT4 pairs in the slices and are
-not counted above. The block count is two above the Block RAM section's, which does not list the prefix hit
-counters.
+The image uses 56 % of the LUT4 and 84 % of the block RAMs, 6 % more LUTs and 53 more blocks than the
+estimate. The update engine is 44 % over its estimate and the trie walkers 60 %. The block count is five
+above the Block RAM section's, which lists neither the prefix hit counters nor the prefix key memory that
+the scrubber uses for prefix aging. The figures of earlier trees follow.
 
-The scrubber's reads of every table and prefix aging were added later. Both trees below were synthesized with
-``make synth`` and split with ``make unit-sizes`` in the same way, 0a939c2 without them and 9155560 with them.
+The scrubber's reads of every table and prefix aging, measured before the engine was narrowed, cost the
+figures below. Both trees were synthesized with ``make synth`` and split with ``make unit-sizes`` in the same
+way, 0a939c2 without them and 9155560 with them.
 
 =========================================  =======  =======  ======  =======================================
 Figure                                     0a939c2  9155560  Change  Where
@@ -273,19 +274,20 @@ synthesized alone, mostly the multiplexers that pick the cell of the row being w
 
 Four units are well above their estimates.
 
-* The descriptor receivers use 4,832 LUT4 and 8 blocks. The deskew, the deframer and the CRC over 13 lanes
+* The descriptor receivers use 4,858 LUT4 and 8 blocks. The deskew, the deframer and the CRC over 13 lanes
   take about 1,600 LUT4 a side, and the 13 lane instances with their eye search and word alignment about
   700. Each receive FIFO has 256 entries of 116 bits (FIFO depths), which take 4 blocks a side where the
   estimate has 4 for both.
-* The trie walkers use 12,699 LUT4. The 66 SECDED decoders and the walk registers behind them take about
+* The trie walkers use 12,801 LUT4. The 66 SECDED decoders and the walk registers behind them take about
   5,200, the node storage with its address multiplexers and LUT RAM depths about 3,700, the node reads held
   for the update engine about 1,200, and the error log about 2,200, because it sums the corrected and
   uncorrectable words of all 66 decoders in every cycle. The block count is derived in the Block RAM
   section.
-* The insert, relocation and hazard tracker uses 13,371 LUT4, about twice its estimate. The trie planner
-  takes about 4,600, the MAC planner about 2,800 and the free lists about 2,700. The rest is the engine's
-  own pipeline, which holds the MAC entries, the register payloads and the hole words of the updates in
-  flight.
+* The insert, relocation and hazard tracker uses 10,057 LUT4, 1.4 times its estimate, after the narrowing
+  recorded in ``runs/image-units-pnr`` (Update engine size), which took it from 13,274 in 0a939c2. Synthesized
+  alone there, the trie planner took about 4,100, the MAC planner about 3,600 and the free lists about 1,700.
+  The rest is the engine's own pipeline, which holds the MAC entries, the register payloads and the hole
+  words of the updates in flight, and twelve 60-bit key compares per planning hole.
 * The MAC engines use 60 blocks against 48, for the reasons in the Block RAM section. Their logic stays
   below the estimate.
 

@@ -87,3 +87,19 @@ hierarchy and do not run on the netlist, the management port is left out because
 is not kept in the netlist, and the tables stay empty, so every result is a default or status tag. A
 netlist of the working tree of the same day, with the management endpoint in progress, passed the same
 run in 101 s with the same counts.
+
+Netlist of 245454d
+------------------
+
+The same two targets ran on the synthesized netlist of 245454d (46,679 LUT4, 44,578 flip-flops, 175 DP16KD),
+the image with every unit but the quarantine flag, in a work tree of that commit on a machine that also ran
+four place-and-route jobs and four full-size storms.
+
+======================================  ==========================  ==========================================
+Run                                     Time                        Result
+======================================  ==========================  ==========================================
+Verilator build of the netlist          about 6 min                 no error
+``netlist-smoke``                       116 s for 39 us simulated   ``PASS power_up``, ``1 passed, 0 failed``
+``netlist-smoke-selftest``              about 7 min                 ``FAIL power_up (time limit)``,
+                                                                    ``0 passed, 1 failed``, as required
+======================================  ==========================  ==========================================
