@@ -1,6 +1,35 @@
 Full-size table storm
 =====================
 
+Storms of 245454d
+-----------------
+
+``make sim-storm-full`` ran on the tree of 245454d (the scrubber over every table, the narrower update engine,
+the hash fill that reads the planner's copy) in a work tree of that commit, on a machine that also ran four
+place-and-route jobs and the netlist smoke test. Each storm took about 1,410 s of wall time.
+
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+Run        Result  Results     Commands      Worst       Scrub      Aging deletes  Write-backs
+                   A / B       (write        visibility  reads      written,
+                               holes)        (cycles)    (MAC)      cancelled
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+chain-2    pass    329,674 /   11,265        168         8,463      29, 1          4
+                   329,538     (11,086)
+chain-3    pass    329,674 /   11,271        168         8,045      33, 1          1
+                   329,538     (11,115)
+hosts-2    pass    329,674 /   11,274        177         6,738      25, 1          3
+                   329,538     (11,103)
+hosts-3    pass    329,674 /   11,278        177         6,816      29, 1          2
+                   329,538     (11,116)
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+
+Every tag, status, answer byte, register read, scrub read and aging decision agreed with the model (0
+mismatches in each run), the churn ran at 1.000 to 1.001 M/s with lookups at 65.63 Mpps a side, the worst
+wait from FIFO entry to write hole was 1,741 cycles, and each of the twelve planted faults of the storm
+check was caught in every run. The sweep starts with the 12,288 MAC slots and no storm made more than 8,463
+scrub reads, so the VLAN, trie and record scrub reads and prefix aging were not reached at full size; the
+unit storms, ``scrub_tables`` and ``prefix_aging`` run them.
+
 Storms with aging
 -----------------
 
