@@ -108,3 +108,55 @@ register (13.44 ns, 7.89 ns of it routing).
 the Gray pointer.
 
 placement-917b9c0-seed1.png shows the placement of seed 1.
+
+Netlist of 245454d
+------------------
+
+245454d is the image with every unit but the quarantine flag: 917b9c0 with the scrubber over every table and
+prefix aging, the crossing FIFO's Gray-order slots and the Icarus casts (46,679 LUT4, 44,578 flip-flops and
+175 DP16KD after ``make synth``). Seeds 1, 7, 19 and 42 were placed and routed side by side with
+``make -j4 pnr-seed-n``.
+
+=========================  ======  =========  =========  =========  =========
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42
+=========================  ======  =========  =========  =========  =========
+core_clock                 75.00   70.61      68.64      66.21      72.50
+side_a.receive_clock       150.01  176.87     182.62     180.57     172.35
+side_b.receive_clock       150.01  178.13     157.18     176.43     174.22
+transmit_a_clock           150.01  179.69     170.62     175.22     174.83
+transmit_b_clock           150.01  183.65     184.50     181.59     176.62
+rgmii_rx_clock             125.00  148.21     153.16     140.83     149.39
+rgmii_tx_source            125.00  155.23     160.08     166.47     155.57
+router1 time (s)                   3,393      3,116      3,473      3,044
+result                             fail       fail       fail       fail
+=========================  ======  =========  =========  =========  =========
+
+Every clock but the core clock meets its target on all four seeds, the receive clocks now by 0.30 ns or more
+with the Gray-order FIFO slots, and the flow's hold check finds no violation (worst 0.241 ns). The placement
+uses 58,029 LUT4 places (69.4 %). Every crossing is direct or through memory, the longest routed 6.31 ns
+(core to transmit B, seed 1). The routes took 51 to 58 minutes.
+
+The core clock fails on all four seeds on one path. It starts at the hash fill's ``hash_filling`` flop and
+the scrubber's request, which now also needs an empty FIFO, a free trie write path and the table of the word
+at the sweep pointer (``scrub_ready``), goes through the schedule's hole choice, the MAC scrub hole and the
+planner's relocation hole back into the schedule's spacing, and ends at the lookup core's register queue::
+
+    Info:   clk-to-q  0.40  0.40 Source core.updates.hash_filler.write_enable_TRELLIS_FF_Q_15.Q
+    Info:      logic  0.18  5.09 Source core.updates.mac_scrub_hole_LUT4_Z_C_LUT4_Z.F
+    Info:      logic  0.19  6.44 Source core.updates.schedule.spacing_next_..._PFUMX_Z_BLUT_LUT4_Z.OFX
+    Info:      logic  0.18  8.99 Source core.lookup.ready_LUT4_C_1.F
+    Info:      setup  0.00 14.16 Source core.lookup.register_queue_TRELLIS_FF_Q_10.CE
+
+The fix is to give the schedule a scrub request that comes from a flop, as 85a903c did for the budget
+compare. Holding the whole request a cycle is not enough on its own, because a request one cycle stale
+could take a VLAN or trie scrub hole in the cycle after a command entered the FIFO, or in the first cycle of
+a hash fill, so the request must be formed from the next state of its terms. It is not built, and no routed
+image with the scrubber over every table meets the core clock.
+
+The update engine alone, synthesized with ``synth_ecp5`` from the files of 245454d and placed and routed out of
+context at 100 MHz (``--out-of-context --freq 100 --placer static``, seeds 1 to 3), reached 91.96, 80.17
+and 81.79 MHz, short of the third above 75 MHz that the unit target asks. Its longest path runs from the
+MAC planner's ``slot_ram`` through the relocation hole and the prefix aging choice to the engine's MAC write
+data (10.87 ns on seed 1).
+
+placement-245454d-seed1.png shows the placement of seed 1.
