@@ -149,6 +149,7 @@ PNR_COMMAND = nextpnr-ecp5 $(DEVICE_FLAGS) --threads 1 --json $(NETLIST) --lpf $
   --post-route flow/post_route.py
 
 pnr: synth
+	python3 scripts/run_record.py --source $(PNR_DIR)/source.txt
 	status=0; \
 	$(STAGE) --name pnr-seed$(SEED) --stamp $(PNR_DIR)/pnr.stamp \
 	  --inputs $(NETLIST) $(PIN_LPF) $(TIMING_LPF) flow/pre_place.py flow/post_route.py \

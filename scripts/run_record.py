@@ -50,6 +50,14 @@ def commit():
     return head + (' with local changes' if dirty else '')
 
 
+def source_commit(run_dir):
+    path = os.path.join(run_dir, 'source.txt')
+    if not os.path.isfile(path):
+        return 'not recorded'
+    with open(path) as handle:
+        return handle.read().strip() or 'not recorded'
+
+
 def load_json(path):
     if not os.path.isfile(path):
         return None
@@ -232,7 +240,8 @@ def write_record(summary, seed, command):
     lines.append(table(['Item', 'Value'], [
         ['command', command or 'not given'],
         ['seed', seed],
-        ['commit', commit()],
+        ['commit at the start', source_commit(run_dir)],
+        ['commit at the end', commit()],
         ['yosys', tool_version(['yosys', '-V'])],
         ['nextpnr-ecp5', tool_version(['nextpnr-ecp5', '--version'])],
         ['ecppack', tool_version(['ecppack', '--version'])],
@@ -382,7 +391,14 @@ def main():
     parser.add_argument('--command')
     parser.add_argument('--compare', nargs='+')
     parser.add_argument('--output')
+    parser.add_argument('--source', help='write the commit of the tree to this file and stop')
     args = parser.parse_args()
+
+    if args.source:
+        os.makedirs(os.path.dirname(args.source) or '.', exist_ok=True)
+        with open(args.source, 'w') as handle:
+            handle.write(commit() + '\n')
+        return 0
 
     if args.compare:
         if not args.output:

@@ -9,7 +9,9 @@ and the PHY reset are driven through registers.
 The endpoint (``rgmii_endpoint``) works in three clock domains. Its receive half (``management_receiver``)
 checks each request, applies the acceptance rule and writes the commands into the command memory. Its core
 half (``management_answer``) hands the commands to ``management_core``, collects one result for each, and
-writes the answer and report frames. Its transmit half (``management_transmitter``) sends those frames and
+writes the answer and report frames. It reads a command from the command memory through two registers (the
+block RAM's and one more in front of the command decode) and offers one at most every third core cycle,
+well above the rate at which the update engine serves them. Its transmit half (``management_transmitter``) sends those frames and
 answers a refused request at once.
 
 RGMII endpoint

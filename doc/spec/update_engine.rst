@@ -413,6 +413,13 @@ the others at least 75 (below), about 2.4 million cycles or 32 ms of every secon
 every period that ``AGING_PERIOD`` can hold, and the scrubber never needs more than 42,000 of the 0.5 million
 scrub holes a second that the budgets chapter sets aside.
 
+The request reaches the schedule from a flop. Its terms (the scrubber idle, no report waiting, no hash fill,
+the budget covering a read or ``scrub_select`` high, and for a VLAN, trie or record word an empty FIFO and a
+free trie write path) are formed from their next state, so the held request equals the one that the present
+terms give in every cycle, which the engine asserts in simulation in every test. ``scrub_select`` and
+``scrub_select_word`` are taken through two registers and ``aging_enable`` through one, so that the test
+input is read by flops only: Verilator does not evaluate the request again when a test forces the input.
+
 The scrub hole reads its word at that table's stage on port A:
 
 ==============  ====================================================  ======================================

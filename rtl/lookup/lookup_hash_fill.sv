@@ -8,6 +8,7 @@ module lookup_hash_fill
   input  logic                                  high,
   input  logic [31:0]                           value,
   output logic                                  filling,
+  output logic                                  filling_next,
   output logic                                  reading,
   output logic [3:0]                            read_address,
   input  logic [HASH_SLICES-1:0][HASH_ROWS-1:0] read_word,
@@ -25,6 +26,17 @@ module lookup_hash_fill
 
   // after a reset the reset rows are filled as if written, high half first, each value the next xorshift32
   // output, so no table of reset words is needed
+  logic reading_next;
+  logic writing;
+
+  always_comb begin
+    reading_next = reading;
+    if (reading && read_address == 4'hF && !(seeding && !seeded))
+      reading_next = 1'b0;
+    else if (!reading && write && row < 5'(HASH_ROWS))
+      reading_next = 1'b1;
+  end
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       reading <= 1'b1;
@@ -42,12 +54,12 @@ module lookup_hash_fill
           if (!fill_high)
             fill_row <= fill_row + 5'd1;
         end else begin
-          reading <= 1'b0;
+          reading <= reading_next;
           seeding <= 1'b0;
         end
       end
     end else if (write && row < 5'(HASH_ROWS)) begin
-      reading <= 1'b1;
+      reading <= reading_next;
       fill_row <= row;
       fill_high <= high;
       fill_value <= value;
@@ -83,10 +95,13 @@ module lookup_hash_fill
   logic [HASH_SLICES-1:0][3:0] write_data;
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset)
+    if (reset) begin
       write_enable <= '0;
-    else
+      writing <= 1'b0;
+    end else begin
       write_enable <= reading ? (2 * HASH_CELLS)'(1) << {fill_high, fill_row[4:2]} : '0;
+      writing <= reading;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -95,7 +110,8 @@ module lookup_hash_fill
   end
 
   assign fill = {write_enable, write_address, write_data};
-  assign filling = reading || |write_enable;
+  assign filling = reading || writing;
+  assign filling_next = reading_next || reading;
 
 `ifndef SYNTHESIS
   always @(posedge clock)

@@ -96,7 +96,7 @@ module management_answer
   logic [6:0]           collect_index;
 
   // token stage
-  typedef enum logic [2:0] {TAKE, ALLOCATE, FETCH, OFFER, REPEAT_WAIT, REPEAT_SEND} stage_t;
+  typedef enum logic [2:0] {TAKE, ALLOCATE, FETCH, FETCH_REGISTER, OFFER, REPEAT_WAIT, REPEAT_SEND} stage_t;
 
   stage_t               stage;
   batch_token_t         token;
@@ -164,8 +164,10 @@ module management_answer
           end
         end
 
-        // the memory output follows the read pointer one cycle later
-        FETCH: stage <= OFFER;
+        // the memory output follows the read pointer one cycle later and its register a cycle after that
+        FETCH: stage <= FETCH_REGISTER;
+
+        FETCH_REGISTER: stage <= OFFER;
 
         OFFER: begin
           if (command_ready) begin

@@ -135,8 +135,14 @@ module rgmii_endpoint
       command_memory[slot_write_address] <= slot_write_command;
   end
 
-  always_ff @(posedge core_clock)
+  management_command_t  slot_offer_command;
+
+  // a second register after the block ram, whose output time took a third of the core period in front of the
+  // command decode
+  always_ff @(posedge core_clock) begin
     slot_read_command <= command_memory[slot_read_address];
+    slot_offer_command <= slot_read_command;
+  end
 
   // crossings
   synchronizer #(.WIDTH(SLOT_BITS + 1)) release_crossing (
@@ -229,7 +235,7 @@ module rgmii_endpoint
     .batch_token(batch_read_token),
     .batch_ready(batch_read_ready),
     .slot_address(slot_read_address),
-    .slot_command(slot_read_command),
+    .slot_command(slot_offer_command),
     .release_gray,
     .resync_request,
     .resync_acknowledge(resync_acknowledge_at_core),

@@ -112,6 +112,7 @@ module update_engine
   // command fifo; each command is kept with its class and ordering, found as it is written, so the schedule
   // takes them from the fifo without decoding
   logic            fifo_empty;
+  logic            fifo_empty_next;
   logic            fifo_full;
   update_command_t entered;
   update_command_t fifo_command;
@@ -147,7 +148,8 @@ module update_engine
     .full       (fifo_full),
     .read       (intake && !taking_raised),
     .read_data  ({fifo_class, fifo_ordered, fifo_command}),
-    .empty      (fifo_empty)
+    .empty      (fifo_empty),
+    .empty_next (fifo_empty_next)
   );
 
   // a mac scrubber command enters only when no cpu command waits. The others enter first, and the fifo is held
@@ -177,6 +179,7 @@ module update_engine
   logic        schedule_ready;
   logic        hash_hold;
   logic        hash_filling;
+  logic        hash_filling_next;
 
   // a local copy of the lookup core's ready, which only rises after the clear, because the shared flop
   // sits far from the schedule and its route took a quarter of the core period
@@ -198,7 +201,7 @@ module update_engine
     .waiting_ordered      (waiting_ordered),
     .intake               (intake),
     .intake_slot          (intake_slot),
-    .scrub_request        (scrub_request && !hash_filling),
+    .scrub_request        (scrub_request),
     .head_class           (head_class),
     .head_relocated       (head_relocated),
     .head_relocate        (head_relocate),
@@ -241,6 +244,7 @@ module update_engine
   node_read_t          scrub_node;
   // verilator lint_on UNUSEDSIGNAL
   logic                trie_path_free;
+  logic                trie_path_free_next;
   logic [1:0][COUNT_BITS-1:0] hit_counts;
   plan_class_t         planned_class;
   logic                mac_plan_hole;
@@ -399,6 +403,7 @@ module update_engine
     .scrub_index    (scrub_target[NODE_BITS-1:0]),
     .scrub_node     (scrub_node),
     .path_free      (trie_path_free),
+    .path_free_next (trie_path_free_next),
     .node_select    (trie_node_select),
     .node_index     (trie_node_index),
     .node_write     (trie_node_write),
@@ -739,6 +744,7 @@ module update_engine
     .high         (hash_high),
     .value        (hash_value),
     .filling      (hash_filling),
+    .filling_next (hash_filling_next),
     .reading      (hash_reading),
     .read_address (hash_read_address),
     .read_word    (hash_word),
@@ -1020,7 +1026,13 @@ module update_engine
   logic [21:0]         scrub_word_address;
   logic [6:0]          scrub_timer;
   logic                scrub_return;
-  logic                scrub_ready;
+  scrub_state_t        scrub_state_next;
+  logic                request_next;
+  logic                covered_next;
+  logic                report_valid_next;
+  logic                select_held;
+  logic [21:0]         select_word_held;
+  logic                enable_held;
 
   // a scrub read and its outcome, for the testbench
   // verilator lint_off UNUSEDSIGNAL
@@ -1045,11 +1057,23 @@ module update_engine
   always_ff @(posedge clock)
     scrub_period <= aging_period;
 
+  assign covered_next = scrub_budget_next >= 17'(aging_period == '0 ? 16'd300 : aging_period);
+
+  always_comb begin
+    scrub_state_next = scrub_state;
+    case (scrub_state)
+      SCRUB_IDLE:    if (scrub_hole) scrub_state_next = SCRUB_READING;
+      SCRUB_READING: if (scrub_return)
+                       scrub_state_next = scrub_state_t'(scrub_aging || scrub_write_back ? SCRUB_RAISED : SCRUB_IDLE);
+      default:       if (intake && taking_raised) scrub_state_next = SCRUB_IDLE;
+    endcase
+  end
+
   always_comb begin
     scrub_sum = {1'b0, scrub_budget};
-    if (second_pulse && aging_enable)
+    if (second_pulse && enable_held)
       scrub_sum = scrub_sum + 18'(SWEEP_WORDS);
-    if (scrub_hole && !scrub_select)
+    if (scrub_hole && !select_held)
       scrub_sum = scrub_sum - 18'(scrub_cost);
     scrub_budget_next = scrub_sum[17] ? '1 : scrub_sum[16:0];
   end
@@ -1080,12 +1104,63 @@ module update_engine
   end
 
   // a trie or record read takes the trie unit's write path, which must have finished its last hole
-  assign scrub_target = scrub_select ? scrub_select_word : scrub_pointer;
-  // a vlan, trie or record read holds the fifo until its raised command has entered, so it waits for an empty
-  // fifo and leaves the cpu commands ahead of the sweep
-  assign scrub_ready = scrub_target[21:20] == TABLE_MAC || (fifo_empty && (!scrub_target[21] || trie_path_free));
-  assign scrub_request = scrub_state == SCRUB_IDLE && !report_valid && scrub_ready
-                         && (scrub_select || (aging_enable && scrub_covered));
+  assign scrub_target = select_held ? select_word_held : scrub_pointer;
+
+  // the request reaches the schedule from a flop, formed from the next state of its terms, because its terms
+  // in front of the hole choice took a third of the core period. The select is taken two cycles late and the
+  // enable one, so that their next state is a flop or the input; the test input is read by a flop only,
+  // because a simulator that forces it need not evaluate logic again. The pointer moves only on a scrub
+  // hole, after which the scrubber is not idle, so its present value serves
+  logic        select_early;
+  logic [21:0] select_word_early;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      select_early <= 1'b0;
+      select_word_early <= '0;
+      select_held <= 1'b0;
+      select_word_held <= '0;
+      enable_held <= 1'b0;
+    end else begin
+      select_early <= scrub_select;
+      select_word_early <= scrub_select_word;
+      select_held <= select_early;
+      select_word_held <= select_word_early;
+      enable_held <= aging_enable;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] table_next;
+    table_next = select_early ? select_word_early[21:20] : scrub_pointer[21:20];
+    // a vlan, trie or record read holds the fifo until its raised command has entered, so it waits for an
+    // empty fifo and leaves the cpu commands ahead of the sweep
+    request_next = scrub_state_next == SCRUB_IDLE && !report_valid_next && !hash_filling_next
+                   && (table_next == TABLE_MAC || (fifo_empty_next && (!table_next[1] || trie_path_free_next)))
+                   && (select_early || (aging_enable && covered_next));
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      scrub_request <= 1'b0;
+    else
+      scrub_request <= request_next;
+  end
+
+`ifndef SYNTHESIS
+  // the request from the flop is the one its present terms give
+  always_ff @(posedge clock)
+    if (!reset) begin
+      logic ready_now;
+      ready_now = scrub_target[21:20] == TABLE_MAC || (fifo_empty && (!scrub_target[21] || trie_path_free));
+      if (scrub_request != (scrub_state == SCRUB_IDLE && !report_valid && !hash_filling && ready_now
+                            && (select_held || (enable_held && scrub_covered))))
+        $error("update_engine: the held scrub request differs from its terms: %b from %b %b %b %b %b %b",
+               scrub_request, scrub_state == SCRUB_IDLE, report_valid, hash_filling, ready_now, select_held,
+               enable_held && scrub_covered);
+    end
+`endif
+
   assign scrub_return = scrub_state == SCRUB_READING
                         && scrub_timer == 7'(scrub_word_address[21:20] == TABLE_MAC ? RETURN_COUNT : RETURN_SCRUB);
   assign scrub_busy = scrub_state != SCRUB_IDLE;
@@ -1137,22 +1212,21 @@ module update_engine
       raised_ordered <= 1'b0;
     end else begin
       scrub_budget <= scrub_budget_next;
-      scrub_covered <= scrub_budget_next >= 17'(aging_period == '0 ? 16'd300 : aging_period);
+      scrub_covered <= covered_next;
+      scrub_state <= scrub_state_next;
       scrub_timer <= scrub_timer + 7'd1;
 
       case (scrub_state)
         SCRUB_IDLE:
           if (scrub_hole) begin
-            scrub_state <= SCRUB_READING;
             scrub_word_address <= scrub_target;
             scrub_timer <= 7'd1;
             raised_first <= scrub_target[21:20] != TABLE_MAC;
-            if (!scrub_select)
+            if (!select_held)
               scrub_pointer <= pointer_next;
           end
         SCRUB_READING:
           if (scrub_return) begin
-            scrub_state <= scrub_state_t'(scrub_aging || scrub_write_back ? SCRUB_RAISED : SCRUB_IDLE);
             raised_command <= '0;
             raised_command.opcode <= update_opcode_t'(scrub_aging ? OP_AGING_DELETE : OP_WRITE_BACK);
             raised_command.mac[47:46] <= scrub_word_address[21:20];
@@ -1186,9 +1260,7 @@ module update_engine
                 end
             endcase
           end
-        default:
-          if (intake && taking_raised)
-            scrub_state <= SCRUB_IDLE;
+        default: ;
       endcase
     end
   end
@@ -1210,16 +1282,16 @@ module update_engine
   assign aging_write_hole = write_hole && oldest.opcode == OP_AGING_DELETE;
   assign write_back_write_hole = write_hole && oldest.opcode == OP_WRITE_BACK;
 
+  assign report_valid_next = (report_valid && !report_ready) || (write_hole && oldest.opcode == OP_AGING_DELETE);
+
   // aging reports, one at a time; the scrubber reads nothing while one waits, so none is lost
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       report_valid <= 1'b0;
       report <= '0;
     end else begin
-      if (report_valid && report_ready)
-        report_valid <= 1'b0;
+      report_valid <= report_valid_next;
       if (write_hole && oldest.opcode == OP_AGING_DELETE) begin
-        report_valid <= 1'b1;
         report.prefix <= raised_command.flag;
         report.vlan <= raised_command.vlan;
         report.mac <= raised_command.mac;

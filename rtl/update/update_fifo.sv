@@ -9,7 +9,8 @@ module update_fifo #(
   output logic             full,
   input  logic             read,
   output logic [WIDTH-1:0] read_data,
-  output logic             empty
+  output logic             empty,
+  output logic             empty_next
 );
 
   logic [WIDTH-1:0]    memory [1 << DEPTH_LOG2];
@@ -21,6 +22,7 @@ module update_fifo #(
 
   assign write_next = write && !full ? write_pointer + 1'b1 : write_pointer;
   assign read_next = read && !empty ? read_pointer + 1'b1 : read_pointer;
+  assign empty_next = write_next == read_next;
   assign read_data = memory[read_pointer[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge clock) begin
@@ -37,7 +39,7 @@ module update_fifo #(
     end else begin
       write_pointer <= write_next;
       read_pointer <= read_next;
-      empty <= write_next == read_next;
+      empty <= empty_next;
       full <= write_next == {~read_next[DEPTH_LOG2], read_next[DEPTH_LOG2-1:0]};
     end
   end

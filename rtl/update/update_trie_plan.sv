@@ -51,6 +51,7 @@ module update_trie_plan
   input  logic [NODE_BITS-1:0]                  scrub_index,
   output node_read_t                            scrub_node,
   output logic                                  path_free,
+  output logic                                  path_free_next,
 
   // hole inputs, each registered for its stage
   output logic [1:0][TRIE_LEVELS-1:0]           node_select,
@@ -717,6 +718,7 @@ module update_trie_plan
   end
 
   assign path_free = write_timer >= 7'(RETURN_PREFIX_COUNT + 1);
+  assign path_free_next = !write_hole && !scrub_hole && write_timer >= 7'(RETURN_PREFIX_COUNT);
 
   // the node read is taken through the capture groups, which no plan uses while a scrub read is out
   assign scrub_capture = scrubbing && !scrub_record_kept && write_timer == scrub_time;

@@ -731,6 +731,9 @@ module ermine_tb;
   logic [2:0]  engine_holes [$];
   bit          engine_write_hole [$];
   string       engine_records [$];
+  bit          local_logged = 1'b0;
+  logic [7:0]  local_status;
+  logic [31:0] local_data;
 
   function automatic string raw_text(input logic [95:0] command);
     return $sformatf("raw %024h", command);
@@ -748,6 +751,7 @@ module ermine_tb;
       engine_holes.delete();
       engine_write_hole.delete();
       engine_records.delete();
+      local_logged = 1'b0;
     end else begin
       if (dut.core.management_result_valid) begin
         core_results++;
@@ -777,6 +781,11 @@ module ermine_tb;
             void'(engine_holes.pop_front());
             void'(engine_write_hole.pop_front());
             void'(engine_records.pop_front());
+          end else if (local_logged) begin
+            local_logged = 1'b0;
+            if (dut.core.management_result.status != local_status || dut.core.management_result.data != local_data)
+              tb_error($sformatf("register result %0d %08h, taken as %0d %08h", dut.core.management_result.status,
+                                 dut.core.management_result.data, local_status, local_data));
           end else begin
             log_event({"command ", raw_text(raw)});
             log_event($sformatf("status %0d 0 0 %08h", dut.core.management_result.status,
@@ -787,6 +796,18 @@ module ermine_tb;
             side_b.default_tag = raw[55:40];
           end
         end
+      end
+
+      // a register command's value is taken in the cycle after it runs, a cycle before its result, so it is
+      // logged then, in order with the aging decisions of those cycles
+      if (dut.core.management.read_pending && core_raw.size() != 0 && engine_code.size() == 0) begin
+        local_status = dut.core.management.read_write ? (dut.core.management.read_refused ? 8'd3 : 8'd0)
+                                                      : (dut.core.management.read_known ? 8'd0 : 8'd3);
+        local_data = !dut.core.management.read_write && dut.core.management.read_known
+                     ? dut.core.management.read_value : 32'd0;
+        local_logged = 1'b1;
+        log_event({"command ", raw_text(core_raw[0])});
+        log_event($sformatf("status %0d 0 0 %08h", local_status, local_data));
       end
 
       // a status is paired with its result a cycle or more later, so it is queued after the result is taken
