@@ -261,8 +261,9 @@ faults-selftest: | $(BUILD)
 	else echo "faults-selftest: invisible fault reported as missed, as it should be"; fi
 
 include flow/ci.mk
+include flow/ooc.mk
 
-full: lint unit proof sim sim-icarus sim-long sim-storm-full netlist-smoke pnr-seeds flash model
+full: lint unit proof sim sim-icarus sim-long sim-storm-full netlist-smoke pnr-seeds ooc flash model
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \

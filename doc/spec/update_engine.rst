@@ -425,7 +425,7 @@ The scrub hole reads its word at that table's stage on port A:
 ==============  ====================================================  ======================================
 Table           Read                                                  Returned to the scrubber
 ==============  ====================================================  ======================================
-MAC             the slot's bucket, both lanes' counters of the slot   cycle 9
+MAC             the slot's bucket, both lanes' counters of the slot   taken in cycle 9, used in cycle 10
 VLAN            the VLAN in the hole key                              cycle 74
 trie            depth ``d`` at the index, selected by the trie unit   taken in cycle 2d + 4, used in cycle 74
                 as in a write hole but with no word written

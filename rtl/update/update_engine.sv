@@ -1162,7 +1162,7 @@ module update_engine
 `endif
 
   assign scrub_return = scrub_state == SCRUB_READING
-                        && scrub_timer == 7'(scrub_word_address[21:20] == TABLE_MAC ? RETURN_COUNT : RETURN_SCRUB);
+                        && scrub_timer == 7'(scrub_word_address[21:20] == TABLE_MAC ? RETURN_COUNT + 1 : RETURN_SCRUB);
   assign scrub_busy = scrub_state != SCRUB_IDLE;
   assign raised_valid = scrub_state == SCRUB_RAISED;
   assign intake_held = scrub_busy && raised_first;
@@ -1178,15 +1178,21 @@ module update_engine
       prefix_key_read <= prefix_key[scrub_target[NODE_BITS-1:0]];
   end
 
+  // a mac slot and its counters are taken from the planner a cycle before they are used, because its select
+  // of the slot and the aging decision together took most of the engine's period
+  always_ff @(posedge clock)
+    if (scrub_state == SCRUB_READING && scrub_word_address[21:20] == TABLE_MAC && scrub_timer == 7'(RETURN_COUNT)) begin
+      scrub_word <= mac_slot_read;
+      scrub_count <= mac_slot_count;
+    end
+
   // the word and counters returned, from the mac planner, the vlan and record reads or the trie unit's capture
   always_comb begin
-    scrub_word = mac_slot_read;
-    scrub_count = mac_slot_count;
     case (scrub_word_address[21:20])
       TABLE_VLAN:   scrub_status = hole_vlan_read[0].status;
       TABLE_TRIE:   scrub_status = scrub_node.status;
       TABLE_RECORD: scrub_status = hole_record_read[0].status;
-      default:      scrub_status = mac_slot_read.status;
+      default:      scrub_status = scrub_word.status;
     endcase
     if (scrub_word_address[21:20] == TABLE_MAC)
       scrub_aging = scrub_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
