@@ -114,7 +114,7 @@ module lookup_hash_fill
   assign filling_next = reading_next || reading;
 
 `ifndef SYNTHESIS
-  always @(posedge clock)
+  always @(posedge clock or posedge reset)
     if (!reset && write && reading)
       $error("lookup_hash_fill: row write during a fill is lost");
 `endif

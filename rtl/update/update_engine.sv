@@ -1149,7 +1149,7 @@ module update_engine
 
 `ifndef SYNTHESIS
   // the request from the flop is the one its present terms give
-  always_ff @(posedge clock)
+  always_ff @(posedge clock or posedge reset)
     if (!reset) begin
       logic ready_now;
       ready_now = scrub_target[21:20] == TABLE_MAC || (fifo_empty && (!scrub_target[21] || trie_path_free));
