@@ -179,62 +179,70 @@ transmit and core domains.
 | right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | asynchronous, not    |
 | lock                   |                      |                              |                            | measured             |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | not routed           |
-|                        | core                 | is read only after the token | 13.3 ns                    |                      |
+| command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | RAM inside the       |
+|                        | core                 | is read only after the token | 13.3 ns                    | DP16KD (be76428)     |
 |                        |                      | of its batch has crossed     |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | not routed           |
-|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, |                      |
-|                        |                      |                              | memory 13.3 ns             |                      |
+| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | write pointer 0.79   |
+|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, | ns, read pointer     |
+|                        |                      |                              | memory 13.3 ns             | 0.80 ns, memory 0.19 |
+|                        |                      |                              |                            | ns (be76428)         |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | not routed           |
+| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | 0.74 ns (be76428)    |
 | pointer                | receive              | two-flop synchronizers,      |                            |                      |
 |                        |                      | never reset                  |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | not routed           |
-| request and            | receive              | synchronizers                |                            |                      |
-| acknowledge (core      |                      |                              |                            |                      |
+| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | request 0.72 ns,     |
+| request and            | receive              | synchronizers                |                            | acknowledge 0.78 ns  |
+| acknowledge (core      |                      |                              |                            | (be76428)            |
 | reset)                 |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | not routed           |
-|                        | RGMII transmit       |                              | 8 ns                       |                      |
+| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | write pointer 0.58   |
+|                        | RGMII transmit       |                              | 8 ns                       | ns, read pointer     |
+|                        |                      |                              |                            | 0.56 ns, memory 0.19 |
+|                        |                      |                              |                            | ns (be76428)         |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | not routed           |
-|                        | transmit             | in block RAM                 | ns, read pointer bits 8    |                      |
-|                        |                      |                              | ns, memory 8 ns            |                      |
+| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | write pointer 0.88   |
+|                        | transmit             | in block RAM                 | ns, read pointer bits 8    | ns, read pointer     |
+|                        |                      |                              | ns, memory 8 ns            | 0.73 ns, RAM inside  |
+|                        |                      |                              |                            | the DP16KD (be76428) |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | not routed           |
-| expected sequence (176 | core                 | request and acknowledge      |                            |                      |
-| bits)                  |                      |                              |                            |                      |
+| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | request 0.38 ns,     |
+| expected sequence (176 | core                 | request and acknowledge      |                            | acknowledge 0.72 ns, |
+| bits)                  |                      |                              |                            | held bus 1.01 ns or  |
+|                        |                      |                              |                            | less (be76428)       |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | not routed           |
+| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | 1.48 ns (be76428)    |
 | peer_aligned, receive  |                      | independent levels           |                            |                      |
 | reset                  |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | not routed           |
+| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | 1.25 ns (be76428)    |
 | period                 |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | not routed           |
-| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  |                      |
-|                        |                      |                              | 13.3 ns                    |                      |
+| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 0.74 ns,     |
+| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  | acknowledge 0.71 ns  |
+|                        |                      |                              | 13.3 ns                    | (be76428)            |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | not routed           |
+| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | 2.21 ns (be76428)    |
 | reset states           |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | not routed           |
-|                        |                      |                              | (sampling margin in the    |                      |
+| MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | 2.21 ns from the pin |
+|                        |                      |                              | (sampling margin in the    | (be76428)            |
 |                        |                      |                              | interface chapter)         |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | not routed           |
+| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | 0.78 ns (be76428)    |
 | of the three endpoint  |                      | synchronizers                |                            |                      |
 | FIFOs                  |                      |                              |                            |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 
 The routed delays are the largest of both sides in the committed seed of the run ``runs/shell-seeds``, whose
 ``crossings.csv`` lists each connection. All four seeds of that run met every clock. The release run
-``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. The crossings of the
-management endpoint and the register bus have not been routed, and neither have the paths that end at I/O cells or start at a PLL
-lock output, which the run's crossing list does not cover. Rows marked full image come from
+``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Rows marked be76428 come from
+seed 1 of that netlist in ``runs/image-routed``, the largest delay of the crossing's connections in its
+``crossings.csv`` (both sides where there are two). The paths that end at I/O cells or start at a PLL lock
+output are not in the crossing list and have no routed delay. Rows marked full image come from
 ``runs/image-full-pnr`` (324 crossing connections), which also found the core-running synchronizer of each
-transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). That
-input is now a flop, and the change has not been routed.
+transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). In
+be76428 each transmitter's synchronizer takes ``core_running`` through one gate whose only register input
+is ``link_core_reset``, so it cannot glitch; it routes in 3.40 ns (side A) and 5.74 ns (side B) on seed 1,
+within the 6.67 ns bound.

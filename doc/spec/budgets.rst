@@ -206,8 +206,8 @@ The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR
 the two trie walkers, with a SECDED decoder per depth and lane, and about 6,900 for the two MAC engines, for
 about 44,400 in all. The image is tracked against the synthesis report and neither padded nor cut.
 
-The table gives the whole image of 245454d, with the narrower update engine and the scrubber over every
-table, synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with plain
+The table gives the whole image of be76428, with the narrower update engine, the scrubber over every
+table and its request from a flop, synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with plain
 ``synth_ecp5`` and no ``-nowidelut``, and split with ``make unit-sizes``. An estimate row counts both
 instances of a unit where there are two, and so does each figure beside it.
 
@@ -215,21 +215,21 @@ instances of a unit where there are two, and so does each figure beside it.
 Unit                                       Estimate  LUT4    Estimate  DP16KD  Flip-flops  CCU2C  DPR16X4
                                            (LUTs)            (blocks)
 =========================================  ========  ======  ========  ======  ==========  =====  =======
-descriptor receiver, deskew, deframer x2   3,000     4,858   4         8       7,031       615    0
-lookup front end x2                        5,000     1,895   4         6       3,757       97     280
-MAC bucket engine with ECC x2              9,000     8,662   48        60      9,576       19     0
-IPv4 trie walker with ECC x2               8,000     12,801  48        75      8,504       10     360
-precedence merge and result framer x2      4,000     2,053   0         2       3,073       45     0
-insert, relocation and hazard tracker      7,000     10,057  4         5       7,694       402    294
-aging scrubber and hit counters            4,000     2,993   8         14      1,905       127    0
-RGMII endpoint and register bus            4,000     3,224   6         5       2,932       286    155
-reset control, PLLs and I/O                          136               0       106         29     0
-total                                      44,000    46,679  122       175     44,578      1,630  1,089
+descriptor receiver, deskew, deframer x2   3,000     4,827   4         8       7,025       606    0
+lookup front end x2                        5,000     1,717   4         6       3,711       100    280
+MAC bucket engine with ECC x2              9,000     8,556   48        60      9,558       0      0
+IPv4 trie walker with ECC x2               8,000     13,032  48        75      8,523       12     360
+precedence merge and result framer x2      4,000     2,027   0         2       3,068       37     0
+insert, relocation and hazard tracker      7,000     10,121  4         5       7,680       430    294
+aging scrubber and hit counters            4,000     3,146   8         14      2,001       134    0
+RGMII endpoint and register bus            4,000     3,343   6         5       3,080       289    155
+reset control, PLLs and I/O                          109               0       102         22     0
+total                                      44,000    46,878  122       175     44,748      1,630  1,089
 device                                               83,640            208
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 
 The image uses 56 % of the LUT4 and 84 % of the block RAMs, 6 % more LUTs and 53 more blocks than the
-estimate. The update engine is 44 % over its estimate and the trie walkers 60 %. The block count is five
+estimate. The update engine is 45 % over its estimate and the trie walkers 63 %. The block count is five
 above the Block RAM section's, which lists neither the prefix hit counters nor the prefix key memory that
 the scrubber uses for prefix aging. The figures of earlier trees follow.
 

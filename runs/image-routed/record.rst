@@ -160,3 +160,94 @@ MAC planner's ``slot_ram`` through the relocation hole and the prefix aging choi
 data (10.87 ns on seed 1).
 
 placement-245454d-seed1.png shows the placement of seed 1.
+
+Netlist of 5c85c8b
+------------------
+
+5c85c8b gives the schedule a scrub request from a flop, formed from the next state of its terms (scrubber
+state, waiting report, hash fill, FIFO empty, trie write path, budget), and reads the endpoint's command
+memory through a second register (46,752 LUT4, 44,669 flip-flops, 175 DP16KD). The simulation-only
+assertion that the held request equals the one its present terms give held in every unit test, protocol
+case and top-level test. Seeds 1, 7, 19 and 42 were placed and routed side by side with ``make -k -j4
+pnr-seed-n``.
+
+=========================  ======  =========  =========  =========  =========
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42
+=========================  ======  =========  =========  =========  =========
+core_clock                 75.00   71.66      72.02      72.19      77.39
+side_a.receive_clock       150.01  188.68     173.25     182.22     202.76
+side_b.receive_clock       150.01  149.52     149.52     178.92     188.11
+transmit_a_clock           150.01  176.24     180.38     162.26     178.57
+transmit_b_clock           150.01  177.78     185.84     181.69     182.38
+rgmii_rx_clock             125.00  174.28     164.96     162.68     158.76
+rgmii_tx_source            125.00  160.64     156.18     156.25     157.90
+router1 time (s)                   3,845      2,467      2,662      2,341
+result                             fail       fail       fail       pass
+=========================  ======  =========  =========  =========  =========
+
+The set fails: the committed seed misses and only seed 42 meets every clock. The core clock's critical path
+moved on every seed: it now starts at the MAC planner's held slots, selects the scrubbed slot, forms the
+aging decision from its valid bit and counters, and ends in the scrubber's next state and so in the
+request flop (12.92 to 13.95 ns). Side B's receive clock misses by 0.02 ns on seeds 1 and 7 in the
+receiver's slot decision, behind a nine-bit compare of the sequence gap. The same path is the update
+engine's worst out of context (10.87 ns on seed 1 of 245454d). The fix, the MAC slot and its counters
+taken into the scrubber a cycle before the aging decision, is be76428.
+
+Netlist of be76428
+------------------
+
+be76428 is 5c85c8b with the MAC scrub word and counters registered in the scrubber, so a MAC scrub read is
+used in cycle 10 of its hole instead of 9 (46,878 LUT4, 44,748 flip-flops, 175 DP16KD). The netlist of
+d911fcb, whose changes are in simulation-only code, is byte for byte the same as this one, so these runs
+stand for it. Seeds 1, 7, 19 and 42 were placed and routed side by side with ``make -k -j4 pnr-seed-n``.
+
+=========================  ======  =========  =========  =========  =========
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42
+=========================  ======  =========  =========  =========  =========
+core_clock                 75.00   80.70      80.02      82.07      81.20
+side_a.receive_clock       150.01  166.89     179.18     157.70     179.18
+side_b.receive_clock       150.01  176.37     168.44     155.67     146.91
+transmit_a_clock           150.01  180.21     166.50     179.31     177.68
+transmit_b_clock           150.01  182.72     183.42     181.62     183.25
+rgmii_rx_clock             125.00  156.15     160.62     146.01     165.04
+rgmii_tx_source            125.00  171.70     164.31     159.74     143.25
+router1 time (s)                   2,784      3,209      3,052      3,202
+result                             pass       pass       pass       fail
+=========================  ======  =========  =========  =========  =========
+
+The set passes: the committed seed 1 and seeds 7 and 19 meet every clock, with the flow's hold check
+clean on every seed (worst 0.241 ns, 0 violations of 502,764 core paths on seed 1). Seed 42 misses only
+side B's receive clock, by 0.15 ns, on the receiver's gap compare that seeds 1 and 7 of 5c85c8b showed::
+
+    Info:   clk-to-q  0.40  0.40 Source side_b.receiver.receiver.gap_TRELLIS_FF_Q_4.Q
+    Info:      logic  0.19  5.72 Source side_b.receiver.receiver.entry_valid_TRELLIS_FF_Q_DI_PFUMX_Z_BLUT_LUT4_Z.OFX
+    Info:      setup  0.00  6.81 Source side_b.receiver.receiver.entry_valid_TRELLIS_FF_Q.M
+
+The core clock has 0.84 ns of slack or more on every seed. Its worst paths are now the MAC planner's
+relocation count into the decided payload (seeds 1 and 42, 12.31 to 12.39 ns) and the schedule's plan
+state into the hole counters' clear (seeds 7 and 19, 12.19 to 12.50 ns). The placement uses 58,224 LUT4
+places (69.6 %). Every crossing is direct or through memory, none through logic; the longest routed is
+5.81 ns (core to transmit B, seed 19). The routes took 46 to 53 minutes in router1, under the hour but
+not well under it.
+
+placement-be76428-seed1.png shows the placement of seed 1.
+
+The update engine alone, from the files of be76428, was synthesized and placed and routed out of context at
+100 MHz with ``make ooc`` (``--out-of-context --freq 100 --placer static``, seeds 1 to 3; 12,452 LUT4,
+8,413 flip-flops):
+
+=========================  ======  =========  =========  =========
+Netlist                    Target  Seed 1     Seed 2     Seed 3
+=========================  ======  =========  =========  =========
+245454d                    100.00  91.96      80.17      81.79
+be76428                    100.00  107.10     99.71      105.46
+=========================  ======  =========  =========  =========
+
+Seed 2 misses by 0.03 ns on a path from the schedule's plan state through the MAC planner's relocation count
+and the command code into the decided payload (10.03 ns); ``make ooc`` fails on it, as it must. The summary
+script also failed on a missing report before the runs.
+
+The held request's assertion was seen to fail once on a planted fault: with the FIFO's present empty flag in
+place of its next state in the request, the protocol case ``insert_behind_trie_write_back`` stopped on the
+assertion ("the held scrub request differs from its terms") and ``make update-protocol`` failed; the other 25
+cases passed, as no other case has a scrub request in the cycle a command enters an empty FIFO.
