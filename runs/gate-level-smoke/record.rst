@@ -103,3 +103,20 @@ Verilator build of the netlist          about 6 min                 no error
 ``netlist-smoke-selftest``              about 7 min                 ``FAIL power_up (time limit)``,
                                                                     ``0 passed, 1 failed``, as required
 ======================================  ==========================  ==========================================
+
+Netlist of be76428
+------------------
+
+The same two targets ran on the synthesized netlist of be76428 (46,878 LUT4, 44,748 flip-flops, 175 DP16KD),
+the image whose routed runs meet every clock on seeds 1, 7 and 19 (``runs/image-routed``), in a work tree
+of that commit on a machine that also ran eight place-and-route jobs. The netlist of d911fcb is byte for
+byte the same.
+
+======================================  ==========================  ==========================================
+Run                                     Time                        Result
+======================================  ==========================  ==========================================
+Verilator build of the netlist          about 6 min                 no error
+``netlist-smoke``                       111 s for 39 us simulated   ``PASS power_up``, ``1 passed, 0 failed``
+``netlist-smoke-selftest``              about 8 min                 ``FAIL power_up (time limit)``,
+                                                                    ``0 passed, 1 failed``, as required
+======================================  ==========================  ==========================================
