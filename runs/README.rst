@@ -33,8 +33,9 @@ Generated part
 The generated part of ``record.rst`` has these sections in order.
 
 Run
-  The nextpnr command line, the seed, the commit (marked when the tree had local changes) and the
-  first version line of yosys, nextpnr-ecp5 and ecppack.
+  The nextpnr command line, the seed, the commit at the start of the run (written by ``make pnr``
+  before nextpnr starts into ``source.txt``) and at its end, each marked when the tree had local
+  changes, and the first version line of yosys, nextpnr-ecp5 and ecppack.
 
 Clocks
   One row per clock net: the target from the constraints, the achieved Fmax, the setup slack
