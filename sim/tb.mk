@@ -164,7 +164,7 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 # model's replay of CRC_ERRORS can see. The longest runs go first.
 SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count registers:register_value \
   mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes \
-  registers:fcs clock_drop:retrain_limit \
+  registers:fcs clock_drop:retrain_limit inject:error_tag \
   scrub_tables:write_back prefix_aging:aging_off prefix_aging:aging_report prefix_aging:aging_pause
 SELFTEST_MODEL_RUNS := churn_recovery_b:binding,crc_count
 SELFTEST_DIR := $(SIM_DIR)/selftest

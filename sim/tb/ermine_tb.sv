@@ -1605,6 +1605,8 @@ module ermine_tb;
     void'($value$plusargs("plant=%s", planted));
     cpu.plant_length = planted == "answer_bytes";
     phy.plant_fcs = planted == "fcs";
+    side_a.plant_error_tag = planted == "error_tag";
+    side_b.plant_error_tag = planted == "error_tag";
     if (planted == "retrain_limit")
       retrain_limit = 1000.0;
 

@@ -40,6 +40,18 @@ module switch_model
   logic stopped_level = 1'b0;
   bit realign_on_training = 1'b0;
   logic [15:0] default_tag = 16'h0000;
+  // the tag before the last change, which a descriptor sent before the change may still carry in its result
+  logic [15:0] previous_default_tag = 16'h0000;
+  logic [15:0] current_default_tag = 16'h0000;
+  real         default_changed_at = 0.0;
+  // planted fault of the self-test: every error result judged against the default tag with one bit flipped
+  bit plant_error_tag = 1'b0;
+
+  always @(default_tag) begin
+    previous_default_tag = current_default_tag;
+    current_default_tag = default_tag;
+    default_changed_at = $realtime;
+  end
   int corrupt_descriptors = 0;
   int corrupt_idles = 0;
   int corrupt_syncs = 0;
@@ -747,7 +759,8 @@ module switch_model
       error_results = error_results + 1;
 
       // an uncorrectable table word gives source 7 as well, which the log's checker judges
-      if (tag != default_tag)
+      if (tag != (default_tag ^ 16'(plant_error_tag)) &&
+          !(tag == previous_default_tag && held_start[number] < default_changed_at))
         report_error($sformatf("error result %0d with tag %h, default tag is %h", number, tag, default_tag));
       if (tables_empty && !held_corrupted[number] && !in_outage(held_start[number], LATENCY_LIMIT + 200.0, 0.0))
         report_error($sformatf("error result for good descriptor %0d", number));
