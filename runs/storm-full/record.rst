@@ -1,6 +1,51 @@
 Full-size table storm
 =====================
 
+Storms of a2a84cb
+-----------------
+
+``make sim-storm-full`` ran on main at 3f9a394, whose RTL and testbench are those of d911fcb (the scrub request
+from a flop and the MAC scrub word taken a cycle before its use), on a machine that also ran four
+place-and-route jobs. The storm checks of all four runs passed with 0 mismatches, and chain-2, chain-3 and
+hosts-3 passed. hosts-2 failed in the switch model at the closing core reset::
+
+    error result 490 with tag 0def, default tag is 0000
+
+The descriptor of that result was sent while the default tag was 0def; the testbench set the model's default
+tag to 0 for the reset before the result came back. The switch model compared an error result with the tag in
+force when the result arrived, so any run with an error result in flight at the change could fail; one
+stimulus seed of the CI storm had shown the same race.
+
+In a2a84cb the switch model keeps the tag before the last change and the time of the change, and accepts the
+earlier tag for an error result whose descriptor was sent before the change. A new planted fault of
+``make sim-selftest``, ``inject:error_tag``, judges every error result against the default tag with one bit
+flipped, and the ``inject`` test then fails with ``error result 359 with tag 0000``. The target ran again on
+the tree of a2a84cb before that planted fault was added (the fault is off unless ``+plant=error_tag`` is
+given), on a machine that also ran four place-and-route jobs; each storm took 2,173 to 2,298 s of wall time.
+
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+Run        Result  Results     Commands      Worst       Scrub      Aging deletes  Write-backs
+                   A / B       (write        visibility  reads      written,
+                               holes)        (cycles)    (MAC)      cancelled
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+chain-2    pass    329,695 /   11,265        168         7,720      30, 1          5
+                   329,554     (11,086)
+chain-3    pass    329,695 /   11,271        168         7,346      32, 1          1
+                   329,554     (11,115)
+hosts-2    pass    329,695 /   11,274        177         6,157      25, 1          3
+                   329,554     (11,103)
+hosts-3    pass    329,695 /   11,278        177         6,230      28, 1          2
+                   329,554     (11,116)
+=========  ======  ==========  ============  ==========  =========  =============  ===========
+
+Every tag, status, answer byte, register read, scrub read and aging decision agreed with the model (0
+mismatches in each run), the churn ran at 1.000 to 1.001 M/s with lookups at 65.63 and 65.62 Mpps a side, the
+load at 61.75 and 61.71 Mpps, the worst wait from FIFO entry to write hole was 1,741 cycles, and each of the
+twelve planted faults of the storm check was caught in every run. The switch models counted 0 errors on
+both sides of every run, with worst latencies of 1,526.3 ns on side A and 1,301.1 ns on side B. The MAC
+scrub reads are fewer than in the storms of 245454d (6,157 to 7,720 against 6,738 to 8,463); the cause was not
+examined. No storm reached the VLAN, trie or record scrub reads or prefix aging.
+
 Storms of 245454d
 -----------------
 
