@@ -120,3 +120,20 @@ Verilator build of the netlist          about 6 min                 no error
 ``netlist-smoke-selftest``              about 8 min                 ``FAIL power_up (time limit)``,
                                                                     ``0 passed, 1 failed``, as required
 ======================================  ==========================  ==========================================
+
+Netlist of 29f6a92
+------------------
+
+The same two targets ran on the synthesized netlist of 29f6a92 (46,878 LUT4, 44,748 flip-flops, 175 DP16KD,
+the counts of be76428; its changes since be76428 are in simulation-only code, the testbench and records) in
+a checkout of that commit on a new machine, with a build folder that started empty, beside four
+place-and-route jobs.
+
+======================================  ==========================  ==========================================
+Run                                     Time                        Result
+======================================  ==========================  ==========================================
+Verilator build of the netlist          about 9 min                 33 warnings (28 UNOPTFLAT), no error
+``netlist-smoke``                       180 s for 39 us simulated   ``PASS power_up``, ``1 passed, 0 failed``
+``netlist-smoke-selftest``              636 s for 150 us simulated  ``FAIL power_up (time limit)``,
+                                                                    ``0 passed, 1 failed``, as required
+======================================  ==========================  ==========================================
