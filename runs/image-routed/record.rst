@@ -251,3 +251,51 @@ The held request's assertion was seen to fail once on a planted fault: with the 
 place of its next state in the request, the protocol case ``insert_behind_trie_write_back`` stopped on the
 assertion ("the held scrub request differs from its terms") and ``make update-protocol`` failed; the other 25
 cases passed, as no other case has a scrub request in the cycle a command enters an empty FIFO.
+
+Receiver gap flag of 473a87c, not taken
+---------------------------------------
+
+473a87c is d911fcb with the receiver's sequence-gap compare taken from a flop (``gap_nonzero``) and the gap
+narrowed to 7 bits, for the 0.15 ns miss of side B's receive clock on seed 42 above (46,847 LUT4, 44,746
+flip-flops, 175 DP16KD). Its four seeds were placed and routed side by side on a new machine that also ran
+the four full-size storms, the CI and the netlist smoke test.
+
+=========================  ======  =========  =========  =========  =========
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42
+=========================  ======  =========  =========  =========  =========
+core_clock                 75.00   68.62      74.88      74.06      73.20
+side_a.receive_clock       150.01  170.21     183.49     189.32     181.95
+side_b.receive_clock       150.01  185.70     181.85     167.93     171.53
+transmit_a_clock           150.01  176.55     171.32     170.68     174.83
+transmit_b_clock           150.01  177.84     183.28     175.01     176.34
+rgmii_rx_clock             125.00  159.72     166.56     155.59     156.81
+rgmii_tx_source            125.00  164.34     137.01     153.33     154.92
+router1 time (s)                   5,125      5,476      5,645      6,003
+result                             fail       fail       fail       fail
+=========================  ======  =========  =========  =========  =========
+
+Both receive clocks now pass on every seed (167.93 MHz or more), and hold is clean (worst 0.236 ns), but the
+core clock misses on all four seeds, so the change was not merged. The worst core paths start at the
+schedule's hole decision and reach the lanes and the lookup core in the same cycle. On seeds 7, 19 and 42
+(13.35 to 13.66 ns, of which 11.3 to 11.6 ns is routing) the path runs from the spacing counter through the
+relocation hole to a LUT of the lookup core's ``ready`` placed 36 columns away, and back to the register
+queue's write enable::
+
+    Info:      logic  0.18  4.59 Source core.updates.mac_plan.relocation_hole_LUT4_C.F
+    Info:    routing  2.54  7.13 Net core.updates.mac_plan.relocation_hole_LUT4_C_Z[1] (106,59) -> (70,47)
+    Info:      logic  0.18  7.31 Source core.lookup.ready_LUT4_A.F
+    Info:    routing  2.39  9.70 Net core.lookup.ready_LUT4_A_Z[4] (70,47) -> (109,56)
+    Info:      logic  0.18  9.88 Source core.lookup.register_hole_LUT4_Z.F
+    Info:      setup  0.00  13.35 Source core.lookup.register_queue_TRELLIS_FF_Q_153.CE
+    Info: 2.02 ns logic, 11.34 ns routing
+
+On seed 1 (14.57 ns) it runs from the relocation hole through the lanes' ``accept`` (``ready && !hole``) into
+side B's entry crossing and lane 1's issue stage, with 3.50, 2.02 and 2.41 ns routes (12.48 ns of routing
+in all). The hole is formed
+combinationally from the schedule's state and steers every lane and the register queue in the cycle it is
+decided, so the core clock's 0.84 ns margin on be76428 depends on where the placer puts those consumers;
+a netlist that changes only the receiver loses it on every seed. The routes also took 85 to 100 minutes in
+router1 against 46 to 53 for be76428; the machine was shared as said above, so the times are not
+comparable.
+
+placement-473a87c-seed1.png shows the placement of seed 1.
