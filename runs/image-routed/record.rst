@@ -290,7 +290,7 @@ queue's write enable::
     Info: 2.02 ns logic, 11.34 ns routing
 
 On seed 1 (14.57 ns) it runs from the relocation hole through the lanes' ``accept`` (``ready && !hole``) into
-side B's entry crossing and lane 1's issue stage, with 3.50, 2.02 and 2.41 ns routes (12.48 ns of routing
+side B's entry crossing and lane 1's issue stage, with 3.50, 2.02 and 2.41 ns routes (12.18 ns of routing
 in all). The hole is formed
 combinationally from the schedule's state and steers every lane and the register queue in the cycle it is
 decided, so the core clock's 0.84 ns margin on be76428 depends on where the placer puts those consumers;
