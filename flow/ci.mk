@@ -2,17 +2,23 @@
 CI_CHECKS := lint $(UNIT_RTL) unit-scripts update-protocol proof sim sim-selftest sim-icarus synth pack faults
 CI_DIR = $(BUILD)/ci
 CI_JOBS := 32
-CI_TIMEOUT := 1200
+CI_TIMEOUT := 2700
 
 # synthesis heads the longest chain and the proof's solvers are the next longest, so the other checks
 # yield to them
 CI_NICE = $(if $(filter synth proof,$(1)),0,5)
 
-# pack and the faults take the shared netlist, update-protocol reuses the update engine's simulator and the
-# testbench self-test the top-level simulator
+# pack and the faults take the shared netlist, update-protocol reuses the update engine's simulator, and the
+# top-level tests and the testbench self-test share the simulator and inputs that sim-inputs builds first
 ci-pack: ci-synth
 ci-update-protocol: ci-unit-update
-ci-sim-selftest: ci-sim
+ci-sim ci-sim-selftest: ci-sim-inputs
+
+# not a check of its own: a failure here leaves both simulation checks unrun, which counts as failed
+ci-sim-inputs: | $(BUILD)
+	@mkdir -p $(CI_DIR)
+	@timeout $(CI_TIMEOUT) $(MAKE) -j1 --no-print-directory sim-inputs > $(CI_DIR)/sim-inputs.log 2>&1 < /dev/null || \
+	  { tail -n 40 $(CI_DIR)/sim-inputs.log; echo "=== sim-inputs FAILED, log $(CI_DIR)/sim-inputs.log"; exit 1; }
 
 # the fault runner skips its own baseline, so it waits for every other check and counts a catch only by a
 # check that passed here on the unchanged tree

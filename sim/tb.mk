@@ -32,7 +32,7 @@ VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno
 VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
 ICARUS_IMAGE := $(SIM_DIR)/ermine_tb.vvp
 
-.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb sim-storm-full sim-selftest
+.PHONY: sim sim-long sim-icarus sim-models sim-netlist sim-coverage lint-tb sim-storm-full sim-selftest sim-inputs
 
 $(VERILATOR_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	mkdir -p $(SIM_DIR)
@@ -124,6 +124,9 @@ CHURN_FILES := $(CHURN_INPUT)-a/commands.txt $(CHURN_INPUT)-b/commands.txt
 
 $(CHURN_INPUT)-%/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 	python3 $(STORM_GENERATOR) $(CHURN_INPUT)-$* $(CHURN_OPTIONS) --side $*
+
+# the simulator and every generated input, built once so that the tests and the self-test can run side by side
+sim-inputs: $(STORM_INPUT)/commands.txt $(LOAD_INPUT)/commands.txt $(CHURN_FILES) $(VERILATOR_BINARY)
 
 sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
   $(if $(filter loaded_%,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt) $(if $(filter churn_%,$(SIM_TESTS)),$(CHURN_FILES))
