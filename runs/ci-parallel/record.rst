@@ -76,3 +76,34 @@ whole run          20:01   14 passed, 2 failed
 The testbench of that tree calls every test task from one initial block, and Verilator inlines them into
 one function of 141,490 lines (``Vermine_tb___024root__0.cpp``, 12.5 MB). That file was still compiling
 at the default optimization when the limit was reached, 11 minutes after the other objects.
+
+Top-level tests beside their self-test
+--------------------------------------
+
+On a new machine with a 2.0 GHz processor, idle, ``.ci/run`` of 991ea3c in a clean clone with an empty HOME
+took 1,137 s (18 min 57 s): synthesis 796 s (320 s of it in ``memory_libmap``), the top-level tests 813 s
+with the simulator build, then the self-test 237 s, which waited for the tests, and the planted faults 87 s.
+A check's time-out of 1,200 s left the top-level tests less than 400 s of margin.
+
+In e2f65fb, ``sim-inputs`` builds the top-level simulator and the generated storm, load and churn inputs
+once, and the top-level tests and the self-test then run side by side. It is not a check of its own; with
+the storm generator's path set to a missing file, ``make ci CI_CHECKS="sim sim-selftest"`` reported ``sim
+FAIL``, ``sim-selftest FAIL`` and ``0 passed, 2 failed``. The time-out of each check is 2,700 s.
+
+=================  ======  ======  ======
+Check              Start   End     Time
+=================  ======  ======  ======
+sim-inputs         1       415     414
+sim                415     910     495
+sim-selftest       415     737     322
+synth              1       864     863
+pack               864     889     25
+proof              1       339     338
+unit-update        1       314     313
+faults             910     997     87
+whole run                          997
+=================  ======  ======  ======
+
+The run of e2f65fb in a clean clone on the same idle machine passed 18 checks in 997 s (16 min 37 s). The
+two chains that set the time are synthesis (863 s) and the simulator build with the top-level tests
+(910 s); the planted faults follow both.
