@@ -93,7 +93,7 @@ FAIL``, ``sim-selftest FAIL`` and ``0 passed, 2 failed``. The time-out of each c
 =================  ======  ======  ======
 Check              Start   End     Time
 =================  ======  ======  ======
-sim-inputs         1       415     414
+sim-inputs         0       415     415
 sim                415     910     495
 sim-selftest       415     737     322
 synth              1       864     863
@@ -104,6 +104,7 @@ faults             910     997     87
 whole run                          997
 =================  ======  ======  ======
 
-The run of e2f65fb in a clean clone on the same idle machine passed 18 checks in 997 s (16 min 37 s). The
+``sim-inputs`` writes no status line; its end above is the start of the two checks that wait for it. The
+run of e2f65fb in a clean clone on the same idle machine passed 18 checks in 997 s (16 min 37 s). The
 two chains that set the time are synthesis (863 s) and the simulator build with the top-level tests
 (910 s); the planted faults follow both.
