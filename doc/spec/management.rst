@@ -225,16 +225,16 @@ of the engine that holds 64 commands and serves one every 72 cycles, and none is
 
 Accepted commands that are not yet executed are held in the command memory (at most 128), in
 ``management_core`` (one) and in the engine FIFO (64). The last command of a batch therefore waits behind
-at most 127 + 1 + 64 commands and the one being served, 193 in all, and then for its own bound of 246
+at most 127 + 1 + 64 commands and the one being served, 193 in all, and then for its own bound of 251
 cycles from the update engine chapter.
 
 =========================  ===========  =========================  ==========
 Commands in the queue      Each         Bound (core cycles)        Bound (us)
 =========================  ===========  =========================  ==========
-MAC updates                21           193 x 21 + 246 = 4,299     57.3
-prefix updates that write  72           193 x 72 + 246 = 14,142    188.6
-relocating inserts         82           193 x 82 + 246 = 16,072    214.3
-prefix hit count reads     76           193 x 76 + 246 = 14,914    198.9
+MAC updates                21           193 x 21 + 251 = 4,304     57.4
+prefix updates that write  72           193 x 72 + 251 = 14,147    188.6
+relocating inserts         82           193 x 82 + 251 = 16,077    214.4
+prefix hit count reads     76           193 x 76 + 251 = 14,919    198.9
 =========================  ===========  =========================  ==========
 
 Hit count reads of kind 1 are served one at a time (update engine chapter), so a batch of 64 of them takes

@@ -118,6 +118,23 @@ may take a hole the engine chooses, in this order:
    hold it back;
 4. a scrub hole, if the scrubber asks for one and the engine holds no plan and no entry.
 
+The choice is made a cycle ahead of the hole. ``update_schedule`` registers the chosen hole, its kind, plan
+slot and relocation index, and the completion of the oldest entry, and the lanes' ``accept``, the lookup core
+and the engine's own hole work take them from those flops in the next cycle, the hole's issue cycle. No
+consumer of the hole therefore sits behind the choice in the same cycle, wherever the placer puts it. The
+schedule's state moves at the choice: the plan leaves its wait, the entry leaves the queue and the hole
+spacing restarts, so the spacing of ten cycles holds between issue cycles as it does between choices, and a
+lookup issues in the cycle of the choice. Three rules follow from the cycle between choice and issue:
+
+* A planning hole chosen for the second plan slot in the cycle that the first plan is decided serves the
+  first slot when it issues, because the plans move up at the decision.
+* An entry whose completion is chosen keeps its payload in the engine until its issue cycle, so a command is
+  taken from the FIFO only while the plans, the entries and that completion fit in the four places. The
+  payload ring of four therefore never writes the slot that the issuing write hole reads.
+* No command is taken from the FIFO in the issue cycle of a scrub hole. The scrub hole was chosen while the
+  FIFO was empty, and a command written into the FIFO in that cycle would otherwise enter the plan slots
+  before the scrubber holds the FIFO for the command that the read may raise (Aging and scrubbing).
+
 A planning hole of a MAC command is held back while a MAC plan ahead of it is undecided or a MAC entry is not
 yet written. A planning hole of a prefix command is held back only while two earlier prefix updates are pending
 (an undecided plan or an unwritten entry each), so one prefix plan can read the trie while the prefix update
@@ -127,8 +144,9 @@ or a prefix entry is unwritten, because it reads the counters in its planning ho
 earlier update over the walk but not over the counters. Plans of different tables overlap, so a MAC
 command behind a prefix command is read while the prefix walk is in the pipeline.
 
-The data path presents each plan's outcome a fixed number of cycles after its hole, and the schedule decides
-the oldest plan in that cycle or later:
+The data path presents each plan's outcome a fixed number of cycles after its hole's issue cycle, and the
+schedule decides the oldest plan in that cycle or later. The readiness timers start at zero in the issue
+cycle, so each figure below is one cycle more when counted from the choice:
 
 =============================  ===========  ==============================================================
 Step                           Cycle        Reason
@@ -152,8 +170,8 @@ A trie decision also waits for the trie unit. It is taken only when no trie entr
 cycles after a trie decision that writes (the free lists finish its work within 71 cycles, and the first node's
 word is registered from their lowest free indices a cycle before the decision), at least 37 cycles
 after any other trie decision (the walk of the next plan catches up from the read buffer within 37 cycles) and
-at least 67 cycles after the last trie write hole (that hole has then passed the record stage and no longer
-needs the entry registers that the decision replaces). A single counter, ``trie_hold`` in ``update_schedule``,
+at least 67 cycles after the issue of the last trie write hole, 68 after its choice (that hole has then
+passed the record stage and no longer needs the entry registers that the decision replaces). A single counter, ``trie_hold`` in ``update_schedule``,
 holds the longest of these waits. The proof checks the three spacings at every trie decision, and the testbench
 fails if a trie decision meets busy free lists or a walk that has not finished.
 
@@ -228,14 +246,18 @@ Visibility bound
 
 An update becomes visible at the issue slot of its write hole. The bound is counted in core cycles from the
 cycle a command leaves the FIFO to that issue slot, or to its completion if it writes nothing, with holes at
-most one in ten cycles. It is 246 cycles (3.28 us), ``VISIBILITY_BOUND`` in ``update_schedule``, with the
-scrubber running.
+most one in ten cycles. It is 251 cycles (3.35 us), ``VISIBILITY_BOUND`` in ``update_schedule``, with the
+scrubber running. The proof bounds the cycles to the choice of the write hole, 250, and the hole issues from
+its register in the next cycle.
 
 The bound is the invariant below at the worst intake, two MAC inserts that may both relocate behind two entries.
 Each insert has six holes still to come (planning, four relocation and write, 60 cycles), the hash and move
-timers (20 + 21 cycles) and two decisions, 103 cycles in all. With 9 cycles of wait for the next hole slot,
-10 for each of the two entries and 10 for a planning hole that a later plan may take first, the invariant
-gives 9 + 20 + 10 + 2 x 103 = 245 cycles after the cycle in which the command is counted as one, so 246.
+timers (20 + 21 cycles), a cycle from the choice to the issue of each of its two read holes that start a
+timer, and two decisions, 105 cycles in all. With 9 cycles of wait for the next hole slot, 10 for each of the
+two entries and 10 for a planning hole that a later plan may take first, the invariant gives
+9 + 20 + 10 + 2 x 105 = 249 cycles after the cycle in which the command is counted as one, so 250 to the
+choice of its write hole and 251 to its issue. The bound was 246 cycles while the hole was issued in the
+cycle of its choice.
 
 The scrubber leaves these figures as they were. A scrub hole is taken only while the engine holds no plan and
 no entry, so it can only take the hole slot just before a command enters, which the wait for the next hole slot
@@ -244,31 +266,33 @@ commands and are timed like a command of their class, and a CPU command that ent
 the plans ahead. The proof leaves the class and the ordered flag of every command free, so it covers them.
 
 The longest case found is a command behind another of its own table that needs as long, with two entries in
-the queue when it leaves the FIFO. For two MAC inserts that both relocate, the entries take their holes by
-cycle 19, and the insert ahead gets its planning hole in cycle 29, is told to relocate in 39, reads in cycles
-49 to 79 and is decided in 100. Its write hole in cycle 101 releases the command's own planning hole in 111,
-and the same steps end in its write hole in cycle 183. Two prefix updates take less, because the second one
-reads while the first is walked: planning holes in 29 and 39, decisions in 104 and 176 (72 cycles after the
-first, for its free lists) and the second write hole in cycle 177. The testbench measured 177 cycles, in the
-back-to-back replay of the update vectors, which hold no pair of relocating inserts.
+the queue when it leaves the FIFO. Cycles below are those of the choice, and each hole issues a cycle later.
+For two MAC inserts that both relocate, the entries take their holes by cycle 19, and the insert ahead gets
+its planning hole in cycle 29, is told to relocate in 40, takes its relocation holes in cycles 50 to 80 and is
+decided in 102. Its write hole in cycle 103 releases the command's own planning hole in 113, and the same steps
+end in its write hole in cycle 187, issued in 188. Two prefix updates take less, because the second one reads
+while the first is walked: planning holes in 29 and 39, decisions in 105 and 177 (72 cycles after the first,
+for its free lists) and the second write hole in cycle 178, issued in 179.
 
 The proof takes ``update_schedule``, which holds every part of the engine that decides when a command moves:
 the slots, the readiness timers, the hole cap, the priorities, the hold on planning holes by table and the
-trie hold on decisions, and the scrub hole. The data path
+trie hold on decisions, the scrub hole and the hole register. The data path
 reaches it only through the class of the waiting command, the relocation and write flags of the oldest
 plan and the scrubber's request, and the proof leaves all four free in every cycle, with ``ready`` high after
 the reset. A command is
 picked at will as it leaves the FIFO, and a counter times it to its completion. The bound is proved by
 k-induction (SymbiYosys with yices, depth 4) together with an invariant that bounds what is left of the
 picked command: the wait for the next hole slot, ten cycles for every entry ahead of it, and for every plan
-ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run and one per
-decision, plus ten cycles for the one planning hole that a later plan may take first. A prefix plan behind
+ahead of it and for itself ten cycles per hole still to come, the timer cycles still to run (with a cycle
+for the issue of each read hole not yet chosen) and one per decision, plus ten cycles for the one planning
+hole that a later plan may take first. A prefix plan behind
 another prefix update that is undecided or unwritten counts the whole 71-cycle trie hold as still to come. An
 ordered plan (a prefix hit count read) is counted like any prefix plan, and the invariant adds that it has no
-earlier prefix update pending once past its planning hole. The bound stays at 246 cycles, because the sum
-already counts the plan ahead of it in full before its own holes and timers. The proof also shows the spacings of trie decisions given under hole scheduling, and that a scrub hole is never
-taken while a plan or an entry is held. The schedule needs 183 cycles at the worst intake where the invariant
-gives 246, because the invariant adds waits that in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
+earlier prefix update pending once past its planning hole. Adding ordered plans left the bound as it was,
+because the sum already counts the plan ahead of it in full before its own holes and timers. The proof also shows the spacings of trie decisions given under hole scheduling, that a scrub hole is never
+chosen while a plan or an entry is held, and that the plans, the entries and a chosen completion never fill
+more than the four places. The schedule needs 188 cycles at the worst intake where the invariant gives 251,
+because the invariant adds waits that in fact overlap. Runs of the abc pdr engine on earlier versions of the schedule did not finish within 10 to
 15 minutes and were stopped.
 
 Queue bound
@@ -278,21 +302,21 @@ The management endpoint accepts a frame only when its whole batch of up to 64 co
 FIFO holds one batch. At the rated update rate of one million commands a second a batch arrives every 4,800
 core cycles. The engine serves MAC updates in 21 cycles each when they follow each other, relocating inserts
 in 82, and prefix updates that write in 72 (the trie hold), while updates of different tables overlap. The last
-command of a batch therefore waits for at most 63 commands and its own bound: 63 x 21 + 246 = 1,569 cycles
-(20.9 us) for a batch of MAC updates, and 63 x 72 + 246 = 4,782 cycles (63.8 us) for a batch of prefix updates.
+command of a batch therefore waits for at most 63 commands and its own bound: 63 x 21 + 251 = 1,574 cycles
+(21.0 us) for a batch of MAC updates, and 63 x 72 + 251 = 4,787 cycles (63.8 us) for a batch of prefix updates.
 Only relocating inserts take longer than the 75 cycles that a command has at the rated rate, so the FIFO is
 empty again before the next batch unless more than about a third of the batch are moves.
 
 Prefix hit count reads are served one at a time, because each waits for the decision of the prefix plan ahead
 of it. Back to back, after four prefix inserts, 64 of them took 4,874 cycles, 76 cycles each, so a batch of
 64 prefix hit count reads alone takes about 1.5 % longer than the frame period, and its last command can wait
-63 x 76 + 246 = 5,034 cycles (67.1 us). Such a batch is not an update, so the rated update rate is not
+63 x 76 + 251 = 5,039 cycles (67.2 us). Such a batch is not an update, so the rated update rate is not
 affected, but a CPU that sends full batches of them back to back will find the FIFO still busy with part of the
 previous batch.
 
 The scrubber adds at most one command to these waits. A MAC aging delete or write-back enters only while the
 FIFO is empty, so a batch can find one ahead of it, which is served like a MAC delete in 21 cycles:
-64 x 21 + 246 = 1,590 cycles (21.2 us) for a batch of MAC updates. A batch that arrives during a VLAN, trie or
+64 x 21 + 251 = 1,595 cycles (21.3 us) for a batch of MAC updates. A batch that arrives during a VLAN, trie or
 record scrub read waits in the FIFO for the read's return, at most 75 cycles, and then finds the raised
 command ahead of it in the plan slots, where the visibility bound of its first command counts it. A scrub hole is taken only while the engine is empty and delays no update that has
 left the FIFO. The scrubber itself waits for an empty engine, so under a storm that never lets

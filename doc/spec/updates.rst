@@ -202,7 +202,10 @@ order).
 each touches the port table (both lanes' copies), the VLAN table, the two MAC sub-tables, the three trie
 depths and the prefix records at that table's stage. The only stalls are the holes and the only bypass is the
 tracker's forwarding. The observed lookup can be issued in any cycle, for any key and address, and its
-expected results are fixed at its issue slot, which is where the write-hole record places it.
+expected results are fixed at its issue slot, which is where the write-hole record places it. Each hole is
+chosen a cycle ahead of its issue, as ``update_schedule`` registers it (``HOLE_DELAY``), so a lookup can issue
+in the cycle of a choice, and the plan slot or entry that a chosen hole serves is renumbered when the plans or
+the entries move up before it issues.
 
 =========================  ==================================================  ===================================
 Item                       messages.m                                          pipeline.m
@@ -216,6 +219,7 @@ trie                       none                                                d
 port and VLAN              none                                                one entry each, two port copies
 latency                    2 slots                                             6 stages, reads returned at the end
 hole spacing               one per slot                                        2 cycles
+hole choice to issue       within the slot                                     1 cycle
 relocation holes           1 (2 in one run)                                    1
 plans, tracker places      2, 4                                                2, 4
 commands                   2 (4 without scrub and lookups)                     2
@@ -285,6 +289,8 @@ write-at-issue           every RAM written at the hole's issue         prefix lo
 split-move               move written in two holes                     binding found in two slots            ``move_in_one_hole``
 tight-bound              bound one hole slot below the model's         write hole later than the bound       ``visibility_worst_case``
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
+naive-slot               chosen hole keeps its plan slot when the      read hole issued for a plan not       ``planning_hole_beside_decision``
+                         plan ahead is decided                         reading
 naive-trie-write-back    raised command enters behind CPU commands     write-back restores a changed word    ``trie_write_back_after_insert``
 naive-record-write-back  same, records only                            write-back restores a changed word    ``record_write_back_after_insert``
 naive-prefix-aging       prefix aging decided from the scrub read      renewed prefix removed                ``prefix_aging_after_hit``
@@ -322,8 +328,13 @@ The models also settled these points:
 * An aging delete is cancelled from the counters read in its own planning hole, which the scrub read's
   clear, the insert's restart and the lanes' hits make exact.
 * The tight visibility bound is 3L + 2R - 1 hole slots in ``messages.m`` (checked for L = 2 with R = 1, 2
-  and 3, and for L = 3) and 3S + 3 cycles in ``pipeline.m`` (checked for S = 6 and 8 with G = 2, 3 and 4).
-  The formula of the Visibility section covers both.
+  and 3, and for L = 3) and 3S + 3 cycles in ``pipeline.m`` with the hole issued in the cycle of its choice
+  (checked for S = 6 and 8 with G = 2, 3 and 4). The cycle from choice to issue adds one cycle to each of the
+  three holes of a MAC insert in sequence, planning, relocation and write, so the bound of ``pipeline.m`` is
+  3S + 6 cycles with the register. The formula of the Visibility section covers both.
+* A hole chosen a cycle ahead must follow its plan when the plans move up. ``naive-slot`` keeps the slot of the
+  choice, and a planning hole chosen for the second plan in the cycle that the first is decided then issues
+  for a slot that holds another plan or none.
 * A per-table serialized engine is correct without forwarding (``messages-serialized``) only with the scrub
   read serialized as well.
 * A trie or record write-back decided from its scrub read is correct only as the first update after that read.

@@ -72,8 +72,11 @@ split-move.model := pipeline
 split-move.set := SPLIT_MOVE=true TABLE_UPDATES=false PREFIX_UPDATES=false
 split-move.expect := binding found in two slots
 tight-bound-pipeline.model := pipeline
-tight-bound-pipeline.set := HASH=0 PREFIX_UPDATES=false VISIBILITY_BOUND=3*STAGES+2
+tight-bound-pipeline.set := HASH=0 PREFIX_UPDATES=false VISIBILITY_BOUND=3*STAGES+2+3*HOLE_DELAY
 tight-bound-pipeline.expect := write hole later than the visibility bound
+naive-slot.model := pipeline
+naive-slot.set := NAIVE_SLOT=true TABLE_UPDATES=false PREFIX_UPDATES=false HASH=0
+naive-slot.expect := read hole issued for
 naive-trie-write-back.model := scrub
 naive-trie-write-back.set := HOLD_INTAKE=false
 naive-trie-write-back.expect := write-back restores a word the update order has changed
@@ -98,7 +101,7 @@ tight-bound-scrub.expect := write hole later than the visibility bound
 
 FAIL_RUNS := naive-retention naive-write-back naive-aging naive-hit-drain naive-count-forward \
 	serialized-scrub tight-bound naive-retention-mac naive-retention-prefix write-at-issue split-move \
-	tight-bound-pipeline naive-trie-write-back naive-record-write-back naive-prefix-aging \
+	tight-bound-pipeline naive-slot naive-trie-write-back naive-record-write-back naive-prefix-aging \
 	naive-aging-order scrub-beside-plan naive-retention-scrub tight-bound-scrub
 
 # planted faults, for checks no naive rule reaches.  the pipeline placement

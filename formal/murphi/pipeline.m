@@ -9,7 +9,8 @@ const
   ENTRIES: 4;
   FIFO_DEPTH: 1;
   COMMANDS: 2;
-  VISIBILITY_BOUND: 3 * STAGES + 3;
+  HOLE_DELAY: 1;
+  VISIBILITY_BOUND: 3 * STAGES + 3 + 3 * HOLE_DELAY;
 
   PORT_STAGE: 1;
   VLAN_STAGE: 1;
@@ -28,6 +29,7 @@ const
   NAIVE_RETENTION: false;
   WRITE_AT_ISSUE: false;
   SPLIT_MOVE: false;
+  NAIVE_SLOT: false;
 
 type
   KeyId: 0..KEYS;
@@ -173,6 +175,7 @@ var
   open: array[PlanId] of boolean;
   pipe: array[StageId] of Item;
   sinceHole: Gap;
+  chosen: Item;
   observer: Observer;
   commandsSent: CommandNumber;
 
@@ -326,6 +329,10 @@ begin
       assert pipe[i].plan != 0 "retired plan still has reads in flight";
       pipe[i].plan := pipe[i].plan - 1;
     end;
+  end;
+  if !NAIVE_SLOT & (chosen.kind = PLAN_HOLE | chosen.kind = RELOC_HOLE) then
+    assert chosen.plan != 0 "retired plan has a hole chosen";
+    chosen.plan := chosen.plan - 1;
   end;
   planCount := planCount - 1;
 end;
@@ -693,13 +700,39 @@ begin
   end;
 end;
 
--- priority: write hole, relocation hole, planning hole
+-- priority: write hole, relocation hole, planning hole.  with HOLE_DELAY 1 the
+-- hole is chosen a cycle ahead and takes the next issue slot, so a lookup may
+-- issue in the cycle of the choice
+procedure enter(it: Item);
+begin
+  pipe[0] := it;
+  switch it.kind
+  case WRITE_HOLE: issueWrite(it.entry);
+  case PLAN_HOLE, RELOC_HOLE:
+    if it.plan >= planCount then error "read hole issued for no plan"; end;
+    if plan[it.plan].phase != (it.kind = PLAN_HOLE ? PLAN_READ : RELOC_READ) then
+      error "read hole issued for a plan not reading";
+    end;
+    if it.kind = PLAN_HOLE then open[it.plan] := true; end;
+  else
+  end;
+end;
+
 procedure issue(observe: boolean; key: Key; address: Address);
 var e: 0..ENTRIES;
     done: boolean;
+    taken: boolean;
+    it: Item;
 begin
   undefine pipe[0];
   pipe[0].kind := EMPTY;
+  taken := false;
+  if chosen.kind != EMPTY then
+    enter(chosen);
+    undefine chosen;
+    chosen.kind := EMPTY;
+    taken := true;
+  end;
 
   e := 0;
   while e < entryCount & entry[e].written do e := e + 1; end;
@@ -710,27 +743,27 @@ begin
   end;
 
   done := false;
+  undefine it;
+  it.kind := EMPTY;
   if sinceHole = HOLE_GAP - 1 then
     if e < entryCount then
-      issueWrite(e);
-      pipe[0].kind := WRITE_HOLE;
-      pipe[0].entry := e;
+      it.kind := WRITE_HOLE;
+      it.entry := e;
       done := true;
     end;
     for p: PlanId do
       if p < planCount & !done & plan[p].phase = WAIT_RELOC_HOLE then
         plan[p].phase := RELOC_READ;
-        pipe[0].kind := RELOC_HOLE;
-        pipe[0].plan := p;
+        it.kind := RELOC_HOLE;
+        it.plan := p;
         done := true;
       end;
     end;
     for p: PlanId do
       if p < planCount & !done & plan[p].phase = WAIT_PLAN_HOLE then
         plan[p].phase := PLAN_READ;
-        open[p] := true;
-        pipe[0].kind := PLAN_HOLE;
-        pipe[0].plan := p;
+        it.kind := PLAN_HOLE;
+        it.plan := p;
         done := true;
       end;
     end;
@@ -738,21 +771,27 @@ begin
 
   if done then
     sinceHole := 0;
+    if HOLE_DELAY = 0 then
+      enter(it);
+      taken := true;
+    else
+      chosen := it;
+    end;
   else
     if sinceHole < HOLE_GAP - 1 then sinceHole := sinceHole + 1; end;
-    if observe & observer.state = OBSERVER_WAITING then
-      -- the expected results are fixed here, at the lookup's issue slot
-      observer.state := OBSERVER_FLYING;
-      observer.key := key;
-      observer.address := address;
-      observer.port := refPort;
-      observer.vlan := refVlan;
-      observer.mac := refMac[key];
-      observer.match := longestMatch(address);
-      observer.hits := 0;
-      observer.best := IDS;
-      pipe[0].kind := OBSERVED;
-    end;
+  end;
+  if !taken & observe & observer.state = OBSERVER_WAITING then
+    -- the expected results are fixed here, at the lookup's issue slot
+    observer.state := OBSERVER_FLYING;
+    observer.key := key;
+    observer.address := address;
+    observer.port := refPort;
+    observer.vlan := refVlan;
+    observer.mac := refMac[key];
+    observer.match := longestMatch(address);
+    observer.hits := 0;
+    observer.best := IDS;
+    pipe[0].kind := OBSERVED;
   end;
   access(0);
 end;
@@ -845,6 +884,10 @@ begin
         pipe[i].entry := pipe[i].entry - 1;
       end;
     end;
+    if chosen.kind = WRITE_HOLE then
+      assert chosen.entry != 0 "retired entry has a write hole chosen";
+      chosen.entry := chosen.entry - 1;
+    end;
   end;
 
   intake();
@@ -932,6 +975,8 @@ ruleset preload: 0..4 do
       pipe[i].kind := EMPTY;
     end;
     sinceHole := HOLE_GAP - 1;
+    undefine chosen;
+    chosen.kind := EMPTY;
     undefine observer;
     observer.state := OBSERVER_WAITING;
     commandsSent := 0;
