@@ -106,9 +106,9 @@ unit-management: | $(BUILD)
 	$(MAKE) --no-print-directory -f sim/unit/management/management.mk management-unit \
 	  MANAGEMENT_BUILD=$(BUILD)/unit/management
 
-# the proof and its self-test are independent runs of a few minutes each
+# the proof and its self-tests are independent runs of a few minutes each
 proof: | $(BUILD)
-	$(MAKE) --no-print-directory -j2 -f formal/sby/proof.mk proof PROOF_BUILD=$(BUILD)/formal/visibility
+	$(MAKE) --no-print-directory -j4 -f formal/sby/proof.mk proof PROOF_BUILD=$(BUILD)/formal/visibility
 
 unit-scripts:
 	status=0; \

@@ -26,7 +26,7 @@ module update_schedule
   input  logic               head_writes,
   output logic               decide,
 
-  // holes
+  // holes, from a register a cycle after their choice
   output logic               hole,
   output hole_kind_t         hole_kind,
   output logic               hole_slot,
@@ -50,14 +50,17 @@ module update_schedule
   // a trie decision waits for the free lists of a writing trie decision before it (72 cycles, one more than their
   // work, because the first node's word is registered from their lowest free indices), for the walk of its
   // plan to catch up from the read buffer after any trie decision (37 cycles), and for the last trie write hole to
-  // pass the record stage (67 cycles), because the decision replaces the trie unit's entry registers
+  // pass the record stage (67 cycles after its issue, 68 after its choice), because the decision replaces the
+  // trie unit's entry registers
   localparam int TRIE_SPACING = 71;
   localparam int TRIE_WALK = 36;
-  localparam int TRIE_WRITTEN = 66;
+  localparam int TRIE_WRITTEN = 67;
 
-  // proved in formal/sby: cycles from a command leaving the fifo to its completion
+  // proved in formal/sby: cycles from a command leaving the fifo to the choice of its completion, which
+  // issues a cycle later
   // verilator lint_off UNUSEDPARAM
-  localparam int VISIBILITY_BOUND = 246;
+  localparam int VISIBILITY_BOUND = 251;
+  localparam int CHOICE_BOUND = VISIBILITY_BOUND - 1;
   // verilator lint_on UNUSEDPARAM
 
   typedef enum logic [2:0] {
@@ -89,6 +92,12 @@ module update_schedule
   } entry_t;
 
   plan_t [PLANS-1:0]   plan, plan_next;
+  logic                chose;
+  hole_kind_t          chose_kind;
+  logic                chose_slot;
+  logic [1:0]          chose_relocation;
+  logic                chose_complete;
+  logic [2:0]          chose_holes;
   logic                watch_start;
   entry_t [ENTRIES-1:0] entry, entry_next;
   logic [3:0]          spacing, spacing_next;
@@ -153,19 +162,12 @@ module update_schedule
     intake = 1'b0;
     intake_slot = 1'b0;
     decide = 1'b0;
-    hole = 1'b0;
-    hole_kind = HOLE_PLAN;
-    relocation_index = '0;
-
-    // the slot a planning hole would serve comes from the plans alone, so the engine selects the planned
-    // command before the hole is decided
-    hole_slot = 1'b0;
-    for (int p = PLANS - 1; p >= 0; p--)
-      if (plan[p].valid && plan[p].phase == PHASE_WAIT_PLAN)
-        hole_slot = 1'(p);
-    hole_class = plan[hole_slot].kind;
-    complete = 1'b0;
-    complete_holes = '0;
+    chose = 1'b0;
+    chose_kind = HOLE_PLAN;
+    chose_relocation = '0;
+    chose_slot = 1'b0;
+    chose_complete = 1'b0;
+    chose_holes = '0;
 
     // read timers
     for (int p = 0; p < PLANS; p++) begin
@@ -183,11 +185,11 @@ module update_schedule
     hole_free = ready && spacing == 4'(HOLE_SPACING - 1);
     trie_hold_next = trie_hold == '0 ? trie_hold : trie_hold - 7'd1;
     if (entry[0].valid && (!entry[0].writes || hole_free)) begin
-      complete = 1'b1;
-      complete_holes = entry[0].holes + 3'(entry[0].writes);
+      chose_complete = 1'b1;
+      chose_holes = entry[0].holes + 3'(entry[0].writes);
       if (entry[0].writes) begin
-        hole = 1'b1;
-        hole_kind = HOLE_WRITE;
+        chose = 1'b1;
+        chose_kind = HOLE_WRITE;
         hole_free = 1'b0;
         if (entry[0].kind == CLASS_TRIE && trie_hold_next < 7'(TRIE_WRITTEN))
           trie_hold_next = 7'(TRIE_WRITTEN);
@@ -199,16 +201,16 @@ module update_schedule
 
     // relocation holes of the oldest plan, then planning holes in command order
     if (hole_free && plan[0].valid && plan[0].phase == PHASE_WAIT_RELOCATION && plan[0].timer >= 7'(HASH_READY)) begin
-      hole = 1'b1;
-      hole_kind = HOLE_RELOCATION;
-      relocation_index = 2'(plan[0].relocations);
+      chose = 1'b1;
+      chose_kind = HOLE_RELOCATION;
+      chose_relocation = 2'(plan[0].relocations);
       hole_free = 1'b0;
       plan_next[0].holes = plan[0].holes + 3'd1;
       plan_next[0].relocations = plan[0].relocations + 3'd1;
       if (plan[0].relocations == 3'(RELOCATION_HOLES - 1)) begin
         plan_next[0].phase = PHASE_RELOCATING;
         plan_next[0].relocated = 1'b1;
-        plan_next[0].timer = 7'd1;
+        plan_next[0].timer = 7'd0;
       end
     end
     waiting_plan = 1'b0;
@@ -216,12 +218,13 @@ module update_schedule
       if (plan[p].valid && plan[p].phase == PHASE_WAIT_PLAN && !waiting_plan) begin
         waiting_plan = 1'b1;
         if (hole_free && !blocked(plan, entry, trie_unwritten_held, p)) begin
-          hole = 1'b1;
-          hole_kind = HOLE_PLAN;
+          chose = 1'b1;
+          chose_kind = HOLE_PLAN;
+          chose_slot = 1'(p);
           hole_free = 1'b0;
           updated = plan_next[p];
           updated.phase = PHASE_READING;
-          updated.timer = 7'd1;
+          updated.timer = 7'd0;
           updated.holes = plan[p].holes + 3'd1;
           plan_next[p] = updated;
         end
@@ -229,11 +232,11 @@ module update_schedule
 
     // a scrub hole only while no plan or entry is held, so it never delays an update
     if (hole_free && scrub_request && !busy) begin
-      hole = 1'b1;
-      hole_kind = HOLE_SCRUB;
+      chose = 1'b1;
+      chose_kind = HOLE_SCRUB;
       hole_free = 1'b0;
     end
-    if (hole)
+    if (chose)
       spacing_next = '0;
 
     // the oldest plan is decided once its reads are in, a trie plan also once the trie unit is free
@@ -262,11 +265,14 @@ module update_schedule
       end
     end
 
-    // intake behind the plans left
+    // intake behind the plans left. An entry whose completion is chosen keeps its payload in the engine until
+    // its issue, so it still counts, and no command enters in the issue cycle of a scrub hole, whose choice
+    // found the fifo empty
     plans_held = '0;
     for (int p = 0; p < PLANS; p++)
       if (plan_next[p].valid) plans_held = plans_held + 3'd1;
-    if (waiting && plans_held < 3'(PLANS) && plans_held + entries_held < 3'(ENTRIES)) begin
+    if (waiting && plans_held < 3'(PLANS) && plans_held + entries_held + 3'(chose_complete) < 3'(ENTRIES)
+        && !(hole && hole_kind == HOLE_SCRUB)) begin
       intake = 1'b1;
       intake_slot = plans_held[0];
       updated = '0;
@@ -280,6 +286,28 @@ module update_schedule
       plan_next[plans_held[0]] = updated;
     end
   end
+
+  // the hole and the completion reach the engine, the lanes and the lookup core from flops. A planning hole
+  // chosen for the second plan as the first is decided serves the first slot when it issues
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      hole <= 1'b0;
+      hole_kind <= HOLE_PLAN;
+      hole_slot <= 1'b0;
+      relocation_index <= '0;
+      complete <= 1'b0;
+      complete_holes <= '0;
+    end else begin
+      hole <= chose;
+      hole_kind <= chose_kind;
+      hole_slot <= chose_slot && !decide;
+      relocation_index <= chose_relocation;
+      complete <= chose_complete;
+      complete_holes <= chose_holes;
+    end
+  end
+
+  assign hole_class = plan[hole_slot].kind;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -295,13 +323,13 @@ module update_schedule
       trie_hold <= trie_hold_next;
       if (decide && plan[0].kind == CLASS_TRIE && head_writes)
         trie_unwritten_held <= 1'b1;
-      else if (complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
+      else if (chose_complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
         trie_unwritten_held <= 1'b0;
     end
   end
 
   always_comb begin
-    busy = 1'b0;
+    busy = hole || complete;
     for (int p = 0; p < PLANS; p++)
       if (plan[p].valid) busy = 1'b1;
     for (int e = 0; e < ENTRIES; e++)
@@ -310,7 +338,7 @@ module update_schedule
 
 `ifdef FORMAL
 `ifndef CHECKED_BOUND
-`define CHECKED_BOUND VISIBILITY_BOUND
+`define CHECKED_BOUND CHOICE_BOUND
 `endif
 
   function automatic int pending_before(input plan_t [PLANS-1:0] plans, input entry_t [ENTRIES-1:0] entries,
@@ -348,7 +376,7 @@ module update_schedule
       watching <= 1'b1;
       watch_age <= 9'd1;
     end else if (watching) begin
-      if (complete && entry[0].watched)
+      if (chose_complete && entry[0].watched)
         watching <= 1'b0;
       if (watch_age <= 9'(`CHECKED_BOUND))
         watch_age <= watch_age + 9'd1;
@@ -369,7 +397,7 @@ module update_schedule
       since_trie <= since_trie + 7'd1;
     if (reset)
       since_trie_write <= '1;
-    else if (complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
+    else if (chose_complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
       since_trie_write <= '0;
     else if (since_trie_write != '1)
       since_trie_write <= since_trie_write + 7'd1;
@@ -398,7 +426,7 @@ module update_schedule
   always_ff @(posedge clock)
     if (reset || watch_start)
       overtaken <= 1'b0;
-    else if (watched_plan && hole && hole_kind == HOLE_PLAN && int'(hole_slot) > watched_slot)
+    else if (watched_plan && chose && chose_kind == HOLE_PLAN && int'(chose_slot) > watched_slot)
       overtaken <= 1'b1;
 
   // what is left of a plan at most, in holes of ten cycles, timer cycles and decisions; a trie plan behind another
@@ -416,14 +444,14 @@ module update_schedule
       if (p.phase == PHASE_WAIT_PLAN || p.phase == PHASE_READING || (p.phase == PHASE_READY && !p.relocated))
         decisions = 2;
       if (p.phase == PHASE_WAIT_PLAN)
-        cycles = HASH_READY + MOVE_READY;
+        cycles = HASH_READY + MOVE_READY + 2;
       else if (p.phase == PHASE_RELOCATING)
         cycles = int'(p.timer) < MOVE_READY ? MOVE_READY - int'(p.timer) : 0;
       else if (!p.relocated)
-        cycles = (int'(p.timer) < HASH_READY ? HASH_READY - int'(p.timer) : 0) + MOVE_READY;
+        cycles = (int'(p.timer) < HASH_READY ? HASH_READY - int'(p.timer) : 0) + MOVE_READY + 1;
     end else if (p.kind == CLASS_TRIE) begin
       if (p.phase == PHASE_WAIT_PLAN)
-        cycles = TRIE_READY;
+        cycles = TRIE_READY + 1;
       else if (p.phase == PHASE_READING)
         cycles = int'(p.timer) < TRIE_READY ? TRIE_READY - int'(p.timer) : 0;
       if (trie_behind && cycles < TRIE_SPACING)
@@ -468,7 +496,7 @@ module update_schedule
       assert (!plan[1].valid || plan[0].valid);
       for (int e = 1; e < ENTRIES; e++)
         assert (!entry[e].valid || entry[e-1].valid);
-      assert (plans_count + entries_count <= ENTRIES);
+      assert (plans_count + entries_count + int'(complete) <= ENTRIES);
       assert (spacing <= 4'(HOLE_SPACING - 1));
 
       // phases each kind can be in
@@ -487,11 +515,10 @@ module update_schedule
             assert (plan[p].kind == CLASS_MAC && !plan[p].relocated && plan[p].relocations < 3'(RELOCATION_HOLES));
           if (plan[p].phase == PHASE_RELOCATING || plan[p].relocated)
             assert (plan[p].kind == CLASS_MAC && plan[p].relocated && plan[p].relocations == 3'(RELOCATION_HOLES));
-          if (plan[p].phase == PHASE_RELOCATING) assert (plan[p].timer >= 7'd1);
           if (plan[p].phase == PHASE_WAIT_PLAN || plan[p].phase == PHASE_READING || (plan[p].phase == PHASE_READY && !plan[p].relocated))
             assert (plan[p].relocations == 0);
           if (plan[p].phase == PHASE_READING)
-            assert (plan[p].timer >= 7'd1 && plan[p].timer < ready_time(plan[p].kind, 1'b0));
+            assert (plan[p].timer < ready_time(plan[p].kind, 1'b0));
           if (plan[p].phase == PHASE_RELOCATING) assert (plan[p].timer < 7'(MOVE_READY));
           if (plan[p].phase == PHASE_READY && (plan[p].kind == CLASS_MAC || plan[p].kind == CLASS_TRIE))
             assert (plan[p].timer >= ready_time(plan[p].kind, plan[p].relocated));
@@ -539,8 +566,17 @@ module update_schedule
         assert (since_trie >= 7'(TRIE_SPACING) && since_trie_write >= 7'(TRIE_WRITTEN) && !trie_unwritten(entry));
 
       // a scrub hole finds the schedule empty, so it delays no update
-      if (hole && hole_kind == HOLE_SCRUB)
+      if (chose && chose_kind == HOLE_SCRUB)
         assert (plans_count == 0 && entries_count == 0);
+
+      // the registered hole and completion are the choices of the cycle before, and a read hole issues for
+      // the plan that its choice found, wherever the plans have moved since
+      if (hole && hole_kind == HOLE_WRITE) assert (complete);
+      if (hole) assert (spacing == '0);
+      if (hole && hole_kind == HOLE_PLAN)
+        assert (plan[hole_slot].valid && plan[hole_slot].phase == PHASE_READING && plan[hole_slot].timer == '0);
+      if (hole && hole_kind == HOLE_RELOCATION)
+        assert (plan[0].valid && plan[0].kind == CLASS_MAC && plan[0].relocations == 3'(relocation_index) + 3'd1);
     end
 
   always_comb begin
