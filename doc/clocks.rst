@@ -109,13 +109,15 @@ exchange data.
 Unchecked assumptions
 ---------------------
 
-Two timing figures are outside what place and route checks:
+Three timing figures are outside what place and route checks, and External timing gives the budget of each:
 
 * the skew between the outputs of the two transmit ECLKSYNCB cells of a side at the ODDRX2F, which must
   keep SCLK stable at the falling ECLK edge (both cells are in one tile and take one net, but neither the
   timing database nor place and route gives a figure for it),
 * the jitter that the general-routing reference adds to the RGMII PLL, which the RGMII transmit clock
-  carries to the PHY (assumed to stay within the PHY's input jitter limit).
+  carries to the PHY (assumed to stay within the PHY's input jitter limit),
+* the insertion delay of the RGMII receive clock from B12 to the IDDRX1F cells, which moves their sampling
+  point later than the data with no input delay to match it (DR-14).
 
 Crossings
 ---------
@@ -164,8 +166,8 @@ transmit and core domains.
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 | alignment lost         | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.86 ns              |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | ends at I/O cells,   |
-| divider reset          | transmit I/O         | apart                        |                            | not measured         |
+| edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | 0.41 to 2.78 ns      |
+| divider reset          | transmit I/O         | apart                        |                            | (473a87c)            |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 | receive reset, counter | core -> receive      | reset synchronizer           | 6.67 ns (release)          | 0.46 ns              |
 | reset                  |                      |                              |                            |                      |
@@ -173,11 +175,12 @@ transmit and core domains.
 | transmit, RGMII resets | core -> each domain  | reset synchronizer           | one destination period     | 0.48 ns              |
 |                        |                      |                              | (release)                  |                      |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | asynchronous, not    |
-|                        |                      | power-up reset)              |                            | measured             |
+| left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | 0.88 ns to the       |
+|                        |                      | power-up reset)              |                            | synchronizer's reset |
+|                        |                      |                              |                            | gate (473a87c)       |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | asynchronous, not    |
-| lock                   |                      |                              |                            | measured             |
+| right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | right 2.19 ns, RGMII |
+| lock                   |                      |                              |                            | 7.08 ns (473a87c)    |
 +------------------------+----------------------+------------------------------+----------------------------+----------------------+
 | command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | RAM inside the       |
 |                        | core                 | is read only after the token | 13.3 ns                    | DP16KD (be76428)     |
@@ -240,7 +243,9 @@ The routed delays are the largest of both sides in the committed seed of the run
 ``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Rows marked be76428 come from
 seed 1 of that netlist in ``runs/image-routed``, the largest delay of the crossing's connections in its
 ``crossings.csv`` (both sides where there are two). The paths that end at I/O cells or start at a PLL lock
-output are not in the crossing list and have no routed delay. Rows marked full image come from
+output are not in the crossing list. Rows marked 473a87c give their largest route delay over seeds 1, 7, 19
+and 42 of that netlist, which has the I/O cells and clock structure of be76428 (External timing). Rows marked
+full image come from
 ``runs/image-full-pnr`` (324 crossing connections), which also found the core-running synchronizer of each
 transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). In
 be76428 each transmitter's synchronizer takes ``core_running`` through one gate whose only register input

@@ -99,7 +99,9 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - minor
      - Three PLLs (left transmit with the core clock, right transmit, RGMII), with the oscillator on A6
        and A19 (Clocks).
-     - ``make pack`` in CI, and ``runs/shell-seeds``, which placed and routed the three PLLs on four seeds
+     - ``make pack`` in CI, ``runs/shell-seeds``, which placed and routed the three PLLs on four seeds, and
+       ``runs/image-routed``, which places and routes the image with its three PLLs on their fixed sites on
+       four seeds
    * - DR-10 Aging during a side outage
      - An outage longer than the aging period deletes the bindings seen only on that lane.
      - minor
@@ -111,7 +113,8 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - A two-move chain needs three accesses to one counter block in one hole.
      - minor
      - None needed, the case is removed by the one-move limit of DR-8.
-     - no test, the case cannot occur
+     - none of its own, because the case cannot occur under the one-move limit, which ``test_one_move`` and
+       ``test_table_full`` check (DR-8)
    * - DR-12 The port split was stated too strictly
      - 13 x 3.720 + 11 x 1.488 = 64.73 Mpps fits the 65.63 M slots/s of a link, and 14 multigigabit ports
        do not.
@@ -123,22 +126,25 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
        word in one column holds them and the count stays 73.
      - minor
      - No change to the design. Both node formats are stated (Budgets, Block RAM).
-     - synthesis of the image (``make synth``): 153 DP16KD, of which 73 hold the trie, 60 the MAC table, 6
-       the VLAN table, 2 the prefix records, 10 the crossing FIFOs and 2 the free lists
+     - synthesis of the image (``make synth``, be76428): 175 DP16KD, of which 73 hold the trie and 60 the MAC
+       table (Budgets, Block RAM)
    * - DR-14 RGMII receive hold depends on the clock insertion delay
      - The device database does not give the insertion delay of the receive clock tree, so the hold
        margin at the IDDRX1F cannot be computed.
      - minor
-     - The budget carries input delays and marks the PHY and insertion figures as assumed (Management,
-       RGMII endpoint).
-     - open, the management endpoint is not built and no run has measured the delay
+     - The image samples RXD and RX_CTL in IDDRX1F cells with no input delay. The RGMII receive budget
+       (External timing) marks the PHY and board figures as assumed, gives the routed wire delays and states
+       the condition that the insertion must meet. An input delay matched to the insertion is not built.
+     - open: the RGMII receive budget of External timing, with the routed wire delays of 473a87c on four
+       seeds. No tool gives the insertion delay or the IDDRX1F hold time, so the margin is not computed
    * - DR-15 LUT estimate
      - The 33-depth walk with a SECDED decoder per depth and lane comes to about 10,500 LUTs against
        8,000, and the MAC engine to about 6,900 against 9,000.
      - minor
-     - None. The total stays near 44,000 and is tracked, neither padded nor cut (Budgets, Logic).
-     - ``make unit-sizes`` at ca5403b: 52,991 LUT4 with every unit but the quarantine flag, the update engine
-       14,459 (Budgets, Logic)
+     - None. The total is tracked against the synthesis report, neither padded nor cut (Budgets, Logic).
+     - ``make unit-sizes`` of be76428: 46,878 LUT4 with every unit but the quarantine flag, the trie walkers
+       13,032 against 8,000, the MAC engines 8,556 against 9,000 and the update engine 10,121 against 7,000
+       (Budgets, Logic)
    * - DR-16 Core reset status carried the last accepted sequence
      - Holds for the plan, whose DR-6 fix sends status slots with the last sequence accepted. The about
        72 lookups per side lost in the core reset fall at or before that sequence, so the switch chip
@@ -226,4 +232,4 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - minor
      - The lookup chapter gives 961 cycles and every command delayed. No answer time after a reset is
        specified, so the delay is within the specification.
-     - a simulation of the review only
+     - open, no test of the repository runs the case, which was simulated for the review only

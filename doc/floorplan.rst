@@ -32,10 +32,11 @@ the whole die, at tile rows 22, 46, 70 and 82, with 52 blocks each. The MAC and 
 208 blocks. The trie depths are placed in walk order, so that the read of each depth sits beside the one
 that gives its address. The lookup core fixes the 73 trie blocks to sites (parameter ``PLACE_TRIE``): along
 tile row 46 from left to right over block groups 2 to 10, then back along row 70 from right to left, with
-the depth-32 block at X19/Y70. Each group is 4 blocks wide, at tile columns 4, 13, 22 and so on in steps of
-9 up to 114, which gives the 52 blocks of a row. The lookup core also fixes the 60 MAC blocks (parameter
-``PLACE_MAC``): the five blocks of each MAC RAM are neighbours, RAMs 0 to 9 fill row 22 from the left, and
-RAMs 10 and 11 take positions 21 to 30 of row 82. ``flow/pre_place.py`` fixes the blocks of the link FIFOs
+the depth-32 block at X19/Y70. Each group is 4 blocks wide, two tile columns apart, and the 13 groups of a
+row start at tile columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, which gives the 52 blocks
+of a row. The lookup core also fixes the 60 MAC blocks (parameter ``PLACE_MAC``): the five blocks of each
+MAC RAM are neighbours, RAMs 0 to 9 fill row 22 from the left, and RAMs 10 and 11 take positions 21 to 30 of
+row 82. ``flow/pre_place.py`` fixes the blocks of the link FIFOs
 beside their own side, because the placer otherwise gives the free sites at the left end of row 46 to the hit
 counters and puts side A's entry FIFO in the middle of row 82, which pulls receiver A across the die
 (``runs/image-units-pnr``).
@@ -52,6 +53,24 @@ side B result               X114/Y70/EBR0
 The rest of row 82 and the ends of rows 46 and 70 are left for the VLAN table, the prefix records, the hit
 counters and the management memories, whose sites are not fixed. The exact pair of each link lane is given in
 the pin plan.
+
+``flow/pre_place.py`` also confines the flip-flops of each link domain and of the RGMII receive domain to a
+region beside their pins. Without it the placer pulls a receiver's event counters, and the logic in front of
+them, toward the management core on the far side of the die, and the crossing then takes the long wire. Only
+the flip-flops are confined, because the static placer's legaliser does not finish with their logic cones
+confined as well. A flip-flop that drives more than 100 loads, such as a reset synchronizer's output, is kept
+in a square of 13 by 13 tiles at the middle of its region. The pre-place script fails if a region matches
+fewer than 400 flip-flops.
+
+=====================  ===============================================  ================================
+Clock                  Region (tile columns, rows)                      Beside
+=====================  ===============================================  ================================
+side A receive         columns 1 to 30, rows 2 to 60                    bank 7
+side B receive         columns 96 to 125, rows 2 to 60                  bank 2
+transmit A             columns 1 to 45, rows 66 to 94                   bank 6
+transmit B             columns 96 to 125, rows 56 to 80                 bank 3
+RGMII receive          columns 55 to 105, rows 1 to 30                  bank 1
+=====================  ===============================================  ================================
 
 Congestion
 ----------
@@ -91,3 +110,5 @@ Splitting the MAC RAMs evenly between rows 22 and 82, or confining the update en
 the die, gave lower estimates of the core clock after placement. The netlist with the fixes of that run
 still did not route, because the hash matrix and its trees sat in the same band over row 22. With them
 confined between the trie rows, seed 1 routed in 67 minutes and met every clock (``runs/image-congestion``).
+The image of be76428, with the domain regions and the fixed link FIFO blocks, met every clock on seeds 1, 7
+and 19, and routed in 46 to 53 minutes (``runs/image-routed``).

@@ -7,6 +7,7 @@ Documents
   ``spec/``
 * Pin and bank plan (``pins.rst``)
 * Clocks (``clocks.rst``)
+* External timing (``timing.rst``)
 * Resets (``resets.rst``)
 * Floorplan (``floorplan.rst``)
 * Design review (``design_review.rst``)

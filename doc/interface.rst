@@ -9,7 +9,10 @@ Top-level ports
 ---------------
 
 The pin and bank of every port are given in the pin plan (``doc/pins.rst``) and ``constraints/ermine.lpf``.
-Differential ports are declared single-ended at the top level and take the true pin of their pair.
+Differential ports are declared single-ended at the top level and take the true pin of their pair. The
+flash clock is the configuration clock pin, which the image reaches through ``USRMCLK`` and holds in its
+high-impedance state, so the flash is read only by the device's configuration logic. The timing budget of
+every interface is given in External timing (``doc/timing.rst``).
 
 ==========================  =========  =====  ==========  =============================================
 Port                        Direction  Width  Standard    Use
@@ -33,9 +36,8 @@ Port                        Direction  Width  Standard    Use
 ``mdio_clock``              out        1      LVCMOS33    MDC
 ``mdio_data``               inout      1      LVCMOS33    MDIO
 ``phy_reset_n``             out        1      LVCMOS33    PHY reset, active low
-``flash_cs_n``              out        1      LVCMOS33    QSPI chip select
-``flash_data``              inout      4      LVCMOS33    QSPI data; the flash clock is the configuration
-                                                          clock pin, driven through ``USRMCLK``
+``flash_cs_n``              out        1      LVCMOS33    QSPI chip select, held high after configuration
+``flash_data``              inout      4      LVCMOS33    QSPI data, released after configuration
 ==========================  =========  =====  ==========  =============================================
 
 Link bit timing
@@ -293,12 +295,12 @@ MDC                                        2.34 MHz           core clock divided
                                                               213 ns low; MDC stays low between accesses
 access                                     64 MDC periods     27.3 us from the write of bit 31
 MDIO set-up and hold at the MDC rising     213 ns each,       MDIO changes only with the falling edge of
-edge, bits driven by the image             less pin skew      MDC; the skew between the two output pins is
-                                                              assumed below 10 ns and was not measured
+edge, bits driven by the image             less pin skew      MDC; the pin skew is budgeted in External
+                                                              timing
 read data, PHY clock-to-output             300 ns at most     assumed (the clause 22 limit); sampled through
                                                               a two-flop synchronizer about 30 ns before
                                                               the rising edge at the pin, which leaves
-                                                              about 90 ns of margin
+                                                              87 ns of margin (External timing)
 MDIO released                              between accesses   from the first turnaround bit of a read to its
                                                               end; a pull-up on the board is assumed
 ``phy_reset_n``                            low 10 ms after    then low while ``PHY_CONTROL`` bit 0 is 1

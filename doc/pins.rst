@@ -162,7 +162,9 @@ columns 83 and 85, with E14 spare in the group. ``rgmii_rx_clock`` uses PCLKT1_0
 row rather than PCLKT1_1 on D11 in the fourth, for an easier escape.
 
 The flash keeps the fixed configuration pins of bank 8. Its clock is the dedicated CCLK ball, which is not
-a user I/O ball, and the image drives it through ``USRMCLK`` (nextpnr writes ``CCLK.MODE USRMCLK``).
+a user I/O ball, and the image reaches it only through ``USRMCLK`` (nextpnr writes ``CCLK.MODE USRMCLK``).
+The image does not use the flash after configuration: ``flash_cs_n`` is held high, the data pins are
+released and the ``USRMCLK`` output is held in its high-impedance state.
 nextpnr and ``ecppack`` accept the configuration pins as user I/O with no system setting. The
 ``MASTER_SPI_PORT`` setting must not be ``ENABLE``, because ``USRMCLK`` does not work with it (nextpnr has a
 warning for that case).
@@ -190,8 +192,8 @@ nearest a reference pin to whichever PLL instance it meets first, so the RGMII P
 site when both use ``osc_left``. The dedicated inputs of the lower PLLs are all in the 2.5 V banks (G2, H2
 and P3 in bank 6 for the lower-left PLL, L20, L19 and U16 in bank 3 for the lower-right one), so the RGMII
 PLL reference reaches its PLL through general routing, about 100 tiles down the side. Its added jitter
-belongs in the RGMII transmit budget. These six balls are left spare, so a 2.5 V reference could still be
-given a dedicated input later without moving any pin.
+is part of the RGMII transmit budget (External timing). These six balls are left spare, so a 2.5 V
+reference could still be given a dedicated input later without moving any pin.
 
 The ECLKSYNCB inputs of banks 6 and 7 accept the upper-left and lower-left PLL outputs, the PCLKT6 and
 PCLKT7 pins and fabric. Those of banks 2 and 3 accept the upper-right and lower-right PLL outputs, the
@@ -288,9 +290,11 @@ These runs also showed:
   inputs must carry the clock.
 * nextpnr sets ``BANK.LVDSO`` also in banks 2 and 7, which hold LVDS inputs only.
 
-The shell top level (``rtl/top/ermine_top.sv``, synthesized by ``flow/synth.tcl``) was also placed and
-routed with this file. nextpnr put its edge clocks, dividers and PLLs on the sites given in the tables
-above, and its timing is reported by the flow, not here.
+The image's top level (``rtl/top/ermine_top.sv``, synthesized by ``flow/synth.tcl``) is placed and routed
+with this file by ``make pnr``. In the routed netlists of 473a87c on seeds 1, 7, 19 and 42
+(``runs/image-routed``) nextpnr put its edge clocks, dividers and PLLs on the sites given in the tables
+above, and ``rgmii_rx_clock`` on the top DCC ``X67/Y0/TDCC1``. Its timing is reported by the flow, and the
+budgets at the pins are in External timing.
 
 Not checked: board signal integrity, package trace lengths (the database has none, so lane skew inside the
 package is left to the receiver's deskew), the LVDS input common-mode range at 2.5 V and simultaneous

@@ -10,10 +10,12 @@ neither (management chapter, Resets and a stopped receive clock).
 =================  ==========================================================================================
 Domain             Reset
 =================  ==========================================================================================
-core, power-up     ``core_power_reset``, asserted until the left PLL locks. It resets only the reset control,
-                   the receive clock managers and their watchdogs, which must run whatever else is in reset,
-                   and through a reset synchronizer on each receive SCLK the receive counters (CRC errors
-                   and gaps), which no other reset clears.
+core, power-up     ``core_power_reset``, asserted until the left PLL locks. It resets only what must run
+                   whatever else is in reset: the reset control with its lock synchronizers, the receive clock
+                   managers and their watchdogs, and the synchronizers and counter crossing that bring each
+                   side's link state into the core, which must read true while the tables are cleared.
+                   Through a reset synchronizer on each receive SCLK it also resets the receive counters (CRC
+                   errors and gaps), which no other reset clears.
 core               ``core_reset``, for the lanes and all other core logic
 receive A, B       ``receive_reset`` of the side's descriptor link
 transmit A, B      the reset of the side's result link

@@ -19,31 +19,10 @@ RGMII endpoint
 
 The endpoint runs at 1000 Mb/s only (125 MHz, data on both edges). The PHY is assumed to add the 2 ns clock
 delays in both directions, so the image sends its transmit clock edge-aligned with the data and samples the
-receive data directly with the receive clock.
-
-+------------------------------------+----------------------+--------------------------------+
-| Item                               | Figure               | Status                         |
-+====================================+======================+================================+
-| PHY receive data valid before and  | 1.2 ns each          | assumed (PHY in internal-delay |
-| after RXC                          |                      | mode)                          |
-+------------------------------------+----------------------+--------------------------------+
-| RXC to RXD skew on the board       | 0.1 ns               | assumed                        |
-+------------------------------------+----------------------+--------------------------------+
-| window at the image's pins         | 1.1 ns each side     | from the two lines above       |
-+------------------------------------+----------------------+--------------------------------+
-| RXC insertion delay from the PCLK  | not given by the     | from run, not yet measured     |
-| pin to the IDDRX1F                 | device database      |                                |
-+------------------------------------+----------------------+--------------------------------+
-| input delay on RXD and RX_CTL      | set to match the     | from run, not yet measured     |
-|                                    | insertion delay      |                                |
-+------------------------------------+----------------------+--------------------------------+
-| TXC to TXD and TX_CTL skew at the  | 0.5 ns at most       | required by the PHY (assumed), |
-| image's pins                       |                      | from run, not yet measured     |
-+------------------------------------+----------------------+--------------------------------+
-
-The receive clock enters on B12 (PCLKT1_0) in bank 1. The insertion delay of its clock tree shifts the
-sampling point later than the data, so the data path carries an input delay that moves the sampling point
-back into the window (DR-14).
+receive data directly with the receive clock. RXD and RX_CTL enter IDDRX1F cells with no input delay, and
+TXC, TXD and TX_CTL leave from ODDRX1F cells on one clock. The budgets of both directions are in External
+timing. The receive budget is not closed, because the insertion delay of the receive clock is not known
+(DR-14).
 
 Endpoint queues
 ---------------

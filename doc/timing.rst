@@ -1,0 +1,250 @@
+External timing
+===============
+
+Every external interface is budgeted at the image's pins. The flow times the fabric side of each I/O cell
+within its own SCLK domain: the IDDR outputs to the first flops, the flops to the ODDR inputs, and the resets
+and delay controls of the I/O cells. Nothing between a pad and an I/O cell is timed. nextpnr-ecp5 reports no
+timing from a pad through an IOLOGIC cell, and it gives every global clock net zero delay, so the insertion of
+a clock into its I/O cells is not known from the flow. The Project Trellis timing data for speed 8 also has no
+entry for ECLKSYNCB, CLKDIVF, DCCA, DELAYF or the edge clock wires (``runs/result-edge-clock``). The budgets
+below therefore combine the interface definitions, assumed figures and the wire delays of the routed
+netlists.
+
+A figure marked assumed is neither device data nor measured. For the board and the switch chip it is the
+share that the image leaves them, which they must meet. Routed figures are the route delays of the netlist of
+473a87c on seeds 1, 7, 19 and 42 (``runs/image-routed``), read back from the routed netlists with nextpnr's
+route delay, the figure that ``flow/post_route.py`` and the crossing list use, given as the smallest and
+largest over the four seeds. They hold routing only, without cell delays. 473a87c differs from be76428 only
+in the receiver's gap compare and has the same pins, I/O cells and clock structure.
+
+Descriptor links
+----------------
+
+Each lane runs at 600 Mb/s beside a 300 MHz forwarded clock that the switch chip centres in the data eye at
+its own pins (interface, Link bit timing). The forwarded clock reaches the IDDRX2F cells through the PCLK
+input, an ECLKSYNCB and the bank's edge clock, and each data lane through its DELAYF. The clock's insertion is
+not known, and it does not need to be, because training sweeps each lane's DELAYF over 127 taps and centres
+the lane in the widest eye it finds (receiver chapter, Training). The sweep absorbs any fixed offset between
+the clock and a lane as long as it holds a whole eye beside one bit time. At the assumed tap of 25 ps it
+spans 3.2 ns, enough for the 997 ps eye below. A tap below (1,667 + 997) / 127 = 21.0 ps can leave the eye
+cut by an end of the sweep, and the chosen centre then moves off the eye's centre. Skew between lanes is
+taken by the deskew within the limit of the interface.
+
+The eye left at the IDDRX2F of one lane, in picoseconds:
+
+==================================================  ======  ==========================================
+Item                                                Figure  Source
+==================================================  ======  ==========================================
+bit time                                            1,667   600 Mb/s
+switch chip transmit jitter, data against clock     300     assumed
+board and package, intersymbol interference and     150     assumed
+crosstalk
+input buffer and edge clock jitter                  100     assumed
+IDDRX2F setup and hold window                       120     assumed (behavioural model of the cell)
+eye seen by the sweep                               997     derived, at least 400 needed
+sampling point placement, one sweep step            50      2 taps of 25 ps, tap assumed
+drift after training (voltage, temperature)         150     assumed, the receiver does not track
+margin                                              797     398 each side of the sampling point
+==================================================  ======  ==========================================
+
+The sweep steps by two taps, so each end of the eye is found within two taps and the centre within one tap.
+The setting is not tracked after training, so drift beyond the margin shows as CRC errors and, at four bad
+slots in a superframe, as a lost link that retrains.
+
+============================================================  ==============  ====================================
+Path                                                          Routed (ns)     Timing
+============================================================  ==============  ====================================
+forwarded clock pad to ECLKSYNCB                              0.25            wire only, fixed
+data pad to IDDRX2F through the DELAYF                        0.05 and 0.10   wire only, fixed, tap delay not
+                                                                              included
+IDDRX2F outputs to the first receive flops                    0.50 to 2.23    timed in the 6.67 ns receive SCLK
+receive flops to DELAYF ``MOVE``, ``LOADN``, ``DIRECTION``    0.71 to 2.53    taken asynchronously, the sweep
+                                                                              waits 15 cycles after each move
+receive reset to the IDDRX2F cells                            0.75 to 2.50    timed in the receive SCLK
+clock manager to ECLKSYNCB ``STOP`` and CLKDIVF ``RST``       0.41 to 1.25    levels stepped 8 core cycles apart
+============================================================  ==============  ====================================
+
+Not given by any tool: the ECLKSYNCB and edge clock insertion, the DELAYF tap and its spread with voltage and
+temperature, and the IDDRX2F setup and hold times.
+
+Result links
+------------
+
+Each result lane and the result clock leave through ODDRX2F cells on edge clock 0 of the result bank. The
+clock lane sends 1, 0, 1, 0, so its edges fall on the data edges and the link is edge-aligned at the image's
+pins. The switch chip places its own sampling point (interface, Link bit timing). The PLL's jitter is common
+to the clock and the data lanes and is not counted.
+
+=========================================================  ======  ====================================================
+Item                                                       Figure  Source
+=========================================================  ======  ====================================================
+bit time                                                   1,667   600 Mb/s
+data invalid before each clock edge at the pins            160     assumed, the figure for an aligned GDDRX2 transmit
+                                                                   interface at its highest rate (ECP5 and ECP5-5G
+                                                                   High-Speed I/O Interface, DDR Clock to Out
+                                                                   Constraints for Transmit Interfaces), not checked
+                                                                   against the data sheet
+data invalid after each clock edge at the pins             160     assumed, as above
+data valid window at the image's pins                      1,347   derived
+board, pair to pair skew                                   100     assumed
+board, intersymbol interference and crosstalk              150     assumed
+left for the switch chip's receiver                        1,097   derived, for its setup and hold window, the
+                                                                   placement of its sampling point and its drift
+=========================================================  ======  ====================================================
+
+The ODDRX2F also needs its SCLK stable at the falling ECLK edge, a quarter SCLK period (1.67 ns) after their
+common rising edge (transmitter chapter, I/O cells). SCLK comes from a second ECLKSYNCB of the same bank. In
+the wire figures of the routed netlist the gearing cells' ECLK arrives 0.25 ns after the PLL output (0.15 ns
+to the ECLKSYNCB, 0.10 ns to the edge clock) and the divider's input 0.40 ns after it (0.15 and 0.25 ns),
+followed by 0.15 ns to the DCCA and a primary clock network of zero delay. The delays of the two ECLKSYNCB
+cells, the CLKDIVF, the DCCA and the primary network are not given, so the condition is unchecked (clock plan,
+Unchecked assumptions).
+
+============================================================  ==============  ====================================
+Path                                                          Routed (ns)     Timing
+============================================================  ==============  ====================================
+PLL CLKOP to either ECLKSYNCB of the result bank              0.15            wire only, fixed
+transmit flops to the ODDRX2F inputs                          0.13 to 2.30    timed in the 6.67 ns transmit SCLK
+ODDRX2F to the pad                                            0.10            wire only, fixed
+gearing reset to the ODDRX2F cells and the CLKDIVF            0.50 to 2.78    levels stepped 8 core cycles apart
+edge clock stop to both ECLKSYNCB cells                       0.76 to 2.67    levels stepped 8 core cycles apart
+============================================================  ==============  ====================================
+
+RGMII receive
+-------------
+
+The PHY is assumed to add the 2 ns receive clock delay, so RXC is centred in the data at the image's pins.
+RXD and RX_CTL go straight from their pads into IDDRX1F cells, with no input delay. RXC enters on B12
+(PCLKT1_0) and reaches the same cells through a DCCA and the primary clock network, so the cells sample later
+than the pins by the clock's insertion less the data path's delay.
+
+=========================================================  ========  ==============================================
+Item                                                       Figure    Source
+=========================================================  ========  ==============================================
+bit time                                                   4.0 ns    125 MHz, both edges
+PHY data valid before and after RXC                        1.2 ns    assumed, PHY in internal-delay mode
+board, RXC to RXD skew                                     0.1 ns    assumed
+window at the image's pins, each side of RXC               1.1 ns    derived
+data pad to IDDRX1F                                        0.05 ns   routed, wire only
+RXC pad to its DCCA (``X67/Y0/TDCC1``)                     0.25 ns   routed, wire only
+DCCA and primary network to the IDDRX1F                    none      not given, nextpnr takes it as zero
+IDDRX1F setup and hold                                     none      not given
+margin                                                     none      not computed
+=========================================================  ========  ==============================================
+
+The budget is not closed. It holds only while the insertion from the RXC pad to the IDDRX1F, less 0.05 ns,
+stays below 1.1 ns less the IDDRX1F hold time, and neither figure is known. An input delay on RXD and RX_CTL
+that matches the clock's insertion, or a clock moved to the data's edge, would centre the sampling point
+again (DR-14). The IDDRX1F outputs reach their first flops in 0.69 to 1.33 ns, timed in the 8 ns receive
+clock.
+
+RGMII transmit
+--------------
+
+TXC comes from an ODDRX1F that sends 1, 0, beside the ODDRX1F cells of TXD and TX_CTL, all on the RGMII PLL's
+output through one DCCA. The image therefore sends TXC edge-aligned with the data, and the PHY is assumed to
+add the 2 ns transmit clock delay.
+
+=========================================================  ========  ==============================================
+Item                                                       Figure    Source
+=========================================================  ========  ==============================================
+TXD and TX_CTL to TXC skew that the PHY accepts at the     0.5 ns    assumed, PHY in internal-delay mode
+image's pins
+clock tree skew across columns 76 to 80 of bank 1 and      0.3 ns    assumed, not given
+output buffer differences
+board, TXC to TXD skew                                     0.1 ns    assumed
+margin                                                     0.1 ns    derived
+transmit logic to the ODDRX1F inputs                       0.62 to   routed, timed in the 8 ns transmit clock
+                                                           1.21 ns
+ODDRX1F to the pad, every pin                              0.10 ns   routed, wire only
+RGMII PLL reference from ``osc_left`` through general      5.30 to   routed
+routing                                                    5.89 ns
+=========================================================  ========  ==============================================
+
+The reference delay itself does not matter, because the RGMII transmit domain exchanges data with other
+domains only through crossings. The jitter that the general routing adds to the reference, and so to TXC, is
+not given and is assumed to stay within the PHY's limit.
+
+MDIO and PHY reset
+------------------
+
+MDC, MDIO and ``phy_reset_n`` are driven from core flops through general routing and plain output buffers.
+MDC runs at 2.34 MHz (426.7 ns), and MDIO changes on the core edge that lowers MDC, so written bits are set up
+and held for half a period around the rising edge at the PHY. A read bit is taken from the first stage of a
+two-flop synchronizer 30 core cycles (400.0 ns) after the core edge that raised MDC before it. The PHY's setup,
+hold and output delay limits are those of IEEE 802.3, clause 22 (MDIO timing relationship to MDC).
+
+=========================================================  ========  ==============================================
+Item                                                       Figure    Source
+=========================================================  ========  ==============================================
+MDC half period                                            213.3 ns  16 core cycles
+MDC flop to pad                                            0.77 to   routed
+                                                           1.10 ns
+MDIO flop to pad                                           0.91 to   routed
+                                                           1.10 ns
+MDIO enable gate to the output buffer                      0.74 to   routed
+                                                           0.98 ns
+MDC to MDIO route difference on one seed                   0.19 ns   routed, largest of the four seeds
+output buffers and board, skew of MDIO against MDC         10 ns     assumed
+setup and hold that the PHY needs                          10 ns     clause 22
+write margin, each side of the rising edge                 193 ns    213.3 - 10 - 10
+PHY output delay after the rising MDC edge                 300 ns    clause 22 limit, assumed met by the PHY
+MDC flop clock-to-output and route                         1.50 ns   0.40 ns clock-to-output (nextpnr), 1.10 ns
+                                                                     routed
+MDIO pad to the synchronizer                               0.94 to   routed
+                                                           1.25 ns
+output and input buffers and board, both ways              10 ns     assumed
+read margin                                                87 ns     400.0 - 300 - 1.50 - 1.25 - 10
+=========================================================  ========  ==============================================
+
+``phy_reset_n`` is a level, low for 10 ms after power-up, and its pad is reached in 1.54 to 1.99 ns. It needs
+no budget.
+
+Configuration flash
+-------------------
+
+The image does not use the flash after configuration. It holds ``flash_cs_n`` high, releases the four data
+pins and keeps the ``USRMCLK`` output in its high-impedance state. The flash is read only by the device's
+own configuration logic, from the CCLK pin, which is not a user ball. ``ecpmulti`` drops the QSPI mode
+command, so both images in the flash load with plain SPI reads (flash layout in the management chapter), and
+the flow passes no configuration clock frequency to ``ecppack``, so the device reads at its default rate.
+
+=========================================================  ========  ==============================================
+Item                                                       Figure    Source
+=========================================================  ========  ==============================================
+configuration clock                                        default   not set by the flow, figure not in the
+                                                                     project's data
+flash clock-to-output, read command 03h                    none      assumed to fit, flash part not chosen
+board, CCLK to the flash and its data back                 none      assumed to fit
+device setup and hold on D1/MISO                           none      not given
+margin                                                     none      not computed
+=========================================================  ========  ==============================================
+
+The budget is only a condition: the flash's clock-to-output, the board's round trip and the device's setup
+time must fit in half a period of the default configuration clock. Setting ``--freq`` in the flow would need
+this budget to be filled in first.
+
+Oscillator
+----------
+
+One 25 MHz oscillator net reaches ``osc_left`` (A6) and ``osc_right`` (A19). The upper-left and upper-right
+PLLs take it on their dedicated inputs, and the RGMII PLL takes ``osc_left`` through general routing (clock
+plan, PLLs).
+
+=========================================================  ==============  ========================================
+Item                                                       Figure          Source
+=========================================================  ==============  ========================================
+frequency                                                  25 MHz          interface
+offset from the switch chip's clock, both together         200 ppm at      Budgets (Packet rate)
+                                                           most
+``osc_left`` and ``osc_right`` to the upper PLLs           0.25 ns         routed, dedicated input
+``osc_left`` to the RGMII PLL                              5.30 to 5.89    routed, general routing
+                                                           ns
+PLL VCO                                                    600 and         clock plan, assumed within the PLL's
+                                                           500 MHz         range
+reference jitter and duty cycle                            none            not given, assumed within the PLL's
+                                                                           input limits
+=========================================================  ==============  ========================================
+
+The two upper PLLs drive clocks that exchange no data, so the difference between their references does not
+matter.
