@@ -5,7 +5,8 @@ The plan was checked before design work by working concrete cases through it and
 Every finding below has a failing case. DR-1 to DR-15 come from the first reading. DR-16 to DR-21 come
 from a second reading of the plan after the first fixes, and each was kept only after its case was traced
 through the plan as written. DR-22 to DR-24 come from a reading of the LUT RAM hash tables of 326c424, whose
-cases were simulated on the RTL. A finding that is not yet covered is marked open with the reason.
+cases were simulated on the RTL. DR-25 comes from the routed runs of 473a87c and was reviewed in the same way
+before the registered hole was modelled. A finding that is not yet covered is marked open with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +234,15 @@ cases were simulated on the RTL. A finding that is not yet covered is marked ope
      - The lookup chapter gives 961 cycles and every command delayed. No answer time after a reset is
        specified, so the delay is within the specification.
      - open, no test of the repository runs the case, which was simulated for the review only
+   * - DR-25 The core clock depended on where the hole's consumers were placed
+     - The schedule decided the hole combinationally and the lanes' ``accept`` and the lookup core's register
+       queue took it in the same cycle. 473a87c, which changed only the receiver, placed them across the die
+       and missed the 75 MHz core clock on all four seeds (68.62 to 74.88 MHz) with 11.3 to 12.2 ns of routing
+       on those paths.
+     - serious
+     - The hole, its kind, slot and relocation index and the completion are chosen a cycle ahead and leave
+       ``update_schedule`` from flops (update engine chapter, Hole scheduling). The visibility bound becomes
+       251 cycles.
+     - ``make model`` (``pipeline.m`` with its hole register, ``naive-slot`` must fail), ``make proof`` with
+       ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the routed seeds of the release
+       (``runs/image-routed``)

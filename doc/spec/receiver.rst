@@ -51,13 +51,15 @@ Stage  Work
 2      four partial CRC remainders, each a constant XOR of about 27 slot bits, with the received CRC
        folded into the last, so that a good slot sums to zero
 3      the sum and the type check (a reserved type is bad), and the training-frame flag of the frame
-4      the gap ``n = (q - e) mod 512`` against the expected sequence ``e``
+4      the gap ``n = (q - e) mod 512`` against the expected sequence ``e``, and the flags that ``n`` is 0
+       and that it is above 125
 5      slot rules below, entry written, ``e`` updated
 =====  ====================================================================================================
 
 Because slots are at least two cycles apart, stage 5 updates ``e`` before the next slot computes its gap.
-The unit testbench measures at most 136 ns from the end of a descriptor slot on the latest lane to its
-entry, with lane skews of up to 14 bit times.
+Stage 5 takes both flags from registers and keeps only the low 7 bits of ``n`` for the entry, because a gap
+above 125 loses alignment and writes no entry. The unit testbench measures at most 136 ns from the end of
+a descriptor slot on the latest lane to its entry, with lane skews of up to 14 bit times.
 
 Training
 --------
@@ -310,6 +312,7 @@ picoseconds. Eight random seeds pass at 15.9 bit times of skew, four pass at 250
 jitter, and at 20 bit times of skew, outside the deskew range, the testbench fails.
 
 The fabric part was placed and routed alone (nextpnr ``--out-of-context``, LFE5U-85F, speed 8) with a
-200 MHz target on seeds 1 to 3 and reached 236, 233 and 230 MHz. It takes 3,262 logic cells after packing
-(2,352 LUT4 and 290 carry cells from synthesis) and 3,383 flip-flops. The clock manager reached 296, 287
-and 301 MHz against a 100 MHz target. The I/O cells and the crossings are timed only in the full design.
+200 MHz target on seeds 1 to 3 and reached 234.25, 231.32 and 237.64 MHz (working tree of a28dec0). It
+takes 3,244 logic cells after packing (2,334 LUT4 and 290 carry cells from synthesis) and 3,382 flip-flops.
+The clock manager reached 296, 287 and 301 MHz against a 100 MHz target. The I/O cells and the crossings
+are timed only in the full design.

@@ -128,9 +128,12 @@ lookup issues in the cycle of the choice. Three rules follow from the cycle betw
 
 * A planning hole chosen for the second plan slot in the cycle that the first plan is decided serves the
   first slot when it issues, because the plans move up at the decision.
-* An entry whose completion is chosen keeps its payload in the engine until its issue cycle, so a command is
-  taken from the FIFO only while the plans, the entries and that completion fit in the four places. The
-  payload ring of four therefore never writes the slot that the issuing write hole reads.
+* An entry whose completion is chosen keeps its payload in the engine until its issue cycle, so it still
+  takes its place. The schedule takes a command from the FIFO only while the plans and the entries as they
+  stand leave a place and a plan slot, which counts that entry until its issue. The payload ring of four
+  therefore never writes the slot that the issuing write hole reads. The intake does not wait on the cycle's
+  decision, so a command that arrives as both plan slots are full enters in the cycle after the decision that
+  frees one.
 * No command is taken from the FIFO in the issue cycle of a scrub hole. The scrub hole was chosen while the
   FIFO was empty, and a command written into the FIFO in that cycle would otherwise enter the plan slots
   before the scrubber holds the FIFO for the command that the read may raise (Aging and scrubbing).
@@ -397,6 +400,17 @@ fill address and data registered (now)             109.7, 111.4, 108.1  scrubber
                                                                         fetched comparison (3)
 =================================================  ===================  =======================================
 
+``make ooc`` places and routes the engine alone at 100 MHz on seeds 1, 2 and 3 from the netlist of
+``flow/synth.tcl`` (12,522 LUT4, 1,461 PFUMX, 294 DPR16X4, 8,514 flip-flops and 5 DP16KD). With the hole
+registered, the scrub request taken from the scrubber, report and FIFO as they stand, the scrubber busy until
+its raised command completes, the trie unit's free flag from a flop and the intake from the slots as they
+stand, it reaches 110.39, 107.03 and 106.96 MHz. The steps before, each run on the three seeds, were 103.69,
+97.66 and 103.84 MHz with the request changed, when the schedule's trie hold through the trie decision into
+the trie unit's context limited seed 2, and 98.53, 106.89 and 99.79 MHz with the trie free flag, when the
+planners' outcome through the decision into the intake limited seed 1 and the report's next state limited
+seed 3. The hole register alone gave 106.77, 100.58 and 94.62 MHz, with the scrubber's raised command through
+its next state into the request on seed 3.
+
 The free list's new lowest index now reaches its list one cycle later than before. A decision's free list work
 therefore ends at most 70 cycles after the decision instead of 69, still inside the 71-cycle trie hold, so the
 next trie decision meets idle free lists and registers its first node's word from the final indices, as the
@@ -437,10 +451,15 @@ the others at least 75 (below), about 2.4 million cycles or 32 ms of every secon
 every period that ``AGING_PERIOD`` can hold, and the scrubber never needs more than 42,000 of the 0.5 million
 scrub holes a second that the budgets chapter sets aside.
 
-The request reaches the schedule from a flop. Its terms (the scrubber idle, no report waiting, no hash fill,
-the budget covering a read or ``scrub_select`` high, and for a VLAN, trie or record word an empty FIFO and a
-free trie write path) are formed from their next state, so the held request equals the one that the present
-terms give in every cycle, which the engine asserts in simulation in every test. ``scrub_select`` and
+The request reaches the schedule from a flop. Its terms are the scrubber idle, no report waiting, no hash
+fill, the budget covering a read or ``scrub_select`` high, and for a VLAN, trie or record word an empty FIFO
+and a free trie write path. The hash fill, the budget and the trie write path are taken from their next state.
+The scrubber's state, the report and the FIFO are taken as they stand, with no scrub hole issuing and no
+command written in that cycle, because their next state comes from the schedule's intake and made the request
+the engine's longest path. The request therefore rises a cycle after those terms allow it, and it never stands
+while a present term forbids it, which the engine asserts in simulation in every test. The scrubber stays busy
+from its scrub hole until its raised command completes, so the aging delete's write hole, which raises the
+report, finds it busy and the report is waiting before it is idle again. ``scrub_select`` and
 ``scrub_select_word`` are taken through two registers and ``aging_enable`` through one, so that the test
 input is read by flops only: Verilator does not evaluate the request again when a test forces the input.
 
@@ -537,8 +556,8 @@ prefix delete (management chapter, report frames), with ``report.prefix`` set, t
 ``report.vlan[5:0]`` and the address in ``report.mac[31:0]``.
 
 A scrub hole is taken only while the engine holds no plan and no entry, so no plan or unwritten entry of any
-table is pending at a scrub read, and the scrubber asks for no hole while a raised command or a report is
-waiting. For a MAC scrub read, only CPU commands can be planned between the read and the decision of what it
+table is pending at a scrub read, and the scrubber asks for no hole while a raised command is waiting or
+being served or a report is waiting. For a MAC scrub read, only CPU commands can be planned between the read and the decision of what it
 raised, and each of them is written before the raised command's own planning hole by the MAC serialization.
 For the other tables none can. A report waits in its register until ``report_ready``, and the scrubber reads
 nothing meanwhile, so no report is lost. While ``aging_enable`` is low the scrubber neither reads nor adds to

@@ -289,7 +289,7 @@ write-at-issue           every RAM written at the hole's issue         prefix lo
 split-move               move written in two holes                     binding found in two slots            ``move_in_one_hole``
 tight-bound              bound one hole slot below the model's         write hole later than the bound       ``visibility_worst_case``
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
-naive-slot               chosen hole keeps its plan slot when the      read hole issued for a plan not       ``planning_hole_beside_decision``
+naive-slot               chosen hole keeps its plan slot when the      read hole issued for a plan not       ``proof-slot-selftest``
                          plan ahead is decided                         reading
 naive-trie-write-back    raised command enters behind CPU commands     write-back restores a changed word    ``trie_write_back_after_insert``
 naive-record-write-back  same, records only                            write-back restores a changed word    ``record_write_back_after_insert``
@@ -334,7 +334,12 @@ The models also settled these points:
   3S + 6 cycles with the register. The formula of the Visibility section covers both.
 * A hole chosen a cycle ahead must follow its plan when the plans move up. ``naive-slot`` keeps the slot of the
   choice, and a planning hole chosen for the second plan in the cycle that the first is decided then issues
-  for a slot that holds another plan or none.
+  for a slot that holds another plan or none. Its counterexample is checked on the RTL by the visibility
+  proof, which asserts that every planning hole issues for a plan in its first reading cycle and every
+  relocation hole for the oldest plan with the matching relocation count. ``proof-slot-selftest`` keeps the
+  slot of the choice in a copy of ``update_schedule`` and must fail that assertion. No directed case of
+  ``tests/cases/update_protocol`` produces the interleaving, which needs a planning hole chosen in the exact
+  cycle of a decision.
 * A per-table serialized engine is correct without forwarding (``messages-serialized``) only with the scrub
   read serialized as well.
 * A trie or record write-back decided from its scrub read is correct only as the first update after that read.

@@ -39,17 +39,18 @@ proof-scrub-selftest:
 	  || { echo "FAIL proof-scrub-selftest: a scrub hole beside a plan was not caught"; exit 1; }
 	@echo "proof-scrub-selftest: a scrub hole taken beside a plan or an entry is caught"
 
-# a registered planning hole that keeps the slot of its choice when the plan ahead is decided must fail the proof
+# a registered planning hole that keeps the slot of its choice when the plan ahead is decided must break an
+# assertion within 90 cycles
 proof-slot-selftest:
 	@mkdir -p $(PROOF_BUILD)/slot
-	@rm -rf $(PROOF_BUILD)/slot/visibility_prove
+	@rm -rf $(PROOF_BUILD)/slot/visibility_slot
 	@sed 's/hole_slot <= chose_slot \&\& !decide;/hole_slot <= chose_slot;/' \
 	  rtl/update/update_schedule.sv > $(PROOF_BUILD)/slot/update_schedule.sv
 	@cmp -s rtl/update/update_schedule.sv $(PROOF_BUILD)/slot/update_schedule.sv \
 	  && { echo "FAIL proof-slot-selftest: the registered slot was not found"; exit 1; } || true
 	@sed 's#^rtl/update/update_schedule.sv#$(abspath $(PROOF_BUILD))/slot/update_schedule.sv#' formal/sby/visibility.sby \
 	  > $(PROOF_BUILD)/slot/visibility.sby
-	timeout 900 sby -f -d $(PROOF_BUILD)/slot/visibility_prove $(PROOF_BUILD)/slot/visibility.sby prove \
+	timeout 900 sby -f -d $(PROOF_BUILD)/slot/visibility_slot $(PROOF_BUILD)/slot/visibility.sby slot \
 	  > $(PROOF_BUILD)/slot/prove.log 2>&1 || true
 	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_BUILD)/slot/prove.log && grep -q 'Assert failed in update_schedule' $(PROOF_BUILD)/slot/prove.log \
 	  || { echo "FAIL proof-slot-selftest: a planning hole issued for a moved slot was not caught"; exit 1; }

@@ -313,6 +313,24 @@ class Checker:
             return bounded(low, self.endpoint.frames[name], 1 << 32, "between")
         if name == "ECC_COUNT":
             return self.ecc_expectation(GROUPS[index])
+        if name == "TABLE_STATE":
+            # the engine counts an update at its decision, so a scrubber delete decided and not yet written is
+            # already out of the counts
+            value = self.model.register_value(name, index) or 0
+            allowed = {value}
+            if any(isinstance(command, AgingDelete) for command in self.scrub_writes):
+                allowed.add(value - 1)
+            if any(isinstance(command, PrefixAgingDelete) for command in self.scrub_writes):
+                allowed.add(value - (1 << 16))
+
+            def judge(seen):
+                if seen is None:
+                    return None, value, 0xFFFFFFFF
+                if seen not in allowed:
+                    return (f"read {seen:08x}, expected {' or '.join(f'{v:08x}' for v in sorted(allowed))}",
+                            seen, 0xFFFFFFFF)
+                return None, seen, 0xFFFFFFFF
+            return judge
         if name == "ECC_ADDRESS":
             group = GROUPS[index]
             allowed = {address | int(bad) << 31 for address, bad in self.model.error_addresses[group]} or {0}

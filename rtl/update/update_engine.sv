@@ -112,7 +112,6 @@ module update_engine
   // command fifo; each command is kept with its class and ordering, found as it is written, so the schedule
   // takes them from the fifo without decoding
   logic            fifo_empty;
-  logic            fifo_empty_next;
   logic            fifo_full;
   update_command_t entered;
   update_command_t fifo_command;
@@ -148,8 +147,7 @@ module update_engine
     .full       (fifo_full),
     .read       (intake && !taking_raised),
     .read_data  ({fifo_class, fifo_ordered, fifo_command}),
-    .empty      (fifo_empty),
-    .empty_next (fifo_empty_next)
+    .empty      (fifo_empty)
   );
 
   // a mac scrubber command enters only when no cpu command waits. The others enter first, and the fifo is held
@@ -1016,7 +1014,8 @@ module update_engine
   typedef enum logic [1:0] {
     SCRUB_IDLE,
     SCRUB_READING,
-    SCRUB_RAISED
+    SCRUB_RAISED,
+    SCRUB_PLANNED
   } scrub_state_t;
 
   scrub_state_t        scrub_state;
@@ -1065,7 +1064,9 @@ module update_engine
       SCRUB_IDLE:    if (scrub_hole) scrub_state_next = SCRUB_READING;
       SCRUB_READING: if (scrub_return)
                        scrub_state_next = scrub_state_t'(scrub_aging || scrub_write_back ? SCRUB_RAISED : SCRUB_IDLE);
-      default:       if (intake && taking_raised) scrub_state_next = SCRUB_IDLE;
+      SCRUB_RAISED:  if (intake && taking_raised) scrub_state_next = SCRUB_PLANNED;
+      default:       if (complete && (oldest.opcode == OP_AGING_DELETE || oldest.opcode == OP_WRITE_BACK))
+                       scrub_state_next = SCRUB_IDLE;
     endcase
   end
 
@@ -1134,9 +1135,14 @@ module update_engine
     logic [1:0] table_next;
     table_next = select_early ? select_word_early[21:20] : scrub_pointer[21:20];
     // a vlan, trie or record read holds the fifo until its raised command has entered, so it waits for an
-    // empty fifo and leaves the cpu commands ahead of the sweep
-    request_next = scrub_state_next == SCRUB_IDLE && !report_valid_next && !hash_filling_next
-                   && (table_next == TABLE_MAC || (fifo_empty_next && (!table_next[1] || trie_path_free_next)))
+    // empty fifo and leaves the cpu commands ahead of the sweep. The scrubber's state and the fifo are taken
+    // as they stand and not through this cycle's intake, which comes from the schedule's choice and made the
+    // request the engine's longest path, so the request rises a cycle after either turns idle or empty. The
+    // scrubber stays busy until its raised command completes, when an aging delete raises its report, so the
+    // report is taken as it stands as well
+    request_next = scrub_state == SCRUB_IDLE && !scrub_hole && !report_valid && !hash_filling_next
+                   && (table_next == TABLE_MAC
+                       || (fifo_empty && !command_valid && (!table_next[1] || trie_path_free_next)))
                    && (select_early || (aging_enable && covered_next));
   end
 
@@ -1148,15 +1154,15 @@ module update_engine
   end
 
 `ifndef SYNTHESIS
-  // the request from the flop is the one its present terms give
+  // the request from the flop never stands while its present terms are false
   always_ff @(posedge clock or posedge reset)
     if (!reset) begin
       logic ready_now;
       ready_now = scrub_target[21:20] == TABLE_MAC || (fifo_empty && (!scrub_target[21] || trie_path_free));
-      if (scrub_request != (scrub_state == SCRUB_IDLE && !report_valid && !hash_filling && ready_now
-                            && (select_held || (enable_held && scrub_covered))))
-        $error("update_engine: the held scrub request differs from its terms: %b from %b %b %b %b %b %b",
-               scrub_request, scrub_state == SCRUB_IDLE, report_valid, hash_filling, ready_now, select_held,
+      if (scrub_request && !(scrub_state == SCRUB_IDLE && !report_valid && !hash_filling && ready_now
+                             && (select_held || (enable_held && scrub_covered))))
+        $error("update_engine: the held scrub request stands against its terms: %b %b %b %b %b %b",
+               scrub_state == SCRUB_IDLE, report_valid, hash_filling, ready_now, select_held,
                enable_held && scrub_covered);
     end
 `endif
@@ -1165,7 +1171,7 @@ module update_engine
                         && scrub_timer == 7'(scrub_word_address[21:20] == TABLE_MAC ? RETURN_COUNT + 1 : RETURN_SCRUB);
   assign scrub_busy = scrub_state != SCRUB_IDLE;
   assign raised_valid = scrub_state == SCRUB_RAISED;
-  assign intake_held = scrub_busy && raised_first;
+  assign intake_held = (scrub_state == SCRUB_READING || scrub_state == SCRUB_RAISED) && raised_first;
 
   // the prefix of every prefix id, written when an insert takes the id and read for the aging delete
   logic [37:0] prefix_key [1 << NODE_BITS];

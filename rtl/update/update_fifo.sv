@@ -9,8 +9,7 @@ module update_fifo #(
   output logic             full,
   input  logic             read,
   output logic [WIDTH-1:0] read_data,
-  output logic             empty,
-  output logic             empty_next
+  output logic             empty
 );
 
   logic [WIDTH-1:0]    memory [1 << DEPTH_LOG2];
@@ -19,6 +18,7 @@ module update_fifo #(
 
   logic [DEPTH_LOG2:0] write_next;
   logic [DEPTH_LOG2:0] read_next;
+  logic                empty_next;
 
   assign write_next = write && !full ? write_pointer + 1'b1 : write_pointer;
   assign read_next = read && !empty ? read_pointer + 1'b1 : read_pointer;

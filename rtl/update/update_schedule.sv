@@ -142,6 +142,10 @@ module update_schedule
   // cycles until the next trie decision may be taken
   logic [6:0] trie_hold, trie_hold_next;
 
+  // the trie unit is free when the hold has run out and no trie entry is unwritten, kept in a flop because the
+  // compare in front of a trie decision sat at the start of the engine's longest path
+  logic trie_free, trie_free_next;
+
   assign head_class = plan[0].kind;
   assign head_relocated = plan[0].relocated;
 
@@ -150,7 +154,6 @@ module update_schedule
     logic [2:0] entries_held;
     logic hole_free;
     logic waiting_plan;
-    logic trie_free;
     plan_t updated;
     entry_t added;
 
@@ -243,7 +246,6 @@ module update_schedule
     entries_held = '0;
     for (int e = 0; e < ENTRIES; e++)
       if (entry_next[e].valid) entries_held = entries_held + 3'd1;
-    trie_free = trie_hold == '0 && !trie_unwritten_held;
     if (plan[0].valid && plan[0].phase == PHASE_READY && (plan[0].kind != CLASS_TRIE || trie_free)) begin
       if (plan[0].kind == CLASS_MAC && head_relocate && !plan[0].relocated) begin
         plan_next[0].phase = PHASE_WAIT_RELOCATION;
@@ -265,16 +267,21 @@ module update_schedule
       end
     end
 
-    // intake behind the plans left. An entry whose completion is chosen keeps its payload in the engine until
-    // its issue, so it still counts, and no command enters in the issue cycle of a scrub hole, whose choice
-    // found the fifo empty
+    // intake from the slots as they stand, so it does not wait on this cycle's decision: the plans and the
+    // entries fill at most the four places with a chosen completion counted until its issue, because its
+    // payload stays in the engine until then, and no command enters in the issue cycle of a scrub hole, whose
+    // choice found the fifo empty. A command that arrives as the plans are full enters a cycle after the
+    // decision that frees a slot
     plans_held = '0;
+    entries_held = '0;
     for (int p = 0; p < PLANS; p++)
-      if (plan_next[p].valid) plans_held = plans_held + 3'd1;
-    if (waiting && plans_held < 3'(PLANS) && plans_held + entries_held + 3'(chose_complete) < 3'(ENTRIES)
+      if (plan[p].valid) plans_held = plans_held + 3'd1;
+    for (int e = 0; e < ENTRIES; e++)
+      if (entry[e].valid) entries_held = entries_held + 3'd1;
+    if (waiting && plans_held < 3'(PLANS) && plans_held + entries_held < 3'(ENTRIES)
         && !(hole && hole_kind == HOLE_SCRUB)) begin
       intake = 1'b1;
-      intake_slot = plans_held[0];
+      intake_slot = plans_held[0] && !decide;
       updated = '0;
       updated.valid = 1'b1;
       updated.kind = waiting_class;
@@ -283,7 +290,7 @@ module update_schedule
         updated.phase = PHASE_WAIT_PLAN;
       updated.ordered = waiting_class == CLASS_TRIE && waiting_ordered;
       updated.watched = watch_start;
-      plan_next[plans_held[0]] = updated;
+      plan_next[intake_slot] = updated;
     end
   end
 
@@ -316,16 +323,28 @@ module update_schedule
       spacing <= 4'(HOLE_SPACING - 1);
       trie_hold <= '0;
       trie_unwritten_held <= 1'b0;
+      trie_free <= 1'b1;
     end else begin
       plan <= plan_next;
       entry <= entry_next;
       spacing <= spacing_next;
       trie_hold <= trie_hold_next;
+      trie_free <= trie_free_next;
       if (decide && plan[0].kind == CLASS_TRIE && head_writes)
         trie_unwritten_held <= 1'b1;
       else if (chose_complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
         trie_unwritten_held <= 1'b0;
     end
+  end
+
+  always_comb begin
+    logic unwritten_next;
+    unwritten_next = trie_unwritten_held;
+    if (decide && plan[0].kind == CLASS_TRIE && head_writes)
+      unwritten_next = 1'b1;
+    else if (chose_complete && entry[0].writes && entry[0].kind == CLASS_TRIE)
+      unwritten_next = 1'b0;
+    trie_free_next = trie_hold_next == '0 && !unwritten_next;
   end
 
   always_comb begin
@@ -533,6 +552,7 @@ module update_schedule
 
       // one trie entry at most is unwritten, and the flag tells whether it is there
       assert (trie_unwritten_held == trie_unwritten(entry));
+      assert (trie_free == (trie_hold == '0 && !trie_unwritten_held));
       for (int e = 0; e < ENTRIES; e++)
         for (int f = 0; f < ENTRIES; f++)
           if (e != f && entry[e].valid && entry[e].writes && entry[e].kind == CLASS_TRIE && entry[f].valid && entry[f].writes)

@@ -51,3 +51,39 @@ The sizes are the smallest at which requests collide, and what the models leave 
 updates chapter (Models). Deadlock freedom rests on the visibility check and rumur's stuck detection, not
 on rumur's liveness check, which made runs about five times slower. Rumur has no option to undefine idle
 fields, so the models undefine them themselves and treat a read of an undefined field as an error.
+
+Hole register
+-------------
+
+The hole was chosen and issued in one cycle, and on the routed image of 473a87c the lanes' ``accept`` and the
+lookup core's register queue took it across the die (DR-25). ``pipeline.m`` was given the register before
+the RTL: with ``HOLE_DELAY`` at 1 a hole chosen in one cycle enters the lane in the next, a lookup can issue in
+the cycle of the choice, and the plan slot or entry of the chosen hole is renumbered when the plans or entries
+move up. The runs below were made on this machine with rumur 2025.02.02 and 4 threads per configuration, at
+7557a2c for the register and with ``HOLE_DELAY=0`` set for the runs without it:
+
+========================  ===========================  ===========================
+Configuration             hole issued at its choice    hole from a register
+========================  ===========================  ===========================
+pipeline-mac              7,817,109 states, pass       10,569,333 states, pass
+pipeline-mac-shared-pair  4,840,329 states, pass       6,496,583 states, pass
+pipeline-prefix           1,686,336 states, pass       2,214,807 states, pass
+bound 3S + 2              fails (4,581,327 states)     fails at 3S + 5 (6,037,618 states)
+bound 3S + 3              passes                       fails
+bound 3S + 6              passes                       passes (6,496,583 states)
+naive-slot                not applicable               fails (1,456,485 states)
+========================  ===========================  ===========================
+
+``naive-slot`` keeps the slot of the choice and fails with ``read hole issued for a plan not reading``: a
+planning hole chosen for the second plan in the cycle that the first is decided issues for the slot that the
+first plan has left. The first run of this variant, with prefix updates, timed out at 300 s without a trace;
+with MAC updates only and one hash pair it failed in 21 s. The bound grows by one cycle for each of the three
+holes that a MAC insert takes in sequence.
+
+On the RTL, the k-induction proof of ``update_schedule`` proves 250 cycles from the FIFO to the choice of
+the write hole, so 251 to its issue, against 246 to the issue before. The proof also passes with 249 and
+fails with 248, 247, 246 and 244, so the invariant's sum is one cycle above what the induction needs and the
+bound is kept at the sum of the update engine chapter. Its new assertions (a planning hole issues for a plan
+in its first reading cycle, a relocation hole for the oldest plan with the matching count) fail within 90
+cycles of bounded model checking on a copy that keeps the slot of the choice (``proof-slot-selftest``). The
+update engine's testbench measured 179 cycles at worst in the back-to-back replay, against 177 before.
