@@ -386,9 +386,11 @@ module descriptor_link_tb;
     core_power_reset = 1'b1;
     #(100.0);
     core_power_reset = 1'b0;
-    check(!$isunknown({clock_present, receive_reset, entry_valid, entry.kind, aligned, accepting, resume_sequence,
+    // the entry's kind has no reset and is data until entry_valid rises
+    check(!$isunknown({clock_present, receive_reset, entry_valid, aligned, accepting, resume_sequence,
                        peer_aligned, crc_error_count, gap_count, retrain_count}),
           "unknown control output after the power-up reset");
+    check(!entry_valid || !$isunknown(entry.kind), "unknown entry kind with entry_valid after the power-up reset");
     port_open = 1'b1;
     start_link();
 
