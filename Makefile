@@ -262,8 +262,7 @@ faults-selftest: | $(BUILD)
 
 include flow/ci.mk
 include flow/ooc.mk
-
-full: lint unit proof sim sim-icarus sim-long sim-storm-full netlist-smoke pnr-seeds ooc flash model
+include flow/full.mk
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \

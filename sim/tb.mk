@@ -287,13 +287,13 @@ $(COVERAGE_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	verilator $(VERILATOR_FLAGS) $(TB_DEFINES) --coverage-line --Mdir $(COVERAGE_DIR)/verilator -o ermine_tb $(SIM_SOURCES) \
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
 
-sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt
+sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(COVERAGE_DIR)/runs $(COVERAGE_DIR)/annotated
 	mkdir -p $(COVERAGE_DIR)/runs
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  '$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
 	  $(call storm_args,$(STORM_INPUT),$(COVERAGE_DIR)/runs/storm) +storm_limit_ns=$(STORM_LIMIT_NS) \
-	  > $(COVERAGE_DIR)/runs/{}.log 2>&1 || true'
+	  $(load_args) $(churn_args) $(call EVENTS_ARG,coverage/runs) > $(COVERAGE_DIR)/runs/{}.log 2>&1 || true'
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat
 	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/merged.dat
 	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat

@@ -51,13 +51,15 @@ Stage  Work
 2      four partial CRC remainders, each a constant XOR of about 27 slot bits, with the received CRC
        folded into the last, so that a good slot sums to zero
 3      the sum and the type check (a reserved type is bad), and the training-frame flag of the frame
-4      the gap ``n = (q - e) mod 512`` against the expected sequence ``e``
+4      the gap ``n = (q - e) mod 512`` against the expected sequence ``e``, and the flags that ``n`` is 0
+       and that it is above 125
 5      slot rules below, entry written, ``e`` updated
 =====  ====================================================================================================
 
 Because slots are at least two cycles apart, stage 5 updates ``e`` before the next slot computes its gap.
-The unit testbench measures at most 136 ns from the end of a descriptor slot on the latest lane to its
-entry, with lane skews of up to 14 bit times.
+Stage 5 takes both flags from registers and keeps only the low 7 bits of ``n`` for the entry, because a gap
+above 125 loses alignment and writes no entry. The unit testbench measures at most 136 ns from the end of
+a descriptor slot on the latest lane to its entry, with lane skews of up to 14 bit times.
 
 Training
 --------
@@ -294,22 +296,25 @@ Verification
 ------------
 
 The unit testbench (``sim/unit/descriptor``, ``make -f sim/unit/descriptor/descriptor.mk unit-descriptor``)
-drives the pins from a behavioural serializer at 600 Mb/s with a bit time 100 ppm long, random lane skews of
-up to 14 bit times either way from lane 0, 60 ps of jitter on every data edge, and the primitive models of
-``sim/models``. Its switch chip model sends the training pattern until it has seen ``aligned`` for 16
+drives the pins from a behavioural serializer at 600 Mb/s with a bit time 100 ppm long, random lane skews
+of up to 14 bit times either way from lane 0, 60 ps of jitter on every data edge, and the primitive models
+of ``sim/models``. Its switch chip model sends the training pattern until it has seen ``aligned`` for 16
 frames, then superframes of sync, descriptor and idle slots. The testbench checks every entry against what
 was sent: order and gap coverage from ``resume_sequence``, the fields of every descriptor, and that every
 descriptor sent with a good CRC got an entry. It covers power-up training, a bad descriptor, a bad idle
 slot, a gap of 3, a full crossing FIFO, a closed and reopened port, a forwarded clock stopped for 3 us, a
 CRC burst, a change of the switch chip's receiver state, a gap of 200, two missing sync slots, a reset
 request, and a reset request with the port opened only after training, and it fails if any retrain takes
-more than 40 us or an entry more than 200 ns. It passes in Verilator and in Icarus
-(``unit-descriptor-icarus``), where it also checks that no control output is unknown after the power-up
-reset. The skew limit is set with ``+skew`` in thousandths of a bit time and the jitter with ``+jitter`` in
+more than 40 us or an entry more than 200 ns. It passes in Verilator. In Icarus
+(``unit-descriptor-icarus``) it also checks that no control output is unknown after the power-up reset, and
+that check fails (a28dec0, with and without the registered gap flags): ``entry.kind`` is unknown until the
+first entry, because ``entry_kind`` has no reset, and the check reads it while ``entry_valid`` is low. The
+skew limit is set with ``+skew`` in thousandths of a bit time and the jitter with ``+jitter`` in
 picoseconds. Eight random seeds pass at 15.9 bit times of skew, four pass at 250 ps and four at 500 ps of
 jitter, and at 20 bit times of skew, outside the deskew range, the testbench fails.
 
 The fabric part was placed and routed alone (nextpnr ``--out-of-context``, LFE5U-85F, speed 8) with a
-200 MHz target on seeds 1 to 3 and reached 236, 233 and 230 MHz. It takes 3,262 logic cells after packing
-(2,352 LUT4 and 290 carry cells from synthesis) and 3,383 flip-flops. The clock manager reached 296, 287
-and 301 MHz against a 100 MHz target. The I/O cells and the crossings are timed only in the full design.
+200 MHz target on seeds 1 to 3 and reached 234.25, 231.32 and 237.64 MHz (working tree of a28dec0). It
+takes 3,244 logic cells after packing (2,334 LUT4 and 290 carry cells from synthesis) and 3,382 flip-flops.
+The clock manager reached 296, 287 and 301 MHz against a 100 MHz target. The I/O cells and the crossings
+are timed only in the full design.

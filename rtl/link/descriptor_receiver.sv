@@ -521,8 +521,9 @@ module descriptor_receiver #(
 
   // gap against the expected sequence
   logic [8:0] expected;
-  logic [8:0] gap;
+  logic [6:0] gap;
   logic [8:0] next_sequence;
+  logic       gap_nonzero;
   logic       gap_large;
 
   assign next_sequence = checked_bits[16:8] - expected;
@@ -549,7 +550,8 @@ module descriptor_receiver #(
     decide_descriptor <= checked_bits[114:17];
     decide_good <= checked_good && !checked_training;
     decide_bad <= !checked_good && !checked_training;
-    gap <= next_sequence;
+    gap <= next_sequence[6:0];
+    gap_nonzero <= checked_bits[16:8] != expected;
     gap_large <= next_sequence[8] || next_sequence[7] || next_sequence[6:1] == 6'b111111;
   end
 
@@ -653,7 +655,7 @@ module descriptor_receiver #(
               end
             end else if (gap_large) begin
               lost <= 1'b1;
-            end else if ((is_descriptor || gap != '0) && output_free) begin
+            end else if ((is_descriptor || gap_nonzero) && output_free) begin
               entry_valid <= 1'b1;
               if (is_descriptor) entry_kind <= ermine_pkg::ENTRY_DESCRIPTOR;
               else entry_kind <= ermine_pkg::ENTRY_GAP;
@@ -681,7 +683,7 @@ module descriptor_receiver #(
   always_ff @(posedge clock) begin
     if (!entry_valid) begin
       entry_sequence <= decide_sequence;
-      entry_gap <= accepting ? gap[6:0] : 7'd0;
+      entry_gap <= accepting ? gap : 7'd0;
       entry_descriptor <= decide_descriptor;
     end
   end
@@ -692,7 +694,7 @@ module descriptor_receiver #(
   logic gap_seen;
 
   assign gap_seen = aligned && !lost && decide_valid && synced && accepting && decide_good
-                    && !gap_large && gap != '0 && output_free;
+                    && !gap_large && gap_nonzero && output_free;
 
   always_ff @(posedge clock or posedge counter_reset) begin
     if (counter_reset) begin
