@@ -165,7 +165,7 @@ pnr: synth
 
 # the committed seed and three others, side by side
 pnr-seeds: synth
-	$(MAKE) --no-print-directory -k -j3 $(addprefix pnr-seed-,$(SEEDS)) || true
+	$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(SEEDS)) || true
 	python3 scripts/run_record.py --compare $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) \
 	  --output $(BUILD)/pnr/seeds.rst
 

@@ -2,7 +2,7 @@
 FULL_STAGES := synth sim-inputs pnr-seeds sim-storm-full sim-long netlist-smoke netlist-smoke-selftest \
   sim-coverage-check sim sim-selftest flash pack unit-sizes proof model unit update-protocol sim-icarus ooc lint
 FULL_DIR = $(BUILD)/full
-FULL_JOBS := 3
+FULL_JOBS := 6
 FULL_TIMEOUT := 21600
 
 # line coverage of the top-level testbench over the RTL that the top instantiates

@@ -305,10 +305,9 @@ descriptor sent with a good CRC got an entry. It covers power-up training, a bad
 slot, a gap of 3, a full crossing FIFO, a closed and reopened port, a forwarded clock stopped for 3 us, a
 CRC burst, a change of the switch chip's receiver state, a gap of 200, two missing sync slots, a reset
 request, and a reset request with the port opened only after training, and it fails if any retrain takes
-more than 40 us or an entry more than 200 ns. It passes in Verilator. In Icarus
-(``unit-descriptor-icarus``) it also checks that no control output is unknown after the power-up reset, and
-that check fails (a28dec0, with and without the registered gap flags): ``entry.kind`` is unknown until the
-first entry, because ``entry_kind`` has no reset, and the check reads it while ``entry_valid`` is low. The
+more than 40 us or an entry more than 200 ns. It passes in Verilator and in Icarus
+(``unit-descriptor-icarus``), where it also checks that no control output is unknown after the power-up
+reset. The entry's kind has no reset and is checked only while ``entry_valid`` is high. The
 skew limit is set with ``+skew`` in thousandths of a bit time and the jitter with ``+jitter`` in
 picoseconds. Eight random seeds pass at 15.9 bit times of skew, four pass at 250 ps and four at 500 ps of
 jitter, and at 20 bit times of skew, outside the deskew range, the testbench fails.
