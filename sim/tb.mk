@@ -21,7 +21,8 @@ TB_DEFINES := -Isim/tb
 SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
   loaded_recovery_a loaded_recovery_b churn_recovery_a churn_recovery_b registers hash_rows hash_fill_lookups mdio \
-  answers inject hit_counts prefix_hit_counts reset_request scrub_tables prefix_aging
+  answers inject hit_counts prefix_hit_counts reset_request scrub_tables prefix_aging refusal_queue report_reset \
+  reset_replay prefix_aging_cancel
 SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -48,16 +49,25 @@ model_check_command = if [ -e $(1).events ]; then PYTHONPATH=model python3 -m er
 
 # the link loss storms are replayed by the storm check with the bounds, less the lookups of the side that is down
 churn_check_command = if [ -e $(1).events ]; then $(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) \
-  --outage-side $(2) > $(1).model 2>&1 && echo 0 > $(1).model_status || echo $$? > $(1).model_status; fi
+  --outage-side $(2) --renewed $(CHURN_INPUT)-$(2)/renewed.txt > $(1).model 2>&1 && echo 0 > $(1).model_status \
+  || echo $$? > $(1).model_status; fi
+
+# The model has no rule for a refusal lost to a full refusal queue, so the replay of refusal_queue must miss
+# exactly the answers that the testbench lists as lost, and nothing else.
+REFUSAL_CHECK := python3 sim/tb/lost_refusals.py
+refusal_check_command = if [ -e $(1).events ]; then PYTHONPATH=model python3 -m ermine_model.check $(1).events \
+  > $(1).replay 2>&1; code=$$?; cat $(1).replay > $(1).model; $(REFUSAL_CHECK) $(1).replay $$code $(1).log \
+  >> $(1).model 2>&1 && echo 0 > $(1).model_status || echo $$? > $(1).model_status; fi
 test_check_command = case $(notdir $(1)) in churn_recovery_a) $(call churn_check_command,$(1),a);; \
-  churn_recovery_b) $(call churn_check_command,$(1),b);; *) $(call model_check_command,$(1));; esac
+  churn_recovery_b) $(call churn_check_command,$(1),b);; refusal_queue) $(call refusal_check_command,$(1));; \
+  *) $(call model_check_command,$(1));; esac
 
 define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) $(EVENTS_ARG) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
-	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm); \
+	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm,$(STORM_INPUT)); \
 	  else $(call test_check_command,$(SIM_DIR)/$(1)/{}); fi'
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
@@ -92,14 +102,15 @@ $(STORM_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 storm_args = +storm_commands=$(1)/commands.txt +storm_pool=$(1)/pool.txt +storm_log=$(2).events \
   +storm_timing=$(2).timing
 
-# the run's log must replay without a mismatch, every bound must hold, and each planted fault must be caught
-storm_check_command = $(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) --selftest $(1)-selftest \
-  > $(1).check 2>&1 && echo 0 > $(1).status || echo $$? > $(1).status
+# The run's log must replay without a mismatch, every bound must hold, an aging delete of a key that the
+# stimulus renews must be cancelled, and each planted fault must be caught. Arguments: log name, input folder.
+storm_check_command = $(STORM_CHECK) $(1).events $(1).timing --bound $(STORM_BOUND) --renewed $(2)/renewed.txt \
+  --selftest $(1)-selftest > $(1).check 2>&1 && echo 0 > $(1).status || echo $$? > $(1).status
 
 define storm_result
 	@test -n "$(STORM_BOUND)" || { echo "FAIL storm: no VISIBILITY_BOUND in rtl/update/update_schedule.sv"; exit 1; }
 	@test -s $(1).status || { echo "FAIL storm check did not run"; exit 1; }
-	@grep -E '^(lane|phase|[0-9]+ (mismatches|commands)|storm (check|self-test))' $(1).check || true
+	@grep -E '^(lane|phase|aging deletes of|[0-9]+ (mismatches|commands)|storm (check|self-test))' $(1).check || true
 	@test "$$(cat $(1).status)" = 0 || { cat $(1).check; echo "FAIL storm check, see $(1).check"; exit 1; }
 endef
 
@@ -152,7 +163,7 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 	printf '%s\n' $(STORM_FULL_RUNS) | xargs -P 4 -I{} sh -c \
 	  '$(VERILATOR_BINARY) +test=storm +limit_ns=$(SIM_LIMIT_NS) +storm_limit_ns=$(STORM_FULL_LIMIT_NS) \
 	  $(call storm_args,$(SIM_DIR)/storm/full-{},$(SIM_DIR)/storm-full/{}) > $(SIM_DIR)/storm-full/{}.log 2>&1 || true; \
-	  $(call storm_check_command,$(SIM_DIR)/storm-full/{})'
+	  $(call storm_check_command,$(SIM_DIR)/storm-full/{},$(SIM_DIR)/storm/full-{})'
 	@for run in $(STORM_FULL_RUNS); do grep -E '^(PASS|FAIL) |walltime|storm:' $(SIM_DIR)/storm-full/$$run.log || true; \
 	  grep -qx '1 passed, 0 failed' $(SIM_DIR)/storm-full/$$run.log || { echo "FAIL storm-full $$run"; exit 1; }; done
 	$(call storm_result,$(SIM_DIR)/storm-full/hosts-2)
@@ -161,24 +172,31 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 	$(call storm_result,$(SIM_DIR)/storm-full/chain-3)
 
 # Each check of the testbench must fail once on a bad input: a wrong expectation planted in one test, a
-# corrupted line in a test's model log, or a limit that the run cannot meet. Every run below must fail.
+# corrupted line in a test's model log, a limit that the run cannot meet, or a stimulus that cannot bring about
+# what the test requires (frames spaced so that none is refused, lookups that hit too late to cancel an aging
+# delete). Every run below must fail.
 # The link loss storms plant a scrubber that keeps reading while a side is down, and in one run a wrong
 # expected result of a lookup of the final tables with one bad slot more than was caused, which only the
 # model's replay of CRC_ERRORS can see. The longest runs go first.
 SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count registers:register_value \
   mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes \
   registers:fcs clock_drop:retrain_limit inject:error_tag \
-  scrub_tables:write_back prefix_aging:aging_off prefix_aging:aging_report prefix_aging:aging_pause
+  scrub_tables:write_back prefix_aging:aging_off prefix_aging:aging_report prefix_aging:aging_pause \
+  answers:room_free refusal_queue:refusal_spaced report_reset:report_restart report_reset:report_skip \
+  reset_replay:replay_limit prefix_aging_cancel:aging_hit_late
 SELFTEST_MODEL_RUNS := churn_recovery_b:binding,crc_count
 SELFTEST_DIR := $(SIM_DIR)/selftest
 
 # plants in a test's log rather than its own checks: the test passes and the model's replay must mismatch
 REPLAY_SELFTEST_RUNS := hash_fill_lookups:fill_late hash_fill_lookups:fill_ignored
 
+# a lost refusal left off the testbench's list: the test passes and the judgement of its replay must fail
+REFUSAL_SELFTEST_RUNS := refusal_queue:refusal_list
+
 sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
-	printf '%s\n' $(SELFTEST_RUNS) $(REPLAY_SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
+	printf '%s\n' $(SELFTEST_RUNS) $(REPLAY_SELFTEST_RUNS) $(REFUSAL_SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
 	  plant=$${0##*:}; $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
 	  $(churn_args) +events=$(SELFTEST_DIR)/$$test-$$plant.events +timing=$(SELFTEST_DIR)/$$test-$$plant.timing \
 	  > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
@@ -198,6 +216,14 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	  if grep -qx '1 passed, 0 failed' $(SELFTEST_DIR)/$$name.log && [ $$result = 1 ]; then \
 	    echo "testbench self-test model replay $$run: caught"; \
 	  else echo "testbench self-test model replay $$run: MISSED (replay exit $$result)"; status=1; fi; done; \
+	for run in $(REFUSAL_SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
+	  PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/$$name.events > $(SELFTEST_DIR)/$$name.replay 2>&1 \
+	    && code=0 || code=$$?; \
+	  $(REFUSAL_CHECK) $(SELFTEST_DIR)/$$name.replay $$code $(SELFTEST_DIR)/$$name.log > $(SELFTEST_DIR)/$$name.model 2>&1 \
+	    && result=0 || result=$$?; \
+	  if grep -qx '1 passed, 0 failed' $(SELFTEST_DIR)/$$name.log && [ $$result = 1 ]; then \
+	    echo "testbench self-test replay judgement $$run: caught"; \
+	  else echo "testbench self-test replay judgement $$run: MISSED (judgement exit $$result)"; status=1; fi; done; \
 	sed -E '0,/^status 0 0 0 [0-9a-f]{8}$$/s//status 0 0 0 5a5a5a5a/' $(SELFTEST_DIR)/registers-register_value.events \
 	  > $(SELFTEST_DIR)/planted.events; \
 	if PYTHONPATH=model python3 -m ermine_model.check $(SELFTEST_DIR)/planted.events > $(SELFTEST_DIR)/planted.model 2>&1; \

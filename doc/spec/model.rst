@@ -185,6 +185,13 @@ be reported: a result tag, a status code, the MAC error count, a data byte of an
 good again), the data of an exactly predicted register read, a count of a MAC scrub read, an aging decision
 and a report number. A log that lacks any of those line kinds cannot be checked and fails.
 
+``--renewed`` names the ``renewed.txt`` that the generator writes beside the commands, which lists the idle
+keys that the stimulus renews behind the period write (below). When it lists any, at least one MAC aging
+delete of those keys must be logged as cancelled, and the self-test also requires a copy of the log in which
+those decisions read as written to fail this check. A named file that is missing or unreadable fails the
+run, and so does an empty one under ``--selftest``. Every storm and link loss storm of ``sim/tb.mk`` passes
+the option.
+
 ``tests/cases/storm/generate_storm.py`` writes the storm's frames and lookup pool. Frames of kind 6 hold
 register reads and are sent at a quiet point. The load swaps two hash rows while the table is empty and
 reads them back, then sends a refused hash row write, refused commands and registers, hit count reads and
@@ -197,7 +204,7 @@ insert set, and no lookup or later command touches them, so each ages at its fir
 more, the load runs with ``AGING_PERIOD`` at 65,535, which leaves the scrubber a budget of two reads before the
 churn. The second churn frame writes the storm's period and then inserts the idle keys of slots 0 to 3. The
 scrubber reads the slot at its pointer in the cycle after the write, and the aging delete that this read raises
-enters behind the inserts and is cancelled.
+enters behind the inserts and is cancelled. These four keys are the ones that ``renewed.txt`` lists.
 
 =========================  ==========================================================================
 Option                     Use
@@ -275,3 +282,58 @@ the rule would resolve them (``fill_ignored``). The test must pass its own check
 must report a mismatch each time. In ``make sim`` and ``sim-selftest`` on the commit that added the test, the
 clean replay had 0 mismatches in 1,840 results, 191 of them lookups of a key whose mixed bucket differs from
 both its old and its new one, and the planted replays gave 32 and 226 mismatches.
+
+Endpoint and aging tests
+------------------------
+
+The test ``answers`` sends five frames of 64 prefix inserts back to back. The command memory holds two full
+batches, so a later frame finds no room while the engine still serves the first, and the test fails unless
+at least one frame is answered with outcome 3. ``FRAMES_ROOM`` must then equal the number of such answers.
+
+The test ``refusal_queue`` sends 240 one-command requests, each out of order with a sequence of its own, with
+4 idle bytes after each frame in place of 12. A request then takes 76 byte times on the receive pins, and a
+refusal takes 85 in the transmit half, so the refusal queue fills and later refusals find it full now and
+then. The testbench requires at least one refusal without an answer, at least 16 answered, each answer with
+outcome 2 and the expected sequence, ``FRAMES_ORDER`` up by exactly 240, and the next request accepted and
+answered. It prints each request whose refusal was lost. The model has no rule for a full refusal queue and
+reports each lost refusal as a missing answer, so ``sim/tb/lost_refusals.py`` passes the replay only when
+those missing answers are exactly the requests that the testbench printed and the replay finds nothing else.
+
+The test ``report_reset`` ages /32 routes, which no random lookup hits, by two steered scrub reads of their
+records. The first report (number 0) is compared by the model. The model's log then ends, because the model
+follows neither a report that leaves after a core reset with the number and addresses of before it, nor a
+frame that a transmit reset cuts without TX_ER, and the rest is judged by the testbench. A domain is reset
+once the next report frame has its kind byte on the transmit pins. A report of one delete is written into the
+answer queue in a few core cycles, long before that byte leaves, so the frame is written whole when the core
+reset comes, which the test requires. The frame must then reach the CPU whole with a good FCS and number 1,
+the tables must be empty, ``AGING_PERIOD`` must read its reset value, ``FRAMES_ACCEPTED`` must be kept, and the
+next report, after a new request, must carry number 0. An RGMII transmit reset then cuts the next report on
+the wire. The cut report must not reach the CPU, and the next report must carry the number after the
+discarded one, so the CPU sees exactly one gap.
+
+The test ``reset_replay`` resets the core and sends a request whose first byte is on the receive pins in the
+first receive cycle after the reset ends. It holds an ``ERROR_INJECT`` write with bit 31 clear, which needs no
+hole, and reads of ``ERROR_INJECT`` and ``SCRATCH``. The replay of the hash tables (``hash_filling``) must end
+within 962 cycles of the reset, the write must leave the FIFO no earlier than the replay's end and no more
+than 961 cycles after it was offered, and each result must be the expected one. The CPU's answer deadline is
+extended by 961 cycles for this request.
+
+The test ``prefix_aging_cancel`` inserts 10.1.0.0/16 with prefix aging on and clears its counts with a
+steered read of its record. Both sides then look up a key outside it in every slot, and in the cycle of the
+scrub hole of a second steered read the testbench switches both pools to a key inside it. That read finds the
+counts clear and raises the aging delete, and the first lookup of the prefix must be issued after the hole and
+before the delete's planning hole, which then finds a counter set and cancels the delete. No report may
+follow, the prefix must stay held, and the next scrub hole must log one cancelled prefix aging delete, which
+the model compares with its counts. A later read that finds no hit ages the prefix as usual.
+
+``make sim-selftest`` plants, for these tests: two frames in place of five (``room_free``), the usual 12-byte
+gap (``refusal_spaced``), report numbers expected as if a core reset kept the numbering (``report_restart``)
+or a transmit reset numbered no discarded frame (``report_skip``), a replay limit of 100 cycles
+(``replay_limit``) and lookups of the prefix 5 us after the hole (``aging_hit_late``). Each run must fail.
+With one lost refusal left off the testbench's list (``refusal_list``) the test passes and the judgement of
+its replay must fail.
+
+In ``make sim`` on the working tree of a28dec0, 9 of the 240 refusals were lost, about one in ten once the
+queue was full. After the core reset of ``reset_replay`` the replay ended in cycle 961, and the write, offered
+in cycle 54, left the FIFO in cycle 961 and had its status in cycle 964. In ``prefix_aging_cancel`` the first
+lookup of the prefix was issued 333 ns after the scrub hole and 667 ns before the delete's planning hole.

@@ -1730,6 +1730,14 @@ module ermine_tb;
       return 31;
     if (name == "prefix_aging")
       return 32;
+    if (name == "refusal_queue")
+      return 33;
+    if (name == "report_reset")
+      return 34;
+    if (name == "reset_replay")
+      return 35;
+    if (name == "prefix_aging_cancel")
+      return 36;
     return 0;
   endfunction
 
@@ -1934,6 +1942,30 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 32);
     prefix_aging();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 33);
+    refusal_queue();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 34);
+    report_reset();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 35);
+    reset_replay();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 36);
+    prefix_aging_cancel();
     test_id = 0;
   end
 

@@ -24,6 +24,9 @@ module management_cpu;
   localparam real ANSWER_BASE = 10000.0;
   localparam real ANSWER_STEP = 1100.0;
 
+  // time a test adds to the deadline, for a request that it knows to be held
+  real extra_limit = 0.0;
+
   int errors = 0;
   int log_file = 0;
 
@@ -142,7 +145,7 @@ module management_cpu;
     sent_count[slot] = batch_size;
     sent_time[slot] = $realtime;
     commands_waiting = commands_waiting + batch_size;
-    sent_limit[slot] = ANSWER_BASE + ANSWER_STEP * commands_waiting
+    sent_limit[slot] = ANSWER_BASE + ANSWER_STEP * commands_waiting + extra_limit
                        + 8.0 * (ermine_tb.phy.line_byte.size() + 12 * batch_size + 100);
     waiting[slot] = !bad_fcs || plant_missing;
     answered[slot] = 1'b0;
@@ -227,9 +230,10 @@ module management_cpu;
     return result_data[(next_frame - 16'd1) % REQUESTS][i];
   endfunction
 
-  // reports of aging deletes
+  // reports of aging deletes; a test that discards a report on the wire lets one gap pass
   logic [15:0] report_number = '0;
   bit          report_seen = 1'b0;
+  bit          report_gap_allowed = 1'b0;
   logic [59:0] reported_key [$];
   logic [37:0] reported_prefix [$];
   int          reports = 0;
@@ -326,7 +330,8 @@ module management_cpu;
       report_error($sformatf("report frame of kind %0d", frame[16]));
     if (report_seen && number != report_number + 16'd1) begin
       report_gaps = report_gaps + 1;
-      report_error($sformatf("report %0d after report %0d", number, report_number));
+      if (!report_gap_allowed)
+        report_error($sformatf("report %0d after report %0d", number, report_number));
     end
     report_seen = 1'b1;
     report_number = number;

@@ -705,21 +705,79 @@
     expect_read("FRAMES_ROOM", FRAMES_ROOM, 32'd0);
     run_checks(ok);
 
-    // frames back to back until one is refused for lack of room, then go-back-N from the expected sequence
+    // Frames back to back until one is refused for lack of room, then go-back-N from the expected sequence.
+    // The command memory holds two full batches, so a later one finds no room while the engine serves the first.
     cpu.clear();
     for (int i = 0; i < 64; i++)
       cpu.add_prefix_insert(6'd32, 32'h0b00_0000 + 32'(i << 16), 16'h3000 + 16'(i));
     number = cpu.next_frame;
-    refusals = cpu.refusals;
-    for (int f = 0; f < 5; f++)
+    refusals = cpu.room_refusals;
+    for (int f = 0; f < (plant("room_free") ? 2 : 5); f++)
       cpu.send_as(number + 16'(f), 1'b0);
     wait_answers(400000.0);
-    if (cpu.refusals == refusals)
-      $display("%0.3f ns test answers: no frame of five was refused for room", $realtime);
+    if (cpu.room_refusals == refusals)
+      tb_error("no frame sent back to back was refused for lack of room");
     cpu.next_frame = cpu.last_expected;
     cpu.clear();
     expect_read("TABLE_STATE", TABLE_STATE, 32'd112 << 16);
     expect_read("FRAMES_ROOM", FRAMES_ROOM, 32'(cpu.room_refusals));
+    run_checks(ok);
+    end_test();
+  endtask
+
+  // Out-of-order requests, each with a sequence of its own, sent with a gap of 4 bytes so that they arrive
+  // faster than their refusals leave (85 byte times each), until the refusal queue is full. Every refusal is
+  // counted, and one that finds the queue full gets no answer.
+  localparam int FLOOD_REQUESTS = 240;
+  localparam int FLOOD_GAP = 4;
+
+  task automatic refusal_queue();
+    bit ok;
+    logic [15:0] first, number;
+    logic [31:0] order;
+    int answered, lost, slot;
+    start_test("refusal_queue");
+    read_one(FRAMES_ORDER, order);
+    first = cpu.next_frame + 16'd300;
+    for (int i = 0; i < FLOOD_REQUESTS; i++)
+      cpu.answer_outcome[(first + 16'(i)) % cpu.REQUESTS] = -1;
+    phy.gap_bytes = plant("refusal_spaced") ? 12 : FLOOD_GAP;
+    for (int i = 0; i < FLOOD_REQUESTS; i++)
+      send_header_only(first + 16'(i), 8'h00, 8'd1, 1);
+    phy.gap_bytes = 12;
+    while (phy.line_byte.size() != 0)
+      #100;
+    #20000;
+
+    // the testbench's list of the lost refusals is what the model's replay must find missing
+    answered = 0;
+    lost = 0;
+    for (int i = 0; i < FLOOD_REQUESTS; i++) begin
+      number = first + 16'(i);
+      slot = number % cpu.REQUESTS;
+      if (cpu.answer_outcome[slot] < 0) begin
+        lost++;
+        // planted: the first lost refusal left off the list
+        if (!(plant("refusal_list") && lost == 1))
+          $display("refusal_queue: request %0d refused without an answer", number);
+      end else if (cpu.answer_outcome[slot] != cpu.OUTCOME_ORDER || cpu.answer_expected[slot] != cpu.next_frame)
+        tb_error($sformatf("request %0d answered with outcome %0d and expected sequence %0d", number,
+                           cpu.answer_outcome[slot], cpu.answer_expected[slot]));
+      else
+        answered++;
+    end
+    $display("%0.3f ns test refusal_queue: %0d of %0d refusals answered, %0d lost", $realtime, answered,
+             FLOOD_REQUESTS, lost);
+    if (lost == 0)
+      tb_error("no refusal was lost, so the refusal queue never filled");
+    if (answered < 16)
+      tb_error($sformatf("%0d refusals answered, fewer than the queue holds", answered));
+
+    // every refusal is counted, and the next request is taken
+    cpu.clear();
+    expect_read("FRAMES_ORDER", FRAMES_ORDER, order + FLOOD_REQUESTS);
+    expect_write("SCRATCH", SCRATCH, 32'h0000_5a5a, STATUS_DONE);
+    expect_read("SCRATCH", SCRATCH, 32'h0000_5a5a);
     run_checks(ok);
     end_test();
   endtask
@@ -1501,6 +1559,24 @@
     tb_error("the scrubber cannot be steered in this simulation");
     end_test();
   endtask
+
+  task automatic prefix_aging_cancel();
+    start_test("prefix_aging_cancel");
+    tb_error("the scrubber cannot be steered in this simulation");
+    end_test();
+  endtask
+
+  task automatic report_reset();
+    start_test("report_reset");
+    tb_error("the scrubber cannot be steered in this simulation");
+    end_test();
+  endtask
+
+  task automatic reset_replay();
+    start_test("reset_replay");
+    tb_error("the replay needs the RTL hierarchy and force");
+    end_test();
+  endtask
 `else
 
   // The sweep takes minutes of simulated time to come round to a trie node or a prefix record, so a test
@@ -1916,6 +1992,356 @@
     side_b.key_pool.delete();
     side_a.clear_expected();
     side_b.clear_expected();
+    end_test();
+  endtask
+
+  // Prefix aging delete cancelled by a hit (DR-21). The read that finds both counters of record 0 clear raises
+  // the delete, and the lookups of the prefix start with that read's scrub hole, so that they are issued
+  // before the delete's planning hole reads the counters. The cancel is logged at the next scrub hole.
+  task automatic prefix_aging_cancel();
+    bit ok, hit_in_window;
+    int reported, cancelled, holes, reads;
+    real hole_time, hit_time, plan_time, start;
+    descriptor_t key_one, other_key;
+    start_test("prefix_aging_cancel");
+    pause_traffic();
+    key_one = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'h0a01_0203);
+    other_key = lookup_key(6'd46, 12'h321, 48'h0200_0000_0321, 32'hc0a8_0203);
+
+    cpu.clear();
+    cpu.add_prefix_insert(6'd16, 32'h0a01_0000, 16'h1601);
+    expect_last("prefix insert one", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("AGING_PERIOD", AGING_PERIOD, 32'h0001_ffff, STATUS_DONE);
+    run_checks(ok);
+    side_a.clear_expected();
+    side_a.expect_tag(key_one, 16'h1601, 3'd4);
+    side_a.expect_tag(other_key, 16'h0000, 3'd0);
+    side_a.key_pool = '{other_key};
+    log_lookups(1'b1);
+    pool_lookups(2000.0);
+
+    // the first read clears the counts that the insert set
+    scrub_word({2'd3, 20'd0}, ok);
+    reported = cpu.reported_prefix.size();
+    cancelled = aging_cancelled;
+
+    // the second finds them clear; lookups of the prefix follow its hole at full rate on both sides
+    side_a.key_pool = '{other_key};
+    side_b.key_pool = '{other_key};
+    side_a.rate_permille = 1000;
+    side_b.rate_permille = 1000;
+    resume_traffic();
+    #1000;
+    hole_time = -1.0;
+    hit_time = -1.0;
+    plan_time = -1.0;
+    fork
+      scrub_word({2'd3, 20'd0}, ok);
+      begin
+        holes = scrub_holes;
+        start = $realtime;
+        while ((scrub_holes == holes || scrub_hole_word != {2'd3, 20'd0}) && $realtime - start < 20000.0) begin
+          holes = scrub_holes;
+          @(posedge dut.core_clock);
+          #1;
+        end
+        hole_time = $realtime;
+        if (plant("aging_hit_late"))
+          #5000;
+        side_a.key_pool = '{key_one};
+        side_b.key_pool = '{key_one};
+      end
+      begin
+        reads = scrub_reads;
+        start = $realtime;
+        while (plan_time < 0.0 && $realtime - start < 20000.0) begin
+          @(posedge dut.core_clock);
+          #1;
+          for (int l = 0; l < 2; l++)
+            if (hole_time >= 0.0 && hit_time < 0.0 && dut.core.accept && dut.core.issue_valid[l]
+                && dut.core.issue_kind[l] == lookup_pkg::ISSUE_LOOKUP && dut.core.issue_descriptor[l] == key_one)
+              hit_time = $realtime;
+          if (plan_time < 0.0 && scrub_reads != reads && dut.core.updates.hole
+              && dut.core.updates.hole_kind == update_pkg::HOLE_PLAN)
+            plan_time = $realtime;
+        end
+      end
+    join
+    #3000;
+    pause_traffic();
+    side_a.rate_permille = 952;
+    side_b.rate_permille = 952;
+    hit_in_window = hit_time > hole_time && plan_time > 0.0 && hit_time < plan_time;
+    $display("%0.3f ns test %s: scrub hole at %0.1f ns, first lookup of the prefix issued at %0.1f ns, planning hole at %0.1f ns",
+             $realtime, current_test, hole_time, hit_time, plan_time);
+    if (!hit_in_window)
+      tb_error("no lookup of the prefix was issued between the scrub hole and the delete's planning hole");
+    if (cpu.reported_prefix.size() != reported)
+      tb_error("the prefix hit after the scrub read that raised its aging delete was reported");
+
+    // the next scrub hole logs the cancel, and the read clears the counts of the hits
+    scrub_word({2'd3, 20'd0}, ok);
+    if (aging_cancelled != cancelled + 1)
+      tb_error($sformatf("%0d prefix aging deletes logged as cancelled, expected one", aging_cancelled - cancelled));
+    cpu.clear();
+    expect_read("TABLE_STATE after the cancel", TABLE_STATE, 32'h0001_0000);
+    cpu.add_prefix_hit_read(6'd16, 32'h0a01_0000);
+    expect_last("hit counts of the prefix after the read that logged the cancel", STATUS_DONE, 32'h0, 32'hffff_ffff);
+    run_checks(ok);
+    side_a.key_pool = '{key_one, other_key};
+    pool_lookups(1000.0);
+
+    // hits since the last read keep it once more; with none after that it ages as usual
+    scrub_word({2'd3, 20'd0}, ok);
+    if (cpu.reported_prefix.size() != reported)
+      tb_error("the prefix was reported after a read that found its counts set");
+    side_a.key_pool = '{other_key};
+    pool_lookups(1000.0);
+    scrub_word({2'd3, 20'd0}, ok);
+    expect_prefix_report("prefix idle after the cancel", reported, PREFIX_ONE);
+    side_a.clear_expected();
+    side_a.expect_tag(key_one, 16'h0000, 3'd0);
+    side_a.expect_tag(other_key, 16'h0000, 3'd0);
+    side_a.key_pool = '{key_one, other_key};
+    pool_lookups(1000.0);
+    cpu.clear();
+    expect_read("TABLE_STATE after the aging delete", TABLE_STATE, 32'h0000_0000);
+    expect_write("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET, STATUS_DONE);
+    run_checks(ok);
+    log_lookups(1'b0);
+    side_a.key_pool.delete();
+    side_b.key_pool.delete();
+    side_a.clear_expected();
+    side_b.clear_expected();
+    resume_traffic();
+    end_test();
+  endtask
+
+  // a report frame on the transmit pins, seen once its kind byte has been sent
+  task automatic wait_report_on_pins(input real limit, output bit seen);
+    real start;
+    start = $realtime;
+    seen = 1'b0;
+    while (!seen && $realtime - start < limit) begin
+      #4;
+      seen = phy.line_active && phy.line_length > 25 && phy.line_bytes[24] == 8'h02;
+    end
+  endtask
+
+  // a /32 that no random lookup hits, with the counts of its insert cleared by a steered read of its record;
+  // each takes id 0, freed by the aging delete of the one before
+  task automatic age_host(input logic [9:0] id, input logic [31:0] address, output bit ok);
+    cpu.clear();
+    cpu.add_prefix_insert(6'd32, address, 16'h3200 + 16'(id));
+    expect_last("host route insert", STATUS_DONE, 32'h0, 32'h0);
+    expect_write("AGING_PERIOD with prefix aging", AGING_PERIOD, 32'h0001_ffff, STATUS_DONE);
+    run_checks(ok);
+    scrub_word({2'd3, 10'd0, id}, ok);
+  endtask
+
+  // a reset of one domain once a report frame is on the transmit pins
+  task automatic reset_in_report(input int which, input logic [9:0] id, output bit written_whole);
+    bit ok, seen;
+    written_whole = 1'b0;
+    fork
+      scrub_word({2'd3, 10'd0, id}, ok);
+      begin
+        wait_report_on_pins(20000.0, seen);
+        if (!seen)
+          tb_error("no report frame on the transmit pins within 20 us of the scrub read");
+        else begin
+          written_whole = dut.management.answer.writer_idle && dut.management.answer.report_count == '0;
+          if (which == CORE) begin
+            side_a.begin_outage();
+            side_b.begin_outage();
+            mark_answers();
+          end else begin
+            phy.loss_start = $realtime;
+            phy.loss_end = 1.0e18;
+          end
+          request_reset(7'(1 << which));
+          #13;
+          release_reset();
+          if (which == CORE)
+            wait (dut.core_reset === 1'b1);
+          else
+            wait (dut.rgmii_tx_reset === 1'b1);
+          cpu.forgive_before($realtime);
+          if (which == RGMII_TX) begin
+            wait (dut.rgmii_tx_reset === 1'b0);
+            phy.loss_end = $realtime;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Resets while an aging report is on the transmit pins. A core reset lets a frame that was written whole
+  // leave whole, and the next report is number 0. A transmit reset cuts the frame on the wire, and the next
+  // report carries the number after the discarded one, so the CPU sees a gap.
+  task automatic report_reset();
+    bit ok, whole, running;
+    real took;
+    int reports, gaps;
+    logic [15:0] number;
+    logic [31:0] accepted, value;
+    start_test("report_reset");
+
+    // report 0 with the model's log open
+    reports = cpu.reported_prefix.size();
+    age_host(10'd0, 32'h0a09_0801, ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    expect_prefix_report("report before the resets", reports, {6'd32, 32'h0a09_0801});
+
+    // The model neither follows a report that leaves after a core reset with the numbering and addresses of
+    // before it, nor takes a frame that a transmit reset cuts without TX_ER, so its log ends here.
+    close_log();
+    reports = cpu.reported_prefix.size();
+    number = cpu.report_number;
+    age_host(10'd0, 32'h0a09_0802, ok);
+    read_one(FRAMES_ACCEPTED, accepted);
+    reset_in_report(CORE, 10'd0, whole);
+    if (!whole)
+      tb_error("the report was still being written when the core reset came");
+    #3000;
+    if (cpu.reported_prefix.size() != reports + 1)
+      tb_error("the report frame under way at the core reset did not reach the CPU whole");
+    else if (cpu.reported_prefix[reports] != {6'd32, 32'h0a09_0802} || cpu.report_number != number + 16'd1)
+      tb_error($sformatf("report %0d carries /%0d %h", cpu.report_number, cpu.reported_prefix[reports][37:32],
+                         cpu.reported_prefix[reports][31:0]));
+
+    // the CPU that asked for the reset takes the next report number afresh
+    cpu.report_seen = 1'b0;
+    wait_disturbed(CORE);
+    wait_running(0, 150000.0, running, took);
+    if (!running)
+      tb_error("side A not running after the core reset");
+    wait_running(1, 150000.0, running, took);
+    if (!running)
+      tb_error("side B not running after the core reset");
+    #2500;
+    side_a.end_outage();
+    side_b.end_outage();
+
+    // the tables are empty and the frame counters kept; reports start again at 0 for the new addresses
+    cpu.clear();
+    expect_read("TABLE_STATE after the core reset", TABLE_STATE, 32'h0);
+    expect_read("AGING_PERIOD after the core reset", AGING_PERIOD, AGING_PERIOD_RESET);
+    expect_read("FRAMES_ACCEPTED after the core reset", FRAMES_ACCEPTED, 32'h0);
+    check_mask[cpu.batch_size - 1] = 32'h0;
+    run_checks(ok);
+    value = cpu.last_data(2);
+    if (value == 32'h0 || value < accepted || value > accepted + 2)
+      tb_error($sformatf("FRAMES_ACCEPTED %0d after the core reset, %0d before it", value, accepted));
+    reports = cpu.reported_prefix.size();
+    age_host(10'd0, 32'h0a09_0803, ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    expect_prefix_report("first report after the core reset", reports, {6'd32, 32'h0a09_0803});
+    if (cpu.report_number != (plant("report_restart") ? number + 16'd2 : 16'd0))
+      tb_error($sformatf("first report after the core reset numbered %0d", cpu.report_number));
+
+    // the transmit reset
+    reports = cpu.reported_prefix.size();
+    gaps = cpu.report_gaps;
+    number = cpu.report_number;
+    age_host(10'd0, 32'h0a09_0804, ok);
+    cpu.report_gap_allowed = 1'b1;
+    reset_in_report(RGMII_TX, 10'd0, whole);
+    #3000;
+    if (cpu.reported_prefix.size() != reports)
+      tb_error("the report cut by the transmit reset reached the CPU");
+    age_host(10'd0, 32'h0a09_0805, ok);
+    scrub_word({2'd3, 20'd0}, ok);
+    expect_prefix_report("first report after the transmit reset", reports, {6'd32, 32'h0a09_0805});
+    if (cpu.report_number != number + (plant("report_skip") ? 16'd1 : 16'd2) || cpu.report_gaps != gaps + 1)
+      tb_error($sformatf("report %0d after report %0d and a discarded one, %0d gaps seen", cpu.report_number,
+                         number, cpu.report_gaps - gaps));
+    cpu.report_gap_allowed = 1'b0;
+    cpu.clear();
+    expect_read("TABLE_STATE after the aging deletes", TABLE_STATE, 32'h0);
+    expect_write("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET, STATUS_DONE);
+    run_checks(ok);
+    end_test();
+  endtask
+
+  // A command that needs no hole, sent when a core reset ends, waits for the reset replay of the hash tables
+  // (961 cycles), and the register read behind it waits for it. The request's first byte is on the pins in
+  // the first receive cycle after the reset.
+  localparam int REPLAY_CYCLES = 961;
+
+  task automatic reset_replay();
+    bit ok, running, filling;
+    real took;
+    longint reset_cycle, offered, taken, done, filled, limit;
+    start_test("reset_replay");
+    side_a.begin_outage();
+    side_b.begin_outage();
+    mark_answers();
+    request_reset(7'(1 << CORE));
+    #13;
+    release_reset();
+    wait (dut.core_reset === 1'b1);
+    cpu.forgive_before($realtime);
+    wait (dut.core_reset === 1'b0);
+    reset_cycle = core_cycle;
+
+    cpu.clear();
+    expect_write("ERROR_INJECT", ERROR_INJECT, 32'h0000_0102, STATUS_DONE);
+    expect_read("ERROR_INJECT", ERROR_INJECT, 32'h0000_0102);
+    expect_read("SCRATCH", SCRATCH, 32'h0);
+    cpu.extra_limit = REPLAY_CYCLES * 13.4;
+    offered = -1;
+    taken = -1;
+    done = -1;
+    filled = -1;
+    filling = 1'b0;
+    fork
+      run_checks(ok);
+      begin
+        while (done < 0 && core_cycle - reset_cycle < 4 * REPLAY_CYCLES) begin
+          @(posedge dut.core_clock);
+          #1;
+          filling = filling || dut.core.updates.hash_filling === 1'b1;
+          if (filled < 0 && filling && dut.core.updates.hash_filling !== 1'b1)
+            filled = core_cycle;
+          if (offered < 0 && dut.core.command_valid)
+            offered = core_cycle;
+          if (taken < 0 && dut.core.updates.intake && !dut.core.updates.fifo_empty)
+            taken = core_cycle;
+          if (done < 0 && dut.core.status_valid)
+            done = core_cycle;
+        end
+      end
+      begin
+        wait_disturbed(CORE);
+        wait_running(0, 150000.0, running, took);
+        if (!running)
+          tb_error("side A not running after the core reset");
+        wait_running(1, 150000.0, running, took);
+        if (!running)
+          tb_error("side B not running after the core reset");
+      end
+    join
+    cpu.extra_limit = 0.0;
+    $display("%0.3f ns test %s: replay ended %0d cycles after the reset, ERROR_INJECT offered after %0d, taken after %0d, status after %0d",
+             $realtime, current_test, filled - reset_cycle, offered - reset_cycle, taken - reset_cycle,
+             done - reset_cycle);
+    limit = plant("replay_limit") ? 100 : REPLAY_CYCLES;
+    if (filled < 0 || offered < 0 || taken < 0 || done < 0)
+      tb_error("the replay did not end or the write was not offered, taken and answered");
+    else begin
+      if (filled - reset_cycle > REPLAY_CYCLES + 1)
+        tb_error($sformatf("replay of %0d cycles", filled - reset_cycle));
+      if (taken < filled)
+        tb_error("a command was taken before the replay ended");
+      if (taken - offered > limit)
+        tb_error($sformatf("the write waited %0d cycles, more than %0d", taken - offered, limit));
+    end
+    #2500;
+    side_a.end_outage();
+    side_b.end_outage();
+    #(traffic_time);
+    quiesce();
     end_test();
   endtask
 `endif

@@ -66,6 +66,9 @@ module rgmii_phy #(
   // bytes after the EtherType of the next frame, filled by the caller of send_payload
   logic [7:0] payload [LONGEST];
 
+  // idle bytes after each frame sent; a test shortens it to send requests faster than the image answers them
+  int gap_bytes = GAP_BYTES;
+
   // filler frames use an EtherType that the management receiver ignores, so random bytes never form a
   // request
   task automatic send_frame(input int length);
@@ -121,7 +124,7 @@ module rgmii_phy #(
       line_valid.push_back(1'b1);
       line_last.push_back(i == length - 1);
     end
-    for (int i = 0; i < GAP_BYTES; i++) begin
+    for (int i = 0; i < gap_bytes; i++) begin
       line_byte.push_back(8'h00);
       line_valid.push_back(1'b0);
       line_last.push_back(1'b0);

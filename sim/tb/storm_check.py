@@ -199,6 +199,41 @@ def scrubber_figures(log):
             f"{write_backs} write-backs decided, {reports} report frames")
 
 
+def read_renewed(path):
+    keys = set()
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            if len(fields) != 2:
+                raise ValueError("two fields expected")
+            keys.add((int(fields[0], 16), int(fields[1], 16)))
+        except ValueError as error:
+            raise TimingError(f"{path} line {number}: {error}") from error
+    return keys
+
+
+# A renewal right behind the period write makes the aging delete of one renewed key enter behind its insert, so
+# the stimulus requires at least one cancelled MAC aging decision among the renewed keys.
+def check_cancels(log, renewed, output):
+    if not renewed:
+        return 0
+    cancelled = []
+    for line in open(log):
+        fields = line.split()
+        if len(fields) == 6 and fields[0] == "aging" and fields[3] != "prefix" and fields[5] == "0":
+            key = (int(fields[3], 16), int(fields[4], 16))
+            if key in renewed:
+                cancelled.append(key)
+    print(f"aging deletes of the {len(renewed)} renewed keys cancelled: {len(cancelled)}", file=output)
+    if not cancelled:
+        print("no aging delete of a renewed key was cancelled, though the stimulus renews them behind the period "
+              "write", file=output)
+        return 1
+    return 0
+
+
 def check(options, checker, output=sys.stdout):
     code, text = finish_checker(checker)
     print(text, file=output)
@@ -208,6 +243,8 @@ def check(options, checker, output=sys.stdout):
         failures += 1
     try:
         print(scrubber_figures(options.log), file=output)
+        if options.renewed:
+            failures += check_cancels(options.log, read_renewed(options.renewed), output)
         options.core_before = core_commands_between(options.log)
         failures += check_timing(options.timing, options, output)
     except (OSError, TimingError) as error:
@@ -219,8 +256,9 @@ def check(options, checker, output=sys.stdout):
 
 # planted faults, each of which must make the check fail: in one copy of the log (one replay, each must be
 # reported) a result tag, a status code, a corrected count, a byte of an answer's result, the data of a register
-# read, a counter of a scrub read, an aging decision and a report number are changed, and in copies of the
-# timing a write hole is moved past the bound and a command made to wait too long in the fifo.
+# read, a counter of a scrub read, an aging decision and a report number are changed, in copies of the
+# timing a write hole is moved past the bound and a command made to wait too long in the fifo, and with
+# --renewed a copy of the log has the cancelled aging deletes of the renewed keys written.
 def frame_kind(line):
     data = bytes.fromhex(line.split()[2])
     return data[len(PREAMBLE) + 16] if len(data) > len(PREAMBLE) + 18 else None
@@ -321,6 +359,22 @@ def plant(options):
     fields[2], fields[3], fields[6] = str(done - options.bound - 1), str(done - 10), "0"
     queued[holes[len(holes) // 3]] = " ".join(fields)
     (work / "queued.timing").write_text("\n".join(queued) + "\n")
+
+    # every cancelled aging decision of a renewed key said written
+    if not options.renewed:
+        return work, planted
+    renewed = read_renewed(options.renewed)
+    if not renewed:
+        raise TimingError(f"{options.renewed} names no renewed key, so no cancelled aging delete can be planted")
+    written = []
+    for line in open(options.log).read().splitlines():
+        fields = line.split()
+        if (len(fields) == 6 and fields[0] == "aging" and fields[3] != "prefix" and fields[5] == "0"
+                and (int(fields[3], 16), int(fields[4], 16)) in renewed):
+            fields[5] = "1"
+            line = " ".join(fields)
+        written.append(line)
+    (work / "uncancelled.events").write_text("\n".join(written) + "\n")
     return work, planted
 
 
@@ -345,6 +399,10 @@ def judge(options, work, planted, checker):
         "lookup rate demanded 10 % higher": (options.timing, argparse.Namespace(
             **{**vars(options), "lookup_rate": options.lookup_rate * 1.1})),
     }
+    if options.renewed:
+        with open(work / "uncancelled.check", "w") as stream:
+            caught["cancel of a renewed key's aging delete missing"] = check_cancels(
+                work / "uncancelled.events", read_renewed(options.renewed), stream) > 0
     for name, (timing, planted) in runs.items():
         with open(work / f"{name.split()[0]}-{name.split()[1]}.check", "w") as stream:
             try:
@@ -367,6 +425,9 @@ def main():
     parser.add_argument("--rate", type=float, default=1.0, help="rated churn commands per microsecond")
     parser.add_argument("--lookup-rate", type=float, default=62.5, help="lookups per microsecond and side")
     parser.add_argument("--selftest", help="folder for the planted-fault copies, each of which must fail")
+    parser.add_argument("--renewed", type=Path,
+                        help="idle keys that the stimulus renews behind the period write (renewed.txt of the "
+                             "generator), of which at least one aging delete must be cancelled")
     parser.add_argument("--outage-side", choices=("a", "b"),
                         help="side whose link is lost in each churn phase, left out of the lookup rate")
     options = parser.parse_args()

@@ -132,6 +132,7 @@ class Storm:
         self.outcomes = {}
         self.moves = 0
         self.side_keys = []
+        self.renewed = []
         self.all_prefixes = set()
         self.hit_values = (0, 1, 0x80) if options.side_keys == 0 else (1, 0x80)
 
@@ -185,8 +186,9 @@ class Storm:
     # follow the write reach the command FIFO. The aging delete raised by that read enters only when the FIFO
     # is empty, so the renewal of its key is planned first and cancels it.
     def renewal(self):
+        self.renewed = self.idle_keys[:RENEWED]
         commands = [RegisterWrite(address_of("AGING_PERIOD"), self.options.aging_period)]
-        commands += [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in self.idle_keys[:RENEWED]]
+        commands += [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in self.renewed]
         return commands
 
     # prefix sets
@@ -540,6 +542,11 @@ class Storm:
             stream.write(header)
             for port, vlan, mac, ipv4, side in self.pool():
                 stream.write(f"{port:x} {vlan:x} {mac:x} {ipv4:x}" + (f" {side}" if side is not None else "") + "\n")
+        # the renewed idle keys, one of whose aging deletes the storm check requires to be cancelled
+        with open(directory / "renewed.txt", "w") as stream:
+            stream.write(header)
+            for key in self.renewed:
+                stream.write(f"{key >> 48:x} {key & ((1 << 48) - 1):x}\n")
         if self.options.outages:
             with open(directory / "verify.txt", "w") as stream:
                 stream.write(header)
