@@ -233,7 +233,8 @@ before the registered hole was modelled. A finding that is not yet covered is ma
      - minor
      - The lookup chapter gives 961 cycles and every command delayed. No answer time after a reset is
        specified, so the delay is within the specification.
-     - open, no test of the repository runs the case, which was simulated for the review only
+     - testbench ``reset_replay``: a write offered in cycle 54 after a core reset leaves the FIFO in cycle 961
+       and reports in cycle 964
    * - DR-25 The core clock depended on where the hole's consumers were placed
      - The schedule decided the hole combinationally and the lanes' ``accept`` and the lookup core's register
        queue took it in the same cycle. 473a87c, which changed only the receiver, placed them across the die
