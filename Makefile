@@ -17,7 +17,7 @@ COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
 IMAGE_DIR := $(BUILD)/image
 
 .PHONY: unit-sizes ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
-        unit-lookup unit-hash unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full sim-inputs synth pack pnr pnr-seeds \
+        unit-lookup unit-hash unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full sim-sweep sim-sweep-short sim-sweep-selftest sim-inputs synth pack pnr pnr-seeds \
         bitstream flash flash-selftest usercode-check model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
 $(BUILD):
@@ -48,6 +48,11 @@ lint-lpf: | $(BUILD)
 sim sim-icarus sim-long sim-storm-full sim-selftest sim-inputs: | $(BUILD)
 	@test -f sim/tb.mk || { echo "$@: sim/tb.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f sim/tb.mk $@
+
+# scrub and aging over two whole sweeps at the lookup core and update engine, outside CI. The short run covers a
+# third of a sweep, and the self-test plants faults in its log
+sim-sweep sim-sweep-short sim-sweep-selftest: | $(BUILD)
+	$(MAKE) --no-print-directory -f sim/sweep/sweep.mk $@ SWEEP_BUILD=$(BUILD)/sim/sweep
 
 # gate-level smoke test of the synthesized netlist, outside CI
 netlist-smoke netlist-smoke-selftest: synth
@@ -263,7 +268,7 @@ faults-selftest: | $(BUILD)
 include flow/ci.mk
 include flow/ooc.mk
 
-full: lint unit proof sim sim-icarus sim-long sim-storm-full netlist-smoke pnr-seeds ooc flash model
+full: lint unit proof sim sim-icarus sim-long sim-storm-full sim-sweep netlist-smoke pnr-seeds ooc flash model
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \

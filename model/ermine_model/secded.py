@@ -1,6 +1,7 @@
 CLEAN = 0
 CORRECTED = 1
 UNCORRECTABLE = 2
+DECODED_LIMIT = 1 << 20
 
 
 def popcount(value):
@@ -22,6 +23,7 @@ class Secded:
         self.width = data_bits + check_bits
         self.data_mask = (1 << data_bits) - 1
         self.columns = hsiao_columns(data_bits, check_bits)
+        self.decoded = {}
 
         # byte-sliced check tables
         self.tables = []
@@ -60,13 +62,24 @@ class Secded:
         return (word >> self.data_bits) ^ self.check(word & self.data_mask)
 
     def decode(self, word):
+        known = self.decoded.get(word)
+        if known is not None:
+            return known
         syndrome = self.syndrome(word)
         if syndrome == 0:
-            return word & self.data_mask, CLEAN
-        position = self.syndrome_position.get(syndrome)
-        if position is None:
-            return word & self.data_mask, UNCORRECTABLE
-        return (word ^ (1 << position)) & self.data_mask, CORRECTED
+            known = word & self.data_mask, CLEAN
+        else:
+            position = self.syndrome_position.get(syndrome)
+            if position is None:
+                known = word & self.data_mask, UNCORRECTABLE
+            else:
+                known = (word ^ (1 << position)) & self.data_mask, CORRECTED
+
+        # long replays read the same words millions of times
+        if len(self.decoded) >= DECODED_LIMIT:
+            self.decoded.clear()
+        self.decoded[word] = known
+        return known
 
 
 MAC_CODE = Secded(82, 8)

@@ -3,6 +3,7 @@ import random
 import unittest
 
 import support  # noqa: F401
+from ermine_model import secded
 from ermine_model.secded import (CLEAN, CORRECTED, ENTRY_CODE, LEAF_CODE, MAC_CODE, NODE_CODE, UNCORRECTABLE,
                                  Secded, popcount)
 
@@ -54,6 +55,29 @@ class SecdedTest(unittest.TestCase):
             for first, second in itertools.combinations(range(code.width), 2):
                 _, status = code.decode(word ^ (1 << first) ^ (1 << second))
                 self.assertEqual(status, UNCORRECTABLE, f"bits {first} and {second}")
+
+    def test_remembered_decodes_match_fresh_ones(self):
+        generator = random.Random(5)
+        for width, code in CODES.items():
+            fresh = Secded(code.data_bits, code.check_bits)
+            words = [code.encode(generator.getrandbits(code.data_bits))
+                     ^ generator.choice((0, 1, 3)) << generator.randrange(width - 1) for _ in range(200)]
+            for word in words + words:
+                self.assertEqual(code.decode(word), fresh.decode(word))
+                fresh.decoded.clear()
+
+    def test_remembered_decodes_are_bounded(self):
+        code = Secded(18, 6)
+        for data in range(1 << 12):
+            code.decode(code.encode(data))
+        self.assertLessEqual(len(code.decoded), secded.DECODED_LIMIT)
+        secded.DECODED_LIMIT, limit = 100, secded.DECODED_LIMIT
+        try:
+            for data in range(1000):
+                self.assertEqual(code.decode(code.encode(data) ^ 1), (data, CORRECTED))
+            self.assertLessEqual(len(code.decoded), 100)
+        finally:
+            secded.DECODED_LIMIT = limit
 
     def test_too_few_check_bits_is_refused(self):
         with self.assertRaises(ValueError):

@@ -29,6 +29,24 @@ class CrcTest(unittest.TestCase):
         self.assertNotEqual(crc8(0, 109), 0)
         self.assertNotEqual(crc6(0, 30), 0)
 
+    def test_table_agrees_with_bit_serial(self):
+        def serial(value, width, polynomial, size, initial):
+            register = initial
+            for position in range(width - 1, -1, -1):
+                feedback = (register >> (size - 1) ^ value >> position) & 1
+                register = register << 1 & ((1 << size) - 1)
+                if feedback:
+                    register ^= polynomial
+            return register
+
+        generator = random.Random(6)
+        for _ in range(2000):
+            width = generator.choice((1, 7, 8, 9, 30, 64, 109, 117))
+            value = generator.getrandbits(width)
+            for polynomial, size, initial in ((0x07, 8, 0xFF), (0x03, 6, 0x3F), (0x1021, 16, 0xFFFF)):
+                self.assertEqual(crc(value, width, polynomial, size, initial),
+                                 serial(value, width, polynomial, size, initial))
+
 
 class DescriptorSlotTest(unittest.TestCase):
     def test_field_positions(self):

@@ -321,7 +321,7 @@ class CountingBoard:
         self.model = model
         self.pending = [deque(), deque()]
         self.last = [None, None]
-        self.results = [[], []]
+        self.results = [deque(), deque()]
         self.hits = {}
         self.recent = [deque(maxlen=1024), deque(maxlen=1024)]
 
@@ -438,7 +438,8 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
     board = CountingBoard(Model())
     model = board.model
     failures = []
-    observed = [[], []]
+    observed = [deque(), deque()]
+    compared = [0, 0]
     counters = {}
     raised = None
     written = []
@@ -475,7 +476,20 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
         elif isinstance(command, HitWrite):
             board.set_hits(before, (command.value, command.value))
 
+    # results are compared as soon as both sides have them, so a long log is not held in memory
+    def settle():
+        for lane in range(2):
+            wanted = board.results[lane]
+            while wanted and observed[lane]:
+                want = ResultSlot(RESULT_DATA, *wanted.popleft())
+                seen = observed[lane].popleft()
+                if want != seen:
+                    failures.append(f"lane {lane} result {compared[lane]}: expected {want}, observed {seen}")
+                compared[lane] += 1
+
     for number, line in enumerate(lines, 1):
+        if number % 65536 == 0:
+            settle()
         fields = line.split()
         if not fields:
             continue
@@ -618,16 +632,18 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
         else:
             fail(number, f"unknown event {kind}")
 
-    expected = board.drain()
-    if not any(expected) and not any(observed):
-        failures.append("the log holds no lookup and no result")
+    board.drain()
+    settle()
     for lane in range(2):
-        wanted = [ResultSlot(RESULT_DATA, *result) for result in expected[lane]]
-        for index in range(max(len(wanted), len(observed[lane]))):
-            want = wanted[index] if index < len(wanted) else None
-            seen = observed[lane][index] if index < len(observed[lane]) else None
-            if want != seen:
-                failures.append(f"lane {lane} result {index}: expected {want}, observed {seen}")
+        for result in board.results[lane]:
+            failures.append(f"lane {lane} result {compared[lane]}: expected {ResultSlot(RESULT_DATA, *result)}, "
+                            f"observed None")
+            compared[lane] += 1
+        for seen in observed[lane]:
+            failures.append(f"lane {lane} result {compared[lane]}: expected None, observed {seen}")
+            compared[lane] += 1
+    if not any(compared):
+        failures.append("the log holds no lookup and no result")
     for table, pair in counters.items():
         if (model.corrected[table], model.uncorrectable[table]) != pair:
             failures.append(f"{table} counters: expected {model.corrected[table]} {model.uncorrectable[table]}, "
@@ -636,7 +652,7 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
     if missing:
         failures.append(f"no status for commands {missing[:10]}")
     print(f"{len(commands)} commands, {scrubs} scrub reads, {len(written)} aging deletes, {reports} reports, "
-          f"{sum(len(lane) for lane in observed)} results, {len(failures)} failures", file=output)
+          f"{sum(compared)} results, {len(failures)} failures", file=output)
     return failures, reports
 
 

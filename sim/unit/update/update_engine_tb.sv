@@ -116,11 +116,16 @@ module update_engine_tb;
   string       log_file;
   string       status_file;
   string       scrub_file;
+  string       timing_file;
+  string       cancel_file;
   int          bound;
   int          seed;
   int          log_handle;
   int          status_handle;
+  int          timing_handle = 0;
   bit          lookups_on = 1'b0;
+  real         lookup_rate = 0.0;
+  int          status_limit;
   int          errors = 0;
 
   function automatic void error(input string message);
@@ -391,6 +396,47 @@ module update_engine_tb;
 
   int presented [2] = '{-1, -1};
 
+  // with +mpps each lane gets that many lookups a microsecond of the 75 MHz core on average, and a slot lost to
+  // a hole is made up in the next one
+  real         credit [2] = '{0.0, 0.0};
+  int unsigned accepted [2] = '{0, 0};
+  int unsigned pick;
+
+  // a lookup of a listed key on both lanes for a few cycles from the one in which the engine takes the word of
+  // its scrub read, which may raise an aging delete whose planning hole follows the return at once. The first
+  // lookup then comes before that hole and cancels it
+  bit          cancel_keys [logic [59:0]];
+  descriptor_t cancel_descriptor;
+  int          cancel_left = 0;
+  int          cancels_sent = 0;
+
+  task automatic read_cancels();
+    int file;
+    logic [31:0] vlan;
+    logic [63:0] mac;
+    file = $fopen(cancel_file, "r");
+    if (file == 0) $fatal(1, "cannot open %s", cancel_file);
+    while (!$feof(file)) begin
+      if ($fscanf(file, "%h %h\n", vlan, mac) != 2) break;
+      cancel_keys[{vlan[11:0], mac[47:0]}] = 1'b1;
+    end
+    $fclose(file);
+  endtask
+
+  always_ff @(posedge clock) begin
+    if (cancel_left > 0)
+      cancel_left <= cancel_left - 1;
+    if (!reset && engine.scrub_state == engine.SCRUB_READING && engine.scrub_word_address[21:20] == 2'd1
+        && engine.scrub_timer == 7'(RETURN_COUNT) && engine.mac_slot_read.data[76] && engine.mac_slot_count == '0
+        && cancel_keys.exists(engine.mac_slot_read.data[59:0])) begin
+      cancel_keys.delete(engine.mac_slot_read.data[59:0]);
+      cancel_descriptor <= '{port: 6'd0, vlan: engine.mac_slot_read.data[59:48],
+                             mac: engine.mac_slot_read.data[47:0], ipv4: 32'd0};
+      cancel_left <= 3;
+      cancels_sent++;
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int l = 0; l < 2; l++) begin
       if (issue_valid[l] && ready && !hole) begin
@@ -402,7 +448,11 @@ module update_engine_tb;
         end
         next_sequence[l] = next_sequence[l] + 9'd1;
         since_hole[l]++;
+        accepted[l]++;
+        credit[l] -= 1.0;
       end
+      if (lookup_rate > 0.0 && lookups_on)
+        credit[l] = credit[l] + lookup_rate / 75.0 > 4.0 ? 4.0 : credit[l] + lookup_rate / 75.0;
       presented[l] = -1;
       if (script_id.size() > 0 && !reset && ready) begin
         for (int i = 0; i < script_id.size(); i++) begin
@@ -420,6 +470,12 @@ module update_engine_tb;
           issue_sequence[l] <= next_sequence[l];
           issue_descriptor[l] <= script_descriptor[presented[l]];
         end
+      end else if (lookups_on && lookup_rate > 0.0) begin
+        // the entry is drawn once: Verilator evaluates a random index again for each word of a wide struct
+        pick = $urandom % pool.size();
+        issue_valid[l] <= since_hole[l] < 480 && (cancel_left > 0 || credit[l] >= 1.0);
+        issue_sequence[l] <= next_sequence[l];
+        issue_descriptor[l] <= cancel_left > 0 ? cancel_descriptor : pool[pick];
       end else if (lookups_on && ($urandom % 100) < 95 && since_hole[l] < 480) begin
         issue_valid[l] <= 1'b1;
         issue_sequence[l] <= next_sequence[l];
@@ -493,6 +549,8 @@ module update_engine_tb;
       if (status_handle != 0)
         $fdisplay(status_handle, "status %0d %0d %0d %0d %0d %0d %08h", statuses, status.code, status.holes,
                   status.write_hole, status.write_hole ? visibility : -1, status.write_hole ? queue : -1, status.data);
+      if (timing_handle != 0)
+        $fdisplay(timing_handle, "status %0d %0d %0d", cycle, statuses, arrival[statuses]);
       statuses++;
       last_status <= cycle;
     end
@@ -720,6 +778,10 @@ module update_engine_tb;
       scrub_issued <= issued;
       scrub_sequence <= last_sequence;
       scrubs_seen++;
+      if (lookup_rate > 0.0)
+        since_hole = '{0, 0};
+      if (timing_handle != 0)
+        $fdisplay(timing_handle, "scrub %0d %s", cycle, scrub_group(engine.scrub_target[21:20]));
     end
     if (plant_now)
       log($sformatf("plant %s %s %0h", record_text(issued, last_sequence), scrub_group(plant_table),
@@ -778,6 +840,12 @@ module update_engine_tb;
     if (!$value$plusargs("pulse=%d", pulse_spacing)) pulse_spacing = 0;
     if (!$value$plusargs("stall=%d", report_stall)) report_stall = 0;
     if ($value$plusargs("period=%d", period_option)) aging_period = 16'(period_option);
+    if (!$value$plusargs("mpps=%f", lookup_rate)) lookup_rate = 0.0;
+    if ($value$plusargs("cancel=%s", cancel_file)) read_cancels();
+    if ($value$plusargs("timing=%s", timing_file)) begin
+      timing_handle = $fopen(timing_file, "w");
+      if (timing_handle == 0) $fatal(1, "cannot open %s", timing_file);
+    end
     aging_enable = 1'b1;
     void'($urandom(seed));
     if ($value$plusargs("lookups=%s", lookup_file)) begin
@@ -789,6 +857,7 @@ module update_engine_tb;
     if ($value$plusargs("log=%s", log_file)) log_handle = $fopen(log_file, "w");
     if ($value$plusargs("status=%s", status_file)) status_handle = $fopen(status_file, "w");
     read_commands();
+    if (!$value$plusargs("limit=%d", status_limit)) status_limit = 400 * commands.size() + 20000;
 
     repeat (20) @(posedge clock);
     reset <= 1'b0;
@@ -802,7 +871,7 @@ module update_engine_tb;
     fork
       wait (statuses == commands.size());
       begin
-        repeat (400 * commands.size() + 20000) @(posedge clock);
+        repeat (status_limit) @(posedge clock);
         error($sformatf("only %0d of %0d statuses after the time limit", statuses, commands.size()));
       end
     join_any
@@ -855,11 +924,16 @@ module update_engine_tb;
     end
     if (log_handle != 0)
       $fclose(log_handle);
+    if (timing_handle != 0)
+      $fclose(timing_handle);
 
     $display("update_engine_tb: %0d commands, %0d holes, worst visibility %0d cycles (bound %0d), worst queue %0d cycles",
              commands.size(), holes_seen, worst_visibility, bound, worst_queue);
     $display("update_engine_tb: %0d scrub reads, %0d aging deletes, %0d write-backs, %0d reports, %0d hit count reads",
              scrubs_seen, aging_deletes, write_backs, reports_seen, hit_reads);
+    if (lookup_rate > 0.0)
+      $display("update_engine_tb: %0d and %0d lookups in %0d cycles, %0d cancel lookups sent", accepted[0],
+               accepted[1], cycle, cancels_sent);
     if (arrival.size() > 0)
       $display("update_engine_tb: served in %0d cycles from the first arrival", last_status - arrival[0]);
     if (errors == 0) $display("PASS");
