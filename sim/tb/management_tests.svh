@@ -912,8 +912,10 @@
       tb_error("no lookup of the key was compared");
   endtask
 
+  // the scrubber can read while the closing traffic runs, and its records would name lookups that are not
+  // logged, so the model's log ends first
   task automatic end_hits();
-    log_lookups(1'b0);
+    close_log();
     side_a.key_pool.delete();
     side_b.key_pool.delete();
     side_a.clear_expected();
