@@ -191,3 +191,27 @@ read over RGMII. The scrub requests are never steered by ``scrub_select``, ``rep
 rows keep their reset values and there is one stimulus seed. The last VLAN injection came after the second sweep
 had passed its VLAN, so it was not corrected. Double-bit errors are not injected. The update engine's hole is
 combinational in this tree, and the run was not repeated with the registered hole.
+
+Sweep of 8c89751
+----------------
+
+``make sim-sweep`` ran again on main at 8c89751, whose RTL is that of the release candidates 7eaa5c7 and
+2810148 (the hole registered, the scrub request from present terms, the scrubber busy until its raised
+command completes). Simulation took 354 s for 88 ms of core time and the model check 2,682 s. It passed::
+
+    53934 commands, 83966 scrub reads, 85 aging deletes, 85 reports, 10953902 results, 0 failures
+    scrub reads: 83966, 2 whole sweeps of 41983 words, mac 24576, vlan 8192, trie 49150, record 2048
+    mac: 4 single-bit errors injected, 2 write-backs decided, 2 written
+    vlan: 3 single-bit errors injected, 2 write-backs decided, 2 written
+    trie: 3 single-bit errors injected, 3 write-backs decided, 3 written
+    record: 3 single-bit errors injected, 3 write-backs decided, 3 written
+    aging deletes of bindings: 56 written, 8 cancelled (8 by a lookup hit); 56 after a whole idle sweep
+    aging deletes of prefixes: 29 written, 0 cancelled; 85 reports
+    sweep 1: cycles 2071 to 3438954, 45.83 ms
+    sweep 2: cycles 3439031 to 6574335, 41.80 ms
+    sweep check: 0 mismatches with the model, 0 failures
+
+The worst visibility was 148 cycles against the bound of 251. Scrub reads ran at 5.74 M/s of MAC words and
+0.97 M/s of other words in the quiet phases (a sweep in 32.7 ms) and at 4.09 M/s and 0.68 M/s under churn
+(46.5 ms), with none in the busy phases. Two MAC and one VLAN injection were not written back because the
+run ended before the sweep reached them again.
