@@ -108,3 +108,12 @@ whole run                          997
 run of e2f65fb in a clean clone on the same idle machine passed 18 checks in 997 s (16 min 37 s). The
 two chains that set the time are synthesis (863 s) and the simulator build with the top-level tests
 (910 s); the planted faults follow both.
+
+CI of 2810148
+-------------
+
+``.ci/run`` in a clean clone of 2810148 with an empty HOME took 14 min 27 s on a 15-core machine that was
+also finishing a release run: 18 checks passed and none failed, the planted faults were caught. The longest
+chains were synthesis (748 s) with packing and the planted faults (866 s in all), and the simulator and its
+inputs (352 s) followed by the 37 top-level tests (442 s) and the self-test (408 s). The proof took 316 s
+with its four runs side by side.
