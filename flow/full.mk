@@ -4,6 +4,9 @@ FULL_STAGES := synth sim-inputs pnr-seeds sim-storm-full sim-long netlist-smoke 
 FULL_DIR = $(BUILD)/full
 FULL_JOBS := 6
 FULL_TIMEOUT := 21600
+# the synthesis and the routes hold the longest chain and run at the normal priority, every other stage below it
+FULL_PRIORITY_STAGES := synth pnr-seeds flash
+FULL_NICE := 15
 
 # line coverage of the top-level testbench over the RTL that the top instantiates
 COVERAGE_MINIMUM := 90
@@ -78,7 +81,7 @@ full-%: | $(BUILD)
 	  echo "$*: not run$$reason" > $(FULL_DIR)/$*.log; status=125; \
 	else \
 	  echo "=== $* started at $$begin s"; \
-	  timeout $(FULL_TIMEOUT) $(MAKE) -j1 --no-print-directory $* > $(FULL_DIR)/$*.log 2>&1 < /dev/null || status=$$?; \
+	  timeout $(FULL_TIMEOUT) $(if $(filter $*,$(FULL_PRIORITY_STAGES)),,nice -n $(FULL_NICE)) $(MAKE) -j1 --no-print-directory $* > $(FULL_DIR)/$*.log 2>&1 < /dev/null || status=$$?; \
 	  test $$status != 124 || echo "$*: timed out after $(FULL_TIMEOUT) s" >> $(FULL_DIR)/$*.log; \
 	fi; \
 	end=$$(( $$(date +%s) - $$(cat $(FULL_DIR)/start) )); \

@@ -1610,12 +1610,14 @@ module ermine_tb;
     if (planted == "retrain_limit")
       retrain_limit = 1000.0;
 
-    if ($test$plusargs("long")) begin
+    split_list(test_list);
+    // The storm's stimulus places its idle bindings at the slots that the scrubber reads first after power-up,
+    // which a longer traffic phase at the reset period would pass, so the storm keeps the short one
+    if ($test$plusargs("long") && !(tests.size() == 1 && tests[0] == "storm")) begin
       traffic_time = 200000.0;
     end
     void'($value$plusargs("traffic_ns=%f", traffic_time));
     void'($value$plusargs("limit_ns=%f", time_limit));
-    split_list(test_list);
     foreach (tests[i])
       if (tests[i] == "storm")
         void'($value$plusargs("storm_limit_ns=%f", time_limit));
