@@ -8,6 +8,10 @@ through the plan as written. DR-22 to DR-24 come from a reading of the LUT RAM h
 cases were simulated on the RTL. DR-25 comes from the routed runs of 473a87c and was reviewed in the same way
 before the registered hole was modelled. A finding that is not yet covered is marked open with the reason.
 
+The tests and make targets named in the last column all passed in the release run of release 1.0 (``make
+full`` of c9eb40c, ``runs/release-1.0``). A figure that names another commit or a record of its own comes
+from that run.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 38 8 26 16
@@ -127,8 +131,8 @@ before the registered hole was modelled. A finding that is not yet covered is ma
        word in one column holds them and the count stays 73.
      - minor
      - No change to the design. Both node formats are stated (Budgets, Block RAM).
-     - synthesis of the image (``make synth``, be76428): 175 DP16KD, of which 73 hold the trie and 60 the MAC
-       table (Budgets, Block RAM)
+     - synthesis of the image (``make synth``): 175 DP16KD on c9eb40c, and on be76428, whose trie and MAC
+       table RTL c9eb40c keeps, 73 of them hold the trie and 60 the MAC table (Budgets, Block RAM)
    * - DR-14 RGMII receive hold depends on the clock insertion delay
      - The device database does not give the insertion delay of the receive clock tree, so the hold
        margin at the IDDRX1F cannot be computed.
@@ -143,8 +147,8 @@ before the registered hole was modelled. A finding that is not yet covered is ma
        8,000, and the MAC engine to about 6,900 against 9,000.
      - minor
      - None. The total is tracked against the synthesis report, neither padded nor cut (Budgets, Logic).
-     - ``make unit-sizes`` of be76428: 46,878 LUT4 with every unit but the quarantine flag, the trie walkers
-       13,032 against 8,000, the MAC engines 8,556 against 9,000 and the update engine 10,121 against 7,000
+     - ``make unit-sizes`` of c9eb40c: 47,063 LUT4 with every unit but the quarantine flag, the trie walkers
+       12,996 against 8,000, the MAC engines 8,565 against 9,000 and the update engine 10,220 against 7,000
        (Budgets, Logic)
    * - DR-16 Core reset status carried the last accepted sequence
      - Holds for the plan, whose DR-6 fix sends status slots with the last sequence accepted. The about
@@ -245,5 +249,6 @@ before the registered hole was modelled. A finding that is not yet covered is ma
        ``update_schedule`` from flops (update engine chapter, Hole scheduling). The visibility bound becomes
        251 cycles.
      - ``make model`` (``pipeline.m`` with its hole register, ``naive-slot`` must fail), ``make proof`` with
-       ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the routed seeds of the release
+       ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the four routed seeds of c9eb40c,
+       which meet the core clock at 76.91 to 83.47 MHz with no worst path from the hole to its consumers
        (``runs/image-routed``)

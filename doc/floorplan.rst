@@ -111,4 +111,8 @@ the die, gave lower estimates of the core clock after placement. The netlist wit
 still did not route, because the hash matrix and its trees sat in the same band over row 22. With them
 confined between the trie rows, seed 1 routed in 67 minutes and met every clock (``runs/image-congestion``).
 The image of be76428, with the domain regions and the fixed link FIFO blocks, met every clock on seeds 1, 7
-and 19, and routed in 46 to 53 minutes (``runs/image-routed``).
+and 19, and routed in 46 to 53 minutes (``runs/image-routed``). The release netlist of c9eb40c, with the
+same floorplan, met every clock on seeds 1, 7, 19 and 42 and routed in 82 to 108 minutes. Its worst core
+paths lie inside the update engine, which has no region and is spread over about 70 columns, so a region
+for the engine beside the lookup core is the first step if a later netlist loses the core clock
+(``runs/image-routed``).

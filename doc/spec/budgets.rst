@@ -206,32 +206,33 @@ The requirements estimate 44,000 LUTs of the device's 83,640. A closer count (DR
 the two trie walkers, with a SECDED decoder per depth and lane, and about 6,900 for the two MAC engines, for
 about 44,400 in all. The image is tracked against the synthesis report and neither padded nor cut.
 
-The table gives the whole image of be76428, with the narrower update engine, the scrubber over every
-table and its request from a flop, synthesized with the commands of ``flow/synth.tcl`` as ``make synth`` runs them, with plain
-``synth_ecp5`` and no ``-nowidelut``, and split with ``make unit-sizes``. An estimate row counts both
-instances of a unit where there are two, and so does each figure beside it.
+The table gives the whole image of release 1.0 (c9eb40c), synthesized with the commands of
+``flow/synth.tcl`` as ``make synth`` runs them, with plain ``synth_ecp5`` and no ``-nowidelut``, and split with
+``make unit-sizes`` in its release run. An estimate row counts both instances of a unit where there are two,
+and so does each figure beside it.
 
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 Unit                                       Estimate  LUT4    Estimate  DP16KD  Flip-flops  CCU2C  DPR16X4
                                            (LUTs)            (blocks)
 =========================================  ========  ======  ========  ======  ==========  =====  =======
-descriptor receiver, deskew, deframer x2   3,000     4,827   4         8       7,025       606    0
-lookup front end x2                        5,000     1,717   4         6       3,711       100    280
-MAC bucket engine with ECC x2              9,000     8,556   48        60      9,558       0      0
-IPv4 trie walker with ECC x2               8,000     13,032  48        75      8,523       12     360
-precedence merge and result framer x2      4,000     2,027   0         2       3,068       37     0
-insert, relocation and hazard tracker      7,000     10,121  4         5       7,680       430    294
-aging scrubber and hit counters            4,000     3,146   8         14      2,001       134    0
-RGMII endpoint and register bus            4,000     3,343   6         5       3,080       289    155
-reset control, PLLs and I/O                          109               0       102         22     0
-total                                      44,000    46,878  122       175     44,748      1,630  1,089
+descriptor receiver, deskew, deframer x2   3,000     4,806   4         8       7,012       602    0
+lookup front end x2                        5,000     1,852   4         6       3,762       105    280
+MAC bucket engine with ECC x2              9,000     8,565   48        60      9,559       0      0
+IPv4 trie walker with ECC x2               8,000     12,996  48        75      8,499       3      360
+precedence merge and result framer x2      4,000     2,061   0         2       3,067       37     0
+insert, relocation and hazard tracker      7,000     10,220  4         5       7,803       441    294
+aging scrubber and hit counters            4,000     3,153   8         14      1,983       124    0
+RGMII endpoint and register bus            4,000     3,291   6         5       3,054       292    155
+reset control, PLLs and I/O                          119               0       107         24     0
+total                                      44,000    47,063  122       175     44,846      1,628  1,089
 device                                               83,640            208
 =========================================  ========  ======  ========  ======  ==========  =====  =======
 
-The image uses 56 % of the LUT4 and 84 % of the block RAMs, 6 % more LUTs and 53 more blocks than the
-estimate. The update engine is 45 % over its estimate and the trie walkers 63 %. The block count is five
+The image uses 56 % of the LUT4 and 84 % of the block RAMs, 7 % more LUTs and 53 more blocks than the
+estimate. The update engine is 46 % over its estimate and the trie walkers 62 %. The block count is five
 above the Block RAM section's, which lists neither the prefix hit counters nor the prefix key memory that
-the scrubber uses for prefix aging. The figures of earlier trees follow.
+the scrubber uses for prefix aging. be76428, before the hole was registered, had 46,878 LUT4 and 44,748
+flip-flops. The figures of earlier trees follow.
 
 The scrubber's reads of every table and prefix aging, measured before the engine was narrowed, cost the
 figures below. Both trees were synthesized with ``make synth`` and split with ``make unit-sizes`` in the same

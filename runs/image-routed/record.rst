@@ -299,3 +299,52 @@ router1 against 46 to 53 for be76428; the machine was shared as said above, so t
 comparable.
 
 placement-473a87c-seed1.png shows the placement of seed 1.
+
+Netlist of c9eb40c, release 1.0
+-------------------------------
+
+c9eb40c registers the schedule's hole toward the lanes and the lookup core's register queue, takes the
+scrub request, the scrubber's busy state, the trie-free flag and the intake from flops, and holds the
+receiver's gap compare of 473a87c (47,063 LUT4, 44,846 flip-flops, 175 DP16KD). Its four seeds were placed
+and routed by ``make full`` in a clean clone (``runs/release-1.0``), each route with a core of its own and
+every other stage of the run at nice 15.
+
+=========================  ======  =========  =========  =========  =========  =========================
+Clock                      Target  Seed 1     Seed 7     Seed 19    Seed 42    be76428, seeds 1/7/19/42
+=========================  ======  =========  =========  =========  =========  =========================
+core_clock                 75.00   80.83      76.91      83.47      78.65      80.70 80.02 82.07 81.20
+side_a.receive_clock       150.01  162.07     178.76     173.37     163.83     166.89 179.18 157.70 179.18
+side_b.receive_clock       150.01  176.43     186.53     196.00     187.97     176.37 168.44 155.67 146.91
+transmit_a_clock           150.01  178.99     177.24     165.43     180.64     180.21 166.50 179.31 177.68
+transmit_b_clock           150.01  178.67     185.49     181.95     183.65     182.72 183.42 181.62 183.25
+rgmii_rx_clock             125.00  136.84     140.53     147.95     135.35     156.15 160.62 146.01 165.04
+rgmii_tx_source            125.00  150.06     163.53     157.58     146.56     171.70 164.31 159.74 143.25
+router1 time (s)                   5,892      4,944      6,484      4,954      2,784 3,209 3,052 3,202
+result                             pass       pass       pass       pass       pass pass pass fail
+=========================  ======  =========  =========  =========  =========  =========================
+
+All four seeds meet every clock, with the flow's hold check clean (worst 0.241 ns, 0 violations of 430,860
+core paths on seed 1). Side B's receive clock, which seed 42 of be76428 missed by 0.15 ns, now has 1.0 ns or
+more on every seed. No worst core path runs from the hole to the lanes or the register queue any more. On
+every seed it stays inside the update engine and ends in the decided payload register, from the registered
+relocation choice (seeds 7, 19 and 42) or the MAC planner's move count (seed 1) through the planners'
+decision logic, with 9.95 to 10.97 ns of routing among 12.0 to 13.0 ns::
+
+    Info:   clk-to-q  0.40  0.40 Source core.updates.schedule.chose_relocation_LUT4_D_Z_TRELLIS_FF_Q.Q
+    Info:    routing  3.15  3.55 Net core.updates.decided_LUT4_Z_14_B[0] (101,59) -> (57,43)
+    Info:      logic  0.18  3.73 Source core.updates.mac_plan.move_count_LUT4_D.F
+    Info:      setup  0.00  13.00 Source core.updates.payload_TRELLIS_FF_Q_207.M
+    Info: 2.03 ns logic, 10.97 ns routing
+
+The core clock's margin is 0.33 ns on seed 7, 0.62 ns on seed 42, 0.96 ns on seed 1 and 1.35 ns on seed 19. The engine's cells are spread over
+about 70 columns (seed 1 routes from column 28 to 99 on this path), and the floorplan gives the engine no
+region. Every crossing is direct, buffered through gates that one flop feeds, or through memory, none
+through logic. The longest routed crossing is 6.14 ns on seed 1 (core to side B's receive-counter reset
+synchronizer, bound 6.53 ns), and 5.40 to 5.68 ns on the other seeds. The placement uses 58,405 LUT4 places
+(69.8 %) against 58,224 for be76428.
+
+Router1 took 82 to 108 minutes against 46 to 53 for be76428. The routes ran with a core each, with
+simulations at nice 15 on the other cores in their first hour, so the times are longer on this netlist and
+not only on a shared machine. The slowest seed's nextpnr run (seed 19, 7,450 s) left 56 minutes of the 10,800 s limit.
+
+placement-c9eb40c-seed1.png shows the placement of seed 1.
