@@ -131,123 +131,122 @@ correctness, and the bound given keeps its latency as designed. The figures use 
 MHz), 8 ns (125 MHz) and 13.3 ns (75 MHz). Each side has its own copy of the crossings between its receive,
 transmit and core domains.
 
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| Crossing               | Direction            | Mechanism                    | Bound                      | Routed, shell-seeds, |
-|                        |                      |                              |                            | seed 1               |
-+========================+======================+==============================+============================+======================+
-| lane entries           | receive -> core      | crossing FIFO, Gray          | write pointer bits 6.67    | write pointer 0.80   |
-|                        |                      | pointers, two-flop           | ns, read pointer bits 13.3 | ns, read pointer     |
-|                        |                      | synchronizers                | ns, memory to read         | 0.74 ns, RAM inside  |
-|                        |                      |                              | register 13.3 ns           | the DP16KD           |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| results                | core -> transmit     | crossing FIFO, Gray          | write pointer bits 13.3    | write pointer 1.15   |
-|                        |                      | pointers, two-flop           | ns, read pointer bits 6.67 | ns, read pointer     |
-|                        |                      | synchronizers                | ns, memory to read         | 0.80 ns, RAM inside  |
-|                        |                      |                              | register 6.67 ns           | the DP16KD           |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| FIFO reset handshake   | both ways            | two-flop synchronizers on    | one destination period     | 0.77 ns              |
-| (both FIFOs)           |                      | levels                       |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| aligned, accepting,    | receive -> transmit  | two-flop synchronizers       | 6.67 ns                    | 1.01 ns              |
-| peer_aligned           |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| resume sequence (9     | receive -> transmit  | bus held while accepting is  | 13.3 ns                    | 0.71 ns              |
-| bits)                  |                      | high, taken after accepting  |                            |                      |
-|                        |                      | has been seen high for two   |                            |                      |
-|                        |                      | cycles                       |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 2.36 ns (shell)      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | 1.29 ns (full image) |
-|                        |                      | request and acknowledge      |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| clock presence (SCLK / | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.55 ns              |
-| 16)                    |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| alignment lost         | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 0.86 ns              |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | 0.41 to 2.78 ns      |
-| divider reset          | transmit I/O         | apart                        |                            | (473a87c)            |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| receive reset, counter | core -> receive      | reset synchronizer           | 6.67 ns (release)          | 0.46 ns              |
-| reset                  |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| transmit, RGMII resets | core -> each domain  | reset synchronizer           | one destination period     | 0.48 ns              |
-|                        |                      |                              | (release)                  |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | 0.88 ns to the       |
-|                        |                      | power-up reset)              |                            | synchronizer's reset |
-|                        |                      |                              |                            | gate (473a87c)       |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | right 2.19 ns, RGMII |
-| lock                   |                      |                              |                            | 7.08 ns (473a87c)    |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | RAM inside the       |
-|                        | core                 | is read only after the token | 13.3 ns                    | DP16KD (be76428)     |
-|                        |                      | of its batch has crossed     |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | write pointer 0.79   |
-|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, | ns, read pointer     |
-|                        |                      |                              | memory 13.3 ns             | 0.80 ns, memory 0.19 |
-|                        |                      |                              |                            | ns (be76428)         |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | 0.74 ns (be76428)    |
-| pointer                | receive              | two-flop synchronizers,      |                            |                      |
-|                        |                      | never reset                  |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | request 0.72 ns,     |
-| request and            | receive              | synchronizers                |                            | acknowledge 0.78 ns  |
-| acknowledge (core      |                      |                              |                            | (be76428)            |
-| reset)                 |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | write pointer 0.58   |
-|                        | RGMII transmit       |                              | 8 ns                       | ns, read pointer     |
-|                        |                      |                              |                            | 0.56 ns, memory 0.19 |
-|                        |                      |                              |                            | ns (be76428)         |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | write pointer 0.88   |
-|                        | transmit             | in block RAM                 | ns, read pointer bits 8    | ns, read pointer     |
-|                        |                      |                              | ns, memory 8 ns            | 0.73 ns, RAM inside  |
-|                        |                      |                              |                            | the DP16KD (be76428) |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | request 0.38 ns,     |
-| expected sequence (176 | core                 | request and acknowledge      |                            | acknowledge 0.72 ns, |
-| bits)                  |                      |                              |                            | held bus 1.01 ns or  |
-|                        |                      |                              |                            | less (be76428)       |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | 1.48 ns (be76428)    |
-| peer_aligned, receive  |                      | independent levels           |                            |                      |
-| reset                  |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | 1.25 ns (be76428)    |
-| period                 |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 0.74 ns,     |
-| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  | acknowledge 0.71 ns  |
-|                        |                      |                              | 13.3 ns                    | (be76428)            |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | 2.21 ns (be76428)    |
-| reset states           |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | 2.21 ns from the pin |
-|                        |                      |                              | (sampling margin in the    | (be76428)            |
-|                        |                      |                              | interface chapter)         |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
-| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | 0.78 ns (be76428)    |
-| of the three endpoint  |                      | synchronizers                |                            |                      |
-| FIFOs                  |                      |                              |                            |                      |
-+------------------------+----------------------+------------------------------+----------------------------+----------------------+
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| Crossing               | Direction            | Mechanism                    | Bound                      | Routed, c9eb40c, largest of  |
+|                        |                      |                              |                            | four seeds                   |
++========================+======================+==============================+============================+==============================+
+| lane entries           | receive -> core      | crossing FIFO, Gray          | write pointer bits 6.67    | write pointer 1.24 ns, read  |
+|                        |                      | pointers, two-flop           | ns, read pointer bits 13.3 | pointer 1.56 ns, RAM inside  |
+|                        |                      | synchronizers                | ns, memory to read         | the DP16KD                   |
+|                        |                      |                              | register 13.3 ns           |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| results                | core -> transmit     | crossing FIFO, Gray          | write pointer bits 13.3    | write pointer 1.23 ns, read  |
+|                        |                      | pointers, two-flop           | ns, read pointer bits 6.67 | pointer 1.00 ns, RAM inside  |
+|                        |                      | synchronizers                | ns, memory to read         | the DP16KD                   |
+|                        |                      |                              | register 6.67 ns           |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| FIFO reset handshake   | both ways            | two-flop synchronizers on    | one destination period     | 0.99 ns                      |
+| (both FIFOs)           |                      | levels                       |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| aligned, accepting,    | receive -> transmit  | two-flop synchronizers       | 6.67 ns                    | 2.52 ns                      |
+| peer_aligned           |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| resume sequence (9     | receive -> transmit  | bus held while accepting is  | 13.3 ns                    | 1.52 ns                      |
+| bits)                  |                      | high, taken after accepting  |                            |                              |
+|                        |                      | has been seen high for two   |                            |                              |
+|                        |                      | cycles                       |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 3.72 ns                      |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | held bus 2.22 ns, request    |
+|                        |                      | request and acknowledge      |                            | 0.77 ns, acknowledge 0.77 ns |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| clock presence (SCLK / | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 1.08 ns                      |
+| 16)                    |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| alignment lost         | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 1.24 ns                      |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | 0.42 to 3.11 ns (read back)  |
+| divider reset          | transmit I/O         | apart                        |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| receive reset, counter | core -> receive      | reset synchronizer           | 6.67 ns (release)          | receive reset 1.22 ns,       |
+| reset                  |                      |                              |                            | counter reset 6.14 ns        |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| transmit, RGMII resets | core -> each domain  | reset synchronizer           | one destination period     | 1.36 ns                      |
+|                        |                      |                              | (release)                  |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | 1.23 ns to the               |
+|                        |                      | power-up reset)              |                            | synchronizer's reset gate    |
+|                        |                      |                              |                            | (read back)                  |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| right and RGMII PLL    | PLL -> core          | two-flop synchronizers       | none, asynchronous         | right 2.44 ns, RGMII 7.01 ns |
+| lock                   |                      |                              |                            | (read back)                  |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| command memory         | RGMII receive ->     | dual-clock block RAM; a slot | memory to read register    | RAM inside the DP16KD        |
+|                        | core                 | is read only after the token | 13.3 ns                    |                              |
+|                        |                      | of its batch has crossed     |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | write pointer 0.97 ns, read  |
+|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, | pointer 1.06 ns, memory 0.19 |
+|                        |                      |                              | memory 13.3 ns             | ns                           |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | 0.79 ns                      |
+| pointer                | receive              | two-flop synchronizers,      |                            |                              |
+|                        |                      | never reset                  |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | request 0.75 ns, acknowledge |
+| request and            | receive              | synchronizers                |                            | 0.85 ns                      |
+| acknowledge (core      |                      |                              |                            |                              |
+| reset)                 |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | write pointer 0.74 ns, read  |
+|                        | RGMII transmit       |                              | 8 ns                       | pointer 0.95 ns, memory 0.19 |
+|                        |                      |                              |                            | ns                           |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | write pointer 1.17 ns, read  |
+|                        | transmit             | in block RAM                 | ns, read pointer bits 8    | pointer 1.07 ns, RAM inside  |
+|                        |                      |                              | ns, memory 8 ns            | the DP16KD                   |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | request 0.73 ns, acknowledge |
+| expected sequence (176 | core                 | request and acknowledge      |                            | 0.54 ns, held bus 1.18 ns    |
+| bits)                  |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | 1.58 ns                      |
+| peer_aligned, receive  |                      | independent levels           |                            |                              |
+| reset                  |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | 1.22 ns                      |
+| period                 |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 0.58 ns, acknowledge |
+| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  | 0.73 ns, held bus 1.22 ns    |
+|                        |                      |                              | 13.3 ns                    |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | 2.35 ns                      |
+| reset states           |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | 2.80 ns from the pin (read   |
+|                        |                      |                              | (sampling margin in the    | back)                        |
+|                        |                      |                              | interface chapter)         |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | 1.00 ns                      |
+| of the three endpoint  |                      | synchronizers                |                            |                              |
+| FIFOs                  |                      |                              |                            |                              |
++------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 
-The routed delays are the largest of both sides in the committed seed of the run ``runs/shell-seeds``, whose
-``crossings.csv`` lists each connection. All four seeds of that run met every clock. The release run
-``runs/shell-release`` placed the same netlist from a clean clone and gave the same crossing list. Rows marked be76428 come from
-seed 1 of that netlist in ``runs/image-routed``, the largest delay of the crossing's connections in its
-``crossings.csv`` (both sides where there are two). The paths that end at I/O cells or start at a PLL lock
-output are not in the crossing list. Rows marked 473a87c give their largest route delay over seeds 1, 7, 19
-and 42 of that netlist, which has the I/O cells and clock structure of be76428 (External timing). Rows marked
-full image come from
-``runs/image-full-pnr`` (324 crossing connections), which also found the core-running synchronizer of each
-transmitter fed by the OR of the core reset and the lookup core's ``ready`` (5.43 ns through one gate). In
-be76428 each transmitter's synchronizer takes ``core_running`` through one gate whose only register input
-is ``link_core_reset``, so it cannot glitch; it routes in 3.40 ns (side A) and 5.74 ns (side B) on seed 1,
-within the 6.67 ns bound.
+The routed delays come from ``crossings.csv`` of the release netlist c9eb40c, placed and routed by ``make
+full`` on seeds 1, 7, 19 and 42, each of which met every clock. Each figure is the largest delay of the
+crossing's connections over both sides and all four seeds, and ``runs/release-1.0`` keeps the list of seed 1.
+The memory figures are the read paths of the FIFOs that keep their entries in LUT RAM. The other FIFOs and the
+command memory cross inside a DP16KD, which the crossing list does not time.
+
+Rows marked read back end at an I/O cell, an edge clock buffer or a divider, or start at a PLL lock output or
+a pin, so they are not in the crossing list. They give the route delay of the same four routed netlists as
+read by ``scripts/routed_wires.py`` (External timing), the largest for the lock and MDIO rows and the
+smallest and largest for the edge clock row.
+
+Every crossing connection of c9eb40c is direct or through memory but the core-running level, which passes
+one gate. That gate's only register input is ``link_core_reset``, so it cannot glitch, and in c9eb40c one
+gate drives the synchronizers of both transmitters. It routes to them in 3.45 ns (side A) and 1.20 ns (side
+B) on seed 1, within the 6.67 ns bound. The longest crossing is the counter reset of side B, from
+``core_power_reset`` to ``counter_reset_sync``, at 6.14 ns on seed 1 against its 6.67 ns bound.

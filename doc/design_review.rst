@@ -140,7 +140,7 @@ from that run.
      - The image samples RXD and RX_CTL in IDDRX1F cells with no input delay. The RGMII receive budget
        (External timing) marks the PHY and board figures as assumed, gives the routed wire delays and states
        the condition that the insertion must meet. An input delay matched to the insertion is not built.
-     - open: the RGMII receive budget of External timing, with the routed wire delays of 473a87c on four
+     - open: the RGMII receive budget of External timing, with the routed wire delays of c9eb40c on four
        seeds. No tool gives the insertion delay or the IDDRX1F hold time, so the margin is not computed
    * - DR-15 LUT estimate
      - The 33-depth walk with a SECDED decoder per depth and lane comes to about 10,500 LUTs against

@@ -291,9 +291,9 @@ These runs also showed:
 * nextpnr sets ``BANK.LVDSO`` also in banks 2 and 7, which hold LVDS inputs only.
 
 The image's top level (``rtl/top/ermine_top.sv``, synthesized by ``flow/synth.tcl``) is placed and routed
-with this file by ``make pnr``. In the routed netlists of 473a87c on seeds 1, 7, 19 and 42
-(``runs/image-routed``) nextpnr put its edge clocks, dividers and PLLs on the sites given in the tables
-above, and ``rgmii_rx_clock`` on the top DCC ``X67/Y0/TDCC1``. Its timing is reported by the flow, and the
+with this file by ``make pnr``. In the routed netlists of release c9eb40c on seeds 1, 7, 19 and
+42 nextpnr put its edge clocks, dividers and PLLs on the sites given in the tables above, and
+``rgmii_rx_clock`` on the top DCC ``X67/Y0/TDCC1``. Its timing is reported by the flow, and the
 budgets at the pins are in External timing.
 
 Not checked: board signal integrity, package trace lengths (the database has none, so lane skew inside the
