@@ -117,3 +117,12 @@ also finishing a release run: 18 checks passed and none failed, the planted faul
 chains were synthesis (748 s) with packing and the planted faults (866 s in all), and the simulator and its
 inputs (352 s) followed by the 37 top-level tests (442 s) and the self-test (408 s). The proof took 316 s
 with its four runs side by side.
+
+CI of 4ed8faf, release 1.0
+--------------------------
+
+``.ci/run`` in a clean clone of 4ed8faf, whose netlist is that of release 1.0 (c9eb40c), with an empty HOME
+took 12 min 46 s on an otherwise idle 15-core machine: 18 checks passed and none failed, and the planted
+faults were caught. Synthesis (639 s), packing and the planted faults (767 s in all) set the time. The
+simulator and its inputs took 294 s, followed by the 37 top-level tests (392 s) and the self-test (331 s)
+side by side. A run of 363116e an hour earlier took 10 min 50 s with the same result.
