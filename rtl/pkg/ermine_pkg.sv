@@ -24,6 +24,7 @@ package ermine_pkg;
   localparam logic [2:0] SOURCE_VLAN = 3'd2;
   localparam logic [2:0] SOURCE_MAC = 3'd3;
   localparam logic [2:0] SOURCE_IPV4 = 3'd4;
+  localparam logic [2:0] SOURCE_QUARANTINE = 3'd5;
   localparam logic [2:0] SOURCE_ECHO = 3'd6;
   localparam logic [2:0] SOURCE_ERROR = 3'd7;
 

@@ -22,6 +22,7 @@ package update_pkg;
   typedef struct packed {
     update_opcode_t opcode;
     logic           flag;
+    logic           quarantine;
     logic [11:0]    vlan;
     logic [47:0]    mac;
     logic [15:0]    tag;
