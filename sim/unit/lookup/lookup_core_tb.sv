@@ -8,7 +8,7 @@ module lookup_core_tb;
     logic                                        default_write;
     logic [15:0]                                 default_tag;
     logic                                        precedence_write;
-    logic [11:0]                                 precedence;
+    logic [12:0]                                 precedence;
     logic [1:0]                                  bucket_select;
     logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] bucket;
     logic [1:0][MAC_RAMS-1:0]                    mac_write;
@@ -95,7 +95,7 @@ module lookup_core_tb;
   logic [31:0]                                 hash_value;
   logic                                        hash_filling;
   hash_fill_t                                  hash_fill;
-  logic [11:0]                                 precedence;
+  logic [12:0]                                 precedence;
   logic [15:0]                                 default_tag;
   logic [3:0]                                  ecc_count_write;
   logic [31:0]                                 ecc_count_value;
@@ -621,6 +621,8 @@ module lookup_core_tb;
       if (result_valid[l]) begin
         expected_t want;
         results_seen[l]++;
+        if (!result[l].end_marker)
+          seen_results[l * 512 + int'(result[l].sequence_number)] = result[l];
         if (expected[l].size() == 0) begin
           fail($sformatf("lane %0d result with nothing expected", l));
         end else begin
@@ -662,6 +664,7 @@ module lookup_core_tb;
 
   logic          before_known;
   result_entry_t before_result;
+  result_entry_t seen_results [int];
   string         ordering_name;
   int            ordering_checked = 0;
 
@@ -868,6 +871,246 @@ module lookup_core_tb;
       bucket[i] = ^(key & rows[sub_table * BUCKET_BITS + i]);
     return bucket;
   endfunction
+  // quarantine flag, planted in the probe's 12 slots while its port, VLAN and prefix all hit
+  typedef struct {
+    int          ram;
+    logic [89:0] word;
+  } planted_t;
+
+  typedef struct packed {
+    logic       hit;
+    logic       flag;
+    logic       error;
+    logic       hidden;
+    logic [3:0] corrected;
+    logic [3:0] uncorrectable;
+  } mac_outcome_t;
+
+  localparam logic [15:0] QUARANTINE_DEFAULT = 16'h5DEF;
+  localparam logic [15:0] PROBE_PORT_TAG = 16'h5101;
+  localparam logic [15:0] PROBE_VLAN_TAG = 16'h5202;
+  localparam logic [15:0] PROBE_MAC_TAG = 16'h5303;
+  localparam logic [15:0] PROBE_IPV4_TAG = 16'h5404;
+  localparam logic [9:0]  PROBE_PREFIX = 10'd77;
+
+  // MAC first, last, absent, past the end code, an empty list and MAC alone, with bit 12 clear and then set
+  localparam logic [12:0] QUARANTINE_ORDERS [12] = '{13'h02A3, 13'h0711, 13'h0054, 13'h00C4, 13'h0000, 13'h0003,
+                                                      13'h12A3, 13'h1711, 13'h1054, 13'h10C4, 13'h1000, 13'h1003};
+
+  descriptor_t quarantine_probe = '{port: 6'd21, vlan: 12'h3C5, mac: 48'h0200_5E10_0A07, ipv4: 32'h0A01_0203};
+  int          quarantine_checked = 0;
+
+  function automatic logic [89:0] mac_word_of(input descriptor_t probe, input logic [15:0] tag, input logic flag);
+    return encode({{5{flag}}, 1'b1, tag, probe.vlan, probe.mac}, MAC_DATA, MAC_WORD - MAC_DATA);
+  endfunction
+
+  function automatic logic [89:0] bits_of(input int first, input int second = -1);
+    logic [89:0] mask;
+    mask = 90'(1) << first;
+    if (second >= 0)
+      mask |= 90'(1) << second;
+    return mask;
+  endfunction
+
+  function automatic result_entry_t quarantine_expect(input logic [12:0] order, input mac_outcome_t mac);
+    result_entry_t answer;
+    logic [4:0]    hit;
+    logic [4:0]    error;
+    logic [15:0]   tag [5];
+    logic          failed;
+    logic [2:0]    code;
+    answer = '0;
+    answer.tag = QUARANTINE_DEFAULT;
+    if (mac.hit && mac.flag) begin
+      answer.tag = PROBE_MAC_TAG;
+      answer.source = SOURCE_QUARANTINE;
+      return answer;
+    end
+    if (!mac.hit && mac.hidden && !order[12]) begin
+      answer.source = SOURCE_ERROR;
+      return answer;
+    end
+
+    hit = {1'b1, mac.hit, 1'b1, 1'b1, 1'b0};
+    error = {1'b0, !mac.hit && mac.error, 3'b000};
+    tag = '{16'h0000, PROBE_PORT_TAG, PROBE_VLAN_TAG, PROBE_MAC_TAG, PROBE_IPV4_TAG};
+    failed = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      code = order[3*i +: 3];
+      if (code < 3'd1 || code > 3'd4)
+        break;
+      if (hit[code]) begin
+        answer.tag = tag[code];
+        answer.source = code;
+        return answer;
+      end
+      failed |= error[code];
+    end
+    answer.source = failed ? SOURCE_ERROR : SOURCE_DEFAULT;
+    return answer;
+  endfunction
+
+  task automatic quarantine_sources(input descriptor_t probe);
+    plan_t plan;
+    plan = '0;
+    plan.default_write = 1'b1;
+    plan.default_tag = QUARANTINE_DEFAULT;
+    issue_hole(plan);
+    repeat (8) idle_cycle();
+
+    plan = '0;
+    plan.key = {probe, probe};
+    plan.port_write = 1'b1;
+    plan.port_entry = {1'b1, PROBE_PORT_TAG};
+    plan.vlan_write = 2'b01;
+    plan.vlan_word[0] = 24'(encode({1'b1, PROBE_VLAN_TAG}, ENTRY_DATA, ENTRY_WORD - ENTRY_DATA));
+    plan.node_select[0][0] = 1'b1;
+    plan.node_write[0][0] = 1'b1;
+    plan.node_word[0][0] = 40'(encode({1'b1, PROBE_PREFIX, 22'b0}, NODE_DATA, NODE_WORD - NODE_DATA));
+    plan.record_select[1] = 1'b1;
+    plan.record_address[1] = PROBE_PREFIX;
+    plan.record_write[1] = 1'b1;
+    plan.record_word[1] = 24'(encode({1'b1, PROBE_IPV4_TAG}, ENTRY_DATA, ENTRY_WORD - ENTRY_DATA));
+    issue_hole(plan);
+    repeat (8) idle_cycle();
+  endtask
+
+  // words go to the probe's own buckets, hashed from the hole key
+  task automatic plant_slots(input descriptor_t probe, input planted_t words [$], input logic clear);
+    foreach (words[i]) begin
+      plan_t plan;
+      plan = '0;
+      plan.key = {probe, probe};
+      plan.mac_write[0][words[i].ram] = 1'b1;
+      plan.mac_word[0] = clear ? '0 : words[i].word;
+      issue_hole(plan);
+      repeat (8) idle_cycle();
+    end
+  endtask
+
+  // every order on both lanes, then the counts of the 12 words of each lookup
+  task automatic quarantine_case(input string name, input planted_t words [$], input mac_outcome_t mac,
+                                 input logic markers = 1'b0);
+    logic [15:0] corrected_before;
+    logic [15:0] uncorrectable_before;
+    int          lookups;
+    plant_slots(quarantine_probe, words, 1'b0);
+    seen_results.delete();
+    corrected_before = ecc_corrected[1];
+    uncorrectable_before = ecc_uncorrectable[1];
+    lookups = 0;
+
+    foreach (QUARANTINE_ORDERS[i]) begin
+      plan_t registers;
+      registers = '0;
+      registers.precedence_write = 1'b1;
+      registers.precedence = QUARANTINE_ORDERS[i];
+      issue_hole(registers);
+      repeat (8) idle_cycle();
+      @(negedge clock);
+      for (int l = 0; l < 2; l++) begin
+        expected_t want;
+        want = '0;
+        want.cycle = cycle;
+        want.phase = 2'd3;
+        issue_valid[l] = 1'b1;
+        issue_kind[l] = ISSUE_LOOKUP;
+        issue_sequence[l] = 9'(i);
+        issue_descriptor[l] = quarantine_probe;
+        expected[l].push_back(want);
+      end
+      lookups++;
+    end
+
+    // an error slot and an end marker for the same descriptor ignore the flag
+    if (markers)
+      for (int l = 0; l < 2; l++) begin
+        @(negedge clock);
+        issue_valid = '0;
+        issue_valid[l] = 1'b1;
+        issue_kind[l] = ISSUE_ERROR;
+        issue_sequence[l] = 9'd300;
+        issue_descriptor[l] = quarantine_probe;
+        expected[l].push_back('{phase: 2'd0, end_marker: 1'b0, sequence_number: 9'd300, tag: QUARANTINE_DEFAULT,
+                                source: SOURCE_ERROR, slot: '0, cycle: cycle});
+        @(negedge clock);
+        issue_valid = '0;
+        issue_valid[l] = 1'b1;
+        issue_kind[l] = ISSUE_END;
+        issue_sequence[l] = 9'd301;
+        expected[l].push_back('{phase: 2'd0, end_marker: 1'b1, sequence_number: 9'd301, tag: '0, source: '0,
+                                slot: '0, cycle: cycle});
+      end
+    repeat (LATENCY + 6) idle_cycle();
+
+    foreach (QUARANTINE_ORDERS[i])
+      for (int l = 0; l < 2; l++) begin
+        result_entry_t want;
+        want = quarantine_expect(QUARANTINE_ORDERS[i], mac);
+        if (!seen_results.exists(l * 512 + i))
+          fail($sformatf("%s, precedence %h, lane %0d: no result", name, QUARANTINE_ORDERS[i], l));
+        else if (seen_results[l * 512 + i].tag != want.tag || seen_results[l * 512 + i].source != want.source)
+          fail($sformatf("%s, precedence %h, lane %0d: tag %h source %0d, expected %h source %0d", name,
+                         QUARANTINE_ORDERS[i], l, seen_results[l * 512 + i].tag, seen_results[l * 512 + i].source,
+                         want.tag, want.source));
+      end
+    if (ecc_corrected[1] != corrected_before + 16'(2 * lookups * mac.corrected)
+        || ecc_uncorrectable[1] != uncorrectable_before + 16'(2 * lookups * mac.uncorrectable))
+      fail($sformatf("%s: mac counts rose by %0d corrected %0d uncorrectable, expected %0d %0d", name,
+                     ecc_corrected[1] - corrected_before, ecc_uncorrectable[1] - uncorrectable_before,
+                     2 * lookups * mac.corrected, 2 * lookups * mac.uncorrectable));
+
+    plant_slots(quarantine_probe, words, 1'b1);
+    quarantine_checked++;
+  endtask
+
+  task automatic quarantine_cases();
+    descriptor_t other;
+    logic [89:0] flagged;
+    logic [89:0] unflagged;
+    other = quarantine_probe;
+    other.mac[0] = !other.mac[0];
+    flagged = mac_word_of(quarantine_probe, PROBE_MAC_TAG, 1'b1);
+    unflagged = mac_word_of(quarantine_probe, PROBE_MAC_TAG, 1'b0);
+    quarantine_sources(quarantine_probe);
+
+    // clean words
+    quarantine_case("flagged hit", '{'{5, flagged}}, '{hit: 1, flag: 1, default: 0}, 1'b1);
+    quarantine_case("unflagged hit", '{'{10, unflagged}}, '{hit: 1, default: 0});
+
+    // single-bit errors
+    quarantine_case("flagged hit, copy 77 flipped", '{'{0, flagged ^ bits_of(77)}},
+                    '{hit: 1, flag: 1, corrected: 1, default: 0});
+    quarantine_case("flagged hit, copy 81 flipped", '{'{11, flagged ^ bits_of(81)}},
+                    '{hit: 1, flag: 1, corrected: 1, default: 0});
+    quarantine_case("unflagged hit, copy 79 flipped", '{'{2, unflagged ^ bits_of(79)}},
+                    '{hit: 1, corrected: 1, default: 0});
+
+    // double-bit errors that must keep the release 1.0 rule
+    quarantine_case("empty word, two bits flipped", '{'{3, bits_of(3, 40)}},
+                    '{error: 1, uncorrectable: 1, default: 0});
+    quarantine_case("empty word, two copies set", '{'{7, bits_of(77, 78)}},
+                    '{error: 1, uncorrectable: 1, default: 0});
+    quarantine_case("unflagged binding, two bits flipped", '{'{6, unflagged ^ bits_of(2, 65)}},
+                    '{error: 1, uncorrectable: 1, default: 0});
+    quarantine_case("unflagged binding, two copies set", '{'{9, unflagged ^ bits_of(78, 80)}},
+                    '{error: 1, uncorrectable: 1, default: 0});
+
+    // double-bit errors in a flagged word hide the binding
+    quarantine_case("flagged binding, two copies cleared", '{'{8, flagged ^ bits_of(77, 79)}},
+                    '{error: 1, hidden: 1, uncorrectable: 1, default: 0});
+    quarantine_case("flagged binding, two bits flipped", '{'{4, flagged ^ bits_of(10, 70)}},
+                    '{error: 1, hidden: 1, uncorrectable: 1, default: 0});
+
+    // a hit beside a hidden word of another key
+    quarantine_case("unflagged hit beside a hidden binding",
+                    '{'{1, unflagged}, '{9, mac_word_of(other, 16'h5E01, 1'b1) ^ bits_of(77, 81)}},
+                    '{hit: 1, error: 1, hidden: 1, uncorrectable: 1, default: 0});
+    quarantine_case("flagged hit beside a hidden binding",
+                    '{'{4, flagged}, '{6, mac_word_of(other, 16'h5E01, 1'b1) ^ bits_of(78, 80)}},
+                    '{hit: 1, flag: 1, error: 1, hidden: 1, uncorrectable: 1, default: 0});
+  endtask
+
   int seed;
   int case_next [2];
   int extra_entries;
@@ -1117,9 +1360,15 @@ module lookup_core_tb;
     for (int l = 0; l < 2; l++)
       if (expected[l].size() != 0) fail($sformatf("lane %0d: %0d results missing after the reset", l, expected[l].size()));
 
-    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, hit counter reads %0d, reset cleared, errors %0d",
-             ordering_checked, addresses_checked, counts_checked, errors);
+    quarantine_cases();
+    for (int l = 0; l < 2; l++)
+      if (expected[l].size() != 0) fail($sformatf("lane %0d: %0d results missing after the quarantine cases", l,
+                                                  expected[l].size()));
+
+    $display("lookup_core_tb write holes between lookups checked on %0d tables, error addresses on %0d, hit counter reads %0d, reset cleared, quarantine cases %0d, errors %0d",
+             ordering_checked, addresses_checked, counts_checked, quarantine_checked, errors);
     if (counts_checked != 3) fail("the hit counter checks did not all run");
+    if (quarantine_checked != 13) fail("the quarantine cases did not all run");
     if (errors == 0)
       $display("PASS");
     else

@@ -51,6 +51,7 @@ module management_core_tb #(
   aging_report_t                      engine_report = '0;
   logic                               engine_report_ready;
   logic [13:0]                        mac_bindings = '0;
+  logic [13:0]                        quarantined = '0;
   logic [10:0]                        prefixes_held = '0;
   logic [31:0]                        inject_register = '0;
   logic                               second_pulse;
@@ -58,7 +59,7 @@ module management_core_tb #(
   logic                               prefix_aging;
   logic                               aging_enable;
   logic [15:0]                        default_tag = '0;
-  logic [11:0]                        precedence = 12'h2A3;
+  logic [12:0]                        precedence = 13'h02A3;
   logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows;
   logic [4:0]                         hash_read_row;
   logic [KEY_BITS-1:0]                hash_read_value;
@@ -108,6 +109,7 @@ module management_core_tb #(
     .engine_report,
     .engine_report_ready,
     .mac_bindings,
+    .quarantined,
     .prefixes_held,
     .inject_register,
     .second_pulse,
@@ -158,9 +160,10 @@ module management_core_tb #(
   // model of the state behind the registers, shared by the engine stand-in and the expectations
   typedef struct {
     int                                 mac;
+    int                                 quarantined;
     int                                 prefix;
     logic [15:0]                        default_tag;
-    logic [11:0]                        precedence;
+    logic [12:0]                        precedence;
     logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows;
     logic [31:0]                        inject;
     logic [31:0]                        scratch;
@@ -182,9 +185,10 @@ module management_core_tb #(
   function automatic state_t reset_state_of();
     state_t state;
     state.mac = 0;
+    state.quarantined = 0;
     state.prefix = 0;
     state.default_tag = '0;
-    state.precedence = 12'h2A3;
+    state.precedence = 13'h02A3;
     state.hash_rows = hash_start();
     state.inject = '0;
     state.scratch = plant == 1 ? 32'd1 : 32'd0;
@@ -208,11 +212,20 @@ module management_core_tb #(
     data = '0;
     case (next.opcode)
       OP_MAC_INSERT:
-        if (state.mac == MAC_CAPACITY) code = CODE_FULL;
-        else state.mac++;
+        if (state.mac == MAC_CAPACITY) begin
+          code = CODE_FULL;
+        end else begin
+          state.mac++;
+          state.quarantined += int'(next.quarantine);
+        end
       OP_MAC_DELETE:
-        if (state.mac == 0) code = CODE_NOT_FOUND;
-        else state.mac--;
+        if (state.mac == 0) begin
+          code = CODE_NOT_FOUND;
+        end else begin
+          state.mac--;
+          if (state.quarantined > state.mac)
+            state.quarantined = state.mac;
+        end
       OP_PREFIX_INSERT:
         if (next.vlan > 12'd32) code = CODE_REFUSED;
         else state.prefix++;
@@ -224,7 +237,7 @@ module management_core_tb #(
         if (next.vlan > 12'd47) code = CODE_REFUSED;
       OP_VLAN_WRITE: ;
       OP_DEFAULT_TAG: state.default_tag = next.tag;
-      OP_PRECEDENCE: state.precedence = next.tag[11:0];
+      OP_PRECEDENCE: state.precedence = next.tag[12:0];
       OP_HASH_WRITE:
         if (state.mac != 0 || next.vlan > 12'd29) begin
           code = CODE_REFUSED;
@@ -258,7 +271,7 @@ module management_core_tb #(
     int   kind;
     logic [HASH_ROWS-1:0][KEY_BITS-1:0] rows;
     logic [15:0] default_tag;
-    logic [11:0] precedence;
+    logic [12:0] precedence;
   } apply_t;
 
   apply_t applies [$];
@@ -279,10 +292,11 @@ module management_core_tb #(
       engine_wait = 0;
       engine_command_ready <= 1'b0;
       mac_bindings <= '0;
+      quarantined <= '0;
       prefixes_held <= '0;
       inject_register <= '0;
       default_tag <= '0;
-      precedence <= 12'h2A3;
+      precedence <= 13'h02A3;
       hash_rows <= hash_start();
     end else begin
       if (engine_command_valid && engine_command_ready) begin
@@ -309,6 +323,7 @@ module management_core_tb #(
         engine_status.data <= code == CODE_DONE && next.opcode == OP_HIT_READ ? data : $urandom;
         engine_status.holes <= 3'($urandom);
         mac_bindings <= 14'(engine_state.mac);
+        quarantined <= 14'(engine_state.quarantined);
         prefixes_held <= 11'(engine_state.prefix);
         inject_register <= engine_state.inject;
         if (next.opcode == OP_DEFAULT_TAG || next.opcode == OP_PRECEDENCE)
@@ -410,12 +425,14 @@ module management_core_tb #(
     value = {b[3], b[4], b[5], b[6]};
     next = '0;
     case (b[0])
-      8'h01, 8'h02: if (b[1][7:4] == 0) begin
+      8'h01, 8'h02: if (b[1][7:4] == 0 && (b[0] == 8'h02 || b[11][7:1] == 0)) begin
         next.opcode = b[0] == 8'h01 ? OP_MAC_INSERT : OP_MAC_DELETE;
         next.vlan = {b[1][3:0], b[2]};
         next.mac = {b[3], b[4], b[5], b[6], b[7], b[8]};
-        if (b[0] == 8'h01)
+        if (b[0] == 8'h01) begin
           next.tag = {b[9], b[10]};
+          next.quarantine = b[11][0];
+        end
       end
       8'h03, 8'h04: begin
         next.opcode = b[0] == 8'h03 ? OP_PREFIX_INSERT : OP_PREFIX_DELETE;
@@ -442,7 +459,7 @@ module management_core_tb #(
           next.tag = value[15:0];
         end else if (address == 16'h000C) begin
           next.opcode = OP_PRECEDENCE;
-          next.tag = {4'd0, value[11:0]};
+          next.tag = {3'd0, value[12:0]};
         end else if (address == 16'h0020) begin
           next.opcode = OP_INJECT;
           next.mac = {16'd0, value};
@@ -516,10 +533,11 @@ module management_core_tb #(
       16'h0000: data = USERCODE;
       16'h0004: data = model.scratch;
       16'h0008: data = {16'd0, model.default_tag};
-      16'h000C: data = {20'd0, model.precedence};
+      16'h000C: data = {19'd0, model.precedence};
       16'h0010: data = {15'd0, model.aging};
       16'h0014: data = {5'd0, 11'(model.prefix), 2'd0, 14'(model.mac)};
       16'h0018: data = {16'd0, model.table_full};
+      16'h001C: data = {18'd0, 14'(model.quarantined)};
       16'h0020: data = model.inject;
       16'h0200: data = '0;
       16'h0204: data = {21'd0, pll_locked, 1'b0, reset_state};
@@ -604,6 +622,8 @@ module management_core_tb #(
     if (choice < 35) begin
       b[0] = 8'h01;
       b[1] = {4'd0, b[1][3:0]};
+      if ($urandom_range(7) != 0)
+        b[11] = {7'd0, b[11][0]};
     end else if (choice < 55) begin
       b[0] = 8'h02;
       b[1] = {4'd0, b[1][3:0]};
@@ -637,7 +657,7 @@ module management_core_tb #(
   logic [15:0] readable [$];
 
   initial begin
-    logic [15:0] list [] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0018, 16'h0020,
+    logic [15:0] list [] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0018, 16'h001C, 16'h0020,
                              16'h0040, 16'h0044, 16'h0050, 16'h0054, 16'h0060, 16'h0064, 16'h0070, 16'h0074,
                              16'h0100, 16'h0104, 16'h0108, 16'h010C, 16'h0120, 16'h0124, 16'h0128, 16'h012C,
                              16'h0200, 16'h0204, 16'h0300, 16'h0304, 16'h0308,
@@ -726,10 +746,10 @@ module management_core_tb #(
   endtask
 
   task automatic test_refusals();
-    logic [15:0] unknown [] = '{16'h0001, 16'h0002, 16'h001C, 16'h0024, 16'h0030, 16'h0048, 16'h004C, 16'h0080,
+    logic [15:0] unknown [] = '{16'h0001, 16'h0002, 16'h0024, 16'h0030, 16'h0048, 16'h004C, 16'h0080,
                                 16'h0110, 16'h0130, 16'h0140, 16'h0208, 16'h030C, 16'h0414, 16'h0500, 16'h0FFC,
                                 16'h10F0, 16'h10F4, 16'h1002, 16'h2000, 16'hFFFC};
-    logic [15:0] read_only [] = '{16'h0000, 16'h0014, 16'h0044, 16'h0054, 16'h0064, 16'h0074, 16'h0100,
+    logic [15:0] read_only [] = '{16'h0000, 16'h0014, 16'h001C, 16'h0044, 16'h0054, 16'h0064, 16'h0074, 16'h0100,
                                   16'h0104, 16'h0108, 16'h010C, 16'h0120, 16'h012C, 16'h0204, 16'h0304,
                                   16'h0400, 16'h0404, 16'h0408, 16'h040C, 16'h0410};
     randomize_inputs();
@@ -854,6 +874,43 @@ module management_core_tb #(
       report_error("PHY_CONTROL did not release the phy, or its registers were kept");
   endtask
 
+  // quarantine flag of a MAC insert, PRECEDENCE bit 12 and QUARANTINE_STATE
+  function automatic management_command_t mac_command(input logic [7:0] opcode, input logic [7:0] flags);
+    return bytes_of('{opcode, 8'h03, 8'h21, 8'h02, 8'h00, 8'h5E, 8'h10, 8'h0A, 8'h07, 8'h53, 8'h03, flags});
+  endfunction
+
+  task automatic test_quarantine();
+    randomize_inputs();
+    send(mac_command(8'h01, 8'h01), "insert with flags 01");
+    send(register_read(16'h001C), "quarantine state after flags 01");
+    send(mac_command(8'h01, 8'h00), "insert with flags 00");
+    send(register_read(16'h001C), "quarantine state after flags 00");
+    for (int b = 1; b < 8; b++) begin
+      send(mac_command(8'h01, 8'(1 << b)), $sformatf("insert with flags bit %0d", b));
+      expected[$].status = RESULT_REFUSED;
+      send(mac_command(8'h01, 8'(1 << b) | 8'h01), $sformatf("insert with flags bits %0d and 0", b));
+      expected[$].status = RESULT_REFUSED;
+    end
+    send(mac_command(8'h01, 8'hFF), "insert with flags ff");
+    expected[$].status = RESULT_REFUSED;
+    send(register_read(16'h001C), "quarantine state after refused inserts");
+    send(register_read(16'h0014), "table state after refused inserts");
+    send(mac_command(8'h02, 8'hFE), "delete with flags fe");
+    send(register_read(16'h001C), "quarantine state after a delete");
+
+    send(register_write(16'h000C, 32'h0000_12A3), "precedence 12a3");
+    send(register_read(16'h000C), "precedence 12a3 back");
+    send(register_write(16'h000C, 32'h0000_02A3), "precedence 2a3");
+    send(register_read(16'h000C), "precedence 2a3 back");
+    send(register_write(16'h000C, 32'hFFFF_F000), "precedence with bits 31:12 set");
+    send(register_read(16'h000C), "precedence bit 12 alone back");
+
+    send(register_write(16'h001C, 32'h0000_0001), "write to QUARANTINE_STATE");
+    expected[$].status = RESULT_REFUSED;
+    send(register_read(16'h001C), "quarantine state after a write");
+    drain();
+  endtask
+
   // a core reset in the middle of traffic, then a command offered in the first cycle after it ends
   task automatic test_reset(input int round);
     randomize_inputs();
@@ -932,6 +989,7 @@ module management_core_tb #(
     test_reset_values();
     test_read_write();
     test_refusals();
+    test_quarantine();
     test_order(3000);
     gap_percent = 0;
     test_order(1000);
