@@ -1,4 +1,4 @@
-from .core import (ABSENT, DONE, ERROR, FULL, PRECEDENCE_RESET, REFUSED, DefaultTagWrite, ErrorInject,
+from .core import (ABSENT, CANCELLED, DONE, ERROR, FULL, PRECEDENCE_RESET, REFUSED, DefaultTagWrite, ErrorInject,
                    HashWrite, MacDelete, MacInsert, Model, Outcome, PortWrite, PrecedenceWrite, PrefixDelete,
                    PrefixInsert, Result, VlanWrite)
 from .scoreboard import OrderError, Scoreboard

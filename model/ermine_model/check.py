@@ -14,7 +14,7 @@ from .scoreboard import LANES, HoleError, OrderError, Scoreboard
 from .secded import CORRECTED, UNCORRECTABLE
 from .slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, Gap, ResultSlot, SlotError
 from .text import format_command, parse_command
-from .words import GROUPS, KEY_MASK, MAC, RECORD
+from .words import GROUPS, KEY_MASK, MAC, RECORD, mac_flag
 
 LIMIT = 50
 MINIMUM_FRAME = 64
@@ -212,7 +212,8 @@ class Checker:
             if wanted != command:
                 self.mismatch(f"line {number}: write hole of {format_command(command)}, expected "
                               f"{format_command(wanted) if wanted else 'no scrubber write'}")
-            if isinstance(command, AgingDelete) and not self.model.mac_find(command.vlan << 48 | command.mac)[2]:
+            if isinstance(command, AgingDelete) and self.model.binding_flag(command.vlan << 48 | command.mac) \
+                    in (None, True):
                 return
             if isinstance(command, PrefixAgingDelete) and not self.prefix_held(command):
                 return
@@ -570,8 +571,9 @@ class Checker:
             if seen != counts:
                 self.mismatch(f"line {number}: scrub of mac {address:#x} read counters {seen}, expected {counts}")
             if valid:
+                # a quarantined binding is never aged, but its counters are read and cleared
                 self.board.counters.set(binding, 0, positions)
-                aging = counts == (0, 0) and self.model.period != 0
+                aging = counts == (0, 0) and self.model.period != 0 and not mac_flag(data)
             if aging:
                 key = data & KEY_MASK
                 self.raised = ("aging", AgingDelete(key >> 48, key & ((1 << 48) - 1)))
@@ -595,16 +597,21 @@ class Checker:
             self.mismatch(f"line {number}: {format_command(command)} decided, but no scrub read raised it")
         if isinstance(command, PrefixAgingDelete):
             held = self.prefix_held(command)
+            flag = False
             binding = prefix_binding(command.address, command.length)
         else:
             key = command.vlan << 48 | command.mac
-            held = self.model.mac_find(key)[2] is not None
+            flag = self.model.binding_flag(key)
+            held = flag is not None
             binding = mac_binding(key)
+
+        # the planning read cancels the delete of a binding quarantined since the scrub read
         counts = self.board.counts(binding, record) if held else None
-        wanted = int(held and counts == (0, 0))
+        wanted = int(held and counts == (0, 0) and not flag)
         if written != wanted:
             self.mismatch(f"line {number}: {format_command(command)} {'written' if written else 'cancelled'}, "
-                          f"expected {'written' if wanted else 'cancelled'} (held {held}, counters {counts})")
+                          f"expected {'written' if wanted else 'cancelled'} (held {held}, counters {counts}"
+                          f"{', quarantined' if flag else ''})")
         if written:
             self.scrub_writes.append(command)
 

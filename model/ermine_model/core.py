@@ -4,11 +4,12 @@ from typing import NamedTuple
 
 from .hashing import H3, INDEX_BITS, KEY_BITS, SUB_TABLES, hash_matrices, hash_rows, reset_matrices
 from .secded import CORRECTED, UNCORRECTABLE
-from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_VLAN,
-                    Descriptor)
+from .slots import (SOURCE_DEFAULT, SOURCE_ERROR, SOURCE_IPV4, SOURCE_MAC, SOURCE_PORT, SOURCE_QUARANTINE,
+                    SOURCE_VLAN, Descriptor)
 from .registers import AGING_PERIOD_RESET, INJECT_MASK, PREFIX_AGING, USERCODE_PRIMARY, register_at
 from .words import (CODES, GROUP, GROUPS, KEY_MASK, LEAF, MAC, NODE, RECORD, TRIE, VLAN, Node, entry_data,
-                    entry_fields, key_of, leaf_data, leaf_fields, mac_data, node_data, node_fields)
+                    entry_fields, hidden_flag, key_of, leaf_data, leaf_fields, mac_data, mac_flag, node_data,
+                    node_fields)
 
 PORTS = 48
 VLANS = 4096
@@ -18,6 +19,8 @@ TRIE_DEPTH = 32
 NODES = 1024
 PREFIXES = 1024
 PRECEDENCE_RESET = 0x2A3
+PRECEDENCE_MASK = 0x1FFF
+PRECEDENCE_KEEP = 1 << 12
 COUNTER_MASK = 0xFFFF
 FILL_CYCLES = 17
 LOW_SLICES = 8
@@ -28,6 +31,7 @@ ABSENT = "absent"
 FULL = "full"
 ERROR = "error"
 REFUSED = "refused"
+CANCELLED = "cancelled"
 
 
 # commands
@@ -50,6 +54,7 @@ class MacInsert:
     vlan: int
     mac: int
     tag: int
+    quarantine: bool = False
 
 
 @dataclass(frozen=True)
@@ -285,6 +290,7 @@ class Model:
 
         # update engine state; the root node is never freed
         self.bindings = 0
+        self.quarantined = 0
         self.free_nodes = [list(range(node_rows(depth) if depth else 0)) for depth in range(TRIE_DEPTH + 1)]
         self.free_prefixes = list(range(PREFIXES))
 
@@ -338,6 +344,8 @@ class Model:
         key = descriptor.key
         buckets = self.fill.buckets(key) if self.fill is not None else self.hash.buckets(key)
         mac_error = False
+        hidden = False
+        quarantine = False
         prefix_hit = None
         for sub_table in range(SUB_TABLES):
             for way in range(WAYS):
@@ -345,8 +353,10 @@ class Model:
                 self.note(MAC, status, (sub_table * WAYS + way) * BUCKETS + buckets[sub_table])
                 if status == UNCORRECTABLE:
                     mac_error = True
+                    hidden |= hidden_flag(self.ram[MAC][sub_table * WAYS + way][buckets[sub_table]])
                 elif data >> 76 & 1 and data & KEY_MASK == key and SOURCE_MAC not in hits:
                     hits[SOURCE_MAC] = data >> 60 & 0xFFFF
+                    quarantine = mac_flag(data)
         if mac_error and SOURCE_MAC not in hits:
             errors.add(SOURCE_MAC)
 
@@ -381,7 +391,13 @@ class Model:
                     prefix_hit = ("prefix", self.prefix_of[best]) if best in self.prefix_of else None
         self.last_hit = (mac_binding(key) if SOURCE_MAC in hits else None, prefix_hit)
 
-        # precedence merge
+        # quarantine ahead of the list
+        if quarantine:
+            return Result(descriptor.sequence, hits[SOURCE_MAC], SOURCE_QUARANTINE)
+        if hidden and SOURCE_MAC not in hits and not self.precedence & PRECEDENCE_KEEP:
+            return Result(descriptor.sequence, self.default_tag, SOURCE_ERROR)
+
+        # precedence list
         order = precedence_order(self.precedence)
         for source in order:
             if source in hits:
@@ -423,6 +439,9 @@ class Model:
 
     def commit(self, outcome):
         for write in outcome.writes:
+            if write.table == MAC:
+                old, _ = self.read(MAC, write.index, write.address)
+                self.quarantined += mac_flag(write.data) - mac_flag(old)
             word = CODES[write.table].encode(write.data)
             if self.inject and self.inject[0] == GROUP[write.table]:
                 word ^= self.inject[1] & ((1 << CODES[write.table].width) - 1)
@@ -445,7 +464,7 @@ class Model:
 
     def register_write(self, command):
         if isinstance(command, PrecedenceWrite):
-            self.precedence = command.value & 0xFFF
+            self.precedence = command.value & PRECEDENCE_MASK
         else:
             self.default_tag = command.tag & 0xFFFF
         return Outcome(command, DONE, 1, write_hole=True)
@@ -503,6 +522,8 @@ class Model:
             return self.bindings | (PREFIXES - len(self.free_prefixes)) << 16
         if name == "TABLE_FULL":
             return self.table_full
+        if name == "QUARANTINE_STATE":
+            return self.quarantined
         if name == "ERROR_INJECT":
             return self.inject_register
         if name == "ECC_COUNT":
@@ -579,6 +600,9 @@ class Model:
         return Outcome(command, DONE, 1)
 
     def aging_delete(self, command):
+        # an insert can set the flag after the scrub read that raised the delete
+        if self.binding_flag(key_of(command.vlan, command.mac)):
+            return Outcome(command, CANCELLED, 1)
         outcome = self.mac_delete(MacDelete(command.vlan, command.mac))
         outcome.command = command
         return outcome
@@ -636,10 +660,17 @@ class Model:
                     return buckets, reads, (sub_table, way)
         return buckets, reads, None
 
+    def binding_flag(self, key):
+        buckets, reads, found = self.mac_find(key)
+        if not found:
+            return None
+        sub_table, way = found
+        return mac_flag(reads[sub_table][way][0])
+
     def mac_insert(self, command):
         key = key_of(command.vlan, command.mac)
         buckets, reads, found = self.mac_find(key)
-        word = mac_data(key, command.tag)
+        word = mac_data(key, command.tag, quarantine=command.quarantine)
 
         # rewrite in place
         if found:

@@ -18,6 +18,7 @@ KIND_REQUEST, KIND_ANSWER, KIND_REPORT = 0, 1, 2
 ACCEPTED, REPEAT, OUT_OF_ORDER, NO_ROOM, MALFORMED, DISCARDED = range(6)
 OUTCOME_NAMES = ("accepted", "repeat", "out of order", "no room", "malformed", "discarded")
 REPORT_LIMIT = 16
+MAC_QUARANTINE = 0x01
 
 
 class FrameError(ValueError):
@@ -38,7 +39,11 @@ def decode_command(wire):
         vlan, mac = number(1, 2), number(3, 6)
         if vlan > 0xFFF:
             return refused
-        return MacInsert(vlan, mac, number(9, 2)) if opcode == 0x01 else MacDelete(vlan, mac)
+        if opcode == 0x02:
+            return MacDelete(vlan, mac)
+        if wire[11] & ~MAC_QUARANTINE:
+            return refused
+        return MacInsert(vlan, mac, number(9, 2), bool(wire[11] & MAC_QUARANTINE))
     if opcode in (0x03, 0x04):
         length, address = wire[1], number(2, 4)
         if length > 32:
@@ -97,7 +102,7 @@ def encode_command(command):
         return wire.ljust(COMMAND_BYTES, b"\0")
 
     if isinstance(command, MacInsert):
-        return pack((1, 1), (command.vlan, 2), (command.mac, 6), (command.tag, 2))
+        return pack((1, 1), (command.vlan, 2), (command.mac, 6), (command.tag, 2), (int(command.quarantine), 1))
     if isinstance(command, MacDelete):
         return pack((2, 1), (command.vlan, 2), (command.mac, 6))
     if isinstance(command, PrefixInsert):

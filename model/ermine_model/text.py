@@ -11,7 +11,8 @@ def format_command(command):
     if isinstance(command, VlanWrite):
         return f"vlan_write {command.vlan:03x} {int(command.valid)} {command.tag:04x}"
     if isinstance(command, MacInsert):
-        return f"mac_insert {command.vlan:03x} {command.mac:012x} {command.tag:04x}"
+        flag = " 1" if command.quarantine else ""
+        return f"mac_insert {command.vlan:03x} {command.mac:012x} {command.tag:04x}{flag}"
     if isinstance(command, MacDelete):
         return f"mac_delete {command.vlan:03x} {command.mac:012x}"
     if isinstance(command, PrefixInsert):
@@ -57,12 +58,16 @@ def parse_command(fields):
     values = [int(value, 16) for value in fields[1:]]
     if name == "inject":
         return ErrorInject(GROUPS[values[0]], tuple(values[1:]))
+    if name == "mac_insert":
+        if len(values) not in (3, 4) or values[3:] not in ([], [0], [1]):
+            raise ValueError("mac_insert takes vlan, mac, tag and an optional quarantine flag 0 or 1")
+        return MacInsert(*values[:3], quarantine=bool(values[3:] == [1]))
     if name in ("port_write", "vlan_write"):
         kind = PortWrite if name == "port_write" else VlanWrite
         return kind(values[0], values[2], bool(values[1]))
     if name == "register_write":
         return register_write(*values)
-    kinds = {"mac_insert": MacInsert, "mac_delete": MacDelete, "prefix_insert": PrefixInsert,
+    kinds = {"mac_delete": MacDelete, "prefix_insert": PrefixInsert,
              "prefix_delete": PrefixDelete, "precedence": PrecedenceWrite, "default_tag": DefaultTagWrite,
              "register_read": RegisterRead, "hit_read": HitRead, "hit_write": HitWrite, "aging_delete": AgingDelete,
              "prefix_aging_delete": PrefixAgingDelete}

@@ -31,13 +31,33 @@ def entry_fields(data):
     return data & 0xFFFF, bool(data >> 16 & 1)
 
 
-# mac slots: key 59:0, tag 75:60, valid 76, spare 81:77
-def mac_data(key, tag, valid=True):
-    return (int(valid) << 76) | (tag << 60) | key
+# mac slots: key 59:0, tag 75:60, valid 76, five copies of the quarantine flag 81:77
+FLAG_SHIFT = 77
+FLAG_COPIES = 5
+FLAG_VOTE = 3
+
+
+def mac_data(key, tag, valid=True, quarantine=False):
+    copies = (1 << FLAG_COPIES) - 1 if quarantine else 0
+    return (copies << FLAG_SHIFT) | (int(valid) << 76) | (tag << 60) | key
 
 
 def mac_fields(data):
     return data & KEY_MASK, (data >> 60) & 0xFFFF, bool(data >> 76 & 1)
+
+
+def mac_flag(data):
+    # bit 77 of a corrected word; the engine writes every copy equal
+    return bool(data >> FLAG_SHIFT & 1)
+
+
+def flag_votes(word):
+    # copies set in a raw word as read, before correction
+    return bin(word >> FLAG_SHIFT & ((1 << FLAG_COPIES) - 1)).count("1")
+
+
+def hidden_flag(word):
+    return flag_votes(word) >= FLAG_VOTE
 
 
 @dataclass

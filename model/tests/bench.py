@@ -7,6 +7,7 @@ from ermine_model.core import (DONE, FILL_CYCLES, AgingDelete, HashWrite, HitRea
 from ermine_model.management import encode_command
 from ermine_model.slots import DESCRIPTOR_DATA, RESULT_DATA, DescriptorSlot, ResultSlot
 from ermine_model.text import format_command
+from ermine_model.words import mac_flag
 
 CPU = bytes.fromhex("02000000c0de")
 IMAGE = bytes.fromhex("02000000e000")
@@ -125,15 +126,15 @@ class Bench:
         return (4 * sub_table + way) * 1024 + buckets[sub_table]
 
     def scrub(self, key, hits_after=0, lane=0, between=None):
-        # a scrub read of the key's slot, then its aging delete if every counter is clear, else a write-back of
-        # a corrected word; between() runs after the scrub read
+        # a scrub read of the key's slot, then its aging delete if every counter is clear and the binding is not
+        # quarantined, else a write-back of a corrected word; between() runs after the scrub read
         binding = mac_binding(key)
         counts = self.hits.get(binding, [0, 0])
         slot = self.slot_of(key)
-        _, status = self.model.word_status("mac", slot)
+        data, status = self.model.word_status("mac", slot)
         self.lines.append(f"scrub {self.record()} mac {slot:x} {status} {counts[0]:x} {counts[1]:x}")
         self.hits[binding] = [0, 0]
-        if counts != [0, 0] or self.model.aging_period == 0:
+        if counts != [0, 0] or self.model.aging_period == 0 or mac_flag(data):
             if status == 1:
                 before = self.model.ram["mac"][slot >> 10][slot & 1023]
                 if between is not None:
@@ -147,7 +148,9 @@ class Bench:
             return False
         for _ in range(hits_after):
             self.lookup(lane, key >> 48, key & ((1 << 48) - 1))
-        write = self.hits[binding] == [0, 0]
+        if between is not None:
+            between()
+        write = self.hits.get(binding) == [0, 0] and not self.model.binding_flag(key)
         self.lines.append(f"aging {self.record()} {key >> 48:x} {key & ((1 << 48) - 1):x} {int(write)}")
         if write:
             command = AgingDelete(key >> 48, key & ((1 << 48) - 1))

@@ -26,7 +26,8 @@ def mac_parts(key):
 
 class WireTest(unittest.TestCase):
     def test_commands_round_trip(self):
-        commands = [MacInsert(0x123, 0x0A0B0C0D0E0F, 0xBEEF), MacDelete(4095, 1), PrefixInsert(0x0A000000, 8, 7),
+        commands = [MacInsert(0x123, 0x0A0B0C0D0E0F, 0xBEEF), MacInsert(0x123, 0x0A0B0C0D0E0F, 0xBEEF, True),
+                    MacDelete(4095, 1), PrefixInsert(0x0A000000, 8, 7),
                     PrefixDelete(0xC0000201, 32), PortWrite(47, 0x1001, False), VlanWrite(100, 0x2002, True),
                     DefaultTagWrite(0x0DEF), PrecedenceWrite(0x2A3), HashWrite(29, True, 0xFFFFFFF),
                     ErrorInject("mac", (80, 3)), InjectWrite(0x1F01), RegisterWrite(0x0004, 0xFFFFFFFF),
@@ -48,7 +49,7 @@ class WireTest(unittest.TestCase):
         for wire in ("000000000000000000000000", "0b0000000000000000000000", "053001123400000000000000",
                      "050502123400000000000000", "061000011234000000000000", "032100000000123400000000",
                      "090200000000000000000000", "0a0221" + "0" * 18, "01f00000000000000000beef",
-                     "02100000000000000000ffff"):
+                     "02100000000000000000ffff", "010001000000000000000002", "0100010000000000000000ff"):
             command = decode_command(bytes.fromhex(wire))
             self.assertIsInstance(command, Refused, wire)
             self.assertEqual(Model().apply(command).status, "refused")
@@ -102,7 +103,7 @@ class RegisterTest(unittest.TestCase):
     def test_reset_values(self):
         model = Model()
         values = {"USERCODE": 0x45524D31, "SCRATCH": 0, "DEFAULT_TAG": 0, "PRECEDENCE": 0x2A3, "AGING_PERIOD": 300,
-                  "TABLE_STATE": 0,
+                  "TABLE_STATE": 0, "QUARANTINE_STATE": 0,
                   "TABLE_FULL": 0, "ERROR_INJECT": 0, "ECC_COUNT": 0, "ECC_ADDRESS": 0, "PHY_CONTROL": 0,
                   "MDIO_COMMAND": 0, "RESET_REQUEST": 0}
         for name, value in values.items():
@@ -113,13 +114,14 @@ class RegisterTest(unittest.TestCase):
         for row in range(30):
             self.assertEqual(self.read(model, "HASH_HIGH", row).data << 32 | self.read(model, "HASH_LOW", row).data,
                              rows[row])
-        self.assertEqual(len(REGISTERS), 8 + 8 + 8 + 2 + 3 + 5 + 60)
+        self.assertEqual(len(REGISTERS), 9 + 8 + 8 + 2 + 3 + 5 + 60)
 
     def test_access_rules(self):
         model = Model()
         self.assertEqual(model.apply(RegisterWrite(address_of("SCRATCH"), 0xDEADBEEF)).status, "done")
         self.assertEqual(self.read(model, "SCRATCH").data, 0xDEADBEEF)
-        for address in (address_of("USERCODE"), address_of("TABLE_STATE"), address_of("FRAMES_BAD"),
+        for address in (address_of("USERCODE"), address_of("TABLE_STATE"), address_of("QUARANTINE_STATE"),
+                        address_of("FRAMES_BAD"),
                         address_of("ECC_ADDRESS", 2), 0x0048, 0x0006, 0x10F0):
             self.assertEqual(model.apply(RegisterWrite(address, 1)).status, "refused", hex(address))
         for address in (0x0048, 0x0006, 0x0202, 0x10F0, 0x0140, 0x0110, 0x011C, 0xFFFF):
@@ -424,6 +426,58 @@ class ScrubAndOrderTest(unittest.TestCase):
         self.assertTrue(lines[decision].endswith(" 0"))
         lines[decision] = lines[decision][:-1] + "1"
         self.assertIn("written, expected cancelled", run(lines)[1])
+
+    def test_quarantined_binding_is_not_aged(self):
+        # the scrub read clears the counters and raises nothing, then a corrected word is written back
+        bench = Bench()
+        bench.request([MacInsert(*mac_parts(K1), 0x1111, True), ErrorInject("mac", (78,)),
+                       MacInsert(*mac_parts(K2), 0x2222, True), RegisterRead(address_of("QUARANTINE_STATE"))])
+        bench.lookup(0, *mac_parts(K1))
+        bench.scrub(K1)
+        bench.scrub(K1)
+        bench.scrub(K2)
+        bench.scrub(K2)
+        bench.request([MacInsert(*mac_parts(K1), 0x1112), RegisterRead(address_of("QUARANTINE_STATE"))])
+        bench.scrub(K1)
+        bench.scrub(K1)
+        bench.request([RegisterRead(address_of("QUARANTINE_STATE")), RegisterRead(address_of("TABLE_STATE"))])
+        bench.lookup(1, *mac_parts(K2))
+        lines = bench.finish()
+        self.assertEqual(sum(line.startswith("aging") for line in lines), 1)
+        self.assertEqual(sum(line.startswith("write_back mac") for line in lines), 1)
+        self.assertIn("status 0 0 0 00000002", lines)
+        self.assertIn("status 0 0 0 00000001", lines)
+        mismatches, text = run(lines)
+        self.assertEqual(mismatches, 0, text)
+
+        # an image that ages the flagged binding, or counts it wrong
+        index = [number for number, line in enumerate(lines) if line.startswith("scrub")][1]
+        record = " ".join(lines[index].split()[1:3])
+        changed = lines[:index + 1] + [f"aging {record} {K1 >> 48:x} {K1 & ((1 << 48) - 1):x} 0"] + lines[index + 1:]
+        self.assertIn("decided, but no scrub read raised it", run(changed)[1])
+        changed = replace_line(lines, "status 0 0 0 00000002", lambda line: line[:-1] + "3")
+        self.assertIn("data 00000003 for register_read 001c", run(changed)[1])
+
+    def test_aging_delete_cancelled_by_a_quarantine_insert(self):
+        # the scrub read raises the delete, then a batch sets the flag and clears the counters before its plan
+        bench = Bench()
+        bench.request([MacInsert(*mac_parts(K1), 0x1111), MacInsert(*mac_parts(K2), 0x2222)])
+        bench.lookup(0, *mac_parts(K1))
+        bench.scrub(K2)
+        bench.scrub(K2, between=lambda: bench.request([MacInsert(*mac_parts(K2), 0x2223, True),
+                                                       HitWrite(0, *mac_parts(K2), 0)]))
+        bench.request([RegisterRead(address_of("QUARANTINE_STATE")), RegisterRead(address_of("TABLE_STATE"))])
+        bench.lookup(1, *mac_parts(K2))
+        lines = bench.finish()
+        decision = next(number for number, line in enumerate(lines) if line.startswith("aging"))
+        self.assertTrue(lines[decision].endswith(" 0"))
+        mismatches, text = run(lines)
+        self.assertEqual(mismatches, 0, text)
+        self.assertEqual(ResultSlot.unpack(int(lines[-5].split()[2], 16)).source, 5)
+
+        # an image that deletes it anyway
+        lines[decision] = lines[decision][:-1] + "1"
+        self.assertIn("written, expected cancelled (held True, counters (0, 0), quarantined)", run(lines)[1])
 
     def test_answers_keep_acceptance_order(self):
         bench = Bench()
