@@ -104,19 +104,23 @@ running, and bit 6 is zero.
 The CRC-6 uses the polynomial x^6 + x + 1 (0x03), starts from 0x3F, and is computed over bits 35 down to 6
 in that order, with no final inversion. The result is placed in bits 5:0 with the x^5 term in bit 5.
 
-======  =========  ===============================================================
-Code    Source     Meaning
-======  =========  ===============================================================
-0       default    no source hit, the default tag is returned
-1       port       port table
-2       VLAN       VLAN table
-3       MAC        MAC and VLAN binding
-4       IPv4       longest-prefix match
-5       reserved   kept for the quarantine flag
-6       reserved   returned only by the shell image's loopback lane
-7       error      sequence lost on the descriptor link, or an uncorrectable table word
-                   with no other hit; the tag is the default tag
-======  =========  ===============================================================
+======  ==========  ===============================================================
+Code    Source      Meaning
+======  ==========  ===============================================================
+0       default     no source hit, the default tag is returned
+1       port        port table
+2       VLAN        VLAN table
+3       MAC         MAC and VLAN binding
+4       IPv4        longest-prefix match
+5       quarantine  MAC and VLAN binding with the quarantine flag set, ahead of
+                    every other source whatever ``PRECEDENCE`` holds
+6       reserved    returned only by the shell image's loopback lane
+7       error       sequence lost on the descriptor link, an uncorrectable table word
+                    with no other hit, or a hidden quarantined binding; the tag is
+                    the default tag
+======  ==========  ===============================================================
+
+The rules that choose the source are given in the lookup chapter (Precedence and result).
 
 The default tag is 0x0000 after a core reset.
 
@@ -280,6 +284,22 @@ A core reset returns every register to its reset value, except the ones that ref
 (``LINK_STATE``, ``CRC_ERRORS``, ``GAPS``, ``RETRAINS``, ``RESET_STATE`` and ``FRAMES_*``). ``RESET_STATE``
 bit 4 always reads 0, because the register bus itself is held in reset while the core is.
 
+Loading quarantined bindings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quarantined binding overrides a station's other sources only while it is in the MAC table. The CPU must
+therefore keep these two rules, or a quarantined station gets its port, VLAN or prefix tag for as long as
+its binding is missing, about 8 ms for a full reload (DR-Q4):
+
+* After a core reset, which clears every table, the CPU loads its quarantined bindings (MAC insert with flags
+  bit 0 set) before any port, VLAN or prefix entry.
+* While a hash matrix change keeps the MAC table empty, the CPU writes an empty precedence list, such as
+  ``PRECEDENCE`` = 0 (or 0x1000 to keep bit 12), before the first delete that empties the table, and writes
+  the list back after the bindings are loaded again, so lookups in between get the default tag.
+
+``QUARANTINE_STATE`` shows how many quarantined bindings are held, so the CPU can check a reload against its
+own list before it writes the other tables.
+
 MDIO and PHY reset
 ------------------
 
@@ -331,6 +351,20 @@ free, the CPU must not depend on it.
 +------------------------------------+------------------------------------------------------------------------+
 | CPU delete or hit count command    | The command waits for the aging delete's decision. If the aging delete |
 | and aging delete of one key        | wrote, the command finds no binding and gets status 1.                 |
++------------------------------------+------------------------------------------------------------------------+
+| CPU insert with the quarantine     | If the insert is planned before the aging delete, the aging delete's   |
+| flag and aging delete of one key   | own planning read finds the flag set and cancels it, with no report,   |
+|                                    | whatever the hit counts are (DR-Q1). If the aging delete writes first, |
+|                                    | the insert finds the key absent and inserts it again quarantined.      |
+|                                    | Either way the key is held quarantined once the insert has its status, |
+|                                    | and ``QUARANTINE_STATE`` counts it once.                               |
++------------------------------------+------------------------------------------------------------------------+
+| re-insert that sets or clears the  | Lookups issued before the write hole use the old tag and flag, and     |
+| quarantine flag, and lookups       | lookups issued after it the new ones, within the visibility bound of   |
+|                                    | a tag rewrite.                                                         |
++------------------------------------+------------------------------------------------------------------------+
+| ``QUARANTINE_STATE`` read and MAC  | The read returns the count after every earlier command. A scrub        |
+| updates                            | write-back or aging delete does not change it.                         |
 +------------------------------------+------------------------------------------------------------------------+
 | CPU insert, delete or hit count of | With prefix aging on (``AGING_PERIOD`` bit 16), a scrub read of the    |
 | a prefix and its aging delete      | prefix's record holds every CPU command in the command FIFO until the  |

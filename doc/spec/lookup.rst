@@ -76,9 +76,13 @@ Bits    Field
 59:0    key, VLAN in 59:48 and MAC in 47:0
 75:60   tag
 76      valid
-81:77   spare
+81:77   quarantine flag, five copies
 89:82   check bits 7:0
 ======  ===========================================
+
+The update engine writes all five copies of the flag equal to the binding's quarantine flag. An empty or
+deleted slot is written as zero, so its copies are 0. The copies take the bits that release 1.0 left spare,
+which the check bits already covered, so the code and the width are unchanged.
 
 Trie node, depths 0 to 31 (40 bits, 33 data bits):
 
@@ -175,7 +179,8 @@ a column)
 
 Every single-bit error is corrected and every double-bit error is reported uncorrectable. For example the
 VLAN entry with tag 0x2002 and valid set (data 0x12002) is stored as 0x4D2002, and the MAC slot of VLAN 100
-and MAC 00:16:3E:11:22:33 with tag 0x3003 is stored as 0xD81300306400163E112233.
+and MAC 00:16:3E:11:22:33 with tag 0x3003 is stored as 0xD81300306400163E112233, or as
+0x2DBF300306400163E112233 when the binding is quarantined.
 
 MAC hashes
 ----------
@@ -307,7 +312,8 @@ MAC
     The 12 slots of buckets ``H_0``, ``H_1`` and ``H_2`` are read and corrected. A slot hits when it is
     valid, readable and its key equals the descriptor's key. The update engine never places a key twice, so
     at most one slot hits, and a hit elsewhere is trusted even when another of the 12 words is
-    uncorrectable. With no hit, any uncorrectable word among the 12 gives an error.
+    uncorrectable. With no hit, any uncorrectable word among the 12 gives an error. The hit carries the
+    quarantine flag of the slot that hits, which is bit 77 of its corrected word.
 
 IPv4
     The walk starts at the root, node 0 of depth 0. At depth ``d`` (0 to 31) the node is read and corrected,
@@ -322,20 +328,50 @@ IPv4
 The lane pipeline reads every depth at its own stage whether or not the walk has stopped. Only the words
 on the walk's path (the nodes up to the one where it stopped) count as read in this chapter.
 
+Hidden quarantined bindings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An uncorrectable MAC word cannot tell whether it held a quarantined binding or whose key it held. Such a
+word among the 12 counts as a hidden quarantined binding when at least 3 of its 5 raw copies are 1, the copies
+being bits 81:77 as read from the RAM before correction. Any other uncorrectable word keeps the rule of
+release 1.0, so a bad empty word does not move unrelated stations to the default tag (DR-Q2).
+
+A word written by the engine holds 0 or 5 copies set. A double-bit error changes at most two bits of the
+word and so at most two copies, which leaves 0, 1 or 2 copies set in a word written with the flag clear and
+3, 4 or 5 in a word written with it set. A double-bit error can therefore neither fake a hidden binding nor
+hide one. A single-bit error is corrected before the flag is taken, so a flipped copy in a readable word
+changes nothing. An error of three or more bits lies outside the code's guarantee in any case.
+
 Precedence and result
 ~~~~~~~~~~~~~~~~~~~~~
 
-``PRECEDENCE`` holds four 3-bit source codes (1 port, 2 VLAN, 3 MAC, 4 IPv4), the first in bits 2:0. The
-list ends at the first field that holds a code other than 1 to 4, so a source after that field, or in no
-field, is never used. The reset value 0x2A3 orders the sources MAC, IPv4, VLAN, port.
+``PRECEDENCE`` bits 11:0 hold four 3-bit source codes (1 port, 2 VLAN, 3 MAC, 4 IPv4), the first in bits
+2:0. The list ends at the first field that holds a code other than 1 to 4, so a source after that field, or
+in no field, is never used. Bit 12 keeps a hidden quarantined binding's error in its list place. The reset
+value 0x2A3 orders the sources MAC, IPv4, VLAN, port, with bit 12 clear.
 
-=====================================================================  ================  ========
-Condition                                                              Tag               Source
-=====================================================================  ================  ========
-a source in the list hits, the first such in list order gives the tag  that entry's tag  1 to 4
-no source in the list hits and one in the list has an error            ``DEFAULT_TAG``   7
-no source in the list hits or has an error                             ``DEFAULT_TAG``   0
-=====================================================================  ================  ========
+The first rule of the table that applies gives the result:
+
+====  ===========================================================  ================  ========
+Rule  Condition                                                    Tag               Source
+====  ===========================================================  ================  ========
+1     a gap entry (the descriptor receiver's error slot)           ``DEFAULT_TAG``   7
+2     a MAC hit with the quarantine flag set                       that binding's    5
+                                                                   tag
+3     no MAC hit, a hidden quarantined binding among the 12, and   ``DEFAULT_TAG``   7
+      ``PRECEDENCE`` bit 12 clear
+4     a source in the list hits, the first such in list order      that entry's tag  1 to 4
+      gives the tag
+5     no source in the list hits and one in the list has an error  ``DEFAULT_TAG``   7
+6     no source in the list hits or has an error                   ``DEFAULT_TAG``   0
+====  ===========================================================  ================  ========
+
+Rule 2 applies whatever ``PRECEDENCE`` holds, whether or not MAC is in the list, so a quarantined station
+keeps its remediation tag while its port, VLAN and prefix entries stay in place. Rule 3 fails closed, because
+the flag of a hidden binding cannot be read. In rules 4 to 6 the MAC source's error is still any uncorrectable
+word among the 12, so with bit 12 set a hidden binding's error keeps its release 1.0 place in the list, where a
+hit in an earlier or a later listed source wins over it. Software that writes only bits 11:0 clears bit 12 and
+keeps rule 3 (DR-Q3).
 
 Note that a hit in a later source wins over an error in an earlier one. The result slot carries the
 descriptor's sequence, the tag and the source. ``DEFAULT_TAG`` and ``PRECEDENCE`` are read at the lookup's
@@ -343,7 +379,8 @@ issue slot and change only at a write hole (Updates below).
 
 For example the descriptor slot 0x08A0C8002C7C224466140204062A91 (port 5, VLAN 100, MAC
 00:16:3E:11:22:33, IPv4 10.1.2.3, sequence 42, CRC-8 0x91) with that binding in the MAC table and the reset
-precedence is answered with the result slot 0x4546006CD (sequence 42, tag 0x3003, source 3, CRC-6 0x0D).
+precedence is answered with the result slot 0x4546006CD (sequence 42, tag 0x3003, source 3, CRC-6 0x0D). With
+the binding quarantined the answer is 0x454600747 (source 5, CRC-6 0x07) under any precedence.
 
 Errors and counters
 -------------------
@@ -403,7 +440,7 @@ pipeline, and a write hole if the plan changes anything.
 Update and outcome                          Holes    Write hole    Status      Reads
 ==========================================  =======  ============  ==========  =========================
 port, VLAN, default tag, precedence         1        yes           done
-MAC insert, key held (tag rewritten)        2        yes           done        3 buckets
+MAC insert, key held (tag, flag rewritten)  2        yes           done        3 buckets
 MAC insert, a free way                      2        yes           done        3 buckets
 MAC insert, one resident moved              6        yes           done        3 buckets, then 24
 MAC insert, no move possible                5        no            full        3 buckets, then 24
@@ -432,10 +469,11 @@ Hit counts
 Each lane counts, for every MAC slot, the lookups whose MAC compare hit that slot, whatever the precedence
 makes of the hit. A count is 8 bits and stops at 255. Counts change in issue order with the updates: a lookup
 issued before a write hole is counted before the hole's update, one issued after it after. An insert that
-writes a binding sets both lanes' counts of its slot to one, also when it only rewrites the tag. A move carries
-the resident's counts to its new slot and sets the new binding's to one. A delete, an aging delete and a scrub
-read set them to zero (the scrub read after reading them), and a hit count write sets both to its byte. A hit
-count read answers with the counts as they were at its planning hole, lane A in bits 31:16 and lane B in 15:0.
+writes a binding sets both lanes' counts of its slot to one, also when it only rewrites the tag or the flag.
+A move carries the resident's counts to its new slot and sets the new binding's to one. A delete, an aging
+delete and a scrub read set them to zero (the scrub read after reading them), and a hit count write sets both
+to its byte. A hit count read answers with the counts as they were at its planning hole, lane A in bits 31:16
+and lane B in 15:0.
 A core reset clears every count.
 
 Each lane also counts, for every prefix record, the lookups whose IPv4 source hit with that record, that is the
@@ -451,18 +489,19 @@ prefixes are aged by them as the bindings are. While it is off, the scrubber lea
 MAC insert
 ~~~~~~~~~~
 
-The planning hole reads the three candidate buckets. If a readable valid slot holds the key, its tag is
-rewritten in place. Otherwise the key goes to the bucket with the most free ways, the lowest sub-table on a
-tie, in its lowest free way. A way is free when its word is readable and its valid bit is clear, so an
-uncorrectable word is never overwritten by an insert.
+The planning hole reads the three candidate buckets. If a readable valid slot holds the key, its tag and its
+quarantine flag are rewritten in place, so setting or clearing the flag is a re-insert with the holes and the
+visibility bound of a tag rewrite. Otherwise the key goes to the bucket with the most free ways, the lowest
+sub-table on a tie, in its lowest free way. A way is free when its word is readable and its valid bit is clear,
+so an uncorrectable word is never overwritten by an insert.
 
-When all 12 ways are taken, 4 more holes read the two other buckets of each readable resident. A hole reads
-two buckets per sub-table through the two ports, and each sub-table has 8 such buckets to read. Each pair of
-a resident and one of its other sub-tables is a candidate move. The move into the bucket with the most free
-ways is chosen, and on a tie the first in the order of the resident's sub-table, its way, then the target
-sub-table. The resident goes to the lowest free way of its target, and the new key takes the resident's
-old slot. Both words are written in the one write hole, so the resident is never absent for a lookup. If no
-candidate has a free way the insert reports full.
+When all 12 ways are taken, 4 more holes read the two other buckets of each readable resident. A hole reads two
+buckets per sub-table through the two ports, and each sub-table has 8 such buckets to read. Each pair of a
+resident and one of its other sub-tables is a candidate move. The move into the bucket with the most free ways
+is chosen, and on a tie the first in the order of the resident's sub-table, its way, then the target sub-table.
+The resident goes to the lowest free way of its target with its word unchanged, flag included, and the new key
+takes the resident's old slot. Both words are written in the one write hole, so the resident is never absent
+for a lookup. If no candidate has a free way the insert reports full.
 
 Placing a key in the emptiest bucket keeps the three sub-tables evenly loaded. Taking the first free way in
 sub-table order instead fills sub-table 0 first, and far more inserts then find all 12 ways taken.
@@ -543,7 +582,8 @@ Command (from the repository root)                         Use
 ``python3 -m unittest discover -s model/tests``            unit tests of the model and of the vectors
 ``python3 tests/cases/model/generate_lookup_cases.py``     writes the lookup vectors to
                                                            ``tests/cases/model/lookup/``
-``python3 tests/cases/model/generate_update_cases.py``     writes ``tests/cases/model/updates/updates.txt``
+``python3 tests/cases/model/generate_update_cases.py``     writes ``updates.txt`` and ``quarantine.txt`` to
+                                                           ``tests/cases/model/updates/``
 ``PYTHONPATH=model python3 -m ermine_model.churn``         table-full measurement
 ``PYTHONPATH=model python3 -m ermine_model.check LOG``     checks a testbench log, exits with 0 when every
                                                            result matches, 1 on a mismatch and 2 on a log it
@@ -573,26 +613,45 @@ Line                                              Event
 
 The vectors are generated and must not be edited. Every value in them is hexadecimal except the counts,
 the status words and the hash row numbers of ``registers.txt``, which are decimal. The lookup vectors hold
-tables with full-size formats but few entries (12 ports, 24 VLANs, 61 MAC bindings, one of them moved, and
-40 prefixes), with single-bit errors injected into every table and uncorrectable words in the VLAN, MAC and
-trie tables.
+tables with full-size formats but few entries (12 ports, 24 VLANs, 95 MAC bindings, 27 of them written
+quarantined and two of them moved, and 40 prefixes), with single-bit errors injected into every table and
+uncorrectable words in the VLAN, MAC and trie tables. Besides random descriptors, six descriptors each go to
+these MAC cases:
 
-=================  ============================================================================================
-File               Lines
-=================  ============================================================================================
-``registers.txt``  ``precedence`` value, ``default_tag`` value, and ``hash`` row value for rows 0 to 29
-``tables.txt``     table, index, address and stored word for every nonzero word. The tables are ``port``,
-                   ``vlan``, ``mac`` (index ``4 m + way``, address the bucket), ``node`` (index the depth),
-                   ``leaf`` and ``record``, and every word not listed is zero
-``cases.txt``      lane, descriptor slot and expected result slot, to be run in file order
-``counters.txt``   table, corrected and uncorrectable counts after every case has run
-``updates.txt``    400 commands from empty tables and reset registers. Each ``cmd`` line (command and its
-                   operands as in the management chapter, ``inject`` with the table and one or two bits) is
-                   followed by an ``out`` line (status, holes, 1 if it took a write hole) and a ``wr`` line
-                   for each word written, in write order (table, index, address, stored word)
-=================  ============================================================================================
+* a quarantined binding moved by a relocation;
+* an unbound key whose buckets hold an empty slot with two copies flipped and another empty slot with two
+  other bits flipped;
+* an unflagged binding with a double-bit error that flips one copy;
+* a quarantined binding with two copies flipped, and one with two other bits flipped;
+* an unbound key whose three buckets are those of the last binding;
+* a quarantined binding and an unflagged one, each with one copy flipped and corrected.
+
+The set in ``tests/cases/model/lookup/`` uses the reset precedence 0x2A3. The sets in its folders ``keep``
+(0x12A3, bit 12 set) and ``unlisted`` (0x111, port, VLAN and IPv4 without MAC) hold the same tables,
+descriptors and counts with the results of their own precedence.
+
+==================  ============================================================================================
+File                Lines
+==================  ============================================================================================
+``registers.txt``   ``precedence`` value, ``default_tag`` value, and ``hash`` row value for rows 0 to 29
+``tables.txt``      table, index, address and stored word for every nonzero word. The tables are ``port``,
+                    ``vlan``, ``mac`` (index ``4 m + way``, address the bucket), ``node`` (index the depth),
+                    ``leaf`` and ``record``, and every word not listed is zero
+``cases.txt``       lane, descriptor slot and expected result slot, to be run in file order
+``counters.txt``    table, corrected and uncorrectable counts after every case has run
+``updates.txt``     534 commands from empty tables and reset registers. Each ``cmd`` line (command and its
+                    operands as in the management chapter, ``inject`` with the table and one or two bits) is
+                    followed by an ``out`` line (status, holes, 1 if it took a write hole) and a ``wr`` line
+                    for each word written, in write order (table, index, address, stored word). A
+                    ``mac_insert`` of a quarantined binding carries a fourth operand 1
+``quarantine.txt``  scrubber work (``aging_delete``, ``write_back``) among MAC commands, from empty tables, in
+                    the format of ``updates.txt`` with a ``quarantined`` line after each command that gives
+                    ``QUARANTINE_STATE``. An aging delete cancelled by the flag has the status ``cancelled``
+==================  ============================================================================================
 
 A lookup test loads the RAMs and registers from the first two files and compares each result slot. The
-update vectors include a move and a full insert on one crowded bucket triple. The unit tests replay every
+update vectors include a move and a full insert on one crowded bucket triple. The last 134 commands of
+``updates.txt`` move a quarantined binding on a second triple, then set, clear and delete flags among writes
+of ``PRECEDENCE`` with and without bit 12 and single-bit injections into the copies. The unit tests replay every
 file into a fresh model, check that the generators reproduce them exactly, and check that the lookup replay
 fails when one port entry is cleared.

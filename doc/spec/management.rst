@@ -283,7 +283,7 @@ all earlier commands have taken effect.
 ======  ===============  ==========================================================  ===================
 Opcode  Command          Operands (bytes)                                            Data returned
 ======  ===============  ==========================================================  ===================
-0x01    MAC insert       VLAN (2), MAC (6), tag (2)                                  none
+0x01    MAC insert       VLAN (2), MAC (6), tag (2), flags (1)                       none
 0x02    MAC delete       VLAN (2), MAC (6)                                           none
 0x03    prefix insert    length (1, 0 to 32), prefix (4), tag (2)                    none
 0x04    prefix delete    length (1), prefix (4)                                      none
@@ -296,9 +296,15 @@ Opcode  Command          Operands (bytes)                                       
 0x0A    hit count write  as 0x09, followed by the value for both lanes (1)           none
 ======  ===============  ==========================================================  ===================
 
+Byte 11 of a MAC insert holds its flags. Bit 0 quarantines the binding (lookup chapter), and bits 7:1 are
+reserved. A MAC insert with a reserved bit set is refused with status 3 and changes nothing. A MAC delete
+ignores byte 11.
+
 Errors are injected by a register write to ``ERROR_INJECT``. An insert of a key that is already held
-replaces its tag and restarts its age. A planned aging delete is cancelled if its binding was inserted or
-hit after the scrub read that chose it (DR-21).
+replaces its tag and its flag and restarts its age, so the CPU sets or clears the flag of a binding by
+inserting it again. A planned aging delete is cancelled if its binding was inserted or hit after the scrub
+read that chose it (DR-21), or if its own planning read finds the binding quarantined (DR-Q1). A quarantined
+binding is never aged.
 
 ======  =============================================================================================
 Status  Meaning
@@ -306,8 +312,8 @@ Status  Meaning
 0       done
 1       not found (a delete or hit count of a key that is not held)
 2       table full
-3       refused (an unknown opcode or address, an operand out of range, or a hash matrix write while the
-        MAC table holds a binding)
+3       refused (an unknown opcode or address, an operand out of range, a reserved flag bit of a MAC
+        insert, or a hash matrix write while the MAC table holds a binding)
 4       not applied, because a word read on the update's planning path was uncorrectable
 ======  =============================================================================================
 
@@ -336,6 +342,9 @@ index). The reset values are those after a power-up.
 | 0x000C       | PRECEDENCE      | 11:0  | four 3-bit source codes, the first in 2:0, a | 0x2A3    | RW     |
 |              |                 |       | code other than 1 to 4 ends the list         |          |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
+| 0x000C       | PRECEDENCE      | 12    | keep a hidden quarantined binding's error in | 0        | RW     |
+|              |                 |       | its list place                               |          |        |
++--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0010       | AGING_PERIOD    | 15:0  | seconds without a hit before a binding is    | 300      | RW     |
 |              |                 |       | deleted, 0 disables aging                    |          |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
@@ -347,6 +356,8 @@ index). The reset values are those after a power-up.
 | 0x0014       | TABLE_STATE     | 26:16 | prefixes held                                | 0        | RO     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0018       | TABLE_FULL      | 15:0  | MAC inserts answered with status 2           | 0        | RW     |
++--------------+-----------------+-------+----------------------------------------------+----------+--------+
+| 0x001C       | QUARANTINE_STATE| 13:0  | quarantined MAC bindings held                | 0        | RO     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0020       | ERROR_INJECT    | 1:0   | table t                                      | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
@@ -427,7 +438,13 @@ index). The reset values are those after a power-up.
 |              |                 |       |                                              | chapter  |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 
-The reset value of ``PRECEDENCE`` orders the sources MAC, IPv4, VLAN, port. The hash matrices can be
+The reset value of ``PRECEDENCE`` (0x000002A3) orders the sources MAC, IPv4, VLAN, port and leaves bit 12
+clear, so a hidden quarantined binding gives the default tag with source 7 ahead of the list (lookup chapter,
+Precedence and result). A CPU that writes only bits 11:0, as software for release 1.0 does, leaves bit 12
+clear and keeps that rule (DR-Q3). ``QUARANTINE_STATE`` counts the bindings held with the flag set. The update
+engine changes it at every MAC slot written in a write hole, by the new flag less the flag of the word
+replaced, so inserts, re-inserts, deletes and aging deletes keep it exact (update engine chapter). Like
+``TABLE_STATE``, a read returns the value after every earlier command took effect. The hash matrices can be
 written only while ``TABLE_STATE`` shows no MAC binding. A write at any other time is refused, because a
 new matrix would hide the bindings already placed with the old one (DR-7). A reset request resets the
 domain for at least 16 core cycles. The answer to a frame that resets the core or an RGMII domain can be

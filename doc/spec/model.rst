@@ -57,7 +57,9 @@ A command that the update engine answers is logged at the engine's status. A com
 command) is logged at its result with zero holes. The command names of the lookup chapter are joined by
 ``register_write`` address value, ``register_read`` address, ``hit_read`` kind and key, ``hit_write`` kind, key
 and value, and ``raw`` with the 12 command bytes as sent. The key of a hit count command is VLAN and MAC for
-kind 0 and length and prefix for kind 1. Once a log holds a ``receive`` line, the model takes each command
+kind 0 and length and prefix for kind 1. A ``mac_insert`` of a quarantined binding carries 1 as a fourth
+field after the tag, and one without the field, or with 0, is unflagged, so logs written before the
+quarantine change still parse. Once a log holds a ``receive`` line, the model takes each command
 from the accepted frames and checks that the logged name agrees with it.
 
 Hash row fills
@@ -104,9 +106,10 @@ since the core reset.
 Commands and registers
 ----------------------
 
-The command bytes are decoded as in the management chapter. Bytes after the last operand are ignored. A
-command is refused (status 3, no hole) for an unknown opcode, a port above 47, a VLAN above 4095, a valid
-byte above 1, a prefix length above 32 or a hit count kind above 1. A register write is refused at an unknown
+The command bytes are decoded as in the management chapter. Bytes after the last operand are ignored, except
+byte 11 of a MAC insert, which holds the flags. A command is refused (status 3, no hole) for an unknown
+opcode, a port above 47, a VLAN above 4095, a valid byte above 1, a prefix length above 32, a hit count kind
+above 1 or a MAC insert with any of flags bits 7:1 set. A register write is refused at an unknown
 or unaligned address and at a read-only register, and a read is refused at an unknown or unaligned address.
 A read of ``RESET_REQUEST`` returns 0. ``USERCODE`` (0x0000) reads 0x45524D31, the primary image.
 
@@ -115,9 +118,12 @@ through the update engine with no hole. A write of ``ERROR_INJECT`` stores the l
 only when bit 31 is set, so a write with bit 31 clear also drops a request not yet used. The next table word
 written after arming takes the flip, whether a CPU update, an aging delete or a write-back wrote it, and bit
 31 then reads 0. Two equal bit positions flip one bit. ``TABLE_FULL`` counts MAC inserts answered with status
-2. A write of ``MDIO_COMMAND`` while an access runs may be refused.
+2. A write of ``MDIO_COMMAND`` while an access runs may be refused. ``PRECEDENCE`` holds 13 bits, and
+``QUARANTINE_STATE`` (0x001C) counts the quarantined bindings by the rule of the update engine chapter and is
+read-only.
 
-Most registers read exactly the value that the earlier commands leave. The others are bounded:
+Most registers read exactly the value that the earlier commands leave, ``QUARANTINE_STATE`` among them. The
+others are bounded:
 
 =====================================  ======================================================================
 Register                               Value accepted
@@ -149,15 +155,41 @@ kept as a base with the position where it was written and the positions of the l
 at a record that lies behind lookups already replayed. Order is issue order throughout.
 
 A scrub read is checked against the word that the model holds in that slot and against its counts at the
-scrub record. It must raise an aging delete when the word is a readable valid binding, both counts are zero
-and ``AGING_PERIOD`` is not 0, and otherwise a write-back when the word was corrected. The aging delete must
-write unless the binding is absent or a count is nonzero at its own planning hole. The write-back must write
+scrub record. It must raise an aging delete when the word is a readable valid binding with its quarantine
+flag clear, both counts are zero and ``AGING_PERIOD`` is not 0, and otherwise a write-back when the word was
+corrected. The aging delete must write unless the binding is absent, quarantined or has a nonzero count at its
+own planning hole. The write-back must write
 when the word still reads as corrected after every earlier update, which is what its own planning hole
 reads. A scrub read while a raised decision is still due, a decision that no scrub read raised and a
 decided write with no write hole are mismatches.
 
 The model follows the command table of the management chapter for hit count commands of kind 1 and counts
 the hits of each prefix as it does for a MAC binding, at the record of the read's planning hole.
+
+Quarantine
+----------
+
+The quarantine rules of the lookup, management and update engine chapters are carried by these names:
+
+=======================================  ==========================================================================
+Name                                     Meaning
+=======================================  ==========================================================================
+``MacInsert.quarantine``                 the flag of a MAC insert, ``False`` when not given
+``words.mac_data``                       a MAC slot's data, with all five copies equal to its keyword argument
+                                         ``quarantine`` (default ``False``)
+``words.mac_flag(data)``                 bit 77 of a corrected word
+``words.flag_votes(word)``,              the copies set in a raw word, and whether they are at least
+``words.hidden_flag(word)``              ``FLAG_VOTE`` (3) of ``FLAG_COPIES`` (5)
+``core.PRECEDENCE_KEEP``                 ``PRECEDENCE`` bit 12, with ``PRECEDENCE_MASK`` 0x1FFF
+``Model.quarantined``                    ``QUARANTINE_STATE``, changed at every MAC word committed
+``Model.binding_flag(key)``              the flag of a held binding, ``None`` when the key is not held
+``core.CANCELLED``                       status of an ``AgingDelete`` whose planning read finds the flag set, with
+                                         one hole and no write hole
+``management.MAC_QUARANTINE``            flags bit 0 of the MAC insert's byte 11
+=======================================  ==========================================================================
+
+``Model.lookup`` applies the merge rules of the lookup chapter, and the vote is taken on the raw word that
+the model holds, before its correction.
 
 Resets
 ------

@@ -38,11 +38,13 @@ Port                        Direction  Use
 ==========================  =========  ======================================================================
 ``command_valid``           in         a command is offered, taken while ``command_ready`` is high
 ``command_ready``           out        the FIFO has room
-``command``                 in         ``update_command_t``: opcode, flag, VLAN, MAC, tag (fields below)
+``command``                 in         ``update_command_t``: opcode, flag, quarantine, VLAN, MAC, tag (fields
+                                       below)
 ``status_valid``            out        one cycle per command, in command order
 ``status``                  out        ``update_status_t``: code, holes, write hole, ``issued``, ``last_sequence``
 ``mac_bindings``            out        MAC bindings held (``TABLE_STATE`` bits 13:0)
 ``prefixes_held``           out        prefixes held (``TABLE_STATE`` bits 26:16)
+``quarantined``             out        quarantined MAC bindings held (``QUARANTINE_STATE`` bits 13:0)
 ``busy``                    out        a command, a plan, an entry, free list work or scrubber work is pending
 ``inject_register``         out        ``ERROR_INJECT`` as read, bit 31 cleared when a word takes the flip
 ``hash_write`` and fields   out        a hash row write that was accepted, to the register bus copy of the rows
@@ -67,14 +69,14 @@ The operands share the fields of ``update_command_t``:
 ==================  ======  ==========================================================================
 Command             Opcode  Fields
 ==================  ======  ==========================================================================
-MAC insert          1       ``vlan``, ``mac``, ``tag``
+MAC insert          1       ``vlan``, ``mac``, ``tag``, the quarantine flag in ``quarantine``
 MAC delete          2       ``vlan``, ``mac``
 prefix insert       3       length in ``vlan[5:0]``, address in ``mac[31:0]``, ``tag``
 prefix delete       4       length in ``vlan[5:0]``, address in ``mac[31:0]``
 port write          5       port in ``vlan[5:0]``, valid in ``flag``, ``tag``
 VLAN write          6       ``vlan``, valid in ``flag``, ``tag``
 default tag         7       ``tag``
-precedence          8       ``tag[11:0]``
+precedence          8       ``tag[12:0]``
 hash row write      9       row in ``vlan[4:0]``, ``HASH_HIGH`` in ``flag``, value in ``mac[31:0]``
 error injection     10      the ``ERROR_INJECT`` value in ``mac[31:0]``, armed when bit 31 is set
 hit count read      11      kind in ``flag`` (0 MAC, 1 prefix), key as in the MAC or the prefix delete
@@ -84,17 +86,19 @@ aging delete        14      the scrubber's, kind in ``flag``, key as in the MAC 
                             refused from the FIFO
 ==================  ======  ==========================================================================
 
-The status code follows the management chapter: 0 done, 1 not found, 2 table full, 3 refused (a port above
-47, a prefix longer than 32, a hash row above 29 or a hash write while a binding is held, an unknown opcode),
-4 not applied because a word on the planning path was uncorrectable. ``holes`` counts every hole the command
-took, which is the hole count of the lookup chapter's table. A command with a write hole reports its status
-in the cycle after the hole, with ``issued`` and ``last_sequence`` as ``lookup_core`` presented them in the
-hole's issue cycle. A hit count read writes nothing and reports in the cycle after its completion, with the
-record of its planning hole and its counts in ``data`` (lane A in bits 31:16, lane B in 15:0), which are zero
-when the key is not held. A hit count command of kind 1 is a prefix plan: the trie unit walks its prefix like a
-delete's and decides held, not held or error, and a write that finds the prefix writes the record's counters in
-its write hole and nothing else. The scrubber's commands report no status. A hash row write takes effect when it completes, after every earlier update has been
-written, and it is accepted only if no binding is held after the earlier commands.
+The status code follows the management chapter: 0 done, 1 not found, 2 table full, 3 refused (a port above 47,
+a prefix longer than 32, a hash row above 29 or a hash write while a binding is held, an unknown opcode), 4 not
+applied because a word on the planning path was uncorrectable. ``management_core`` passes a MAC insert with a
+reserved flag bit as an unknown opcode, which the engine refuses in command order. ``holes`` counts every hole
+the command took, which is the hole count of the lookup chapter's table. A command with a write hole reports
+its status in the cycle after the hole, with ``issued`` and ``last_sequence`` as ``lookup_core`` presented them
+in the hole's issue cycle. A hit count read writes nothing and reports in the cycle after its completion, with
+the record of its planning hole and its counts in ``data`` (lane A in bits 31:16, lane B in 15:0), which are
+zero when the key is not held. A hit count command of kind 1 is a prefix plan: the trie unit walks its prefix
+like a delete's and decides held, not held or error, and a write that finds the prefix writes the record's
+counters in its write hole and nothing else. The scrubber's commands report no status. A hash row write takes
+effect when it completes, after every earlier update has been written, and it is accepted only if no binding is
+held after the earlier commands.
 
 A hash row write (``hash_write`` with ``hash_row``, ``hash_high`` and ``hash_value``) starts the engine's own
 fill of the hash tables (``lookup_hash_fill``), which reads the MAC planner's copy and writes all three copies
@@ -243,6 +247,38 @@ neighbouring VLAN in port B's key. In a MAC write hole both ports select their b
 that one port writes the other port addresses a different bucket. Every word input is zero outside the
 engine's own write at that stage. An injection is armed by its command's decision and is applied to the first
 word of its table that a later decision writes, in the write order of the lookup chapter.
+
+Quarantine flag
+~~~~~~~~~~~~~~~
+
+The quarantine flag is part of a binding's payload and travels with its tag. An insert of an absent key
+writes the command's flag into all five copies, and an insert of a held key rewrites tag and flag in place in
+the same holes as a tag rewrite. A move writes the resident's word unchanged, so the flag moves with it, and a
+write-back writes the word as corrected, flag included. The MAC planning hole waits for every earlier MAC
+update (Hazard tracker), so each plan reads the flag that every earlier update left. The precedence write
+carries ``PRECEDENCE`` bits 12:0 to ``hole_precedence``, 13 bits wide, whose reset value is 0x2A3.
+
+``quarantined`` changes at every MAC slot written in a write hole, by the flag written less the flag of the
+word it replaces, as the plan read it:
+
+==============================  ===========================================================================
+Write hole                      Change
+==============================  ===========================================================================
+insert into a free way          plus the new flag
+insert of a held key            the new flag less the old one, so a re-insert that sets the flag adds one
+                                and one that clears it subtracts one
+insert with a move              the resident's flag is added in its new slot and subtracted in its old slot,
+                                where the new flag is added, so the change is the new flag
+delete                          minus the flag of the deleted binding
+aging delete                    none, because a quarantined binding is never aged (Aging and scrubbing)
+write-back                      none, the word written is the word replaced
+any other hole                  none
+==============================  ===========================================================================
+
+The count is therefore exact after every command, and a register read, which waits for every earlier status,
+returns it with the effect of every earlier command. A core reset clears it with the tables. A quarantined
+binding whose word becomes uncorrectable stays counted, because the plan treats that word as neither free nor
+held and no write replaces it.
 
 Visibility bound
 ----------------
@@ -483,15 +519,17 @@ scrub hole, and the trie unit writes no word in it.
 
 When the read is returned, the scrubber raises:
 
-* an aging delete of the binding, if the word is a MAC slot, readable, holds a valid binding, both counters
-  are zero and ``AGING_PERIOD`` is not 0;
+* an aging delete of the binding, if the word is a MAC slot, readable, holds a valid binding whose quarantine
+  flag (bit 77 of the corrected word) is clear, both counters are zero and ``AGING_PERIOD`` is not 0;
 * an aging delete of the prefix, if the word is a prefix record, readable and valid, both counters are zero,
   ``AGING_PERIOD`` is not 0 and its bit 16 (prefix aging) is set;
 * otherwise a write-back, if the word was corrected;
 * otherwise nothing.
 
 A binding or prefix is therefore deleted by the first scrub read that finds both counters clear, one sweep
-after the read that cleared them, so it has been idle for between one and two aging periods.
+after the read that cleared them, so it has been idle for between one and two aging periods. A quarantined
+binding is never aged. Its scrub reads still clear its counters, which go on counting its hits, and a
+corrected word of it is written back with its flag.
 
 The raised command is offered to the plan slots with the opcodes 14 and 13 and these fields:
 
@@ -512,10 +550,13 @@ record write-back          trie            table 3, prefix id in ``tag[9:0]``, c
 A MAC command enters only when the FIFO is empty, behind every CPU command that was waiting, and takes its
 own planning hole:
 
-* The aging delete reads the key's candidate buckets and their counters. It writes when the key is held and
-  both counters of its slot are zero, and is cancelled otherwise, without a hole. A CPU insert of the key that
-  reaches the FIFO before the aging delete enters is planned and written first and sets the counters to one,
-  and a hit after the scrub read sets a counter, so either cancels the delete (DR-21). An insert that arrives
+* The aging delete reads the key's candidate buckets and their counters. It writes when the key is held, the
+  binding's flag is clear and both counters of its slot are zero, and is cancelled otherwise, without a hole.
+  A CPU insert of the key that reaches the FIFO before the aging delete enters is planned and written first
+  and sets the counters to one, and a hit after the scrub read sets a counter, so either cancels the delete
+  (DR-21). The flag is checked again because a batch can re-insert the key quarantined and then write its hit
+  counts to zero between the scrub read and this planning read, which would otherwise delete the binding and
+  leave ``quarantined`` one too high (DR-Q1). An insert that arrives
   after the aging delete has entered is applied after it, as a new binding. Its write hole writes an all-zero word and
   clears the counters, and ``report_valid`` rises in the next cycle.
 * The write-back selects the slot's bucket in its planning hole and writes the word as corrected by that read,
@@ -612,13 +653,18 @@ Command (from the repository root)                                     Use
 
 The unit testbench runs ``lookup_core`` with the engine. It replays ``tests/cases/model/updates/updates.txt``
 back to back and one command every 200 cycles, and compares every status, hole count and written word with the
-vectors, the words taken at the hole inputs in the cycle of their stage. It runs every case of
+vectors, the words taken at the hole inputs in the cycle of their stage. From command 401 on, the vectors move
+a quarantined binding, set, clear and delete flags and inject single-bit errors into the copies.
+``tests/cases/model/updates/quarantine.txt`` gives ``quarantined`` after each command, with aging deletes and
+a write-back among them, for a test that drives the scrubber's commands. The testbench runs every case of
 ``tests/cases/update_protocol``: the testbench builds keys on the reset hash rows with the bucket pattern of the
 case and fills the other ways of every named bucket, and the case's statuses, lookups, copy counts, hit counts,
 aging reports and bound are checked together with the model. A case's scrub reads are forced through
 ``scrub_select``, with ``AGING_PERIOD`` at 300 and no second pulse, and a planted bit is flipped in the word
 before the read (data bit 0, in the block model, the LUT RAM copies of both lanes or the root register). The
 testbench logs each plant with the lanes' record, and the checker flips the same bit in the model there.
+The case ``aging_after_quarantine`` re-inserts an idle binding quarantined and clears its counts between the
+scrub read and the aging delete's planning hole, which must then cancel the delete (DR-Q1).
 
 Two random storms at the rated rate, in frames of 1 to 64 commands, run with lookups on both lanes in 95 % of
 the cycles. The storm starts by crowding bucket triples, so that moves and full inserts occur, and mixes every
