@@ -19,11 +19,13 @@ $(LOOKUP_BUILD)/Vlookup_core_tb: $(LOOKUP_RTL) $(LOOKUP_TB)
 	  || { tail -20 $(LOOKUP_BUILD)/build.log; exit 1; }
 
 # every seed must print PASS; the C++ is built without optimization, which halves the build and costs seconds of run
+# the keep and unlisted sets hold the same tables under precedence 0x12A3 and 0x111
 lookup-run: $(LOOKUP_BUILD)/Vlookup_core_tb
-	@for seed in 1 2 3; do \
-	  $< +vectors=$(LOOKUP_VECTORS) +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 > $(LOOKUP_BUILD)/run-$$seed.log 2>&1; \
+	@for run in 1: 2: 3: 4:keep 5:unlisted; do \
+	  seed=$${run%%:*}; set=$${run#*:}; \
+	  $< +vectors=$(LOOKUP_VECTORS)/$$set +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 > $(LOOKUP_BUILD)/run-$$seed.log 2>&1; \
 	  grep -E '^(ERROR|lookup_core_tb)' $(LOOKUP_BUILD)/run-$$seed.log | head -30; \
-	  grep -q '^PASS$$' $(LOOKUP_BUILD)/run-$$seed.log || { echo "FAIL lookup-run seed $$seed"; exit 1; }; \
+	  grep -q '^PASS$$' $(LOOKUP_BUILD)/run-$$seed.log || { echo "FAIL lookup-run seed $$seed $$set"; exit 1; }; \
 	done
 
 # a flipped bit in one expected result slot and one wrong counter must each fail the run

@@ -255,7 +255,7 @@ module lookup_core_tb;
   // vectors
   string  directory;
   logic [HASH_ROWS-1:0][KEY_BITS-1:0] rows;
-  logic [11:0] precedence_value;
+  logic [12:0] precedence_value;
   logic [15:0] default_value;
   stored_t stored [$];
   logic [116:0] case_slot [$];
@@ -298,7 +298,7 @@ module lookup_core_tb;
         rows[index] = second[59:0];
       end else begin
         fields = $sscanf(line, "%s %h", name, value);
-        if (fields == 2 && name == "precedence") precedence_value = value[11:0];
+        if (fields == 2 && name == "precedence") precedence_value = value[12:0];
         else if (fields == 2 && name == "default_tag") default_value = value[15:0];
         else $fatal(1, "registers.txt: cannot parse '%s'", line);
       end
