@@ -61,6 +61,7 @@ module ermine_core
   logic                        status_valid;
   update_status_t              status;
   logic [13:0]                 mac_bindings;
+  logic [13:0]                 quarantined;
   logic [10:0]                 prefixes_held;
   logic                        update_busy;
   logic [31:0]                 inject_register;
@@ -88,7 +89,7 @@ module ermine_core
   logic                                        hole_default_write;
   logic [15:0]                                 hole_default_tag;
   logic                                        hole_precedence_write;
-  logic [11:0]                                 hole_precedence;
+  logic [12:0]                                 hole_precedence;
   logic [1:0]                                  hole_bucket_select;
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket;
   logic [1:0][MAC_RAMS-1:0]                    hole_mac_write;
@@ -132,7 +133,7 @@ module ermine_core
   logic                                        hash_high;
   logic [31:0]                                 hash_value;
   hash_fill_t                                  hash_fill;
-  logic [11:0]                                 precedence;
+  logic [12:0]                                 precedence;
   logic [3:0]                                  ecc_count_write;
   logic [31:0]                                 ecc_count_value;
 
@@ -203,6 +204,7 @@ module ermine_core
     .engine_report,
     .engine_report_ready,
     .mac_bindings,
+    .quarantined,
     .prefixes_held,
     .inject_register,
     .second_pulse,
@@ -314,6 +316,7 @@ module ermine_core
     .status_valid,
     .status,
     .mac_bindings,
+    .quarantined,
     .prefixes_held,
     .busy                  (update_busy),
     .inject_register,

@@ -30,6 +30,7 @@ module management_core
   input  aging_report_t                      engine_report,
   output logic                               engine_report_ready,
   input  logic [13:0]                        mac_bindings,
+  input  logic [13:0]                        quarantined,
   input  logic [10:0]                        prefixes_held,
   input  logic [31:0]                        inject_register,
   output logic                               second_pulse,
@@ -39,7 +40,7 @@ module management_core
 
   // lookup core
   input  logic [15:0]                        default_tag,
-  input  logic [11:0]                        precedence,
+  input  logic [12:0]                        precedence,
   output logic [4:0]                         hash_read_row,
   input  logic [KEY_BITS-1:0]                hash_read_value,
   input  logic [3:0][15:0]                   ecc_corrected,
@@ -82,6 +83,7 @@ module management_core
   localparam logic [15:0] AGING_PERIOD_ADDRESS = 16'h0010;
   localparam logic [15:0] TABLE_STATE_ADDRESS = 16'h0014;
   localparam logic [15:0] TABLE_FULL_ADDRESS = 16'h0018;
+  localparam logic [15:0] QUARANTINE_STATE_ADDRESS = 16'h001C;
   localparam logic [15:0] ERROR_INJECT_ADDRESS = 16'h0020;
   localparam logic [15:0] RESET_REQUEST_ADDRESS = 16'h0200;
   localparam logic [15:0] RESET_STATE_ADDRESS = 16'h0204;
@@ -132,12 +134,13 @@ module management_core
     // operands out of range become OP_NONE, which the engine refuses in order
     case (opcode)
       8'h01, 8'h02: begin
-        if (vlan[15:12] == 4'd0) begin
+        if (vlan[15:12] == 4'd0 && (opcode == 8'h02 || command[0][7:1] == 7'd0)) begin
           decoded.update.opcode = OP_MAC_DELETE;
           decoded.update.vlan = vlan[11:0];
           decoded.update.mac = mac;
           if (opcode == 8'h01) begin
             decoded.update.opcode = OP_MAC_INSERT;
+            decoded.update.quarantine = command[0][0];
             decoded.update.tag = {command[2], command[1]};
             decoded.kind = KIND_MAC_INSERT;
           end
@@ -182,7 +185,7 @@ module management_core
         end else if (address == PRECEDENCE_ADDRESS) begin
           decoded.kind = KIND_LANE_REGISTER;
           decoded.update.opcode = OP_PRECEDENCE;
-          decoded.update.tag = {4'd0, value[11:0]};
+          decoded.update.tag = {3'd0, value[12:0]};
         end else if (address == ERROR_INJECT_ADDRESS) begin
           decoded.update.opcode = OP_INJECT;
           decoded.update.mac = {16'd0, value};
@@ -413,26 +416,27 @@ module management_core
       endcase
     end else begin
       case (read_address)
-        USERCODE_ADDRESS:      read_value = usercode;
-        SCRATCH_ADDRESS:       read_value = scratch;
-        DEFAULT_TAG_ADDRESS:   read_value = {16'd0, default_tag};
-        PRECEDENCE_ADDRESS:    read_value = {20'd0, precedence};
-        AGING_PERIOD_ADDRESS:  read_value = {15'd0, prefix_aging, aging_period};
-        TABLE_STATE_ADDRESS:   read_value = {5'd0, prefixes_held, 2'd0, mac_bindings};
-        TABLE_FULL_ADDRESS:    read_value = {16'd0, table_full};
-        ERROR_INJECT_ADDRESS:  read_value = {inject_register[31], 7'd0, inject_register[23:16], 1'b0,
-                                             inject_register[14:8], 6'd0, inject_register[1:0]};
-        RESET_REQUEST_ADDRESS: read_value = '0;
-        RESET_STATE_ADDRESS:   read_value = {21'd0, pll_locked, 1'b0, reset_state};
-        MDIO_COMMAND_ADDRESS:  read_value = {mdio_busy, 4'd0, mdio_command[26:0]};
-        MDIO_DATA_ADDRESS:     read_value = {16'd0, mdio_data};
-        PHY_CONTROL_ADDRESS:   read_value = {31'd0, phy_hold};
-        16'h0400:              read_value = frames_accepted;
-        16'h0404:              read_value = frames_repeated;
-        16'h0408:              read_value = frames_order;
-        16'h040C:              read_value = frames_room;
-        16'h0410:              read_value = frames_bad;
-        default:               read_known = 1'b0;
+        USERCODE_ADDRESS:         read_value = usercode;
+        SCRATCH_ADDRESS:          read_value = scratch;
+        DEFAULT_TAG_ADDRESS:      read_value = {16'd0, default_tag};
+        PRECEDENCE_ADDRESS:       read_value = {19'd0, precedence};
+        AGING_PERIOD_ADDRESS:     read_value = {15'd0, prefix_aging, aging_period};
+        TABLE_STATE_ADDRESS:      read_value = {5'd0, prefixes_held, 2'd0, mac_bindings};
+        TABLE_FULL_ADDRESS:       read_value = {16'd0, table_full};
+        QUARANTINE_STATE_ADDRESS: read_value = {18'd0, quarantined};
+        ERROR_INJECT_ADDRESS:     read_value = {inject_register[31], 7'd0, inject_register[23:16], 1'b0,
+                                                inject_register[14:8], 6'd0, inject_register[1:0]};
+        RESET_REQUEST_ADDRESS:    read_value = '0;
+        RESET_STATE_ADDRESS:      read_value = {21'd0, pll_locked, 1'b0, reset_state};
+        MDIO_COMMAND_ADDRESS:     read_value = {mdio_busy, 4'd0, mdio_command[26:0]};
+        MDIO_DATA_ADDRESS:        read_value = {16'd0, mdio_data};
+        PHY_CONTROL_ADDRESS:      read_value = {31'd0, phy_hold};
+        16'h0400:                 read_value = frames_accepted;
+        16'h0404:                 read_value = frames_repeated;
+        16'h0408:                 read_value = frames_order;
+        16'h040C:                 read_value = frames_room;
+        16'h0410:                 read_value = frames_bad;
+        default:                  read_known = 1'b0;
       endcase
     end
   end
@@ -516,7 +520,7 @@ module management_core
   assign engine_report_ready = report_ready;
 
   logic unused;
-  assign unused = &{1'b0, mdio_done, mdio_command[31:27], command[0], engine_status.holes, engine_status.write_hole,
+  assign unused = &{1'b0, mdio_done, mdio_command[31:27], engine_status.holes, engine_status.write_hole,
                     engine_status.issued, engine_status.last_sequence, inject_register[30:24], inject_register[15],
                     inject_register[7:2]};
 

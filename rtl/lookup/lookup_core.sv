@@ -26,7 +26,7 @@ module lookup_core
   input  logic                                        hole_default_write,
   input  logic [15:0]                                 hole_default_tag,
   input  logic                                        hole_precedence_write,
-  input  logic [11:0]                                 hole_precedence,
+  input  logic [12:0]                                 hole_precedence,
 
   // hole accesses, each in the cycle of its table's stage
   input  logic [1:0]                                  hole_bucket_select,
@@ -72,7 +72,7 @@ module lookup_core
 
   // registers
   input  hash_fill_t                                  hash_fill,
-  output logic [11:0]                                 precedence,
+  output logic [12:0]                                 precedence,
   output logic [15:0]                                 default_tag,
   input  logic [3:0]                                  ecc_count_write,
   input  logic [31:0]                                 ecc_count_value,
@@ -96,12 +96,19 @@ module lookup_core
     logic [15:0] tag;
   } source_t;
 
+  // a flagged MAC hit, and an uncorrectable word voted flagged with no MAC hit
+  typedef struct packed {
+    logic flagged;
+    logic hidden;
+  } quarantine_t;
+
   // what a lane carries, indexed by the cycle after issue
   slot_kind_t [1:0][LATENCY:1]                                  kind;
   logic [1:0][STAGE_MERGE:1][8:0]                               sequence_number;
   descriptor_t [1:0][STAGE_PORT:1]                              key;
   logic [1:0][RETURN_MAC:STAGE_MAC+1][SUB_TABLES-1:0][BUCKET_BITS-1:0] bucket;
   source_t [1:0][STAGE_MERGE:RETURN_MAC+1]                      mac;
+  quarantine_t [1:0][STAGE_MERGE:RETURN_MAC+1]                  mac_quarantine;
   walk_t [1:0][STAGE_PORT:1]                                    walk;
   walk_t [1:0][STAGE_PORT-1:1]                                  walk_next;
   logic [STAGE_MERGE:1]                                         registers;
@@ -118,7 +125,9 @@ module lookup_core
   logic [1:0][3:0]                               mac_hit_ram;
   logic [1:0][MAC_RAMS-1:0]                      mac_match;
   logic [1:0]                                    mac_error;
+  logic [1:0]                                    mac_hidden;
   logic [1:0][15:0]                              mac_tag;
+  logic [1:0]                                    mac_flag;
 
   // clearing after reset
   logic        clearing;
@@ -198,6 +207,9 @@ module lookup_core
       mac[l][RETURN_MAC+1] <= {mac_hit[l], mac_error[l] && !mac_hit[l], mac_tag[l]};
       for (int s = RETURN_MAC + 2; s <= STAGE_MERGE; s++)
         mac[l][s] <= mac[l][s-1];
+      mac_quarantine[l][RETURN_MAC+1] <= {mac_hit[l] && mac_flag[l], mac_hidden[l] && !mac_hit[l]};
+      for (int s = RETURN_MAC + 2; s <= STAGE_MERGE; s++)
+        mac_quarantine[l][s] <= mac_quarantine[l][s-1];
     end
   end
 
@@ -208,11 +220,11 @@ module lookup_core
   end
 
   // register writes wait in order until their hole reaches the merge
-  logic [15:0][29:0] register_queue;
+  logic [15:0][30:0] register_queue;
   logic [3:0]        register_in;
   logic [3:0]        register_out;
   logic              register_apply;
-  logic [29:0]       register_entry;
+  logic [30:0]       register_entry;
 
   assign register_apply = kind[0][STAGE_MERGE] == SLOT_HOLE && registers[STAGE_MERGE];
   assign register_entry = register_queue[register_out];
@@ -233,10 +245,10 @@ module lookup_core
         register_in <= register_in + 4'd1;
       if (register_apply) begin
         register_out <= register_out + 4'd1;
-        if (register_entry[29])
-          default_tag <= register_entry[28:13];
-        if (register_entry[12])
-          precedence <= register_entry[11:0];
+        if (register_entry[30])
+          default_tag <= register_entry[29:14];
+        if (register_entry[13])
+          precedence <= register_entry[12:0];
       end
     end
   end
@@ -299,7 +311,9 @@ module lookup_core
     .hit_ram    (mac_hit_ram),
     .slot_match (mac_match),
     .error      (mac_error),
-    .tag        (mac_tag)
+    .hidden     (mac_hidden),
+    .tag        (mac_tag),
+    .flag       (mac_flag)
   );
 
   assign hole_mac_valid = kind[0][RETURN_MAC] == SLOT_HOLE;
@@ -634,10 +648,12 @@ module lookup_core
   for (genvar l = 0; l < LANES; l++) begin : merge
     result_entry_t    answer;
     source_t [4:1]    sources;
+    quarantine_t      quarantine;
     slot_kind_t       merge_kind;
     logic [8:0]       merge_sequence;
 
     assign sources = {ipv4_source[l], mac[l][STAGE_MERGE], vlan_source[l], port_source[l]};
+    assign quarantine = mac_quarantine[l][STAGE_MERGE];
     assign merge_kind = slot_kind_t'(kind[l][STAGE_MERGE]);
     assign merge_sequence = sequence_number[l][STAGE_MERGE];
 
@@ -668,7 +684,17 @@ module lookup_core
           end
         end
       end
-      if ((!found && failed) || merge_kind == SLOT_ERROR) begin
+
+      // quarantine ahead of the list, unless bit 12 leaves a hidden flagged word to the list as a MAC error
+      if (quarantine.flagged) begin
+        answer.tag = sources[SOURCE_MAC].tag;
+        answer.source = SOURCE_QUARANTINE;
+      end else if ((!found && failed) || (quarantine.hidden && !precedence[12])) begin
+        answer.tag = default_tag;
+        answer.source = SOURCE_ERROR;
+      end
+
+      if (merge_kind == SLOT_ERROR) begin
         answer.tag = default_tag;
         answer.source = SOURCE_ERROR;
       end

@@ -23,7 +23,9 @@ module lookup_mac
   output logic [1:0][3:0]                               hit_ram,
   output logic [1:0][MAC_RAMS-1:0]                      slot_match,
   output logic [1:0]                                    error,
-  output logic [1:0][15:0]                              tag
+  output logic [1:0]                                    hidden,
+  output logic [1:0][15:0]                              tag,
+  output logic [1:0]                                    flag
 );
 
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0]          bucket_held;
@@ -37,6 +39,8 @@ module lookup_mac
 
   assign slot_match = match;
   logic [1:0][MAC_RAMS-1:0][15:0]                       slot_tag;
+  logic [1:0][MAC_RAMS-1:0]                             slot_flag;
+  logic [1:0][MAC_RAMS-1:0]                             slot_hidden;
 
   // the 60 blocks lie all over the die, so their addresses leave registers that feed nothing else
   always_ff @(posedge clock) begin
@@ -69,6 +73,8 @@ module lookup_mac
       logic [MAC_WORD-MAC_DATA-1:0] check;
       logic [MAC_DATA-1:0]          data;
       status_t                      decoded;
+      logic [4:0]                   copies;
+      logic                         majority;
 
       // the words arrive in cycle 5 from blocks all over the die, so they are registered before any logic
       always_ff @(posedge clock) begin
@@ -94,31 +100,41 @@ module lookup_mac
         .status   (decoded)
       );
 
+      // a bad word's flag is voted from its raw copies, since its correction cannot be trusted
+      assign copies = raw[p][r][81:77];
+      assign majority = $countones(copies) >= 3;
+
       always_ff @(posedge clock) begin
         match[p][r] <= data[76] && data[KEY_BITS-1:0] == key[p] && decoded != STATUS_UNCORRECTABLE;
         slot_tag[p][r] <= data[75:60];
+        slot_flag[p][r] <= data[77];
+        slot_hidden[p][r] <= decoded == STATUS_UNCORRECTABLE && majority;
         status[p][r] <= decoded;
         if (hole[p])
           hole_read[p][r] <= {decoded, data};
       end
     end
 
-    // cycle 8: the first matching slot gives the tag
+    // cycle 8: the first matching slot gives the tag and flag
     always_comb begin
       hit[p] = 1'b0;
       hit_ram[p] = '0;
       tag[p] = '0;
+      flag[p] = 1'b0;
       error[p] = 1'b0;
       for (int r = MAC_RAMS - 1; r >= 0; r--) begin
         if (match[p][r]) begin
           hit[p] = 1'b1;
           hit_ram[p] = 4'(r);
           tag[p] = slot_tag[p][r];
+          flag[p] = slot_flag[p][r];
         end
         if (status[p][r] == STATUS_UNCORRECTABLE)
           error[p] = 1'b1;
       end
     end
+
+    assign hidden[p] = |slot_hidden[p];
   end
 
 endmodule

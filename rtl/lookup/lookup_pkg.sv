@@ -33,7 +33,7 @@ package lookup_pkg;
   localparam int LEAF_DATA = 11;
 
   // register reset values
-  localparam logic [11:0] PRECEDENCE_RESET = 12'h2A3;
+  localparam logic [12:0] PRECEDENCE_RESET = 13'h02A3;
   localparam logic [15:0] DEFAULT_TAG_RESET = 16'h0000;
 
   // stage of every table access, in cycles after the issue cycle

@@ -51,6 +51,7 @@ module management_core_tb #(
   aging_report_t                      engine_report = '0;
   logic                               engine_report_ready;
   logic [13:0]                        mac_bindings = '0;
+  logic [13:0]                        quarantined = '0;
   logic [10:0]                        prefixes_held = '0;
   logic [31:0]                        inject_register = '0;
   logic                               second_pulse;
@@ -58,7 +59,7 @@ module management_core_tb #(
   logic                               prefix_aging;
   logic                               aging_enable;
   logic [15:0]                        default_tag = '0;
-  logic [11:0]                        precedence = 12'h2A3;
+  logic [12:0]                        precedence = 13'h02A3;
   logic [HASH_ROWS-1:0][KEY_BITS-1:0] hash_rows;
   logic [4:0]                         hash_read_row;
   logic [KEY_BITS-1:0]                hash_read_value;
@@ -108,6 +109,7 @@ module management_core_tb #(
     .engine_report,
     .engine_report_ready,
     .mac_bindings,
+    .quarantined,
     .prefixes_held,
     .inject_register,
     .second_pulse,
