@@ -994,6 +994,8 @@ module lookup_core_tb;
     logic [15:0] corrected_before;
     logic [15:0] uncorrectable_before;
     int          lookups;
+    int          errors_before;
+    errors_before = errors;
     plant_slots(quarantine_probe, words, 1'b0);
     seen_results.delete();
     corrected_before = ecc_corrected[1];
@@ -1059,6 +1061,9 @@ module lookup_core_tb;
       fail($sformatf("%s: mac counts rose by %0d corrected %0d uncorrectable, expected %0d %0d", name,
                      ecc_corrected[1] - corrected_before, ecc_uncorrectable[1] - uncorrectable_before,
                      2 * lookups * mac.corrected, 2 * lookups * mac.uncorrectable));
+
+    if (errors != errors_before)
+      $display("lookup_core_tb quarantine case '%s' failed with %0d errors", name, errors - errors_before);
 
     plant_slots(quarantine_probe, words, 1'b1);
     quarantine_checked++;
