@@ -12,7 +12,7 @@ TB_PACKAGE := sim/tb/link_model_pkg.sv
 TB_MODELS := sim/tb/switch_model.sv sim/tb/rgmii_phy.sv sim/tb/management_cpu.sv
 TB_MONITORS := sim/tb/crossing_fifo_monitor.sv
 TB_TOP := sim/tb/ermine_tb.sv
-TB_INCLUDES := sim/tb/management_tests.svh
+TB_INCLUDES := sim/tb/management_tests.svh sim/tb/quarantine_tests.svh
 SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
 
 TB_DEFINES := -Isim/tb
@@ -22,7 +22,8 @@ SIM_TESTS := storm power_up skew clock_drop clock_stuck_high bit_slip crc_burst 
   reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
   loaded_recovery_a loaded_recovery_b churn_recovery_a churn_recovery_b registers hash_rows hash_fill_lookups mdio \
   answers inject hit_counts prefix_hit_counts reset_request scrub_tables prefix_aging refusal_queue report_reset \
-  reset_replay prefix_aging_cancel
+  reset_replay prefix_aging_cancel quarantine_precedence quarantine_flips quarantine_relocation quarantine_single_bit \
+  quarantine_double_bit quarantine_aging aging_after_quarantine quarantine_state quarantine_flags
 SIM_JOBS := 8
 SIM_LIMIT_NS := 400000
 SIM_ARGS :=
@@ -66,7 +67,7 @@ define run_tests
 	rm -rf $(SIM_DIR)/$(1)
 	mkdir -p $(SIM_DIR)/$(1)
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) $(EVENTS_ARG) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
+	  '$(VERILATOR_BINARY) +test={} +limit_ns=$(2) $(3) $(BOUND_ARG) $(EVENTS_ARG) > $(SIM_DIR)/$(1)/{}.log 2>&1 || true; \
 	  if [ {} = storm ]; then $(call storm_check_command,$(SIM_DIR)/$(1)/storm,$(STORM_INPUT)); \
 	  else $(call test_check_command,$(SIM_DIR)/$(1)/{}); fi'
 	@passed=0; failed=0; \
@@ -90,6 +91,9 @@ STORM_GENERATOR := tests/cases/storm/generate_storm.py
 STORM_CHECK := python3 sim/tb/storm_check.py
 STORM_MODEL := $(wildcard model/ermine_model/*.py)
 STORM_BOUND := $(shell sed -n 's/^ *localparam int VISIBILITY_BOUND = \([0-9]*\);.*/\1/p' rtl/update/update_schedule.sv)
+
+# the quarantine tests check every write hole against the bound
+BOUND_ARG := +visibility_bound=$(STORM_BOUND)
 STORM_OPTIONS := --seed 1 --macs 1024 --prefixes 160 --prefix-set mixed --hosts 64 --churn-us 100 --inject 8 --double 2 \
   --aging-period 1 --idle 24
 STORM_LIMIT_NS := 1500000
@@ -197,7 +201,7 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
 	printf '%s\n' $(SELFTEST_RUNS) $(REPLAY_SELFTEST_RUNS) $(REFUSAL_SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
-	  plant=$${0##*:}; $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(load_args) \
+	  plant=$${0##*:}; $(VERILATOR_BINARY) +test=$$test +plant=$$plant +limit_ns=$(SIM_LIMIT_NS) $(BOUND_ARG) $(load_args) \
 	  $(churn_args) +events=$(SELFTEST_DIR)/$$test-$$plant.events +timing=$(SELFTEST_DIR)/$$test-$$plant.timing \
 	  > $(SELFTEST_DIR)/$$test-$$plant.log 2>&1 || true' {}
 	@status=0; for run in $(SELFTEST_RUNS); do name=$$(echo $$run | tr : -); \
@@ -317,7 +321,7 @@ sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt $(LOAD_INPUT)/comma
 	rm -rf $(COVERAGE_DIR)/runs $(COVERAGE_DIR)/annotated
 	mkdir -p $(COVERAGE_DIR)/runs
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  '$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
+	  '$(COVERAGE_BINARY) +test={} +limit_ns=$(SIM_LIMIT_NS) $(BOUND_ARG) +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat \
 	  $(call storm_args,$(STORM_INPUT),$(COVERAGE_DIR)/runs/storm) +storm_limit_ns=$(STORM_LIMIT_NS) \
 	  $(load_args) $(churn_args) $(call EVENTS_ARG,coverage/runs) > $(COVERAGE_DIR)/runs/{}.log 2>&1 || true'
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*.dat

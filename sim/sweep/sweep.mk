@@ -22,7 +22,7 @@ SWEEP_RUN = $(SWEEP_SIM) +bound=$(SWEEP_BOUND) +verilator+rand+reset+2 +pulse=75
 SWEEP_FULL_OPTIONS := --macs 8192 --prefixes 1024 --schedule quiet:1000,churn:1000,busy:400 \
   --repeat quiet:3000,churn:3000,busy:600 --total-us 80000
 SWEEP_FULL_REQUIRE := $(subst $(space),$(comma),mac vlan trie record write-back-mac write-back-vlan write-back-trie \
-  write-back-record aging-mac aging-prefix two-read cancel-hit)
+  write-back-record aging-mac aging-prefix two-read cancel-hit quarantine-kept)
 SWEEP_SHORT_OPTIONS := --macs 8192 --prefixes 1024 --schedule quiet:600,churn:600,busy:300,quiet:600,churn:1200
 SWEEP_SHORT_REQUIRE := mac,vlan,write-back-mac,write-back-vlan,cancel-hit
 
@@ -66,19 +66,26 @@ sim-sweep-short: $(SWEEP_SIM) $(SWEEP_BUILD)/short/commands.txt
 sim-sweep: $(SWEEP_SIM) $(SWEEP_BUILD)/full/commands.txt
 	$(call sweep_run,$(SWEEP_BUILD)/full,83966,$(SWEEP_FULL_REQUIRE),2)
 
-# a wrong result, a scrub read left out and an aging delete said written where the lookup cancelled it must each
-# fail the check of the short run, on the line that was changed
-SWEEP_PLANT = python3 -c 'import sys; sys.path.insert(0, "model"); from ermine_model.crc import crc6; \
+# a wrong result, a scrub read left out, an aging delete said written where the lookup cancelled it and the
+# aging delete of an idle binding given to a quarantined one, as aging that ignores the flag would write it, must
+# each fail the check of the short run, on the line that was changed
+SWEEP_PLANT = python3 -c 'import os, sys; sys.path.insert(0, "model"); from ermine_model.crc import crc6; \
   kind, source, target = sys.argv[1:]; lines = open(source).read().splitlines(); \
+  keys = lambda name: [" ".join(l.split()) for l in open(os.path.join(os.path.dirname(source), name))]; \
+  idle = set(keys("idle.txt")); \
   picks = {"result": [i for i, l in enumerate(lines) if l.startswith("result 1 ")][5000:5001], \
            "scrub": [i for i, l in enumerate(lines) if l.startswith("scrub ")][9000:9001], \
-           "aging": [i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 0")][:1]}[kind]; \
+           "aging": [i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 0")][:1], \
+           "quarantine": [i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 1") \
+                          and " ".join(l.split()[3:5]) in idle][:1]}[kind]; \
   assert picks, "nothing to plant for " + kind; n = picks[0]; f = lines[n].split(); \
   body = (int(f[2], 16) >> 6) ^ (1 << 9) if kind == "result" else 0; \
   lines[n] = " ".join(f[:2] + ["%09x" % (body << 6 | crc6(body, 30))]) if kind == "result" else \
-    (None if kind == "scrub" else " ".join(f[:-1] + ["1"])); \
+    (None if kind == "scrub" else " ".join(f[:3] + keys("quarantined.txt")[0].split() + ["1"]) \
+     if kind == "quarantine" else " ".join(f[:-1] + ["1"])); \
   open(target, "w").write("\n".join(l for l in lines if l is not None) + "\n")'
-SWEEP_PLANTS := result:lane.1.result.5000 scrub:out.of.the.sweep aging:write.1,.expected.0
+SWEEP_PLANTS := result:lane.1.result.5000 scrub:out.of.the.sweep aging:write.1,.expected.0 \
+  quarantine:aging.delete.of.a.quarantined.binding.written
 
 sim-sweep-selftest: $(SWEEP_BUILD)/short/commands.txt
 	@test -s $(SWEEP_BUILD)/short/run.events || { echo "sim-sweep-selftest: run sim-sweep-short first"; exit 1; }
@@ -86,7 +93,8 @@ sim-sweep-selftest: $(SWEEP_BUILD)/short/commands.txt
 	for item in $(SWEEP_PLANTS); do \
 	  plant=$${item%%:*}; mkdir -p $$short/$$plant; \
 	  for file in log status timing; do cp $$short/run.$$file $$short/$$plant/run.$$file; done; \
-	  cp $$short/commands.txt $$short/pool.txt $$short/cancel.txt $$short/idle.txt $$short/phases.txt $$short/$$plant/; \
+	  cp $$short/commands.txt $$short/pool.txt $$short/cancel.txt $$short/idle.txt $$short/quarantined.txt \
+	    $$short/phases.txt $$short/$$plant/; \
 	  $(SWEEP_PLANT) $$plant $$short/run.events $$short/$$plant/run.events; \
 	done; \
 	printf '%s\n' $(foreach item,$(SWEEP_PLANTS),$(firstword $(subst :, ,$(item)))) | xargs -P 3 -I{} sh -c \

@@ -17,7 +17,7 @@ CORE_HZ = 75e6
 MAC_WORDS = 12 * 1024
 GROUPS = ("mac", "vlan", "trie", "record")
 EVENTS = ("sweeps", "mac", "vlan", "trie", "record", "write-back-mac", "write-back-vlan", "write-back-trie",
-          "write-back-record", "aging-mac", "aging-prefix", "two-read", "cancel-hit")
+          "write-back-record", "aging-mac", "aging-prefix", "two-read", "cancel-hit", "quarantine-kept")
 
 
 def sweep_order():
@@ -38,7 +38,7 @@ def read_keys(path):
     return keys
 
 
-def scan(log, cancel, idle, order):
+def scan(log, cancel, idle, quarantined, order):
     """Counts of the scrubber's work in an event log, and the first read out of the sweep's order."""
     counts = Counter()
     out_of_order = None
@@ -70,6 +70,9 @@ def scan(log, cancel, idle, order):
             key = int(fields[3], 16) << 48 | int(fields[4], 16)
             written = fields[5]
             counts["aging mac", written] += 1
+            if written == "1" and key in quarantined:
+                counts["quarantined aged"] += 1
+                counts.setdefault("first quarantined aged", key)
             if written == "0" and key in cancel:
                 counts["cancel-hit"] += 1
             if written == "1" and key in idle and last_read is not None and last_read[1] == "mac":
@@ -159,6 +162,7 @@ def main():
     commands = storm_commands(options.folder / "commands.txt")
     cancel = read_keys(options.folder / "cancel.txt")
     idle = read_keys(options.folder / "idle.txt")
+    quarantined = read_keys(options.folder / "quarantined.txt")
     phases = []
     for line in open(options.folder / "phases.txt"):
         name, first, length = line.split()
@@ -173,6 +177,8 @@ def main():
             continue
         if key in cancel:
             failures.append(f"command {index} names a key whose aging delete a lookup must cancel")
+        if key in quarantined:
+            failures.append(f"command {index} names a quarantined idle key")
 
     # every tag, status, hit count, scrub read, aging decision, report and error count against the model
     statuses, _ = tb_outcomes(paths["status"])
@@ -186,7 +192,7 @@ def main():
 
     # the sweep's order and the scrubber's work
     order = sweep_order()
-    counts, reads, out_of_order = scan(paths["events"], cancel, idle, order)
+    counts, reads, out_of_order = scan(paths["events"], cancel, idle, quarantined, order)
     if out_of_order is not None:
         failures.append(f"scrub read {out_of_order[0]} is {out_of_order[1]} {out_of_order[2]:x}, "
                         f"out of the sweep's order")
@@ -199,6 +205,9 @@ def main():
               f"write-backs decided, {counts['write-back written', group]} written")
     print(f"aging deletes of bindings: {counts['aging mac', '1']} written, {counts['aging mac', '0']} cancelled "
           f"({counts['cancel-hit']} by a lookup hit); {counts['two-read']} after a whole idle sweep")
+    print(f"quarantined idle bindings: {len(quarantined)}, {counts['quarantined aged']} aging deletes of them written")
+    if counts["quarantined aged"]:
+        failures.append(f"aging delete of a quarantined binding written, first {counts['first quarantined aged']:x}")
     print(f"aging deletes of prefixes: {counts['aging prefix', '1']} written, {counts['aging prefix', '0']} cancelled; "
           f"{counts['report']} reports")
     for line in open(paths["events"]):
@@ -233,6 +242,7 @@ def main():
     # the events the run must hold
     found = {"sweeps": whole >= options.sweeps, "two-read": counts["two-read"] > 0,
              "cancel-hit": counts["cancel-hit"] > 0, "aging-mac": counts["aging mac", "1"] > 0,
+             "quarantine-kept": bool(quarantined) and whole >= 1 and counts["quarantined aged"] == 0,
              "aging-prefix": counts["aging prefix", "1"] > 0}
     for group in GROUPS:
         found[group] = counts["read", group] > 0

@@ -735,6 +735,22 @@ module ermine_tb;
   logic [7:0]  local_status;
   logic [31:0] local_data;
 
+  // the latest results, with the holes of their engine status, for a test that waits on one command
+  logic [95:0] done_raw [$];
+  real         done_time [$];
+  int          done_holes [$];
+
+  function automatic void record_done(input logic [95:0] raw, input int holes);
+    done_raw.push_back(raw);
+    done_time.push_back($realtime);
+    done_holes.push_back(holes);
+    if (done_raw.size() > 256) begin
+      void'(done_raw.pop_front());
+      void'(done_time.pop_front());
+      void'(done_holes.pop_front());
+    end
+  endfunction
+
   function automatic string raw_text(input logic [95:0] command);
     return $sformatf("raw %024h", command);
   endfunction
@@ -759,6 +775,7 @@ module ermine_tb;
           tb_error("a management result without a command");
         else begin
           raw = core_raw.pop_front();
+          record_done(raw, engine_code.size() != 0 ? int'(engine_holes[0]) : 0);
           if (engine_code.size() != 0) begin
             if (engine_write_hole[0]) begin
               log_event({"hole ", engine_records[0], " ", raw_text(raw)});
@@ -1061,7 +1078,7 @@ module ermine_tb;
     real start;
     string token, rest;
     logic [95:0] wire_bits;
-    logic [80:0] word, mask;
+    logic [81:0] word, mask;
     ok = 1'b0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1579,6 +1596,7 @@ module ermine_tb;
 `endif
 
 `include "management_tests.svh"
+`include "quarantine_tests.svh"
 
   // test selection
   string test_list;
@@ -1740,6 +1758,24 @@ module ermine_tb;
       return 35;
     if (name == "prefix_aging_cancel")
       return 36;
+    if (name == "quarantine_precedence")
+      return 37;
+    if (name == "quarantine_flips")
+      return 38;
+    if (name == "quarantine_relocation")
+      return 39;
+    if (name == "quarantine_single_bit")
+      return 40;
+    if (name == "quarantine_double_bit")
+      return 41;
+    if (name == "quarantine_aging")
+      return 42;
+    if (name == "aging_after_quarantine")
+      return 43;
+    if (name == "quarantine_state")
+      return 44;
+    if (name == "quarantine_flags")
+      return 45;
     return 0;
   endfunction
 
@@ -1968,6 +2004,60 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 36);
     prefix_aging_cancel();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 37);
+    quarantine_precedence();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 38);
+    quarantine_flips();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 39);
+    quarantine_relocation();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 40);
+    quarantine_single_bit();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 41);
+    quarantine_double_bit();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 42);
+    quarantine_aging();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 43);
+    aging_after_quarantine();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 44);
+    quarantine_state();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 45);
+    quarantine_flags();
     test_id = 0;
   end
 

@@ -17,6 +17,7 @@ package link_model_pkg;
 
   localparam logic [2:0] SOURCE_DEFAULT = 3'd0;
   localparam logic [2:0] SOURCE_IPV4 = 3'd4;
+  localparam logic [2:0] SOURCE_QUARANTINE = 3'd5;
   localparam logic [2:0] SOURCE_ERROR = 3'd7;
 
   int monitor_errors = 0;

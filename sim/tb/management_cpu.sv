@@ -72,6 +72,12 @@ module management_cpu;
     add({8'h02, 4'h0, vlan, mac, 24'h0});
   endfunction
 
+  // byte 11 carries the flags of an insert, bit 0 quarantine
+  function automatic void add_flagged_insert(input logic [11:0] vlan, input logic [47:0] mac, input logic [15:0] tag,
+                                             input logic [7:0] flags);
+    add({8'h01, 4'h0, vlan, mac, tag, flags});
+  endfunction
+
   function automatic void add_prefix_insert(input logic [5:0] length, input logic [31:0] prefix,
                                             input logic [15:0] tag);
     add({8'h03, 2'b00, length, prefix, tag, 32'h0});

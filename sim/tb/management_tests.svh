@@ -6,6 +6,7 @@
   localparam logic [15:0] AGING_PERIOD = 16'h0010;
   localparam logic [15:0] TABLE_STATE = 16'h0014;
   localparam logic [15:0] TABLE_FULL = 16'h0018;
+  localparam logic [15:0] QUARANTINE_STATE = 16'h001c;
   localparam logic [15:0] ERROR_INJECT = 16'h0020;
   localparam logic [15:0] ECC_COUNT = 16'h0040;
   localparam logic [15:0] ECC_ADDRESS = 16'h0044;
@@ -187,7 +188,7 @@
   endtask
 
   // addresses that hold no register, unaligned ones among them
-  logic [15:0] unknown_addresses [20] = '{16'h0001, 16'h0002, 16'h0003, 16'h001c, 16'h0024, 16'h0030, 16'h0048,
+  logic [15:0] unknown_addresses [20] = '{16'h0001, 16'h0002, 16'h0003, 16'h0028, 16'h0024, 16'h0030, 16'h0048,
                                          16'h0080, 16'h00fc, 16'h0110, 16'h0140, 16'h0208, 16'h030c, 16'h0414,
                                          16'h0500, 16'h1001, 16'h10f0, 16'h10f4, 16'h2000, 16'hfffc};
 
@@ -208,6 +209,7 @@
     expect_read("AGING_PERIOD", AGING_PERIOD, AGING_PERIOD_RESET);
     expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
     expect_read("TABLE_FULL", TABLE_FULL, 32'h0);
+    expect_read("QUARANTINE_STATE", QUARANTINE_STATE, 32'h0);
     expect_read("ERROR_INJECT", ERROR_INJECT, 32'h0);
     for (int t = 0; t < 4; t++) begin
       expect_read($sformatf("ECC_COUNT %0d", t), ECC_COUNT + 16'(16 * t), 32'h0);
@@ -252,7 +254,7 @@
     expect_write("DEFAULT_TAG", DEFAULT_TAG, 32'hffff_8421, STATUS_DONE);
     expect_read("DEFAULT_TAG", DEFAULT_TAG, 32'h0000_8421);
     expect_write("PRECEDENCE", PRECEDENCE, 32'hffff_f1a4, STATUS_DONE);
-    expect_read("PRECEDENCE", PRECEDENCE, 32'h0000_01a4);
+    expect_read("PRECEDENCE", PRECEDENCE, 32'h0000_11a4);
     expect_write("AGING_PERIOD", AGING_PERIOD, 32'hfffe_0007, STATUS_DONE);
     expect_read("AGING_PERIOD", AGING_PERIOD, 32'h0000_0007);
     expect_write("AGING_PERIOD", AGING_PERIOD, 32'hffff_0007, STATUS_DONE);
@@ -295,6 +297,7 @@
     cpu.clear();
     expect_write("USERCODE", USERCODE, 32'hffff_ffff, STATUS_REFUSED);
     expect_write("TABLE_STATE", TABLE_STATE, 32'hffff_ffff, STATUS_REFUSED);
+    expect_write("QUARANTINE_STATE", QUARANTINE_STATE, 32'hffff_ffff, STATUS_REFUSED);
     for (int t = 0; t < 4; t++)
       expect_write($sformatf("ECC_ADDRESS %0d", t), ECC_ADDRESS + 16'(16 * t), 32'hffff_ffff, STATUS_REFUSED);
     for (int s = 0; s < 2; s++) begin
@@ -309,6 +312,7 @@
       expect_write($sformatf("FRAMES %0d", f), FRAMES_ACCEPTED + 16'(4 * f), 32'hffff_ffff, STATUS_REFUSED);
     expect_read("USERCODE", USERCODE, USERCODE_PRIMARY);
     expect_read("TABLE_STATE", TABLE_STATE, 32'h0);
+    expect_read("QUARANTINE_STATE", QUARANTINE_STATE, 32'h0);
     expect_read("LINK_STATE 0", LINK_STATE, LINK_RUNNING);
     expect_read("ECC_ADDRESS 1", ECC_ADDRESS + 16'd16, 32'h0);
     expect_read("MDIO_DATA", MDIO_DATA, 32'h0);

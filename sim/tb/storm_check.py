@@ -15,8 +15,9 @@ from ermine_model.registers import register_at  # noqa: E402
 from ermine_model.text import parse_command  # noqa: E402
 
 # registers whose reads the model predicts exactly, so that a changed bit always shows
-EXACT = ("SCRATCH", "DEFAULT_TAG", "PRECEDENCE", "AGING_PERIOD", "TABLE_STATE", "TABLE_FULL", "ERROR_INJECT",
-         "HASH_LOW", "HASH_HIGH", "PHY_CONTROL")
+EXACT = ("SCRATCH", "DEFAULT_TAG", "PRECEDENCE", "AGING_PERIOD", "TABLE_STATE", "TABLE_FULL", "QUARANTINE_STATE",
+         "ERROR_INJECT", "HASH_LOW", "HASH_HIGH", "PHY_CONTROL")
+SOURCE_MAC, SOURCE_QUARANTINE = 3, 5
 
 
 class TimingError(ValueError):
@@ -255,8 +256,9 @@ def check(options, checker, output=sys.stdout):
 
 
 # planted faults, each of which must make the check fail: in one copy of the log (one replay, each must be
-# reported) a result tag, a status code, a corrected count, a byte of an answer's result, the data of a register
-# read, a counter of a scrub read, an aging decision and a report number are changed, in copies of the
+# reported) a result tag, a quarantine result given the MAC source, a status code, a corrected count, a byte of
+# an answer's result, the data of a register read and of a QUARANTINE_STATE read, a counter of a scrub read, an
+# aging decision and a report number are changed, in copies of the
 # timing a write hole is moved past the bound and a command made to wait too long in the fifo, and with
 # --renewed a copy of the log has the cancelled aging deletes of the renewed keys written.
 def frame_kind(line):
@@ -264,7 +266,7 @@ def frame_kind(line):
     return data[len(PREAMBLE) + 16] if len(data) > len(PREAMBLE) + 18 else None
 
 
-def exact_read(line):
+def exact_read(line, names=EXACT):
     fields = line.split()
     if fields[0] != "command":
         return False
@@ -273,7 +275,11 @@ def exact_read(line):
     except (ValueError, IndexError):
         return False
     register = register_at(command.address) if isinstance(command, RegisterRead) else None
-    return register is not None and register.name in EXACT
+    return register is not None and register.name in names
+
+
+def result_source(line):
+    return int(line.split()[2], 16) >> 6 & 7
 
 
 def refreshed(line, change):
@@ -293,6 +299,9 @@ def plant(options):
         return [number for number, line in enumerate(lines) if test(line)]
 
     results = numbers(lambda line: line.startswith("result 1 "))
+    quarantined = numbers(lambda line: line.startswith("result 0 ") and result_source(line) == SOURCE_QUARANTINE)
+    counts = [number + 1 for number in numbers(lambda line: exact_read(line, ("QUARANTINE_STATE",)))
+              if number + 1 < len(lines) and len(lines[number + 1].split()) == 5]
     statuses = numbers(lambda line: line.startswith("status "))
     holes = [number for number, line in enumerate(timing) if line.startswith("t ") and line.split()[5] == "1"]
     counters = numbers(lambda line: line.startswith("counters mac "))
@@ -303,7 +312,8 @@ def plant(options):
              if number + 1 < len(lines) and len(lines[number + 1].split()) == 5]
     scrubs = numbers(lambda line: line.startswith("scrub ") and line.split()[3] == "mac")
     decisions = numbers(lambda line: line.startswith("aging "))
-    missing = [name for name, found in (("result", results), ("status", statuses), ("write hole", holes),
+    missing = [name for name, found in (("result", results), ("quarantine result", quarantined),
+                                        ("QUARANTINE_STATE read", counts), ("status", statuses), ("write hole", holes),
                                         ("counter", counters), ("answer with results", answers),
                                         ("report", reports), ("register read with data", reads),
                                         ("mac scrub read", scrubs), ("aging decision", decisions)) if not found]
@@ -315,6 +325,19 @@ def plant(options):
     body = (int(fields[2], 16) >> 6) ^ (1 << 3)
     fields[2] = f"{(body << 6) | crc6(body, 30):09x}"
     lines[result_line] = " ".join(fields)
+
+    # a binding's own tag with the MAC source in place of source 5, as a merge that ignores the flag gives
+    quarantine_line = quarantined[len(quarantined) // 2]
+    fields = lines[quarantine_line].split()
+    body = (int(fields[2], 16) >> 6) ^ (SOURCE_MAC ^ SOURCE_QUARANTINE)
+    fields[2] = f"{(body << 6) | crc6(body, 30):09x}"
+    lines[quarantine_line] = " ".join(fields)
+    quarantine_index = sum(1 for line in lines[:quarantine_line] if line.startswith("result 0 "))
+    count_line = counts[len(counts) // 2]
+    fields = lines[count_line].split()
+    fields[4] = f"{int(fields[4], 16) + 1:08x}"
+    lines[count_line] = " ".join(fields)
+    statuses = [number for number in statuses if number != count_line]
     status_line = statuses[len(statuses) // 2]
     fields = lines[status_line].split()
     fields[1] = "2" if fields[1] != "2" else "0"
@@ -326,7 +349,7 @@ def plant(options):
     # the last data byte of the first result of an answer, with a good fcs
     answer_line = answers[len(answers) // 2]
     lines[answer_line] = refreshed(lines[answer_line], lambda body: body.__setitem__(14 + 15, body[14 + 15] ^ 0x10))
-    read_line = next(number for number in reads if number != status_line)
+    read_line = next(number for number in reads if number not in (status_line, count_line))
     fields = lines[read_line].split()
     fields[4] = f"{int(fields[4], 16) ^ 0x100:08x}"
     lines[read_line] = " ".join(fields)
@@ -342,7 +365,8 @@ def plant(options):
     lines[report_line] = refreshed(lines[report_line], lambda body: body.__setitem__(15, body[15] ^ 0x40))
     (work / "bad.events").write_text("\n".join(lines) + "\n")
     planted = {"status": status_line + 1, "answer": answer_line + 1, "read": read_line + 1, "scrub": scrub_line + 1,
-               "aging": decision_line + 1, "report": report_line + 1}
+               "aging": decision_line + 1, "report": report_line + 1, "quarantine": quarantine_index,
+               "count": count_line + 1}
 
     late = list(timing)
     hole_line = holes[len(holes) // 2]
@@ -383,6 +407,8 @@ def judge(options, work, planted, checker):
     (work / "bad.check").write_text(text + "\n")
     caught = {
         "result tag flipped": code == 1 and "lane 1 result" in text,
+        "quarantine result given source 3": code == 1 and f"lane 0 result {planted['quarantine']}:" in text,
+        "QUARANTINE_STATE read changed": code == 1 and f"line {planted['count']}: " in text,
         "status code changed": code == 1 and f"line {planted['status']}: status" in text,
         "corrected count changed": code == 1 and "mac counters" in text,
         "answer result byte changed": code == 1 and f"line {planted['answer']}: " in text,

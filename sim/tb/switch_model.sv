@@ -68,22 +68,35 @@ module switch_model
   // results that a test expects for given descriptors: tag in 18:3, source in 2:0
   descriptor_t expected_key [$];
   logic [18:0] expected_outcome [$];
+  real expected_since [$];
   int expected_checked = 0;
 
   function automatic void expect_tag(input descriptor_t descriptor, input logic [15:0] tag, input logic [2:0] source);
     expected_key.push_back(descriptor);
     expected_outcome.push_back({tag, source});
+    expected_since.push_back(0.0);
   endfunction
 
   // the expectations of another side, for a test that sends the same keys on both
   function automatic void copy_expected(input descriptor_t key, input logic [18:0] outcome);
     expected_key.push_back(key);
     expected_outcome.push_back(outcome);
+    expected_since.push_back(0.0);
+  endfunction
+
+  // An expectation for descriptors sent from now on, ahead of any earlier one for the same descriptor. A
+  // descriptor already on its way may have been issued before the update that the test waited for.
+  function automatic void expect_from_now(input descriptor_t descriptor, input logic [15:0] tag,
+                                          input logic [2:0] source);
+    expected_key.push_front(descriptor);
+    expected_outcome.push_front({tag, source});
+    expected_since.push_front($realtime);
   endfunction
 
   function automatic void clear_expected();
     expected_key.delete();
     expected_outcome.delete();
+    expected_since.delete();
   endfunction
 
   // descriptors stop while a write hole record would name more lookups than the sequence can tell apart
@@ -739,6 +752,8 @@ module switch_model
     held_state[number] = ANSWERED;
     foreach (expected_key[i])
       if (expected_key[i] == held_descriptor[number] && !held_corrupted[number]) begin
+        if (held_start[number] < expected_since[i])
+          break;
         wanted = expected_outcome[i];
         expected_checked = expected_checked + 1;
         if ({tag, source} != wanted)
@@ -746,7 +761,7 @@ module switch_model
                                  wanted[18:3], wanted[2:0]));
         break;
       end
-    if (source <= SOURCE_IPV4) begin
+    if (source <= SOURCE_IPV4 || source == SOURCE_QUARANTINE) begin
       answered = answered + 1;
       if (outage_active)
         outage_answers.push_back(held_start[number]);

@@ -34,13 +34,18 @@ DOWN_US = 6.0
 RESTORE_US = 11.0
 PRECEDENCE_RESET = 0x2A3
 PRECEDENCE_IPV4_FIRST = 0x29C
+# MAC last, and a hidden quarantined binding kept in its list place
+PRECEDENCE_MAC_LAST_KEEP = 0x1711
 
-# update_command_t: opcode 80:77, flag 76, vlan 75:64, mac 63:16, tag 15:0
-OPCODE, FLAG, VLAN, MAC, TAG = (77, 4), (76, 1), (64, 12), (16, 48), (0, 16)
+# update_command_t: opcode 81:78, flag 77, quarantine 76, vlan 75:64, mac 63:16, tag 15:0
+OPCODE, FLAG, QUARANTINE, VLAN, MAC, TAG = (78, 4), (77, 1), (76, 1), (64, 12), (16, 48), (0, 16)
+
+# flag copies in the MAC word, where half of the double-bit errors of the MAC table land
+FLAG_COPIES = range(77, 82)
 OP_HASH_WRITE, OP_INJECT, OP_HIT_READ, OP_HIT_WRITE = 9, 10, 11, 12
 
 # registers whose value changes with traffic, read in every register frame
-COUNTERS = ("TABLE_STATE", "TABLE_FULL", "ERROR_INJECT", "ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS", "GAPS",
+COUNTERS = ("TABLE_STATE", "TABLE_FULL", "QUARANTINE_STATE", "ERROR_INJECT", "ECC_COUNT", "ECC_ADDRESS", "CRC_ERRORS", "GAPS",
             "RETRAINS", "LINK_STATE", "FRAMES_ACCEPTED", "FRAMES_REPEATED", "FRAMES_ORDER", "FRAMES_ROOM",
             "FRAMES_BAD")
 
@@ -69,8 +74,10 @@ def engine_word(command):
     if isinstance(command, (MacInsert, MacDelete)):
         opcode = 1 if isinstance(command, MacInsert) else 2
         tag = getattr(command, "tag", 0)
-        word = field(opcode, OPCODE) | field(command.vlan, VLAN) | field(command.mac, MAC) | field(tag, TAG)
-        return word, ones(OPCODE) | ones(VLAN) | ones(MAC) | (ones(TAG) if opcode == 1 else 0)
+        quarantine = int(getattr(command, "quarantine", False))
+        word = (field(opcode, OPCODE) | field(quarantine, QUARANTINE) | field(command.vlan, VLAN)
+                | field(command.mac, MAC) | field(tag, TAG))
+        return word, ones(OPCODE) | ones(VLAN) | ones(MAC) | (ones(TAG) | ones(QUARANTINE) if opcode == 1 else 0)
     if isinstance(command, (PrefixInsert, PrefixDelete)):
         opcode = 3 if isinstance(command, PrefixInsert) else 4
         tag = getattr(command, "tag", 0)
@@ -87,7 +94,7 @@ def engine_word(command):
     if isinstance(command, DefaultTagWrite):
         return field(7, OPCODE) | field(command.tag, TAG), ones(OPCODE) | ones(TAG)
     if isinstance(command, PrecedenceWrite):
-        return field(8, OPCODE) | field(command.value, TAG), ones(OPCODE) | ones(TAG, 12)
+        return field(8, OPCODE) | field(command.value, TAG), ones(OPCODE) | ones(TAG, 13)
     if isinstance(command, HashWrite):
         word = (field(OP_HASH_WRITE, OPCODE) | field(int(command.high), FLAG) | field(command.row, VLAN)
                 | field(command.value, MAC))
@@ -135,9 +142,22 @@ class Storm:
         self.renewed = []
         self.all_prefixes = set()
         self.hit_values = (0, 1, 0x80) if options.side_keys == 0 else (1, 0x80)
+        self.flags = {}
 
     def tag(self):
         return self.generator.getrandbits(16)
+
+    # an insert whose flag is drawn at the quarantine share unless given; half the re-inserts of a held key
+    # change its flag
+    def insert(self, key, quarantine=None):
+        if quarantine is None:
+            quarantine = self.generator.random() < self.options.quarantine
+        self.flags[key] = quarantine
+        return MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag(), quarantine)
+
+    def reinsert(self, key):
+        held = self.flags.get(key, False)
+        return self.insert(key, not held if self.generator.random() < 0.5 else held)
 
     def new_key(self):
         while True:
@@ -188,7 +208,7 @@ class Storm:
     def renewal(self):
         self.renewed = self.idle_keys[:RENEWED]
         commands = [RegisterWrite(address_of("AGING_PERIOD"), self.options.aging_period)]
-        commands += [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in self.renewed]
+        commands += [self.insert(key, False) for key in self.renewed]
         return commands
 
     # prefix sets
@@ -247,7 +267,9 @@ class Storm:
 
         keys = self.place_idle() + [self.new_key() for _ in range(options.macs - options.idle - options.side_keys)]
         prefixes = self.prefix_set()
-        mac_commands = [MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()) for key in keys]
+        # idle and side bindings stay unflagged, because their aging is what the storm checks
+        unflagged = set(self.idle_keys) | set(self.side_keys)
+        mac_commands = [self.insert(key, False if key in unflagged else None) for key in keys]
         prefix_commands = [self.prefix_command(address, length, True) for address, length in prefixes]
 
         # prefixes spread evenly among the bindings, so their plans overlap with the MAC plans
@@ -340,23 +362,31 @@ class Storm:
         for number in range(options.double):
             position = count - count // 10 + (number * (count // 10)) // max(1, options.double) + 2
             inject_at[position] = (GROUPS[(number + 1) % len(GROUPS)], 2)
+        flag_errors = 0
         while len(commands) < count:
             if len(commands) == renew_at:
                 commands += self.renewal()
                 continue
             if len(commands) in inject_at:
                 table, flips = inject_at.pop(len(commands))
-                commands.append(ErrorInject(table, tuple(generator.sample(range(WORD_BITS[table]), flips))))
+                bits = range(WORD_BITS[table])
+                if table == "mac" and flips == 2 and flag_errors % 2 == 0:
+                    bits = FLAG_COPIES
+                flag_errors += table == "mac" and flips == 2
+                commands.append(ErrorInject(table, tuple(generator.sample(bits, flips))))
                 continue
             if len(commands) in crowd_at:
                 for key in crowds.pop(0):
-                    commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+                    commands.append(self.insert(key))
                     movable.append(key)
                     self.known.add(key)
                 del crowd_at[len(commands) - 18]
                 continue
             if len(commands) == count // 3:
                 commands.append(PrecedenceWrite(PRECEDENCE_IPV4_FIRST))
+                continue
+            if len(commands) == count // 2:
+                commands.append(PrecedenceWrite(PRECEDENCE_MAC_LAST_KEEP))
                 continue
             if len(commands) == 2 * count // 3:
                 commands.append(PrecedenceWrite(PRECEDENCE_RESET))
@@ -412,7 +442,7 @@ class Storm:
                 self.churned_keys.append(key)
             elif choice < options.prefix_share + 0.08 and movable:
                 key = generator.choice(movable)
-                commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+                commands.append(self.reinsert(key))
             elif movable and (len(movable) + len(self.stable_keys) >= capacity
                               or (generator.random() < 0.5 and len(movable) + len(self.stable_keys) > capacity - 8)):
                 key = movable.pop(generator.randrange(len(movable)))
@@ -426,7 +456,7 @@ class Storm:
                     key = self.new_key()
                 movable.append(key)
                 self.churned_keys.append(key)
-                commands.append(MacInsert(key >> 48, key & ((1 << 48) - 1), self.tag()))
+                commands.append(self.insert(key))
         commands = [self.command(command) for command in commands]
         self.held_keys = self.stable_keys + movable
 
@@ -581,6 +611,8 @@ def main():
                         help="bindings in the first slots of the scrubber's sweep that no lookup or later command "
                              "touches, so that they age; with 4 or more, the second churn frame renews four of "
                              "them to cancel an aging delete")
+    parser.add_argument("--quarantine", type=float, default=0.1,
+                        help="share of new MAC inserts that carry the quarantine flag")
     parser.add_argument("--hit-share", type=float, default=0.02,
                         help="share of churn commands that read or write a hit count")
     parser.add_argument("--registers", action="store_true",

@@ -11,7 +11,7 @@ sys.path.insert(0, str(REPOSITORY / "sim" / "unit" / "update"))
 from ermine_model.core import (DONE, DefaultTagWrite, ErrorInject, HitRead, HitWrite, MacDelete,  # noqa: E402
                                MacInsert, Model, PortWrite, PrecedenceWrite, PrefixDelete, PrefixInsert, VlanWrite,
                                prefix_mask)
-from update_cases import write_commands  # noqa: E402
+from update_cases import storm_commands, write_commands  # noqa: E402
 
 CORE_MHZ = 75
 FRAME = 6
@@ -43,6 +43,11 @@ def main():
     parser.add_argument("--idle", type=int, default=64, help="bindings that no lookup names")
     parser.add_argument("--cancel", type=int, default=8,
                         help="idle bindings looked up when their aging delete is raised")
+    parser.add_argument("--quarantined", type=int, default=16,
+                        help="idle bindings that carry the quarantine flag, which no sweep may age")
+    parser.add_argument("--quarantine-share", type=float, default=0.05,
+                        help="share of the other bindings inserted with the flag; half the re-inserts of the churn "
+                             "change it")
     parser.add_argument("--idle-prefixes", type=int, default=32)
     parser.add_argument("--schedule", required=True,
                         help="phases after the load, name:microseconds, names quiet, churn (1 M/s of MAC updates) "
@@ -78,7 +83,11 @@ def main():
     loaded = [new_key() for _ in range(options.macs)]
     idle = loaded[:options.idle]
     cancel = idle[:options.cancel]
+    quarantined = idle[options.cancel:options.cancel + options.quarantined]
     live = loaded[options.idle:]
+    flagged = set(quarantined) | {key for key in live if generator.random() < options.quarantine_share}
+    if len(quarantined) < options.quarantined:
+        raise SystemExit("fewer idle bindings than --cancel and --quarantined need")
 
     # prefixes: idle host routes, then random prefixes of 8 to 32 bits
     prefixes = [(IDLE_BASE | index, 32) for index in range(options.idle_prefixes)]
@@ -107,14 +116,16 @@ def main():
     order = list(loaded)
     generator.shuffle(order)
     for key in order:
-        if send(MacInsert(key >> 48, key & ((1 << 48) - 1), generator.getrandbits(16))).status != DONE:
+        insert = MacInsert(key >> 48, key & ((1 << 48) - 1), generator.getrandbits(16), key in flagged)
+        if send(insert).status != DONE:
             raise SystemExit(f"load insert of {key:x} not done")
     for address, length in prefixes:
         if send(PrefixInsert(address, length, generator.getrandbits(16))).status != DONE:
             raise SystemExit(f"load insert of {address:08x}/{length} not done")
 
-    # the cancelled keys age at their first scrub read, which comes right after the load
-    for key in cancel:
+    # the cancelled keys age at their first scrub read, which comes right after the load, and the quarantined
+    # idle keys would too but for the flag
+    for key in cancel + quarantined:
         send(HitWrite(0, key >> 48, key & ((1 << 48) - 1), 0))
 
     # phases
@@ -173,7 +184,10 @@ def main():
                     elif kind < 0.93:
                         key = generator.choice(live)
                         if key in held:
-                            batch.append(MacInsert(key >> 48, key & ((1 << 48) - 1), generator.getrandbits(16)))
+                            if generator.random() < 0.5:
+                                flagged ^= {key}
+                            batch.append(MacInsert(key >> 48, key & ((1 << 48) - 1), generator.getrandbits(16),
+                                                   key in flagged))
                     elif kind < 0.97:
                         key = generator.choice(live)
                         batch.append(HitRead(0, key >> 48, key & ((1 << 48) - 1)))
@@ -202,6 +216,13 @@ def main():
     options.output.mkdir(parents=True, exist_ok=True)
     write_commands(options.output / "commands.txt", commands, delays)
 
+    # the unit testbench's command file must carry the flag, or the run would exercise none
+    written = sum(1 for command in storm_commands(options.output / "commands.txt")
+                  if isinstance(command, MacInsert) and getattr(command, "quarantine", False))
+    wanted = sum(1 for command in commands if isinstance(command, MacInsert) and command.quarantine)
+    if written != wanted:
+        raise SystemExit(f"the command file carries {written} of {wanted} quarantine flags")
+
     # lookups: every binding but the idle ones, the reserve, misses, and addresses under the live prefixes
     pool = []
     for key in live + reserve:
@@ -223,7 +244,10 @@ def main():
         for key in cancel:
             stream.write(f"{key >> 48:x} {key & ((1 << 48) - 1):x}\n")
     with open(options.output / "idle.txt", "w") as stream:
-        for key in idle[options.cancel:]:
+        for key in idle[options.cancel + options.quarantined:]:
+            stream.write(f"{key >> 48:x} {key & ((1 << 48) - 1):x}\n")
+    with open(options.output / "quarantined.txt", "w") as stream:
+        for key in quarantined:
             stream.write(f"{key >> 48:x} {key & ((1 << 48) - 1):x}\n")
     with open(options.output / "phases.txt", "w") as stream:
         for name, first, length in phases:
@@ -232,7 +256,8 @@ def main():
     # prefix aging on
     (options.output / "scrubs.txt").write_text("a 1\n")
     print(f"{len(commands)} commands, {len(pool)} lookup descriptors, {len(phases) - 2} phases after the load, "
-          f"{injections} injections, schedule {sum(length for _, length in schedule) / CORE_MHZ:.0f} us")
+          f"{injections} injections, {wanted} flagged inserts, "
+          f"schedule {sum(length for _, length in schedule) / CORE_MHZ:.0f} us")
 
 
 if __name__ == "__main__":
