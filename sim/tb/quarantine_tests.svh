@@ -142,6 +142,25 @@
   task automatic quarantine_flags(); quarantine_stub("quarantine_flags"); endtask
 `else
 
+  // Faults forced into the design for the self-test: a merge that ignores the flag of a MAC hit, and a vote
+  // that takes two raw copies of five as a hidden quarantined binding
+  initial begin
+    #1;
+    if (plant("flag_ignored"))
+      force dut.core.lookup.mac_flag = 2'b00;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : vote_plant
+    for (genvar r = 0; r < lookup_pkg::MAC_RAMS; r++) begin : slot
+      initial begin
+        #1;
+        if (plant("vote_two"))
+          force dut.core.lookup.mac_table.lane[p].slot[r].majority =
+            $countones(dut.core.lookup.mac_table.lane[p].slot[r].copies) >= 2;
+      end
+    end
+  end
+
   // Every engine command from FIFO intake to its write hole, or to its status when it has none, while a test
   // watches. A scrubber command is taken with the FIFO empty and has no status.
   bit     visibility_watch = 1'b0;
@@ -343,7 +362,7 @@
     lookups_checked("station with its flag changed");
     cpu.clear();
     expect_read("QUARANTINE_STATE after the changes", QUARANTINE_STATE, 32'd1);
-    expect_read("TABLE_STATE after the changes", TABLE_STATE, 32'd2);
+    expect_read("TABLE_STATE after the changes", TABLE_STATE, 32'h0001_0002);
     run_checks(ok);
     if (watch_holes < FLIPS)
       tb_error($sformatf("%0d write holes watched for %0d re-inserts", watch_holes, FLIPS));
@@ -671,16 +690,17 @@
 
   // DR-Q1. A scrub read of idle, unflagged K raises its aging delete, and while that waits for the FIFO to
   // empty, a batch re-inserts K with the flag and writes its counts to 0. The delete's planning read finds K
-  // flagged with both counts clear and must cancel. The batch's commands must be taken before the delete.
-  task automatic race_scrub(input logic [21:0] word, output real hole_time, output real entry_time,
-                            output int taken_ahead, output bit delete_taken);
+  // flagged with both counts clear and must cancel. Port writes ahead of the two keep them queued in the
+  // FIFO, so that the delete is taken after both, and the re-insert must be taken after the scrub hole.
+  task automatic race_scrub(input logic [21:0] word, output real hole_time, output real insert_time,
+                            output real count_time, output real delete_time);
     real start;
     int holes, reads;
     bit returned;
     hole_time = -1.0;
-    entry_time = -1.0;
-    taken_ahead = 0;
-    delete_taken = 1'b0;
+    insert_time = -1.0;
+    count_time = -1.0;
+    delete_time = -1.0;
     @(posedge dut.core_clock iff (dut.core.management_command_valid && dut.core.management_command_ready));
     holes = scrub_holes;
     force dut.core.updates.scrub_select_word = word;
@@ -689,9 +709,6 @@
     while ((scrub_holes == holes || scrub_hole_word != word) && $realtime - start < 20000.0) begin
       holes = scrub_holes;
       @(posedge dut.core_clock);
-      if (entry_time < 0.0 && dut.core.command_valid && dut.core.command_ready
-          && dut.core.command.opcode == update_pkg::OP_MAC_INSERT)
-        entry_time = $realtime;
       #1;
     end
     hole_time = $realtime;
@@ -699,27 +716,24 @@
     force dut.core.updates.scrub_select_word = '0;
     reads = scrub_reads;
     returned = 1'b0;
-    while (!delete_taken && $realtime - start < 20000.0) begin
+    while (delete_time < 0.0 && $realtime - start < 20000.0) begin
       @(posedge dut.core_clock);
-      if (entry_time < 0.0 && dut.core.command_valid && dut.core.command_ready
-          && dut.core.command.opcode == update_pkg::OP_MAC_INSERT)
-        entry_time = $realtime;
       returned = returned || scrub_reads != reads;
-      if (dut.core.updates.intake && !dut.core.updates.fifo_empty && entry_time >= 0.0)
-        taken_ahead++;
-      else if (dut.core.updates.intake && dut.core.updates.fifo_empty && returned)
-        delete_taken = 1'b1;
+      if (dut.core.updates.intake && !dut.core.updates.taking_raised) begin
+        if (insert_time < 0.0 && dut.core.updates.fifo_command.opcode == update_pkg::OP_MAC_INSERT)
+          insert_time = $realtime;
+        if (count_time < 0.0 && dut.core.updates.fifo_command.opcode == update_pkg::OP_HIT_WRITE)
+          count_time = $realtime;
+      end else if (dut.core.updates.intake && dut.core.updates.taking_raised && returned)
+        delete_time = $realtime;
     end
     #3000;
   endtask
 
-  int RACE_READS = 10;
-  initial void'($value$plusargs("race_reads=%d", RACE_READS));
-
   task automatic aging_after_quarantine();
-    bit ok, delete_taken;
-    real hole_time, entry_time;
-    int taken_ahead, reports;
+    bit ok;
+    real hole_time, insert_time, count_time, delete_time;
+    int reports;
     descriptor_t station, other;
     start_test("aging_after_quarantine");
     pause_traffic();
@@ -744,21 +758,26 @@
     reports = cpu.reported_key.size();
 
     // the batch enters the FIFO while the second read is under way
+    // planted: the batch comes too late, behind reads, so that the delete is taken first
     cpu.clear();
-    for (int i = 0; i < RACE_READS; i++)
-      expect_read("SCRATCH", SCRATCH, 32'h0);
-    add_station(station, 16'h5a01, plant("aging_race_unflagged") ? FLAGS_NONE : FLAGS_QUARANTINE);
+    if (plant("race_late"))
+      for (int i = 0; i < 20; i++)
+        expect_read("SCRATCH", SCRATCH, 32'h0);
+    else
+      for (int i = 0; i < 3; i++)
+        cpu.add_port_write(6'd40 + 6'(i), 1'b1, 16'h1a40 + 16'(i));
+    add_station(station, 16'h5a01, FLAGS_QUARANTINE);
     expect_last("flagged re-insert of K", STATUS_DONE, 32'h0, 32'h0);
     cpu.add_hit_write(station[91:80], station[79:32], 8'h00);
     expect_last("hit counts of K written 0", STATUS_DONE, 32'h0, 32'h0);
     fork
       run_checks(ok);
-      race_scrub(first_slot(station), hole_time, entry_time, taken_ahead, delete_taken);
+      race_scrub(first_slot(station), hole_time, insert_time, count_time, delete_time);
     join
-    $display("%0.3f ns test %s: scrub hole at %0.1f ns, re-insert in the FIFO at %0.1f ns, %0d commands taken ahead of the aging delete",
-             $realtime, current_test, hole_time, entry_time, taken_ahead);
-    if (!(hole_time >= 0.0 && entry_time > hole_time && taken_ahead >= 2 && delete_taken))
-      tb_error("the re-insert and the count write did not enter between the scrub read and the aging delete");
+    $display("%0.3f ns test %s: scrub hole at %0.1f ns, the re-insert taken at %0.1f ns, the count write at %0.1f ns, the aging delete at %0.1f ns",
+             $realtime, current_test, hole_time, insert_time, count_time, delete_time);
+    if (!(hole_time >= 0.0 && insert_time > hole_time && count_time > insert_time && delete_time > count_time))
+      tb_error("the re-insert and the count write were not taken between the scrub read and the aging delete");
     #5000;
     if (reported(station, reports))
       tb_error("K, flagged before the plan of its aging delete, was aged");
