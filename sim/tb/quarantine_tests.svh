@@ -143,23 +143,31 @@
 `else
 
   // Faults forced into the design for the self-test: a merge that ignores the flag of a MAC hit, and a vote
-  // that takes two raw copies of five as a hidden quarantined binding
+  // that takes two raw copies of five as a hidden quarantined binding. The vote is rebuilt beside the lookup
+  // from the raw copies of cycle 7 and the status registered at its end, and drives the MAC hidden signal in
+  // cycle 8, where the merge pipeline takes it.
+  logic [1:0][lookup_pkg::MAC_RAMS-1:0][4:0] vote_copies;
+  logic [1:0]                                 vote_hidden = '0;
+
   initial begin
     #1;
     if (plant("flag_ignored"))
       force dut.core.lookup.mac_flag = 2'b00;
+    if (plant("vote_two"))
+      force dut.core.lookup.mac_hidden = vote_hidden;
   end
 
-  for (genvar p = 0; p < 2; p++) begin : vote_plant
-    for (genvar r = 0; r < lookup_pkg::MAC_RAMS; r++) begin : slot
-      initial begin
-        #1;
-        if (plant("vote_two"))
-          force dut.core.lookup.mac_table.lane[p].slot[r].majority =
-            $countones(dut.core.lookup.mac_table.lane[p].slot[r].copies) >= 2;
+  always @(negedge dut.core_clock)
+    if (plant("vote_two"))
+      for (int p = 0; p < 2; p++) begin
+        vote_hidden[p] = 1'b0;
+        for (int r = 0; r < lookup_pkg::MAC_RAMS; r++) begin
+          if (dut.core.lookup.mac_table.status[p][r] == lookup_pkg::STATUS_UNCORRECTABLE
+              && $countones(vote_copies[p][r]) >= 2)
+            vote_hidden[p] = 1'b1;
+          vote_copies[p][r] = dut.core.lookup.mac_table.raw[p][r][81:77];
+        end
       end
-    end
-  end
 
   // Every engine command from FIFO intake to its write hole, or to its status when it has none, while a test
   // watches. A scrubber command is taken with the FIFO empty and has no status.
