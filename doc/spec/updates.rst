@@ -262,6 +262,7 @@ plans, tracker places      2, 4                                                2
 commands                   2 (4 without scrub and lookups)                     2
 scrubber, hit lookups      one scrub read, one hitting lookup                  none
 start                      any legal placement, counters clear                 any legal placement, 5 tries
+quarantine flag            in the quarantine runs                              in ``pipeline-quarantine``
 =========================  ==================================================  ===================================
 
 Both models check ownership (a key in at most one slot, and only a candidate slot, between write holes, and
@@ -304,6 +305,34 @@ whose write-back keeps the same rule and is not modelled, the per-lane counters,
 depth, the trie unit's overlay (the model forwards every retained entry, which ``pipeline.m`` and the
 testbench check against the overlay), the hit count commands, resets and the reports' wait for the CPU.
 
+Both MAC models carry the quarantine flag as part of a binding's word, beside its tag. An empty or deleted
+slot holds the flag clear, a relocation copies it with the word and the tracker forwards it with the word.
+With ``FLAGS`` set every MAC insert may set or clear it, so a re-insert of a held key with the same tag changes
+the flag alone, and one binding of the start state may hold it (``messages.m`` any key, ``pipeline.m`` key 1,
+set by ``MARKED``). In ``pipeline.m`` the observed lookup must see the flag of the update order at its issue
+slot, in whichever slot it finds the binding, which covers a flag changed by one plan while another moves the
+binding. ``messages.m`` adds a hit count write of 0 (``COUNT_WRITES``), which the CPU can queue behind an
+insert, the scrubber raises no aging delete for a flagged word (``SCRUB_FLAG``), and an aging delete whose
+own planning read finds the flag after forwarding is cancelled (``AGING_PLAN_FLAG``). It checks that no aging
+delete removes a binding that the update order holds flagged, and that the quarantined count kept by the write
+holes equals the flagged bindings in the table after every hole slot. Each write changes the count by its new
+flag less the flag of the word it replaces, as the plan saw that word, and a write-back or a hit count write
+changes nothing.
+
+A hit count write of 0 declares the binding idle, so hits counted before its write hole no longer renew it
+and an aging delete decided after it may remove an unflagged binding. This is the release 1.0 behaviour,
+and it is the path by which a binding flagged after its scrub read reaches an aging delete with clear
+counters. An insert alone cannot, because it sets the counters.
+
+The release 1.0 configurations run with ``FLAGS`` clear, so the flag stays 0 and they keep their state
+counts. With the flag in every insert, the hit count write and a flagged start binding, ``messages`` passed
+30 million states without finishing within 300 s, against 4.1 million with the flag clear. The quarantine runs
+therefore have their own configurations. ``messages-quarantine`` has no hitting lookup, because the flag does
+not change how hits are reported, and ``pipeline-quarantine`` has MAC updates alone. The models leave out
+the five copies of the flag and the hidden quarantined word of the lookup (an uncorrectable word among the
+12), the merge and ``PRECEDENCE``, hit count writes of other values than 0, and the clearing of the count by
+a core reset.
+
 Findings
 ~~~~~~~~
 
@@ -319,11 +348,15 @@ naive-retention          same, one key inserted twice                  insert mi
 naive-write-back         same, scrub write-back                        table differs from the update order   ``write_back_after_insert``
 naive-retention-prefix   same, trie delete then insert                 prefix lookup outside the order       ``prefix_delete_then_insert``
 naive-aging              aging delete not checked at planning          renewed binding removed               ``aging_after_renew``
+naive-quarantine         aging ignores the flag                        quarantined binding removed           ``quarantine_idle``
+naive-quarantine-plan    flagged words not raised, flag not checked    quarantined binding removed           ``aging_after_quarantine``
+                         at planning
 naive-hit-drain          entry not kept for late hit reports           hit credited to a deleted binding     ``hit_after_delete``
 naive-count-forward      counters forwarded from the scrub read        renewed binding removed               ``aging_after_move``
 serialized-scrub         per-table serialization, scrub read free      table differs from the update order   ``write_back_after_insert``
 write-at-issue           every RAM written at the hole's issue         prefix lookup outside the order       ``record_write_stage``
 split-move               move written in two holes                     binding found in two slots            ``move_in_one_hole``
+naive-flag-forward       tag forwarded without the flag                flag outside the update order         ``flag_change_during_move``
 tight-bound              bound one hole slot below the model's         write hole later than the bound       ``visibility_worst_case``
 tight-bound-pipeline     bound one cycle below the model's             write hole later than the bound       ``visibility_worst_case``
 naive-slot               chosen hole keeps its plan slot when the      read hole issued for a plan not       ``proof-slot-selftest``
@@ -351,10 +384,26 @@ counters cleared when that write hole is also taken as MAC counter work.
 
 ``make -C formal/murphi model-mutants`` plants faults for the checks that no rule above reaches: one lane's
 port copy not written, the VLAN written a stage late, an insert placed in a slot that is not a candidate (in
-each model), a command FIFO that serves the newest command first, and a relocation return sent as planning
-data. Each fails on the check it targets (port, VLAN, ownership, status order, unexpected message).
+each model), a command FIFO that serves the newest command first, a relocation return sent as planning
+data, and a write-back that adds its word's flag to the quarantined count. Each fails on the check it targets
+(port, VLAN, ownership, status order, unexpected message, quarantined count).
 
 The models also settled these points:
+
+* A flagged binding is safe from aging only if the aging delete checks the flag in its own planning read.
+  ``naive-quarantine-plan`` skips flagged words at the scrub read alone and fails: the scrub read finds the
+  binding idle and unflagged, a re-insert sets the flag, a hit count write of 0 clears the counters the
+  insert set, and the aging delete removes the binding. The check at planning alone passes with the scrubber
+  raising aging deletes for flagged words as well (``SCRUB_FLAG`` clear), so the scrubber's skip only saves
+  the holes of deletes that would be cancelled.
+* The quarantined count stays exact when each write takes its change from the word it replaces as the plan
+  saw it after forwarding, including a move (the resident's copy adds its flag and the overwritten slot takes
+  it off again) and an aging delete. A write-back must change nothing.
+* The flag has to travel with the tag wherever the tracker forwards a word. ``naive-flag-forward`` forwarded
+  the tag of a pending re-insert but kept the flag of the plan's read, and a binding moved by a later insert
+  lost the flag set by the re-insert. The update engine holds every MAC plan until the earlier MAC updates
+  are written, so no MAC word is forwarded there, and ``flag_change_during_move`` checks the moved copy on
+  the engine.
 
 * Forwarding has to be counted from each read. ``naive-count-forward`` forwarded counters to an aging delete
   from its scrub read. A move's counter copy, written before the aging delete's own planning read, was then
@@ -398,28 +447,37 @@ constants, generates the verifier with ``rumur --deadlock-detection stuck --thre
 error fails the target. Rumur has no option that undefines fields, so the models undefine every field that
 holds nothing (free plan and tracker places, the tag of an empty word or an absent binding, a finished
 lookup), and the verifier reports a read of an undefined field as an error. The figures below are from one
-run of the three targets on a shared 15-core machine, which took 368 s, 337 s and 140 s of wall time with
-about 20 s of C compilation per run. The four runs of ``scrub.m`` were added later and timed on their own.
-Every failing run of ``model-naive`` stops within 45 s. Its state count
-changes a little from run to run, because the four threads reach the first error in different orders.
+run of the three targets on a shared 15-core machine, which took 810 s, 675 s and 120 s of wall time with about
+20 s of C compilation per run. ``messages-quarantine-plan-check`` and ``mutant-quarantine-count`` were run
+on their own afterwards. Every failing run of ``model-naive`` stops within 80 s. Its state count changes a
+little from run to run, because the four threads reach the first error in different orders.
 
-=========================  ==========================================  ===========  =======
-Run                        Configuration                               States       Time
-=========================  ==========================================  ===========  =======
-messages                   default (hash: each key its own pair)       4,076,280    46 s
-messages-shared-pair       every key on one pair                       1,953,377    22 s
-messages-half-shared       two keys sharing a pair                     3,029,450    33 s
-messages-commands          4 commands, no scrub or lookup              1,093,892    11 s
-messages-reloc2            as above, 2 relocation holes                1,274,348    12 s
-messages-serialized        serialized planner with serialized scrub    1,988,645    20 s
-pipeline-mac               port, VLAN and MAC updates                  7,817,109    39 s
-pipeline-mac-shared-pair   same, every key on one pair                 4,840,329    25 s
-pipeline-prefix            port, VLAN and prefix updates               1,686,336    8 s
-scrub                      default                                     160,436      1 s
-scrub-wide                 3 commands, 2 scrub reads, 2 lookups        2,810,291    28 s
-scrub-no-prefix-aging      no prefix aging, 3 commands, 2 scrub reads  976,473      10 s
-scrub-ordered-aging        no hold, no write-back, ordered aging       108,522      0 s
-=========================  ==========================================  ===========  =======
+==============================  ==========================================  ===========  ===========  =======
+Run                             Configuration                               States       Rules fired  Time
+==============================  ==========================================  ===========  ===========  =======
+messages                        default (hash: each key its own pair)       4,076,280    7,937,611    52 s
+messages-shared-pair            every key on one pair                       1,953,377    3,782,258    23 s
+messages-half-shared            two keys sharing a pair                     3,029,450    5,885,584    38 s
+messages-commands               4 commands, no scrub or lookup              1,093,892    1,900,562    12 s
+messages-reloc2                 as above, 2 relocation holes                1,274,348    2,201,492    13 s
+messages-serialized             serialized planner with serialized scrub    1,988,645    3,696,952    23 s
+messages-quarantine             flags, hit count writes, no lookup          5,827,415    9,540,333    64 s
+messages-quarantine-plan-check  same, flagged words raise aging deletes     5,706,647    9,420,969    59 s
+messages-quarantine-commands    flags, 3 commands, one pair, no scrub       1,857,303    2,868,528    19 s
+pipeline-mac                    port, VLAN and MAC updates                  10,569,333   15,104,629   53 s
+pipeline-mac-shared-pair        same, every key on one pair                 6,496,583    9,254,887    33 s
+pipeline-prefix                 port, VLAN and prefix updates               2,214,807    3,184,181    11 s
+pipeline-quarantine             MAC updates with flags, key 1 may start     26,877,288   38,228,361   137 s
+                                flagged
+scrub                           default                                     160,436      450,688      2 s
+scrub-wide                      3 commands, 2 scrub reads, 2 lookups        2,810,291    8,962,735    34 s
+scrub-no-prefix-aging           no prefix aging, 3 commands, 2 scrub reads  976,473      3,005,319    12 s
+scrub-ordered-aging             no hold, no write-back, ordered aging       108,522      284,104      1 s
+==============================  ==========================================  ===========  ===========  =======
+
+The visibility bound did not move. The quarantine runs pass at the bounds of the release 1.0 runs (3L + 2R - 1
+hole slots, 3S + 6 cycles with the hole register), because setting or clearing the flag is a re-insert and
+takes the holes of one.
 
 Directed cases
 --------------
@@ -438,8 +496,8 @@ Line                                                        Meaning
 ``case <name>``                                             name of the case
 ``found <model> <run> <check>``                             the model run whose counterexample this is
 ``key <K> <bucket> <bucket>``                               buckets of the key in sub-tables 0 and 1
-``preload mac <K> sub <s> tag <t> [idle]``                  binding written before cycle 0, counters clear
-                                                            when ``idle``
+``preload mac <K> sub <s> tag <t> [idle] [quarantine]``     binding written before cycle 0, counters clear
+                                                            when ``idle``, flagged when ``quarantine``
 ``preload prefix <a.b.c.d/n> tag <t> [idle]``               prefix written before cycle 0, its record's
                                                             counters cleared when ``idle``
 ``aging prefixes on``                                       ``AGING_PERIOD`` bit 16 set from the start
@@ -454,16 +512,19 @@ Line                                                        Meaning
 
 An event is ``plan <i>``, ``write <i>`` (the planning or write hole of the ``i``-th command) or ``scrub`` (the
 forced scrub hole), and a time is either ``@<c>`` or ``+<n> after <event>``. The actions are ``insert mac <K>
-tag <t>``, ``delete mac <K>``, ``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``read prefix <p>`` (a
-hit count read of kind 1), ``scrub sub <s> of <K> [corrected]``, ``scrub depth <d> of <p> [corrected]`` (the
+tag <t> [quarantine]``, ``delete mac <K>``, ``write mac <K> value <v>`` (a hit count write of kind 0),
+``insert prefix <p> tag <t>``, ``delete prefix <p>``, ``read prefix <p>`` (a hit count read of kind 1),
+``scrub sub <s> of <K> [corrected]``, ``scrub depth <d> of <p> [corrected]`` (the
 node at depth ``d`` on the path of prefix ``p`` after the preloads, the root for depth 0),
 ``scrub record of <p> [corrected]`` (the record of the preloaded prefix ``p``), ``scrub vlan of <K|none>
 [corrected]`` (the VLAN entry of the key) and ``lookup <lookup>``, where a
 lookup is ``lane <A|B> mac <K|none> ip <address> expect <result>``. A command is pushed into the command FIFO at its time. A scrub action makes the
 scrubber's next read that slot, granted when no update hole is due, and ``corrected`` plants a single-bit
-error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>`` or ``default``, and ``<result> until write
+error in the word first. A result is ``mac <tag>``, ``ipv4 <tag>``, ``quarantine <tag>`` (source 5) or
+``default``, and ``<result> until write
 <i> then <result>`` changes at that write hole. The final checks are ``expect copies <K> <n>`` (slots holding
-the key), ``expect hits sub <s> of <K> lane <L> <n>`` and ``expect aging-reports <n>``. Every lookup is also
+the key), ``expect hits sub <s> of <K> lane <L> <n>``, ``expect aging-reports <n>`` and ``expect
+quarantine-state <n>`` (the engine's ``quarantined`` output after the end). Every lookup is also
 checked by the scoreboard with the write-hole records. The cycles in the cases are set for the 80-cycle lane
 so that the interleaving of the counterexample occurs, rather than copied from the models, except in
 ``hit_after_delete``, whose lookup must fall between a planning hole and a write hole that the update engine

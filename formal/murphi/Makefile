@@ -24,6 +24,14 @@ pipeline-mac-shared-pair.model := pipeline
 pipeline-mac-shared-pair.set := HASH=0 PREFIX_UPDATES=false
 pipeline-prefix.model := pipeline
 pipeline-prefix.set := MAC_UPDATES=false
+pipeline-quarantine.model := pipeline
+pipeline-quarantine.set := FLAGS=true MARKED=1 TABLE_UPDATES=false PREFIX_UPDATES=false
+messages-quarantine.model := messages
+messages-quarantine.set := FLAGS=true COUNT_WRITES=true LOOKUPS=0
+messages-quarantine-plan-check.model := messages
+messages-quarantine-plan-check.set := FLAGS=true COUNT_WRITES=true SCRUB_FLAG=false LOOKUPS=0
+messages-quarantine-commands.model := messages
+messages-quarantine-commands.set := FLAGS=true HASH=0 CPU_COMMANDS=3 SCRUB_READS=0 LOOKUPS=0
 scrub.model := scrub
 scrub.set :=
 scrub-wide.model := scrub
@@ -34,7 +42,8 @@ scrub-ordered-aging.model := scrub
 scrub-ordered-aging.set := HOLD_INTAKE=false SCRUB_CORRECTED=false
 
 PASS_RUNS := messages messages-shared-pair messages-half-shared messages-commands \
-	messages-reloc2 messages-serialized pipeline-mac pipeline-mac-shared-pair pipeline-prefix \
+	messages-reloc2 messages-serialized messages-quarantine messages-quarantine-plan-check \
+	messages-quarantine-commands pipeline-mac pipeline-mac-shared-pair pipeline-prefix pipeline-quarantine \
 	scrub scrub-wide scrub-no-prefix-aging scrub-ordered-aging
 
 # naive rules: model, constants, and the check that must fail
@@ -47,6 +56,12 @@ naive-write-back.expect := invariant "data" failed
 naive-aging.model := messages
 naive-aging.set := NAIVE_AGING=true CPU_COMMANDS=1 LOOKUPS=0
 naive-aging.expect := aging delete removed a binding renewed since its scrub read
+naive-quarantine.model := messages
+naive-quarantine.set := FLAGS=true COUNT_WRITES=true SCRUB_FLAG=false AGING_PLAN_FLAG=false LOOKUPS=0
+naive-quarantine.expect := aging delete removed a quarantined binding
+naive-quarantine-plan.model := messages
+naive-quarantine-plan.set := FLAGS=true COUNT_WRITES=true AGING_PLAN_FLAG=false LOOKUPS=0
+naive-quarantine-plan.expect := aging delete removed a quarantined binding
 naive-hit-drain.model := messages
 naive-hit-drain.set := NAIVE_HIT_DRAIN=true CPU_COMMANDS=1 SCRUB_READS=0
 naive-hit-drain.expect := hit credited to a binding that was deleted
@@ -74,6 +89,9 @@ split-move.expect := binding found in two slots
 tight-bound-pipeline.model := pipeline
 tight-bound-pipeline.set := HASH=0 PREFIX_UPDATES=false VISIBILITY_BOUND=3*STAGES+2+3*HOLE_DELAY
 tight-bound-pipeline.expect := write hole later than the visibility bound
+naive-flag-forward.model := pipeline
+naive-flag-forward.set := FLAGS=true MARKED=0 NAIVE_FLAG_FORWARD=true TABLE_UPDATES=false PREFIX_UPDATES=false
+naive-flag-forward.expect := quarantine flag outside the update order
 naive-slot.model := pipeline
 naive-slot.set := NAIVE_SLOT=true TABLE_UPDATES=false PREFIX_UPDATES=false HASH=0
 naive-slot.expect := read hole issued for
@@ -99,10 +117,11 @@ tight-bound-scrub.model := scrub
 tight-bound-scrub.set := VISIBILITY_BOUND=3
 tight-bound-scrub.expect := write hole later than the visibility bound
 
-FAIL_RUNS := naive-retention naive-write-back naive-aging naive-hit-drain naive-count-forward \
-	serialized-scrub tight-bound naive-retention-mac naive-retention-prefix write-at-issue split-move \
-	tight-bound-pipeline naive-slot naive-trie-write-back naive-record-write-back naive-prefix-aging \
-	naive-aging-order scrub-beside-plan naive-retention-scrub tight-bound-scrub
+FAIL_RUNS := naive-retention naive-write-back naive-aging naive-quarantine naive-quarantine-plan \
+	naive-hit-drain naive-count-forward serialized-scrub tight-bound naive-retention-mac \
+	naive-retention-prefix write-at-issue split-move tight-bound-pipeline naive-flag-forward naive-slot \
+	naive-trie-write-back naive-record-write-back naive-prefix-aging naive-aging-order scrub-beside-plan \
+	naive-retention-scrub tight-bound-scrub
 
 # planted faults, for checks no naive rule reaches.  the pipeline placement
 # fault runs without the observed lookup, which would report it first.
@@ -126,6 +145,10 @@ mutant-message.model := messages
 mutant-message.set := SCRUB_READS=0 LOOKUPS=0
 mutant-message.edit := s|pipe\[0\].hole := RELOC_HOLE;|pipe[0].hole := PLAN_HOLE;|
 mutant-message.expect := plan data for a plan not reading
+mutant-quarantine-count.model := messages
+mutant-quarantine-count.set := FLAGS=true CPU_COMMANDS=1 LOOKUPS=0
+mutant-quarantine-count.edit := s|COUNT_KEEP, 0, true, p.seen\[p.slot\].flag)|COUNT_KEEP, 0, true, false)|
+mutant-quarantine-count.expect := invariant "quarantined count" failed
 mutant-placement-pipeline.model := pipeline
 mutant-placement-pipeline.set := TABLE_UPDATES=false PREFIX_UPDATES=false
 mutant-placement-pipeline.edit := s|addMac(n, free, w);|addMac(n, (free + 1) % SLOTS, w);|;s|^      observer.state = OBSERVER_WAITING$$|      false|
@@ -141,7 +164,8 @@ mutant-record-ownership.edit := s|^  addWrite(n, 3 + id, x);$$||
 mutant-record-ownership.expect := invariant "ownership" failed
 
 MUTANT_RUNS := mutant-port-lane mutant-vlan-stage mutant-placement mutant-fifo-order \
-	mutant-message mutant-placement-pipeline mutant-fifo-order-scrub mutant-record-ownership
+	mutant-message mutant-quarantine-count mutant-placement-pipeline mutant-fifo-order-scrub \
+	mutant-record-ownership
 
 .PHONY: model model-naive model-mutants tool $(addprefix pass-,$(PASS_RUNS)) \
 	$(addprefix fail-,$(FAIL_RUNS) $(MUTANT_RUNS))

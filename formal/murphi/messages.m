@@ -18,6 +18,11 @@ const
   NAIVE_HIT_DRAIN: false;
   NAIVE_COUNT_FORWARD: false;
 
+  FLAGS: false;
+  COUNT_WRITES: false;
+  SCRUB_FLAG: true;
+  AGING_PLAN_FLAG: true;
+
   SERIALIZED: false;
   SERIALIZE_SCRUB: true;
 
@@ -42,16 +47,18 @@ type
   Word: record
     key: KeyId;
     tag: TagValue;
+    flag: boolean;
   end;
   SlotWords: array[SlotId] of Word;
   SlotCounts: array[SlotId] of Count;
 
-  Kind: enum { INSERT, DELETE, AGE_DELETE, WRITE_BACK };
+  Kind: enum { INSERT, DELETE, COUNT_WRITE, AGE_DELETE, WRITE_BACK };
 
   Command: record
     kind: Kind;
     key: Key;
     tag: TagValue;
+    flag: boolean;
     number: CommandNumber;
   end;
 
@@ -61,6 +68,7 @@ type
     kind: Kind;
     key: Key;
     tag: TagValue;
+    flag: boolean;
     slot: SlotId;
     phase: Phase;
     relocating: boolean;
@@ -79,9 +87,10 @@ type
     count: CountAction;
     from: SlotId;
     same: boolean;
+    old: boolean;
   end;
 
-  Effect: enum { EFFECT_NONE, EFFECT_SET, EFFECT_CLEAR };
+  Effect: enum { EFFECT_NONE, EFFECT_SET, EFFECT_CLEAR, EFFECT_IDLE };
   Status: enum { STATUS_DONE, STATUS_FULL, STATUS_ABSENT, STATUS_NONE };
 
   Entry: record
@@ -94,6 +103,7 @@ type
     effect: Effect;
     key: Key;
     tag: TagValue;
+    flag: boolean;
     status: Status;
     number: CommandNumber;
     age: Age;
@@ -124,6 +134,7 @@ type
   Binding: record
     present: boolean;
     tag: TagValue;
+    flag: boolean;
   end;
 
   Watch: record
@@ -155,6 +166,7 @@ var
   ordered: array[Key] of Binding;
   statusCount: CommandNumber;
   watch: Watch;
+  quarantined: 0..KEYS;
 
 -- hashing
 -- hash 0 puts every key on one pair of buckets, hash 1 gives each key its own
@@ -198,6 +210,20 @@ procedure setEmpty(var w: Word);
 begin
   w.key := 0;
   undefine w.tag;
+  w.flag := false;
+end;
+
+procedure setAbsent(var b: Binding);
+begin
+  b.present := false;
+  undefine b.tag;
+  undefine b.flag;
+end;
+
+-- the scrubber raises no aging delete for a quarantined word
+function raisesAging(): boolean;
+begin
+  return scrub.word.key != 0 & scrub.hits = 0 & !(SCRUB_FLAG & scrub.word.flag);
 end;
 
 -- tracker forwarding
@@ -256,7 +282,8 @@ begin
   n.age := plan[p].age;
 end;
 
-procedure addWrite(var n: Entry; c: SlotId; w: Word; a: CountAction; from: SlotId; same: boolean);
+-- old is the flag of the replaced word as the plan sees it, for the quarantined count
+procedure addWrite(var n: Entry; c: SlotId; w: Word; a: CountAction; from: SlotId; same: boolean; old: boolean);
 begin
   alias x: n.write[n.writes] do
     x.slot := c;
@@ -264,6 +291,7 @@ begin
     x.count := a;
     if a = COUNT_COPY then x.from := from; end;
     x.same := same;
+    x.old := old;
   end;
   n.writes := n.writes + 1;
 end;
@@ -345,14 +373,15 @@ begin
     case INSERT:
       w.key := p.key;
       w.tag := p.tag;
+      w.flag := p.flag;
       if found != SLOTS then
         assert ordered[p.key].present "insert found a binding the update order does not hold";
-        addWrite(n, found, w, (NAIVE_AGING ? COUNT_KEEP : COUNT_ONE), 0, true);
+        addWrite(n, found, w, (NAIVE_AGING ? COUNT_KEEP : COUNT_ONE), 0, true, v[found].flag);
         n.effect := EFFECT_SET;
         n.status := STATUS_DONE;
       elsif free != SLOTS then
         assert !ordered[p.key].present "insert missed a binding the update order holds";
-        addWrite(n, free, w, (NAIVE_AGING ? COUNT_ZERO : COUNT_ONE), 0, false);
+        addWrite(n, free, w, (NAIVE_AGING ? COUNT_ZERO : COUNT_ONE), 0, false, v[free].flag);
         n.effect := EFFECT_SET;
         n.status := STATUS_DONE;
       elsif !p.relocating then
@@ -367,8 +396,8 @@ begin
           o := candidate(v[c].key, 1 - s);
           if !moved & v[o].key = 0 then
             moved := true;
-            addWrite(n, o, v[c], COUNT_COPY, c, false);
-            addWrite(n, c, w, (NAIVE_AGING ? COUNT_ZERO : COUNT_ONE), 0, false);
+            addWrite(n, o, v[c], COUNT_COPY, c, false, v[o].flag);
+            addWrite(n, c, w, (NAIVE_AGING ? COUNT_ZERO : COUNT_ONE), 0, false, v[c].flag);
             n.move := true;
           end;
         end;
@@ -381,35 +410,47 @@ begin
       end;
       if n.effect = EFFECT_SET then
         n.tag := p.tag;
+        n.flag := p.flag;
         if watch.key = p.key then watch.renewed := true; end;
         ordered[p.key].present := true;
         ordered[p.key].tag := p.tag;
+        ordered[p.key].flag := p.flag;
       end;
 
     case DELETE:
       if found != SLOTS then
         assert ordered[p.key].present "delete found a binding the update order does not hold";
         setEmpty(w);
-        addWrite(n, found, w, COUNT_ZERO, 0, false);
+        addWrite(n, found, w, COUNT_ZERO, 0, false, v[found].flag);
         n.effect := EFFECT_CLEAR;
         n.status := STATUS_DONE;
-        ordered[p.key].present := false;
-        undefine ordered[p.key].tag;
+        setAbsent(ordered[p.key]);
       else
         assert !ordered[p.key].present "delete missed a binding the update order holds";
+        n.status := STATUS_ABSENT;
+      end;
+
+    case COUNT_WRITE:
+      -- hit counts written 0: the word is written unchanged with its counters
+      if found != SLOTS then
+        addWrite(n, found, v[found], COUNT_ZERO, 0, true, v[found].flag);
+        n.effect := EFFECT_IDLE;
+        n.status := STATUS_DONE;
+      else
         n.status := STATUS_ABSENT;
       end;
 
     case AGE_DELETE:
       -- cancelled when the binding was inserted or hit since the scrub read,
       -- which the scrub read's clear and the insert's restart leave in the counter
-      if found != SLOTS & (NAIVE_AGING | vh[found] = 0) then
+      -- and when its own read finds the flag, which an insert may have set since
+      if found != SLOTS & (NAIVE_AGING | vh[found] = 0) & !(AGING_PLAN_FLAG & v[found].flag) then
+        assert !ordered[p.key].flag "aging delete removed a quarantined binding";
         assert !watch.renewed "aging delete removed a binding renewed since its scrub read";
         setEmpty(w);
-        addWrite(n, found, w, COUNT_ZERO, 0, false);
+        addWrite(n, found, w, COUNT_ZERO, 0, false, v[found].flag);
         n.effect := EFFECT_CLEAR;
-        ordered[p.key].present := false;
-        undefine ordered[p.key].tag;
+        setAbsent(ordered[p.key]);
       end;
       scrub.phase := SCRUB_IDLE;
       watch.key := 0;
@@ -419,7 +460,7 @@ begin
     case WRITE_BACK:
       -- any forwarded write to the slot is newer than the scrubbed word
       if !forwardedTo(p.slot) then
-        addWrite(n, p.slot, p.seen[p.slot], COUNT_KEEP, 0, true);
+        addWrite(n, p.slot, p.seen[p.slot], COUNT_KEEP, 0, true, p.seen[p.slot].flag);
       end;
       scrub.phase := SCRUB_IDLE;
     end;
@@ -477,7 +518,7 @@ end;
 
 procedure scrubReturn();
 begin
-  if scrub.word.key != 0 & scrub.hits = 0 then
+  if raisesAging() then
     if !NAIVE_COUNT_FORWARD then closeReader(PLANS); end;
     scrub.phase := SCRUB_HOLD;
   elsif scrub.corrected then
@@ -528,13 +569,16 @@ begin
     case EFFECT_SET:
       ref[n.key].present := true;
       ref[n.key].tag := n.tag;
+      ref[n.key].flag := n.flag;
       if watch.key = n.key then watch.renewed := true; end;
     case EFFECT_CLEAR:
-      ref[n.key].present := false;
-      undefine ref[n.key].tag;
+      setAbsent(ref[n.key]);
       for i: StageId do
         if pipe[i].hit & pipe[i].hitKey = n.key then pipe[i].hitGone := true; end;
       end;
+    case EFFECT_IDLE:
+      -- the cpu has declared the binding idle, so hits before this hole no longer count
+      if watch.key = n.key then watch.renewed := false; end;
     else
     end;
     n.written := true;
@@ -546,6 +590,7 @@ begin
     undefine n.effect;
     undefine n.key;
     undefine n.tag;
+    undefine n.flag;
     undefine n.status;
     undefine n.number;
   end;
@@ -562,6 +607,8 @@ begin
         case COUNT_COPY: hits[x.slot] := hits[x.from];
         else
         end;
+        if x.word.flag & !x.old then quarantined := quarantined + 1; end;
+        if !x.word.flag & x.old then quarantined := quarantined - 1; end;
         table[x.slot] := x.word;
       end;
     end;
@@ -704,7 +751,7 @@ begin
     alias q: plan[planCount] do
       startPlan(q);
       q.number := 0;
-      if scrub.word.key != 0 & scrub.hits = 0 then
+      if raisesAging() then
         q.kind := AGE_DELETE;
         q.key := scrub.word.key;
         q.phase := WAIT_PLAN_HOLE;
@@ -732,7 +779,10 @@ begin
       startPlan(q);
       q.kind := fifo[0].kind;
       q.key := fifo[0].key;
-      if q.kind = INSERT then q.tag := fifo[0].tag; end;
+      if q.kind = INSERT then
+        q.tag := fifo[0].tag;
+        q.flag := fifo[0].flag;
+      end;
       q.number := fifo[0].number;
       q.phase := WAIT_PLAN_HOLE;
     end;
@@ -812,8 +862,9 @@ begin
   intake();
 end;
 
--- start states: any legal placement of the keys, every counter idle
-ruleset p1: 0..2 do ruleset p2: 0..2 do ruleset p3: 0..2 do
+-- start states: any legal placement of the keys, at most one of them
+-- quarantined, every counter idle
+ruleset p1: 0..2 do ruleset p2: 0..2 do ruleset p3: 0..2 do ruleset marked: KeyId do
   startstate "preloaded table"
   var place: array[Key] of 0..2;
       c: SlotId;
@@ -825,16 +876,19 @@ ruleset p1: 0..2 do ruleset p2: 0..2 do ruleset p3: 0..2 do
       setEmpty(table[s]);
       hits[s] := 0;
     end;
+    quarantined := 0;
     for k: Key do
-      ref[k].present := false;
-      undefine ref[k].tag;
+      setAbsent(ref[k]);
       if place[k] != 0 then
         c := candidate(k, place[k] - 1);
         if table[c].key = 0 then
           table[c].key := k;
           table[c].tag := 0;
+          table[c].flag := FLAGS & k = marked;
           ref[k].present := true;
           ref[k].tag := 0;
+          ref[k].flag := table[c].flag;
+          if table[c].flag then quarantined := 1; end;
         end;
       end;
     end;
@@ -862,22 +916,36 @@ ruleset p1: 0..2 do ruleset p2: 0..2 do ruleset p3: 0..2 do
     undefine watch.hits;
     undefine watch.renewed;
   end;
-end; end; end;
+end; end; end; end;
 
 -- management cpu
 ruleset k: Key do
-  ruleset t: TagValue do
+  ruleset t: TagValue do ruleset f: boolean do
     rule "cpu insert"
-      commandsSent < CPU_COMMANDS & fifoCount < FIFO_DEPTH
+      (FLAGS | !f) & commandsSent < CPU_COMMANDS & fifoCount < FIFO_DEPTH
     ==>
     begin
       commandsSent := commandsSent + 1;
       fifo[fifoCount].kind := INSERT;
       fifo[fifoCount].key := k;
       fifo[fifoCount].tag := t;
+      fifo[fifoCount].flag := f;
       fifo[fifoCount].number := commandsSent;
       fifoCount := fifoCount + 1;
     end;
+  end; end;
+
+  rule "cpu hit count write of 0"
+    COUNT_WRITES & commandsSent < CPU_COMMANDS & fifoCount < FIFO_DEPTH
+  ==>
+  begin
+    commandsSent := commandsSent + 1;
+    fifo[fifoCount].kind := COUNT_WRITE;
+    fifo[fifoCount].key := k;
+    undefine fifo[fifoCount].tag;
+    undefine fifo[fifoCount].flag;
+    fifo[fifoCount].number := commandsSent;
+    fifoCount := fifoCount + 1;
   end;
 
   rule "cpu delete"
@@ -888,6 +956,7 @@ ruleset k: Key do
     fifo[fifoCount].kind := DELETE;
     fifo[fifoCount].key := k;
     undefine fifo[fifoCount].tag;
+    undefine fifo[fifoCount].flag;
     fifo[fifoCount].number := commandsSent;
     fifoCount := fifoCount + 1;
   end;
@@ -915,6 +984,16 @@ ruleset lookup: KeyId do
   end;
 end;
 
+function flaggedHeld(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for c: SlotId do
+    if table[c].key != 0 & table[c].flag then n := n + 1; end;
+  end;
+  return n;
+end;
+
 -- ownership: a key is held in at most one slot, and only in a candidate slot
 invariant "ownership"
   forall a: SlotId do forall b: SlotId do
@@ -928,6 +1007,12 @@ invariant "ownership"
 -- the last write hole
 invariant "data"
   forall k: Key do
-    (ref[k].present -> (slotOfKey(k) != SLOTS & table[slotOfKey(k)].tag = ref[k].tag))
+    (ref[k].present -> (slotOfKey(k) != SLOTS & table[slotOfKey(k)].tag = ref[k].tag
+                        & table[slotOfKey(k)].flag = ref[k].flag))
     & (!ref[k].present -> slotOfKey(k) = SLOTS)
   end;
+
+-- quarantined count: every write hole's change, taken from the words it
+-- replaced, adds up to the flagged bindings held
+invariant "quarantined count"
+  quarantined = flaggedHeld();

@@ -31,6 +31,10 @@ const
   SPLIT_MOVE: false;
   NAIVE_SLOT: false;
 
+  FLAGS: false;
+  MARKED: KEYS;
+  NAIVE_FLAG_FORWARD: false;
+
 type
   KeyId: 0..KEYS;
   Key: 1..KEYS;
@@ -56,6 +60,7 @@ type
   Word: record
     key: KeyId;
     tag: TagValue;
+    flag: boolean;
   end;
   SlotWords: array[SlotId] of Word;
 
@@ -78,6 +83,7 @@ type
     key: Key;
     prefix: PrefixId;
     tag: TagValue;
+    flag: boolean;
     number: CommandNumber;
   end;
 
@@ -135,6 +141,7 @@ type
   Binding: record
     present: boolean;
     tag: TagValue;
+    flag: boolean;
   end;
 
   ObserverState: enum { OBSERVER_WAITING, OBSERVER_FLYING, OBSERVER_DONE };
@@ -149,6 +156,7 @@ type
     match: Binding;
     hits: 0..2;
     hitTag: TagValue;
+    hitFlag: boolean;
     path: boolean;
     best: IdOrNone;
   end;
@@ -259,7 +267,19 @@ begin
       if !entry[e].written | entry[e].owed[p] then
         for w: 0..1 do
           if w < entry[e].macWrites then
-            v[entry[e].mac[w].slot] := entry[e].mac[w].word;
+            alias x: entry[e].mac[w] do
+              if NAIVE_FLAG_FORWARD & !isundefined(v[x.slot].key) then
+                -- tag forwarded, flag left as the slot was read
+                if v[x.slot].key = x.word.key & x.word.key != 0 then
+                  v[x.slot].tag := x.word.tag;
+                else
+                  v[x.slot] := x.word;
+                  v[x.slot].flag := false;
+                end;
+              else
+                v[x.slot] := x.word;
+              end;
+            end;
           end;
         end;
         if entry[e].rootWrite then r := entry[e].root; end;
@@ -362,6 +382,7 @@ begin
       if found != SLOTS then
         w.key := 0;
         undefine w.tag;
+        w.flag := false;
         addMac(n, found, w);
         n.effect := EFFECT_CLEAR;
       end;
@@ -370,6 +391,7 @@ begin
 
     w.key := q.key;
     w.tag := q.tag;
+    w.flag := q.flag;
     if found != SLOTS then
       addMac(n, found, w);
       n.effect := EFFECT_SET;
@@ -614,6 +636,7 @@ begin
         if macTable[c].key = o.key then
           o.hits := o.hits + 1;
           o.hitTag := macTable[c].tag;
+          o.hitFlag := macTable[c].flag;
         end;
       end;
     end;
@@ -621,6 +644,7 @@ begin
       assert o.hits <= 1 "binding found in two slots";
       assert (o.mac.present ? o.hits = 1 & o.hitTag = o.mac.tag : o.hits = 0)
         "mac lookup outside the update order";
+      assert o.mac.present -> o.hitFlag = o.mac.flag "quarantine flag outside the update order";
     end;
     if s = ROOT_STAGE then
       o.path := rootNode.child[addressBit(o.address, 1)];
@@ -644,6 +668,7 @@ begin
       undefine o.match;
       undefine o.hits;
       undefine o.hitTag;
+      undefine o.hitFlag;
       undefine o.path;
       undefine o.best;
     end;
@@ -674,9 +699,17 @@ begin
         case PORT_WRITE: refPort := q.tag;
         case VLAN_WRITE: refVlan := q.tag;
         case MAC_INSERT:
-          if n.effect = EFFECT_SET then refMac[q.key].present := true; refMac[q.key].tag := q.tag; end;
+          if n.effect = EFFECT_SET then
+            refMac[q.key].present := true;
+            refMac[q.key].tag := q.tag;
+            refMac[q.key].flag := q.flag;
+          end;
         case MAC_DELETE:
-          if n.effect = EFFECT_CLEAR then refMac[q.key].present := false; undefine refMac[q.key].tag; end;
+          if n.effect = EFFECT_CLEAR then
+            refMac[q.key].present := false;
+            undefine refMac[q.key].tag;
+            undefine refMac[q.key].flag;
+          end;
         case PREFIX_INSERT:
           if n.effect = EFFECT_SET then refPrefix[q.prefix].present := true; refPrefix[q.prefix].tag := q.tag; end;
         case PREFIX_DELETE:
@@ -893,9 +926,10 @@ begin
   intake();
 end;
 
--- start states: any legal mac placement and one of the reachable tries
+-- start states: any legal mac placement with at most one binding quarantined
+-- (a key up to MARKED), and one of the reachable tries
 ruleset p1: 0..2 do ruleset p2: 0..2 do ruleset p3: 0..2 do
-ruleset preload: 0..4 do
+ruleset preload: 0..4 do ruleset marked: 0..MARKED do
   startstate "preloaded tables"
   var place: array[Key] of 0..2;
       c: SlotId;
@@ -908,17 +942,21 @@ ruleset preload: 0..4 do
     for s: SlotId do
       macTable[s].key := 0;
       undefine macTable[s].tag;
+      macTable[s].flag := false;
     end;
     for k: Key do
       refMac[k].present := false;
       undefine refMac[k].tag;
+      undefine refMac[k].flag;
       if place[k] != 0 then
         c := candidate(k, place[k] - 1);
         if macTable[c].key = 0 then
           macTable[c].key := k;
           macTable[c].tag := 0;
+          macTable[c].flag := FLAGS & k = marked;
           refMac[k].present := true;
           refMac[k].tag := 0;
+          refMac[k].flag := macTable[c].flag;
         end;
       end;
     end;
@@ -982,10 +1020,10 @@ ruleset preload: 0..4 do
     commandsSent := 0;
     statusCount := 0;
   end;
-end; end; end; end;
+end; end; end; end; end;
 
 -- management cpu
-procedure push(kind: Kind; k: KeyId; p: PrefixId; t: TagValue; useTag: boolean);
+procedure push(kind: Kind; k: KeyId; p: PrefixId; t: TagValue; useTag: boolean; quarantine: boolean);
 begin
   commandsSent := commandsSent + 1;
   alias f: fifo[fifoCount] do
@@ -994,6 +1032,7 @@ begin
     if k != 0 then f.key := k; end;
     if kind = PREFIX_INSERT | kind = PREFIX_DELETE then f.prefix := p; end;
     if useTag then f.tag := t; end;
+    if kind = MAC_INSERT then f.flag := quarantine; end;
     f.number := commandsSent;
   end;
   fifoCount := fifoCount + 1;
@@ -1001,30 +1040,30 @@ end;
 
 ruleset t: TagValue do
   rule "port write" TABLE_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-  begin push(PORT_WRITE, 0, 0, t, true); end;
+  begin push(PORT_WRITE, 0, 0, t, true, false); end;
 
   rule "vlan write" TABLE_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-  begin push(VLAN_WRITE, 0, 0, t, true); end;
+  begin push(VLAN_WRITE, 0, 0, t, true, false); end;
 
-  ruleset k: Key do
-    rule "mac insert" MAC_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-    begin push(MAC_INSERT, k, 0, t, true); end;
-  end;
+  ruleset k: Key do ruleset f: boolean do
+    rule "mac insert" MAC_UPDATES & (FLAGS | !f) & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
+    begin push(MAC_INSERT, k, 0, t, true, f); end;
+  end; end;
 
   ruleset p: PrefixId do
     rule "prefix insert" PREFIX_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-    begin push(PREFIX_INSERT, 0, p, t, true); end;
+    begin push(PREFIX_INSERT, 0, p, t, true, false); end;
   end;
 end;
 
 ruleset k: Key do
   rule "mac delete" MAC_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-  begin push(MAC_DELETE, k, 0, 0, false); end;
+  begin push(MAC_DELETE, k, 0, 0, false, false); end;
 end;
 
 ruleset p: PrefixId do
   rule "prefix delete" PREFIX_UPDATES & commandsSent < COMMANDS & fifoCount < FIFO_DEPTH ==>
-  begin push(PREFIX_DELETE, 0, p, 0, false); end;
+  begin push(PREFIX_DELETE, 0, p, 0, false, false); end;
 end;
 
 -- one core cycle

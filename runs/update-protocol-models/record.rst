@@ -87,3 +87,72 @@ bound is kept at the sum of the update engine chapter. Its new assertions (a pla
 in its first reading cycle, a relocation hole for the oldest plan with the matching count) fail within 90
 cycles of bounded model checking on a copy that keeps the slot of the choice (``proof-slot-selftest``). The
 update engine's testbench measured 179 cycles at worst in the back-to-back replay, against 177 before.
+
+Quarantine flag
+---------------
+
+The models were given the quarantine flag before the engine's RTL carries it. Both MAC models hold the flag in
+the binding's word beside its tag, and the configurations that set ``FLAGS`` let every insert set or clear it.
+``messages.m`` also has a CPU hit count write of 0 and the two aging rules of the flag, and checks that aging
+never removes a flagged binding and that the quarantined count kept by the write holes equals the flagged
+bindings held. ``pipeline.m`` checks the flag that the observed lookup finds against the update order at its
+issue slot. The run was made in the working tree of 6503eac with rumur 2025.02.02, ``cc -O2 -mcx16
+-std=c11`` and 4 threads with a 300 s limit per configuration, on the shared 15-core machine::
+
+    make -C formal/murphi model model-naive model-mutants
+    make -C formal/murphi fail-mutant-quarantine-count pass-messages-quarantine-plan-check
+
+The three targets took 810 s, 675 s and 120 s of wall time and all passed. The release 1.0 configurations
+keep the flag clear and gave the state counts of the hole register runs above. The new rows:
+
+==============================  ===========  ===========  =======  ==============================================
+Run                             States       Rules fired  Time     Result
+==============================  ===========  ===========  =======  ==============================================
+messages-quarantine             5,827,415    9,540,333    64 s     pass
+messages-quarantine-plan-check  5,706,647    9,420,969    59 s     pass
+messages-quarantine-commands    1,857,303    2,868,528    19 s     pass
+pipeline-quarantine             26,877,288   38,228,361   137 s    pass
+naive-quarantine                2,119,638    2,594,676    13 s     aging delete removed a quarantined binding
+naive-quarantine-plan           5,575,075    8,520,388    53 s     aging delete removed a quarantined binding
+naive-flag-forward              17,187,196   23,719,453   78 s     quarantine flag outside the update order
+mutant-quarantine-count         50,117       51,791       0 s      invariant "quarantined count" failed
+==============================  ===========  ===========  =======  ==============================================
+
+``naive-quarantine-plan`` is the engine without the planning check of DR-Q1. Its trace starts with key 1 idle
+and unflagged, takes the scrub hole while an insert of key 1 with the flag is still reading, and queues a hit
+count write of 0 behind that insert. The aging delete is decided after both and removes the flagged binding.
+``naive-quarantine`` ignores the flag in the scrubber as well and fails at once on a flagged idle binding.
+``naive-flag-forward`` forwards the tag of a pending insert without its flag, and a later insert moves the
+binding with the flag of its own read. Its shortest trace sets the flag with a first insert; the case uses a
+re-insert of a held key with the same tag, where the flag alone changes. ``messages-quarantine-plan-check``
+passes with flagged words raising aging deletes, so the planning check alone keeps flagged bindings, and the
+scrubber's skip saves holes.
+
+Cases
+~~~~~
+
+The counterexamples are ``aging_after_quarantine`` (``naive-quarantine-plan``), ``quarantine_idle``
+(``naive-quarantine``) and ``flag_change_during_move`` (``naive-flag-forward``). ``update_cases.py`` gained
+``insert mac <K> tag <t> quarantine``, ``preload ... quarantine``, ``write mac <K> value <v>``, the result
+``quarantine <tag>`` (source 5) and ``@end expect quarantine-state <n>``. The command file carries the
+quarantine bit in bit 1 of its flag column, so earlier files read as before, and the testbench logs its
+``quarantined`` input after the end.
+
+``make update-protocol`` then passed the 26 earlier cases and failed the three new ones, which cannot be run
+until the Python model's MAC insert has its ``quarantine`` field::
+
+    aging_after_quarantine.txt: cannot be run: the model's MAC insert has no quarantine flag
+
+With a model whose insert only carries the field, ``aging_after_quarantine`` runs on the engine of 6503eac
+and fails as DR-Q1 describes: one aging report, the binding gone and both lookups answered with the default
+tag. The ``quarantined`` input is undriven on that engine, so its count is arbitrary (8055 in that run).
+
+Not checked
+~~~~~~~~~~~
+
+With the flag in every insert, the hit count write and a flagged start binding, ``messages`` passed 30 million
+states without finishing in 300 s, so the flag has its own configurations. ``pipeline-quarantine`` with any
+key flagged at the start took 46,653,042 states and 235 s, too close to the limit, and now lets key 1 alone
+start flagged. ``messages-quarantine`` has no hitting lookup, and no run checks the tight bound with flags.
+The models leave out the five flag copies and the hidden quarantined word, the merge and ``PRECEDENCE``, hit
+count writes other than 0 and the core reset of the count.

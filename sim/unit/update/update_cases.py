@@ -28,11 +28,17 @@ STATUS_NAMES = {0: "done", 1: "absent", 2: "full", 3: "refused", 4: "error"}
 WIDTHS = {"vlan": 24, "mac": 90, "trie": 40, "record": 24}
 
 
+def mac_insert(vlan, mac, tag, quarantine=False):
+    # the field is left out when clear, so a model without the flag still takes the other inserts
+    return MacInsert(vlan, mac, tag, quarantine=True) if quarantine else MacInsert(vlan, mac, tag)
+
+
 def command_fields(command):
-    # opcode, flag, vlan, mac, tag as the command word carries them
+    # opcode, flag, vlan, mac, tag as the command word carries them; bit 1 of the flag column is the quarantine bit
     opcode = OPCODES[type(command)]
     if isinstance(command, (MacInsert, MacDelete)):
-        return opcode, 0, command.vlan, command.mac, getattr(command, "tag", 0)
+        flag = 2 * int(bool(getattr(command, "quarantine", False)))
+        return opcode, flag, command.vlan, command.mac, getattr(command, "tag", 0)
     if isinstance(command, (PrefixInsert, PrefixDelete)):
         return opcode, 0, command.length, command.address, getattr(command, "tag", 0)
     if isinstance(command, PortWrite):
@@ -286,7 +292,7 @@ def storm_commands(path):
         fields = line.split()
         opcode, flag, vlan, mac, tag = (int(value, 16) for value in fields[1:6])
         if opcode == 1:
-            commands.append(MacInsert(vlan, mac, tag))
+            commands.append(mac_insert(vlan, mac, tag, flag >> 1 & 1))
         elif opcode == 2:
             commands.append(MacDelete(vlan, mac))
         elif opcode == 3:
@@ -629,6 +635,9 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
             if reports >= len(written) or written[reports][0] != key:
                 fail(number, f"report of {key:x} out of order of the aging deletes")
             reports += 1
+        elif kind == "quarantined":
+            # checked by a case's own quarantine-state expectation
+            pass
         else:
             fail(number, f"unknown event {kind}")
 
@@ -670,7 +679,7 @@ def check_storm(options):
 # protocol cases: keys are built on the reset hash rows, every named bucket keeps one usable way
 NAMED = ({"a": 100, "b": 101, "c": 102}, {"a": 200, "b": 201, "c": 202})
 FILLER_BUCKETS = (900, 910, 920)
-SOURCES = {"mac": 3, "ipv4": 4, "default": 0}
+SOURCES = {"mac": 3, "ipv4": 4, "quarantine": 5, "default": 0}
 
 
 class CaseError(ValueError):
@@ -693,7 +702,7 @@ def parse_time(words):
 
 
 def parse_result(words):
-    # mac <tag> | ipv4 <tag> | default
+    # mac <tag> | ipv4 <tag> | quarantine <tag> | default
     if words[0] == "default":
         return (0, SOURCES["default"]), words[1:]
     return (int(words[1], 16), SOURCES[words[0]]), words[2:]
@@ -734,8 +743,14 @@ def protocol(options):
         key = keys[name]
         return key >> 48, key & ((1 << 48) - 1)
 
-    def insert(key, tag=0):
-        command = MacInsert(key >> 48, key & ((1 << 48) - 1), tag)
+    def quarantined_insert(vlan, mac_value, tag, quarantine):
+        try:
+            return mac_insert(vlan, mac_value, tag, quarantine)
+        except TypeError:
+            raise CaseError("the model's MAC insert has no quarantine flag")
+
+    def insert(key, tag=0, quarantine=False):
+        command = quarantined_insert(key >> 48, key & ((1 << 48) - 1), tag, quarantine)
         preloads.append(command)
         model.apply(command)
 
@@ -802,7 +817,7 @@ def protocol(options):
                 if sub == 1 and model.free_ways(model.mac_bucket(0, buckets[0])):
                     temporary = preimage(matrices, (buckets[0], FILLER_BUCKETS[1], FILLER_BUCKETS[2]), generator)
                     insert(temporary)
-                insert(key, tag)
+                insert(key, tag, "quarantine" in words[7:])
                 position = len(preloads) - 1
                 if temporary is not None:
                     command = MacDelete(temporary >> 48, temporary & ((1 << 48) - 1))
@@ -848,6 +863,8 @@ def protocol(options):
                 scrubs.append((word, 0, (3, 0, 50 + 20 * len(checks["hits"]))))
             elif body[1] == "aging-reports":
                 checks["reports"] = int(body[2])
+            elif body[1] == "quarantine-state":
+                checks["quarantined"] = int(body[2])
             else:
                 raise CaseError(f"unknown check {' '.join(body)}")
             continue
@@ -870,7 +887,8 @@ def protocol(options):
         if action in ("insert", "delete"):
             if body[1] == "mac":
                 vlan, mac_value = key_fields(body[2])
-                command = MacInsert(vlan, mac_value, int(body[4], 16)) if action == "insert" else MacDelete(vlan, mac_value)
+                command = (quarantined_insert(vlan, mac_value, int(body[4], 16), body[5:] == ["quarantine"])
+                           if action == "insert" else MacDelete(vlan, mac_value))
             else:
                 text, length = body[2].split("/")
                 prefix = address(text) & prefix_mask(int(length))
@@ -886,6 +904,10 @@ def protocol(options):
             text, length = body[2].split("/")
             case_commands.append((HitWrite(1, int(length), address(text) & prefix_mask(int(length)),
                                            int(body[4], 16)), start))
+        elif action == "write" and body[1] == "mac":
+            # write mac <K> value <v>: a hit count write of kind 0, both lanes
+            vlan, mac_value = key_fields(body[2])
+            case_commands.append((HitWrite(0, vlan, mac_value, int(body[4], 16)), start))
         elif action == "lookup" or kind == "stream":
             words_lookup = body if kind == "stream" else body[1:]
             lane = "AB".index(words_lookup[1])
@@ -934,13 +956,22 @@ def protocol(options):
         json.dump({"preloads": len(preloads), "checks": checks, "prefix_aging": prefix_aging,
                    "keys": {name: key for name, key in keys.items()},
                    "lookups": [(number, lane, result, later) for number, lane, _, _, _, _, _, result, later in lookups],
-                   "commands": [format_command(command) for command in preloads + [c for c, _ in case_commands]]},
+                   "commands": [format_command(command) for command in preloads + [c for c, _ in case_commands]],
+                   "quarantine": [index for index, command in enumerate(preloads + [c for c, _ in case_commands])
+                                  if getattr(command, "quarantine", False)]},
                   stream)
 
 
 def protocol_check(options):
     expect = json.load(open(options.expect))
     commands = [parse_command(text.split()) for text in expect["commands"]]
+    for index in expect.get("quarantine", []):
+        command = commands[index]
+        try:
+            commands[index] = mac_insert(command.vlan, command.mac, command.tag, True)
+        except TypeError:
+            print("the model's MAC insert has no quarantine flag")
+            return 1
     preloads = expect["preloads"]
     outcomes, writes = tb_outcomes(options.status)
     failures = []
@@ -1021,6 +1052,12 @@ def protocol_check(options):
             failures.append(f"hits of slot {address:x} lane {'AB'[lane]}: {scrubbed[address][lane]}, expected {count}")
     if "reports" in expect["checks"] and reports != expect["checks"]["reports"]:
         failures.append(f"{reports} aging reports, expected {expect['checks']['reports']}")
+    if "quarantined" in expect["checks"]:
+        held = [line.split()[1] for line in lines if line.startswith("quarantined ")]
+        if not held:
+            failures.append("no quarantined count in the log")
+        elif held[-1] != str(expect["checks"]["quarantined"]):
+            failures.append(f"quarantined count {held[-1]}, expected {expect['checks']['quarantined']}")
     for line in open(options.status):
         fields = line.split()
         if fields and fields[0] == "lk":

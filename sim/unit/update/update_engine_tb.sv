@@ -86,6 +86,7 @@ module update_engine_tb;
   update_status_t  status;
   logic [13:0]     mac_bindings;
   logic [10:0]     prefixes_held;
+  logic [13:0]     quarantined;
   logic            busy;
   logic [31:0]     inject_register;
   logic            second_pulse = 1'b0;
@@ -182,7 +183,9 @@ module update_engine_tb;
       when_offset.push_back(offset);
       next = '0;
       next.opcode = update_opcode_t'(opcode[3:0]);
+      // bit 1 of the flag column is the quarantine bit of a mac insert
       next.flag = flag[0];
+      next.quarantine = flag[1];
       next.vlan = vlan[11:0];
       next.mac = mac[47:0];
       next.tag = tag[15:0];
@@ -912,6 +915,7 @@ module update_engine_tb;
     log($sformatf("counters mac %0d %0d", ecc_corrected[1], ecc_uncorrectable[1]));
     log($sformatf("counters trie %0d %0d", ecc_corrected[2], ecc_uncorrectable[2]));
     log($sformatf("counters record %0d %0d", ecc_corrected[3], ecc_uncorrectable[3]));
+    log($sformatf("quarantined %0d", quarantined));
     foreach (issue_cycles[issue])
       if (!hole_owner.exists(issue))
         error($sformatf("writes of the hole of cycle %0d, which no command took as its write hole", issue));
