@@ -16,6 +16,7 @@ module update_engine
   output logic                                        status_valid,
   output update_status_t                              status,
   output logic [13:0]                                 mac_bindings,
+  output logic [13:0]                                 quarantined,
   output logic [10:0]                                 prefixes_held,
   output logic                                        busy,
   output logic [31:0]                                 inject_register,
@@ -40,7 +41,7 @@ module update_engine
   output logic                                        hole_default_write,
   output logic [15:0]                                 hole_default_tag,
   output logic                                        hole_precedence_write,
-  output logic [11:0]                                 hole_precedence,
+  output logic [12:0]                                 hole_precedence,
   output logic [1:0]                                  hole_bucket_select,
   output logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket,
   output logic [1:0][MAC_RAMS-1:0]                    hole_mac_write,
@@ -225,8 +226,9 @@ module update_engine
   // commands of the plans, oldest first
   update_command_t [1:0] plan_command;
   logic [1:0][31:0]      plan_prefix;
-  update_command_t       head;
   // verilator lint_off UNUSEDSIGNAL
+  // the decision needs no quarantine flag of its own, because the mac planner takes it in the planning hole
+  update_command_t       head;
   update_command_t       planned;
   // verilator lint_on UNUSEDSIGNAL
 
@@ -302,6 +304,7 @@ module update_engine
   logic [1:0][BUCKET_BITS-1:0]                 mac_bucket;
   logic [1:0][MAC_DATA-1:0]                    mac_data;
   logic signed [1:0]                           mac_change;
+  logic signed [1:0]                           mac_quarantine_change;
   logic [1:0][COUNT_BITS-1:0]                  mac_found_count;
   mac_read_t                                   mac_slot_read;
   logic [1:0][COUNT_BITS-1:0]                  mac_slot_count;
@@ -318,6 +321,7 @@ module update_engine
     .plan_key          (planned_key),
     .plan_ram          (mac_scrub_hole ? scrub_target[13:10] : planned.mac[13:10]),
     .plan_tag          (planned_tag),
+    .plan_quarantine   (planned.quarantine),
     .relocation_hole   (relocation_hole),
     .relocation_index  (relocation_index),
     .relocation_bucket (relocation_bucket),
@@ -336,6 +340,7 @@ module update_engine
     .write_bucket      (mac_bucket),
     .write_data        (mac_data),
     .binding_change    (mac_change),
+    .quarantine_change (mac_quarantine_change),
     .found_count       (mac_found_count),
     .slot_read         (mac_slot_read),
     .slot_count        (mac_slot_count)
@@ -513,6 +518,7 @@ module update_engine
       inject_mask <= '0;
       inject_double <= '0;
       mac_bindings <= '0;
+      quarantined <= '0;
       prefixes_held <= '0;
     end else if (decide) begin
       if (inject_used)
@@ -526,8 +532,10 @@ module update_engine
         inject_mask <= inject_request;
         inject_double <= {two_bits(NODE_WORD'(inject_request[LEAF_WORD-1:0])), two_bits(inject_request[NODE_WORD-1:0])};
       end
-      if (head_class == CLASS_MAC)
+      if (head_class == CLASS_MAC) begin
         mac_bindings <= mac_bindings + 14'($signed(mac_change));
+        quarantined <= quarantined + 14'($signed(mac_quarantine_change));
+      end
       if (head_class == CLASS_TRIE)
         prefixes_held <= prefixes_held + 11'($signed(prefix_change));
     end
@@ -789,7 +797,7 @@ module update_engine
         end
         OP_PRECEDENCE: begin
           hole_precedence_write = 1'b1;
-          hole_precedence = oldest.value[11:0];
+          hole_precedence = oldest.value[12:0];
         end
         OP_PREFIX_INSERT, OP_PREFIX_DELETE: trie_write_hole = 1'b1;
         OP_HIT_WRITE, OP_AGING_DELETE: trie_write_hole = oldest.flag;
@@ -1202,7 +1210,7 @@ module update_engine
     endcase
     if (scrub_word_address[21:20] == TABLE_MAC)
       scrub_aging = scrub_period != '0 && scrub_word.status != STATUS_UNCORRECTABLE && scrub_word.data[76]
-                    && scrub_count == '0;
+                    && !scrub_word.data[77] && scrub_count == '0;
     else
       scrub_aging = scrub_period != '0 && prefix_aging && scrub_word_address[21:20] == TABLE_RECORD
                     && scrub_status != STATUS_UNCORRECTABLE && hole_record_read[0].data[16]

@@ -11,6 +11,7 @@ module update_mac_plan
   input  logic [KEY_BITS-1:0]                         plan_key,
   input  logic [3:0]                                  plan_ram,
   input  logic [15:0]                                 plan_tag,
+  input  logic                                        plan_quarantine,
   input  logic                                        relocation_hole,
   input  logic [1:0]                                  relocation_index,
   output logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] relocation_bucket,
@@ -33,6 +34,7 @@ module update_mac_plan
   output logic [1:0][BUCKET_BITS-1:0]                 write_bucket,
   output logic [1:0][MAC_DATA-1:0]                    write_data,
   output logic signed [1:0]                           binding_change,
+  output logic signed [1:0]                           quarantine_change,
   output logic [1:0][COUNT_BITS-1:0]                  found_count,
   output mac_read_t                                   slot_read,
   output logic [1:0][COUNT_BITS-1:0]                  slot_count
@@ -50,6 +52,7 @@ module update_mac_plan
   logic [3:0]                                 slot_ram;
   logic [KEY_BITS-1:0]                        key;
   logic [15:0]                                tag;
+  logic                                       quarantine;
   logic [SUB_TABLES-1:0][BUCKET_BITS-1:0]     bucket;
   logic [RESIDENTS-1:0][MAC_DATA-1:0]         slot;
   logic [RESIDENTS-1:0]                       readable;
@@ -71,6 +74,7 @@ module update_mac_plan
   logic [KEY_BITS-1:0] plan_key_held;
   logic [3:0]          plan_ram_held;
   logic [15:0]         plan_tag_held;
+  logic                plan_quarantine_held;
 
   always_ff @(posedge clock) begin
     relocation_at_index <= {relocation_at_index[RETURN_MAC-1:1], relocation_index};
@@ -78,6 +82,7 @@ module update_mac_plan
     plan_key_held <= plan_key;
     plan_ram_held <= plan_ram;
     plan_tag_held <= plan_tag;
+    plan_quarantine_held <= plan_quarantine;
     if (plan_at[1]) begin
       opcode <= plan_opcode_held;
       insert <= plan_opcode_held == OP_MAC_INSERT;
@@ -85,6 +90,7 @@ module update_mac_plan
       slot_ram <= plan_ram_held;
       key <= plan_key_held;
       tag <= plan_tag_held;
+      quarantine <= plan_quarantine_held;
     end
     if (plan_at[RETURN_MAC]) begin
       bucket <= plan_bucket_read;
@@ -102,7 +108,7 @@ module update_mac_plan
   logic [MAC_DATA-1:0]  new_word;
   logic [RESIDENTS-1:0] vacant;
 
-  assign new_word = {5'b0, 1'b1, tag, key};
+  assign new_word = {{5{quarantine}}, 1'b1, tag, key};
 
   for (genvar r = 0; r < RESIDENTS; r++) begin : vacancy
     assign vacant[r] = readable[r] && !slot[r][76];
@@ -114,7 +120,10 @@ module update_mac_plan
   logic [3:0]          first_ram;
   logic [MAC_DATA-1:0] first_data;
   logic signed [1:0]   first_change;
+  logic signed [1:0]   first_quarantine;
   logic                found;
+  logic                found_flagged;
+  logic                found_unflagged;
   logic [3:0]          found_ram;
   logic [2:0]          best_count;
   logic [3:0]          best_ram;
@@ -124,12 +133,18 @@ module update_mac_plan
     logic [3:0] free_ram;
 
     found = 1'b0;
+    found_flagged = 1'b0;
+    found_unflagged = 1'b0;
     found_ram = '0;
     for (int r = RESIDENTS - 1; r >= 0; r--)
       if (match[r]) begin
         found = 1'b1;
         found_ram = 4'(r);
       end
+    for (int r = 0; r < RESIDENTS; r++) begin
+      found_flagged = found_flagged || (match[r] && slot[r][77]);
+      found_unflagged = found_unflagged || (match[r] && !slot[r][77]);
+    end
 
     // the bucket with the most free ways, the lowest sub-table on a tie, its lowest free way
     best_count = '0;
@@ -184,22 +199,25 @@ module update_mac_plan
     if (plan_at[RETURN_COUNT])
       found_count_held <= found_count;
 
-  // an aging delete is cancelled when the binding is absent or a counter was set since the scrub read, and a
-  // write-back when the word no longer reads as corrected; a hit count read writes nothing
+  // an aging delete is cancelled when the binding is absent, quarantined or a counter was set since the scrub
+  // read, and a write-back when the word no longer reads as corrected; a hit count read writes nothing
   always_ff @(posedge clock) begin
     first_relocate <= 1'b0;
     first_valid <= 1'b0;
     first_ram <= write_back ? slot_ram : found ? found_ram : best_ram;
     first_data <= insert ? new_word : write_back ? slot_data : '0;
     first_change <= '0;
+    first_quarantine <= '0;
     first_code <= CODE_DONE;
     case (opcode)
       OP_MAC_INSERT:
         if (found) begin
           first_valid <= 1'b1;
+          first_quarantine <= $signed({1'b0, quarantine}) - $signed({1'b0, found_flagged});
         end else if (best_count != 0) begin
           first_valid <= 1'b1;
           first_change <= 2'sd1;
+          first_quarantine <= $signed({1'b0, quarantine});
         end else begin
           first_relocate <= 1'b1;
           first_code <= CODE_FULL;
@@ -218,7 +236,7 @@ module update_mac_plan
         else
           first_code <= CODE_NOT_FOUND;
       OP_AGING_DELETE:
-        if (found && found_count == '0) begin
+        if (found_unflagged && found_count == '0) begin
           first_valid <= 1'b1;
           first_change <= -2'sd1;
         end else begin
@@ -228,6 +246,7 @@ module update_mac_plan
         if (found) begin
           first_valid <= 1'b1;
           first_change <= -2'sd1;
+          first_quarantine <= -$signed({1'b0, found_flagged});
         end else begin
           first_code <= CODE_NOT_FOUND;
         end
@@ -426,6 +445,7 @@ module update_mac_plan
     write_bucket = {BUCKET_BITS'(0), bucket[first_ram / 4'(WAYS)]};
     write_data = {MAC_DATA'(0), first_data};
     binding_change = first_change;
+    quarantine_change = first_quarantine;
     if (relocated) begin
       if (move_count != 0) begin
         code = CODE_DONE;
@@ -434,10 +454,13 @@ module update_mac_plan
         write_bucket = {bucket[move_resident / 4'(WAYS)], moved_buckets[move_target]};
         write_data = {new_word, slot_data};
         binding_change = 2'sd1;
+        // the resident takes its flag to the free way, so only the new binding's flag is added
+        quarantine_change = $signed({1'b0, quarantine});
       end else begin
         code = CODE_FULL;
         write_valid = '0;
         binding_change = '0;
+        quarantine_change = '0;
       end
     end
   end
