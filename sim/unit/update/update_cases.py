@@ -584,7 +584,8 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
                              f"{board.hits_of(1, slot)}")
             board.set_hits(slot, (0, 0))
             valid = status != 2 and data >> 76 & 1
-            if aging and valid and hits == (0, 0):
+            flagged = valid and data >> 77 & 1
+            if aging and valid and not flagged and hits == (0, 0):
                 raised = ("aging", data & ((1 << 60) - 1))
             elif status == 1:
                 raised = ("write_back", "mac", address)
@@ -610,7 +611,8 @@ def check_events(lines, commands, statuses, aging, output=sys.stdout, prefix_agi
                 fail(number, f"aging delete of {key:x}, expected {raised}")
             raised = None
             slot = board.slot_of(key)
-            writes = slot is not None and board.hits_of(0, slot) == 0 and board.hits_of(1, slot) == 0
+            writes = (slot is not None and board.hits_of(0, slot) == 0 and board.hits_of(1, slot) == 0
+                      and not model.binding_flag(key))
             if int(fields[5]) != int(writes):
                 fail(number, f"aging delete of {key:x}: write {fields[5]}, expected {int(writes)}")
             if writes:

@@ -25,7 +25,7 @@ module update_engine_tb;
   logic                                        hole_default_write;
   logic [15:0]                                 hole_default_tag;
   logic                                        hole_precedence_write;
-  logic [11:0]                                 hole_precedence;
+  logic [12:0]                                 hole_precedence;
   logic [1:0]                                  hole_bucket_select;
   logic [1:0][SUB_TABLES-1:0][BUCKET_BITS-1:0] hole_bucket;
   logic [1:0][MAC_RAMS-1:0]                    hole_mac_write;
