@@ -107,11 +107,13 @@ module update_mac_plan
   // first outcome, registered a cycle after the reads
   logic [MAC_DATA-1:0]  new_word;
   logic [RESIDENTS-1:0] vacant;
+  logic [RESIDENTS-1:0] flagged;
 
   assign new_word = {{5{quarantine}}, 1'b1, tag, key};
 
   for (genvar r = 0; r < RESIDENTS; r++) begin : vacancy
     assign vacant[r] = readable[r] && !slot[r][76];
+    assign flagged[r] = slot[r][77];
   end
 
   logic                first_relocate;
@@ -142,8 +144,8 @@ module update_mac_plan
         found_ram = 4'(r);
       end
     for (int r = 0; r < RESIDENTS; r++) begin
-      found_flagged = found_flagged || (match[r] && slot[r][77]);
-      found_unflagged = found_unflagged || (match[r] && !slot[r][77]);
+      found_flagged = found_flagged || (match[r] && flagged[r]);
+      found_unflagged = found_unflagged || (match[r] && !flagged[r]);
     end
 
     // the bucket with the most free ways, the lowest sub-table on a tie, its lowest free way
