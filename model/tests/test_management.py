@@ -18,6 +18,7 @@ from ermine_model.text import format_command, parse_command
 K1 = 0x064_00163E112233
 K2 = 0x065_00163E112234
 K3 = 0x066_00163E112235
+K4 = 0x067_00163E112236
 
 
 def mac_parts(key):
@@ -222,6 +223,8 @@ def scenario():
     bench.request([MacDelete(*mac_parts(K1))], bad_fcs=True)
     bench.request([MacDelete(*mac_parts(K1)), RegisterRead(address_of("FRAMES_BAD"))])
     bench.lookup(1, *mac_parts(K1))
+    bench.request([MacInsert(*mac_parts(K4), 0x4444, True), RegisterRead(address_of("QUARANTINE_STATE"))])
+    bench.lookup(0, *mac_parts(K4), port=3)
     bench.finish()
     return bench
 
@@ -254,7 +257,7 @@ class CheckerTest(unittest.TestCase):
     def test_scenario_passes(self):
         mismatches, text = run(self.lines)
         self.assertEqual(mismatches, 0, text)
-        self.assertIn("frames: accepted 5, repeated 1, order 1, room 0, bad 1", text)
+        self.assertIn("frames: accepted 6, repeated 1, order 1, room 0, bad 1", text)
 
     def test_repeat_after_a_core_reset_is_discarded(self):
         bench = scenario()
@@ -340,8 +343,8 @@ class CheckerTest(unittest.TestCase):
         self.assert_caught(self.lines[:reports[0]] + self.lines[reports[0] + 1:], "never reported")
 
     def test_lookup_after_aging_delete(self):
-        # the binding that aged must miss afterwards
-        index = max(number for number, line in enumerate(self.lines) if line.startswith("result 0"))
+        # the binding that aged must miss afterwards, in the lane 0 result before the quarantined K4's
+        index = [number for number, line in enumerate(self.lines) if line.startswith("result 0")][-2]
         slot = ResultSlot.unpack(int(self.lines[index].split()[2], 16))
         self.assertEqual(slot.tag, 0x0DEF)
         lines = list(self.lines)

@@ -42,7 +42,7 @@ class StormCheckTest(unittest.TestCase):
     def test_every_planted_fault_is_caught(self):
         code, text = self.run_check(scenario().lines)
         self.assertEqual(code, 0, text)
-        self.assertEqual(text.count(": caught"), 12, text)
+        self.assertEqual(text.count(": caught"), 14, text)
         self.assertNotIn("MISSED", text)
 
     def test_commands_logged_as_raw_bytes(self):
