@@ -12,11 +12,11 @@ SEED ?= $(firstword $(SEEDS))
 STAGE := python3 flow/stage.py
 NETLIST := $(BUILD)/synth/$(TOP).json
 NETLIST_VERILOG := $(BUILD)/synth/$(TOP)_netlist.v
-PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)$(if $(filter-out 0,$(ENGINE_REGION)),-engine)
 COMMITTED_DIR := $(BUILD)/pnr/seed$(firstword $(SEEDS))
 IMAGE_DIR := $(BUILD)/image
 
-.PHONY: unit-sizes ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
+.PHONY: unit-sizes unit-sizes-compare growth-base growth-tree pins-unchanged ci full lint lint-files lint-rtl lint-lpf unit unit-rtl unit-models unit-descriptor unit-transmit \
         unit-lookup unit-hash unit-update unit-management update-protocol proof unit-scripts sim sim-icarus sim-long sim-storm-full sim-sweep sim-sweep-short sim-sweep-selftest sim-inputs synth pack pnr pnr-seeds \
         bitstream flash flash-selftest usercode-check model faults faults-selftest netlist-smoke netlist-smoke-selftest clean
 
@@ -137,6 +137,58 @@ unit-sizes: synth
 	  yosys -c flow/hierarchy.tcl
 	python3 scripts/unit_sizes.py $(NETLIST) $(BUILD)/synth/hierarchy.json
 
+# the release that later trees are held to
+RELEASE_BASE ?= c9eb40c
+
+# pin and I/O lines, clock targets and clock primitives against the release. It reads the base from git, so it
+# runs at the top of a clone and fails elsewhere
+pins-unchanged: | $(BUILD)
+	python3 scripts/pins_unchanged.py --base $(RELEASE_BASE) --output $(BUILD)/pins-unchanged.txt
+
+# growth of the quarantine units against a base commit. Both trees are synthesized side by side in this run
+# with the flow of this tree, because the mapping moves unchanged units by up to about 100 LUT4 between runs
+# and tool builds
+INSERT_LIMIT ?= 11241
+MERGE_LIMIT ?= 2267
+GROWTH_DIR := $(BUILD)/growth
+GROWTH_FLOW := flow/synth.tcl flow/hierarchy.tcl flow/synth_cells.sv
+
+unit-sizes-compare: | $(BUILD)
+	rm -rf $(GROWTH_DIR)
+	mkdir -p $(GROWTH_DIR)/base/source $(GROWTH_DIR)/tree
+	git archive $(RELEASE_BASE) | tar -x -C $(GROWTH_DIR)/base/source
+	cp $(GROWTH_FLOW) $(GROWTH_DIR)/base/source/flow/
+	git rev-parse --short $(RELEASE_BASE) > $(GROWTH_DIR)/base/commit
+	$(MAKE) --no-print-directory -j2 growth-base growth-tree
+	python3 scripts/unit_sizes.py $(GROWTH_DIR)/base/$(TOP).json $(GROWTH_DIR)/base/hierarchy.json \
+	  --json $(GROWTH_DIR)/base/sizes.json | tee $(GROWTH_DIR)/base/sizes.txt
+	python3 scripts/unit_sizes.py $(GROWTH_DIR)/tree/$(TOP).json $(GROWTH_DIR)/tree/hierarchy.json \
+	  --json $(GROWTH_DIR)/tree/sizes.json | tee $(GROWTH_DIR)/tree/sizes.txt
+	python3 scripts/unit_growth.py $(GROWTH_DIR)/base/sizes.json $(GROWTH_DIR)/tree/sizes.json \
+	  --base-name "$$(cat $(GROWTH_DIR)/base/commit)" --tree-name "$$(git describe --always --dirty)" \
+	  --limit insert=$(INSERT_LIMIT) --limit merge=$(MERGE_LIMIT) --output $(GROWTH_DIR)/growth.rst
+
+# $(1) is base or tree, $(2) the folder that the file list and flow are read from
+GROWTH_PATH := $(abspath $(GROWTH_DIR))
+
+define growth_synthesis
+	cd $(2) && python3 $(abspath flow/stage.py) --name $(1)-synth --stamp $(GROWTH_PATH)/$(1)/synth.stamp \
+	  --outputs $(GROWTH_PATH)/$(1)/$(TOP).json --log $(GROWTH_PATH)/$(1)/yosys.log --timeout $(SYNTH_TIMEOUT) \
+	  --env TOP=$(TOP) RTL_LIST=$(RTL_LIST) NETLIST=$(GROWTH_PATH)/$(1)/$(TOP).json \
+	        NETLIST_VERILOG=$(GROWTH_PATH)/$(1)/netlist.v STATISTICS=$(GROWTH_PATH)/$(1)/statistics.txt -- \
+	  yosys -c flow/synth.tcl
+	cd $(2) && python3 $(abspath flow/stage.py) --name $(1)-hierarchy --stamp $(GROWTH_PATH)/$(1)/hierarchy.stamp \
+	  --outputs $(GROWTH_PATH)/$(1)/hierarchy.json --log $(GROWTH_PATH)/$(1)/hierarchy.log \
+	  --env TOP=$(TOP) RTL_LIST=$(RTL_LIST) HIERARCHY=$(GROWTH_PATH)/$(1)/hierarchy.json -- \
+	  yosys -c flow/hierarchy.tcl
+endef
+
+growth-base:
+	$(call growth_synthesis,base,$(GROWTH_DIR)/base/source)
+
+growth-tree:
+	$(call growth_synthesis,tree,.)
+
 # packing, also the constraint check of CI
 pack: synth
 	$(STAGE) --name pack --stamp $(BUILD)/pack/pack.stamp \
@@ -162,7 +214,8 @@ pnr: synth
 	    $(PNR_DIR)/$(TOP)_routed.json \
 	  --log $(PNR_DIR)/nextpnr.log --timeout $(PNR_TIMEOUT) \
 	  --env ERMINE_POST_ROUTE=$(PNR_DIR)/post_route.json ERMINE_CELL_TIMING=$(CELL_TIMING) \
-	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) -- \
+	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) \
+	        ERMINE_ENGINE_REGION=$(ENGINE_REGION) -- \
 	  $(PNR_COMMAND) || status=$$?; \
 	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status \
 	  --command "$(PNR_COMMAND)" || status=1; \
@@ -270,5 +323,5 @@ include flow/ooc.mk
 include flow/full.mk
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults \
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(IMAGE_DIR) $(BUILD)/faults $(GROWTH_DIR) \
 	  $(BUILD)/faults-selftest

@@ -1,6 +1,7 @@
 # stages of the release run, longest chains first, since make starts the stages in this order as slots free
 FULL_STAGES := synth sim-inputs pnr-seeds sim-storm-full sim-long netlist-smoke netlist-smoke-selftest \
-  sim-coverage-check sim sim-selftest flash pack unit-sizes proof model unit update-protocol sim-icarus ooc lint
+  sim-coverage-check sim sim-selftest flash unit-sizes-compare pack unit-sizes proof model unit update-protocol \
+  sim-icarus ooc lint pins-unchanged
 FULL_DIR = $(BUILD)/full
 FULL_JOBS := 6
 FULL_TIMEOUT := 21600

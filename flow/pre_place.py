@@ -1,3 +1,4 @@
+import os
 import re
 
 # the three copies of the mac hash tables (both lanes and the mac planner), their parity trees and the fill
@@ -69,6 +70,26 @@ for name in members:
     ctx.constrainCellToRegion(name, 'hash')
 print(f'pre_place: {len(members)} hash cells in tiles {REGION}, {len(seeds)} tree outputs, {len(matrix)} flops '
       f'and ram write cells at their inputs')
+
+# update engine and scrubber, only with ENGINE_REGION=1 of the make. The engine takes about 13,000 lut places
+# beside the hash copies, about 65 % of the rectangle, which lies below the mac decoders over row 22 and holds
+# the hash band and lane b. Its block rams stay free, because the trie owns row 46 across these columns
+ENGINE_REGION = (40, 24, 95, 69)
+ENGINE_PREFIX = 'core.updates.'
+MINIMUM_ENGINE_CELLS = 15000
+
+if os.environ.get('ERMINE_ENGINE_REGION', '0') not in ('', '0'):
+    engine = []
+    for name, cell in ctx.cells:
+        if cell.type in KINDS and name.startswith(ENGINE_PREFIX) and name not in members:
+            engine.append(name)
+    if len(engine) < MINIMUM_ENGINE_CELLS:
+        raise SystemExit(f'pre_place: the update engine matched {len(engine)} cells, fewer than '
+                         f'{MINIMUM_ENGINE_CELLS}')
+    ctx.createRectangularRegion('engine', *ENGINE_REGION)
+    for name in engine:
+        ctx.constrainCellToRegion(name, 'engine')
+    print(f'pre_place: {len(engine)} update engine cells in tiles {ENGINE_REGION}')
 
 # the link fifos sit at the block sites next to their own side, because the placer otherwise gives those
 # sites to the hit counters and pulls a receiver across the die to its fifo

@@ -16,6 +16,9 @@ PLACER := static
 HOLD_ROUTE_FACTOR := 0.5
 HOLD_MARGIN := 0
 
+# 1 confines the update engine and its scrubber to the region of flow/pre_place.py
+ENGINE_REGION ?= 0
+
 # bitstream and flash
 # ecpmulti rewrites each image and drops the SPI mode command, so the flash copies load in
 # plain SPI reads; SPI_MODE only holds for a bitstream loaded alone

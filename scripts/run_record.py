@@ -148,6 +148,104 @@ def placement_picture(placement, path, scale=4):
     return [(unit, '#%02x%02x%02x' % colour[unit], totals[unit]) for unit in units]
 
 
+# core units, first match wins. A lookup core cell of neither table takes its lane from a lane index in its
+# name, or else from the half of the lane-indexed vector that drives its output net
+CORE_UNITS = [
+    ('lane 0', (40, 110, 220)),
+    ('lane 1', (60, 180, 75)),
+    ('MAC tables', (230, 25, 75)),
+    ('trie', (245, 130, 48)),
+    ('update engine', (145, 30, 180)),
+    ('scrubber and hit counters', (240, 50, 230)),
+]
+OTHER_COLOUR = (150, 150, 150)
+EMPTY_COLOUR = (230, 230, 230)
+SCRUBBER = re.compile(r'(scrub|aging|write_back|report|engine_report|count_|second|sweep)')
+MAC = re.compile(r'(mac|bucket|hole_bucket_read|hole_mac_valid)([._\[]|$)')
+TRIE = re.compile(r'(level\[|records|trie_log|record_log|walk|walker\[|node|hole_node_read|hole_record_read|record|'
+                  r'leaf_match|ipv4_source|events|trie_)')
+COUNTERS = re.compile(r'(counting\[|prefix_counting\[|prefix_counted|prefix_hit_address|prefix_slot|count_|counts|hit_|'
+                      r'hole_count_)')
+LANE_BLOCK = re.compile(r'\w+\[([01])\]')
+VECTOR_BIT = re.compile(r'(core\.lookup\.\w+)\[(\d+)\]')
+
+
+def core_unit(name, net, widths):
+    if name.startswith('core.updates.'):
+        return 'scrubber and hit counters' if SCRUBBER.match(name[13:]) else 'update engine'
+    if name.startswith('core.lane['):
+        return f'lane {name[10]}'
+    if not name.startswith('core.lookup.'):
+        return None
+    signal = name[12:]
+    if MAC.match(signal):
+        return 'MAC tables'
+    if TRIE.match(signal):
+        return 'trie'
+    if COUNTERS.match(signal):
+        return 'scrubber and hit counters'
+    block = LANE_BLOCK.match(signal)
+    if block:
+        return f'lane {block.group(1)}'
+    bit = VECTOR_BIT.fullmatch(net or '')
+    if bit and widths.get(bit.group(1), 0) > 1:
+        return f'lane {int(2 * int(bit.group(2)) >= widths[bit.group(1)])}'
+    return None
+
+
+def core_picture(design_path, path, scale=4):
+    with open(design_path) as handle:
+        module = next(iter(json.load(handle)['modules'].values()))
+    bit_names = {}
+    widths = {}
+    for name, net in module['netnames'].items():
+        for bit in net['bits']:
+            if isinstance(bit, int):
+                bit_names.setdefault(bit, name)
+        vector = VECTOR_BIT.fullmatch(name)
+        if vector:
+            widths[vector.group(1)] = max(widths.get(vector.group(1), 0), int(vector.group(2)) + 1)
+
+    tiles = {}
+    totals = {}
+    width_tiles = height_tiles = 0
+    for name, cell in module['cells'].items():
+        location = re.match(r'X(\d+)/Y(\d+)/', cell.get('attributes', {}).get('NEXTPNR_BEL', ''))
+        if not location:
+            continue
+        x, y = int(location.group(1)), int(location.group(2))
+        width_tiles, height_tiles = max(width_tiles, x + 1), max(height_tiles, y + 1)
+        net = None
+        for port, direction in cell.get('port_directions', {}).items():
+            bits = cell['connections'].get(port, [])
+            if direction == 'output' and bits and isinstance(bits[0], int):
+                net = bit_names.get(bits[0])
+                break
+        unit = core_unit(name, net, widths)
+        totals[unit] = totals.get(unit, 0) + 1
+        tile = tiles.setdefault((x, y), {})
+        tile[unit] = tile.get(unit, 0) + 1
+    if not tiles:
+        raise ValueError(f'{design_path} holds no placed cell')
+
+    colour = dict(CORE_UNITS)
+    colour[None] = OTHER_COLOUR
+    width = width_tiles * scale
+    height = height_tiles * scale
+    pixels = bytearray([255]) * (width * height * 3)
+    for x in range(width_tiles):
+        for y in range(height_tiles):
+            tile = tiles.get((x, y))
+            shade = colour[max(tile, key=lambda unit: tile[unit])] if tile else EMPTY_COLOUR
+            for row in range(y * scale, y * scale + scale - 1):
+                for column in range(x * scale, x * scale + scale - 1):
+                    offset = (row * width + column) * 3
+                    pixels[offset:offset + 3] = bytes(shade)
+    write_png(path, width, height, pixels)
+    legend = [(unit, '#%02x%02x%02x' % shade, totals.get(unit, 0)) for unit, shade in CORE_UNITS]
+    return legend + [('other logic', '#%02x%02x%02x' % OTHER_COLOUR, totals.get(None, 0))]
+
+
 def table(header, rows):
     widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
     rule = '  '.join('=' * width for width in widths)
@@ -330,6 +428,16 @@ def write_record(summary, seed, command):
     else:
         lines.append('No placement picture, because the post-route results are missing.')
     lines.append('')
+    routed = os.path.join(run_dir, 'ermine_top_routed.json')
+    if os.path.isfile(routed):
+        legend = core_picture(routed, os.path.join(run_dir, 'placement-core.png'))
+        lines.append('placement-core.png shows every tile in the colour of the core unit with most cells in it, '
+                     'and other logic grey.')
+        lines.append('')
+        lines.append(table(['Unit', 'Colour', 'Cells'], [list(item) for item in legend]))
+    else:
+        lines.append('No picture of the core units, because the routed netlist is missing.')
+    lines.append('')
 
     if summary['log']['errors']:
         lines += ['Tool messages', '-------------', '', '::', '']
@@ -392,7 +500,14 @@ def main():
     parser.add_argument('--compare', nargs='+')
     parser.add_argument('--output')
     parser.add_argument('--source', help='write the commit of the tree to this file and stop')
+    parser.add_argument('--core-picture', nargs=2, metavar=('DESIGN', 'PNG'),
+                        help='draw the core units of a placed or routed netlist and stop')
     args = parser.parse_args()
+
+    if args.core_picture:
+        for unit, colour, cells in core_picture(*args.core_picture):
+            print(f'{unit:28} {colour}  {cells:>7,}')
+        return 0
 
     if args.source:
         os.makedirs(os.path.dirname(args.source) or '.', exist_ok=True)

@@ -67,6 +67,10 @@ CORE_SIGNALS = [
     (r"^(lane\[\d\]\.)?dropped_count", "merge"),
 ]
 
+# the lookup core's merge blocks and their result registers, apart from the rest of the merge row
+MERGE_BLOCK = r"^(merge\[|result$|result_valid$)"
+MERGE_PARTS = {"block": "merge blocks of the lookup core", "rest": "framers, sequence and registers"}
+
 # the key is descriptor_t [1:0][STAGE_PORT:1], ipv4 in the low bits
 KEY_STAGES = 69
 KEY_FIELDS = [("ipv4", 32), ("mac", 48), ("vlan", 12), ("port", 6)]
@@ -131,6 +135,14 @@ def unit_of(scope, signal, index):
     return "other"
 
 
+def merge_part(scope, signal):
+    for ancestor, rest in ancestors(scope):
+        if ancestor == "core.lookup":
+            name = ".".join(part for part in (rest, signal) if part)
+            return "block" if re.search(MERGE_BLOCK, name) else "rest"
+    return "rest"
+
+
 def instance_modules(hierarchy, top):
     modules = hierarchy["modules"]
     found = {}
@@ -150,6 +162,7 @@ def main():
     parser.add_argument("netlist", help="flat netlist of make synth")
     parser.add_argument("hierarchy", help="read_slang --keep-hierarchy elaboration, written before synthesis")
     parser.add_argument("--top", default="ermine_top")
+    parser.add_argument("--json", help="file for the table, the totals and the merge split")
     args = parser.parse_args()
 
     design = json.load(open(args.netlist))["modules"]
@@ -179,6 +192,7 @@ def main():
 
     # registers, memories and hard cells
     fixed = {}
+    part = {}
     unnamed = 0
     for name, cell in cells.items():
         kind = cell["type"]
@@ -188,7 +202,9 @@ def main():
             module = match.group(1) if match else None
             choices = [a for a in aliases.get(pins(cell, True)[0], []) if scope_module.get(a[0]) == module]
             if choices:
-                fixed[name] = unit_of(*max(choices, key=lambda a: len(a[0])))
+                chosen = max(choices, key=lambda a: len(a[0]))
+                fixed[name] = unit_of(*chosen)
+                part[name] = merge_part(*chosen[:2])
                 continue
             unnamed += 1
             scope, _, signal = name.lstrip("\\").rpartition(".")
@@ -196,32 +212,48 @@ def main():
             for ancestor, rest in ancestors(scope):
                 if module is None or scope_module.get(ancestor) == module:
                     fixed[name] = unit_of(ancestor, ".".join(p for p in (rest, signal) if p), 0)
+                    part[name] = merge_part(ancestor, ".".join(p for p in (rest, signal) if p))
                     break
         elif kind not in LOGIC:
             hdl = cell.get("attributes", {}).get("hdlname")
             fixed[name] = unit_of(hdl.replace(" ", ".") if hdl else cell_scope(name), "", 0)
+            part[name] = merge_part(hdl.replace(" ", ".") if hdl else cell_scope(name), "")
 
     # other logic belongs to every unit that it feeds
     driver = {}
     for name, cell in cells.items():
         for bit in pins(cell, True):
             driver[bit] = name
-    reach = defaultdict(set)
-    for unit in UNITS:
-        stack = [bit for name, u in fixed.items() if u == unit for bit in pins(cells[name], False)]
-        if unit == "other":
-            stack += [bit for port in netlist["ports"].values() if port["direction"] != "input"
-                      for bit in port["bits"] if isinstance(bit, int)]
+
+    def reach_from(stack):
         seen = set()
         while stack:
             name = driver.get(stack.pop())
             if name is None or name in fixed or name in seen:
                 continue
             seen.add(name)
-            reach[name].add(unit)
             stack += pins(cells[name], False)
+        return seen
+
+    reach = defaultdict(set)
+    for unit in UNITS:
+        stack = [bit for name, u in fixed.items() if u == unit for bit in pins(cells[name], False)]
+        if unit == "other":
+            stack += [bit for port in netlist["ports"].values() if port["direction"] != "input"
+                      for bit in port["bits"] if isinstance(bit, int)]
+        for name in reach_from(stack):
+            reach[name].add(unit)
+
+    # the merge row's own logic is shared out again between its two parts
+    reach_part = defaultdict(set)
+    for merge in MERGE_PARTS:
+        stack = [bit for name, u in fixed.items() if u == "merge" and part[name] == merge
+                 for bit in pins(cells[name], False)]
+        for name in reach_from(stack):
+            reach_part[name].add(merge)
 
     counts = {unit: defaultdict(float) for unit in UNITS}
+    part_counts = {merge: defaultdict(float) for merge in MERGE_PARTS}
     totals = defaultdict(int)
     shared = 0
     for name, cell in cells.items():
@@ -231,12 +263,17 @@ def main():
         totals[kind] += 1
         if name in fixed:
             units = {fixed[name]}
+            parts = {part[name]}
         else:
             units = reach.get(name) or {unit_of(cell_scope(name), "", 0)}
+            parts = reach_part.get(name) or {merge_part(cell_scope(name), "")}
         if len(units) > 1 and kind == "LUT4":
             shared += 1
         for unit in units:
             counts[unit][kind] += 1 / len(units)
+        if "merge" in units:
+            for merge in parts:
+                part_counts[merge][kind] += 1 / len(units) / len(parts)
 
     # whole cells, rounded so that every column keeps its total
     table = {unit: {} for unit in UNITS}
@@ -254,6 +291,16 @@ def main():
         print(f"{title:40}" + "".join(f"{table[unit][kind]:>9,}" for kind in COLUMNS))
     print(f"{'total':40}" + "".join(f"{totals[kind]:>9,}" for kind in COLUMNS))
     print(f"shared LUT4 {shared:,}, flip-flops without a name in their own module {unnamed:,}")
+
+    # the block part is rounded and the rest keeps the row's total
+    block = {kind: round(part_counts["block"][kind]) for kind in COLUMNS}
+    split = {"block": block, "rest": {kind: table["merge"][kind] - block[kind] for kind in COLUMNS}}
+    for merge, title in MERGE_PARTS.items():
+        print(f"{'  ' + title:40}" + "".join(f"{split[merge][kind]:>9,}" for kind in COLUMNS))
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump({"titles": UNITS, "units": table, "totals": totals, "merge_parts": split,
+                       "merge_part_titles": MERGE_PARTS, "shared_lut4": shared}, handle, indent=1)
 
 
 if __name__ == "__main__":

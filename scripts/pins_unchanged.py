@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+import argparse
+import difflib
+import glob
+import os
+import re
+import subprocess
+import sys
+
+CLOCK_PRIMITIVES = ('EHXPLLL', 'CLKDIVF')
+FLOW_FILES = ['Makefile', 'flow/*.mk', 'flow/*.tcl']
+FLOW_CLOCK = re.compile(r'freq', re.IGNORECASE)
+CLOCK_PORTS = ('CLKI', 'CLKFB', 'CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3')
+
+
+class Tree:
+    def __init__(self, commit):
+        self.commit = commit
+
+    def files(self, pattern):
+        if self.commit is None:
+            return sorted(glob.glob(pattern, recursive=True))
+        regex = re.compile(re.escape(pattern).replace(r'\*\*/', '(.*/)?').replace(r'\*', '[^/]*'))
+        names = git('ls-tree', '-r', '--name-only', self.commit).splitlines()
+        return sorted(name for name in names if regex.fullmatch(name))
+
+    def read(self, path):
+        if self.commit is None:
+            with open(path) as handle:
+                return handle.read()
+        return git('show', f'{self.commit}:{path}')
+
+
+def git(*arguments):
+    result = subprocess.run(['git', *arguments], capture_output=True, text=True, timeout=60)
+    if result.returncode != 0:
+        sys.exit(f'pins_unchanged: git {" ".join(arguments)} failed: {result.stderr.strip()}')
+    return result.stdout
+
+
+def statements(text):
+    # lpf statements end in a semicolon and may run over lines
+    text = re.sub(r'#.*', '', text)
+    return [' '.join(part.split()) + ';' for part in text.split(';') if part.strip()]
+
+
+def strip_comments(text):
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.DOTALL)
+    return re.sub(r'//.*', '', text)
+
+
+def primitive_lines(path, text):
+    # every instance with its site, parameters and clock ports, one line each
+    lines = []
+    text = strip_comments(text)
+    pattern = re.compile(r'(\(\*(?P<attributes>[^*]*)\*\)\s*)?\b(?P<kind>' + '|'.join(CLOCK_PRIMITIVES) +
+                         r')\s*(#\s*\((?P<parameters>(?:[^()]|\([^()]*\))*)\))?\s*(?P<name>\w+)\s*\('
+                         r'(?P<ports>(?:[^()]|\([^()]*\))*)\)\s*;')
+    for match in pattern.finditer(text):
+        label = f'{path} {match["kind"]} {match["name"]}'
+        site = re.search(r'\bBEL\s*=\s*"([^"]+)"', match['attributes'] or '')
+        lines.append(f'{label} site {site.group(1) if site else "free"}')
+        for name, value in re.findall(r'\.(\w+)\s*\(([^()]*)\)', match['parameters'] or ''):
+            lines.append(f'{label} parameter {name} = {" ".join(value.split())}')
+        for name, value in re.findall(r'\.(\w+)\s*\(([^()]*)\)', match['ports']):
+            if name in CLOCK_PORTS:
+                lines.append(f'{label} port {name} = {" ".join(value.split())}')
+    return lines
+
+
+def extract(tree):
+    sections = {'pins and I/O': [], 'clock targets': [], 'clock primitives': []}
+    lpf_files = tree.files('constraints/*.lpf')
+    for path in lpf_files:
+        for statement in statements(tree.read(path)):
+            group = 'clock targets' if statement.upper().startswith('FREQUENCY') else 'pins and I/O'
+            sections[group].append(f'{path}: {statement}')
+
+    for pattern in FLOW_FILES:
+        for path in tree.files(pattern):
+            for line in tree.read(path).splitlines():
+                code = line.split('#', 1)[0].strip()
+                if code and FLOW_CLOCK.search(code):
+                    sections['clock targets'].append(f'{path}: {" ".join(code.split())}')
+
+    for path in tree.files('rtl/**/*.sv'):
+        text = tree.read(path)
+        if any(kind in text for kind in CLOCK_PRIMITIVES):
+            sections['clock primitives'] += primitive_lines(path, text)
+    return lpf_files, sections
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--base', default='c9eb40c', help='commit whose pins and clocks must hold')
+    parser.add_argument('--tree', help='commit to check instead of the working tree')
+    parser.add_argument('--output', help='file for the listing and the difference')
+    args = parser.parse_args()
+
+    # the tree is read from the current folder, so a copy inside another clone must not pass for that clone
+    root = git('rev-parse', '--show-toplevel').strip()
+    if os.path.realpath(root) != os.path.realpath('.'):
+        sys.exit(f'pins_unchanged: FAIL, run from the top of a clone, not from {os.getcwd()}')
+    base = git('rev-parse', '--verify', f'{args.base}^{{commit}}').strip()
+    base_files, base_sections = extract(Tree(base))
+    tree_files, tree_sections = extract(Tree(args.tree))
+
+    # an empty listing would compare equal and prove nothing
+    for label, sections in (('base', base_sections), ('tree', tree_sections)):
+        for section, lines in sections.items():
+            if not lines:
+                sys.exit(f'pins_unchanged: FAIL, no {section} found in the {label}')
+
+    report = []
+    status = 0
+    for section in base_sections:
+        old, new = base_sections[section], tree_sections[section]
+        difference = list(difflib.unified_diff(old, new, f'{args.base} {section}',
+                                               f'{args.tree or "working tree"} {section}', lineterm='', n=0))
+        report.append(f'{section}: {len(old)} lines in {args.base}, {len(new)} in {args.tree or "the working tree"}, '
+                      f'{"identical" if not difference else "DIFFERENT"}')
+        report += difference
+        status |= bool(difference)
+    report.append(f'constraint files: {" ".join(tree_files)}')
+    report.append(f'pins and clocks {"CHANGED" if status else "unchanged"} against {args.base} ({base[:12]})')
+
+    text = '\n'.join(report) + '\n'
+    sys.stdout.write(text)
+    if args.output:
+        with open(args.output, 'w') as handle:
+            handle.write(text)
+            handle.write('\n')
+            for section, lines in tree_sections.items():
+                handle.write(f'{section}\n')
+                handle.write(''.join(f'  {line}\n' for line in lines))
+    return 1 if status else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
