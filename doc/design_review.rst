@@ -252,3 +252,68 @@ from that run.
        ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the four routed seeds of c9eb40c,
        which meet the core clock at 76.91 to 83.47 MHz with no worst path from the hole to its consumers
        (``runs/image-routed``)
+
+Quarantine change
+-----------------
+
+The quarantine flag on MAC bindings (release 1.1) was checked in the same way against the requirements, the
+plan's quarantine section and the chapters that it touches, by working cases in ordinary operation, at
+errors and mode changes, and against the budgets. Moves, write-backs that race a flag change and MAC plans
+back to back held up, because MAC plans are serialized and a write-back reads its slot again before it
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-Q1 An aging delete could remove a quarantined binding
+     - Binding K is idle and unflagged, and a scrub read raises its aging delete, which waits for an empty
+       FIFO. A queued batch re-inserts K with the flag and then writes K's hit counts to 0. The aging
+       delete's planning read finds K held with both counts clear and deletes it, so the station leaves
+       remediation and ``QUARANTINE_STATE`` stays one too high.
+     - serious
+     - The aging delete is cancelled when its own planning read finds the flag set, and every MAC write
+       takes its change of ``QUARANTINE_STATE`` from the word that it replaces (update engine chapter,
+       Quarantine flag).
+     - ``make model`` (``naive-quarantine-plan`` and ``mutant-quarantine-count`` must fail), protocol case
+       ``aging_after_quarantine``, testbench ``aging_after_quarantine`` and ``quarantine_state``, model
+       ``test_updates.py``
+   * - DR-Q2 Fail-closed on any uncorrectable MAC word sent unrelated stations to the default tag
+     - A double-bit error in an empty slot of bucket 357 made every unbound station whose key reaches that
+       bucket (about one in 1,024) get the default tag with source 7 instead of its prefix tag, and no insert,
+       delete or write-back could remove the word.
+     - serious
+     - The flag is held in the five spare bits 81:77, and an uncorrectable word counts as a hidden
+       quarantined binding only when at least three raw copies are set. Any other bad word keeps its
+       release 1.0 rule (lookup chapter, Hidden quarantined bindings).
+     - lookup unit testbench (``sim/unit/lookup``, double-bit cases in empty, unflagged and flagged words),
+       testbench ``quarantine_double_bit``, lookup vectors of ``tests/cases/model/lookup``
+   * - DR-Q3 A release 1.0 precedence write cleared the safe setting
+     - Software that restores 0x2A3 clears bit 12, and a quarantined binding behind an uncorrectable word
+       then lost to a later IPv4 or VLAN hit.
+     - minor
+     - Bit 12 set keeps the MAC error in its list place, and it resets to 0, so a write of bits 11:0 alone
+       keeps the override (management chapter, Registers).
+     - testbench ``quarantine_double_bit`` (rewrite to 0x2A3), ``registers``, register unit testbench
+       (``sim/unit/registers``)
+   * - DR-Q4 Reloads lifted quarantine for milliseconds
+     - After a core reset a station's port or prefix entry can be written up to about 8 ms before its
+       flagged binding, and a hash matrix change empties the MAC table while the other tables stay loaded.
+     - minor
+     - The CPU loads flagged bindings before the port, VLAN and prefix entries, and writes an empty precedence
+       list while the MAC table is held empty for a matrix change (interface chapter, Loading quarantined
+       bindings). The image cannot enforce the order, so it is a rule of the CPU's software.
+     - none in the image, because the rule binds the CPU's software. The testbench loads in that order
+       (``quarantine_precedence``, and ``quarantine_state`` after its core reset)
+   * - DR-Q5 The growth limit allowed exactly a tenth
+     - 10,220 x 1.1 = 11,242.0 is not under a tenth, and unchanged units move by up to about 100 LUT4 between
+       runs, half of the merge's room.
+     - minor
+     - The limits are 11,241 and 2,267 LUT4, and release 1.0 and 1.1 are synthesized and split in the same
+       run with the same tools (budgets chapter, Logic).
+     - ``make unit-sizes-compare``
