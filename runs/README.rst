@@ -21,7 +21,8 @@ File               Content
 ``summary.json``   pass or fail, the problems found, per-clock figures and utilization (of the
                    other seeds as ``summary-seed<n>.json``)
 ``crossings.csv``  every connection between flops of different clocks, with its routed delay
-``placement.png``  the placed design, one pixel block per tile in the colour of its top-level unit
+``placement.png``  the placed design, one pixel block per tile in the colour of its top-level unit,
+                   and ``placement-core.png`` the same in the colours of the core's units
 ``seeds.rst``      the comparison of the committed seed with three others, where seeds were run
 =================  ==============================================================================
 
@@ -54,7 +55,10 @@ Clock crossings
   before the capture flop, so it can glitch, and the run fails on it.
 
 Placement
-  The colour of each top-level unit and its cell count.
+  The colour of each top-level unit and its cell count, and the same for the core's own units
+  (both lanes, MAC tables, trie, update engine, scrubber with the hit counters, other logic grey)
+  in ``placement-core.png``, drawn from the routed netlist. ``scripts/run_record.py
+  --core-picture`` draws the second picture from any netlist that nextpnr wrote after placing.
 
 Tool messages
   Error and FAIL lines of the nextpnr log, when there are any.
