@@ -73,7 +73,8 @@ print(f'pre_place: {len(members)} hash cells in tiles {REGION}, {len(seeds)} tre
 
 # update engine and scrubber, only with ENGINE_REGION=1 of the make. The engine takes about 13,000 lut places
 # beside the hash copies, about 65 % of the rectangle, which lies below the mac decoders over row 22 and holds
-# the hash band and lane b. Its block rams stay free, because the trie owns row 46 across these columns
+# the hash band and lane b. Its block rams stay free, because the trie owns row 46 across these columns.
+# On seed 7 of 6503eac it pushed the trie walkers off row 46 and router1 did not converge (runs/engine-region)
 ENGINE_REGION = (40, 24, 95, 69)
 ENGINE_PREFIX = 'core.updates.'
 MINIMUM_ENGINE_CELLS = 15000
