@@ -90,19 +90,66 @@ def extract(tree):
     return lpf_files, sections
 
 
+def write_reference(path, base, sections):
+    with open(path, 'w') as handle:
+        handle.write(f'# written by scripts/pins_unchanged.py --write-reference from {base}\n')
+        for section, lines in sections.items():
+            handle.write(f'[{section}]\n')
+            handle.write(''.join(f'{line}\n' for line in lines))
+
+
+def read_reference(path):
+    if not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        text = handle.read().splitlines()
+    if not text or not text[0].startswith('# written by scripts/pins_unchanged.py --write-reference from '):
+        sys.exit(f'pins_unchanged: FAIL, {path} has no generator line')
+    base = text[0].split()[-1]
+    sections = {}
+    section = None
+    for line in text[1:]:
+        if line.startswith('[') and line.endswith(']'):
+            section = line[1:-1]
+            sections[section] = []
+        elif section is None:
+            sys.exit(f'pins_unchanged: FAIL, {path}: line outside a section: {line}')
+        else:
+            sections[section].append(line)
+    return base, sections
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', default='c9eb40c', help='commit whose pins and clocks must hold')
     parser.add_argument('--tree', help='commit to check instead of the working tree')
     parser.add_argument('--output', help='file for the listing and the difference')
+    parser.add_argument('--reference', default='tests/cases/pins/release-1.0.txt',
+                        help="the base's listing, used when the clone does not hold the base commit")
+    parser.add_argument('--write-reference', action='store_true', help="write the base's listing and stop")
     args = parser.parse_args()
 
     # the tree is read from the current folder, so a copy inside another clone must not pass for that clone
     root = git('rev-parse', '--show-toplevel').strip()
     if os.path.realpath(root) != os.path.realpath('.'):
         sys.exit(f'pins_unchanged: FAIL, run from the top of a clone, not from {os.getcwd()}')
-    base = git('rev-parse', '--verify', f'{args.base}^{{commit}}').strip()
-    base_files, base_sections = extract(Tree(base))
+    # a shallow clone lacks the base, so its listing is read from the reference, which a full clone checks
+    found = subprocess.run(['git', 'rev-parse', '--verify', '--quiet', f'{args.base}^{{commit}}'],
+                           capture_output=True, text=True, timeout=60)
+    reference = read_reference(args.reference)
+    if found.returncode == 0:
+        base = found.stdout.strip()
+        _, base_sections = extract(Tree(base))
+        if args.write_reference:
+            write_reference(args.reference, base, base_sections)
+            return 0
+        if reference != (base, base_sections):
+            sys.exit(f'pins_unchanged: FAIL, {args.reference} is not the listing of {base[:12]}')
+    elif reference is None:
+        sys.exit(f'pins_unchanged: FAIL, {args.base} is not in this clone and {args.reference} is missing')
+    else:
+        base, base_sections = reference
+        print(f'pins_unchanged: {args.base} is not in this clone, its listing is read from {args.reference}')
     tree_files, tree_sections = extract(Tree(args.tree))
 
     # an empty listing would compare equal and prove nothing
