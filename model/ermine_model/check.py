@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass
 
 from .core import (ABSENT, DONE, ERROR, FULL, REFUSED, AgingDelete, MacDelete, PrefixAgingDelete, PrefixDelete,
-                   RegisterRead, RegisterWrite, WriteBack, mac_binding, prefix_binding)
+                   RegisterRead, RegisterWrite, WriteBack, mac_binding, prefix_binding, word_place)
 from .hits import HitCounters
 from .management import (ACCEPTED, DISCARDED, ETHERTYPE, KIND_ANSWER, KIND_REPORT, NO_ROOM, OUTCOME_NAMES, PREAMBLE,
                          REPEAT, REPORT_LIMIT, Endpoint, FrameError, answer_payload, build_frame, canonical,
@@ -75,6 +75,7 @@ class Checker:
         self.observed = [[], []]
         self.counters = {}
         self.mismatches = 0
+        self.uncompared = 0
         self.pending = None
 
         # management frames
@@ -567,9 +568,23 @@ class Checker:
             valid = status != UNCORRECTABLE and data >> 76 & 1
             binding = mac_binding(data & KEY_MASK) if valid else None
             counts = self.board.counts(binding, record) if valid else (0, 0)
+            hidden = None
+            if status == UNCORRECTABLE:
+                # an uncorrectable slot keeps the counts of the binding last written there, which no lookup
+                # matches any more, unless that key has been placed again elsewhere
+                _, index, position = word_place(group, address)
+                written = self.model.mac_written.get((index, position), 0)
+                if written >> 76 & 1:
+                    hidden = mac_binding(written & KEY_MASK)
+                    counts = self.board.counts(hidden, record)
+                    if self.model.mac_find(written & KEY_MASK)[2] is not None:
+                        counts = None
+                        self.uncompared += 1
             seen = (int(fields[6], 16), int(fields[7], 16))
-            if seen != counts:
+            if counts is not None and seen != counts:
                 self.mismatch(f"line {number}: scrub of mac {address:#x} read counters {seen}, expected {counts}")
+            if hidden is not None and counts is not None:
+                self.board.counters.set(hidden, 0, positions)
             if valid:
                 # a quarantined binding is never aged, but its counters are read and cleared
                 self.board.counters.set(binding, 0, positions)
@@ -763,6 +778,9 @@ class Checker:
         if self.framed:
             print(f"frames: " + ", ".join(f"{name.split('_')[1].lower()} {count}"
                                           for name, count in self.endpoint.frames.items()), file=output)
+        if self.uncompared:
+            print(f"{self.uncompared} scrub reads of uncorrectable mac slots whose key was placed again elsewhere, "
+                  f"counters not compared", file=output)
         print(f"{self.mismatches} mismatches", file=output)
         return self.mismatches
 

@@ -291,6 +291,8 @@ class Model:
         # update engine state; the root node is never freed
         self.bindings = 0
         self.quarantined = 0
+        # data of the last write to each mac slot, which an uncorrectable word no longer shows
+        self.mac_written = {}
         self.free_nodes = [list(range(node_rows(depth) if depth else 0)) for depth in range(TRIE_DEPTH + 1)]
         self.free_prefixes = list(range(PREFIXES))
 
@@ -442,6 +444,7 @@ class Model:
             if write.table == MAC:
                 old, _ = self.read(MAC, write.index, write.address)
                 self.quarantined += mac_flag(write.data) - mac_flag(old)
+                self.mac_written[(write.index, write.address)] = write.data
             word = CODES[write.table].encode(write.data)
             if self.inject and self.inject[0] == GROUP[write.table]:
                 word ^= self.inject[1] & ((1 << CODES[write.table].width) - 1)
