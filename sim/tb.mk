@@ -182,10 +182,11 @@ sim-storm-full: $(VERILATOR_BINARY) $(foreach run,$(STORM_FULL_RUNS),$(SIM_DIR)/
 # The link loss storms plant a scrubber that keeps reading while a side is down, and in one run a wrong
 # expected result of a lookup of the final tables with one bad slot more than was caused, which only the
 # model's replay of CRC_ERRORS can see. The quarantine tests are also run on the design with a fault forced
-# in: a merge that ignores the flag of a MAC hit and a vote that takes two raw copies of five. The longest
-# runs go first.
-QUARANTINE_SELFTEST_RUNS := quarantine_precedence:flag_ignored quarantine_relocation:flag_ignored \
-  quarantine_double_bit:vote_two quarantine_flips:visibility_bound quarantine_flips:quarantine_flip quarantine_relocation:quarantine_move \
+# in: a merge that ignores the flag of a MAC hit, a vote that takes two raw copies of five, aging that ignores
+# the flag in the scrubber and the delete's plan, and in the plan alone. The longest runs go first.
+QUARANTINE_SELFTEST_RUNS := quarantine_aging:aging_flag_ignored quarantine_precedence:flag_ignored \
+  quarantine_relocation:flag_ignored quarantine_double_bit:vote_two aging_after_quarantine:aging_plan_flag_ignored \
+  quarantine_flips:visibility_bound quarantine_flips:quarantine_flip quarantine_relocation:quarantine_move \
   quarantine_state:quarantine_count quarantine_flags:flags_accepted aging_after_quarantine:race_late \
   quarantine_precedence:quarantine_source quarantine_double_bit:vote_expectation
 SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count $(QUARANTINE_SELFTEST_RUNS) \

@@ -1318,6 +1318,8 @@ module ermine_tb;
           if (side_a.unresolved() != 0 || side_b.unresolved() != 0)
             tb_error("packets without an outcome at a quiet point");
           log_event("quiet");
+          // the model issues every lookup at a quiet point, so the lookups held back for the record count anew
+          record_logged();
           send_request(f, storm_number);
           cpu.wait_answer(storm_number, outcome);
           if (outcome != cpu.OUTCOME_ACCEPTED)

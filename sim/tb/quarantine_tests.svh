@@ -142,12 +142,27 @@
   task automatic quarantine_flags(); quarantine_stub("quarantine_flags"); endtask
 `else
 
-  // Faults forced into the design for the self-test: a merge that ignores the flag of a MAC hit, and a vote
-  // that takes two raw copies of five as a hidden quarantined binding. The vote is rebuilt beside the lookup
-  // from the raw copies of cycle 7 and the status registered at its end, and drives the MAC hidden signal in
-  // cycle 8, where the merge pipeline takes it.
+  // Faults forced into the design for the self-test: a merge that ignores the flag of a MAC hit, a vote that
+  // takes two raw copies of five as a hidden quarantined binding, and aging that ignores the flag. The vote is
+  // rebuilt beside the lookup from the raw copies of cycle 7 and the status registered at its end, and drives
+  // the MAC hidden signal in cycle 8, where the merge pipeline takes it. Aging that ignores the flag raises
+  // the scrubber's aging delete for a flagged word and lets the delete's plan write a flagged binding, and
+  // the plan alone stands for the race of DR-Q1.
   logic [1:0][lookup_pkg::MAC_RAMS-1:0][4:0] vote_copies;
   logic [1:0]                                 vote_hidden = '0;
+  logic                                       aging_unflagged;
+
+  always_comb
+    if (dut.core.updates.scrub_word_address[21:20] == 2'd1)
+      aging_unflagged = dut.core.updates.scrub_period != '0
+                        && dut.core.updates.scrub_word.status != lookup_pkg::STATUS_UNCORRECTABLE
+                        && dut.core.updates.scrub_word.data[76] && dut.core.updates.scrub_count == '0;
+    else
+      aging_unflagged = dut.core.updates.scrub_period != '0 && dut.core.updates.prefix_aging
+                        && dut.core.updates.scrub_word_address[21:20] == 2'd3
+                        && dut.core.updates.scrub_status != lookup_pkg::STATUS_UNCORRECTABLE
+                        && dut.core.updates.hole_record_read[0].data[16]
+                        && dut.core.updates.hole_prefix_count_read == '0;
 
   initial begin
     #1;
@@ -155,6 +170,10 @@
       force dut.core.lookup.mac_flag = 2'b00;
     if (plant("vote_two"))
       force dut.core.lookup.mac_hidden = vote_hidden;
+    if (plant("aging_flag_ignored"))
+      force dut.core.updates.scrub_aging = aging_unflagged;
+    if (plant("aging_flag_ignored") || plant("aging_plan_flag_ignored"))
+      force dut.core.updates.mac_plan.found_unflagged = dut.core.updates.mac_plan.found;
   end
 
   always @(negedge dut.core_clock)
@@ -657,7 +676,7 @@
       pause_traffic();
     end
     #5000;
-    if (reported(flagged, reports) || (plant("quarantine_aged") && !reported(first_idle, reports)))
+    if (reported(flagged, reports))
       tb_error("the flagged idle binding was aged");
     if (!reported(first_idle, reports) || !reported(second_idle, reports))
       tb_error("an unflagged idle binding was not aged in two sweeps");
