@@ -68,7 +68,8 @@ sim-sweep: $(SWEEP_SIM) $(SWEEP_BUILD)/full/commands.txt
 
 # a wrong result, a scrub read left out, an aging delete said written where the lookup cancelled it and the
 # aging delete of an idle binding given to a quarantined one, as aging that ignores the flag would write it, must
-# each fail the check of the short run, on the line that was changed
+# each fail the check of the short run, on the line that was changed. The short run writes no aging delete, so
+# there a cancelled one is given to the quarantined binding and said written.
 SWEEP_PLANT = python3 -c 'import os, sys; sys.path.insert(0, "model"); from ermine_model.crc import crc6; \
   kind, source, target = sys.argv[1:]; lines = open(source).read().splitlines(); \
   keys = lambda name: [" ".join(l.split()) for l in open(os.path.join(os.path.dirname(source), name))]; \
@@ -76,8 +77,9 @@ SWEEP_PLANT = python3 -c 'import os, sys; sys.path.insert(0, "model"); from ermi
   picks = {"result": [i for i, l in enumerate(lines) if l.startswith("result 1 ")][5000:5001], \
            "scrub": [i for i, l in enumerate(lines) if l.startswith("scrub ")][9000:9001], \
            "aging": [i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 0")][:1], \
-           "quarantine": [i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 1") \
-                          and " ".join(l.split()[3:5]) in idle][:1]}[kind]; \
+           "quarantine": ([i for i, l in enumerate(lines) if l.startswith("aging ") and l.endswith(" 1") \
+                           and " ".join(l.split()[3:5]) in idle] \
+                          + [i for i, l in enumerate(lines) if l.startswith("aging ") and l.split()[3] != "prefix"])[:1]}[kind]; \
   assert picks, "nothing to plant for " + kind; n = picks[0]; f = lines[n].split(); \
   body = (int(f[2], 16) >> 6) ^ (1 << 9) if kind == "result" else 0; \
   lines[n] = " ".join(f[:2] + ["%09x" % (body << 6 | crc6(body, 30))]) if kind == "result" else \

@@ -198,7 +198,7 @@
 
   always @(posedge dut.core_clock) begin
     longint taken;
-    int cycles;
+    int cycles, bound;
     watch_cycle++;
     if (dut.core_reset === 1'b1 || !visibility_watch)
       watch_intake.delete();
@@ -215,9 +215,10 @@
             watch_holes++;
             if (cycles > watch_worst)
               watch_worst = cycles;
-            if (cycles > (plant("visibility_bound") ? 20 : visibility_bound))
-              tb_error($sformatf("write hole %0d cycles after the command left the FIFO, bound %0d", cycles,
-                                 visibility_bound));
+            // planted: a bound of 8 cycles, below the 14 of the quickest MAC write hole
+            bound = plant("visibility_bound") ? 8 : visibility_bound;
+            if (cycles > bound)
+              tb_error($sformatf("write hole %0d cycles after the command left the FIFO, bound %0d", cycles, bound));
           end
         end
       end
