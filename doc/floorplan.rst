@@ -116,3 +116,12 @@ same floorplan, met every clock on seeds 1, 7, 19 and 42 and routed in 82 to 108
 paths lie inside the update engine, which has no region and is spread over about 70 columns, so a region
 for the engine beside the lookup core is the first step if a later netlist loses the core clock
 (``runs/image-routed``).
+
+A region for the update engine and its scrubber can be switched on with ``make pnr ENGINE_REGION=1``
+(``flow/pre_place.py``). It confines the engine's 21,579 logic, flip-flop and LUT RAM cells, apart from the
+MAC hash copy that the hash region holds, to tile columns 40 to 95 and rows 24 to 69, and leaves the engine's
+block RAMs free. On the netlist of 6503eac and seed 7 it did not route: router1 still had 175,854 overused
+wires after 4,322 s, where the same netlist and seed without it routed in 3,581 s and met the core clock with
+0.11 ns to spare (``runs/engine-region``). The rectangle crosses trie row 46, so the trie walkers and lane 1
+were pushed out of it, and the wire length after placement rose by 24 %. Two placements with other shapes
+cost 17 to 25 % more wire as well. The region is therefore off in every release run.

@@ -284,7 +284,7 @@ Four units are well above their estimates.
   for the update engine about 1,200, and the error log about 2,200, because it sums the corrected and
   uncorrectable words of all 66 decoders in every cycle. The block count is derived in the Block RAM
   section.
-* The insert, relocation and hazard tracker uses 10,057 LUT4, 1.4 times its estimate, after the narrowing
+* The insert, relocation and hazard tracker uses 10,220 LUT4, 1.5 times its estimate, after the narrowing
   recorded in ``runs/image-units-pnr`` (Update engine size), which took it from 13,274 in 0a939c2. Synthesized
   alone there, the trie planner took about 4,100, the MAC planner about 3,600 and the free lists about 1,700.
   The rest is the engine's own pipeline, which holds the MAC entries, the register payloads and the hole

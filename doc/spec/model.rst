@@ -155,7 +155,10 @@ kept as a base with the position where it was written and the positions of the l
 at a record that lies behind lookups already replayed. Order is issue order throughout.
 
 A scrub read is checked against the word that the model holds in that slot and against its counts at the
-scrub record. It must raise an aging delete when the word is a readable valid binding with its quarantine
+scrub record. An uncorrectable word no longer shows its key, so the model keeps the data of the last write
+to every MAC slot and expects the counts of that binding, which no lookup can hit while the word is
+uncorrectable, and clears them. When that key has since been placed in another slot the counts cannot be
+told apart, and the read is counted as not compared in the replay's summary. It must raise an aging delete when the word is a readable valid binding with its quarantine
 flag clear, both counts are zero and ``AGING_PERIOD`` is not 0, and otherwise a write-back when the word was
 corrected. The aging delete must write unless the binding is absent, quarantined or has a nonzero count at its
 own planning hole. The write-back must write
@@ -190,6 +193,14 @@ Name                                     Meaning
 
 ``Model.lookup`` applies the merge rules of the lookup chapter, and the vote is taken on the raw word that
 the model holds, before its correction.
+
+The testbench's quarantine tests (``sim/tb/quarantine_tests.svh``) check every result against this model and
+check the visibility bound on each flag change. ``make sim-selftest`` plants, for them: the flag ignored in the
+merge (``quarantine_precedence`` and ``quarantine_relocation`` must fail), a vote of two copies in place of
+three (``quarantine_double_bit``), aging that ignores the flag in the scrubber and in the aging delete's plan
+(``quarantine_aging``) or in the plan alone (``aging_after_quarantine``), a visibility bound of 8 cycles,
+below the quickest write hole of ``quarantine_flips`` (14 cycles), and testbench-side expectations of the
+flips, the move, the count, the flags byte, the race and the sources. Each run must fail.
 
 Resets
 ------
