@@ -275,8 +275,9 @@ write-back                      none, the word written is the word replaced
 any other hole                  none
 ==============================  ===========================================================================
 
-The count is therefore exact after every command, and a register read, which waits for every earlier status,
-returns it with the effect of every earlier command. A core reset clears it with the tables. A quarantined
+The engine adds the change when it decides the command, as it does for ``mac_bindings``, so the count
+leads its write hole by the time from the decision to that hole. It is exact after every command, and a
+register read, which waits for every earlier status, returns it with the effect of every earlier command. A core reset clears it with the tables. A quarantined
 binding whose word becomes uncorrectable stays counted, because the plan treats that word as neither free nor
 held and no write replaces it.
 
