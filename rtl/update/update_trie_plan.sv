@@ -720,8 +720,16 @@ module update_trie_plan
   assign path_free = write_timer >= 7'(RETURN_PREFIX_COUNT + 1);
   assign path_free_next = !write_hole && !scrub_hole && write_timer >= 7'(RETURN_PREFIX_COUNT);
 
-  // the node read is taken through the capture groups, which no plan uses while a scrub read is out
-  assign scrub_capture = scrubbing && !scrub_record_kept && write_timer == scrub_time;
+  // the node read is taken through the capture groups, which no plan uses while a scrub read is out. The
+  // capture cycle is decided a cycle ahead from the timer's next value, which keeps the compare off the
+  // path from the capture depth into the group selects
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      scrub_capture <= 1'b0;
+    else
+      scrub_capture <= !write_hole && !scrub_hole && scrubbing && !scrub_record_kept && write_timer != '1
+                       && write_timer + 7'd1 == scrub_time;
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
