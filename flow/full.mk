@@ -5,8 +5,9 @@ FULL_STAGES := synth sim-inputs pnr-seeds sim-storm-full sim-long netlist-smoke 
 FULL_DIR = $(BUILD)/full
 FULL_JOBS := 6
 FULL_TIMEOUT := 21600
-# the synthesis and the routes hold the longest chain and run at the normal priority, every other stage below it
-FULL_PRIORITY_STAGES := synth pnr-seeds flash
+# the synthesis and the routes hold the longest chain and run at the normal priority, every other stage below it.
+# The Murphi models run at the normal priority too, because each configuration has a limit of 300 s of wall time
+FULL_PRIORITY_STAGES := synth pnr-seeds flash model
 FULL_NICE := 15
 
 # line coverage of the top-level testbench over the RTL that the top instantiates
