@@ -166,6 +166,7 @@ module update_engine
   logic        head_relocate;
   logic        head_writes;
   logic        decide;
+  logic        trie_commit;
   hole_kind_t  hole_kind;
   logic        hole_slot;
   plan_class_t hole_class;
@@ -206,6 +207,7 @@ module update_engine
     .head_relocate        (head_relocate),
     .head_writes          (head_writes),
     .decide               (decide),
+    .trie_decide          (trie_commit),
     .hole                 (hole),
     .hole_kind            (hole_kind),
     .hole_slot            (hole_slot),
@@ -355,7 +357,6 @@ module update_engine
   logic                                  free_release;
   logic [TRIE_LEVELS-1:0][NODE_BITS-1:0] free_indices;
   logic signed [1:0]                     prefix_change;
-  logic                                  trie_commit;
   logic [NODE_WORD-1:0]                  node_flip;
   logic [ENTRY_WORD-1:0]                 record_flip;
   logic [1:0]                            flip_double;
@@ -472,11 +473,13 @@ module update_engine
   assign inject_register = {inject_armed, 7'd0, inject_second_used, inject_second, 1'b0, inject_first, 6'd0,
                             inject_table};
 
+  // the injection that the head would use if it were decided, which is only taken where it is decided, so the
+  // decision stays off the flips and the payload
   always_comb begin
     inject_used = 1'b0;
     node_flip = '0;
     record_flip = '0;
-    if (decide && inject_armed)
+    if (inject_armed)
       case (head_class)
         CLASS_MAC: inject_used = inject_table == TABLE_MAC && mac_valid[0] && head.opcode != OP_HIT_WRITE;
         CLASS_TRIE:
@@ -491,8 +494,6 @@ module update_engine
         default: ;
       endcase
   end
-
-  assign trie_commit = decide && head_class == CLASS_TRIE;
 
   // a trie word written with two flipped bits, at depth 32 or above it, reads as uncorrectable
   function automatic logic two_bits(input logic [NODE_WORD-1:0] value);
@@ -604,6 +605,11 @@ module update_engine
     logic           flag;
     logic [1:0]     table_id;
     logic [31:0]    hash;
+    logic           mac_write;
+    logic           count_write;
+    logic           trie_write;
+    logic           vlan_write;
+    logic           port_write;
   } payload_t;
 
   payload_t [3:0] payload;
@@ -664,6 +670,18 @@ module update_engine
           default:       decided.code = CODE_REFUSED;
         endcase
     endcase
+
+    // the tables that the write hole reaches, decoded here so that the hole issue decodes no opcode
+    decided.mac_write = decided.opcode == OP_MAC_INSERT || decided.opcode == OP_MAC_DELETE
+                        || (decided.opcode == OP_AGING_DELETE && !decided.flag)
+                        || (decided.opcode == OP_WRITE_BACK && decided.table_id == TABLE_MAC);
+    decided.count_write = decided.mac_write || (decided.opcode == OP_HIT_WRITE && !decided.flag);
+    decided.trie_write = decided.opcode == OP_PREFIX_INSERT || decided.opcode == OP_PREFIX_DELETE
+                         || (decided.opcode == OP_WRITE_BACK && decided.table_id[1])
+                         || ((decided.opcode == OP_HIT_WRITE || decided.opcode == OP_AGING_DELETE) && decided.flag);
+    decided.vlan_write = decided.opcode == OP_VLAN_WRITE
+                         || (decided.opcode == OP_WRITE_BACK && decided.table_id == TABLE_VLAN);
+    decided.port_write = decided.opcode == OP_PORT_WRITE;
   end
 
   // a ring of four, so each payload is written once and only the oldest is selected
@@ -692,12 +710,9 @@ module update_engine
 
   always_comb begin
     write_hole = hole && hole_kind == HOLE_WRITE;
-    mac_written = oldest.opcode == OP_MAC_INSERT || oldest.opcode == OP_MAC_DELETE
-                  || (oldest.opcode == OP_AGING_DELETE && !oldest.flag)
-                  || (oldest.opcode == OP_WRITE_BACK && oldest.table_id == TABLE_MAC);
-    vlan_hole = write_hole && (oldest.opcode == OP_VLAN_WRITE
-                               || (oldest.opcode == OP_WRITE_BACK && oldest.table_id == TABLE_VLAN));
-    port_hole = write_hole && oldest.opcode == OP_PORT_WRITE;
+    mac_written = oldest.mac_write;
+    vlan_hole = write_hole && oldest.vlan_write;
+    port_hole = write_hole && oldest.port_write;
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -764,7 +779,7 @@ module update_engine
     hole_default_tag = '0;
     hole_precedence_write = 1'b0;
     hole_precedence = '0;
-    trie_write_hole = 1'b0;
+    trie_write_hole = write_hole && oldest.trie_write;
     if (plan_hole) begin
       if (planned_class == CLASS_MAC) begin
         hole_key[0].vlan = planned.vlan;
@@ -783,13 +798,11 @@ module update_engine
           hole_key[0].vlan = oldest.address;
           hole_key[1].vlan = oldest.address ^ 12'd1;
         end
-        OP_WRITE_BACK: begin
-          trie_write_hole = oldest.table_id[1];
+        OP_WRITE_BACK:
           if (oldest.table_id == TABLE_VLAN) begin
             hole_key[0].vlan = oldest.address;
             hole_key[1].vlan = oldest.address ^ 12'd1;
           end
-        end
         OP_PORT_WRITE: hole_key[0].port = oldest.address[5:0];
         OP_DEFAULT_TAG: begin
           hole_default_write = 1'b1;
@@ -799,8 +812,6 @@ module update_engine
           hole_precedence_write = 1'b1;
           hole_precedence = oldest.value[12:0];
         end
-        OP_PREFIX_INSERT, OP_PREFIX_DELETE: trie_write_hole = 1'b1;
-        OP_HIT_WRITE, OP_AGING_DELETE: trie_write_hole = oldest.flag;
         default: ;
       endcase
   end
@@ -953,7 +964,7 @@ module update_engine
   logic                                   mac_hole;
 
   always_comb begin
-    mac_hole = write_hole && (mac_written || (oldest.opcode == OP_HIT_WRITE && !oldest.flag));
+    mac_hole = write_hole && oldest.count_write;
     count_work = mac_scrub_hole || mac_hole;
   end
 

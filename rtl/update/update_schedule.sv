@@ -25,6 +25,7 @@ module update_schedule
   input  logic               head_relocate,
   input  logic               head_writes,
   output logic               decide,
+  output logic               trie_decide,
 
   // holes, from a register a cycle after their choice
   output logic               hole,
@@ -337,6 +338,15 @@ module update_schedule
     end
   end
 
+  // a trie decision depends only on flops, so it is registered from their next values and reaches the trie
+  // unit's enables without the mac relocation term in front of the decision
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      trie_decide <= 1'b0;
+    else
+      trie_decide <= plan_next[0].valid && plan_next[0].phase == PHASE_READY && plan_next[0].kind == CLASS_TRIE
+                     && trie_free_next;
+
   always_comb begin
     logic unwritten_next;
     unwritten_next = trie_unwritten_held;
@@ -582,6 +592,7 @@ module update_schedule
 `ifndef AGE_ONLY
       if (watching) assert (int'(watch_age) + remaining <= `CHECKED_BOUND);
 `endif
+      assert (trie_decide == (decide && plan[0].kind == CLASS_TRIE));
       if (decide && plan[0].kind == CLASS_TRIE)
         assert (since_trie >= 7'(TRIE_SPACING) && since_trie_write >= 7'(TRIE_WRITTEN) && !trie_unwritten(entry));
 

@@ -74,6 +74,11 @@ module update_trie_plan
   logic walk_context;
   logic parity;
 
+  function automatic logic [TRIE_LEVELS-1:0] above(input logic [5:0] depth);
+    for (int d = 0; d < TRIE_LEVELS; d++)
+      above[d] = 6'(d) > depth;
+  endfunction
+
   // the plan is taken a cycle after its hole, so the hole decision drives no enables here
   logic        plan_taken;
   logic        plan_insert_held;
@@ -81,6 +86,7 @@ module update_trie_plan
   logic        plan_aging_held;
   logic [31:0] plan_address_held;
   logic [5:0]  plan_length_held;
+  logic [TRIE_LEVELS-1:0] plan_length_above;
   logic [15:0] plan_tag_held;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -102,6 +108,7 @@ module update_trie_plan
     plan_aging_held <= plan_aging;
     plan_address_held <= plan_address;
     plan_length_held <= plan_length;
+    plan_length_above <= above(plan_length);
     plan_tag_held <= plan_tag;
   end
 
@@ -114,8 +121,9 @@ module update_trie_plan
   logic [1:0]       context_aging;
   logic [1:0][31:0] context_address;
   logic [1:0][5:0]  context_length;
+  logic [1:0][TRIE_LEVELS-1:0] context_length_above;
   logic [1:0][15:0] context_tag;
-  logic [1:0][5:0]  captured;
+  logic [1:0][5:0]  captured_next;
   logic [1:0]       capture;
   logic [1:0][5:0]  capture_depth;
   logic             grouped;
@@ -126,11 +134,13 @@ module update_trie_plan
     logic [6:0]  timer;
     logic        late;
     logic [5:0]  count;
+    logic [5:0]  count_next;
     logic        insert_kept;
     logic [1:0]  hit_kept;
     logic        aging_kept;
     logic [31:0] address_kept;
     logic [5:0]  length_kept;
+    logic [TRIE_LEVELS-1:0] length_above_kept;
     logic [15:0] tag_kept;
     logic        opened;
 
@@ -142,6 +152,7 @@ module update_trie_plan
     logic [5:0] depth_held;
 
     assign timer_next = timer + 7'd1;
+    assign count_next = opened ? '0 : grouped && grouped_context == 1'(c) ? grouped_at + 6'd1 : count;
 
     always_ff @(posedge clock or posedge reset) begin
       if (reset) begin
@@ -160,10 +171,7 @@ module update_trie_plan
         capture_held <= !opened && timer != '1 && timer_next >= 7'd4 + 7'(late)
                         && timer_next <= 7'(return_node(TRIE_DEPTH)) + 7'(late) && parity != 1'(c);
         depth_held <= 6'((timer_next - 7'd4 - 7'(late)) >> 1);
-        if (opened || (commit && walk_context == 1'(c)))
-          count <= '0;
-        else if (grouped && grouped_context == 1'(c))
-          count <= grouped_at + 6'd1;
+        count <= commit && walk_context == 1'(c) ? '0 : count_next;
       end
     end
 
@@ -174,25 +182,22 @@ module update_trie_plan
         aging_kept <= plan_aging_held;
         address_kept <= plan_address_held;
         length_kept <= plan_length_held;
+        length_above_kept <= plan_length_above;
         tag_kept <= plan_tag_held;
       end
     end
 
     assign capture[c] = capture_held;
     assign capture_depth[c] = depth_held;
-    assign captured[c] = count;
+    assign captured_next[c] = count_next;
     assign context_insert[c] = insert_kept;
     assign context_hit[c] = hit_kept;
     assign context_aging[c] = aging_kept;
     assign context_address[c] = address_kept;
     assign context_length[c] = length_kept;
+    assign context_length_above[c] = length_above_kept;
     assign context_tag[c] = tag_kept;
   end
-
-  function automatic logic [TRIE_LEVELS-1:0] above(input logic [5:0] depth);
-    for (int d = 0; d < TRIE_LEVELS; d++)
-      above[d] = 6'(d) > depth;
-  endfunction
 
   function automatic logic [6:0] buffer_address(input logic buffer_context, input logic [5:0] depth);
     return 7'(depth) + (buffer_context ? 7'(TRIE_LEVELS) : 7'd0);
@@ -258,27 +263,49 @@ module update_trie_plan
   logic [TRIE_LEVELS-1:0] length_above;
   logic [5:0]  length;
   logic [15:0] tag;
-  logic        next_context;
 
-  assign next_context = commit ? !walk_context : walk_context;
+  // the plan the walk moves to at a decision may be taken in the same cycle, so both loads are found without
+  // the decision, which then only selects between them
+  logic                   take_walked;
+  logic                   take_next;
+  logic                   next_insert;
+  logic [1:0]             next_hit;
+  logic                   next_aging;
+  logic [31:0]            next_address;
+  logic [5:0]             next_length;
+  logic [TRIE_LEVELS-1:0] next_length_above;
+  logic [15:0]            next_tag;
+
+  assign take_walked = plan_taken && hole_context == walk_context;
+  assign take_next = plan_taken && hole_context != walk_context;
+
+  always_comb begin
+    next_insert = take_next ? plan_insert_held : context_insert[!walk_context];
+    next_hit = take_next ? plan_hit_held : context_hit[!walk_context];
+    next_aging = take_next ? plan_aging_held : context_aging[!walk_context];
+    next_address = take_next ? plan_address_held : context_address[!walk_context];
+    next_length = take_next ? plan_length_held : context_length[!walk_context];
+    next_length_above = take_next ? plan_length_above : context_length_above[!walk_context];
+    next_tag = take_next ? plan_tag_held : context_tag[!walk_context];
+  end
 
   always_ff @(posedge clock) begin
-    if (plan_taken && hole_context == next_context) begin
+    if (commit) begin
+      insert <= next_insert;
+      hit <= next_hit;
+      aging <= next_aging;
+      address <= next_address;
+      length <= next_length;
+      length_above <= next_length_above;
+      tag <= next_tag;
+    end else if (take_walked) begin
       insert <= plan_insert_held;
       hit <= plan_hit_held;
       aging <= plan_aging_held;
       address <= plan_address_held;
       length <= plan_length_held;
-      length_above <= above(plan_length_held);
+      length_above <= plan_length_above;
       tag <= plan_tag_held;
-    end else if (commit) begin
-      insert <= context_insert[!walk_context];
-      hit <= context_hit[!walk_context];
-      aging <= context_aging[!walk_context];
-      address <= context_address[!walk_context];
-      length <= context_length[!walk_context];
-      length_above <= above(context_length[!walk_context]);
-      tag <= context_tag[!walk_context];
     end
   end
 
@@ -293,7 +320,22 @@ module update_trie_plan
   logic [TRIE_LEVELS-1:0] cursor_above;
   logic [TRIE_LEVELS-1:0] fetched_above;
 
-  assign fetch = cursor <= 6'(TRIE_DEPTH) && captured[walk_context] > cursor;
+  // the fetch is registered from the next cursor and capture counts, so no compare sits in front of the cursor's
+  // enables, and a decision only selects the count of the context walked next
+  logic [5:0] cursor_next;
+  logic       fetch_next;
+
+  always_comb begin
+    cursor_next = fetch ? cursor + 6'd1 : cursor;
+    fetch_next = commit ? captured_next[!walk_context] != '0
+                        : cursor_next <= 6'(TRIE_DEPTH) && captured_next[walk_context] > cursor_next;
+  end
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      fetch <= 1'b0;
+    else
+      fetch <= fetch_next;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
