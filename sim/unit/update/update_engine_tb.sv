@@ -375,11 +375,11 @@ module update_engine_tb;
   always_ff @(posedge clock) begin
     if (engine.intake && !engine.taking_raised && !reset)
       intake.push_back(cycle);
-    if (engine.trie_commit && (engine.free_busy || !engine.free_initialized))
+    if (!reset && engine.trie_commit && (engine.free_busy || !engine.free_initialized))
       error("a trie decision while the free lists are busy");
     walk_stepped <= {walk_stepped[0], engine.trie_plan.fetched && engine.trie_plan.walking
                                       && engine.trie_plan.fetched_depth <= engine.trie_plan.length};
-    if (engine.trie_commit && (engine.trie_plan.walking || walk_stepped != '0))
+    if (!reset && engine.trie_commit && (engine.trie_plan.walking || walk_stepped != '0))
       error("a trie decision before the walk of its plan has finished");
   end
 
