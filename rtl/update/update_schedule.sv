@@ -142,6 +142,7 @@ module update_schedule
 
   // cycles until the next trie decision may be taken
   logic [6:0] trie_hold, trie_hold_next;
+  logic [6:0] trie_hold_kept;
 
   // the trie unit is free when the hold has run out and no trie entry is unwritten, kept in a flop because the
   // compare in front of a trie decision sat at the start of the engine's longest path
@@ -202,6 +203,7 @@ module update_schedule
         entry_next[e] = entry_next[e + 1];
       entry_next[ENTRIES-1] = '0;
     end
+    trie_hold_kept = trie_hold_next;
 
     // relocation holes of the oldest plan, then planning holes in command order
     if (hole_free && plan[0].valid && plan[0].phase == PHASE_WAIT_RELOCATION && plan[0].timer >= 7'(HASH_READY)) begin
@@ -339,13 +341,32 @@ module update_schedule
   end
 
   // a trie decision depends only on flops, so it is registered from their next values and reaches the trie
-  // unit's enables without the mac relocation term in front of the decision
+  // unit's enables without the mac relocation term in front of the decision. Intake and planning holes never
+  // leave a ready trie plan at the head, and a trie decision holds the trie unit, so this cycle's decision only
+  // selects the plan that is looked at
+  function automatic logic trie_ready_next(input plan_t entry_plan);
+    plan_t stepped;
+    stepped = entry_plan;
+    if (stepped.timer < 7'(TIMER_LIMIT))
+      stepped.timer = stepped.timer + 7'd1;
+    return entry_plan.valid && entry_plan.kind == CLASS_TRIE && settled(stepped);
+  endfunction
+
+  logic trie_decide_next;
+
+  always_comb begin
+    logic free_kept;
+    free_kept = trie_hold_kept == '0
+                && !(trie_unwritten_held && !(chose_complete && entry[0].writes && entry[0].kind == CLASS_TRIE));
+    trie_decide_next = (decide ? plan[0].kind != CLASS_TRIE && trie_ready_next(plan[1]) : trie_ready_next(plan[0]))
+                       && free_kept;
+  end
+
   always_ff @(posedge clock or posedge reset)
     if (reset)
       trie_decide <= 1'b0;
     else
-      trie_decide <= plan_next[0].valid && plan_next[0].phase == PHASE_READY && plan_next[0].kind == CLASS_TRIE
-                     && trie_free_next;
+      trie_decide <= trie_decide_next;
 
   always_comb begin
     logic unwritten_next;
