@@ -234,6 +234,28 @@ above the Block RAM section's, which lists neither the prefix hit counters nor t
 the scrubber uses for prefix aging. be76428, before the hole was registered, had 46,878 LUT4 and 44,748
 flip-flops. The figures of earlier trees follow.
 
+The quarantine flag may grow the insert, relocation and hazard tracker and the precedence merge and result
+framer by under a tenth each. Unchanged units move by up to about 100 LUT4 between syntheses, so
+``make unit-sizes-compare`` synthesizes c9eb40c and the tree in the same run with the same tools and splits
+both, and it fails a unit at or over its limit of 11,241 or 2,267 LUT4 (DR-Q5). The merge row counts both
+lanes with the result framers. The merge blocks of the lookup core alone are its ``merge`` result registers
+and the logic in front of them. Run on d839a31:
+
+=====================================  =======  =======  ======  ======  ======
+Unit (LUT4)                            c9eb40c  d839a31  Change  Growth  Limit
+=====================================  =======  =======  ======  ======  ======
+insert, relocation and hazard tracker  10,220   10,230   +10     +0.1 %  11,241
+precedence merge and result framer     2,061    2,107    +46     +2.2 %  2,267
+merge blocks of the lookup core        776      845      +69     +8.9 %
+whole image                            47,063   47,212   +149    +0.3 %
+=====================================  =======  =======  ======  ======  ======
+
+The flag needs no RAM, because its five copies take the spare bits 81:77 of the MAC slot. The engine's planner
+writes the copies from the command and counts the flags at the decision, and the lookup core adds a vote per
+slot and a two-bit pair per lane that travels to the merge. The trie decision register of d739180 adds 66
+LUT4 and 118 flip-flops to the engine synthesized alone (12,626 LUT4 and 8,656 flip-flops) and has not been
+split in the whole image.
+
 The scrubber's reads of every table and prefix aging, measured before the engine was narrowed, cost the
 figures below. Both trees were synthesized with ``make synth`` and split with ``make unit-sizes`` in the same
 way, 0a939c2 without them and 9155560 with them.
