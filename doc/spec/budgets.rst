@@ -252,9 +252,9 @@ whole image                            47,063   47,212   +149    +0.3 %
 
 The flag needs no RAM, because its five copies take the spare bits 81:77 of the MAC slot. The engine's planner
 writes the copies from the command and counts the flags at the decision, and the lookup core adds a vote per
-slot and a two-bit pair per lane that travels to the merge. The trie decision register of d739180 adds 66
-LUT4 and 118 flip-flops to the engine synthesized alone (12,626 LUT4 and 8,656 flip-flops) and has not been
-split in the whole image.
+slot and a two-bit pair per lane that travels to the merge. With the trie decision register of d739180 the
+same command gave 10,294 LUT4 (+0.7 %) for the tracker and 2,105 (+2.1 %) for the merge row, and 47,222 for
+the whole image.
 
 The scrubber's reads of every table and prefix aging, measured before the engine was narrowed, cost the
 figures below. Both trees were synthesized with ``make synth`` and split with ``make unit-sizes`` in the same
