@@ -33,7 +33,7 @@ The other stages were then run alone in the same clone, beside the four routes:
 ======================  ======  ===============================================================
 Stage                   Result  Figures
 ======================  ======  ===============================================================
-pnr-seeds               @PNRRESULT@  table below
+pnr-seeds               pass    table below
 sim-storm-full          pass    four of four storms with 0 mismatches, every planted fault of the
                                 storm check caught
 sim-coverage-check      pass    3,672 of 3,772 RTL lines (97.3 %) against 90 %
@@ -123,7 +123,48 @@ site, parameters and clock ports of every PLL and clock divider with c9eb40c::
 Closure
 -------
 
-@CLOSURE@
+``make pnr-seeds`` routed the netlist of d839a31 on the committed seed 1 and on seeds 7, 19 and 42, each on
+a core of its own beside the storms and the coverage run. Every seed meets every clock, and the flow's hold
+check is clean on each (worst 0.241 ns). ``seeds.rst`` compares the four seeds, ``seed1.rst`` is the generated
+record of seed 1 with its crossing table, and ``summary-seed<n>.json`` gives the other seeds' figures.
+
+====================  ==============================  ==============================
+Figure                c9eb40c (release 1.0)           d839a31
+====================  ==============================  ==============================
+core_clock            80.83 / 76.91 / 83.47 / 78.65   80.12 / 75.55 / 79.42 / 76.44
+side_a.receive_clock  162.1 / 178.8 / 173.4 / 163.8   187.6 / 186.9 / 177.8 / 178.7
+side_b.receive_clock  176.4 / 186.5 / 196.0 / 188.0   181.0 / 189.0 / 194.3 / 194.0
+transmit_a_clock      179.0 / 177.2 / 165.4 / 180.6   172.1 / 178.9 / 173.7 / 174.8
+transmit_b_clock      178.7 / 185.5 / 182.0 / 183.7   183.4 / 183.5 / 185.8 / 181.8
+rgmii_rx_clock        136.8 / 140.5 / 148.0 / 135.4   160.5 / 151.4 / 167.2 / 156.0
+rgmii_tx_source       150.1 / 163.5 / 157.6 / 146.6   165.2 / 171.2 / 155.2 / 158.9
+worst hold (ns)       0.241                           0.241
+router1 (s)           5,892 / 4,944 / 6,484 / 4,954   3,801 / 3,675 / 4,585 / 3,832
+LUT4 places           58,405 (69.8 %)                 58,600 (70.1 %)
+flip-flops            44,846                          45,253
+DP16KD                175 of 208                      175 of 208
+longest crossing      6.14 ns (seed 1)                5.49 ns (seed 1)
+====================  ==============================  ==============================
+
+Clock figures are in MHz for seeds 1, 7, 19 and 42, against 75 MHz for the core, 150.01 MHz for the link
+clocks and 125 MHz for RGMII. The core margin is 0.85, 0.10, 0.74 and 0.25 ns. The worst core path is the
+release's on every seed, from the MAC planner's held resident bucket through its move count and the
+decision logic into the decided payload register, 13.24 ns on seed 7 with 11.21 ns of routing::
+
+    clk-to-q  0.40  0.40 Source core.updates.mac_plan.resident_bucket_..._TRELLIS_FF_Q.Q
+     routing  2.99  3.38 Net core.updates.decided_LUT4_Z_19_B[0] (100,60) -> (57,45)
+     routing  1.92  5.48 Net core.updates.mac_bucket_LUT4_Z_1_D_LUT4_Z_1_D[1] (57,45) -> (99,45)
+     routing  1.30  6.97 Net core.updates.mac_plan.first_valid_LUT4_B_Z[4] (99,45) -> (99,62)
+     routing  2.20  9.83 Net core.updates.trie_plan.nodes_LUT4_D_Z[3] (99,62) -> (74,47)
+       setup  0.00 13.24 Source core.updates.payload_TRELLIS_FF_Q_209.M
+    2.03 ns logic, 11.21 ns routing
+
+The path crosses from column 100 to 57 and back to 99, because the planner's registers and the decision sit
+on opposite sides of the engine's spread. ``placement-core.png`` shows the engine (purple) spread over the
+lower right half of the core and across the trie rows, with the MAC tables above it. Every crossing is
+direct, buffered or through memory and none through logic; the longest, 5.49 ns, runs from the core to side
+B's receive-counter reset synchronizer on seed 1 (bound 5.88 ns with clock-to-q and a LUT, against one
+receive period of 6.67 ns).
 
 Fixes that followed
 -------------------
