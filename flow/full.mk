@@ -3,7 +3,11 @@ FULL_STAGES := synth sim-inputs pnr-seeds sim-storm-full sim-long netlist-smoke 
   sim-coverage-check sim sim-selftest flash unit-sizes-compare pack unit-sizes proof model unit update-protocol \
   sim-icarus ooc lint pins-unchanged
 FULL_DIR = $(BUILD)/full
-FULL_JOBS := 6
+FULL_JOBS := 5
+# the synthesis, the routes and the stages that read the netlist run in a make of their own, so that the routes
+# start as soon as the netlist is written instead of queueing behind stages that became runnable before it
+FULL_CHAIN := synth pnr-seeds flash pack unit-sizes netlist-smoke netlist-smoke-selftest
+FULL_CHAIN_JOBS := 2
 FULL_TIMEOUT := 21600
 # the synthesis and the routes hold the longest chain and run at the normal priority, every other stage below it.
 # The Murphi models run at the normal priority too, because each configuration has a limit of 300 s of wall time
@@ -63,6 +67,8 @@ coverage-floor:
 	      100 * covered / total, minimum, passed ? "PASS" : "FAIL"; \
 	    exit !passed }' $(COVERAGE_SUMMARY)
 
+full_listing = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 # make -n full lists the commands of every stage instead of running the stage makes
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 
@@ -98,8 +104,11 @@ full: | $(BUILD)
 	@rm -rf $(FULL_DIR) $(BUILD)/full-summary $(BUILD)/full-times
 	@mkdir -p $(FULL_DIR)
 	@date +%s > $(FULL_DIR)/start
-	@$(MAKE) --no-print-directory -k -j$(if $(findstring n,$(firstword -$(MAKEFLAGS))),1,$(FULL_JOBS)) \
-	  $(addprefix full-,$(FULL_STAGES)) || true
+	@$(MAKE) --no-print-directory -k -j$(if $(full_listing),1,$(FULL_CHAIN_JOBS)) \
+	  $(addprefix full-,$(filter $(FULL_CHAIN),$(FULL_STAGES))) $(if $(full_listing),|| true;,& chain=$$!;) \
+	$(MAKE) --no-print-directory -k -j$(if $(full_listing),1,$(FULL_JOBS)) \
+	  $(addprefix full-,$(filter-out $(FULL_CHAIN),$(FULL_STAGES))) || true; \
+	$(if $(full_listing),true,wait $$chain || true)
 	@total=$$(( $$(date +%s) - $$(cat $(FULL_DIR)/start) )); \
 	printf '%-24s %-6s %6s %6s %6s\n' stage result start end time > $(BUILD)/full-times; \
 	for stage in $(FULL_STAGES); do \
