@@ -250,3 +250,8 @@ one gate. That gate's only register input is ``link_core_reset``, so it cannot g
 gate drives the synchronizers of both transmitters. It routes to them in 3.45 ns (side A) and 1.20 ns (side
 B) on seed 1, within the 6.67 ns bound. The longest crossing is the counter reset of side B, from
 ``core_power_reset`` to ``counter_reset_sync``, at 6.14 ns on seed 1 against its 6.67 ns bound.
+
+Release 1.1 (4b9a32d) has the same crossings. On its four routed seeds every crossing connection is direct,
+buffered or through memory, and the largest delay of each pair of clocks is listed in ``runs/release-1.1``.
+The longest is the core-running level to side B's transmit synchronizer, 6.20 ns on seed 7 against its
+6.67 ns bound, and side B's counter reset is at most 5.51 ns (seed 42).

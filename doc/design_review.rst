@@ -260,8 +260,9 @@ The quarantine flag on MAC bindings (release 1.1) was checked in the same way ag
 plan's quarantine section and the chapters that it touches, by working cases in ordinary operation, at
 errors and mode changes, and against the budgets. Moves, write-backs that race a flag change and MAC plans
 back to back held up, because MAC plans are serialized and a write-back reads its slot again before it
-writes. The tests named in the last column passed on d839a31 (``runs/quarantine-1.1``), the unit
-testbenches in its ``make full`` attempt and the failing Murphi variants on the models of 69bf5ed.
+writes. The tests named in the last column passed in ``make full`` of release 1.1 (4b9a32d,
+``runs/release-1.1``) and before on d839a31 (``runs/quarantine-1.1``); the failing Murphi variants were run
+on the models of 69bf5ed.
 
 .. list-table::
    :header-rows: 1

@@ -239,22 +239,22 @@ framer by under a tenth each. Unchanged units move by up to about 100 LUT4 betwe
 ``make unit-sizes-compare`` synthesizes c9eb40c and the tree in the same run with the same tools and splits
 both, and it fails a unit at or over its limit of 11,241 or 2,267 LUT4 (DR-Q5). The merge row counts both
 lanes with the result framers. The merge blocks of the lookup core alone are its ``merge`` result registers
-and the logic in front of them. Run on d839a31:
+and the logic in front of them. Run in ``make full`` of release 1.1 (4b9a32d, ``runs/release-1.1``):
 
-=====================================  =======  =======  ======  ======  ======
-Unit (LUT4)                            c9eb40c  d839a31  Change  Growth  Limit
-=====================================  =======  =======  ======  ======  ======
-insert, relocation and hazard tracker  10,220   10,230   +10     +0.1 %  11,241
-precedence merge and result framer     2,061    2,107    +46     +2.2 %  2,267
-merge blocks of the lookup core        776      845      +69     +8.9 %
-whole image                            47,063   47,212   +149    +0.3 %
-=====================================  =======  =======  ======  ======  ======
+=====================================  =======  =======  ======  =======  ======
+Unit (LUT4)                            c9eb40c  4b9a32d  Change  Growth   Limit
+=====================================  =======  =======  ======  =======  ======
+insert, relocation and hazard tracker  10,220   10,294   +74     +0.7 %   11,241
+precedence merge and result framer     2,061    2,105    +44     +2.1 %   2,267
+merge blocks of the lookup core        776      864      +88     +11.3 %
+whole image                            47,063   47,222   +159    +0.3 %
+=====================================  =======  =======  ======  =======  ======
 
 The flag needs no RAM, because its five copies take the spare bits 81:77 of the MAC slot. The engine's planner
 writes the copies from the command and counts the flags at the decision, and the lookup core adds a vote per
-slot and a two-bit pair per lane that travels to the merge. With the trie decision register of d739180 the
-same command gave 10,294 LUT4 (+0.7 %) for the tracker and 2,105 (+2.1 %) for the merge row, and 47,222 for
-the whole image.
+slot and a two-bit pair per lane that travels to the merge. The merge blocks alone grow by 11.3 %, within
+the limit of the merge row that holds them. The candidate d839a31, before the trie decision register, gave
+10,230 and 2,107 LUT4 in the same command (``runs/quarantine-1.1``).
 
 The scrubber's reads of every table and prefix aging, measured before the engine was narrowed, cost the
 figures below. Both trees were synthesized with ``make synth`` and split with ``make unit-sizes`` in the same
