@@ -248,7 +248,8 @@ from that run.
      - The hole, its kind, slot and relocation index and the completion are chosen a cycle ahead and leave
        ``update_schedule`` from flops (update engine chapter, Hole scheduling). The visibility bound becomes
        251 cycles.
-     - ``make model`` (``pipeline.m`` with its hole register, ``naive-slot`` must fail), ``make proof`` with
+     - ``make model`` (``pipeline.m`` with its hole register) passes and ``model-naive`` (``naive-slot``)
+       fails, ``make proof`` with
        ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the four routed seeds of c9eb40c,
        which meet the core clock at 76.91 to 83.47 MHz with no worst path from the hole to its consumers
        (``runs/image-routed``)
@@ -282,7 +283,8 @@ on the models of 69bf5ed.
      - The aging delete is cancelled when its own planning read finds the flag set, and every MAC write
        takes its change of ``QUARANTINE_STATE`` from the word that it replaces (update engine chapter,
        Quarantine flag).
-     - ``make model`` (``naive-quarantine-plan`` and ``mutant-quarantine-count`` must fail), protocol case
+     - ``make model`` passes, and ``model-naive`` and ``model-mutants`` of ``formal/murphi/Makefile``
+       (``naive-quarantine-plan`` and ``mutant-quarantine-count`` must fail, and did on 4b9a32d), protocol case
        ``aging_after_quarantine``, testbench ``aging_after_quarantine`` and ``quarantine_state``, model
        ``test_updates.py``
    * - DR-Q2 Fail-closed on any uncorrectable MAC word sent unrelated stations to the default tag

@@ -58,6 +58,9 @@ Results:
   251 cycles, with the bound of 80 broken and the slot self-test caught as they must be.
 * ``make model``: all 17 Murphi configurations pass; ``pipeline-quarantine`` explored 26,877,288 states in
   115 s at the normal priority beside the run.
+* ``make -f formal/murphi/Makefile model-naive model-mutants``, not a stage of ``make full``, ran in the
+  same clone after the run: all 32 variants with naive rules or planted faults fail on their own checks,
+  among them ``naive-quarantine``, ``naive-quarantine-plan`` and ``mutant-quarantine-count``.
 * ``make ooc``: the update engine placed and routed alone reaches 107.39, 104.57 and 104.36 MHz against
   100 MHz.
 * ``make unit``: every unit testbench passes; ``update-prefix-storm`` serves 600 prefix updates back to back
@@ -222,3 +225,10 @@ No crossing passes logic. The longest, 6.20 ns on seed 7, is the core-running le
 through its one gate to side B's transmit synchronizer, within the 6.67 ns bound of the clock plan; with
 clock-to-q and the gate it is 6.90 ns, which a level into a two-flop synchronizer tolerates, as the clock plan
 states. Side B's receive-counter reset, the longest of release 1.0 (6.14 ns), is at most 5.51 ns (seed 42).
+
+CI
+--
+
+``.ci/run`` in a clean clone of e8a1d99, which adds this record and the documents of the release to
+4b9a32d, with an empty HOME: 19 checks passed, none failed, in 14 min 45 s (885 s for the checks, synthesis
+609 s), with the Murphi variants running beside it.
