@@ -124,4 +124,7 @@ block RAMs free. On the netlist of 6503eac and seed 7 it did not route: router1 
 wires after 4,322 s, where the same netlist and seed without it routed in 3,581 s and met the core clock with
 0.11 ns to spare (``runs/engine-region``). The rectangle crosses trie row 46, so the trie walkers and lane 1
 were pushed out of it, and the wire length after placement rose by 24 %. Two placements with other shapes
-cost 17 to 25 % more wire as well. The region is therefore off in every release run.
+cost 17 to 25 % more wire as well. The region is therefore off in every release run. The netlist of release 1.1
+(4b9a32d), without the region, met every clock on seeds 1, 7, 19 and 42 and routed in 59 to 67 minutes,
+with 0.15 to 1.41 ns of core margin; its worst core path runs from the schedule's relocation choice across
+about 50 columns of the engine's spread into the decided payload register (``runs/release-1.1``).

@@ -59,7 +59,7 @@ Results:
 * ``make model``: all 17 Murphi configurations pass; ``pipeline-quarantine`` explored 26,877,288 states in
   115 s at the normal priority beside the run.
 * ``make -f formal/murphi/Makefile model-naive model-mutants``, not a stage of ``make full``, ran in the
-  same clone after the run: all 32 variants with naive rules or planted faults fail on their own checks,
+  same clone as the run ended: all 32 variants with naive rules or planted faults fail on their own checks,
   among them ``naive-quarantine``, ``naive-quarantine-plan`` and ``mutant-quarantine-count``.
 * ``make ooc``: the update engine placed and routed alone reaches 107.39, 104.57 and 104.36 MHz against
   100 MHz.
