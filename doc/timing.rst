@@ -11,9 +11,9 @@ below therefore combine the interface definitions, assumed figures and the wire 
 netlists.
 
 A figure marked assumed is neither device data nor measured. For the board and the switch chip it is the share
-that the image leaves them, which they must meet. Routed figures are the route delays of the release netlist
-c9eb40c on seeds 1, 7, 19 and 42, placed and routed by ``make full`` (``runs/release-1.0``), given as the
-smallest and largest over the four seeds. They hold routing only, without cell delays.
+that the image leaves them, which they must meet. Routed figures are the route delays of the release 1.1
+netlist 4b9a32d on seeds 1, 7, 19 and 42, placed and routed by ``make full`` (``runs/release-1.1``, whose
+``wires.txt`` is the script's output), given as the smallest and largest over the four seeds. They hold routing only, without cell delays.
 ``scripts/routed_wires.py`` reads them with nextpnr's route delay, the figure that ``flow/post_route.py`` and
 the crossing list use. It runs inside nextpnr-ecp5 on each routed netlist (``--no-place --no-route --run``,
 with ``ERMINE_WIRES`` naming its output), and ``python3 scripts/routed_wires.py`` on the four outputs prints
@@ -59,11 +59,11 @@ Path                                                          Routed (ns)     Ti
 forwarded clock pad to ECLKSYNCB                              0.25            wire only, fixed
 data pad to IDDRX2F through the DELAYF                        0.05 and 0.10   wire only, fixed, tap delay not
                                                                               included
-IDDRX2F outputs to the first receive flops                    0.62 to 2.42    timed in the 6.67 ns receive SCLK
-receive flops to DELAYF ``MOVE``, ``LOADN``, ``DIRECTION``    0.51 to 2.96    taken asynchronously, the sweep
+IDDRX2F outputs to the first receive flops                    0.41 to 2.12    timed in the 6.67 ns receive SCLK
+receive flops to DELAYF ``MOVE``, ``LOADN``, ``DIRECTION``    0.71 to 2.73    taken asynchronously, the sweep
                                                                               waits 15 cycles after each move
-receive reset to the IDDRX2F cells                            0.84 to 2.08    timed in the receive SCLK
-clock manager to ECLKSYNCB ``STOP`` and CLKDIVF ``RST``       0.64 to 1.30    levels stepped 8 core cycles apart
+receive reset to the IDDRX2F cells                            0.90 to 2.21    timed in the receive SCLK
+clock manager to ECLKSYNCB ``STOP`` and CLKDIVF ``RST``       0.49 to 1.79    levels stepped 8 core cycles apart
 ============================================================  ==============  ====================================
 
 Not given by any tool: the ECLKSYNCB and edge clock insertion, the DELAYF tap and its spread with voltage and
@@ -106,10 +106,10 @@ Unchecked assumptions).
 Path                                                          Routed (ns)     Timing
 ============================================================  ==============  ====================================
 PLL CLKOP to either ECLKSYNCB of the result bank              0.15            wire only, fixed
-transmit flops to the ODDRX2F inputs                          0.13 to 2.28    timed in the 6.67 ns transmit SCLK
+transmit flops to the ODDRX2F inputs                          0.13 to 2.47    timed in the 6.67 ns transmit SCLK
 ODDRX2F to the pad                                            0.10            wire only, fixed
-gearing reset to the ODDRX2F cells and the CLKDIVF            0.42 to 3.11    levels stepped 8 core cycles apart
-edge clock stop to both ECLKSYNCB cells                       0.64 to 2.96    levels stepped 8 core cycles apart
+gearing reset to the ODDRX2F cells and the CLKDIVF            0.49 to 3.19    levels stepped 8 core cycles apart
+edge clock stop to both ECLKSYNCB cells                       0.98 to 3.17    levels stepped 8 core cycles apart
 ============================================================  ==============  ====================================
 
 RGMII receive
@@ -137,7 +137,7 @@ margin                                                     none      not compute
 The budget is not closed. It holds only while the insertion from the RXC pad to the IDDRX1F, less 0.05 ns,
 stays below 1.1 ns less the IDDRX1F hold time, and neither figure is known. An input delay on RXD and RX_CTL
 that matches the clock's insertion, or a clock moved to the data's edge, would centre the sampling point
-again (DR-14). The IDDRX1F outputs reach their first flops in 0.70 to 1.38 ns, timed in the 8 ns receive
+again (DR-14). The IDDRX1F outputs reach their first flops in 0.63 to 1.26 ns, timed in the 8 ns receive
 clock.
 
 RGMII transmit
@@ -156,10 +156,10 @@ clock tree skew across columns 76 to 80 of bank 1 and      0.3 ns    assumed, no
 output buffer differences
 board, TXC to TXD skew                                     0.1 ns    assumed
 margin                                                     0.1 ns    derived
-transmit logic to the ODDRX1F inputs                       0.61 to   routed, timed in the 8 ns transmit clock
-                                                           1.15 ns
+transmit logic to the ODDRX1F inputs                       0.58 to   routed, timed in the 8 ns transmit clock
+                                                           1.14 ns
 ODDRX1F to the pad, every pin                              0.10 ns   routed, wire only
-RGMII PLL reference from ``osc_left`` through general      5.01 to   routed
+RGMII PLL reference from ``osc_left`` through general      5.18 to   routed
 routing                                                    5.51 ns
 =========================================================  ========  ==============================================
 
@@ -180,26 +180,26 @@ hold and output delay limits are those of IEEE 802.3, clause 22 (MDIO timing rel
 Item                                                       Figure    Source
 =========================================================  ========  ==============================================
 MDC half period                                            213.3 ns  16 core cycles
-MDC flop to pad                                            1.98 to   routed
-                                                           2.43 ns
-MDIO flop to pad                                           1.76 to   routed
-                                                           2.13 ns
-MDIO enable gate to the output buffer                      1.28 to   routed
-                                                           1.48 ns
-MDC to MDIO route difference on one seed                   0.60 ns   routed, largest of the four seeds
+MDC flop to pad                                            1.73 to   routed
+                                                           2.12 ns
+MDIO flop to pad                                           1.74 to   routed
+                                                           1.91 ns
+MDIO enable gate to the output buffer                      0.82 to   routed
+                                                           1.49 ns
+MDC to MDIO route difference on one seed                   0.39 ns   routed, largest of the four seeds
 output buffers and board, skew of MDIO against MDC         10 ns     assumed
 setup and hold that the PHY needs                          10 ns     clause 22
 write margin, each side of the rising edge                 193 ns    213.3 - 10 - 10
 PHY output delay after the rising MDC edge                 300 ns    clause 22 limit, assumed met by the PHY
-MDC flop clock-to-output and route                         2.83 ns   0.40 ns clock-to-output (nextpnr), 2.43 ns
+MDC flop clock-to-output and route                         2.52 ns   0.40 ns clock-to-output (nextpnr), 2.12 ns
                                                                      routed
-MDIO pad to the synchronizer                               1.71 to   routed
-                                                           2.80 ns
+MDIO pad to the synchronizer                               2.03 to   routed
+                                                           2.40 ns
 output and input buffers and board, both ways              10 ns     assumed
-read margin                                                84 ns     400.0 - 300 - 2.83 - 2.80 - 10
+read margin                                                85 ns     400.0 - 300 - 2.52 - 2.40 - 10
 =========================================================  ========  ==============================================
 
-``phy_reset_n`` is a level, low for 10 ms after power-up, and its pad is reached in 1.65 to 1.73 ns. It needs
+``phy_reset_n`` is a level, low for 10 ms after power-up, and its pad is reached in 1.66 to 1.98 ns. It needs
 no budget.
 
 Configuration flash
@@ -240,7 +240,7 @@ frequency                                                  25 MHz          inter
 offset from the switch chip's clock, both together         200 ppm at      Budgets (Packet rate)
                                                            most
 ``osc_left`` and ``osc_right`` to the upper PLLs           0.25 ns         routed, dedicated input
-``osc_left`` to the RGMII PLL                              5.01 to 5.51    routed, general routing
+``osc_left`` to the RGMII PLL                              5.18 to 5.51    routed, general routing
                                                            ns
 PLL VCO                                                    600 and         clock plan, assumed within the PLL's
                                                            500 MHz         range

@@ -226,6 +226,15 @@ through its one gate to side B's transmit synchronizer, within the 6.67 ns bound
 clock-to-q and the gate it is 6.90 ns, which a level into a two-flop synchronizer tolerates, as the clock plan
 states. Side B's receive-counter reset, the longest of release 1.0 (6.14 ns), is at most 5.51 ns (seed 42).
 
+External wires
+--------------
+
+``wires.txt`` is the output of ``python3 scripts/routed_wires.py`` on the four routed netlists of the run,
+each read by ``scripts/routed_wires.py`` inside ``nextpnr-ecp5 --no-place --no-route --run`` after the run.
+The External timing chapter takes its routed figures from it. Against release 1.0 the MDC-to-MDIO route
+difference fell from 0.60 to 0.39 ns and the MDIO read margin rose from 84 to 85 ns; the wires at the pads,
+edge clocks and PLL outputs are the same.
+
 CI
 --
 
