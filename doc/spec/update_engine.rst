@@ -504,6 +504,14 @@ the others at least 75 (below), about 2.4 million cycles or 32 ms of every secon
 every period that ``AGING_PERIOD`` can hold, and the scrubber never needs more than 42,000 of the 0.5 million
 scrub holes a second that the budgets chapter sets aside.
 
+Whether the budget covers a read is decided against four thresholds registered with the cost, one for each
+case of a second's credit and a read's debit in the cycle (the cost, the cost less 41,983, twice the cost, and
+twice the cost less 41,983), so that no compare waits for the budget's sum. The result is the next budget's
+compare against the registered cost, which the engine asserts in simulation in every cycle, and a new
+``AGING_PERIOD`` reaches the compare one cycle after it reaches the register, as it reaches the cost. The sum,
+its subtraction and the compare in a row had limited the engine alone to 98.15 MHz on seed 2 of ``make ooc``
+in the first release run of 1.2.
+
 The request reaches the schedule from a flop. Its terms are the scrubber idle, no report waiting, no hash
 fill, the budget covering a read or ``scrub_select`` high, and for a VLAN, trie or record word an empty FIFO
 and a free trie write path. The hash fill, the budget and the trie write path are taken from their next state.

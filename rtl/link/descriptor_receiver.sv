@@ -534,13 +534,25 @@ module descriptor_receiver #(
   assign next_sequence = checked_bits[16:8] - expected;
 
   logic                 decide_valid;
-  logic [1:0]           decide_index;
   logic [1:0]           decide_type;
   logic [8:0]           decide_sequence;
   logic                 decide_peer;
   logic                 decide_good;
   logic                 decide_bad;
   ermine_pkg::descriptor_t          decide_descriptor;
+  // the slot rules' conditions on a good word are decoded a stage early, so that the rules of the decision
+  // stage take one term for each: side A's receive clock met by 0.04 ns through the decoding on seed 1
+  logic                 decide_good_sync;
+  logic                 decide_sync_first;
+  logic                 decide_too_far;
+  logic                 decide_take;
+  logic                 checked_kept;
+  logic                 checked_large;
+  logic                 checked_nonzero;
+
+  assign checked_kept = checked_good && !checked_training;
+  assign checked_large = next_sequence[8] || next_sequence[7] || next_sequence[6:1] == 6'b111111;
+  assign checked_nonzero = checked_bits[16:8] != expected;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) decide_valid <= 1'b0;
@@ -548,16 +560,20 @@ module descriptor_receiver #(
   end
 
   always_ff @(posedge clock) begin
-    decide_index <= checked_index;
     decide_type <= checked_bits[116:115];
     decide_sequence <= checked_bits[16:8];
     decide_peer <= checked_bits[114];
     decide_descriptor <= checked_bits[114:17];
-    decide_good <= checked_good && !checked_training;
+    decide_good <= checked_kept;
     decide_bad <= !checked_good && !checked_training;
     gap <= next_sequence[6:0];
-    gap_nonzero <= checked_bits[16:8] != expected;
-    gap_large <= next_sequence[8] || next_sequence[7] || next_sequence[6:1] == 6'b111111;
+    gap_nonzero <= checked_nonzero;
+    gap_large <= checked_large;
+    decide_good_sync <= checked_kept && checked_bits[116:115] == ermine_pkg::DESCRIPTOR_SYNC;
+    decide_sync_first <= checked_kept && checked_bits[116:115] == ermine_pkg::DESCRIPTOR_SYNC && checked_index == 2'd0;
+    decide_too_far <= checked_kept && checked_large;
+    decide_take <= checked_kept && !checked_large
+                   && (checked_bits[116:115] == ermine_pkg::DESCRIPTOR_DATA || checked_nonzero);
   end
 
   // slot rules
@@ -572,13 +588,11 @@ module descriptor_receiver #(
   ermine_pkg::entry_kind_t entry_kind;
   logic       output_free;
   logic       is_descriptor;
-  logic       is_sync;
   logic       slot_zero;
 
   // entries are at least two cycles apart, so a waiting entry means the crossing fifo is full
   assign output_free = !entry_valid;
   assign is_descriptor = decide_type == ermine_pkg::DESCRIPTOR_DATA;
-  assign is_sync = decide_type == ermine_pkg::DESCRIPTOR_SYNC;
   assign slot_zero = superframe_slot == '0;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -615,7 +629,7 @@ module descriptor_receiver #(
         if (decide_good && !is_descriptor) peer_aligned <= decide_peer;
 
         if (!synced) begin
-          if (decide_good && is_sync && decide_index == 2'd0) begin
+          if (decide_sync_first) begin
             synced <= 1'b1;
             superframe_slot <= 6'd1;
             missed_sync <= 1'b0;
@@ -634,7 +648,7 @@ module descriptor_receiver #(
 
           if (slot_zero) begin
             bad_slots <= {1'b0, decide_bad};
-            if (decide_good && is_sync) begin
+            if (decide_good_sync) begin
               missed_sync <= 1'b0;
             end else begin
               missed_sync <= 1'b1;
@@ -658,9 +672,9 @@ module descriptor_receiver #(
               end else begin
                 expected <= decide_sequence + 9'(is_descriptor);
               end
-            end else if (gap_large) begin
+            end else if (decide_too_far) begin
               lost <= 1'b1;
-            end else if ((is_descriptor || gap_nonzero) && output_free) begin
+            end else if (decide_take && output_free) begin
               entry_valid <= 1'b1;
               if (is_descriptor) entry_kind <= ermine_pkg::ENTRY_DESCRIPTOR;
               else entry_kind <= ermine_pkg::ENTRY_GAP;

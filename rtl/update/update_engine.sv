@@ -1078,12 +1078,53 @@ module update_engine
   // comes from a flop: the compare sat in front of the hole choice and took a third of the core period. The
   // cost of a read is registered beside it, because its zero test in front of the budget's subtraction
   // made the request's next value the engine's longest path on seed 1 of make ooc
+  // whether the next budget covers a read is taken against thresholds registered beside the cost, one for
+  // each of the four cases of a second's credit and a read's debit, so that no compare waits for the budget's
+  // addition and subtraction: the three carry chains in a row limited the engine alone to 98.15 MHz (seed 2
+  // of make ooc). A debit that would take the budget below zero saturates it, and the saturated budget covers
+  logic [15:0]        cost_now;
+  logic signed [18:0] cover_plain;
+  logic signed [18:0] cover_credit;
+  logic signed [18:0] cover_debit;
+  logic signed [18:0] cover_both;
+  logic signed [18:0] budget_signed;
+  logic               at_plain;
+  logic               at_credit;
+  logic               at_debit;
+  logic               at_both;
+
+  assign cost_now = aging_period == '0 ? 16'd300 : aging_period;
+
   always_ff @(posedge clock) begin
     scrub_period <= aging_period;
-    scrub_cost <= aging_period == '0 ? 16'd300 : aging_period;
+    scrub_cost <= cost_now;
+    cover_plain <= 19'(cost_now);
+    cover_credit <= 19'(cost_now) - 19'(SWEEP_WORDS);
+    cover_debit <= 19'(cost_now) + 19'(cost_now);
+    cover_both <= 19'(cost_now) + 19'(cost_now) - 19'(SWEEP_WORDS);
   end
 
-  assign covered_next = scrub_budget_next >= 17'(aging_period == '0 ? 16'd300 : aging_period);
+  assign budget_signed = 19'(scrub_budget);
+  assign at_plain = budget_signed >= cover_plain;
+  assign at_credit = budget_signed >= cover_credit;
+  assign at_debit = budget_signed >= cover_debit;
+  assign at_both = budget_signed >= cover_both;
+
+  always_comb
+    case ({second_pulse && enable_held, scrub_hole && !select_held})
+      2'b00:   covered_next = at_plain;
+      2'b10:   covered_next = at_credit;
+      2'b01:   covered_next = !at_plain || at_debit;
+      default: covered_next = !at_credit || at_both;
+    endcase
+
+`ifndef SYNTHESIS
+  // the thresholds give the compare of the next budget against the registered cost
+  always_ff @(posedge clock)
+    if (!reset && covered_next != (scrub_budget_next >= 17'(scrub_cost)))
+      $error("update_engine: the budget thresholds disagree with the next budget %0d against the cost %0d",
+             scrub_budget_next, scrub_cost);
+`endif
 
   always_comb begin
     scrub_state_next = scrub_state;
