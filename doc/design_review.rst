@@ -328,8 +328,9 @@ Bring-up change
 The bring-up changes of release 1.2 (the RGMII input delay, the RGMII transmit and flash budgets, the link
 margin registers and the answer queue's output register) were checked in the same way against the
 requirements, the plan's bring-up section and the released design, by working cases through operation,
-limits and mode changes, and by recomputing the budgets. None of the tests and targets in the last column
-has run yet. The release run of release 1.2 runs them.
+limits and mode changes, and by recomputing the budgets. Every test and target in the last column ran and
+passed in both release runs of 1.2, on 6d783e6 and on 3b9e119 (``runs/release-1.2``), with each planted
+fault caught.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +350,9 @@ has run yet. The release run of release 1.2 runs them.
      - serious
      - The input delay check of the bitstream target reads the delay setting of the five inputs back from
        the packed bitstream and fails unless it is the mode's (External timing, RGMII receive).
-     - ``make input-delay-check`` and its planted fault (``DEL_MODE`` removed)
+     - ``make input-delay-check`` and its planted fault (``DEL_MODE`` removed), in ``make flash`` of the
+       release runs (five inputs at 39 taps in both bitstreams) and, with the planted fault, in ``make ci``
+       as ``input-delay-small``
    * - DR-B2 The configuration clock failed the pin and clock comparison
      - ``make pins-unchanged`` counts every flow line that sets a frequency as a clock setting, so the
        ``ecppack --freq`` option reads as a change against release 1.0 and fails CI and the release run.
@@ -358,7 +361,8 @@ has run yet. The release run of release 1.2 runs them.
      - The comparison keeps every frequency statement and clock target of release 1.0 and checks the
        configuration clock on its own against the 19.4 MHz of the flash budget (External timing,
        Configuration flash).
-     - ``make pins-unchanged`` with its self-test of a changed frequency statement
+     - ``make pins-unchanged`` in the release runs and in ``make ci``, and its self-test of a changed
+       frequency statement in ``make unit-scripts``
    * - DR-B3 Margin reads could not show a retraining side or a weak lane
      - The CPU writes the rx_a bit of ``RESET_REQUEST`` and reads the 13 margin words of side A in the same
        batch. Training starts about 48 core cycles after the write, so every read returns the previous
@@ -369,4 +373,5 @@ has run yet. The release run of release 1.2 runs them.
        active, COUNT tells captures apart, and a failed sweep is captured with each lane's passing run and
        FAILED set (receiver chapter, Link margins, and management chapter, Link margins).
      - top-level tests ``link_margin_train``, ``link_margin_reset``, ``link_margin_weak_lane`` and
-       ``link_margin_retrain``, with planted faults in ``link_margin_reset`` and ``link_margin_weak_lane``
+       ``link_margin_retrain`` in ``make sim``, with 13 planted faults in ``make sim-selftest``, among them
+       two lanes' words swapped and VALID left set on leaving the running state, each caught
