@@ -82,3 +82,10 @@ with the receiver, its lane and the package) gave 199.00, 198.45 and 190.55 MHz 
 196.58 MHz after, limited out of context by the trainer's marker and lock terms and the margin words' clock
 enable rather than by the decision stage. ``make sim`` passed 50 of 50 and ``make unit-descriptor
 unit-update`` passed on 3b9e119, and the release run was made again on it.
+
+The engine asserts in simulation that the thresholds give the next budget's compare against the cost. With
+the debit case planted as the plain compare (``covered_next = at_plain``), the storm of ``make sim`` failed
+on that assertion ("the budget thresholds disagree with the next budget 1 against the cost 65535") while
+``scrub_tables`` and ``prefix_aging`` passed. The update engine's unit testbench passed with the same fault
+and with a threshold one above twice the cost, because its budget never comes down to within two reads of
+the cost, so it does not exercise this check.
