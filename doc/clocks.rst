@@ -223,9 +223,9 @@ transmit and core domains.
 | (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  | 0.73 ns, held bus 1.22 ns    |
 |                        |                      |                              | 13.3 ns                    |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| link margin words (355 | receive -> core      | held bus with a toggle       | request 13.3 ns,           | not yet routed               |
-| bits, release 1.2)     |                      | request and acknowledge, one | acknowledge 6.67 ns, data  |                              |
-|                        |                      | per side                     | 13.3 ns                    |                              |
+| link margin words (355 | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 1.07 ns, acknowledge |
+| bits, release 1.2)     |                      | request and acknowledge, one | acknowledge 6.67 ns, data  | 1.43 ns, held bus 2.00 ns    |
+|                        |                      | per side                     | 13.3 ns                    | (release 1.2)                |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 | transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | 2.35 ns                      |
 | reset states           |                      |                              |                            |                              |
@@ -259,9 +259,16 @@ B) on seed 1, within the 6.67 ns bound. The longest crossing is the counter rese
 The link margin words of each side cross from the receive SCLK to the core in a held bus of their own, with
 the counter crossing's bounds, because the mechanism and the clocks are the same. Their valid bit is a
 core-domain flop fed by core-domain levels only (the side's reset request level, the clock manager's hold
-and the crossing's output), so it adds no crossing. The new crossing has not been placed and routed yet.
+and the crossing's output), so it adds no crossing. On the four routed seeds of release 1.2 (3b9e119) its
+request routes in at most 1.07 ns, its acknowledge in at most 1.43 ns and its held bus in at most 2.00 ns
+(side B, seed 1), with every connection direct (``runs/release-1.2``).
 
 Release 1.1 (4b9a32d) has the same crossings as release 1.0. On its four routed seeds every crossing
 connection is direct, buffered or through memory, and the largest delay of each pair of clocks is listed in
 ``runs/release-1.1``. The longest is the core-running level to side B's transmit synchronizer, 6.20 ns on seed
 7 against its 6.67 ns bound, and side B's counter reset is at most 5.51 ns (seed 42).
+
+Release 1.2 (3b9e119) adds the link margin crossing of each side and no other. On its four routed seeds every
+crossing connection is direct, buffered or through memory, and ``runs/release-1.2`` lists the largest delay
+of each pair of clocks. The longest is side B's counter reset, 5.58 ns on seed 42 against its 6.67 ns bound,
+and the core-running level to side B's transmit synchronizer is at most 1.50 ns.
