@@ -19,6 +19,15 @@ the crossing list use. It runs inside nextpnr-ecp5 on each routed netlist (``--n
 with ``ERMINE_WIRES`` naming its output), and ``python3 scripts/routed_wires.py`` on the four outputs prints
 the figures.
 
+The tables keep the figures of 4b9a32d. The same script on the four routed netlists of release 1.2 (3b9e119,
+``runs/release-1.2/wires.txt``) gives the same fixed wires at the pads, edge clocks and PLL outputs. Of its
+ranges, four end higher: the receive flops to the DELAYF controls at 3.01 ns (2.73), the receive reset to
+the IDDRX2F cells at 2.51 ns (2.21), the RGMII PLL's lock to its users at 7.26 ns (7.05) and the MDIO pad to
+its synchronizer at 2.81 ns (2.40). The DELAYF controls are taken asynchronously and the IDDRX2F reset is
+timed in the receive SCLK, as the descriptor link table gives, no budget below uses the lock route, and the
+MDIO read margin stays at 85 ns (400.0 - 300 - 1.63 - 2.81 - 10), with the MDC-to-MDIO route difference down
+to 0.29 ns.
+
 Descriptor links
 ----------------
 

@@ -94,6 +94,31 @@ descriptor-to-result latency at the pins is 1,537.2 ns on side A and 1,301.0 ns 
 limit. The answers leave the RGMII pins one transmit cycle later than in release 1.1, which moves no figure
 of the storms. Every planted fault of the storm check was caught.
 
+Sweep
+-----
+
+``make sim-sweep`` is not a stage of ``make full``. It ran on 3b9e119 in the clone of the run after the run
+ended, and passed with the figures of release 1.1::
+
+    53950 commands, 83966 scrub reads, 69 aging deletes, 69 reports, 10954410 results, 0 failures
+    aging deletes of bindings: 40 written, 8 cancelled (8 by a lookup hit); 40 after a whole idle sweep
+    quarantined idle bindings: 16, 0 aging deletes of them written
+    aging deletes of prefixes: 29 written, 0 cancelled; 69 reports
+    sweep 1: cycles 2071 to 3439644, 45.83 ms
+    sweep 2: cycles 3439721 to 6574640, 41.80 ms
+    sweep check: 0 mismatches with the model, 0 failures
+
+The worst visibility in the sweep is 148 cycles against the bound of 251. With the scrub budget's cover test of
+3b9e119 the sweep gives the same counts and the same first and last cycle of each sweep as release 1.1; the
+reads were not compared one by one between the two.
+
+External wires
+--------------
+
+``wires.txt`` is the output of ``python3 scripts/routed_wires.py`` on the four routed netlists of the run,
+each read inside ``nextpnr-ecp5 --no-place --no-route --run scripts/routed_wires.py`` after the run. The
+External timing chapter compares it with release 1.1.
+
 Growth
 ------
 
