@@ -510,7 +510,8 @@ twice the cost less 41,983), so that no compare waits for the budget's sum. The 
 compare against the registered cost, which the engine asserts in simulation in every cycle, and a new
 ``AGING_PERIOD`` reaches the compare one cycle after it reaches the register, as it reaches the cost. The sum,
 its subtraction and the compare in a row had limited the engine alone to 98.15 MHz on seed 2 of ``make ooc``
-in the first release run of 1.2.
+in the first release run of 1.2 (6d783e6); with the thresholds ``make ooc`` gives 106.85, 108.39 and
+107.01 MHz (3b9e119).
 
 The request reaches the schedule from a flop. Its terms are the scrubber idle, no report waiting, no hash
 fill, the budget covering a read or ``scrub_select`` high, and for a VLAN, trie or record word an empty FIFO
