@@ -234,3 +234,11 @@ crossing's request routes in at most 1.07 ns, its acknowledge in at most 1.43 ns
 2.00 ns (side B, seed 1), against the clock plan's 13.3, 6.67 and 13.3 ns. Every crossing connection is
 direct, buffered or through memory, none through logic. The longest is side B's counter reset, from
 ``core_power_reset`` to ``counter_reset_sync``, 5.58 ns on seed 42 against its 6.67 ns bound.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of f42bea4 (the RTL of 3b9e119 and the documents of this release) with an
+empty HOME on the idle machine took 14 min 5 s, 846 s of it for the 20 checks, and passed 20 of 20 with every
+planted fault caught. The longest checks were ``sim-selftest`` (495 s, from 301 s), ``sim`` (461 s) and
+synthesis (459 s).
