@@ -40,11 +40,13 @@ scrub-no-prefix-aging.model := scrub
 scrub-no-prefix-aging.set := PREFIX_AGING=false CPU_COMMANDS=3 SCRUB_READS=2
 scrub-ordered-aging.model := scrub
 scrub-ordered-aging.set := HOLD_INTAKE=false SCRUB_CORRECTED=false
+handshake.model := handshake
+handshake.set :=
 
 PASS_RUNS := messages messages-shared-pair messages-half-shared messages-commands \
 	messages-reloc2 messages-serialized messages-quarantine messages-quarantine-plan-check \
 	messages-quarantine-commands pipeline-mac pipeline-mac-shared-pair pipeline-prefix pipeline-quarantine \
-	scrub scrub-wide scrub-no-prefix-aging scrub-ordered-aging
+	scrub scrub-wide scrub-no-prefix-aging scrub-ordered-aging handshake
 
 # naive rules: model, constants, and the check that must fail
 naive-retention.model := messages
@@ -116,12 +118,15 @@ naive-retention-scrub.expect := plan decided from words outside the update order
 tight-bound-scrub.model := scrub
 tight-bound-scrub.set := VISIBILITY_BOUND=3
 tight-bound-scrub.expect := write hole later than the visibility bound
+handshake-kept-state.model := handshake
+handshake-kept-state.set := OWN_LOSS_PATTERN=false
+handshake-kept-state.expect := deadlock
 
 FAIL_RUNS := naive-retention naive-write-back naive-aging naive-quarantine naive-quarantine-plan \
 	naive-hit-drain naive-count-forward serialized-scrub tight-bound naive-retention-mac \
 	naive-retention-prefix write-at-issue split-move tight-bound-pipeline naive-flag-forward naive-slot \
 	naive-trie-write-back naive-record-write-back naive-prefix-aging naive-aging-order scrub-beside-plan \
-	naive-retention-scrub tight-bound-scrub
+	naive-retention-scrub tight-bound-scrub handshake-kept-state
 
 # planted faults, for checks no naive rule reaches.  the pipeline placement
 # fault runs without the observed lookup, which would report it first.
