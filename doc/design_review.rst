@@ -187,8 +187,11 @@ from that run.
        result of that side is lost and the side stays untagged.
      - serious
      - Each end reports its receiver state in its pattern and in idle and sync slots, and the image sends
-       the result pattern after every transmit reset (Interface, Training handshake).
-     - testbench ``reset_tx_a``, ``reset_tx_b``
+       the result pattern after every transmit reset, and while its own descriptor receiver is not aligned
+       once its results have drained and 2.4 us of status slots have followed, so a loss of both receivers of a side cannot leave both ends waiting
+       (Interface, Training handshake).
+     - testbench ``reset_tx_a``, ``reset_tx_b``, ``double_loss_a``, ``double_loss_b``; Murphi
+       ``handshake`` passes and ``handshake-kept-state`` fails
    * - DR-20 The board always booted the fallback
      - Holds for the plan, which puts the fallback at address 0. The device loads address 0 at power-up,
        the fallback passes its check, and the primary never runs.

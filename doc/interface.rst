@@ -151,6 +151,12 @@ training frames, idle slots and sync slots. Each end keeps the last state it rec
 is not aligned. After a power-up or a reset of its transmit logic an end assumes the peer is not aligned.
 When the pattern stops, the next slot is a sync slot, which starts a superframe.
 
+An end whose own receiver is not aligned cannot learn its peer's state, so when both receivers of a side lose
+alignment together, each end could wait for good for the other's pattern. The image therefore also sends
+its result pattern while its descriptor receiver is not aligned, once the results of the descriptors it had
+accepted have been sent and status slots have followed them for 2.4 us (Result-link training). The switch chip's rules are those above, and its result
+receiver must align on the result pattern within 20 us of the pattern's start.
+
 The image's descriptor receiver reports ``aligned`` when every lane has been centred, framed and deskewed on
 the pattern. Its expected sequence is then unknown. The first good sync slot after training sets the
 superframe phase and loads the expected sequence, with no error results for the sequences before it. The
@@ -205,7 +211,8 @@ stays under 100 ns. A larger gap follows only a full receive FIFO, which the rat
 
 When a side stops accepting (lost alignment, or a core reset), the result link first sends every result of
 the descriptors already accepted. It then sends status slots, with ``s`` equal to the sequence of the last
-result it sent, until the side accepts a descriptor again. A status slot therefore promises that no result
+result it sent, until the side accepts a descriptor again. While the descriptor receiver is not aligned, the
+result pattern takes the place of these status slots 2.4 us after the first of them (Result-link training). A status slot therefore promises that no result
 after ``s`` will follow until the link leaves the status period. The last status slot leaves the image's pins
 no later than 300 ns after the end of the first descriptor slot accepted after the period (the bound is
 derived in the specification), and the idle and sync slots that follow carry that descriptor's sequence. Sync slots sent during a status
@@ -237,8 +244,10 @@ Result-link training
 --------------------
 
 The image sends the result training pattern after a power-up, after a reset of that side's transmit domain,
-and whenever the switch chip reports ``peer_aligned = 0`` while the image's descriptor receiver is aligned.
-It stops when ``peer_aligned = 1`` is received. Results that become ready while the pattern is sent are
+whenever the switch chip reports ``peer_aligned = 0`` while the image's descriptor receiver is aligned, and
+while the descriptor receiver is not aligned once the results of the descriptors it had accepted have been
+sent and status slots have followed them for 2.4 us (40 frames). It stops when the descriptor receiver is
+aligned and ``peer_aligned = 1`` is received. Results that become ready while the pattern is sent are
 discarded, and the switch chip's safeguard gives their packets the default tag.
 
 Registers

@@ -64,16 +64,20 @@ What a reset does alone
 | receive        | receiver state: delay          | The receive FIFO's write port closes at once. The lane   |
 |                | settings, framing, deskew,     | reads every entry written whole, then ends the stream,   |
 |                | expected sequence, superframe  | and the result link sends those results followed by      |
-|                | phase                          | status slots. The receiver retrains and reports aligned  |
-|                |                                | = 0. The crc, gap and retrain counters, the link margin  |
-|                |                                | words and the tables are kept, and the margin words read |
-|                |                                | with VALID 0 until the new training captures.            |
+|                | phase                          | status slots, after 2.4 us its pattern until the         |
+|                |                                | receiver has retrained, then status slots again until    |
+|                |                                | the side accepts. The receiver retrains and reports      |
+|                |                                | aligned = 0. The crc, gap and retrain counters, the link |
+|                |                                | margin words and the tables are kept, and the margin     |
+|                |                                | words read with VALID 0 until the new training captures. |
 +----------------+--------------------------------+----------------------------------------------------------+
 | transmit       | framer, training state, status | The result FIFO's content is discarded and its write     |
 |                | state (s = 511), next sequence | port stays closed until the handshake ends, so the lane  |
 |                | 0, and the edge clocks, which  | discards the results it produces meanwhile. The result   |
 |                | are restarted                  | link sends its pattern until peer_aligned = 1. The       |
-|                |                                | descriptor link and the lookups go on.                   |
+|                |                                | descriptor link and the lookups go on. The frame already |
+|                |                                | on the pins leaves whole, followed by zeros, before the  |
+|                |                                | edge clocks stop (transmitter chapter, Start-up).        |
 +----------------+--------------------------------+----------------------------------------------------------+
 | core           | lanes, registers, update       | The receive FIFO's content is discarded and the          |
 |                | engine, every table (cleared   | receivers stop accepting, but stay aligned. The result   |

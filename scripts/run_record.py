@@ -434,14 +434,14 @@ def write_record(summary, seed, command):
         for crossing in post['crossings']:
             key = (clock_name(crossing['launch_clock']), clock_name(crossing['capture_clock']))
             group = groups.setdefault(key, {'direct': 0, 'buffered': 0, 'memory': 0, 'logic': 0, 'route': 0,
-                                            'bound': 0})
+                                            'delay': 0})
             group[crossing['kind']] += 1
             group['route'] = max(group['route'], crossing['route_ps'])
-            group['bound'] = max(group['bound'], crossing['bound_ps'])
+            group['delay'] = max(group['delay'], crossing['delay_ps'])
         rows = [[start, end, group['direct'], group['buffered'], group['memory'], group['logic'],
                  f'{group["route"] / 1000:.3f}',
-                 f'{group["bound"] / 1000:.3f}'] for (start, end), group in sorted(groups.items())]
-        lines.append(table(['From', 'To', 'Direct', 'Buffered', 'Memory', 'Logic', 'Route max (ns)', 'Bound (ns)'],
+                 f'{group["delay"] / 1000:.3f}'] for (start, end), group in sorted(groups.items())]
+        lines.append(table(['From', 'To', 'Direct', 'Buffered', 'Memory', 'Logic', 'Route max (ns)', 'Delay max (ns)'],
                            rows)
                      if rows else 'No connection crosses between clocks.')
         lines.append('')
@@ -449,13 +449,13 @@ def write_record(summary, seed, command):
                      'feeding a flop of the other clock (synchronizer first stages and Gray pointers), buffered '
                      'passes gates that only one flop feeds, memory is distributed RAM written on one clock and '
                      'read on the other, and logic combines several flops before the capture flop, which can '
-                     'glitch, so the run fails on it. The bound adds the slow clock-to-q and a slow LUT '
+                     'glitch, so the run fails on it. The delay adds the slow clock-to-q and a slow LUT '
                      'delay per level to the routed delay.')
         with open(os.path.join(run_dir, 'crossings.csv'), 'w') as handle:
-            handle.write('launch_clock,capture_clock,kind,levels,route_ps,bound_ps,from,to,net\n')
+            handle.write('launch_clock,capture_clock,kind,levels,route_ps,delay_ps,from,to,net\n')
             for crossing in post['crossings']:
                 handle.write(','.join(str(crossing[key]) for key in (
-                    'launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'bound_ps', 'from', 'to',
+                    'launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'delay_ps', 'from', 'to',
                     'net')) + '\n')
     else:
         lines.append('Not checked, because the post-route results are missing.')

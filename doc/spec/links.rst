@@ -49,8 +49,28 @@ Training handshake
 Each end reports its own receiver state in both directions: ``peer_aligned`` in the descriptor pattern and
 in descriptor idle and sync slots, ``aligned`` in the result pattern and in result idle, sync and status
 slots. An end sends its training pattern while its peer reports that it is not aligned. After a reset of its
-transmit logic an end assumes that its peer is not aligned and sends the pattern. A side therefore cannot
-stay in a state in which the switch chip's result receiver is lost and the image does not know it (DR-19).
+transmit logic an end assumes that its peer is not aligned and sends the pattern.
+
+A receiver that is not aligned reads nothing, so each end keeps the last state it received. If both
+receivers of a side lose alignment together, before either end has heard of the other's loss, each end still
+believes the other aligned and waits for a pattern that the other does not send. The image breaks this by
+sending its result pattern whenever its own descriptor receiver is not aligned, once the results of the
+descriptors it had accepted have left and status slots have followed them for 2.4 us. The switch chip's
+result receiver then aligns, reads ``aligned = 0`` in the pattern and sends its descriptor pattern. The
+2.4 us of status slots cover every packet that the switch chip sent before it learned of the loss (1.0 us
+to react, 0.2 us of its own delays and the 500 ns age rule), so in a loss of the descriptor receiver alone
+no packet waits for the safeguard. An image whose descriptor receiver is aligned reads the
+switch chip's state in every idle and sync slot, so a side cannot stay in a state in which the switch
+chip's result receiver is lost and gets no pattern (DR-19).
+
+``formal/murphi/handshake.m`` checks these rules with both ends, each receiver's loss of alignment and each
+transmit reset at any moment, up to three faults in all, and the image's drain and status slots as one
+step. From every
+reachable state the side can reach a state in which both receivers are aligned, both ends know it and
+neither sends its pattern (1,020 states). With the image keeping the switch chip's state while its own
+receiver is lost and sending no pattern, the model stops in the double loss above (``handshake-kept-state``
+fails with a deadlock). The model has no time, so it shows that the side can recover, not how fast. The
+time is bounded below.
 
 Loss detection
 --------------
@@ -103,13 +123,31 @@ total                                                                21.5 us of 
 A training attempt that fails (for example because the switch chip was still sending slots when the sweep
 began) starts again at once, and one failed attempt raises the bound to 41.8 us.
 
+When both receivers of a side lose alignment together, the time counts from the image's loss of alignment.
+The descriptor receiver keeps retrying on slots, and the switch chip's pattern can start during an attempt,
+which then fails.
+
+=================================================  ==========================
+Phase                                              Bound
+=================================================  ==========================
+results of the accepted descriptors leave          1.80 us
+status slots, then the result pattern              2.46 us
+switch chip's result receiver aligns               20.0 us, assumed
+switch chip starts its descriptor pattern          1.00 us, assumed
+descriptor receiver trains with one failed         41.8 us
+attempt, first sync slot loads the sequence
+total                                              67.1 us of 100 us
+=================================================  ==========================
+
 Status periods
 --------------
 
 A side stops accepting descriptors when its receiver loses alignment or when the core is reset. The result
 link then sends the results of all descriptors already accepted, followed by status slots that carry the
 default tag and the sequence ``s`` of the last result it sent. The switch chip gives the default tag only to
-held packets after ``s``, and no packet gets both a real result and the default tag (DR-5).
+held packets after ``s``, and no packet gets both a real result and the default tag (DR-5). While the
+descriptor receiver is not aligned, the result pattern takes the place of the status slots 2.4 us after the
+first of them (Training handshake).
 
 During a core reset the lookups in the lane are lost. Because ``s`` is the last result actually sent and
 not the last descriptor accepted, the packets of the lost lookups also fall after ``s`` and get the default
@@ -139,7 +177,9 @@ Reset         Descriptor link                                 Result link
 ============  ==============================================  =============================================
 receive       receiver retrains and reports ``aligned = 0``,  sends the results of all descriptors written
               so the switch chip sends its pattern, then      into the lane before the reset, then status
-              resumes at the first good sync slot             slots until the side accepts again
+              resumes at the first good sync slot             slots, after 2.4 us its pattern until the
+                                                              receiver is aligned, then status slots until
+                                                              the side accepts again
 transmit      keeps accepting, lookups go on                  sends its pattern until ``peer_aligned = 1``,
                                                               discards results meanwhile, then idle and sync
                                                               slots carry sequence 0 until the first result,

@@ -43,11 +43,24 @@ after every transmit reset request. It holds both ECLKSYNCB cells stopped and th
 in reset, releases the divider and the gearing cells after 8 core cycles, starts the edge clocks after 16
 and releases the transmit domain after 24, so SCLK and ECLK always start together.
 
-A transmit reset request puts the transmit domain in reset at once but stops the edge clocks only 8 core
-cycles (107 ns) later. The frame on the pins is then finished with zeros, which the switch chip sees as bad
-slots. Stopping the clock at once would leave a slot half sent, and the switch chip would complete it with
-the first bits after the restart, more than 2 us after its descriptor. The transmit reset tests of the
-top-level testbench cover this case.
+A transmit reset request, or a loss of the right PLL's lock on side B, puts the transmit domain in reset at
+once but stops the edge clocks only 12 core cycles (160 ns) later. The domain takes its reset through two
+flops on SCLK (``transmit_stop`` in the link side), so every register of the transmitter, the result FIFO's
+read side and the default tag crossing see it on the same clock edge. The lane shift registers are not
+reset: the frame loaded before the reset leaves the pins whole, and zeros follow it, because a reset holds
+the frame counter at its start and no frame is loaded until the reset ends. A slot of zeros fails its CRC-6
+(the CRC of zero content is 0x22). From the core's hold flop this takes at most 2 SCLK cycles to the reset,
+9 for the frame and the ODDRX2F's few cycles of latency, about 90 ns, inside the 147 ns before the edge
+clocks stop. A cut slot, part content and part zeros, passes its CRC-6 about one time in 64, and a slot left
+half sent when the clock stops would be completed by the first bits after the restart, more than 2 us
+after its descriptor.
+
+After the restart the pins carry zeros until the first frame of the pattern. A receiver that keeps its old
+word boundary sees no good slot in a run of zeros or across the step from zeros into the pattern, because
+every such slot fails its CRC-6. Within the pattern itself one boundary does not fail: a receiver whose
+word boundary sits 6 bits after the pattern's, with ``a = 0``, reads a result slot with a good CRC-6 (type
+result, sequence 85, tag 0x2a95, source 2) once per frame. A switch chip that keeps its old boundary while
+the pattern runs would take that slot for a result, and the interface has no rule against it yet.
 
 Framing
 ~~~~~~~
@@ -87,8 +100,10 @@ Training
 The transmitter keeps the last peer state it received while its own receiver is aligned. After a transmit
 reset the peer state is "not aligned", and it is taken from ``peer_aligned`` again only after 16 training
 frames have been sent, so that a stale value from before the reset cannot end training early. Whenever the
-peer state is "not aligned" at the end of a frame, the next frame is a training frame on every lane. Its
-``a`` bit is ``aligned``. Results and end markers that reach the holding register during training are
+peer state is "not aligned" at the end of a frame, the next frame is a training frame on every lane. So is
+it while ``aligned`` is 0 and a status period has run for 40 frames (2.4 us), the rule that keeps a loss of
+both receivers of a side from stalling the handshake (links chapter, Training handshake). Its ``a`` bit is
+``aligned``. Results and end markers that reach the holding register during training are
 dropped, and an end marker starts a status period as usual. The first slot after training is a sync slot.
 
 Status periods
@@ -307,15 +322,19 @@ crossing_fifo_tb         depths 8 and 32, clock ratios 150:75, 75:150, 125:124.7
                          of the other side's, and a word offered in the first open cycle after each
                          reset is taken in that cycle.
 result_transmitter_tb    the lane stream is decoded from the training marker on. CRC-6 of every
-                         slot (by residue), training frames of every lane, sync exactly in slot 0,
-                         results in order with their fields, idle and sync sequences, status
+                         slot (by residue), training frames of every lane, sync exactly in slot
+                         0, results in order with their fields, idle and sync sequences, status
                          sequence and tag, flags, the status period around end markers,
-                         ``writer_drained`` and the race where ``accepting`` rises first, training
-                         after a peer loss with the results dropped, the held peer state, a
-                         transmit reset while accepting, the exit bound (15 cycles at the lane
-                         register), the slot latency (15 cycles from the FIFO read to the lane
-                         register) and a drain that arrives while the last result is
-                         still held.
+                         ``writer_drained`` and the race where ``accepting`` rises first,
+                         training after a peer loss with the results dropped, the held peer state
+                         while results drain and the pattern once they have drained with the
+                         receiver lost, sync slots carrying s + 1 in a status period that starts
+                         with no result since the last one, a transmit reset while accepting and
+                         48 at random moments under load (the frame on the lanes runs out whole,
+                         then only zeros until the next marker), the exit bound (15 cycles at the
+                         lane register), the slot latency (15 cycles from the FIFO read to the
+                         lane register) and a drain that arrives while the last result is still
+                         held.
 lane_issue_tb            20,000 random entries with gaps up to 125, end entries and drained pulses,
                          with one cycle in ten held as by a hole. Every issue in order, with its
                          kind, sequence and descriptor.
@@ -325,7 +344,7 @@ reset_control_tb         power-up with the PLLs locking one after the other and 
                          domain for at least 16 core cycles and no other, each release comes right
                          after an edge of the domain's own clock, the gearing is released before
                          the edge clock starts and the domain after both, a transmit request
-                         restarts only its own side's gearing and stops the edge clock at least 8
+                         restarts only its own side's gearing and stops the edge clock at least 12
                          core cycles after the transmit reset, and the PHY reset stays low for its
                          count.
 bus_crossing_tb          2,000 random changes of a 16-bit value at 75 MHz read at 150 MHz, with

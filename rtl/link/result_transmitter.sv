@@ -1,7 +1,8 @@
 module result_transmitter
   import ermine_pkg::*;
 #(
-  parameter int MINIMUM_TRAINING_FRAMES = 16
+  parameter int MINIMUM_TRAINING_FRAMES = 16,
+  parameter int LOST_STATUS_FRAMES = 40
 ) (
   input  logic                  clock,
   input  logic                  reset,
@@ -28,6 +29,7 @@ module result_transmitter
   localparam int FRAME_BITS = SLOTS_PER_FRAME * WORD_BITS;
   localparam int FIRST_BUILD_PHASE = FRAME_CYCLES - 2 - SLOTS_PER_FRAME;
   localparam int TRAINING_COUNT_BITS = $clog2(MINIMUM_TRAINING_FRAMES + 1);
+  localparam int LOST_COUNT_BITS = $clog2(LOST_STATUS_FRAMES + 1);
 
   function automatic logic [5:0] crc6(input logic [29:0] payload);
     logic [5:0] state;
@@ -89,27 +91,40 @@ module result_transmitter
       phase <= phase + 1'b1;
   end
 
-  // training handshake
+  // training handshake. The pattern also goes out while the descriptor receiver is lost, once its results
+  // have drained and status slots have run for LOST_STATUS_FRAMES, because the switch chip keeps its last
+  // view of this end while its own result receiver is lost and would otherwise wait for a pattern that
+  // never comes. The status slots first default every packet sent before the switch chip learned of the loss.
   logic                           peer_state;
+  logic                           peer_state_next;
   logic [TRAINING_COUNT_BITS-1:0] training_frames;
   logic                           training_minimum_done;
+  logic [LOST_COUNT_BITS-1:0]     lost_status_frames;
+  logic                           lost_status_done;
 
   assign training_minimum_done = training_frames == TRAINING_COUNT_BITS'(MINIMUM_TRAINING_FRAMES);
+  assign peer_state_next = aligned_sync && training_minimum_done ? peer_aligned_sync : peer_state;
+  assign lost_status_done = lost_status_frames == LOST_COUNT_BITS'(LOST_STATUS_FRAMES);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       peer_state <= 1'b0;
       training_frames <= '0;
       training <= 1'b1;
+      lost_status_frames <= '0;
     end else begin
-      if (aligned_sync && training_minimum_done)
-        peer_state <= peer_aligned_sync;
+      peer_state <= peer_state_next;
 
       if (frame_load && training && !training_minimum_done)
         training_frames <= training_frames + 1'b1;
 
+      if (aligned_sync || !status_active)
+        lost_status_frames <= '0;
+      else if (frame_load && !lost_status_done)
+        lost_status_frames <= lost_status_frames + 1'b1;
+
       if (frame_load)
-        training <= !peer_state;
+        training <= !peer_state_next || (!aligned_sync && lost_status_done);
     end
   end
 
@@ -232,8 +247,10 @@ module result_transmitter
       else if (!held_valid)
         drain_pending <= 1'b0;
 
-      if (mark_status || (drain_pending && !held_valid))
+      if (mark_status || (drain_pending && !held_valid)) begin
         status_active <= 1'b1;
+        next_sequence <= last_sent + 1'b1;
+      end
 
       if (send_result) begin
         status_active <= 1'b0;
@@ -292,16 +309,17 @@ module result_transmitter
   // lane serializers, first bit in bit 35
   for (genvar lane = 0; lane < RESULT_LANES; lane++) begin : serializer
     logic [FRAME_BITS-1:0] loaded;
-    logic [FRAME_BITS-1:0] shift;
+    /* verilator lint_off PROCASSINIT */
+    logic [FRAME_BITS-1:0] shift = '0;
+    /* verilator lint_on PROCASSINIT */
 
     assign loaded = frame_training ? training_frame(4'(lane), aligned_sync) :
                     {frame_slots[0][WORD_BITS*lane +: WORD_BITS], frame_slots[1][WORD_BITS*lane +: WORD_BITS],
                      frame_slots[2][WORD_BITS*lane +: WORD_BITS], last_slot[WORD_BITS*lane +: WORD_BITS]};
 
-    always_ff @(posedge clock or posedge reset) begin
-      if (reset)
-        shift <= '0;
-      else if (frame_load)
+    // not reset, so that a reset lets the frame already loaded leave whole, followed by zeros
+    always_ff @(posedge clock) begin
+      if (frame_load)
         shift <= loaded;
       else
         shift <= {shift[FRAME_BITS-5:0], 4'b0};

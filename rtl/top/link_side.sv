@@ -117,6 +117,18 @@ module link_side
   logic          training;
   logic          status_active;
 
+  // the transmit domain takes its reset on a clock edge, so no register of a frame being built or sent
+  // changes between edges, and the frame on the pins runs out whole (result transmitter)
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] transmit_reset_sampled = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic       transmit_stop;
+
+  always_ff @(posedge transmit_clock)
+    transmit_reset_sampled <= {transmit_reset_sampled[0], transmit_reset};
+
+  assign transmit_stop = transmit_reset_sampled[1];
+
   crossing_fifo #(
     .WIDTH($bits(result_entry_t)),
     .DEPTH_LOG2(RESULT_DEPTH_LOG2)
@@ -128,7 +140,7 @@ module link_side
     .write_ready(lane_result_ready),
     .write_open(result_port_open),
     .read_clock(transmit_clock),
-    .read_reset(transmit_reset),
+    .read_reset(transmit_stop),
     .read_data(result),
     .read_valid(result_valid),
     .read_ready(result_ready),
@@ -140,7 +152,7 @@ module link_side
     .source_clock(core_clock),
     .source_data(default_tag),
     .destination_clock(transmit_clock),
-    .destination_reset(transmit_reset),
+    .destination_reset(transmit_stop),
     .destination_data(transmit_default_tag)
   );
 
@@ -151,7 +163,7 @@ module link_side
     .transmit_clock,
     .clock_stop(transmit_clock_stop),
     .gearing_reset(transmit_gearing_reset),
-    .transmit_reset,
+    .transmit_reset(transmit_stop),
     .result_valid,
     .result,
     .result_ready,

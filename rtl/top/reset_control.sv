@@ -1,6 +1,7 @@
 module reset_control #(
   parameter int STRETCH_CYCLES = 16,
   parameter int GEARING_STEP_CYCLES = 8,
+  parameter int STOP_CYCLES = 12,
   parameter int PHY_RESET_CYCLES = 750_000
 ) (
   input  logic       core_clock,
@@ -34,6 +35,7 @@ module reset_control #(
 
   localparam int STRETCH_BITS = $clog2(STRETCH_CYCLES);
   localparam int GEARING_BITS = $clog2(3 * GEARING_STEP_CYCLES + 1);
+  localparam int STOP_BITS = $clog2(STOP_CYCLES + 1);
   localparam int PHY_BITS = $clog2(PHY_RESET_CYCLES + 1);
 
   // power-up reset of the core domain follows the left PLL, which makes the core clock
@@ -80,37 +82,49 @@ module reset_control #(
 
   assign receive_reset_request = requested[1:0];
 
-  // gearing start after a lock and after every transmit reset. A transmit reset holds the fabric in reset
-  // for 8 core cycles before it stops the edge clocks, so the frame on the pins is finished (as zeros)
-  // and no half-sent slot can be completed by the switch chip once the clock runs again.
+  // gearing stop and start. A transmit reset or a lost lock holds the fabric in reset at once and stops the
+  // edge clocks only STOP_CYCLES later, so the frame on the pins has been sent whole and followed by zeros
+  // before the gearing halts. The transmit domain sees its reset on a clock edge (link side), and the frame
+  // then takes at most 9 transmit cycles plus the gearing's latency, well inside 12 core cycles.
   logic [1:0]                   side_locked;
+  logic [1:0]                   stopping;
+  logic [1:0][STOP_BITS-1:0]    stop_count = '0;
   logic [1:0][GEARING_BITS-1:0] gearing_count = '0;
   logic [1:0]                   gearing_ready = '0;
 
   assign side_locked = {right_locked, 1'b1};
+  assign stopping = ~side_locked | requested[3:2];
 
   always_ff @(posedge core_clock or posedge core_power_reset) begin
     if (core_power_reset) begin
+      stop_count <= '0;
       gearing_count <= '0;
       transmit_clock_stop <= '1;
       transmit_gearing_reset <= '1;
       gearing_ready <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
-        if (!side_locked[side] || (requested[2 + side] && stretch_count[2 + side] < STRETCH_BITS'(STRETCH_CYCLES / 2))) begin
+        if (!stopping[side])
+          stop_count[side] <= '0;
+        else if (stop_count[side] != STOP_BITS'(STOP_CYCLES))
+          stop_count[side] <= stop_count[side] + 1'b1;
+
+        if (stopping[side] && stop_count[side] == STOP_BITS'(STOP_CYCLES)) begin
           gearing_count[side] <= '0;
           transmit_clock_stop[side] <= 1'b1;
           transmit_gearing_reset[side] <= 1'b1;
           gearing_ready[side] <= 1'b0;
+        end else if (stopping[side]) begin
+          gearing_count[side] <= gearing_count[side];
         end else if (gearing_count[side] != GEARING_BITS'(3 * GEARING_STEP_CYCLES)) begin
           gearing_count[side] <= gearing_count[side] + 1'b1;
         end else begin
           gearing_ready[side] <= 1'b1;
         end
 
-        if (gearing_count[side] == GEARING_BITS'(GEARING_STEP_CYCLES))
+        if (!stopping[side] && gearing_count[side] == GEARING_BITS'(GEARING_STEP_CYCLES))
           transmit_gearing_reset[side] <= 1'b0;
-        if (gearing_count[side] == GEARING_BITS'(2 * GEARING_STEP_CYCLES))
+        if (!stopping[side] && gearing_count[side] == GEARING_BITS'(2 * GEARING_STEP_CYCLES))
           transmit_clock_stop[side] <= 1'b0;
       end
     end
@@ -132,8 +146,8 @@ module reset_control #(
       rgmii_tx_hold <= 1'b1;
     end else begin
       core_hold <= requested[4];
-      transmit_a_hold <= requested[2] || !gearing_ready[0];
-      transmit_b_hold <= requested[3] || !gearing_ready[1];
+      transmit_a_hold <= stopping[0] || !gearing_ready[0];
+      transmit_b_hold <= stopping[1] || !gearing_ready[1];
       rgmii_rx_hold <= requested[5];
       rgmii_tx_hold <= requested[6] || !rgmii_locked;
     end

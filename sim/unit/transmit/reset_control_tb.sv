@@ -74,7 +74,7 @@ module reset_control_tb;
       if (domain_reset[domain])
         held[domain]++;
 
-  // a transmit reset holds the fabric in reset for 8 core cycles before the edge clock stops
+  // a transmit reset holds the fabric in reset for 12 core cycles before the edge clock stops
   bit [1:0] gearing_restarted;
   realtime  reset_rose [2];
   always @(posedge transmit_a_reset) reset_rose[0] = $realtime;
@@ -82,13 +82,13 @@ module reset_control_tb;
   always @(posedge transmit_clock_stop[0]) begin
     #0.01;
     gearing_restarted[0] = 1;
-    if (left_lock && $realtime - reset_rose[0] < 8 * 13.333 - 1.01)
+    if (left_lock && $realtime - reset_rose[0] < 12 * 13.333 - 1.01)
       fail($sformatf("edge clock A stopped %0.1f ns after its reset", $realtime - reset_rose[0]));
   end
   always @(posedge transmit_clock_stop[1]) begin
     #0.01;
     gearing_restarted[1] = 1;
-    if (right_lock && $realtime - reset_rose[1] < 8 * 13.333 - 1.01)
+    if (right_lock && $realtime - reset_rose[1] < 12 * 13.333 - 1.01)
       fail($sformatf("edge clock B stopped %0.1f ns after its reset", $realtime - reset_rose[1]));
   end
 

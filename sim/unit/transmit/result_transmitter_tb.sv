@@ -198,8 +198,10 @@ module result_transmitter_tb;
         end
         if (tag != 0)
           fail("idle or sync tag not zero");
-        if (number != next_sequence && !(in_status && number == resume_sequence))
-          fail($sformatf("idle or sync sequence %0d, expected %0d", number, next_sequence));
+        if (in_status ? !(number == 9'(last_sent + 1) || (accepting && number == resume_sequence))
+                      : number != next_sequence)
+          fail($sformatf("%s sequence %0d, expected %0d", in_status ? "status period sync" : "idle or sync", number,
+                         in_status ? 9'(last_sent + 1) : next_sequence));
         if (kind == RESULT_IDLE && status_hold && !(drop_seen && accepting))
           fail("idle slot inside a status period");
         if (kind == RESULT_IDLE && status_hold && emitted - accepting_rise < 12)
@@ -223,12 +225,45 @@ module result_transmitter_tb;
   always @(aligned or core_running)
     flags_changed_at = cycle;
 
+  // after a transmit reset the slots start again as after a power-up
+  function automatic void forget_stream();
+    last_sent = 9'd511;
+    next_sequence = 9'd0;
+    in_status = 0;
+    status_hold = 0;
+  endfunction
+
+  // a reset lets the frame on the lanes run out whole, and only zeros follow until the next marker
+  int cut_cycles = 0;
+  bit reset_seen = 0;
+  bit zeros_only = 0;
+  int cut_frames = 0;
+
   always @(posedge clock) begin
-    if (reset) begin
+    if (reset && !reset_seen) begin
+      cut_cycles = locked ? (36 - stream[0].size()) / 4 : 0;
+      if (locked)
+        cut_frames++;
+    end
+    reset_seen = reset;
+
+    if (reset && cut_cycles == 0) begin
+      if (lane_bits !== '0)
+        fail($sformatf("lane bits %h during a transmit reset after the frame ran out", lane_bits));
       locked = 0;
+      zeros_only = 1;
+      expected.delete();
+      taken_at.delete();
+      forget_stream();
       for (int lane = 0; lane < RESULT_LANES; lane++)
         stream[lane].delete();
     end else begin
+      bit cut_finished;
+      cut_finished = 0;
+      if (cut_cycles != 0) begin
+        cut_cycles--;
+        cut_finished = cut_cycles == 0;
+      end
       for (int lane = 0; lane < RESULT_LANES; lane++)
         for (int bit_index = 0; bit_index < 4; bit_index++)
           stream[lane].push_back(lane_bits[lane][bit_index]);
@@ -240,8 +275,13 @@ module result_transmitter_tb;
           marker = stream[0][0] == 0 && stream[0][9] == 0;
           for (int i = 1; i <= 8; i++)
             marker = marker && stream[0][i] == 1;
+          if (!marker && zeros_only)
+            for (int lane = 0; lane < RESULT_LANES; lane++)
+              if (stream[lane][0] != 0)
+                fail("a one on a result lane between a cut frame and the next marker");
           if (marker) begin
             locked = 1;
+            zeros_only = 0;
             for (int lane = 0; lane < RESULT_LANES; lane++)
               void'(stream[lane].pop_front());
           end else begin
@@ -277,6 +317,16 @@ module result_transmitter_tb;
             check_slot(word, cycle - longint'((3 - slot) * 9 / 4));
           end
         end
+      end
+
+      if (cut_finished) begin
+        locked = 0;
+        zeros_only = 1;
+        expected.delete();
+        taken_at.delete();
+        forget_stream();
+        for (int lane = 0; lane < RESULT_LANES; lane++)
+          stream[lane].delete();
       end
     end
   end
@@ -419,13 +469,51 @@ module result_transmitter_tb;
     offer_results(500, 10);
     step(40);
 
-    // own receiver not aligned: the last peer state is kept
+    // own receiver lost while results drain: the last peer state is kept, and once the stream has
+    // drained and status slots have run for 40 frames the pattern goes out until the receiver is aligned
     aligned = 0;
     peer_aligned = 0;
+    offer_results(30, 0);
+    step(5);
+    expect_training(0, "own receiver lost, results not drained");
+    step(100);
+    expect_training(0, "own receiver lost, stream not ended");
+    set_accepting(0);
+    offer_end_marker();
+    step(60);
+    expect_training(0, "own receiver lost, status slots first");
+    step(340);
+    expect_training(1, "own receiver lost, status slots sent");
     step(200);
-    expect_training(0, "own receiver not aligned");
+    expect_training(1, "own receiver still lost");
     aligned = 1;
     peer_aligned = 1;
+    step(40);
+    expect_training(0, "own receiver aligned again");
+    stimulus_sequence = 9'd20;
+    resume_sequence = 9'd20;
+    set_accepting(1);
+    step(30);
+    offer_results(300, 10);
+    step(40);
+
+    // a status period that starts with no result since the last one ended: sync slots carry s + 1
+    step(100);
+    set_accepting(0);
+    offer_end_marker();
+    step(300);
+    stimulus_sequence = 9'd400;
+    resume_sequence = 9'd400;
+    set_accepting(1);
+    step(100);
+    set_accepting(0);
+    offer_end_marker();
+    step(400);
+    stimulus_sequence = 9'd150;
+    resume_sequence = 9'd150;
+    set_accepting(1);
+    step(30);
+    offer_results(300, 10);
     step(40);
 
     // transmit reset alone with the side accepting
@@ -434,10 +522,6 @@ module result_transmitter_tb;
     step(4);
     @(negedge clock);
     reset = 0;
-    last_sent = 9'd511;
-    next_sequence = 9'd0;
-    in_status = 0;
-    status_hold = 0;
     step(3);
     expect_training(1, "after transmit reset");
     step(400);
@@ -447,13 +531,30 @@ module result_transmitter_tb;
     offer_results(1500, 15);
     step(100);
 
+    // transmit resets at random moments under load
+    for (int reset_index = 0; reset_index < 48; reset_index++) begin
+      offer_results($urandom_range(20, 120), 5);
+      repeat ($urandom_range(0, 8)) @(posedge clock);
+      #1;
+      reset = 1;
+      step($urandom_range(1, 6));
+      @(negedge clock);
+      reset = 0;
+      step(400);
+      expect_training(0, "after a reset under load");
+    end
+    offer_results(200, 15);
+    step(100);
+    if (cut_frames < 40)
+      fail($sformatf("only %0d resets cut a frame", cut_frames));
+
     if (expected.size() != 0)
       fail($sformatf("%0d results never sent", expected.size()));
     if (result_slots == 0 || status_slots == 0 || idle_slots == 0 || sync_slots == 0 || training_frames_seen == 0)
       fail("a slot type was never seen");
 
-    $display("result_transmitter_tb frames=%0d training_frames=%0d slots=%0d results=%0d status=%0d idle=%0d sync=%0d taken=%0d discarded=%0d worst_exit=%0d take_to_lane=%0d cycles errors=%0d",
-             frames, training_frames_seen, slots_seen, result_slots, status_slots, idle_slots, sync_slots,
+    $display("result_transmitter_tb cut_frames=%0d frames=%0d training_frames=%0d slots=%0d results=%0d status=%0d idle=%0d sync=%0d taken=%0d discarded=%0d worst_exit=%0d take_to_lane=%0d cycles errors=%0d",
+             cut_frames, frames, training_frames_seen, slots_seen, result_slots, status_slots, idle_slots, sync_slots,
              results_taken, results_discarded, worst_exit, worst_result_latency, errors);
     if (errors == 0)
       $display("PASS");
