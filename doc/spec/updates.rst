@@ -200,25 +200,27 @@ of the sweep is therefore set by the update traffic alone:
 Update traffic                          MAC reads       other reads     sweep
                                         a second        a second
 ======================================  ==============  ==============  ==========
-none                                    6.80 M          1.00 M          31.5 ms
-MAC updates at 1 M/s, in frames of six  4.84 M          0.71 M          44.3 ms
+none                                    5.75 M          0.97 M          32.7 ms
+MAC updates at 1 M/s, in frames of six  4.10 M          0.68 M          46.5 ms
 every 6 us
 prefix updates, one every 75 cycles     0               0               stopped
 table load, commands back to back       0               0               stopped
 ======================================  ==============  ==============  ==========
 
-With no updates a MAC read takes a hole about every 11 cycles and the other words one every 75 cycles, the time
-in which a trie read returns. A frame of six MAC updates keeps the engine busy for about 130 of its 450 cycles,
-and a VLAN, trie or record read cannot start while a frame waits in the FIFO, so the sweep takes about 40 %
-longer. A prefix update that writes holds the trie for 72 cycles, so at one every 75 cycles the engine never runs
+With no updates a MAC read takes a hole every 13 core cycles, and the other words one every 77 cycles, since
+each holds the FIFO until its read returns in cycle 74. A sweep therefore takes 12,288 / 5.75 M + 29,695 /
+0.97 M = 32.7 ms. A frame of six MAC updates keeps the engine busy for about 130 of its 450 cycles, and a VLAN,
+trie or record read cannot start while a frame waits in the FIFO, so the sweep takes about 40 % longer. A
+prefix update that writes holds the trie for 72 cycles, so at one every 75 cycles the engine never runs
 empty, and relocating inserts, which take 82 cycles each, do the same at that rate. Such a churn holds the
 scrubber off for as long as it lasts. In the run no read was made in any of its 13 busy stretches of 400 and 600
-us, and the longest time without a read after the table load was 610 us. The figures come from ``make sim-sweep`` on the working tree of a28dec0 at the lookup core and
-update engine, with lookups at 62.5 Mpps on both lanes (``runs/scrub-sweep``).
+us, and the longest time without a read after the table load was 610 us. The figures come from ``make
+sim-sweep`` on 08fc007 at the lookup core and update engine, with lookups at 62.5 Mpps on both lanes
+(``runs/scrub-pace``).
 
 At the smallest legal ``AGING_PERIOD`` of 1 s, every second adds one sweep of reads to the budget, which holds at
 most 131,071, so it keeps 3.1 s of budget at any period. A re-authentication storm of MAC updates at the rated
-1 M/s stretches the burst after each second from 31.5 to 44.3 ms, and bindings and prefixes still age once per
+1 M/s stretches the burst after each second from 32.7 to 46.5 ms, and bindings and prefixes still age once per
 period. A storm that never lets the engine run empty stops scrub reads, write-backs and aging deletes for its
 whole length. The budget keeps up to 3.1 s of the reads that were missed, and the scrubber makes them at the
 quiet pace once the storm ends, so aging and the repair of corrected words come late by the length of the storm,
