@@ -37,7 +37,7 @@ input, an ECLKSYNCB and the bank's edge clock, and each data lane through its DE
 not known, and it does not need to be, because training sweeps each lane's DELAYF over 127 taps and centres
 the lane in the widest eye it finds (receiver chapter, Training). The sweep absorbs any fixed offset between
 the clock and a lane as long as it holds a whole eye beside one bit time. At the assumed tap of 25 ps it
-spans 3.2 ns, enough for the 997 ps eye below. A tap below (1,667 + 997) / 127 = 21.0 ps can leave the eye
+spans 3.2 ns, enough for the 735 ps eye below. A tap below (1,667 + 735) / 127 = 18.9 ps can leave the eye
 cut by an end of the sweep, and the chosen centre then moves off the eye's centre. Skew between lanes is
 taken by the deskew within the limit of the interface.
 
@@ -51,11 +51,13 @@ switch chip transmit jitter, data against clock     300     assumed
 board and package, intersymbol interference and     150     assumed
 crosstalk
 input buffer and edge clock jitter                  100     assumed
-IDDRX2F setup and hold window                       120     assumed (behavioural model of the cell)
-eye seen by the sweep                               997     derived, at least 400 needed
+IDDRX2F setup and hold window                       382     Project Trellis timing database, speed
+                                                            grade 8, cell IOLOGIC in mode IDDRX2F,
+                                                            DI setup 284 and hold 98 against ECLK
+eye seen by the sweep                               735     derived, at least 400 needed
 sampling point placement, one sweep step            50      2 taps of 25 ps, tap assumed
 drift after training (voltage, temperature)         150     assumed, the receiver does not track
-margin                                              797     398 each side of the sampling point
+margin                                              535     267 each side of the sampling point
 ==================================================  ======  ==========================================
 
 The sweep steps by two taps, so each end of the eye is found within two taps and the centre within one tap.
@@ -75,8 +77,8 @@ receive reset to the IDDRX2F cells                            0.90 to 2.21    ti
 clock manager to ECLKSYNCB ``STOP`` and CLKDIVF ``RST``       0.49 to 1.79    levels stepped 8 core cycles apart
 ============================================================  ==============  ====================================
 
-Not given by any tool: the ECLKSYNCB and edge clock insertion, the DELAYF tap and its spread with voltage and
-temperature, and the IDDRX2F setup and hold times.
+Not given by any tool: the ECLKSYNCB and edge clock insertion, and the DELAYF tap and its spread with voltage
+and temperature.
 
 Result links
 ------------
