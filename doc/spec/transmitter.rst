@@ -167,9 +167,11 @@ status slot at the lane register, and fails above 15 cycles. It saw at most 14 c
 Crossing FIFOs
 --------------
 
-Both FIFOs of a side, and the echo FIFO of the RGMII shell, are one module, ``crossing_fifo``. Its pointers
-are Gray coded and cross through two-flop synchronizers. The read data come from a RAM read register, so
-an entry appears at the read port one read cycle after the reader sees it in the write pointer.
+Both FIFOs of a side, and the batch, refusal and answer queues of the management endpoint (management
+chapter, Endpoint queues), are one module, ``crossing_fifo``. Its pointers are Gray coded and cross through
+two-flop synchronizers. The read data come from a RAM read register, so an entry appears at the read port one
+read cycle after the reader sees it in the write pointer. The answer queue adds the block's output register,
+and so one more read cycle.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
@@ -190,7 +192,7 @@ A write reset is asserted asynchronously, so an accept in the same instant can r
 register it reaches. The write pointer is therefore held only in Gray code, in which an accept flips one
 bit, and the slot under the pointer is written with the offered data in every cycle in which it is free.
 An entry is thus either counted with its data or not counted at all. The writer's data must come from
-registers that its reset does not clear. The lane's results and the echo bytes meet this. The pointer
+registers that its reset does not clear. The lane's results meet this. The pointer
 copies in the synchronizers are never reset, because a cleared copy would let the writer overwrite unread
 slots.
 
@@ -201,14 +203,14 @@ where the write period is at most twice the read period.
 After the drain the handshake takes two round trips and a last synchronizer step, about ten cycles of
 each clock. In the FIFO testbench at depth 8 the write port opened again at most 293 ns after the later of
 the two resets ended at 150 MHz writing and 75 MHz reading (receive), 200 ns at 75 MHz writing and 150
-MHz reading (result), and 184 ns at 125 MHz (RGMII echo), the drain included.
+MHz reading (result), and 184 ns at 125 MHz on both sides, the drain included.
 
 =====================  ============================================================================
 FIFO                   ``writer_drained`` pulse
 =====================  ============================================================================
 receive (entries)      receive reset, the lane ends the stream with an end marker
 result                 core reset, the result transmitter starts a status period
-RGMII echo             RGMII receive reset, a frame being sent is cut short
+endpoint queues        not used (management chapter, Resets and a stopped receive clock)
 =====================  ============================================================================
 
 Depths
@@ -217,29 +219,6 @@ Depths
 The receive FIFO is 256 entries of 116 bits in four DP16KD, and the result FIFO 256 entries of 29 bits in
 one DP16KD. Budgets derives both depths for the lookup lane. A 512 x 36 block holds up to 512 entries, so
 the receive FIFO takes four blocks at any depth up to 512.
-
-The RGMII echo FIFO is 64 entries of 9 bits (distributed RAM). The transmit side starts a frame 16 bytes
-after the first byte is available, unless the bytes queued up during the interframe gap, so the FIFO holds
-about 16 bytes. A 1,518-byte frame drifts by 0.3 bytes at 200 ppm.
-
-RGMII shell
------------
-
-The image still answers the management port with an echo, beside the management receiver. Each RGMII receive pin has an IDDRX1F on the PHY's
-receive clock (rising edge bits 3:0 and RX_DV, falling edge bits 7:4 and RX_DV xor RX_ER). The received bytes
-of a frame, preamble and FCS included, go through a crossing FIFO into the RGMII transmit domain and leave
-through ODDRX1F cells, with the transmit clock sent edge-aligned because the PHY adds the clock delay. A byte
-carries a flag for the last byte of its frame. A frame with a receive error is cut after the byte before the
-error. Once a byte is refused by the FIFO (a transmit reset, or a full FIFO), the rest of that frame is
-dropped, so the transmit side never sends a fragment without its start.
-
-The transmit side starts a frame when 16 bytes have been available, or at once if the next frame queued up
-during the 12-byte gap after the previous one, which keeps the delay from growing over back-to-back frames.
-If the FIFO runs dry inside a frame, the transmit side sends one byte time with TX_ER and drops the rest of
-the frame. MDC is held low, MDIO and the flash data pins are released through bidirectional buffers, the
-flash chip select is held high, and ``phy_reset_n`` rises 10 ms after the core clock starts. The RGMII
-transmit clock comes from the lower-left PLL (``X2/Y94/EHXPLL_LL``), whose reference ``osc_left`` reaches it
-through general routing (Clocks).
 
 Crossings
 ---------
@@ -276,10 +255,6 @@ core, RGMII resets             core to each domain    reset synchronizer (3 stag
                                                                                                  period
 PLL lock (right, RGMII)        PLL to core            two-flop synchronizer                      none
 left PLL lock                  PLL to core            reset synchronizer                         none
-echo write pointer (7 bits)    RGMII receive to       Gray code, two-flop synchronizer           8 ns
-                               RGMII transmit
-echo read pointer, RAM,        both ways              as above                                   8 ns
-handshake
 =============================  =====================  =========================================  ===============
 
 A Gray pointer bounded by the source period changes at most once while it is in flight, so the destination
@@ -332,10 +307,6 @@ bus_crossing_tb          2,000 random changes of a 16-bit value at 75 MHz read a
                          destination resets in between. The destination only ever shows values
                          the source held, and follows each change within 200 ns (at most 108 ns
                          was seen).
-rgmii_echo_tb            400 frames of 64 to 1,518 bytes, the transmit clock 200 ppm slow and then
-                         200 ppm fast, a receive error in one frame in 20, and six resets of either
-                         side in mid-frame. Every frame away from an error or a reset comes back
-                         whole and in order, and the others come back as a prefix or not at all.
 =======================  ============================================================================
 
 Each check was seen to fail on a changed copy of the RTL. The FIFO testbench failed with the pointer
@@ -345,11 +316,9 @@ with the CRC started from zero, with the resume sequence not loaded, with end ma
 training and with a drain applied ahead of the held result. The lane testbench failed with the delay one
 cycle long, with the error sequences off by one and with drain pulses ignored. The reset testbench failed
 with a stretch of 5 cycles, with the edge clock started before the gearing was released and with the edge
-clock stopped together with the transmit reset. The echo
-testbench failed without the dropping of refused frames and with the last-byte flag blind to receive
-errors, and the bus testbench with the request never toggled. A zero-delay simulation cannot show a torn
-capture, so the crossings' safety against metastability rests on the design rules and bounds above, not on
-these tests.
+clock stopped together with the transmit reset. The bus testbench failed with the request never toggled. A
+zero-delay simulation cannot show a torn capture, so the crossings' safety against metastability rests on the
+design rules and bounds above, not on these tests.
 
 Timing results
 --------------
@@ -368,8 +337,6 @@ crossing_fifo, entries  write 150 (200 MHz)   224.9    213.0    226.7    71 LUT4
                         read 75 (100 MHz)     237.2    266.7    246.8
 crossing_fifo, results  write 75 (100 MHz)    200.0    185.5    189.4    76 LUT4, 82 FF, 1 DP16KD
                         read 150 (200 MHz)    239.4    225.2    259.9
-rgmii_echo              receive (165 MHz)     222.2    218.0    217.3    128 LUT4, 143 FF, 12 DPR16X4
-                        transmit (165 MHz)    257.3    269.4    249.3
 reset_control           core (100 MHz)        345.2    364.4    348.2    87 LUT4, 99 FF
 bus_crossing            source (100 MHz)      532.2    569.2    607.2    3 LUT4, 38 FF
                         destination (200)     548.6    629.7    541.1
