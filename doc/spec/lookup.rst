@@ -394,6 +394,12 @@ count of its status, so a lookup can add up to 12 to the MAC counts and up to 33
 words used are the VLAN entry, the 12 MAC slots, the trie words on the walk's path, and the prefix record
 when it is read. Reads by the update engine are not counted. The 16-bit counts wrap.
 
+An uncorrectable trie node on the path of a held prefix stays until a core reset, because the scrubber writes
+back only corrected words and every update that would rewrite the node walks through it and is not applied
+(status 4). An uncorrectable root node answers every later prefix update with status 4 and gives every
+lookup's IPv4 source an error, and the CPU recovers with a core reset and a reload. An uncorrectable prefix
+record is rewritten by the next insert or delete of its prefix, whose walk does not read the record.
+
 ``ECC_ADDRESS`` keeps the address of the last word counted in table ``t``, and bit 31 tells whether it was
 uncorrectable. Within one lookup the words count in the order of the addresses below (MAC by sub-table and
 way, trie by depth). When both lanes count an error in the same table in the same cycle, lane B's word is
@@ -411,6 +417,7 @@ prefix records    prefix id
 ``ERROR_INJECT`` flips one bit, or two, of the next word written to table ``t`` after it has been armed,
 after the check bits have been computed. Arming it again replaces a request that has not been used. For the
 trie it applies to the next node or leaf, and a position at or above the width of that word flips nothing.
+If both positions are equal, that bit is flipped once.
 The words of one update are written in this order:
 
 * MAC insert with a move: the moved resident in its new slot, then the new binding;

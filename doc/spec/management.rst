@@ -109,6 +109,9 @@ Offset  Bytes  Request field
 4       12 n   commands
 ======  =====  =======================================================================================
 
+A request carries 4 + 12 n bytes after the EtherType, padded to 46 when shorter, and a frame of any other
+length is malformed.
+
 ======  =====  =======================================================================================
 Offset  Bytes  Answer field
 ======  =====  =======================================================================================
@@ -292,29 +295,32 @@ all earlier commands have taken effect.
 ======  =================  ==========================================================  ===================
 Opcode  Command            Operands (bytes)                                            Data returned
 ======  =================  ==========================================================  ===================
-0x01    MAC insert         VLAN (2), MAC (6), tag (2), flags (1)                       none
-0x02    MAC delete         VLAN (2), MAC (6)                                           none
-0x03    prefix insert      length (1, 0 to 32), prefix (4), tag (2)                    none
-0x04    prefix delete      length (1), prefix (4)                                      none
-0x05    port write         port (1, 0 to 47), valid (1), tag (2)                       none
-0x06    VLAN write         VLAN (2), valid (1), tag (2)                                none
-0x07    register write     address (2), value (4)                                      none
+0x01    MAC insert         VLAN (2, 0 to 4,095), MAC (6), tag (2), flags (1)           zero
+0x02    MAC delete         VLAN (2, 0 to 4,095), MAC (6)                               zero
+0x03    prefix insert      length (1, 0 to 32), prefix (4), tag (2)                    zero
+0x04    prefix delete      length (1, 0 to 32), prefix (4)                             zero
+0x05    port write         port (1, 0 to 47), valid (1, 0 or 1), tag (2)               zero
+0x06    VLAN write         VLAN (2, 0 to 4,095), valid (1, 0 or 1), tag (2)            zero
+0x07    register write     address (2), value (4)                                      zero
 0x08    register read      address (2)                                                 the value
 0x09    hit count read     kind (1, 0 MAC, 1 prefix), then the key as in 0x02 or 0x04  lane A in 31:16,
                                                                                        lane B in 15:0
-0x0A    hit count write    as 0x09, followed by the value for both lanes (1)           none
-0x0B    page buffer write  offset (1, a multiple of 8), data (8, byte 2 at the         none
+0x0A    hit count write    as 0x09, followed by the value for both lanes (1)           zero
+0x0B    page buffer write  offset (1, a multiple of 8), data (8, byte 2 at the         zero
                            offset)
 0x0C    page buffer read   offset (1, a multiple of 4)                                 buffer bytes offset
                                                                                        to offset + 3, the
                                                                                        first in 31:24
-0x0D    page program       address (3, a multiple of 256, below 0x800000)              none
-0x0E    block erase        address (3, a multiple of 0x10000, below 0x800000)          none
-0x0F    page read          address (3, a multiple of 256)                              none
-0x10    CRC                address (3), length (3, at least 1, address + length at     none
+0x0D    page program       address (3, a multiple of 256, below 0x800000)              zero
+0x0E    block erase        address (3, a multiple of 0x10000, below 0x800000)          zero
+0x0F    page read          address (3, a multiple of 256)                              zero
+0x10    CRC                address (3), length (3, at least 1, address + length at     zero
                            most 0x1000000)
-0x11    flash ID           none                                                        none
+0x11    flash ID           none                                                        zero
 ======  =================  ==========================================================  ===================
+
+A command from 0x01 to 0x0A with an operand outside its range in the table (a hit count kind other than 0 or 1,
+for example) is refused with status 3 and changes nothing.
 
 Opcodes 0x0B to 0x11 are the flash commands. Their operands are big-endian, bytes that no operand names are
 ignored, and their outcomes and operations are given in Flash controller. A page read leaves its 256 bytes in
@@ -351,10 +357,11 @@ RGMII receive domain.
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Bits not listed read as zero and ignore writes, and counters
-wrap. In the addresses, t is a table (0 VLAN, 1 MAC, 2 trie, 3 prefix records), s a side (0 for A, 1 for B), l
-a lane (0 to 12) and r a hash row (10 m + row for matrix m of 0 to 2 and row 0 to 9, row i giving bit i of the
-bucket index). The reset values are those after a power-up.
+Registers are 32 bits wide at byte addresses. Bits not listed read as zero and ignore writes. Counters wrap,
+except ``CRC_ERRORS``, ``GAPS`` and ``RETRAINS``, which saturate. In the addresses, t is a table (0 VLAN, 1 MAC,
+2 trie, 3 prefix records), s a side (0 for A, 1 for B), l a lane (0 to 12) and r a hash row (10 m + row for
+matrix m of 0 to 2 and row 0 to 9, row i giving bit i of the bucket index). The reset values are those after a
+power-up.
 
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | Address      | Register        | Bits  | Field                                        | Reset    | Access |
@@ -392,7 +399,9 @@ bucket index). The reset values are those after a power-up.
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0020       | ERROR_INJECT    | 22:16 | second bit to flip                           | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
-| 0x0020       | ERROR_INJECT    | 23    | flip the second bit as well                  | 0        | RW     |
+| 0x0020       | ERROR_INJECT    | 23    | flip the second bit as well. If both         | 0        | RW     |
+|              |                 |       | positions are equal, that bit is flipped     |          |        |
+|              |                 |       | once                                         |          |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0020       | ERROR_INJECT    | 31    | armed, cleared when the flip has been made   | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
