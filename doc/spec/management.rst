@@ -237,6 +237,32 @@ These bounds replace the ones for a single batch in the queue bound of the updat
 and 4,782 cycles), which counted only the 63 commands ahead in the same batch. The first receiver could
 hold 64 + 17 + 64 = 145 commands, so those figures were too low for it as well.
 
+With nothing ahead, the first command of a request is written into the engine FIFO at most 181 ns, under 14
+core cycles, after the end of its frame, the first RXC rising edge at which RX_DV is low:
+
+========================  ==============================================================================
+Time                      Steps
+========================  ==============================================================================
+5 receive cycles (40 ns)  IDDRX1F cells and the receiver's input register, end of frame seen, acceptance
+                          decided, commit edge (the token enters the batch queue)
+8 ns                      batch queue write pointer to the core synchronizer (its bound, Clocks)
+2 core cycles             first synchronizer stage, one core cycle more if its capture resolves to the
+                          old value
+8 core cycles             second stage, queue read register, token taken, batch allocated, two command
+                          memory read registers, ``management_core`` command register, FIFO write
+181 ns                    total, 40 + 8 + 10 x 13.3
+========================  ==============================================================================
+
+The figure is derived from the RTL and the cell models. A probe added for one run of the endpoint's unit
+testbench on 08fc007, and not kept, saw the handshake into ``management_core``, a core cycle before the FIFO
+write, 133 to 146 ns after the frame end on the 110 frames of both seeds that found the core half idle. A
+simulation resolves no capture late and routes in zero time, so it shows neither of those two terms.
+
+An idle engine (no plan, entry, scrub read or hash fill) takes the command out of the FIFO in the next cycle,
+where the visibility bound starts, so an insert sent alone to an idle engine is visible at most 14 + 251 = 265
+core cycles (3.53 us) after the end of its frame. A VLAN, trie or record scrub read under way adds its hold on
+the FIFO (update engine chapter, Aging and scrubbing).
+
 Resets and a stopped receive clock
 ----------------------------------
 
@@ -671,6 +697,13 @@ does for a block that its protection covers. ERROR 2 (no response) means that th
 not set or that a poll reached its bound. A flash that does not answer, with D1 pulled high, reads all ones
 and ends every program, erase and power-up check this way, the last after 3 s. An operation that ends with
 an error is counted in COUNT like any other.
+
+The bound of a program or erase counts from the core clock edge at which chip select rises at the end of the
+02h or D8h command, and that of the power-up check from the end of ``core_power_reset``. Polls follow every 43
+cycles, and each is judged 10 cycles after its chip select rises, where the operation ends or the next poll is
+launched. The first poll that still reads WIP set and is judged more than ``PROGRAM_LIMIT`` (or
+``ERASE_LIMIT``) + 10 cycles after the command's chip select rose, or more than ``ERASE_LIMIT`` cycles after
+the power-up reset ended, ends the operation with ERROR 2.
 
 The CRC is the CRC-32 of IEEE 802.3 over the bytes in flash order, the value that Python's ``zlib.crc32``
 gives. A flash ID leaves 0x00 in bits 31:24 of ``FLASH_RESULT`` and the three ID bytes in the order sent
