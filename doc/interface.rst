@@ -349,8 +349,9 @@ MDIO released                              between accesses   from the first tur
 =========================================  =================  =============================================
 
 A read of a PHY address that no PHY answers returns 0xFFFF, the pulled-up line. A core reset clears
-``PHY_CONTROL``, which releases the PHY, and stops an access at once with MDC low and MDIO released. The PHY
-then sees a frame cut short, a write in it may not have been made, and the CPU repeats the access.
+``PHY_CONTROL``, which releases the PHY once the 10 ms after power-up have passed, and stops an access at once
+with MDC low and MDIO released. The PHY then sees a frame cut short, a write in it may not have been made, and
+the CPU repeats the access.
 
 Field update
 ------------

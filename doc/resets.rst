@@ -89,7 +89,8 @@ What a reset does alone
 +----------------+--------------------------------+----------------------------------------------------------+
 | RGMII receive  | frame receiver, expected frame | A frame being received is lost. Every batch committed    |
 |                | sequence (0), last accepted    | before the reset is executed and answered, because the   |
-|                | frame                          | core reads the command memory on its own clock.          |
+|                | frame, the ``FRAMES_*``        | core reads the command memory on its own clock.          |
+|                | counters                       |                                                          |
 +----------------+--------------------------------+----------------------------------------------------------+
 | RGMII transmit | frame transmitter              | The answer FIFO's content is discarded. The CPU resends  |
 |                |                                | the frames whose answers it misses, and a repeat of the  |

@@ -493,7 +493,8 @@ sweep                  41,983
 The port table has no check bits and is not read. A word is named by the pointer as a table ``t`` (as in
 ``ECC_COUNT``: 0 VLAN, 1 MAC, 2 trie, 3 prefix records) in bits 21:20, a depth in bits 19:14 and an index in
 bits 13:0 (for the MAC table the RAM in 13:10 and the bucket in 9:0), which is also the format of
-``scrub_select_word``.
+``scrub_select_word``. After a core reset the pointer is at bucket 0 of MAC RAM 0, and the first
+``second_pulse`` comes one second after the reset ends.
 
 Every ``second_pulse`` while ``aging_enable`` is high adds 41,983 to a budget of 17 bits, which stops at its
 top, and every read that the pointer chooses spends ``AGING_PERIOD``, or 300 when ``AGING_PERIOD`` is 0. The
