@@ -109,6 +109,9 @@ Offset  Bytes  Request field
 4       12 n   commands
 ======  =====  =======================================================================================
 
+A request carries 4 + 12 n bytes after the EtherType, padded to 46 when shorter, and a frame of any other
+length is malformed.
+
 ======  =====  =======================================================================================
 Offset  Bytes  Answer field
 ======  =====  =======================================================================================
@@ -234,6 +237,32 @@ These bounds replace the ones for a single batch in the queue bound of the updat
 and 4,782 cycles), which counted only the 63 commands ahead in the same batch. The first receiver could
 hold 64 + 17 + 64 = 145 commands, so those figures were too low for it as well.
 
+With nothing ahead, the first command of a request is written into the engine FIFO at most 181 ns, under 14
+core cycles, after the end of its frame, the first RXC rising edge at which RX_DV is low:
+
+========================  ==============================================================================
+Time                      Steps
+========================  ==============================================================================
+5 receive cycles (40 ns)  IDDRX1F cells and the receiver's input register, end of frame seen, acceptance
+                          decided, commit edge (the token enters the batch queue)
+8 ns                      batch queue write pointer to the core synchronizer (its bound, Clocks)
+2 core cycles             first synchronizer stage, one core cycle more if its capture resolves to the
+                          old value
+8 core cycles             second stage, queue read register, token taken, batch allocated, two command
+                          memory read registers, ``management_core`` command register, FIFO write
+181 ns                    total, 40 + 8 + 10 x 13.3
+========================  ==============================================================================
+
+The figure is derived from the RTL and the cell models. A probe added for one run of the endpoint's unit
+testbench on 08fc007, and not kept, saw the handshake into ``management_core``, a core cycle before the FIFO
+write, 133 to 146 ns after the frame end on the 110 frames of both seeds that found the core half idle. A
+simulation resolves no capture late and routes in zero time, so it shows neither of those two terms.
+
+An idle engine (no plan, entry, scrub read or hash fill) takes the command out of the FIFO in the next cycle,
+where the visibility bound starts, so an insert sent alone to an idle engine is visible at most 14 + 251 = 265
+core cycles (3.53 us) after the end of its frame. A VLAN, trie or record scrub read under way adds its hold on
+the FIFO (update engine chapter, Aging and scrubbing).
+
 Resets and a stopped receive clock
 ----------------------------------
 
@@ -292,29 +321,32 @@ all earlier commands have taken effect.
 ======  =================  ==========================================================  ===================
 Opcode  Command            Operands (bytes)                                            Data returned
 ======  =================  ==========================================================  ===================
-0x01    MAC insert         VLAN (2), MAC (6), tag (2), flags (1)                       none
-0x02    MAC delete         VLAN (2), MAC (6)                                           none
-0x03    prefix insert      length (1, 0 to 32), prefix (4), tag (2)                    none
-0x04    prefix delete      length (1), prefix (4)                                      none
-0x05    port write         port (1, 0 to 47), valid (1), tag (2)                       none
-0x06    VLAN write         VLAN (2), valid (1), tag (2)                                none
-0x07    register write     address (2), value (4)                                      none
+0x01    MAC insert         VLAN (2, 0 to 4,095), MAC (6), tag (2), flags (1)           zero
+0x02    MAC delete         VLAN (2, 0 to 4,095), MAC (6)                               zero
+0x03    prefix insert      length (1, 0 to 32), prefix (4), tag (2)                    zero
+0x04    prefix delete      length (1, 0 to 32), prefix (4)                             zero
+0x05    port write         port (1, 0 to 47), valid (1, 0 or 1), tag (2)               zero
+0x06    VLAN write         VLAN (2, 0 to 4,095), valid (1, 0 or 1), tag (2)            zero
+0x07    register write     address (2), value (4)                                      zero
 0x08    register read      address (2)                                                 the value
 0x09    hit count read     kind (1, 0 MAC, 1 prefix), then the key as in 0x02 or 0x04  lane A in 31:16,
                                                                                        lane B in 15:0
-0x0A    hit count write    as 0x09, followed by the value for both lanes (1)           none
-0x0B    page buffer write  offset (1, a multiple of 8), data (8, byte 2 at the         none
+0x0A    hit count write    as 0x09, followed by the value for both lanes (1)           zero
+0x0B    page buffer write  offset (1, a multiple of 8), data (8, byte 2 at the         zero
                            offset)
 0x0C    page buffer read   offset (1, a multiple of 4)                                 buffer bytes offset
                                                                                        to offset + 3, the
                                                                                        first in 31:24
-0x0D    page program       address (3, a multiple of 256, below 0x800000)              none
-0x0E    block erase        address (3, a multiple of 0x10000, below 0x800000)          none
-0x0F    page read          address (3, a multiple of 256)                              none
-0x10    CRC                address (3), length (3, at least 1, address + length at     none
+0x0D    page program       address (3, a multiple of 256, below 0x800000)              zero
+0x0E    block erase        address (3, a multiple of 0x10000, below 0x800000)          zero
+0x0F    page read          address (3, a multiple of 256)                              zero
+0x10    CRC                address (3), length (3, at least 1, address + length at     zero
                            most 0x1000000)
-0x11    flash ID           none                                                        none
+0x11    flash ID           none                                                        zero
 ======  =================  ==========================================================  ===================
+
+A command from 0x01 to 0x0A with an operand outside its range in the table (a hit count kind other than 0 or 1,
+for example) is refused with status 3 and changes nothing.
 
 Opcodes 0x0B to 0x11 are the flash commands. Their operands are big-endian, bytes that no operand names are
 ignored, and their outcomes and operations are given in Flash controller. A page read leaves its 256 bytes in
@@ -351,10 +383,11 @@ RGMII receive domain.
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Bits not listed read as zero and ignore writes, and counters
-wrap. In the addresses, t is a table (0 VLAN, 1 MAC, 2 trie, 3 prefix records), s a side (0 for A, 1 for B), l
-a lane (0 to 12) and r a hash row (10 m + row for matrix m of 0 to 2 and row 0 to 9, row i giving bit i of the
-bucket index). The reset values are those after a power-up.
+Registers are 32 bits wide at byte addresses. Bits not listed read as zero and ignore writes. Counters wrap,
+except ``CRC_ERRORS``, ``GAPS`` and ``RETRAINS``, which saturate. In the addresses, t is a table (0 VLAN, 1 MAC,
+2 trie, 3 prefix records), s a side (0 for A, 1 for B), l a lane (0 to 12) and r a hash row (10 m + row for
+matrix m of 0 to 2 and row 0 to 9, row i giving bit i of the bucket index). The reset values are those after a
+power-up.
 
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | Address      | Register        | Bits  | Field                                        | Reset    | Access |
@@ -392,7 +425,9 @@ bucket index). The reset values are those after a power-up.
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0020       | ERROR_INJECT    | 22:16 | second bit to flip                           | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
-| 0x0020       | ERROR_INJECT    | 23    | flip the second bit as well                  | 0        | RW     |
+| 0x0020       | ERROR_INJECT    | 23    | flip the second bit as well. If both         | 0        | RW     |
+|              |                 |       | positions are equal, that bit is flipped     |          |        |
+|              |                 |       | once                                         |          |        |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
 | 0x0020       | ERROR_INJECT    | 31    | armed, cleared when the flip has been made   | 0        | RW     |
 +--------------+-----------------+-------+----------------------------------------------+----------+--------+
@@ -662,6 +697,13 @@ does for a block that its protection covers. ERROR 2 (no response) means that th
 not set or that a poll reached its bound. A flash that does not answer, with D1 pulled high, reads all ones
 and ends every program, erase and power-up check this way, the last after 3 s. An operation that ends with
 an error is counted in COUNT like any other.
+
+The bound of a program or erase counts from the core clock edge at which chip select rises at the end of the
+02h or D8h command, and that of the power-up check from the end of ``core_power_reset``. Polls follow every 43
+cycles, and each is judged 10 cycles after its chip select rises, where the operation ends or the next poll is
+launched. The first poll that still reads WIP set and is judged more than ``PROGRAM_LIMIT`` (or
+``ERASE_LIMIT``) + 10 cycles after the command's chip select rose, or more than ``ERASE_LIMIT`` cycles after
+the power-up reset ended, ends the operation with ERROR 2.
 
 The CRC is the CRC-32 of IEEE 802.3 over the bytes in flash order, the value that Python's ``zlib.crc32``
 gives. A flash ID leaves 0x00 in bits 31:24 of ``FLASH_RESULT`` and the three ID bytes in the order sent
