@@ -130,51 +130,49 @@ FIFO entry or a held bus is stable for at least two destination cycles before it
 destination period leaves a full cycle of margin. A level through a two-flop synchronizer needs no bound for
 correctness, and the bound given keeps its latency as designed. The figures use the periods 6.67 ns (150
 MHz), 8 ns (125 MHz) and 13.3 ns (75 MHz). Each side has its own copy of the crossings between its receive,
-transmit and core domains.
+transmit and core domains. The bounds of the crossings in the crossing list are kept in the bounds file
+below, and the table gives only those of the paths outside the list.
 
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 | Crossing               | Direction            | Mechanism                    | Bound                      | Routed, c9eb40c, largest of  |
 |                        |                      |                              |                            | four seeds                   |
 +========================+======================+==============================+============================+==============================+
-| lane entries           | receive -> core      | crossing FIFO, Gray          | write pointer bits 6.67    | write pointer 1.24 ns, read  |
-|                        |                      | pointers, two-flop           | ns, read pointer bits 13.3 | pointer 1.56 ns, RAM inside  |
-|                        |                      | synchronizers                | ns, memory to read         | the DP16KD                   |
-|                        |                      |                              | register 13.3 ns           |                              |
+| lane entries           | receive -> core      | crossing FIFO, Gray          | bounds file, and 13.3 ns   | write pointer 1.24 ns, read  |
+|                        |                      | pointers, two-flop           | for the memory inside the  | pointer 1.56 ns, RAM inside  |
+|                        |                      | synchronizers                | DP16KD                     | the DP16KD                   |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| results                | core -> transmit     | crossing FIFO, Gray          | write pointer bits 13.3    | write pointer 1.23 ns, read  |
-|                        |                      | pointers, two-flop           | ns, read pointer bits 6.67 | pointer 1.00 ns, RAM inside  |
-|                        |                      | synchronizers                | ns, memory to read         | the DP16KD                   |
-|                        |                      |                              | register 6.67 ns           |                              |
+| results                | core -> transmit     | crossing FIFO, Gray          | bounds file, and 6.67 ns   | write pointer 1.23 ns, read  |
+|                        |                      | pointers, two-flop           | for the memory inside the  | pointer 1.00 ns, RAM inside  |
+|                        |                      | synchronizers                | DP16KD                     | the DP16KD                   |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| FIFO reset handshake   | both ways            | two-flop synchronizers on    | one destination period     | 0.99 ns                      |
+| FIFO reset handshake   | both ways            | two-flop synchronizers on    | bounds file                | 0.99 ns                      |
 | (both FIFOs)           |                      | levels                       |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| aligned, accepting,    | receive -> transmit  | two-flop synchronizers       | 6.67 ns                    | 2.52 ns                      |
+| aligned, accepting,    | receive -> transmit  | two-flop synchronizers       | bounds file                | 2.52 ns                      |
 | peer_aligned           |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| resume sequence (9     | receive -> transmit  | bus held while accepting is  | 13.3 ns                    | 1.52 ns                      |
+| resume sequence (9     | receive -> transmit  | bus held while accepting is  | bounds file                | 1.52 ns                      |
 | bits)                  |                      | high, taken after accepting  |                            |                              |
 |                        |                      | has been seen high for two   |                            |                              |
 |                        |                      | cycles                       |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| core running           | core -> transmit     | two-flop synchronizer        | 6.67 ns                    | 3.72 ns                      |
+| core running           | core -> transmit     | two-flop synchronizer        | bounds file                | 3.72 ns                      |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | 6.67 ns                    | held bus 2.22 ns, request    |
+| default tag (16 bits)  | core -> transmit     | held bus with a toggle       | bounds file                | held bus 2.22 ns, request    |
 |                        |                      | request and acknowledge      |                            | 0.77 ns, acknowledge 0.77 ns |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| clock presence (SCLK / | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 1.08 ns                      |
+| clock presence (SCLK / | receive -> core      | two-flop synchronizer        | bounds file                | 1.08 ns                      |
 | 16)                    |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| alignment lost         | receive -> core      | two-flop synchronizer        | 13.3 ns                    | 1.24 ns                      |
+| alignment lost         | receive -> core      | two-flop synchronizer        | bounds file                | 1.24 ns                      |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 | edge clock stop,       | core -> receive and  | levels stepped 8 core cycles | 13.3 ns                    | 0.42 to 3.11 ns (read back)  |
 | divider reset          | transmit I/O         | apart                        |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| receive reset, counter | core -> receive      | reset synchronizer           | 6.67 ns (release)          | receive reset 1.22 ns,       |
+| receive reset, counter | core -> receive      | reset synchronizer           | bounds file                | receive reset 1.22 ns,       |
 | reset                  |                      |                              |                            | counter reset 6.14 ns        |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| transmit, RGMII resets | core -> each domain  | reset synchronizer           | one destination period     | 1.36 ns                      |
-|                        |                      |                              | (release)                  |                              |
+| transmit, RGMII resets | core -> each domain  | reset synchronizer           | bounds file                | 1.36 ns                      |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 | left PLL lock          | PLL -> core          | reset synchronizer (core     | none, asynchronous         | 1.23 ns to the               |
 |                        |                      | power-up reset)              |                            | synchronizer's reset gate    |
@@ -187,57 +185,76 @@ transmit and core domains.
 |                        | core                 | is read only after the token | 13.3 ns                    |                              |
 |                        |                      | of its batch has crossed     |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | write pointer bits 8 ns,   | write pointer 0.97 ns, read  |
-|                        | core                 | bits, Gray pointers          | read pointer bits 13.3 ns, | pointer 1.06 ns, memory 0.19 |
-|                        |                      |                              | memory 13.3 ns             | ns                           |
+| batch tokens           | RGMII receive ->     | crossing FIFO, 16 x 120      | bounds file                | write pointer 0.97 ns, read  |
+|                        | core                 | bits, Gray pointers          |                            | pointer 1.06 ns, memory 0.19 |
+|                        |                      |                              |                            | ns                           |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | 13.3 ns                    | 0.79 ns                      |
+| command memory read    | core -> RGMII        | 8-bit Gray pointer through   | bounds file                | 0.79 ns                      |
 | pointer                | receive              | two-flop synchronizers,      |                            |                              |
 |                        |                      | never reset                  |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| resynchronization      | core <-> RGMII       | levels through two-flop      | one destination period     | request 0.75 ns, acknowledge |
+| resynchronization      | core <-> RGMII       | levels through two-flop      | bounds file                | request 0.75 ns, acknowledge |
 | request and            | receive              | synchronizers                |                            | 0.85 ns                      |
 | acknowledge (core      |                      |                              |                            |                              |
 | reset)                 |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | pointer bits 8 ns, memory  | write pointer 0.74 ns, read  |
-|                        | RGMII transmit       |                              | 8 ns                       | pointer 0.95 ns, memory 0.19 |
+| refusals               | RGMII receive ->     | crossing FIFO, 16 x 131 bits | bounds file                | write pointer 0.74 ns, read  |
+|                        | RGMII transmit       |                              |                            | pointer 0.95 ns, memory 0.19 |
 |                        |                      |                              |                            | ns                           |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | write pointer bits 13.3    | write pointer 1.17 ns, read  |
-|                        | transmit             | in block RAM                 | ns, read pointer bits 8    | pointer 1.07 ns, RAM inside  |
-|                        |                      |                              | ns, memory 8 ns            | the DP16KD                   |
+| answer words           | core -> RGMII        | crossing FIFO, 512 x 34 bits | bounds file, and 8 ns for  | write pointer 1.17 ns, read  |
+|                        | transmit             | in block RAM                 | the memory inside the      | pointer 1.07 ns, RAM inside  |
+|                        |                      |                              | DP16KD                     | the DP16KD                   |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| frame counters and     | RGMII receive ->     | held bus with a toggle       | 13.3 ns                    | request 0.73 ns, acknowledge |
+| frame counters and     | RGMII receive ->     | held bus with a toggle       | bounds file                | request 0.73 ns, acknowledge |
 | expected sequence (176 | core                 | request and acknowledge      |                            | 0.54 ns, held bus 1.18 ns    |
 | bits)                  |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | 13.3 ns                    | 1.58 ns                      |
+| aligned, accepting,    | receive -> core      | two-flop synchronizers,      | bounds file                | 1.58 ns                      |
 | peer_aligned, receive  |                      | independent levels           |                            |                              |
 | reset                  |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| training, status       | transmit -> core     | two-flop synchronizers       | 13.3 ns                    | 1.22 ns                      |
+| training, status       | transmit -> core     | two-flop synchronizers       | bounds file                | 1.22 ns                      |
 | period                 |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| CRC errors and gaps    | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 0.58 ns, acknowledge |
-| (32 bits)              |                      | request and acknowledge      | acknowledge 6.67 ns, data  | 0.73 ns, held bus 1.22 ns    |
-|                        |                      |                              | 13.3 ns                    |                              |
+| CRC errors and gaps    | receive -> core      | held bus with a toggle       | bounds file                | request 0.58 ns, acknowledge |
+| (32 bits)              |                      | request and acknowledge      |                            | 0.73 ns, held bus 1.22 ns    |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| link margin words (355 | receive -> core      | held bus with a toggle       | request 13.3 ns,           | request 1.07 ns, acknowledge |
-| bits, release 1.2)     |                      | request and acknowledge, one | acknowledge 6.67 ns, data  | 1.43 ns, held bus 2.00 ns    |
-|                        |                      | per side                     | 13.3 ns                    | (release 1.2)                |
+| link margin words (355 | receive -> core      | held bus with a toggle       | bounds file                | request 1.07 ns, acknowledge |
+| bits, release 1.2)     |                      | request and acknowledge, one |                            | 1.43 ns, held bus 2.00 ns    |
+|                        |                      | per side                     |                            | (release 1.2)                |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | 13.3 ns                    | 2.35 ns                      |
+| transmit and RGMII     | each domain -> core  | two-flop synchronizers       | bounds file                | 2.35 ns                      |
 | reset states           |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
 | MDIO input             | pin -> core          | two-flop synchronizer        | none, asynchronous         | 2.80 ns from the pin (read   |
 |                        |                      |                              | (sampling margin in the    | back)                        |
 |                        |                      |                              | interface chapter)         |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
-| FIFO reset handshakes  | both ways            | levels through two-flop      | one destination period     | 1.00 ns                      |
+| FIFO reset handshakes  | both ways            | levels through two-flop      | bounds file                | 1.00 ns                      |
 | of the three endpoint  |                      | synchronizers                |                            |                              |
 | FIFOs                  |                      |                              |                            |                              |
 +------------------------+----------------------+------------------------------+----------------------------+------------------------------+
+
+The bounds file ``flow/crossing_bounds.csv`` has one row for each part of a crossing, with the reason for
+its bound. A row names the launch and capture clocks and patterns on the source and destination cells of its
+connections, in which ``*`` stands for any text. A row that names ``{side}`` stands for one row on each link
+side. Where the clock plan gives one destination period or one source period, the row gives that period in
+ps.
+
+.. csv-table:: Crossing bounds
+   :file: ../flow/crossing_bounds.csv
+   :header-rows: 1
+
+The run record of ``make pnr`` matches each connection of the crossing list to its row and compares the
+connection's delay with the row's bound. The delay is the slow clock-to-q of the source, the routed delay
+and a slow LUT delay for each gate on the way (``delay_ps`` of ``flow/post_route.py``). The record fails on
+a connection over its bound, on a connection that matches no row or more than one, and on a row that
+matches no connection. Every row is a crossing that the design has on each side it names, so a row without
+connections means that a crossing was removed or renamed and the file no longer describes the design. The
+record's table gives the number of connections of each row, the largest delay, the bound and the slack. The
+rows marked read back and the memories inside a DP16KD are outside the crossing list and are not checked
+there.
 
 The routed delays come from ``crossings.csv`` of the release netlist c9eb40c, placed and routed by ``make
 full`` on seeds 1, 7, 19 and 42, each of which met every clock. Each figure is the largest delay of the
@@ -253,8 +270,8 @@ smallest and largest for the edge clock row.
 Every crossing connection of c9eb40c is direct or through memory but the core-running level, which passes
 one gate. That gate's only register input is ``link_core_reset``, so it cannot glitch, and in c9eb40c one
 gate drives the synchronizers of both transmitters. It routes to them in 3.45 ns (side A) and 1.20 ns (side
-B) on seed 1, within the 6.67 ns bound. The longest crossing is the counter reset of side B, from
-``core_power_reset`` to ``counter_reset_sync``, at 6.14 ns on seed 1 against its 6.67 ns bound.
+B) on seed 1, within its bound. The longest crossing is the counter reset of side B, from
+``core_power_reset`` to ``counter_reset_sync``, at 6.14 ns on seed 1.
 
 The link margin words of each side cross from the receive SCLK to the core in a held bus of their own, with
 the counter crossing's bounds, because the mechanism and the clocks are the same. Their valid bit is a
@@ -266,9 +283,9 @@ request routes in at most 1.07 ns, its acknowledge in at most 1.43 ns and its he
 Release 1.1 (4b9a32d) has the same crossings as release 1.0. On its four routed seeds every crossing
 connection is direct, buffered or through memory, and the largest delay of each pair of clocks is listed in
 ``runs/release-1.1``. The longest is the core-running level to side B's transmit synchronizer, 6.20 ns on seed
-7 against its 6.67 ns bound, and side B's counter reset is at most 5.51 ns (seed 42).
+7, and side B's counter reset is at most 5.51 ns (seed 42).
 
 Release 1.2 (3b9e119) adds the link margin crossing of each side and no other. On its four routed seeds every
 crossing connection is direct, buffered or through memory, and ``runs/release-1.2`` lists the largest delay
-of each pair of clocks. The longest is side B's counter reset, 5.58 ns on seed 42 against its 6.67 ns bound,
+of each pair of clocks. The longest is side B's counter reset, 5.58 ns on seed 42,
 and the core-running level to side B's transmit synchronizer is at most 1.50 ns.
