@@ -232,7 +232,7 @@ pnr: synth
 	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) \
 	        ERMINE_ENGINE_REGION=$(ENGINE_REGION) -- \
 	  $(PNR_COMMAND) || status=$$?; \
-	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status \
+	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status --bounds $(CROSSING_BOUNDS) \
 	  --command "$(PNR_COMMAND)" || status=1; \
 	exit $$status
 

@@ -231,7 +231,7 @@ for name, cell, pin, clock_pin, hold_time in captures:
                 'from': source, 'to': f'{name}.{pin}', 'net': net.name,
                 'launch_clock': launch_clock, 'capture_clock': capture_clock,
                 'kind': kind, 'levels': levels, 'route_ps': route,
-                'bound_ps': clock_to_q_slow + route + levels * logic_slow,
+                'delay_ps': clock_to_q_slow + route + levels * logic_slow,
             })
 
 placement = []

@@ -16,6 +16,7 @@ SEEDS := $(shell cat flow/seeds)
 PLACER := static
 HOLD_ROUTE_FACTOR := 0.5
 HOLD_MARGIN := 0
+CROSSING_BOUNDS := flow/crossing_bounds.csv
 
 # 1 confines the update engine and its scrubber to the region of flow/pre_place.py
 ENGINE_REGION ?= 0

@@ -55,11 +55,18 @@ Utilization
   and available.
 
 Clock crossings
-  Per pair of clocks, the number of crossing connections of each kind and the largest routed
-  delay and bound. ``crossings.csv`` lists each connection. A ``direct`` connection joins two
-  flops, a ``buffered`` one passes gates that a single flop feeds, and a ``memory`` one reads
-  distributed RAM written on the other clock. A ``logic`` connection combines several flops
-  before the capture flop, so it can glitch, and the run fails on it.
+  A line that says PASS or FAIL, and a table with a row for each row of
+  ``flow/crossing_bounds.csv`` on each link side that it names: the number of crossing
+  connections that it matches, their largest delay, the bound and the slack. The delay is the
+  slow clock-to-q, the routed delay and a slow LUT delay per gate. Connections that match no row
+  are listed below it. A second table gives, per pair of clocks, the number of connections of each
+  kind, the largest route and the largest delay. ``crossings.csv`` lists each connection with its
+  delay (``delay_ps``), its row and the row's bound. A ``direct`` connection joins two flops, a
+  ``buffered`` one passes gates that a single flop feeds, and a ``memory`` one reads distributed
+  RAM written on the other clock. A ``logic`` connection combines several flops before the
+  capture flop, so it can glitch, and the run fails on it. Records written before the bounds
+  file call the delay ``bound_ps`` in ``crossings.csv`` and "Bound" in their table, and compare
+  it with nothing.
 
 Placement
   The colour of each top-level unit and its cell count, and the same for the core's own units
@@ -99,6 +106,7 @@ Pass rule
 
 A single run passes when nextpnr exits without error (no ``--timing-allow-fail`` and no
 ``--lpf-allow-unconstrained`` anywhere in the flow), every clock reaches its target, the hold
-check ran and found no violation, and every report section is present. A set of seeds passes
-when the committed seed (the first line of ``flow/seeds``) passes and at least one of the other
-three passes.
+check ran and found no violation, every crossing connection matches exactly one row of the
+bounds file and is within its bound, every row of that file matches a connection, and every
+report section is present. A set of seeds passes when the committed seed (the first line of
+``flow/seeds``) passes and at least one of the other three passes.

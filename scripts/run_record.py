@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import os
 import re
@@ -24,6 +25,13 @@ PALETTE = [
 
 
 AIMED_MARGIN_NS = 0.5
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BOUNDS = os.path.join(REPOSITORY, 'flow', 'crossing_bounds.csv')
+BOUNDS_COLUMNS = ['crossing', 'part', 'launch', 'capture', 'source', 'destination', 'bound_ps', 'reason']
+PATTERN_COLUMNS = ('launch', 'capture', 'source', 'destination')
+SIDES = ('a', 'b')
+LISTED = 10
 
 
 def clock_name(name):
@@ -282,7 +290,118 @@ def table(header, rows):
     return '\n'.join(lines)
 
 
-def summarize(run_dir, status):
+def name_pattern(text):
+    # only * and ? are wild, because cell and net names hold brackets
+    return re.compile(''.join('.*' if char == '*' else '.' if char == '?' else re.escape(char) for char in text))
+
+
+def load_bounds(path):
+    name = os.path.relpath(path, REPOSITORY) if path.startswith(REPOSITORY + os.sep) else path
+    with open(path, newline='') as handle:
+        lines = list(csv.reader(handle))
+    if not lines or lines[0] != BOUNDS_COLUMNS:
+        raise ValueError(f'{name}: the first line is not {",".join(BOUNDS_COLUMNS)}')
+    rows = []
+    for number, fields in enumerate(lines[1:], 2):
+        if len(fields) != len(BOUNDS_COLUMNS):
+            raise ValueError(f'{name} line {number}: {len(fields)} fields, not {len(BOUNDS_COLUMNS)}')
+        entry = dict(zip(BOUNDS_COLUMNS, (field.strip() for field in fields)))
+        empty = [column for column in BOUNDS_COLUMNS if not entry[column]]
+        if empty:
+            raise ValueError(f'{name} line {number}: no {", ".join(empty)}')
+        if not entry['bound_ps'].isdigit() or int(entry['bound_ps']) == 0:
+            raise ValueError(f'{name} line {number}: bound {entry["bound_ps"]} is not a whole number of ps')
+
+        # a row whose patterns name {side} stands for one row per link side
+        sided = any('{side}' in entry[column] for column in PATTERN_COLUMNS)
+        for side in SIDES if sided else (None,):
+            patterns = {column: entry[column].replace('{side}', side or '') for column in PATTERN_COLUMNS}
+            stray = [text for text in patterns.values() if '{' in text or '}' in text]
+            if stray:
+                raise ValueError(f'{name} line {number}: {stray[0]} holds a placeholder other than {{side}}')
+            label = f'{entry["crossing"]} ({entry["part"]}{f", side {side.upper()}" if side else ""})'
+            rows.append(dict(entry, side=side.upper() if side else '-', label=label, bound_ps=int(entry['bound_ps']),
+                             patterns={column: name_pattern(text) for column, text in patterns.items()}))
+
+    labels = [row['label'] for row in rows]
+    twice = sorted({label for label in labels if labels.count(label) > 1})
+    if twice:
+        raise ValueError(f'{name}: {twice[0]} is given twice')
+    if not rows:
+        raise ValueError(f'{name} holds no row')
+    return name, rows
+
+
+def match_crossings(crossings, rows):
+    results = [{'row': row, 'connections': []} for row in rows]
+    unmatched = []
+    ambiguous = []
+    for crossing in crossings:
+        names = {'launch': clock_name(crossing['launch_clock']), 'capture': clock_name(crossing['capture_clock']),
+                 'source': crossing['from'], 'destination': crossing['to']}
+        hits = [result for result in results
+                if all(result['row']['patterns'][column].fullmatch(names[column]) for column in PATTERN_COLUMNS)]
+        if not hits:
+            unmatched.append(crossing)
+        elif len(hits) > 1:
+            ambiguous.append((crossing, [result['row']['label'] for result in hits]))
+        else:
+            hits[0]['connections'].append(crossing)
+            crossing['row'] = hits[0]['row']
+    for result in results:
+        worst = max(result['connections'], key=lambda crossing: crossing['delay_ps'], default=None)
+        result['worst'] = worst
+        result['over'] = [crossing for crossing in result['connections']
+                          if crossing['delay_ps'] > result['row']['bound_ps']]
+    return results, unmatched, ambiguous
+
+
+def crossing_problems(check):
+    if check['error']:
+        return [f'crossing bounds not checked: {check["error"]}']
+    problems = []
+    name = check['bounds']
+    for result in check['results']:
+        row = result['row']
+        if not result['connections']:
+            problems.append(f'{row["label"]} of {name} matches no crossing connection, so the file no longer '
+                            f'describes the routed design')
+        elif result['over']:
+            worst = result['worst']
+            problems.append(f'{row["label"]}: {len(result["over"])} of {len(result["connections"])} connections '
+                            f'over the bound of {row["bound_ps"] / 1000:.3f} ns, the worst {worst["from"]} to '
+                            f'{worst["to"]} at {worst["delay_ps"] / 1000:.3f} ns')
+    for crossing in check['unmatched'][:LISTED]:
+        problems.append(f'{crossing["from"]} to {crossing["to"]} ({clock_name(crossing["launch_clock"])} to '
+                        f'{clock_name(crossing["capture_clock"])}, {crossing["delay_ps"] / 1000:.3f} ns) matches '
+                        f'no row of {name}')
+    if len(check['unmatched']) > LISTED:
+        problems.append(f'{len(check["unmatched"]) - LISTED} more crossing connections match no row of {name}')
+    for crossing, labels in check['ambiguous'][:LISTED]:
+        problems.append(f'{crossing["from"]} to {crossing["to"]} matches {len(labels)} rows of {name}: '
+                        f'{"; ".join(labels)}')
+    if len(check['ambiguous']) > LISTED:
+        problems.append(f'{len(check["ambiguous"]) - LISTED} more crossing connections match several rows of {name}')
+    return problems
+
+
+def check_crossings(crossings, bounds_path):
+    check = {'bounds': bounds_path, 'error': None, 'results': [], 'unmatched': [], 'ambiguous': []}
+    try:
+        check['bounds'], rows = load_bounds(bounds_path)
+    except (OSError, ValueError) as error:
+        check['error'] = str(error)
+        return check
+    undated = [crossing for crossing in crossings if not isinstance(crossing.get('delay_ps'), (int, float))]
+    if undated:
+        check['error'] = (f'{len(undated)} crossing connections have no delay_ps, the first {undated[0].get("from")} '
+                          f'to {undated[0].get("to")}')
+        return check
+    check['results'], check['unmatched'], check['ambiguous'] = match_crossings(crossings, rows)
+    return check
+
+
+def summarize(run_dir, status, bounds_path=BOUNDS):
     report = load_json(os.path.join(run_dir, 'report.json'))
     post = load_json(os.path.join(run_dir, 'post_route.json'))
     log = parse_log(os.path.join(run_dir, 'nextpnr.log'))
@@ -323,7 +442,10 @@ def summarize(run_dir, status):
                 problems.append(f'{clock_name(name)} has {hold["violations"]} hold violations, '
                                 f'worst {hold["worst_ps"]} ps')
 
+    check = None
     if post is not None:
+        check = check_crossings(post['crossings'], bounds_path)
+        problems += crossing_problems(check)
         glitchy = [crossing for crossing in post['crossings'] if crossing['kind'] == 'logic']
         for crossing in glitchy[:10]:
             problems.append(f'{crossing["to"]} takes gates of several flops across from '
@@ -351,6 +473,7 @@ def summarize(run_dir, status):
     return {
         'run_dir': run_dir, 'status': status, 'passed': not problems, 'problems': problems,
         'clocks': clocks, 'utilization': utilization, 'log': log, 'post': post, 'route': route,
+        'crossing_check': check,
     }
 
 
@@ -429,34 +552,85 @@ def write_record(summary, seed, command):
     lines.append('')
 
     lines += ['Clock crossings', '---------------', '']
-    if post:
+    check = summary['crossing_check']
+    if post and check['error']:
+        lines.append(f'Crossing bounds: FAIL, not checked ({check["error"]}).')
+        lines.append('')
+    elif post:
+        over = sum(len(result['over']) for result in check['results'])
+        stale = sum(1 for result in check['results'] if not result['connections'])
+        counted = sum(len(result['connections']) for result in check['results'])
+        failures = [f'{count:,} {text if count == 1 else plural}' for count, text, plural in (
+            (over, 'connection over its bound', 'connections over their bound'),
+            (len(check['unmatched']), 'connection matching no row', 'connections matching no row'),
+            (len(check['ambiguous']), 'connection matching several rows', 'connections matching several rows'),
+            (stale, 'row matching no connection', 'rows matching no connection')) if count]
+        if failures:
+            lines.append(f'Crossing bounds: FAIL, {", ".join(failures)} ({check["bounds"]}).')
+        else:
+            lines.append(f'Crossing bounds: PASS, {counted:,} connections in {len(check["results"])} rows of '
+                         f'{check["bounds"]}, each within its bound.')
+        lines.append('')
+        rows = []
+        for result in check['results']:
+            row = result['row']
+            worst = result['worst']
+            rows.append([row['crossing'], row['part'], row['side'], len(result['connections']),
+                         '-' if worst is None else f'{worst["delay_ps"] / 1000:.3f}', f'{row["bound_ps"] / 1000:.3f}',
+                         '-' if worst is None else f'{(row["bound_ps"] - worst["delay_ps"]) / 1000:.3f}',
+                         'FAIL' if result['over'] or worst is None else 'pass'])
+        lines.append(table(['Crossing', 'Part', 'Side', 'Connections', 'Delay (ns)', 'Bound (ns)', 'Slack (ns)',
+                            'Check'], rows))
+        lines.append('')
+        lines.append(f'Each row of {check["bounds"]} bounds the connections whose launch clock, capture clock, '
+                     'source and destination match its patterns, and a row that names {side} stands for both '
+                     'link sides. Delay is the largest over the row of the slow clock-to-q, the routed delay and '
+                     'a slow LUT delay per level, and slack is the bound less that delay. The run fails on a '
+                     'connection over its bound, on a connection that matches no row or several rows, and on a '
+                     'row that matches no connection, since the file then no longer describes the design.')
+        lines.append('')
+        if check['unmatched']:
+            rows = [[crossing['from'], crossing['to'], clock_name(crossing['launch_clock']),
+                     clock_name(crossing['capture_clock']), f'{crossing["delay_ps"] / 1000:.3f}']
+                    for crossing in check['unmatched'][:4 * LISTED]]
+            lines.append('Connections that match no row:')
+            lines.append('')
+            lines.append(table(['From', 'To', 'Launch', 'Capture', 'Delay (ns)'], rows))
+            lines.append('')
+            if len(check['unmatched']) > 4 * LISTED:
+                lines.append(f'{len(check["unmatched"]) - 4 * LISTED} more are in crossings.csv without a crossing.')
+                lines.append('')
+
         groups = {}
         for crossing in post['crossings']:
             key = (clock_name(crossing['launch_clock']), clock_name(crossing['capture_clock']))
             group = groups.setdefault(key, {'direct': 0, 'buffered': 0, 'memory': 0, 'logic': 0, 'route': 0,
-                                            'bound': 0})
+                                            'delay': 0})
             group[crossing['kind']] += 1
             group['route'] = max(group['route'], crossing['route_ps'])
-            group['bound'] = max(group['bound'], crossing['bound_ps'])
+            group['delay'] = max(group['delay'], crossing['delay_ps'])
         rows = [[start, end, group['direct'], group['buffered'], group['memory'], group['logic'],
                  f'{group["route"] / 1000:.3f}',
-                 f'{group["bound"] / 1000:.3f}'] for (start, end), group in sorted(groups.items())]
-        lines.append(table(['From', 'To', 'Direct', 'Buffered', 'Memory', 'Logic', 'Route max (ns)', 'Bound (ns)'],
+                 f'{group["delay"] / 1000:.3f}'] for (start, end), group in sorted(groups.items())]
+        lines.append(table(['From', 'To', 'Direct', 'Buffered', 'Memory', 'Logic', 'Route max (ns)', 'Delay max (ns)'],
                            rows)
                      if rows else 'No connection crosses between clocks.')
         lines.append('')
-        lines.append('Every crossing connection is listed in crossings.csv beside this record. Direct is a flop '
+        lines.append('Every crossing connection is listed in crossings.csv beside this record with the row that '
+                     'bounds it. Direct is a flop '
                      'feeding a flop of the other clock (synchronizer first stages and Gray pointers), buffered '
                      'passes gates that only one flop feeds, memory is distributed RAM written on one clock and '
                      'read on the other, and logic combines several flops before the capture flop, which can '
-                     'glitch, so the run fails on it. The bound adds the slow clock-to-q and a slow LUT '
-                     'delay per level to the routed delay.')
-        with open(os.path.join(run_dir, 'crossings.csv'), 'w') as handle:
-            handle.write('launch_clock,capture_clock,kind,levels,route_ps,bound_ps,from,to,net\n')
+                     'glitch, so the run fails on it.')
+        with open(os.path.join(run_dir, 'crossings.csv'), 'w', newline='') as handle:
+            writer = csv.writer(handle, lineterminator='\n')
+            writer.writerow(['launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'delay_ps', 'from', 'to',
+                             'net', 'crossing', 'bound_ps'])
             for crossing in post['crossings']:
-                handle.write(','.join(str(crossing[key]) for key in (
-                    'launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'bound_ps', 'from', 'to',
-                    'net')) + '\n')
+                row = crossing.get('row')
+                writer.writerow([crossing[key] for key in (
+                    'launch_clock', 'capture_clock', 'kind', 'levels', 'route_ps', 'delay_ps', 'from', 'to', 'net')]
+                    + ([row['label'], row['bound_ps']] if row else ['', '']))
     else:
         lines.append('Not checked, because the post-route results are missing.')
     lines.append('')
@@ -604,6 +778,7 @@ def main():
     parser.add_argument('--compare', nargs='+')
     parser.add_argument('--output')
     parser.add_argument('--limit', type=float, help='time limit of each route in seconds, for the comparison')
+    parser.add_argument('--bounds', default=BOUNDS, help='bound of each clock crossing (default %(default)s)')
     parser.add_argument('--source', help='write the commit of the tree to this file and stop')
     parser.add_argument('--core-picture', nargs=2, metavar=('DESIGN', 'PNG'),
                         help='draw the core units of a placed or routed netlist and stop')
@@ -628,7 +803,7 @@ def main():
     if not args.run_dir:
         sys.exit('run_record: give a run folder')
     os.makedirs(args.run_dir, exist_ok=True)
-    summary = summarize(args.run_dir, args.status)
+    summary = summarize(args.run_dir, args.status, os.path.abspath(args.bounds))
     write_record(summary, args.seed, args.command)
     print(f'run record: {os.path.join(args.run_dir, "record.rst")}')
     for name, clock in summary['clocks'].items():
