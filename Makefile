@@ -59,7 +59,8 @@ netlist-smoke netlist-smoke-selftest: synth
 	$(MAKE) --no-print-directory -f sim/netlist.mk $@ NETLIST_INPUT=$(NETLIST_VERILOG) NETLIST_BUILD=$(BUILD)/netlist
 
 # unit testbenches and script tests
-UNIT_TESTS := tests/cases/lpf tests/cases/usercode tests/cases/pins tests/cases/input_delay tests/cases/flash model/tests
+UNIT_TESTS := tests/cases/lpf tests/cases/usercode tests/cases/pins tests/cases/input_delay tests/cases/flash \
+  tests/cases/crossings model/tests
 
 unit: unit-rtl unit-scripts
 
