@@ -289,3 +289,8 @@ Release 1.2 (3b9e119) adds the link margin crossing of each side and no other. O
 crossing connection is direct, buffered or through memory, and ``runs/release-1.2`` lists the largest delay
 of each pair of clocks. The longest is side B's counter reset, 5.58 ns on seed 42,
 and the core-running level to side B's transmit synchronizer is at most 1.50 ns.
+
+The bounds file was first checked on seed 1 of 08fc007 (``runs/crossing-bounds``). Each of the 1,421
+crossing connections matches one row, every row matches a connection, and none is over its bound. The
+thinnest rows are side B's counter reset (5.11 ns, slack 1.56 ns) and side A's core-running level (4.58
+ns, slack 2.08 ns), and the lane entry write pointers reach at most 1.61 ns.
