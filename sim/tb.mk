@@ -12,14 +12,16 @@ TB_PACKAGE := sim/tb/link_model_pkg.sv
 TB_MODELS := sim/tb/switch_model.sv sim/tb/rgmii_phy.sv sim/tb/management_cpu.sv sim/tb/spi_flash.sv
 TB_MONITORS := sim/tb/crossing_fifo_monitor.sv
 TB_TOP := sim/tb/ermine_tb.sv
-TB_INCLUDES := sim/tb/management_tests.svh sim/tb/quarantine_tests.svh sim/tb/link_margin_tests.svh sim/tb/flash_tests.svh
+TB_INCLUDES := sim/tb/management_tests.svh sim/tb/quarantine_tests.svh sim/tb/link_margin_tests.svh sim/tb/flash_tests.svh \
+  sim/tb/link_fault_tests.svh
 SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITORS) $(TB_TOP)
 
 TB_DEFINES := -Isim/tb
 
 # every test runs in its own simulation after a power-up; the storms are the longest, so they start first
-SIM_TESTS := storm flash_load power_up skew clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc \
-  reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx \
+SIM_TESTS := storm flash_load reset_tx_cuts_a reset_tx_cuts_b power_up skew clock_drop clock_stuck_high bit_slip crc_burst \
+  sync_loss sequence_jump bad_crc reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx \
+  reset_rgmii_tx double_loss_a double_loss_b status_sync_sequence \
   loaded_recovery_a loaded_recovery_b link_margin_retrain churn_recovery_a churn_recovery_b registers hash_rows \
   hash_fill_lookups mdio \
   answers inject hit_counts prefix_hit_counts reset_request scrub_tables prefix_aging refusal_queue report_reset \
@@ -141,10 +143,19 @@ flash_load_args = +flash_load_commands=$(1)/commands.txt +flash_load_pool=$(1)/p
 # tables for the link losses: bindings of every source, no churn
 LOAD_INPUT := $(SIM_DIR)/storm/load
 LOAD_OPTIONS := --seed 3 --macs 256 --prefixes 32 --hosts 8 --churn-us 0 --crowded 0
-load_args = +load_commands=$(LOAD_INPUT)/commands.txt +load_pool=$(LOAD_INPUT)/pool.txt
+load_args = +load_commands=$(LOAD_INPUT)/commands.txt +load_pool=$(LOAD_INPUT)/pool.txt \
+  +link_load_commands=$(LINK_LOAD_INPUT)/commands.txt +link_load_pool=$(LINK_LOAD_INPUT)/pool.txt
 
 $(LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 	python3 $(STORM_GENERATOR) $(LOAD_INPUT) $(LOAD_OPTIONS)
+
+# a smaller load of every source for the link fault tests
+LINK_LOAD_INPUT := $(SIM_DIR)/storm/link-load
+LINK_LOAD_OPTIONS := --seed 4 --macs 32 --prefixes 8 --hosts 8 --churn-us 0 --crowded 0
+LINK_LOAD_TESTS := double_loss_% reset_tx_cuts_%
+
+$(LINK_LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
+	python3 $(STORM_GENERATOR) $(LINK_LOAD_INPUT) $(LINK_LOAD_OPTIONS)
 
 # bindings of every source with 8 that only the side that loses its link looks up, then four outages, each
 # in 30 us of churn at 1 M/s
@@ -161,12 +172,14 @@ $(CHURN_INPUT)-%/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 	python3 $(STORM_GENERATOR) $(CHURN_INPUT)-$* $(CHURN_OPTIONS) --side $*
 
 # the simulator and every generated input, built once so that the tests and the self-test can run side by side
-sim-inputs: $(STORM_INPUT)/commands.txt $(FLASH_LOAD_INPUT)/commands.txt $(LOAD_INPUT)/commands.txt $(CHURN_FILES) \
+sim-inputs: $(STORM_INPUT)/commands.txt $(FLASH_LOAD_INPUT)/commands.txt $(LOAD_INPUT)/commands.txt \
+  $(LINK_LOAD_INPUT)/commands.txt $(CHURN_FILES) \
   $(VERILATOR_BINARY)
 
 sim: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
   $(if $(filter flash_load,$(SIM_TESTS)),$(FLASH_LOAD_INPUT)/commands.txt) \
   $(if $(filter loaded_% link_margin_retrain,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt) \
+  $(if $(filter $(LINK_LOAD_TESTS),$(SIM_TESTS)),$(LINK_LOAD_INPUT)/commands.txt) \
   $(if $(filter churn_%,$(SIM_TESTS)),$(CHURN_FILES))
 	$(call run_tests,tests,$(SIM_LIMIT_NS),$(SIM_ARGS) $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/tests/storm) \
 	  +storm_limit_ns=$(STORM_LIMIT_NS) $(call flash_load_args,$(FLASH_LOAD_INPUT),$(SIM_DIR)/tests/flash_load) \
@@ -271,7 +284,7 @@ REPLAY_SELFTEST_RUNS := flash_page:flash_result_logged flash_busy:flash_status_l
 # a lost refusal left off the testbench's list: the test passes and the judgement of its replay must fail
 REFUSAL_SELFTEST_RUNS := refusal_queue:refusal_list
 
-sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
+sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(LINK_LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
 	printf '%s\n' $(SELFTEST_RUNS) $(REPLAY_SELFTEST_RUNS) $(REFUSAL_SELFTEST_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c 'test=$${0%%:*}; \
@@ -320,6 +333,7 @@ sim-selftest: $(VERILATOR_BINARY) $(LOAD_INPUT)/commands.txt $(CHURN_FILES)
 sim-long: $(VERILATOR_BINARY) $(if $(filter storm,$(SIM_TESTS)),$(STORM_INPUT)/commands.txt) \
   $(if $(filter flash_load,$(SIM_TESTS)),$(FLASH_LOAD_INPUT)/commands.txt) \
   $(if $(filter loaded_% link_margin_retrain,$(SIM_TESTS)),$(LOAD_INPUT)/commands.txt) \
+  $(if $(filter $(LINK_LOAD_TESTS),$(SIM_TESTS)),$(LINK_LOAD_INPUT)/commands.txt) \
   $(if $(filter churn_%,$(SIM_TESTS)),$(CHURN_FILES))
 	$(call run_tests,long,$(LONG_LIMIT_NS),+long +verilator+seed+$(LONG_SEED) $(SIM_ARGS) \
 	  $(call storm_args,$(STORM_INPUT),$(SIM_DIR)/long/storm) +storm_limit_ns=$(STORM_LIMIT_NS) \
@@ -396,7 +410,7 @@ $(COVERAGE_BINARY): $(SIM_SOURCES) $(TB_INCLUDES) sim/tb.mk
 	  > $(COVERAGE_DIR)/build.log 2>&1 || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
 
 sim-coverage: $(COVERAGE_BINARY) $(STORM_INPUT)/commands.txt $(FLASH_LOAD_INPUT)/commands.txt $(LOAD_INPUT)/commands.txt \
-  $(CHURN_FILES)
+  $(LINK_LOAD_INPUT)/commands.txt $(CHURN_FILES)
 	rm -rf $(COVERAGE_DIR)/runs $(COVERAGE_DIR)/annotated
 	mkdir -p $(COVERAGE_DIR)/runs
 	printf '%s\n' $(SIM_TESTS) | xargs -P $(SIM_JOBS) -I{} sh -c \

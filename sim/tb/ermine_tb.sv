@@ -2075,6 +2075,7 @@ module ermine_tb;
 `include "management_tests.svh"
 `include "quarantine_tests.svh"
 `include "link_margin_tests.svh"
+`include "link_fault_tests.svh"
 `ifndef NETLIST
 `include "flash_tests.svh"
 `endif
@@ -2154,6 +2155,9 @@ module ermine_tb;
       // six core resets, each followed by both links training again, take about 520 us
       else if (tests[i] == "flash_program_reset")
         time_limit *= 2.0;
+      // 48 transmit resets, each followed by the result link training again, take about 330 us
+      else if (tests[i] == "reset_tx_cuts_a" || tests[i] == "reset_tx_cuts_b")
+        time_limit *= 1.5;
 
     // the storm's log is the model's log of the whole run
     events_path = "";
@@ -2312,6 +2316,16 @@ module ermine_tb;
       return 48;
     if (name == "link_margin_retrain")
       return 49;
+    if (name == "double_loss_a")
+      return 58;
+    if (name == "double_loss_b")
+      return 59;
+    if (name == "reset_tx_cuts_a")
+      return 60;
+    if (name == "reset_tx_cuts_b")
+      return 61;
+    if (name == "status_sync_sequence")
+      return 62;
 `ifndef NETLIST
     if (name == "flash_refusals")
       return 50;
@@ -2636,6 +2650,36 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 49);
     link_margin_retrain();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 58);
+    double_loss("double_loss_a", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 59);
+    double_loss("double_loss_b", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 60);
+    reset_tx_cuts("reset_tx_cuts_a", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 61);
+    reset_tx_cuts("reset_tx_cuts_b", 1);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 62);
+    status_sync_sequence();
     test_id = 0;
   end
 

@@ -1083,15 +1083,25 @@
   // with lookups running. The first command of the load sets a nonzero default tag, which every status slot
   // and error result of the outages must carry.
   task automatic load_tables(output bit ok);
+    load_tables_from("load", ok);
+  endtask
+
+  // the link fault tests take a smaller load of their own, which is loaded in less than half the time
+  task automatic load_tables_from(input string kind, output bit ok);
     string path;
+    bit found;
     ok = 1'b1;
-    if (!$value$plusargs("load_commands=%s", path)) begin
-      tb_error("+load_commands=FILE is required");
+    found = kind == "link_load" ? $value$plusargs("link_load_commands=%s", path)
+                                : $value$plusargs("load_commands=%s", path);
+    if (!found) begin
+      tb_error($sformatf("+%s_commands=FILE is required", kind));
       ok = 1'b0;
     end else
       read_storm(path, ok);
-    if (ok && !$value$plusargs("load_pool=%s", path)) begin
-      tb_error("+load_pool=FILE is required");
+    found = kind == "link_load" ? $value$plusargs("link_load_pool=%s", path)
+                                : $value$plusargs("load_pool=%s", path);
+    if (ok && !found) begin
+      tb_error($sformatf("+%s_pool=FILE is required", kind));
       ok = 1'b0;
     end else if (ok)
       read_pool(path, ok);

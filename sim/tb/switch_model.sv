@@ -57,6 +57,19 @@ module switch_model
   int corrupt_idles = 0;
   int corrupt_syncs = 0;
   int corrupt_slots = 0;
+  // bad descriptor slots at the start of the next superframe, all counted in that superframe
+  int corrupt_next_superframe = 0;
+  real last_corrupt_start = -1.0;
+  // every result slot received is made bad until the result receiver loses its alignment
+  bit result_burst = 1'b0;
+  real burst_loss_time = -1.0;
+  bit burst_loss_image_aligned = 1'b0;
+  // descriptors stop with the first slot after the descriptor pattern
+  bit stop_after_training = 1'b0;
+  // After a transmit reset the frame on the pins leaves whole and zeros follow it, so until the result
+  // receiver loses its alignment every bad slot must be all zeros. A cut slot passes its CRC-6 only about
+  // one time in 64, and this catches the others.
+  bit cut_check = 1'b0;
 
   // with empty tables every lookup gets the default tag and source 0; otherwise the log's checker judges tags
   // against the lookups that the testbench logs as the lanes issue them
@@ -241,6 +254,10 @@ module switch_model
     logic [116:0] slot;
     bit corrupt;
     corrupt = 1'b0;
+    if (slot_in_superframe == 1 && corrupt_next_superframe > 0) begin
+      corrupt_descriptors = corrupt_next_superframe;
+      corrupt_next_superframe = 0;
+    end
     if (slot_in_superframe == 0) begin
       slot = control_slot(TYPE_SYNC, next_sequence, result_aligned);
       if (corrupt_syncs > 0) begin
@@ -282,8 +299,10 @@ module switch_model
       corrupt_slots = corrupt_slots - 1;
       corrupt = 1'b1;
     end
-    if (corrupt)
+    if (corrupt) begin
       slot[0] = !slot[0];
+      last_corrupt_start = start;
+    end
     slot_in_superframe = (slot_in_superframe + 1) % SLOTS_PER_SUPERFRAME;
     return slot;
   endfunction
@@ -312,7 +331,11 @@ module switch_model
     end else begin
       if (training) begin
         training = 1'b0;
-        first_after_training = 1'b1;
+        first_after_training = !stop_after_training;
+        if (stop_after_training) begin
+          traffic_enabled = 1'b0;
+          stop_after_training = 1'b0;
+        end
         slot_in_superframe = 0;
         last_training_end = times[0];
       end
@@ -496,9 +519,21 @@ module switch_model
   int result_slot_index = 0;
   int missed_syncs = 0;
   int bad_slots = 0;
+  logic [8:0] status_sequence = '0;
+  bit sync_pending = 1'b0;
+  logic [8:0] pending_sync_sequence = '0;
+  int status_syncs = 0;
+
+  // A stopped result clock ends the receiver's alignment, so that the frames after the restart are not
+  // decoded at the old frame phase.
+  localparam real RESULT_CLOCK_GAP = 20.0;
+  real last_result_edge = 0.0;
 
   initial forever begin
     @(result_clock);
+    if (result_aligned && $realtime - last_result_edge > RESULT_CLOCK_GAP)
+      lose_result_alignment("result clock stopped");
+    last_result_edge = $realtime;
     #(BIT_PERIOD / 2.0);
     for (int l = 0; l < RESULT_LANES; l++)
       result_history[l] = {result_history[l][34:0], result_data[l] === 1'b1};
@@ -546,6 +581,13 @@ module switch_model
     pattern_phase = -1;
     expected_loaded = 1'b0;
     last_result_known = 1'b0;
+    sync_pending = 1'b0;
+    cut_check = 1'b0;
+    if (result_burst) begin
+      result_burst = 1'b0;
+      burst_loss_time = $realtime;
+      burst_loss_image_aligned = image_aligned;
+    end
   endtask
 
   task automatic receive_frame();
@@ -568,11 +610,15 @@ module switch_model
       image_result_training = 1'b1;
       previous_frame_training = 1'b1;
       expected_loaded = 1'b0;
+      sync_pending = 1'b0;
+      cut_check = 1'b0;
       return;
     end
     for (int j = 0; j < 4; j++) begin
       for (int l = 0; l < RESULT_LANES; l++)
         slot[9 * l + 8 -: 9] = result_history[l][35 - 9 * j -: 9];
+      if (result_burst)
+        slot[0] = !slot[0];
       if (previous_frame_training && j == 0) begin
         result_slot_index = 0;
         missed_syncs = 0;
@@ -612,6 +658,8 @@ module switch_model
     if (!good) begin
       result_crc_errors = result_crc_errors + 1;
       bad_slots = bad_slots + 1;
+      if (cut_check && slot != '0)
+        report_error($sformatf("result slot %h after a transmit reset is neither whole nor zeros", slot));
       if (!in_outage($realtime, 0.0, 0.0))
         report_error($sformatf("result slot %h fails its CRC", slot));
       if (bad_slots >= 4)
@@ -621,6 +669,21 @@ module switch_model
     if (missed_syncs >= 2) begin
       lose_result_alignment("no sync slot in two superframes");
       return;
+    end
+
+    // A sync slot inside a status period carries s + 1. The period can end just before the sync slot, which
+    // then carries the sequence of the idle or result slot that follows, so it is judged at the next good slot.
+    if (sync_pending && kind != TYPE_SYNC) begin
+      sync_pending = 1'b0;
+      if (kind == TYPE_STATUS)
+        status_syncs = status_syncs + 1;
+      if (pending_sync_sequence != status_sequence + 9'd1 && (kind == TYPE_STATUS || pending_sync_sequence != number))
+        report_error($sformatf("sync slot in a status period with s = %0d carries %0d, not %0d", status_sequence,
+                               pending_sync_sequence, status_sequence + 9'd1));
+    end
+    if (kind == TYPE_SYNC && in_status_period) begin
+      sync_pending = 1'b1;
+      pending_sync_sequence = number;
     end
 
     if (kind != TYPE_DATA) begin
@@ -635,6 +698,7 @@ module switch_model
     case (kind)
       TYPE_STATUS: begin
         status_slots = status_slots + 1;
+        status_sequence = number;
         last_status_time = finish;
         if (!in_outage(start, 0.0, 300.0))
           report_error($sformatf("status slot (s = %0d) outside an outage", number));
