@@ -59,7 +59,8 @@ netlist-smoke netlist-smoke-selftest: synth
 	$(MAKE) --no-print-directory -f sim/netlist.mk $@ NETLIST_INPUT=$(NETLIST_VERILOG) NETLIST_BUILD=$(BUILD)/netlist
 
 # unit testbenches and script tests
-UNIT_TESTS := tests/cases/lpf tests/cases/usercode tests/cases/pins tests/cases/input_delay tests/cases/flash model/tests
+UNIT_TESTS := tests/cases/lpf tests/cases/usercode tests/cases/pins tests/cases/input_delay tests/cases/flash \
+  tests/cases/crossings model/tests
 
 unit: unit-rtl unit-scripts
 
@@ -232,7 +233,7 @@ pnr: synth
 	        ERMINE_HOLD_ROUTE_FACTOR=$(HOLD_ROUTE_FACTOR) ERMINE_HOLD_MARGIN=$(HOLD_MARGIN) \
 	        ERMINE_ENGINE_REGION=$(ENGINE_REGION) -- \
 	  $(PNR_COMMAND) || status=$$?; \
-	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status \
+	python3 scripts/run_record.py $(PNR_DIR) --seed $(SEED) --status $$status --bounds $(CROSSING_BOUNDS) \
 	  --command "$(PNR_COMMAND)" || status=1; \
 	exit $$status
 

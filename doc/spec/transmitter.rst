@@ -43,11 +43,24 @@ after every transmit reset request. It holds both ECLKSYNCB cells stopped and th
 in reset, releases the divider and the gearing cells after 8 core cycles, starts the edge clocks after 16
 and releases the transmit domain after 24, so SCLK and ECLK always start together.
 
-A transmit reset request puts the transmit domain in reset at once but stops the edge clocks only 8 core
-cycles (107 ns) later. The frame on the pins is then finished with zeros, which the switch chip sees as bad
-slots. Stopping the clock at once would leave a slot half sent, and the switch chip would complete it with
-the first bits after the restart, more than 2 us after its descriptor. The transmit reset tests of the
-top-level testbench cover this case.
+A transmit reset request, or a loss of the right PLL's lock on side B, puts the transmit domain in reset at
+once but stops the edge clocks only 12 core cycles (160 ns) later. The domain takes its reset through two
+flops on SCLK (``transmit_stop`` in the link side), so every register of the transmitter, the result FIFO's
+read side and the default tag crossing see it on the same clock edge. The lane shift registers are not
+reset: the frame loaded before the reset leaves the pins whole, and zeros follow it, because a reset holds
+the frame counter at its start and no frame is loaded until the reset ends. A slot of zeros fails its CRC-6
+(the CRC of zero content is 0x22). From the core's hold flop this takes at most 2 SCLK cycles to the reset,
+9 for the frame and the ODDRX2F's few cycles of latency, about 90 ns, inside the 147 ns before the edge
+clocks stop. A cut slot, part content and part zeros, passes its CRC-6 about one time in 64, and a slot left
+half sent when the clock stops would be completed by the first bits after the restart, more than 2 us
+after its descriptor.
+
+After the restart the pins carry zeros until the first frame of the pattern. A receiver that keeps its old
+word boundary sees no good slot in a run of zeros or across the step from zeros into the pattern, because
+every such slot fails its CRC-6. Within the pattern itself one boundary does not fail: a receiver whose
+word boundary sits 6 bits after the pattern's, with ``a = 0``, reads a result slot with a good CRC-6 (type
+result, sequence 85, tag 0x2a95, source 2) once per frame. A switch chip that keeps its old boundary while
+the pattern runs would take that slot for a result, and the interface has no rule against it yet.
 
 Framing
 ~~~~~~~
@@ -87,8 +100,10 @@ Training
 The transmitter keeps the last peer state it received while its own receiver is aligned. After a transmit
 reset the peer state is "not aligned", and it is taken from ``peer_aligned`` again only after 16 training
 frames have been sent, so that a stale value from before the reset cannot end training early. Whenever the
-peer state is "not aligned" at the end of a frame, the next frame is a training frame on every lane. Its
-``a`` bit is ``aligned``. Results and end markers that reach the holding register during training are
+peer state is "not aligned" at the end of a frame, the next frame is a training frame on every lane. So is
+it while ``aligned`` is 0 and a status period has run for 40 frames (2.4 us), the rule that keeps a loss of
+both receivers of a side from stalling the handshake (links chapter, Training handshake). Its ``a`` bit is
+``aligned``. Results and end markers that reach the holding register during training are
 dropped, and an end marker starts a status period as usual. The first slot after training is a sync slot.
 
 Status periods
@@ -167,9 +182,11 @@ status slot at the lane register, and fails above 15 cycles. It saw at most 14 c
 Crossing FIFOs
 --------------
 
-Both FIFOs of a side, and the echo FIFO of the RGMII shell, are one module, ``crossing_fifo``. Its pointers
-are Gray coded and cross through two-flop synchronizers. The read data come from a RAM read register, so
-an entry appears at the read port one read cycle after the reader sees it in the write pointer.
+Both FIFOs of a side, and the batch, refusal and answer queues of the management endpoint (management
+chapter, Endpoint queues), are one module, ``crossing_fifo``. Its pointers are Gray coded and cross through
+two-flop synchronizers. The read data come from a RAM read register, so an entry appears at the read port one
+read cycle after the reader sees it in the write pointer. The answer queue adds the block's output register,
+and so one more read cycle.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
@@ -190,7 +207,7 @@ A write reset is asserted asynchronously, so an accept in the same instant can r
 register it reaches. The write pointer is therefore held only in Gray code, in which an accept flips one
 bit, and the slot under the pointer is written with the offered data in every cycle in which it is free.
 An entry is thus either counted with its data or not counted at all. The writer's data must come from
-registers that its reset does not clear. The lane's results and the echo bytes meet this. The pointer
+registers that its reset does not clear. The lane's results meet this. The pointer
 copies in the synchronizers are never reset, because a cleared copy would let the writer overwrite unread
 slots.
 
@@ -201,14 +218,14 @@ where the write period is at most twice the read period.
 After the drain the handshake takes two round trips and a last synchronizer step, about ten cycles of
 each clock. In the FIFO testbench at depth 8 the write port opened again at most 293 ns after the later of
 the two resets ended at 150 MHz writing and 75 MHz reading (receive), 200 ns at 75 MHz writing and 150
-MHz reading (result), and 184 ns at 125 MHz (RGMII echo), the drain included.
+MHz reading (result), and 184 ns at 125 MHz on both sides, the drain included.
 
 =====================  ============================================================================
 FIFO                   ``writer_drained`` pulse
 =====================  ============================================================================
 receive (entries)      receive reset, the lane ends the stream with an end marker
 result                 core reset, the result transmitter starts a status period
-RGMII echo             RGMII receive reset, a frame being sent is cut short
+endpoint queues        not used (management chapter, Resets and a stopped receive clock)
 =====================  ============================================================================
 
 Depths
@@ -217,29 +234,6 @@ Depths
 The receive FIFO is 256 entries of 116 bits in four DP16KD, and the result FIFO 256 entries of 29 bits in
 one DP16KD. Budgets derives both depths for the lookup lane. A 512 x 36 block holds up to 512 entries, so
 the receive FIFO takes four blocks at any depth up to 512.
-
-The RGMII echo FIFO is 64 entries of 9 bits (distributed RAM). The transmit side starts a frame 16 bytes
-after the first byte is available, unless the bytes queued up during the interframe gap, so the FIFO holds
-about 16 bytes. A 1,518-byte frame drifts by 0.3 bytes at 200 ppm.
-
-RGMII shell
------------
-
-The image still answers the management port with an echo, beside the management receiver. Each RGMII receive pin has an IDDRX1F on the PHY's
-receive clock (rising edge bits 3:0 and RX_DV, falling edge bits 7:4 and RX_DV xor RX_ER). The received bytes
-of a frame, preamble and FCS included, go through a crossing FIFO into the RGMII transmit domain and leave
-through ODDRX1F cells, with the transmit clock sent edge-aligned because the PHY adds the clock delay. A byte
-carries a flag for the last byte of its frame. A frame with a receive error is cut after the byte before the
-error. Once a byte is refused by the FIFO (a transmit reset, or a full FIFO), the rest of that frame is
-dropped, so the transmit side never sends a fragment without its start.
-
-The transmit side starts a frame when 16 bytes have been available, or at once if the next frame queued up
-during the 12-byte gap after the previous one, which keeps the delay from growing over back-to-back frames.
-If the FIFO runs dry inside a frame, the transmit side sends one byte time with TX_ER and drops the rest of
-the frame. MDC is held low, MDIO and the flash data pins are released through bidirectional buffers, the
-flash chip select is held high, and ``phy_reset_n`` rises 10 ms after the core clock starts. The RGMII
-transmit clock comes from the lower-left PLL (``X2/Y94/EHXPLL_LL``), whose reference ``osc_left`` reaches it
-through general routing (Clocks).
 
 Crossings
 ---------
@@ -276,10 +270,6 @@ core, RGMII resets             core to each domain    reset synchronizer (3 stag
                                                                                                  period
 PLL lock (right, RGMII)        PLL to core            two-flop synchronizer                      none
 left PLL lock                  PLL to core            reset synchronizer                         none
-echo write pointer (7 bits)    RGMII receive to       Gray code, two-flop synchronizer           8 ns
-                               RGMII transmit
-echo read pointer, RAM,        both ways              as above                                   8 ns
-handshake
 =============================  =====================  =========================================  ===============
 
 A Gray pointer bounded by the source period changes at most once while it is in flight, so the destination
@@ -307,15 +297,19 @@ crossing_fifo_tb         depths 8 and 32, clock ratios 150:75, 75:150, 125:124.7
                          of the other side's, and a word offered in the first open cycle after each
                          reset is taken in that cycle.
 result_transmitter_tb    the lane stream is decoded from the training marker on. CRC-6 of every
-                         slot (by residue), training frames of every lane, sync exactly in slot 0,
-                         results in order with their fields, idle and sync sequences, status
+                         slot (by residue), training frames of every lane, sync exactly in slot
+                         0, results in order with their fields, idle and sync sequences, status
                          sequence and tag, flags, the status period around end markers,
-                         ``writer_drained`` and the race where ``accepting`` rises first, training
-                         after a peer loss with the results dropped, the held peer state, a
-                         transmit reset while accepting, the exit bound (15 cycles at the lane
-                         register), the slot latency (15 cycles from the FIFO read to the lane
-                         register) and a drain that arrives while the last result is
-                         still held.
+                         ``writer_drained`` and the race where ``accepting`` rises first,
+                         training after a peer loss with the results dropped, the held peer state
+                         while results drain and the pattern once they have drained with the
+                         receiver lost, sync slots carrying s + 1 in a status period that starts
+                         with no result since the last one, a transmit reset while accepting and
+                         48 at random moments under load (the frame on the lanes runs out whole,
+                         then only zeros until the next marker), the exit bound (15 cycles at the
+                         lane register), the slot latency (15 cycles from the FIFO read to the
+                         lane register) and a drain that arrives while the last result is still
+                         held.
 lane_issue_tb            20,000 random entries with gaps up to 125, end entries and drained pulses,
                          with one cycle in ten held as by a hole. Every issue in order, with its
                          kind, sequence and descriptor.
@@ -325,17 +319,13 @@ reset_control_tb         power-up with the PLLs locking one after the other and 
                          domain for at least 16 core cycles and no other, each release comes right
                          after an edge of the domain's own clock, the gearing is released before
                          the edge clock starts and the domain after both, a transmit request
-                         restarts only its own side's gearing and stops the edge clock at least 8
+                         restarts only its own side's gearing and stops the edge clock at least 12
                          core cycles after the transmit reset, and the PHY reset stays low for its
                          count.
 bus_crossing_tb          2,000 random changes of a 16-bit value at 75 MHz read at 150 MHz, with
                          destination resets in between. The destination only ever shows values
                          the source held, and follows each change within 200 ns (at most 108 ns
                          was seen).
-rgmii_echo_tb            400 frames of 64 to 1,518 bytes, the transmit clock 200 ppm slow and then
-                         200 ppm fast, a receive error in one frame in 20, and six resets of either
-                         side in mid-frame. Every frame away from an error or a reset comes back
-                         whole and in order, and the others come back as a prefix or not at all.
 =======================  ============================================================================
 
 Each check was seen to fail on a changed copy of the RTL. The FIFO testbench failed with the pointer
@@ -345,11 +335,9 @@ with the CRC started from zero, with the resume sequence not loaded, with end ma
 training and with a drain applied ahead of the held result. The lane testbench failed with the delay one
 cycle long, with the error sequences off by one and with drain pulses ignored. The reset testbench failed
 with a stretch of 5 cycles, with the edge clock started before the gearing was released and with the edge
-clock stopped together with the transmit reset. The echo
-testbench failed without the dropping of refused frames and with the last-byte flag blind to receive
-errors, and the bus testbench with the request never toggled. A zero-delay simulation cannot show a torn
-capture, so the crossings' safety against metastability rests on the design rules and bounds above, not on
-these tests.
+clock stopped together with the transmit reset. The bus testbench failed with the request never toggled. A
+zero-delay simulation cannot show a torn capture, so the crossings' safety against metastability rests on the
+design rules and bounds above, not on these tests.
 
 Timing results
 --------------
@@ -368,8 +356,6 @@ crossing_fifo, entries  write 150 (200 MHz)   224.9    213.0    226.7    71 LUT4
                         read 75 (100 MHz)     237.2    266.7    246.8
 crossing_fifo, results  write 75 (100 MHz)    200.0    185.5    189.4    76 LUT4, 82 FF, 1 DP16KD
                         read 150 (200 MHz)    239.4    225.2    259.9
-rgmii_echo              receive (165 MHz)     222.2    218.0    217.3    128 LUT4, 143 FF, 12 DPR16X4
-                        transmit (165 MHz)    257.3    269.4    249.3
 reset_control           core (100 MHz)        345.2    364.4    348.2    87 LUT4, 99 FF
 bus_crossing            source (100 MHz)      532.2    569.2    607.2    3 LUT4, 38 FF
                         destination (200)     548.6    629.7    541.1
