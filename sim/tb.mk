@@ -266,8 +266,13 @@ MARGIN_SELFTEST_RUNS := link_margin_retrain:margin_valid_kept link_margin_weak_l
 # a word off, the CRC's polynomial unreflected, no poll bound, and with a wrong CRC expected of a page.
 FLASH_SELFTEST_RUNS := flash_refusals:flash_boundary_up flash_refusals:flash_boundary_down flash_page:flash_buffer_offset \
   flash_page:flash_crc_polynomial flash_silent:flash_poll_unbounded flash_page:flash_crc
+# The link fault tests are run with the result pattern held back while the descriptor receiver is lost, with
+# the lane shift registers cleared as a transmit reset is asserted, and with the sync slots of a status
+# period keeping the sequence of the period before.
+LINK_FAULT_SELFTEST_RUNS := double_loss_a:lost_pattern_off reset_tx_cuts_a:serializer_cleared \
+  status_sync_sequence:sync_stale
 SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count $(MARGIN_SELFTEST_RUNS) \
-  $(QUARANTINE_SELFTEST_RUNS) $(FLASH_SELFTEST_RUNS) \
+  $(QUARANTINE_SELFTEST_RUNS) $(FLASH_SELFTEST_RUNS) $(LINK_FAULT_SELFTEST_RUNS) \
   registers:register_value \
   mdio:mdio_data hit_counts:hit_count loaded_recovery_a:default_tag answers:answer_missing registers:answer_bytes \
   registers:fcs clock_drop:retrain_limit inject:error_tag \

@@ -72,6 +72,12 @@ receiver is lost and sending no pattern, the model stops in the double loss abov
 fails with a deadlock). The model has no time, so it shows that the side can recover, not how fast. The
 time is bounded below.
 
+The top-level tests ``double_loss_a`` and ``double_loss_b`` bring about the double loss at the pins. Four
+descriptor slots of one superframe fail their CRC-8, and as the fourth leaves the switch model an error burst
+on the result lanes takes the model's result receiver out of alignment before any slot with ``aligned = 0``
+has reached it. The side must accept descriptors again within 100 us of the loss, and the model's replay
+judges the tag of every result.
+
 Loss detection
 --------------
 
@@ -165,6 +171,12 @@ safeguard gives the default tag to the packets that no slot covers: those whose 
 lost in a way that no later slot reveals, those held while the result link trains, and those sent within
 about 800 ns before the end of a status period (the 300 ns exit bound and the 500 ns age rule). The
 safeguard leaves 100 ns of the 2 us buffer time.
+
+Sync slots of a status period carry ``s + 1``, not the next sequence of the period before. The two differ
+when a status period ends with no descriptor and the next begins before any result is sent. The top-level
+test ``status_sync_sequence`` builds that case on side A with a receive reset, descriptors stopped as the
+switch chip's pattern ends, and then a core reset, and it requires at least one sync slot inside the second
+period. The switch model checks the sync slots of every status period in every top-level test.
 
 Resets and the link
 -------------------

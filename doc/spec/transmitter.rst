@@ -62,6 +62,12 @@ word boundary sits 6 bits after the pattern's, with ``a = 0``, reads a result sl
 result, sequence 85, tag 0x2a95, source 2) once per frame. A switch chip that keeps its old boundary while
 the pattern runs would take that slot for a result, and the interface has no rule against it yet.
 
+The switch model of the top-level testbench keeps its word boundary until the result clock has stopped for
+20 ns, so it reads the cut frame but never the pattern at the old boundary. The tests ``reset_tx_cuts_a``
+and ``reset_tx_cuts_b`` write ``RESET_REQUEST`` 48 times each at seeded random moments with both links at
+0.95 of the slots. They fail on any bad slot between a reset and the clock stop that is not all zeros, which
+finds a cut slot whether or not it passes its CRC-6, and on any good slot that breaks the interface's rules.
+
 Framing
 ~~~~~~~
 

@@ -139,10 +139,10 @@
   int cut_training = 0;
 
 `ifndef NETLIST
-  task automatic record_cut(input int side, input logic [3:0] phase, input logic training_frame);
+  task automatic record_cut(input int side, input logic [3:0] phase, input logic pattern_frame);
     if (side != cut_side)
       return;
-    if (training_frame)
+    if (pattern_frame)
       cut_training = cut_training + 1;
     else if (phase < 9)
       cut_phases[phase] = cut_phases[phase] + 1;
@@ -351,3 +351,42 @@
     quiesce();
     end_test();
   endtask
+
+  // Planted faults of the self-test, each the fault that one of these tests was written for: the pattern
+  // held back while the descriptor receiver is lost (lost_pattern_off), the lane shift registers cleared by
+  // the transmit reset as it is asserted (serializer_cleared), and a status period that keeps the next
+  // sequence of the period before for its sync slots (sync_stale).
+`ifndef NETLIST
+  initial begin
+    #1;
+    if (plant("lost_pattern_off")) begin
+      force dut.side_a.transmitter.transmitter.lost_status_frames = '0;
+      force dut.side_b.transmitter.transmitter.lost_status_frames = '0;
+    end
+  end
+
+  always @(posedge dut.transmit_a_reset)
+    if (plant("serializer_cleared") && resets_logged) begin
+      force dut.side_a.transmitter.transmitter.serializer[0].shift = '0;
+      force dut.side_a.transmitter.transmitter.serializer[1].shift = '0;
+      force dut.side_a.transmitter.transmitter.serializer[2].shift = '0;
+      force dut.side_a.transmitter.transmitter.serializer[3].shift = '0;
+      #1;
+      release dut.side_a.transmitter.transmitter.serializer[0].shift;
+      release dut.side_a.transmitter.transmitter.serializer[1].shift;
+      release dut.side_a.transmitter.transmitter.serializer[2].shift;
+      release dut.side_a.transmitter.transmitter.serializer[3].shift;
+    end
+
+  logic [8:0] stale_sequence = '0;
+
+  always @(negedge dut.side_a.transmitter.transmitter.clock)
+    stale_sequence = dut.side_a.transmitter.transmitter.next_sequence;
+
+  always @(posedge dut.side_a.transmitter.transmitter.status_active)
+    if (plant("sync_stale") && resets_logged && !dut.side_a.transmitter.transmitter.reset) begin
+      force dut.side_a.transmitter.transmitter.next_sequence = stale_sequence;
+      #1;
+      release dut.side_a.transmitter.transmitter.next_sequence;
+    end
+`endif
