@@ -64,9 +64,11 @@ from that run.
        until training ends, they leave 100 us late.
      - serious
      - The result link sends every result of the accepted descriptors, then status slots with the last
-       sequence sent and the default tag, and the switch chip defaults only the packets after it.
+       sequence sent and the default tag, and the switch chip defaults only the packets after it. Sync
+       slots of a status period carry the sequence after it. A transmit reset lets the frame on the pins
+       leave whole and then zeros, so no cut slot can pass its CRC-6 as a result.
      - testbench ``clock_drop``, ``clock_stuck_high``, ``bit_slip``, ``crc_burst``, ``sync_loss``,
-       ``sequence_jump``
+       ``sequence_jump``, ``status_sync_sequence``, ``reset_tx_cuts_a``, ``reset_tx_cuts_b``
    * - DR-6 A core reset lost descriptors silently and could tear a write hole
      - A core reset drops about 72 lookups per side with neither a result nor a status slot. A reset in
        the middle of a /24 insert leaves depth 15 pointing at a freed node.
