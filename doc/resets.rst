@@ -2,10 +2,12 @@ Resets
 ======
 
 Every clock domain has its own reset. It is asserted asynchronously and released synchronously to its own
-clock through a reset synchronizer. Logic in one domain can be reset while the others run. The management
-receiver is the one exception: it takes the RGMII receive reset through one more flop and resets
+clock through a reset synchronizer. Logic in one domain can be reset while the others run. There are two
+exceptions. The management receiver takes the RGMII receive reset through one more flop and resets
 synchronously, so that a reset meeting the end of a frame either commits and counts the frame's batch or does
-neither (management chapter, Resets and a stopped receive clock).
+neither (management chapter, Resets and a stopped receive clock). The transmit domain of each side takes its
+reset through two more flops on its SCLK, so that the frame on the result pins leaves whole (transmitter
+chapter, Start-up).
 
 =================  ==========================================================================================
 Domain             Reset
