@@ -35,8 +35,7 @@ SIM_ARGS :=
 LONG_LIMIT_NS := 3000000
 LONG_SEED := 7
 
-# the simulator build lies on the critical path of make ci, so its C++ compiles twelve files at a time
-VERILATOR_FLAGS := --binary --timing -j 4 --build-jobs 12 --top-module ermine_tb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+VERILATOR_FLAGS := --binary --timing -j 4 --top-module ermine_tb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 VERILATOR_BINARY := $(SIM_DIR)/verilator/ermine_tb
 ICARUS_IMAGE := $(SIM_DIR)/ermine_tb.vvp
 
