@@ -413,7 +413,7 @@ module descriptor_receiver #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_match
     localparam logic [3:0] NUMBER = 4'(l);
-    localparam logic [35:0] PATTERN = {9'b1_1111_1110, 1'b0, NUMBER, ~NUMBER, 9'b0_0010_1010, 9'b0_1010_1010};
+    localparam logic [35:0] PATTERN = ermine_pkg::training_frame(NUMBER, 1'b0);
 
     // bits 16 and 15 carry the sender's state and its complement
     always_ff @(posedge clock) begin

@@ -42,13 +42,6 @@ module result_transmitter
     return state;
   endfunction
 
-  function automatic logic [FRAME_BITS-1:0] training_frame(input logic [3:0] number, input logic receiver_aligned);
-    return {9'b1_1111_1110,
-            1'b0, number, ~number,
-            1'b0, receiver_aligned, ~receiver_aligned, 6'b10_1010,
-            9'b0_1010_1010};
-  endfunction
-
   // receive and core levels
   logic aligned_sync;
   logic accepting_sync;

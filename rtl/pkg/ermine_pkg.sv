@@ -7,6 +7,16 @@ package ermine_pkg;
   localparam int RESULT_SLOT_BITS = RESULT_LANES * WORD_BITS;
   localparam int SEQUENCE_WINDOW = 125;
 
+  // training pattern lane words (interface, Training pattern): no word boundary of the pattern reads as a slot
+  // with a good CRC, at either value of a
+  localparam logic [8:0] TRAINING_MARKER = 9'b1_1111_1110;
+  localparam logic [5:0] TRAINING_STATE_FILL = 6'b00_1011;
+  localparam logic [8:0] TRAINING_TRANSITIONS = 9'b0_1010_1010;
+
+  function automatic logic [35:0] training_frame(input logic [3:0] number, input logic state);
+    return {TRAINING_MARKER, 1'b0, number, ~number, 1'b0, state, ~state, TRAINING_STATE_FILL, TRAINING_TRANSITIONS};
+  endfunction
+
   // descriptor slot types
   localparam logic [1:0] DESCRIPTOR_IDLE = 2'b00;
   localparam logic [1:0] DESCRIPTOR_DATA = 2'b01;

@@ -94,7 +94,7 @@ module descriptor_link_tb;
   function automatic logic [35:0] training_word(input int lane, input logic state);
     logic [3:0] number;
     number = 4'(lane);
-    return {9'b1_1111_1110, 1'b0, number, ~number, 1'b0, state, ~state, 6'b101010, 9'b0_1010_1010};
+    return {9'b1_1111_1110, 1'b0, number, ~number, 1'b0, state, ~state, 6'b001011, 9'b0_1010_1010};
   endfunction
 
   // sender: a ring of frames written one frame ahead of the lanes

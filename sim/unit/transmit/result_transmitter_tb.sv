@@ -219,7 +219,7 @@ module result_transmitter_tb;
   function automatic logic [35:0] training_pattern(int lane, bit a);
     logic [3:0] number;
     number = 4'(lane);
-    return {9'b1_1111_1110, 1'b0, number, ~number, 1'b0, a, ~a, 6'b10_1010, 9'b0_1010_1010};
+    return {9'b1_1111_1110, 1'b0, number, ~number, 1'b0, a, ~a, 6'b00_1011, 9'b0_1010_1010};
   endfunction
 
   always @(aligned or core_running)
