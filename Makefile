@@ -60,7 +60,7 @@ netlist-smoke netlist-smoke-selftest: synth
 
 # unit testbenches and script tests
 UNIT_TESTS := tests/cases/lpf tests/cases/usercode tests/cases/pins tests/cases/input_delay tests/cases/flash \
-  tests/cases/crossings model/tests
+  tests/cases/crossings tests/cases/pattern model/tests
 
 unit: unit-rtl unit-scripts
 

@@ -6,7 +6,9 @@ Every finding below has a failing case. DR-1 to DR-15 come from the first readin
 from a second reading of the plan after the first fixes, and each was kept only after its case was traced
 through the plan as written. DR-22 to DR-24 come from a reading of the LUT RAM hash tables of 326c424, whose
 cases were simulated on the RTL. DR-25 comes from the routed runs of 473a87c and was reviewed in the same way
-before the registered hole was modelled. A finding that is not yet covered is marked open with the reason.
+before the registered hole was modelled. DR-26 comes from reading the result training pattern at every word
+boundary after a transmit reset, in the tree after release 1.2, and its tests have not run in a release. A
+finding that is not yet covered is marked open with the reason.
 
 The tests and make targets named in the last column all passed in the release run of release 1.0 (``make
 full`` of c9eb40c, ``runs/release-1.0``). A figure that names another commit or a record of its own comes
@@ -258,6 +260,19 @@ from that run.
        ``proof-slot-selftest``, ``make update-protocol``, ``make sim``, and the four routed seeds of c9eb40c,
        which meet the core clock at 76.91 to 83.47 MHz with no worst path from the hole to its consumers
        (``runs/image-routed``)
+   * - DR-26 The training pattern read as a good slot at an old word boundary
+     - After a transmit reset the pattern starts at a word boundary that moves with the moment of the reset.
+       With word 2 ending in ``1 0 1 0 1 0``, a switch chip that keeps its old boundary until it finds the
+       marker elsewhere reads the result slot 0x4aa552a95 (sequence 85, tag 0x2a95, source 2) 6 bits after
+       the pattern's boundary and, with ``a = 1``, the status slot 0xc56ab95ea (``s = 43``, tag 0x55ca)
+       5 bits after it, and applies a wrong tag to held packets.
+     - serious
+     - Word 2 ends in ``0 0 1 0 1 1``, so no boundary of the pattern, and no slot across the step from zeros
+       into it, passes CRC-6 on the result lanes or CRC-8 on the descriptor lanes (Interface, Training
+       pattern).
+     - ``scripts/check_pattern.py`` in ``make unit-scripts``, which fails on the old word with both slots,
+       and testbench ``reset_tx_boundary_a`` and ``reset_tx_boundary_b``, which fail on the old word. The
+       old word forced into side A's training frames is caught in ``make sim-selftest`` (``pattern_old``)
 
 Quarantine change
 -----------------

@@ -135,13 +135,19 @@ Word    Bits                                  Purpose
 ======  ====================================  ==========================================
 0       ``1 1111 1110``                       frame marker, the only run of eight ones
 1       ``0 l3 l2 l1 l0 ~l3 ~l2 ~l1 ~l0``     lane number
-2       ``0 a ~a 1 0 1 0 1 0``                ``a`` is the sender's receiver state
+2       ``0 a ~a 0 0 1 0 1 1``                ``a`` is the sender's receiver state
 3       ``0 1 0 1 0 1 0 1 0``                 transitions for the delay sweep
 ======  ====================================  ==========================================
 
 In the descriptor pattern ``a`` is ``peer_aligned``, and in the result pattern it is ``aligned``. A frame in
 which every lane carries its own pattern is a training frame. It is not a slot and does not count as a bad
 slot. The clock lane always carries the clock.
+
+A receiver that is still framed on an earlier word boundary when the pattern starts reads only bad slots
+from it. At each of the 36 bit positions, with ``a`` at either value in each frame, the lane words read
+across the 4 result lanes fail their CRC-6 and those read across the 13 descriptor lanes fail their CRC-8,
+and so does every slot read across the step from zeros into the pattern. ``scripts/check_pattern.py`` reads
+this table and the RTL package and checks every such slot.
 
 Training handshake
 ------------------

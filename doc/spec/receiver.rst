@@ -108,7 +108,7 @@ DELAYF settings are added. The board and the switch chip must keep lane skew und
 which leaves 2 bit times for the difference of the DELAYF settings (up to 3.2 ns).
 
 The verify step decodes the training frame of every lane through the same frame register as the slots. It
-checks the marker, the lane number in word 1, the complement bits of ``a`` in word 2 and word 3. A lane on
+checks the marker, the lane number in word 1, word 2 with ``a`` and its complement, and word 3. A lane on
 the wrong pin or a wrong deskew therefore fails training. A whole frame of skew on one lane is not seen by
 the training frames, which are all equal, and is excluded by the nearest-marker rule.
 

@@ -55,12 +55,10 @@ clocks stop. A cut slot, part content and part zeros, passes its CRC-6 about one
 half sent when the clock stops would be completed by the first bits after the restart, more than 2 us
 after its descriptor.
 
-After the restart the pins carry zeros until the first frame of the pattern. A receiver that keeps its old
-word boundary sees no good slot in a run of zeros or across the step from zeros into the pattern, because
-every such slot fails its CRC-6. Within the pattern itself one boundary does not fail: a receiver whose
-word boundary sits 6 bits after the pattern's, with ``a = 0``, reads a result slot with a good CRC-6 (type
-result, sequence 85, tag 0x2a95, source 2) once per frame. A switch chip that keeps its old boundary while
-the pattern runs would take that slot for a result, and the interface has no rule against it yet.
+After the restart the pins carry zeros until the first frame of the pattern, which starts at a word boundary
+that moves with the moment of the reset. A receiver that keeps its old word boundary reads only bad slots
+until it frames on the pattern, because a slot of zeros, every slot across the step from zeros into the
+pattern and every boundary of the pattern itself fail their CRC-6 (interface, Training pattern).
 
 The switch model of the top-level testbench keeps its word boundary until the result clock has stopped for
 20 ns, so it reads the cut frame but never the pattern at the old boundary. The tests ``reset_tx_cuts_a``
