@@ -19,9 +19,9 @@ SIM_SOURCES := $(TB_PACKAGE) $(SIM_MODELS) $(RTL_FILES) $(TB_MODELS) $(TB_MONITO
 TB_DEFINES := -Isim/tb
 
 # every test runs in its own simulation after a power-up; the storms are the longest, so they start first
-SIM_TESTS := storm flash_load reset_tx_cuts_a reset_tx_cuts_b power_up skew clock_drop clock_stuck_high bit_slip crc_burst \
-  sync_loss sequence_jump bad_crc reset_rx_a reset_rx_b reset_tx_a reset_tx_b reset_core core_in_flight reset_rgmii_rx \
-  reset_rgmii_tx double_loss_a double_loss_b status_sync_sequence \
+SIM_TESTS := storm flash_load reset_tx_boundary_a reset_tx_boundary_b reset_tx_cuts_a reset_tx_cuts_b power_up skew \
+  clock_drop clock_stuck_high bit_slip crc_burst sync_loss sequence_jump bad_crc reset_rx_a reset_rx_b reset_tx_a \
+  reset_tx_b reset_core core_in_flight reset_rgmii_rx reset_rgmii_tx double_loss_a double_loss_b status_sync_sequence \
   loaded_recovery_a loaded_recovery_b link_margin_retrain churn_recovery_a churn_recovery_b registers hash_rows \
   hash_fill_lookups mdio \
   answers inject hit_counts prefix_hit_counts reset_request scrub_tables prefix_aging refusal_queue report_reset \
@@ -152,7 +152,7 @@ $(LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 # a smaller load of every source for the link fault tests
 LINK_LOAD_INPUT := $(SIM_DIR)/storm/link-load
 LINK_LOAD_OPTIONS := --seed 4 --macs 32 --prefixes 8 --hosts 8 --churn-us 0 --crowded 0
-LINK_LOAD_TESTS := double_loss_% reset_tx_cuts_%
+LINK_LOAD_TESTS := double_loss_% reset_tx_cuts_% reset_tx_boundary_%
 
 $(LINK_LOAD_INPUT)/commands.txt: $(STORM_GENERATOR) $(STORM_MODEL) sim/tb.mk
 	python3 $(STORM_GENERATOR) $(LINK_LOAD_INPUT) $(LINK_LOAD_OPTIONS)
@@ -267,10 +267,10 @@ MARGIN_SELFTEST_RUNS := link_margin_retrain:margin_valid_kept link_margin_weak_l
 FLASH_SELFTEST_RUNS := flash_refusals:flash_boundary_up flash_refusals:flash_boundary_down flash_page:flash_buffer_offset \
   flash_page:flash_crc_polynomial flash_silent:flash_poll_unbounded flash_page:flash_crc
 # The link fault tests are run with the result pattern held back while the descriptor receiver is lost, with
-# the lane shift registers cleared as a transmit reset is asserted, and with the sync slots of a status
-# period keeping the sequence of the period before.
-LINK_FAULT_SELFTEST_RUNS := double_loss_a:lost_pattern_off reset_tx_cuts_a:serializer_cleared \
-  status_sync_sequence:sync_stale
+# the lane shift registers cleared as a transmit reset is asserted, with the sync slots of a status
+# period keeping the sequence of the period before, and with the old word 2 in side A's training frames.
+LINK_FAULT_SELFTEST_RUNS := reset_tx_boundary_a:pattern_old double_loss_a:lost_pattern_off \
+  reset_tx_cuts_a:serializer_cleared status_sync_sequence:sync_stale
 SELFTEST_RUNS := churn_recovery_a:aging_pause churn_recovery_b:binding,crc_count $(MARGIN_SELFTEST_RUNS) \
   $(QUARANTINE_SELFTEST_RUNS) $(FLASH_SELFTEST_RUNS) $(LINK_FAULT_SELFTEST_RUNS) \
   registers:register_value \

@@ -2158,6 +2158,8 @@ module ermine_tb;
       // 48 transmit resets, each followed by the result link training again, take about 330 us
       else if (tests[i] == "reset_tx_cuts_a" || tests[i] == "reset_tx_cuts_b")
         time_limit *= 1.5;
+      else if (tests[i] == "reset_tx_boundary_a" || tests[i] == "reset_tx_boundary_b")
+        time_limit *= 2.0;
 
     // the storm's log is the model's log of the whole run
     events_path = "";
@@ -2326,6 +2328,10 @@ module ermine_tb;
       return 61;
     if (name == "status_sync_sequence")
       return 62;
+    if (name == "reset_tx_boundary_a")
+      return 63;
+    if (name == "reset_tx_boundary_b")
+      return 64;
 `ifndef NETLIST
     if (name == "flash_refusals")
       return 50;
@@ -2680,6 +2686,18 @@ module ermine_tb;
   initial forever begin
     wait (test_id == 62);
     status_sync_sequence();
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 63);
+    reset_tx_boundary("reset_tx_boundary_a", 0);
+    test_id = 0;
+  end
+
+  initial forever begin
+    wait (test_id == 64);
+    reset_tx_boundary("reset_tx_boundary_b", 1);
     test_id = 0;
   end
 

@@ -258,6 +258,134 @@
     end_test();
   endtask
 
+  // Transmit resets by RESET_REQUEST writes at seeded random moments 0.5 to 2 us after the side runs again
+  // (+boundary_seed, +boundary_resets), with the switch model holding its word boundary until it finds the
+  // frame marker at another one. The pattern starts at a boundary that moves with the moment of the reset, and
+  // none of the old boundaries may read a good slot in the zeros or the pattern.
+  localparam int BOUNDARY_RESETS = 48;
+
+  function automatic int model_framings(input int side);
+    return side == 0 ? side_a.pattern_framings : side_b.pattern_framings;
+  endfunction
+
+  function automatic int model_stale_slots(input int side);
+    return side == 0 ? side_a.stale_slots.size() : side_b.stale_slots.size();
+  endfunction
+
+  task automatic reset_tx_boundary(input string name, input int side);
+    bit ok;
+    real took, delay, requested;
+    int framings, stale, offset, resets, done, positions;
+    int offsets [FRAME_BITS];
+    int word_offsets [WORD_BITS];
+    int slots;
+    string met;
+    logic [35:0] slot;
+    logic [7:0] status;
+    logic [31:0] seed;
+    start_test(name);
+    load_tables_from("link_load", ok);
+    if (!ok) begin
+      end_test();
+      return;
+    end
+
+    seed = side == 0 ? 32'h5eed_0c33 : 32'h5eed_0d44;
+    void'($value$plusargs("boundary_seed=%h", seed));
+    cut_state = seed == '0 ? 32'h1 : seed;
+    resets = BOUNDARY_RESETS;
+    void'($value$plusargs("boundary_resets=%d", resets));
+    side_a.rate_permille = 950;
+    side_b.rate_permille = 950;
+    if (side == 0)
+      side_a.hold_boundary = 1'b1;
+    else
+      side_b.hold_boundary = 1'b1;
+    slots = model_status_slots(side);
+    foreach (offsets[o])
+      offsets[o] = 0;
+    done = 0;
+    for (int i = 0; i < resets; i++) begin
+      mark_answers();
+      wait_running(side, 20000.0, ok, took);
+      if (!ok) begin
+        tb_error($sformatf("side %s not running before reset %0d", side_name(side), i));
+        break;
+      end
+
+      delay = 500.0 + 0.001 * (cut_random() % 1500000);
+      #(delay);
+      side_outage(side, 1'b1);
+      if (side == 0)
+        side_a.cut_check = 1'b1;
+      else
+        side_b.cut_check = 1'b1;
+      framings = model_framings(side);
+      stale = model_stale_slots(side);
+      requested = $realtime;
+      cpu.write_register(RESET_REQUEST, 32'(1 << (TX_A + side)), status);
+      if (status != STATUS_DONE)
+        tb_error($sformatf("RESET_REQUEST write %0d answered with status %0d", i, status));
+      while (model_framings(side) == framings && $realtime - requested < 20000.0)
+        #20;
+      if (model_framings(side) == framings) begin
+        tb_error($sformatf("switch model's result receiver not framed on the pattern after reset %0d", i));
+        break;
+      end
+      offset = side == 0 ? side_a.framing_offset : side_b.framing_offset;
+      offsets[offset] = offsets[offset] + 1;
+      for (int j = stale; j < model_stale_slots(side); j++) begin
+        slot = side == 0 ? side_a.stale_slots[j] : side_b.stale_slots[j];
+        tb_error($sformatf("reset %0d, written at %0.3f us: old boundary %0d bits after the pattern's read good slot %h",
+                           i, requested / 1000.0, offset, slot));
+      end
+      mark_answers();
+      wait_running(side, 20000.0, ok, took);
+      if (!ok) begin
+        tb_error($sformatf("side %s not running after reset %0d", side_name(side), i));
+        break;
+      end
+
+      // the safeguard releases the packets whose results were discarded before the outage ends
+      #2000;
+      side_outage(side, 1'b0);
+      done = done + 1;
+    end
+    if (side == 0)
+      side_a.hold_boundary = 1'b0;
+    else
+      side_b.hold_boundary = 1'b0;
+
+    met = "";
+    foreach (word_offsets[w])
+      word_offsets[w] = 0;
+    foreach (offsets[o])
+      if (offsets[o] != 0) begin
+        met = {met, $sformatf(" %0d:%0d", o, offsets[o])};
+        word_offsets[o % WORD_BITS] = word_offsets[o % WORD_BITS] + offsets[o];
+      end
+    $display("%0.3f ns side %s: %0d transmit resets from seed %h, old boundary bits after the pattern's (offset:resets)%s, %0d good slots at the old boundary",
+             $realtime, side_name(side), done, seed, met, model_stale_slots(side));
+    if (done != resets)
+      tb_error($sformatf("%0d of %0d transmit resets done", done, resets));
+    positions = 0;
+    foreach (word_offsets[w])
+      if (word_offsets[w] != 0)
+        positions = positions + 1;
+    if (positions < WORD_BITS)
+      tb_error($sformatf("the transmit resets met only %0d of the 9 bit offsets of a lane word", positions));
+    if (model_status_slots(side) != slots)
+      tb_error("status slots after a transmit reset, which leaves the descriptor link accepting");
+
+    #2500;
+    side_a.rate_permille = 952;
+    side_b.rate_permille = 952;
+    #5000;
+    links_running_at_end();
+    close_log();
+    end_test();
+  endtask
+
   // A receive reset of side A while the switch chip's numbering moves on, with descriptors stopped as its
   // pattern ends, so the side accepts on the first good sync slot and the status period ends with the resume
   // sequence far from s + 1. A core reset then starts a status period before any descriptor is accepted,
@@ -354,8 +482,10 @@
 
   // Planted faults of the self-test, each the fault that one of these tests was written for: the pattern
   // held back while the descriptor receiver is lost (lost_pattern_off), the lane shift registers cleared by
-  // the transmit reset as it is asserted (serializer_cleared), and a status period that keeps the next
-  // sequence of the period before for its sync slots (sync_stale).
+  // the transmit reset as it is asserted (serializer_cleared), a status period that keeps the next
+  // sequence of the period before for its sync slots (sync_stale), and side A's training frames sent with
+  // the old word 2, 0 a ~a 1 0 1 0 1 0, which reads as a good slot 5 and 6 bits after a word boundary
+  // (pattern_old).
 `ifndef NETLIST
   initial begin
     #1;
@@ -371,6 +501,31 @@
       force dut.side_a.transmitter.transmitter.serializer[1].shift = '0;
       force dut.side_a.transmitter.transmitter.serializer[2].shift = '0;
       force dut.side_a.transmitter.transmitter.serializer[3].shift = '0;
+      #1;
+      release dut.side_a.transmitter.transmitter.serializer[0].shift;
+      release dut.side_a.transmitter.transmitter.serializer[1].shift;
+      release dut.side_a.transmitter.transmitter.serializer[2].shift;
+      release dut.side_a.transmitter.transmitter.serializer[3].shift;
+    end
+
+  // the word is patched in the shift registers a nanosecond after each training frame is loaded
+  logic [35:0] old_pattern [RESULT_LANES];
+
+  always @(negedge dut.side_a.transmitter.transmitter.clock)
+    if (plant("pattern_old") && resets_logged && dut.side_a.transmitter.transmitter.frame_load
+        && dut.side_a.transmitter.transmitter.frame_training) begin
+      @(posedge dut.side_a.transmitter.transmitter.clock);
+      #1;
+      old_pattern[0] = dut.side_a.transmitter.transmitter.serializer[0].shift;
+      old_pattern[1] = dut.side_a.transmitter.transmitter.serializer[1].shift;
+      old_pattern[2] = dut.side_a.transmitter.transmitter.serializer[2].shift;
+      old_pattern[3] = dut.side_a.transmitter.transmitter.serializer[3].shift;
+      foreach (old_pattern[l])
+        old_pattern[l][14:9] = 6'b10_1010;
+      force dut.side_a.transmitter.transmitter.serializer[0].shift = old_pattern[0];
+      force dut.side_a.transmitter.transmitter.serializer[1].shift = old_pattern[1];
+      force dut.side_a.transmitter.transmitter.serializer[2].shift = old_pattern[2];
+      force dut.side_a.transmitter.transmitter.serializer[3].shift = old_pattern[3];
       #1;
       release dut.side_a.transmitter.transmitter.serializer[0].shift;
       release dut.side_a.transmitter.transmitter.serializer[1].shift;

@@ -70,6 +70,11 @@ module switch_model
   // receiver loses its alignment every bad slot must be all zeros. A cut slot passes its CRC-6 only about
   // one time in 64, and this catches the others.
   bit cut_check = 1'b0;
+  // The result receiver keeps its word boundary through a stopped clock, bad slots, missing sync slots and
+  // training frames, and moves it only when the frame marker reaches every lane at another bit position in
+  // PATTERN_FRAMES consecutive frames. Between a clock stop and its framing on the pattern the image sends only
+  // zeros and the pattern, so every good slot read at the old boundary then is an error.
+  bit hold_boundary = 1'b0;
 
   // with empty tables every lookup gets the default tag and source 0; otherwise the log's checker judges tags
   // against the lookups that the testbench logs as the lanes issue them
@@ -529,10 +534,30 @@ module switch_model
   localparam real RESULT_CLOCK_GAP = 20.0;
   real last_result_edge = 0.0;
 
+  // three pattern frames at one phase frame the receiver, at power-up and on a held boundary alike
+  localparam int PATTERN_FRAMES = 3;
+
+  // held boundary
+  localparam logic [8:0] FRAME_MARKER = 9'b1_1111_1110;
+  bit stale_boundary = 1'b0;
+  real clock_stop_time = 0.0;
+  int marker_phase = -1;
+  int marker_matches = 0;
+  longint marker_bit = 0;
+  int pattern_framings = 0;
+  int framing_offset = 0;
+  logic [35:0] stale_slots [$];
+
   initial forever begin
     @(result_clock);
-    if (result_aligned && $realtime - last_result_edge > RESULT_CLOCK_GAP)
-      lose_result_alignment("result clock stopped");
+    if (result_aligned && $realtime - last_result_edge > RESULT_CLOCK_GAP) begin
+      if (hold_boundary) begin
+        stale_boundary = 1'b1;
+        clock_stop_time = last_result_edge;
+        cut_check = 1'b0;
+      end else
+        lose_result_alignment("result clock stopped");
+    end
     last_result_edge = $realtime;
     #(BIT_PERIOD / 2.0);
     for (int l = 0; l < RESULT_LANES; l++)
@@ -540,8 +565,12 @@ module switch_model
     result_bits = result_bits + 1;
     if (!result_aligned)
       search_pattern();
-    else if ((result_bits % FRAME_BITS) == frame_phase)
-      receive_frame();
+    else begin
+      if ((result_bits % FRAME_BITS) == frame_phase)
+        receive_frame();
+      if (hold_boundary && result_aligned)
+        search_marker();
+    end
   end
 
   function automatic bit is_training_frame();
@@ -562,7 +591,7 @@ module switch_model
       pattern_phase = result_bits % FRAME_BITS;
       pattern_matches = 1;
     end
-    if (pattern_matches >= 3) begin
+    if (pattern_matches >= PATTERN_FRAMES) begin
       result_aligned = 1'b1;
       result_alignments = result_alignments + 1;
       frame_phase = pattern_phase;
@@ -571,6 +600,45 @@ module switch_model
       image_aligned = state;
       image_result_training = 1'b1;
     end
+  endtask
+
+  // the frame phase is the bit count at the end of a frame, three lane words after its marker
+  task automatic search_marker();
+    int phase;
+    for (int l = 0; l < RESULT_LANES; l++)
+      if (result_history[l][8:0] != FRAME_MARKER)
+        return;
+    phase = int'((result_bits + FRAME_BITS - WORD_BITS) % FRAME_BITS);
+    if (phase == frame_phase) begin
+      marker_matches = 0;
+      return;
+    end
+    if (phase == marker_phase && result_bits - marker_bit == FRAME_BITS)
+      marker_matches = marker_matches + 1;
+    else begin
+      marker_phase = phase;
+      marker_matches = 1;
+    end
+    marker_bit = result_bits;
+    if (marker_matches < PATTERN_FRAMES)
+      return;
+    framing_offset = (frame_phase - phase + FRAME_BITS) % FRAME_BITS;
+    frame_phase = phase;
+    marker_phase = -1;
+    marker_matches = 0;
+    result_alignments = result_alignments + 1;
+    framed_on_pattern();
+  endtask
+
+  task automatic framed_on_pattern();
+    pattern_framings = pattern_framings + 1;
+    stale_boundary = 1'b0;
+    expected_loaded = 1'b0;
+    last_result_known = 1'b0;
+    sync_pending = 1'b0;
+    cut_check = 1'b0;
+    previous_frame_training = 1'b1;
+    image_result_training = 1'b1;
   endtask
 
   task automatic lose_result_alignment(input string why);
@@ -597,6 +665,10 @@ module switch_model
     frame_start = $realtime - FRAME_BITS * BIT_PERIOD + BIT_PERIOD / 2.0;
     state = result_history[0][16];
     if (is_training_frame()) begin
+      if (stale_boundary) begin
+        framing_offset = 0;
+        framed_on_pattern();
+      end
       if (!previous_frame_training) begin
         result_trainings_seen = result_trainings_seen + 1;
         last_result_known = 1'b0;
@@ -641,6 +713,12 @@ module switch_model
     kind = slot[35:34];
     number = slot[33:25];
     good = crc6(slot) == slot[5:0];
+    if (good && stale_boundary) begin
+      stale_slots.push_back(slot);
+      report_error($sformatf("good %s slot %h (sequence %0d, tag %h, bits 8:6 %0d) read at the old word boundary %0.1f ns after the result clock stopped, before the receiver framed on the pattern",
+                             kind == TYPE_DATA ? "result" : kind == TYPE_STATUS ? "status" : kind == TYPE_SYNC ? "sync" : "idle",
+                             slot, number, slot[24:9], slot[8:6], start - clock_stop_time));
+    end
 
     // superframe
     if (result_slot_index == 0) begin
@@ -662,11 +740,11 @@ module switch_model
         report_error($sformatf("result slot %h after a transmit reset is neither whole nor zeros", slot));
       if (!in_outage($realtime, 0.0, 0.0))
         report_error($sformatf("result slot %h fails its CRC", slot));
-      if (bad_slots >= 4)
+      if (bad_slots >= 4 && !hold_boundary)
         lose_result_alignment("four bad slots in a superframe");
       return;
     end
-    if (missed_syncs >= 2) begin
+    if (missed_syncs >= 2 && !hold_boundary) begin
       lose_result_alignment("no sync slot in two superframes");
       return;
     end
