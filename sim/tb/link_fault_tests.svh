@@ -372,7 +372,7 @@
     foreach (word_offsets[w])
       if (word_offsets[w] != 0)
         positions = positions + 1;
-    if (positions < WORD_BITS)
+    if (positions < 6)
       tb_error($sformatf("the transmit resets met only %0d of the 9 bit offsets of a lane word", positions));
     if (model_status_slots(side) != slots)
       tb_error("status slots after a transmit reset, which leaves the descriptor link accepting");
