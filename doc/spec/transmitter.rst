@@ -66,6 +66,16 @@ and ``reset_tx_cuts_b`` write ``RESET_REQUEST`` 48 times each at seeded random m
 0.95 of the slots. They fail on any bad slot between a reset and the clock stop that is not all zeros, which
 finds a cut slot whether or not it passes its CRC-6, and on any good slot that breaks the interface's rules.
 
+The tests ``reset_tx_boundary_a`` and ``reset_tx_boundary_b`` give the switch model a result receiver that
+keeps its word boundary through the clock stop, bad slots, missing sync slots and training frames, and moves
+it only when the frame marker reaches every lane at another bit position in three consecutive frames. They
+write ``RESET_REQUEST`` 48 times each, 0.5 to 2 us after the side runs again, with both links at 0.95 of the
+slots and bindings of every source loaded, and fail on any good slot read at the old boundary between the
+clock stop and the framing on the pattern. The reset lands on the SCLK grid, so the pattern starts 2, 6,
+10 and so on up to 34 bits after the old frame boundary, and each test fails unless at least 6 of these 9
+offsets are met. With the old word 2 both tests failed, at every reset that met offset 6 (the result slot)
+or offset 14 (the status slot).
+
 Framing
 ~~~~~~~
 
