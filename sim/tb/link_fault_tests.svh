@@ -509,7 +509,8 @@
     end
 
   // the word is patched in the shift registers a nanosecond after each training frame is loaded
-  logic [35:0] old_pattern [RESULT_LANES];
+  // packed, because Icarus cannot force from a word of an unpacked array
+  logic [RESULT_LANES-1:0][35:0] old_pattern;
 
   always @(negedge dut.side_a.transmitter.transmitter.clock)
     if (plant("pattern_old") && resets_logged && dut.side_a.transmitter.transmitter.frame_load
@@ -520,8 +521,10 @@
       old_pattern[1] = dut.side_a.transmitter.transmitter.serializer[1].shift;
       old_pattern[2] = dut.side_a.transmitter.transmitter.serializer[2].shift;
       old_pattern[3] = dut.side_a.transmitter.transmitter.serializer[3].shift;
-      foreach (old_pattern[l])
-        old_pattern[l][14:9] = 6'b10_1010;
+      old_pattern[0][14:9] = 6'b10_1010;
+      old_pattern[1][14:9] = 6'b10_1010;
+      old_pattern[2][14:9] = 6'b10_1010;
+      old_pattern[3][14:9] = 6'b10_1010;
       force dut.side_a.transmitter.transmitter.serializer[0].shift = old_pattern[0];
       force dut.side_a.transmitter.transmitter.serializer[1].shift = old_pattern[1];
       force dut.side_a.transmitter.transmitter.serializer[2].shift = old_pattern[2];
