@@ -52,9 +52,17 @@ word forced into side A's training frames, is caught by ``reset_tx_boundary_a`` 
 first by the check that the first slot after the pattern is a good sync slot and from the second reset on by
 good slots at the old boundary. ``make sim`` passed 65 of 65 tests with the mended pattern.
 
+CI
+--
+
+The clean-clone CI run of 3e9aa13 failed ``sim-icarus``: Icarus cannot force from a word of an unpacked
+array, which the plant's copy of the patched frames was. f9ff1db keeps the copy in a packed array, and the
+clean-clone CI run of f9ff1db passed 21 of 21 checks in 1,866 s, with ``reset_tx_boundary_a`` and
+``reset_tx_boundary_b`` passing (9 and 8 offsets met, 0 good slots at the old boundary) and
+``pattern_old`` caught.
+
 Not checked
 -----------
 
-Only the four link-fault plants and the two plants that their closing checks need were run from the
-self-test on the merged tree before the clean-clone CI run. The tests judge a receiver that reframes after
-three frames of the marker at one new position. The interface fixes no such count.
+The tests judge a receiver that reframes after three frames of the marker at one new position. The
+interface fixes no such count.
